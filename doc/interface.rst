@@ -1,0 +1,396 @@
+Karaganda-L2C interface
+=======================
+
+Karaganda-L2C is the memory-side coalescing port of one GPU L2 slice. You
+connect four network request ports, four network acknowledgement ports, one
+AHB-Lite register port, four data-array command ports and four next-level
+ports to the top level ``l2c_port``. This page gives every port and register
+of the top level and of the bank partition ``l2c_bank``, and the outcome of
+every case in which requests meet on one address or resource.
+
+Every port is synchronous to ``clk`` and sampled on its rising edge. All
+widths are in bits. A transfer happens in a cycle in which its valid is high
+(and its ready, where the port has one) at the rising edge.
+
+Addresses and opcodes
+---------------------
+
+A request address is 40 bits at byte granularity. A request carries bits
+[39:4], so it names one 16-byte beat. The fields below are used throughout.
+
+=========  ============  =====================================================
+field      address bits  header bits
+=========  ============  =====================================================
+beat       [6:4]         [2:0], the 16-byte beat in the line
+sector     [6:5]         [2:1], the 32-byte sector in the line
+line       [39:7]        [35:3], one 128-byte line
+bank       [8:7] ^ [10:9]  [4:3] ^ [6:5]
+set        [14:9]        [10:5]
+tag        [39:15]       [35:11]
+=========  ============  =====================================================
+
+Within one bank the tag and set name a line exactly, because the bank number
+fixes address bits [8:7] once bits [10:9] are known.
+
+The request header is 48 bits: opcode [47:44], source [43:36] and address
+bits [39:4] in header bits [35:0].
+
+======  ========  ==========================================================
+opcode  name      effect
+======  ========  ==========================================================
+0       read      returns the addressed beat to the requester
+1       write     writes the bytes whose byte enables are set
+2       atomic    swap: returns the old beat and writes the enabled bytes,
+                  as one indivisible access
+3-15    reserved  treated as a read
+======  ========  ==========================================================
+
+Reads return data through the data array's own path, so read data does not
+appear at these ports. The data-array command tells the array where to send
+it. Byte enables and data of a read are ignored.
+
+Top level ports
+---------------
+
+Clock, reset and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+==============  ===  =====  ===================================================
+port            dir  width  description
+==============  ===  =====  ===================================================
+clk             in   1      fabric clock, 1.0 GHz, also the AHB-Lite HCLK
+rst_n           in   1      synchronous reset, active low
+scan_en         in   1      scan shift enable, 0 in functional mode
+scan_in         in   8      scan chain inputs
+scan_out        out  8      scan chain outputs
+==============  ===  =====  ===================================================
+
+Network request ports (``net0_req_`` to ``net3_req_``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ===  =====  ===============================================
+port                dir  width  description
+==================  ===  =====  ===============================================
+netN_req_valid      in   1      request valid
+netN_req_ready      out  1      request ready
+netN_req_header     in   48     opcode, source and address
+netN_req_data       in   128    write beat, byte 0 in bits [7:0]
+netN_req_be         in   16     byte enables, bit i for byte i
+netN_req_credit     out  1      returns one credit to the sender
+==================  ===  =====  ===============================================
+
+A sender holds credits, 64 at most, one for each entry of the port's ingress
+FIFO. It may raise ``netN_req_valid`` only while it holds a credit, and it
+spends one credit on each transfer. A transfer happens when valid and ready
+are both high. ``netN_req_ready`` is low during reset and during the set walk
+that follows it, and high afterwards unless the FIFO is full, which a sender
+that keeps to its credits never sees. The sender holds no credits after reset.
+When the walk has ended the block pulses ``netN_req_credit`` in 64 consecutive
+cycles to grant the initial credits, and afterwards pulses it once for each
+FIFO entry that is freed, at most once a cycle. A credit may be spent in the
+cycle after the pulse that grants it.
+
+A sender must not reuse a source value on a port while an earlier request
+with that source on that port is not acknowledged.
+
+Network acknowledgement ports (``net0_ack_`` to ``net3_ack_``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  ===  =====  ===============================================
+port                dir  width  description
+==================  ===  =====  ===============================================
+netN_ack_valid      out  1      acknowledgement valid, one cycle
+netN_ack_source     out  8      source of the acknowledged request
+==================  ===  =====  ===============================================
+
+Every accepted request is acknowledged exactly once on the port that accepted
+it. The acknowledgement has no ready: the sender must take one in every cycle.
+A request is acknowledged once it is performed, which is when its data-array
+command is issued, or, for a write folded into a miss-status entry's line
+buffer, when it is folded. Acknowledgements of one port can return out of
+request order.
+
+AHB-Lite register port (``ahb_``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============  ===  =====  ===================================================
+port            dir  width  description
+==============  ===  =====  ===================================================
+ahb_hsel        in   1      slave select
+ahb_haddr       in   8      byte address, bits [1:0] ignored
+ahb_htrans      in   2      transfer type, NONSEQ or SEQ start an access
+ahb_hwrite      in   1      write
+ahb_hsize       in   3      transfer size, only 2 (32 bits) writes a register
+ahb_hwdata      in   32     write data, in the data phase
+ahb_hready      in   1      previous transfer complete
+ahb_hrdata      out  32     read data
+ahb_hreadyout   out  1      slave ready
+ahb_hresp       out  1      always 0 (OKAY)
+==============  ===  =====  ===================================================
+
+The slave has no error response. An address phase is taken when ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are high. ``ahb_hreadyout`` is high
+during reset. A data phase that starts before the set walk has ended is held
+with ``ahb_hreadyout`` low until the walk ends, and then completes. Otherwise
+every access completes with no wait state. A write with a size other than 32
+bits is completed and ignored. Reads of any size return the whole register.
+
+Data-array ports (``array0_`` to ``array3_``, one for each bank)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================  ===  =====  ===========================================
+port                    dir  width  description
+======================  ===  =====  ===========================================
+arrayB_cmd_valid        out  1      command valid
+arrayB_cmd_opcode       out  2      0 access, 1 fill, 2 evict
+arrayB_cmd_set          out  6      set
+arrayB_cmd_way          out  4      way
+arrayB_cmd_beat         out  3      beat written by an access or a fill
+arrayB_cmd_write        out  1      the access writes ``cmd_data``
+arrayB_cmd_data         out  128    write data
+arrayB_cmd_be           out  16     byte enables of the write
+arrayB_cmd_dest_valid   out  4      read destinations, bit p for port p
+arrayB_cmd_dest_source  out  32     source for port p in bits [8p+7:8p]
+arrayB_cmd_dest_beat    out  12     beat for port p in bits [3p+2:3p]
+arrayB_cmd_tag          out  25     tag of the line an evict writes back
+arrayB_cmd_sectors      out  4      dirty sectors an evict writes back
+arrayB_cmd_credit       in   1      returns one command credit
+arrayB_evict_done       in   1      the oldest evict's write-back is accepted
+======================  ===  =====  ===========================================
+
+The block holds eight command credits for each array after reset and spends
+one on each command. The array performs commands in the order it receives
+them.
+
+- An access first reads, for each set bit p of ``dest_valid``, the beat
+  ``dest_beat[p]`` of the line at (set, way) and returns it to port p with
+  source ``dest_source[p]``. If ``cmd_write`` is set it then writes
+  ``cmd_data`` to beat ``cmd_beat`` under ``cmd_be``. A read and a write in
+  one access are one indivisible operation, which is how an atomic swap is
+  performed.
+- A fill writes the whole beat ``cmd_beat`` with ``cmd_data``. ``cmd_be`` is
+  all ones.
+- An evict writes back the sectors in ``cmd_sectors`` of the line at (set,
+  way), whose tag is ``cmd_tag``, to the next level. The array answers each
+  evict with one ``evict_done`` pulse, in evict order, once the next level has
+  accepted the write-back.
+
+Fields that a command does not use are driven to 0.
+
+Next-level ports (``next0_`` to ``next3_``, one for each bank)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ===  =====  ============================================
+port                   dir  width  description
+=====================  ===  =====  ============================================
+nextB_miss_valid       out  1      sector miss valid
+nextB_miss_ready       in   1      next level takes the miss
+nextB_miss_line        out  33     line address, address bits [39:7]
+nextB_miss_sector      out  2      sector requested
+nextB_miss_entry       out  4      miss-status entry, returned with the fill
+nextB_fill_valid       in   1      fill beat valid
+nextB_fill_ready       out  1      block takes the fill beat
+nextB_fill_entry       in   4      entry of the miss being filled
+nextB_fill_beat        in   3      beat in the line
+nextB_fill_data        in   128    fill data
+=====================  ===  =====  ============================================
+
+A miss asks for one 32-byte sector. The next level answers it with the
+sector's two beats, in either order, and may interleave beats of different
+misses in any order. ``nextB_miss_valid`` and its fields hold until
+``nextB_miss_ready``. ``nextB_fill_ready`` is low during reset and the set
+walk. Dirty data never leaves through this port: the data array writes it
+back on an evict command.
+
+Bank partition ports
+--------------------
+
+``l2c_bank`` has the clock, reset and scan ports of the top level with the same
+names. Its ``rst_n`` comes from the top level's reset pipeline. The data-array
+and next-level ports are the top level's with the prefixes ``array_`` and
+``next_``. The crossbar and acknowledgement ports below connect it to the top
+level.
+
+=====================  ===  =====  ============================================
+port                   dir  width  description
+=====================  ===  =====  ============================================
+init_done              out  1      the set walk has ended
+xbar_valid             in   1      one group from the crossbar
+xbar_line              in   33     line address of the group
+xbar_member_valid      in   4      member from port p in bit p
+xbar_member_op         in   8      member opcode for port p in [2p+1:2p]:
+                                   0 read, 1 write, 2 atomic
+xbar_member_source     in   32     member source for port p in [8p+7:8p]
+xbar_member_beat       in   12     member beat for port p in [3p+2:3p]
+xbar_data              in   128    combined write data of the group
+xbar_be                in   16     combined byte enables of the group
+xbar_credit            out  1      returns one input queue credit
+ack_valid              out  4      acknowledgement to port p in bit p
+ack_source             out  32     source for port p in [8p+7:8p]
+ack_credit             in   4      returns one acknowledgement credit of port p
+=====================  ===  =====  ============================================
+
+The top level holds eight input queue credits for each bank after the walk,
+one for each entry of the bank's input queue. The bank holds four
+acknowledgement credits for each port after reset, and the top level returns
+one on ``ack_credit[p]`` for each acknowledgement it takes off its queue for
+port p. Reserved opcodes reach the bank as reads.
+
+Registers
+---------
+
+All registers are 32 bits. Reads of an address not listed return 0, and writes
+to it are ignored.
+
+=======  ===========  ====  ===================================================
+offset   name         type  description
+=======  ===========  ====  ===================================================
+0x00     CTRL         rw    bit 0 COALESCE (reset 1): cross-port coalescing on;
+                            bit 1 reserved, reads 0; bits [31:2] read 0
+0x04     STATUS       ro    bit 0 READY: the set walk has ended
+0x08     REQ_COUNT    rw    requests accepted on all ports
+0x0C     GROUP_COUNT  rw    groups sent to the banks
+0x10     ACK_COUNT    rw    acknowledgements returned on all ports
+=======  ===========  ====  ===================================================
+
+The counters wrap at 2^32. A write of any value clears a counter, and a count
+in the same cycle as the clearing write is lost. A counter adds the number of
+events in each cycle, so REQ_COUNT and ACK_COUNT can step by up to four.
+
+Request flow and latency
+------------------------
+
+A request passes through the port register, the ingress FIFO's output stage,
+the coalescer, the crossbar and a lane register to its bank. In the bank it
+passes the input queue and the tag pipeline stages T1 (state read), T2 (tag
+compare), T3 (miss-status compare and merge) and T4 (commands). A read that
+hits in an idle slice, with coalescing on and credits available, drives its
+data-array command at the array port ten cycles after the cycle in which it
+was accepted. Hit or miss is decided eight cycles after acceptance. The last
+two cycles are the T4 command register and the port register.
+
+Groups in the coalescer
+-----------------------
+
+In each cycle the coalescer looks at the head request of every port. Heads to
+one line form a group, led by the lowest-numbered port among them. The heads of
+the later ports to that line join the group in port order, up to the first one
+that cannot join. That head and every later head to the line wait for a later
+cycle. A head joins under these rules:
+
+- A read joins while the group holds no write or atomic.
+- A write joins while the group holds no write or atomic, or holds only writes
+  to the same beat. Writes to one beat combine bytewise, and where their byte
+  enables overlap the higher port's byte wins.
+- An atomic joins while the group holds no write or atomic. Nothing joins
+  after an atomic.
+
+With CTRL.COALESCE at 0 every group has one member, the head of its leading
+port, and a head waits while a lower port's head is to the same line. Members
+of a group are performed as if one at a time in port order, so every read of
+a group returns data from before its writes.
+
+The crossbar gives each bank at most one group a cycle, chosen round robin
+over the leading ports of the groups for that bank, and only while it holds a
+credit for the bank. A group that is not chosen waits with its heads.
+
+Requests meeting in a bank
+--------------------------
+
+A bank takes one group a cycle and looks it up in T1 to T3. A line is
+resident when a tag of its set matches with valid set and no active
+miss-status entry holds that way for another line. In what follows a request
+means one member of a group. Members of one group are handled together and in
+port order.
+
+Hit
+  A request to a resident line with its sector valid and no active entry is
+  performed on the data array by one access command. A write hit sets the
+  sector's dirty bit.
+
+Line miss
+  A request to a line with no active entry that is not resident takes a free
+  entry and a way that no active entry holds in its set, chosen by the
+  replacement state among the remaining ways. The bank writes the new tag and
+  clears the way's sector state. If the old line had dirty sectors it sends an
+  evict command for them ahead of any fill of the way, and the entry keeps the
+  old line's address until ``evict_done`` returns. It then sends one next-level
+  miss for each sector the group asks for.
+
+Sector miss
+  A request to a resident line whose sector is not valid takes an entry on the
+  same way, keeps the tag and the other sectors, sends no evict and asks only
+  for the missing sectors.
+
+Merge
+  A request to a line with an active entry merges into it. A write to a beat
+  that is not yet filled folds its enabled bytes into the entry's line buffer
+  and is acknowledged. A read of a beat that is not yet filled joins the
+  entry's waiters. A request to a sector the entry has not asked for adds the
+  sector and sends one more miss. A request to a beat that is already filled
+  is performed on the data array, after that beat's fill command.
+
+Write behind a waiting read
+  A write to an unfilled beat that has older waiting reads of that beat does
+  not fold. It waits in the wait buffer, and every later request to its line
+  waits behind it, until those reads are served.
+
+Atomic
+  An atomic is performed only as a hit. An atomic to a line with an active
+  entry waits in the wait buffer. An atomic that misses allocates an entry as
+  a read would, without a waiter, and waits in the wait buffer.
+
+Wait buffer
+  A request that its entry cannot take (four waiters already), a miss with no
+  free entry, a request to the line of a victim whose write-back is still
+  pending, and every later request to a line that already has a request in
+  the wait buffer wait in the bank's eight-slot wait buffer. Requests of one
+  line leave it in arrival order, once what they wait for has ended, and
+  enter T1 again. Requests to other lines go on past them. The input queue
+  stops taking groups while fewer than four slots are free.
+
+Fill
+  A fill beat enters the pipeline at T3 as a slot of its own, so it is ordered
+  against merges into its beat. At T4 it is combined with the line buffer
+  under the byte enables of the beat's merged writes and written to the data
+  array by a fill command. The beat's waiting reads are then served by access
+  commands, oldest first, with destinations combined where their ports differ.
+
+Retire
+  An entry retires when every beat it asked for is written, every waiter is
+  served and no write-back is pending. Its sectors then become valid and, if
+  any write was folded into them, dirty.
+
+Victim
+  A tag match on a way that an active entry holds for another line is a miss,
+  because that line is being replaced. A request to the line of a victim whose
+  write-back is pending waits in the wait buffer until ``evict_done``.
+
+Cases whose order is free
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The order in which banks process requests to different lines.
+- The order of groups from different ports to one line in different cycles,
+  which is the order in which the crossbar chooses them.
+- The order of acknowledgements on one port.
+- Which way a new miss takes among the free ways, and the order of next-level
+  misses of different entries.
+
+Reset and the set walk
+----------------------
+
+``rst_n`` resets the whole block in one cycle and must be applied on the same
+edge to the network senders, the data arrays and the next level, so that no
+transfer, credit or fill from before the reset is seen after it. A request or
+fill in flight is lost. The reset passes through a register pipeline to the
+banks. After the last stage each bank walks its 64 sets once, one set a
+cycle, writing every tag invalid, clearing sector state and loading the ages
+in a legal order. During the reset and the walk no port accepts a transfer and
+no credit is granted. When every bank has ended its walk, STATUS.READY rises,
+the network credits are granted and ``netN_req_ready`` and
+``nextB_fill_ready`` rise. The first request may be sent in the cycle after
+its first credit pulse, and it is performed like any other.
+
+A reset in the middle of traffic loses every request in the block and every
+request's acknowledgement, and returns the counters and CTRL to their reset
+values.

@@ -1,0 +1,45 @@
+// Karaganda-L2C package
+
+package l2c_pkg;
+
+  // Sizing
+  parameter int MISS_ENTRIES = 16;
+  parameter int WAITERS = 4;
+  parameter int WAIT_SLOTS = 8;
+  parameter int INPUT_QUEUE_DEPTH = 8;
+  parameter int ARRAY_CREDITS = 8;
+  parameter int ACK_CREDITS = 4;
+  parameter int NET_CREDITS = 64;
+  parameter int PORTS = 4;
+  parameter int BANKS = 4;
+  parameter int SETS = 64;
+  parameter int WAYS = 16;
+
+  // Field widths
+  parameter int LINE_W = 33;
+  parameter int TAG_W = 25;
+  parameter int SET_W = 6;
+  parameter int WAY_W = 4;
+  parameter int BEAT_W = 3;
+  parameter int SOURCE_W = 8;
+  parameter int HEADER_W = 48;
+  parameter int DATA_W = 128;
+  parameter int BE_W = 16;
+  parameter int ENTRY_W = 4;
+
+  // Request opcodes
+  parameter logic [3:0] OPCODE_READ = 4'd0;
+  parameter logic [3:0] OPCODE_WRITE = 4'd1;
+  parameter logic [3:0] OPCODE_ATOMIC = 4'd2;
+
+  // Group member opcodes
+  parameter logic [1:0] MEMBER_READ = 2'd0;
+  parameter logic [1:0] MEMBER_WRITE = 2'd1;
+  parameter logic [1:0] MEMBER_ATOMIC = 2'd2;
+
+  // Data-array command opcodes
+  parameter logic [1:0] ARRAY_ACCESS = 2'd0;
+  parameter logic [1:0] ARRAY_FILL = 2'd1;
+  parameter logic [1:0] ARRAY_EVICT = 2'd2;
+
+endpackage
