@@ -1,0 +1,16 @@
+{
+  "top": "l2c_port",
+  "files": ["rtl/l2c_pkg.sv", "rtl/common/*.sv", "rtl/bank/*.sv", "rtl/port/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {"top": "l2c_tb", "files": ["tb/*.sv"], "inc": [], "data": [], "seconds": 40,
+            "plusargs": ["+test=smoke"]},
+  "spec": "doc/interface.rst",
+  "model": "tb/l2c_ref_pkg.sv",
+  "macros": ["fakeram7_64x256", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/l2c_port/config.mk", "sdc": ["constraints/l2c_port.func.sdc"]},
+  "goal": {"figure": "requests_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
