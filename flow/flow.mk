@@ -1,0 +1,73 @@
+# Layout flow of the bank partition
+
+BANK_BUILD    ?= $(abspath $(BUILD))/bank
+BANK_FLOW_DIR := $(CURDIR)/flow
+BANK_RESULTS   = $(BANK_BUILD)/results/asap7/l2c_bank/base
+BANK_NETLIST  ?= $(BANK_BUILD)/synth/l2c_bank.v
+BANK_SOURCES   = $(CURDIR)/rtl/l2c_pkg.sv $(wildcard $(CURDIR)/rtl/common/*.sv) $(wildcard $(CURDIR)/rtl/bank/*.sv)
+
+# The flow's SDC, kept with the constraints; a stand-in until it exists
+BANK_FLOW_SDC ?= $(firstword $(wildcard $(CURDIR)/constraints/l2c_bank.flow.sdc) $(BANK_BUILD)/l2c_bank.flow.sdc)
+
+PLATFORM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+BANK_SYNTH_LIBS = $(foreach vt,L R SL, \
+  $(PLATFORM_LIBS)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM_LIBS)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(PLATFORM_LIBS)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(PLATFORM_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+BANK_MACRO_LIBS = $(foreach m,fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_LIBS)/$(m).lib)
+
+# Flops without a scan twin, and cells that the platform bars
+BANK_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
+
+# The stock flow, with the gate netlist as its synthesis result
+BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(BANK_FLOW_DIR)/l2c_bank/config.mk \
+  WORK_HOME=$(BANK_BUILD) FLOW_HOME=$(FLOW_HOME) \
+  BANK_FLOW_DIR=$(BANK_FLOW_DIR) BANK_NETLIST=$(BANK_NETLIST) \
+  BANK_SOURCES="$(BANK_SOURCES)" BANK_FLOW_SDC=$(BANK_FLOW_SDC) \
+  NUM_CORES=$(THREADS) \
+  -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc
+BANK_MAKE = $(BANK_ORFS) $(LAYOUT_FLOW_VARS)
+
+.PHONY: synth-bank floorplan-bank gpl-bank place-bank image-bank check-floorplan-bank eqcheck-bank clean-bank
+
+synth-bank: $(BANK_NETLIST)
+
+$(BANK_NETLIST): $(BANK_SOURCES) $(BANK_FLOW_SDC) tools/synth.tcl
+	@echo "== synthesis of l2c_bank"
+	mkdir -p $(BANK_BUILD)/synth $(BANK_RESULTS)
+	SYNTH_TOP=l2c_bank SYNTH_SOURCES="$(BANK_SOURCES)" SYNTH_SDC=$(BANK_FLOW_SDC) \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_NETLIST=$@ \
+	SYNTH_STAGES=$(BANK_BUILD)/synth/stages SYNTH_REPORTS=$(BANK_BUILD)/synth/reports \
+	SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(BANK_SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(BANK_MACRO_LIBS)" \
+	SYNTH_DONT_USE="$(BANK_SYNTH_DONT_USE)" \
+	$(SYNTH_RUN) > $(BANK_BUILD)/synth/synth.log 2>&1 || (tail -30 $(BANK_BUILD)/synth/synth.log; exit 1)
+	grep -E "FLOW-04|^cells|^area|^worst" $(BANK_BUILD)/synth/synth.log
+	cp -p $@ $(BANK_RESULTS)/1_2_yosys.v
+	cp -p $(BANK_FLOW_SDC) $(BANK_RESULTS)/1_2_yosys.sdc
+
+# Stages: floorplan with grid, global placement (CI), detailed placement.
+# Each stage ends with a timing report and a DEF of its own.
+floorplan-bank: synth-bank
+	$(BANK_MAKE) $(BANK_RESULTS)/2_floorplan.odb
+
+gpl-bank: synth-bank
+	$(BANK_MAKE) $(BANK_RESULTS)/3_3_place_gp.odb
+	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/bank_report.tcl \
+	  BANK_STAGE=3_3_place_gp RUN_LOG_NAME_STEM=3_3_bank_report
+
+place-bank: synth-bank
+	$(BANK_MAKE) $(BANK_RESULTS)/3_place.odb
+	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/bank_report.tcl \
+	  BANK_STAGE=3_place RUN_LOG_NAME_STEM=3_5_bank_report
+
+# Picture of the placed bank, drawn by OpenROAD from the DEF
+image-bank:
+	QT_QPA_PLATFORM=offscreen $(BANK_ORFS) run OPENROAD_EXE=openroad \
+	  RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/layout_image.tcl RUN_LOG_NAME_STEM=bank_image \
+	  IMAGE_DEF=$(BANK_RESULTS)/3_place.def IMAGE_PNG=$(BANK_BUILD)/l2c_bank_placed.png
+
+clean-bank:
+	rm -rf $(BANK_BUILD)

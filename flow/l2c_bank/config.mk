@@ -1,0 +1,63 @@
+# Bank partition settings
+
+export DESIGN_NAME     = l2c_bank
+export DESIGN_NICKNAME = l2c_bank
+export PLATFORM        = asap7
+
+# Synthesis
+export VERILOG_FILES       = $(BANK_SOURCES)
+export SYNTH_NETLIST_FILES = $(BANK_NETLIST)
+export SDC_FILE            = $(BANK_FLOW_SDC)
+export CORNER              = WC
+
+# Libraries, low threshold first so flops and clock buffers come from it
+export ASAP7_USE_VT = LVT RVT SLVT
+BANK_MACROS = fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(BANK_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(BANK_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Flops without a scan twin stay out of repair too
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASR*
+
+# Floorplan: a 50 x 350 um column, core on the die edge, 1296 rows of 0.27 um
+export DIE_AREA  = 0 0 49.950 349.920
+export CORE_AREA = 0 0 49.950 349.920
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# Macros: one column along the east edge, its foot above the crossbar
+# channel, with a gap between the tag, state and line-buffer groups
+export MACRO_PLACEMENT_TCL = $(BANK_FLOW_DIR)/scripts/bank_macros.tcl
+export BANK_MACRO_BASE_Y   = 12.96
+export BANK_MACRO_GROUP_GAP = 6.48
+export BANK_MACRO_EDGE_GAP = 1.0
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+# Power grid and taps
+export PDN_TCL    = $(BANK_FLOW_DIR)/scripts/bank_pdn.tcl
+export TAPCELL_TCL = $(BANK_FLOW_DIR)/scripts/bank_tapcell.tcl
+
+# Pins: vertical edges on M6, horizontal edges on M5
+export IO_PLACER_H        = M6
+export IO_PLACER_V        = M5
+export PRE_IO_PLACEMENT_TCL = $(BANK_FLOW_DIR)/scripts/bank_pins.tcl
+
+# Scan: swap after the floorplan, stitch after the first placement
+export POST_FLOORPLAN_TCL           = $(BANK_FLOW_DIR)/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW_DIR)/scripts/scan_stitch.tcl
+export SCAN_CHAINS = 8
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Repair and reports
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,26 @@
+# Bank power grid
+
+# Connect supplies
+add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
+
+# Rails and straps, with the partition's supply pins on M6
+define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M6}
+add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
+add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
+add_pdn_connect -grid {core} -layers {M1 M2}
+add_pdn_connect -grid {core} -layers {M2 M5}
+add_pdn_connect -grid {core} -layers {M5 M6}
+
+# Macro grid: denser M5 straps over each SRAM's M4 rails, tied up to the M6
+# straps. The 8.36 um register files would otherwise see one strap pair.
+define_pdn_grid -name {sram} -voltage_domains {CORE} -macro \
+  -cells {fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64} \
+  -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+add_pdn_stripe -grid {sram} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {0.6}
+add_pdn_connect -grid {sram} -layers {M4 M5}
+add_pdn_connect -grid {sram} -layers {M5 M6}
