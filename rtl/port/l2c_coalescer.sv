@@ -1,0 +1,220 @@
+// Cross-port coalescer
+
+module l2c_coalescer
+  import l2c_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 reset_n,
+  input  logic                                 scan_en,
+  input  logic                                 coalesce,
+
+  input  logic [PORTS-1:0]                     head_valid,
+  input  logic [PORTS-1:0][HEADER_W-1:0]       head_header,
+  input  logic [PORTS-1:0][DATA_W-1:0]         head_data,
+  input  logic [PORTS-1:0][BE_W-1:0]           head_be,
+  output logic [PORTS-1:0]                     head_taken,
+
+  output logic [PORTS-1:0][1:0]                slot_op,
+  output logic [PORTS-1:0][SOURCE_W-1:0]       slot_source,
+  output logic [PORTS-1:0][LINE_W-1:0]         slot_line,
+  output logic [PORTS-1:0][BEAT_W-1:0]         slot_beat,
+  output logic [PORTS-1:0][DATA_W-1:0]         slot_data,
+  output logic [PORTS-1:0][BANKS-1:0]          slot_bank,
+
+  output logic [PORTS-1:0]                     leader,
+  output logic [PORTS-1:0][PORTS-1:0]          member,
+  output logic [PORTS-1:0][BE_W-1:0]           winner_be,
+  input  logic [PORTS-1:0]                     pop
+);
+
+  // Decode the heads
+  logic [PORTS-1:0][1:0]       head_op;
+  logic [PORTS-1:0][LINE_W-1:0] head_line;
+  logic [PORTS-1:0][BANKS-1:0] head_bank;
+  logic [PORTS-1:0][BE_W-1:0]  head_write_be;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_decode
+    logic [3:0] opcode;
+    logic [1:0] bank;
+
+    assign opcode = head_header[port][47:44];
+    assign head_line[port] = head_header[port][35:3];
+    assign bank = head_header[port][4:3] ^ head_header[port][6:5];
+
+    always_comb begin
+      head_op[port] = MEMBER_READ;
+      if (opcode == OPCODE_WRITE) begin
+        head_op[port] = MEMBER_WRITE;
+      end else if (opcode == OPCODE_ATOMIC) begin
+        head_op[port] = MEMBER_ATOMIC;
+      end
+    end
+
+    assign head_bank[port] = BANKS'(1) << bank;
+
+    // Drop the byte enables of a read, which carries no data
+    assign head_write_be[port] = (head_op[port] == MEMBER_READ) ? '0 : head_be[port];
+  end
+
+  // Head registers (E2): a head stays until its group is chosen
+  logic [PORTS-1:0]            slot_valid;
+  logic [PORTS-1:0]            load;
+  logic [PORTS-1:0][BE_W-1:0]  slot_be;
+
+  assign load = head_valid & (~slot_valid | pop);
+  assign head_taken = load;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_valid <= '0;
+    end else begin
+      slot_valid <= load | (slot_valid & ~pop);
+    end
+  end
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_slot
+    logic                slot_clk;
+    logic [1:0]          op;
+    logic [SOURCE_W-1:0] source;
+    logic [LINE_W-1:0]   line;
+    logic [BEAT_W-1:0]   beat;
+    logic [DATA_W-1:0]   data;
+    logic [BE_W-1:0]     be;
+    logic [BANKS-1:0]    bank;
+
+    l2c_clock_gate u_slot_gate (
+      .clk(clk),
+      .enable(load[port]),
+      .scan_en(scan_en),
+      .gated_clk(slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      op <= head_op[port];
+      source <= head_header[port][43:36];
+      line <= head_line[port];
+      beat <= head_header[port][2:0];
+      data <= head_data[port];
+      be <= head_write_be[port];
+      bank <= head_bank[port];
+    end
+
+    assign slot_op[port] = op;
+    assign slot_source[port] = source;
+    assign slot_line[port] = line;
+    assign slot_beat[port] = beat;
+    assign slot_data[port] = data;
+    assign slot_be[port] = be;
+    assign slot_bank[port] = bank;
+  end
+
+  // Compare lines a cycle ahead of the heads that will be in place. Each
+  // pair keeps its old result or takes the compare against a head that loads.
+  logic [PORTS-1:0][PORTS-1:0] same_line;
+  logic [PORTS-1:0][PORTS-1:0] same_line_next;
+
+  always_comb begin
+    same_line_next = '0;
+    for (int low = 0; low < PORTS; low++) begin
+      for (int high = low + 1; high < PORTS; high++) begin
+        case ({load[low], load[high]})
+          2'b00: same_line_next[low][high] = same_line[low][high];
+          2'b01: same_line_next[low][high] = slot_line[low] == head_line[high];
+          2'b10: same_line_next[low][high] = head_line[low] == slot_line[high];
+          default: same_line_next[low][high] = head_line[low] == head_line[high];
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      same_line <= '0;
+    end else begin
+      same_line <= same_line_next;
+    end
+  end
+
+  // Classify the heads in place
+  logic [PORTS-1:0] is_write;
+  logic [PORTS-1:0] is_atomic;
+  logic [PORTS-1:0] is_read;
+  logic [PORTS-1:0] carries_data;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_class
+    assign is_write[port] = slot_op[port] == MEMBER_WRITE;
+    assign is_atomic[port] = slot_op[port] == MEMBER_ATOMIC;
+    assign is_read[port] = ~is_write[port] & ~is_atomic[port];
+    assign carries_data[port] = ~is_read[port];
+  end
+
+  // Lead a group unless a lower port's head is to the same line
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      leader[port] = slot_valid[port];
+      for (int low = 0; low < port; low++) begin
+        if (slot_valid[low] & same_line[low][port]) begin
+          leader[port] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // Join same-line heads in port order up to the first that cannot join.
+  // The atomic term is kept as one gate so that a metal change can mask it.
+  logic [PORTS-1:0][PORTS-1:0] atomic_join;
+
+  always_comb begin
+    member = '0;
+    atomic_join = '0;
+    for (int first = 0; first < PORTS; first++) begin
+      logic open_group;
+      logic group_data;
+      logic group_writes;
+      logic same;
+      logic read_join;
+      logic write_join;
+      logic joins;
+
+      member[first][first] = leader[first];
+      open_group = leader[first] & coalesce;
+      group_data = carries_data[first];
+      group_writes = is_write[first];
+      for (int port = first + 1; port < PORTS; port++) begin
+        same = slot_valid[port] & same_line[first][port];
+        read_join = is_read[port] & ~group_data;
+        write_join = is_write[port] & (~group_data | (group_writes & (slot_beat[port] == slot_beat[first])));
+        atomic_join[first][port] = is_atomic[port] & ~group_data;
+        joins = open_group & same & (read_join | write_join | atomic_join[first][port]);
+        member[first][port] = joins;
+        open_group = open_group & (~same | joins);
+        group_data = group_data | (joins & carries_data[port]);
+        group_writes = group_writes & (~joins | is_write[port]);
+      end
+    end
+  end
+
+  // Pick the byte that wins in a group: the highest member with it enabled
+  logic [PORTS-1:0][PORTS-1:0] same_group;
+
+  always_comb begin
+    same_group = '0;
+    for (int port = 0; port < PORTS; port++) begin
+      for (int other = 0; other < PORTS; other++) begin
+        for (int first = 0; first < PORTS; first++) begin
+          same_group[port][other] = same_group[port][other] | (member[first][port] & member[first][other]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int port = 0; port < PORTS; port++) begin
+      winner_be[port] = slot_be[port];
+      for (int other = port + 1; other < PORTS; other++) begin
+        winner_be[port] = winner_be[port] & ~({BE_W{same_group[port][other]}} & slot_be[other]);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,26 @@
+// Reset pipeline
+
+module l2c_port_reset (
+  input  logic clk,
+  input  logic rst_n,
+  output logic reset_n,
+  output logic port_reset_n
+);
+
+  logic stage1_n;
+  logic stage2_n;
+
+  // Register the reset twice before it fans out to the banks and the top
+  always_ff @(posedge clk) begin
+    stage1_n <= rst_n;
+    stage2_n <= stage1_n;
+  end
+
+  assign reset_n = stage2_n;
+
+  // Quiet the port registers from the edge that first sees rst_n low, because
+  // the senders, the arrays and the next level are reset on that same edge.
+  // It rises together with reset_n, so every flop leaves reset in one cycle.
+  assign port_reset_n = rst_n & stage1_n & stage2_n;
+
+endmodule
