@@ -1,0 +1,187 @@
+Karaganda-L2C integration notes
+===============================
+
+You place ``l2c_port`` as one hard block in the strip between the two halves
+of an L2 slice's data array. It is about 114 um wide and 820 um tall, runs on
+the fabric clock alone, and has one synchronous reset. The network and
+AHB-Lite ports are on the south edge, the next level on the north edge, and
+each bank's data-array port on the long edge that faces its array. The
+behaviour at every port and register is specified in the Karaganda-L2C
+interface. This page says what you receive and what the slice must provide.
+
+Views delivered
+---------------
+
+Two revisions are delivered, the base and a metal-only respin. Both are
+signed off at every level.
+
+===============  ====================================  =======================
+view             content                               levels
+===============  ====================================  =======================
+GDS              full layout with the SRAM macros      top
+                 merged
+LEF              abstract with pins, obstructions and  top, partition
+                 power pins
+Liberty          timing model at SS (0.63 V, 100 C)    top, partition
+                 and FF, functional and scan shift
+netlist          gate-level Verilog                    top, partition
+SPEF             extracted parasitics at SS and FF     top, partition
+SDC              constraints for ``func`` and          top, partition
+                 ``shift``
+===============  ====================================  =======================
+
+The respin changes M2 and above only. Its device, contact and M1 layers are
+identical to the base, which an XOR of those layers shows, and its pins and
+outline do not move, so the LEF stays the same. Its Liberty, netlist and SPEF
+are delivered again. Software can tell the revisions apart by writing 1 to
+CTRL bit 1 and reading it back, because the base reads 0 there.
+
+Timing through the SRAMs rests on the kit's typical-only macro Liberty with a
+10% derate, so those arcs in the views are estimates.
+
+Placing the block
+-----------------
+
+===========  =========================================================
+edge         what faces it
+===========  =========================================================
+south        network request and acknowledgement ports 0 to 3 in port
+             order from west to east, clock, reset, scan and AHB-Lite in
+             the middle
+north        next-level ports of banks 0 to 3 in bank order
+west         data-array ports of bank0 (south half) and bank1 (north half)
+east         data-array ports of bank2 (south half) and bank3 (north half)
+===========  =========================================================
+
+Place the block upright, so that the west edge faces the data-array half that
+holds banks 0 and 1. Put each bank's array pins straight across from the
+block's pins for that bank, because the block drives them through buffers
+only.
+
+The block uses every layer inside its outline. Signals run on M2 to M7 and
+M8 and M9 carry power, so no slice route may cross it. Top-level pins are on
+M5 and M7 along the south and north edges and on M4 and M6 along the long
+edges.
+
+Power enters through micro-bumps on M9. Each rail's bumps are on a 40 um
+pitch, staggered with the other rail. The block's static IR budget of 2% of
+the supply is measured from its bumps, so the drop in the package and bump
+array is the slice's.
+
+Connecting the ports
+--------------------
+
+Every input is captured by a register inside the block and every output
+leaves from one. The block was timed with a BUFx4 driving each input and
+10 fF on each output. Input delay is the part of the cycle that your side
+uses before the pin, and output delay the part that your side needs after it.
+
+=======================  ===================  ==========  ======================
+interface                ports                in / out    handshake
+                                              delay (ps)
+=======================  ===================  ==========  ======================
+network request          ``netN_req_*``       500 / 500   valid and ready, 64
+                                                          credits per port
+network acknowledgement  ``netN_ack_*``       500 / 500   valid only, no ready
+AHB-Lite                 ``ahb_*``            550 / 550   AHB-Lite slave, 32
+                                                          bits
+data array               ``arrayB_*``         400 / 400   command valid with 8
+                                                          credits, evict done
+next level               ``nextB_*``          450 / 450   miss valid/ready, fill
+                                                          valid/ready
+clock, reset, scan       ``clk``, ``rst_n``,  500 / 500   none
+                         ``scan_*``
+=======================  ===================  ==========  ======================
+
+N is the network port (0 to 3) and B the bank (0 to 3).
+
+The data-array ports of each bank leave from the partition's own port
+register about 2 um inside the block edge. A read hit reaches the data-array
+port ten cycles after the request was accepted, and hit or miss is known
+eight cycles after acceptance.
+
+Clock
+-----
+
+``clk`` enters at the middle of the south edge. The block's clock latency from
+the port to its registers is in its Liberty view. Balance the slice's clock
+tree to the block's port with that latency, so that the budgets above hold
+at the neighbours' registers. In scan shift ``clk`` runs at 100 MHz with
+``scan_en`` held at 1.
+
+Reset sequence
+--------------
+
+Assert ``rst_n`` low for at least one cycle, on the same clock edge at the
+block, the network senders, the data arrays and the next level. A sender or
+array that is reset later could see a credit, transfer or fill from before
+the reset, which the block no longer knows about.
+
+1. While ``rst_n`` is low the block accepts no transfer. ``netN_req_ready``
+   and ``nextB_fill_ready`` are low, and ``ahb_hreadyout`` is high.
+2. After ``rst_n`` rises the reset passes three register stages to the
+   banks, and each bank then walks its 64 sets, one a cycle.
+3. When every bank has ended its walk, STATUS.READY reads 1,
+   ``netN_req_ready`` and ``nextB_fill_ready`` rise, and each network port
+   receives its 64 credits as one pulse a cycle.
+4. A sender may send in the cycle after its first credit pulse.
+
+The whole sequence takes about 70 cycles. Wait for the first credit pulse,
+or poll STATUS.READY, rather than counting cycles. An AHB-Lite access during
+the walk completes after it, with wait states.
+
+A reset in the middle of traffic loses every request in the block and its
+acknowledgement, and returns CTRL and the counters to their reset values.
+
+Credits
+-------
+
+============================  =====  ==========================================
+credit                        count  held after reset by
+============================  =====  ==========================================
+network request, per port     64     the block, which grants them to the
+                                     sender after the walk
+data-array command, per bank  8      the block, which spends one on each
+                                     command
+============================  =====  ==========================================
+
+A network sender starts with no credit, may raise ``valid`` only while it
+holds one, and spends one on each transfer. The data array returns one
+``arrayB_cmd_credit`` pulse for each command that it has taken out of its
+command buffer. The block keeps three cycles of that loop itself (its command
+register, its port register and the credit input register), so an array that
+returns each credit within five cycles of the command keeps one command a
+cycle flowing.
+
+What the neighbours must do
+---------------------------
+
+Network senders
+  Keep to the credits and never reuse a source value on a port while an
+  earlier request with that source on that port is unacknowledged. Take an
+  acknowledgement in every cycle, because the acknowledgement port has no
+  ready.
+
+Data array
+  Hold a command buffer of at least eight commands, perform commands in the
+  order received, and return a credit for each. For an access, return the
+  read beats to the ports named in ``dest_valid`` with their sources and
+  beats, then perform the write. Write back the sectors of an evict to the
+  next level and answer each evict with one ``evict_done`` pulse, in evict
+  order, once the next level has accepted it.
+
+Next level
+  Answer every miss with the requested sector's two beats, tagged with the
+  miss's entry. Beats of different misses may interleave in any order. Hold
+  a fill beat until ``fill_ready``, and send no fill for a miss from before a
+  reset. Accept the write-backs that the data arrays send.
+
+AHB-Lite master
+  Use 32-bit transfers to write the registers. The block never answers with
+  an error.
+
+Scan
+  Connect the eight chains at ``scan_in`` and ``scan_out`` on the south edge.
+  The block ends each partition segment with a lockup latch, but not its own
+  ``scan_out``, so add one where the next block on the chain has a different
+  clock latency.

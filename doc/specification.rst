@@ -1,0 +1,817 @@
+Karaganda-L2C specification
+===========================
+
+Karaganda-L2C is the memory-side coalescing port of one GPU L2 slice, built
+in ASAP7 for a 1.0 GHz fabric clock at the SS corner (0.63 V, 100 C). It
+takes up to four 16-byte requests per cycle from the network, merges
+same-cycle requests to one 128-byte line, and looks each line up in one of
+four banks. A miss is tracked in the bank's miss-status table, partial writes
+are folded into a line buffer, and the bank drives its own data array and the
+next level. Every request is acknowledged on the port that accepted it.
+
+The block is a tall strip between the two halves of the slice's data array.
+It is built as one top level that holds four copies of one hardened bank
+partition. What you see at the ports and registers is specified in the
+Karaganda-L2C interface, which is the contract for verification. This
+document says how the design meets it, and derives the sizes and margins of
+the implementation.
+
+Miss handling follows the XiangShan tutorial (MICRO 2023), section "L2 Cache
+Upgrade", features 2 ("Eliminate transactions serialization in the same set")
+and 3 ("Evict on Refill"). Only requests to the same line wait for each other,
+and a new miss takes a way that no active miss holds.
+
+Levels and names
+----------------
+
+=========  ==========  =====================  ===========  ==================
+level      module      instances              sign-off     estimate
+=========  ==========  =====================  ===========  ==================
+top        l2c_port    1                      l2c_port     13,000 cells of
+                                                           its own, 12 macros
+partition  l2c_bank    u_bank0 to u_bank3     l2c_bank     22,000 cells,
+                                                           8 macros
+=========  ==========  =====================  ===========  ==================
+
+The sizes of the design are parameters of the RTL package ``l2c_pkg``. They
+are set there and never overridden at an instance, so the four banks stay
+copies of one layout.
+
+=================  ============  =============================================
+parameter          value         meaning
+=================  ============  =============================================
+MISS_ENTRIES       16 (planned)  miss-status entries in a bank (see
+                                 `Miss-status table size`_)
+WAITERS            4             waiting reads held by one entry
+WAIT_SLOTS         8             wait-buffer slots in a bank
+INPUT_QUEUE_DEPTH  8             bank input queue entries, one crossbar credit
+                                 each
+ARRAY_CREDITS      8             data-array command credits per bank
+ACK_CREDITS        4             acknowledgement credits per bank and port
+NET_CREDITS        64            credits per network port, one per FIFO entry
+=================  ============  =============================================
+
+Clocks, reset and modes
+-----------------------
+
+The block has one clock and one reset. The AHB-Lite registers run on the
+fabric clock, so nothing in the block is asynchronous and no synchronizer is
+needed.
+
+==============  ==================  =========================================
+item            name                value
+==============  ==================  =========================================
+clock port      ``clk``             fabric clock, also AHB-Lite HCLK
+functional      ``func``            ``clk`` at 1.0 ns, ``scan_en`` held at 0
+scan shift      ``shift``           ``clk`` at 10 ns, ``scan_en`` held at 1
+reset           ``rst_n``           active low, synchronous to ``clk``, the
+                                    only reset
+scan enable     ``scan_en``         same name at both levels
+scan chains     ``scan_in[7:0]``,   eight chains at each level
+                ``scan_out[7:0]``
+==============  ==================  =========================================
+
+The SDC clock is named ``clk`` in both modes. Scan capture runs in the
+functional mode.
+
+Reset
+~~~~~
+
+``rst_n`` is captured by a register at the south edge and passes through
+three stages in all. They are the port register, a stage in the middle
+channel beside the clock branch point, and the first register inside each
+partition. The top's own logic takes its reset from the same pipeline, so
+every flop leaves reset in a known cycle. Because the block has a single clock domain, a reset
+always resets the whole block. The slice applies ``rst_n`` on the same edge to
+the network senders, the data arrays and the next level, so no transfer,
+credit or fill from before a reset is seen after it.
+
+The SRAMs come up with any contents. After the last reset stage each bank
+walks its 64 sets, one a cycle, writing every tag invalid, clearing the sector
+state and loading the ages in a legal order. Until every bank has raised
+``init_done`` no port accepts a transfer. Network ``ready`` and the next-level
+``fill_ready`` stay low, and no network credit is granted. The data-array
+credits are held from reset on, but no command is issued before the walk
+ends. AHB-Lite keeps HREADYOUT high during reset, as the protocol requires,
+and inserts wait states into a data phase until the walk has ended. The
+interface document gives the outcome at the ports (the Karaganda-L2C
+interface, section Reset and the set walk).
+
+Request path
+------------
+
+Each network port has a 64-entry ingress FIFO in three 64x64 register files
+(header with byte enables, data low, data high) and a two-entry flop output
+stage. An empty FIFO passes a request straight to the output stage. The
+coalescer compares the line addresses of the four heads and forms groups
+under the rules of the Karaganda-L2C interface, section Groups in the
+coalescer. The crossbar gives each bank at most one group a cycle, round
+robin among the leading ports, and only against a credit from the bank's input
+queue. A group goes to the bank that address bits [8:7] XOR [10:9] select
+(the Karaganda-L2C interface, section Addresses and opcodes).
+Acknowledgements return through one queue per port, which drains one
+acknowledgement a cycle.
+
+Pipeline
+~~~~~~~~
+
+The table lists the register edges that a read hit passes. E0 is the edge at
+which the port accepts the request.
+
+=====  ===============================================  =======================
+edge   stage                                            place
+=====  ===============================================  =======================
+E0     port register captures the request               top, south edge
+E1     FIFO output stage (bypass when empty)            top, south region
+E2     coalescer compare and grouping                   top, south region
+E3     crossbar arbitration, first lane register        top, south region
+E4     second lane register                             top, middle channel
+                                                        (far banks) or south
+                                                        region (near banks)
+E5     bank input queue                                 partition
+E6     T1: tag, sector-state and replacement read       partition
+E7     T2: 16-way tag compare, state forwarding         partition
+E8     T3: miss-status compare and merge, hit or miss   partition
+E9     T4: commands to data array, line buffer, state,  partition
+       next level and acks
+E10    data-array port register                         partition, beside its
+                                                        data-array pins
+=====  ===============================================  =======================
+
+The near banks get the second lane register in the south region as well, so
+that every bank sees the same latency and the same credit round trip.
+
+Every valid/ready path that a top register stage cuts (next-level miss and
+fill) uses a two-entry register slice, so that ``ready`` stays a register
+output on both sides and no transfer is lost when the far side stops. The
+network request path needs no slice, because the FIFO always has room for a
+sender that keeps to its credits.
+
+Lookup latency
+~~~~~~~~~~~~~~
+
+The requirements limit the time from the slice port to the tag hit or miss to
+ten cycles without contention. Hit or miss is decided at E8, eight cycles
+after acceptance, which leaves two cycles. Either can be spent on a repeater
+stage on the far banks' lanes or on a second coalescer stage, without another
+change. A read hit drives its data-array command at the port at E10, which is
+the latency that the interface states. The testbench asserts the lookup
+latency of an idle slice against the limit.
+
+Input queue and crossbar credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank returns an input-queue credit when a group leaves the queue for T1.
+A credit spent in cycle c comes back as follows:
+
+=====  ===================================================================
+cycle  event
+=====  ===================================================================
+c      crossbar grants the group and spends the credit, first lane register
+c+1    second lane register
+c+2    input queue write
+c+3    group leaves the queue for T1 (earliest), bank registers
+       ``xbar_credit``
+c+4    top registers the credit (middle channel or south region)
+c+5    crossbar credit counter is incremented
+c+6    the credit can be spent again
+=====  ===================================================================
+
+The round trip is six cycles, so a bank that is never stalled needs six
+credits to take a group every cycle. The queue holds eight, which also covers
+one added repeater stage in each direction. The extra two entries absorb the
+cycle that each allocation holds T1 (see `Miss handling`_).
+
+Acknowledgement credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A bank spends one of its four credits for port p on each acknowledgement, and
+the top returns the credit when the acknowledgement leaves the port's queue.
+An acknowledgement that finds its queue empty goes straight to the port
+register. For a far bank the round trip is as follows:
+
+=====  ===================================================================
+cycle  event
+=====  ===================================================================
+c      T4 spends the credit and registers the acknowledgement
+c+1    middle channel register
+c+2    port register (queue empty), top registers ``ack_credit[p]``
+c+3    middle channel register
+c+4    bank credit counter is incremented
+c+5    the credit can be spent again
+=====  ===================================================================
+
+The round trip is five cycles for the far banks and three for the near banks,
+which have no middle channel stage. One port that sends every request to one
+far bank is therefore held to four acknowledgements in five cycles. Traffic
+that spreads over the banks, as the sustained workload does, needs one
+acknowledgement in four cycles from each bank for each port, so it is not
+limited.
+
+Miss handling
+-------------
+
+A bank processes one group a cycle through T1 to T4. The outcome of every
+case is specified in the Karaganda-L2C interface, section Requests meeting in
+a bank. This section gives the structures and the rules that produce it.
+
+Miss-status entry
+~~~~~~~~~~~~~~~~~
+
+============  ====  ===========================================================
+field         bits  content
+============  ====  ===========================================================
+active        1     the entry is in use
+line          33    line address, bits [39:7]
+way           4     way that the entry holds in its set
+requested     4     sectors asked of the next level
+filled        8     beats written to the data array
+merged        8     beats with bytes folded into the line buffer
+victim_tag    25    tag of the old line while its write-back is pending
+victim_busy   1     evict sent and ``evict_done`` not yet seen
+waiters       4x14  valid, port (2), source (8) and beat (3) of a waiting read
+============  ====  ===========================================================
+
+The victim is kept as a tag alone, because it shares the entry's set and the
+tag and set name a line within a bank. The fill has started when any
+``filled`` bit is set, which the respin uses (see `Respin hooks`_).
+
+Rules
+~~~~~
+
+1. A request to a line with an active entry merges into it. A write to an
+   unfilled beat folds its bytes into the entry's line buffer row and sets
+   the beat's ``merged`` bit. A read of an unfilled beat joins the waiters. A
+   request to a sector that the entry has not requested adds the sector, and
+   the bank sends one more next-level miss. A request to a filled beat is
+   performed on the data array, behind the fill write.
+2. A write to an unfilled beat that has older waiting reads of that beat does
+   not fold. It waits, with every later request to its line, until those
+   reads are served, because they must return the data from before it.
+3. A request that its entry cannot take (all four waiters in use), a miss with
+   no free entry, a request to a line whose write-back is still pending, and
+   an atomic to a line with an active entry go to the wait buffer. An atomic
+   that misses allocates an entry as a read would, without a waiter, and then
+   waits there too, because an atomic is performed only as a hit. Every later
+   request to a line that has a request in the wait buffer also waits there.
+   Requests to other lines go on.
+4. A new line miss takes a free entry and a way that no active entry holds in
+   its set, chosen by the replacement ages among the remaining ways. A tag
+   hit on a way that no entry holds, with the wanted sector invalid, is a
+   sector miss. It takes an entry on that same way, keeps the tag and the
+   other sectors, sends no evict and asks only for the missing sectors.
+5. A tag hit on a way that an active entry holds for another line is a miss,
+   because that line is being replaced.
+6. At a line allocation the bank writes the new tag, clears the way's sector
+   state and sends an evict for the old line's dirty sectors ahead of any fill
+   of the way. The entry keeps the victim's tag until ``evict_done``, so that
+   a new miss to the victim cannot overtake its write-back. The single-port
+   tag macros cannot read and write in one cycle, so each allocation holds T1
+   for one cycle.
+7. A fill beat enters the pipeline at T3 as a slot of its own, so it is
+   ordered against merges into its beat. At T4 it is merged with the line
+   buffer row under its byte enables, reading around a line-buffer write still
+   in flight, and written to the data array. The beat's waiters are served
+   after that write, oldest first.
+8. An entry retires when every requested beat is written, every waiter is
+   served and no write-back is pending.
+
+A free entry always finds a free way. A new miss needs a free entry, so at
+most MISS_ENTRIES - 1 entries are active in the whole bank, and each holds one
+way. With at most 16 entries against 16 ways, at most 15 ways of any set are
+held, so at least one is free. This holds
+over the whole accepted range of MISS_ENTRIES.
+
+Compare and merge in one cycle
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T3 closes in one cycle. It compares the line against every entry's line and
+every pending victim, the set and way against every entry, and the line
+against the wait buffer. It then selects the hit, allocates and updates the
+table. The next request to the same line, one cycle behind, sees the result
+without a stall. Splitting this loop over two cycles would break the merge
+order, so its timing is protected by a budget (see `Timing budgets`_).
+
+The tag macros have no write mask, so a tag write rewrites all eight ways of
+its row. Every state row written at T4 (tags, sector state, ages) is built
+from the newest copy of that row and forwarded to the requests of the same
+set in T1, T2 and T3. Byte enables in the line buffer count only where the
+entry's ``merged`` bit for the beat is set, and that bit is cleared at
+allocation, so a reused entry never sees an earlier line's enables. The first
+merge into a beat writes its whole byte-enable row.
+
+Wait buffer
+~~~~~~~~~~~
+
+A slot holds the members of one group that wait, because they share one line.
+Up to three groups are in T1 to T3 at any time, and each of them can need a
+slot when it reaches T3. The input queue therefore releases a group to T1
+only while at least four slots are free, one for the group itself and three
+for those ahead of it. A group that leaves the wait buffer takes T1 ahead of
+the input queue and keeps its slot until it passes T3, so that it is never
+counted twice. Eight
+slots leave four that can fill before traffic to other lines is stopped.
+
+Miss-status table size
+~~~~~~~~~~~~~~~~~~~~~~
+
+MISS_ENTRIES is planned at 16 and accepted from 12 to 16. An entry holds
+about 140 flops, and its compares and update logic add about 100 gates, about
+70 um2 in all (estimate). The table is therefore about a quarter of the
+partition's cell area. Each entry removed saves about 2.6 um of partition
+height at 54% utilization (70 / (0.54 x 50)), or about 5.2 um of die height.
+The line-buffer macros keep their 128 rows, so they do not shrink.
+
+The value is set once, from the partition's first full synthesis, with 24%
+added for hold buffers and repair (the upper end of the estimate in the
+Karaganda-L2C design review). Keep 16 while that area fits the planned
+50 x 350 um partition at 54%, which is 4,793 um2 after repair or 3,865 um2 as
+synthesized. Above that, take the largest value that fits, down to 12. If 12
+entries do not fit either, the partition grows taller, up to 396 um, where the
+die reaches the 1:8 aspect ((8 x 114 - 120) / 2).
+
+=====================================  ======================================
+item                                   value
+=====================================  ======================================
+planned                                16
+accepted range                         12 to 16
+``l2c_bank`` first synthesis           **cells and um2 set from the first
+                                       synthesis count**
+final MISS_ENTRIES                     **set from the first synthesis count**
+=====================================  ======================================
+
+Memories
+--------
+
+Every macro sits behind an RTL wrapper that also holds its chip and write
+enables off while ``scan_en`` is high. The kit ships no usable simulation
+model for these macros, so the project has its own. Their Liberty is
+typical only, so timing through them carries a 10% derate and figures that
+rest on it are estimates.
+
+==================  ==================  =====  =========  ======================
+memory              macro               count  level      organization
+==================  ==================  =====  =========  ======================
+ingress FIFO        fakeregfile_64x64   12     top        3 per port (header
+                                                          and byte enables,
+                                                          data low, data high)
+tags                fakeram7_64x256     2      partition  64 sets, 16 ways of
+                                                          32 bits (25-bit tag,
+                                                          valid, 6 unused)
+sector state        fakeregfile_64x64   2      partition  valid and dirty, 64
+                                                          sets, 16 ways by 4
+                                                          sectors
+replacement         fakeregfile_64x64   1      partition  64 sets, a 4-bit age
+                                                          per way
+line data           fakeregfile_128x64  2      partition  entry and beat,
+                                                          128 bits over the
+                                                          pair
+line byte enables   fakeregfile_128x64  1      partition  entry and beat,
+                                                          16 bits used
+==================  ==================  =====  =========  ======================
+
+That is 12 + 4 x 8 = 44 macros. The sizes below are from the kit's LEF
+views. Every signal pin lies on M4 along the macro's left edge, and the
+macros obstruct M1 to M4, so M5 and M6 can cross them.
+
+==================  ===============  =====  ==========  ========  ==========
+macro               size (um)        ports  area (um2)  per bank  IR power
+                                                                  (mW each)
+==================  ===============  =====  ==========  ========  ==========
+fakeram7_64x256     33.25 x 46.8     1RW    1,556.1     2         4
+fakeregfile_64x64   8.36 x 28.0      1R1W   234.1       3         2
+fakeregfile_128x64  8.36 x 33.6      1R1W   280.9       3         3
+==================  ===============  =====  ==========  ========  ==========
+
+Macro area in one partition is 2 x 1,556.1 + 3 x 234.1 + 3 x 280.9 = 4,657
+um2. The top's twelve register files take 12 x 234.1 = 2,809 um2.
+
+The Liberty views give a clock-to-output of 218 ps and a setup and hold of
+50 ps on every input. The 50 ps hold is why about 1,400 macro inputs in a bank
+need hold buffers.
+
+Floorplan
+---------
+
+The die is 114 um wide and 820 um tall, an aspect of 1:7.2 within the
+required 1:6 to 1:8. The partitions set both figures:
+
+- A partition is 50 um wide, which is the 33.25 um tag macro, a 2 um halo and
+  14.75 um of rows for the tag compare.
+- Its core at 54% utilization is (4,657 + 4,793) / 0.54 = 17,500 um2, where
+  4,793 um2 is the cell budget. At 50 um wide that is 350 um tall.
+- The width is 2 + 50 + 10 + 50 + 2 = 114 um (outer strip, partition, spine,
+  partition, outer strip).
+- The height is 90 + 350 + 10 + 350 + 20 = 820 um (south region, near
+  partitions, middle channel, far partitions, north region).
+
+Utilization is standard-cell area (fill and decap excluded) plus macro area,
+over the core area. The final outline follows from the measured cell area. A
+partition's height is (4,657 + cell area) / (0.54 x 50) and the die grows by
+twice the change.
+
+Regions
+~~~~~~~
+
+===============  ========================  =========  =========================
+region           place (um)                size (um)  contents
+===============  ========================  =========  =========================
+south region     full width, y 0 to 90     114 x 90   port registers, FIFO
+                                                      macros, coalescer,
+                                                      crossbar, ack queues,
+                                                      AHB-Lite registers
+bank0, bank2     west and east columns,    50 x 350   near partitions
+                 y 90 to 440
+middle channel   full width, y 440 to 450  114 x 10   lane and ack registers of
+                                                      bank1 and bank3,
+                                                      next-level registers of
+                                                      bank0 and bank2, clock
+                                                      branch point
+bank1, bank3     west and east columns,    50 x 350   far partitions
+                 y 450 to 800
+spine            x 52 to 62, y 90 to 800   10 wide    clock trunk, reset and
+                                                      scan distribution, spare
+                                                      cells
+north region     full width, y 800 to 820  114 x 20   next-level port registers
+outer strips     x 0 to 2 and 112 to 114   2 wide     data-array port buffers
+                                                      and one spare group per
+                                                      bank
+===============  ========================  =========  =========================
+
+::
+
+    y 820 +----------------------------------------+
+          |              north region              |
+          |       next-level port registers        |
+    y 800 +--+-------------+------+-------------+--+
+          |  |             |      |             |  |
+          |o |    bank1    |  s   |    bank3    | o|
+          |u |     (MY)    |  p   |     (R0)    | u|
+          |t |             |  i   |             | t|
+          |  |             |      |             |  |
+    y 450 +--+-------------+      +-------------+--+
+          |    middle channel, clock branch point  |
+    y 440 +--+-------------+      +-------------+--+
+          |  |             |      |             |  |
+          |o |    bank0    |  n   |    bank2    | o|
+          |u |     (MY)    |  e   |     (R0)    | u|
+          |t |             |      |             | t|
+          |  |             |      |             |  |
+    y  90 +--+-------------+------+-------------+--+
+          |     south region: port registers,      |
+          |   FIFO macros, coalescer, crossbar,    |
+          |     ack queues, AHB-Lite registers     |
+    y   0 +----------------------------------------+
+             net0   net1   clk, ahb   net2   net3
+
+          0  2            52     62            112 114   (x, um)
+
+Each port's three FIFO macros stand in the quarter of the south region's
+width (28.5 um) above that port's pins. Two of them stand side by side in a
+lower row and one in an upper row, which leaves about 11.8 um between the pair
+for pins and cells. The coalescer and crossbar fill the rows between and
+above the macros, and each bank's lane registers stand under its column.
+
+Partition
+~~~~~~~~~
+
+One partition layout is placed upright (R0) in the east column and mirrored
+about the vertical axis (MY) in the west column, so that its data-array edge
+always faces the die edge. Inside it the eight macros stand in one column
+along the data-array edge, pins facing inward. In the upright copy this is
+the macros' own R0 orientation, because their pins lie on the left edge.
+
+===================================  ====================  ===================
+macros, south to north               height (um)           logic beside them
+===================================  ====================  ===================
+tags 0 and 1                         2 x 46.8 = 93.6       tag compare, T2
+                                                           registers (rows
+                                                           14.75 um wide)
+sector valid, sector dirty, ages     3 x 28.0 = 84.0       miss-status table,
+                                                           wait buffer, T3
+                                                           (rows 39.6 um wide)
+line-buffer data 0, 1 and enables    3 x 33.6 = 100.8      sector merge, fill,
+                                                           T4 command register
+===================================  ====================  ===================
+
+The column is 278.4 um of the 350, which leaves about 70 um for halos and for
+full-width rows at the north end. The order follows a request from the
+crossbar pins on the south edge to the fill pins on the north edge.
+
+The data-array pins lie on the outer edge beside the narrow state and
+line-buffer macros, on M6, and reach the T4 command register across the
+8.36 um macros on M5 and M6. Beside the 33.25 um tag macros the detour would
+be four times longer.
+
+=====================  ========================  ========  ====================
+edge                   pins                      count     layer
+=====================  ========================  ========  ====================
+south                  crossbar, ack,            276       M5, M3
+                       ``init_done``
+north                  next level                178       M5, M3
+outer (data array)     data array                240       M6
+inner (spine)          clock, reset, scan        19        M6, M4
+=====================  ========================  ========  ====================
+
+Layers and channels
+~~~~~~~~~~~~~~~~~~~
+
+Partitions route signals on M2 to M6 and take their power pins on M6. The top
+routes signals on M2 to M7. M8 and M9 carry only power. Over a partition the
+top has M7 alone, so a top wire there can neither turn nor reach a cell.
+
+The channels between partitions (the spine and the middle channel) are 10 um
+wide, the most that the requirements allow. The technology LEF gives pitches
+of 0.036 um on M3, 0.048 um on M5 and 0.064 um on M7, so a 10 um column has
+277 + 208 + 156 = 641 vertical tracks. The crossbar and acknowledgement pins
+of one partition count 235 + 40 + 1 = 276 wires (from the interface's port
+tables), so the two far banks, whose lanes must pass the near banks, need
+552. That would take 86% of every vertical
+track in the spine, before its clock trunk, power straps and cell access, so
+the crossbar does not run there.
+
+The crossbar runs on M7 over the near banks instead. A 50 um partition has
+781 M7 tracks. The 276 wires of a far bank take 35% of them, and the 178
+next-level wires of a near bank, which run north over the far bank, take 23%.
+The rest is left for the top's power via stacks. The near banks take their
+lanes straight from the south region through their south edges. The far
+banks' lanes and acks are registered in the middle channel under their south
+edges. The far banks reach the north region directly, while the near banks'
+next-level buses are registered in the middle channel and run north on M7.
+
+A wire over a partition has no repeater, so its one-cycle reach is estimated
+from the kit's RC figures for M7 (12.5 ohm/um, 0.147 fF/um). A 360 um run
+has 4.5 kohm and 53 fF, which gives about 91 ps of wire delay (0.38 RC) and
+about 215 ps of transition (0.9 RC) at the far end. That is well inside a
+cycle and below the 320 ps transition limit of the SS library, provided that
+a strong buffer drives each wire at the via stack (estimate, to be confirmed
+by the trial placement and global route).
+
+Pins
+~~~~
+
+Pins are placed by script from the data flow. The south edge carries the
+network ports in port order from west to east, with clock, reset, scan and
+AHB-Lite in the middle. That is 816 + 82 + 19 = 917 pins over 114 um, the
+densest edge, so they use M5 and M7 (4,156 tracks, 22% used). The north edge
+carries the next-level ports in bank order (712 pins). Each long edge carries
+its two banks' data-array ports beside the banks' array pins (480 pins over
+the edge).
+
+Taps
+~~~~
+
+The stock tap insertion leaves out rows under 14 um wide beside a macro. At
+the top the partitions are macros, so the floorplan script places the taps of
+the spine (10 um) and the outer strips (2 um) itself. The 14.75 um rows beside
+the tag macros keep their taps, with little margin.
+
+Clocking
+--------
+
+Partition tree
+~~~~~~~~~~~~~~
+
+Each partition builds its own tree from its clock pin, which sits at the
+middle of the inner edge. SRAM clock pins are sinks of the register tree and
+are balanced with the flops, because the macros' Liberty has no internal
+clock latency. Clock gates are an RTL wrapper around the kit's ICG cell, with
+its test enable on ``scan_en``. The partition's clock-pin latency (pin to
+register) comes from its timing views and is the figure that the top
+balances to.
+
+Top tree
+~~~~~~~~
+
+The clock port sits at the middle of the south edge. A trunk runs up the
+spine to a branch point in the middle channel at y 445. From there two
+branches of equal length (180 um) reach the clock pins of the near partitions
+at y 265 and of the far partitions at y 625. All four partitions therefore
+get the same latency from the port without padding.
+
+The top's own registers (south region, middle channel, north region and the
+outer-strip groups) are leaves of the same tree. Their latency is set to the
+partition pin latency plus the partition's clock-pin latency, so that a
+register-to-register path across a boundary sees no skew beyond the budget.
+The south region branches off the trunk early and is delayed to match, and the
+north region is fed from the far branch.
+
+======================  ============================================
+item                    rule
+======================  ============================================
+trunk                   clock port, up the spine to y 445, upper
+                        layers with double spacing
+branches                y 445 to y 265 and y 445 to y 625, equal
+partition pins          middle of each inner edge
+top leaves              balanced to partition pin latency plus the
+                        partition's clock-pin latency
+SRAM clock pins         on the register tree at each level
+clock gates             ICG wrapper, test enable on ``scan_en``
+======================  ============================================
+
+Power grid and IR drop
+----------------------
+
+Both levels have M1 and M2 follow-pin rails with M5 and M6 straps, and a
+macro grid over every SRAM's M4 power pins. The top adds M8 and M9 straps over
+the whole die, with via stacks through M7 onto the partitions' M6 straps.
+Power enters from micro-bumps on M9. Each rail's bumps are on a 40 um pitch,
+staggered with the other rail, which over 114 x 820 um gives three columns
+and about twenty rows, about 60 feed points per rail. The IR analysis feeds
+each rail only at its bumps, over each bump's 16 um pad footprint on the M9
+straps.
+
+SRAM power for IR is 4 mW per 64x256, 3 mW per 128x64 and 2 mW per 64x64.
+
+==========  ==============================  ========  ==========
+level       macros                          mW        mA at 0.7 V
+==========  ==============================  ========  ==========
+partition   2 x 4 + 3 x 2 + 3 x 3           23        33
+top         12 x 2                          24        34
+block       4 x 23 + 24                     116       166
+==========  ==============================  ========  ==========
+
+That is 1.24 W/mm2 over the die before logic power, with local peaks of
+10.7 W/mm2 over the 128x64 files and 8.5 W/mm2 over the 64x64 files. The SRAMs
+alone draw about 2.8 mA from each bump.
+
+The drops of the two levels add, so the 2% limit per rail is shared out.
+
+==========  ======  ===============  =============================================
+level       share   mV at 0.7 V      where the drop is
+==========  ======  ===============  =============================================
+partition   0.4%    2.8              lateral, M1 to M6, from the M6 pins to the
+                                     cells and macro pins
+top         1.6%    11.2             from the bumps over M9 and M8, down the via
+                                     stacks, onto the partition M6 pins
+==========  ======  ===============  =============================================
+
+The partition's share is small because the top lands a via stack on every M6
+strap, so current travels at most half a strap pitch inside the partition.
+The top carries the whole block's current up to half a bump pitch (20 um)
+across M9 and M8. The top's grid is sized by an IR run on the first placed
+floorplan with the SRAM power at the macro sites, and the partition's by its
+own run. Sign-off then uses the workload's power.
+
+Scan and spare cells
+--------------------
+
+Every flop is a scan flop. A partition has eight chains, stitched by location
+after the first global placement. The top has eight chains. Chain i runs
+through the top's own flops and then through chain i of bank0, bank1, bank3
+and bank2, in that order, which goes up the west column and down the east one
+and ends near ``scan_out`` on the south edge. A lockup latch at each
+partition's scan output (transparent while the clock is low) lets the next
+segment capture half a cycle late, so shift hold holds across the boundary.
+SRAM chip and write enables are held off while ``scan_en`` is high.
+
+An ASAP7 clock gate whose test enable is held at 1 passes no edge in the
+timer, so gated registers would be untimed in shift mode. The flow's SDC
+therefore leaves ``scan_en`` free and repairs shift hold, while the sign-off
+modes hold it by case analysis.
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group holds enough for one whole metal-only change of 30 gates. Its
+flops sit on the local clock leaf and scan chain, and every gate input is tied
+through a tie cell, so that a change can rewire it on M2 and above. The kit
+has no MUX2, so none is listed.
+
+==================  =====  ==========  ===========
+cell                count  area (um2)  total (um2)
+==================  =====  ==========  ===========
+SDFHx1              4      0.365       1.458
+NAND2x1             6      0.087       0.525
+NOR2x1              6      0.087       0.525
+INVx1               6      0.044       0.262
+AOI22x1             4      0.146       0.583
+OAI22x1             4      0.146       0.583
+XOR2x1              2      0.175       0.350
+BUFx2               2      0.073       0.146
+TIEHIx1, TIELOx1    2      0.044       0.087
+group               36                 4.52
+==================  =====  ==========  ===========
+
+Spares must be at least 3% of the cell area at each level, and every cell
+must be within 30 um of a group.
+
+=========  ===================  ========================  =====================
+level      3% of cell area      groups needed              placement
+=========  ===================  ========================  =====================
+partition  0.03 x 4,793 = 144   32 (area sets the count)   spread evenly over
+           um2                                             the logic area, about
+                                                           20 um apart
+top        0.03 x 2,700 = 81    18 for area, 31 for        9 in the south
+           um2 (estimate)       reach                      region, 13 along the
+                                                           spine, 2 in the middle
+                                                           channel, 3 in the
+                                                           north region, 4 in
+                                                           the outer strips
+=========  ===================  ========================  =====================
+
+At the top the 30 um reach sets the count. Spine groups are at most 59 um
+apart (2 x the square root of 30^2 - 5^2). The port buffers of each bank in
+its outer strip are clustered within 30 um of that strip's group, which gets
+a clock branch and a chain stitch from the middle channel or the south region.
+The groups beside the miss-status logic, and near the coalescer and the
+AHB-Lite registers, use SLVT gates, so that the respin changes meet timing.
+
+Timing budgets
+--------------
+
+========================================  ===================================
+budget                                    value
+========================================  ===================================
+setup                                     SS, 30 ps uncertainty, 5% OCV, 10%
+                                          derate on SRAMs
+hold                                      SS and FF, 8 ps uncertainty
+worst setup slack at the trial placement  no worse than -50 ps at SS, with
+                                          scan and clock gates in
+T3 loop                                   at least 150 ps of setup slack kept
+                                          in the base for the respin's term
+SLVT                                      at most 35% of cells at each level
+========================================  ===================================
+
+The T3 loop has about 1,000 - 30 (uncertainty) - 100 (clock to output and
+setup at SS) - 40 (OCV) - 150 (respin reserve) = 680 ps of logic (estimate).
+
+The top ports have the budgets of the requirements (network 500/500 ps, data
+array 400/400, next level 450/450, AHB-Lite 550/550, input/output delay). A
+partition's pin budgets are derived from the top's and set in its own
+configuration. A data-array pin connects to a top port through buffers only,
+so it gets the top's budget less the strip buffers. Every other partition pin
+meets a top register within about 20 um, so the path is split between the
+top register's clock to output and wire and the partition's own logic. The
+values are in the Karaganda-L2C constraints.
+
+Area budgets
+------------
+
+===================  =====================  ====================================
+item                 area (um2)             derivation
+===================  =====================  ====================================
+partition macros     4,657                  see `Memories`_
+partition cells      4,400 to 5,000         after SRAM hold buffers and repair,
+                                            4,793 at 54%
+partition core       17,500                 50 x 350 um
+die                  93,480                 114 x 820 um
+four partitions      70,000
+top's own area       23,480                 die less partitions
+top macros           2,809                  12 register files
+top cells            about 2,700 to 3,300   13,000 cells (estimate)
+===================  =====================  ====================================
+
+Respin hooks
+------------
+
+The next stepping makes two metal-only changes. Each is at most 30 gates,
+built from spare cells, with any new flop taken from a spare already on its
+clock leaf and scan chain. No cell moves, and the device, contact and M1
+layers stay as they are. Each change is a script on the routed database,
+proved equivalent to its RTL patch and signed off again.
+
+=========  ===================================  ==============================
+level      change                               what the base keeps for it
+=========  ===================================  ==============================
+partition  once an entry's fill has started     the ``filled`` bits, whose OR
+           returning it takes no more merges,   is the fill-started state, a
+           and later requests to its line wait  merge decision built as one
+                                                small gate group, 150 ps of T3
+                                                slack, SLVT spares beside the
+                                                miss-status logic
+top        CTRL bit 1 keeps atomics out of the  CTRL bit 1 reserved (reads
+           cross-port coalescer                 0), the atomic group rule as
+                                                one gate level, spares near
+                                                the coalescer and AHB-Lite
+                                                registers
+=========  ===================================  ==============================
+
+In the respin, CTRL bit 1 resets to 0 and reads back what was written. While
+it is 1 an atomic forms a group of its own. Its flop is a spare scan flop
+without reset, so its reset is built from spare gates on the registered reset.
+Software can tell the two revisions apart by writing 1 to CTRL bit 1 and
+reading it back. The partition change adds about 16 gates to the tail of the
+T3 loop, which a metal-only change cannot size or move, so both RTL patches
+are synthesized and timed at the first full pass and the base keeps the slack
+they need.
+
+Verification
+------------
+
+The message protocol and the T1 to T4 pipeline are model-checked before the
+partition RTL is written, at two ports, one bank, two lines in one set, two
+sectors, two entries and two ways in one tag row. What the models found, and
+what they leave out, is in the Karaganda-L2C protocol models.
+
+A transaction-level reference model and the self-checking top-level
+testbench are written from this specification and the interface, by another
+author than the RTL's. The testbench covers ordinary traffic, merges,
+same-line storms, a full miss-status table, a full wait buffer, fills in every
+order, reset in mid-traffic, an access in the first cycle after reset,
+AHB-Lite accesses and a sustained workload. The workload offers a request on
+every port in every cycle, spreads each cycle's requests over the four banks,
+stays within resident lines after a warm-up and prints ``FIGURE
+requests_per_cycle``, which must be at least 3.9. It also gives the activity
+for power. Each fault of the design review has its own test or run (the
+Karaganda-L2C design review).
