@@ -55,8 +55,8 @@ east         data-array ports of bank2 (south half) and bank3 (north half)
 
 Place the block upright, so that the west edge faces the data-array half that
 holds banks 0 and 1. Put each bank's array pins straight across from the
-block's pins for that bank, because the block drives them through buffers
-only.
+block's pins for that bank, because the 400 ps budget leaves little for a
+long wire on your side.
 
 The block uses every layer inside its outline. Signals run on M2 to M7 and
 M8 and M9 carry power, so no slice route may cross it. Top-level pins are on
@@ -95,8 +95,8 @@ clock, reset, scan       ``clk``, ``rst_n``,  500 / 500   none
 
 N is the network port (0 to 3) and B the bank (0 to 3).
 
-The data-array ports of each bank leave from the partition's own port
-register about 2 um inside the block edge. A read hit reaches the data-array
+The data-array ports of each bank leave from a port register in the 2 um
+strip at the block edge, beside that bank. A read hit reaches the data-array
 port ten cycles after the request was accepted, and hit or miss is known
 eight cycles after acceptance.
 
@@ -119,8 +119,8 @@ the reset, which the block no longer knows about.
 
 1. While ``rst_n`` is low the block accepts no transfer. ``netN_req_ready``
    and ``nextB_fill_ready`` are low, and ``ahb_hreadyout`` is high.
-2. After ``rst_n`` rises the reset passes three register stages to the
-   banks, and each bank then walks its 64 sets, one a cycle.
+2. After ``rst_n`` rises the reset passes two register stages, and each
+   bank then walks its 64 sets, one a cycle.
 3. When every bank has ended its walk, STATUS.READY reads 1,
    ``netN_req_ready`` and ``nextB_fill_ready`` rise, and each network port
    receives its 64 credits as one pulse a cycle.

@@ -77,11 +77,11 @@ functional mode.
 Reset
 ~~~~~
 
-``rst_n`` is captured by a register at the south edge and passes through
-three stages in all. They are the port register, a stage in the middle
-channel beside the clock branch point, and the first register inside each
-partition. The top's own logic takes its reset from the same pipeline, so
-every flop leaves reset in a known cycle. Because the block has a single clock domain, a reset
+``rst_n`` passes two register stages at the top and then resets the banks
+and the top's own logic together, so every flop leaves reset in the same
+cycle. The port registers are held idle from the first edge that sees
+``rst_n`` low, because the neighbours are reset on that same edge, and they
+leave reset with the rest. Because the block has a single clock domain, a reset
 always resets the whole block. The slice applies ``rst_n`` on the same edge to
 the network senders, the data arrays and the next level, so no transfer,
 credit or fill from before a reset is seen after it.
@@ -134,8 +134,8 @@ E7     T2: 16-way tag compare, state forwarding         partition
 E8     T3: miss-status compare and merge, hit or miss   partition
 E9     T4: commands to data array, line buffer, state,  partition
        next level and acks
-E10    data-array port register                         partition, beside its
-                                                        data-array pins
+E10    data-array port register                         top, outer strip beside
+                                                        the bank's array pins
 =====  ===============================================  =======================
 
 The near banks get the second lane register in the south region as well, so
@@ -172,7 +172,7 @@ c+1    second lane register
 c+2    input queue write
 c+3    group leaves the queue for T1 (earliest), bank registers
        ``xbar_credit``
-c+4    top registers the credit (middle channel or south region)
+c+4    top return register takes the credit
 c+5    crossbar credit counter is incremented
 c+6    the credit can be spent again
 =====  ===================================================================
@@ -187,23 +187,24 @@ Acknowledgement credits
 
 A bank spends one of its four credits for port p on each acknowledgement, and
 the top returns the credit when the acknowledgement leaves the port's queue.
-An acknowledgement that finds its queue empty goes straight to the port
-register. For a far bank the round trip is as follows:
+Each bank's acknowledgements pass one return register at the top, in the
+middle channel for the far banks and in the south region for the near ones.
+The round trip is as follows:
 
 =====  ===================================================================
 cycle  event
 =====  ===================================================================
 c      T4 spends the credit and registers the acknowledgement
-c+1    middle channel register
-c+2    port register (queue empty), top registers ``ack_credit[p]``
-c+3    middle channel register
+c+1    return register
+c+2    port queue write
+c+3    queue hands the acknowledgement to the network port register,
+       return register takes ``ack_credit[p]``
 c+4    bank credit counter is incremented
 c+5    the credit can be spent again
 =====  ===================================================================
 
-The round trip is five cycles for the far banks and three for the near banks,
-which have no middle channel stage. One port that sends every request to one
-far bank is therefore held to four acknowledgements in five cycles. Traffic
+The round trip is five cycles. One port that sends every request to one bank
+is therefore held to four acknowledgements in five cycles. Traffic
 that spreads over the banks, as the sustained workload does, needs one
 acknowledgement in four cycles from each bank for each port, so it is not
 limited.
@@ -396,8 +397,9 @@ Floorplan
 The die is 114 um wide and 820 um tall, an aspect of 1:7.2 within the
 required 1:6 to 1:8. The partitions set both figures:
 
-- A partition is 50 um wide, which is the 33.25 um tag macro, a 2 um halo and
-  14.75 um of rows for the tag compare.
+- A partition is 50 um wide. That is a 1 um gap to the outer edge, the
+  33.25 um tag macro, a 2 um halo and about 14.7 um of rows for the tag
+  compare (49.95 x 349.92 um on the site and row grid).
 - Its core at 54% utilization is (4,657 + 4,793) / 0.54 = 17,500 um2, where
   4,793 um2 is the cell budget. At 50 um wide that is 350 um tall.
 - The width is 2 + 50 + 10 + 50 + 2 = 114 um (outer strip, partition, spine,
@@ -422,27 +424,29 @@ south region     full width, y 0 to 90     114 x 90   port registers, FIFO
                                                       AHB-Lite registers
 bank0, bank2     west and east columns,    50 x 350   near partitions
                  y 90 to 440
-middle channel   full width, y 440 to 450  114 x 10   lane and ack registers of
-                                                      bank1 and bank3,
-                                                      next-level registers of
-                                                      bank0 and bank2, clock
-                                                      branch point
+middle channel   full width, y 440 to 450  114 x 10   lane and return
+                                                      registers of bank1 and
+                                                      bank3, next-level
+                                                      register slices of bank0
+                                                      and bank2, clock branch
+                                                      point
 bank1, bank3     west and east columns,    50 x 350   far partitions
                  y 450 to 800
 spine            x 52 to 62, y 90 to 800   10 wide    clock trunk, reset and
                                                       scan distribution, spare
                                                       cells
-north region     full width, y 800 to 820  114 x 20   next-level port registers
-outer strips     x 0 to 2 and 112 to 114   2 wide     data-array port buffers
-                                                      and one spare group per
-                                                      bank
+north region     full width, y 800 to 820  114 x 20   next-level register slices
+                                                      of bank1 and bank3
+outer strips     x 0 to 2 and 112 to 114   2 wide     data-array port registers
+                                                      and buffers, one spare
+                                                      group per bank
 ===============  ========================  =========  =========================
 
 ::
 
     y 820 +----------------------------------------+
           |              north region              |
-          |       next-level port registers        |
+          |    next-level slices of bank1, bank3   |
     y 800 +--+-------------+------+-------------+--+
           |  |             |      |             |  |
           |o |    bank1    |  s   |    bank3    | o|
@@ -486,10 +490,10 @@ macros, south to north               height (um)           logic beside them
 ===================================  ====================  ===================
 tags 0 and 1                         2 x 46.8 = 93.6       tag compare, T2
                                                            registers (rows
-                                                           14.75 um wide)
+                                                           about 14.7 um wide)
 sector valid, sector dirty, ages     3 x 28.0 = 84.0       miss-status table,
                                                            wait buffer, T3
-                                                           (rows 39.6 um wide)
+                                                           (rows 38.6 um wide)
 line-buffer data 0, 1 and enables    3 x 33.6 = 100.8      sector merge, fill,
                                                            T4 command register
 ===================================  ====================  ===================
@@ -500,17 +504,18 @@ crossbar pins on the south edge to the fill pins on the north edge.
 
 The data-array pins lie on the outer edge beside the narrow state and
 line-buffer macros, on M6, and reach the T4 command register across the
-8.36 um macros on M5 and M6. Beside the 33.25 um tag macros the detour would
+8.36 um macros on M5 and M6. The macros stand 1 um inside that edge, which
+leaves the pins a way in. Beside the 33.25 um tag macros the detour would
 be four times longer.
 
 =====================  ========================  ========  ====================
 edge                   pins                      count     layer
 =====================  ========================  ========  ====================
-south                  crossbar, ack,            276       M5, M3
-                       ``init_done``
-north                  next level                178       M5, M3
+south                  crossbar, ack             275       M5
+north                  next level                178       M5
 outer (data array)     data array                240       M6
-inner (spine)          clock, reset, scan        19        M6, M4
+inner (spine)          clock, reset, scan,       20        M6
+                       ``init_done``
 =====================  ========================  ========  ====================
 
 Layers and channels
@@ -524,20 +529,22 @@ The channels between partitions (the spine and the middle channel) are 10 um
 wide, the most that the requirements allow. The technology LEF gives pitches
 of 0.036 um on M3, 0.048 um on M5 and 0.064 um on M7, so a 10 um column has
 277 + 208 + 156 = 641 vertical tracks. The crossbar and acknowledgement pins
-of one partition count 235 + 40 + 1 = 276 wires (from the interface's port
+of one partition count 235 + 40 = 275 wires (from the interface's port
 tables), so the two far banks, whose lanes must pass the near banks, need
-552. That would take 86% of every vertical
+550. That would take 86% of every vertical
 track in the spine, before its clock trunk, power straps and cell access, so
 the crossbar does not run there.
 
 The crossbar runs on M7 over the near banks instead. A 50 um partition has
-781 M7 tracks. The 276 wires of a far bank take 35% of them, and the 178
+781 M7 tracks. The 275 wires of a far bank take 35% of them, and the 178
 next-level wires of a near bank, which run north over the far bank, take 23%.
 The rest is left for the top's power via stacks. The near banks take their
 lanes straight from the south region through their south edges. The far
-banks' lanes and acks are registered in the middle channel under their south
-edges. The far banks reach the north region directly, while the near banks'
-next-level buses are registered in the middle channel and run north on M7.
+banks' lanes and acknowledgements are registered in the middle channel under
+their south edges. Each bank's next-level bus has one register slice at the
+top. A far bank's slice stands in the north region. A near bank's stands in
+the middle channel above its north edge and drives the north pins over M7,
+which the 450 ps port budget allows (see the wire estimate below).
 
 A wire over a partition has no repeater, so its one-cycle reach is estimated
 from the kit's RC figures for M7 (12.5 ohm/um, 0.147 fF/um). A 360 um run
@@ -563,8 +570,8 @@ Taps
 
 The stock tap insertion leaves out rows under 14 um wide beside a macro. At
 the top the partitions are macros, so the floorplan script places the taps of
-the spine (10 um) and the outer strips (2 um) itself. The 14.75 um rows beside
-the tag macros keep their taps, with little margin.
+the spine (10 um) and the outer strips (2 um) itself. The rows beside the tag
+macros are about 14.7 um wide and get end taps on both sides.
 
 Clocking
 --------
