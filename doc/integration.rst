@@ -31,8 +31,8 @@ SDC              constraints for ``func`` and          top, partition
 ===============  ====================================  =======================
 
 The respin changes M2 and above only. Its device, contact and M1 layers are
-identical to the base, which an XOR of those layers shows, and its pins and
-outline do not move, so the LEF stays the same. Its Liberty, netlist and SPEF
+identical to the base, which an XOR of those layers shows. Its pins and
+outline do not move, and the LEF stays the same. Its Liberty, netlist and SPEF
 are delivered again. Software can tell the revisions apart by writing 1 to
 CTRL bit 1 and reading it back, because the base reads 0 there.
 
@@ -72,7 +72,7 @@ Connecting the ports
 --------------------
 
 Every input is captured by a register inside the block and every output
-leaves from one. The block was timed with a BUFx4 driving each input and
+leaves from one. The block is timed with a BUFx4 driving each input and
 10 fF on each output. Input delay is the part of the cycle that your side
 uses before the pin, and output delay the part that your side needs after it.
 
@@ -182,6 +182,7 @@ AHB-Lite master
 
 Scan
   Connect the eight chains at ``scan_in`` and ``scan_out`` on the south edge.
-  The block ends each partition segment with a lockup latch, but not its own
-  ``scan_out``, so add one where the next block on the chain has a different
-  clock latency.
+  Every ``scan_out`` bit leaves from a lockup latch that is transparent while
+  the clock is low. The next block on the chain therefore takes the bit half
+  a shift cycle late, which covers a difference in clock latency of up to
+  half the 10 ns period.

@@ -6,7 +6,7 @@ in ASAP7 for a 1.0 GHz fabric clock at the SS corner (0.63 V, 100 C). It
 takes up to four 16-byte requests per cycle from the network, merges
 same-cycle requests to one 128-byte line, and looks each line up in one of
 four banks. A miss is tracked in the bank's miss-status table, partial writes
-are folded into a line buffer, and the bank drives its own data array and the
+are folded into a line buffer, and each bank drives its data array and the
 next level. Every request is acknowledged on the port that accepted it.
 
 The block is a tall strip between the two halves of the slice's data array.
@@ -34,7 +34,7 @@ partition  l2c_bank    u_bank0 to u_bank3     l2c_bank     22,000 cells,
 =========  ==========  =====================  ===========  ==================
 
 The sizes of the design are parameters of the RTL package ``l2c_pkg``. They
-are set there and never overridden at an instance, so the four banks stay
+are set there and not overridden at an instance, because the four banks are
 copies of one layout.
 
 =================  ============  =============================================
@@ -55,7 +55,7 @@ Clocks, reset and modes
 -----------------------
 
 The block has one clock and one reset. The AHB-Lite registers run on the
-fabric clock, so nothing in the block is asynchronous and no synchronizer is
+fabric clock. Nothing in the block is asynchronous and no synchronizer is
 needed.
 
 ==============  ==================  =========================================
@@ -177,8 +177,8 @@ c+5    crossbar credit counter is incremented
 c+6    the credit can be spent again
 =====  ===================================================================
 
-The round trip is six cycles, so a bank that is never stalled needs six
-credits to take a group every cycle. The queue holds eight, which also covers
+With a round trip of six cycles, a bank that is not stalled needs six credits
+to take a group in each cycle. The queue holds eight, which also covers
 one added repeater stage in each direction. The extra two entries absorb the
 cycle that each allocation holds T1 (see `Miss handling`_).
 
@@ -206,8 +206,8 @@ c+5    the credit can be spent again
 The round trip is five cycles. One port that sends every request to one bank
 is therefore held to four acknowledgements in five cycles. Traffic
 that spreads over the banks, as the sustained workload does, needs one
-acknowledgement in four cycles from each bank for each port, so it is not
-limited.
+acknowledgement in four cycles from each bank for each port, which the
+credits allow.
 
 Miss handling
 -------------
@@ -266,21 +266,21 @@ Rules
 6. At a line allocation the bank writes the new tag, clears the way's sector
    state and sends an evict for the old line's dirty sectors ahead of any fill
    of the way. The entry keeps the victim's tag until ``evict_done``, so that
-   a new miss to the victim cannot overtake its write-back. The single-port
-   tag macros cannot read and write in one cycle, so each allocation holds T1
-   for one cycle.
-7. A fill beat enters the pipeline at T3 as a slot of its own, so it is
-   ordered against merges into its beat. At T4 it is merged with the line
+   a new miss to the victim cannot overtake its write-back. Each allocation
+   holds T1 for one cycle, because the single-port tag macros cannot read and
+   write in one cycle.
+7. A fill beat enters the pipeline at T3 as a separate slot, which orders it
+   against merges into its beat. At T4 it is merged with the line
    buffer row under its byte enables, reading around a line-buffer write still
    in flight, and written to the data array. The beat's waiters are served
    after that write, oldest first.
 8. An entry retires when every requested beat is written, every waiter is
    served and no write-back is pending.
 
-A free entry always finds a free way. A new miss needs a free entry, so at
-most MISS_ENTRIES - 1 entries are active in the whole bank, and each holds one
+A free entry always finds a free way. A new miss needs a free entry, which
+leaves at most MISS_ENTRIES - 1 active entries in the bank, each holding one
 way. With at most 16 entries against 16 ways, at most 15 ways of any set are
-held, so at least one is free. This holds
+held and at least one is free. This holds
 over the whole accepted range of MISS_ENTRIES.
 
 Compare and merge in one cycle
@@ -291,15 +291,15 @@ every pending victim, the set and way against every entry, and the line
 against the wait buffer. It then selects the hit, allocates and updates the
 table. The next request to the same line, one cycle behind, sees the result
 without a stall. Splitting this loop over two cycles would break the merge
-order, so its timing is protected by a budget (see `Timing budgets`_).
+order. Its timing is protected by a budget instead (see `Timing budgets`_).
 
 The tag macros have no write mask, so a tag write rewrites all eight ways of
-its row. Every state row written at T4 (tags, sector state, ages) is built
-from the newest copy of that row and forwarded to the requests of the same
-set in T1, T2 and T3. Byte enables in the line buffer count only where the
-entry's ``merged`` bit for the beat is set, and that bit is cleared at
-allocation, so a reused entry never sees an earlier line's enables. The first
-merge into a beat writes its whole byte-enable row.
+its row. Every state row written at T4 (tags, sector state, ages) is built from
+the newest copy of that row and forwarded to the requests of the same set in
+T1, T2 and T3. Byte enables in the line buffer count only where the entry's
+``merged`` bit for the beat is set, and that bit is cleared at allocation. A
+reused entry therefore ignores the enables of an earlier line. The first merge
+into a beat writes its whole byte-enable row.
 
 Wait buffer
 ~~~~~~~~~~~
@@ -309,8 +309,8 @@ Up to three groups are in T1 to T3 at any time, and each of them can need a
 slot when it reaches T3. The input queue therefore releases a group to T1
 only while at least four slots are free, one for the group itself and three
 for those ahead of it. A group that leaves the wait buffer takes T1 ahead of
-the input queue and keeps its slot until it passes T3, so that it is never
-counted twice. Eight
+the input queue and keeps its slot until it passes T3, so that it is counted
+once. Eight
 slots leave four that can fill before traffic to other lines is stopped.
 
 Miss-status table size
@@ -321,7 +321,7 @@ about 140 flops, and its compares and update logic add about 100 gates, about
 70 um2 in all (estimate). The table is therefore about a quarter of the
 partition's cell area. Each entry removed saves about 2.6 um of partition
 height at 54% utilization (70 / (0.54 x 50)), or about 5.2 um of die height.
-The line-buffer macros keep their 128 rows, so they do not shrink.
+The line-buffer macros keep their 128 rows whatever the entry count.
 
 The value is set once, from the partition's first full synthesis, with 24%
 added for hold buffers and repair (the upper end of the estimate in the
@@ -346,9 +346,9 @@ Memories
 
 Every macro sits behind an RTL wrapper that also holds its chip and write
 enables off while ``scan_en`` is high. The kit ships no usable simulation
-model for these macros, so the project has its own. Their Liberty is
-typical only, so timing through them carries a 10% derate and figures that
-rest on it are estimates.
+model for these macros, and the project has its own. Their Liberty is
+typical only. Timing through them carries a 10% derate, and figures that rest
+on it are estimates.
 
 ==================  ==================  =====  =========  ======================
 memory              macro               count  level      organization
@@ -373,7 +373,7 @@ line byte enables   fakeregfile_128x64  1      partition  entry and beat,
 
 That is 12 + 4 x 8 = 44 macros. The sizes below are from the kit's LEF
 views. Every signal pin lies on M4 along the macro's left edge, and the
-macros obstruct M1 to M4, so M5 and M6 can cross them.
+macros obstruct M1 to M4 only, which leaves M5 and M6 free to cross them.
 
 ==================  ===============  =====  ==========  ========  ==========
 macro               size (um)        ports  area (um2)  per bank  IR power
@@ -476,6 +476,15 @@ lower row and one in an upper row, which leaves about 11.8 um between the pair
 for pins and cells. The coalescer and crossbar fill the rows between and
 above the macros, and each bank's lane registers stand under its column.
 
+The middle channel is the most crowded top region. It holds the lane and
+return registers of the two far banks (276 flops each) and the next-level
+register slices of the two near banks (about 352 flops each, two entries of
+the 39-bit miss and the 135-bit fill). That is about 1,260 scan flops or
+460 um2 in 1,140 um2, 40% before clock gates and hold buffers. The north
+region holds the two far banks' slices, about 260 um2 in 2,280 um2. Each
+outer strip holds the 240 data-array port registers of a bank, about 90 um2,
+beside that bank's array pins.
+
 Partition
 ~~~~~~~~~
 
@@ -483,7 +492,7 @@ One partition layout is placed upright (R0) in the east column and mirrored
 about the vertical axis (MY) in the west column, so that its data-array edge
 always faces the die edge. Inside it the eight macros stand in one column
 along the data-array edge, pins facing inward. In the upright copy this is
-the macros' own R0 orientation, because their pins lie on the left edge.
+the R0 orientation of the macros, because their pins lie on the left edge.
 
 ===================================  ====================  ===================
 macros, south to north               height (um)           logic beside them
@@ -526,14 +535,13 @@ routes signals on M2 to M7. M8 and M9 carry only power. Over a partition the
 top has M7 alone, so a top wire there can neither turn nor reach a cell.
 
 The channels between partitions (the spine and the middle channel) are 10 um
-wide, the most that the requirements allow. The technology LEF gives pitches
-of 0.036 um on M3, 0.048 um on M5 and 0.064 um on M7, so a 10 um column has
-277 + 208 + 156 = 641 vertical tracks. The crossbar and acknowledgement pins
-of one partition count 235 + 40 = 275 wires (from the interface's port
-tables), so the two far banks, whose lanes must pass the near banks, need
-550. That would take 86% of every vertical
-track in the spine, before its clock trunk, power straps and cell access, so
-the crossbar does not run there.
+wide, the most that the requirements allow. The technology LEF gives pitches of
+0.036 um on M3, 0.048 um on M5 and 0.064 um on M7, which gives a 10 um column
+277 + 208 + 156 = 641 vertical tracks. The crossbar and acknowledgement pins of
+one partition count 235 + 40 = 275 wires (from the interface's port tables), so
+the two far banks, whose lanes must pass the near banks, need 550. That would
+take 86% of every vertical track in the spine, before its clock trunk, power
+straps and cell access, so the crossbar does not run there.
 
 The crossbar runs on M7 over the near banks instead. A 50 um partition has
 781 M7 tracks. The 275 wires of a far bank take 35% of them, and the 178
@@ -560,7 +568,7 @@ Pins
 Pins are placed by script from the data flow. The south edge carries the
 network ports in port order from west to east, with clock, reset, scan and
 AHB-Lite in the middle. That is 816 + 82 + 19 = 917 pins over 114 um, the
-densest edge, so they use M5 and M7 (4,156 tracks, 22% used). The north edge
+densest edge, and they use M5 and M7 (4,156 tracks, 22% used). The north edge
 carries the next-level ports in bank order (712 pins). Each long edge carries
 its two banks' data-array ports beside the banks' array pins (480 pins over
 the edge).
@@ -579,7 +587,7 @@ Clocking
 Partition tree
 ~~~~~~~~~~~~~~
 
-Each partition builds its own tree from its clock pin, which sits at the
+Each partition builds a tree from its clock pin, which sits at the
 middle of the inner edge. SRAM clock pins are sinks of the register tree and
 are balanced with the flops, because the macros' Liberty has no internal
 clock latency. Clock gates are an RTL wrapper around the kit's ICG cell, with
@@ -596,7 +604,7 @@ branches of equal length (180 um) reach the clock pins of the near partitions
 at y 265 and of the far partitions at y 625. All four partitions therefore
 get the same latency from the port without padding.
 
-The top's own registers (south region, middle channel, north region and the
+The registers of the top (south region, middle channel, north region and the
 outer-strip groups) are leaves of the same tree. Their latency is set to the
 partition pin latency plus the partition's clock-pin latency, so that a
 register-to-register path across a boundary sees no skew beyond the budget.
@@ -644,14 +652,14 @@ alone draw about 2.8 mA from each bump.
 
 The drops of the two levels add, so the 2% limit per rail is shared out.
 
-==========  ======  ===============  =============================================
-level       share   mV at 0.7 V      where the drop is
-==========  ======  ===============  =============================================
-partition   0.4%    2.8              lateral, M1 to M6, from the M6 pins to the
-                                     cells and macro pins
-top         1.6%    11.2             from the bumps over M9 and M8, down the via
-                                     stacks, onto the partition M6 pins
-==========  ======  ===============  =============================================
+==========  ======  ===========  =============================================
+level       share   mV at 0.7 V  where the drop is
+==========  ======  ===========  =============================================
+partition   0.4%    2.8          lateral, M1 to M6, from the M6 pins to the
+                                 cells and macro pins
+top         1.6%    11.2         from the bumps over M9 and M8, down the via
+                                 stacks, onto the partition M6 pins
+==========  ======  ===========  =============================================
 
 The partition's share is small because the top lands a via stack on every M6
 strap, so current travels at most half a strap pitch inside the partition.
@@ -665,7 +673,7 @@ Scan and spare cells
 
 Every flop is a scan flop. A partition has eight chains, stitched by location
 after the first global placement. The top has eight chains. Chain i runs
-through the top's own flops and then through chain i of bank0, bank1, bank3
+through the flops of the top and then through chain i of bank0, bank1, bank3
 and bank2, in that order, which goes up the west column and down the east one
 and ends near ``scan_out`` on the south edge. A lockup latch at each
 partition's scan output (transparent while the clock is low) lets the next
@@ -683,7 +691,7 @@ Spare groups
 A spare group holds enough for one whole metal-only change of 30 gates. Its
 flops sit on the local clock leaf and scan chain, and every gate input is tied
 through a tie cell, so that a change can rewire it on M2 and above. The kit
-has no MUX2, so none is listed.
+has no MUX2.
 
 ==================  =====  ==========  ===========
 cell                count  area (um2)  total (um2)
@@ -722,7 +730,8 @@ apart (2 x the square root of 30^2 - 5^2). The port buffers of each bank in
 its outer strip are clustered within 30 um of that strip's group, which gets
 a clock branch and a chain stitch from the middle channel or the south region.
 The groups beside the miss-status logic, and near the coalescer and the
-AHB-Lite registers, use SLVT gates, so that the respin changes meet timing.
+AHB-Lite registers, use SLVT gates, because the respin changes land on
+critical paths.
 
 Timing budgets
 --------------
@@ -745,11 +754,11 @@ setup at SS) - 40 (OCV) - 150 (respin reserve) = 680 ps of logic (estimate).
 
 The top ports have the budgets of the requirements (network 500/500 ps, data
 array 400/400, next level 450/450, AHB-Lite 550/550, input/output delay). A
-partition's pin budgets are derived from the top's and set in its own
+partition's pin budgets are derived from the top's and set in the partition
 configuration. A data-array pin connects to a top port through buffers only,
 so it gets the top's budget less the strip buffers. Every other partition pin
 meets a top register within about 20 um, so the path is split between the
-top register's clock to output and wire and the partition's own logic. The
+top register's clock to output and wire and the logic inside the partition. The
 values are in the Karaganda-L2C constraints.
 
 Area budgets
@@ -764,7 +773,7 @@ partition cells      4,400 to 5,000         after SRAM hold buffers and repair,
 partition core       17,500                 50 x 350 um
 die                  93,480                 114 x 820 um
 four partitions      70,000
-top's own area       23,480                 die less partitions
+top-level area       23,480                 die less partitions
 top macros           2,809                  12 register files
 top cells            about 2,700 to 3,300   13,000 cells (estimate)
 ===================  =====================  ====================================
@@ -795,7 +804,7 @@ top        CTRL bit 1 keeps atomics out of the  CTRL bit 1 reserved (reads
 =========  ===================================  ==============================
 
 In the respin, CTRL bit 1 resets to 0 and reads back what was written. While
-it is 1 an atomic forms a group of its own. Its flop is a spare scan flop
+it is 1 an atomic forms a group alone. Its flop is a spare scan flop
 without reset, so its reset is built from spare gates on the registered reset.
 Software can tell the two revisions apart by writing 1 to CTRL bit 1 and
 reading it back. The partition change adds about 16 gates to the tail of the
@@ -820,5 +829,5 @@ AHB-Lite accesses and a sustained workload. The workload offers a request on
 every port in every cycle, spreads each cycle's requests over the four banks,
 stays within resident lines after a warm-up and prints ``FIGURE
 requests_per_cycle``, which must be at least 3.9. It also gives the activity
-for power. Each fault of the design review has its own test or run (the
+for power. Each fault of the design review has a test or run (the
 Karaganda-L2C design review).
