@@ -81,7 +81,7 @@ Reset
 and the top's own logic together, so every flop leaves reset in the same
 cycle. The port registers are held idle from the first edge that sees
 ``rst_n`` low, because the neighbours are reset on that same edge, and they
-leave reset with the rest. Because the block has a single clock domain, a reset
+leave reset with the rest. The block has a single clock domain, so a reset
 always resets the whole block. The slice applies ``rst_n`` on the same edge to
 the network senders, the data arrays and the next level, so no transfer,
 credit or fill from before a reset is seen after it.
@@ -482,8 +482,8 @@ register slices of the two near banks (about 352 flops each, two entries of
 the 39-bit miss and the 135-bit fill). That is about 1,260 scan flops or
 460 um2 in 1,140 um2, 40% before clock gates and hold buffers. The north
 region holds the two far banks' slices, about 260 um2 in 2,280 um2. Each
-outer strip holds the 240 data-array port registers of a bank, about 90 um2,
-beside that bank's array pins.
+outer strip holds the 240 data-array port registers of each of its two banks,
+about 90 um2 per bank, beside that bank's array pins.
 
 Partition
 ~~~~~~~~~
@@ -753,12 +753,12 @@ The T3 loop has about 1,000 - 30 (uncertainty) - 100 (clock to output and
 setup at SS) - 40 (OCV) - 150 (respin reserve) = 680 ps of logic (estimate).
 
 The top ports have the budgets of the requirements (network 500/500 ps, data
-array 400/400, next level 450/450, AHB-Lite 550/550, input/output delay). A
-partition's pin budgets are derived from the top's and set in the partition
-configuration. A data-array pin connects to a top port through buffers only,
-so it gets the top's budget less the strip buffers. Every other partition pin
-meets a top register within about 20 um, so the path is split between the
-top register's clock to output and wire and the logic inside the partition. The
+array 400/400, next level 450/450, AHB-Lite 550/550, input/output delay). The
+budgets of the partition pins are set in the partition configuration. Every
+partition pin meets a top register within about 20 um (the lane and return
+registers, the next-level register slices and the data-array port registers in
+the outer strips). The cycle on such a path is split between the clock to
+output and wire of the top register and the logic inside the partition. The
 values are in the Karaganda-L2C constraints.
 
 Area budgets
