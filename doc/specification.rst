@@ -507,8 +507,9 @@ line-buffer data 0, 1 and enables    3 x 33.6 = 100.8      sector merge, fill,
                                                            T4 command register
 ===================================  ====================  ===================
 
-The column is 278.4 um of the 350, which leaves about 70 um for halos and for
-full-width rows at the north end. The order follows a request from the
+The column is 278.4 um of the 350. It starts about 13 um above the south edge,
+which leaves the crossbar pins a channel, and its three groups stand about
+6.5 um apart. About 45 um of full-width rows remain at the north end. The order follows a request from the
 crossbar pins on the south edge to the fill pins on the north edge.
 
 The data-array pins lie on the outer edge beside the narrow state and
