@@ -588,8 +588,8 @@ Clocking
 Partition tree
 ~~~~~~~~~~~~~~
 
-Each partition builds a tree from its clock pin, which sits at the
-middle of the inner edge. SRAM clock pins are sinks of the register tree and
+Each partition builds a tree from its clock pin, which sits at the middle of
+the inner edge. SRAM clock pins are sinks of the register tree and
 are balanced with the flops, because the macros' Liberty has no internal
 clock latency. Clock gates are an RTL wrapper around the kit's ICG cell, with
 its test enable on ``scan_en``. The partition's clock-pin latency (pin to
@@ -605,10 +605,11 @@ branches of equal length (180 um) reach the clock pins of the near partitions
 at y 265 and of the far partitions at y 625. All four partitions therefore
 get the same latency from the port without padding.
 
-The registers of the top (south region, middle channel, north region and the
-outer-strip groups) are leaves of the same tree. Their latency is set to the
+The registers of the top (south region, middle channel, north region and
+outer strips) are leaves of the same tree. Their latency is set to the
 partition pin latency plus the partition's clock-pin latency, so that a
-register-to-register path across a boundary sees no skew beyond the budget.
+register-to-register path across a boundary sees only the residual skew of
+the two trees.
 The south region branches off the trunk early and is delayed to match, and the
 north region is fed from the far branch.
 
