@@ -93,7 +93,7 @@ module l2c_coalescer
       op <= head_op[port];
       source <= head_header[port][43:36];
       line <= head_line[port];
-      beat <= head_header[port][2:0];
+      beat <= head_beat[port];
       data <= head_data[port];
       be <= head_write_be[port];
       bank <= head_bank[port];
@@ -108,20 +108,41 @@ module l2c_coalescer
     assign slot_bank[port] = bank;
   end
 
-  // Compare lines a cycle ahead of the heads that will be in place. Each
-  // pair keeps its old result or takes the compare against a head that loads.
+  // Compare lines and beats a cycle ahead of the heads that will be in place.
+  // Each pair keeps its old result or takes the compare against a head that
+  // loads, which keeps the compares out of the grouping and arbitration cycle.
   logic [PORTS-1:0][PORTS-1:0] same_line;
   logic [PORTS-1:0][PORTS-1:0] same_line_next;
+  logic [PORTS-1:0][PORTS-1:0] same_beat;
+  logic [PORTS-1:0][PORTS-1:0] same_beat_next;
+  logic [PORTS-1:0][BEAT_W-1:0] head_beat;
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_head_beat
+    assign head_beat[port] = head_header[port][2:0];
+  end
 
   always_comb begin
     same_line_next = '0;
+    same_beat_next = '0;
     for (int low = 0; low < PORTS; low++) begin
       for (int high = low + 1; high < PORTS; high++) begin
         case ({load[low], load[high]})
-          2'b00: same_line_next[low][high] = same_line[low][high];
-          2'b01: same_line_next[low][high] = slot_line[low] == head_line[high];
-          2'b10: same_line_next[low][high] = head_line[low] == slot_line[high];
-          default: same_line_next[low][high] = head_line[low] == head_line[high];
+          2'b00: begin
+            same_line_next[low][high] = same_line[low][high];
+            same_beat_next[low][high] = same_beat[low][high];
+          end
+          2'b01: begin
+            same_line_next[low][high] = slot_line[low] == head_line[high];
+            same_beat_next[low][high] = slot_beat[low] == head_beat[high];
+          end
+          2'b10: begin
+            same_line_next[low][high] = head_line[low] == slot_line[high];
+            same_beat_next[low][high] = head_beat[low] == slot_beat[high];
+          end
+          default: begin
+            same_line_next[low][high] = head_line[low] == head_line[high];
+            same_beat_next[low][high] = head_beat[low] == head_beat[high];
+          end
         endcase
       end
     end
@@ -130,8 +151,10 @@ module l2c_coalescer
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       same_line <= '0;
+      same_beat <= '0;
     end else begin
       same_line <= same_line_next;
+      same_beat <= same_beat_next;
     end
   end
 
@@ -183,7 +206,7 @@ module l2c_coalescer
       for (int port = first + 1; port < PORTS; port++) begin
         same = slot_valid[port] & same_line[first][port];
         read_join = is_read[port] & ~group_data;
-        write_join = is_write[port] & (~group_data | (group_writes & (slot_beat[port] == slot_beat[first])));
+        write_join = is_write[port] & (~group_data | (group_writes & same_beat[first][port]));
         atomic_join[first][port] = is_atomic[port] & ~group_data;
         joins = open_group & same & (read_join | write_join | atomic_join[first][port]);
         member[first][port] = joins;

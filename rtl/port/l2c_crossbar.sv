@@ -133,8 +133,6 @@ module l2c_crossbar
   end
 
   // Lane registers (E3), south region
-  logic [BANKS-1:0] lane_clk;
-
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lane_valid <= '0;
@@ -144,22 +142,39 @@ module l2c_crossbar
   end
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_lane
+    logic                      lane_clk;
+    logic [LINE_W-1:0]         line;
+    logic [PORTS-1:0]          member_valid;
+    logic [2*PORTS-1:0]        member_op;
+    logic [SOURCE_W*PORTS-1:0] member_source;
+    logic [BEAT_W*PORTS-1:0]   member_beat;
+    logic [DATA_W-1:0]         data;
+    logic [BE_W-1:0]           be;
+
     l2c_clock_gate u_lane_gate (
       .clk(clk),
       .enable(send[bank]),
       .scan_en(scan_en),
-      .gated_clk(lane_clk[bank])
+      .gated_clk(lane_clk)
     );
 
-    always_ff @(posedge lane_clk[bank]) begin
-      lane_line[bank] <= next_line[bank];
-      lane_member_valid[bank] <= chosen[bank];
-      lane_member_op[bank] <= slot_op;
-      lane_member_source[bank] <= slot_source;
-      lane_member_beat[bank] <= slot_beat;
-      lane_data[bank] <= next_data[bank];
-      lane_be[bank] <= next_be[bank];
+    always_ff @(posedge lane_clk) begin
+      line <= next_line[bank];
+      member_valid <= chosen[bank];
+      member_op <= slot_op;
+      member_source <= slot_source;
+      member_beat <= slot_beat;
+      data <= next_data[bank];
+      be <= next_be[bank];
     end
+
+    assign lane_line[bank] = line;
+    assign lane_member_valid[bank] = member_valid;
+    assign lane_member_op[bank] = member_op;
+    assign lane_member_source[bank] = member_source;
+    assign lane_member_beat[bank] = member_beat;
+    assign lane_data[bank] = data;
+    assign lane_be[bank] = be;
   end
 
 endmodule

@@ -181,13 +181,13 @@ module l2c_port
 
   // Reset pipeline
   logic reset_n;
-  logic port_reset_n;
+  logic output_reset_n;
 
   l2c_port_reset u_reset (
     .clk(clk),
     .rst_n(rst_n),
     .reset_n(reset_n),
-    .port_reset_n(port_reset_n)
+    .output_reset_n(output_reset_n)
   );
 
   // Network request ports
@@ -259,7 +259,8 @@ module l2c_port
   for (genvar port = 0; port < PORTS; port++) begin : g_ingress
     l2c_port_ingress u_ingress (
       .clk(clk),
-      .reset_n(port_reset_n),
+      .reset_n(reset_n),
+      .output_reset_n(output_reset_n),
       .scan_en(scan_en),
       .open(walk_done),
       .req_valid(req_valid[port]),
@@ -421,7 +422,8 @@ module l2c_port
 
     l2c_port_ack_queue u_ack_queue (
       .clk(clk),
-      .reset_n(port_reset_n),
+      .reset_n(reset_n),
+      .output_reset_n(output_reset_n),
       .in_valid(queue_valid),
       .in_source(queue_source),
       .in_credit(queue_credit),
@@ -433,7 +435,8 @@ module l2c_port
   // AHB-Lite registers
   l2c_port_ahb u_ahb (
     .clk(clk),
-    .reset_n(port_reset_n),
+    .reset_n(reset_n),
+    .output_reset_n(output_reset_n),
     .hsel(ahb_hsel),
     .haddr(ahb_haddr),
     .htrans(ahb_htrans),
@@ -558,7 +561,8 @@ module l2c_port
 
   l2c_port_array u_array0 (
     .clk(clk),
-    .reset_n(port_reset_n),
+    .reset_n(reset_n),
+    .output_reset_n(output_reset_n),
     .scan_en(scan_en),
     .bank_cmd_valid(bank0_cmd_valid),
     .bank_cmd_opcode(bank0_cmd_opcode),
@@ -594,7 +598,8 @@ module l2c_port
 
   l2c_port_next u_next0 (
     .clk(clk),
-    .reset_n(port_reset_n),
+    .reset_n(reset_n),
+    .output_reset_n(output_reset_n),
     .scan_en(scan_en),
     .open(walk_done),
     .bank_miss_valid(bank0_miss_valid),
@@ -694,7 +699,8 @@ module l2c_port
 
   l2c_port_array u_array1 (
     .clk(clk),
-    .reset_n(port_reset_n),
+    .reset_n(reset_n),
+    .output_reset_n(output_reset_n),
     .scan_en(scan_en),
     .bank_cmd_valid(bank1_cmd_valid),
     .bank_cmd_opcode(bank1_cmd_opcode),
@@ -730,7 +736,8 @@ module l2c_port
 
   l2c_port_next u_next1 (
     .clk(clk),
-    .reset_n(port_reset_n),
+    .reset_n(reset_n),
+    .output_reset_n(output_reset_n),
     .scan_en(scan_en),
     .open(walk_done),
     .bank_miss_valid(bank1_miss_valid),
@@ -830,7 +837,8 @@ module l2c_port
 
   l2c_port_array u_array2 (
     .clk(clk),
-    .reset_n(port_reset_n),
+    .reset_n(reset_n),
+    .output_reset_n(output_reset_n),
     .scan_en(scan_en),
     .bank_cmd_valid(bank2_cmd_valid),
     .bank_cmd_opcode(bank2_cmd_opcode),
@@ -866,7 +874,8 @@ module l2c_port
 
   l2c_port_next u_next2 (
     .clk(clk),
-    .reset_n(port_reset_n),
+    .reset_n(reset_n),
+    .output_reset_n(output_reset_n),
     .scan_en(scan_en),
     .open(walk_done),
     .bank_miss_valid(bank2_miss_valid),
@@ -966,7 +975,8 @@ module l2c_port
 
   l2c_port_array u_array3 (
     .clk(clk),
-    .reset_n(port_reset_n),
+    .reset_n(reset_n),
+    .output_reset_n(output_reset_n),
     .scan_en(scan_en),
     .bank_cmd_valid(bank3_cmd_valid),
     .bank_cmd_opcode(bank3_cmd_opcode),
@@ -1002,7 +1012,8 @@ module l2c_port
 
   l2c_port_next u_next3 (
     .clk(clk),
-    .reset_n(port_reset_n),
+    .reset_n(reset_n),
+    .output_reset_n(output_reset_n),
     .scan_en(scan_en),
     .open(walk_done),
     .bank_miss_valid(bank3_miss_valid),

@@ -5,6 +5,7 @@ module l2c_port_ahb
 (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             output_reset_n,
 
   input  logic             hsel,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -85,21 +86,36 @@ module l2c_port_ahb
   logic [31:0] group_count_next;
   logic [31:0] ack_count_next;
 
+  logic [2:0]  request_events;
+  logic [2:0]  group_events;
+  logic [2:0]  ack_events;
   logic [2:0]  request_step;
   logic [2:0]  group_step;
   logic [2:0]  ack_step;
 
-  // Count the events of each cycle
+  // Count the events of each cycle, then add them a cycle later
   always_comb begin
-    request_step = '0;
-    ack_step = '0;
+    request_events = '0;
+    ack_events = '0;
     for (int port = 0; port < PORTS; port++) begin
-      request_step = request_step + 3'(requests[port]);
-      ack_step = ack_step + 3'(acks[port]);
+      request_events = request_events + 3'(requests[port]);
+      ack_events = ack_events + 3'(acks[port]);
     end
-    group_step = '0;
+    group_events = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      group_step = group_step + 3'(groups[bank]);
+      group_events = group_events + 3'(groups[bank]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_step <= '0;
+      group_step <= '0;
+      ack_step <= '0;
+    end else begin
+      request_step <= request_events;
+      group_step <= group_events;
+      ack_step <= ack_events;
     end
   end
 
@@ -122,22 +138,21 @@ module l2c_port_ahb
     end
   end
 
-  // Read data: the value each register takes on the edge that starts the
-  // data phase, so a write in the previous data phase is already seen
+  // Read data: a write in the previous data phase is already seen, and a
+  // counter reads as it stood before the last cycle's events. It loads in
+  // every cycle to keep the address decode off the enable.
   logic [5:0]  read_word;
-  logic        read_now;
   logic [31:0] read_value;
 
   assign read_word = waiting ? data_word : haddr[7:2];
-  assign read_now = walk_done & (waiting ? ~data_write : (address_phase & ~hwrite));
 
   always_comb begin
     case (read_word)
       WORD_CTRL: read_value = {31'd0, coalesce_next};
       WORD_STATUS: read_value = {31'd0, walk_done};
-      WORD_REQ_COUNT: read_value = request_count_next;
-      WORD_GROUP_COUNT: read_value = group_count_next;
-      WORD_ACK_COUNT: read_value = ack_count_next;
+      WORD_REQ_COUNT: read_value = clear_requests ? '0 : request_count;
+      WORD_GROUP_COUNT: read_value = clear_groups ? '0 : group_count;
+      WORD_ACK_COUNT: read_value = clear_acks ? '0 : ack_count;
       default: read_value = '0;
     endcase
   end
@@ -145,14 +160,14 @@ module l2c_port_ahb
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       hrdata <= '0;
-    end else if (read_now) begin
+    end else begin
       hrdata <= read_value;
     end
   end
 
   // Wait states: a data phase started before the walk ends is held
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!output_reset_n) begin
       hreadyout <= 1'b1;
     end else if (address_phase) begin
       hreadyout <= walk_done;

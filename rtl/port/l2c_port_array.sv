@@ -5,6 +5,7 @@ module l2c_port_array
 (
   input  logic                      clk,
   input  logic                      reset_n,
+  input  logic                      output_reset_n,
   input  logic                      scan_en,
 
   input  logic                      bank_cmd_valid,
@@ -43,12 +44,18 @@ module l2c_port_array
   logic command_clk;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!output_reset_n) begin
       cmd_valid <= 1'b0;
+    end else begin
+      cmd_valid <= bank_cmd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
       bank_cmd_credit <= 1'b0;
       bank_evict_done <= 1'b0;
     end else begin
-      cmd_valid <= bank_cmd_valid;
       bank_cmd_credit <= cmd_credit;
       bank_evict_done <= evict_done;
     end

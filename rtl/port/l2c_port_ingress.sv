@@ -5,6 +5,7 @@ module l2c_port_ingress
 (
   input  logic                clk,
   input  logic                reset_n,
+  input  logic                output_reset_n,
   input  logic                scan_en,
   input  logic                open,
 
@@ -91,7 +92,11 @@ module l2c_port_ingress
   // Read when the entry will find room in the output stage a cycle later
   assign fifo_read = ~fifo_empty & ((occupied < 2'd2) | ((occupied == 2'd2) & head_taken));
 
-  assign count_next = count + COUNT_W'(fifo_write) - COUNT_W'(fifo_read);
+  // Prepare both counts, so the late read only selects
+  logic [COUNT_W-1:0] count_written;
+
+  assign count_written = count + COUNT_W'(fifo_write);
+  assign count_next = fifo_read ? count_written - COUNT_W'(1) : count_written;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -213,31 +218,40 @@ module l2c_port_ingress
   assign head_valid = stage_valid[0];
   assign {head_be, head_header, head_data} = head_entry;
 
-  // Credits: 64 owed from reset, paid once the walk has ended
+  // Credits: 64 owed from reset, paid once the walk has ended. A freed
+  // entry is registered before it is counted, to keep the pop off this adder.
   logic [COUNT_W-1:0] owed;
   logic               credit_pulse;
   logic               freed;
 
   assign credit_pulse = open & (owed != '0);
-  assign freed = bypass | fifo_read;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       owed <= COUNT_W'(NET_CREDITS);
-      req_credit <= 1'b0;
+      freed <= 1'b0;
     end else begin
       owed <= owed + COUNT_W'(freed) - COUNT_W'(credit_pulse);
+      freed <= bypass | fifo_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!output_reset_n) begin
+      req_credit <= 1'b0;
+    end else begin
       req_credit <= credit_pulse;
     end
   end
 
-  // Ready: open after the walk, closed only if the macros could overflow
+  // Ready: open after the walk, closed only if the macros could overflow.
+  // The bound leaves out this cycle's read, whose credit is not yet returned.
   logic [COUNT_W:0] committed;
 
-  assign committed = {1'b0, count_next} + {{COUNT_W{1'b0}}, port_load};
+  assign committed = {1'b0, count} + {{COUNT_W{1'b0}}, fifo_write} + {{COUNT_W{1'b0}}, port_load};
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!output_reset_n) begin
       req_ready <= 1'b0;
     end else begin
       req_ready <= open & (committed < (COUNT_W + 1)'(NET_CREDITS));

@@ -5,6 +5,7 @@ module l2c_port_next
 (
   input  logic              clk,
   input  logic              reset_n,
+  input  logic              output_reset_n,
   input  logic              scan_en,
   input  logic              open,
 
@@ -40,6 +41,7 @@ module l2c_port_next
   ) u_miss (
     .clk(clk),
     .reset_n(reset_n),
+    .output_reset_n(output_reset_n),
     .scan_en(scan_en),
     .open(1'b1),
     .in_valid(bank_miss_valid),
@@ -56,6 +58,7 @@ module l2c_port_next
   ) u_fill (
     .clk(clk),
     .reset_n(reset_n),
+    .output_reset_n(output_reset_n),
     .scan_en(scan_en),
     .open(open),
     .in_valid(fill_valid),

@@ -4,7 +4,7 @@ module l2c_port_reset (
   input  logic clk,
   input  logic rst_n,
   output logic reset_n,
-  output logic port_reset_n
+  output logic output_reset_n
 );
 
   logic stage1_n;
@@ -18,9 +18,9 @@ module l2c_port_reset (
 
   assign reset_n = stage2_n;
 
-  // Quiet the port registers from the edge that first sees rst_n low, because
-  // the senders, the arrays and the next level are reset on that same edge.
-  // It rises together with reset_n, so every flop leaves reset in one cycle.
-  assign port_reset_n = rst_n & stage1_n & stage2_n;
+  // Clear the valid, ready and credit outputs from the edge that first sees
+  // rst_n low, because the senders, the arrays and the next level are reset
+  // on that edge. It rises with reset_n, so every flop leaves reset together.
+  assign output_reset_n = rst_n & stage1_n & stage2_n;
 
 endmodule

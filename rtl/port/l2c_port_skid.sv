@@ -5,6 +5,7 @@ module l2c_port_skid #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             output_reset_n,
   input  logic             scan_en,
   input  logic             open,
 
@@ -35,14 +36,20 @@ module l2c_port_skid #(
   assign skid_valid_next = (skid_valid | skid_load) & ~main_free;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!output_reset_n) begin
       out_valid <= 1'b0;
-      skid_valid <= 1'b0;
       in_ready <= 1'b0;
     end else begin
       out_valid <= ~main_free | skid_valid | accept;
-      skid_valid <= skid_valid_next;
       in_ready <= open & ~skid_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_valid_next;
     end
   end
 
