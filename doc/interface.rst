@@ -18,16 +18,16 @@ Addresses and opcodes
 A request address is 40 bits at byte granularity. A request carries bits
 [39:4], so it names one 16-byte beat. The fields below are used throughout.
 
-=========  ============  =====================================================
-field      address bits  header bits
-=========  ============  =====================================================
-beat       [6:4]         [2:0], the 16-byte beat in the line
-sector     [6:5]         [2:1], the 32-byte sector in the line
-line       [39:7]        [35:3], one 128-byte line
-bank       [8:7] ^ [10:9]  [4:3] ^ [6:5]
-set        [14:9]        [10:5]
-tag        [39:15]       [35:11]
-=========  ============  =====================================================
+===========  ================  ==========================================
+field        address bits      header bits
+===========  ================  ==========================================
+beat         [6:4]             [2:0], the 16-byte beat in the line
+sector       [6:5]             [2:1], the 32-byte sector in the line
+line         [39:7]            [35:3], one 128-byte line
+bank         [8:7] ^ [10:9]    [4:3] ^ [6:5]
+set          [14:9]            [10:5]
+tag          [39:15]           [35:11]
+===========  ================  ==========================================
 
 Within one bank the tag and set name a line exactly, because the bank number
 fixes address bits [8:7] once bits [10:9] are known.
@@ -231,8 +231,10 @@ ack_credit             in   4      returns one acknowledgement credit of port p
 =====================  ===  =====  ============================================
 
 The top level holds eight input queue credits for each bank after the walk,
-one for each entry of the bank's input queue. The bank holds four
-acknowledgement credits for each port after reset, and the top level returns
+one for each entry of the bank's input queue. The bank holds eight
+acknowledgement credits for each port after reset, which covers the credit
+round trip, so one port can take an acknowledgement from one bank in every
+cycle, and the top level returns
 one on ``ack_credit[p]`` for each acknowledgement it takes off its queue for
 port p. Reserved opcodes reach the bank as reads.
 
@@ -285,7 +287,9 @@ cycle. A head joins under these rules:
 - An atomic joins while the group holds no write or atomic. Nothing joins
   after an atomic.
 
-With CTRL.COALESCE at 0 every group has one member, the head of its leading
+A write to CTRL.COALESCE takes effect from the cycle after its data phase,
+and groups formed before then are not changed. With CTRL.COALESCE at 0 every
+group has one member, the head of its leading
 port, and a head waits while a lower port's head is to the same line. Members
 of a group are performed as if one at a time in port order, so every read of
 a group returns data from before its writes.
@@ -344,7 +348,10 @@ Wait buffer
   A request that its entry cannot take (four waiters already), a miss with no
   free entry, a request to the line of a victim whose write-back is still
   pending, and every later request to a line that already has a request in
-  the wait buffer wait in the bank's eight-slot wait buffer. Requests of one
+  the wait buffer wait in the bank's eight-slot wait buffer. A slot holds one
+  group, or the part of a group from its first member that waits onward,
+  because every later member of the group is to the same line and waits
+  too. Requests of one
   line leave it in arrival order, once what they wait for has ended, and
   enter T1 again. Requests to other lines go on past them. The input queue
   stops taking groups while fewer than four slots are free.
@@ -379,11 +386,11 @@ Cases whose order is free
 Reset and the set walk
 ----------------------
 
-``rst_n`` resets the whole block in one cycle and must be applied on the same
+A reset is ``rst_n`` held low for at least one cycle. It must be applied on the same
 edge to the network senders, the data arrays and the next level, so that no
 transfer, credit or fill from before the reset is seen after it. A request or
-fill in flight is lost. The reset passes through a register pipeline to the
-banks. After the last stage each bank walks its 64 sets once, one set a
+fill in flight is lost. The reset passes through a two-stage register pipeline, so the block
+leaves reset two cycles after ``rst_n`` rises. After the last stage each bank walks its 64 sets once, one set a
 cycle, writing every tag invalid, clearing sector state and loading the ages
 in a legal order. During the reset and the walk no port accepts a transfer and
 no credit is granted. When every bank has ended its walk, STATUS.READY rises,
