@@ -47,7 +47,7 @@ WAIT_SLOTS         8             wait-buffer slots in a bank
 INPUT_QUEUE_DEPTH  8             bank input queue entries, one crossbar credit
                                  each
 ARRAY_CREDITS      8             data-array command credits per bank
-ACK_CREDITS        4             acknowledgement credits per bank and port
+ACK_CREDITS        8             acknowledgement credits per bank and port
 NET_CREDITS        64            credits per network port, one per FIFO entry
 =================  ============  =============================================
 
@@ -203,11 +203,9 @@ c+4    bank credit counter is incremented
 c+5    the credit can be spent again
 =====  ===================================================================
 
-The round trip is five cycles. One port that sends every request to one bank
-is therefore held to four acknowledgements in five cycles. Traffic
-that spreads over the banks, as the sustained workload does, needs one
-acknowledgement in four cycles from each bank for each port, which the
-credits allow.
+The round trip is five cycles, so eight credits let one port take an
+acknowledgement from one bank in every cycle, with three credits to spare
+for a stalled return register.
 
 Miss handling
 -------------
