@@ -1,0 +1,517 @@
+// Miss-status table and merge decision
+
+module l2c_bank_miss_table
+  import l2c_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             rst_n,
+  input  logic                             scan_en,
+
+  // Slot in T2
+  input  logic [LINE_W-1:0]                lookup_line,
+  output logic [WAYS-1:0]                  held_ways,
+
+  // Request in T3
+  input  logic                             request_valid,
+  input  logic [LINE_W-1:0]                request_line,
+  input  logic [PORTS-1:0]                 member_valid,
+  input  logic [2*PORTS-1:0]               member_op,
+  input  logic [SOURCE_W*PORTS-1:0]        member_source,
+  input  logic [BEAT_W*PORTS-1:0]          member_beat,
+  input  logic                             tag_hit,
+  input  logic [WAY_W-1:0]                 hit_way,
+  input  logic [3:0]                       hit_sectors,
+  input  logic                             victim_found,
+  input  logic [WAY_W-1:0]                 victim_way,
+  input  logic                             victim_valid,
+  input  logic [TAG_W-1:0]                 victim_tag,
+  input  logic [3:0]                       victim_dirty,
+  input  logic                             same_line_ahead,
+  input  logic                             victim_of_ahead,
+  input  logic                             waiting_line,
+
+  // Fill beat in T3
+  input  logic                             fill_valid,
+  input  logic [ENTRY_W-1:0]               fill_entry,
+  input  logic [BEAT_W-1:0]                fill_beat,
+
+  // Waiter service in T3
+  input  logic                             service_valid,
+  input  logic [PORTS-1:0]                 service_ports,
+  output logic [PORTS-1:0]                 servable_ports,
+
+  // Decision for T4
+  output logic [PORTS-1:0]                 wait_members,
+  output logic [PORTS-1:0]                 ack_members,
+  output logic [PORTS-1:0]                 read_members,
+  output logic                             array_write,
+  output logic                             fold,
+  output logic                             first_merge,
+  output logic [BEAT_W-1:0]                data_beat,
+  output logic                             line_miss,
+  output logic                             evict,
+  output logic                             touch,
+  output logic [ENTRY_W-1:0]               entry_index,
+  output logic [WAY_W-1:0]                 entry_way,
+  output logic [SET_W-1:0]                 entry_set,
+  output logic [3:0]                       valid_mask,
+  output logic [3:0]                       valid_data,
+  output logic [3:0]                       dirty_mask,
+  output logic [3:0]                       dirty_data,
+  output logic                             fill_merged,
+  output logic [PORTS-1:0]                 served,
+  output logic [SOURCE_W*PORTS-1:0]        served_source,
+  output logic [BEAT_W*PORTS-1:0]          served_beat,
+  output logic                             state_event,
+
+  // Next-level misses
+  output logic [MISS_ENTRIES*4-1:0]        send_pending,
+  output logic [MISS_ENTRIES*LINE_W-1:0]   entry_lines,
+  input  logic [MISS_ENTRIES*4-1:0]        send_clear,
+
+  // Write-back completion
+  input  logic                             evict_done,
+  input  logic [ENTRY_W-1:0]               evict_done_entry
+);
+
+  localparam int E = MISS_ENTRIES;
+
+  // Entry state
+  logic [E-1:0]          active;
+  logic [E-1:0]          victim_pending;
+  logic [E-1:0]          fill_started;
+  logic [3:0]            present [E];
+  logic [7:0]            filled [E];
+  logic [7:0]            merged [E];
+  logic [3:0]            send [E];
+  logic [PORTS-1:0]      waiter_valid [E];
+  logic [SOURCE_W-1:0]   waiter_source [E][PORTS];
+  logic [BEAT_W-1:0]     waiter_beat [E][PORTS];
+  logic [LINE_W-1:0]     line [E];
+  logic [WAY_W-1:0]      way [E];
+  logic [TAG_W-1:0]      old_tag [E];
+
+  logic [E-1:0]          complete;
+  logic [E-1:0]          effective_active;
+  logic [PORTS-1:0]      servable [E];
+
+  // Retire an entry once its beats are written, its waiters served and its write-back accepted
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      logic [7:0] wanted;
+      logic [7:0] unfilled;
+      for (int b = 0; b < 8; b++) begin
+        wanted[b] = present[e][b / 2];
+      end
+      unfilled = wanted & ~filled[e];
+      complete[e] = active[e] & fill_started[e] & ~|unfilled & ~|waiter_valid[e]
+                    & ~victim_pending[e] & ~|send[e];
+    end
+  end
+
+  assign effective_active = active & ~complete;
+
+  // Precompute the line, victim and way compares in T2 against the table as it stands
+  logic [SET_W-1:0] lookup_set;
+  logic [TAG_W-1:0] lookup_tag;
+  logic [E-1:0]     lookup_match;
+  logic [E-1:0]     lookup_victim;
+  logic [E-1:0]     pre_match;
+  logic [E-1:0]     pre_victim;
+
+  assign lookup_set = lookup_line[7:2];
+  assign lookup_tag = lookup_line[32:8];
+
+  always_comb begin
+    held_ways = '0;
+    for (int e = 0; e < E; e++) begin
+      lookup_match[e] = effective_active[e] & (line[e] == lookup_line);
+      lookup_victim[e] = victim_pending[e] & (old_tag[e] == lookup_tag) & (line[e][7:2] == lookup_set);
+      if (effective_active[e] && line[e][7:2] == lookup_set) begin
+        held_ways[way[e]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pre_match <= lookup_match;
+    pre_victim <= lookup_victim;
+  end
+
+  // Decode the members
+  logic [PORTS-1:0]  is_read;
+  logic [PORTS-1:0]  is_write;
+  logic [PORTS-1:0]  is_atomic;
+  logic [BEAT_W-1:0] beat [PORTS];
+  logic [3:0]        wanted_sectors;
+
+  always_comb begin
+    data_beat = '0;
+    wanted_sectors = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      beat[p] = member_beat[BEAT_W*p +: BEAT_W];
+      is_write[p] = member_valid[p] & (member_op[2*p +: 2] == MEMBER_WRITE);
+      is_atomic[p] = member_valid[p] & (member_op[2*p +: 2] == MEMBER_ATOMIC);
+      is_read[p] = member_valid[p] & ~is_write[p] & ~is_atomic[p];
+      if (is_write[p] || is_atomic[p]) begin
+        data_beat = data_beat | beat[p];
+      end
+      if (member_valid[p]) begin
+        wanted_sectors[beat[p][2:1]] = 1'b1;
+      end
+    end
+  end
+
+  // Match against the table, corrected for the allocation made by the request ahead
+  logic [E-1:0] ahead_alloc;
+  logic         ahead_line_miss;
+  logic         ahead_evict;
+  logic [E-1:0] match;
+  logic         line_match_any;
+  logic         merge_allowed;
+  logic         victim_match;
+  logic         hit_lost;
+  logic         resident;
+
+  assign match = (pre_match & effective_active) | (ahead_alloc & {E{same_line_ahead}});
+  assign line_match_any = |match;
+
+  // Kept as its own gate group because the partition respin gates it with the matched
+  // entry's fill_started bit
+  assign merge_allowed = line_match_any;
+
+  assign victim_match = |(pre_victim & victim_pending) | (ahead_evict & victim_of_ahead);
+  assign hit_lost = ahead_line_miss & victim_of_ahead;
+  assign resident = tag_hit & ~hit_lost;
+
+  // Select the matched entry
+  logic [3:0]        match_present;
+  logic [7:0]        match_filled;
+  logic [7:0]        match_merged;
+  logic [PORTS-1:0]  match_waiters;
+  logic [BEAT_W-1:0] match_waiter_beat [PORTS];
+  logic [WAY_W-1:0]  match_way;
+  logic [ENTRY_W-1:0] match_index;
+
+  always_comb begin
+    match_present = '0;
+    match_filled = '0;
+    match_merged = '0;
+    match_waiters = '0;
+    match_way = '0;
+    match_index = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      match_waiter_beat[p] = '0;
+    end
+    for (int e = 0; e < E; e++) begin
+      if (match[e]) begin
+        match_present = match_present | present[e];
+        match_filled = match_filled | filled[e];
+        match_merged = match_merged | merged[e];
+        match_waiters = match_waiters | waiter_valid[e];
+        match_way = match_way | way[e];
+        match_index = match_index | ENTRY_W'(e);
+        for (int p = 0; p < PORTS; p++) begin
+          match_waiter_beat[p] = match_waiter_beat[p] | waiter_beat[e][p];
+        end
+      end
+    end
+  end
+
+  // Line state as the request sees it: the entry's, else the resident sectors
+  logic [3:0] seen_present;
+  logic [7:0] seen_filled;
+
+  always_comb begin
+    if (line_match_any) begin
+      seen_present = match_present;
+      seen_filled = match_filled;
+    end else if (resident) begin
+      seen_present = hit_sectors;
+      for (int b = 0; b < 8; b++) begin
+        seen_filled[b] = hit_sectors[b / 2];
+      end
+    end else begin
+      seen_present = '0;
+      seen_filled = '0;
+    end
+  end
+
+  // Free entry
+  logic [E-1:0] free;
+  logic [E-1:0] free_first;
+  logic [ENTRY_W-1:0] free_index;
+
+  assign free = ~effective_active;
+  assign free_first = free & (~free + 1'b1);
+
+  always_comb begin
+    free_index = '0;
+    for (int e = 0; e < E; e++) begin
+      if (free_first[e]) begin
+        free_index = free_index | ENTRY_W'(e);
+      end
+    end
+  end
+
+  // Members, in port order: a member that waits holds every later one
+  logic [PORTS-1:0] beat_filled;
+  logic             data_filled;
+  logic             write_blocked;
+  logic             atomic_blocked;
+  logic             need_fill;
+  logic             alloc_needed;
+  logic             alloc_possible;
+  logic             wait_all;
+  logic [PORTS-1:0] own_wait;
+  logic [PORTS-1:0] done;
+  logic [PORTS-1:0] joins;
+  logic             alloc;
+  logic [3:0]       new_sectors;
+
+  always_comb begin
+    write_blocked = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      beat_filled[p] = seen_filled[beat[p]];
+      if (line_match_any && match_waiters[p] && match_waiter_beat[p] == data_beat) begin
+        write_blocked = 1'b1;
+      end
+    end
+    data_filled = seen_filled[data_beat];
+    for (int p = 0; p < PORTS; p++) begin
+      if (is_read[p] && !data_filled && beat[p] == data_beat) begin
+        write_blocked = 1'b1;
+      end
+    end
+    atomic_blocked = line_match_any | ~data_filled;
+  end
+
+  assign need_fill = |(member_valid & ~beat_filled);
+  assign alloc_needed = ~line_match_any & need_fill;
+  assign alloc_possible = |free & (resident | victim_found);
+  assign wait_all = waiting_line | (~line_match_any & victim_match)
+                    | (alloc_needed & ~alloc_possible) | (line_match_any & ~merge_allowed);
+
+  always_comb begin
+    logic held;
+    held = wait_all;
+    for (int p = 0; p < PORTS; p++) begin
+      own_wait[p] = (is_read[p] & ~beat_filled[p] & line_match_any & match_waiters[p])
+                    | (is_write[p] & write_blocked) | (is_atomic[p] & atomic_blocked);
+      held = held | own_wait[p];
+      wait_members[p] = member_valid[p] & held;
+    end
+  end
+
+  assign done = member_valid & ~wait_members;
+  assign joins = done & is_read & ~beat_filled;
+  assign alloc = request_valid & ~wait_all & alloc_needed;
+  assign new_sectors = wait_all ? 4'b0 : wanted_sectors & ~seen_present;
+
+  assign ack_members = done & ~joins;
+  assign read_members = done & beat_filled & (is_read | is_atomic);
+  assign array_write = |(done & (is_write | is_atomic)) & data_filled;
+  assign fold = |(done & is_write) & ~data_filled;
+  assign first_merge = ~line_match_any | ~match_merged[data_beat];
+  assign line_miss = alloc & ~resident;
+  assign evict = line_miss & victim_valid & |victim_dirty;
+  assign touch = request_valid & ~wait_all & (|done | alloc);
+
+  // Way, entry and sector state written at T4
+  logic [3:0] written_sector;
+
+  assign written_sector = (array_write | fold) ? 4'(1 << data_beat[2:1]) : 4'b0;
+  assign valid_mask = line_miss ? 4'hf : new_sectors;
+  assign valid_data = new_sectors;
+  assign dirty_mask = line_miss ? 4'hf : written_sector;
+  assign dirty_data = written_sector;
+
+  logic [E-1:0] fill_select;
+  logic [E-1:0] service_select;
+
+  always_comb begin
+    entry_index = '0;
+    entry_way = '0;
+    entry_set = '0;
+    fill_merged = 1'b0;
+    if (request_valid) begin
+      entry_index = line_match_any ? match_index : free_index;
+      if (line_match_any) begin
+        entry_way = match_way;
+      end else if (resident) begin
+        entry_way = hit_way;
+      end else begin
+        entry_way = victim_way;
+      end
+      entry_set = request_line[7:2];
+    end
+    for (int e = 0; e < E; e++) begin
+      if (fill_select[e] || service_select[e]) begin
+        entry_index = entry_index | ENTRY_W'(e);
+        entry_way = entry_way | way[e];
+        entry_set = entry_set | line[e][7:2];
+      end
+      if (fill_select[e]) begin
+        fill_merged = fill_merged | merged[e][fill_beat];
+      end
+    end
+  end
+
+  // Fill beat
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      fill_select[e] = fill_valid & (fill_entry == ENTRY_W'(e));
+    end
+  end
+
+  // Waiters whose beat is written, one per port; the service takes the first entry with any
+  logic [E-1:0] service_candidates;
+  logic [E-1:0] service_first;
+
+  always_comb begin
+    servable_ports = '0;
+    for (int e = 0; e < E; e++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        servable[e][p] = waiter_valid[e][p] & filled[e][waiter_beat[e][p]];
+      end
+      servable_ports = servable_ports | servable[e];
+      service_candidates[e] = |(servable[e] & service_ports);
+    end
+  end
+
+  assign service_first = service_candidates & (~service_candidates + 1'b1);
+
+  always_comb begin
+    served = '0;
+    served_source = '0;
+    served_beat = '0;
+    for (int e = 0; e < E; e++) begin
+      service_select[e] = service_valid & service_first[e];
+      if (service_select[e]) begin
+        served = served | (servable[e] & service_ports);
+        for (int p = 0; p < PORTS; p++) begin
+          served_source[SOURCE_W*p +: SOURCE_W] = served_source[SOURCE_W*p +: SOURCE_W] | waiter_source[e][p];
+          served_beat[BEAT_W*p +: BEAT_W] = served_beat[BEAT_W*p +: BEAT_W] | waiter_beat[e][p];
+        end
+      end
+    end
+  end
+
+  // Events that can end a wait in the wait buffer
+  assign state_event = |complete | |served | evict_done;
+
+  // Remember what this request did for the request behind it
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ahead_alloc <= '0;
+      ahead_line_miss <= 1'b0;
+      ahead_evict <= 1'b0;
+    end else begin
+      ahead_alloc <= alloc ? free_first : '0;
+      ahead_line_miss <= line_miss;
+      ahead_evict <= evict;
+    end
+  end
+
+  // Table update
+  logic [E-1:0] alloc_entry;
+  logic [E-1:0] merge_entry;
+  logic [E-1:0] payload_load;
+  logic [7:0]   fold_beat;
+  logic [7:0]   resident_beats;
+  logic [E-1:0] evict_clear;
+
+  always_comb begin
+    fold_beat = fold ? 8'(1 << data_beat) : 8'b0;
+    for (int b = 0; b < 8; b++) begin
+      resident_beats[b] = resident & hit_sectors[b / 2];
+    end
+    for (int e = 0; e < E; e++) begin
+      alloc_entry[e] = alloc & free_first[e];
+      merge_entry[e] = request_valid & ~wait_all & match[e];
+      payload_load[e] = alloc_entry[e] | (merge_entry[e] & |joins);
+      evict_clear[e] = evict_done & (evict_done_entry == ENTRY_W'(e));
+    end
+  end
+
+  for (genvar e = 0; e < E; e++) begin : g_entry
+    logic gated_clk;
+
+    l2c_clock_gate u_gate (
+      .clk(clk),
+      .enable(payload_load[e]),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    logic [LINE_W-1:0]   stored_line;
+    logic [WAY_W-1:0]    stored_way;
+    logic [TAG_W-1:0]    stored_old_tag;
+    logic [SOURCE_W-1:0] stored_source [PORTS];
+    logic [BEAT_W-1:0]   stored_beat [PORTS];
+
+    // Line, way, victim and waiter payload
+    always_ff @(posedge gated_clk) begin
+      if (alloc_entry[e]) begin
+        stored_line <= request_line;
+        stored_way <= resident ? hit_way : victim_way;
+        stored_old_tag <= victim_tag;
+      end
+      for (int p = 0; p < PORTS; p++) begin
+        if (joins[p]) begin
+          stored_source[p] <= member_source[SOURCE_W*p +: SOURCE_W];
+          stored_beat[p] <= beat[p];
+        end
+      end
+    end
+
+    assign line[e] = stored_line;
+    assign way[e] = stored_way;
+    assign old_tag[e] = stored_old_tag;
+    assign waiter_source[e] = stored_source;
+    assign waiter_beat[e] = stored_beat;
+
+    // Control state
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        active[e] <= 1'b0;
+        victim_pending[e] <= 1'b0;
+        send[e] <= '0;
+        waiter_valid[e] <= '0;
+      end else if (alloc_entry[e]) begin
+        active[e] <= 1'b1;
+        victim_pending[e] <= evict;
+        send[e] <= new_sectors;
+        waiter_valid[e] <= joins;
+      end else begin
+        active[e] <= active[e] & ~complete[e];
+        victim_pending[e] <= victim_pending[e] & ~evict_clear[e];
+        send[e] <= (send[e] | (merge_entry[e] ? new_sectors : 4'b0)) & ~send_clear[4*e +: 4];
+        if (merge_entry[e]) begin
+          waiter_valid[e] <= waiter_valid[e] | joins;
+        end else if (service_select[e]) begin
+          waiter_valid[e] <= waiter_valid[e] & ~(servable[e] & service_ports);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (alloc_entry[e]) begin
+        present[e] <= (resident ? hit_sectors : 4'b0) | new_sectors;
+        filled[e] <= resident_beats;
+        merged[e] <= fold_beat;
+        fill_started[e] <= 1'b0;
+      end else if (merge_entry[e]) begin
+        present[e] <= present[e] | new_sectors;
+        merged[e] <= merged[e] | fold_beat;
+      end else if (fill_select[e]) begin
+        filled[e] <= filled[e] | 8'(1 << fill_beat);
+        fill_started[e] <= 1'b1;
+      end
+    end
+
+    assign send_pending[4*e +: 4] = send[e] & {4{active[e]}};
+    assign entry_lines[LINE_W*e +: LINE_W] = line[e];
+  end
+
+endmodule

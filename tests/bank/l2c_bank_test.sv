@@ -1,0 +1,530 @@
+// Bank partition directed test
+
+`timescale 1ns/1ps
+
+module l2c_bank_test;
+
+  import l2c_pkg::*;
+
+  localparam int GROUPS = 3000;
+  localparam int TIMEOUT = 200000;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         init_done;
+  logic         xbar_valid = 1'b0;
+  logic [32:0]  xbar_line = '0;
+  logic [3:0]   xbar_member_valid = '0;
+  logic [7:0]   xbar_member_op = '0;
+  logic [31:0]  xbar_member_source = '0;
+  logic [11:0]  xbar_member_beat = '0;
+  logic [127:0] xbar_data = '0;
+  logic [15:0]  xbar_be = '0;
+  logic         xbar_credit;
+  logic [3:0]   ack_valid;
+  logic [31:0]  ack_source;
+  logic [3:0]   ack_credit = '0;
+  logic         array_cmd_valid;
+  logic [1:0]   array_cmd_opcode;
+  logic [5:0]   array_cmd_set;
+  logic [3:0]   array_cmd_way;
+  logic [2:0]   array_cmd_beat;
+  logic         array_cmd_write;
+  logic [127:0] array_cmd_data;
+  logic [15:0]  array_cmd_be;
+  logic [3:0]   array_cmd_dest_valid;
+  logic [31:0]  array_cmd_dest_source;
+  logic [11:0]  array_cmd_dest_beat;
+  logic [24:0]  array_cmd_tag;
+  logic [3:0]   array_cmd_sectors;
+  logic         array_cmd_credit = 1'b0;
+  logic         array_evict_done = 1'b0;
+  logic         next_miss_valid;
+  logic         next_miss_ready = 1'b0;
+  logic [32:0]  next_miss_line;
+  logic [1:0]   next_miss_sector;
+  logic [3:0]   next_miss_entry;
+  logic         next_fill_valid = 1'b0;
+  logic         next_fill_ready;
+  logic [3:0]   next_fill_entry = '0;
+  logic [2:0]   next_fill_beat = '0;
+  logic [127:0] next_fill_data = '0;
+  logic [7:0]   scan_out;
+
+  l2c_bank dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .scan_in(8'b0),
+    .scan_out(scan_out),
+    .init_done(init_done),
+    .xbar_valid(xbar_valid),
+    .xbar_line(xbar_line),
+    .xbar_member_valid(xbar_member_valid),
+    .xbar_member_op(xbar_member_op),
+    .xbar_member_source(xbar_member_source),
+    .xbar_member_beat(xbar_member_beat),
+    .xbar_data(xbar_data),
+    .xbar_be(xbar_be),
+    .xbar_credit(xbar_credit),
+    .ack_valid(ack_valid),
+    .ack_source(ack_source),
+    .ack_credit(ack_credit),
+    .array_cmd_valid(array_cmd_valid),
+    .array_cmd_opcode(array_cmd_opcode),
+    .array_cmd_set(array_cmd_set),
+    .array_cmd_way(array_cmd_way),
+    .array_cmd_beat(array_cmd_beat),
+    .array_cmd_write(array_cmd_write),
+    .array_cmd_data(array_cmd_data),
+    .array_cmd_be(array_cmd_be),
+    .array_cmd_dest_valid(array_cmd_dest_valid),
+    .array_cmd_dest_source(array_cmd_dest_source),
+    .array_cmd_dest_beat(array_cmd_dest_beat),
+    .array_cmd_tag(array_cmd_tag),
+    .array_cmd_sectors(array_cmd_sectors),
+    .array_cmd_credit(array_cmd_credit),
+    .array_evict_done(array_evict_done),
+    .next_miss_valid(next_miss_valid),
+    .next_miss_ready(next_miss_ready),
+    .next_miss_line(next_miss_line),
+    .next_miss_sector(next_miss_sector),
+    .next_miss_entry(next_miss_entry),
+    .next_fill_valid(next_fill_valid),
+    .next_fill_ready(next_fill_ready),
+    .next_fill_entry(next_fill_entry),
+    .next_fill_beat(next_fill_beat),
+    .next_fill_data(next_fill_data)
+  );
+
+  always #0.5 clk = ~clk;
+
+  int cycle = 0;
+  int errors = 0;
+  int phase = 0;
+  bit trace = 0;
+
+  initial begin
+    trace = $test$plusargs("trace");
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // Memory contents: the next level's, the reference's and the data array's
+  logic [127:0] backing [bit [35:0]];
+  logic [127:0] reference [bit [35:0]];
+  logic [127:0] array_store [8192];
+
+  function automatic logic [127:0] initial_beat(logic [32:0] line, logic [2:0] beat);
+    return {line, beat, 28'h5a5a5a5, 32'(line * 7 + beat), 32'hc0ffee00 ^ 32'(beat)};
+  endfunction
+
+  function automatic logic [127:0] backing_beat(logic [32:0] line, logic [2:0] beat);
+    if (!backing.exists({line, beat})) begin
+      backing[{line, beat}] = initial_beat(line, beat);
+    end
+    return backing[{line, beat}];
+  endfunction
+
+  function automatic logic [127:0] reference_beat(logic [32:0] line, logic [2:0] beat);
+    if (!reference.exists({line, beat})) begin
+      reference[{line, beat}] = initial_beat(line, beat);
+    end
+    return reference[{line, beat}];
+  endfunction
+
+  function automatic logic [127:0] merge_bytes(logic [127:0] old, logic [127:0] data, logic [15:0] be);
+    logic [127:0] result;
+    result = old;
+    for (int i = 0; i < 16; i++) begin
+      if (be[i]) begin
+        result[8*i +: 8] = data[8*i +: 8];
+      end
+    end
+    return result;
+  endfunction
+
+  // Requests in flight, by port and source
+  logic [127:0] expected [4][256];
+  bit           wants_data [4][256];
+  bit           wants_ack [4][256];
+  bit           busy [4][256];
+  int           outstanding = 0;
+  int           sent_groups = 0;
+  int           acks = 0;
+  int           reads_checked = 0;
+
+  // Line pool: few sets, more tags than ways, so that lines are evicted and merged
+  function automatic logic [32:0] pick_line();
+    logic [5:0]  set;
+    logic [24:0] tag;
+    int          tags;
+    tags = (phase == 0) ? 6 : (phase == 1) ? 40 : 24;
+    set = 6'($urandom_range(0, (phase == 1) ? 1 : 3));
+    tag = 25'($urandom_range(1, tags));
+    return {tag, set, set[1:0]};
+  endfunction
+
+  // Crossbar side: build a group by the coalescer's rules and send it against a credit
+  int xbar_credits = 0;
+
+  task automatic send_group();
+    logic [32:0]  line;
+    logic [3:0]   valid;
+    logic [7:0]   op;
+    logic [31:0]  source;
+    logic [11:0]  beat;
+    logic [127:0] data;
+    logic [15:0]  be;
+    bit           has_data;
+    bit           closed;
+    logic [2:0]   write_beat;
+    logic [127:0] old;
+    line = pick_line();
+    valid = '0;
+    op = '0;
+    source = '0;
+    beat = '0;
+    data = '0;
+    be = '0;
+    has_data = 0;
+    closed = 0;
+    write_beat = 3'($urandom_range(0, 7));
+    for (int p = 0; p < 4; p++) begin
+      int kind;
+      int s;
+      if (closed || $urandom_range(0, 99) < 35) begin
+        continue;
+      end
+      s = -1;
+      for (int tries = 0; tries < 8; tries++) begin
+        int candidate;
+        candidate = $urandom_range(0, 255);
+        if (!busy[p][candidate]) begin
+          s = candidate;
+          break;
+        end
+      end
+      if (s < 0) begin
+        continue;
+      end
+      kind = $urandom_range(0, 99);
+      if (kind < 55 && !has_data) begin
+        valid[p] = 1'b1;
+        op[2*p +: 2] = MEMBER_READ;
+        beat[3*p +: 3] = (phase == 2) ? write_beat : 3'($urandom_range(0, 7));
+      end else if (kind < 92) begin
+        logic [127:0] member_data;
+        logic [15:0]  member_be;
+        valid[p] = 1'b1;
+        op[2*p +: 2] = MEMBER_WRITE;
+        beat[3*p +: 3] = write_beat;
+        member_data = {$urandom, $urandom, $urandom, $urandom};
+        member_be = 16'($urandom);
+        data = merge_bytes(data, member_data, member_be);
+        be = be | member_be;
+        has_data = 1;
+      end else if (!has_data) begin
+        valid[p] = 1'b1;
+        op[2*p +: 2] = MEMBER_ATOMIC;
+        beat[3*p +: 3] = write_beat;
+        data = {$urandom, $urandom, $urandom, $urandom};
+        be = 16'($urandom);
+        has_data = 1;
+        closed = 1;
+      end
+      if (valid[p]) begin
+        source[8*p +: 8] = 8'(s);
+      end
+    end
+    if (valid == '0) begin
+      return;
+    end
+
+    // Reads and an atomic see the line before the group's write
+    for (int p = 0; p < 4; p++) begin
+      if (valid[p]) begin
+        int s;
+        s = source[8*p +: 8];
+        busy[p][s] = 1;
+        wants_ack[p][s] = 1;
+        outstanding++;
+        if (op[2*p +: 2] != MEMBER_WRITE) begin
+          wants_data[p][s] = 1;
+          expected[p][s] = reference_beat(line, beat[3*p +: 3]);
+        end
+      end
+    end
+    if (has_data) begin
+      old = reference_beat(line, write_beat);
+      reference[{line, write_beat}] = merge_bytes(old, data, be);
+    end
+
+    if (trace) begin
+      $display("%0d group line %h valid %b op %h source %h beat %h be %h data %h", cycle, line, valid, op, source,
+               beat, be, data);
+    end
+    xbar_valid <= 1'b1;
+    xbar_line <= line;
+    xbar_member_valid <= valid;
+    xbar_member_op <= op;
+    xbar_member_source <= source;
+    xbar_member_beat <= beat;
+    xbar_data <= data;
+    xbar_be <= be;
+    xbar_credits--;
+    sent_groups++;
+  endtask
+
+  // Data array: commands in order, credits and write-back completions returned later
+  int          credit_due [$];
+  int          evict_due [$];
+  bit [35:0]   evict_key [$][$];
+  logic [127:0] evict_data [$][$];
+  int          array_credits = ARRAY_CREDITS;
+
+  always @(posedge clk) begin
+    if (rst_n && array_cmd_valid) begin
+      int base;
+      if (array_credits == 0) begin
+        $display("ERROR cycle %0d: array command without a credit", cycle);
+        errors++;
+      end
+      array_credits--;
+      credit_due.push_back(cycle + $urandom_range(1, 6));
+      base = {array_cmd_set, array_cmd_way, 3'b0};
+      if (trace) begin
+        $display("%0d command op %0d set %0d way %0d beat %0d write %b be %h data %h dest %b source %h beats %h tag %h sectors %b",
+                 cycle, array_cmd_opcode, array_cmd_set, array_cmd_way, array_cmd_beat, array_cmd_write, array_cmd_be,
+                 array_cmd_data, array_cmd_dest_valid, array_cmd_dest_source, array_cmd_dest_beat, array_cmd_tag,
+                 array_cmd_sectors);
+      end
+      case (array_cmd_opcode)
+        ARRAY_ACCESS: begin
+          for (int p = 0; p < 4; p++) begin
+            if (array_cmd_dest_valid[p]) begin
+              int s;
+              logic [127:0] value;
+              s = array_cmd_dest_source[8*p +: 8];
+              value = array_store[base + array_cmd_dest_beat[3*p +: 3]];
+              if (!wants_data[p][s]) begin
+                $display("ERROR cycle %0d: read data for port %0d source %0d that wants none", cycle, p, s);
+                errors++;
+              end else if (value !== expected[p][s]) begin
+                $display("ERROR cycle %0d: port %0d source %0d set %0d way %0d beat %0d read %h, expected %h",
+                         cycle, p, s, array_cmd_set, array_cmd_way, array_cmd_dest_beat[3*p +: 3], value,
+                         expected[p][s]);
+                errors++;
+              end
+              wants_data[p][s] = 0;
+              reads_checked++;
+            end
+          end
+          if (array_cmd_write) begin
+            array_store[base + array_cmd_beat] = merge_bytes(array_store[base + array_cmd_beat], array_cmd_data,
+                                                             array_cmd_be);
+          end
+        end
+        ARRAY_FILL: begin
+          array_store[base + array_cmd_beat] = array_cmd_data;
+        end
+        ARRAY_EVICT: begin
+          bit [35:0]    keys [$];
+          logic [127:0] values [$];
+          logic [32:0]  line;
+          line = {array_cmd_tag, array_cmd_set, array_cmd_set[1:0]};
+          for (int b = 0; b < 8; b++) begin
+            if (array_cmd_sectors[b / 2]) begin
+              keys.push_back({line, 3'(b)});
+              values.push_back(array_store[base + b]);
+            end
+          end
+          evict_key.push_back(keys);
+          evict_data.push_back(values);
+          evict_due.push_back(cycle + $urandom_range(2, 30));
+        end
+        default: begin
+          $display("ERROR cycle %0d: unknown array opcode %0d", cycle, array_cmd_opcode);
+          errors++;
+        end
+      endcase
+    end
+  end
+
+  always @(negedge clk) begin
+    array_cmd_credit <= 1'b0;
+    array_evict_done <= 1'b0;
+    if (rst_n && credit_due.size() > 0 && credit_due[0] <= cycle) begin
+      void'(credit_due.pop_front());
+      array_cmd_credit <= 1'b1;
+      array_credits++;
+    end
+    if (rst_n && evict_due.size() > 0 && evict_due[0] <= cycle) begin
+      bit [35:0]    keys [$];
+      logic [127:0] values [$];
+      void'(evict_due.pop_front());
+      keys = evict_key.pop_front();
+      values = evict_data.pop_front();
+      for (int i = 0; i < keys.size(); i++) begin
+        backing[keys[i]] = values[i];
+      end
+      array_evict_done <= 1'b1;
+    end
+  end
+
+  // Next level: misses taken at random, sectors returned as beats in any order
+  typedef struct {
+    int           due;
+    logic [3:0]   entry;
+    logic [2:0]   beat;
+    logic [127:0] data;
+  } fill_t;
+
+  fill_t fills [$];
+  bit    fill_active = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && next_miss_valid && next_miss_ready) begin
+      if (trace) begin
+        $display("%0d miss line %h sector %0d entry %0d", cycle, next_miss_line, next_miss_sector, next_miss_entry);
+      end
+      for (int i = 0; i < 2; i++) begin
+        fill_t beat_fill;
+        beat_fill.due = cycle + $urandom_range(3, 40);
+        beat_fill.entry = next_miss_entry;
+        beat_fill.beat = {next_miss_sector, 1'(i)};
+        beat_fill.data = backing_beat(next_miss_line, beat_fill.beat);
+        fills.push_back(beat_fill);
+      end
+    end
+    if (rst_n && next_fill_valid && next_fill_ready) begin
+      if (trace) begin
+        $display("%0d fill entry %0d beat %0d data %h", cycle, next_fill_entry, next_fill_beat, next_fill_data);
+      end
+      fill_active = 0;
+    end
+  end
+
+  always @(negedge clk) begin
+    next_miss_ready <= ($urandom_range(0, 99) < 70);
+    if (!fill_active) begin
+      next_fill_valid <= 1'b0;
+      for (int i = 0; i < fills.size(); i++) begin
+        if (fills[i].due <= cycle && $urandom_range(0, 99) < 60) begin
+          next_fill_valid <= 1'b1;
+          next_fill_entry <= fills[i].entry;
+          next_fill_beat <= fills[i].beat;
+          next_fill_data <= fills[i].data;
+          fills.delete(i);
+          fill_active = 1;
+          break;
+        end
+      end
+    end
+  end
+
+  // Acknowledgements: checked, then their credits returned after a delay
+  int ack_due [4][$];
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        if (ack_valid[p]) begin
+          int s;
+          s = ack_source[8*p +: 8];
+          if (trace) begin
+            $display("%0d ack port %0d source %0d", cycle, p, s);
+          end
+          if (!wants_ack[p][s]) begin
+            $display("ERROR cycle %0d: ack on port %0d for source %0d that is not outstanding", cycle, p, s);
+            errors++;
+          end
+          wants_ack[p][s] = 0;
+          acks++;
+          outstanding--;
+          ack_due[p].push_back(cycle + $urandom_range(1, 5));
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        for (int s = 0; s < 256; s++) begin
+          if (busy[p][s] && !wants_ack[p][s] && !wants_data[p][s]) begin
+            busy[p][s] = 0;
+          end
+        end
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      ack_credit[p] <= 1'b0;
+      if (rst_n && ack_due[p].size() > 0 && ack_due[p][0] <= cycle) begin
+        void'(ack_due[p].pop_front());
+        ack_credit[p] <= 1'b1;
+      end
+    end
+  end
+
+  // Crossbar credits and group issue
+  always @(negedge clk) begin
+    xbar_valid <= 1'b0;
+    if (rst_n && init_done && xbar_credits > 0 && sent_groups < GROUPS && $urandom_range(0, 99) < 80) begin
+      send_group();
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && xbar_credit) begin
+      xbar_credits++;
+    end
+  end
+
+  // Run
+  initial begin
+    int start;
+    $display("bank test: reset");
+    repeat (4) @(negedge clk);
+    rst_n <= 1'b1;
+    wait (init_done === 1'b1);
+    $display("bank test: walk ended at cycle %0d", cycle);
+    xbar_credits = INPUT_QUEUE_DEPTH;
+    for (phase = 0; phase < 3; phase++) begin
+      start = sent_groups;
+      while (sent_groups < start + GROUPS / 3) begin
+        @(negedge clk);
+        if (cycle > TIMEOUT) begin
+          break;
+        end
+      end
+      $display("bank test: phase %0d sent %0d groups, %0d acks, %0d reads checked, %0d errors",
+               phase, sent_groups, acks, reads_checked, errors);
+    end
+    while (outstanding > 0 && cycle < TIMEOUT) begin
+      @(negedge clk);
+    end
+    repeat (50) @(negedge clk);
+    if (outstanding != 0) begin
+      $display("ERROR: %0d requests never acknowledged", outstanding);
+      errors++;
+      for (int p = 0; p < 4; p++) begin
+        for (int s = 0; s < 256; s++) begin
+          if (wants_ack[p][s] || wants_data[p][s]) begin
+            $display("  port %0d source %0d ack %0d data %0d", p, s, wants_ack[p][s], wants_data[p][s]);
+          end
+        end
+      end
+    end
+    $display("bank test: %0d groups, %0d acks, %0d reads checked in %0d cycles", sent_groups, acks,
+             reads_checked, cycle);
+    if (errors == 0) begin
+      $display("BANK TEST PASS");
+    end else begin
+      $display("BANK TEST FAIL: %0d errors", errors);
+      $error("bank test failed");
+    end
+    $finish;
+  end
+
+endmodule
