@@ -8,9 +8,9 @@
             "plusargs": ["+test=smoke"]},
   "spec": "doc/interface.rst",
   "model": "tb/l2c_ref_pkg.sv",
-  "macros": ["fakeram7_64x256", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "macros": ["l2c_bank", "fakeram7_64x256", "fakeregfile_64x64", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/l2c_port/config.mk", "sdc": ["constraints/l2c_port.func.sdc"]},
+  "flow": {"config": "flow/l2c_port/config.mk", "sdc": ["constraints/l2c_port.flow.sdc"]},
   "goal": {"figure": "requests_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
