@@ -1,0 +1,31 @@
+# Constraint checks
+
+SIGNOFF ?= signoff
+CONSTRAINTS_BUILD = $(BUILD)/constraints
+
+# Early checks read the placed DEF where the flow has written one, else the synthesized netlist
+EARLY_BANK ?= $(firstword $(wildcard $(BUILD)/bank/results/asap7/l2c_bank/base/3_place.def) $(BUILD)/bank/synth/l2c_bank.v)
+EARLY_TOP ?= $(firstword $(wildcard $(BUILD)/top/results/asap7/l2c_port/base/3_place.def) $(BUILD)/top/synth/l2c_port.v)
+
+# The top reads the bank's timing views from here once they exist, and treats the bank as a black box before
+EARLY_BANK_VIEWS ?= $(BUILD)/bank/abstract
+
+.PHONY: early early-bank early-top signoff-sources
+
+early: early-bank early-top
+
+early-bank:
+	@echo "== early sign-off of l2c_bank on $(EARLY_BANK)"
+	$(SIGNOFF) run signoff/l2c_bank.toml --early $(EARLY_BANK) --out $(CONSTRAINTS_BUILD)/early-bank
+
+early-top:
+	@echo "== early sign-off of l2c_port on $(EARLY_TOP)"
+	$(SIGNOFF) run signoff/l2c_port.toml --early $(EARLY_TOP) -D bank_views=$(EARLY_BANK_VIEWS) \
+	  --out $(CONSTRAINTS_BUILD)/early-top
+
+# Lock, design description and bench at both levels
+signoff-sources:
+	@echo "== l2c_bank: lock, design, bench"
+	$(SIGNOFF) run signoff/l2c_bank.toml --only lock,design,bench --out $(CONSTRAINTS_BUILD)/sources-bank
+	@echo "== l2c_port: lock, design, bench"
+	$(SIGNOFF) run signoff/l2c_port.toml --only lock,design,bench --out $(CONSTRAINTS_BUILD)/sources-top

@@ -1,0 +1,68 @@
+# Bank partition, timing views
+
+# Clock
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM macros have only a typical view, so their delays carry 10% instead of 5%
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeregfile_64x64 */fakeregfile_128x64}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# Boundary load
+# No driving cell here, because the timing model would count its delay at the clock pin into every arc
+set_load 10 [all_outputs]
+
+# Port budgets, counted from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Crossbar and acknowledgements
+set crossbar_inputs [get_ports -filter "direction == input" {xbar_* ack_*}]
+set crossbar_outputs [get_ports -filter "direction == output" {xbar_* ack_* init_done}]
+set_input_delay {*}$outside -max 200 $crossbar_inputs
+set_input_delay {*}$outside -min 0 $crossbar_inputs
+set_output_delay {*}$outside -max 200 $crossbar_outputs
+set_output_delay {*}$outside -min 0 $crossbar_outputs
+
+# Data array
+set array_inputs [get_ports -filter "direction == input" array_*]
+set array_outputs [get_ports -filter "direction == output" array_*]
+set_input_delay {*}$outside -max 500 $array_inputs
+set_input_delay {*}$outside -min 0 $array_inputs
+set_output_delay {*}$outside -max 500 $array_outputs
+set_output_delay {*}$outside -min 0 $array_outputs
+
+# Next level
+set next_inputs [get_ports -filter "direction == input" next_*]
+set next_outputs [get_ports -filter "direction == output" next_*]
+set_input_delay {*}$outside -max 200 $next_inputs
+set_input_delay {*}$outside -min 0 $next_inputs
+set_output_delay {*}$outside -max 200 $next_outputs
+set_output_delay {*}$outside -min 0 $next_outputs
+
+# Reset from the last stage of the top's reset pipeline
+set_input_delay {*}$outside -max 200 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan
+set_input_delay {*}$outside -max 500 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Scan enable
+# scan_en is left free, so that clock gates pass the clock and shift paths get hold repair
+set_input_delay {*}$outside -max 4500 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+# scan_en changes only while the clock runs at the shift period, so its paths get ten periods for setup
+set_multicycle_path 10 -setup -from [get_ports scan_en]
+# Hold on the scan_en paths stays on the launching edge
+set_multicycle_path 9 -hold -from [get_ports scan_en]

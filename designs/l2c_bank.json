@@ -1,0 +1,16 @@
+{
+  "top": "l2c_bank",
+  "files": ["rtl/l2c_pkg.sv", "rtl/common/*.sv", "rtl/bank/*.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {"top": "l2c_tb", "files": ["rtl/port/*.sv", "tb/*.sv"], "inc": [], "data": [], "seconds": 40,
+            "instance": "dut.u_bank0", "plusargs": ["+test=smoke"]},
+  "spec": "doc/interface.rst",
+  "model": "tb/l2c_ref_pkg.sv",
+  "macros": ["fakeram7_64x256", "fakeregfile_64x64", "fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/l2c_bank/config.mk", "sdc": ["constraints/l2c_bank.flow.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,96 @@
+include = "signoff/l2c_bank.limits.toml"
+design = "designs/l2c_bank.json"
+
+[vars]
+build = "build/bank"
+results = "build/bank/results/asap7/l2c_bank/base"
+
+[files]
+synth = "$build/synth/l2c_bank.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/l2c_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/l2c_bank.shift.sdc"]
+
+# Port budgets, derived from the top level's in the constraints document
+
+# Crossbar lanes and acknowledgements, facing top registers
+[[timing.port]]
+name = ["xbar_*", "ack_*", "init_done"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Data array, facing the top's array port registers
+[[timing.port]]
+name = ["array_*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Next level, facing the top's next-level registers
+[[timing.port]]
+name = ["next_*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Reset from the last stage of the top's reset pipeline
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Clock and scan, as the top's own ports
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Every port in scan shift, the top's budget and the spine's scan enable tree
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Memories, with the project's own models
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for its scan twin after the floorplan and stitches eight chains by location after global placement"
