@@ -21,7 +21,9 @@ BANK_MACRO_LIBS = $(foreach m,fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x
 # Flops without a scan twin, and cells that the platform bars
 BANK_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
 
-# The stock flow, with the gate netlist as its synthesis result
+# The stock flow, with the gate netlist as its synthesis result. Because
+# make takes that netlist as old (-o), a new one removes 1_synth.odb, which
+# reruns every stage after it.
 BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BANK_FLOW_DIR)/l2c_bank/config.mk \
   WORK_HOME=$(BANK_BUILD) FLOW_HOME=$(FLOW_HOME) \
@@ -31,7 +33,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc
 BANK_MAKE = $(BANK_ORFS) $(LAYOUT_FLOW_VARS)
 
-.PHONY: synth-bank floorplan-bank gpl-bank place-bank image-bank check-floorplan-bank eqcheck-bank clean-bank
+.PHONY: synth-bank floorplan-bank gpl-bank place-bank image-bank check-floorplan-bank test-check-floorplan-bank eqcheck-bank clean-bank redo-bank-floorplan redo-bank-place
 
 synth-bank: $(BANK_NETLIST)
 
@@ -47,6 +49,7 @@ $(BANK_NETLIST): $(BANK_SOURCES) $(BANK_FLOW_SDC) tools/synth.tcl
 	grep -E "FLOW-04|^cells|^area|^worst" $(BANK_BUILD)/synth/synth.log
 	cp -p $@ $(BANK_RESULTS)/1_2_yosys.v
 	cp -p $(BANK_FLOW_SDC) $(BANK_RESULTS)/1_2_yosys.sdc
+	rm -f $(BANK_RESULTS)/1_synth.odb
 
 # Stages: floorplan with grid, global placement (CI), detailed placement.
 # Each stage ends with a timing report and a DEF of its own.
@@ -71,3 +74,22 @@ image-bank:
 
 clean-bank:
 	rm -rf $(BANK_BUILD)
+
+# Restart from a stage that changed: make redo-bank-floorplan, redo-bank-place
+redo-bank-floorplan:
+	$(BANK_ORFS) clean_floorplan clean_place
+
+redo-bank-place:
+	$(BANK_ORFS) clean_place
+
+# Floorplan and scan check of the placed bank, run by OpenROAD on the DEF
+BANK_CHECK_DEF ?= $(BANK_RESULTS)/3_place.def
+check-floorplan-bank:
+	CHECK_DEF=$(BANK_CHECK_DEF) CHECK_CONFIG=$(BANK_FLOW_DIR)/l2c_bank/config.mk FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit $(CURDIR)/scripts/check_floorplan.tcl
+
+# The check must refuse a register file turned with its pins to the east edge
+test-check-floorplan-bank:
+	! $(MAKE) --no-print-directory check-floorplan-bank \
+	  BANK_CHECK_DEF=$(CURDIR)/tests/cases/bank_macro_turned.def > $(BANK_BUILD)/check_turned.log 2>&1
+	grep "FAIL  u_sector_dirty.u_macro is MY" $(BANK_BUILD)/check_turned.log

@@ -32,6 +32,7 @@ export MAX_ROUTING_LAYER     = M6
 
 # Macros: one column along the east edge, its foot above the crossbar
 # channel, with a gap between the tag, state and line-buffer groups
+export PRE_FLOORPLAN_TCL   = $(BANK_FLOW_DIR)/scripts/bank_keep_macros.tcl
 export MACRO_PLACEMENT_TCL = $(BANK_FLOW_DIR)/scripts/bank_macros.tcl
 export BANK_MACRO_BASE_Y   = 12.96
 export BANK_MACRO_GROUP_GAP = 6.48

@@ -7,9 +7,10 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw cells and macros without wires, so the placement reads at a small size
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Misc/Instances/Pins" visible false
-save_image -resolution 0.1 $::env(IMAGE_PNG)
+# Draw cells, macros and pins without the grid and the taps, so the
+# placement reads at a small size
+save_image -resolution 0.1 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
+  $::env(IMAGE_PNG)
