@@ -28,6 +28,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep every SRAM, read or not, so the floorplan holds them all from the
+# first netlist on
+set_design_rules -keep_macros
+
 # Read the design
 read_slang -top $top {*}$sources
 link_design $top
