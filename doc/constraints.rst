@@ -1,0 +1,196 @@
+Karaganda-L2C constraints
+=========================
+
+Both levels of Karaganda-L2C, the top ``l2c_port`` and the bank partition
+``l2c_bank``, run on one clock, ``clk``, in two modes. Each level has one SDC
+for each sign-off mode and one for the layout flow. The partition has one
+more for writing its timing views. All times are in ps and all loads in fF,
+the units of the ASAP7 Liberty files.
+
+Clocks and modes
+----------------
+
+=========  ========  ===========  ===============================================
+mode       ``clk``   ``scan_en``  port budgets
+=========  ========  ===========  ===============================================
+``func``   1000 ps   0            by interface, below
+``shift``  10000 ps  1            every port 4000/4000 at the top and 4500/4500
+                                  in the partition
+=========  ========  ===========  ===============================================
+
+Every mode has 30 ps of setup and 8 ps of hold uncertainty. Cell and net
+delays carry 5% derates, early and late. The SRAM macros have only a typical
+Liberty view, so their cell delays carry 10% instead, set on their library
+cells, and paths through them are estimates. Every input is driven by a
+``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. ``rst_n`` is synchronous
+and is timed like any data input. There is no asynchronous input.
+
+Port delays count from the mean clock arrival at the registers. Each SDC
+sources ``/opt/signoff/sdc.tcl`` and applies ``at_mean_arrival clk``, which
+gives only ``-clock clk`` before the tree is built and adds the reference pin
+of the register nearest the mean once it is. A flow must therefore source the
+SDC again after clock tree synthesis, with ``clock_tree_built`` set to 1,
+before it repairs timing. Synthesis and every other reader must be allowed to
+read that file in ``/opt/signoff``.
+
+Files
+-----
+
+==================================  ===================  ============================
+file                                read by              differs from the mode's SDC
+==================================  ===================  ============================
+``constraints/l2c_port.func.sdc``   sign-off ``func``
+``constraints/l2c_port.shift.sdc``  sign-off ``shift``
+``constraints/l2c_port.flow.sdc``   synthesis, the flow  ``scan_en`` free
+``constraints/l2c_bank.func.sdc``   sign-off ``func``
+``constraints/l2c_bank.shift.sdc``  sign-off ``shift``
+``constraints/l2c_bank.flow.sdc``   synthesis, the flow  ``scan_en`` free
+``constraints/l2c_bank.views.sdc``  timing views         ``scan_en`` free, no driving
+                                                         cell
+==================================  ===================  ============================
+
+Each file stands alone, because the flow copies its SDC into its results and
+writes it out again at every stage. The sign-off configurations in
+``signoff/`` name the mode SDCs, and the design descriptions in ``designs/``
+name the flow's.
+
+The flow's SDC
+~~~~~~~~~~~~~~
+
+The layout flow works from one SDC, the functional one with ``scan_en`` left
+free. An ASAP7 clock gate whose test enable is held at 1 passes no edge in the
+timer, so with ``scan_en`` held the registers behind every gate would be
+untimed and their shift hold never repaired. Hold does not depend on the
+period, and the functional budgets leave less of the cycle than the shift
+ones at every port. The functional period therefore repairs shift hold and
+covers shift setup on every path except those from ``scan_en`` itself. That
+input changes only while the clock runs at the shift period, so it gets its
+shift budget and a setup multicycle of ten periods, with its hold check kept
+on the launching edge.
+
+Timing views
+~~~~~~~~~~~~
+
+Write the partition's Liberty views from ``l2c_bank.views.sdc``, one corner
+in each session. The file has no ``set_driving_cell``, because the timing
+model would count the driver's delay at the clock pin into every arc (about
+25 ps), and the top would then read hold that much better than it is. It
+leaves ``scan_en`` free so that the views keep the arcs of the scan ports,
+which the top's shift mode times. The model carries no clock uncertainty.
+The top adds its own.
+
+Top-level budgets
+-----------------
+
+These are the specification's budgets, as input and output delay in ps.
+
+==============  =============================================  ==========
+interface       ports                                          ``func``
+==============  =============================================  ==========
+network         ``net*``                                       500 / 500
+AHB-Lite        ``ahb_*``                                      550 / 550
+data array      ``array*``                                     400 / 400
+next level      ``next*``                                      450 / 450
+reset and scan  ``rst_n``, ``scan_en``, ``scan_in``,           500 / 500
+                ``scan_out``
+==============  =============================================  ==========
+
+Every minimum delay is 0.
+
+Partition budgets
+-----------------
+
+Every functional pin of the partition faces a register of the top within
+about 20 um. These are the crossbar lane registers and acknowledgement
+stages, the next-level register slices, the data-array port registers in the
+outer strips and the last stage of the reset pipeline (the Karaganda-L2C
+specification, section Timing budgets). The top's part of such a path is one
+register and one buffered wire, so the partition's budget follows from the
+kit's SS figures, with the 5% derate on delays.
+
+=================================================  ====
+figure (SS, RVT)                                   ps
+=================================================  ====
+top register clock to output (``SDFHx1``)          70
+``BUFx4`` driving 12 fF (flop pin and 60 um wire)  62
+top register setup                                 49
+clock skew between the two levels' registers       30
+=================================================  ====
+
+An input then arrives 70 + 62 + 30 = 162 ps after the mean clock edge, and an
+output must be at the pin 62 + 49 + 30 = 141 ps before the next one. Both are
+rounded up to 200 ps, which leaves margin for a wire three times as long as
+planned. The 30 ps of skew is the bound that sign-off puts on the registers at
+ports, and the top meets it by balancing its tree to the partition's
+clock-pin latency (the Karaganda-L2C specification, section Clocking).
+
+The scan ports keep the top's own 500/500, because their functional setup is
+not checked at the top (see `Exceptions`_), and ``scan_en`` is held in
+``func``. In ``shift``, ``scan_en`` reaches the far banks through about 550 um
+of the spine's buffer tree, some 450 ps at SS, so every partition port gets
+the top's 4000 ps plus 500 ps.
+
+==================================  ========================  =========  ===========
+pins                                face                      ``func``   ``shift``
+==================================  ========================  =========  ===========
+``xbar_*``, ``ack_*``,              lane registers and        200 / 200  4500 / 4500
+``init_done``                       acknowledgement stages
+``array_*``                         array port registers      200 / 200  4500 / 4500
+``next_*``                          next-level slices         200 / 200  4500 / 4500
+``rst_n``                           reset pipeline            200        4500
+``scan_en``, ``scan_in``,           top ports and lockup      500 / 500  4500 / 4500
+``scan_out``                        latches
+==================================  ========================  =========  ===========
+
+Every minimum delay is 0, as at the top's own ports. The earliest arrival
+from a top register at FF is its clock to output (30 ps) and one buffer
+(27 ps), which leaves 27 ps for skew. Any hold shortfall across the boundary
+shows in the top's timing through the partition's fast view and is repaired
+on the top's side. The same values stand as ``[[timing.port]]`` entries in
+``signoff/l2c_bank.toml``.
+
+Exceptions
+----------
+
+==========================================  =====  ================================
+constraint                                  SDC    reason
+==========================================  =====  ================================
+``set_case_analysis 0`` on ``scan_en``      func   functional mode, both levels
+``set_case_analysis 1`` on ``scan_en``      shift  shift mode, both levels
+setup false path to the banks' ``scan_in``  top    shift data only, see below
+setup false path through the banks'         top    shift data only, see below
+``scan_out``
+setup false path to ``scan_out``            top    shift data only, see below
+setup multicycle 10, hold 9, from           flow   changes only at the shift period
+``scan_en``
+==========================================  =====  ================================
+
+The top's chains run from its own flops through bank0, bank1, bank3 and
+bank2, with a lockup latch behind each bank's ``scan_out``. The latch is
+transparent while the clock is low, so in ``func`` a bit could pass it only
+from 500 ps on, and would then still have to cross up to 360 um to the next
+bank, or reach the ``scan_out`` port against its 500 ps output delay. That
+setup cannot be met at 1 GHz, and it need not be, for these reasons:
+
+- The stitching connects each bank's ``scan_in`` bit to the ``SI`` pin of the
+  first flop of its chain and to nothing else, and each lockup latch feeds
+  only the next ``scan_in`` or a ``scan_out`` port.
+- An ``SDFH`` flop loads ``SI`` only while ``SE`` is high. In ``func``,
+  ``scan_en`` is held at 0, so no value on these paths reaches a state.
+- ``scan_out`` is read only by the tester, in shift.
+
+The ``shift`` mode times the same paths at 10 ns with setup, and both modes
+check their hold. The false paths are setup only, so every port keeps its
+hold check.
+
+Checks
+------
+
+``make early`` runs the early sign-off checks (lock, SDC against the limits,
+constrained endpoints, exceptions and taps) at both levels. It reads the
+placed DEF where the flow has one, else the synthesized netlist. Set
+``EARLY_BANK`` or ``EARLY_TOP`` to point it elsewhere. The top reads the
+partition's views from ``EARLY_BANK_VIEWS`` and treats the partition as a
+black box until they exist. ``make signoff-sources`` runs the lock, design
+and bench checks at both levels. Each run writes to its own folder under
+``build/constraints/``.
