@@ -188,20 +188,22 @@ module l2c_bank
   logic [TAG_W-1:0]          t4_victim_tag;
   logic [3:0]                t4_victim_dirty;
   logic [255:0]              t4_tag_half;
-  logic [4*WAYS-1:0]         t4_ages;
 
   // Unpack the request fields
   logic [LINE_W-1:0]         queue_line;
   logic [PORTS-1:0]          queue_members;
   logic [PAYLOAD_W-1:0]      queue_payload;
-  logic [2*PORTS-1:0]        t3_op;
+  logic [2*PORTS-1:0]        t2_op;
+  logic [BEAT_W*PORTS-1:0]   t2_beat;
   logic [SOURCE_W*PORTS-1:0] t3_source;
   logic [BEAT_W*PORTS-1:0]   t3_beat;
   logic [DATA_W-1:0]         t3_data;
   logic [BE_W-1:0]           t3_be;
 
   assign {queue_line, queue_members, queue_payload} = queue_head;
-  assign {t3_op, t3_source, t3_beat, t3_data, t3_be} = t3_payload;
+  assign t2_op = t2_payload[PAYLOAD_W-1 -: 2*PORTS];
+  assign t2_beat = t2_payload[DATA_W + BE_W +: BEAT_W*PORTS];
+  assign {t3_source, t3_beat, t3_data, t3_be} = t3_payload[PAYLOAD_W-2*PORTS-1:0];
 
   // Credits: every slot holds one array command credit from T1, and an ack credit for each
   // port it may acknowledge, so that T4 never stalls
@@ -286,13 +288,27 @@ module l2c_bank
   logic [SET_W-1:0] t1_set;
 
   assign tag_port_free = ~t4_line_miss;
-  assign service_ready = servable_ports & ack_available;
+  // Waiters that a fill has made ready, registered; a stale port only costs an empty slot
+  logic [PORTS-1:0] servable_waiting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      servable_waiting <= '0;
+    end else begin
+      servable_waiting <= servable_ports;
+    end
+  end
+
+  assign service_ready = servable_waiting & ack_available;
+  logic replay_ready;
+  logic queue_ready;
+
+  assign replay_ready = replay_valid & array_available & tag_port_free & &(~replay_members | ack_available);
+  assign queue_ready = queue_valid & array_available & tag_port_free & wait_room & &(~queue_members | ack_available);
   assign take_fill = init_done & fill_head_valid & array_available;
   assign take_service = init_done & ~take_fill & array_available & |service_ready & ~t2_service & ~t3_service;
-  assign take_replay = init_done & ~take_fill & ~take_service & array_available & tag_port_free & replay_valid
-                       & &(~replay_members | ack_available);
-  assign take_queue = init_done & ~take_fill & ~take_service & ~take_replay & array_available & tag_port_free
-                      & queue_valid & wait_room & &(~queue_members | ack_available);
+  assign take_replay = init_done & ~take_fill & ~take_service & replay_ready;
+  assign take_queue = init_done & ~take_fill & ~take_service & ~replay_ready & queue_ready;
   assign take_request = take_replay | take_queue;
 
   assign fill_pop = take_fill;
@@ -302,7 +318,7 @@ module l2c_bank
   assign ports_taken = take_service ? service_ready
                        : take_replay ? replay_members
                        : take_queue ? queue_members : '0;
-  assign t1_line = take_replay ? replay_line : queue_line;
+  assign t1_line = replay_ready ? replay_line : queue_line;
   assign t1_set = t1_line[7:2];
 
   // T1 to T2
@@ -434,7 +450,6 @@ module l2c_bank
   logic              t5_valid_write;
   logic              t5_dirty_write;
   logic              t5_age_write;
-  logic [SET_W-1:0]  t5_set;
   logic [63:0]       t5_valid_mask;
   logic [63:0]       t5_valid_data;
   logic [63:0]       t5_dirty_mask;
@@ -454,7 +469,6 @@ module l2c_bank
   end
 
   always_ff @(posedge clk) begin
-    t5_set <= t4_set;
     t5_valid_mask <= t4_valid_row_mask;
     t5_valid_data <= t4_valid_row_data;
     t5_dirty_mask <= t4_dirty_row_mask;
@@ -467,6 +481,7 @@ module l2c_bank
   logic [TAG_W-1:0]  t2_tag;
   logic              t4_same_set;
   logic              t5_same_set;
+  logic              t3_ahead_same_set;
   logic [255:0]      tag_low_row;
   logic [255:0]      tag_high_row;
   logic [63:0]       valid_row;
@@ -475,8 +490,13 @@ module l2c_bank
 
   assign t2_set = t2_line[7:2];
   assign t2_tag = t2_line[32:8];
-  assign t4_same_set = t4_set == t2_set;
-  assign t5_same_set = t5_set == t2_set;
+
+  // Compare sets a cycle early: the slots now in T3 and T4 write in the next two cycles
+  always_ff @(posedge clk) begin
+    t4_same_set <= t3_request & (t3_line[7:2] == t1_set);
+    t5_same_set <= t4_request & (t4_set == t1_set);
+    t3_ahead_same_set <= t3_request & (t3_line[7:2] == t2_set);
+  end
 
   always_comb begin
     tag_low_row = tag_low_read;
@@ -644,6 +664,7 @@ module l2c_bank
   logic                      evict;
   logic                      touch;
   logic [ENTRY_W-1:0]        entry_index;
+  logic [WAY_W-1:0]          request_way;
   logic [WAY_W-1:0]          entry_way;
   logic [SET_W-1:0]          entry_set;
   logic [3:0]                valid_mask;
@@ -665,13 +686,14 @@ module l2c_bank
     .rst_n(rst_n),
     .scan_en(scan_en),
     .lookup_line(t2_line),
+    .lookup_members(t2_request ? t2_members : '0),
+    .lookup_op(t2_op),
+    .lookup_beat(t2_beat),
+    .lookup_service_ports(t2_members),
     .held_ways(held_ways),
     .request_valid(t3_request),
     .request_line(t3_line),
-    .member_valid(t3_request ? t3_members : '0),
-    .member_op(t3_op),
     .member_source(t3_source),
-    .member_beat(t3_beat),
     .tag_hit(t3_tag_hit),
     .hit_way(t3_hit_way),
     .hit_sectors(t3_hit_sectors),
@@ -700,6 +722,7 @@ module l2c_bank
     .evict(evict),
     .touch(touch),
     .entry_index(entry_index),
+    .request_way(request_way),
     .entry_way(entry_way),
     .entry_set(entry_set),
     .valid_mask(valid_mask),
@@ -747,12 +770,19 @@ module l2c_bank
   // Bring the tag half and ages up to date with the request ahead, now in T4
   logic [255:0]      t3_tag_half_now;
   logic [4*WAYS-1:0] t3_ages_now;
-  logic              t3_ahead_same_set;
 
-  assign t3_ahead_same_set = t4_set == t3_line[7:2];
   assign t3_tag_half_now = (tag_write && t3_ahead_same_set && t4_way[3] == t3_victim_way[3])
                            ? tag_write_half : t3_tag_half;
   assign t3_ages_now = (t4_touch && t3_ahead_same_set) ? t4_new_ages : t3_ages;
+
+  // Age update for the way this request uses, registered for the write in T4
+  logic [4*WAYS-1:0] new_ages;
+
+  l2c_bank_age_update u_age_update (
+    .ages(t3_ages_now),
+    .used_way(request_way),
+    .updated(new_ages)
+  );
 
   // Read the line buffer for a fill beat
   logic [63:0] line_low_read;
@@ -832,20 +862,14 @@ module l2c_bank
     t4_victim_tag <= t3_victim_tag;
     t4_victim_dirty <= t3_victim_dirty;
     t4_tag_half <= t3_tag_half_now;
-    t4_ages <= t3_ages_now;
+    t4_new_ages <= new_ages;
   end
 
-  // T4: state rows built from the newest copy
+  // T4: tag row built from the newest copy
   always_comb begin
     tag_write_half = t4_tag_half;
     tag_write_half[32*t4_way[2:0] +: 32] = {6'b0, 1'b1, t4_tag};
   end
-
-  l2c_bank_age_update u_age_update (
-    .ages(t4_ages),
-    .used_way(t4_way),
-    .updated(t4_new_ages)
-  );
 
   assign t4_valid_write = |t4_valid_mask;
   assign t4_dirty_write = |t4_dirty_mask;
@@ -1033,41 +1057,31 @@ module l2c_bank
   assign command_unused = (t4_fill | t4_service | t4_request) & ~command_valid;
   assign ack_unused = t4_reserved & ~ack_next;
 
-  // Command and acknowledgement registers
+  // Command and acknowledgement registers; unused fields load zeros, so only the valids reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       array_cmd_valid <= 1'b0;
-      array_cmd_opcode <= '0;
-      array_cmd_set <= '0;
-      array_cmd_way <= '0;
-      array_cmd_beat <= '0;
-      array_cmd_write <= 1'b0;
-      array_cmd_data <= '0;
-      array_cmd_be <= '0;
-      array_cmd_dest_valid <= '0;
-      array_cmd_dest_source <= '0;
-      array_cmd_dest_beat <= '0;
-      array_cmd_tag <= '0;
-      array_cmd_sectors <= '0;
       ack_valid <= '0;
-      ack_source <= '0;
     end else begin
       array_cmd_valid <= command_valid;
-      array_cmd_opcode <= command_opcode;
-      array_cmd_set <= command_valid ? t4_set : '0;
-      array_cmd_way <= command_valid ? t4_way : '0;
-      array_cmd_beat <= command_beat;
-      array_cmd_write <= command_write;
-      array_cmd_data <= command_data;
-      array_cmd_be <= command_be;
-      array_cmd_dest_valid <= command_dest_valid;
-      array_cmd_dest_source <= command_dest_source;
-      array_cmd_dest_beat <= command_dest_beat;
-      array_cmd_tag <= command_tag;
-      array_cmd_sectors <= command_sectors;
       ack_valid <= ack_next;
-      ack_source <= ack_source_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    array_cmd_opcode <= command_opcode;
+    array_cmd_set <= command_valid ? t4_set : '0;
+    array_cmd_way <= command_valid ? t4_way : '0;
+    array_cmd_beat <= command_beat;
+    array_cmd_write <= command_write;
+    array_cmd_data <= command_data;
+    array_cmd_be <= command_be;
+    array_cmd_dest_valid <= command_dest_valid;
+    array_cmd_dest_source <= command_dest_source;
+    array_cmd_dest_beat <= command_dest_beat;
+    array_cmd_tag <= command_tag;
+    array_cmd_sectors <= command_sectors;
+    ack_source <= ack_source_next;
   end
 
   // Scan chains are stitched by the flow

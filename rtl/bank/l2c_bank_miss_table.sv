@@ -9,15 +9,16 @@ module l2c_bank_miss_table
 
   // Slot in T2
   input  logic [LINE_W-1:0]                lookup_line,
+  input  logic [PORTS-1:0]                 lookup_members,
+  input  logic [2*PORTS-1:0]               lookup_op,
+  input  logic [BEAT_W*PORTS-1:0]          lookup_beat,
+  input  logic [PORTS-1:0]                 lookup_service_ports,
   output logic [WAYS-1:0]                  held_ways,
 
   // Request in T3
   input  logic                             request_valid,
   input  logic [LINE_W-1:0]                request_line,
-  input  logic [PORTS-1:0]                 member_valid,
-  input  logic [2*PORTS-1:0]               member_op,
   input  logic [SOURCE_W*PORTS-1:0]        member_source,
-  input  logic [BEAT_W*PORTS-1:0]          member_beat,
   input  logic                             tag_hit,
   input  logic [WAY_W-1:0]                 hit_way,
   input  logic [3:0]                       hit_sectors,
@@ -52,6 +53,7 @@ module l2c_bank_miss_table
   output logic                             evict,
   output logic                             touch,
   output logic [ENTRY_W-1:0]               entry_index,
+  output logic [WAY_W-1:0]                 request_way,
   output logic [WAY_W-1:0]                 entry_way,
   output logic [SET_W-1:0]                 entry_set,
   output logic [3:0]                       valid_mask,
@@ -92,7 +94,6 @@ module l2c_bank_miss_table
   logic [TAG_W-1:0]      old_tag [E];
 
   logic [E-1:0]          complete;
-  logic [E-1:0]          effective_active;
   logic [PORTS-1:0]      servable [E];
 
   // Retire an entry once its beats are written, its waiters served and its write-back accepted
@@ -109,7 +110,6 @@ module l2c_bank_miss_table
     end
   end
 
-  assign effective_active = active & ~complete;
 
   // Precompute the line, victim and way compares in T2 against the table as it stands
   logic [SET_W-1:0] lookup_set;
@@ -125,40 +125,72 @@ module l2c_bank_miss_table
   always_comb begin
     held_ways = '0;
     for (int e = 0; e < E; e++) begin
-      lookup_match[e] = effective_active[e] & (line[e] == lookup_line);
+      lookup_match[e] = active[e] & (line[e] == lookup_line);
       lookup_victim[e] = victim_pending[e] & (old_tag[e] == lookup_tag) & (line[e][7:2] == lookup_set);
-      if (effective_active[e] && line[e][7:2] == lookup_set) begin
+      if (active[e] && line[e][7:2] == lookup_set) begin
         held_ways[way[e]] = 1'b1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    pre_match <= lookup_match;
-    pre_victim <= lookup_victim;
+  // Decode the members in T2, so that T3 selects with one-hot vectors and registered compares
+  logic [PORTS-1:0]  lookup_read;
+  logic [PORTS-1:0]  lookup_write;
+  logic [PORTS-1:0]  lookup_atomic;
+  logic [BEAT_W-1:0] lookup_data_beat;
+  logic [7:0]        lookup_beat_onehot [PORTS];
+  logic [7:0]        lookup_data_onehot;
+  logic [PORTS-1:0]  lookup_read_data_beat;
+  logic [3:0]        lookup_sectors;
+
+  always_comb begin
+    lookup_data_beat = '0;
+    lookup_data_onehot = '0;
+    lookup_sectors = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      lookup_write[p] = lookup_members[p] & (lookup_op[2*p +: 2] == MEMBER_WRITE);
+      lookup_atomic[p] = lookup_members[p] & (lookup_op[2*p +: 2] == MEMBER_ATOMIC);
+      lookup_read[p] = lookup_members[p] & ~lookup_write[p] & ~lookup_atomic[p];
+      lookup_beat_onehot[p] = 8'(1) << lookup_beat[BEAT_W*p +: BEAT_W];
+      if (lookup_write[p] || lookup_atomic[p]) begin
+        lookup_data_beat = lookup_data_beat | lookup_beat[BEAT_W*p +: BEAT_W];
+        lookup_data_onehot = lookup_data_onehot | lookup_beat_onehot[p];
+      end
+      if (lookup_members[p]) begin
+        lookup_sectors[lookup_beat[BEAT_W*p + 1 +: 2]] = 1'b1;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      lookup_read_data_beat[p] = lookup_read[p] & (lookup_beat[BEAT_W*p +: BEAT_W] == lookup_data_beat);
+    end
   end
 
-  // Decode the members
+  logic [PORTS-1:0]  member_valid;
   logic [PORTS-1:0]  is_read;
   logic [PORTS-1:0]  is_write;
   logic [PORTS-1:0]  is_atomic;
   logic [BEAT_W-1:0] beat [PORTS];
+  logic [7:0]        beat_onehot [PORTS];
+  logic [7:0]        data_onehot;
+  logic [PORTS-1:0]  read_data_beat;
   logic [3:0]        wanted_sectors;
+  logic [E-1:0]      service_pick;
 
-  always_comb begin
-    data_beat = '0;
-    wanted_sectors = '0;
+  always_ff @(posedge clk) begin
+    pre_match <= lookup_match;
+    pre_victim <= lookup_victim;
+    member_valid <= lookup_members;
+    is_read <= lookup_read;
+    is_write <= lookup_write;
+    is_atomic <= lookup_atomic;
+    data_beat <= lookup_data_beat;
+    beat_onehot <= lookup_beat_onehot;
+    data_onehot <= lookup_data_onehot;
+    read_data_beat <= lookup_read_data_beat;
+    wanted_sectors <= lookup_sectors;
+    service_pick <= lookup_service_pick;
     for (int p = 0; p < PORTS; p++) begin
-      beat[p] = member_beat[BEAT_W*p +: BEAT_W];
-      is_write[p] = member_valid[p] & (member_op[2*p +: 2] == MEMBER_WRITE);
-      is_atomic[p] = member_valid[p] & (member_op[2*p +: 2] == MEMBER_ATOMIC);
-      is_read[p] = member_valid[p] & ~is_write[p] & ~is_atomic[p];
-      if (is_write[p] || is_atomic[p]) begin
-        data_beat = data_beat | beat[p];
-      end
-      if (member_valid[p]) begin
-        wanted_sectors[beat[p][2:1]] = 1'b1;
-      end
+      beat[p] <= lookup_beat[BEAT_W*p +: BEAT_W];
     end
   end
 
@@ -173,7 +205,7 @@ module l2c_bank_miss_table
   logic         hit_lost;
   logic         resident;
 
-  assign match = (pre_match & effective_active) | (ahead_alloc & {E{same_line_ahead}});
+  assign match = (pre_match & active) | (ahead_alloc & {E{same_line_ahead}});
   assign line_match_any = |match;
 
   // Kept as its own gate group because the partition respin gates it with the matched
@@ -184,57 +216,72 @@ module l2c_bank_miss_table
   assign hit_lost = ahead_line_miss & victim_of_ahead;
   assign resident = tag_hit & ~hit_lost;
 
-  // Select the matched entry
-  logic [3:0]        match_present;
-  logic [7:0]        match_filled;
-  logic [7:0]        match_merged;
-  logic [PORTS-1:0]  match_waiters;
-  logic [BEAT_W-1:0] match_waiter_beat [PORTS];
-  logic [WAY_W-1:0]  match_way;
+  // Per-entry answers for this request, computed beside the match and then selected by it
+  logic [PORTS-1:0] entry_beat_filled [E];
+  logic [E-1:0]     entry_data_filled;
+  logic [E-1:0]     entry_write_blocked;
+  logic [E-1:0]     entry_merged;
+
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      entry_write_blocked[e] = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        entry_beat_filled[e][p] = |(filled[e] & beat_onehot[p]);
+        if (waiter_valid[e][p] && waiter_beat[e][p] == data_beat) begin
+          entry_write_blocked[e] = 1'b1;
+        end
+      end
+      entry_data_filled[e] = |(filled[e] & data_onehot);
+      entry_merged[e] = |(merged[e] & data_onehot);
+    end
+  end
+
+  logic [3:0]         match_present;
+  logic [PORTS-1:0]   match_beat_filled;
+  logic               match_data_filled;
+  logic               match_write_blocked;
+  logic               match_merged;
+  logic [PORTS-1:0]   match_waiters;
+  logic [WAY_W-1:0]   match_way;
   logic [ENTRY_W-1:0] match_index;
 
   always_comb begin
     match_present = '0;
-    match_filled = '0;
-    match_merged = '0;
+    match_beat_filled = '0;
+    match_data_filled = 1'b0;
+    match_write_blocked = 1'b0;
+    match_merged = 1'b0;
     match_waiters = '0;
     match_way = '0;
     match_index = '0;
-    for (int p = 0; p < PORTS; p++) begin
-      match_waiter_beat[p] = '0;
-    end
     for (int e = 0; e < E; e++) begin
       if (match[e]) begin
         match_present = match_present | present[e];
-        match_filled = match_filled | filled[e];
-        match_merged = match_merged | merged[e];
+        match_beat_filled = match_beat_filled | entry_beat_filled[e];
+        match_data_filled = match_data_filled | entry_data_filled[e];
+        match_write_blocked = match_write_blocked | entry_write_blocked[e];
+        match_merged = match_merged | entry_merged[e];
         match_waiters = match_waiters | waiter_valid[e];
         match_way = match_way | way[e];
         match_index = match_index | ENTRY_W'(e);
-        for (int p = 0; p < PORTS; p++) begin
-          match_waiter_beat[p] = match_waiter_beat[p] | waiter_beat[e][p];
-        end
       end
     end
   end
 
   // Line state as the request sees it: the entry's, else the resident sectors
-  logic [3:0] seen_present;
-  logic [7:0] seen_filled;
+  logic             resident_only;
+  logic [3:0]       seen_present;
+  logic [PORTS-1:0] beat_filled;
+  logic             data_filled;
+
+  assign resident_only = resident & ~line_match_any;
+  assign seen_present = match_present | (resident_only ? hit_sectors : 4'b0);
 
   always_comb begin
-    if (line_match_any) begin
-      seen_present = match_present;
-      seen_filled = match_filled;
-    end else if (resident) begin
-      seen_present = hit_sectors;
-      for (int b = 0; b < 8; b++) begin
-        seen_filled[b] = hit_sectors[b / 2];
-      end
-    end else begin
-      seen_present = '0;
-      seen_filled = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      beat_filled[p] = match_beat_filled[p] | (resident_only & hit_sectors[beat[p][2:1]]);
     end
+    data_filled = match_data_filled | (resident_only & hit_sectors[data_beat[2:1]]);
   end
 
   // Free entry
@@ -242,7 +289,7 @@ module l2c_bank_miss_table
   logic [E-1:0] free_first;
   logic [ENTRY_W-1:0] free_index;
 
-  assign free = ~effective_active;
+  assign free = ~active;
   assign free_first = free & (~free + 1'b1);
 
   always_comb begin
@@ -255,8 +302,6 @@ module l2c_bank_miss_table
   end
 
   // Members, in port order: a member that waits holds every later one
-  logic [PORTS-1:0] beat_filled;
-  logic             data_filled;
   logic             write_blocked;
   logic             atomic_blocked;
   logic             need_fill;
@@ -270,18 +315,9 @@ module l2c_bank_miss_table
   logic [3:0]       new_sectors;
 
   always_comb begin
-    write_blocked = 1'b0;
-    for (int p = 0; p < PORTS; p++) begin
-      beat_filled[p] = seen_filled[beat[p]];
-      if (line_match_any && match_waiters[p] && match_waiter_beat[p] == data_beat) begin
-        write_blocked = 1'b1;
-      end
-    end
-    data_filled = seen_filled[data_beat];
-    for (int p = 0; p < PORTS; p++) begin
-      if (is_read[p] && !data_filled && beat[p] == data_beat) begin
-        write_blocked = 1'b1;
-      end
+    write_blocked = match_write_blocked;
+    if (|read_data_beat) begin
+      write_blocked = write_blocked | ~data_filled;
     end
     atomic_blocked = line_match_any | ~data_filled;
   end
@@ -312,7 +348,7 @@ module l2c_bank_miss_table
   assign read_members = done & beat_filled & (is_read | is_atomic);
   assign array_write = |(done & (is_write | is_atomic)) & data_filled;
   assign fold = |(done & is_write) & ~data_filled;
-  assign first_merge = ~line_match_any | ~match_merged[data_beat];
+  assign first_merge = ~match_merged;
   assign line_miss = alloc & ~resident;
   assign evict = line_miss & victim_valid & |victim_dirty;
   assign touch = request_valid & ~wait_all & (|done | alloc);
@@ -329,33 +365,42 @@ module l2c_bank_miss_table
   logic [E-1:0] fill_select;
   logic [E-1:0] service_select;
 
+  // The way a request uses: its entry's, the hit way, or the victim
   always_comb begin
-    entry_index = '0;
-    entry_way = '0;
-    entry_set = '0;
-    fill_merged = 1'b0;
-    if (request_valid) begin
-      entry_index = line_match_any ? match_index : free_index;
-      if (line_match_any) begin
-        entry_way = match_way;
-      end else if (resident) begin
-        entry_way = hit_way;
-      end else begin
-        entry_way = victim_way;
-      end
-      entry_set = request_line[7:2];
+    if (line_match_any) begin
+      request_way = match_way;
+    end else if (resident) begin
+      request_way = hit_way;
+    end else begin
+      request_way = victim_way;
     end
+  end
+
+  // Entry of a fill beat or of the waiters being served
+  logic [ENTRY_W-1:0] slot_index;
+  logic [WAY_W-1:0]   slot_way;
+  logic [SET_W-1:0]   slot_set;
+
+  always_comb begin
+    slot_index = '0;
+    slot_way = '0;
+    slot_set = '0;
+    fill_merged = 1'b0;
     for (int e = 0; e < E; e++) begin
       if (fill_select[e] || service_select[e]) begin
-        entry_index = entry_index | ENTRY_W'(e);
-        entry_way = entry_way | way[e];
-        entry_set = entry_set | line[e][7:2];
+        slot_index = slot_index | ENTRY_W'(e);
+        slot_way = slot_way | way[e];
+        slot_set = slot_set | line[e][7:2];
       end
       if (fill_select[e]) begin
         fill_merged = fill_merged | merged[e][fill_beat];
       end
     end
   end
+
+  assign entry_index = request_valid ? (line_match_any ? match_index : free_index) : slot_index;
+  assign entry_way = request_valid ? request_way : slot_way;
+  assign entry_set = request_valid ? request_line[7:2] : slot_set;
 
   // Fill beat
   always_comb begin
@@ -364,9 +409,10 @@ module l2c_bank_miss_table
     end
   end
 
-  // Waiters whose beat is written, one per port; the service takes the first entry with any
+  // Waiters whose beat is written, one per port. The service slot picks its entry in T2 and
+  // serves in T3 what that entry then has ready, which may be nothing.
   logic [E-1:0] service_candidates;
-  logic [E-1:0] service_first;
+  logic [E-1:0] lookup_service_pick;
 
   always_comb begin
     servable_ports = '0;
@@ -375,18 +421,18 @@ module l2c_bank_miss_table
         servable[e][p] = waiter_valid[e][p] & filled[e][waiter_beat[e][p]];
       end
       servable_ports = servable_ports | servable[e];
-      service_candidates[e] = |(servable[e] & service_ports);
+      service_candidates[e] = |(servable[e] & lookup_service_ports);
     end
   end
 
-  assign service_first = service_candidates & (~service_candidates + 1'b1);
+  assign lookup_service_pick = service_candidates & (~service_candidates + 1'b1);
 
   always_comb begin
     served = '0;
     served_source = '0;
     served_beat = '0;
     for (int e = 0; e < E; e++) begin
-      service_select[e] = service_valid & service_first[e];
+      service_select[e] = service_valid & service_pick[e];
       if (service_select[e]) begin
         served = served | (servable[e] & service_ports);
         for (int p = 0; p < PORTS; p++) begin
@@ -429,7 +475,7 @@ module l2c_bank_miss_table
     for (int e = 0; e < E; e++) begin
       alloc_entry[e] = alloc & free_first[e];
       merge_entry[e] = request_valid & ~wait_all & match[e];
-      payload_load[e] = alloc_entry[e] | (merge_entry[e] & |joins);
+      payload_load[e] = request_valid & (free_first[e] | match[e]);
       evict_clear[e] = evict_done & (evict_done_entry == ENTRY_W'(e));
     end
   end
@@ -450,15 +496,17 @@ module l2c_bank_miss_table
     logic [SOURCE_W-1:0] stored_source [PORTS];
     logic [BEAT_W-1:0]   stored_beat [PORTS];
 
-    // Line, way, victim and waiter payload
+    // Line, way, victim and waiter payload. These load before the decision: a free entry
+    // and a free waiter slot hold nothing, so a load that is not followed by an allocation
+    // or a join does no harm, and the decision stays off the clock-gate enables.
     always_ff @(posedge gated_clk) begin
-      if (alloc_entry[e]) begin
+      if (!active[e]) begin
         stored_line <= request_line;
         stored_way <= resident ? hit_way : victim_way;
         stored_old_tag <= victim_tag;
       end
       for (int p = 0; p < PORTS; p++) begin
-        if (joins[p]) begin
+        if (!active[e] || !waiter_valid[e][p]) begin
           stored_source[p] <= member_source[SOURCE_W*p +: SOURCE_W];
           stored_beat[p] <= beat[p];
         end
@@ -484,7 +532,8 @@ module l2c_bank_miss_table
         send[e] <= new_sectors;
         waiter_valid[e] <= joins;
       end else begin
-        active[e] <= active[e] & ~complete[e];
+        // A complete entry still matches in the cycle it retires; a merge in that cycle keeps it
+        active[e] <= active[e] & ~(complete[e] & ~merge_entry[e]);
         victim_pending[e] <= victim_pending[e] & ~evict_clear[e];
         send[e] <= (send[e] | (merge_entry[e] ? new_sectors : 4'b0)) & ~send_clear[4*e +: 4];
         if (merge_entry[e]) begin

@@ -100,20 +100,32 @@ module l2c_bank_wait_buffer
     room = free_count >= 4;
   end
 
-  // Replay the first slot that was woken and has no older slot of its line
+  // Replay the first slot that was woken and has no older slot of its line. The choice is
+  // registered to keep it off the memory enables; a slot stays eligible until it is taken.
   logic [S-1:0] eligible;
   logic [S-1:0] eligible_first;
+  logic [S-1:0] pick;
   logic [S-1:0] taken_vec;
+
+  assign taken_vec = replay_taken ? pick : '0;
 
   always_comb begin
     for (int s = 0; s < S; s++) begin
-      eligible[s] = occupied[s] & wake[s] & ~in_flight[s] & ~|(older[s] & occupied);
+      eligible[s] = occupied[s] & wake[s] & ~in_flight[s] & ~taken_vec[s] & ~|(older[s] & occupied);
     end
   end
 
   assign eligible_first = eligible & ~(eligible - 1'b1);
-  assign replay_valid = |eligible;
-  assign taken_vec = replay_taken ? eligible_first : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick <= '0;
+    end else begin
+      pick <= eligible_first;
+    end
+  end
+
+  assign replay_valid = |pick;
 
   always_comb begin
     replay_slot = '0;
@@ -121,7 +133,7 @@ module l2c_bank_wait_buffer
     replay_members = '0;
     replay_payload = '0;
     for (int s = 0; s < S; s++) begin
-      if (eligible_first[s]) begin
+      if (pick[s]) begin
         replay_slot = replay_slot | SLOT_W'(s);
         replay_line = replay_line | line[s];
         replay_members = replay_members | members[s];
@@ -161,13 +173,18 @@ module l2c_bank_wait_buffer
     end
   end
 
-  // Older slots of the same line, so that one line leaves in arrival order
+  // Older slots of the same line, so that one line leaves in arrival order. The first free
+  // slot takes the vector before the decision, and a free slot is never older than another.
+  logic [S-1:0] load_vec;
+
+  assign load_vec = request_valid ? (request_replay ? replay_vec : free_first) : '0;
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < S; s++) begin
-      if (insert_vec[s]) begin
+      if (load_vec[s] && !request_replay) begin
         older[s] <= line_slots;
       end else begin
-        older[s] <= older[s] & ~insert_vec;
+        older[s] <= older[s] & occupied;
       end
     end
   end
@@ -178,7 +195,7 @@ module l2c_bank_wait_buffer
 
     l2c_clock_gate u_gate (
       .clk(clk),
-      .enable(write_vec[s]),
+      .enable(load_vec[s]),
       .scan_en(scan_en),
       .gated_clk(gated_clk)
     );
