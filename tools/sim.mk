@@ -1,0 +1,6 @@
+# Simulator
+
+SIMULATOR_EXE ?= poppy
+
+# Compile and run one bench run on one thread: $(call SIM_RUN,file list,top,plusargs,log)
+SIM_RUN = $(SIMULATOR_EXE) sim --threads 1 -f $(1) --top $(2) --seed 1 $(3) > $(4) 2>&1
