@@ -4,8 +4,13 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "l2c_tb", "files": ["tb/*.sv"], "inc": [], "data": [], "seconds": 40,
-            "plusargs": ["+test=smoke"]},
+  "bench": {"top": "l2c_tb",
+            "files": ["tb/l2c_ref_pkg.sv", "tb/l2c_tb_sender.sv", "tb/l2c_tb_array.sv", "tb/l2c_tb_next.sv",
+                      "tb/l2c_tb_ahb.sv", "tb/l2c_tb.sv"],
+            "inc": [], "data": [], "seconds": 40,
+            "plusargs": ["+test=smoke", "+test=traffic +seed=1", "+test=traffic +seed=2", "+test=traffic +seed=3",
+                         "+test=merge", "+test=storm", "+test=full", "+test=fills", "+test=reset", "+test=ahb",
+                         "+test=review", "+test=workload"]},
   "spec": "doc/interface.rst",
   "model": "tb/l2c_ref_pkg.sv",
   "macros": ["l2c_bank", "fakeram7_64x256", "fakeregfile_64x64", "fakeregfile_128x64"],

@@ -1,0 +1,1299 @@
+// Karaganda-L2C top-level testbench
+
+module l2c_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import l2c_ref_pkg::*;
+
+  // Limits of a run
+  localparam int STALL_CYCLES = 4000;
+  localparam int DRAIN_CYCLES = 40000;
+  localparam int OPEN_CYCLES = 200;
+  localparam int RESET_STAGES = 2;
+
+  logic clk = 0;
+  logic rst_n = 0;
+  logic [7:0] scan_out;
+  real period_ns = 1.0;
+  int seed = 1;
+  longint cycle_limit = 400000;
+
+  // Network
+  logic         net_req_valid [PORTS];
+  logic         net_req_ready [PORTS];
+  logic [47:0]  net_req_header [PORTS];
+  logic [127:0] net_req_data [PORTS];
+  logic [15:0]  net_req_be [PORTS];
+  logic [7:0]   net_req_flags [PORTS];
+  logic         net_req_credit [PORTS];
+  logic         net_ack_valid [PORTS];
+  logic [7:0]   net_ack_source [PORTS];
+
+  // Registers
+  logic        ahb_hsel;
+  logic [7:0]  ahb_haddr;
+  logic [1:0]  ahb_htrans;
+  logic        ahb_hwrite;
+  logic [2:0]  ahb_hsize;
+  logic [31:0] ahb_hwdata;
+  logic        ahb_hready;
+  logic [31:0] ahb_hrdata;
+  logic        ahb_hreadyout;
+  logic        ahb_hresp;
+
+  // Data arrays
+  logic         array_cmd_valid [BANKS];
+  logic [1:0]   array_cmd_opcode [BANKS];
+  logic [5:0]   array_cmd_set [BANKS];
+  logic [3:0]   array_cmd_way [BANKS];
+  logic [2:0]   array_cmd_beat [BANKS];
+  logic         array_cmd_write [BANKS];
+  logic [127:0] array_cmd_data [BANKS];
+  logic [15:0]  array_cmd_be [BANKS];
+  logic [3:0]   array_cmd_dest_valid [BANKS];
+  logic [31:0]  array_cmd_dest_source [BANKS];
+  logic [11:0]  array_cmd_dest_beat [BANKS];
+  logic [24:0]  array_cmd_tag [BANKS];
+  logic [3:0]   array_cmd_sectors [BANKS];
+  logic         array_cmd_credit [BANKS];
+  logic         array_evict_done [BANKS];
+
+  // Next level
+  logic         next_miss_valid [BANKS];
+  logic         next_miss_ready [BANKS];
+  logic [32:0]  next_miss_line [BANKS];
+  logic [1:0]   next_miss_sector [BANKS];
+  logic [3:0]   next_miss_entry [BANKS];
+  logic         next_fill_valid [BANKS];
+  logic         next_fill_ready [BANKS];
+  logic [3:0]   next_fill_entry [BANKS];
+  logic [2:0]   next_fill_beat [BANKS];
+  logic [127:0] next_fill_data [BANKS];
+
+  // A single slave drives the bus ready
+  assign ahb_hready = ahb_hreadyout;
+
+  // Design
+  l2c_port dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out),
+    .net0_req_valid(net_req_valid[0]),
+    .net0_req_ready(net_req_ready[0]),
+    .net0_req_header(net_req_header[0]),
+    .net0_req_data(net_req_data[0]),
+    .net0_req_be(net_req_be[0]),
+    .net0_req_credit(net_req_credit[0]),
+    .net0_ack_valid(net_ack_valid[0]),
+    .net0_ack_source(net_ack_source[0]),
+    .net1_req_valid(net_req_valid[1]),
+    .net1_req_ready(net_req_ready[1]),
+    .net1_req_header(net_req_header[1]),
+    .net1_req_data(net_req_data[1]),
+    .net1_req_be(net_req_be[1]),
+    .net1_req_credit(net_req_credit[1]),
+    .net1_ack_valid(net_ack_valid[1]),
+    .net1_ack_source(net_ack_source[1]),
+    .net2_req_valid(net_req_valid[2]),
+    .net2_req_ready(net_req_ready[2]),
+    .net2_req_header(net_req_header[2]),
+    .net2_req_data(net_req_data[2]),
+    .net2_req_be(net_req_be[2]),
+    .net2_req_credit(net_req_credit[2]),
+    .net2_ack_valid(net_ack_valid[2]),
+    .net2_ack_source(net_ack_source[2]),
+    .net3_req_valid(net_req_valid[3]),
+    .net3_req_ready(net_req_ready[3]),
+    .net3_req_header(net_req_header[3]),
+    .net3_req_data(net_req_data[3]),
+    .net3_req_be(net_req_be[3]),
+    .net3_req_credit(net_req_credit[3]),
+    .net3_ack_valid(net_ack_valid[3]),
+    .net3_ack_source(net_ack_source[3]),
+    .ahb_hsel(ahb_hsel),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hready(ahb_hready),
+    .ahb_hrdata(ahb_hrdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .array0_cmd_valid(array_cmd_valid[0]),
+    .array0_cmd_opcode(array_cmd_opcode[0]),
+    .array0_cmd_set(array_cmd_set[0]),
+    .array0_cmd_way(array_cmd_way[0]),
+    .array0_cmd_beat(array_cmd_beat[0]),
+    .array0_cmd_write(array_cmd_write[0]),
+    .array0_cmd_data(array_cmd_data[0]),
+    .array0_cmd_be(array_cmd_be[0]),
+    .array0_cmd_dest_valid(array_cmd_dest_valid[0]),
+    .array0_cmd_dest_source(array_cmd_dest_source[0]),
+    .array0_cmd_dest_beat(array_cmd_dest_beat[0]),
+    .array0_cmd_tag(array_cmd_tag[0]),
+    .array0_cmd_sectors(array_cmd_sectors[0]),
+    .array0_cmd_credit(array_cmd_credit[0]),
+    .array0_evict_done(array_evict_done[0]),
+    .array1_cmd_valid(array_cmd_valid[1]),
+    .array1_cmd_opcode(array_cmd_opcode[1]),
+    .array1_cmd_set(array_cmd_set[1]),
+    .array1_cmd_way(array_cmd_way[1]),
+    .array1_cmd_beat(array_cmd_beat[1]),
+    .array1_cmd_write(array_cmd_write[1]),
+    .array1_cmd_data(array_cmd_data[1]),
+    .array1_cmd_be(array_cmd_be[1]),
+    .array1_cmd_dest_valid(array_cmd_dest_valid[1]),
+    .array1_cmd_dest_source(array_cmd_dest_source[1]),
+    .array1_cmd_dest_beat(array_cmd_dest_beat[1]),
+    .array1_cmd_tag(array_cmd_tag[1]),
+    .array1_cmd_sectors(array_cmd_sectors[1]),
+    .array1_cmd_credit(array_cmd_credit[1]),
+    .array1_evict_done(array_evict_done[1]),
+    .array2_cmd_valid(array_cmd_valid[2]),
+    .array2_cmd_opcode(array_cmd_opcode[2]),
+    .array2_cmd_set(array_cmd_set[2]),
+    .array2_cmd_way(array_cmd_way[2]),
+    .array2_cmd_beat(array_cmd_beat[2]),
+    .array2_cmd_write(array_cmd_write[2]),
+    .array2_cmd_data(array_cmd_data[2]),
+    .array2_cmd_be(array_cmd_be[2]),
+    .array2_cmd_dest_valid(array_cmd_dest_valid[2]),
+    .array2_cmd_dest_source(array_cmd_dest_source[2]),
+    .array2_cmd_dest_beat(array_cmd_dest_beat[2]),
+    .array2_cmd_tag(array_cmd_tag[2]),
+    .array2_cmd_sectors(array_cmd_sectors[2]),
+    .array2_cmd_credit(array_cmd_credit[2]),
+    .array2_evict_done(array_evict_done[2]),
+    .array3_cmd_valid(array_cmd_valid[3]),
+    .array3_cmd_opcode(array_cmd_opcode[3]),
+    .array3_cmd_set(array_cmd_set[3]),
+    .array3_cmd_way(array_cmd_way[3]),
+    .array3_cmd_beat(array_cmd_beat[3]),
+    .array3_cmd_write(array_cmd_write[3]),
+    .array3_cmd_data(array_cmd_data[3]),
+    .array3_cmd_be(array_cmd_be[3]),
+    .array3_cmd_dest_valid(array_cmd_dest_valid[3]),
+    .array3_cmd_dest_source(array_cmd_dest_source[3]),
+    .array3_cmd_dest_beat(array_cmd_dest_beat[3]),
+    .array3_cmd_tag(array_cmd_tag[3]),
+    .array3_cmd_sectors(array_cmd_sectors[3]),
+    .array3_cmd_credit(array_cmd_credit[3]),
+    .array3_evict_done(array_evict_done[3]),
+    .next0_miss_valid(next_miss_valid[0]),
+    .next0_miss_ready(next_miss_ready[0]),
+    .next0_miss_line(next_miss_line[0]),
+    .next0_miss_sector(next_miss_sector[0]),
+    .next0_miss_entry(next_miss_entry[0]),
+    .next0_fill_valid(next_fill_valid[0]),
+    .next0_fill_ready(next_fill_ready[0]),
+    .next0_fill_entry(next_fill_entry[0]),
+    .next0_fill_beat(next_fill_beat[0]),
+    .next0_fill_data(next_fill_data[0]),
+    .next1_miss_valid(next_miss_valid[1]),
+    .next1_miss_ready(next_miss_ready[1]),
+    .next1_miss_line(next_miss_line[1]),
+    .next1_miss_sector(next_miss_sector[1]),
+    .next1_miss_entry(next_miss_entry[1]),
+    .next1_fill_valid(next_fill_valid[1]),
+    .next1_fill_ready(next_fill_ready[1]),
+    .next1_fill_entry(next_fill_entry[1]),
+    .next1_fill_beat(next_fill_beat[1]),
+    .next1_fill_data(next_fill_data[1]),
+    .next2_miss_valid(next_miss_valid[2]),
+    .next2_miss_ready(next_miss_ready[2]),
+    .next2_miss_line(next_miss_line[2]),
+    .next2_miss_sector(next_miss_sector[2]),
+    .next2_miss_entry(next_miss_entry[2]),
+    .next2_fill_valid(next_fill_valid[2]),
+    .next2_fill_ready(next_fill_ready[2]),
+    .next2_fill_entry(next_fill_entry[2]),
+    .next2_fill_beat(next_fill_beat[2]),
+    .next2_fill_data(next_fill_data[2]),
+    .next3_miss_valid(next_miss_valid[3]),
+    .next3_miss_ready(next_miss_ready[3]),
+    .next3_miss_line(next_miss_line[3]),
+    .next3_miss_sector(next_miss_sector[3]),
+    .next3_miss_entry(next_miss_entry[3]),
+    .next3_fill_valid(next_fill_valid[3]),
+    .next3_fill_ready(next_fill_ready[3]),
+    .next3_fill_entry(next_fill_entry[3]),
+    .next3_fill_beat(next_fill_beat[3]),
+    .next3_fill_data(next_fill_data[3])
+  );
+
+  // Models
+  for (genvar port = 0; port < PORTS; port++) begin : sender
+    l2c_tb_sender u_sender (
+      .clk(clk),
+      .rst_n(rst_n),
+      .index(port),
+      .req_valid(net_req_valid[port]),
+      .req_ready(net_req_ready[port]),
+      .req_header(net_req_header[port]),
+      .req_data(net_req_data[port]),
+      .req_be(net_req_be[port]),
+      .req_flags(net_req_flags[port]),
+      .req_credit(net_req_credit[port])
+    );
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : memory
+    l2c_tb_array u_array (
+      .clk(clk),
+      .rst_n(rst_n),
+      .index(bank),
+      .cmd_valid(array_cmd_valid[bank]),
+      .cmd_opcode(array_cmd_opcode[bank]),
+      .cmd_set(array_cmd_set[bank]),
+      .cmd_way(array_cmd_way[bank]),
+      .cmd_beat(array_cmd_beat[bank]),
+      .cmd_write(array_cmd_write[bank]),
+      .cmd_data(array_cmd_data[bank]),
+      .cmd_be(array_cmd_be[bank]),
+      .cmd_dest_valid(array_cmd_dest_valid[bank]),
+      .cmd_dest_source(array_cmd_dest_source[bank]),
+      .cmd_dest_beat(array_cmd_dest_beat[bank]),
+      .cmd_tag(array_cmd_tag[bank]),
+      .cmd_sectors(array_cmd_sectors[bank]),
+      .cmd_credit(array_cmd_credit[bank]),
+      .evict_done(array_evict_done[bank])
+    );
+
+    l2c_tb_next u_next (
+      .clk(clk),
+      .rst_n(rst_n),
+      .index(bank),
+      .miss_valid(next_miss_valid[bank]),
+      .miss_ready(next_miss_ready[bank]),
+      .miss_line(next_miss_line[bank]),
+      .miss_sector(next_miss_sector[bank]),
+      .miss_entry(next_miss_entry[bank]),
+      .fill_valid(next_fill_valid[bank]),
+      .fill_ready(next_fill_ready[bank]),
+      .fill_entry(next_fill_entry[bank]),
+      .fill_beat(next_fill_beat[bank]),
+      .fill_data(next_fill_data[bank])
+    );
+  end
+
+  l2c_tb_ahb u_ahb (
+    .clk(clk),
+    .rst_n(rst_n),
+    .hsel(ahb_hsel),
+    .haddr(ahb_haddr),
+    .htrans(ahb_htrans),
+    .hwrite(ahb_hwrite),
+    .hsize(ahb_hsize),
+    .hwdata(ahb_hwdata),
+    .hrdata(ahb_hrdata),
+    .hreadyout(ahb_hreadyout),
+    .hresp(ahb_hresp)
+  );
+
+  // Clock
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // Count cycles between edges, so every model sees one value at an edge
+  always @(negedge clk) begin
+    cycle++;
+    if (!rst_n) reset_edges++;
+    else reset_edges = 0;
+  end
+
+  // Transfers and acknowledgements, in port order
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_edges == 1) reset_epoch();
+      for (int port = 0; port < PORTS; port++)
+        if (reset_edges > 1 && net_ack_valid[port] !== 1'b0)
+          fail($sformatf("net%0d_ack_valid is %b in reset", port, net_ack_valid[port]));
+      reset_release_cycle = cycle + 1;
+    end else begin
+      for (int port = 0; port < PORTS; port++) begin
+        if ($isunknown(net_req_ready[port])) fail($sformatf("net%0d_req_ready is unknown", port));
+        if ($isunknown(net_ack_valid[port])) fail($sformatf("net%0d_ack_valid is unknown", port));
+        if (net_req_valid[port] && net_req_ready[port] === 1'b1)
+          accept(port, net_req_header[port], net_req_data[port], net_req_be[port], net_req_flags[port]);
+      end
+      for (int port = 0; port < PORTS; port++)
+        if (net_ack_valid[port] === 1'b1) begin
+          if ($isunknown(net_ack_source[port])) fail($sformatf("net%0d_ack_source is unknown", port));
+          if (open_cycle < 0) fail($sformatf("net%0d ack before the set walk ended", port));
+          acknowledge(port, int'(net_ack_source[port]));
+        end
+    end
+  end
+
+  // Port trace for debugging
+  bit verbose;
+  initial verbose = $test$plusargs("verbose");
+
+  always @(posedge clk)
+    if (verbose) begin
+      $display("[%0d] rst_n %b ahb sel %b trans %b write %b addr %02h hreadyout %b hrdata %08h", cycle, rst_n,
+               ahb_hsel, ahb_htrans, ahb_hwrite, ahb_haddr, ahb_hreadyout, ahb_hrdata);
+      for (int port = 0; port < PORTS; port++)
+        if (net_req_valid[port] || net_ack_valid[port] || net_req_credit[port] !== 1'b0)
+          $display("[%0d]   net%0d valid %b ready %b header %012h credit %b ack %b source %02h", cycle, port,
+                   net_req_valid[port], net_req_ready[port], net_req_header[port], net_req_credit[port],
+                   net_ack_valid[port], net_ack_source[port]);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (array_cmd_valid[bank] !== 1'b0)
+          $display("[%0d]   array%0d opcode %0d set %0d way %0d beat %0d write %b be %04h dest %b source %08h beats %03h tag %07h sectors %b",
+                   cycle, bank, array_cmd_opcode[bank], array_cmd_set[bank], array_cmd_way[bank], array_cmd_beat[bank],
+                   array_cmd_write[bank], array_cmd_be[bank], array_cmd_dest_valid[bank], array_cmd_dest_source[bank],
+                   array_cmd_dest_beat[bank], array_cmd_tag[bank], array_cmd_sectors[bank]);
+        if (next_miss_valid[bank] !== 1'b0)
+          $display("[%0d]   next%0d miss line %09h sector %0d entry %0d ready %b", cycle, bank, next_miss_line[bank],
+                   next_miss_sector[bank], next_miss_entry[bank], next_miss_ready[bank]);
+        if (next_fill_valid[bank])
+          $display("[%0d]   next%0d fill entry %0d beat %0d ready %b", cycle, bank, next_fill_entry[bank],
+                   next_fill_beat[bank], next_fill_ready[bank]);
+      end
+    end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (rst_n && outstanding > 0 && cycle - last_progress > STALL_CYCLES)
+      fail($sformatf("stalled: no progress for %0d cycles with %0d requests outstanding", STALL_CYCLES, outstanding));
+    if (cycle > cycle_limit) fail($sformatf("run exceeded %0d cycles", cycle_limit));
+  end
+
+  // Stimulus
+  function automatic void send(int port, bit [3:0] opcode, bit [35:0] beat_address, bit [127:0] data,
+                               bit [15:0] be, longint not_before = 0, bit [7:0] flags = 0, bit after_idle = 0);
+    stimulus_t item;
+    item.opcode = opcode;
+    item.beat_address = beat_address;
+    item.data = data;
+    item.be = be;
+    item.not_before = not_before;
+    item.flags = flags;
+    item.after_idle = after_idle;
+    stimulus[port].push_back(item);
+  endfunction
+
+  // Reads carry random data and byte enables, which the block must ignore
+  function automatic void read(int port, bit [35:0] beat_address, longint not_before = 0, bit [7:0] flags = 0);
+    send(port, OPCODE_READ, beat_address, draw_data(STREAM_TEST), 16'(draw(STREAM_TEST)), not_before, flags);
+  endfunction
+
+  function automatic void write(int port, bit [35:0] beat_address, bit [15:0] be = 16'hffff, longint not_before = 0,
+                                bit [7:0] flags = 0);
+    send(port, OPCODE_WRITE, beat_address, draw_data(STREAM_TEST), be, not_before, flags);
+  endfunction
+
+  function automatic void atomic(int port, bit [35:0] beat_address, bit [15:0] be = 16'hffff, longint not_before = 0,
+                                 bit [7:0] flags = 0);
+    send(port, OPCODE_ATOMIC, beat_address, draw_data(STREAM_TEST), be, not_before, flags);
+  endfunction
+
+  function automatic bit [15:0] random_be();
+    case (pick(STREAM_TEST, 0, 9))
+      0: return 16'h0000;
+      1, 2, 3, 4: return 16'hffff;
+      default: return 16'(draw(STREAM_TEST));
+    endcase
+  endfunction
+
+  function automatic int queued();
+    int total = 0;
+    for (int port = 0; port < PORTS; port++) total += stimulus[port].size();
+    return total;
+  endfunction
+
+  function automatic bit quiet();
+    if (queued() > 0 || outstanding > 0) return 0;
+    for (int bank = 0; bank < BANKS; bank++)
+      if (array_queued[bank] > 0 || writeback_queued[bank] > 0 || next_pending[bank] > 0) return 0;
+    for (int port = 0; port < PORTS; port++)
+      if (net_req_valid[port]) return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Wait until every request is done and every model is idle
+  task automatic drain(string what);
+    longint start = cycle;
+    int still = 0;
+    while (still < 40) begin
+      @(posedge clk);
+      if (quiet() && cycle - last_progress > 8) still++;
+      else still = 0;
+      if (cycle - start > DRAIN_CYCLES)
+        fail($sformatf("%s did not drain in %0d cycles: %0d requests outstanding, %0d queued",
+                       what, DRAIN_CYCLES, outstanding, queued()));
+    end
+  endtask
+
+  task automatic wait_open();
+    longint start = cycle;
+    while (open_cycle < 0) begin
+      @(posedge clk);
+      if (cycle - start > OPEN_CYCLES)
+        fail($sformatf("no network credit %0d cycles after reset: the set walk never ended", OPEN_CYCLES));
+    end
+    wait_cycles(NET_CREDITS + 2);
+  endtask
+
+  // Reset the block and every model on the same edge
+  task automatic reset_block(int length);
+    @(posedge clk);
+    for (int port = 0; port < PORTS; port++) stimulus[port].delete();
+    rst_n <= 0;
+    wait_cycles(length);
+    rst_n <= 1;
+  endtask
+
+  task automatic check_credits(string what);
+    for (int port = 0; port < PORTS; port++)
+      if (sender_credits[port] != NET_CREDITS)
+        fail($sformatf("%s: net%0d holds %0d credits when idle, %0d expected", what, port, sender_credits[port],
+                       NET_CREDITS));
+  endtask
+
+  // Register accesses
+  task automatic bus_access(bit write, bit [7:0] address, bit [31:0] data, bit [2:0] size, output bus_result_t result);
+    bus_request_t item;
+    longint start = cycle;
+    int done = bus_results.size();
+    item.write = write;
+    item.address = address;
+    item.data = data;
+    item.size = size;
+    bus_requests.push_back(item);
+    while (bus_results.size() == done) begin
+      @(posedge clk);
+      if (cycle - start > 1000) fail($sformatf("register access to %02h never completed", address));
+    end
+    result = bus_results.pop_front();
+  endtask
+
+  task automatic bus_write(bit [7:0] address, bit [31:0] data, bit [2:0] size = 3'd2);
+    bus_result_t result;
+    bus_access(1, address, data, size, result);
+  endtask
+
+  task automatic bus_read(bit [7:0] address, output bit [31:0] data, input bit [2:0] size = 3'd2);
+    bus_result_t result;
+    bus_access(0, address, 0, size, result);
+    data = result.data;
+  endtask
+
+  task automatic expect_register(bit [7:0] address, bit [31:0] expected, string what, bit [2:0] size = 3'd2);
+    bit [31:0] data;
+    bus_read(address, data, size);
+    if (data !== expected)
+      fail($sformatf("%s: register %02h reads %08h, expected %08h", what, address, data, expected));
+  endtask
+
+  // Clear the counters while the block is idle
+  task automatic clear_counters();
+    bus_write(REGISTER_REQ_COUNT, 32'h1);
+    bus_write(REGISTER_GROUP_COUNT, 32'hffff_ffff);
+    bus_write(REGISTER_ACK_COUNT, 32'h0);
+    accepted_since_clear = 0;
+    acked_since_clear = 0;
+  endtask
+
+  // Compare the counters with the bench's own counts; groups lie between a quarter and all of the requests
+  task automatic check_counters(string what);
+    bit [31:0] requests_counted;
+    bit [31:0] groups_counted;
+    bit [31:0] acks_counted;
+    bus_read(REGISTER_REQ_COUNT, requests_counted);
+    bus_read(REGISTER_GROUP_COUNT, groups_counted);
+    bus_read(REGISTER_ACK_COUNT, acks_counted);
+    note($sformatf("%s: REQ_COUNT %0d GROUP_COUNT %0d ACK_COUNT %0d", what, requests_counted, groups_counted, acks_counted));
+    if (longint'(requests_counted) != accepted_since_clear)
+      fail($sformatf("%s: REQ_COUNT %0d, %0d requests accepted", what, requests_counted, accepted_since_clear));
+    if (longint'(acks_counted) != acked_since_clear)
+      fail($sformatf("%s: ACK_COUNT %0d, %0d acknowledgements seen", what, acks_counted, acked_since_clear));
+    if (groups_counted > requests_counted || 4 * longint'(groups_counted) < longint'(requests_counted))
+      fail($sformatf("%s: GROUP_COUNT %0d does not fit %0d requests", what, groups_counted, requests_counted));
+  endtask
+
+  // Random traffic over a few sets, so that lines are evicted often
+  function automatic void random_request(int port, int set_base, int sets, int tags, int write_percent,
+                                         int atomic_percent, longint not_before);
+    int bank = pick(STREAM_TEST, 0, BANKS - 1);
+    int set = set_base + pick(STREAM_TEST, 0, sets - 1);
+    bit [32:0] line = make_line(bank, set, pick(STREAM_TEST, 0, tags - 1));
+    int roll = pick(STREAM_TEST, 0, 99);
+    bit [35:0] owned = {line, 3'(owned_beat(port, line, pick(STREAM_TEST, 0, 1)))};
+    if (roll < atomic_percent) begin
+      atomic(port, owned, random_be(), not_before);
+    end else if (roll < atomic_percent + write_percent) begin
+      write(port, owned, random_be(), not_before);
+    end else begin
+      bit [3:0] opcode = chance(STREAM_TEST, 3) ? 4'(pick(STREAM_TEST, 3, 15)) : OPCODE_READ;
+      send(port, opcode, {line, 3'(pick(STREAM_TEST, 0, 7))}, draw_data(STREAM_TEST), 16'(draw(STREAM_TEST)),
+           not_before);
+    end
+  endfunction
+
+  task automatic random_traffic(int per_port, int set_base, int sets, int tags, int write_percent,
+                                int atomic_percent, int gap_max);
+    int generated [PORTS] = '{default: 0};
+    int remaining = per_port * PORTS;
+    while (remaining > 0) begin
+      for (int port = 0; port < PORTS; port++)
+        while (generated[port] < per_port && stimulus[port].size() < 4) begin
+          random_request(port, set_base, sets, tags, write_percent, atomic_percent, cycle + pick(STREAM_TEST, 0, gap_max));
+          generated[port]++;
+          remaining--;
+        end
+      @(posedge clk);
+    end
+  endtask
+
+  // Read back every beat written since the reset
+  task automatic sweep(string what);
+    bit [35:0] beats [$];
+    foreach (version_count[beat_address]) beats.push_back(beat_address);
+    note($sformatf("%s: reading back %0d written beats", what, beats.size()));
+    foreach (beats[position]) begin
+      while (queued() > 16) @(posedge clk);
+      read(pick(STREAM_TEST, 0, PORTS - 1), beats[position]);
+    end
+    drain(what);
+  endtask
+
+  // Random knobs of the models
+  task automatic randomize_knobs();
+    array_delay_max = pick(STREAM_TEST, 0, 6);
+    writeback_delay_min = pick(STREAM_TEST, 1, 20);
+    writeback_delay_max = writeback_delay_min + pick(STREAM_TEST, 0, 200);
+    fill_delay_min = pick(STREAM_TEST, 1, 20);
+    fill_delay_max = fill_delay_min + pick(STREAM_TEST, 0, 80);
+    miss_ready_percent = pick(STREAM_TEST, 30, 100);
+    fill_gap_percent = pick(STREAM_TEST, 0, 50);
+    note($sformatf("knobs: array delay %0d, write-back %0d..%0d, fill %0d..%0d, miss ready %0d%%, fill gaps %0d%%",
+                   array_delay_max, writeback_delay_min, writeback_delay_max, fill_delay_min, fill_delay_max,
+                   miss_ready_percent, fill_gap_percent));
+  endtask
+
+  task automatic default_knobs();
+    array_delay_max = 3;
+    writeback_delay_min = 4;
+    writeback_delay_max = 40;
+    fill_delay_min = 4;
+    fill_delay_max = 40;
+    miss_ready_percent = 80;
+    fill_gap_percent = 10;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      hold_fills[bank] = 0;
+      fill_releases[bank].delete();
+    end
+  endtask
+
+  // Send a set of requests so that all are accepted in one cycle
+  task automatic send_together(bit [3:0] valid, bit [3:0] opcode [PORTS], bit [35:0] beat_address [PORTS],
+                               bit [15:0] be [PORTS], bit [7:0] flags);
+    longint start = cycle + 4;
+    longint accepted [PORTS];
+    for (int port = 0; port < PORTS; port++)
+      if (valid[port]) send(port, opcode[port], beat_address[port], draw_data(STREAM_TEST), be[port], start, flags);
+    while (queued() > 0) @(posedge clk);
+    wait_cycles(2);
+    for (int port = 0; port < PORTS; port++) begin
+      accepted[port] = -1;
+      for (int source = 0; source < SOURCES; source++)
+        if (valid[port] && requests[port][source].accept_cycle >= start && requests[port][source].beat_address == beat_address[port])
+          accepted[port] = requests[port][source].accept_cycle;
+    end
+    for (int port = 0; port < PORTS; port++)
+      for (int other = 0; other < PORTS; other++)
+        if (valid[port] && valid[other] && accepted[port] != accepted[other])
+          fail("bench: requests meant for one cycle were accepted in different cycles");
+  endtask
+
+  // Release the reset and wait for the credits
+  task automatic start_block();
+    @(posedge clk);
+    rst_n <= 1;
+    wait_open();
+  endtask
+
+  function automatic int count_groups(bit [3:0] valid, bit [32:0] line [PORTS], bit [3:0] opcode [PORTS],
+                                      bit [2:0] beat [PORTS], bit coalesce);
+    int total = 0;
+    int leader [PORTS];
+    while (valid != 0) begin
+      form_groups(valid, line, opcode, beat, coalesce, leader);
+      for (int port = 0; port < PORTS; port++)
+        if (leader[port] >= 0) begin
+          valid[port] = 0;
+          if (leader[port] == port) total++;
+        end
+    end
+    return total;
+  endfunction
+
+  function automatic int misses_of(bit [32:0] line, int sector);
+    bit [34:0] key = {line, 2'(sector)};
+    return miss_total.exists(key) ? miss_total[key] : 0;
+  endfunction
+
+  task automatic expect_misses(bit [32:0] line, int sector, int expected, string what);
+    if (misses_of(line, sector) != expected)
+      fail($sformatf("%s: line %09h sector %0d was fetched %0d times, expected %0d", what, line, sector,
+                     misses_of(line, sector), expected));
+  endtask
+
+  task automatic wait_for_miss(bit [32:0] line, int sector);
+    longint start = cycle;
+    while (misses_of(line, sector) == 0) begin
+      @(posedge clk);
+      if (cycle - start > 500) fail($sformatf("no next-level miss for line %09h sector %0d", line, sector));
+    end
+  endtask
+
+  task automatic wait_releases(int bank);
+    longint start = cycle;
+    while (fill_releases[bank].size() > 0) begin
+      @(posedge clk);
+      if (cycle - start > 2000) fail($sformatf("held fills of bank %0d were never all taken", bank));
+    end
+  endtask
+
+  function automatic int find_request(int port, bit [35:0] beat_address, bit [3:0] opcode, longint since);
+    for (int source = 0; source < SOURCES; source++)
+      if (requests[port][source].accept_cycle >= since && requests[port][source].beat_address == beat_address &&
+          requests[port][source].opcode == opcode)
+        return source;
+    return -1;
+  endfunction
+
+  // Smoke: first access at the first credit, a miss, a hit, a write and an atomic
+  task automatic test_smoke();
+    bit [35:0] first [PORTS];
+    for (int port = 0; port < PORTS; port++) begin
+      first[port] = make_beat(port, 1, 7, port);
+      read(port, first[port]);
+    end
+    start_block();
+    for (int port = 0; port < PORTS; port++)
+      if (requests[port][0].accept_cycle != port_open_cycle[port] + 1)
+        fail($sformatf("net%0d first request accepted at %0d, first credit at %0d", port,
+                       requests[port][0].accept_cycle, port_open_cycle[port]));
+    drain("first accesses");
+    note("smoke: first accesses done");
+
+    write(owner_of(first[0]), first[0], 16'h0ff0);
+    drain("write hit");
+    read(3, first[0]);
+    read(2, first[1], cycle + 2, FLAG_LATENCY);
+    drain("reads");
+    atomic(owner_of(first[2]), first[2], 16'hffff);
+    drain("atomic");
+    for (int port = 0; port < PORTS; port++) read(port, first[2]);
+    drain("reads after the atomic");
+    random_traffic(100, 0, 2, 20, 30, 5, 4);
+    drain("short traffic");
+    sweep("smoke");
+  endtask
+
+  // Ordinary random traffic; the seed picks the flavour
+  task automatic test_traffic();
+    start_block();
+    randomize_knobs();
+    case (seed % 3)
+      2: begin
+        writeback_delay_min = 100;
+        writeback_delay_max = 300;
+        note("traffic: write-backs delayed by 100 to 300 cycles");
+      end
+      0: begin
+        bus_write(REGISTER_CTRL, 32'h0);
+        note("traffic: coalescing off");
+      end
+      default: ;
+    endcase
+    random_traffic(700, 0, 4, 28, 25, 5, 3);
+    note("traffic: wide phase done");
+    random_traffic(300, 16, 1, 40, 30, 5, 1);
+    note("traffic: one-set phase done");
+    random_traffic(300, 24, 2, 3, 35, 8, 0);
+    drain("traffic");
+    sweep("traffic");
+  endtask
+
+  // Same-cycle groups, checked exactly, then merges into an entry in flight
+  task automatic test_merge();
+    bit [3:0] opcode [PORTS];
+    bit [2:0] beat [PORTS];
+    bit [32:0] line [PORTS];
+    bit [35:0] address [PORTS];
+    bit [15:0] be [PORTS];
+    bit [31:0] groups_before;
+    bit [31:0] groups_after;
+    bit [32:0] flight;
+    int source;
+    longint start;
+    start_block();
+
+    for (int pattern = 0; pattern < 48; pattern++) begin
+      bit coalesce = pattern < 40;
+      bit resident = pattern % 2 == 0;
+      bit [32:0] target = make_line(pattern % 4, 32 + pattern / 8, resident ? 5 : 60 + pattern);
+      int expected;
+      case (pattern / 2)
+        0: begin opcode = '{OPCODE_READ, OPCODE_READ, OPCODE_READ, OPCODE_READ}; beat = '{0, 1, 2, 3}; end
+        1: begin opcode = '{OPCODE_READ, OPCODE_READ, OPCODE_READ, OPCODE_READ}; beat = '{5, 5, 5, 5}; end
+        2: begin opcode = '{OPCODE_READ, OPCODE_READ, OPCODE_WRITE, OPCODE_READ}; beat = '{0, 1, 1, 1}; end
+        3: begin opcode = '{OPCODE_WRITE, OPCODE_WRITE, OPCODE_WRITE, OPCODE_WRITE}; beat = '{4, 4, 4, 4}; end
+        4: begin opcode = '{OPCODE_WRITE, OPCODE_WRITE, OPCODE_READ, OPCODE_READ}; beat = '{0, 1, 0, 1}; end
+        5: begin opcode = '{OPCODE_ATOMIC, OPCODE_READ, OPCODE_READ, OPCODE_READ}; beat = '{2, 2, 3, 2}; end
+        6: begin opcode = '{OPCODE_READ, OPCODE_ATOMIC, OPCODE_READ, OPCODE_WRITE}; beat = '{6, 6, 7, 6}; end
+        7: begin opcode = '{OPCODE_READ, OPCODE_WRITE, OPCODE_WRITE, OPCODE_ATOMIC}; beat = '{3, 2, 2, 2}; end
+        8: begin opcode = '{4'd7, OPCODE_WRITE, OPCODE_READ, OPCODE_WRITE}; beat = '{1, 1, 1, 1}; end
+        default: begin
+          for (int port = 0; port < PORTS; port++) begin
+            int roll = pick(STREAM_TEST, 0, 9);
+            opcode[port] = roll < 5 ? OPCODE_READ : roll < 8 ? OPCODE_WRITE : OPCODE_ATOMIC;
+            beat[port] = 3'(pick(STREAM_TEST, 0, 2));
+          end
+        end
+      endcase
+      if (resident) begin
+        for (int other = 0; other < 8; other++) read(other % 4, {target, 3'(other)});
+        drain("warm-up");
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        line[port] = target;
+        address[port] = {target, beat[port]};
+        be[port] = 16'(draw(STREAM_TEST)) | 16'h0101;
+      end
+      expected = count_groups(4'b1111, line, opcode, beat, coalesce);
+      if (pattern == 40) bus_write(REGISTER_CTRL, 32'h0);
+      bus_read(REGISTER_GROUP_COUNT, groups_before);
+      send_together(4'b1111, opcode, address, be, FLAG_EXACT);
+      drain("group");
+      bus_read(REGISTER_GROUP_COUNT, groups_after);
+      if (groups_after - groups_before != 32'(expected))
+        fail($sformatf("pattern %0d (%s line, coalescing %0b): %0d groups counted, %0d expected", pattern,
+                       resident ? "resident" : "missing", coalesce, groups_after - groups_before, expected));
+      for (int port = 0; port < PORTS; port++) read(port, address[port]);
+      drain("read-back");
+    end
+    bus_write(REGISTER_CTRL, 32'h1);
+    note("merge: same-cycle groups done");
+
+    // Requests to a line whose fills are held merge into its entry
+    for (int round = 0; round < 4; round++) begin
+      int bank = round;
+      flight = make_line(bank, 50, 90 + round);
+      hold_fills[bank] = 1;
+      start = cycle;
+      read(0, {flight, 3'd0}, cycle + 2);
+      read(1, {flight, 3'd1}, cycle + 4);
+      write(owner_of({flight, 3'd3}), {flight, 3'd3}, 16'hf00f, cycle + 5);
+      read(2, {flight, 3'd6}, cycle + 6);
+      write(owner_of({flight, 3'd5}), {flight, 3'd5}, 16'h00ff, cycle + 6);
+      read(3, {flight, 3'd0}, cycle + 7);
+      read(round, {flight, 3'd7}, cycle + 8);
+      wait_cycles(60);
+      source = find_request(owner_of({flight, 3'd3}), {flight, 3'd3}, OPCODE_WRITE, start);
+      if (source < 0 || !requests[owner_of({flight, 3'd3})][source].acked)
+        fail("merge: a write folded into an entry in flight was not acknowledged before its fill");
+      expect_misses(flight, 0, 1, "merge");
+      expect_misses(flight, 1, 1, "merge");
+      expect_misses(flight, 3, 1, "merge");
+      hold_fills[bank] = 0;
+      drain("merge into an entry");
+      for (int other = 0; other < 8; other++) read(other % 4, {flight, 3'(other)});
+      drain("merge read-back");
+    end
+    note("merge: entries in flight done");
+  endtask
+
+  // Same-line storms
+  task automatic test_storm();
+    start_block();
+    fill_delay_min = 10;
+    fill_delay_max = 60;
+    random_traffic(350, 40, 1, 2, 35, 8, 0);
+    note("storm: two lines done");
+    random_traffic(350, 41, 1, 20, 35, 5, 0);
+    note("storm: one set done");
+    randomize_knobs();
+    random_traffic(350, 42, 1, 6, 40, 10, 0);
+    drain("storm");
+    sweep("storm");
+  endtask
+
+  // A full miss-status table and a full wait buffer, with back-to-back misses
+  task automatic test_full();
+    longint misses;
+    start_block();
+    for (int round = 0; round < 3; round++) begin
+      int bank = round;
+      misses = miss_count[bank];
+      hold_fills[bank] = 1;
+      for (int step = 0; step < 40; step++) begin
+        bit [32:0] line = make_line(bank, 16 + step % 8, 50 + step + 64 * round);
+        if (round == 2) write(owner_of({line, 3'd2}), {line, 3'd2}, 16'h3cc3);
+        else read(step % 4, {line, 3'(step % 8)});
+      end
+      for (int step = 0; step < 6; step++) read(step % 4, {make_line(bank, 16, 50 + 64 * round), 3'd0});
+      wait_cycles(400);
+      note($sformatf("full: %0d misses from %0d entries outstanding in bank %0d with the fills held",
+                     miss_count[bank] - misses, next_entries[bank], bank));
+      if (next_entries[bank] < 12 || next_entries[bank] > 16)
+        fail($sformatf("bank %0d has %0d entries waiting for fills, the table holds 12 to 16", bank,
+                       next_entries[bank]));
+      hold_fills[bank] = 0;
+      drain("full table");
+    end
+
+    // Keep the table full while fills trickle in
+    fill_delay_min = 60;
+    fill_delay_max = 200;
+    random_traffic(250, 16, 8, 60, 20, 0, 0);
+    default_knobs();
+    drain("full table under traffic");
+    sweep("full");
+  endtask
+
+  // Fills in every order, and a write next to the fill of its beat
+  task automatic test_fills();
+    bit [32:0] line;
+    for (int round = 0; round < 12; round++) begin
+      int bank = round % 4;
+      int order [8];
+      longint at;
+      if (round == 0) start_block();
+      line = make_line(bank, 20 + round, 70 + round);
+      hold_fills[bank] = 1;
+      read(0, {line, 3'd0});
+      read(1, {line, 3'd2});
+      read(2, {line, 3'd5});
+      read(3, {line, 3'd7});
+      for (int other = 1; other < 8; other += 2)
+        if (other != 5 && other != 7) write(owner_of({line, 3'(other)}), {line, 3'(other)}, random_be(), cycle + 3);
+      for (int sector = 0; sector < 4; sector++) wait_for_miss(line, sector);
+      for (int position = 0; position < 8; position++) order[position] = round == 1 ? 7 - position : position;
+      if (round > 1)
+        for (int position = 7; position > 0; position--) begin
+          int other = pick(STREAM_TEST, 0, position);
+          int held = order[position];
+          order[position] = order[other];
+          order[other] = held;
+        end
+      at = cycle + 2;
+      for (int position = 0; position < 8; position++) begin
+        release_t item;
+        item.line = line;
+        item.beat = 3'(order[position]);
+        item.at_cycle = at;
+        at += pick(STREAM_TEST, 0, 3);
+        fill_releases[bank].push_back(item);
+      end
+      wait_releases(bank);
+      hold_fills[bank] = 0;
+      drain("fill order");
+      for (int other = 0; other < 8; other++) read(other % 4, {line, 3'(other)});
+      drain("fill read-back");
+    end
+    note("fills: every order done");
+
+    // Offer a write to a beat around the cycle its fill enters the bank
+    for (int offset = -12; offset <= 12; offset++) begin
+      int bank = (offset + 12) % 4;
+      int writer;
+      longint at;
+      release_t item;
+      line = make_line(bank, 30 + (offset + 12) / 4, 200 + offset + 12);
+      writer = owner_of({line, 3'd1});
+      hold_fills[bank] = 1;
+      read((writer + 1) % 4, {line, 3'd0});
+      wait_for_miss(line, 0);
+      at = cycle + 30;
+      item.line = line;
+      item.beat = 3'd1;
+      item.at_cycle = at;
+      fill_releases[bank].push_back(item);
+      item.beat = 3'd0;
+      item.at_cycle = at + 20;
+      fill_releases[bank].push_back(item);
+      write(writer, {line, 3'd1}, random_be() | 16'h8001, at - 8 + offset);
+      wait_releases(bank);
+      hold_fills[bank] = 0;
+      drain("write beside a fill");
+      read(writer, {line, 3'd1});
+      read((writer + 2) % 4, {line, 3'd1});
+      drain("write beside a fill read-back");
+    end
+    note("fills: writes beside fills done");
+    sweep("fills");
+  endtask
+
+  // Reset in the middle of traffic, with the first access in the first ready cycle
+  task automatic test_reset();
+    bus_request_t status;
+    status.write = 0;
+    status.address = REGISTER_STATUS;
+    status.data = 0;
+    status.size = 3'd2;
+    start_block();
+    for (int round = 0; round < 4; round++) begin
+      longint stop = cycle + pick(STREAM_TEST, 150, 600);
+      bus_result_t result;
+      randomize_knobs();
+      if (round == 1) bus_write(REGISTER_CTRL, 32'h0);
+      while (cycle < stop) begin
+        for (int port = 0; port < PORTS; port++)
+          while (stimulus[port].size() < 4) random_request(port, 0, 4, 24, 30, 5, cycle + pick(STREAM_TEST, 0, 2));
+        @(posedge clk);
+      end
+      note($sformatf("reset: round %0d resets with %0d requests outstanding", round, outstanding));
+      reset_block(pick(STREAM_TEST, 1, 6));
+      default_knobs();
+
+      // Queue the first accesses and a STATUS read before the walk ends
+      for (int port = 0; port < PORTS; port++) read(port, make_beat(port, 2 + round, 11, port));
+      wait_cycles(RESET_STAGES + 1 + round * 10);
+      bus_requests.push_back(status);
+      wait_open();
+      for (int port = 0; port < PORTS; port++)
+        if (requests[port][0].accept_cycle != port_open_cycle[port] + 1)
+          fail($sformatf("net%0d first request after reset accepted at %0d, first credit at %0d", port,
+                         requests[port][0].accept_cycle, port_open_cycle[port]));
+      while (bus_results.size() == 0) @(posedge clk);
+      result = bus_results.pop_front();
+      note($sformatf("reset: STATUS read during the walk took %0d wait states and read %08h", result.waits, result.data));
+      if (result.done_cycle < open_cycle - 3)
+        fail($sformatf("STATUS read started in the walk completed at %0d, before the walk ended at %0d",
+                       result.done_cycle, open_cycle));
+      if (result.data[31:1] != 0) fail($sformatf("STATUS reads %08h", result.data));
+      expect_register(REGISTER_CTRL, 32'h1, "CTRL after reset");
+      drain("after reset");
+      check_credits("after reset");
+      check_counters("after reset");
+    end
+    random_traffic(300, 0, 4, 24, 30, 5, 2);
+    drain("reset");
+    sweep("reset");
+  endtask
+
+  // Registers, counters and wait states
+  task automatic test_ahb();
+    bus_request_t status;
+    bus_result_t result;
+    bit [3:0] opcode [PORTS] = '{default: OPCODE_READ};
+    bit [35:0] address [PORTS];
+    bit [15:0] be [PORTS] = '{default: 16'h0};
+    bit [32:0] line = make_line(1, 3, 9);
+    bit [7:0] unlisted [5] = '{8'h14, 8'h18, 8'h40, 8'h80, 8'hfc};
+    status.write = 0;
+    status.address = REGISTER_STATUS;
+    status.data = 0;
+    status.size = 3'd2;
+    // Reads as the block leaves reset and in the middle of the walk are held until it ends
+    @(posedge clk);
+    rst_n <= 1;
+    wait_cycles(RESET_STAGES);
+    bus_requests.push_back(status);
+    wait_open();
+    while (bus_results.size() == 0) @(posedge clk);
+    result = bus_results.pop_front();
+    note($sformatf("ahb: STATUS read started at %0d took %0d wait states, walk ended at %0d", result.start_cycle,
+                   result.waits, open_cycle));
+    if (result.done_cycle < open_cycle - 3)
+      fail($sformatf("STATUS read started at %0d in the walk completed at %0d, before the walk ended at %0d",
+                     result.start_cycle, result.done_cycle, open_cycle));
+
+    // Control and status
+    expect_register(REGISTER_STATUS, 32'h1, "STATUS");
+    expect_register(REGISTER_CTRL, 32'h1, "CTRL reset value");
+    bus_write(REGISTER_CTRL, 32'h0);
+    expect_register(REGISTER_CTRL, 32'h0, "CTRL cleared");
+    bus_write(REGISTER_CTRL, 32'hffff_ffff);
+    expect_register(REGISTER_CTRL, 32'h1, "CTRL reserved bits");
+    bus_write(REGISTER_CTRL, 32'h0, 3'd0);
+    expect_register(REGISTER_CTRL, 32'h1, "CTRL after a byte write");
+    bus_write(REGISTER_CTRL, 32'h0, 3'd1);
+    expect_register(REGISTER_CTRL, 32'h1, "CTRL after a halfword write");
+    expect_register(REGISTER_CTRL, 32'h1, "CTRL byte read", 3'd0);
+    expect_register(8'h03, 32'h1, "CTRL at offset 3");
+    bus_write(8'h02, 32'h0);
+    expect_register(REGISTER_CTRL, 32'h0, "CTRL written at offset 2");
+    bus_write(REGISTER_CTRL, 32'h1);
+    bus_write(REGISTER_STATUS, 32'h0);
+    expect_register(REGISTER_STATUS, 32'h1, "STATUS after a write");
+    foreach (unlisted[position]) begin
+      bus_write(unlisted[position], 32'hffff_ffff);
+      expect_register(unlisted[position], 32'h0, "unlisted register");
+    end
+    expect_register(REGISTER_CTRL, 32'h1, "CTRL after unlisted writes");
+
+    // Pipelined reads complete with no wait state
+    for (int step = 0; step < 6; step++) bus_requests.push_back(status);
+    while (bus_results.size() < 6) @(posedge clk);
+    while (bus_results.size() > 0) begin
+      result = bus_results.pop_front();
+      if (result.waits != 0 || result.data != 32'h1) fail("back-to-back STATUS reads");
+    end
+    note("ahb: control and status done");
+
+    // Counters
+    clear_counters();
+    check_counters("cleared");
+    for (int step = 0; step < 10; step++) send(1, OPCODE_READ, {line, 3'(step % 8)}, 0, 0, 0, 0, 1);
+    drain("counted reads");
+    check_counters("ten reads");
+    expect_register(REGISTER_GROUP_COUNT, 32'd10, "GROUP_COUNT of ten single reads");
+    for (int port = 0; port < PORTS; port++) address[port] = {line, 3'(port)};
+    send_together(4'b1111, opcode, address, be, 0);
+    drain("one group");
+    check_counters("one group");
+    expect_register(REGISTER_GROUP_COUNT, 32'd11, "GROUP_COUNT after a four-read group");
+    expect_register(REGISTER_REQ_COUNT, 32'd14, "REQ_COUNT after a four-read group");
+    bus_write(REGISTER_CTRL, 32'h0);
+    send_together(4'b1111, opcode, address, be, 0);
+    drain("four groups");
+    expect_register(REGISTER_GROUP_COUNT, 32'd15, "GROUP_COUNT with coalescing off");
+    check_counters("coalescing off");
+    bus_write(REGISTER_GROUP_COUNT, 32'h5);
+    expect_register(REGISTER_GROUP_COUNT, 32'h0, "GROUP_COUNT cleared");
+    expect_register(REGISTER_REQ_COUNT, 32'd18, "REQ_COUNT kept");
+    bus_write(REGISTER_REQ_COUNT, 32'h5);
+    bus_write(REGISTER_ACK_COUNT, 32'h5);
+    expect_register(REGISTER_REQ_COUNT, 32'h0, "REQ_COUNT cleared");
+    expect_register(REGISTER_ACK_COUNT, 32'h0, "ACK_COUNT cleared");
+    accepted_since_clear = 0;
+    acked_since_clear = 0;
+    random_traffic(200, 0, 2, 20, 30, 5, 2);
+    drain("counted traffic");
+    check_counters("traffic");
+    note("ahb: counters done");
+
+    // Reset returns the registers to their reset values
+    reset_block(3);
+    wait_open();
+    expect_register(REGISTER_CTRL, 32'h1, "CTRL after reset");
+    check_counters("after reset");
+  endtask
+
+  // Tests for the design review's findings
+  task automatic test_review();
+    bit [32:0] line;
+    bit [32:0] other;
+    longint start;
+    longint evicts;
+    int source;
+    int writer;
+    start_block();
+
+    // Two misses to one set one cycle apart, then the whole row, then dirty victims
+    start = cycle + 4;
+    read(0, {make_line(3, 12, 0), 3'd0}, start);
+    read(1, {make_line(3, 12, 1), 3'd0}, start + 1);
+    drain("two misses");
+    read(2, {make_line(3, 12, 0), 3'd1});
+    read(3, {make_line(3, 12, 1), 3'd1});
+    drain("two hits");
+    expect_misses(make_line(3, 12, 0), 0, 1, "back-to-back misses to one set");
+    expect_misses(make_line(3, 12, 1), 0, 1, "back-to-back misses to one set");
+    start = cycle + 4;
+    for (int tag = 2; tag < 16; tag++) read(tag % 4, {make_line(3, 12, tag), 3'd0}, start + tag / 4);
+    drain("sixteen misses");
+    for (int tag = 0; tag < 16; tag++) begin
+      line = make_line(3, 12, tag);
+      write(owner_of({line, 3'd1}), {line, 3'd1}, 16'hffff);
+    end
+    drain("sixteen write hits");
+    for (int tag = 0; tag < 16; tag++) expect_misses(make_line(3, 12, tag), 0, 1, "a full set");
+    start = cycle + 4;
+    for (int tag = 16; tag < 32; tag++) read(tag % 4, {make_line(3, 12, tag), 3'd4}, start + tag / 4);
+    drain("sixteen dirty victims");
+    for (int tag = 0; tag < 16; tag++) read(tag % 4, {make_line(3, 12, tag), 3'd1});
+    drain("victims read back");
+    note("review: back-to-back misses to one set done");
+
+    // A write hit followed by a miss in the same set
+    for (int round = 0; round < 4; round++) begin
+      line = make_line(2, 13, 40 + round);
+      read(0, {line, 3'd0});
+      drain("resident line");
+      start = cycle + 4;
+      write(owner_of({line, 3'd0}), {line, 3'd0}, 16'hff00, start);
+      read(1, {make_line(2, 13, 60 + round), 3'd0}, start + 1 + round % 2);
+      drain("write hit then miss");
+      for (int tag = 80; tag < 100; tag++) read(tag % 4, {make_line(2, 13, tag + 20 * round), 3'd0});
+      drain("evict the written line");
+      read(2, {line, 3'd0});
+      drain("written line read back");
+    end
+    note("review: write hit then miss done");
+
+    // A read then a write of one beat of a missing line from one port
+    for (int round = 0; round < 4; round++) begin
+      line = make_line(0, 40, 10 + round);
+      writer = owner_of({line, 3'd2});
+      hold_fills[0] = 1;
+      start = cycle + 4;
+      read(writer, {line, 3'd2}, start, FLAG_EXACT);
+      write(writer, {line, 3'd2}, round == 0 ? 16'hffff : random_be() | 16'h0001, start + 1);
+      if (round % 2 == 1) read((writer + 1) % 4, {line, 3'd2}, start + 1);
+      read(writer, {line, 3'd2}, start + 2 + round, FLAG_EXACT);
+      wait_cycles(60);
+      source = find_request(writer, {line, 3'd2}, OPCODE_WRITE, start);
+      if (source >= 0 && requests[writer][source].acked)
+        fail("a write to a beat with an older waiting read was performed before the read");
+      hold_fills[0] = 0;
+      drain("read then write");
+    end
+    note("review: read then write on a missing line done");
+
+    // Sector 0, then 1, then 0 of a missing line, and sequential beats through another
+    line = make_line(1, 41, 5);
+    other = make_line(1, 42, 6);
+    start = cycle + 4;
+    read(2, {line, 3'd0}, start);
+    read(2, {line, 3'd2}, start + 1);
+    read(2, {line, 3'd1}, start + 2);
+    for (int beat = 0; beat < 8; beat++) read(3, {other, 3'(beat)}, start + beat);
+    drain("sectors through a missing line");
+    expect_misses(line, 0, 1, "sector 0, 1, 0");
+    expect_misses(line, 1, 1, "sector 0, 1, 0");
+    for (int sector = 0; sector < 4; sector++) expect_misses(other, sector, 1, "sequential beats");
+    evicts = evict_count[1];
+    read(0, {line, 3'd4});
+    drain("sector miss on a resident line");
+    write(owner_of({line, 3'd0}), {line, 3'd0}, 16'h00ff);
+    drain("dirty sector");
+    read(1, {line, 3'd6});
+    drain("sector miss on a dirty line");
+    read(3, {line, 3'd0});
+    read(0, {line, 3'd4});
+    drain("sector misses read back");
+    expect_misses(line, 0, 1, "sector miss");
+    expect_misses(line, 2, 1, "sector miss");
+    expect_misses(line, 3, 1, "sector miss");
+    if (evict_count[1] != evicts) fail("a sector miss on a resident line sent an evict");
+    note("review: sector misses done");
+
+    // Misses to victims whose write-backs are slow
+    writeback_delay_min = 150;
+    writeback_delay_max = 250;
+    for (int tag = 0; tag < 16; tag++) begin
+      line = make_line(2, 44, tag);
+      write(owner_of({line, 3'd3}), {line, 3'd3}, 16'hffff);
+    end
+    drain("dirty lines");
+    start = cycle + 4;
+    for (int tag = 16; tag < 32; tag++) read(tag % 4, {make_line(2, 44, tag), 3'd0}, start + (tag - 16) / 4);
+    for (int tag = 0; tag < 16; tag++) read(tag % 4, {make_line(2, 44, tag), 3'd3}, start + 5 + tag / 4);
+    drain("victims with slow write-backs");
+    default_knobs();
+    note("review: slow write-backs done");
+
+    // Write, retire and reuse of entries
+    for (int round = 0; round < 40; round++) begin
+      int bank = round % 4;
+      line = make_line(bank, 45, 300 + round);
+      write(owner_of({line, 3'(round % 8)}), {line, 3'(round % 8)}, 16'(draw(STREAM_TEST)) | 16'h0100);
+      drain("write to a missing line");
+      other = make_line(bank, 46, 400 + round);
+      for (int beat = 0; beat < 8; beat++) read(beat % 4, {other, 3'(beat)});
+      read(0, {line, 3'(round % 8)});
+      drain("entry reused");
+    end
+    note("review: entry reuse done");
+    sweep("review");
+  endtask
+
+  // Sustained workload over resident lines
+  task automatic test_workload();
+    bit [32:0] lines [BANKS][PORTS];
+    longint first_count;
+    longint last_count;
+    longint window_start;
+    real figure;
+    int per_port = 2400;
+    int window = 1500;
+    start_block();
+    array_delay_max = 0;
+    miss_ready_percent = 100;
+    fill_gap_percent = 0;
+    fill_delay_min = 2;
+    fill_delay_max = 8;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int port = 0; port < PORTS; port++) begin
+        lines[bank][port] = make_line(bank, 8 + port, 100 + bank);
+        for (int beat = 0; beat < 8; beat++) read(port, {lines[bank][port], 3'(beat)});
+      end
+    drain("warm-up");
+    clear_counters();
+    note("workload: lines resident");
+
+    for (int step = 0; step < per_port; step++)
+      for (int port = 0; port < PORTS; port++) begin
+        bit [32:0] line = lines[(port + step) % BANKS][port];
+        bit [35:0] address = {line, 3'((step / 4) % 8)};
+        if (step % 4 == 3 && owner_of(address) == port) write(port, address, 16'(draw(STREAM_TEST)));
+        else read(port, address);
+      end
+    while (accepted_since_clear < 800) @(posedge clk);
+    window_start = cycle;
+    first_count = accepted_since_clear;
+    wait_cycles(window);
+    last_count = accepted_since_clear;
+    figure = real'(last_count - first_count) / real'(window);
+    note($sformatf("workload: %0d requests accepted in %0d cycles from %0d", last_count - first_count, window,
+                   window_start));
+    $display("FIGURE requests_per_cycle %.3f", figure);
+    drain("workload");
+  endtask
+
+  // Run
+  initial begin
+    string name;
+    if ($value$plusargs("test=%s", name)) test_name = name;
+    void'($value$plusargs("seed=%d", seed));
+    seed_streams(seed);
+    if ($value$plusargs("fault=%s", name)) begin
+      fault = name;
+      note({"model fault ", fault, " injected: this run must fail"});
+    end
+    reset_epoch();
+    default_knobs();
+    note($sformatf("test %s seed %0d period %.3f ns", test_name, seed, period_ns));
+    wait_cycles(8);
+    case (test_name)
+      "smoke": test_smoke();
+      "traffic": test_traffic();
+      "merge": test_merge();
+      "storm": test_storm();
+      "full": test_full();
+      "fills": test_fills();
+      "reset": test_reset();
+      "ahb": test_ahb();
+      "review": test_review();
+      "workload": test_workload();
+      default: fail({"unknown test ", test_name});
+    endcase
+    drain("end of run");
+    check_credits("end of run");
+    check_counters("end of run");
+    note($sformatf("summary: %0d requests, %0d reads checked, %0d misses, %0d fills, %0d evicts, %0d write-backs",
+                   accepted_count.sum() with (int'(item)), reads_checked, miss_count.sum() with (int'(item)),
+                   fill_count.sum() with (int'(item)), evict_count.sum() with (int'(item)), writebacks_done));
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

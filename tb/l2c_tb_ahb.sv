@@ -1,0 +1,97 @@
+// AHB-Lite master model
+
+module l2c_tb_ahb
+  import l2c_ref_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        hsel,
+  output logic [7:0]  haddr,
+  output logic [1:0]  htrans,
+  output logic        hwrite,
+  output logic [2:0]  hsize,
+  output logic [31:0] hwdata,
+  input  logic [31:0] hrdata,
+  input  logic        hreadyout,
+  input  logic        hresp
+);
+
+  bus_request_t address_item;
+  bus_request_t data_item;
+  bit address_active;
+  bit data_active;
+  int waits;
+  longint data_start;
+
+  initial begin
+    hsel = 0;
+    haddr = 0;
+    htrans = 0;
+    hwrite = 0;
+    hsize = 0;
+    hwdata = 0;
+  end
+
+  task automatic drive_idle();
+    hsel <= 0;
+    haddr <= 0;
+    htrans <= 2'b00;
+    hwrite <= 0;
+    hsize <= 0;
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_edges > 1 && hreadyout !== 1'b1) fail($sformatf("ahb_hreadyout is %b in reset", hreadyout));
+      address_active = 0;
+      data_active = 0;
+      drive_idle();
+      hwdata <= 0;
+    end else begin
+      if (hresp !== 1'b0) fail($sformatf("ahb_hresp is %b", hresp));
+      if (hreadyout !== 1'b0 && hreadyout !== 1'b1) fail("ahb_hreadyout is unknown");
+      if (hreadyout !== 1'b1 && open_cycle >= 0 && cycle > open_cycle + 2)
+        fail("ahb_hreadyout low after the set walk ended");
+      if (hreadyout === 1'b1) begin
+
+        // Complete the data phase
+        if (data_active) begin
+          bus_result_t result;
+          if (!data_item.write && $isunknown(hrdata)) fail($sformatf("ahb_hrdata unknown reading %02h", data_item.address));
+          result.data = data_item.write ? 32'h0 : hrdata;
+          result.waits = waits;
+          result.start_cycle = data_start;
+          result.done_cycle = cycle;
+          bus_results.push_back(result);
+          data_active = 0;
+        end
+
+        // Move the address phase on to its data phase
+        if (address_active) begin
+          data_item = address_item;
+          data_active = 1;
+          data_start = cycle;
+          waits = 0;
+          hwdata <= address_item.write ? address_item.data : 32'h0;
+          address_active = 0;
+        end
+
+        // Start the next address phase
+        if (bus_requests.size() > 0) begin
+          address_item = bus_requests.pop_front();
+          address_active = 1;
+          hsel <= 1;
+          haddr <= address_item.address;
+          htrans <= 2'b10;
+          hwrite <= address_item.write;
+          hsize <= address_item.size;
+        end else begin
+          drive_idle();
+        end
+      end else if (data_active) begin
+        waits++;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,57 @@
+# Testbench
+
+BENCH_DIR := $(BUILD)/bench
+BENCH_DESIGN := designs/l2c_port.json
+BENCH_JOBS ?= 4
+BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_MODELS := $(wildcard models/*.sv)
+BENCH_FAULTS := early_done stale_fill lost_write
+
+include tools/sim.mk
+
+# Read the design description
+bench_json = $(shell python3 -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print($(1))')
+bench_name = a.replace("+test=", "").replace(" +seed=", "-")
+BENCH_TOP := $(call bench_json,d["bench"]["top"])
+BENCH_RTL := $(wildcard $(call bench_json,*d["files"]))
+BENCH_SOURCES := $(call bench_json,*d["bench"]["files"])
+BENCH_RUNS := $(call bench_json,*[$(bench_name) for a in d["bench"]["plusargs"]])
+bench_args = $(call bench_json,*[a for a in d["bench"]["plusargs"] if $(bench_name) == "$(1)"])
+
+.PHONY: bench bench-faults FORCE
+
+# Every run, four at a time, then a count
+bench:
+	@$(MAKE) --no-print-directory -k -j $(BENCH_JOBS) $(addprefix bench-,$(BENCH_RUNS)); status=$$?; \
+	passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  if [ "$$(tail -n 1 $(BENCH_DIR)/$$run.log 2>/dev/null)" = "BENCH PASS" ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "bench: $$passed passed, $$failed failed"; exit $$status
+
+$(BENCH_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $@
+
+# One run, named after its plusargs (traffic-2 is +test=traffic +seed=2)
+bench-%: $(BENCH_DIR)/files.f
+	@echo "bench $*: $(call bench_args,$*)"
+	@$(call SIM_RUN,$<,$(BENCH_TOP),$(call bench_args,$*) +period_ns=1,$(BENCH_DIR)/$*.log); \
+	if [ "$$(tail -n 1 $(BENCH_DIR)/$*.log)" = "BENCH PASS" ]; then \
+	  echo "bench $*: pass$$(grep -h '^FIGURE requests' $(BENCH_DIR)/$*.log | sed 's/^/, /')"; \
+	else \
+	  grep -m 1 'BENCH FAIL' $(BENCH_DIR)/$*.log || tail -n 5 $(BENCH_DIR)/$*.log; \
+	  echo "bench $*: FAIL, see $(BENCH_DIR)/$*.log"; exit 1; \
+	fi
+
+# Each model fault must make the review run fail
+bench-faults: $(addprefix bench-fault-,$(BENCH_FAULTS))
+
+bench-fault-%: $(BENCH_DIR)/files.f
+	@$(call SIM_RUN,$<,$(BENCH_TOP),+test=review +fault=$* +period_ns=1,$(BENCH_DIR)/fault-$*.log); \
+	if grep -q 'BENCH FAIL' $(BENCH_DIR)/fault-$*.log; then \
+	  echo "bench fault $*: caught, $$(grep -m 1 'BENCH FAIL' $(BENCH_DIR)/fault-$*.log)"; \
+	else \
+	  echo "bench fault $*: not caught, see $(BENCH_DIR)/fault-$*.log"; exit 1; \
+	fi
