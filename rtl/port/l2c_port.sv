@@ -236,12 +236,12 @@ module l2c_port
   assign net3_ack_valid = ack_valid[3];
   assign net3_ack_source = ack_source[3];
 
-  // Walk status from every bank
+  // Walk status from every bank, cleared from the first reset edge
   logic [BANKS-1:0] init_done;
   logic             walk_done;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!output_reset_n) begin
       walk_done <= 1'b0;
     end else begin
       walk_done <= &init_done;
@@ -435,8 +435,8 @@ module l2c_port
   // AHB-Lite registers
   l2c_port_ahb u_ahb (
     .clk(clk),
+    .bus_reset_n(rst_n),
     .reset_n(reset_n),
-    .output_reset_n(output_reset_n),
     .hsel(ahb_hsel),
     .haddr(ahb_haddr),
     .htrans(ahb_htrans),
