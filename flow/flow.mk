@@ -59,12 +59,12 @@ floorplan-bank: synth-bank
 gpl-bank: synth-bank
 	$(BANK_MAKE) $(BANK_RESULTS)/3_3_place_gp.odb
 	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/bank_report.tcl \
-	  BANK_STAGE=3_3_place_gp RUN_LOG_NAME_STEM=3_3_bank_report
+	  BANK_STAGE=3_3_place_gp BANK_SOURCE_SDC=$(BANK_FLOW_SDC) RUN_LOG_NAME_STEM=3_3_bank_report
 
 place-bank: synth-bank
 	$(BANK_MAKE) $(BANK_RESULTS)/3_place.odb
 	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/bank_report.tcl \
-	  BANK_STAGE=3_place RUN_LOG_NAME_STEM=3_5_bank_report
+	  BANK_STAGE=3_place BANK_SOURCE_SDC=$(BANK_FLOW_SDC) RUN_LOG_NAME_STEM=3_5_bank_report
 
 # Picture of the placed bank, drawn by OpenROAD from the DEF
 image-bank:

@@ -60,5 +60,8 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Repair and reports
+# Reports: the miss-status loop ends at the table's registers
+export BANK_T3_PINS = u_miss_table.*/D
+
+# Repair
 export SKIP_REPORT_METRICS = 0

@@ -6,30 +6,133 @@ load_design $stage.odb 2_floorplan.sdc
 estimate_parasitics -placement
 
 set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+set problems {}
 
-# Time at the slow corner
-puts "Stage $stage"
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/${stage}_bank_setup.rpt
-report_checks -path_delay max -corner slow -group_path_count 200 -format end > $reports/${stage}_bank_ends.rpt
-
-# Time the miss-status loop on its own
-if { [info exists ::env(BANK_T3_PINS)] && $::env(BANK_T3_PINS) != "" } {
-  set ends [get_pins -quiet $::env(BANK_T3_PINS)]
-  if { [llength $ends] > 0 } {
-    puts "T3 loop: [llength $ends] register inputs"
-    report_checks -path_delay max -corner slow -to $ends -format full -digits 1 > $reports/${stage}_bank_t3.rpt
-    report_checks -path_delay max -corner slow -to $ends -format end -digits 1
+# Read the committed SDC again, so that a name that matches nothing shows
+sta::redirect_string_begin
+read_sdc $::env(BANK_SOURCE_SDC)
+set sdc_messages [sta::redirect_string_end]
+foreach line [split $sdc_messages "\n"] {
+  if { [regexp {STA-[0-9]+} $line] } {
+    lappend problems "SDC: $line"
   }
 }
 
-# Count cells and area
+# Check the constraints for unconstrained ends and unclocked registers
+sta::redirect_string_begin
+check_setup -verbose
+set setup_messages [sta::redirect_string_end]
+set setup_file [open $reports/${stage}_check_setup.rpt w]
+puts $setup_file $setup_messages
+close $setup_file
+foreach line [split $setup_messages "\n"] {
+  if { [string match "Warning:*" $line] } {
+    lappend problems "constraints: $line"
+  }
+}
+
+# Check that every supply pin is on its net
+set loose_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { ($type == "POWER" || $type == "GROUND") && [$iterm getNet] == "NULL" } {
+      incr loose_supplies
+      if { $loose_supplies <= 5 } {
+        lappend problems "supply: [$inst getName]/[[$iterm getMTerm] getName] is on no net"
+      }
+    }
+  }
+}
+foreach net_name {VDD VSS} {
+  if { [catch {check_power_grid -net $net_name} message] } {
+    lappend problems "supply: $net_name grid: $message"
+  }
+}
+
+# Check that each macro is fixed inside the die and clear of the others
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if { [$inst getPlacementStatus] != "FIRM" && [$inst getPlacementStatus] != "LOCKED" } {
+    lappend problems "macro: [$inst getName] is not fixed"
+  }
+  if { [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax] } {
+    lappend problems "macro: [$inst getName] leaves the die"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if { $other != $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+         && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] } {
+      lappend problems "macro: [$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# Time at the slow corner for setup and at the fast one for hold
+puts "Stage $stage"
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $reports/${stage}_bank_setup.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $reports/${stage}_bank_ends.rpt
+report_checks -path_delay min -group_path_count 20 -format full -digits 1 > $reports/${stage}_bank_hold.rpt
+
+# Time the miss-status loop on its own: paths into the table's registers
+set t3_slack ""
+if { [info exists ::env(BANK_T3_PINS)] && $::env(BANK_T3_PINS) != "" } {
+  set ends [get_pins -quiet $::env(BANK_T3_PINS)]
+  if { [llength $ends] > 0 } {
+    report_checks -path_delay max -to $ends -group_path_count 10 -format full -digits 1 > $reports/${stage}_bank_t3.rpt
+    set t3_slack [format %.1f [get_property [lindex [find_timing_paths -path_delay max -to $ends] 0] slack]]
+    puts "T3 loop: [llength $ends] register inputs, worst slack $t3_slack"
+  }
+}
+
+# Count cells, buffers and area
+set cells 0
+set buffers 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if { [$master isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name] } {
+    continue
+  }
+  incr cells
+  if { [regexp {^(BUF|HB)} $name] } {
+    incr buffers
+  }
+  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
 report_design_area
 report_cell_usage -verbose > $reports/${stage}_bank_cells.rpt
-check_placement -verbose
 
-# Write the DEF for the early sign-off and the picture
+# One line for the run table
+set summary [format "stage=%s wns_ps=%.1f tns_ps=%.1f hold_ps=%.1f t3_ps=%s cells=%d buffers=%d cell_area_um2=%.1f" \
+  $stage [expr {min(0, $setup_slack)}] $setup_tns $hold_slack $t3_slack $cells $buffers $area]
+puts "Summary: $summary worst_setup_ps=[format %.1f $setup_slack]"
+set summary_file [open $reports/${stage}_bank_summary.txt w]
+puts $summary_file "$summary worst_setup_ps=[format %.1f $setup_slack]"
+close $summary_file
+
+# Write the DEF for the early sign-off and the picture, and the netlist for
+# the equivalence check
 write_def $::env(RESULTS_DIR)/$stage.def
+write_verilog -remove_cells {TAPCELL*} $::env(RESULTS_DIR)/$stage.v
+
+# Stop on any problem found above
+foreach problem $problems {
+  puts "Problem: $problem"
+}
+if { [llength $problems] > 0 } {
+  utl::error FLW 20 "[llength $problems] problems at $stage"
+}
