@@ -370,6 +370,8 @@ package l2c_ref_pkg;
       fail($sformatf("ack on port %0d for source %0d, which has no outstanding request", port, source));
     if (request.acked)
       fail($sformatf("second ack on port %0d for source %0d", port, source));
+    if (returns_data(request.opcode) && request.command_cycle < 0)
+      fail($sformatf("ack on port %0d for source %0d before its array command", port, source));
     requests[port][source].acked = 1;
     if (request.version >= 0)
       version_ack[version_key(request.beat_address, request.version)] = cycle;
@@ -380,7 +382,8 @@ package l2c_ref_pkg;
   endfunction
 
   // Access command seen at a data-array port, for each destination
-  function automatic void command_issued(int bank, int port, int source, int set, int beat);
+  function automatic void command_issued(int bank, int port, int source, int set, int beat, bit write,
+                                        int write_beat, bit [15:0] be, bit [127:0] data);
     request_t request = requests[port][source];
     string who = $sformatf("bank %0d destination port %0d source %0d", bank, port, source);
     if (!request.active) fail({who, " has no outstanding request"});
@@ -392,7 +395,11 @@ package l2c_ref_pkg;
       fail($sformatf("%s uses set %0d, request set %0d", who, set, set_of_line(line_of(request.beat_address))));
     if (int'(request.beat_address[2:0]) != beat)
       fail($sformatf("%s uses beat %0d, request beat %0d", who, beat, request.beat_address[2:0]));
+    if (is_atomic(request.opcode) && request.be != 0 &&
+        (!write || write_beat != beat || be != request.be || merge_bytes(0, data, be) != merge_bytes(0, request.data, be)))
+      fail($sformatf("%s: atomic performed without its own write (write %0b beat %0d be %04h)", who, write, write_beat, be));
     requests[port][source].command_cycle = cycle;
+
     // The command register is loaded one edge before the array samples it
     if ((request.flags & FLAG_LATENCY) != 0) begin
       note($sformatf("hit latency %0d cycles on port %0d", cycle - 1 - request.accept_cycle, port));

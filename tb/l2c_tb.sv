@@ -960,6 +960,11 @@ module l2c_tb;
       note($sformatf("reset: round %0d resets with %0d requests outstanding", round, outstanding));
       reset_block(pick(STREAM_TEST, 1, 6));
       default_knobs();
+      if (round == 3) begin
+        wait_cycles(20);
+        note("reset: another reset in the middle of the walk");
+        reset_block(1);
+      end
 
       // Queue the first accesses and a STATUS read before the walk ends
       for (int port = 0; port < PORTS; port++) read(port, make_beat(port, 2 + round, 11, port));

@@ -178,7 +178,8 @@ module l2c_tb_array
           for (int port = 0; port < PORTS; port++)
             if (command.dest_valid[port])
               command_issued(index, port, int'(command.dest_source[port*8 +: 8]), int'(command.set),
-                             int'(command.dest_beat[port*3 +: 3]));
+                             int'(command.dest_beat[port*3 +: 3]), command.write, int'(command.beat), command.be,
+                             command.data);
         command.due = cycle + pick(STREAM_ARRAY + index, 0, array_delay_max);
         if (command.due < last_due) command.due = last_due;
         last_due = command.due;

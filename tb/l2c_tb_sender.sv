@@ -61,8 +61,9 @@ module l2c_tb_sender
       if (!open && req_ready === 1'b1) early_ready++;
       if (!open && early_ready > 2)
         fail($sformatf("net%0d_req_ready high before the set walk ended", index));
-      if (open && req_valid && req_ready !== 1'b1)
-        fail($sformatf("net%0d_req_ready is %b while a request is offered with a credit", index, req_ready));
+      // A sender that keeps to its credits never finds the FIFO full
+      if (open && (req_valid || credits > 0) && req_ready !== 1'b1)
+        fail($sformatf("net%0d_req_ready is %b while the sender holds %0d credits", index, req_ready, credits));
       if ($isunknown(req_credit)) fail($sformatf("net%0d_req_credit is unknown", index));
 
       // Count credits
