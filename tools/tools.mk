@@ -17,3 +17,6 @@ EQUIV_RUN = $(EQUIVALENCE_EXE) --config
 # Layout: the stock flow on the layout program, and a plain script run
 LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
 LAYOUT_RUN = $(LAYOUT_EXE) -no_init -no_splash -threads $(THREADS) -exit
+
+# Equivalence of a layout netlist: $(call EQUIV_NETLIST,top,netlist,work,hints,removed,constants,libs,sources)
+EQUIV_NETLIST = THREADS=$(THREADS) $(CURDIR)/tools/eqcheck_netlist.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" $(8)
