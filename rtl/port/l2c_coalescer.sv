@@ -28,10 +28,10 @@ module l2c_coalescer
 );
 
   // Decode the heads
-  logic [PORTS-1:0][1:0]       head_op;
+  logic [PORTS-1:0][1:0]        head_op;
   logic [PORTS-1:0][LINE_W-1:0] head_line;
-  logic [PORTS-1:0][BANKS-1:0] head_bank;
-  logic [PORTS-1:0][BE_W-1:0]  head_write_be;
+  logic [PORTS-1:0][BANKS-1:0]  head_bank;
+  logic [PORTS-1:0][BE_W-1:0]   head_write_be;
 
   for (genvar port = 0; port < PORTS; port++) begin : g_decode
     logic [3:0] opcode;
@@ -58,17 +58,19 @@ module l2c_coalescer
 
   // Head registers (E2): a head stays until its group is chosen
   logic [PORTS-1:0]            slot_valid;
+  logic [PORTS-1:0]            slot_valid_next;
   logic [PORTS-1:0]            load;
   logic [PORTS-1:0][BE_W-1:0]  slot_be;
 
   assign load = head_valid & (~slot_valid | pop);
   assign head_taken = load;
+  assign slot_valid_next = load | (slot_valid & ~pop);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       slot_valid <= '0;
     end else begin
-      slot_valid <= load | (slot_valid & ~pop);
+      slot_valid <= slot_valid_next;
     end
   end
 
@@ -171,15 +173,27 @@ module l2c_coalescer
     assign carries_data[port] = ~is_read[port];
   end
 
-  // Lead a group unless a lower port's head is to the same line
+  // Lead a group unless a lower port's head is to the same line. This is
+  // worked out for the heads that will be in place, like the compares, so
+  // that arbitration starts from a register.
+  logic [PORTS-1:0] leader_next;
+
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
-      leader[port] = slot_valid[port];
+      leader_next[port] = slot_valid_next[port];
       for (int low = 0; low < port; low++) begin
-        if (slot_valid[low] & same_line[low][port]) begin
-          leader[port] = 1'b0;
+        if (slot_valid_next[low] & same_line_next[low][port]) begin
+          leader_next[port] = 1'b0;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      leader <= '0;
+    end else begin
+      leader <= leader_next;
     end
   end
 

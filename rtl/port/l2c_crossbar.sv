@@ -111,7 +111,7 @@ module l2c_crossbar
     end
   end
 
-  // Lane payload: members share the line, bytes come from their winners
+  // Lane payload: the leader gives the line, the members' winners the bytes
   logic [BANKS-1:0][LINE_W-1:0] next_line;
   logic [BANKS-1:0][DATA_W-1:0] next_data;
   logic [BANKS-1:0][BE_W-1:0]   next_be;
@@ -122,7 +122,7 @@ module l2c_crossbar
     next_be = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
       for (int port = 0; port < PORTS; port++) begin
-        next_line[bank] = next_line[bank] | ({LINE_W{chosen[bank][port]}} & slot_line[port]);
+        next_line[bank] = next_line[bank] | ({LINE_W{grant[bank][port]}} & slot_line[port]);
         next_be[bank] = next_be[bank] | ({BE_W{chosen[bank][port]}} & winner_be[port]);
         for (int byte_index = 0; byte_index < BE_W; byte_index++) begin
           next_data[bank][8*byte_index +: 8] = next_data[bank][8*byte_index +: 8]

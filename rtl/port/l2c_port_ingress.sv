@@ -62,22 +62,22 @@ module l2c_port_ingress
   assign accepted = port_valid;
 
   // FIFO state
-  logic [5:0]         write_pointer;
-  logic [5:0]         read_pointer;
-  logic [COUNT_W-1:0] count;
-  logic [COUNT_W-1:0] count_next;
-  logic               in_flight;
-  logic               fifo_empty;
-  logic               fifo_write;
-  logic               fifo_read;
-  logic               bypass;
+  logic [5:0]          write_pointer;
+  logic [5:0]          read_pointer;
+  logic [COUNT_W-1:0]  count;
+  logic [COUNT_W-1:0]  count_next;
+  logic                in_flight;
+  logic                fifo_empty;
+  logic                fifo_write;
+  logic                fifo_read;
+  logic                bypass;
 
   // Output stage (E1): entry 0 is the head
-  logic [1:0]         stage_valid;
+  logic [1:0]          stage_valid;
   logic [STORED_W-1:0] head_entry;
   logic [STORED_W-1:0] tail_entry;
-  logic [1:0]         occupied;
-  logic               incoming;
+  logic [1:0]          occupied;
+  logic                incoming;
   logic [STORED_W-1:0] incoming_entry;
   logic [STORED_W-1:0] port_entry;
   logic [STORED_W-1:0] read_entry;
@@ -203,8 +203,10 @@ module l2c_port_ingress
     .gated_clk(tail_clk)
   );
 
+  // The head loads only on a pop while the tail is valid, so the tail valid
+  // alone selects the source and the late pop stays on the clock gate
   always_ff @(posedge head_clk) begin
-    if (head_pop & stage_valid[1]) begin
+    if (stage_valid[1]) begin
       head_entry <= tail_entry;
     end else begin
       head_entry <= incoming_entry;
