@@ -35,9 +35,9 @@ set_output_delay {*}$outside -min 0 $crossbar_outputs
 # Data array
 set array_inputs [get_ports -filter "direction == input" array_*]
 set array_outputs [get_ports -filter "direction == output" array_*]
-set_input_delay {*}$outside -max 500 $array_inputs
+set_input_delay {*}$outside -max 200 $array_inputs
 set_input_delay {*}$outside -min 0 $array_inputs
-set_output_delay {*}$outside -max 500 $array_outputs
+set_output_delay {*}$outside -max 200 $array_outputs
 set_output_delay {*}$outside -min 0 $array_outputs
 
 # Next level
