@@ -35,7 +35,7 @@ module l2c_port_ahb
   localparam logic [5:0] WORD_GROUP_COUNT = 6'h03;
   localparam logic [5:0] WORD_ACK_COUNT = 6'h04;
 
-  // Address phase
+  // Bus phases
   logic       address_phase;
   logic       data_valid;
   logic       data_write;
@@ -88,14 +88,14 @@ module l2c_port_ahb
   logic [31:0] group_count_next;
   logic [31:0] ack_count_next;
 
-  logic [2:0]  request_events;
-  logic [2:0]  group_events;
-  logic [2:0]  ack_events;
-  logic [2:0]  request_step;
-  logic [2:0]  group_step;
-  logic [2:0]  ack_step;
-
   // Count the events of each cycle, then add them a cycle later
+  logic [2:0] request_events;
+  logic [2:0] group_events;
+  logic [2:0] ack_events;
+  logic [2:0] request_step;
+  logic [2:0] group_step;
+  logic [2:0] ack_step;
+
   always_comb begin
     request_events = '0;
     ack_events = '0;
@@ -141,8 +141,9 @@ module l2c_port_ahb
   end
 
   // Read data: a write in the previous data phase is already seen, and a
-  // counter reads as it stood before the last cycle's events. It loads in
-  // every cycle to keep the address decode off the enable.
+  // counter leaves out the events of the last two cycles, which are still
+  // in the step registers. It loads in every cycle to keep the address
+  // decode off the enable.
   logic [5:0]  read_word;
   logic [31:0] read_value;
 
@@ -171,9 +172,7 @@ module l2c_port_ahb
   always_ff @(posedge clk) begin
     if (!bus_reset_n) begin
       hreadyout <= 1'b1;
-    end else if (address_phase) begin
-      hreadyout <= walk_done;
-    end else if (waiting) begin
+    end else if (address_phase | waiting) begin
       hreadyout <= walk_done;
     end else begin
       hreadyout <= 1'b1;
