@@ -10,7 +10,7 @@ EARLY_TOP ?= $(firstword $(wildcard $(BUILD)/top/results/asap7/l2c_port/base/3_p
 # The top reads the bank's timing views from here once they exist, and treats the bank as a black box before
 EARLY_BANK_VIEWS ?= $(BUILD)/bank/abstract
 
-.PHONY: early early-bank early-top signoff-sources
+.PHONY: early early-bank early-top signoff-sources bump-sources
 
 early: early-bank early-top
 
@@ -29,3 +29,12 @@ signoff-sources:
 	$(SIGNOFF) run signoff/l2c_bank.toml --only lock,design,bench --out $(CONSTRAINTS_BUILD)/sources-bank
 	@echo "== l2c_port: lock, design, bench"
 	$(SIGNOFF) run signoff/l2c_port.toml --only lock,design,bench --out $(CONSTRAINTS_BUILD)/sources-top
+
+# Bump feed points of the top, from its DEF, for the [power] table of signoff/l2c_port.toml
+BUMP_DEF ?= $(firstword $(wildcard $(BUILD)/top/results/asap7/l2c_port/base/6_final.def $(BUILD)/top/results/asap7/l2c_port/base/3_place.def))
+
+bump-sources:
+	@echo "== bump feed points from $(BUMP_DEF)"
+	mkdir -p $(CONSTRAINTS_BUILD)
+	tclsh constraints/bump_sources.tcl $(BUMP_DEF) > $(CONSTRAINTS_BUILD)/bump_sources.toml
+	@echo "== written to $(CONSTRAINTS_BUILD)/bump_sources.toml"
