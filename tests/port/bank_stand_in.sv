@@ -178,12 +178,12 @@ module l2c_bank
   logic [5:0]  ack_head [4];
   logic [5:0]  ack_tail [4];
   logic [6:0]  ack_count [4];
-  logic [2:0]  ack_credits [4];
+  logic [4:0]  ack_credits [4];
   logic [3:0]  ack_send;
 
   always_comb begin
     for (int port = 0; port < 4; port++) begin
-      ack_send[port] = ack_count[port] != 7'd0 && ack_credits[port] != 3'd0;
+      ack_send[port] = ack_count[port] != 7'd0 && ack_credits[port] != 5'd0;
     end
   end
 
@@ -194,7 +194,7 @@ module l2c_bank
         ack_head[port] <= '0;
         ack_tail[port] <= '0;
         ack_count[port] <= '0;
-        ack_credits[port] <= 3'd4;
+        ack_credits[port] <= 5'(ACK_CREDITS);
       end
     end else begin
       ack_valid <= ack_send;
@@ -210,9 +210,9 @@ module l2c_bank
           ack_head[port] <= ack_head[port] + 6'd1;
         end
         ack_count[port] <= ack_count[port] + 7'(arrive) - 7'(ack_send[port]);
-        ack_credits[port] <= ack_credits[port] - 3'(ack_send[port]) + 3'(ack_credit[port]);
-        if (ack_credit[port] && ack_credits[port] == 3'd4) begin
-          $error("ack credit returned beyond four");
+        ack_credits[port] <= ack_credits[port] - 5'(ack_send[port]) + 5'(ack_credit[port]);
+        if (ack_credit[port] && ack_credits[port] == 5'(ACK_CREDITS)) begin
+          $error("ack credit returned beyond the bank's own");
         end
       end
     end
