@@ -183,6 +183,25 @@ The ``shift`` mode times the same paths at 10 ns with setup, and both modes
 check their hold. The false paths are setup only, so every port keeps its
 hold check.
 
+Sign-off configurations
+-----------------------
+
+``signoff/l2c_bank.toml`` and ``signoff/l2c_port.toml`` include the locked
+limits and name the mode SDCs, the build results and the memories with the
+project's own models. The top takes the partition as a hardened block, with
+the LEF, GDS and three corner views of the partition's build. Scan is
+inserted by the flow, so both list ``scan_in`` and ``scan_out`` as inserted
+ports and hold ``scan_en`` at 0 for the equivalence checks. The top allows
+the 32 lockup latches of its chains.
+
+The top's IR analysis feeds each rail at its micro-bumps. Each rail's bumps
+lie on a 40 um grid, with the other rail's offset by 20 um in x and y, and
+each bump feeds its rail's M9 straps under its 16 um pad at three points
+along each strap. ``make bump-sources`` computes these points from the top's
+DEF into ``build/constraints/bump_sources.toml``. Copy them into the
+``[power]`` table whenever the M9 straps move. The partition is fed over its
+M6 supply pins, on which the top's via stacks land.
+
 Checks
 ------
 
