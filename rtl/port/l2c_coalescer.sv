@@ -30,6 +30,7 @@ module l2c_coalescer
   // Decode the heads
   logic [PORTS-1:0][1:0]        head_op;
   logic [PORTS-1:0][LINE_W-1:0] head_line;
+  logic [PORTS-1:0][BEAT_W-1:0] head_beat;
   logic [PORTS-1:0][BANKS-1:0]  head_bank;
   logic [PORTS-1:0][BE_W-1:0]   head_write_be;
 
@@ -39,6 +40,7 @@ module l2c_coalescer
 
     assign opcode = head_header[port][47:44];
     assign head_line[port] = head_header[port][35:3];
+    assign head_beat[port] = head_header[port][2:0];
     assign bank = head_header[port][4:3] ^ head_header[port][6:5];
 
     always_comb begin
@@ -117,11 +119,6 @@ module l2c_coalescer
   logic [PORTS-1:0][PORTS-1:0] same_line_next;
   logic [PORTS-1:0][PORTS-1:0] same_beat;
   logic [PORTS-1:0][PORTS-1:0] same_beat_next;
-  logic [PORTS-1:0][BEAT_W-1:0] head_beat;
-
-  for (genvar port = 0; port < PORTS; port++) begin : g_head_beat
-    assign head_beat[port] = head_header[port][2:0];
-  end
 
   always_comb begin
     same_line_next = '0;

@@ -240,7 +240,7 @@ module l2c_port_test;
   int          acked [4];
   int unsigned last_accept_edge [4];
   bit          outstanding [4][int];
-  logic [7:0]  next_source [4];
+  logic [7:0]  next_source [4] = '{default: '0};
 
   always @(negedge clk) begin
     for (int port = 0; port < 4; port++) begin
@@ -484,6 +484,14 @@ module l2c_port_test;
       if (scan_en) begin
         scan_seen[chain].push_back(scan_out[chain]);
       end
+    end
+  end
+
+  // Control outputs are never unknown once the first reset edge has passed
+  always @(negedge clk) begin
+    if (edge_count > 1 && $isunknown({req_ready, req_credit, ack_valid, hreadyout, hresp, cmd_valid, miss_valid, fill_ready})) begin
+      $display("ERROR: unknown control output at edge %0d", edge_count);
+      errors++;
     end
   end
 
