@@ -33,7 +33,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc
 BANK_MAKE = $(BANK_ORFS) $(LAYOUT_FLOW_VARS)
 
-.PHONY: synth-bank floorplan-bank gpl-bank place-bank image-bank check-floorplan-bank test-check-floorplan-bank eqcheck-bank clean-bank redo-bank-floorplan redo-bank-place
+.PHONY: synth-bank floorplan-bank gpl-bank place-bank image-bank check-floorplan-bank test-check-floorplan-bank eqcheck-bank early-bank ci-bank clean-bank redo-bank-floorplan redo-bank-place
 
 synth-bank: $(BANK_NETLIST)
 
@@ -93,3 +93,22 @@ test-check-floorplan-bank:
 	! $(MAKE) --no-print-directory check-floorplan-bank \
 	  BANK_CHECK_DEF=$(CURDIR)/tests/cases/bank_macro_turned.def > $(BANK_BUILD)/check_turned.log 2>&1
 	grep "FAIL  u_sector_dirty.u_macro is MY" $(BANK_BUILD)/check_turned.log
+
+# Equivalence of the last placed netlist with the RTL, scan outputs taken off
+# and scan_en held at 0
+BANK_EQ_STAGE ?= 3_3_place_gp
+eqcheck-bank:
+	$(call EQUIV_NETLIST,l2c_bank,$(BANK_RESULTS)/$(BANK_EQ_STAGE).v,$(BANK_BUILD)/eqcheck,$(BANK_BUILD)/synth/stages,scan_out,scan_en=0,$(BANK_SYNTH_LIBS) $(BANK_MACRO_LIBS),$(BANK_SOURCES))
+
+# Early sign-off of the placed DEF
+early-bank:
+	signoff run signoff/l2c_bank.toml --early $(BANK_RESULTS)/3_3_place_gp.def
+
+# What CI runs for the bank: placement through global placement with its
+# gate, the floorplan check on that DEF and on the turned-macro case, the
+# equivalence of that netlist, and the early sign-off
+ci-bank: gpl-bank
+	$(MAKE) --no-print-directory check-floorplan-bank BANK_CHECK_DEF=$(BANK_RESULTS)/3_3_place_gp.def
+	$(MAKE) --no-print-directory test-check-floorplan-bank
+	$(MAKE) --no-print-directory eqcheck-bank BANK_EQ_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory early-bank

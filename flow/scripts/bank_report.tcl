@@ -45,8 +45,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Before legalization the cells sit off their rails, so only the grid itself
+# is checked there
+set grid_options {}
+if { ![string match 3_place* $stage] && ![string match 3_5* $stage] } {
+  set grid_options -floorplanning
+}
 foreach net_name {VDD VSS} {
-  if { [catch {check_power_grid -net $net_name} message] } {
+  if { [catch {check_power_grid -net $net_name {*}$grid_options} message] } {
     lappend problems "supply: $net_name grid: $message"
   }
 }
