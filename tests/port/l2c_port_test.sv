@@ -624,6 +624,14 @@ module l2c_port_test;
     wait_idle();
     expect_command(0, 4'b0001, 1'b1, 16'hF000, "atomic alone");
     expect_command(0, 4'b0110, 1'b0, '0, "reads after atomic, reserved opcode as read");
+    clear_logs();
+    queue_request(0, OPCODE_WRITE, line, 3'd1, data_a, 16'h0001);
+    queue_request(1, OPCODE_ATOMIC, line, 3'd1, data_b, 16'h0002);
+    queue_request(2, OPCODE_WRITE, line, 3'd1, data_a, 16'h0004);
+    wait_idle();
+    expect_command(0, 4'b0000, 1'b1, 16'h0001, "write before atomic");
+    expect_command(0, 4'b0010, 1'b1, 16'h0002, "atomic after write");
+    expect_command(0, 4'b0000, 1'b1, 16'h0004, "write after atomic");
     $display("[%0d] atomic groups", edge_count);
 
     // With COALESCE off every group has one member, in port order
