@@ -3,9 +3,11 @@
 SIGNOFF ?= signoff
 CONSTRAINTS_BUILD = $(BUILD)/constraints
 
-# Early checks read the placed DEF where the flow has written one, else the synthesized netlist
-EARLY_BANK ?= $(firstword $(wildcard $(BUILD)/bank/results/asap7/l2c_bank/base/3_place.def) $(BUILD)/bank/synth/l2c_bank.v)
-EARLY_TOP ?= $(firstword $(wildcard $(BUILD)/top/results/asap7/l2c_port/base/3_place.def) $(BUILD)/top/synth/l2c_port.v)
+# Early checks read the latest placed DEF where the flow has written one, else the synthesized netlist
+EARLY_BANK ?= $(firstword $(wildcard $(addprefix $(BUILD)/bank/results/asap7/l2c_bank/base/,3_place.def 3_3_place_gp.def)) \
+  $(BUILD)/bank/synth/l2c_bank.v)
+EARLY_TOP ?= $(firstword $(wildcard $(addprefix $(BUILD)/top/results/asap7/l2c_port/base/,3_place.def 3_3_place_gp.def)) \
+  $(BUILD)/top/synth/l2c_port.v)
 
 # The top reads the bank's timing views from here once they exist, and treats the bank as a black box before
 EARLY_BANK_VIEWS ?= $(BUILD)/bank/abstract
