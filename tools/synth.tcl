@@ -38,6 +38,9 @@ link_design $top
 
 # Constrain and build
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc
+foreach extra [expr {[info exists ::env(SYNTH_EXTRA_SDC)] ? $::env(SYNTH_EXTRA_SDC) : {}}] {
+  read_sdc -read_dir $::env(SYNTH_SDC_DIR) $extra
+}
 synthesize -stages $stages
 
 # Report
