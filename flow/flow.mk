@@ -37,14 +37,14 @@ BANK_MAKE = $(BANK_ORFS) $(LAYOUT_FLOW_VARS)
 
 synth-bank: $(BANK_NETLIST)
 
-$(BANK_NETLIST): $(BANK_SOURCES) $(BANK_FLOW_SDC) tools/synth.tcl
+$(BANK_NETLIST): $(BANK_SOURCES) $(BANK_FLOW_SDC) $(BANK_FLOW_DIR)/l2c_bank/synth_margin.sdc tools/synth.tcl
 	@echo "== synthesis of l2c_bank"
 	mkdir -p $(BANK_BUILD)/synth $(BANK_RESULTS)
 	SYNTH_TOP=l2c_bank SYNTH_SOURCES="$(BANK_SOURCES)" SYNTH_SDC=$(BANK_FLOW_SDC) \
 	SYNTH_SDC_DIR=/opt/signoff SYNTH_NETLIST=$@ \
 	SYNTH_STAGES=$(BANK_BUILD)/synth/stages SYNTH_REPORTS=$(BANK_BUILD)/synth/reports \
 	SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(BANK_SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(BANK_MACRO_LIBS)" \
-	SYNTH_DONT_USE="$(BANK_SYNTH_DONT_USE)" \
+	SYNTH_DONT_USE="$(BANK_SYNTH_DONT_USE)" SYNTH_EXTRA_SDC=$(BANK_FLOW_DIR)/l2c_bank/synth_margin.sdc \
 	$(SYNTH_RUN) > $(BANK_BUILD)/synth/synth.log 2>&1 || (tail -30 $(BANK_BUILD)/synth/synth.log; exit 1)
 	grep -E "FLOW-04|^cells|^area|^worst" $(BANK_BUILD)/synth/synth.log
 	cp -p $@ $(BANK_RESULTS)/1_2_yosys.v
