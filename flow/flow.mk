@@ -18,6 +18,9 @@ BANK_SYNTH_LIBS = $(foreach vt,L R SL, \
   $(PLATFORM_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
 BANK_MACRO_LIBS = $(foreach m,fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_LIBS)/$(m).lib)
 
+# Margins that synthesis alone adds
+BANK_SYNTH_MARGIN ?= $(BANK_FLOW_DIR)/l2c_bank/synth_margin.sdc
+
 # Flops without a scan twin, and cells that the platform bars
 BANK_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
 
@@ -33,18 +36,18 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc
 BANK_MAKE = $(BANK_ORFS) $(LAYOUT_FLOW_VARS)
 
-.PHONY: synth-bank floorplan-bank gpl-bank place-bank image-bank check-floorplan-bank test-check-floorplan-bank eqcheck-bank early-bank ci-bank clean-bank redo-bank-floorplan redo-bank-place
+.PHONY: synth-bank floorplan-bank gpl-bank place-bank image-bank check-floorplan-bank test-check-floorplan-bank eqcheck-bank ci-bank clean-bank redo-bank-floorplan redo-bank-place
 
 synth-bank: $(BANK_NETLIST)
 
-$(BANK_NETLIST): $(BANK_SOURCES) $(BANK_FLOW_SDC) $(BANK_FLOW_DIR)/l2c_bank/synth_margin.sdc tools/synth.tcl
+$(BANK_NETLIST): $(BANK_SOURCES) $(BANK_FLOW_SDC) $(BANK_SYNTH_MARGIN) tools/synth.tcl
 	@echo "== synthesis of l2c_bank"
 	mkdir -p $(BANK_BUILD)/synth $(BANK_RESULTS)
 	SYNTH_TOP=l2c_bank SYNTH_SOURCES="$(BANK_SOURCES)" SYNTH_SDC=$(BANK_FLOW_SDC) \
 	SYNTH_SDC_DIR=/opt/signoff SYNTH_NETLIST=$@ \
 	SYNTH_STAGES=$(BANK_BUILD)/synth/stages SYNTH_REPORTS=$(BANK_BUILD)/synth/reports \
 	SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(BANK_SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(BANK_MACRO_LIBS)" \
-	SYNTH_DONT_USE="$(BANK_SYNTH_DONT_USE)" SYNTH_EXTRA_SDC=$(BANK_FLOW_DIR)/l2c_bank/synth_margin.sdc \
+	SYNTH_DONT_USE="$(BANK_SYNTH_DONT_USE)" SYNTH_EXTRA_SDC="$(BANK_SYNTH_MARGIN)" \
 	$(SYNTH_RUN) > $(BANK_BUILD)/synth/synth.log 2>&1 || (tail -30 $(BANK_BUILD)/synth/synth.log; exit 1)
 	grep -E "FLOW-04|^cells|^area|^worst" $(BANK_BUILD)/synth/synth.log
 	cp -p $@ $(BANK_RESULTS)/1_2_yosys.v
@@ -70,7 +73,8 @@ place-bank: synth-bank
 image-bank:
 	QT_QPA_PLATFORM=offscreen $(BANK_ORFS) run OPENROAD_EXE=openroad \
 	  RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/layout_image.tcl RUN_LOG_NAME_STEM=bank_image \
-	  IMAGE_DEF=$(BANK_RESULTS)/3_place.def IMAGE_PNG=$(BANK_BUILD)/l2c_bank_placed.png
+	  IMAGE_DEF=$(BANK_RESULTS)/3_place.def IMAGE_PNG=$(BANK_BUILD)/l2c_bank_placed_full.png
+	convert $(BANK_BUILD)/l2c_bank_placed_full.png -resize 35% -colors 64 $(BANK_BUILD)/l2c_bank_placed.png
 
 clean-bank:
 	rm -rf $(BANK_BUILD)
@@ -100,13 +104,9 @@ BANK_EQ_STAGE ?= 3_3_place_gp
 eqcheck-bank:
 	$(call EQUIV_NETLIST,l2c_bank,$(BANK_RESULTS)/$(BANK_EQ_STAGE).v,$(BANK_BUILD)/eqcheck,$(BANK_BUILD)/synth/stages,scan_out,scan_en=0,$(BANK_SYNTH_LIBS) $(BANK_MACRO_LIBS),$(BANK_SOURCES))
 
-# Early sign-off of the placed DEF
-early-bank:
-	signoff run signoff/l2c_bank.toml --early $(BANK_RESULTS)/3_3_place_gp.def
-
 # What CI runs for the bank: placement through global placement with its
 # gate, the floorplan check on that DEF and on the turned-macro case, the
-# equivalence of that netlist, and the early sign-off
+# equivalence of that netlist, and the early sign-off (constraints.mk)
 ci-bank: gpl-bank
 	$(MAKE) --no-print-directory check-floorplan-bank BANK_CHECK_DEF=$(BANK_RESULTS)/3_3_place_gp.def
 	$(MAKE) --no-print-directory test-check-floorplan-bank

@@ -7,8 +7,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw cells, macros and pins without the grid and the taps, so the
-# placement reads at a small size
+# Draw cells, macros and pins without the grid and the taps. Small
+# resolutions leave the cells out, so the flow shrinks the picture afterwards.
 save_image -resolution 0.1 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
