@@ -142,29 +142,41 @@ module l2c_port_ahb
 
   // Read data: a write in the previous data phase is already seen, and a
   // counter leaves out the events of the last two cycles, which are still
-  // in the step registers. It loads in every cycle to keep the address
-  // decode off the enable.
-  logic [5:0]  read_word;
-  logic [31:0] read_value;
-
-  assign read_word = waiting ? data_word : haddr[7:2];
+  // in the step registers. Both the new address and the held one are
+  // decoded, so the address port meets only the last select, and the data
+  // loads in every cycle to keep the decode off the enable.
+  logic [31:0] address_value;
+  logic [31:0] held_value;
 
   always_comb begin
-    case (read_word)
-      WORD_CTRL: read_value = {31'd0, coalesce_next};
-      WORD_STATUS: read_value = {31'd0, walk_done};
-      WORD_REQ_COUNT: read_value = clear_requests ? '0 : request_count;
-      WORD_GROUP_COUNT: read_value = clear_groups ? '0 : group_count;
-      WORD_ACK_COUNT: read_value = clear_acks ? '0 : ack_count;
-      default: read_value = '0;
+    case (haddr[7:2])
+      WORD_CTRL: address_value = {31'd0, coalesce_next};
+      WORD_STATUS: address_value = {31'd0, walk_done};
+      WORD_REQ_COUNT: address_value = clear_requests ? '0 : request_count;
+      WORD_GROUP_COUNT: address_value = clear_groups ? '0 : group_count;
+      WORD_ACK_COUNT: address_value = clear_acks ? '0 : ack_count;
+      default: address_value = '0;
+    endcase
+  end
+
+  always_comb begin
+    case (data_word)
+      WORD_CTRL: held_value = {31'd0, coalesce};
+      WORD_STATUS: held_value = {31'd0, walk_done};
+      WORD_REQ_COUNT: held_value = request_count;
+      WORD_GROUP_COUNT: held_value = group_count;
+      WORD_ACK_COUNT: held_value = ack_count;
+      default: held_value = '0;
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (!bus_reset_n) begin
       hrdata <= '0;
+    end else if (waiting) begin
+      hrdata <= held_value;
     end else begin
-      hrdata <= read_value;
+      hrdata <= address_value;
     end
   end
 
