@@ -449,10 +449,9 @@ package l2c_ref_pkg;
     if (!found) begin
       bit [127:0] expected = (count == 1) ? base_value(beat_address)
                            : version_value[version_key(beat_address, high < 0 ? 0 : high)];
-      fail($sformatf({"read data mismatch: bank %0d port %0d source %0d address %010h accepted at %0d, ",
-                      "got %032h, expected %032h (versions %0d to %0d of %0d)"},
-                     bank, port, source, {beat_address, 4'h0}, request.accept_cycle, data, expected,
-                     low, high, count));
+      fail({$sformatf("read data mismatch: bank %0d port %0d source %0d address %010h accepted at %0d, ",
+                      bank, port, source, {beat_address, 4'h0}, request.accept_cycle),
+            $sformatf("got %032h, expected %032h (versions %0d to %0d of %0d)", data, expected, low, high, count)});
     end
     reads_checked++;
     last_progress = cycle;

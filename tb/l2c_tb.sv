@@ -11,6 +11,7 @@ module l2c_tb;
   localparam int DRAIN_CYCLES = 40000;
   localparam int OPEN_CYCLES = 200;
   localparam int RESET_STAGES = 2;
+  localparam realtime INPUT_DELAY = 0.1ns;
 
   logic clk = 0;
   logic rst_n = 0;
@@ -74,52 +75,100 @@ module l2c_tb;
   // A single slave drives the bus ready
   assign ahb_hready = ahb_hreadyout;
 
+  // Inputs reach the block a little after the edge that the models drive them on, so that no
+  // gated or buffered clock in a netlist can sample them in the cycle they change
+  logic         dut_rst_n;
+  logic         dut_net_req_valid [PORTS];
+  logic [47:0]  dut_net_req_header [PORTS];
+  logic [127:0] dut_net_req_data [PORTS];
+  logic [15:0]  dut_net_req_be [PORTS];
+  logic         dut_ahb_hsel;
+  logic [7:0]   dut_ahb_haddr;
+  logic [1:0]   dut_ahb_htrans;
+  logic         dut_ahb_hwrite;
+  logic [2:0]   dut_ahb_hsize;
+  logic [31:0]  dut_ahb_hwdata;
+  logic         dut_ahb_hready;
+  logic         dut_array_cmd_credit [BANKS];
+  logic         dut_array_evict_done [BANKS];
+  logic         dut_next_miss_ready [BANKS];
+  logic         dut_next_fill_valid [BANKS];
+  logic [3:0]   dut_next_fill_entry [BANKS];
+  logic [2:0]   dut_next_fill_beat [BANKS];
+  logic [127:0] dut_next_fill_data [BANKS];
+
+  assign #(INPUT_DELAY) dut_rst_n = rst_n;
+  assign #(INPUT_DELAY) dut_ahb_hsel = ahb_hsel;
+  assign #(INPUT_DELAY) dut_ahb_haddr = ahb_haddr;
+  assign #(INPUT_DELAY) dut_ahb_htrans = ahb_htrans;
+  assign #(INPUT_DELAY) dut_ahb_hwrite = ahb_hwrite;
+  assign #(INPUT_DELAY) dut_ahb_hsize = ahb_hsize;
+  assign #(INPUT_DELAY) dut_ahb_hwdata = ahb_hwdata;
+  assign #(INPUT_DELAY) dut_ahb_hready = ahb_hready;
+
+  for (genvar port = 0; port < PORTS; port++) begin : delay_net
+    assign #(INPUT_DELAY) dut_net_req_valid[port] = net_req_valid[port];
+    assign #(INPUT_DELAY) dut_net_req_header[port] = net_req_header[port];
+    assign #(INPUT_DELAY) dut_net_req_data[port] = net_req_data[port];
+    assign #(INPUT_DELAY) dut_net_req_be[port] = net_req_be[port];
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : delay_bank
+    assign #(INPUT_DELAY) dut_array_cmd_credit[bank] = array_cmd_credit[bank];
+    assign #(INPUT_DELAY) dut_array_evict_done[bank] = array_evict_done[bank];
+    assign #(INPUT_DELAY) dut_next_miss_ready[bank] = next_miss_ready[bank];
+    assign #(INPUT_DELAY) dut_next_fill_valid[bank] = next_fill_valid[bank];
+    assign #(INPUT_DELAY) dut_next_fill_entry[bank] = next_fill_entry[bank];
+    assign #(INPUT_DELAY) dut_next_fill_beat[bank] = next_fill_beat[bank];
+    assign #(INPUT_DELAY) dut_next_fill_data[bank] = next_fill_data[bank];
+  end
+
   // Design
   l2c_port dut (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(dut_rst_n),
     .scan_en(1'b0),
     .scan_in(8'h00),
     .scan_out(scan_out),
-    .net0_req_valid(net_req_valid[0]),
+    .net0_req_valid(dut_net_req_valid[0]),
     .net0_req_ready(net_req_ready[0]),
-    .net0_req_header(net_req_header[0]),
-    .net0_req_data(net_req_data[0]),
-    .net0_req_be(net_req_be[0]),
+    .net0_req_header(dut_net_req_header[0]),
+    .net0_req_data(dut_net_req_data[0]),
+    .net0_req_be(dut_net_req_be[0]),
     .net0_req_credit(net_req_credit[0]),
     .net0_ack_valid(net_ack_valid[0]),
     .net0_ack_source(net_ack_source[0]),
-    .net1_req_valid(net_req_valid[1]),
+    .net1_req_valid(dut_net_req_valid[1]),
     .net1_req_ready(net_req_ready[1]),
-    .net1_req_header(net_req_header[1]),
-    .net1_req_data(net_req_data[1]),
-    .net1_req_be(net_req_be[1]),
+    .net1_req_header(dut_net_req_header[1]),
+    .net1_req_data(dut_net_req_data[1]),
+    .net1_req_be(dut_net_req_be[1]),
     .net1_req_credit(net_req_credit[1]),
     .net1_ack_valid(net_ack_valid[1]),
     .net1_ack_source(net_ack_source[1]),
-    .net2_req_valid(net_req_valid[2]),
+    .net2_req_valid(dut_net_req_valid[2]),
     .net2_req_ready(net_req_ready[2]),
-    .net2_req_header(net_req_header[2]),
-    .net2_req_data(net_req_data[2]),
-    .net2_req_be(net_req_be[2]),
+    .net2_req_header(dut_net_req_header[2]),
+    .net2_req_data(dut_net_req_data[2]),
+    .net2_req_be(dut_net_req_be[2]),
     .net2_req_credit(net_req_credit[2]),
     .net2_ack_valid(net_ack_valid[2]),
     .net2_ack_source(net_ack_source[2]),
-    .net3_req_valid(net_req_valid[3]),
+    .net3_req_valid(dut_net_req_valid[3]),
     .net3_req_ready(net_req_ready[3]),
-    .net3_req_header(net_req_header[3]),
-    .net3_req_data(net_req_data[3]),
-    .net3_req_be(net_req_be[3]),
+    .net3_req_header(dut_net_req_header[3]),
+    .net3_req_data(dut_net_req_data[3]),
+    .net3_req_be(dut_net_req_be[3]),
     .net3_req_credit(net_req_credit[3]),
     .net3_ack_valid(net_ack_valid[3]),
     .net3_ack_source(net_ack_source[3]),
-    .ahb_hsel(ahb_hsel),
-    .ahb_haddr(ahb_haddr),
-    .ahb_htrans(ahb_htrans),
-    .ahb_hwrite(ahb_hwrite),
-    .ahb_hsize(ahb_hsize),
-    .ahb_hwdata(ahb_hwdata),
-    .ahb_hready(ahb_hready),
+    .ahb_hsel(dut_ahb_hsel),
+    .ahb_haddr(dut_ahb_haddr),
+    .ahb_htrans(dut_ahb_htrans),
+    .ahb_hwrite(dut_ahb_hwrite),
+    .ahb_hsize(dut_ahb_hsize),
+    .ahb_hwdata(dut_ahb_hwdata),
+    .ahb_hready(dut_ahb_hready),
     .ahb_hrdata(ahb_hrdata),
     .ahb_hreadyout(ahb_hreadyout),
     .ahb_hresp(ahb_hresp),
@@ -136,8 +185,8 @@ module l2c_tb;
     .array0_cmd_dest_beat(array_cmd_dest_beat[0]),
     .array0_cmd_tag(array_cmd_tag[0]),
     .array0_cmd_sectors(array_cmd_sectors[0]),
-    .array0_cmd_credit(array_cmd_credit[0]),
-    .array0_evict_done(array_evict_done[0]),
+    .array0_cmd_credit(dut_array_cmd_credit[0]),
+    .array0_evict_done(dut_array_evict_done[0]),
     .array1_cmd_valid(array_cmd_valid[1]),
     .array1_cmd_opcode(array_cmd_opcode[1]),
     .array1_cmd_set(array_cmd_set[1]),
@@ -151,8 +200,8 @@ module l2c_tb;
     .array1_cmd_dest_beat(array_cmd_dest_beat[1]),
     .array1_cmd_tag(array_cmd_tag[1]),
     .array1_cmd_sectors(array_cmd_sectors[1]),
-    .array1_cmd_credit(array_cmd_credit[1]),
-    .array1_evict_done(array_evict_done[1]),
+    .array1_cmd_credit(dut_array_cmd_credit[1]),
+    .array1_evict_done(dut_array_evict_done[1]),
     .array2_cmd_valid(array_cmd_valid[2]),
     .array2_cmd_opcode(array_cmd_opcode[2]),
     .array2_cmd_set(array_cmd_set[2]),
@@ -166,8 +215,8 @@ module l2c_tb;
     .array2_cmd_dest_beat(array_cmd_dest_beat[2]),
     .array2_cmd_tag(array_cmd_tag[2]),
     .array2_cmd_sectors(array_cmd_sectors[2]),
-    .array2_cmd_credit(array_cmd_credit[2]),
-    .array2_evict_done(array_evict_done[2]),
+    .array2_cmd_credit(dut_array_cmd_credit[2]),
+    .array2_evict_done(dut_array_evict_done[2]),
     .array3_cmd_valid(array_cmd_valid[3]),
     .array3_cmd_opcode(array_cmd_opcode[3]),
     .array3_cmd_set(array_cmd_set[3]),
@@ -181,48 +230,48 @@ module l2c_tb;
     .array3_cmd_dest_beat(array_cmd_dest_beat[3]),
     .array3_cmd_tag(array_cmd_tag[3]),
     .array3_cmd_sectors(array_cmd_sectors[3]),
-    .array3_cmd_credit(array_cmd_credit[3]),
-    .array3_evict_done(array_evict_done[3]),
+    .array3_cmd_credit(dut_array_cmd_credit[3]),
+    .array3_evict_done(dut_array_evict_done[3]),
     .next0_miss_valid(next_miss_valid[0]),
-    .next0_miss_ready(next_miss_ready[0]),
+    .next0_miss_ready(dut_next_miss_ready[0]),
     .next0_miss_line(next_miss_line[0]),
     .next0_miss_sector(next_miss_sector[0]),
     .next0_miss_entry(next_miss_entry[0]),
-    .next0_fill_valid(next_fill_valid[0]),
+    .next0_fill_valid(dut_next_fill_valid[0]),
     .next0_fill_ready(next_fill_ready[0]),
-    .next0_fill_entry(next_fill_entry[0]),
-    .next0_fill_beat(next_fill_beat[0]),
-    .next0_fill_data(next_fill_data[0]),
+    .next0_fill_entry(dut_next_fill_entry[0]),
+    .next0_fill_beat(dut_next_fill_beat[0]),
+    .next0_fill_data(dut_next_fill_data[0]),
     .next1_miss_valid(next_miss_valid[1]),
-    .next1_miss_ready(next_miss_ready[1]),
+    .next1_miss_ready(dut_next_miss_ready[1]),
     .next1_miss_line(next_miss_line[1]),
     .next1_miss_sector(next_miss_sector[1]),
     .next1_miss_entry(next_miss_entry[1]),
-    .next1_fill_valid(next_fill_valid[1]),
+    .next1_fill_valid(dut_next_fill_valid[1]),
     .next1_fill_ready(next_fill_ready[1]),
-    .next1_fill_entry(next_fill_entry[1]),
-    .next1_fill_beat(next_fill_beat[1]),
-    .next1_fill_data(next_fill_data[1]),
+    .next1_fill_entry(dut_next_fill_entry[1]),
+    .next1_fill_beat(dut_next_fill_beat[1]),
+    .next1_fill_data(dut_next_fill_data[1]),
     .next2_miss_valid(next_miss_valid[2]),
-    .next2_miss_ready(next_miss_ready[2]),
+    .next2_miss_ready(dut_next_miss_ready[2]),
     .next2_miss_line(next_miss_line[2]),
     .next2_miss_sector(next_miss_sector[2]),
     .next2_miss_entry(next_miss_entry[2]),
-    .next2_fill_valid(next_fill_valid[2]),
+    .next2_fill_valid(dut_next_fill_valid[2]),
     .next2_fill_ready(next_fill_ready[2]),
-    .next2_fill_entry(next_fill_entry[2]),
-    .next2_fill_beat(next_fill_beat[2]),
-    .next2_fill_data(next_fill_data[2]),
+    .next2_fill_entry(dut_next_fill_entry[2]),
+    .next2_fill_beat(dut_next_fill_beat[2]),
+    .next2_fill_data(dut_next_fill_data[2]),
     .next3_miss_valid(next_miss_valid[3]),
-    .next3_miss_ready(next_miss_ready[3]),
+    .next3_miss_ready(dut_next_miss_ready[3]),
     .next3_miss_line(next_miss_line[3]),
     .next3_miss_sector(next_miss_sector[3]),
     .next3_miss_entry(next_miss_entry[3]),
-    .next3_fill_valid(next_fill_valid[3]),
+    .next3_fill_valid(dut_next_fill_valid[3]),
     .next3_fill_ready(next_fill_ready[3]),
-    .next3_fill_entry(next_fill_entry[3]),
-    .next3_fill_beat(next_fill_beat[3]),
-    .next3_fill_data(next_fill_data[3])
+    .next3_fill_entry(dut_next_fill_entry[3]),
+    .next3_fill_beat(dut_next_fill_beat[3]),
+    .next3_fill_data(dut_next_fill_data[3])
   );
 
   // Models
@@ -693,8 +742,18 @@ module l2c_tb;
     write(owner_of(first[0]), first[0], 16'h0ff0);
     drain("write hit");
     read(3, first[0]);
-    read(2, first[1], cycle + 2, FLAG_LATENCY);
-    drain("reads");
+    drain("read after the write");
+
+    // Time a hit from every port to every bank in an idle slice
+    for (int bank = 0; bank < BANKS; bank++) begin
+      bit [32:0] line = make_line(bank, 5, 3);
+      for (int sector = 0; sector < 4; sector++) read(sector, {line, 3'(sector * 2)});
+      drain("lines for the hit latency");
+      for (int port = 0; port < PORTS; port++) begin
+        read(port, {line, 3'(port * 2 + bank % 2)}, cycle + 2, FLAG_LATENCY);
+        drain("hit latency");
+      end
+    end
     atomic(owner_of(first[2]), first[2], 16'hffff);
     drain("atomic");
     for (int port = 0; port < PORTS; port++) read(port, first[2]);
@@ -1001,6 +1060,7 @@ module l2c_tb;
     bit [15:0] be [PORTS] = '{default: 16'h0};
     bit [32:0] line = make_line(1, 3, 9);
     bit [7:0] unlisted [5] = '{8'h14, 8'h18, 8'h40, 8'h80, 8'hfc};
+    bit [7:0] counters [3] = '{REGISTER_REQ_COUNT, REGISTER_GROUP_COUNT, REGISTER_ACK_COUNT};
     status.write = 0;
     status.address = REGISTER_STATUS;
     status.data = 0;
@@ -1077,8 +1137,32 @@ module l2c_tb;
     bus_write(REGISTER_ACK_COUNT, 32'h5);
     expect_register(REGISTER_REQ_COUNT, 32'h0, "REQ_COUNT cleared");
     expect_register(REGISTER_ACK_COUNT, 32'h0, "ACK_COUNT cleared");
+
+    // A read right behind a clearing write sees the cleared counter
+    foreach (counters[position]) begin
+      bus_request_t clear;
+      bus_request_t check;
+      clear.write = 1;
+      clear.address = counters[position];
+      clear.data = 32'h0;
+      clear.size = 3'd2;
+      check = clear;
+      check.write = 0;
+      bus_requests.push_back(clear);
+      bus_requests.push_back(check);
+      while (bus_results.size() < 2) @(posedge clk);
+      void'(bus_results.pop_front());
+      result = bus_results.pop_front();
+      if (result.data != 0)
+        fail($sformatf("counter %02h reads %0d right after a clearing write", counters[position], result.data));
+    end
+    bus_write(REGISTER_CTRL, 32'h1);
     accepted_since_clear = 0;
     acked_since_clear = 0;
+    send_together(4'b1111, opcode, address, be, 0);
+    drain("group after the clears");
+    check_counters("group after the clears");
+    expect_register(REGISTER_GROUP_COUNT, 32'd1, "GROUP_COUNT after the clears");
     random_traffic(200, 0, 2, 20, 30, 5, 2);
     drain("counted traffic");
     check_counters("traffic");
