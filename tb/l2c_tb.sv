@@ -1313,6 +1313,7 @@ module l2c_tb;
     real figure;
     int per_port = 2400;
     int window = 1500;
+    longint shares [PORTS];
     start_block();
     array_delay_max = 0;
     miss_ready_percent = 100;
@@ -1344,7 +1345,22 @@ module l2c_tb;
     note($sformatf("workload: %0d requests accepted in %0d cycles from %0d", last_count - first_count, window,
                    window_start));
     $display("FIGURE requests_per_cycle %.3f", figure);
+    if (figure < 3.9) fail($sformatf("sustained workload took %.3f requests a cycle, the slice must take four", figure));
     drain("workload");
+
+    // Every port sends to one bank, which shares its one group a cycle round robin
+    for (int step = 0; step < 300; step++)
+      for (int port = 0; port < PORTS; port++) read(port, {lines[0][port], 3'(step % 8)});
+    wait_cycles(150);
+    for (int port = 0; port < PORTS; port++) shares[port] = accepted_count[port];
+    wait_cycles(window / 3);
+    for (int port = 0; port < PORTS; port++) begin
+      shares[port] = accepted_count[port] - shares[port];
+      note($sformatf("workload: port %0d took %0d requests into one bank in %0d cycles", port, shares[port], window / 3));
+      if (shares[port] < window / 3 / 5 || shares[port] > window / 3 / 3)
+        fail($sformatf("port %0d took %0d of about %0d requests into one shared bank", port, shares[port], window / 3 / 4));
+    end
+    drain("one bank");
   endtask
 
   // Run

@@ -20,7 +20,6 @@ module l2c_tb_sender
   int early_ready;
   bit open;
   bit [7:0] driven_source;
-  bit [SOURCES-1:0] busy;
 
   initial begin
     req_valid = 0;
