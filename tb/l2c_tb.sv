@@ -410,8 +410,9 @@ module l2c_tb;
 
   // Watchdog
   always @(posedge clk) begin
-    if (rst_n && outstanding > 0 && cycle - last_progress > STALL_CYCLES)
-      fail($sformatf("stalled: no progress for %0d cycles with %0d requests outstanding", STALL_CYCLES, outstanding));
+    if (rst_n && !quiet() && cycle - last_progress > STALL_CYCLES)
+      fail($sformatf("stalled: no progress for %0d cycles with %0d requests outstanding and %0d queued", STALL_CYCLES,
+                     outstanding, queued()));
     if (cycle > cycle_limit) fail($sformatf("run exceeded %0d cycles", cycle_limit));
   end
 
