@@ -73,8 +73,8 @@ Timing views
 
 Write the partition's Liberty views from ``l2c_bank.views.sdc``, one corner
 in each session. The file has no ``set_driving_cell``, because the timing
-model would count the driver's delay at the clock pin into every arc (about
-25 ps), and the top would then read hold that much better than it is. It
+model would count the driver's delay at the clock pin into every arc, and the
+top would then read hold that much better than it is. It
 leaves ``scan_en`` free so that the views keep the arcs of the scan ports,
 which the top's shift mode times. The model carries no clock uncertainty.
 The top adds its own.
