@@ -144,7 +144,7 @@ pins                                face                      ``func``   ``shift
 
 Every minimum delay is 0, as at the top's own ports. The earliest arrival
 from a top register at FF is its clock to output (30 ps) and one buffer
-(27 ps), which leaves 27 ps for skew. Any hold shortfall across the boundary
+(27 ps), which covers the 30 ps of skew with 27 ps to spare. Any hold shortfall across the boundary
 shows in the top's timing through the partition's fast view and is repaired
 on the top's side. The same values stand as ``[[timing.port]]`` entries in
 ``signoff/l2c_bank.toml``.
