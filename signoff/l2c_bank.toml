@@ -19,7 +19,7 @@ sdc = ["constraints/l2c_bank.func.sdc"]
 name = "shift"
 sdc = ["constraints/l2c_bank.shift.sdc"]
 
-# Port budgets, derived from the top level's in the constraints document
+# Port budgets, derived from the top level's in the Karaganda-L2C constraints, section Partition budgets
 
 # Crossbar lanes and acknowledgements, facing top registers
 [[timing.port]]
