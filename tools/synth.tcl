@@ -19,6 +19,11 @@ foreach lib $::env(SYNTH_MACRO_LIBS) {
   read_liberty $lib
 }
 
+# Read the technology and cell views, which give the estimate its wires
+foreach lef [expr {[info exists ::env(SYNTH_LEFS)] ? $::env(SYNTH_LEFS) : {}}] {
+  read_lef $lef
+}
+
 # Keep to flops that have a scan twin and to cells the router can reach
 set_dont_use $::env(SYNTH_DONT_USE)
 
