@@ -17,9 +17,13 @@ BANK_SYNTH_LIBS = $(foreach vt,L R SL, \
   $(PLATFORM_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
   $(PLATFORM_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
 BANK_MACRO_LIBS = $(foreach m,fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_LIBS)/$(m).lib)
+PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef
+BANK_SYNTH_LEFS = $(PLATFORM_LEFS)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach m,fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_LEFS)/$(m).lef)
 
-# Margins that synthesis alone adds
-BANK_SYNTH_MARGIN ?= $(BANK_FLOW_DIR)/l2c_bank/synth_margin.sdc
+# Margin of the miss-status loop, which synthesis and placement repair add
+BANK_SYNTH_MARGIN ?= $(BANK_FLOW_DIR)/l2c_bank/t3_margin.sdc
 
 # Flops without a scan twin, and cells that the platform bars
 BANK_SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*
@@ -48,6 +52,7 @@ $(BANK_NETLIST): $(BANK_SOURCES) $(BANK_FLOW_SDC) $(BANK_SYNTH_MARGIN) tools/syn
 	SYNTH_STAGES=$(BANK_BUILD)/synth/stages SYNTH_REPORTS=$(BANK_BUILD)/synth/reports \
 	SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(BANK_SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(BANK_MACRO_LIBS)" \
 	SYNTH_DONT_USE="$(BANK_SYNTH_DONT_USE)" SYNTH_EXTRA_SDC="$(BANK_SYNTH_MARGIN)" \
+	SYNTH_LEFS="$(BANK_SYNTH_LEFS)" \
 	$(SYNTH_RUN) > $(BANK_BUILD)/synth/synth.log 2>&1 || (tail -30 $(BANK_BUILD)/synth/synth.log; exit 1)
 	grep -E "FLOW-04|^cells|^area|^worst" $(BANK_BUILD)/synth/synth.log
 	cp -p $@ $(BANK_RESULTS)/1_2_yosys.v

@@ -20,9 +20,6 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Flops without a scan twin stay out of repair too
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASR*
-
 # Floorplan: a 50 x 350 um column, core on the die edge, 1296 rows of 0.27 um
 export DIE_AREA  = 0 0 49.950 349.920
 export CORE_AREA = 0 0 49.950 349.920
@@ -55,8 +52,10 @@ export POST_FLOORPLAN_TCL           = $(BANK_FLOW_DIR)/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 8
 
-# Placement
+# Placement, with setup repair after legalization
 export PLACE_DENSITY = 0.62
+export POST_DETAIL_PLACE_TCL = $(BANK_FLOW_DIR)/scripts/bank_place_repair.tcl
+export BANK_T3_MARGIN_SDC    = $(BANK_FLOW_DIR)/l2c_bank/t3_margin.sdc
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
