@@ -186,8 +186,11 @@ package l2c_ref_pkg;
     return pick(stream, 0, 99) < percent;
   endfunction
 
+  // Draw in separate statements, because the order of calls within one expression is free
   function automatic bit [127:0] draw_data(int stream);
-    return {draw(stream), draw(stream)};
+    bit [63:0] high = draw(stream);
+    bit [63:0] low = draw(stream);
+    return {high, low};
   endfunction
 
   // Address fields

@@ -349,19 +349,18 @@ module l2c_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // Count cycles between edges, so every model sees one value at an edge
-  always @(negedge clk) begin
-    cycle++;
-    if (!rst_n) reset_edges++;
-    else reset_edges = 0;
+  // Count cycles after every model has run at the edge; the test itself runs on falling edges
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
   end
 
   // Transfers and acknowledgements, in port order
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (reset_edges == 1) reset_epoch();
+      if (reset_edges == 0) reset_epoch();
       for (int port = 0; port < PORTS; port++)
-        if (reset_edges > 1 && net_ack_valid[port] !== 1'b0)
+        if (reset_edges > 0 && net_ack_valid[port] !== 1'b0)
           fail($sformatf("net%0d_ack_valid is %b in reset", port, net_ack_valid[port]));
       reset_release_cycle = cycle + 1;
     end else begin
@@ -432,7 +431,9 @@ module l2c_tb;
 
   // Reads carry random data and byte enables, which the block must ignore
   function automatic void read(int port, bit [35:0] beat_address, longint not_before = 0, bit [7:0] flags = 0);
-    send(port, OPCODE_READ, beat_address, draw_data(STREAM_TEST), 16'(draw(STREAM_TEST)), not_before, flags);
+    bit [127:0] data = draw_data(STREAM_TEST);
+    bit [15:0] be = 16'(draw(STREAM_TEST));
+    send(port, OPCODE_READ, beat_address, data, be, not_before, flags);
   endfunction
 
   function automatic void write(int port, bit [35:0] beat_address, bit [15:0] be = 16'hffff, longint not_before = 0,
@@ -469,7 +470,7 @@ module l2c_tb;
   endfunction
 
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(negedge clk);
   endtask
 
   // Wait until every request is done and every model is idle
@@ -477,7 +478,7 @@ module l2c_tb;
     longint start = cycle;
     int still = 0;
     while (still < 40) begin
-      @(posedge clk);
+      @(negedge clk);
       if (quiet() && cycle - last_progress > 8) still++;
       else still = 0;
       if (cycle - start > DRAIN_CYCLES)
@@ -489,7 +490,7 @@ module l2c_tb;
   task automatic wait_open();
     longint start = cycle;
     while (open_cycle < 0) begin
-      @(posedge clk);
+      @(negedge clk);
       if (cycle - start > OPEN_CYCLES)
         fail($sformatf("no network credit %0d cycles after reset: the set walk never ended", OPEN_CYCLES));
     end
@@ -498,7 +499,7 @@ module l2c_tb;
 
   // Reset the block and every model on the same edge
   task automatic reset_block(int length);
-    @(posedge clk);
+    @(negedge clk);
     for (int port = 0; port < PORTS; port++) stimulus[port].delete();
     rst_n <= 0;
     wait_cycles(length);
@@ -523,7 +524,7 @@ module l2c_tb;
     item.size = size;
     bus_requests.push_back(item);
     while (bus_results.size() == done) begin
-      @(posedge clk);
+      @(negedge clk);
       if (cycle - start > 1000) fail($sformatf("register access to %02h never completed", address));
     end
     result = bus_results.pop_front();
@@ -587,8 +588,10 @@ module l2c_tb;
       write(port, owned, random_be(), not_before);
     end else begin
       bit [3:0] opcode = chance(STREAM_TEST, 3) ? 4'(pick(STREAM_TEST, 3, 15)) : OPCODE_READ;
-      send(port, opcode, {line, 3'(pick(STREAM_TEST, 0, 7))}, draw_data(STREAM_TEST), 16'(draw(STREAM_TEST)),
-           not_before);
+      bit [2:0] beat = 3'(pick(STREAM_TEST, 0, 7));
+      bit [127:0] data = draw_data(STREAM_TEST);
+      bit [15:0] be = 16'(draw(STREAM_TEST));
+      send(port, opcode, {line, beat}, data, be, not_before);
     end
   endfunction
 
@@ -603,7 +606,7 @@ module l2c_tb;
           generated[port]++;
           remaining--;
         end
-      @(posedge clk);
+      @(negedge clk);
     end
   endtask
 
@@ -613,7 +616,7 @@ module l2c_tb;
     foreach (version_count[beat_address]) beats.push_back(beat_address);
     note($sformatf("%s: reading back %0d written beats", what, beats.size()));
     foreach (beats[position]) begin
-      while (queued() > 16) @(posedge clk);
+      while (queued() > 16) @(negedge clk);
       read(pick(STREAM_TEST, 0, PORTS - 1), beats[position]);
     end
     drain(what);
@@ -654,7 +657,7 @@ module l2c_tb;
     longint accepted [PORTS];
     for (int port = 0; port < PORTS; port++)
       if (valid[port]) send(port, opcode[port], beat_address[port], draw_data(STREAM_TEST), be[port], start, flags);
-    while (queued() > 0) @(posedge clk);
+    while (queued() > 0) @(negedge clk);
     wait_cycles(2);
     for (int port = 0; port < PORTS; port++) begin
       accepted[port] = -1;
@@ -670,7 +673,7 @@ module l2c_tb;
 
   // Release the reset and wait for the credits
   task automatic start_block();
-    @(posedge clk);
+    @(negedge clk);
     rst_n <= 1;
     wait_open();
   endtask
@@ -704,7 +707,7 @@ module l2c_tb;
   task automatic wait_for_miss(bit [32:0] line, int sector);
     longint start = cycle;
     while (misses_of(line, sector) == 0) begin
-      @(posedge clk);
+      @(negedge clk);
       if (cycle - start > 500) fail($sformatf("no next-level miss for line %09h sector %0d", line, sector));
     end
   endtask
@@ -712,7 +715,7 @@ module l2c_tb;
   task automatic wait_releases(int bank);
     longint start = cycle;
     while (fill_releases[bank].size() > 0) begin
-      @(posedge clk);
+      @(negedge clk);
       if (cycle - start > 2000) fail($sformatf("held fills of bank %0d were never all taken", bank));
     end
   endtask
@@ -1015,10 +1018,10 @@ module l2c_tb;
       while (cycle < stop) begin
         for (int port = 0; port < PORTS; port++)
           while (stimulus[port].size() < 4) random_request(port, 0, 4, 24, 30, 5, cycle + pick(STREAM_TEST, 0, 2));
-        @(posedge clk);
+        @(negedge clk);
       end
       note($sformatf("reset: round %0d resets with %0d requests outstanding", round, outstanding));
-      reset_block(pick(STREAM_TEST, 1, 6));
+      reset_block(round == 0 ? 1 : pick(STREAM_TEST, 1, 6));
       default_knobs();
       if (round == 3) begin
         wait_cycles(20);
@@ -1035,7 +1038,7 @@ module l2c_tb;
         if (requests[port][0].accept_cycle != port_open_cycle[port] + 1)
           fail($sformatf("net%0d first request after reset accepted at %0d, first credit at %0d", port,
                          requests[port][0].accept_cycle, port_open_cycle[port]));
-      while (bus_results.size() == 0) @(posedge clk);
+      while (bus_results.size() == 0) @(negedge clk);
       result = bus_results.pop_front();
       note($sformatf("reset: STATUS read during the walk took %0d wait states and read %08h", result.waits, result.data));
       if (result.done_cycle < open_cycle - 3)
@@ -1067,12 +1070,12 @@ module l2c_tb;
     status.data = 0;
     status.size = 3'd2;
     // Reads as the block leaves reset and in the middle of the walk are held until it ends
-    @(posedge clk);
+    @(negedge clk);
     rst_n <= 1;
     wait_cycles(RESET_STAGES);
     bus_requests.push_back(status);
     wait_open();
-    while (bus_results.size() == 0) @(posedge clk);
+    while (bus_results.size() == 0) @(negedge clk);
     result = bus_results.pop_front();
     note($sformatf("ahb: STATUS read started at %0d took %0d wait states, walk ended at %0d", result.start_cycle,
                    result.waits, open_cycle));
@@ -1106,7 +1109,7 @@ module l2c_tb;
 
     // Pipelined reads complete with no wait state
     for (int step = 0; step < 6; step++) bus_requests.push_back(status);
-    while (bus_results.size() < 6) @(posedge clk);
+    while (bus_results.size() < 6) @(negedge clk);
     while (bus_results.size() > 0) begin
       result = bus_results.pop_front();
       if (result.waits != 0 || result.data != 32'h1) fail("back-to-back STATUS reads");
@@ -1151,7 +1154,7 @@ module l2c_tb;
       check.write = 0;
       bus_requests.push_back(clear);
       bus_requests.push_back(check);
-      while (bus_results.size() < 2) @(posedge clk);
+      while (bus_results.size() < 2) @(negedge clk);
       void'(bus_results.pop_front());
       result = bus_results.pop_front();
       if (result.data != 0)
@@ -1337,7 +1340,7 @@ module l2c_tb;
         if (step % 4 == 3 && owner_of(address) == port) write(port, address, 16'(draw(STREAM_TEST)));
         else read(port, address);
       end
-    while (accepted_since_clear < 800) @(posedge clk);
+    while (accepted_since_clear < 800) @(negedge clk);
     window_start = cycle;
     first_count = accepted_since_clear;
     wait_cycles(window);

@@ -42,7 +42,7 @@ module l2c_tb_ahb
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (reset_edges > 1 && hreadyout !== 1'b1) fail($sformatf("ahb_hreadyout is %b in reset", hreadyout));
+      if (reset_edges > 0 && hreadyout !== 1'b1) fail($sformatf("ahb_hreadyout is %b in reset", hreadyout));
       address_active = 0;
       data_active = 0;
       drive_idle();
