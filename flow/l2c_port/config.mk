@@ -1,0 +1,60 @@
+# Top-level settings
+
+export DESIGN_NAME     = l2c_port
+export DESIGN_NICKNAME = l2c_port
+export PLATFORM        = asap7
+
+TOP_FLOW_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+
+# Synthesis, with the bank partition as a black box
+export VERILOG_FILES       = $(TOP_SOURCES)
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE            = $(TOP_FLOW_SDC)
+export CORNER              = WC
+
+# Libraries, low threshold first so flops and clock buffers come from it
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Bank abstract: LEF of the placed partition and one Liberty view a corner
+TOP_BANK_ABSTRACT ?= $(TOP_FLOW_DIR)/../build/bank/abstract
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(TOP_BANK_ABSTRACT)/l2c_bank.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                         $(TOP_BANK_ABSTRACT)/l2c_bank_slow.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Flops without a scan twin stay out of repair too
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASR*
+
+# Floorplan: 114 x 820 um strip, core on the die edge
+export DIE_AREA  = 0 0 114 820
+export CORE_AREA = 0 0 114 820
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Partitions and FIFO macros
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/scripts/top_macros.tcl
+export MACRO_PLACE_HALO    = 0 0
+export MACRO_ROWS_HALO_X   = 0.216
+export MACRO_ROWS_HALO_Y   = 0.27
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/scripts/top_regions.tcl
+
+# Pins, by data flow
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/scripts/top_pins.tcl
+export IO_PLACER_H    = M4 M6
+export IO_PLACER_V    = M5 M7
+
+# Scan: swap after the floorplan
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scripts/scan_swap.tcl
+
+# Power grid and taps
+export PDN_TCL     = $(TOP_FLOW_DIR)/scripts/top_pdn.tcl
+export TAPCELL_TCL = $(TOP_FLOW_DIR)/scripts/top_tapcell.tcl
+
+# Placement
+export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW_DIR)/scripts/top_region_join.tcl
+export PLACE_DENSITY          = 0.60
+export DONT_BUFFER_PORTS      = 1
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,93 @@
+# Top macro placement
+
+set block [ord::get_db_block]
+
+# Collect the instances of one master, in instance-name order
+proc macros_of { block master_name } {
+  set found {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] == $master_name } {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc width_of { block name } {
+  return [ord::dbu_to_microns [[[$block findInst $name] getMaster] getWidth]]
+}
+
+proc height_of { block name } {
+  return [ord::dbu_to_microns [[[$block findInst $name] getMaster] getHeight]]
+}
+
+# Partitions: bank0 and bank1 in the west column, bank2 and bank3 in the
+# east column. The west copies are mirrored about the vertical axis so that
+# every data-array edge faces the die edge. The near banks start at the top
+# of the south region on a row boundary, and the far banks leave a 10 um
+# channel above them.
+set die_width 114.0
+set strip_west 2.0
+set spine 10.0
+set south_top 90.18
+set channel 9.99
+
+set banks [macros_of $block l2c_bank]
+if { [llength $banks] != 4 } {
+  error "expected four l2c_bank instances, found [llength $banks]"
+}
+set bank_width [width_of $block [lindex $banks 0]]
+set bank_height [height_of $block [lindex $banks 0]]
+set west_x $strip_west
+set east_x [expr {$west_x + $bank_width + $spine}]
+set near_y $south_top
+set far_y [expr {$near_y + $bank_height + $channel}]
+
+foreach name $banks location [list \
+    [list $west_x $near_y MY] \
+    [list $west_x $far_y MY] \
+    [list $east_x $near_y R0] \
+    [list $east_x $far_y R0]] {
+  lassign $location x y orientation
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  puts "Partition $name at $x $y $orientation"
+}
+
+# Ingress FIFOs: three register files a port, in a 28.5 um column per port.
+# The two data files stand back to back, pins outward, on the port
+# registers; the header file sits above them, pins west, under the
+# coalescer.
+set fifos [macros_of $block fakeregfile_64x64]
+if { [llength $fifos] != 12 } {
+  error "expected twelve fakeregfile_64x64 instances, found [llength $fifos]"
+}
+set fifo_width [width_of $block [lindex $fifos 0]]
+set fifo_height [height_of $block [lindex $fifos 0]]
+set column [expr {$die_width / 4}]
+set data_y 13.5
+set header_y [expr {$data_y + $fifo_height + 6.48}]
+
+for { set port 0 } { $port < 4 } { incr port } {
+  set files [lrange $fifos [expr {3 * $port}] [expr {3 * $port + 2}]]
+  set header [lsearch -inline -glob $files *header*]
+  if { $header == "" } {
+    set header [lindex $files 0]
+  }
+  lassign [lsearch -all -inline -exact -not $files $header] data_low data_high
+  set pair_x [expr {$port * $column + ($column - 2 * $fifo_width) / 2}]
+  set pair_x [expr {round($pair_x / 0.054) * 0.054}]
+  place_macro -macro_name $data_low -location [list $pair_x $data_y] -orientation R0 -exact
+  place_macro -macro_name $data_high -location [list [expr {$pair_x + $fifo_width}] $data_y] \
+    -orientation MY -exact
+  set header_x [expr {$pair_x + $fifo_width / 2}]
+  place_macro -macro_name $header -location [list $header_x $header_y] -orientation R0 -exact
+  puts "Port $port FIFOs: $data_low $data_high at $pair_x $data_y, $header at $header_x $header_y"
+
+  # Keep 1 um along each pin edge free of the placer's cells so the router
+  # reaches the M4 pins. The blockage is soft because the row end taps stand
+  # there.
+  set pair_right [expr {$pair_x + 2 * $fifo_width}]
+  create_blockage -region [list [expr {$pair_x - 1.0}] $data_y $pair_x [expr {$data_y + $fifo_height}]] -soft
+  create_blockage -region [list $pair_right $data_y [expr {$pair_right + 1.0}] [expr {$data_y + $fifo_height}]] -soft
+  create_blockage -region [list [expr {$header_x - 1.0}] $header_y $header_x [expr {$header_y + $fifo_height}]] -soft
+}

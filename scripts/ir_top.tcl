@@ -1,0 +1,125 @@
+# Top static IR drop at the bumps
+
+# Read the settings
+proc setting { name default } {
+  if { [info exists ::env($name)] && $::env($name) != "" } {
+    return $::env($name)
+  }
+  return $default
+}
+
+set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set out_dir [setting IR_OUT build/top/ir]
+set supply [setting IR_SUPPLY_V 0.70]
+set limit_pct [setting IR_LIMIT_PCT 1.6]
+set bump_pitch [setting IR_BUMP_PITCH 40.0]
+set pad_size [setting IR_PAD_SIZE 16.0]
+set bank_logic_mw [setting IR_BANK_LOGIC_MW 15.0]
+file mkdir $out_dir
+
+# Load the placed top and its libraries
+puts "ir_top: reading [setting IR_DB {}]"
+foreach lib [setting IR_LIBS {}] {
+  read_liberty $lib
+}
+read_db $::env(IR_DB)
+read_sdc $::env(IR_SDC)
+
+# Set wire resistance. The platform leaves M8 and M9 without a value, so
+# both take 0.01 kohm/um, which is 0.4 ohm a square at their 0.04 um
+# width and matches the thin M9 of sign-off.
+source $platform/setRC.tcl
+set_layer_rc -layer M8 -resistance 0.01
+set_layer_rc -layer M9 -resistance 0.01
+
+# Set macro power from the plan. A partition draws its SRAMs, 4 mW per
+# 64x256, 3 mW per 128x64 and 2 mW per 64x64, plus its logic estimate.
+set sram_mw [dict create fakeregfile_64x64 2.0 fakeregfile_128x64 3.0 fakeram7_64x256 4.0]
+set bank_sram_mw [expr {2 * 4.0 + 3 * 3.0 + 3 * 2.0}]
+set block [ord::get_db_block]
+set macro_mw 0.0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [dict exists $sram_mw $master] } {
+    set power_mw [dict get $sram_mw $master]
+  } elseif { $master == "l2c_bank" } {
+    set power_mw [expr {$bank_sram_mw + $bank_logic_mw}]
+  } else {
+    continue
+  }
+  set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power_mw * 1e-3}]
+  set macro_mw [expr {$macro_mw + $power_mw}]
+}
+set_power_activity -global -activity 0.1
+puts [format "ir_top: macro power %.1f mW (partitions %.1f mW each)" \
+  $macro_mw [expr {$bank_sram_mw + $bank_logic_mw}]]
+
+# Place the bumps: each rail on a square grid of the bump pitch, the two
+# rails staggered by half a pitch in both directions, so that no bump is
+# nearer than the pad size to another
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+set half [expr {$bump_pitch / 2}]
+set columns [expr {int(floor($die_width / $half))}]
+set rows [expr {int(floor($die_height / $half))}]
+set x0 [expr {($die_width - ($columns - 1) * $half) / 2}]
+set y0 [expr {($die_height - ($rows - 1) * $half) / 2}]
+set bumps [dict create VDD {} VSS {}]
+for { set i 0 } { $i < $columns } { incr i } {
+  for { set j 0 } { $j < $rows } { incr j } {
+    set net [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
+    dict lappend bumps $net [list [expr {$x0 + $i * $half}] [expr {$y0 + $j * $half}]]
+  }
+}
+
+# Solve each rail, fed only over its own pads
+set worst_pct 0.0
+set results {}
+foreach net {VDD VSS} volts [list $supply 0.0] {
+  set source_file $out_dir/$net.vsrc
+  set stream [open $source_file w]
+  foreach bump [dict get $bumps $net] {
+    lassign $bump x y
+    puts $stream [format "%.3f, %.3f, %.1f, %.3f" $x $y $pad_size $volts]
+  }
+  close $stream
+  puts "ir_top: $net fed at [llength [dict get $bumps $net]] bumps of $pad_size um"
+
+  check_power_grid -net $net -error_file $out_dir/$net.connectivity.rpt
+  set_pdnsim_net_voltage -net $net -voltage $volts
+  analyze_power_grid -net $net -vsrc $source_file -voltage_file $out_dir/$net.voltage.csv
+
+  # Read the worst node off the voltage file
+  set worst_mv 0.0
+  set stream [open $out_dir/$net.voltage.csv r]
+  gets $stream
+  while { [gets $stream line] >= 0 } {
+    set fields [split $line ","]
+    set node_volts [lindex $fields end]
+    set drop_mv [expr {abs($node_volts - $volts) * 1000}]
+    if { $drop_mv > $worst_mv } {
+      set worst_mv $drop_mv
+    }
+  }
+  close $stream
+  set pct [expr {100.0 * $worst_mv / ($supply * 1000)}]
+  set worst_pct [expr {max($worst_pct, $pct)}]
+  lappend results [format "%-4s %8.2f mV %6.3f %%" $net $worst_mv $pct]
+}
+
+# Report against the top's share of the drop
+set report [open $out_dir/ir_top.rpt w]
+foreach stream [list stdout $report] {
+  puts $stream "net  worst drop  of [format %.2f $supply] V"
+  foreach line $results {
+    puts $stream $line
+  }
+  puts $stream [format "limit %.2f %%, worst %.3f %%" $limit_pct $worst_pct]
+}
+close $report
+if { $worst_pct > $limit_pct } {
+  puts "ir_top: FAIL, drop above the top's share"
+  exit 1
+}
+puts "ir_top: PASS"
