@@ -7,7 +7,8 @@ module l2c_bank_test;
   import l2c_pkg::*;
 
   localparam int GROUPS = 3000;
-  localparam int TIMEOUT = 200000;
+  localparam int HIT_GROUPS = 2000;
+  localparam int TIMEOUT = 60000;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -152,9 +153,19 @@ module l2c_bank_test;
   bit           wants_ack [4][256];
   bit           busy [4][256];
   int           outstanding = 0;
+
+  // A source is free again once its ack and any read data have come back
+  function automatic void release_source(int p, int s);
+    if (!wants_ack[p][s] && !wants_data[p][s]) begin
+      busy[p][s] = 0;
+    end
+  endfunction
   int           sent_groups = 0;
   int           acks = 0;
   int           reads_checked = 0;
+  int           probe_source = -1;
+  int           probe_sent_cycle = 0;
+  int           probe_done_cycle = 0;
 
   // Line pool: few sets, more tags than ways, so that lines are evicted and merged
   function automatic logic [32:0] pick_line();
@@ -164,11 +175,27 @@ module l2c_bank_test;
     tags = (phase == 0) ? 6 : (phase == 1) ? 40 : 24;
     set = 6'($urandom_range(0, (phase == 1) ? 1 : 3));
     tag = 25'($urandom_range(1, tags));
+    if (phase == 3 || phase == 4) begin
+      set = 6'($urandom_range(8, 9));
+      tag = 25'($urandom_range(1, 12));
+    end else if (phase == 5) begin
+      set = 6'($urandom_range(16, 19));
+      tag = 25'($urandom_range(1, 64));
+    end else if (phase == 6) begin
+      set = 6'd24;
+      tag = 25'($urandom_range(1, 2));
+    end
     return {tag, set, set[1:0]};
   endfunction
 
   // Crossbar side: build a group by the coalescer's rules and send it against a credit
   int xbar_credits = 0;
+
+  // Warm-up and probe groups: one read of a given line and beat
+  logic [32:0] probe_line;
+  logic [2:0]  probe_beat;
+  bit          probe = 0;
+  bit          probe_write = 0;
 
   task automatic send_group();
     logic [32:0]  line;
@@ -191,11 +218,15 @@ module l2c_bank_test;
     be = '0;
     has_data = 0;
     closed = 0;
-    write_beat = 3'($urandom_range(0, 7));
+    write_beat = (phase == 6) ? 3'($urandom_range(0, 1)) : 3'($urandom_range(0, 7));
+    if (probe) begin
+      line = probe_line;
+      write_beat = probe_beat;
+    end
     for (int p = 0; p < 4; p++) begin
       int kind;
       int s;
-      if (closed || $urandom_range(0, 99) < 35) begin
+      if (closed || (probe && p != 0) || (!probe && $urandom_range(0, 99) < 35)) begin
         continue;
       end
       s = -1;
@@ -210,11 +241,11 @@ module l2c_bank_test;
       if (s < 0) begin
         continue;
       end
-      kind = $urandom_range(0, 99);
+      kind = probe ? (probe_write ? 60 : 0) : $urandom_range(0, 99);
       if (kind < 55 && !has_data) begin
         valid[p] = 1'b1;
         op[2*p +: 2] = MEMBER_READ;
-        beat[3*p +: 3] = (phase == 2) ? write_beat : 3'($urandom_range(0, 7));
+        beat[3*p +: 3] = (phase == 2 || phase == 6 || probe) ? write_beat : 3'($urandom_range(0, 7));
       end else if (kind < 92) begin
         logic [127:0] member_data;
         logic [15:0]  member_be;
@@ -293,7 +324,7 @@ module l2c_bank_test;
         errors++;
       end
       array_credits--;
-      credit_due.push_back(cycle + $urandom_range(1, 6));
+      credit_due.push_back(cycle + ((phase == 3 || phase == 4) ? 1 : $urandom_range(1, 6)));
       base = {array_cmd_set, array_cmd_way, 3'b0};
       if (trace) begin
         $display("%0d command op %0d set %0d way %0d beat %0d write %b be %h data %h dest %b source %h beats %h tag %h sectors %b",
@@ -308,6 +339,9 @@ module l2c_bank_test;
               int s;
               logic [127:0] value;
               s = array_cmd_dest_source[8*p +: 8];
+              if (p == 0 && s == probe_source) begin
+                probe_done_cycle = cycle;
+              end
               value = array_store[base + array_cmd_dest_beat[3*p +: 3]];
               if (!wants_data[p][s]) begin
                 $display("ERROR cycle %0d: read data for port %0d source %0d that wants none", cycle, p, s);
@@ -319,6 +353,7 @@ module l2c_bank_test;
                 errors++;
               end
               wants_data[p][s] = 0;
+              release_source(p, s);
               reads_checked++;
             end
           end
@@ -377,6 +412,7 @@ module l2c_bank_test;
   // Next level: misses taken at random, sectors returned as beats in any order
   typedef struct {
     int           due;
+    logic [32:0]  line;
     logic [3:0]   entry;
     logic [2:0]   beat;
     logic [127:0] data;
@@ -392,8 +428,9 @@ module l2c_bank_test;
       end
       for (int i = 0; i < 2; i++) begin
         fill_t beat_fill;
-        beat_fill.due = cycle + $urandom_range(3, 40);
+        beat_fill.due = cycle + ((phase == 5) ? $urandom_range(60, 200) : $urandom_range(3, 40));
         beat_fill.entry = next_miss_entry;
+        beat_fill.line = next_miss_line;
         beat_fill.beat = {next_miss_sector, 1'(i)};
         beat_fill.data = backing_beat(next_miss_line, beat_fill.beat);
         fills.push_back(beat_fill);
@@ -407,12 +444,31 @@ module l2c_bank_test;
     end
   end
 
+  // A directed phase can hold the fills and release one beat in a chosen cycle
+  bit          hold_fills = 0;
+  bit          fill_request = 0;
+  logic [32:0] fill_request_line;
+  logic [2:0]  fill_request_beat;
+
   always @(negedge clk) begin
     next_miss_ready <= ($urandom_range(0, 99) < 70);
-    if (!fill_active) begin
+    if (fill_request) begin
+      fill_request = 0;
+      for (int i = 0; i < fills.size(); i++) begin
+        if (fills[i].line == fill_request_line && fills[i].beat == fill_request_beat) begin
+          next_fill_valid <= 1'b1;
+          next_fill_entry <= fills[i].entry;
+          next_fill_beat <= fills[i].beat;
+          next_fill_data <= fills[i].data;
+          fills.delete(i);
+          fill_active = 1;
+          break;
+        end
+      end
+    end else if (!fill_active) begin
       next_fill_valid <= 1'b0;
       for (int i = 0; i < fills.size(); i++) begin
-        if (fills[i].due <= cycle && $urandom_range(0, 99) < 60) begin
+        if (!hold_fills && fills[i].due <= cycle && $urandom_range(0, 99) < 60) begin
           next_fill_valid <= 1'b1;
           next_fill_entry <= fills[i].entry;
           next_fill_beat <= fills[i].beat;
@@ -444,14 +500,12 @@ module l2c_bank_test;
           wants_ack[p][s] = 0;
           acks++;
           outstanding--;
-          ack_due[p].push_back(cycle + $urandom_range(1, 5));
+          ack_due[p].push_back(cycle + ((phase == 3 || phase == 4) ? 1 : $urandom_range(1, 5)));
         end
       end
       for (int p = 0; p < 4; p++) begin
-        for (int s = 0; s < 256; s++) begin
-          if (busy[p][s] && !wants_ack[p][s] && !wants_data[p][s]) begin
-            busy[p][s] = 0;
-          end
+        if (ack_valid[p]) begin
+          release_source(p, ack_source[8*p +: 8]);
         end
       end
     end
@@ -468,16 +522,105 @@ module l2c_bank_test;
   end
 
   // Crossbar credits and group issue
+  bit sending = 1;
+
+  bit probe_request = 0;
+
   always @(negedge clk) begin
     xbar_valid <= 1'b0;
-    if (rst_n && init_done && xbar_credits > 0 && sent_groups < GROUPS && $urandom_range(0, 99) < 80) begin
+    if (rst_n && init_done && xbar_credits > 0 && probe_request) begin
+      probe = 1;
+      send_group();
+      probe = 0;
+      probe_request = 0;
+    end else if (rst_n && init_done && sending && xbar_credits > 0 && (phase >= 3 || $urandom_range(0, 99) < 80)) begin
       send_group();
     end
   end
 
+  task automatic send_probe(logic [32:0] line, logic [2:0] beat, bit write = 0);
+    probe_line = line;
+    probe_beat = beat;
+    probe_write = write;
+    probe_request = 1;
+    while (probe_request) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic release_fill(logic [32:0] line, logic [2:0] beat);
+    fill_request_line = line;
+    fill_request_beat = beat;
+    fill_request = 1;
+    while (fill_request) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Fill a set with sixteen resident lines, tag 1 the oldest
+  task automatic fill_set(logic [5:0] set, int first_tag);
+    for (int tag = first_tag; tag < first_tag + 16; tag++) begin
+      for (int beat = 0; beat < 8; beat += 2) begin
+        send_probe({25'(tag), set, set[1:0]}, 3'(beat));
+      end
+      drain();
+    end
+  endtask
+
+  // A write to the oldest line right behind the miss that evicts it, and two misses back to
+  // back whose victims share a tag row
+  task automatic victim_race(logic [5:0] set);
+    fill_set(set, 1);
+    send_probe({25'd17, set, set[1:0]}, 3'd0);
+    send_probe({25'd1, set, set[1:0]}, 3'd0, 1);
+    drain();
+    send_probe({25'd18, set, set[1:0]}, 3'd2);
+    send_probe({25'd19, set, set[1:0]}, 3'd4);
+    drain();
+    for (int tag = 1; tag <= 19; tag++) begin
+      send_probe({25'(tag), set, set[1:0]}, 3'd0);
+      send_probe({25'(tag), set, set[1:0]}, 3'(tag % 8));
+    end
+    drain();
+  endtask
+
+  // A write folded into a missing beat next to that beat's fill, in both orders
+  task automatic fill_race(logic [32:0] line, bit fill_first);
+    hold_fills = 1;
+    send_probe(line, 3'd0, 1);
+    repeat (30) @(negedge clk);
+    if (fill_first) begin
+      release_fill(line, 3'd0);
+      send_probe(line, 3'd0, 1);
+    end else begin
+      send_probe(line, 3'd0, 1);
+      release_fill(line, 3'd0);
+    end
+    hold_fills = 0;
+    drain();
+    send_probe(line, 3'd0);
+    drain();
+  endtask
+
+  task automatic drain();
+    while (outstanding > 0 && cycle < TIMEOUT) begin
+      @(negedge clk);
+    end
+  endtask
+
   always @(posedge clk) begin
     if (rst_n && xbar_credit) begin
       xbar_credits++;
+    end
+  end
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (cycle == TIMEOUT) begin
+      $display("ERROR: watchdog at cycle %0d, %0d requests outstanding", cycle, outstanding);
+      $display("BANK TEST FAIL");
+      $error("bank test timed out");
+      $finish;
     end
   end
 
@@ -501,8 +644,78 @@ module l2c_bank_test;
       $display("bank test: phase %0d sent %0d groups, %0d acks, %0d reads checked, %0d errors",
                phase, sent_groups, acks, reads_checked, errors);
     end
-    while (outstanding > 0 && cycle < TIMEOUT) begin
-      @(negedge clk);
+    sending = 0;
+    drain();
+
+    // Make two sets of lines fully resident, then offer a group in every cycle
+    phase = 3;
+    for (int tag = 1; tag <= 12; tag++) begin
+      for (int set = 8; set <= 9; set++) begin
+        for (int beat = 0; beat < 8; beat += 2) begin
+          send_probe({25'(tag), 6'(set), 2'(set)}, 3'(beat));
+        end
+      end
+    end
+    drain();
+    repeat (20) @(negedge clk);
+
+    // Latency of a read hit in an idle bank, from the crossbar pins to the command register
+    send_probe({25'd3, 6'd8, 2'd0}, 3'd5);
+    probe_source = xbar_member_source[7:0];
+    probe_sent_cycle = cycle;
+    drain();
+    $display("bank test: idle read hit issued its command %0d cycles after the crossbar sent it",
+             probe_done_cycle - probe_sent_cycle);
+    if (probe_done_cycle - probe_sent_cycle != 5) begin
+      $display("ERROR: idle hit latency %0d, expected 5 (input queue, T1 to T4, command register)",
+               probe_done_cycle - probe_sent_cycle);
+      errors++;
+    end
+
+    // Sustained hits
+    begin
+      int first_cycle;
+      int groups_before;
+      phase = 4;
+      groups_before = sent_groups;
+      first_cycle = cycle;
+      sending = 1;
+      while (sent_groups < groups_before + HIT_GROUPS && cycle < TIMEOUT) begin
+        @(negedge clk);
+      end
+      sending = 0;
+      $display("bank test: %0d resident groups offered back to back took %0d cycles", HIT_GROUPS,
+               cycle - first_cycle);
+      if (cycle - first_cycle > HIT_GROUPS * 11 / 10) begin
+        $display("ERROR: resident groups ran below 0.9 per cycle");
+        errors++;
+      end
+    end
+    drain();
+
+    // Folds next to fills
+    phase = 7;
+    for (int tag = 1; tag <= 8; tag++) begin
+      fill_race({25'(tag), 6'd40, 2'd0}, tag[0]);
+    end
+    $display("bank test: fill races done, %0d errors", errors);
+    victim_race(6'd44);
+    victim_race(6'd45);
+    $display("bank test: victim races done, %0d errors", errors);
+
+    // Slow next level over many lines, so that the table and the wait buffer fill; then two
+    // lines with writes racing their fills
+    for (phase = 5; phase < 7; phase++) begin
+      int groups_before;
+      groups_before = sent_groups;
+      sending = 1;
+      while (sent_groups < groups_before + GROUPS / 3 && cycle < TIMEOUT) begin
+        @(negedge clk);
+      end
+      sending = 0;
+      drain();
+      $display("bank test: phase %0d sent %0d groups, %0d acks, %0d reads checked, %0d errors",
+               phase, sent_groups, acks, reads_checked, errors);
     end
     repeat (50) @(negedge clk);
     if (outstanding != 0) begin
