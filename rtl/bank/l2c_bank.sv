@@ -150,7 +150,7 @@ module l2c_bank
   logic                      t3_victim_valid;
   logic [TAG_W-1:0]          t3_victim_tag;
   logic [3:0]                t3_victim_dirty;
-  logic [255:0]              t3_tag_half;
+  logic [8*(TAG_W+1)-1:0]    t3_tag_half;
   logic [4*WAYS-1:0]         t3_ages;
   logic                      t3_same_line_ahead;
   logic                      t3_victim_of_ahead;
@@ -170,6 +170,7 @@ module l2c_bank
   logic                      t4_first_merge;
   logic [BEAT_W-1:0]         t4_data_beat;
   logic                      t4_line_miss;
+  logic                      t4_alloc;
   logic                      t4_evict;
   logic                      t4_touch;
   logic [3:0]                t4_valid_mask;
@@ -187,7 +188,7 @@ module l2c_bank
   logic [BE_W-1:0]           t4_be;
   logic [TAG_W-1:0]          t4_victim_tag;
   logic [3:0]                t4_victim_dirty;
-  logic [255:0]              t4_tag_half;
+  logic [8*(TAG_W+1)-1:0]    t4_tag_half;
 
   // Unpack the request fields
   logic [LINE_W-1:0]         queue_line;
@@ -373,6 +374,7 @@ module l2c_bank
   logic [63:0]       legal_ages;
   logic              tag_write;
   logic [255:0]      tag_write_half;
+  logic [8*(TAG_W+1)-1:0] tag_write_ways;
   logic [4*WAYS-1:0] t4_new_ages;
   logic [63:0]       t4_valid_row_mask;
   logic [63:0]       t4_valid_row_data;
@@ -450,10 +452,11 @@ module l2c_bank
   logic              t5_valid_write;
   logic              t5_dirty_write;
   logic              t5_age_write;
-  logic [63:0]       t5_valid_mask;
-  logic [63:0]       t5_valid_data;
-  logic [63:0]       t5_dirty_mask;
-  logic [63:0]       t5_dirty_data;
+  logic [WAY_W-1:0]  t5_way;
+  logic [3:0]        t5_valid_mask;
+  logic [3:0]        t5_valid_data;
+  logic [3:0]        t5_dirty_mask;
+  logic [3:0]        t5_dirty_data;
   logic [4*WAYS-1:0] t5_ages;
 
   always_ff @(posedge clk) begin
@@ -469,10 +472,11 @@ module l2c_bank
   end
 
   always_ff @(posedge clk) begin
-    t5_valid_mask <= t4_valid_row_mask;
-    t5_valid_data <= t4_valid_row_data;
-    t5_dirty_mask <= t4_dirty_row_mask;
-    t5_dirty_data <= t4_dirty_row_data;
+    t5_way <= t4_way;
+    t5_valid_mask <= t4_valid_mask;
+    t5_valid_data <= t4_valid_data;
+    t5_dirty_mask <= t4_dirty_mask;
+    t5_dirty_data <= t4_dirty_data;
     t5_ages <= t4_new_ages;
   end
 
@@ -514,10 +518,10 @@ module l2c_bank
     age_row = age_read;
     if (t5_same_set) begin
       if (t5_valid_write) begin
-        valid_row = (valid_row & ~t5_valid_mask) | (t5_valid_data & t5_valid_mask);
+        valid_row[4*t5_way +: 4] = (valid_row[4*t5_way +: 4] & ~t5_valid_mask) | (t5_valid_data & t5_valid_mask);
       end
       if (t5_dirty_write) begin
-        dirty_row = (dirty_row & ~t5_dirty_mask) | (t5_dirty_data & t5_dirty_mask);
+        dirty_row[4*t5_way +: 4] = (dirty_row[4*t5_way +: 4] & ~t5_dirty_mask) | (t5_dirty_data & t5_dirty_mask);
       end
       if (t5_age_write) begin
         age_row = t5_ages;
@@ -525,10 +529,10 @@ module l2c_bank
     end
     if (t4_same_set) begin
       if (t4_valid_write) begin
-        valid_row = (valid_row & ~t4_valid_row_mask) | (t4_valid_row_data & t4_valid_row_mask);
+        valid_row[4*t4_way +: 4] = (valid_row[4*t4_way +: 4] & ~t4_valid_mask) | (t4_valid_data & t4_valid_mask);
       end
       if (t4_dirty_write) begin
-        dirty_row = (dirty_row & ~t4_dirty_row_mask) | (t4_dirty_row_data & t4_dirty_row_mask);
+        dirty_row[4*t4_way +: 4] = (dirty_row[4*t4_way +: 4] & ~t4_dirty_mask) | (t4_dirty_data & t4_dirty_mask);
       end
       if (t4_touch) begin
         age_row = t4_new_ages;
@@ -572,11 +576,14 @@ module l2c_bank
   logic [TAG_W-1:0] victim_tag;
   logic [3:0]       victim_dirty;
 
+  logic [WAYS-1:0]  taken_ways;
+
   assign ahead_ways = (t3_request && t3_line[7:2] == t2_set) ? (t3_victim_ways | t3_hit_ways) : '0;
+  assign taken_ways = (t4_alloc && t4_same_set) ? WAYS'(1) << t4_way : '0;
 
   l2c_bank_victim_select u_victim_select (
     .ages(age_row),
-    .allowed(~(held_ways | ahead_ways)),
+    .allowed(~(held_ways | taken_ways | ahead_ways)),
     .found(victim_found),
     .victim(victim_ways)
   );
@@ -602,6 +609,16 @@ module l2c_bank
 
   assign same_line_ahead = t3_request & (t3_line == t2_line);
   assign victim_of_ahead = t3_request & t3_victim_valid & (t3_line[7:2] == t2_set) & (t3_victim_tag == t2_tag);
+
+  // Tags and valids of the victim's half row, kept for the tag write in T4
+  logic [8*(TAG_W+1)-1:0] victim_half;
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      victim_half[(TAG_W+1)*w +: TAG_W+1] = victim_way[3] ? {way_valid[8 + w], way_tag[8 + w]}
+                                                          : {way_valid[w], way_tag[w]};
+    end
+  end
 
   // T2 to T3
   logic t3_gated_clk;
@@ -647,7 +664,7 @@ module l2c_bank
     t3_victim_valid <= victim_valid;
     t3_victim_tag <= victim_tag;
     t3_victim_dirty <= victim_dirty;
-    t3_tag_half <= victim_way[3] ? tag_high_row : tag_low_row;
+    t3_tag_half <= victim_half;
     t3_ages <= age_row;
     t3_same_line_ahead <= same_line_ahead;
     t3_victim_of_ahead <= victim_of_ahead;
@@ -661,6 +678,7 @@ module l2c_bank
   logic                      first_merge;
   logic [BEAT_W-1:0]         data_beat;
   logic                      line_miss;
+  logic                      alloc;
   logic                      evict;
   logic                      touch;
   logic [ENTRY_W-1:0]        entry_index;
@@ -685,6 +703,7 @@ module l2c_bank
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
+    .select_set(t1_set),
     .lookup_line(t2_line),
     .lookup_members(t2_request ? t2_members : '0),
     .lookup_op(t2_op),
@@ -706,8 +725,8 @@ module l2c_bank
     .victim_of_ahead(t3_victim_of_ahead),
     .waiting_line(waiting_line & ~t3_replay),
     .fill_valid(t3_fill),
-    .fill_entry(t3_fill_entry),
-    .fill_beat(t3_fill_beat),
+    .lookup_fill_entry(t2_fill_entry),
+    .lookup_fill_beat(t2_fill_beat),
     .service_valid(t3_service),
     .service_ports(t3_members),
     .servable_ports(servable_ports),
@@ -719,6 +738,7 @@ module l2c_bank
     .first_merge(first_merge),
     .data_beat(data_beat),
     .line_miss(line_miss),
+    .alloc(alloc),
     .evict(evict),
     .touch(touch),
     .entry_index(entry_index),
@@ -768,11 +788,11 @@ module l2c_bank
   );
 
   // Bring the tag half and ages up to date with the request ahead, now in T4
-  logic [255:0]      t3_tag_half_now;
+  logic [8*(TAG_W+1)-1:0] t3_tag_half_now;
   logic [4*WAYS-1:0] t3_ages_now;
 
   assign t3_tag_half_now = (tag_write && t3_ahead_same_set && t4_way[3] == t3_victim_way[3])
-                           ? tag_write_half : t3_tag_half;
+                           ? tag_write_ways : t3_tag_half;
   assign t3_ages_now = (t4_touch && t3_ahead_same_set) ? t4_new_ages : t3_ages;
 
   // Age update for the way this request uses, registered for the write in T4
@@ -815,6 +835,7 @@ module l2c_bank
       t4_service <= 1'b0;
       t4_reserved <= '0;
       t4_line_miss <= 1'b0;
+      t4_alloc <= 1'b0;
       t4_evict <= 1'b0;
       t4_touch <= 1'b0;
       t4_valid_mask <= '0;
@@ -830,6 +851,7 @@ module l2c_bank
       t4_service <= t3_service;
       t4_reserved <= t3_reserved;
       t4_line_miss <= line_miss;
+      t4_alloc <= alloc;
       t4_evict <= evict;
       t4_touch <= touch;
       t4_valid_mask <= t3_request ? valid_mask : '0;
@@ -867,8 +889,11 @@ module l2c_bank
 
   // T4: tag row built from the newest copy
   always_comb begin
-    tag_write_half = t4_tag_half;
-    tag_write_half[32*t4_way[2:0] +: 32] = {6'b0, 1'b1, t4_tag};
+    tag_write_ways = t4_tag_half;
+    tag_write_ways[(TAG_W+1)*t4_way[2:0] +: TAG_W+1] = {1'b1, t4_tag};
+    for (int w = 0; w < 8; w++) begin
+      tag_write_half[32*w +: 32] = {6'b0, tag_write_ways[(TAG_W+1)*w +: TAG_W+1]};
+    end
   end
 
   assign t4_valid_write = |t4_valid_mask;

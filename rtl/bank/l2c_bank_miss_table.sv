@@ -8,6 +8,7 @@ module l2c_bank_miss_table
   input  logic                             scan_en,
 
   // Slot in T2
+  input  logic [SET_W-1:0]                 select_set,
   input  logic [LINE_W-1:0]                lookup_line,
   input  logic [PORTS-1:0]                 lookup_members,
   input  logic [2*PORTS-1:0]               lookup_op,
@@ -33,8 +34,8 @@ module l2c_bank_miss_table
 
   // Fill beat in T3
   input  logic                             fill_valid,
-  input  logic [ENTRY_W-1:0]               fill_entry,
-  input  logic [BEAT_W-1:0]                fill_beat,
+  input  logic [ENTRY_W-1:0]               lookup_fill_entry,
+  input  logic [BEAT_W-1:0]                lookup_fill_beat,
 
   // Waiter service in T3
   input  logic                             service_valid,
@@ -50,6 +51,7 @@ module l2c_bank_miss_table
   output logic                             first_merge,
   output logic [BEAT_W-1:0]                data_beat,
   output logic                             line_miss,
+  output logic                             alloc,
   output logic                             evict,
   output logic                             touch,
   output logic [ENTRY_W-1:0]               entry_index,
@@ -123,14 +125,26 @@ module l2c_bank_miss_table
   assign lookup_tag = lookup_line[32:8];
 
   always_comb begin
-    held_ways = '0;
     for (int e = 0; e < E; e++) begin
       lookup_match[e] = active[e] & (line[e] == lookup_line);
       lookup_victim[e] = victim_pending[e] & (old_tag[e] == lookup_tag) & (line[e][7:2] == lookup_set);
-      if (active[e] && line[e][7:2] == lookup_set) begin
-        held_ways[way[e]] = 1'b1;
+    end
+  end
+
+  // Ways held in the set of the slot entering T1; T2 adds what the table gains meanwhile
+  logic [WAYS-1:0] select_held;
+
+  always_comb begin
+    select_held = '0;
+    for (int e = 0; e < E; e++) begin
+      if (active[e] && line[e][7:2] == select_set) begin
+        select_held[way[e]] = 1'b1;
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    held_ways <= select_held;
   end
 
   // Decode the members in T2, so that T3 selects with one-hot vectors and registered compares
@@ -311,7 +325,6 @@ module l2c_bank_miss_table
   logic [PORTS-1:0] own_wait;
   logic [PORTS-1:0] done;
   logic [PORTS-1:0] joins;
-  logic             alloc;
   logic [3:0]       new_sectors;
 
   always_comb begin
@@ -393,7 +406,7 @@ module l2c_bank_miss_table
         slot_set = slot_set | line[e][7:2];
       end
       if (fill_select[e]) begin
-        fill_merged = fill_merged | merged[e][fill_beat];
+        fill_merged = fill_merged | |(merged[e] & fill_beat_onehot);
       end
     end
   end
@@ -402,10 +415,20 @@ module l2c_bank_miss_table
   assign entry_way = request_valid ? request_way : slot_way;
   assign entry_set = request_valid ? request_line[7:2] : slot_set;
 
-  // Fill beat
+  // Fill beat, decoded in T2
+  logic [E-1:0] fill_entry_onehot;
+  logic [7:0]   fill_beat_onehot;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < E; e++) begin
+      fill_entry_onehot[e] <= lookup_fill_entry == ENTRY_W'(e);
+    end
+    fill_beat_onehot <= 8'(1) << lookup_fill_beat;
+  end
+
   always_comb begin
     for (int e = 0; e < E; e++) begin
-      fill_select[e] = fill_valid & (fill_entry == ENTRY_W'(e));
+      fill_select[e] = fill_valid & fill_entry_onehot[e];
     end
   end
 
@@ -554,7 +577,7 @@ module l2c_bank_miss_table
         present[e] <= present[e] | new_sectors;
         merged[e] <= merged[e] | fold_beat;
       end else if (fill_select[e]) begin
-        filled[e] <= filled[e] | 8'(1 << fill_beat);
+        filled[e] <= filled[e] | fill_beat_onehot;
         fill_started[e] <= 1'b1;
       end
     end

@@ -614,6 +614,33 @@ module l2c_bank_test;
     end
   end
 
+  // Control outputs are known from the first edge after reset
+  int reset_edges = 0;
+
+  always @(posedge clk) begin
+    reset_edges <= rst_n ? reset_edges : reset_edges + 1;
+    if (reset_edges > 0 && $isunknown({init_done, xbar_credit, ack_valid, array_cmd_valid, next_miss_valid,
+                                       next_fill_ready, scan_out})) begin
+      $display("ERROR cycle %0d: a control output is unknown", cycle);
+      errors++;
+    end
+    if (rst_n && array_cmd_valid === 1'b0 && $isunknown({array_cmd_opcode, array_cmd_set, array_cmd_way,
+                                                         array_cmd_data, array_cmd_dest_valid})) begin
+      $display("ERROR cycle %0d: idle command fields are unknown", cycle);
+      errors++;
+    end
+    if (rst_n && array_cmd_valid === 1'b1 && $isunknown({array_cmd_opcode, array_cmd_set, array_cmd_way,
+        array_cmd_beat, array_cmd_write, array_cmd_data, array_cmd_be, array_cmd_dest_valid,
+        array_cmd_dest_source, array_cmd_dest_beat, array_cmd_tag, array_cmd_sectors})) begin
+      $display("ERROR cycle %0d: command with unknown fields", cycle);
+      errors++;
+    end
+    if (rst_n && next_miss_valid === 1'b1 && $isunknown({next_miss_line, next_miss_sector, next_miss_entry})) begin
+      $display("ERROR cycle %0d: miss with unknown fields", cycle);
+      errors++;
+    end
+  end
+
   // Watchdog
   always @(posedge clk) begin
     if (cycle == TIMEOUT) begin
