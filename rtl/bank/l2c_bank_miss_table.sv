@@ -283,19 +283,17 @@ module l2c_bank_miss_table
   end
 
   // Line state as the request sees it: the entry's, else the resident sectors
-  logic             resident_only;
   logic [3:0]       seen_present;
-  logic [PORTS-1:0] beat_filled;
-  logic             data_filled;
+  logic [PORTS-1:0] resident_beat_filled;
+  logic             resident_data_filled;
 
-  assign resident_only = resident & ~line_match_any;
-  assign seen_present = match_present | (resident_only ? hit_sectors : 4'b0);
+  assign seen_present = match_present | ((resident & ~line_match_any) ? hit_sectors : 4'b0);
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      beat_filled[p] = match_beat_filled[p] | (resident_only & hit_sectors[beat[p][2:1]]);
+      resident_beat_filled[p] = resident & hit_sectors[beat[p][2:1]];
     end
-    data_filled = match_data_filled | (resident_only & hit_sectors[data_beat[2:1]]);
+    resident_data_filled = resident & hit_sectors[data_beat[2:1]];
   end
 
   // Free entry
@@ -315,46 +313,60 @@ module l2c_bank_miss_table
     end
   end
 
-  // Members, in port order: a member that waits holds every later one
-  logic             write_blocked;
-  logic             atomic_blocked;
-  logic             need_fill;
-  logic             alloc_needed;
+  // Members, in port order: a member that waits holds every later one. The merge into an
+  // entry and the hit or allocation are decided side by side, and the match picks one at the
+  // end, because the entry's state comes late.
   logic             alloc_possible;
+  logic             merge_write_blocked;
+  logic [PORTS-1:0] merge_own_wait;
+  logic             merge_wait_all;
+  logic [PORTS-1:0] merge_wait;
+  logic             resident_write_blocked;
+  logic [PORTS-1:0] resident_own_wait;
+  logic             need_fill;
+  logic             resident_wait_all;
+  logic [PORTS-1:0] resident_wait;
+  logic [PORTS-1:0] beat_filled;
+  logic             data_filled;
   logic             wait_all;
-  logic [PORTS-1:0] own_wait;
   logic [PORTS-1:0] done;
   logic [PORTS-1:0] joins;
   logic [3:0]       new_sectors;
 
-  always_comb begin
-    write_blocked = match_write_blocked;
-    if (|read_data_beat) begin
-      write_blocked = write_blocked | ~data_filled;
-    end
-    atomic_blocked = line_match_any | ~data_filled;
-  end
-
-  assign need_fill = |(member_valid & ~beat_filled);
-  assign alloc_needed = ~line_match_any & need_fill;
   assign alloc_possible = |free & (resident | victim_found);
-  assign wait_all = waiting_line | (~line_match_any & victim_match)
-                    | (alloc_needed & ~alloc_possible) | (line_match_any & ~merge_allowed);
+
+  assign merge_write_blocked = match_write_blocked | (|read_data_beat & ~match_data_filled);
+  assign merge_own_wait = (is_read & ~match_beat_filled & match_waiters) | (is_write & {PORTS{merge_write_blocked}})
+                          | is_atomic;
+  assign merge_wait_all = waiting_line | ~merge_allowed;
+
+  assign resident_write_blocked = |read_data_beat & ~resident_data_filled;
+  assign resident_own_wait = (is_write & {PORTS{resident_write_blocked}})
+                             | (is_atomic & {PORTS{~resident_data_filled}});
+  assign need_fill = |(member_valid & ~resident_beat_filled);
+  assign resident_wait_all = waiting_line | victim_match | (need_fill & ~alloc_possible);
 
   always_comb begin
-    logic held;
-    held = wait_all;
+    logic merge_held;
+    logic resident_held;
+    merge_held = merge_wait_all;
+    resident_held = resident_wait_all;
     for (int p = 0; p < PORTS; p++) begin
-      own_wait[p] = (is_read[p] & ~beat_filled[p] & line_match_any & match_waiters[p])
-                    | (is_write[p] & write_blocked) | (is_atomic[p] & atomic_blocked);
-      held = held | own_wait[p];
-      wait_members[p] = member_valid[p] & held;
+      merge_held = merge_held | merge_own_wait[p];
+      resident_held = resident_held | resident_own_wait[p];
+      merge_wait[p] = member_valid[p] & merge_held;
+      resident_wait[p] = member_valid[p] & resident_held;
     end
   end
+
+  assign wait_members = line_match_any ? merge_wait : resident_wait;
+  assign wait_all = line_match_any ? merge_wait_all : resident_wait_all;
+  assign beat_filled = line_match_any ? match_beat_filled : resident_beat_filled;
+  assign data_filled = line_match_any ? match_data_filled : resident_data_filled;
 
   assign done = member_valid & ~wait_members;
   assign joins = done & is_read & ~beat_filled;
-  assign alloc = request_valid & ~wait_all & alloc_needed;
+  assign alloc = request_valid & ~line_match_any & ~resident_wait_all & need_fill;
   assign new_sectors = wait_all ? 4'b0 : wanted_sectors & ~seen_present;
 
   assign ack_members = done & ~joins;
@@ -364,7 +376,7 @@ module l2c_bank_miss_table
   assign first_merge = ~match_merged;
   assign line_miss = alloc & ~resident;
   assign evict = line_miss & victim_valid & |victim_dirty;
-  assign touch = request_valid & ~wait_all & (|done | alloc);
+  assign touch = request_valid & (|done | alloc);
 
   // Way, entry and sector state written at T4
   logic [3:0] written_sector;

@@ -88,6 +88,11 @@ module l2c_bank_wait_buffer
   assign replay_vec = S'(1) << request_slot;
   assign write_vec = insert_vec | (put_back ? replay_vec : '0);
 
+  // Slot that the request in T3 loads: its own when it is a replay, else the first free one
+  logic [S-1:0] load_vec;
+
+  assign load_vec = request_valid ? (request_replay ? replay_vec : free_first) : '0;
+
   // Free slots, counted for the input queue
   always_comb begin
     int free_count;
@@ -154,18 +159,21 @@ module l2c_bank_wait_buffer
       for (int s = 0; s < S; s++) begin
         if (write_vec[s]) begin
           occupied[s] <= 1'b1;
+        end else if (release_slot && replay_vec[s]) begin
+          occupied[s] <= 1'b0;
+        end
+
+        // Flags of a loaded slot follow the load, not the decision, as its payload does
+        if (load_vec[s]) begin
           in_flight[s] <= 1'b0;
           wake[s] <= state_event;
         end else begin
-          if (release_slot && replay_vec[s]) begin
-            occupied[s] <= 1'b0;
-            in_flight[s] <= 1'b0;
-          end else if (taken_vec[s]) begin
+          if (taken_vec[s]) begin
             in_flight[s] <= 1'b1;
           end
           if (taken_vec[s]) begin
             wake[s] <= 1'b0;
-          end else if (state_event || release_slot) begin
+          end else if (state_event || (request_valid && request_replay)) begin
             wake[s] <= 1'b1;
           end
         end
@@ -175,10 +183,6 @@ module l2c_bank_wait_buffer
 
   // Older slots of the same line, so that one line leaves in arrival order. The first free
   // slot takes the vector before the decision, and a free slot is never older than another.
-  logic [S-1:0] load_vec;
-
-  assign load_vec = request_valid ? (request_replay ? replay_vec : free_first) : '0;
-
   always_ff @(posedge clk) begin
     for (int s = 0; s < S; s++) begin
       if (load_vec[s] && !request_replay) begin
