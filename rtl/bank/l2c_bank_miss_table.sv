@@ -478,9 +478,6 @@ module l2c_bank_miss_table
     end
   end
 
-  // Events that can end a wait in the wait buffer
-  assign state_event = |complete | |served | evict_done;
-
   // Remember what this request did for the request behind it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -512,6 +509,16 @@ module l2c_bank_miss_table
       merge_entry[e] = request_valid & ~wait_all & match[e];
       payload_load[e] = request_valid & (free_first[e] | match[e]);
       evict_clear[e] = evict_done & (evict_done_entry == ENTRY_W'(e));
+    end
+  end
+
+  // Events that can end a wait in the wait buffer
+  // Registered, because a waiting request only needs to hear of the event, not in the same cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state_event <= 1'b0;
+    end else begin
+      state_event <= |(complete & ~merge_entry) | |served | evict_done;
     end
   end
 

@@ -147,6 +147,17 @@ module l2c_bank_wait_buffer
     end
   end
 
+  // A slot that leaves may end the wait of younger slots of its line
+  logic released;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released <= 1'b0;
+    end else begin
+      released <= release_slot;
+    end
+  end
+
   // Slot state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -173,7 +184,7 @@ module l2c_bank_wait_buffer
           end
           if (taken_vec[s]) begin
             wake[s] <= 1'b0;
-          end else if (state_event || (request_valid && request_replay)) begin
+          end else if (state_event || released) begin
             wake[s] <= 1'b1;
           end
         end

@@ -684,6 +684,9 @@ module l2c_bank_test;
       end
     end
     drain();
+    while (fills.size() > 0 || fill_active) begin
+      @(negedge clk);
+    end
     repeat (20) @(negedge clk);
 
     // Latency of a read hit in an idle bank, from the crossbar pins to the command register
