@@ -501,9 +501,9 @@ module l2c_tb;
   task automatic reset_block(int length);
     @(negedge clk);
     for (int port = 0; port < PORTS; port++) stimulus[port].delete();
-    rst_n <= 0;
+    rst_n = 0;
     wait_cycles(length);
-    rst_n <= 1;
+    rst_n = 1;
   endtask
 
   task automatic check_credits(string what);
@@ -674,7 +674,7 @@ module l2c_tb;
   // Release the reset and wait for the credits
   task automatic start_block();
     @(negedge clk);
-    rst_n <= 1;
+    rst_n = 1;
     wait_open();
   endtask
 
@@ -1050,6 +1050,23 @@ module l2c_tb;
       check_credits("after reset");
       check_counters("after reset");
     end
+
+    // Resets of one cycle while full FIFOs return their credits
+    for (int round = 0; round < 8; round++) begin
+      for (int bank = 0; bank < BANKS; bank++) hold_fills[bank] = 1;
+      for (int step = 0; step < 150; step++)
+        for (int port = 0; port < PORTS; port++)
+          read(port, make_beat((port + step) % BANKS, 8 + step % 8, 30 + step + 200 * round, port));
+      wait_cycles(200);
+      for (int bank = 0; bank < BANKS; bank++) hold_fills[bank] = 0;
+      wait_cycles(round * 3);
+      note($sformatf("reset: one-cycle reset %0d with %0d requests outstanding", round, outstanding));
+      reset_block(1);
+      default_knobs();
+      wait_open();
+      drain("after a one-cycle reset");
+      check_credits("after a one-cycle reset");
+    end
     random_traffic(300, 0, 4, 24, 30, 5, 2);
     drain("reset");
     sweep("reset");
@@ -1071,7 +1088,7 @@ module l2c_tb;
     status.size = 3'd2;
     // Reads as the block leaves reset and in the middle of the walk are held until it ends
     @(negedge clk);
-    rst_n <= 1;
+    rst_n = 1;
     wait_cycles(RESET_STAGES);
     bus_requests.push_back(status);
     wait_open();

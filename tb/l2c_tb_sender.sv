@@ -53,10 +53,14 @@ module l2c_tb_sender
       req_valid <= 0;
       if (req_credit === 1'b1 && reset_edges > 0)
         fail($sformatf("net%0d_req_credit pulsed during reset", index));
+      if (req_ready === 1'b1 && reset_edges > 0)
+        fail($sformatf("net%0d_req_ready high during reset", index));
     end else begin
       transfer = req_valid && req_ready === 1'b1;
 
-      // Check ready against the credits
+      // Check ready against the reset, the walk and the credits
+      if (!open && req_ready === 1'b1 && cycle < reset_release_cycle + 64)
+        fail($sformatf("net%0d_req_ready high %0d cycles after reset, in the set walk", index, cycle - reset_release_cycle));
       if (!open && req_ready === 1'b1) early_ready++;
       if (!open && early_ready > 2)
         fail($sformatf("net%0d_req_ready high before the set walk ended", index));
