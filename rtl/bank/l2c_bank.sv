@@ -116,7 +116,7 @@ module l2c_bank
     .pop(fill_pop)
   );
 
-  // Pipeline stage registers, named after the stage whose logic reads them
+  // Stage registers, named by the stage that reads them
   logic                      t2_request;
   logic                      t2_fill;
   logic                      t2_service;
@@ -190,7 +190,7 @@ module l2c_bank
   logic [3:0]                t4_victim_dirty;
   logic [8*(TAG_W+1)-1:0]    t4_tag_half;
 
-  // Unpack the request fields
+  // Request fields
   logic [LINE_W-1:0]         queue_line;
   logic [PORTS-1:0]          queue_members;
   logic [PAYLOAD_W-1:0]      queue_payload;
@@ -206,8 +206,8 @@ module l2c_bank
   assign t2_beat = t2_payload[DATA_W + BE_W +: BEAT_W*PORTS];
   assign {t3_source, t3_beat, t3_data, t3_be} = t3_payload[PAYLOAD_W-2*PORTS-1:0];
 
-  // Credits: every slot holds one array command credit from T1, and an ack credit for each
-  // port it may acknowledge, so that T4 never stalls
+  // Every slot takes an array credit in T1, and an ack credit for each port it may
+  // acknowledge. This is what lets T4 issue without a stall.
   logic             array_available;
   logic [PORTS-1:0] ack_available;
   logic             slot_taken;
@@ -276,20 +276,8 @@ module l2c_bank
     .room(wait_room)
   );
 
-  // T1: choose the slot, fills first, then waiter service, replays and new groups
-  logic             tag_port_free;
-  logic [PORTS-1:0] service_ready;
+  // Register the ready waiters. A stale port costs only an empty service slot.
   logic [PORTS-1:0] servable_ports;
-  logic             take_fill;
-  logic             take_service;
-  logic             take_replay;
-  logic             take_queue;
-  logic             take_request;
-  logic [LINE_W-1:0] t1_line;
-  logic [SET_W-1:0] t1_set;
-
-  assign tag_port_free = ~t4_line_miss;
-  // Waiters that a fill has made ready, registered; a stale port only costs an empty slot
   logic [PORTS-1:0] servable_waiting;
 
   always_ff @(posedge clk) begin
@@ -300,10 +288,21 @@ module l2c_bank
     end
   end
 
-  assign service_ready = servable_waiting & ack_available;
-  logic replay_ready;
-  logic queue_ready;
+  // Choose the T1 slot, in this order: fill beat, waiter service, replay, new group
+  logic              tag_port_free;
+  logic [PORTS-1:0]  service_ready;
+  logic              replay_ready;
+  logic              queue_ready;
+  logic              take_fill;
+  logic              take_service;
+  logic              take_replay;
+  logic              take_queue;
+  logic              take_request;
+  logic [LINE_W-1:0] t1_line;
+  logic [SET_W-1:0]  t1_set;
 
+  assign tag_port_free = ~t4_line_miss;
+  assign service_ready = servable_waiting & ack_available;
   assign replay_ready = replay_valid & array_available & tag_port_free & &(~replay_members | ack_available);
   assign queue_ready = queue_valid & array_available & tag_port_free & wait_room & &(~queue_members | ack_available);
   assign take_fill = init_done & fill_head_valid & array_available;
@@ -365,7 +364,7 @@ module l2c_bank
     end
   end
 
-  // State memories: reads in T1, writes from T4 or the walk
+  // State memories
   logic [255:0]      tag_low_read;
   logic [255:0]      tag_high_read;
   logic [63:0]       valid_read;
@@ -383,7 +382,7 @@ module l2c_bank
   logic              t4_valid_write;
   logic              t4_dirty_write;
 
-  // Load way i with age i during the walk
+  // Walk ages
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
       legal_ages[4*way +: 4] = 4'(way);
@@ -448,7 +447,8 @@ module l2c_bank
     .write_mask({64{1'b1}})
   );
 
-  // Register-file writes that landed on the edge of this slot's read, which returned the old row
+  // Keep the last state write. A register file returns the old row when a write lands on the
+  // edge of the read.
   logic              t5_valid_write;
   logic              t5_dirty_write;
   logic              t5_age_write;
@@ -480,7 +480,7 @@ module l2c_bank
     t5_ages <= t4_new_ages;
   end
 
-  // T2: bring the rows up to date with the writes of the two slots ahead
+  // T2 row forwarding
   logic [SET_W-1:0]  t2_set;
   logic [TAG_W-1:0]  t2_tag;
   logic              t4_same_set;
@@ -495,7 +495,7 @@ module l2c_bank
   assign t2_set = t2_line[7:2];
   assign t2_tag = t2_line[32:8];
 
-  // Compare sets a cycle early: the slots now in T3 and T4 write in the next two cycles
+  // Compare sets one cycle early
   always_ff @(posedge clk) begin
     t4_same_set <= t3_request & (t3_line[7:2] == t1_set);
     t5_same_set <= t4_request & (t4_set == t1_set);
@@ -540,7 +540,7 @@ module l2c_bank
     end
   end
 
-  // Tag compare over the sixteen ways
+  // Tag compare
   logic [WAYS-1:0]  way_valid;
   logic [TAG_W-1:0] way_tag [WAYS];
   logic [WAYS-1:0]  hit_ways;
@@ -566,7 +566,7 @@ module l2c_bank
     end
   end
 
-  // Victim among the ways that no entry holds, nor the request ahead may take
+  // Leave out the ways that entries hold and the ways the two requests ahead may take
   logic [WAYS-1:0]  held_ways;
   logic [WAYS-1:0]  ahead_ways;
   logic             victim_found;
@@ -603,14 +603,14 @@ module l2c_bank
     end
   end
 
-  // Compare with the request ahead, whose decision is not yet in the table
+  // Compare with the request ahead
   logic same_line_ahead;
   logic victim_of_ahead;
 
   assign same_line_ahead = t3_request & (t3_line == t2_line);
   assign victim_of_ahead = t3_request & t3_victim_valid & (t3_line[7:2] == t2_set) & (t3_victim_tag == t2_tag);
 
-  // Tags and valids of the victim's half row, kept for the tag write in T4
+  // Victim half row
   logic [8*(TAG_W+1)-1:0] victim_half;
 
   always_comb begin
@@ -670,7 +670,7 @@ module l2c_bank
     t3_victim_of_ahead <= victim_of_ahead;
   end
 
-  // T3: miss-status compare and merge
+  // T3 compare and merge
   logic [PORTS-1:0]          ack_members;
   logic [PORTS-1:0]          read_members;
   logic                      array_write;
@@ -787,7 +787,7 @@ module l2c_bank
     .done_entry(evict_done_entry)
   );
 
-  // Bring the tag half and ages up to date with the request ahead, now in T4
+  // T3 row forwarding
   logic [8*(TAG_W+1)-1:0] t3_tag_half_now;
   logic [4*WAYS-1:0] t3_ages_now;
 
@@ -795,7 +795,7 @@ module l2c_bank
                            ? tag_write_ways : t3_tag_half;
   assign t3_ages_now = (t4_touch && t3_ahead_same_set) ? t4_new_ages : t3_ages;
 
-  // Age update for the way this request uses, registered for the write in T4
+  // Age update
   logic [4*WAYS-1:0] new_ages;
 
   l2c_bank_age_update u_age_update (
@@ -804,13 +804,13 @@ module l2c_bank
     .updated(new_ages)
   );
 
-  // Read the line buffer for a fill beat
+  // Line-buffer read for a fill
   logic [63:0] line_low_read;
   logic [63:0] line_high_read;
   logic [63:0] line_enable_read;
   logic [6:0]  line_read_address;
 
-  // Only the low sixteen bits of the byte-enable file are written
+  // Unused byte-enable bits
   /* verilator lint_off UNUSEDSIGNAL */
   logic [47:0] unused_enable_bits;
   assign unused_enable_bits = line_enable_read[63:16];
@@ -887,7 +887,7 @@ module l2c_bank
     t4_new_ages <= new_ages;
   end
 
-  // T4: tag row built from the newest copy
+  // T4 tag row
   always_comb begin
     tag_write_ways = t4_tag_half;
     tag_write_ways[(TAG_W+1)*t4_way[2:0] +: TAG_W+1] = {1'b1, t4_tag};
@@ -903,8 +903,8 @@ module l2c_bank
   assign t4_dirty_row_mask = 64'(t4_dirty_mask) << (4 * t4_way);
   assign t4_dirty_row_data = 64'(t4_dirty_data) << (4 * t4_way);
 
-  // Line buffer: folds write under their byte enables, and the first fold into a beat
-  // writes its whole byte-enable row
+  // Line buffer. The first fold into a beat writes its whole byte-enable row, because the row
+  // still holds the enables of an earlier entry.
   logic [6:0]  line_write_address;
   logic [63:0] fold_low_mask;
   logic [63:0] fold_high_mask;
@@ -954,7 +954,7 @@ module l2c_bank
     .write_mask({48'b0, t4_first_merge ? 16'hffff : t4_be})
   );
 
-  // Keep the fold that landed on the fill's read edge, which the read missed
+  // Keep the last fold. A fold that lands on the edge of a fill's read is missed by that read.
   logic              last_fold;
   logic [6:0]        last_fold_address;
   logic              last_fold_first;
@@ -976,7 +976,7 @@ module l2c_bank
     last_fold_be <= t4_be;
   end
 
-  // Merge the fill beat with the folded bytes
+  // Fill merge
   logic              fold_bypass;
   logic [BE_W-1:0]   buffer_be;
   logic [DATA_W-1:0] buffer_data;
@@ -1082,7 +1082,7 @@ module l2c_bank
   assign command_unused = (t4_fill | t4_service | t4_request) & ~command_valid;
   assign ack_unused = t4_reserved & ~ack_next;
 
-  // Command and acknowledgement registers; unused fields load zeros, so only the valids reset
+  // Output registers. Unused fields load zeros, so only the valids need a reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       array_cmd_valid <= 1'b0;
@@ -1109,10 +1109,10 @@ module l2c_bank
     ack_source <= ack_source_next;
   end
 
-  // Scan chains are stitched by the flow
+  // Scan chains
   assign scan_out = '0;
 
-  // Scan inputs are connected when the chains are stitched
+  // Scan inputs, connected by the stitch
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_scan;
   assign unused_scan = ^scan_in;

@@ -10,7 +10,7 @@ module l2c_bank_age_update
 
   logic [3:0] used_age;
 
-  // Make the used way the youngest and age every way that was younger than it
+  // Age the younger ways
   assign used_age = ages[4*used_way +: 4];
 
   always_comb begin

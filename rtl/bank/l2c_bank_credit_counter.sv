@@ -16,7 +16,7 @@ module l2c_bank_credit_counter #(
 
   logic [COUNT_W-1:0] count;
 
-  // Take one when a slot enters T1, give it back if that slot sends nothing
+  // Count reservations and returns
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= COUNT_W'(CREDITS);

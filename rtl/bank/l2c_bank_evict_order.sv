@@ -18,7 +18,7 @@ module l2c_bank_evict_order
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
 
-  // Entries whose evict went out, oldest first; each entry has at most one
+  // Entries in evict order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;

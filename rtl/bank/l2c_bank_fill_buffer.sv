@@ -26,7 +26,7 @@ module l2c_bank_fill_buffer
   logic             read_pointer;
   logic             push;
 
-  // Two beats, so the next level can send one in every cycle
+  // Two beats, one accepted per cycle
   assign fill_ready = open & (count != 2'd2);
   assign push = fill_valid & fill_ready;
 

@@ -25,7 +25,7 @@ module l2c_bank_input_queue
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
 
-  // Pointers, count and the credit returned for each entry that leaves
+  // Pointers, count and credit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
@@ -47,7 +47,7 @@ module l2c_bank_input_queue
   assign head_valid = count != '0;
   assign head_data = storage[read_pointer];
 
-  // Entries, each behind its own clock gate
+  // Gated entries
   for (genvar i = 0; i < D; i++) begin : g_entry
     logic load;
     logic gated_clk;

@@ -26,7 +26,7 @@ module l2c_bank_miss_queue
   logic [1:0]         chosen_sector;
   logic               load;
 
-  // Pick the first entry with a sector to ask for, then its first such sector
+  // Pick entry and sector
   always_comb begin
     for (int e = 0; e < E; e++) begin
       entry_waiting[e] = |send_pending[4*e +: 4];
@@ -59,7 +59,7 @@ module l2c_bank_miss_queue
     end
   end
 
-  // Hold the fields until the next level takes them
+  // Hold until taken
   assign load = |entry_waiting & (~miss_valid | miss_ready);
 
   always_comb begin

@@ -98,7 +98,7 @@ module l2c_bank_miss_table
   logic [E-1:0]          complete;
   logic [PORTS-1:0]      servable [E];
 
-  // Retire an entry once its beats are written, its waiters served and its write-back accepted
+  // Completion
   always_comb begin
     for (int e = 0; e < E; e++) begin
       logic [7:0] wanted;
@@ -112,8 +112,7 @@ module l2c_bank_miss_table
     end
   end
 
-
-  // Precompute the line, victim and way compares in T2 against the table as it stands
+  // T2 line and victim compares
   logic [SET_W-1:0] lookup_set;
   logic [TAG_W-1:0] lookup_tag;
   logic [E-1:0]     lookup_match;
@@ -131,7 +130,7 @@ module l2c_bank_miss_table
     end
   end
 
-  // Ways held in the set of the slot entering T1; T2 adds what the table gains meanwhile
+  // Find the held ways in T1. T2 adds the ways taken since.
   logic [WAYS-1:0] select_held;
 
   always_comb begin
@@ -147,7 +146,7 @@ module l2c_bank_miss_table
     held_ways <= select_held;
   end
 
-  // Decode the members in T2, so that T3 selects with one-hot vectors and registered compares
+  // T2 member decode
   logic [PORTS-1:0]  lookup_read;
   logic [PORTS-1:0]  lookup_write;
   logic [PORTS-1:0]  lookup_atomic;
@@ -208,7 +207,7 @@ module l2c_bank_miss_table
     end
   end
 
-  // Match against the table, corrected for the allocation made by the request ahead
+  // Correct the match for the allocation by the request ahead
   logic [E-1:0] ahead_alloc;
   logic         ahead_line_miss;
   logic         ahead_evict;
@@ -222,15 +221,15 @@ module l2c_bank_miss_table
   assign match = (pre_match & active) | (ahead_alloc & {E{same_line_ahead}});
   assign line_match_any = |match;
 
-  // Kept as its own gate group because the partition respin gates it with the matched
-  // entry's fill_started bit
+  // Keep this gate group apart. The partition respin gates it with the matched entry's
+  // fill_started bit.
   assign merge_allowed = line_match_any;
 
   assign victim_match = |(pre_victim & victim_pending) | (ahead_evict & victim_of_ahead);
   assign hit_lost = ahead_line_miss & victim_of_ahead;
   assign resident = tag_hit & ~hit_lost;
 
-  // Per-entry answers for this request, computed beside the match and then selected by it
+  // Answer per entry, beside the match
   logic [PORTS-1:0] entry_beat_filled [E];
   logic [E-1:0]     entry_data_filled;
   logic [E-1:0]     entry_write_blocked;
@@ -282,7 +281,7 @@ module l2c_bank_miss_table
     end
   end
 
-  // Line state as the request sees it: the entry's, else the resident sectors
+  // Resident sectors
   logic [3:0]       seen_present;
   logic [PORTS-1:0] resident_beat_filled;
   logic             resident_data_filled;
@@ -313,9 +312,8 @@ module l2c_bank_miss_table
     end
   end
 
-  // Members, in port order: a member that waits holds every later one. The merge into an
-  // entry and the hit or allocation are decided side by side, and the match picks one at the
-  // end, because the entry's state comes late.
+  // Decide the merge and the hit or allocation side by side, and let the match pick one at
+  // the end, because the entry's state comes late. A member that waits holds every later one.
   logic             alloc_possible;
   logic             merge_write_blocked;
   logic [PORTS-1:0] merge_own_wait;
@@ -378,7 +376,7 @@ module l2c_bank_miss_table
   assign evict = line_miss & victim_valid & |victim_dirty;
   assign touch = request_valid & (|done | alloc);
 
-  // Way, entry and sector state written at T4
+  // Sector state writes
   logic [3:0] written_sector;
 
   assign written_sector = (array_write | fold) ? 4'(1 << data_beat[2:1]) : 4'b0;
@@ -390,7 +388,7 @@ module l2c_bank_miss_table
   logic [E-1:0] fill_select;
   logic [E-1:0] service_select;
 
-  // The way a request uses: its entry's, the hit way, or the victim
+  // Way of the request
   always_comb begin
     if (line_match_any) begin
       request_way = match_way;
@@ -401,7 +399,7 @@ module l2c_bank_miss_table
     end
   end
 
-  // Entry of a fill beat or of the waiters being served
+  // Entry of a fill or service
   logic [ENTRY_W-1:0] slot_index;
   logic [WAY_W-1:0]   slot_way;
   logic [SET_W-1:0]   slot_set;
@@ -427,7 +425,7 @@ module l2c_bank_miss_table
   assign entry_way = request_valid ? request_way : slot_way;
   assign entry_set = request_valid ? request_line[7:2] : slot_set;
 
-  // Fill beat, decoded in T2
+  // Fill beat decode
   logic [E-1:0] fill_entry_onehot;
   logic [7:0]   fill_beat_onehot;
 
@@ -444,8 +442,8 @@ module l2c_bank_miss_table
     end
   end
 
-  // Waiters whose beat is written, one per port. The service slot picks its entry in T2 and
-  // serves in T3 what that entry then has ready, which may be nothing.
+  // Pick the service entry in T2. T3 serves what that entry then has ready, which may be
+  // nothing.
   logic [E-1:0] service_candidates;
   logic [E-1:0] lookup_service_pick;
 
@@ -478,7 +476,7 @@ module l2c_bank_miss_table
     end
   end
 
-  // Remember what this request did for the request behind it
+  // Decision for the request behind
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ahead_alloc <= '0;
@@ -512,8 +510,7 @@ module l2c_bank_miss_table
     end
   end
 
-  // Events that can end a wait in the wait buffer
-  // Registered, because a waiting request only needs to hear of the event, not in the same cycle
+  // Wake events
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state_event <= 1'b0;
@@ -538,9 +535,8 @@ module l2c_bank_miss_table
     logic [SOURCE_W-1:0] stored_source [PORTS];
     logic [BEAT_W-1:0]   stored_beat [PORTS];
 
-    // Line, way, victim and waiter payload. These load before the decision: a free entry
-    // and a free waiter slot hold nothing, so a load that is not followed by an allocation
-    // or a join does no harm, and the decision stays off the clock-gate enables.
+    // Load the payload before the decision, to keep the decision off the gate enables. A
+    // free entry or waiter slot holds nothing, so a load that is not used does no harm.
     always_ff @(posedge gated_clk) begin
       if (!active[e]) begin
         stored_line <= request_line;
@@ -574,7 +570,7 @@ module l2c_bank_miss_table
         send[e] <= new_sectors;
         waiter_valid[e] <= joins;
       end else begin
-        // A complete entry still matches in the cycle it retires; a merge in that cycle keeps it
+        // Keep a complete entry that takes a merge in its last cycle
         active[e] <= active[e] & ~(complete[e] & ~merge_entry[e]);
         victim_pending[e] <= victim_pending[e] & ~evict_clear[e];
         send[e] <= (send[e] | (merge_entry[e] ? new_sectors : 4'b0)) & ~send_clear[4*e +: 4];

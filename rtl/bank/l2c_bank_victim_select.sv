@@ -15,7 +15,7 @@ module l2c_bank_victim_select
   logic [WAYS-1:0] reversed_first;
   logic [WAYS-1:0] oldest_age;
 
-  // Mark which ages the allowed ways hold; ages are a permutation, so the oldest is one way
+  // Mark the ages of the allowed ways. The ages are a permutation, so the oldest is one way.
   always_comb begin
     ages_present = '0;
     for (int w = 0; w < WAYS; w++) begin
@@ -26,7 +26,7 @@ module l2c_bank_victim_select
     end
   end
 
-  // Take the highest age present
+  // Highest age present
   always_comb begin
     for (int k = 0; k < WAYS; k++) begin
       reversed[k] = ages_present[WAYS - 1 - k];

@@ -48,7 +48,7 @@ module l2c_bank_wait_buffer
   logic [PORTS-1:0]     members [S];
   logic [PAYLOAD_W-1:0] payload [S];
 
-  // Line compare in T2, registered for T3
+  // T2 line compare
   logic [S-1:0] lookup_match;
   logic [S-1:0] pre_match;
 
@@ -62,14 +62,14 @@ module l2c_bank_wait_buffer
     pre_match <= lookup_match;
   end
 
-  // Same-line slots in T3, corrected for the slot that the request ahead took
+  // Correct for the slot taken ahead
   logic [S-1:0] ahead_insert;
   logic [S-1:0] line_slots;
 
   assign line_slots = (pre_match & occupied) | (ahead_insert & {S{same_line_ahead}});
   assign waiting_line = |line_slots;
 
-  // Place the request in T3
+  // Slot for the request
   logic             any_wait;
   logic             insert;
   logic             put_back;
@@ -88,12 +88,12 @@ module l2c_bank_wait_buffer
   assign replay_vec = S'(1) << request_slot;
   assign write_vec = insert_vec | (put_back ? replay_vec : '0);
 
-  // Slot that the request in T3 loads: its own when it is a replay, else the first free one
+  // Slot loaded before the decision
   logic [S-1:0] load_vec;
 
   assign load_vec = request_valid ? (request_replay ? replay_vec : free_first) : '0;
 
-  // Free slots, counted for the input queue
+  // Room for the input queue
   always_comb begin
     int free_count;
     free_count = 0;
@@ -105,8 +105,8 @@ module l2c_bank_wait_buffer
     room = free_count >= 4;
   end
 
-  // Replay the first slot that was woken and has no older slot of its line. The choice is
-  // registered to keep it off the memory enables; a slot stays eligible until it is taken.
+  // Register the replay choice to keep it off the memory enables. A slot stays eligible
+  // until it is taken.
   logic [S-1:0] eligible;
   logic [S-1:0] eligible_first;
   logic [S-1:0] pick;
@@ -147,7 +147,7 @@ module l2c_bank_wait_buffer
     end
   end
 
-  // A slot that leaves may end the wait of younger slots of its line
+  // Slot released
   logic released;
 
   always_ff @(posedge clk) begin
@@ -174,7 +174,7 @@ module l2c_bank_wait_buffer
           occupied[s] <= 1'b0;
         end
 
-        // Flags of a loaded slot follow the load, not the decision, as its payload does
+        // Flags follow the load
         if (load_vec[s]) begin
           in_flight[s] <= 1'b0;
           wake[s] <= state_event;
@@ -192,8 +192,7 @@ module l2c_bank_wait_buffer
     end
   end
 
-  // Older slots of the same line, so that one line leaves in arrival order. The first free
-  // slot takes the vector before the decision, and a free slot is never older than another.
+  // Track older slots of the same line. A free slot is never older than another.
   always_ff @(posedge clk) begin
     for (int s = 0; s < S; s++) begin
       if (load_vec[s] && !request_replay) begin

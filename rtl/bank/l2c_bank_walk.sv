@@ -13,7 +13,7 @@ module l2c_bank_walk
   logic             walking;
   logic [SET_W-1:0] set_count;
 
-  // Step through every set once, then stay done until the next reset
+  // Walk the sets once
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       walking <= 1'b1;

@@ -326,6 +326,24 @@ module l2c_bank_test;
       array_credits--;
       credit_due.push_back(cycle + ((phase == 3 || phase == 4) ? 1 : $urandom_range(1, 6)));
       base = {array_cmd_set, array_cmd_way, 3'b0};
+      for (int p = 0; p < 4; p++) begin
+        if (!array_cmd_dest_valid[p] && (array_cmd_dest_source[8*p +: 8] != 0 || array_cmd_dest_beat[3*p +: 3] != 0)) begin
+          $display("ERROR cycle %0d: destination fields of an unused port are not 0", cycle);
+          errors++;
+        end
+      end
+      if ((array_cmd_opcode == ARRAY_ACCESS && (array_cmd_tag != 0 || array_cmd_sectors != 0
+            || (!array_cmd_write && (array_cmd_data != 0 || array_cmd_be != 0 || array_cmd_beat != 0
+                                     || array_cmd_dest_valid == 0))))
+          || (array_cmd_opcode == ARRAY_FILL && (array_cmd_be != 16'hffff || array_cmd_write
+                                                 || array_cmd_dest_valid != 0 || array_cmd_tag != 0
+                                                 || array_cmd_sectors != 0))
+          || (array_cmd_opcode == ARRAY_EVICT && (array_cmd_sectors == 0 || array_cmd_write || array_cmd_data != 0
+                                                  || array_cmd_be != 0 || array_cmd_beat != 0
+                                                  || array_cmd_dest_valid != 0))) begin
+        $display("ERROR cycle %0d: command fields that its opcode does not use are not 0", cycle);
+        errors++;
+      end
       if (trace) begin
         $display("%0d command op %0d set %0d way %0d beat %0d write %b be %h data %h dest %b source %h beats %h tag %h sectors %b",
                  cycle, array_cmd_opcode, array_cmd_set, array_cmd_way, array_cmd_beat, array_cmd_write, array_cmd_be,
