@@ -264,8 +264,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
   }
-  set polarity [expr {$inversions % 2 ? "inverted" : "true"}]
-  verdict $ended "chain $chain: scan_in to scan_out through $length flops, output $polarity"
+  verdict $ended "chain $chain: scan_in to scan_out through $length flops"
+  verdict [expr {$inversions % 2 == 0}] "chain $chain passes its data unchanged ($inversions inversions)"
   lappend lengths $length
   incr chained $length
 }

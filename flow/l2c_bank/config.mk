@@ -51,6 +51,7 @@ export PRE_IO_PLACEMENT_TCL = $(BANK_FLOW_DIR)/scripts/bank_pins.tcl
 export POST_FLOORPLAN_TCL           = $(BANK_FLOW_DIR)/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 8
+export SCAN_INVERTER = INVx1_ASAP7_75t_R
 
 # Placement, with setup repair after legalization
 export PLACE_DENSITY = 0.62

@@ -43,8 +43,9 @@ foreach flop $flops {
 }
 set ordered [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
 
-# Cut the order into chains of even length where the count allows, so that
-# each chain, which inverts at every stage through QN, passes data unchanged
+# Cut the order into chains of even length where the count allows, since
+# each stage inverts through QN. A chain of odd length ends in an inverter,
+# so that every chain passes its data unchanged.
 set base [expr {($total / $chain_count) & ~1}]
 set lengths [lrepeat $chain_count $base]
 set left [expr {$total - $base * $chain_count}]
@@ -113,12 +114,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   free_output $block "scan_out\[$chain\]"
+  if { $length % 2 } {
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_INVERTER)] "scan_out_inverter_$chain"]
+    [$inverter findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "scan_out_inverted_$chain"]
+    [$inverter findITerm Y] connect $previous
+  }
   [$block findBTerm "scan_out\[$chain\]"] connect $previous
-
-  set parity [expr {$length % 2 ? "inverted" : "true"}]
-  lappend report "chain $chain: $length flops, output $parity"
+  lappend report "chain $chain: $length flops[expr {$length % 2 ? ", inverter at the end" : ""}]"
   set start [expr {$start + $length}]
 }
+# Tie the new inverters to the supplies by the grid's connection rules
+global_connect
+
 foreach line $report {
   puts "Scan $line"
 }
