@@ -146,6 +146,18 @@ module l2c_bank_miss_table
     held_ways <= select_held;
   end
 
+  // Fill beat decode
+  logic [E-1:0] fill_select;
+  logic [E-1:0] fill_entry_onehot;
+  logic [7:0]   fill_beat_onehot;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < E; e++) begin
+      fill_entry_onehot[e] <= lookup_fill_entry == ENTRY_W'(e);
+    end
+    fill_beat_onehot <= 8'(1) << lookup_fill_beat;
+  end
+
   // T2 member decode
   logic [PORTS-1:0]  lookup_read;
   logic [PORTS-1:0]  lookup_write;
@@ -178,12 +190,37 @@ module l2c_bank_miss_table
     end
   end
 
+  // Answer per entry in T2, with the fill beat now in T3 already counted as written
+  logic [PORTS-1:0] lookup_beat_filled [E];
+  logic [E-1:0]     lookup_data_filled;
+  logic [E-1:0]     lookup_write_blocked;
+  logic [E-1:0]     lookup_merged;
+
+  always_comb begin
+    for (int e = 0; e < E; e++) begin
+      logic [7:0] written;
+      written = filled[e] | (fill_select[e] ? fill_beat_onehot : 8'b0);
+      lookup_write_blocked[e] = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        lookup_beat_filled[e][p] = |(written & lookup_beat_onehot[p]);
+        if (waiter_valid[e][p] && waiter_beat[e][p] == lookup_data_beat) begin
+          lookup_write_blocked[e] = 1'b1;
+        end
+      end
+      lookup_data_filled[e] = |(written & lookup_data_onehot);
+      lookup_merged[e] = |(merged[e] & lookup_data_onehot);
+    end
+  end
+
   logic [PORTS-1:0]  member_valid;
   logic [PORTS-1:0]  is_read;
   logic [PORTS-1:0]  is_write;
   logic [PORTS-1:0]  is_atomic;
   logic [BEAT_W-1:0] beat [PORTS];
-  logic [7:0]        beat_onehot [PORTS];
+  logic [PORTS-1:0]  entry_beat_filled [E];
+  logic [E-1:0]      entry_data_filled;
+  logic [E-1:0]      entry_write_blocked;
+  logic [E-1:0]      entry_merged;
   logic [7:0]        data_onehot;
   logic [PORTS-1:0]  read_data_beat;
   logic [3:0]        wanted_sectors;
@@ -197,7 +234,10 @@ module l2c_bank_miss_table
     is_write <= lookup_write;
     is_atomic <= lookup_atomic;
     data_beat <= lookup_data_beat;
-    beat_onehot <= lookup_beat_onehot;
+    entry_beat_filled <= lookup_beat_filled;
+    entry_data_filled <= lookup_data_filled;
+    entry_write_blocked <= lookup_write_blocked;
+    entry_merged <= lookup_merged;
     data_onehot <= lookup_data_onehot;
     read_data_beat <= lookup_read_data_beat;
     wanted_sectors <= lookup_sectors;
@@ -229,58 +269,6 @@ module l2c_bank_miss_table
   assign hit_lost = ahead_line_miss & victim_of_ahead;
   assign resident = tag_hit & ~hit_lost;
 
-  // Answer per entry, beside the match
-  logic [PORTS-1:0] entry_beat_filled [E];
-  logic [E-1:0]     entry_data_filled;
-  logic [E-1:0]     entry_write_blocked;
-  logic [E-1:0]     entry_merged;
-
-  always_comb begin
-    for (int e = 0; e < E; e++) begin
-      entry_write_blocked[e] = 1'b0;
-      for (int p = 0; p < PORTS; p++) begin
-        entry_beat_filled[e][p] = |(filled[e] & beat_onehot[p]);
-        if (waiter_valid[e][p] && waiter_beat[e][p] == data_beat) begin
-          entry_write_blocked[e] = 1'b1;
-        end
-      end
-      entry_data_filled[e] = |(filled[e] & data_onehot);
-      entry_merged[e] = |(merged[e] & data_onehot);
-    end
-  end
-
-  logic [3:0]         match_present;
-  logic [PORTS-1:0]   match_beat_filled;
-  logic               match_data_filled;
-  logic               match_write_blocked;
-  logic               match_merged;
-  logic [PORTS-1:0]   match_waiters;
-  logic [WAY_W-1:0]   match_way;
-  logic [ENTRY_W-1:0] match_index;
-
-  always_comb begin
-    match_present = '0;
-    match_beat_filled = '0;
-    match_data_filled = 1'b0;
-    match_write_blocked = 1'b0;
-    match_merged = 1'b0;
-    match_waiters = '0;
-    match_way = '0;
-    match_index = '0;
-    for (int e = 0; e < E; e++) begin
-      if (match[e]) begin
-        match_present = match_present | present[e];
-        match_beat_filled = match_beat_filled | entry_beat_filled[e];
-        match_data_filled = match_data_filled | entry_data_filled[e];
-        match_write_blocked = match_write_blocked | entry_write_blocked[e];
-        match_merged = match_merged | entry_merged[e];
-        match_waiters = match_waiters | waiter_valid[e];
-        match_way = match_way | way[e];
-        match_index = match_index | ENTRY_W'(e);
-      end
-    end
-  end
-
   // Resident sectors
   logic [3:0]       seen_present;
   logic [PORTS-1:0] resident_beat_filled;
@@ -293,6 +281,66 @@ module l2c_bank_miss_table
       resident_beat_filled[p] = resident & hit_sectors[beat[p][2:1]];
     end
     resident_data_filled = resident & hit_sectors[data_beat[2:1]];
+  end
+
+  // Joins and fold of the request ahead, which the T2 answers missed
+  logic [PORTS-1:0]  ahead_joins;
+  logic [BEAT_W-1:0] ahead_beat [PORTS];
+  logic              ahead_fold;
+  logic [BEAT_W-1:0] ahead_data_beat;
+  logic              ahead_join_on_data;
+  logic              ahead_fold_on_data;
+
+  always_comb begin
+    ahead_join_on_data = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (ahead_joins[p] && ahead_beat[p] == data_beat) begin
+        ahead_join_on_data = 1'b1;
+      end
+    end
+  end
+
+  assign ahead_fold_on_data = ahead_fold & (ahead_data_beat == data_beat);
+
+  // Select the matched entry. An entry that the request ahead has just allocated has the
+  // resident sectors of this request as its written beats.
+  logic [E-1:0]       match_before;
+  logic               match_new;
+  logic [3:0]         match_present;
+  logic [PORTS-1:0]   match_beat_filled;
+  logic               match_data_filled;
+  logic               match_write_blocked;
+  logic               match_merged;
+  logic [PORTS-1:0]   match_waiters;
+  logic [WAY_W-1:0]   match_way;
+  logic [ENTRY_W-1:0] match_index;
+
+  assign match_before = pre_match & active;
+  assign match_new = |ahead_alloc & same_line_ahead;
+
+  always_comb begin
+    match_present = '0;
+    match_beat_filled = match_new ? resident_beat_filled : '0;
+    match_data_filled = match_new & resident_data_filled;
+    match_write_blocked = same_line_ahead & ahead_join_on_data;
+    match_merged = same_line_ahead & ahead_fold_on_data;
+    match_waiters = '0;
+    match_way = '0;
+    match_index = '0;
+    for (int e = 0; e < E; e++) begin
+      if (match_before[e]) begin
+        match_beat_filled = match_beat_filled | entry_beat_filled[e];
+        match_data_filled = match_data_filled | entry_data_filled[e];
+        match_write_blocked = match_write_blocked | entry_write_blocked[e];
+        match_merged = match_merged | entry_merged[e];
+      end
+      if (match[e]) begin
+        match_present = match_present | present[e];
+        match_waiters = match_waiters | waiter_valid[e];
+        match_way = match_way | way[e];
+        match_index = match_index | ENTRY_W'(e);
+      end
+    end
   end
 
   // Free entry
@@ -385,7 +433,6 @@ module l2c_bank_miss_table
   assign dirty_mask = line_miss ? 4'hf : written_sector;
   assign dirty_data = written_sector;
 
-  logic [E-1:0] fill_select;
   logic [E-1:0] service_select;
 
   // Way of the request
@@ -424,17 +471,6 @@ module l2c_bank_miss_table
   assign entry_index = request_valid ? (line_match_any ? match_index : free_index) : slot_index;
   assign entry_way = request_valid ? request_way : slot_way;
   assign entry_set = request_valid ? request_line[7:2] : slot_set;
-
-  // Fill beat decode
-  logic [E-1:0] fill_entry_onehot;
-  logic [7:0]   fill_beat_onehot;
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < E; e++) begin
-      fill_entry_onehot[e] <= lookup_fill_entry == ENTRY_W'(e);
-    end
-    fill_beat_onehot <= 8'(1) << lookup_fill_beat;
-  end
 
   always_comb begin
     for (int e = 0; e < E; e++) begin
@@ -478,14 +514,23 @@ module l2c_bank_miss_table
 
   // Decision for the request behind
   always_ff @(posedge clk) begin
+    ahead_beat <= beat;
+    ahead_data_beat <= data_beat;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       ahead_alloc <= '0;
       ahead_line_miss <= 1'b0;
       ahead_evict <= 1'b0;
+      ahead_joins <= '0;
+      ahead_fold <= 1'b0;
     end else begin
       ahead_alloc <= alloc ? free_first : '0;
       ahead_line_miss <= line_miss;
       ahead_evict <= evict;
+      ahead_joins <= joins;
+      ahead_fold <= fold;
     end
   end
 
@@ -498,7 +543,7 @@ module l2c_bank_miss_table
   logic [E-1:0] evict_clear;
 
   always_comb begin
-    fold_beat = fold ? 8'(1 << data_beat) : 8'b0;
+    fold_beat = fold ? data_onehot : 8'b0;
     for (int b = 0; b < 8; b++) begin
       resident_beats[b] = resident & hit_sectors[b / 2];
     end

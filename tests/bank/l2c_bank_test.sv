@@ -602,6 +602,36 @@ module l2c_bank_test;
     drain();
   endtask
 
+  // Requests to one line in adjacent cycles: a write behind a read of its missing beat, two
+  // folds into one beat, and a write to a resident sector behind a sector miss
+  task automatic adjacent_race(logic [5:0] set);
+    logic [32:0] line;
+    line = {25'd1, set, set[1:0]};
+    hold_fills = 1;
+    send_probe(line, 3'd0);
+    send_probe(line, 3'd0, 1);
+    repeat (10) @(negedge clk);
+    hold_fills = 0;
+    drain();
+    send_probe(line, 3'd0);
+    line = {25'd2, set, set[1:0]};
+    hold_fills = 1;
+    send_probe(line, 3'd2, 1);
+    send_probe(line, 3'd2, 1);
+    repeat (10) @(negedge clk);
+    hold_fills = 0;
+    drain();
+    send_probe(line, 3'd2);
+    line = {25'd3, set, set[1:0]};
+    send_probe(line, 3'd0);
+    drain();
+    send_probe(line, 3'd4);
+    send_probe(line, 3'd0, 1);
+    drain();
+    send_probe(line, 3'd0);
+    drain();
+  endtask
+
   // A write folded into a missing beat next to that beat's fill, in both orders
   task automatic fill_race(logic [32:0] line, bit fill_first);
     hold_fills = 1;
@@ -747,6 +777,8 @@ module l2c_bank_test;
       fill_race({25'(tag), 6'd40, 2'd0}, tag[0]);
     end
     $display("bank test: fill races done, %0d errors", errors);
+    adjacent_race(6'd46);
+    adjacent_race(6'd47);
     victim_race(6'd44);
     victim_race(6'd45);
     $display("bank test: victim races done, %0d errors", errors);
