@@ -709,6 +709,7 @@ module l2c_bank
     .lookup_op(t2_op),
     .lookup_beat(t2_beat),
     .lookup_service_ports(t2_members),
+    .lookup_hit_sectors(hit_sectors),
     .held_ways(held_ways),
     .request_valid(t3_request),
     .request_line(t3_line),

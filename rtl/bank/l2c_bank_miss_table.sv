@@ -14,6 +14,7 @@ module l2c_bank_miss_table
   input  logic [2*PORTS-1:0]               lookup_op,
   input  logic [BEAT_W*PORTS-1:0]          lookup_beat,
   input  logic [PORTS-1:0]                 lookup_service_ports,
+  input  logic [3:0]                       lookup_hit_sectors,
   output logic [WAYS-1:0]                  held_ways,
 
   // Request in T3
@@ -212,6 +213,26 @@ module l2c_bank_miss_table
     end
   end
 
+  // Resident sector of each member and of the data beat, looked up in T2
+  logic [PORTS-1:0] lookup_hit_member;
+  logic             lookup_hit_data;
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      lookup_hit_member[p] = lookup_hit_sectors[lookup_beat[BEAT_W*p + 1 +: 2]];
+    end
+    lookup_hit_data = lookup_hit_sectors[lookup_data_beat[2:1]];
+  end
+
+  // Two free entries in T2, so that T3 can step past the one the request ahead takes
+  logic [E-1:0] lookup_free;
+  logic [E-1:0] lookup_free_first;
+  logic [E-1:0] lookup_free_second;
+
+  assign lookup_free = ~active;
+  assign lookup_free_first = lookup_free & (~lookup_free + 1'b1);
+  assign lookup_free_second = (lookup_free & ~lookup_free_first) & (~(lookup_free & ~lookup_free_first) + 1'b1);
+
   logic [PORTS-1:0]  member_valid;
   logic [PORTS-1:0]  is_read;
   logic [PORTS-1:0]  is_write;
@@ -225,6 +246,10 @@ module l2c_bank_miss_table
   logic [PORTS-1:0]  read_data_beat;
   logic [3:0]        wanted_sectors;
   logic [E-1:0]      service_pick;
+  logic [PORTS-1:0]  hit_member;
+  logic              hit_data;
+  logic [E-1:0]      free_first_early;
+  logic [E-1:0]      free_second_early;
 
   always_ff @(posedge clk) begin
     pre_match <= lookup_match;
@@ -242,6 +267,10 @@ module l2c_bank_miss_table
     read_data_beat <= lookup_read_data_beat;
     wanted_sectors <= lookup_sectors;
     service_pick <= lookup_service_pick;
+    hit_member <= lookup_hit_member;
+    hit_data <= lookup_hit_data;
+    free_first_early <= lookup_free_first;
+    free_second_early <= lookup_free_second;
     for (int p = 0; p < PORTS; p++) begin
       beat[p] <= lookup_beat[BEAT_W*p +: BEAT_W];
     end
@@ -278,9 +307,9 @@ module l2c_bank_miss_table
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      resident_beat_filled[p] = resident & hit_sectors[beat[p][2:1]];
+      resident_beat_filled[p] = resident & hit_member[p];
     end
-    resident_data_filled = resident & hit_sectors[data_beat[2:1]];
+    resident_data_filled = resident & hit_data;
   end
 
   // Joins and fold of the request ahead, which the T2 answers missed
@@ -344,12 +373,10 @@ module l2c_bank_miss_table
   end
 
   // Free entry
-  logic [E-1:0] free;
   logic [E-1:0] free_first;
   logic [ENTRY_W-1:0] free_index;
 
-  assign free = ~active;
-  assign free_first = free & (~free + 1'b1);
+  assign free_first = |(free_first_early & ahead_alloc) ? free_second_early : free_first_early;
 
   always_comb begin
     free_index = '0;
@@ -361,17 +388,20 @@ module l2c_bank_miss_table
   end
 
   // Decide the merge and the hit or allocation side by side, and let the match pick one at
-  // the end, because the entry's state comes late. A member that waits holds every later one.
+  // the end, because the entry's state comes late. Reads of a group never wait for each other,
+  // but a read that waits holds the write or atomic behind it.
   logic             alloc_possible;
   logic             merge_write_blocked;
-  logic [PORTS-1:0] merge_own_wait;
+  logic [PORTS-1:0] merge_read_wait;
   logic             merge_wait_all;
+  logic             merge_data_wait;
   logic [PORTS-1:0] merge_wait;
   logic             resident_write_blocked;
-  logic [PORTS-1:0] resident_own_wait;
   logic             need_fill;
   logic             resident_wait_all;
+  logic             resident_data_wait;
   logic [PORTS-1:0] resident_wait;
+  logic [PORTS-1:0] data_members;
   logic [PORTS-1:0] beat_filled;
   logic             data_filled;
   logic             wait_all;
@@ -379,31 +409,22 @@ module l2c_bank_miss_table
   logic [PORTS-1:0] joins;
   logic [3:0]       new_sectors;
 
-  assign alloc_possible = |free & (resident | victim_found);
+  assign alloc_possible = |free_first & (resident | victim_found);
+  assign data_members = is_write | is_atomic;
 
   assign merge_write_blocked = match_write_blocked | (|read_data_beat & ~match_data_filled);
-  assign merge_own_wait = (is_read & ~match_beat_filled & match_waiters) | (is_write & {PORTS{merge_write_blocked}})
-                          | is_atomic;
+  assign merge_read_wait = is_read & ~match_beat_filled & match_waiters;
   assign merge_wait_all = waiting_line | ~merge_allowed;
+  assign merge_data_wait = merge_wait_all | |merge_read_wait | (|is_write & merge_write_blocked) | |is_atomic;
+  assign merge_wait = (is_read & ({PORTS{merge_wait_all}} | merge_read_wait))
+                      | (data_members & {PORTS{merge_data_wait}});
 
   assign resident_write_blocked = |read_data_beat & ~resident_data_filled;
-  assign resident_own_wait = (is_write & {PORTS{resident_write_blocked}})
-                             | (is_atomic & {PORTS{~resident_data_filled}});
   assign need_fill = |(member_valid & ~resident_beat_filled);
   assign resident_wait_all = waiting_line | victim_match | (need_fill & ~alloc_possible);
-
-  always_comb begin
-    logic merge_held;
-    logic resident_held;
-    merge_held = merge_wait_all;
-    resident_held = resident_wait_all;
-    for (int p = 0; p < PORTS; p++) begin
-      merge_held = merge_held | merge_own_wait[p];
-      resident_held = resident_held | resident_own_wait[p];
-      merge_wait[p] = member_valid[p] & merge_held;
-      resident_wait[p] = member_valid[p] & resident_held;
-    end
-  end
+  assign resident_data_wait = resident_wait_all | (|is_write & resident_write_blocked)
+                              | (|is_atomic & ~resident_data_filled);
+  assign resident_wait = (is_read & {PORTS{resident_wait_all}}) | (data_members & {PORTS{resident_data_wait}});
 
   assign wait_members = line_match_any ? merge_wait : resident_wait;
   assign wait_all = line_match_any ? merge_wait_all : resident_wait_all;
