@@ -147,6 +147,24 @@ module l2c_bank_miss_table
     held_ways <= select_held;
   end
 
+  // Pick the service entry in T2. T3 serves what that entry then has ready, which may be
+  // nothing.
+  logic [E-1:0] service_candidates;
+  logic [E-1:0] lookup_service_pick;
+
+  always_comb begin
+    servable_ports = '0;
+    for (int e = 0; e < E; e++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        servable[e][p] = waiter_valid[e][p] & filled[e][waiter_beat[e][p]];
+      end
+      servable_ports = servable_ports | servable[e];
+      service_candidates[e] = |(servable[e] & lookup_service_ports);
+    end
+  end
+
+  assign lookup_service_pick = service_candidates & (~service_candidates + 1'b1);
+
   // Fill beat decode
   logic [E-1:0] fill_select;
   logic [E-1:0] fill_entry_onehot;
@@ -250,6 +268,8 @@ module l2c_bank_miss_table
   logic              hit_data;
   logic [E-1:0]      free_first_early;
   logic [E-1:0]      free_second_early;
+  logic              first_taken_ahead;
+  logic [E-1:0]      free_first;
 
   always_ff @(posedge clk) begin
     pre_match <= lookup_match;
@@ -271,6 +291,7 @@ module l2c_bank_miss_table
     hit_data <= lookup_hit_data;
     free_first_early <= lookup_free_first;
     free_second_early <= lookup_free_second;
+    first_taken_ahead <= |(lookup_free_first & free_first);
     for (int p = 0; p < PORTS; p++) begin
       beat[p] <= lookup_beat[BEAT_W*p +: BEAT_W];
     end
@@ -278,6 +299,7 @@ module l2c_bank_miss_table
 
   // Correct the match for the allocation by the request ahead
   logic [E-1:0] ahead_alloc;
+  logic         ahead_allocated;
   logic         ahead_line_miss;
   logic         ahead_evict;
   logic [E-1:0] match;
@@ -303,7 +325,6 @@ module l2c_bank_miss_table
   logic [PORTS-1:0] resident_beat_filled;
   logic             resident_data_filled;
 
-  assign seen_present = match_present | ((resident & ~line_match_any) ? hit_sectors : 4'b0);
 
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -345,7 +366,7 @@ module l2c_bank_miss_table
   logic [ENTRY_W-1:0] match_index;
 
   assign match_before = pre_match & active;
-  assign match_new = |ahead_alloc & same_line_ahead;
+  assign match_new = ahead_allocated & same_line_ahead;
 
   always_comb begin
     match_present = '0;
@@ -372,11 +393,12 @@ module l2c_bank_miss_table
     end
   end
 
+  assign seen_present = match_present | ((resident & ~line_match_any) ? hit_sectors : 4'b0);
+
   // Free entry
-  logic [E-1:0] free_first;
   logic [ENTRY_W-1:0] free_index;
 
-  assign free_first = |(free_first_early & ahead_alloc) ? free_second_early : free_first_early;
+  assign free_first = (ahead_allocated & first_taken_ahead) ? free_second_early : free_first_early;
 
   always_comb begin
     free_index = '0;
@@ -499,24 +521,6 @@ module l2c_bank_miss_table
     end
   end
 
-  // Pick the service entry in T2. T3 serves what that entry then has ready, which may be
-  // nothing.
-  logic [E-1:0] service_candidates;
-  logic [E-1:0] lookup_service_pick;
-
-  always_comb begin
-    servable_ports = '0;
-    for (int e = 0; e < E; e++) begin
-      for (int p = 0; p < PORTS; p++) begin
-        servable[e][p] = waiter_valid[e][p] & filled[e][waiter_beat[e][p]];
-      end
-      servable_ports = servable_ports | servable[e];
-      service_candidates[e] = |(servable[e] & lookup_service_ports);
-    end
-  end
-
-  assign lookup_service_pick = service_candidates & (~service_candidates + 1'b1);
-
   always_comb begin
     served = '0;
     served_source = '0;
@@ -542,12 +546,14 @@ module l2c_bank_miss_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ahead_alloc <= '0;
+      ahead_allocated <= 1'b0;
       ahead_line_miss <= 1'b0;
       ahead_evict <= 1'b0;
       ahead_joins <= '0;
       ahead_fold <= 1'b0;
     end else begin
       ahead_alloc <= alloc ? free_first : '0;
+      ahead_allocated <= alloc;
       ahead_line_miss <= line_miss;
       ahead_evict <= evict;
       ahead_joins <= joins;
