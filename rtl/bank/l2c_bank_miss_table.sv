@@ -410,8 +410,9 @@ module l2c_bank_miss_table
   end
 
   // Decide the merge and the hit or allocation side by side, and let the match pick one at
-  // the end, because the entry's state comes late. Reads of a group never wait for each other,
-  // but a read that waits holds the write or atomic behind it.
+  // the end, because the entry's state comes late. Reads of a group never wait for each other.
+  // A write waits while a read of its group or an older waiter wants its unfilled beat, which
+  // also covers a read of its group that waits.
   logic             alloc_possible;
   logic             merge_write_blocked;
   logic [PORTS-1:0] merge_read_wait;
@@ -437,7 +438,7 @@ module l2c_bank_miss_table
   assign merge_write_blocked = match_write_blocked | (|read_data_beat & ~match_data_filled);
   assign merge_read_wait = is_read & ~match_beat_filled & match_waiters;
   assign merge_wait_all = waiting_line | ~merge_allowed;
-  assign merge_data_wait = merge_wait_all | |merge_read_wait | (|is_write & merge_write_blocked) | |is_atomic;
+  assign merge_data_wait = merge_wait_all | (|is_write & merge_write_blocked) | |is_atomic;
   assign merge_wait = (is_read & ({PORTS{merge_wait_all}} | merge_read_wait))
                       | (data_members & {PORTS{merge_data_wait}});
 
