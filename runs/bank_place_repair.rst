@@ -50,3 +50,12 @@ Not checked
 Clocks are ideal. The clock tree's skew and its hold buffers (about 1,400
 SRAM inputs) come after this stage and will take part of both margins.
 Utilization still misses 54% (see ``bank_first_placement.rst``).
+
+Later RTL
+---------
+
+Run ``bank-06`` took the RTL of commit 0b93ff2, which computes the per-entry
+answers in T2, through the same flow. Synthesis gave 29,122 cells (8,775
+flops, 8 buffers, 5,470 inverters) and placement 32,422 cells on 5,522 um2.
+The worst setup slack is 78.4 ps, the T3 loop keeps 210.3 ps, the netlist is
+equivalent to the RTL, and utilization is 58.7%.

@@ -4,3 +4,4 @@ bank-02,l2c_bank,3_place,3b7cfc8,d835e76,-38.1,-195.8,2.6,63.0,0.099,,5699.9,59.
 bank-03,l2c_bank,3_place,3b7cfc8,a30eb64,-23.6,-100.3,1.3,150.7,0.099,,5696.0,59.7,33641,1887,bank_t3_margin.rst
 bank-04,l2c_bank,3_place,3b7cfc8,fd982c6,53.5,0.0,1.2,199.1,0.099,,5638.6,59.4,33502,1826,bank_place_repair.rst
 bank-05,l2c_bank,3_place,3b7cfc8,fd982c6,57.6,0.0,1.3,223.4,0.099,,5625.9,59.3,33393,1802,bank_place_repair.rst
+bank-06,l2c_bank,3_place,0b93ff2,998326c,78.4,0.0,0.5,210.3,0.099,,5521.9,58.7,32422,2001,bank_place_repair.rst
