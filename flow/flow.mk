@@ -66,13 +66,13 @@ floorplan-bank: synth-bank
 
 gpl-bank: synth-bank
 	$(BANK_MAKE) $(BANK_RESULTS)/3_3_place_gp.odb
-	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/bank_report.tcl \
-	  BANK_STAGE=3_3_place_gp BANK_SOURCE_SDC=$(BANK_FLOW_SDC) RUN_LOG_NAME_STEM=3_3_bank_report
+	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/stage_report.tcl \
+	  REPORT_STAGE=3_3_place_gp REPORT_SOURCE_SDC=$(BANK_FLOW_SDC) RUN_LOG_NAME_STEM=3_3_stage_report
 
 place-bank: synth-bank
 	$(BANK_MAKE) $(BANK_RESULTS)/3_place.odb
-	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/bank_report.tcl \
-	  BANK_STAGE=3_place BANK_SOURCE_SDC=$(BANK_FLOW_SDC) RUN_LOG_NAME_STEM=3_5_bank_report
+	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/stage_report.tcl \
+	  REPORT_STAGE=3_place REPORT_SOURCE_SDC=$(BANK_FLOW_SDC) RUN_LOG_NAME_STEM=3_5_stage_report
 
 # Picture of the placed bank, drawn by OpenROAD from the DEF
 image-bank:

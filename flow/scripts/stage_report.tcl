@@ -1,7 +1,7 @@
-# Bank stage report
+# Stage report
 
 source $::env(SCRIPTS_DIR)/load.tcl
-set stage $::env(BANK_STAGE)
+set stage $::env(REPORT_STAGE)
 load_design $stage.odb 2_floorplan.sdc
 estimate_parasitics -placement
 
@@ -11,7 +11,7 @@ set problems {}
 
 # Read the committed SDC again, so that a name that matches nothing shows
 sta::redirect_string_begin
-read_sdc $::env(BANK_SOURCE_SDC)
+read_sdc $::env(REPORT_SOURCE_SDC)
 set sdc_messages [sta::redirect_string_end]
 foreach line [split $sdc_messages "\n"] {
   if { [regexp {STA-[0-9]+} $line] } {
@@ -88,18 +88,19 @@ set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
 set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
 set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $reports/${stage}_bank_setup.rpt
-report_checks -path_delay max -group_path_count 200 -format end > $reports/${stage}_bank_ends.rpt
-report_checks -path_delay min -group_path_count 20 -format full -digits 1 > $reports/${stage}_bank_hold.rpt
+  -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.rpt
+report_checks -path_delay max -group_path_count 200 -format end > $reports/${stage}_ends.rpt
+report_checks -path_delay min -group_path_count 20 -format full -digits 1 > $reports/${stage}_hold.rpt
 
-# Time the miss-status loop on its own: paths into the table's registers
-set t3_slack ""
-if { [info exists ::env(BANK_T3_PINS)] && $::env(BANK_T3_PINS) != "" } {
-  set ends [get_pins -quiet $::env(BANK_T3_PINS)]
+# Time the loop that the level names on its own (the bank's miss-status
+# loop: paths into the table's registers)
+set loop_slack ""
+if { [info exists ::env(REPORT_LOOP_PINS)] && $::env(REPORT_LOOP_PINS) != "" } {
+  set ends [get_pins -quiet $::env(REPORT_LOOP_PINS)]
   if { [llength $ends] > 0 } {
-    report_checks -path_delay max -to $ends -group_path_count 10 -format full -digits 1 > $reports/${stage}_bank_t3.rpt
-    set t3_slack [format %.1f [get_property [lindex [find_timing_paths -path_delay max -to $ends] 0] slack]]
-    puts "T3 loop: [llength $ends] register inputs, worst slack $t3_slack"
+    report_checks -path_delay max -to $ends -group_path_count 10 -format full -digits 1 > $reports/${stage}_loop.rpt
+    set loop_slack [format %.1f [get_property [lindex [find_timing_paths -path_delay max -to $ends] 0] slack]]
+    puts "Loop: [llength $ends] register inputs, worst slack $loop_slack"
   }
 }
 
@@ -120,13 +121,13 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 report_design_area
-report_cell_usage -verbose > $reports/${stage}_bank_cells.rpt
+report_cell_usage -verbose > $reports/${stage}_cells.rpt
 
 # One line for the run table
-set summary [format "stage=%s wns_ps=%.1f tns_ps=%.1f hold_ps=%.1f t3_ps=%s cells=%d buffers=%d cell_area_um2=%.1f" \
-  $stage [expr {min(0, $setup_slack)}] $setup_tns $hold_slack $t3_slack $cells $buffers $area]
+set summary [format "stage=%s wns_ps=%.1f tns_ps=%.1f hold_ps=%.1f loop_ps=%s cells=%d buffers=%d cell_area_um2=%.1f" \
+  $stage [expr {min(0, $setup_slack)}] $setup_tns $hold_slack $loop_slack $cells $buffers $area]
 puts "Summary: $summary worst_setup_ps=[format %.1f $setup_slack]"
-set summary_file [open $reports/${stage}_bank_summary.txt w]
+set summary_file [open $reports/${stage}_summary.txt w]
 puts $summary_file "$summary worst_setup_ps=[format %.1f $setup_slack]"
 close $summary_file
 
