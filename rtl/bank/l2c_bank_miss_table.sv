@@ -410,21 +410,17 @@ module l2c_bank_miss_table
   end
 
   // Decide the merge and the hit or allocation side by side, and let the match pick one at
-  // the end, because the entry's state comes late. Reads of a group never wait for each other.
-  // A write waits while a read of its group or an older waiter wants its unfilled beat, which
-  // also covers a read of its group that waits.
+  // the end, because the entry's state comes late. A member that waits holds every later one.
   logic             alloc_possible;
   logic             merge_write_blocked;
-  logic [PORTS-1:0] merge_read_wait;
   logic             merge_wait_all;
-  logic             merge_data_wait;
+  logic [PORTS-1:0] merge_own_wait;
   logic [PORTS-1:0] merge_wait;
   logic             resident_write_blocked;
   logic             need_fill;
   logic             resident_wait_all;
-  logic             resident_data_wait;
+  logic [PORTS-1:0] resident_own_wait;
   logic [PORTS-1:0] resident_wait;
-  logic [PORTS-1:0] data_members;
   logic [PORTS-1:0] beat_filled;
   logic             data_filled;
   logic             wait_all;
@@ -433,21 +429,24 @@ module l2c_bank_miss_table
   logic [3:0]       new_sectors;
 
   assign alloc_possible = |free_first & (resident | victim_found);
-  assign data_members = is_write | is_atomic;
 
   assign merge_write_blocked = match_write_blocked | (|read_data_beat & ~match_data_filled);
-  assign merge_read_wait = is_read & ~match_beat_filled & match_waiters;
   assign merge_wait_all = waiting_line | ~merge_allowed;
-  assign merge_data_wait = merge_wait_all | (|is_write & merge_write_blocked) | |is_atomic;
-  assign merge_wait = (is_read & ({PORTS{merge_wait_all}} | merge_read_wait))
-                      | (data_members & {PORTS{merge_data_wait}});
+  assign merge_own_wait = (is_read & ~match_beat_filled & match_waiters) | (is_write & {PORTS{merge_write_blocked}})
+                          | is_atomic;
 
   assign resident_write_blocked = |read_data_beat & ~resident_data_filled;
   assign need_fill = |(member_valid & ~resident_beat_filled);
   assign resident_wait_all = waiting_line | victim_match | (need_fill & ~alloc_possible);
-  assign resident_data_wait = resident_wait_all | (|is_write & resident_write_blocked)
-                              | (|is_atomic & ~resident_data_filled);
-  assign resident_wait = (is_read & {PORTS{resident_wait_all}}) | (data_members & {PORTS{resident_data_wait}});
+  assign resident_own_wait = (is_write & {PORTS{resident_write_blocked}})
+                             | (is_atomic & {PORTS{~resident_data_filled}});
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      merge_wait[p] = member_valid[p] & (merge_wait_all | |(merge_own_wait & PORTS'((2 << p) - 1)));
+      resident_wait[p] = member_valid[p] & (resident_wait_all | |(resident_own_wait & PORTS'((2 << p) - 1)));
+    end
+  end
 
   assign wait_members = line_match_any ? merge_wait : resident_wait;
   assign wait_all = line_match_any ? merge_wait_all : resident_wait_all;
