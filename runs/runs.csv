@@ -1,7 +1,8 @@
-run,design,stage_reached,rtl_commit,flow_commit,wns_ps,tns_ps,hold_ps,t3_slack_ps,gpl_overflow,drc,cell_area_um2,utilization_pct,cells,buffers,record
+run,design,stage_reached,rtl_commit,flow_commit,wns_ps,tns_ps,hold_ps,t3_slack_ps,grt_overflow_tracks,drc,cell_area_um2,utilization_pct,cells,buffers,record
 bank-01,l2c_bank,3_place,c7ebb15,c9b52f5,0.9,0.0,,,,,5721.1,60.0,34661,1820,bank_first_placement.rst
-bank-02,l2c_bank,3_place,3b7cfc8,d835e76,-38.1,-195.8,2.6,63.0,0.099,,5699.9,59.8,33957,2015,bank_t3_margin.rst
-bank-03,l2c_bank,3_place,3b7cfc8,a30eb64,-23.6,-100.3,1.3,150.7,0.099,,5696.0,59.7,33641,1887,bank_t3_margin.rst
-bank-04,l2c_bank,3_place,3b7cfc8,fd982c6,53.5,0.0,1.2,199.1,0.099,,5638.6,59.4,33502,1826,bank_place_repair.rst
-bank-05,l2c_bank,3_place,3b7cfc8,fd982c6,57.6,0.0,1.3,223.4,0.099,,5625.9,59.3,33393,1802,bank_place_repair.rst
-bank-06,l2c_bank,3_place,0b93ff2,998326c,78.4,0.0,0.5,210.3,0.099,,5521.9,58.7,32422,2001,bank_place_repair.rst
+bank-02,l2c_bank,3_place,3b7cfc8,d835e76,-38.1,-195.8,2.6,63.0,,,5699.9,59.8,33957,2015,bank_t3_margin.rst
+bank-03,l2c_bank,3_place,3b7cfc8,a30eb64,-23.6,-100.3,1.3,150.7,,,5696.0,59.7,33641,1887,bank_t3_margin.rst
+bank-04,l2c_bank,3_place,3b7cfc8,fd982c6,53.5,0.0,1.2,199.1,,,5638.6,59.4,33502,1826,bank_place_repair.rst
+bank-05,l2c_bank,3_place,3b7cfc8,fd982c6,57.6,0.0,1.3,223.4,,,5625.9,59.3,33393,1802,bank_place_repair.rst
+bank-06,l2c_bank,3_place,0b93ff2,998326c,78.4,0.0,0.5,210.3,408,,5521.9,58.7,32422,2001,bank_place_repair.rst
+bank-07,l2c_bank,3_place,0b93ff2,80983d1,52.5,0.0,3.8,205.7,11044,,5555.7,58.9,33062,2101,bank_south_channel.rst
