@@ -144,6 +144,8 @@ module l2c_bank
   logic [WAYS-1:0]           t3_hit_ways;
   logic [WAY_W-1:0]          t3_hit_way;
   logic [3:0]                t3_hit_sectors;
+  logic [PORTS-1:0]          t3_hit_member;
+  logic                      t3_hit_data;
   logic                      t3_victim_found;
   logic [WAYS-1:0]           t3_victim_ways;
   logic [WAY_W-1:0]          t3_victim_way;
@@ -486,6 +488,8 @@ module l2c_bank
   logic              t4_same_set;
   logic              t5_same_set;
   logic              t3_ahead_same_set;
+  logic [WAYS-1:0]   select_held;
+  logic [WAYS-1:0]   held_ways;
   logic [255:0]      tag_low_row;
   logic [255:0]      tag_high_row;
   logic [63:0]       valid_row;
@@ -497,6 +501,7 @@ module l2c_bank
 
   // Compare sets one cycle early
   always_ff @(posedge clk) begin
+    held_ways <= select_held;
     t4_same_set <= t3_request & (t3_line[7:2] == t1_set);
     t5_same_set <= t4_request & (t4_set == t1_set);
     t3_ahead_same_set <= t3_request & (t3_line[7:2] == t2_set);
@@ -567,7 +572,6 @@ module l2c_bank
   end
 
   // Leave out the ways that entries hold and the ways the two requests ahead may take
-  logic [WAYS-1:0]  held_ways;
   logic [WAYS-1:0]  ahead_ways;
   logic             victim_found;
   logic [WAYS-1:0]  victim_ways;
@@ -609,6 +613,20 @@ module l2c_bank
 
   assign same_line_ahead = t3_request & (t3_line == t2_line);
   assign victim_of_ahead = t3_request & t3_victim_valid & (t3_line[7:2] == t2_set) & (t3_victim_tag == t2_tag);
+
+  // Resident sector of each member and of the data beat
+  logic [PORTS-1:0] hit_member;
+  logic             hit_data;
+
+  always_comb begin
+    hit_data = 1'b0;
+    for (int p = 0; p < PORTS; p++) begin
+      hit_member[p] = hit_sectors[t2_beat[BEAT_W*p + 1 +: 2]];
+      if (t2_members[p] && (t2_op[2*p +: 2] == MEMBER_WRITE || t2_op[2*p +: 2] == MEMBER_ATOMIC)) begin
+        hit_data = hit_data | hit_member[p];
+      end
+    end
+  end
 
   // Victim half row
   logic [8*(TAG_W+1)-1:0] victim_half;
@@ -658,6 +676,8 @@ module l2c_bank
     t3_hit_ways <= hit_ways;
     t3_hit_way <= hit_way;
     t3_hit_sectors <= hit_sectors;
+    t3_hit_member <= hit_member;
+    t3_hit_data <= hit_data;
     t3_victim_found <= victim_found;
     t3_victim_ways <= victim_ways;
     t3_victim_way <= victim_way;
@@ -704,19 +724,20 @@ module l2c_bank
     .rst_n(rst_n),
     .scan_en(scan_en),
     .select_set(t1_set),
+    .select_held(select_held),
     .lookup_line(t2_line),
     .lookup_members(t2_request ? t2_members : '0),
     .lookup_op(t2_op),
     .lookup_beat(t2_beat),
     .lookup_service_ports(t2_members),
-    .lookup_hit_sectors(hit_sectors),
-    .held_ways(held_ways),
     .request_valid(t3_request),
     .request_line(t3_line),
     .member_source(t3_source),
     .tag_hit(t3_tag_hit),
     .hit_way(t3_hit_way),
     .hit_sectors(t3_hit_sectors),
+    .hit_member(t3_hit_member),
+    .hit_data(t3_hit_data),
     .victim_found(t3_victim_found),
     .victim_way(t3_victim_way),
     .victim_valid(t3_victim_valid),

@@ -11,10 +11,10 @@ module l2c_bank_evict_order
   output logic [ENTRY_W-1:0] done_entry
 );
 
-  localparam int D = MISS_ENTRIES;
   localparam int POINTER_W = $clog2(MISS_ENTRIES);
 
-  logic [ENTRY_W-1:0]   order [D];
+  // A power-of-two ring, so the pointers wrap by themselves
+  logic [ENTRY_W-1:0]   order [2**POINTER_W];
   logic [POINTER_W-1:0] write_pointer;
   logic [POINTER_W-1:0] read_pointer;
 
@@ -25,10 +25,10 @@ module l2c_bank_evict_order
       read_pointer <= '0;
     end else begin
       if (push) begin
-        write_pointer <= (write_pointer == POINTER_W'(D - 1)) ? '0 : write_pointer + 1'b1;
+        write_pointer <= write_pointer + 1'b1;
       end
       if (done) begin
-        read_pointer <= (read_pointer == POINTER_W'(D - 1)) ? '0 : read_pointer + 1'b1;
+        read_pointer <= read_pointer + 1'b1;
       end
     end
   end

@@ -9,13 +9,12 @@ module l2c_bank_miss_table
 
   // Slot in T2
   input  logic [SET_W-1:0]                 select_set,
+  output logic [WAYS-1:0]                  select_held,
   input  logic [LINE_W-1:0]                lookup_line,
   input  logic [PORTS-1:0]                 lookup_members,
   input  logic [2*PORTS-1:0]               lookup_op,
   input  logic [BEAT_W*PORTS-1:0]          lookup_beat,
   input  logic [PORTS-1:0]                 lookup_service_ports,
-  input  logic [3:0]                       lookup_hit_sectors,
-  output logic [WAYS-1:0]                  held_ways,
 
   // Request in T3
   input  logic                             request_valid,
@@ -24,6 +23,8 @@ module l2c_bank_miss_table
   input  logic                             tag_hit,
   input  logic [WAY_W-1:0]                 hit_way,
   input  logic [3:0]                       hit_sectors,
+  input  logic [PORTS-1:0]                 hit_member,
+  input  logic                             hit_data,
   input  logic                             victim_found,
   input  logic [WAY_W-1:0]                 victim_way,
   input  logic                             victim_valid,
@@ -132,8 +133,6 @@ module l2c_bank_miss_table
   end
 
   // Find the held ways in T1. T2 adds the ways taken since.
-  logic [WAYS-1:0] select_held;
-
   always_comb begin
     select_held = '0;
     for (int e = 0; e < E; e++) begin
@@ -141,10 +140,6 @@ module l2c_bank_miss_table
         select_held[way[e]] = 1'b1;
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    held_ways <= select_held;
   end
 
   // Pick the service entry in T2. T3 serves what that entry then has ready, which may be
@@ -231,17 +226,6 @@ module l2c_bank_miss_table
     end
   end
 
-  // Resident sector of each member and of the data beat, looked up in T2
-  logic [PORTS-1:0] lookup_hit_member;
-  logic             lookup_hit_data;
-
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      lookup_hit_member[p] = lookup_hit_sectors[lookup_beat[BEAT_W*p + 1 +: 2]];
-    end
-    lookup_hit_data = lookup_hit_sectors[lookup_data_beat[2:1]];
-  end
-
   // Two free entries in T2, so that T3 can step past the one the request ahead takes
   logic [E-1:0] lookup_free;
   logic [E-1:0] lookup_free_first;
@@ -264,8 +248,6 @@ module l2c_bank_miss_table
   logic [PORTS-1:0]  read_data_beat;
   logic [3:0]        wanted_sectors;
   logic [E-1:0]      service_pick;
-  logic [PORTS-1:0]  hit_member;
-  logic              hit_data;
   logic [E-1:0]      free_first_early;
   logic [E-1:0]      free_second_early;
   logic              first_taken_ahead;
@@ -287,8 +269,6 @@ module l2c_bank_miss_table
     read_data_beat <= lookup_read_data_beat;
     wanted_sectors <= lookup_sectors;
     service_pick <= lookup_service_pick;
-    hit_member <= lookup_hit_member;
-    hit_data <= lookup_hit_data;
     free_first_early <= lookup_free_first;
     free_second_early <= lookup_free_second;
     first_taken_ahead <= |(lookup_free_first & free_first);
