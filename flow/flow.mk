@@ -40,7 +40,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc
 BANK_MAKE = $(BANK_ORFS) $(LAYOUT_FLOW_VARS)
 
-.PHONY: synth-bank floorplan-bank gpl-bank place-bank image-bank check-floorplan-bank test-check-floorplan-bank eqcheck-bank ci-bank clean-bank redo-bank-floorplan redo-bank-place
+.PHONY: synth-bank floorplan-bank gpl-bank place-bank image-bank check-floorplan-bank test-check-floorplan-bank test-stage-gate-bank eqcheck-bank ci-bank clean-bank redo-bank-floorplan redo-bank-place
 
 synth-bank: $(BANK_NETLIST)
 
@@ -109,11 +109,21 @@ BANK_EQ_STAGE ?= 3_3_place_gp
 eqcheck-bank:
 	$(call EQUIV_NETLIST,l2c_bank,$(BANK_RESULTS)/$(BANK_EQ_STAGE).v,$(BANK_BUILD)/eqcheck,$(BANK_BUILD)/synth/stages,scan_out,scan_en=0,$(BANK_SYNTH_LIBS) $(BANK_MACRO_LIBS),$(BANK_SOURCES))
 
+# The stage gate must refuse an SDC with a name that matches nothing and a
+# port left without its budget
+test-stage-gate-bank:
+	! $(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/stage_report.tcl \
+	  REPORT_STAGE=3_3_place_gp REPORT_SOURCE_SDC=$(CURDIR)/tests/cases/bank_gate_faults.sdc \
+	  RUN_LOG_NAME_STEM=gate_faults > $(BANK_BUILD)/gate_faults.log 2>&1
+	grep "Problem: SDC: .*xbar_missing" $(BANK_BUILD)/gate_faults.log
+	grep "Problem: constraints: .*unconstrained endpoint" $(BANK_BUILD)/gate_faults.log
+
 # What CI runs for the bank: placement through global placement with its
-# gate, the floorplan check on that DEF and on the turned-macro case, the
-# equivalence of that netlist, and the early sign-off (constraints.mk)
+# gate, the floorplan check on that DEF, both checks on their fault cases,
+# the equivalence of that netlist, and the early sign-off (constraints.mk)
 ci-bank: gpl-bank
 	$(MAKE) --no-print-directory check-floorplan-bank BANK_CHECK_DEF=$(BANK_RESULTS)/3_3_place_gp.def
 	$(MAKE) --no-print-directory test-check-floorplan-bank
+	$(MAKE) --no-print-directory test-stage-gate-bank
 	$(MAKE) --no-print-directory eqcheck-bank BANK_EQ_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory early-bank
