@@ -40,7 +40,7 @@ copies of one layout.
 =================  ============  =============================================
 parameter          value         meaning
 =================  ============  =============================================
-MISS_ENTRIES       16 (planned)  miss-status entries in a bank (see
+MISS_ENTRIES       12            miss-status entries in a bank (see
                                  `Miss-status table size`_)
 WAITERS            4             waiting reads held by one entry
 WAIT_SLOTS         8             wait-buffer slots in a bank
@@ -321,23 +321,23 @@ partition's cell area. Each entry removed saves about 2.6 um of partition
 height at 54% utilization (70 / (0.54 x 50)), or about 5.2 um of die height.
 The line-buffer macros keep their 128 rows whatever the entry count.
 
-The value is set once, from the partition's first full synthesis, with 24%
-added for hold buffers and repair (the upper end of the estimate in the
-Karaganda-L2C design review). Keep 16 while that area fits the planned
-50 x 350 um partition at 54%, which is 4,793 um2 after repair or 3,865 um2 as
-synthesized. Above that, take the largest value that fits, down to 12. If 12
-entries do not fit either, the partition grows taller, up to 396 um, where the
-die reaches the 1:8 aspect ((8 x 114 - 120) / 2).
+The value is set from the partition's synthesis count so that the partition
+comes nearest its estimate of 22,000 cells. The count falls by about 745 cells
+for each entry removed, and is above the estimate over the whole range, so the
+lower bound is taken.
 
-=====================================  ======================================
-item                                   value
-=====================================  ======================================
-planned                                16
-accepted range                         12 to 16
-``l2c_bank`` first synthesis           **cells and um2 set from the first
-                                       synthesis count**
-final MISS_ENTRIES                     **set from the first synthesis count**
-=====================================  ======================================
+============  ======  ==========
+MISS_ENTRIES  cells   area (um2)
+============  ======  ==========
+12            26,176  8,772
+14            27,612  8,984
+16            29,154  9,201
+============  ======  ==========
+
+These are synthesis counts of RTL commit d9c7fd0, with the eight macros in the
+area. MISS_ENTRIES is 12, which leaves the partition about 19% above its
+estimate. The excess is in registers and is not removed by padding or by
+cutting function.
 
 Memories
 --------

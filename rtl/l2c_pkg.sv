@@ -3,7 +3,7 @@
 package l2c_pkg;
 
   // Sizing
-  parameter int MISS_ENTRIES = 16;
+  parameter int MISS_ENTRIES = 12;
   parameter int WAITERS = 4;
   parameter int WAIT_SLOTS = 8;
   parameter int INPUT_QUEUE_DEPTH = 8;
