@@ -35,7 +35,7 @@ port_flags=()
 for port in $removed; do
   port_flags+=(--remove-port "$port")
 done
-gatesyn ref --top "$top" "${lib_flags[@]}" "${port_flags[@]}" \
+"${SYNTHESIS_EXE:-gatesyn}" ref --top "$top" "${lib_flags[@]}" "${port_flags[@]}" \
   --findings in/findings.txt -o in/ref.v "${sources[@]}" > ref.log 2>&1 || { tail -20 ref.log; exit 1; }
 
 # Copy the netlist and take the removed outputs off it, keeping their nets
@@ -81,4 +81,4 @@ threads: ${THREADS:-8}
 JOB
 mkdir -p out
 echo "== equivalence check in $work"
-eqcheck --config job.yaml
+"${EQUIVALENCE_EXE:-eqcheck}" --config job.yaml
