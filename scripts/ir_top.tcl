@@ -54,22 +54,26 @@ set_power_activity -global -activity 0.1
 puts [format "ir_top: macro power %.1f mW (partitions %.1f mW each)" \
   $macro_mw [expr {$bank_sram_mw + $bank_logic_mw}]]
 
-# Place the bumps: each rail on a square grid of the bump pitch, the two
-# rails staggered by half a pitch in both directions, so that no bump is
-# nearer than the pad size to another
+# Place the bumps: three columns on the bump pitch about the die's middle,
+# and a row every half pitch up the die, alternating VDD and VSS, so that
+# each rail's bumps stand on the pitch and are staggered with the other's
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
-set half [expr {$bump_pitch / 2}]
-set columns [expr {int(floor($die_width / $half))}]
-set rows [expr {int(floor($die_height / $half))}]
-set x0 [expr {($die_width - ($columns - 1) * $half) / 2}]
-set y0 [expr {($die_height - ($rows - 1) * $half) / 2}]
+set reach_x [expr {$die_width / 2 - $pad_size / 2}]
+set reach_y [expr {$die_height / 2 - $pad_size / 2}]
+set columns {}
+for { set k [expr {-int($reach_x / $bump_pitch)}] } { $k * $bump_pitch <= $reach_x } { incr k } {
+  lappend columns [expr {$die_width / 2 + $k * $bump_pitch}]
+}
 set bumps [dict create VDD {} VSS {}]
-for { set i 0 } { $i < $columns } { incr i } {
-  for { set j 0 } { $j < $rows } { incr j } {
-    set net [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
-    dict lappend bumps $net [list [expr {$x0 + $i * $half}] [expr {$y0 + $j * $half}]]
+set step [expr {$bump_pitch / 2}]
+set rows [expr {2 * int(($reach_y - $step / 2) / $step + 1)}]
+for { set m 0 } { $m < $rows } { incr m } {
+  set y [expr {$die_height / 2 + ($m - $rows / 2 + 0.5) * $step}]
+  set net [expr {$m % 2 == 0 ? "VDD" : "VSS"}]
+  foreach x $columns {
+    dict lappend bumps $net [list $x $y]
   }
 }
 

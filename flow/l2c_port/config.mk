@@ -53,8 +53,11 @@ export PDN_TCL     = $(TOP_FLOW_DIR)/scripts/top_pdn.tcl
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/scripts/top_tapcell.tcl
 
 # Placement
+export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/scripts/top_wire_rc.tcl
+export PRE_RESIZE_TCL         = $(TOP_FLOW_DIR)/scripts/top_long_wires.tcl
 export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW_DIR)/scripts/top_region_join.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/scripts/top_wire_rc.tcl
 export PLACE_DENSITY          = 0.60
 export DONT_BUFFER_PORTS      = 1
-export GPL_TIMING_DRIVEN      = 1
+export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1

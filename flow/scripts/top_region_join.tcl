@@ -1,66 +1,97 @@
 # Top region members
 
-# The placer keeps every cell outside a group out of its region's box. So
-# each group takes in the unnamed logic that serves only its members,
-# macros and ports, and, once cells are placed, every cell that repair left
-# inside the box.
+source [file join [file dirname [info script]] top_wire_rc.tcl]
+
+# The placer keeps every cell outside a group out of the group's box. So a
+# cell that repair placed inside a region joins that region. Before
+# placement, a cell that synthesis left without a group joins the group of
+# the cells that drive it, or else that of most of its loads. Nets of more
+# than eight pins, such as the resets and enables, are not counted, because
+# they reach every region. Repair buffers outside every box stay free, as
+# they serve long nets that belong in the spine.
 set block [ord::get_db_block]
 
-proc serves_only { inst group } {
-  set signal_nets 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
-      continue
-    }
-    incr signal_nets
-    if { [llength [$net getITerms]] > 32 } {
-      return 0
-    }
-    foreach other [$net getITerms] {
-      set neighbour [$other getInst]
-      if { $neighbour == $inst || [[$neighbour getMaster] isBlock] } {
-        continue
-      }
-      if { [$neighbour getGroup] != $group } {
-        return 0
-      }
-    }
-  }
-  return [expr {$signal_nets > 0}]
-}
-
-proc inside { inst boxes } {
+proc region_at { inst regions } {
   if { ![$inst isPlaced] } {
-    return 0
+    return "NULL"
   }
   lassign [$inst getLocation] x y
-  foreach box $boxes {
-    if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
-      return 1
+  foreach region $regions {
+    foreach box [$region getBoundaries] {
+      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+        return [lindex [$region getGroups] 0]
+      }
     }
   }
-  return 0
+  return "NULL"
 }
 
-foreach region [$block getRegions] {
-  set boxes [$region getBoundaries]
-  set group [lindex [$region getGroups] 0]
-  set joined 0
-  set added 1
-  while { $added > 0 } {
-    set added 0
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if { [$inst getGroup] != "NULL" || [$master getType] != "CORE" } {
+proc most_common { groups } {
+  set counts [dict create]
+  foreach group $groups {
+    dict incr counts $group
+  }
+  set best "NULL"
+  set best_count 0
+  dict for {group count} $counts {
+    if { $count > $best_count } {
+      set best $group
+      set best_count $count
+    }
+  }
+  return $best
+}
+
+proc neighbour_group { inst } {
+  set drivers {}
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] > 8 } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set group [[$other getInst] getGroup]
+      if { [$other getInst] == $inst || $group == "NULL" } {
         continue
       }
-      if { [inside $inst $boxes] || (![$master isSequential] && [serves_only $inst $group]) } {
-        $group addInst $inst
-        incr added
+      if { [$other isOutputSignal] } {
+        lappend drivers $group
+      } elseif { [$iterm isOutputSignal] } {
+        lappend loads $group
       }
     }
-    incr joined $added
   }
-  puts "Region [$region getName]: $joined cells joined"
+  if { [llength $drivers] > 0 } {
+    return [most_common $drivers]
+  }
+  return [most_common $loads]
+}
+
+set regions [$block getRegions]
+set joined [dict create]
+set added 1
+while { $added > 0 } {
+  set added 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$inst getGroup] != "NULL" || [$master getType] != "CORE" } {
+      continue
+    }
+    if { [$inst isPlaced] } {
+      set group [region_at $inst $regions]
+    } elseif { ![$master isSequential] } {
+      set group [neighbour_group $inst]
+    } else {
+      set group "NULL"
+    }
+    if { $group != "NULL" } {
+      $group addInst $inst
+      dict incr joined [$group getName]
+      incr added
+    }
+  }
+}
+dict for {name count} $joined {
+  puts "Region $name: $count cells joined"
 }

@@ -15,6 +15,10 @@ proc fence { block name box patterns } {
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$inst getGroup] != "NULL" || [$master getType] != "CORE" } {
+      continue
+    }
     set plain [string map {\\ ""} [$inst getName]]
     foreach pattern $patterns {
       if { [string match $pattern $plain] } {
@@ -81,6 +85,9 @@ foreach bank $banks {
   }
   fence $block array_strip_$index $strip [list "u_array$index.*"]
 }
+
+# South region: every other cell that has an RTL name
+fence $block south_region [list 0.0 0.0 $die_right $lowest] [list "*.*" "*\$_*"]
 
 # Add the logic between the named cells
 source [file join [file dirname [info script]] top_region_join.tcl]

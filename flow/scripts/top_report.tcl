@@ -1,0 +1,83 @@
+# Top stage report
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage $::env(TOP_STAGE)
+load_design $stage.odb 2_floorplan.sdc
+source [file join [file dirname [info script]] top_wire_rc.tcl]
+estimate_parasitics -placement
+
+set reports $::env(REPORTS_DIR)
+set block [ord::get_db_block]
+set problems {}
+
+# Check the grid of each rail
+foreach net_name {VDD VSS} {
+  if { [catch {check_power_grid -net $net_name} message] } {
+    lappend problems "$net_name grid: $message"
+  }
+}
+
+# Check that each macro is fixed, inside the die and clear of the others
+set die [$block getDieArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if { ![$inst isFixed] } {
+    lappend problems "[$inst getName] is not fixed"
+  }
+  if { [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin]
+       || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax] } {
+    lappend problems "[$inst getName] leaves the die"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if { $other != $inst && [$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+         && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax] } {
+      lappend problems "[$inst getName] overlaps [$other getName]"
+    }
+  }
+}
+
+# Time setup and hold, and list the worst paths
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e12}]
+set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e12}]
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+  > $reports/${stage}_top_setup.rpt
+report_checks -path_delay max -group_path_count 500 -format end > $reports/${stage}_top_ends.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/${stage}_top_hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_top_limits.rpt
+
+# Count the top's own cells
+set cells 0
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$master getType] != "CORE" } {
+    continue
+  }
+  incr cells
+  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+set summary [format "stage=%s wns_ps=%.1f tns_ps=%.1f hold_ps=%.1f cells=%d cell_area_um2=%.1f" \
+  $stage [expr {min(0, $setup_slack)}] $setup_tns $hold_slack $cells $area]
+puts "Summary: $summary"
+set stream [open $reports/${stage}_top_summary.txt w]
+puts $stream $summary
+close $stream
+
+# Write the DEF for the picture and the early sign-off
+write_def $::env(RESULTS_DIR)/$stage.def
+
+foreach problem $problems {
+  puts "Problem: $problem"
+}
+if { [llength $problems] > 0 } {
+  utl::error FLW 30 "[llength $problems] problems at $stage"
+}
