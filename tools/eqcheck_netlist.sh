@@ -1,9 +1,8 @@
 #!/bin/bash
 # Equivalence of a layout netlist against the RTL
-#
-# Usage: eqcheck_netlist.sh TOP NETLIST WORK HINTS "REMOVED PORTS" "CONSTANTS" "LIBS" SOURCES...
-# CONSTANTS is a list of name=value pairs, LIBS the Liberty files, macros last.
 set -euo pipefail
+
+# Read the arguments: constants are name=value pairs, Liberty files macros last
 
 top=$1
 netlist=$(realpath "$2")
