@@ -271,7 +271,6 @@ module l2c_bank_miss_table
     service_pick <= lookup_service_pick;
     free_first_early <= lookup_free_first;
     free_second_early <= lookup_free_second;
-    first_taken_ahead <= |(lookup_free_first & free_first);
     for (int p = 0; p < PORTS; p++) begin
       beat[p] <= lookup_beat[BEAT_W*p +: BEAT_W];
     end
@@ -378,7 +377,7 @@ module l2c_bank_miss_table
   // Free entry
   logic [ENTRY_W-1:0] free_index;
 
-  assign free_first = (ahead_allocated & first_taken_ahead) ? free_second_early : free_first_early;
+  assign free_first = first_taken_ahead ? free_second_early : free_first_early;
 
   always_comb begin
     free_index = '0;
@@ -527,6 +526,7 @@ module l2c_bank_miss_table
     if (!rst_n) begin
       ahead_alloc <= '0;
       ahead_allocated <= 1'b0;
+      first_taken_ahead <= 1'b0;
       ahead_line_miss <= 1'b0;
       ahead_evict <= 1'b0;
       ahead_joins <= '0;
@@ -534,6 +534,7 @@ module l2c_bank_miss_table
     end else begin
       ahead_alloc <= alloc ? free_first : '0;
       ahead_allocated <= alloc;
+      first_taken_ahead <= alloc & |(lookup_free_first & free_first);
       ahead_line_miss <= line_miss;
       ahead_evict <= evict;
       ahead_joins <= joins;
