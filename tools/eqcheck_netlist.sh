@@ -3,7 +3,6 @@
 set -euo pipefail
 
 # Read the arguments: constants are name=value pairs, Liberty files macros last
-
 top=$1
 netlist=$(realpath "$2")
 work=$3
