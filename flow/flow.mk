@@ -6,8 +6,8 @@ BANK_RESULTS   = $(BANK_BUILD)/results/asap7/l2c_bank/base
 BANK_NETLIST  ?= $(BANK_BUILD)/synth/l2c_bank.v
 BANK_SOURCES   = $(CURDIR)/rtl/l2c_pkg.sv $(wildcard $(CURDIR)/rtl/common/*.sv) $(wildcard $(CURDIR)/rtl/bank/*.sv)
 
-# The flow's SDC, kept with the constraints; a stand-in until it exists
-BANK_FLOW_SDC ?= $(firstword $(wildcard $(CURDIR)/constraints/l2c_bank.flow.sdc) $(BANK_BUILD)/l2c_bank.flow.sdc)
+# The flow's SDC, kept with the constraints
+BANK_FLOW_SDC ?= $(CURDIR)/constraints/l2c_bank.flow.sdc
 
 PLATFORM_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 BANK_SYNTH_LIBS = $(foreach vt,L R SL, \
@@ -60,7 +60,7 @@ $(BANK_NETLIST): $(BANK_SOURCES) $(BANK_FLOW_SDC) $(BANK_SYNTH_MARGIN) tools/syn
 	rm -f $(BANK_RESULTS)/1_synth.odb
 
 # Stages: floorplan with grid, global placement (CI), detailed placement.
-# Each stage ends with a timing report and a DEF of its own.
+# Both placements end with the stage report, its gate, a DEF and a netlist.
 floorplan-bank: synth-bank
 	$(BANK_MAKE) $(BANK_RESULTS)/2_floorplan.odb
 

@@ -61,7 +61,5 @@ export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Reports: the miss-status loop ends at the table's registers
-export REPORT_LOOP_PINS = u_miss_table.*/D
-
-# Repair
+export REPORT_LOOP_PINS    = u_miss_table.*/D
 export SKIP_REPORT_METRICS = 0

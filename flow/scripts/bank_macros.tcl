@@ -25,9 +25,9 @@ set y $::env(BANK_MACRO_BASE_Y)
 set edge_gap $::env(BANK_MACRO_EDGE_GAP)
 set gap $::env(BANK_MACRO_GROUP_GAP)
 
-# Keep every macro a channel's width from the east edge, pins (west side)
-# toward the core. The channel leaves the array pins a way in. R0 leaves the pins on the west edge; the top mirrors the whole
-# partition, so no macro is turned here.
+# Place each macro a channel's width from the east edge, which leaves the
+# array pins a way in. R0 keeps its pins on the west side, toward the core.
+# The top mirrors the whole partition, so no macro is turned here.
 foreach group $groups {
   foreach name $group {
     set inst [$block findInst $name]
