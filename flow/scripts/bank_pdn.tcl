@@ -21,6 +21,6 @@ add_pdn_connect -grid {core} -layers {M5 M6}
 define_pdn_grid -name {sram} -voltage_domains {CORE} -macro \
   -cells {fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64} \
   -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
-add_pdn_stripe -grid {sram} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {0.6}
+add_pdn_stripe -grid {sram} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {1.35}
 add_pdn_connect -grid {sram} -layers {M4 M5}
 add_pdn_connect -grid {sram} -layers {M5 M6}
