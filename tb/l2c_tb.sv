@@ -1184,6 +1184,38 @@ module l2c_tb;
     drain("group after the clears");
     check_counters("group after the clears");
     expect_register(REGISTER_GROUP_COUNT, 32'd1, "GROUP_COUNT after the clears");
+
+    // A write of CTRL.COALESCE changes only the groups formed after its data phase
+    begin
+      bus_request_t control;
+      bit [31:0] groups_before;
+      bit [31:0] groups_after;
+      int separate = 0;
+      control.write = 1;
+      control.address = REGISTER_CTRL;
+      control.data = 32'h0;
+      control.size = 3'd2;
+      for (int offset = -8; offset <= 8; offset++) begin
+        longint start;
+        bus_write(REGISTER_CTRL, 32'h1);
+        bus_read(REGISTER_GROUP_COUNT, groups_before);
+        start = cycle + 10;
+        for (int port = 0; port < PORTS; port++) send(port, OPCODE_READ, address[port], 0, 0, start + offset);
+        while (cycle < start) @(negedge clk);
+        bus_requests.push_back(control);
+        while (bus_results.size() == 0) @(negedge clk);
+        void'(bus_results.pop_front());
+        drain("group beside a CTRL write");
+        bus_read(REGISTER_GROUP_COUNT, groups_after);
+        if (groups_after - groups_before == 4) separate++;
+        else if (groups_after - groups_before != 1 || separate > 0)
+          fail($sformatf("four reads offered %0d cycles from a CTRL write made %0d groups after %0d separate rounds",
+                         offset, groups_after - groups_before, separate));
+      end
+      note($sformatf("ahb: reads offered from %0d cycles after the CTRL write was queued were not coalesced", 9 - separate));
+      if (separate == 0 || separate == 17) fail("the CTRL write never fell between the groups of the sweep");
+      bus_write(REGISTER_CTRL, 32'h1);
+    end
     random_traffic(200, 0, 2, 20, 30, 5, 2);
     drain("counted traffic");
     check_counters("traffic");
