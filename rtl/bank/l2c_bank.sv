@@ -93,6 +93,39 @@ module l2c_bank
     .credit(xbar_credit)
   );
 
+  // Every slot takes an array credit in T1, and an ack credit for each port it may
+  // acknowledge. This is what lets T4 issue without a stall.
+  logic             array_available;
+  logic [PORTS-1:0] ack_available;
+  logic             slot_taken;
+  logic [PORTS-1:0] ports_taken;
+  logic             command_unused;
+  logic [PORTS-1:0] ack_unused;
+
+  l2c_bank_credit_counter #(
+    .CREDITS(ARRAY_CREDITS)
+  ) u_array_credits (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reserve(slot_taken),
+    .unused_return(command_unused),
+    .credit_return(array_cmd_credit),
+    .available(array_available)
+  );
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_ack_credits
+    l2c_bank_credit_counter #(
+      .CREDITS(ACK_CREDITS)
+    ) u_ack_credits (
+      .clk(clk),
+      .rst_n(rst_n),
+      .reserve(ports_taken[p]),
+      .unused_return(ack_unused[p]),
+      .credit_return(ack_credit[p]),
+      .available(ack_available[p])
+    );
+  end
+
   // Fill beats from the next level
   logic               fill_head_valid;
   logic [ENTRY_W-1:0] fill_head_entry;
@@ -104,6 +137,7 @@ module l2c_bank
     .clk(clk),
     .rst_n(rst_n),
     .open(init_done),
+    .draining(array_available),
     .fill_valid(next_fill_valid),
     .fill_ready(next_fill_ready),
     .fill_entry(next_fill_entry),
@@ -207,39 +241,6 @@ module l2c_bank
   assign t2_op = t2_payload[PAYLOAD_W-1 -: 2*PORTS];
   assign t2_beat = t2_payload[DATA_W + BE_W +: BEAT_W*PORTS];
   assign {t3_source, t3_beat, t3_data, t3_be} = t3_payload[PAYLOAD_W-2*PORTS-1:0];
-
-  // Every slot takes an array credit in T1, and an ack credit for each port it may
-  // acknowledge. This is what lets T4 issue without a stall.
-  logic             array_available;
-  logic [PORTS-1:0] ack_available;
-  logic             slot_taken;
-  logic [PORTS-1:0] ports_taken;
-  logic             command_unused;
-  logic [PORTS-1:0] ack_unused;
-
-  l2c_bank_credit_counter #(
-    .CREDITS(ARRAY_CREDITS)
-  ) u_array_credits (
-    .clk(clk),
-    .rst_n(rst_n),
-    .reserve(slot_taken),
-    .unused_return(command_unused),
-    .credit_return(array_cmd_credit),
-    .available(array_available)
-  );
-
-  for (genvar p = 0; p < PORTS; p++) begin : g_ack_credits
-    l2c_bank_credit_counter #(
-      .CREDITS(ACK_CREDITS)
-    ) u_ack_credits (
-      .clk(clk),
-      .rst_n(rst_n),
-      .reserve(ports_taken[p]),
-      .unused_return(ack_unused[p]),
-      .credit_return(ack_credit[p]),
-      .available(ack_available[p])
-    );
-  end
 
   // Wait buffer
   logic                 replay_valid;

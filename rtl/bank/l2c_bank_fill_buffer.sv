@@ -1,4 +1,4 @@
-// Fill beat buffer
+// Fill beat register
 
 module l2c_bank_fill_buffer
   import l2c_pkg::*;
@@ -6,6 +6,7 @@ module l2c_bank_fill_buffer
   input  logic               clk,
   input  logic               rst_n,
   input  logic               open,
+  input  logic               draining,
   input  logic               fill_valid,
   output logic               fill_ready,
   input  logic [ENTRY_W-1:0] fill_entry,
@@ -18,41 +19,26 @@ module l2c_bank_fill_buffer
   input  logic               pop
 );
 
-  localparam int WIDTH = ENTRY_W + BEAT_W + DATA_W;
+  logic push;
 
-  logic [WIDTH-1:0] storage [2];
-  logic [1:0]       count;
-  logic             write_pointer;
-  logic             read_pointer;
-  logic             push;
-
-  // Two beats, one accepted per cycle
-  assign fill_ready = open & (count != 2'd2);
+  // Take a beat while the held one leaves, so one beat a cycle gets through
+  assign fill_ready = open & (~head_valid | draining);
   assign push = fill_valid & fill_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      count <= '0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
+      head_valid <= 1'b0;
     end else begin
-      count <= count + 2'(push) - 2'(pop);
-      if (push) begin
-        write_pointer <= ~write_pointer;
-      end
-      if (pop) begin
-        read_pointer <= ~read_pointer;
-      end
+      head_valid <= push | (head_valid & ~pop);
     end
   end
 
   always_ff @(posedge clk) begin
     if (push) begin
-      storage[write_pointer] <= {fill_entry, fill_beat, fill_data};
+      head_entry <= fill_entry;
+      head_beat <= fill_beat;
+      head_data <= fill_data;
     end
   end
-
-  assign head_valid = count != 2'd0;
-  assign {head_entry, head_beat, head_data} = storage[read_pointer];
 
 endmodule
