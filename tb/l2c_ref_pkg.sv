@@ -67,14 +67,11 @@ package l2c_ref_pkg;
   longint open_cycle = -1;
   longint port_open_cycle [PORTS];
   int reset_edges = 0;
-  int errors = 0;
 
   // Random streams, one for each model so that process order at an edge never matters
   localparam int STREAM_TEST = 0;
-  localparam int STREAM_SENDER = 1;
-  localparam int STREAM_ARRAY = 5;
-  localparam int STREAM_NEXT = 9;
-  localparam int STREAM_AHB = 13;
+  localparam int STREAM_ARRAY = 1;
+  localparam int STREAM_NEXT = 5;
   longint unsigned stream_state [16];
 
   // Knobs that the tests set
@@ -128,7 +125,6 @@ package l2c_ref_pkg;
   int writeback_queued [BANKS];
   int next_pending [BANKS];
   int next_entries [BANKS];
-  longint command_count [BANKS] = '{default: 0};
   longint access_count [BANKS] = '{default: 0};
   longint fill_count [BANKS] = '{default: 0};
   longint evict_count [BANKS] = '{default: 0};
@@ -150,7 +146,6 @@ package l2c_ref_pkg;
 
   // Report and stop
   function automatic void fail(string message);
-    errors++;
     $display("BENCH FAIL test %s cycle %0d: %s", test_name, cycle, message);
     $finish;
   endfunction
@@ -204,10 +199,6 @@ package l2c_ref_pkg;
 
   function automatic int set_of_line(bit [32:0] line);
     return int'(line[7:2]);
-  endfunction
-
-  function automatic bit [24:0] tag_of_line(bit [32:0] line);
-    return line[32:8];
   endfunction
 
   function automatic bit [32:0] make_line(int bank, int set, longint tag);

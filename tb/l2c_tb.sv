@@ -1446,8 +1446,9 @@ module l2c_tb;
     drain("end of run");
     check_credits("end of run");
     check_counters("end of run");
-    note($sformatf("summary: %0d requests, %0d reads checked, %0d misses, %0d fills, %0d evicts, %0d write-backs",
-                   accepted_count.sum() with (int'(item)), reads_checked, miss_count.sum() with (int'(item)),
+    note($sformatf("summary: %0d requests, %0d acks, %0d reads checked, %0d misses, %0d fills, %0d evicts, %0d write-backs",
+                   accepted_count.sum() with (int'(item)), acked_count.sum() with (int'(item)), reads_checked,
+                   miss_count.sum() with (int'(item)),
                    fill_count.sum() with (int'(item)), evict_count.sum() with (int'(item)), writebacks_done));
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");

@@ -184,7 +184,6 @@ module l2c_tb_array
         if (command.due < last_due) command.due = last_due;
         last_due = command.due;
         commands.push_back(command);
-        command_count[index]++;
         case (command.opcode)
           COMMAND_ACCESS: access_count[index]++;
           COMMAND_FILL: fill_count[index]++;
