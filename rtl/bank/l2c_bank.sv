@@ -216,8 +216,6 @@ module l2c_bank
   logic                      t4_fill_merged;
   logic [BEAT_W-1:0]         t4_fill_beat;
   logic [PORTS-1:0]          t4_served;
-  logic [SOURCE_W*PORTS-1:0] t4_served_source;
-  logic [BEAT_W*PORTS-1:0]   t4_served_beat;
   logic [SOURCE_W*PORTS-1:0] t4_source;
   logic [BEAT_W*PORTS-1:0]   t4_beat;
   logic [DATA_W-1:0]         t4_data;
@@ -898,10 +896,8 @@ module l2c_bank
     t4_dirty_data <= dirty_data;
     t4_fill_merged <= fill_merged;
     t4_fill_beat <= t3_fill_beat;
-    t4_served_source <= served_source;
-    t4_served_beat <= served_beat;
-    t4_source <= t3_source;
-    t4_beat <= t3_beat;
+    t4_source <= t3_service ? served_source : t3_source;
+    t4_beat <= t3_service ? served_beat : t3_beat;
     t4_data <= t3_data;
     t4_be <= t3_be;
     t4_victim_tag <= t3_victim_tag;
@@ -1064,8 +1060,8 @@ module l2c_bank
       command_dest_valid = t4_served;
       for (int p = 0; p < PORTS; p++) begin
         if (t4_served[p]) begin
-          command_dest_source[SOURCE_W*p +: SOURCE_W] = t4_served_source[SOURCE_W*p +: SOURCE_W];
-          command_dest_beat[BEAT_W*p +: BEAT_W] = t4_served_beat[BEAT_W*p +: BEAT_W];
+          command_dest_source[SOURCE_W*p +: SOURCE_W] = t4_source[SOURCE_W*p +: SOURCE_W];
+          command_dest_beat[BEAT_W*p +: BEAT_W] = t4_beat[BEAT_W*p +: BEAT_W];
         end
       end
       ack_next = t4_served;
