@@ -4,7 +4,9 @@
 # out of the stage's SDC, so later stages and reports see the clock alone.
 read_sdc $::env(BANK_T3_MARGIN_SDC)
 
-# Repair setup on the legal placement, then legalize the changes
+# Repair setup on the legal placement, then legalize the changes. This stage
+# sets no dont-use list of its own, so the platform's is applied first.
+set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement
