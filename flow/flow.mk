@@ -60,9 +60,12 @@ $(BANK_NETLIST): $(BANK_SOURCES) $(BANK_FLOW_SDC) $(BANK_SYNTH_MARGIN) tools/syn
 	rm -f $(BANK_RESULTS)/1_synth.odb
 
 # Stages: floorplan with grid, global placement (CI), detailed placement.
-# Both placements end with the stage report, its gate, a DEF and a netlist.
+# The floorplan ends with its DEF, both placements with the stage report,
+# its gate, a DEF and a netlist.
 floorplan-bank: synth-bank
 	$(BANK_MAKE) $(BANK_RESULTS)/2_floorplan.odb
+	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/stage_def.tcl \
+	  REPORT_STAGE=2_floorplan RUN_LOG_NAME_STEM=2_floorplan_def
 
 gpl-bank: synth-bank
 	$(BANK_MAKE) $(BANK_RESULTS)/3_3_place_gp.odb
