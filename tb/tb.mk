@@ -30,7 +30,9 @@ bench:
 	done; \
 	echo "bench: $$passed passed, $$failed failed"; exit $$status
 
+# The clock gate and lockup latch come from the kit's cell models
 $(BENCH_DIR)/files.f: FORCE
+	@test -f $(BENCH_CELLS) || { echo "bench: no cell models at $(BENCH_CELLS)"; exit 1; }
 	@mkdir -p $(@D)
 	@printf '%s\n' $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $@
 
