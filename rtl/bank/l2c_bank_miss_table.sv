@@ -304,7 +304,6 @@ module l2c_bank_miss_table
   logic [PORTS-1:0] resident_beat_filled;
   logic             resident_data_filled;
 
-
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       resident_beat_filled[p] = resident & hit_member[p];
