@@ -40,7 +40,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc
 BANK_MAKE = $(BANK_ORFS) $(LAYOUT_FLOW_VARS)
 
-.PHONY: synth-bank floorplan-bank gpl-bank place-bank image-bank check-floorplan-bank test-check-floorplan-bank test-stage-gate-bank eqcheck-bank ci-bank clean-bank redo-bank-floorplan redo-bank-place
+.PHONY: synth-bank floorplan-bank gpl-bank place-bank image-bank route-estimate-bank check-floorplan-bank test-check-floorplan-bank test-stage-gate-bank eqcheck-bank ci-bank clean-bank redo-bank-floorplan redo-bank-place
 
 synth-bank: $(BANK_NETLIST)
 
@@ -76,6 +76,11 @@ place-bank: synth-bank
 	$(BANK_MAKE) $(BANK_RESULTS)/3_place.odb
 	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/stage_report.tcl \
 	  REPORT_STAGE=3_place REPORT_SOURCE_SDC=$(BANK_FLOW_SDC) RUN_LOG_NAME_STEM=3_5_stage_report
+
+# Global route of the placed bank, for congestion and wire delay
+route-estimate-bank:
+	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/route_estimate.tcl \
+	  REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_place_route_estimate
 
 # Picture of the placed bank, drawn by OpenROAD from the DEF
 image-bank:

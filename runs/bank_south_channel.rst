@@ -1,8 +1,9 @@
 Bank: wider crossbar channel (rejected)
 ======================================
 
-A global route of the ``bank-06`` placement (signals on M2 to M6, the
-platform's 25% layer adjustment, no clock tree) left 408 tracks of overflow
+A global route of the ``bank-06`` placement (``make route-estimate-bank``:
+signals on M2 to M6, the platform's 25% layer adjustment, no clock tree) left
+408 tracks of overflow
 on 401 gcell edges, all on the vertical layers. The tightest area lies beside
 the tag macros::
 
