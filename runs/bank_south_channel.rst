@@ -3,9 +3,8 @@ Bank: wider crossbar channel (rejected)
 
 A global route of the ``bank-06`` placement (``make route-estimate-bank``:
 signals on M2 to M6, the platform's 25% layer adjustment, no clock tree) left
-408 tracks of overflow
-on 401 gcell edges, all on the vertical layers. The tightest area lies beside
-the tag macros::
+408 tracks of overflow on 401 gcell edges, all on the vertical layers. The
+tightest area lies beside the tag macros::
 
     M3   444140  219101  49.33%   0 /  3 / 225
     M5   418903  204548  48.83%   0 /  2 / 137
