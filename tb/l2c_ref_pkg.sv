@@ -93,11 +93,16 @@ package l2c_ref_pkg;
   release_t fill_releases [BANKS][$];
 
   // Register accesses
+  // Transfer kinds: 0 NONSEQ, 1 SEQ, 2 BUSY and 3 IDLE, the last two with the slave selected
   typedef struct {
     bit write;
     bit [7:0] address;
     bit [31:0] data;
     bit [2:0] size;
+    bit [1:0] kind;
+    bit unselected;
+    int hold;
+    bit withdraw;
   } bus_request_t;
 
   typedef struct {

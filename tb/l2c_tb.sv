@@ -72,8 +72,9 @@ module l2c_tb;
   logic [2:0]   next_fill_beat [BANKS];
   logic [127:0] next_fill_data [BANKS];
 
-  // A single slave drives the bus ready
-  assign ahb_hready = ahb_hreadyout;
+  // The bus ready comes from this slave, or is held low while the master model stands in for another one
+  logic ahb_other_stall;
+  assign ahb_hready = ahb_hreadyout && !ahb_other_stall;
 
   // Inputs reach the block a little after the edge that the models drive them on, so that no
   // gated or buffered clock in a netlist can sample them in the cycle they change
@@ -338,6 +339,7 @@ module l2c_tb;
     .hwrite(ahb_hwrite),
     .hsize(ahb_hsize),
     .hwdata(ahb_hwdata),
+    .other_stall(ahb_other_stall),
     .hrdata(ahb_hrdata),
     .hreadyout(ahb_hreadyout),
     .hresp(ahb_hresp)
@@ -1123,6 +1125,35 @@ module l2c_tb;
       expect_register(unlisted[position], 32'h0, "unlisted register");
     end
     expect_register(REGISTER_CTRL, 32'h1, "CTRL after unlisted writes");
+
+    // Only a selected NONSEQ or SEQ address phase taken with HREADY high starts an access
+    for (int step = 0; step < 6; step++) begin
+      bus_request_t item;
+      bit [31:0] expected;
+      item.write = 1;
+      item.address = REGISTER_CTRL;
+      item.data = 32'h0;
+      item.size = 3'd2;
+      case (step)
+        0: item.kind = 2;
+        1: item.kind = 3;
+        2: item.unselected = 1;
+        3: begin
+          item.hold = 3;
+          item.withdraw = 1;
+        end
+        4: item.hold = 3;
+        default: begin
+          item.kind = 1;
+          item.data = 32'h1;
+        end
+      endcase
+      expected = step == 4 ? 32'h0 : 32'h1;
+      bus_requests.push_back(item);
+      while (bus_results.size() == 0) @(negedge clk);
+      void'(bus_results.pop_front());
+      expect_register(REGISTER_CTRL, expected, $sformatf("CTRL after address phase case %0d", step));
+    end
 
     // Pipelined reads complete with no wait state
     for (int step = 0; step < 6; step++) bus_requests.push_back(status);
