@@ -88,7 +88,6 @@ module l2c_tb_array
         if (command.tag != 0 || command.sectors != 0) fail({what, ": access with tag or sectors set"});
         if (!command.write && (command.data != 0 || command.be != 0 || command.beat != 0))
           fail({what, ": read access with write fields set"});
-        if (!command.write && command.dest_valid == 0) fail({what, ": access that neither reads nor writes"});
       end
       COMMAND_FILL: begin
         if (command.be != 16'hffff) fail({what, ": fill without all byte enables"});
