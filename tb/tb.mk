@@ -57,3 +57,22 @@ bench-fault-%: $(BENCH_DIR)/files.f
 	else \
 	  echo "bench fault $*: not caught, see $(BENCH_DIR)/fault-$*.log"; exit 1; \
 	fi
+
+# More seeds of the random runs (make bench-regress BENCH_SEEDS=20)
+BENCH_SEEDS ?= 10
+BENCH_RANDOM := traffic storm full fills reset merge review
+BENCH_REGRESS := $(foreach test,$(BENCH_RANDOM),$(foreach seed,$(shell seq 1 $(BENCH_SEEDS)),seed-$(test)-$(seed)))
+
+.PHONY: bench-regress
+
+bench-regress:
+	@$(MAKE) --no-print-directory -k -j $(BENCH_JOBS) $(addprefix bench-,$(BENCH_REGRESS)) > $(BENCH_DIR)/regress.log 2>&1; \
+	passed=0; failed=0; \
+	for run in $(BENCH_REGRESS); do \
+	  if [ "$$(tail -n 1 $(BENCH_DIR)/$$run.log 2>/dev/null)" = "BENCH PASS" ]; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "bench $$run: $$(grep -m 1 'BENCH FAIL' $(BENCH_DIR)/$$run.log)"; fi; \
+	done; \
+	echo "bench regression: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+bench-seed-%: $(BENCH_DIR)/files.f
+	@$(call SIM_RUN,$<,$(BENCH_TOP),+test=$(word 1,$(subst -, ,$*)) +seed=$(word 2,$(subst -, ,$*)) +period_ns=1,$(BENCH_DIR)/seed-$*.log)
