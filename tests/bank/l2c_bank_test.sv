@@ -113,7 +113,7 @@ module l2c_bank_test;
     cycle <= cycle + 1;
   end
 
-  // Memory contents: the next level's, the reference's and the data array's
+  // Next level, reference and data array contents
   logic [127:0] backing [bit [35:0]];
   logic [127:0] reference [bit [35:0]];
   logic [127:0] array_store [8192];
@@ -167,7 +167,7 @@ module l2c_bank_test;
   int           probe_sent_cycle = 0;
   int           probe_done_cycle = 0;
 
-  // Line pool: few sets, more tags than ways, so that lines are evicted and merged
+  // Draw lines from few sets with more tags than ways, so that lines are evicted and merged
   function automatic logic [32:0] pick_line();
     logic [5:0]  set;
     logic [24:0] tag;
@@ -188,10 +188,10 @@ module l2c_bank_test;
     return {tag, set, set[1:0]};
   endfunction
 
-  // Crossbar side: build a group by the coalescer's rules and send it against a credit
+  // Build a group by the coalescer's rules and send it against a credit
   int xbar_credits = 0;
 
-  // Warm-up and probe groups: one read of a given line and beat
+  // Probe groups of one member on port 0
   logic [32:0] probe_line;
   logic [2:0]  probe_beat;
   bit          probe = 0;
@@ -309,7 +309,7 @@ module l2c_bank_test;
     sent_groups++;
   endtask
 
-  // Data array: commands in order, credits and write-back completions returned later
+  // Data array model. It returns credits and write-back completions some cycles later.
   int          credit_due [$];
   int          evict_due [$];
   bit [35:0]   evict_key [$][$];
@@ -427,7 +427,7 @@ module l2c_bank_test;
     end
   end
 
-  // Next level: misses taken at random, sectors returned as beats in any order
+  // Next-level model. It returns the beats of its sectors in any order.
   typedef struct {
     int           due;
     logic [32:0]  line;
@@ -499,7 +499,7 @@ module l2c_bank_test;
     end
   end
 
-  // Acknowledgements: checked, then their credits returned after a delay
+  // Check acknowledgements and return their credits
   int ack_due [4][$];
 
   always @(posedge clk) begin
@@ -602,8 +602,9 @@ module l2c_bank_test;
     drain();
   endtask
 
-  // Requests to one line in adjacent cycles: a write behind a read of its missing beat, two
-  // folds into one beat, and a write to a resident sector behind a sector miss
+  // Send requests to one line in adjacent cycles, in three cases: a write behind a read of
+  // its missing beat, two folds into one beat, and a write to a resident sector behind a
+  // sector miss
   task automatic adjacent_race(logic [5:0] set);
     logic [32:0] line;
     line = {25'd1, set, set[1:0]};
