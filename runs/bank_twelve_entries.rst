@@ -31,7 +31,7 @@ into T2's hit decision::
     Endpoint: t3_hit_data$_DFF_P_
      way decode (OR2, OR2), three repair stages for a fan-out of 12 and 9,
      forwarding select (NAND2, OA22, OAI21), compare (AO21, OR5, AND5),
-     hit select (NAND2, AND5, AND3) and on: 24 cells
+     hit select (NAND2, AND5, AND3) and the data select: 23 cells
              -16.2   slack (VIOLATED)
 
 It is the path class of ``bank_t3_margin.rst``. A one-hot way registered at
