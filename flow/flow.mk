@@ -115,7 +115,7 @@ test-check-floorplan-bank:
 # and scan_en held at 0
 BANK_EQ_STAGE ?= 3_3_place_gp
 eqcheck-bank:
-	$(call EQUIV_NETLIST,l2c_bank,$(BANK_RESULTS)/$(BANK_EQ_STAGE).v,$(BANK_BUILD)/eqcheck,$(BANK_BUILD)/synth/stages,scan_out,scan_en=0,$(BANK_SYNTH_LIBS) $(BANK_MACRO_LIBS),$(BANK_SOURCES))
+	$(call EQUIV_NETLIST,l2c_bank,$(BANK_RESULTS)/$(BANK_EQ_STAGE).v,$(BANK_BUILD)/equivalence,$(BANK_BUILD)/synth/stages,scan_out,scan_en=0,$(BANK_SYNTH_LIBS) $(BANK_MACRO_LIBS),$(BANK_SOURCES))
 
 # The stage gate must refuse an SDC with a name that matches nothing and a
 # port left without its budget
