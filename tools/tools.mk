@@ -8,6 +8,9 @@ EQUIVALENCE_EXE ?= eqcheck
 # Synthesis: the script reads SYNTH_* from the environment
 SYNTH_RUN = $(SYNTHESIS_EXE) $(CURDIR)/tools/synth.tcl
 
+# Summary lines of a synthesis log: the closing notes and the result figures
+SYNTH_SUMMARY = grep -E "FLOW-04|^cells|^area|^worst"
+
 # Layout: the stock flow runs the layout program in OpenROAD's place
 LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
 
