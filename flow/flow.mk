@@ -54,7 +54,7 @@ $(BANK_NETLIST): $(BANK_SOURCES) $(BANK_FLOW_SDC) $(BANK_SYNTH_MARGIN) tools/syn
 	SYNTH_DONT_USE="$(BANK_SYNTH_DONT_USE)" SYNTH_EXTRA_SDC="$(BANK_SYNTH_MARGIN)" \
 	SYNTH_LEFS="$(BANK_SYNTH_LEFS)" \
 	$(SYNTH_RUN) > $(BANK_BUILD)/synth/synth.log 2>&1 || (tail -30 $(BANK_BUILD)/synth/synth.log; exit 1)
-	grep -E "FLOW-04|^cells|^area|^worst" $(BANK_BUILD)/synth/synth.log
+	$(SYNTH_SUMMARY) $(BANK_BUILD)/synth/synth.log
 	cp -p $@ $(BANK_RESULTS)/1_2_yosys.v
 	cp -p $(BANK_FLOW_SDC) $(BANK_RESULTS)/1_2_yosys.sdc
 	rm -f $(BANK_RESULTS)/1_synth.odb
