@@ -54,6 +54,8 @@ package l2c_ref_pkg;
     bit returned;
     int version;
     int exact_version;
+    longint released_cycle;
+    longint ack_cycle;
   } request_t;
 
   // Run state
@@ -139,6 +141,8 @@ package l2c_ref_pkg;
 
   // Memory image of the next level and the value of every beat at the last reset
   bit [127:0] next_image [bit [35:0]];
+  bit [127:0] next_image_before [bit [35:0]];
+  longint next_image_cycle [bit [35:0]];
   bit [127:0] base_image [bit [35:0]];
   longint unsigned image_salt = 64'h5eed_0000_0000_0001;
 
@@ -260,6 +264,13 @@ package l2c_ref_pkg;
     return initial_value(beat_address);
   endfunction
 
+  // A miss taken at the edge that a write-back lands on still sees the old data
+  function automatic bit [127:0] next_value_seen(bit [35:0] beat_address);
+    if (next_image_cycle.exists(beat_address) && next_image_cycle[beat_address] == cycle)
+      return next_image_before[beat_address];
+    return next_value(beat_address);
+  endfunction
+
   function automatic bit [127:0] base_value(bit [35:0] beat_address);
     if (base_image.exists(beat_address)) return base_image[beat_address];
     return initial_value(beat_address);
@@ -309,7 +320,10 @@ package l2c_ref_pkg;
   // Forget every request and version, and take the next level as the memory
   function automatic void reset_epoch();
     for (int port = 0; port < PORTS; port++) begin
-      for (int source = 0; source < SOURCES; source++) requests[port][source].active = 0;
+      for (int source = 0; source < SOURCES; source++) begin
+        requests[port][source].active = 0;
+        requests[port][source].released_cycle = -1;
+      end
       sender_credits[port] = 0;
     end
     outstanding = 0;
@@ -331,8 +345,14 @@ package l2c_ref_pkg;
     request_t request = requests[port][source];
     if (request.acked && (request.returned || !returns_data(request.opcode))) begin
       requests[port][source].active = 0;
+      requests[port][source].released_cycle = cycle;
       outstanding--;
     end
+  endfunction
+
+  // A source freed at this edge is reused from the next one, whichever model ran first
+  function automatic bit source_free(int port, int source);
+    return !requests[port][source].active && requests[port][source].released_cycle < cycle;
   endfunction
 
   // Network transfer taken by the block
@@ -369,9 +389,8 @@ package l2c_ref_pkg;
       fail($sformatf("ack on port %0d for source %0d, which has no outstanding request", port, source));
     if (request.acked)
       fail($sformatf("second ack on port %0d for source %0d", port, source));
-    if (returns_data(request.opcode) && request.command_cycle < 0)
-      fail($sformatf("ack on port %0d for source %0d before its array command", port, source));
     requests[port][source].acked = 1;
+    requests[port][source].ack_cycle = cycle;
     if (request.version >= 0)
       version_ack[version_key(request.beat_address, request.version)] = cycle;
     acked_count[port]++;
@@ -388,6 +407,7 @@ package l2c_ref_pkg;
     if (!request.active) fail({who, " has no outstanding request"});
     if (!returns_data(request.opcode)) fail({who, " is a write"});
     if (request.command_cycle >= 0) fail({who, " is served twice"});
+    if (request.acked && request.ack_cycle < cycle) fail({who, " was acknowledged before its array command"});
     if (bank_of_line(line_of(request.beat_address)) != bank)
       fail($sformatf("%s is for bank %0d", who, bank_of_line(line_of(request.beat_address))));
     if (set_of_line(line_of(request.beat_address)) != set)
@@ -459,6 +479,8 @@ package l2c_ref_pkg;
 
   // Next-level image written back by an evict
   function automatic void write_back(bit [35:0] beat_address, bit [127:0] data);
+    next_image_before[beat_address] = next_value(beat_address);
+    next_image_cycle[beat_address] = cycle;
     next_image[beat_address] = data;
   endfunction
 

@@ -113,7 +113,7 @@ module l2c_tb_next
           beat.line = miss_line;
           beat.entry = miss_entry;
           beat.beat = {miss_sector, half[0]};
-          beat.data = fault == "stale_fill" ? base_value({miss_line, beat.beat}) : next_value({miss_line, beat.beat});
+          beat.data = fault == "stale_fill" ? base_value({miss_line, beat.beat}) : next_value_seen({miss_line, beat.beat});
           beat.due = cycle + pick(STREAM_NEXT + index, fill_delay_min, fill_delay_max);
           beats.push_back(beat);
         end

@@ -32,13 +32,13 @@ module l2c_tb_sender
   // Lowest source with nothing outstanding
   function automatic int free_source();
     for (int source = 0; source < SOURCES; source++)
-      if (!requests[index][source].active && !(req_valid && driven_source == source[7:0])) return source;
+      if (source_free(index, source) && !(req_valid && driven_source == source[7:0])) return source;
     return -1;
   endfunction
 
   function automatic bit port_idle();
     for (int source = 0; source < SOURCES; source++)
-      if (requests[index][source].active) return 0;
+      if (!source_free(index, source)) return 0;
     return !req_valid;
   endfunction
 
