@@ -5,8 +5,8 @@ A global route of the ``bank-06`` placement (``make route-estimate-bank``:
 signals on M2 to M6, the platform's 25% layer adjustment, no clock tree) left
 408 tracks of overflow on 401 gcell edges, all on the vertical layers. The
 tightest area lies beside the tag macros, at x = 6.8 to 9.1 um and y = 43.3
-to 45.6 um, where demand is 112% of what detailed routing can fill; 4.6% of
-the die is above 100%. The global router's layer summary::
+to 45.6 um, where demand is 112% of what detailed routing can fill, and 4.6%
+of the die is above 100%. The global router's layer summary::
 
     M3   444140  219101  49.33%   0 /  3 / 225
     M5   418903  204548  48.83%   0 /  2 / 137
