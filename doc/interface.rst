@@ -316,7 +316,8 @@ Line miss
   A request to a line with no active entry that is not resident takes a free
   entry and a way that no active entry holds in its set, chosen by the
   replacement state among the remaining ways. The bank writes the new tag and
-  clears the way's sector state. If the old line had dirty sectors it sends an
+  clears the way's sector state. The tag write holds T1 for one cycle, because
+  the tag memories have a single port. If the old line had dirty sectors it sends an
   evict command for them ahead of any fill of the way, and the entry keeps the
   old line's address until ``evict_done`` returns. It then sends one next-level
   miss for each sector the group asks for.
@@ -335,9 +336,10 @@ Merge
   is performed on the data array, after that beat's fill command.
 
 Write behind a waiting read
-  A write to an unfilled beat that has older waiting reads of that beat does
-  not fold. It waits in the wait buffer, and every later request to its line
-  waits behind it, until those reads are served.
+  A write to a beat that has older waiting reads of that beat does not fold
+  and is not performed. It waits in the wait buffer, and every later request
+  to its line waits behind it, until those reads are served. This holds for a
+  beat whose fill has been written but whose waiters are not yet served too.
 
 Atomic
   An atomic is performed only as a hit. An atomic to a line with an active
@@ -345,7 +347,8 @@ Atomic
   a read would, without a waiter, and waits in the wait buffer.
 
 Wait buffer
-  A request that its entry cannot take (four waiters already), a miss with no
+  A request that its entry cannot take (an entry holds one waiting read for
+  each port, so a read waits here when its port's waiter is taken), a miss with no
   free entry, a request to the line of a victim whose write-back is still
   pending, and every later request to a line that already has a request in
   the wait buffer wait in the bank's eight-slot wait buffer. A slot holds one
@@ -365,8 +368,9 @@ Fill
 
 Retire
   An entry retires when every beat it asked for is written, every waiter is
-  served and no write-back is pending. Its sectors then become valid and, if
-  any write was folded into them, dirty.
+  served and no write-back is pending. The sector state of its way is written
+  as sectors are asked for and written, but no request to the line can read
+  it while the entry is active, because the entry takes it first.
 
 Victim
   A tag match on a way that an active entry holds for another line is a miss,
