@@ -1001,6 +1001,32 @@ module l2c_tb;
       drain("write beside a fill read-back");
     end
     note("fills: writes beside fills done");
+
+    // The same beside the fill of a beat with a waiting read, which must see the data from before the write
+    for (int offset = -12; offset <= 12; offset++) begin
+      int bank = (offset + 12) % 4;
+      int writer;
+      release_t item;
+      line = make_line(bank, 38 + (offset + 12) / 4, 300 + offset + 12);
+      writer = owner_of({line, 3'd1});
+      hold_fills[bank] = 1;
+      read((writer + 1) % 4, {line, 3'd1}, 0, FLAG_EXACT);
+      wait_for_miss(line, 0);
+      item.line = line;
+      item.beat = 3'd1;
+      item.at_cycle = cycle + 30;
+      fill_releases[bank].push_back(item);
+      item.beat = 3'd0;
+      item.at_cycle = cycle + 31 + pick(STREAM_TEST, 0, 20);
+      fill_releases[bank].push_back(item);
+      write(writer, {line, 3'd1}, random_be() | 16'h0100, cycle + 22 + offset);
+      wait_releases(bank);
+      hold_fills[bank] = 0;
+      drain("write beside the fill of a waited beat");
+      read((writer + 3) % 4, {line, 3'd1});
+      drain("waited beat read-back");
+    end
+    note("fills: writes beside fills of waited beats done");
     sweep("fills");
   endtask
 
