@@ -522,10 +522,18 @@ module l2c_bank
     age_row = age_read;
     if (t5_same_set) begin
       if (t5_valid_write) begin
-        valid_row[4*t5_way +: 4] = (valid_row[4*t5_way +: 4] & ~t5_valid_mask) | (t5_valid_data & t5_valid_mask);
+        for (int w = 0; w < WAYS; w++) begin
+          if (WAY_W'(w) == t5_way) begin
+            valid_row[4*w +: 4] = (valid_row[4*w +: 4] & ~t5_valid_mask) | (t5_valid_data & t5_valid_mask);
+          end
+        end
       end
       if (t5_dirty_write) begin
-        dirty_row[4*t5_way +: 4] = (dirty_row[4*t5_way +: 4] & ~t5_dirty_mask) | (t5_dirty_data & t5_dirty_mask);
+        for (int w = 0; w < WAYS; w++) begin
+          if (WAY_W'(w) == t5_way) begin
+            dirty_row[4*w +: 4] = (dirty_row[4*w +: 4] & ~t5_dirty_mask) | (t5_dirty_data & t5_dirty_mask);
+          end
+        end
       end
       if (t5_age_write) begin
         age_row = t5_ages;
@@ -533,10 +541,18 @@ module l2c_bank
     end
     if (t4_same_set) begin
       if (t4_valid_write) begin
-        valid_row[4*t4_way +: 4] = (valid_row[4*t4_way +: 4] & ~t4_valid_mask) | (t4_valid_data & t4_valid_mask);
+        for (int w = 0; w < WAYS; w++) begin
+          if (WAY_W'(w) == t4_way) begin
+            valid_row[4*w +: 4] = (valid_row[4*w +: 4] & ~t4_valid_mask) | (t4_valid_data & t4_valid_mask);
+          end
+        end
       end
       if (t4_dirty_write) begin
-        dirty_row[4*t4_way +: 4] = (dirty_row[4*t4_way +: 4] & ~t4_dirty_mask) | (t4_dirty_data & t4_dirty_mask);
+        for (int w = 0; w < WAYS; w++) begin
+          if (WAY_W'(w) == t4_way) begin
+            dirty_row[4*w +: 4] = (dirty_row[4*w +: 4] & ~t4_dirty_mask) | (t4_dirty_data & t4_dirty_mask);
+          end
+        end
       end
       if (t4_touch) begin
         age_row = t4_new_ages;
@@ -909,7 +925,11 @@ module l2c_bank
   // T4 tag row
   always_comb begin
     tag_write_ways = t4_tag_half;
-    tag_write_ways[(TAG_W+1)*t4_way[2:0] +: TAG_W+1] = {1'b1, t4_tag};
+    for (int w = 0; w < 8; w++) begin
+      if (3'(w) == t4_way[2:0]) begin
+        tag_write_ways[(TAG_W+1)*w +: TAG_W+1] = {1'b1, t4_tag};
+      end
+    end
     for (int w = 0; w < 8; w++) begin
       tag_write_half[32*w +: 32] = {6'b0, tag_write_ways[(TAG_W+1)*w +: TAG_W+1]};
     end

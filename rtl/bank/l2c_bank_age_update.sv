@@ -11,7 +11,14 @@ module l2c_bank_age_update
   logic [3:0] used_age;
 
   // Age the younger ways
-  assign used_age = ages[4*used_way +: 4];
+  always_comb begin
+    used_age = 4'd0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (WAY_W'(w) == used_way) begin
+        used_age = ages[4*w +: 4];
+      end
+    end
+  end
 
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
