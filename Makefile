@@ -21,3 +21,4 @@ include tools/tools.mk
 -include model/model.mk
 -include flow/flow.mk
 -include constraints/constraints.mk
+-include eco/eco.mk

@@ -1,0 +1,144 @@
+# Respin changes on copies of the RTL
+
+ECO_BUILD ?= $(abspath $(BUILD))/eco
+ECO_DIR   := $(CURDIR)/eco
+
+# Copies and the patches that each one takes
+ECO_COPIES := base bank_fill_no_merge port_atomic_alone respin
+eco_patches_base :=
+eco_patches_bank_fill_no_merge := bank_fill_no_merge.patch
+eco_patches_port_atomic_alone := port_atomic_alone.patch port_atomic_alone_bench.patch
+eco_patches_respin := $(eco_patches_bank_fill_no_merge) $(eco_patches_port_atomic_alone)
+
+.PHONY: eco-rtl eco-bench eco-test eco-test-unpatched eco-synth eco-place eco-timing eco
+
+eco: eco-rtl eco-test eco-test-unpatched eco-bench eco-synth eco-timing
+
+eco-rtl: $(addprefix eco-rtl-,$(ECO_COPIES))
+
+# Copy rtl/ and tb/, patch the copy and point a copy of the design description at it
+eco-rtl-%:
+	@echo "== copy $*: $(or $(eco_patches_$*),no patch)"
+	rm -rf $(ECO_BUILD)/$*/rtl $(ECO_BUILD)/$*/tb
+	mkdir -p $(ECO_BUILD)/$*
+	cp -r rtl tb $(ECO_BUILD)/$*/
+	for patch in $(eco_patches_$*); do patch -p1 -s -d $(ECO_BUILD)/$* < $(ECO_DIR)/$$patch || exit 1; done
+	python3 $(ECO_DIR)/design_copy.py $(BENCH_DESIGN) $(ECO_BUILD)/$* > $(ECO_BUILD)/$*/l2c_port.json
+
+# The project's testbench on each copy
+eco-bench: $(addprefix eco-bench-,$(ECO_COPIES))
+
+eco-bench-%: eco-rtl-%
+	@echo "== bench on copy $*"
+	$(MAKE) --no-print-directory bench BENCH_DESIGN=$(ECO_BUILD)/$*/l2c_port.json BENCH_DIR=$(ECO_BUILD)/$*/bench
+
+# Directed checks: each passes on its patched copy and fails on the base
+ECO_TEST_CELLS = $(BENCH_CELLS)
+eco_test_files_bank_fill_no_merge = $(addprefix $(1)/rtl/,l2c_pkg.sv common/*.sv bank/*.sv)
+eco_test_files_port_atomic_alone = $(addprefix $(1)/rtl/,l2c_pkg.sv common/*.sv bank/*.sv port/*.sv)
+ECO_TESTS := bank_fill_no_merge port_atomic_alone
+
+eco-test: $(addprefix eco-test-,$(ECO_TESTS))
+eco-test-unpatched: $(addprefix eco-test-unpatched-,$(ECO_TESTS))
+
+# Run a check on a copy: $(call ECO_TEST_RUN,test,copy,log)
+ECO_TEST_RUN = mkdir -p $(ECO_BUILD)/tests && \
+  printf '%s\n' $(ECO_TEST_CELLS) $(wildcard $(call eco_test_files_$(1),$(ECO_BUILD)/$(2))) \
+    $(wildcard models/*.sv) $(ECO_DIR)/tests/$(1)_test.sv > $(ECO_BUILD)/tests/$(1)-$(2).f && \
+  $(call SIM_RUN,$(ECO_BUILD)/tests/$(1)-$(2).f,$(1)_test,,$(3))
+
+eco-test-%: eco-rtl-%
+	@echo "== directed check $* on its patched copy"
+	@$(call ECO_TEST_RUN,$*,$*,$(ECO_BUILD)/tests/$*.log); status=$$?; \
+	grep -E "^(check|CHECK)" $(ECO_BUILD)/tests/$*.log; \
+	if [ $$status -eq 0 ] && grep -qx "CHECK PASS" $(ECO_BUILD)/tests/$*.log; then echo "eco-test $*: pass"; \
+	else tail -n 5 $(ECO_BUILD)/tests/$*.log; echo "eco-test $*: FAIL, see $(ECO_BUILD)/tests/$*.log"; exit 1; fi
+
+# The unpatched base must fail each check on the behaviour that the change adds
+eco_unpatched_message_bank_fill_no_merge = CHECK FAIL: the entry took a merge after its fill started
+eco_unpatched_message_port_atomic_alone = CHECK FAIL: an atomic joined a group while CTRL.ATOMIC_ALONE was set
+
+eco-test-unpatched-%: eco-rtl-base
+	@echo "== directed check $* on the unpatched copy, which must fail"
+	@! ( $(call ECO_TEST_RUN,$*,base,$(ECO_BUILD)/tests/$*-unpatched.log) )
+	@grep -m 1 "$(eco_unpatched_message_$*)" $(ECO_BUILD)/tests/$*-unpatched.log
+	@echo "eco-test-unpatched $*: failed as it must"
+
+# Synthesis of each level, base and patched, with the project's script and settings
+ECO_SYNTH = $(ECO_BUILD)/synth
+eco_synth_top_bank = l2c_bank
+eco_synth_sources_bank = $(1)/rtl/l2c_pkg.sv $(wildcard $(1)/rtl/common/*.sv) $(wildcard $(1)/rtl/bank/*.sv)
+eco_synth_sdc_bank = $(BANK_FLOW_SDC)
+eco_synth_margin_bank = $(BANK_SYNTH_MARGIN)
+eco_synth_macro_libs_bank = $(BANK_MACRO_LIBS)
+eco_synth_lefs_bank = $(BANK_SYNTH_LEFS)
+
+# The top takes the bank as a macro, from the timing view and LEF that the
+# bank's abstract step writes, copied here so that a new bank run cannot
+# change a comparison half way
+ECO_BANK_VIEW ?= $(firstword $(wildcard $(BUILD)/bank/abstract/l2c_bank_slow.lib $(BUILD)/top/abstract/l2c_bank_slow.lib))
+ECO_VIEWS = $(ECO_BUILD)/views
+eco_synth_top_port = l2c_port
+eco_synth_sources_port = $(1)/rtl/l2c_pkg.sv $(wildcard $(1)/rtl/common/*.sv) $(wildcard $(1)/rtl/port/*.sv)
+eco_synth_sdc_port = $(CURDIR)/constraints/l2c_port.flow.sdc
+eco_synth_margin_port =
+eco_synth_macro_libs_port = $(PLATFORM_LIBS)/fakeregfile_64x64.lib $(ECO_VIEWS)/l2c_bank_slow.lib
+eco_synth_lefs_port = $(filter-out %/fakeram7_64x256.lef %/fakeregfile_128x64.lef,$(BANK_SYNTH_LEFS)) \
+  $(ECO_VIEWS)/l2c_bank.lef
+
+.PHONY: eco-views
+eco-views:
+	@test -n "$(ECO_BANK_VIEW)" || { echo "eco: no timing view of the bank; run the bank's abstract step first"; exit 1; }
+	mkdir -p $(ECO_VIEWS)
+	cp -p $(ECO_BANK_VIEW) $(dir $(ECO_BANK_VIEW))l2c_bank.lef $(ECO_VIEWS)/
+
+ECO_SYNTH_RUNS := bank-base bank-bank_fill_no_merge port-base port-port_atomic_alone
+
+# Netlists named LEVEL-COPY, two at a time
+eco-synth: eco-rtl eco-views
+	$(MAKE) --no-print-directory -j 2 $(addprefix eco-synth-,$(ECO_SYNTH_RUNS)) THREADS=4
+
+eco-synth-%:
+	$(MAKE) --no-print-directory eco-netlist ECO_LEVEL=$(word 1,$(subst -, ,$*)) ECO_COPY=$(word 2,$(subst -, ,$*))
+
+ECO_RUN_DIR = $(ECO_SYNTH)/$(ECO_LEVEL)-$(ECO_COPY)
+
+.PHONY: eco-netlist
+eco-netlist:
+	@echo "== synthesis of $(eco_synth_top_$(ECO_LEVEL)) from copy $(ECO_COPY)"
+	rm -rf $(ECO_RUN_DIR)
+	mkdir -p $(ECO_RUN_DIR)
+	SYNTH_TOP=$(eco_synth_top_$(ECO_LEVEL)) SYNTH_SOURCES="$(call eco_synth_sources_$(ECO_LEVEL),$(ECO_BUILD)/$(ECO_COPY))" \
+	SYNTH_SDC=$(eco_synth_sdc_$(ECO_LEVEL)) SYNTH_SDC_DIR=/opt/signoff SYNTH_NETLIST=$(ECO_RUN_DIR)/netlist.v \
+	SYNTH_STAGES=$(ECO_RUN_DIR)/stages SYNTH_REPORTS=$(ECO_RUN_DIR)/reports \
+	SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(BANK_SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(eco_synth_macro_libs_$(ECO_LEVEL))" \
+	SYNTH_DONT_USE="$(BANK_SYNTH_DONT_USE)" SYNTH_EXTRA_SDC="$(eco_synth_margin_$(ECO_LEVEL))" \
+	SYNTH_LEFS="$(eco_synth_lefs_$(ECO_LEVEL))" \
+	$(SYNTH_RUN) > $(ECO_RUN_DIR)/synth.log 2>&1 || (tail -30 $(ECO_RUN_DIR)/synth.log; exit 1)
+	$(SYNTH_SUMMARY) $(ECO_RUN_DIR)/synth.log
+
+# The bank's layout flow through detailed placement, on the base and the
+# patched netlist, each in a work folder of its own
+ECO_PLACE = $(ECO_BUILD)/place
+ECO_PLACE_COPIES := base bank_fill_no_merge
+
+eco-place: $(addprefix eco-place-,$(ECO_PLACE_COPIES))
+
+eco-place-%:
+	@test -f $(ECO_SYNTH)/bank-$*/netlist.v || { echo "eco: no netlist of copy $*; run make eco-synth first"; exit 1; }
+	$(MAKE) --no-print-directory eco-layout BANK_BUILD=$(ECO_PLACE)/$* BANK_NETLIST=$(ECO_SYNTH)/bank-$*/netlist.v
+
+.PHONY: eco-layout
+eco-layout:
+	@echo "== placement of $(BANK_NETLIST)"
+	@case "$(BANK_BUILD)" in $(ECO_PLACE)/*) ;; *) echo "eco-layout works only below $(ECO_PLACE)"; exit 1 ;; esac
+	rm -rf $(BANK_BUILD)
+	mkdir -p $(BANK_RESULTS)
+	cp -p $(BANK_NETLIST) $(BANK_RESULTS)/1_2_yosys.v
+	cp -p $(BANK_FLOW_SDC) $(BANK_RESULTS)/1_2_yosys.sdc
+	$(BANK_MAKE) $(BANK_RESULTS)/2_floorplan.odb
+	$(BANK_MAKE) $(BANK_RESULTS)/3_place.odb
+	for stage in 3_3_place_gp 3_place; do \
+	  $(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/stage_report.tcl \
+	    REPORT_STAGE=$$stage REPORT_SOURCE_SDC=$(BANK_FLOW_SDC) RUN_LOG_NAME_STEM=$${stage}_eco_report || exit 1; \
+	done
