@@ -2,7 +2,7 @@ Karaganda-L2C integration notes
 ===============================
 
 You place ``l2c_port`` as one hard block in the strip between the two halves
-of an L2 slice's data array. It is about 114 um wide and 820 um tall, runs on
+of an L2 slice's data array. It is 114 um wide and 854.55 um tall, runs on
 the fabric clock alone, and has one synchronous reset. The network and
 AHB-Lite ports are on the south edge, the next level on the north edge, and
 each bank's data-array port on the long edge that faces its array. The

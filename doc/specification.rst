@@ -392,18 +392,23 @@ need hold buffers.
 Floorplan
 ---------
 
-The die is 114 um wide and 820 um tall, an aspect of 1:7.2 within the
+The die is 114 um wide and 854.55 um tall, an aspect of 1:7.5 within the
 required 1:6 to 1:8. The partitions set both figures:
 
 - A partition is 50 um wide. That is a 1 um gap to the outer edge, the
   33.25 um tag macro, a 2 um halo and about 14.7 um of rows for the tag
-  compare (49.95 x 349.92 um on the site and row grid).
-- Its core at 54% utilization is (4,657 + 4,793) / 0.54 = 17,500 um2, where
-  4,793 um2 is the cell budget. At 50 um wide that is 350 um tall.
+  compare (49.95 um on the site grid).
+- The plan's core at 54% utilization was (4,657 + 4,793) / 0.54 = 17,500 um2,
+  where 4,793 um2 is the cell budget, which is 350 um tall. The placed
+  partition with twelve miss-status entries (run bank-09) holds about
+  9,790 um2 of macros, cells and taps, which at 54% needs 18,130 um2, or
+  363 um at 49.95 um wide. The partition is 49.95 x 367.2 um (1,360 rows of
+  0.27 um), 53.4% at that placement.
 - The width is 2 + 50 + 10 + 50 + 2 = 114 um (outer strip, partition, spine,
   partition, outer strip).
-- The height is 90 + 350 + 10 + 350 + 20 = 820 um (south region, near
-  partitions, middle channel, far partitions, north region).
+- The height is 90.18 + 367.2 + 9.99 + 367.2 + 19.98 = 854.55 um (south
+  region, near partitions, middle channel, far partitions, north region, each
+  on the 0.27 um row grid).
 
 Utilization is standard-cell area (fill and decap excluded) plus macro area,
 over the core area. The final outline follows from the measured cell area. A
@@ -420,20 +425,20 @@ south region     full width, y 0 to 90     114 x 90   port registers, FIFO
                                                       macros, coalescer,
                                                       crossbar, ack queues,
                                                       AHB-Lite registers
-bank0, bank2     west and east columns,    50 x 350   near partitions
-                 y 90 to 440
-middle channel   full width, y 440 to 450  114 x 10   lane and return
+bank0, bank2     west and east columns,    50 x 367   near partitions
+                 y 90 to 457
+middle channel   full width, y 457 to 467  114 x 10   lane and return
                                                       registers of bank1 and
                                                       bank3, next-level
                                                       register slices of bank0
                                                       and bank2, clock branch
                                                       point
-bank1, bank3     west and east columns,    50 x 350   far partitions
-                 y 450 to 800
-spine            x 52 to 62, y 90 to 800   10 wide    clock trunk, reset and
+bank1, bank3     west and east columns,    50 x 367   far partitions
+                 y 467 to 835
+spine            x 52 to 62, y 90 to 835   10 wide    clock trunk, reset and
                                                       scan distribution, spare
                                                       cells
-north region     full width, y 800 to 820  114 x 20   next-level register slices
+north region     full width, y 835 to 855  114 x 20   next-level register slices
                                                       of bank1 and bank3
 outer strips     x 0 to 2 and 112 to 114   2 wide     data-array port registers
                                                       and buffers, one spare
@@ -442,18 +447,18 @@ outer strips     x 0 to 2 and 112 to 114   2 wide     data-array port registers
 
 ::
 
-    y 820 +----------------------------------------+
+    y 855 +----------------------------------------+
           |              north region              |
           |    next-level slices of bank1, bank3   |
-    y 800 +--+-------------+------+-------------+--+
+    y 835 +--+-------------+------+-------------+--+
           |  |             |      |             |  |
           |o |    bank1    |  s   |    bank3    | o|
           |u |     (MY)    |  p   |     (R0)    | u|
           |t |             |  i   |             | t|
           |  |             |      |             |  |
-    y 450 +--+-------------+      +-------------+--+
+    y 467 +--+-------------+      +-------------+--+
           |    middle channel, clock branch point  |
-    y 440 +--+-------------+      +-------------+--+
+    y 457 +--+-------------+      +-------------+--+
           |  |             |      |             |  |
           |o |    bank0    |  n   |    bank2    | o|
           |u |     (MY)    |  e   |     (R0)    | u|
@@ -505,9 +510,9 @@ line-buffer data 0, 1 and enables    3 x 33.6 = 100.8      sector merge, fill,
                                                            T4 command register
 ===================================  ====================  ===================
 
-The column is 278.4 um of the 350. It starts about 13 um above the south edge,
+The column is 278.4 um of the 367.2. It starts about 13 um above the south edge,
 which leaves the crossbar pins a channel, and its three groups stand about
-6.5 um apart. About 45 um of full-width rows remain at the north end. The order follows a request from the
+6.5 um apart. About 62 um of full-width rows remain at the north end. The order follows a request from the
 crossbar pins on the south edge to the fill pins on the north edge.
 
 The data-array pins lie on the outer edge beside the narrow state and
@@ -631,8 +636,8 @@ Both levels have M1 and M2 follow-pin rails with M5 and M6 straps, and a
 macro grid over every SRAM's M4 power pins. The top adds M8 and M9 straps over
 the whole die, with via stacks through M7 onto the partitions' M6 straps.
 Power enters from micro-bumps on M9. Each rail's bumps are on a 40 um pitch,
-staggered with the other rail, which over 114 x 820 um gives three columns
-and about twenty rows, about 60 feed points per rail. The IR analysis feeds
+staggered with the other rail, which over 114 x 855 um gives three columns
+and about 21 rows, about 63 feed points per rail. The IR analysis feeds
 each rail only at its bumps, over each bump's 16 um pad footprint on the M9
 straps.
 
@@ -770,10 +775,11 @@ item                 area (um2)             derivation
 partition macros     4,657                  see `Memories`_
 partition cells      4,400 to 5,000         after SRAM hold buffers and repair,
                                             4,793 at 54%
-partition core       17,500                 50 x 350 um
-die                  93,480                 114 x 820 um
-four partitions      70,000
-top-level area       23,480                 die less partitions
+partition core       18,342                 49.95 x 367.2 um, from the
+                                            placed area at 54%
+die                  97,419                 114 x 854.55 um
+four partitions      73,366
+top-level area       24,053                 die less partitions
 top macros           2,809                  12 register files
 top cells            about 2,700 to 3,300   13,000 cells (estimate)
 ===================  =====================  ====================================

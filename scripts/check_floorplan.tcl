@@ -3,7 +3,7 @@
 # Targets of the floorplan (the Karaganda-L2C architecture, sections
 # Floorplan and Clock, scan and spare cells)
 set die_width_um 50.0
-set die_height_um 350.0
+set die_height_um 367.2
 set die_tolerance_um 0.2
 set utilization_max 0.54
 set chain_count 8

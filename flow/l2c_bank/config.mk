@@ -20,9 +20,11 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Floorplan: a 50 x 350 um column, core on the die edge, 1296 rows of 0.27 um
-export DIE_AREA  = 0 0 49.950 349.920
-export CORE_AREA = 0 0 49.950 349.920
+# Floorplan: a 50 x 367 um column, core on the die edge, 1360 rows of 0.27 um.
+# The height gives 54% utilization with the placed cell area of twelve
+# miss-status entries (about 9,790 um2 with macros and taps, run bank-09).
+export DIE_AREA  = 0 0 49.950 367.200
+export CORE_AREA = 0 0 49.950 367.200
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6

@@ -26,9 +26,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # Flops without a scan twin stay out of repair too
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASR*
 
-# Floorplan: 114 x 820 um strip, core on the die edge
-export DIE_AREA  = 0 0 114 820
-export CORE_AREA = 0 0 114 820
+# Floorplan: 114 x 854.55 um strip, core on the die edge: south region 90.18,
+# two partitions of 367.2 with a 9.99 channel, north region 19.98
+export DIE_AREA  = 0 0 114 854.55
+export CORE_AREA = 0 0 114 854.55
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
