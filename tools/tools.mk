@@ -18,3 +18,14 @@ LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
 # $(call EQUIV_NETLIST,top,netlist,work,hints,removed ports,constants,libs,sources)
 EQUIV_NETLIST = THREADS=$(THREADS) SYNTHESIS_EXE=$(SYNTHESIS_EXE) EQUIVALENCE_EXE=$(EQUIVALENCE_EXE) \
   $(CURDIR)/tools/eqcheck_netlist.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" "$(7)" $(8)
+
+# Figures of a synthesis run on one line: cells, area, worst slack, the worst
+# listed path into endpoints that match a pattern ("-" where none is listed)
+# and the slack of the last listed path, below which no other lies:
+# $(call SYNTH_FIGURES,reports folder,endpoint pattern)
+SYNTH_FIGURES = awk -v pattern='$(2)' \
+  'FNR == NR && $$1 == "cells" { cells = $$2 } \
+   FNR == NR && $$1 == "area" { area = $$2 } \
+   FNR == NR && $$1 == "worst" && $$2 == "slack" { worst = $$3 } \
+   FNR != NR && $$1 == "Endpoint" { last = $$4; if (ends == "" && pattern != "" && $$2 ~ pattern) ends = $$4 } \
+   END { print cells, area, worst, (ends == "" ? "-" : ends), last }' $(1)/results.rpt $(1)/paths.rpt
