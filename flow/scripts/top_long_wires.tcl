@@ -3,65 +3,264 @@
 source [file join [file dirname [info script]] top_wire_rc.tcl]
 
 # A wire over a partition can hold no repeater, because the partition has
-# every row under it. So each net that reaches further up the die than a
-# partition's width, which only a wire over a partition does, gets a strong
-# buffer beside its driver, and the net beyond that buffer is left to the
-# router.
+# every row under it. Only such a wire reaches further up the die than a
+# partition's width. A net of a few pins gets a strong buffer beside its
+# driver, and the wire beyond it is left to the router. A net with more
+# loads, such as the resets and scan_en, gets a trunk of strong buffers up
+# the spine and one root buffer for the loads of each region at each tap.
 set block [ord::get_db_block]
+set db [ord::get_db]
 set buffer_cell BUFx12f_ASAP7_75t_R
+set buffer_master [$db findMaster $buffer_cell]
 set crossing 300.0
+set few_pins 6
 
 proc pin_place { object } {
   set box [$object getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-set buffered 0
-foreach net [$block getNets] {
-  if { [$net getSigType] != "SIGNAL" || [$net isSpecial] || [$net getName] in {clk scan_en rst_n} } {
-    continue
+proc iterm_place { iterm } {
+  set inst [$iterm getInst]
+  if { [[$inst getMaster] isBlock] } {
+    return [pin_place $iterm]
   }
-  set iterms [$net getITerms]
-  set bterms [$net getBTerms]
-  if { [llength $iterms] + [llength $bterms] > 6 } {
-    continue
+  if { ![$inst isPlaced] } {
+    return ""
   }
+  lassign [$inst getLocation] x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 
-  # Find the driver and the vertical reach of the net
-  set driver ""
-  set low 1e12
-  set high -1e12
-  foreach iterm $iterms {
-    if { [[[$iterm getInst] getMaster] isBlock] } {
-      set place [pin_place $iterm]
-    } elseif { [[$iterm getInst] isPlaced] } {
-      set place [[$iterm getInst] getLocation]
-    } else {
+proc new_buffer { block master name place } {
+  lassign $place x y
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Find the spine and the tap heights: the south region's top, the middle of
+# the near partitions, the middle channel, the middle of the far ones and
+# the north region
+set die [$block getDieArea]
+set die_top [ord::dbu_to_microns [$die yMax]]
+set west_edge 0.0
+set east_edge [ord::dbu_to_microns [$die xMax]]
+set near_low 1e9
+set near_high 0.0
+set far_low 1e9
+set far_high 0.0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != "l2c_bank" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set x1 [ord::dbu_to_microns [$box xMin]]
+  set x2 [ord::dbu_to_microns [$box xMax]]
+  set y1 [ord::dbu_to_microns [$box yMin]]
+  set y2 [ord::dbu_to_microns [$box yMax]]
+  if { $x1 < [ord::dbu_to_microns [$die xMax]] / 2 } {
+    set west_edge [expr {max($west_edge, $x2)}]
+  } else {
+    set east_edge [expr {min($east_edge, $x1)}]
+  }
+  if { $y1 < $near_low } {
+    set far_low $near_low
+    set far_high $near_high
+    set near_low $y1
+    set near_high $y2
+  } elseif { $y1 > $near_low } {
+    set far_low $y1
+    set far_high $y2
+  }
+}
+set spine_x [expr {($west_edge + $east_edge) / 2}]
+set taps [list \
+  [expr {$near_low - 2.0}] \
+  [expr {($near_low + $near_high) / 2}] \
+  [expr {($near_high + $far_low) / 2}] \
+  [expr {($far_low + $far_high) / 2}] \
+  [expr {($far_high + $die_top) / 2}]]
+
+# Tap of a load: its region's own tap, the end of an outer strip that is
+# nearer, or else the nearest one
+proc tap_of { place group taps } {
+  lassign $place x y
+  set name [expr {$group == "NULL" ? "" : [$group getName]}]
+  switch -glob -- $name {
+    south_region { return 0 }
+    middle_channel { return 2 }
+    north_region { return 4 }
+    array_strip_* {
+      if { $y < [lindex $taps 1] } { return 0 }
+      if { $y < [lindex $taps 3] } { return 2 }
+      return 4
+    }
+  }
+  set best 0
+  for { set k 1 } { $k < [llength $taps] } { incr k } {
+    if { abs($y - [lindex $taps $k]) < abs($y - [lindex $taps $best]) } {
+      set best $k
+    }
+  }
+  return $best
+}
+
+# Collect the nets that reach over a partition, with their drivers' places
+# and their loads
+proc reaching_nets { block crossing few_pins } {
+  set short_nets {}
+  set wide_nets {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "SIGNAL" || [$net isSpecial] || [$net getName] == "clk" } {
       continue
     }
-    if { [$iterm isOutputSignal] } {
-      set driver [list $iterm $place]
+    set low 1e12
+    set high -1e12
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      set place [iterm_place $iterm]
+      if { $place == "" } {
+        continue
+      }
+      if { [$iterm isOutputSignal] } {
+        set driver $place
+      } else {
+        lappend loads [list $iterm $place]
+      }
+      set low [expr {min($low, [lindex $place 1])}]
+      set high [expr {max($high, [lindex $place 1])}]
     }
-    set low [expr {min($low, [lindex $place 1])}]
-    set high [expr {max($high, [lindex $place 1])}]
-  }
-  foreach bterm $bterms {
-    set place [pin_place $bterm]
-    if { [$bterm getIoType] == "INPUT" } {
-      set driver [list $bterm $place]
+    foreach bterm [$net getBTerms] {
+      set place [pin_place $bterm]
+      if { [$bterm getIoType] == "INPUT" } {
+        set driver $place
+      }
+      set low [expr {min($low, [lindex $place 1])}]
+      set high [expr {max($high, [lindex $place 1])}]
     }
-    set low [expr {min($low, [lindex $place 1])}]
-    set high [expr {max($high, [lindex $place 1])}]
+    if { $driver == "" || $high - $low < $crossing } {
+      continue
+    }
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] <= $few_pins } {
+      lappend short_nets [list $net $driver]
+    } else {
+      lappend wide_nets [list $net $driver $loads]
+    }
   }
-  if { $driver == "" || [ord::dbu_to_microns [expr {$high - $low}]] < $crossing } {
-    continue
+  return [list $short_nets $wide_nets]
+}
+
+# Draw the free logic on a wide net to its driver, so that a chain of such
+# nets, as from rst_n to the output registers, stays at its source and only
+# the last net of the chain runs up the trunk
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  lassign [reaching_nets $block $crossing $few_pins] short_nets wide_nets
+  set moved 0
+  foreach entry $wide_nets {
+    lassign $entry net driver loads
+    foreach load $loads {
+      set inst [[lindex $load 0] getInst]
+      set master [$inst getMaster]
+      if { [$inst getGroup] == "NULL" && [$master getType] == "CORE" && ![$master isSequential] } {
+        lassign $driver x y
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        incr moved
+      }
+    }
+  }
+  if { $moved == 0 } {
+    break
+  }
+}
+lassign [reaching_nets $block $crossing $few_pins] short_nets wide_nets
+
+# Buffer the short nets at their drivers
+foreach entry $short_nets {
+  lassign $entry net driver
+  set buffer [insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
+    -location $driver -buffer_name cross_buf -net_name cross_net]
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+}
+puts "Crossing wires: [llength $short_nets] buffered with $buffer_cell"
+
+# Build a trunk for each wide net
+set trunk_index 0
+foreach entry $wide_nets {
+  lassign $entry net driver loads
+
+  # Sort the loads into roots by tap and region. Free logic beside the
+  # driver stays on the driver's own net, because it leads on to the next
+  # net of a chain.
+  set roots [dict create]
+  set driver_tap [tap_of $driver NULL $taps]
+  set low_tap $driver_tap
+  set high_tap $driver_tap
+  foreach load $loads {
+    lassign $load iterm place
+    set inst [$iterm getInst]
+    set group [$inst getGroup]
+    set tap [tap_of $place $group $taps]
+    if { $group == "NULL" && $tap == $driver_tap && ![[$inst getMaster] isBlock] } {
+      continue
+    }
+    set low_tap [expr {min($low_tap, $tap)}]
+    set high_tap [expr {max($high_tap, $tap)}]
+    dict lappend roots [list $tap $group] $load
+    $iterm disconnect
   }
 
-  lassign [lindex $driver 1] x y
-  set buffer [insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-    -buffer_name cross_buf -net_name cross_net]
-  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
-  incr buffered
+  # Run the trunk along the spine from the driver's tap, one buffer at each
+  # tap, up and down as far as the loads reach
+  set tap_nets [dict create]
+  foreach direction {1 -1} last [list $high_tap $low_tap] {
+    set feed $net
+    if { $direction < 0 } {
+      set feed [dict get $tap_nets $driver_tap]
+    }
+    set tap [expr {$direction > 0 ? $driver_tap : $driver_tap - 1}]
+    while { ($direction > 0 && $tap <= $last) || ($direction < 0 && $tap >= $last) } {
+      set repeater [new_buffer $block $buffer_master trunk_${trunk_index}_$tap \
+        [list $spine_x [lindex $taps $tap]]]
+      [$repeater findITerm A] connect $feed
+      set feed [odb::dbNet_create $block trunk_net_${trunk_index}_$tap]
+      [$repeater findITerm Y] connect $feed
+      dict set tap_nets $tap $feed
+      incr tap $direction
+    }
+  }
+
+  # Hang a root buffer for each region at its tap, placed among its loads
+  set root_index 0
+  dict for {key members} $roots {
+    lassign $key tap group
+    set x 0.0
+    set y 0.0
+    foreach load $members {
+      set x [expr {$x + [lindex $load 1 0]}]
+      set y [expr {$y + [lindex $load 1 1]}]
+    }
+    set count [llength $members]
+    set root [new_buffer $block $buffer_master trunk_${trunk_index}_root$root_index \
+      [list [expr {$x / $count}] [expr {$y / $count}]]]
+    if { $group != "NULL" } {
+      $group addInst $root
+    }
+    [$root findITerm A] connect [dict get $tap_nets $tap]
+    set branch [odb::dbNet_create $block trunk_net_${trunk_index}_root$root_index]
+    [$root findITerm Y] connect $branch
+    foreach load $members {
+      [lindex $load 0] connect $branch
+    }
+    incr root_index
+  }
+  dict for {tap tap_net} $tap_nets {
+    set_dont_touch [get_nets [$tap_net getName]]
+  }
+  puts "Trunk $trunk_index: [$net getName], [llength $loads] loads, taps $low_tap to $high_tap from $driver_tap, $root_index roots"
+  incr trunk_index
 }
-puts "Crossing wires: $buffered buffered with $buffer_cell"
+global_connect

@@ -5,10 +5,11 @@ source [file join [file dirname [info script]] top_wire_rc.tcl]
 # The placer keeps every cell outside a group out of the group's box. So a
 # cell that repair placed inside a region joins that region. Before
 # placement, a cell that synthesis left without a group joins the group of
-# the cells that drive it, or else that of most of its loads. Nets of more
-# than eight pins, such as the resets and enables, are not counted, because
-# they reach every region. Repair buffers outside every box stay free, as
-# they serve long nets that belong in the spine.
+# the cells that drive it, or else that of its loads. Nets of more than
+# eight pins, such as the resets and enables, are not counted, because they
+# reach every region. A cell driven only by such nets whose loads lie in
+# several regions stays free, and so do repair buffers outside every box,
+# as they serve long nets that belong in the spine.
 set block [ord::get_db_block]
 
 proc region_at { inst regions } {
@@ -26,6 +27,8 @@ proc region_at { inst regions } {
   return "NULL"
 }
 
+# Take the group named most often. A tie goes to the larger group, the south
+# region, because the other regions hold only their own registers' logic.
 proc most_common { groups } {
   set counts [dict create]
   foreach group $groups {
@@ -33,16 +36,21 @@ proc most_common { groups } {
   }
   set best "NULL"
   set best_count 0
+  set best_size 0
   dict for {group count} $counts {
-    if { $count > $best_count } {
+    set size [llength [$group getInsts]]
+    if { $count > $best_count || ($count == $best_count && $size > $best_size) } {
       set best $group
       set best_count $count
+      set best_size $size
     }
   }
   return $best
 }
 
-proc neighbour_group { inst } {
+# In the strict form a cell waits until every cell that drives it has a
+# group, so that groups spread from the registers forward through the logic
+proc neighbour_group { inst strict } {
   set drivers {}
   set loads {}
   foreach iterm [$inst getITerms] {
@@ -51,44 +59,55 @@ proc neighbour_group { inst } {
       continue
     }
     foreach other [$net getITerms] {
-      set group [[$other getInst] getGroup]
-      if { [$other getInst] == $inst || $group == "NULL" } {
+      set neighbour [$other getInst]
+      if { $neighbour == $inst || [[$neighbour getMaster] isBlock] } {
         continue
       }
+      set group [$neighbour getGroup]
       if { [$other isOutputSignal] } {
-        lappend drivers $group
-      } elseif { [$iterm isOutputSignal] } {
+        if { $group == "NULL" && $strict } {
+          return "WAIT"
+        }
+        if { $group != "NULL" } {
+          lappend drivers $group
+        }
+      } elseif { [$iterm isOutputSignal] && $group != "NULL" } {
         lappend loads $group
       }
     }
   }
-  if { [llength $drivers] > 0 } {
-    return [most_common $drivers]
+  if { [llength [lsort -unique $drivers]] == 1 } {
+    return [lindex $drivers 0]
   }
-  return [most_common $loads]
+  if { [llength $drivers] == 0 && [llength [lsort -unique $loads]] == 1 } {
+    return [lindex $loads 0]
+  }
+  return [most_common $drivers]
 }
 
 set regions [$block getRegions]
 set joined [dict create]
-set added 1
-while { $added > 0 } {
-  set added 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if { [$inst getGroup] != "NULL" || [$master getType] != "CORE" } {
-      continue
-    }
-    if { [$inst isPlaced] } {
-      set group [region_at $inst $regions]
-    } elseif { ![$master isSequential] } {
-      set group [neighbour_group $inst]
-    } else {
-      set group "NULL"
-    }
-    if { $group != "NULL" } {
-      $group addInst $inst
-      dict incr joined [$group getName]
-      incr added
+foreach strict {1 0} {
+  set added 1
+  while { $added > 0 } {
+    set added 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if { [$inst getGroup] != "NULL" || [$master getType] != "CORE" } {
+        continue
+      }
+      if { [$inst isPlaced] } {
+        set group [region_at $inst $regions]
+      } elseif { ![$master isSequential] } {
+        set group [neighbour_group $inst $strict]
+      } else {
+        set group "NULL"
+      }
+      if { $group != "NULL" && $group != "WAIT" } {
+        $group addInst $inst
+        dict incr joined [$group getName]
+        incr added
+      }
     }
   }
 }

@@ -5,7 +5,7 @@ set die [$block getDieArea]
 
 # Fence a set of registers and clock gates, found by the name of their RTL
 # instance, into one box
-proc fence { block name box patterns } {
+proc fence { block name box patterns { free {} } } {
   lassign $box x1 y1 x2 y2
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
@@ -20,6 +20,9 @@ proc fence { block name box patterns } {
       continue
     }
     set plain [string map {\\ ""} [$inst getName]]
+    if { [lsearch -glob $free $plain] >= 0 } {
+      continue
+    }
     foreach pattern $patterns {
       if { [string match $pattern $plain] } {
         $group addInst $inst
@@ -86,8 +89,10 @@ foreach bank $banks {
   fence $block array_strip_$index $strip [list "u_array$index.*"]
 }
 
-# South region: every other cell that has an RTL name
-fence $block south_region [list 0.0 0.0 $die_right $lowest] [list "*.*" "*\$_*"]
+# South region: every other cell that has an RTL name, but for the lockup
+# latches, which stand between a partition's scan output and the next one's
+# input
+fence $block south_region [list 0.0 0.0 $die_right $lowest] [list "*.*" "*\$_*"] [list "g_scan*"]
 
 # Add the logic between the named cells
 source [file join [file dirname [info script]] top_region_join.tcl]
