@@ -12,7 +12,7 @@ eco_patches_respin := $(eco_patches_bank_fill_no_merge) $(eco_patches_port_atomi
 
 .PHONY: eco-rtl eco-bench eco-test eco-test-unpatched eco-synth eco-place eco-timing eco
 
-eco: eco-rtl eco-test eco-test-unpatched eco-bench eco-synth eco-timing
+eco: eco-rtl eco-test eco-test-unpatched eco-bench eco-synth eco-equivalence eco-place eco-timing
 
 eco-rtl: $(addprefix eco-rtl-,$(ECO_COPIES))
 
@@ -86,13 +86,28 @@ eco_synth_macro_libs_port = $(PLATFORM_LIBS)/fakeregfile_64x64.lib $(ECO_VIEWS)/
 eco_synth_lefs_port = $(filter-out %/fakeram7_64x256.lef %/fakeregfile_128x64.lef,$(BANK_SYNTH_LEFS)) \
   $(ECO_VIEWS)/l2c_bank.lef
 
+# Each changed module alone as well, so that a cell count rebuilds little
+# beyond the change. Their ports meet few of the level's constraints, so only
+# their counts are used.
+eco_module_sources = $(1)/rtl/l2c_pkg.sv $(wildcard $(1)/rtl/common/*.sv)
+eco_synth_top_table = l2c_bank_miss_table
+eco_synth_sources_table = $(call eco_module_sources,$(1)) $(1)/rtl/bank/l2c_bank_miss_table.sv
+eco_synth_sdc_table = $(BANK_FLOW_SDC)
+eco_synth_top_ahb = l2c_port_ahb
+eco_synth_sources_ahb = $(call eco_module_sources,$(1)) $(1)/rtl/port/l2c_port_ahb.sv
+eco_synth_sdc_ahb = $(eco_synth_sdc_port)
+eco_synth_top_coalescer = l2c_coalescer
+eco_synth_sources_coalescer = $(call eco_module_sources,$(1)) $(1)/rtl/port/l2c_coalescer.sv
+eco_synth_sdc_coalescer = $(eco_synth_sdc_port)
+
 .PHONY: eco-views
 eco-views:
 	@test -n "$(ECO_BANK_VIEW)" || { echo "eco: no timing view of the bank; run the bank's abstract step first"; exit 1; }
 	mkdir -p $(ECO_VIEWS)
 	cp -p $(ECO_BANK_VIEW) $(dir $(ECO_BANK_VIEW))l2c_bank.lef $(ECO_VIEWS)/
 
-ECO_SYNTH_RUNS := bank-base bank-bank_fill_no_merge port-base port-port_atomic_alone
+ECO_SYNTH_RUNS := bank-base bank-bank_fill_no_merge port-base port-port_atomic_alone \
+  table-base table-bank_fill_no_merge ahb-base ahb-port_atomic_alone coalescer-base coalescer-port_atomic_alone
 
 # Netlists named LEVEL-COPY, two at a time
 eco-synth: eco-rtl eco-views
@@ -142,3 +157,60 @@ eco-layout:
 	  $(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/stage_report.tcl \
 	    REPORT_STAGE=$$stage REPORT_SOURCE_SDC=$(BANK_FLOW_SDC) RUN_LOG_NAME_STEM=$${stage}_eco_report || exit 1; \
 	done
+	$(BANK_MAKE) run RUN_SCRIPT=$(ECO_DIR)/eco_paths.tcl REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_place_eco_paths
+
+# Timing of the patched netlists against the base. Synthesis times the
+# miss-status table's registers with 150 ps of extra margin (the T3 margin
+# file), so its T3 figure is what is left beyond that reserve. The placed
+# figures time the loop against the clock alone, and the base must keep the
+# reserve there.
+ECO_T3_RESERVE_PS ?= 150
+eco_loop_ends = $(if $(filter bank-%,$(1)),u_miss_table\.)
+
+eco-timing:
+	@echo "== synthesis: ideal clocks, wires by fan-out, before repair"
+	@printf '%-28s %8s %10s %10s %14s\n' run cells area_um2 worst_ps t3_beyond_ps
+	@$(foreach run,$(ECO_SYNTH_RUNS), \
+	  test -f $(ECO_SYNTH)/$(run)/reports/paths.rpt || { echo "eco-timing: no synthesis of $(run), run make eco-synth"; exit 1; }; \
+	  $(call SYNTH_FIGURES,$(ECO_SYNTH)/$(run)/reports,$(call eco_loop_ends,$(run))) \
+	    | awk -v run=$(run) -v loop='$(call eco_loop_ends,$(run))' \
+	      '{ t3 = loop == "" ? "-" : ($$4 == "-" ? "above " $$5 : $$4); printf "%-28s %8s %10s %10s %14s\n", run, $$1, $$2, $$3, t3 }';)
+	@echo "== placed bank: 3_3_place_gp after global placement, 3_place after repair"
+	@printf '%-20s %-14s %8s %10s %10s %8s\n' copy stage t3_ps worst_ps hold_ps cells
+	@for copy in $(ECO_PLACE_COPIES); do for stage in 3_3_place_gp 3_place; do \
+	  summary=$(ECO_PLACE)/$$copy/reports/asap7/l2c_bank/base/$${stage}_summary.txt; \
+	  test -f $$summary || { echo "eco-timing: no $$stage report of copy $$copy, run make eco-place"; exit 1; }; \
+	  sed -E 's/.*hold_ps=([-0-9.]+) loop_ps=([-0-9.]+) cells=([0-9]+).*worst_setup_ps=([-0-9.]+).*/\2 \4 \1 \3/' $$summary \
+	    | xargs printf '%-20s %-14s %8s %10s %10s %8s\n' $$copy $$stage; \
+	done; done
+	@echo "== placed bank: worst paths out of the registers that the new term reads"
+	@for copy in $(ECO_PLACE_COPIES); do \
+	  log=$(ECO_PLACE)/$$copy/logs/asap7/l2c_bank/base/3_place_eco_paths.log; \
+	  test -f $$log || { echo "eco-timing: no path report of copy $$copy, run make eco-place"; exit 1; }; \
+	  grep "^From " $$log | sed "s/^/$$copy: /"; \
+	done
+	@base=$$(sed -E 's/.*loop_ps=([-0-9.]+).*/\1/' $(ECO_PLACE)/base/reports/asap7/l2c_bank/base/3_place_summary.txt); \
+	patched=$$(sed -E 's/.*loop_ps=([-0-9.]+).*/\1/' $(ECO_PLACE)/bank_fill_no_merge/reports/asap7/l2c_bank/base/3_place_summary.txt); \
+	echo "T3 at 3_place: base $$base ps, patched $$patched ps, reserve $(ECO_T3_RESERVE_PS) ps"; \
+	if awk -v base=$$base -v patched=$$patched -v reserve=$(ECO_T3_RESERVE_PS) 'BEGIN { exit !(base >= reserve && patched >= 0) }'; then \
+	  echo "eco-timing: the base keeps the reserve and the patched loop meets the clock"; \
+	else echo "eco-timing: FAIL, the base keeps less than the reserve or the patched loop misses the clock"; exit 1; fi
+
+# The reserve check must refuse a reserve that the base cannot keep
+.PHONY: test-eco-timing
+test-eco-timing:
+	! $(MAKE) --no-print-directory eco-timing ECO_T3_RESERVE_PS=1000 > $(ECO_BUILD)/timing_fault.log 2>&1
+	grep "eco-timing: FAIL" $(ECO_BUILD)/timing_fault.log
+
+# Equivalence of each patched netlist with its patched RTL, scan_en held at
+# 0. The chains are not stitched yet, so the scan outputs stay in and compare
+# as the constants they are in the RTL.
+ECO_EQUIV = $(ECO_BUILD)/equivalence
+eco_equiv_libs_bank = $(BANK_SYNTH_LIBS) $(BANK_MACRO_LIBS)
+eco_equiv_libs_port = $(BANK_SYNTH_LIBS) $(eco_synth_macro_libs_port)
+
+.PHONY: eco-equivalence
+eco-equivalence: eco-equivalence-bank-bank_fill_no_merge eco-equivalence-port-port_atomic_alone
+
+eco-equivalence-%:
+	$(call EQUIV_NETLIST,$(eco_synth_top_$(word 1,$(subst -, ,$*))),$(ECO_SYNTH)/$*/netlist.v,$(ECO_EQUIV)/$*,$(ECO_SYNTH)/$*/stages,,scan_en=0,$(eco_equiv_libs_$(word 1,$(subst -, ,$*))),$(call eco_synth_sources_$(word 1,$(subst -, ,$*)),$(ECO_BUILD)/$(word 2,$(subst -, ,$*))))

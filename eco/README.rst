@@ -1,0 +1,181 @@
+Respin changes
+==============
+
+The next stepping of Karaganda-L2C carries two metal-only changes, one in the
+bank partition and one in the top. Each is kept here as a patch against the
+committed RTL. The RTL, bench and scripts stay as they are, so that make
+rebuilds the base database from them, and make applies the patches to copies
+under ``build/eco/``.
+
+=================================  ==============================  ==============================================
+Patch                              Change                          Files
+=================================  ==============================  ==============================================
+``bank_fill_no_merge.patch``       partition: no merge once the    ``rtl/bank/l2c_bank_miss_table.sv``
+                                   fill has started
+``port_atomic_alone.patch``        top: CTRL.ATOMIC_ALONE keeps    ``rtl/port/l2c_port_ahb.sv``,
+                                   atomics out of groups           ``rtl/port/l2c_coalescer.sv``,
+                                                                   ``rtl/port/l2c_port.sv``
+``port_atomic_alone_bench.patch``  the bench reads the new bit     ``tb/l2c_tb.sv``
+                                   back
+=================================  ==============================  ==============================================
+
+Each change must stay within 30 gates built from spare cells (NAND2, NOR2,
+INV, AOI22, OAI22, XOR2 and BUF; the kit has no MUX2), with any new flop taken
+from a spare that is already on its clock leaf and scan chain. Cells are
+neither moved nor resized.
+
+Partition change
+----------------
+
+In the base, a request to a line that has an active miss-status entry merges
+into that entry for as long as the entry lives. With the change, an entry
+takes no merge once the first beat of its fill has passed T3. A later request
+to the line then waits in the bank's wait buffer, and every request behind it
+to the same line waits there too, until the entry retires. The request then
+replays as a hit, or as a sector miss on the resident way when it wants a
+sector that the entry did not fetch. A request that arrives before the first
+fill beat still merges as before and can add sectors.
+
+The base keeps the state for this, ``fill_started`` in each entry (set by the
+entry's first fill beat, cleared at allocation), and the merge decision as one
+gate group, ``merge_allowed``. Nothing in the base selects the matched entry's
+``fill_started``, however, so the patch has to add that select: the OR over
+the twelve entries of ``pre_match & fill_started``. The select reads
+registers only. The merge side reads it only after the line match has chosen
+that side, so the select leaves the line match out and meets the loop's tail
+through a single gate.
+
+Top change
+----------
+
+The AHB-Lite control register gains bit 1.
+
+=====  ==============  =====  ======  ==============================================
+Bit    Name            Reset  Access  Function
+=====  ==============  =====  ======  ==============================================
+0      COALESCE        1      rw      cross-port coalescing on
+1      ATOMIC_ALONE    0      rw      an atomic forms a group of its own
+31:2   reserved        0      ro      read as 0
+=====  ==============  =====  ======  ==============================================
+
+While ATOMIC_ALONE is set, an atomic never joins a group led by another head.
+The group before it closes, and the atomic leads a group of its own in a later
+cycle. The heads behind it in port order wait, as they do behind any head that
+cannot join. A group led by an atomic already takes no other member in the
+base. A write of the bit takes effect from the cycle after its data phase,
+like a write of COALESCE.
+
+The bench writes all ones to CTRL and expects to read 1 back, which the
+change makes 3. ``port_atomic_alone_bench.patch`` changes that expectation in
+the bench's copy, and only there.
+
+Gate estimates
+--------------
+
+The counts below are spare cells wired by hand from the base netlist's
+registers, whose scan flops give inverted outputs.
+
+========================================================  =================================  ======
+Partition: logic                                          Spare cells                        Count
+========================================================  =================================  ======
+``pre_match & fill_started``, two entries a cell          OAI22                              6
+OR of the six pairs                                       NOR2 x3, NAND2 x2, INV             6
+into the wait of the merge side                           NOR2, INV                          2
+total                                                                                        14
+========================================================  =================================  ======
+
+========================================================  =================================  ======
+Top: logic                                                Spare cells                        Count
+========================================================  =================================  ======
+CTRL bit 1                                                spare scan flop                    1 flop
+next state: write select and reset                        AOI22, NOR2, INV x2                4
+read data bit 1, address and held sides                   AOI22 x2 (one input tied high),    5
+                                                          INV x3
+atomic join masked on ports 1 to 3                        NOR2 x3, INV                       4
+total                                                                                        13
+========================================================  =================================  ======
+
+Both are within the limit of 30. Synthesis of each changed module alone gives
+a delta of the same size for the partition (14 cells, 3.2 um2). The AHB-Lite
+module comes out 40 cells and 2.1 um2 larger, because synthesis rebuilds its
+read-data select, while the coalescer comes out 5 cells smaller. The run
+record ``runs/eco_trial.rst`` has the figures.
+
+Timing against the base
+-----------------------
+
+The patched bank netlist was synthesized and placed with the bank's own flow,
+as was the base beside it. Both keep the reserve that the T3 loop holds for
+the change.
+
+=========================================  ==========  ==========
+Bank, slow corner                          Base        Patched
+=========================================  ==========  ==========
+T3 loop slack, after placement repair      226.7 ps    213.5 ps
+Worst setup slack, after repair            49.8 ps     49.8 ps
+Worst path out of ``fill_started``         496.8 ps    216.8 ps
+=========================================  ==========  ==========
+
+Note that these netlists are rebuilt and repaired from the RTL. The
+metal-only change keeps the base's cells where they are and at their size,
+so it is timed again on the routed base database when it is made.
+
+Running it
+----------
+
+======================  ==========================================================================
+Target                  Does
+======================  ==========================================================================
+``eco-rtl``             copies ``rtl/`` and ``tb/`` to ``build/eco/COPY/`` and applies the patches
+``eco-test``            runs each directed check on its patched copy
+``eco-test-unpatched``  runs each directed check on the base copy, where it must fail
+``eco-bench``           runs the project's testbench on every copy
+``eco-synth``           synthesizes the bank, the top and each changed module, base and patched
+``eco-equivalence``     proves each patched level's netlist equal to its patched RTL
+``eco-place``           places the base and the patched bank with the bank's flow
+``eco-timing``          prints the figures and checks the T3 reserve
+``eco``                 all of these in turn
+======================  ==========================================================================
+
+The copies are ``base`` (no patch), ``bank_fill_no_merge``,
+``port_atomic_alone`` (with the bench patch) and ``respin`` (all three).
+``eco-rtl-COPY`` removes the copy's ``rtl/`` and ``tb/``, copies the committed
+ones, and runs ``patch -p1 -d build/eco/COPY`` with each of its patches in
+turn, so that a patch that no longer applies stops make. It then writes
+``build/eco/COPY/l2c_port.json``, the design description with its RTL and
+bench files pointed into the copy (``design_copy.py``). The bench runs on the
+copy as::
+
+    make bench BENCH_DESIGN=build/eco/COPY/l2c_port.json BENCH_DIR=build/eco/COPY/bench
+
+Synthesis uses the project's script and the bank's settings from
+``flow/flow.mk``. The top reads the bank as a macro, through the timing view
+and LEF from the bank's abstract step, which ``eco-synth`` first copies to
+``build/eco/views/``. Set ``ECO_BANK_VIEW`` to use another view.
+``eco-timing`` fails when the placed base keeps less than
+``ECO_T3_RESERVE_PS`` (150 ps) of T3 slack or the patched loop misses the
+clock, and ``test-eco-timing`` shows it failing on a reserve of 1000 ps.
+
+Directed checks
+---------------
+
+The checks in ``tests/`` each fail on the base with their own message.
+
+===================================  ==========================================  ================================================
+Check                                What it does                                Message on the base
+===================================  ==========================================  ================================================
+``bank_fill_no_merge_test.sv``       On one bank, a read merges into an entry    ``the entry took a merge after its fill started``
+                                     before its fill (the entry sends the added
+                                     sector). After beat 0 of another entry is
+                                     filled, a read of a new sector must send
+                                     no miss and get no acknowledgement for 80
+                                     cycles, while beat 1 is held back, and
+                                     must then replay as a sector miss of its
+                                     own.
+``port_atomic_alone_test.sv``        On the top with four banks, a read and an   ``an atomic joined a group while CTRL.ATOMIC_ALONE
+                                     atomic to one line, offered in one cycle,   was set``
+                                     make one group with the bit clear and two
+                                     with it set (GROUP_COUNT). CTRL reads 1
+                                     after reset, 3 after a write of 3, and 1
+                                     again after another reset.
+===================================  ==========================================  ================================================

@@ -1,0 +1,154 @@
+Respin: patched RTL synthesized and timed against the base
+===========================================================
+
+Both respin patches in ``eco/`` were applied to copies of the RTL of commit
+2cb391b, and each level was synthesized from the base and the patched copy
+with the bank flow's script and settings, on 4 threads. The bank was then
+placed from both netlists with its own flow through ``3_place``, each in a
+folder under ``build/eco/place/``. ``make eco-synth eco-place eco-timing``
+repeats all of it.
+
+Cell deltas
+-----------
+
+A whole level is rebuilt by synthesis for any change, so its delta is mostly
+restructuring elsewhere. Each changed module was therefore also synthesized
+alone, which rebuilds little beyond the change.
+
+=================================  ===========  ===========  ==========  ==============  ==============
+Synthesis                          Base cells   Patched      Delta       Base area       Patched area
+=================================  ===========  ===========  ==========  ==============  ==============
+bank partition                     26,875       26,068       -807        8,755.0 um2     8,721.3 um2
+miss-status table alone            8,959        8,973        +14         1,247.5 um2     1,250.7 um2
+top, bank as a macro               25,490       25,454       -36         76,748.3 um2    76,769.7 um2
+AHB-Lite slave alone               632          672          +40         85.4 um2        87.4 um2
+coalescer alone                    2,809        2,804        -5          398.9 um2       399.3 um2
+=================================  ===========  ===========  ==========  ==============  ==============
+
+The miss-status table grows by the 14 gates that the hand count in
+``eco/README.rst`` gives. The AHB-Lite slave gains its one register and 2.1
+um2, and synthesis rebuilt its read-data select from smaller gates, hence the
+40 cells. The top's own count is in the same range, 13 gates and a spare
+flop, so both changes stay within the limit of 30.
+
+What the base lacks
+-------------------
+
+The base keeps ``fill_started`` in each entry and the merge decision as its
+own gate group, but nothing selects the matched entry's ``fill_started``.
+The partition patch adds that select (the OR over twelve entries of
+``pre_match & fill_started``, 12 of its 14 gates). The base does carry the
+state that the select needs, so no flop is added.
+
+First form of the partition patch
+---------------------------------
+
+The first form of the patch (commit 06a5da9) gated the line match itself,
+``merge_allowed = line_match_any & ~match_fill_started``, and read
+``active`` in the select as well. The line match is the late signal of T3,
+and the gate sat on it. Its placed bank lost 27 ps of T3 slack, and 56 ps
+after global placement. In its synthesis the worst path ran into the wait
+buffer's insert registers, which the T3 margin does not cover, at 66 ps past
+the clock.
+
+The merge side reads ``merge_allowed`` only after the line match has chosen
+that side, so the final patch leaves the match out and builds the term from
+registers alone. It reaches the tail through the OR with the wait of the
+merge side only. ``active`` is left out as well, because an entry that
+matched in T2 is still active while the match in T3 holds.
+
+=======================================  ==========  ==========  ==========
+Bank, slow corner                        Base        First form  Patch
+=======================================  ==========  ==========  ==========
+T3 loop, synthesis, beyond the reserve   -50.7 ps    -36.1 ps    above -26.1 ps
+T3 loop after global placement           140.5 ps    84.2 ps     107.3 ps
+T3 loop at ``3_place``                   226.7 ps    199.9 ps    213.5 ps
+Worst setup at ``3_place``               49.8 ps     55.3 ps     49.8 ps
+Hold at ``3_place``                      1.9 ps      2.0 ps      1.0 ps
+Cells at ``3_place`` (buffers)           29,672      29,115      29,694
+                                         (1,331)     (1,432)     (1,687)
+Cell area at ``3_place``                 5,028 um2   5,008 um2   5,078 um2
+=======================================  ==========  ==========  ==========
+
+Synthesis times the table's registers with 150 ps of extra margin, so its T3
+figure is what is left beyond the reserve. It lists only the 20 worst paths,
+and in the patched run none of them ends in the table, so the loop lies above
+the last one listed. Its slacks use ideal clocks and wires by fan-out, before
+any repair.
+
+The worst T3 path of the patched bank is the service pick in T2, which the
+patch does not touch::
+
+    Startpoint: u_miss_table.g_entry[1].stored_beat[3][0]$_DFFE_PP_
+    Endpoint: u_miss_table.service_pick[11]$_DFF_P_
+            213.5   slack (MET)
+
+The paths that start at the registers that the new term reads show the term
+itself. The worst path from ``fill_started`` ends in a T4 command register,
+and the worst path from ``pre_match`` is the line match into the T4 age
+update, which exists in the base too::
+
+    Startpoint: u_miss_table.fill_started[7]$_DFFE_PP_
+    Endpoint: t4_dirty_mask[3]$_SDFF_PP0_
+            216.8   slack (MET)
+
+    Startpoint: u_miss_table.pre_match[0]$_SDFF_PP0_
+    Endpoint: t4_new_ages[54]$_DFF_P_
+             83.1   slack (MET)
+
+=======================================  ==========  ==========
+Worst path at ``3_place``                Base        Patch
+=======================================  ==========  ==========
+from ``fill_started`` (12 registers)     496.8 ps    216.8 ps
+from ``pre_match`` (12 registers)        106.1 ps    83.1 ps
+=======================================  ==========  ==========
+
+The reserve that the base keeps is held on the paths into the table's
+registers, as the T3 margin file and the stage report define them. The line
+match also reaches the T4 command registers and the wait buffer, and there
+the base placement leaves 106 ps, under the 150 ps reserve. How much of that
+the metal-only change takes depends on where the base netlist's merge side
+meets its wait term, so it is measured when the change is made on the routed
+base.
+
+Top
+---
+
+With the bank as a macro, the top's worst path before repair is the AHB-Lite
+read path from the address port to ``hrdata``, at -108.9 ps in the base and
+-240.6 ps in the patched netlist. The patched netlist's worst bits (2, 4 and
+5) are ones that the change leaves alone. Synthesis built the address decode
+differently there, with an inverter driving six loads behind the select of
+fan-out 25. Synthesis's own layout estimate, which counts wires, the clock
+tree and port buffers, meets the clock by 6 ps in the base and by 3 ps in the
+patched top. The path starts at the 550 ps input budget and is short in the
+base already. The top's layout flow has no committed synthesis and placement
+rules yet, so the patched top was not placed, and this path is unchecked
+after repair.
+
+Bench and checks
+----------------
+
+The project's bench passed all 12 runs on every copy (base, each patch, both
+patches), with a workload figure of 4.000 requests a cycle on each. The bench
+run ``ahb`` fails on the top patch without its bench patch, as it must,
+because the bench reads back a CTRL write of all ones::
+
+    BENCH FAIL test ahb cycle 163: CTRL reserved bits: register 00 reads 00000003, expected 00000001
+
+The patched bank and top netlists were each proved equal to their patched
+RTL, with ``scan_en`` held at 0 (``make eco-equivalence``).
+
+Each directed check passes on its patched copy and fails on the base::
+
+    CHECK FAIL: the entry took a merge after its fill started (cycle 128)
+    CHECK FAIL: an atomic joined a group while CTRL.ATOMIC_ALONE was set (cycle 187)
+
+Not checked
+-----------
+
+The metal-only changes themselves were not made: no spare cell was wired,
+and neither change was routed, proved against its RTL on the routed
+database or signed off. The patched netlists here were rebuilt and repaired
+from the RTL, which a metal-only change cannot do. The patched top was not
+placed. Hold was looked at only in the stage report of the placed bank.
