@@ -233,10 +233,18 @@ foreach entry $wide_nets {
     }
   }
 
-  # Hang a root buffer for each region at its tap, placed among its loads
+  # Hang a root buffer for each region at its tap, placed among its loads.
+  # A few loads at the driver's own tap stay on the driver's net, which
+  # saves the chains of the output reset two buffers at each step.
   set root_index 0
   dict for {key members} $roots {
     lassign $key tap group
+    if { $tap == $driver_tap && [llength $members] <= 8 } {
+      foreach load $members {
+        [lindex $load 0] connect $net
+      }
+      continue
+    }
     set x 0.0
     set y 0.0
     foreach load $members {

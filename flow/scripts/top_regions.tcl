@@ -20,7 +20,13 @@ proc fence { block name box patterns { free {} } } {
       continue
     }
     set plain [string map {\\ ""} [$inst getName]]
-    if { [lsearch -glob $free $plain] >= 0 } {
+    set kept_free 0
+    foreach pattern $free {
+      if { [string match $pattern $plain] } {
+        set kept_free 1
+      }
+    }
+    if { $kept_free } {
       continue
     }
     foreach pattern $patterns {
