@@ -12,8 +12,9 @@ const
   WAITERS: 2;
   WAIT_SLOTS: 2;
   WRITEBACK_SLOTS: 2;
-  VERSIONS: 4;
+  VERSIONS: TOTAL;
   ATOMICS: 1;
+  MASKS: 3;
 
   -- Rules of the plan, 1 as planned and 0 to show the fault it closes
   WRITE_WAITS: 1;
@@ -528,6 +529,7 @@ begin
        & (op = Atomic -> ATOMICS = 1)
        & (op = Read -> (!m0 & !m1))
        & (op != Read -> (m0 | m1))
+       & (MASKS = 2 -> (op != Read -> m0))
        & waitCount < WAIT_SLOTS
        & writebackCount < WRITEBACK_SLOTS;
 end;

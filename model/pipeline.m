@@ -10,8 +10,9 @@ const
   ENTRIES: 2;
   WAITERS: 2;
   WAIT_SLOTS: 4;
-  VERSIONS: 4;
+  VERSIONS: TOTAL;
   ATOMICS: 1;
+  SECTOR_CHOICES: 2;
 
   -- Stalls and bypasses of the plan, 1 as planned and 0 to show the fault
   FORWARD_ROW: 1;
@@ -20,6 +21,7 @@ const
   FILL_SLOT: 1;
   READ_AROUND: 1;
   RELEASE_KEEPS_SLOT: 1;
+  GROUP_SLOTS: 1;
 
 type
   Port: 0..PORTS-1;
@@ -97,10 +99,11 @@ type
     merged: SectorSet;
   end;
 
+  Members: array [Port] of Member;
+
   Waiting: record
-    port: Port;
     line: Line;
-    member: Member;
+    member: Members;
     inFlight: boolean;
   end;
 
@@ -337,10 +340,9 @@ begin
   RetireIfDone(e);
 end;
 
-procedure AddWaiting(p: Port; l: Line; m: Member);
+procedure AddWaiting(l: Line; m: Members);
 begin
   if waitCount = WAIT_SLOTS then error "wait buffer overflow, a request is lost"; endif;
-  waitBuffer[waitCount].port := p;
   waitBuffer[waitCount].line := l;
   waitBuffer[waitCount].member := m;
   waitBuffer[waitCount].inFlight := false;
@@ -448,26 +450,27 @@ end;
 
 -- T3: compare and merge for one member
 
-function WaitingIndex(p: Port; q: Seq): 0..WAIT_SLOTS-1;
+function WaitingIndex(l: Line): 0..WAIT_SLOTS-1;
 begin
   for i: 0..WAIT_SLOTS-1 do
-    if i < waitCount & waitBuffer[i].port = p & waitBuffer[i].member.seq = q then
+    if i < waitCount & waitBuffer[i].line = l & waitBuffer[i].inFlight then
       return i;
     endif;
   endfor;
-  error "released request has no wait-buffer slot";
+  error "released group has no wait-buffer slot";
   return 0;
 end;
 
-procedure Decide(var out: Slot; p: Port; seen: Row; v: Way);
-var m: Member; l: Line; e: Entry; s: Sector; victim: Way; blocked: boolean; sectorMiss: boolean;
+procedure Decide(var out: Slot; p: Port; seen: Row; v: Way; var blocked: boolean);
+var m: Member; l: Line; e: Entry; s: Sector; victim: Way; sectorMiss: boolean;
 begin
   m := out.member[p];
   l := out.line;
   s := m.sector;
-  blocked := false;
 
-  if !out.released & LineWaiting(l) then
+  if blocked then
+    -- a member behind a waiting member of its group waits too
+  elsif !out.released & LineWaiting(l) then
     blocked := true;
   elsif VictimPending(l) then
     blocked := true;
@@ -555,21 +558,11 @@ begin
     endif;
   endif;
 
-  -- a released request keeps its slot, or returns to the tail as planned
-  if out.released & RELEASE_KEEPS_SLOT = 1 then
-    if blocked then
-      waitBuffer[WaitingIndex(p, m.seq)].inFlight := false;
-    else
-      RemoveWaiting(WaitingIndex(p, m.seq));
-    endif;
-  elsif blocked then
-    AddWaiting(p, l, m);
-  endif;
   if blocked then out.action[p] := NoAction; endif;
 end;
 
 procedure StageThree(seen: Row; v: Way);
-var out: Slot;
+var out: Slot; blocked: boolean; waiting: Members; single: Members; any: boolean; k: 0..WAIT_SLOTS-1;
 begin
   out := t3;
   if t3.kind = Fill then
@@ -584,33 +577,68 @@ begin
     out.evict := false;
     out.touch := false;
     out.dirty := false;
+    blocked := false;
+    any := false;
     for p: Port do
-      if t3.member[p].valid then Decide(out, p, seen, v); endif;
+      waiting[p].valid := false;
+      if t3.member[p].valid then
+        Decide(out, p, seen, v, blocked);
+        if blocked then
+          waiting[p] := t3.member[p];
+          any := true;
+        endif;
+      endif;
     endfor;
+
+    -- a released group keeps its slot, or returns to the tail as planned
+    if t3.released & RELEASE_KEEPS_SLOT = 1 then
+      k := WaitingIndex(t3.line);
+      if any then
+        waitBuffer[k].member := waiting;
+        waitBuffer[k].inFlight := false;
+      else
+        RemoveWaiting(k);
+      endif;
+    elsif any then
+      if GROUP_SLOTS = 1 then
+        AddWaiting(t3.line, waiting);
+      else
+        -- one slot for each waiting member
+        for p: Port do
+          if waiting[p].valid then
+            for x: Port do single[x].valid := false; endfor;
+            single[p] := waiting[p];
+            AddWaiting(t3.line, single);
+          endif;
+        endfor;
+      endif;
+    endif;
   endif;
   t4 := out;
 end;
 
 -- Wait buffer release
 
+-- A slot leaves when its first member can go on
 function CanRelease(i: 0..WAIT_SLOTS-1): boolean;
-var w: Waiting; e: Entry;
+var w: Waiting; m: Member; e: Entry;
 begin
   if i >= waitCount then return false; endif;
   w := waitBuffer[i];
   if w.inFlight then return false; endif;
   if exists j: 0..WAIT_SLOTS-1 do j < i & waitBuffer[j].line = w.line end then return false; endif;
   if VictimPending(w.line) then return false; endif;
+  if w.member[0].valid then m := w.member[0]; else m := w.member[1]; endif;
   if HasEntry(w.line) then
     e := EntryOf(w.line);
-    if w.member.op = Atomic then return false; endif;
-    if entries[e].filled[w.member.sector] then return true; endif;
-    if w.member.op = Read & entries[e].waiterCount = WAITERS then return false; endif;
-    if w.member.op = Write & ReadWaiting(e, w.member.sector) then return false; endif;
+    if m.op = Atomic then return false; endif;
+    if entries[e].filled[m.sector] then return true; endif;
+    if m.op = Read & entries[e].waiterCount = WAITERS then return false; endif;
+    if m.op = Write & ReadWaiting(e, m.sector) then return false; endif;
     return true;
   endif;
   if exists x: Way do
-    row[x].valid & row[x].tag = w.line & !WayHeld(x) & row[x].sectorValid[w.member.sector]
+    row[x].valid & row[x].tag = w.line & !WayHeld(x) & row[x].sectorValid[m.sector]
   end then
     return true;
   endif;
@@ -690,8 +718,7 @@ begin
   ClearSlot(r);
   r.kind := Request;
   r.line := waitBuffer[i].line;
-  for p: Port do r.member[p].valid := false; endfor;
-  r.member[waitBuffer[i].port] := waitBuffer[i].member;
+  r.member := waitBuffer[i].member;
   r.released := true;
   if RELEASE_KEEPS_SLOT = 1 then
     waitBuffer[i].inFlight := true;
@@ -708,9 +735,10 @@ procedure Cycle(go: boolean; line: Line; use0: boolean; op0: Op; s0: Sector;
                 fill: boolean; fe: Entry; fs: Sector; done: boolean; v: Way);
 var
   before: Row; seen: Row; written: boolean; tagWritten: boolean; holdFront: boolean;
-  next3: Slot; i: 0..WAIT_SLOTS;
+  next3: Slot; i: 0..WAIT_SLOTS; waitAtStart: 0..WAIT_SLOTS;
 begin
   before := row;
+  waitAtStart := waitCount;
   inFlight := bufferWrite;
   undefine bufferWrite;
   bufferWrite.valid := false;
@@ -776,12 +804,13 @@ begin
     endif;
   endif;
 
-  -- T1 takes a released request first, then a new group
+  -- T1 takes a released group first, then a new group; the stop uses the
+  -- registered slot count, so a group deciding at T3 now is not in it yet
   if t1.kind = Empty & !holdFront & !tagWritten then
     i := ReleaseIndex();
     if i < WAIT_SLOTS then
       Release(i);
-    elsif go & WAIT_SLOTS - waitCount >= STOP_FREE then
+    elsif go & WAIT_SLOTS - waitAtStart >= STOP_FREE then
       Accept(line, use0, op0, s0, use1, op1, s1);
     endif;
   endif;
@@ -806,11 +835,13 @@ begin
     use1 := !use0;
     op0 := OpOf(((g - 1) % 6) / 2);
     op1 := op0;
+    if (g - 1) % 2 >= SECTOR_CHOICES then return false; endif;
   else
     use0 := true;
     use1 := true;
     op0 := Read;
     op1 := OpOf(((g - 13) % 6) / 2);
+    if (g - 13) / 6 >= SECTOR_CHOICES | (g - 13) % 2 >= SECTOR_CHOICES then return false; endif;
   endif;
   if issued[0] + issued[1] + (use0 ? 1 : 0) + (use1 ? 1 : 0) > TOTAL then return false; endif;
   if use0 & issued[0] = REQUESTS then return false; endif;
