@@ -214,7 +214,9 @@ foreach entry $wide_nets {
   }
 
   # Run the trunk along the spine from the driver's tap, one buffer at each
-  # tap, up and down as far as the loads reach
+  # tap, up and down as far as the loads reach. Beside the partitions the
+  # trunks' buffers are spread over 22 um of the spine, so that legalization
+  # keeps each near its tap.
   set tap_nets [dict create]
   foreach direction {1 -1} last [list $high_tap $low_tap] {
     set feed $net
@@ -223,8 +225,12 @@ foreach entry $wide_nets {
     }
     set tap [expr {$direction > 0 ? $driver_tap : $driver_tap - 1}]
     while { ($direction > 0 && $tap <= $last) || ($direction < 0 && $tap >= $last) } {
+      set tap_y [lindex $taps $tap]
+      if { $tap % 2 == 1 } {
+        set tap_y [expr {$tap_y + ($trunk_index % 21 - 10) * 1.08}]
+      }
       set repeater [new_buffer $block $buffer_master trunk_${trunk_index}_$tap \
-        [list $spine_x [lindex $taps $tap]]]
+        [list $spine_x $tap_y]]
       [$repeater findITerm A] connect $feed
       set feed [odb::dbNet_create $block trunk_net_${trunk_index}_$tap]
       [$repeater findITerm Y] connect $feed
