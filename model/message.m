@@ -16,7 +16,7 @@ const
   ATOMICS: 1;
   MASKS: 3;
 
-  -- Rules of the plan, 1 as planned and 0 to show the fault it closes
+  -- Rules of the plan and fixes from this model; 0 takes one out
   WRITE_WAITS: 1;
   ADD_SECTOR: 1;
   SECTOR_MISS_SAME_WAY: 1;
@@ -428,7 +428,7 @@ begin
        & writebackCount = 0 & doneCount = 0;
 end;
 
--- Reset and set walk
+-- State after reset and the set walk
 
 startstate
 begin

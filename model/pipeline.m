@@ -14,7 +14,7 @@ const
   ATOMICS: 1;
   SECTOR_CHOICES: 2;
 
-  -- Stalls and bypasses of the plan, 1 as planned and 0 to show the fault
+  -- Stalls, bypasses and fixes; 0 takes one out, STOP_FREE is in slots
   FORWARD_ROW: 1;
   FORWARD_T3_SAME_CYCLE: 1;
   STOP_FREE: 4;
@@ -63,7 +63,6 @@ type
     line: Line;
     member: array [Port] of Member;
     released: boolean;
-    releasedFrom: 0..WAIT_SLOTS-1;
     copy: Row;
     hit: boolean;
     hitWay: Way;
@@ -444,8 +443,11 @@ begin
     if t4.miss[s] then SendMiss(t4.missEntry, s); endif;
   endfor;
 
-  row := base;
-  written := true;
+  -- a merge into an entry writes no row
+  if t4.allocate | t4.touch | t4.dirty then
+    row := base;
+    written := true;
+  endif;
 end;
 
 -- T3: compare and merge for one member

@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan of Karaganda-L2C was reviewed against its requirements before
+design work began, by working concrete cases through it and recomputing
+its budgets. Every fault below was shown with a failing case, and the
+Karaganda-L2C architecture now carries its fix. Rows R1 to R15 come from
+that review. Rows M1 to M5 are faults that the bank protocol models found
+in the fixed plan afterwards. The models, their traces and the tests named
+``model_*`` are described in the bank protocol models page
+(``doc/protocol_models.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 27 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - The tag macro has no write mask, so a tag write rewrites the row read
+       at T1. Two misses to one set one cycle apart, with victims in one
+       row: the second writes back the first's old tag. A dirty bit and an
+       age update are lost the same way.
+     - serious
+     - Every row written at T4 is built from the newest copy and forwarded
+       to T1, T2 and T3 of the same set.
+     - Bench: back-to-back misses to one set with victims in one row, then
+       both lines read; a write hit followed by a miss in the same set
+       (``model_r1``). Pipeline model, fault run ``pipeline_no_forward``.
+   * - R2
+     - A read of an unfilled beat waits in an entry, a later write to that
+       beat folds into the line buffer, and the read returns the newer data.
+     - serious
+     - A write to an unfilled beat with older waiting reads waits, with
+       every later request to its line, until they are served.
+     - Bench ``model_r2``. Message model, fault run
+       ``message_no_write_wait``.
+   * - R3
+     - A merge to a sector the entry did not request is never filled, so
+       the entry never retires. A sector miss on a resident line takes a
+       second way, so the line is valid twice.
+     - serious
+     - A merge to a new sector adds it and sends one more miss. A tag hit
+       with the sector invalid is a sector miss on the same way, without
+       an evict.
+     - Bench: sequential beats through a missing line; sectors 0, 1, 0 of
+       one line (``model_r3a``, ``model_r3b``). Message model, fault runs
+       ``message_no_added_sector`` and ``message_sector_miss_new_way``.
+   * - R4
+     - A dirty victim's write-back leaves through the array, and a new miss
+       to the victim can reach the next level first and return stale data.
+     - serious
+     - The entry keeps the victim's line until ``array_evict_done``, and
+       requests to it wait.
+     - Bench with an array model that delays write-backs (``model_r4``).
+       Message model, fault run ``message_no_victim_hold``.
+   * - R5
+     - With the table full and the wait buffer one slot from full, three
+       requests in T1 to T3 find no slot at T3 and are lost.
+     - serious
+     - Eight slots, and the input queue stops when fewer than four are free.
+     - Bench: full table, full wait buffer and back-to-back misses. Pipeline
+       model run ``pipeline_groups``. See M4.
+   * - R6
+     - A write merged into an unfilled beat writes the line buffer at T4
+       while the fill of that beat reads it, so the write is lost.
+     - serious
+     - Fill beats enter T3 as slots, and the fill reads around a line-buffer
+       write in flight.
+     - Bench: write and fill of one beat in adjacent cycles, both orders
+       (``model_r6a``, ``model_r6b``). Pipeline model, fault runs
+       ``pipeline_fill_on_arrival`` and ``pipeline_no_read_around``.
+   * - R7
+     - SRAM state comes up with any contents, so the first miss after reset
+       evicts garbage. A reused entry merges a fill under an earlier line's
+       byte enables.
+     - serious
+     - A 64-cycle walk after reset before the ports open. A per-beat merged
+       flag, cleared at allocation.
+     - Bench: first access in the first ready cycle; write, retire and reuse
+       of one entry (``model_r7``). Gate-level runs from all ones. Message
+       model, fault run ``message_no_merged_flag``.
+   * - R8
+     - Reset in mid-traffic loses sender credits, overflows the array
+       credits, lands an old fill in a reused entry, and HREADYOUT low
+       during reset breaks AHB-Lite.
+     - serious
+     - ``rst_n`` reaches senders, arrays and next level together. Credits
+       are granted after the walk. HREADYOUT is high during reset.
+     - Bench: reset in mid-traffic with its models reset on the same edge,
+       credit totals checked, no response to an old request.
+   * - R9
+     - Crossbar, ack and next-level wires to inner-edge pins must pass the
+       10 um spine: about 585 wires against about 640 tracks.
+     - serious
+     - Crossbar and ack pins on each partition's south edge, next-level pins
+       on its north edge, far-bank buses on M7 over the near banks.
+     - Global route of the top with no overflow. The floorplan check holds
+       the pin sides.
+   * - R10
+     - 116 mW of SRAM power gives about 2.4% drop with bumps 50 um apart fed
+       at single points.
+     - serious
+     - Bumps at 40 um per rail fed over their pads. 0.4% partition and 1.6%
+       top. Grid sized by an early IR run.
+     - IR run on the first placed top floorplan, then the sign-off IR check
+       at both levels.
+   * - R11
+     - The table, wait buffer, compares and T2 registers do not fit the
+       14.75 um rows beside the tag macros.
+     - moderate
+     - Only the tag compare and T2 registers beside the tags. The table and
+       T3 logic beside the state macros.
+     - Placement density map and the T3 paths at the trial placement.
+   * - R12
+     - About 1,400 SRAM inputs per bank need hold buffers, and repair adds
+       8 to 24% area, so the core reaches 56 to 62%.
+     - moderate
+     - Cells budgeted at 4,400 to 5,000 um2. Partitions 50 x 350 um, die near
+       114 x 820 um.
+     - Utilization measured after routing by the project's script.
+   * - R13
+     - Port buffers in the 2 um outer strips are up to 150 um from any top
+       area, so spare groups there have no clock leaf or chain.
+     - moderate
+     - Each bank's array-port buffers clustered within 30 um of one strip
+       group with its own clock branch and chain stitch.
+     - Spare-coverage script. Scan shift simulation through every chain.
+   * - R14
+     - The partition change adds about 16 gates to the one-cycle T3 loop,
+       which a metal-only change cannot size. The kit has no MUX2.
+     - moderate
+     - At least 150 ps of T3 slack kept. SLVT spares beside the miss-status
+       logic. The change's patch timed at the first full pass.
+     - Timing of the patched netlist at the first full pass, then the
+       respin's sign-off.
+   * - R15
+     - With ``scan_en`` held at 1 an ASAP7 clock gate passes no edge in the
+       timer, so gated registers are never timed or hold-repaired in shift.
+     - moderate
+     - The flow's SDC leaves ``scan_en`` free, and the sign-off modes hold
+       it.
+     - Sign-off shift-mode hold at FF on every chain.
+   * - M1
+     - A sector miss keeps the other sectors, but a request to a kept
+       sector merges as a new sector and fetches it again. The stale fill
+       overwrites a dirty sector.
+     - serious
+     - A sector miss sets its entry's filled flags from the way's valid
+       sectors, so kept sectors are performed on the array.
+     - Bench ``model_m1``. Message model, fault run
+       ``message_refetch_valid_sector``.
+   * - M2
+     - A write to a filled beat while its entry waits for a write-back goes
+       to the array, but the sector becomes valid clean at retirement, so
+       the write is dropped at eviction.
+     - serious
+     - Every write performed while its entry is open marks the sector
+       written, and retirement makes every written sector dirty.
+     - Bench ``model_m2``. Message model, fault run
+       ``message_clean_filled_write``.
+   * - M3
+     - A request released from the wait buffer is no longer found there at
+       T3, so a younger request to its line in T2 or T3 overtakes it.
+     - serious
+     - A released group keeps its slot until it passes T3, and returns to
+       that slot if it must wait again.
+     - Bench ``model_m3``. Pipeline model, fault run
+       ``pipeline_release_frees_slot``.
+   * - M4
+     - Each waiting member takes a slot, so the group at T3 and three groups
+       behind it can bring 16 members to 8 slots.
+     - serious
+     - A slot holds the waiting members of one group. The stop uses the
+       registered slot count.
+     - Bench ``model_m4``. Pipeline model run ``pipeline_groups``, fault run
+       ``pipeline_member_slots``.
+   * - M5
+     - If the T4 row write reaches T3 only a cycle later, a miss at T3 can
+       take a way just retired at T4 and see its sector clean, so a dirty
+       line is replaced without an evict.
+     - serious
+     - The T4 row write is forwarded into the T3 decision in the same cycle,
+       and the T3 loop's timing includes it.
+     - Bench ``model_m5``. Pipeline model, fault run
+       ``pipeline_late_forward``.
