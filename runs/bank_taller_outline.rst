@@ -22,7 +22,7 @@ Setup slack after global route   -16.2 ps    -55.4 ps
 The floorplan check passes in full. The netlist is equivalent to the RTL.
 
 The path that fails after the global route is again the forwarded row into
-T2's hit decision, from ``t4_way[0]`` to ``t3_hit_data`` through 24 cells.
+T2's hit decision, from ``t4_way[0]`` to ``t3_hit_data`` through 22 cells.
 It arrives at 863 ps on placement wires and at 986 ps on routed ones. The
 largest step is the OR5x2 of the tag compare, whose load grows from 10.3 to
 24.3 fF as its wire detours past the crowded rows beside the tag macros. The
