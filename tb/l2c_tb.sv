@@ -11,6 +11,7 @@ module l2c_tb;
   localparam int DRAIN_CYCLES = 40000;
   localparam int OPEN_CYCLES = 200;
   localparam int RESET_STAGES = 2;
+  localparam int SHARE_WINDOW = 300;
   localparam realtime INPUT_DELAY = 0.1ns;
 
   logic clk = 0;
@@ -922,6 +923,13 @@ module l2c_tb;
       drain("full table");
     end
 
+    // Misses that each ask for one sector, on more lines than there are entries, must all retire
+    for (int sector = 0; sector < 4; sector++)
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int step = 0; step < 20; step++)
+          read(step % 4, {make_line(bank, 24 + sector, 500 + step), 3'(2 * sector + step % 2)});
+    drain("one-sector misses");
+
     // Keep the table full while fills trickle in
     fill_delay_min = 60;
     fill_delay_max = 200;
@@ -1387,15 +1395,17 @@ module l2c_tb;
     // Misses to victims whose write-backs are slow
     writeback_delay_min = 150;
     writeback_delay_max = 250;
-    for (int tag = 0; tag < 16; tag++) begin
-      line = make_line(2, 44, tag);
-      write(owner_of({line, 3'd3}), {line, 3'd3}, 16'hffff);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int tag = 0; tag < 16; tag++) begin
+        line = make_line(bank, 44, tag);
+        write(owner_of({line, 3'd3}), {line, 3'd3}, 16'hffff);
+      end
+      drain("dirty lines");
+      start = cycle + 4;
+      for (int tag = 16; tag < 32; tag++) read(tag % 4, {make_line(bank, 44, tag), 3'd0}, start + (tag - 16) / 4);
+      for (int tag = 0; tag < 16; tag++) read(tag % 4, {make_line(bank, 44, tag), 3'd3}, start + 5 + tag / 4);
+      drain("victims with slow write-backs");
     end
-    drain("dirty lines");
-    start = cycle + 4;
-    for (int tag = 16; tag < 32; tag++) read(tag % 4, {make_line(2, 44, tag), 3'd0}, start + (tag - 16) / 4);
-    for (int tag = 0; tag < 16; tag++) read(tag % 4, {make_line(2, 44, tag), 3'd3}, start + 5 + tag / 4);
-    drain("victims with slow write-backs");
     default_knobs();
     note("review: slow write-backs done");
 
@@ -1459,18 +1469,22 @@ module l2c_tb;
     drain("workload");
 
     // Every port sends to one bank, which shares its one group a cycle round robin
-    for (int step = 0; step < 300; step++)
-      for (int port = 0; port < PORTS; port++) read(port, {lines[0][port], 3'(step % 8)});
-    wait_cycles(150);
-    for (int port = 0; port < PORTS; port++) shares[port] = accepted_count[port];
-    wait_cycles(window / 3);
-    for (int port = 0; port < PORTS; port++) begin
-      shares[port] = accepted_count[port] - shares[port];
-      note($sformatf("workload: port %0d took %0d requests into one bank in %0d cycles", port, shares[port], window / 3));
-      if (shares[port] < window / 3 / 5 || shares[port] > window / 3 / 3)
-        fail($sformatf("port %0d took %0d of about %0d requests into one shared bank", port, shares[port], window / 3 / 4));
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int step = 0; step < 160; step++)
+        for (int port = 0; port < PORTS; port++) read(port, {lines[bank][port], 3'(step % 8)});
+      wait_cycles(100);
+      for (int port = 0; port < PORTS; port++) shares[port] = accepted_count[port];
+      wait_cycles(SHARE_WINDOW);
+      for (int port = 0; port < PORTS; port++) begin
+        shares[port] = accepted_count[port] - shares[port];
+        if (shares[port] < SHARE_WINDOW / 5 || shares[port] > SHARE_WINDOW / 3)
+          fail($sformatf("port %0d took %0d of about %0d requests into shared bank %0d", port, shares[port],
+                         SHARE_WINDOW / 4, bank));
+      end
+      note($sformatf("workload: ports took %0d, %0d, %0d and %0d requests into bank %0d in %0d cycles", shares[0],
+                     shares[1], shares[2], shares[3], bank, SHARE_WINDOW));
+      drain("one bank");
     end
-    drain("one bank");
   endtask
 
   // Run
