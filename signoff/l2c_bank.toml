@@ -94,3 +94,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches eight chains by location after global placement"
+
+# The partition's own directed random bench: every read's data against a
+# reference, folds racing fills, a full table behind a slow next level
+[[extra_bench]]
+top = "l2c_bank_test"
+files = ["tests/bank/l2c_bank_test.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]

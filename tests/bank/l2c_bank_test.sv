@@ -105,8 +105,14 @@ module l2c_bank_test;
   int phase = 0;
   bit trace = 0;
 
+  int seed = 1;
+
+  // Seed the draw from +seed=N, so each run of the bench gets its own traffic
   initial begin
     trace = $test$plusargs("trace");
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
   end
 
   always @(posedge clk) begin
@@ -694,7 +700,7 @@ module l2c_bank_test;
   always @(posedge clk) begin
     if (cycle == TIMEOUT) begin
       $display("ERROR: watchdog at cycle %0d, %0d requests outstanding", cycle, outstanding);
-      $display("BANK TEST FAIL");
+      $display("BENCH FAIL: bank test watchdog");
       $error("bank test timed out");
       $finish;
     end
@@ -813,9 +819,9 @@ module l2c_bank_test;
     $display("bank test: %0d groups, %0d acks, %0d reads checked in %0d cycles", sent_groups, acks,
              reads_checked, cycle);
     if (errors == 0) begin
-      $display("BANK TEST PASS");
+      $display("BENCH PASS");
     end else begin
-      $display("BANK TEST FAIL: %0d errors", errors);
+      $display("BENCH FAIL: %0d errors", errors);
       $error("bank test failed");
     end
     $finish;
