@@ -12,7 +12,7 @@ EARLY_TOP ?= $(firstword $(wildcard $(addprefix $(BUILD)/top/results/asap7/l2c_p
 # The top reads the bank's timing views from here once they exist, and treats the bank as a black box before
 EARLY_BANK_VIEWS ?= $(BUILD)/bank/abstract
 
-.PHONY: early early-bank early-top signoff-sources bump-sources
+.PHONY: early early-bank early-top signoff-sources sources-bank sources-top bump-sources
 
 early: early-bank early-top
 
@@ -25,12 +25,20 @@ early-top:
 	$(SIGNOFF) run signoff/l2c_port.toml --early $(EARLY_TOP) -D bank_views=$(EARLY_BANK_VIEWS) \
 	  --out $(CONSTRAINTS_BUILD)/early-top
 
-# Lock, design description and bench at both levels
+# Lock, design description, bench and mutants at both levels, side by side
+SOURCES_CHECKS ?= lock,design,bench,mutants
+SOURCES_CORES ?= 6
+
 signoff-sources:
-	@echo "== l2c_bank: lock, design, bench"
-	$(SIGNOFF) run signoff/l2c_bank.toml --only lock,design,bench --out $(CONSTRAINTS_BUILD)/sources-bank
-	@echo "== l2c_port: lock, design, bench"
-	$(SIGNOFF) run signoff/l2c_port.toml --only lock,design,bench --out $(CONSTRAINTS_BUILD)/sources-top
+	$(MAKE) --no-print-directory -j2 sources-bank sources-top
+
+sources-bank:
+	@echo "== l2c_bank: $(SOURCES_CHECKS)"
+	$(SIGNOFF) run signoff/l2c_bank.toml --only $(SOURCES_CHECKS) -j $(SOURCES_CORES) --out $(CONSTRAINTS_BUILD)/sources-bank
+
+sources-top:
+	@echo "== l2c_port: $(SOURCES_CHECKS)"
+	$(SIGNOFF) run signoff/l2c_port.toml --only $(SOURCES_CHECKS) -j $(SOURCES_CORES) --out $(CONSTRAINTS_BUILD)/sources-top
 
 # Bump feed points of the top, from its DEF, for the [power] table of signoff/l2c_port.toml
 BUMP_DEF ?= $(firstword $(wildcard $(BUILD)/top/results/asap7/l2c_port/base/6_final.def $(BUILD)/top/results/asap7/l2c_port/base/3_place.def))
