@@ -105,20 +105,25 @@ Timing against the base
 -----------------------
 
 The patched bank netlist was synthesized and placed with the bank's own flow,
-as was the base beside it. Both keep the reserve that the T3 loop holds for
-the change.
+as was the base beside it. Both keep more than the 150 ps that the T3 loop
+(the paths into the miss-status table's registers) reserves for the change.
+The new term's own paths start at ``fill_started``. The line match
+(``pre_match``) also reaches the T4 command registers, with 83 ps in both,
+which the reserve does not cover.
 
 =========================================  ==========  ==========
-Bank, slow corner                          Base        Patched
+Bank, slow corner, after placement repair  Base        Patched
 =========================================  ==========  ==========
-T3 loop slack, after placement repair      226.7 ps    213.5 ps
-Worst setup slack, after repair            49.8 ps     49.8 ps
-Worst path out of ``fill_started``         496.8 ps    216.8 ps
+T3 loop slack                              210.5 ps    213.5 ps
+Worst setup slack                          53.4 ps     49.8 ps
+Worst path out of ``fill_started``         511.3 ps    216.8 ps
+Worst path out of ``pre_match``            82.9 ps     83.1 ps
 =========================================  ==========  ==========
 
 Note that these netlists are rebuilt and repaired from the RTL. The
 metal-only change keeps the base's cells where they are and at their size,
-so it is timed again on the routed base database when it is made.
+so it is timed again on the routed base database when it is made. The top
+was synthesized only, because its layout flow has no committed rules yet.
 
 Running it
 ----------
@@ -130,6 +135,7 @@ Target                  Does
 ``eco-test``            runs each directed check on its patched copy
 ``eco-test-unpatched``  runs each directed check on the base copy, where it must fail
 ``eco-bench``           runs the project's testbench on every copy
+``eco-regress``         runs the bench's random runs over more seeds on the copy with both patches
 ``eco-synth``           synthesizes the bank, the top and each changed module, base and patched
 ``eco-equivalence``     proves each patched level's netlist equal to its patched RTL
 ``eco-place``           places the base and the patched bank with the bank's flow

@@ -12,7 +12,7 @@ eco_patches_respin := $(eco_patches_bank_fill_no_merge) $(eco_patches_port_atomi
 
 .PHONY: eco-rtl eco-bench eco-test eco-test-unpatched eco-synth eco-place eco-timing eco
 
-eco: eco-rtl eco-test eco-test-unpatched eco-bench eco-synth eco-equivalence eco-place eco-timing
+eco: eco-rtl eco-test eco-test-unpatched eco-bench eco-synth eco-equivalence eco-place eco-timing test-eco-timing
 
 eco-rtl: $(addprefix eco-rtl-,$(ECO_COPIES))
 
@@ -214,3 +214,9 @@ eco-equivalence: eco-equivalence-bank-bank_fill_no_merge eco-equivalence-port-po
 
 eco-equivalence-%:
 	$(call EQUIV_NETLIST,$(eco_synth_top_$(word 1,$(subst -, ,$*))),$(ECO_SYNTH)/$*/netlist.v,$(ECO_EQUIV)/$*,$(ECO_SYNTH)/$*/stages,,scan_en=0,$(eco_equiv_libs_$(word 1,$(subst -, ,$*))),$(call eco_synth_sources_$(word 1,$(subst -, ,$*)),$(ECO_BUILD)/$(word 2,$(subst -, ,$*))))
+
+# More seeds of the bench's random runs on the copy with both patches
+.PHONY: eco-regress
+eco-regress: eco-rtl-respin
+	mkdir -p $(ECO_BUILD)/respin/bench
+	$(MAKE) --no-print-directory bench-regress BENCH_DESIGN=$(ECO_BUILD)/respin/l2c_port.json BENCH_DIR=$(ECO_BUILD)/respin/bench

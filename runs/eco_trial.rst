@@ -4,9 +4,10 @@ Respin: patched RTL synthesized and timed against the base
 Both respin patches in ``eco/`` were applied to copies of the RTL of commit
 2cb391b, and each level was synthesized from the base and the patched copy
 with the bank flow's script and settings, on 4 threads. The bank was then
-placed from both netlists with its own flow through ``3_place``, each in a
-folder under ``build/eco/place/``. ``make eco-synth eco-place eco-timing``
-repeats all of it.
+placed from both netlists with its own flow through ``3_place``, on the
+outline of commit aae0f7a (49.95 x 367.2 um), each in a folder under
+``build/eco/place/``. ``make eco-synth eco-place eco-timing`` repeats all of
+it. Placement gave the same figures on 4 and on 8 threads.
 
 Cell deltas
 -----------
@@ -46,35 +47,44 @@ First form of the partition patch
 The first form of the patch (commit 06a5da9) gated the line match itself,
 ``merge_allowed = line_match_any & ~match_fill_started``, and read
 ``active`` in the select as well. The line match is the late signal of T3,
-and the gate sat on it. Its placed bank lost 27 ps of T3 slack, and 56 ps
-after global placement. In its synthesis the worst path ran into the wait
-buffer's insert registers, which the T3 margin does not cover, at 66 ps past
-the clock.
+and the new gate sat on it. Placed, the paths from the line match's
+registers (``pre_match``) into T4 lost 23 ps, and the T3 loop lost 35 ps
+after global placement, which repair then won back. In its synthesis the
+worst path ran into the wait buffer's insert registers, which the T3 margin
+does not cover, at 66 ps past the clock.
 
 The merge side reads ``merge_allowed`` only after the line match has chosen
 that side, so the final patch leaves the match out and builds the term from
-registers alone. It reaches the tail through the OR with the wait of the
-merge side only. ``active`` is left out as well, because an entry that
+registers alone. It reaches the tail only through the OR with the wait of
+the merge side. ``active`` is left out as well, because an entry that
 matched in T2 is still active while the match in T3 holds.
 
-=======================================  ==========  ==========  ==========
+=======================================  ==========  ==========  ==============
 Bank, slow corner                        Base        First form  Patch
-=======================================  ==========  ==========  ==========
+=======================================  ==========  ==========  ==============
 T3 loop, synthesis, beyond the reserve   -50.7 ps    -36.1 ps    above -26.1 ps
-T3 loop after global placement           140.5 ps    84.2 ps     107.3 ps
-T3 loop at ``3_place``                   226.7 ps    199.9 ps    213.5 ps
-Worst setup at ``3_place``               49.8 ps     55.3 ps     49.8 ps
-Hold at ``3_place``                      1.9 ps      2.0 ps      1.0 ps
-Cells at ``3_place`` (buffers)           29,672      29,115      29,694
-                                         (1,331)     (1,432)     (1,687)
-Cell area at ``3_place``                 5,028 um2   5,008 um2   5,078 um2
-=======================================  ==========  ==========  ==========
+T3 loop after global placement           94.4 ps     59.6 ps     107.3 ps
+T3 loop at ``3_place``                   210.5 ps    211.1 ps    213.5 ps
+Worst setup at ``3_place``               53.4 ps     60.3 ps     49.8 ps
+Hold at ``3_place``                      1.4 ps      1.2 ps      1.0 ps
+From ``pre_match`` at ``3_place``        82.9 ps     60.3 ps     83.1 ps
+From ``fill_started`` at ``3_place``     511.3 ps    275.2 ps    216.8 ps
+Cells at ``3_place``                     30,116      29,322      29,694
+Buffers at ``3_place``                   1,500       1,591       1,687
+Cell area at ``3_place``                 5,061 um2   5,036 um2   5,078 um2
+=======================================  ==========  ==========  ==============
 
 Synthesis times the table's registers with 150 ps of extra margin, so its T3
 figure is what is left beyond the reserve. It lists only the 20 worst paths,
 and in the patched run none of them ends in the table, so the loop lies above
 the last one listed. Its slacks use ideal clocks and wires by fan-out, before
-any repair.
+any repair. The rows "From" give the worst path that starts at the twelve
+registers named, which the new term reads.
+
+The T3 figure after repair moves with the floorplan as much as with the
+change. The same base and first-form netlists, placed on the outline before
+aae0f7a (49.95 x 349.92 um), gave 226.7 ps and 199.9 ps. The paths from
+``pre_match`` are the ones that show the gate on the line match.
 
 The worst T3 path of the patched bank is the service pick in T2, which the
 patch does not touch::
@@ -83,10 +93,9 @@ patch does not touch::
     Endpoint: u_miss_table.service_pick[11]$_DFF_P_
             213.5   slack (MET)
 
-The paths that start at the registers that the new term reads show the term
-itself. The worst path from ``fill_started`` ends in a T4 command register,
-and the worst path from ``pre_match`` is the line match into the T4 age
-update, which exists in the base too::
+The new term's own worst path starts at ``fill_started`` and ends in a T4
+command register. The worst path from ``pre_match`` is the line match into
+the T4 age update, which the base has too::
 
     Startpoint: u_miss_table.fill_started[7]$_DFFE_PP_
     Endpoint: t4_dirty_mask[3]$_SDFF_PP0_
@@ -96,20 +105,14 @@ update, which exists in the base too::
     Endpoint: t4_new_ages[54]$_DFF_P_
              83.1   slack (MET)
 
-=======================================  ==========  ==========
-Worst path at ``3_place``                Base        Patch
-=======================================  ==========  ==========
-from ``fill_started`` (12 registers)     496.8 ps    216.8 ps
-from ``pre_match`` (12 registers)        106.1 ps    83.1 ps
-=======================================  ==========  ==========
-
 The reserve that the base keeps is held on the paths into the table's
-registers, as the T3 margin file and the stage report define them. The line
-match also reaches the T4 command registers and the wait buffer, and there
-the base placement leaves 106 ps, under the 150 ps reserve. How much of that
-the metal-only change takes depends on where the base netlist's merge side
-meets its wait term, so it is measured when the change is made on the routed
-base.
+registers, as the T3 margin file and the stage report define them, and the
+base keeps 210.5 ps there. The line match also reaches the T4 command
+registers and the wait buffer, and there the base placement leaves 83 ps,
+under the 150 ps reserve. The final patch leaves those paths alone. How much
+of them the metal-only change takes depends on where the base netlist's
+merge side meets its wait term, so it is measured when the change is made on
+the routed base.
 
 Top
 ---
@@ -129,8 +132,10 @@ after repair.
 Bench and checks
 ----------------
 
-The project's bench passed all 12 runs on every copy (base, each patch, both
-patches), with a workload figure of 4.000 requests a cycle on each. The bench
+The project's bench of commit 419f877 passed all 12 runs on every copy
+(base, each patch, both patches), with a workload figure of 4.000 requests a
+cycle on each. Its random runs over ten seeds (``make eco-regress``) passed
+all 70 on the copy with both patches. The bench
 run ``ahb`` fails on the top patch without its bench patch, as it must,
 because the bench reads back a CTRL write of all ones::
 
