@@ -29,3 +29,10 @@ largest step is the OR5x2 of the tag compare, whose load grows from 10.3 to
 placement meets it with 53 ps to spare, so this stage's target holds, but the
 repair after the clock tree has to take back 55 ps there unless the RTL
 registers the decoded way at T4.
+
+Run ``bank-11`` tried a second setup repair inside the placement stage, on
+the wires of a global route, to take that loss back early. It did not hold:
+the placement then showed 62.9 ps and the T3 loop 226.1 ps, but a fresh
+global route of the result left -66.5 ps and 668 tracks of overflow, for 56
+um2 more cells. Each route detours other wires through the rows beside the
+tag macros, so the flow keeps the single repair on placement wires.

@@ -9,3 +9,4 @@ bank-07,l2c_bank,3_place,0b93ff2,80983d1,52.5,0.0,3.8,205.7,11044,,5555.7,58.9,3
 bank-08,l2c_bank,3_place,0b93ff2,3e10ac4,48.0,0.0,0.1,204.6,627,,5587.5,59.1,32723,1916,bank_dont_use.rst
 bank-09,l2c_bank,3_place,8815230,7c1d5d7,46.2,0.0,1.4,204.3,405,,5006.8,55.8,29037,1474,bank_twelve_entries.rst
 bank-10,l2c_bank,3_place,2cb391b,de3a453,53.4,0.0,1.4,210.5,290,,5060.5,53.5,30116,1500,bank_taller_outline.rst
+bank-11,l2c_bank,3_place,2cb391b,894d5d7,62.9,0.0,1.4,226.1,668,,5116.5,53.8,30539,1674,bank_taller_outline.rst
