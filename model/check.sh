@@ -65,12 +65,12 @@ if [ "$expect" = pass ]; then
   exit 1
 fi
 
-if grep -q 'error(s) found' "$out/$name.log" \
-   && grep -A2 'error trace for' "$out/$name.log" | grep -qE "$expect"; then
+reported=$(grep -A2 'error trace for' "$out/$name.log" | tail -1 || true)
+if grep -q 'error(s) found' "$out/$name.log" && [[ $reported =~ $expect ]]; then
   steps=$(grep -c '^Rule ' "$out/$name.log" || true)
   echo "$name: PASS, counterexample of $steps steps as expected, ${seconds} s"
   exit 0
 fi
 echo "$name: FAIL, expected a counterexample reporting: $expect"
-grep -A2 'error trace for' "$out/$name.log" | tail -1 || true
+echo "$reported"
 exit 1

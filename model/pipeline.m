@@ -592,6 +592,17 @@ begin
       endif;
     endfor;
 
+    -- drop what T4 does not use
+    undefine out.hit;
+    undefine out.hitWay;
+    undefine out.released;
+    for p: Port do
+      if out.action[p] = NoAction then
+        undefine out.member[p];
+        out.member[p].valid := false;
+      endif;
+    endfor;
+
     -- a released group keeps its slot, or returns to the tail as planned
     if t3.released & RELEASE_KEEPS_SLOT = 1 then
       k := WaitingIndex(t3.line);
