@@ -899,29 +899,32 @@ module l2c_tb;
     sweep("storm");
   endtask
 
+  // Fill a bank's miss-status table and wait buffer with back-to-back misses while its fills are held
+  task automatic fill_table(int bank, int round, bit writes, output int entries);
+    longint misses = miss_count[bank];
+    hold_fills[bank] = 1;
+    for (int step = 0; step < 40; step++) begin
+      bit [32:0] line = make_line(bank, 16 + step % 8, 50 + step + 64 * round);
+      if (writes && step % 2 == round % 2) write(owner_of({line, 3'd2}), {line, 3'd2}, 16'h3cc3);
+      else read(step % 4, {line, 3'(step % 8)});
+    end
+    for (int step = 0; step < 6; step++) read(step % 4, {make_line(bank, 16, 50 + 64 * round), 3'd0});
+    wait_cycles(400);
+    entries = next_entries[bank];
+    note($sformatf("full: %0d misses from %0d entries outstanding in bank %0d with the fills held",
+                   miss_count[bank] - misses, entries, bank));
+    hold_fills[bank] = 0;
+    drain("full table");
+  endtask
+
   // A full miss-status table and a full wait buffer, with back-to-back misses
   task automatic test_full();
-    longint misses;
+    int table_size;
+    int entries;
     start_block();
-    for (int round = 0; round < 3; round++) begin
-      int bank = round;
-      misses = miss_count[bank];
-      hold_fills[bank] = 1;
-      for (int step = 0; step < 40; step++) begin
-        bit [32:0] line = make_line(bank, 16 + step % 8, 50 + step + 64 * round);
-        if (round == 2) write(owner_of({line, 3'd2}), {line, 3'd2}, 16'h3cc3);
-        else read(step % 4, {line, 3'(step % 8)});
-      end
-      for (int step = 0; step < 6; step++) read(step % 4, {make_line(bank, 16, 50 + 64 * round), 3'd0});
-      wait_cycles(400);
-      note($sformatf("full: %0d misses from %0d entries outstanding in bank %0d with the fills held",
-                     miss_count[bank] - misses, next_entries[bank], bank));
-      if (next_entries[bank] < 12 || next_entries[bank] > 16)
-        fail($sformatf("bank %0d has %0d entries waiting for fills, the table holds 12 to 16", bank,
-                       next_entries[bank]));
-      hold_fills[bank] = 0;
-      drain("full table");
-    end
+    fill_table(0, 0, 0, table_size);
+    if (table_size < 12 || table_size > 16)
+      fail($sformatf("bank 0 has %0d entries waiting for fills, the table holds 12 to 16", table_size));
 
     // Misses that each ask for one sector, on more lines than there are entries, must all retire
     for (int sector = 0; sector < 4; sector++)
@@ -929,6 +932,13 @@ module l2c_tb;
         for (int step = 0; step < 20; step++)
           read(step % 4, {make_line(bank, 24 + sector, 500 + step), 3'(2 * sector + step % 2)});
     drain("one-sector misses");
+
+    // Every entry of every bank must be free again
+    for (int bank = 0; bank < BANKS; bank++) begin
+      fill_table(bank, bank + 1, bank >= 2, entries);
+      if (entries != table_size)
+        fail($sformatf("bank %0d filled %0d entries, bank 0 filled %0d after reset", bank, entries, table_size));
+    end
 
     // Keep the table full while fills trickle in
     fill_delay_min = 60;
