@@ -36,3 +36,9 @@ the placement then showed 62.9 ps and the T3 loop 226.1 ps, but a fresh
 global route of the result left -66.5 ps and 668 tracks of overflow, for 56
 um2 more cells. Each route detours other wires through the rows beside the
 tag macros, so the flow keeps the single repair on placement wires.
+
+Run ``bank-12`` set the tag macros flush with the east edge, since no array
+pin lies beside them, which widens the rows beside them from 14.7 to 15.7 um.
+The global route left 347 tracks of overflow and -39.9 ps, against 290 and
+-55.4 ps for ``bank-10``. Both moves are of the size that a new placement
+gives by itself, so the column keeps one edge channel for all macros.

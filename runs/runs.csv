@@ -10,3 +10,4 @@ bank-08,l2c_bank,3_place,0b93ff2,3e10ac4,48.0,0.0,0.1,204.6,627,,5587.5,59.1,327
 bank-09,l2c_bank,3_place,8815230,7c1d5d7,46.2,0.0,1.4,204.3,405,,5006.8,55.8,29037,1474,bank_twelve_entries.rst
 bank-10,l2c_bank,3_place,2cb391b,de3a453,53.4,0.0,1.4,210.5,290,,5060.5,53.5,30116,1500,bank_taller_outline.rst
 bank-11,l2c_bank,3_place,2cb391b,894d5d7,62.9,0.0,1.4,226.1,668,,5116.5,53.8,30539,1674,bank_taller_outline.rst
+bank-12,l2c_bank,3_place,2cb391b,1d0b79b,50.6,0.0,1.2,210.7,347,,5054.6,53.5,30006,1408,bank_taller_outline.rst
