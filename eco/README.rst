@@ -122,8 +122,9 @@ Worst path out of ``pre_match``            82.9 ps     83.1 ps
 
 Note that these netlists are rebuilt and repaired from the RTL. The
 metal-only change keeps the base's cells where they are and at their size,
-so it is timed again on the routed base database when it is made. The top
-was synthesized only, because its layout flow has no committed rules yet.
+so it is timed again on the routed base database when it is made. The
+top's committed settings run no timing repair in placement, so the top
+change is not yet timed against the clock there (see the run record).
 
 Running it
 ----------
@@ -139,6 +140,7 @@ Target                  Does
 ``eco-synth``           synthesizes the bank, the top and each changed module, base and patched
 ``eco-equivalence``     proves each patched level's netlist equal to its patched RTL
 ``eco-place``           places the base and the patched bank with the bank's flow
+``eco-place-top``       places the base and the patched top with the top's settings
 ``eco-timing``          prints the figures and checks the T3 reserve
 ``eco``                 all of these in turn
 ======================  ==========================================================================

@@ -220,3 +220,38 @@ eco-equivalence-%:
 eco-regress: eco-rtl-respin
 	mkdir -p $(ECO_BUILD)/respin/bench
 	$(MAKE) --no-print-directory bench-regress BENCH_DESIGN=$(ECO_BUILD)/respin/l2c_port.json BENCH_DIR=$(ECO_BUILD)/respin/bench
+
+# The top's layout flow through detailed placement, on the base and the
+# patched netlist, with the bank as the same macro view
+ECO_TOP_FLOW_DIR ?= $(CURDIR)/flow
+ECO_TOP_COPIES := base port_atomic_alone
+ECO_TOP_RESULTS = $(ECO_TOP_BUILD)/results/asap7/l2c_port/base
+ECO_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(ECO_TOP_FLOW_DIR)/l2c_port/config.mk \
+  WORK_HOME=$(ECO_TOP_BUILD) FLOW_HOME=$(FLOW_HOME) \
+  TOP_SOURCES="$(ECO_TOP_SOURCES)" TOP_NETLIST=$(ECO_TOP_NETLIST) \
+  TOP_FLOW_SDC=$(eco_synth_sdc_port) TOP_BANK_ABSTRACT=$(ECO_VIEWS) \
+  NUM_CORES=$(THREADS) $(LAYOUT_FLOW_VARS) \
+  -o $(ECO_TOP_RESULTS)/1_2_yosys.v -o $(ECO_TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: eco-place-top eco-top-layout
+eco-place-top: $(addprefix eco-place-top-,$(ECO_TOP_COPIES))
+
+eco-place-top-%:
+	@test -f $(ECO_SYNTH)/port-$*/netlist.v || { echo "eco: no top netlist of copy $*; run make eco-synth first"; exit 1; }
+	$(MAKE) --no-print-directory eco-top-layout ECO_TOP_BUILD=$(ECO_PLACE)/top-$* \
+	  ECO_TOP_NETLIST=$(ECO_SYNTH)/port-$*/netlist.v \
+	  ECO_TOP_SOURCES="$(call eco_synth_sources_port,$(ECO_BUILD)/$*)"
+
+eco-top-layout:
+	@echo "== placement of $(ECO_TOP_NETLIST)"
+	@case "$(ECO_TOP_BUILD)" in $(ECO_PLACE)/*) ;; *) echo "eco-top-layout works only below $(ECO_PLACE)"; exit 1 ;; esac
+	rm -rf $(ECO_TOP_BUILD)
+	mkdir -p $(ECO_TOP_RESULTS)
+	cp -p $(ECO_TOP_NETLIST) $(ECO_TOP_RESULTS)/1_2_yosys.v
+	cp -p $(eco_synth_sdc_port) $(ECO_TOP_RESULTS)/1_2_yosys.sdc
+	$(ECO_TOP_ORFS) $(ECO_TOP_RESULTS)/2_floorplan.odb
+	$(ECO_TOP_ORFS) $(ECO_TOP_RESULTS)/3_place.odb
+	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(ECO_TOP_FLOW_DIR)/scripts/top_report.tcl TOP_STAGE=3_place RUN_LOG_NAME_STEM=3_place_eco_report
+	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(ECO_DIR)/eco_top_paths.tcl REPORT_STAGE=3_place \
+	  ECO_WIRE_RC=$(ECO_TOP_FLOW_DIR)/scripts/top_wire_rc.tcl RUN_LOG_NAME_STEM=3_place_eco_paths

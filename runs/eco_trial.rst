@@ -117,17 +117,33 @@ the routed base.
 Top
 ---
 
-With the bank as a macro, the top's worst path before repair is the AHB-Lite
+With the bank as a macro, the top's worst path in synthesis is the AHB-Lite
 read path from the address port to ``hrdata``, at -108.9 ps in the base and
--240.6 ps in the patched netlist. The patched netlist's worst bits (2, 4 and
-5) are ones that the change leaves alone. Synthesis built the address decode
-differently there, with an inverter driving six loads behind the select of
-fan-out 25. Synthesis's own layout estimate, which counts wires, the clock
-tree and port buffers, meets the clock by 6 ps in the base and by 3 ps in the
-patched top. The path starts at the 550 ps input budget and is short in the
-base already. The top's layout flow has no committed synthesis and placement
-rules yet, so the patched top was not placed, and this path is unchecked
-after repair.
+-240.6 ps in the patched netlist, by ideal clocks and before repair. The
+patched netlist's worst bits (2, 4 and 5) are ones that the change leaves
+alone. Synthesis built the address decode differently there, with an
+inverter driving six loads behind a select of fan-out 25. Synthesis's own
+layout estimate, which counts wires, the clock tree and port buffers, meets
+the clock by 6 ps in the base and by 3 ps in the patched top.
+
+Both top netlists were also placed with the top's committed settings (flow
+of commit 1ce824a, ``make eco-place-top``). Those settings run no timing
+repair during placement, and the coalescer and crossbar region misses the
+clock by about 600 ps in both, so only the read-data path compares.
+
+=======================================  ==========  ==========
+Top, ``3_place``, before timing repair   Base        Patch
+=======================================  ==========  ==========
+Worst setup slack                        -662.4 ps   -644.3 ps
+Paths into ``hrdata``                    57.7 ps     104.7 ps
+Paths out of the heads' opcodes          -662.4 ps   -595.8 ps
+Paths out of CTRL.ATOMIC_ALONE           none        -539.8 ps
+=======================================  ==========  ==========
+
+The read-data path meets the clock in both once placed. The paths out of
+the new register run through the same unrepaired group logic as those out of
+the heads, so the top change is unchecked for timing until the top's
+placement repairs that region.
 
 Bench and checks
 ----------------
@@ -155,5 +171,6 @@ Not checked
 The metal-only changes themselves were not made: no spare cell was wired,
 and neither change was routed, proved against its RTL on the routed
 database or signed off. The patched netlists here were rebuilt and repaired
-from the RTL, which a metal-only change cannot do. The patched top was not
-placed. Hold was looked at only in the stage report of the placed bank.
+from the RTL, which a metal-only change cannot do. The top was placed
+without timing repair, so the top change's own paths are not yet timed
+against the clock. Hold was looked at only in the stage reports.
