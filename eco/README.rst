@@ -129,6 +129,8 @@ change is not yet timed against the clock there (see the run record).
 Running it
 ----------
 
+You apply, check and time the changes with these make targets.
+
 ======================  ==========================================================================
 Target                  Does
 ======================  ==========================================================================

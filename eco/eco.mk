@@ -12,7 +12,7 @@ eco_patches_respin := $(eco_patches_bank_fill_no_merge) $(eco_patches_port_atomi
 
 .PHONY: eco-rtl eco-bench eco-test eco-test-unpatched eco-synth eco-place eco-timing eco
 
-eco: eco-rtl eco-test eco-test-unpatched eco-bench eco-synth eco-equivalence eco-place eco-timing test-eco-timing
+eco: eco-rtl eco-test eco-test-unpatched eco-bench eco-regress eco-synth eco-equivalence eco-place eco-place-top eco-timing test-eco-timing
 
 eco-rtl: $(addprefix eco-rtl-,$(ECO_COPIES))
 

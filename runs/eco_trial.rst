@@ -151,9 +151,9 @@ Bench and checks
 The project's bench of commit 419f877 passed all 12 runs on every copy
 (base, each patch, both patches), with a workload figure of 4.000 requests a
 cycle on each. Its random runs over ten seeds (``make eco-regress``) passed
-all 70 on the copy with both patches. The bench
-run ``ahb`` fails on the top patch without its bench patch, as it must,
-because the bench reads back a CTRL write of all ones::
+all 70 on the copy with both patches. The bench run ``ahb`` fails on the top
+patch without its bench patch, as it must, because the bench reads back a
+CTRL write of all ones::
 
     BENCH FAIL test ahb cycle 163: CTRL reserved bits: register 00 reads 00000003, expected 00000001
 
