@@ -271,6 +271,7 @@ foreach entry $wide_nets {
     }
     incr root_index
   }
+  set_dont_touch [get_nets [$net getName]]
   dict for {tap tap_net} $tap_nets {
     set_dont_touch [get_nets [$tap_net getName]]
   }

@@ -53,6 +53,22 @@ report_checks -path_delay max -group_path_count 500 -format end > $reports/${sta
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/${stage}_top_hold.rpt
 report_check_types -max_slew -max_capacitance -violators > $reports/${stage}_top_limits.rpt
 
+# Time apart the paths that start at the reset, which crosses the whole die
+# in one cycle
+set reset_starts [concat [get_ports rst_n] [get_pins -quiet {u_reset.*/CLK}]]
+set other_starts {}
+foreach start [concat [all_inputs] [all_registers -clock_pins]] {
+  if { [lsearch -exact $reset_starts $start] < 0 } {
+    lappend other_starts $start
+  }
+}
+set reset_paths [find_timing_paths -path_delay max -from $reset_starts]
+set other_paths [find_timing_paths -path_delay max -from $other_starts]
+set reset_slack [get_property [lindex $reset_paths 0] slack]
+set other_slack [get_property [lindex $other_paths 0] slack]
+report_checks -path_delay max -from $reset_starts -group_path_count 20 -format end \
+  > $reports/${stage}_top_reset_ends.rpt
+
 # Count the top's own cells
 set cells 0
 set area 0.0
@@ -65,8 +81,8 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-set summary [format "stage=%s wns_ps=%.1f tns_ps=%.1f hold_ps=%.1f cells=%d cell_area_um2=%.1f" \
-  $stage [expr {min(0, $setup_slack)}] $setup_tns $hold_slack $cells $area]
+set summary [format "stage=%s wns_ps=%.1f tns_ps=%.1f hold_ps=%.1f reset_ps=%.1f other_ps=%.1f cells=%d cell_area_um2=%.1f" \
+  $stage [expr {min(0, $setup_slack)}] $setup_tns $hold_slack $reset_slack $other_slack $cells $area]
 puts "Summary: $summary"
 set stream [open $reports/${stage}_top_summary.txt w]
 puts $stream $summary

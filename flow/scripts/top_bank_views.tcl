@@ -1,0 +1,20 @@
+# Bank views for the top
+
+# Read the placed bank at one corner only, because with several corners
+# loaded the fast view takes the slow clock to output
+foreach lib $::env(VIEW_LIBS) {
+  read_liberty $lib
+}
+read_db $::env(VIEW_DB)
+read_sdc $::env(VIEW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Write the outline with every used layer blocked, and the timing model
+file mkdir $::env(VIEW_DIR)
+if { $::env(VIEW_CORNER) == "slow" } {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/l2c_bank.lef
+}
+write_timing_model -library_name l2c_bank_$::env(VIEW_CORNER) \
+  $::env(VIEW_DIR)/l2c_bank_$::env(VIEW_CORNER).lib
+puts "Bank views ($::env(VIEW_CORNER)) written to $::env(VIEW_DIR)"
