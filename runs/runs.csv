@@ -11,3 +11,6 @@ bank-09,l2c_bank,3_place,8815230,7c1d5d7,46.2,0.0,1.4,204.3,405,,5006.8,55.8,290
 bank-10,l2c_bank,3_place,2cb391b,de3a453,53.4,0.0,1.4,210.5,290,,5060.5,53.5,30116,1500,bank_taller_outline.rst
 bank-11,l2c_bank,3_place,2cb391b,894d5d7,62.9,0.0,1.4,226.1,668,,5116.5,53.8,30539,1674,bank_taller_outline.rst
 bank-12,l2c_bank,3_place,2cb391b,1d0b79b,50.6,0.0,1.2,210.7,347,,5054.6,53.5,30006,1408,bank_taller_outline.rst
+top-01,l2c_port,3_place,dfe63c3,e56612b,-1683.9,-393754.7,,,,,,,,,top_placement.rst
+top-02,l2c_port,3_6_place_repair_timing,823fa85,e6c9650,43.2,0.0,0.2,,,,5038.5,83.8,28636,1644,top_placement.rst
+top-03,l2c_port,3_place,823fa85,6b3f3ea,-123.5,-1263.0,-7.0,,,,5872.3,84.8,34483,8347,top_placement.rst
