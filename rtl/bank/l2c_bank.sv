@@ -199,6 +199,8 @@ module l2c_bank
   logic [TAG_W-1:0]          t4_tag;
   logic [ENTRY_W-1:0]        t4_entry;
   logic [WAY_W-1:0]          t4_way;
+  logic [WAYS-1:0]           t4_ways;
+  logic [7:0]                t4_half_ways;
   logic [PORTS-1:0]          t4_ack_members;
   logic [PORTS-1:0]          t4_read_members;
   logic                      t4_array_write;
@@ -453,7 +455,7 @@ module l2c_bank
   logic              t5_valid_write;
   logic              t5_dirty_write;
   logic              t5_age_write;
-  logic [WAY_W-1:0]  t5_way;
+  logic [WAYS-1:0]   t5_ways;
   logic [3:0]        t5_valid_mask;
   logic [3:0]        t5_valid_data;
   logic [3:0]        t5_dirty_mask;
@@ -473,7 +475,7 @@ module l2c_bank
   end
 
   always_ff @(posedge clk) begin
-    t5_way <= t4_way;
+    t5_ways <= t4_ways;
     t5_valid_mask <= t4_valid_mask;
     t5_valid_data <= t4_valid_data;
     t5_dirty_mask <= t4_dirty_mask;
@@ -523,14 +525,14 @@ module l2c_bank
     if (t5_same_set) begin
       if (t5_valid_write) begin
         for (int w = 0; w < WAYS; w++) begin
-          if (WAY_W'(w) == t5_way) begin
+          if (t5_ways[w]) begin
             valid_row[4*w +: 4] = (valid_row[4*w +: 4] & ~t5_valid_mask) | (t5_valid_data & t5_valid_mask);
           end
         end
       end
       if (t5_dirty_write) begin
         for (int w = 0; w < WAYS; w++) begin
-          if (WAY_W'(w) == t5_way) begin
+          if (t5_ways[w]) begin
             dirty_row[4*w +: 4] = (dirty_row[4*w +: 4] & ~t5_dirty_mask) | (t5_dirty_data & t5_dirty_mask);
           end
         end
@@ -542,14 +544,14 @@ module l2c_bank
     if (t4_same_set) begin
       if (t4_valid_write) begin
         for (int w = 0; w < WAYS; w++) begin
-          if (WAY_W'(w) == t4_way) begin
+          if (t4_ways[w]) begin
             valid_row[4*w +: 4] = (valid_row[4*w +: 4] & ~t4_valid_mask) | (t4_valid_data & t4_valid_mask);
           end
         end
       end
       if (t4_dirty_write) begin
         for (int w = 0; w < WAYS; w++) begin
-          if (WAY_W'(w) == t4_way) begin
+          if (t4_ways[w]) begin
             dirty_row[4*w +: 4] = (dirty_row[4*w +: 4] & ~t4_dirty_mask) | (t4_dirty_data & t4_dirty_mask);
           end
         end
@@ -598,7 +600,7 @@ module l2c_bank
   logic [WAYS-1:0]  taken_ways;
 
   assign ahead_ways = (t3_request && t3_line[7:2] == t2_set) ? (t3_victim_ways | t3_hit_ways) : '0;
-  assign taken_ways = (t4_alloc && t4_same_set) ? WAYS'(1) << t4_way : '0;
+  assign taken_ways = (t4_alloc && t4_same_set) ? t4_ways : '0;
 
   l2c_bank_victim_select u_victim_select (
     .ages(age_row),
@@ -855,6 +857,16 @@ module l2c_bank
 
   assign line_read_address = {t3_fill_entry, t3_fill_beat};
 
+  // Decode the way for T4. T2 takes the forwarded rows through these one-hot registers,
+  // so the decode and its fan-out stay off the path into the hit decision.
+  logic [WAYS-1:0] entry_ways;
+
+  always_comb begin
+    for (int w = 0; w < WAYS; w++) begin
+      entry_ways[w] = WAY_W'(w) == entry_way;
+    end
+  end
+
   // T3 to T4
   logic t4_gated_clk;
 
@@ -906,6 +918,8 @@ module l2c_bank
     t4_tag <= t3_line[32:8];
     t4_entry <= t3_fill ? t3_fill_entry : entry_index;
     t4_way <= entry_way;
+    t4_ways <= entry_ways;
+    t4_half_ways <= entry_ways[7:0] | entry_ways[15:8];
     t4_first_merge <= first_merge;
     t4_data_beat <= data_beat;
     t4_valid_data <= valid_data;
@@ -926,7 +940,7 @@ module l2c_bank
   always_comb begin
     tag_write_ways = t4_tag_half;
     for (int w = 0; w < 8; w++) begin
-      if (3'(w) == t4_way[2:0]) begin
+      if (t4_half_ways[w]) begin
         tag_write_ways[(TAG_W+1)*w +: TAG_W+1] = {1'b1, t4_tag};
       end
     end
