@@ -7,8 +7,8 @@ its budgets. Every fault below was shown with a failing case, and the
 Karaganda-L2C architecture now carries its fix. Rows R1 to R15 come from
 that review. Rows M1 to M5 are faults that the bank protocol models found
 in the fixed plan afterwards. The models, their traces and the tests named
-``model_*`` are described in the bank protocol models page
-(``doc/protocol_models.rst``).
+``model_*`` are described in the Karaganda-L2C bank protocol models,
+sections "Faults in the rules as written" and "Tests from the models".
 
 .. list-table::
    :header-rows: 1
@@ -154,9 +154,9 @@ in the fixed plan afterwards. The models, their traces and the tests named
      - Bench ``model_m1``. Message model, fault run
        ``message_refetch_valid_sector``.
    * - M2
-     - A write to a filled beat while its entry waits for a write-back goes
-       to the array, but the sector becomes valid clean at retirement, so
-       the write is dropped at eviction.
+     - A write to a filled beat while its entry is still open goes to the
+       array, but the sector becomes valid and clean at retirement, so the
+       write is dropped at eviction.
      - serious
      - Every write performed while its entry is open marks the sector
        written, and retirement makes every written sector dirty.

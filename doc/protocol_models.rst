@@ -9,9 +9,7 @@ cache correct in every order of those messages. The pipeline model runs
 the same rules cycle by cycle through T1 to T4, with the row copies,
 forwards, holds and the line-buffer write that the plan gives, and asks
 whether the timing keeps them correct. Both models found faults in the
-rules as written. This page gives the models, what they check, each fault
-with its trace and fix, the decisions the models had to make, what they
-leave out, and the testbench tests that follow from them.
+rules as written, and each fault is now a testbench test.
 
 The sources are ``model/message.m`` and ``model/pipeline.m``. You run them
 with ``make model``, which needs the Debian package ``rumur`` and gcc, and
@@ -81,8 +79,8 @@ ownership                   no line is valid in two ways, no two active entries
 data                        every read and atomic returns the version recorded at
                             its arrival, checked when the array performs it
 order                       the same check orders a read against every write of
-                            its beat before and after it; the idle check below
-                            orders writes against each other
+                            its beat, before and after it. The idle check below
+                            orders writes against each other.
 write never lost            when the bank is idle, every beat in the cache holds
                             the newest version, a clean beat matches the next
                             level, and every other beat's newest version is in
@@ -108,15 +106,15 @@ each run's progress and outcome. ``make model-pass`` and
 =====================  ========================================  ==========  ========
 run                    constants                                 states      seconds
 =====================  ========================================  ==========  ========
-message                4 requests, reads and writes, write       711,070     164
+message                4 requests, reads and writes, write       711,070     108
                        enables byte 0 or both
-message_atomics        3 requests, reads, writes and atomics     861,037     188
-pipeline               3 requests, reads and writes              187,128     245
-pipeline_groups        5 requests, atomics, one line, sector 0   198,392     253
+message_atomics        3 requests, reads, writes and atomics     861,037     146
+pipeline               3 requests, reads and writes              184,032     199
+pipeline_groups        5 requests, atomics, one line, sector 0   194,040     198
 =====================  ========================================  ==========  ========
 
-The figures are from ``make model-pass THREADS=4`` on a machine shared with
-other jobs. Most of the time goes to the liveness check, which runs after
+The figures are from ``make model THREADS=8`` on a 15-core machine shared
+with other jobs. Every fault run found its counterexample within 15 s. Most of the time goes to the liveness check, which runs after
 the state space has been explored.
 
 Faults in the rules as written
@@ -157,13 +155,17 @@ into it. A write to a filled beat while the entry is still open is then
 written to the array but never to the next level
 (``DIRTY_ON_FILLED_WRITE=0``).
 
-1. A is dirty in the way that a miss of B takes. The evict of A goes out,
-   and B's entry stays open until ``evict_done``.
-2. The fill of B sector 0 arrives.
-3. Port 1 writes B sector 0. The beat is filled, so the write is performed
-   on the array.
-4. ``evict_done`` returns and the entry retires. B sector 0 is valid and
-   clean, so the write of step 3 is dropped when B is evicted.
+1. Port 1 reads A sector 0 (line miss) and writes A sector 1, which
+   folds and adds sector 1.
+2. The fill of A sector 0 arrives and the read is served. The entry stays
+   open for sector 1.
+3. Port 0 writes A sector 0, byte 1. The beat is filled, so the write is
+   performed on the array.
+4. The fill of A sector 1 arrives and the entry retires. Sector 1 is
+   dirty, but sector 0 is valid and clean, so the write of step 3 is
+   dropped when A is evicted.
+
+An entry that waits for ``evict_done`` stays open in the same way.
 
 Fix: every write performed while its entry is open marks the entry's
 sector written, and retirement sets the dirty bit of every written
@@ -352,12 +354,12 @@ exactly once.
        the next level. The next level sees one miss for A sector 0 in the
        whole test.
    * - model_m2
-     - Make A dirty and oldest in a full set 0. Hold ``evict_done`` for
-       100 cycles. Port 0 reads B beat 0 (miss, evicts A). After B's
-       fill, port 1 writes B beat 0. Release ``evict_done``, then make B
-       oldest and miss on C15.
-     - The array gets an evict of B with sector 0 dirty, and after it the
-       next level holds the write.
+     - Port 0 reads A beat 0 (miss) and writes A beat 2. The next level
+       answers sector 0 at once and holds sector 1 for 50 cycles. After
+       the read's data, port 1 writes A beat 0. Then make A the oldest in
+       a full set 0 and miss on C15.
+     - The evict of A carries sectors 0 and 1 as dirty, and the next
+       level then holds both writes.
    * - model_m3
      - Port 0 reads A beat 2 (miss), writes A beat 2 (all enables), and
        reads A beat 2 again, in three consecutive cycles. Sweep the next
