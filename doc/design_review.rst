@@ -63,7 +63,8 @@ sections "Faults in the rules as written" and "Tests from the models".
      - serious
      - Eight slots, and the input queue stops when fewer than four are free.
      - Bench: full table, full wait buffer and back-to-back misses. Pipeline
-       model run ``pipeline_groups``. See M4.
+       model run ``pipeline_groups``, fault run ``pipeline_low_stop``. See
+       M4.
    * - R6
      - A write merged into an unfilled beat writes the line buffer at T4
        while the fill of that beat reads it, so the write is lost.

@@ -96,7 +96,7 @@ Running the models
 ------------------
 
 ``make model`` first runs the four passing configurations and then the
-thirteen fault runs. A fault run takes one rule or fix out of a model and
+fourteen fault runs. A fault run takes one rule or fix out of a model and
 passes only if the checker finds a counterexample that reports the
 expected check. Every run stops with a failure after 300 s. Outputs go to
 ``build/model/``, one log per run, and the script ``model/check.sh`` prints
@@ -114,7 +114,7 @@ pipeline_groups        5 requests, atomics, one line, sector 0   194,040     198
 =====================  ========================================  ==========  ========
 
 The figures are from ``make model THREADS=8`` on a 15-core machine shared
-with other jobs. Every fault run found its counterexample within 15 s. Most of the time goes to the liveness check, which runs after
+with other jobs. Every fault run found its counterexample within 20 s. Most of the time goes to the liveness check, which runs after
 the state space has been explored.
 
 Faults in the rules as written
@@ -261,8 +261,10 @@ R3     message_sector_miss_new_way           Port 1 writes A sector 0 (miss, ret
 R4     message_no_victim_hold                A dirty, B's miss evicts it, port 0 reads A. The next
        (``KEEP_VICTIM=0``)                   level reads A before it accepts the write-back, and the
                                              read returns old data.
-R5     pipeline_member_slots                 See M4. The model could not show the threshold fault
-       (``GROUP_SLOTS=0``)                   itself within its time limit.
+R5     pipeline_low_stop                     The input stops only below three free slots. An atomic
+       (``STOP_FREE=3``)                     to A misses and waits, and four reads of A follow from
+                                             single ports. The group at T3 and three behind it find
+                                             one slot too few, and a read is lost.
 R6     pipeline_fill_on_arrival              Port 0 writes A sector 1 twice in two cycles (miss). The
        (``FILL_SLOT=0``)                     fill, merged on arrival, retires the entry before the
                                              second write's T4, which is lost.
@@ -321,8 +323,6 @@ What the models leave out
 - The replacement order. Any free way may be the victim.
 - More than three requests with atomics (message model), more than three
   requests on two lines (pipeline model), and more than five on one line.
-- The threshold fault of R5 alone, which needs a deeper search than the
-  time limit allows. M4 covers the slot count.
 
 Tests from the models
 ---------------------
@@ -403,6 +403,12 @@ exactly once.
        the miss.
      - The read returns the written data. The next level sees A's miss
        only after the write-back.
+   * - model_r5
+     - Port 1 sends an atomic to A beat 0 (miss), and the next level holds
+       the fill for 50 cycles. Port 0 then reads A beat 0 in every cycle
+       for 12 cycles.
+     - The bank stops taking groups while the wait buffer is short of
+       slots, and no read is lost. Every read returns the atomic's data.
    * - model_r6a
      - Port 0 writes A beat 2 (miss) and writes it again in the next
        cycle with other enables. Sweep the fill from 0 to 6 cycles after

@@ -32,3 +32,4 @@ model-faults:
 	$(MODEL_CHECK) $(PIPELINE) pipeline_no_read_around "$(DATA_FAULT)" READ_AROUND=0 TOTAL=3 ATOMICS=0 liveness=off
 	$(MODEL_CHECK) $(PIPELINE) pipeline_release_frees_slot "$(DATA_FAULT)" RELEASE_KEEPS_SLOT=0 TOTAL=3 ATOMICS=0 liveness=off
 	$(MODEL_CHECK) $(PIPELINE) pipeline_member_slots "wait buffer overflow" GROUP_SLOTS=0 TOTAL=5 REQUESTS=3 LINES=1 SECTOR_CHOICES=1 liveness=off
+	$(MODEL_CHECK) $(PIPELINE) pipeline_low_stop "wait buffer overflow" STOP_FREE=3 TOTAL=5 REQUESTS=3 LINES=1 SECTOR_CHOICES=1 liveness=off
