@@ -3,10 +3,11 @@ Design review
 
 The plan of Karaganda-L2C was reviewed against its requirements before
 design work began, by working concrete cases through it and recomputing
-its budgets. Every fault below was shown with a failing case, and the
-Karaganda-L2C architecture now carries its fix. Rows R1 to R15 come from
-that review. Rows M1 to M5 are faults that the bank protocol models found
-in the fixed plan afterwards. The models, their traces and the tests named
+its budgets. Every fault below was shown with a failing case. Rows R1 to
+R15 come from that review, and the Karaganda-L2C architecture carries
+their fixes. Rows M1 to M5 are faults that the bank protocol models found
+in the fixed plan afterwards. Their fixes are in the models, and the
+interface specification and the bank RTL must carry them. The models, their traces and the tests named
 ``model_*`` are described in the Karaganda-L2C bank protocol models,
 sections "Faults in the rules as written" and "Tests from the models".
 
@@ -62,9 +63,9 @@ sections "Faults in the rules as written" and "Tests from the models".
        requests in T1 to T3 find no slot at T3 and are lost.
      - serious
      - Eight slots, and the input queue stops when fewer than four are free.
-     - Bench: full table, full wait buffer and back-to-back misses. Pipeline
-       model run ``pipeline_groups``, fault run ``pipeline_low_stop``. See
-       M4.
+     - Bench: full table, full wait buffer and back-to-back misses
+       (``model_r5``). Pipeline model run ``pipeline_groups``, fault run
+       ``pipeline_low_stop``. See M4.
    * - R6
      - A write merged into an unfilled beat writes the line buffer at T4
        while the fill of that beat reads it, so the write is lost.
