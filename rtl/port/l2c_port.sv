@@ -367,11 +367,23 @@ module l2c_port
   logic [BANKS-1:0][SOURCE_W*PORTS-1:0]   return_ack_source;
   logic [BANKS-1:0][PORTS-1:0]            return_ack_credit;
 
+  logic [BANKS-1:0]                       bank_reset_n;
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_link
+    // Local reset copy beside the partition's reset pin
+    logic link_output_reset_n;
+
+    l2c_port_reset u_reset (
+      .clk(clk),
+      .rst_n(rst_n),
+      .reset_n(bank_reset_n[bank]),
+      .output_reset_n(link_output_reset_n)
+    );
+
     // Second lane register (E4), in the middle channel for the far banks
     l2c_port_lane u_lane (
       .clk(clk),
-      .reset_n(reset_n),
+      .reset_n(bank_reset_n[bank]),
       .scan_en(scan_en),
       .in_valid(lane_valid[bank]),
       .in_line(lane_line[bank]),
@@ -394,7 +406,7 @@ module l2c_port
     // Acks, credits and walk status back from the bank
     l2c_port_ack_stage u_ack_stage (
       .clk(clk),
-      .reset_n(reset_n),
+      .reset_n(bank_reset_n[bank]),
       .bank_init_done(bank_init_done[bank]),
       .bank_xbar_credit(bank_xbar_credit[bank]),
       .bank_ack_valid(bank_ack_valid[bank]),
@@ -515,7 +527,7 @@ module l2c_port
 
   l2c_bank u_bank0 (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(bank_reset_n[0]),
     .scan_en(scan_en),
     .scan_in(bank_scan_in[0]),
     .scan_out(bank_scan_out[0]),
@@ -561,8 +573,7 @@ module l2c_port
 
   l2c_port_array u_array0 (
     .clk(clk),
-    .reset_n(reset_n),
-    .output_reset_n(output_reset_n),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .bank_cmd_valid(bank0_cmd_valid),
     .bank_cmd_opcode(bank0_cmd_opcode),
@@ -598,8 +609,7 @@ module l2c_port
 
   l2c_port_next u_next0 (
     .clk(clk),
-    .reset_n(reset_n),
-    .output_reset_n(output_reset_n),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .open(walk_done),
     .bank_miss_valid(bank0_miss_valid),
@@ -653,7 +663,7 @@ module l2c_port
 
   l2c_bank u_bank1 (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(bank_reset_n[1]),
     .scan_en(scan_en),
     .scan_in(bank_scan_in[1]),
     .scan_out(bank_scan_out[1]),
@@ -699,8 +709,7 @@ module l2c_port
 
   l2c_port_array u_array1 (
     .clk(clk),
-    .reset_n(reset_n),
-    .output_reset_n(output_reset_n),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .bank_cmd_valid(bank1_cmd_valid),
     .bank_cmd_opcode(bank1_cmd_opcode),
@@ -736,8 +745,7 @@ module l2c_port
 
   l2c_port_next u_next1 (
     .clk(clk),
-    .reset_n(reset_n),
-    .output_reset_n(output_reset_n),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .open(walk_done),
     .bank_miss_valid(bank1_miss_valid),
@@ -791,7 +799,7 @@ module l2c_port
 
   l2c_bank u_bank2 (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(bank_reset_n[2]),
     .scan_en(scan_en),
     .scan_in(bank_scan_in[2]),
     .scan_out(bank_scan_out[2]),
@@ -837,8 +845,7 @@ module l2c_port
 
   l2c_port_array u_array2 (
     .clk(clk),
-    .reset_n(reset_n),
-    .output_reset_n(output_reset_n),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .bank_cmd_valid(bank2_cmd_valid),
     .bank_cmd_opcode(bank2_cmd_opcode),
@@ -874,8 +881,7 @@ module l2c_port
 
   l2c_port_next u_next2 (
     .clk(clk),
-    .reset_n(reset_n),
-    .output_reset_n(output_reset_n),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .open(walk_done),
     .bank_miss_valid(bank2_miss_valid),
@@ -929,7 +935,7 @@ module l2c_port
 
   l2c_bank u_bank3 (
     .clk(clk),
-    .rst_n(reset_n),
+    .rst_n(bank_reset_n[3]),
     .scan_en(scan_en),
     .scan_in(bank_scan_in[3]),
     .scan_out(bank_scan_out[3]),
@@ -975,8 +981,7 @@ module l2c_port
 
   l2c_port_array u_array3 (
     .clk(clk),
-    .reset_n(reset_n),
-    .output_reset_n(output_reset_n),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .bank_cmd_valid(bank3_cmd_valid),
     .bank_cmd_opcode(bank3_cmd_opcode),
@@ -1012,8 +1017,7 @@ module l2c_port
 
   l2c_port_next u_next3 (
     .clk(clk),
-    .reset_n(reset_n),
-    .output_reset_n(output_reset_n),
+    .rst_n(rst_n),
     .scan_en(scan_en),
     .open(walk_done),
     .bank_miss_valid(bank3_miss_valid),

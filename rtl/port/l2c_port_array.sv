@@ -4,8 +4,7 @@ module l2c_port_array
   import l2c_pkg::*;
 (
   input  logic                      clk,
-  input  logic                      reset_n,
-  input  logic                      output_reset_n,
+  input  logic                      rst_n,
   input  logic                      scan_en,
 
   input  logic                      bank_cmd_valid,
@@ -40,6 +39,17 @@ module l2c_port_array
   input  logic                      cmd_credit,
   input  logic                      evict_done
 );
+
+  // Local reset copy, so that only the reset pin runs up the spine
+  logic reset_n;
+  logic output_reset_n;
+
+  l2c_port_reset u_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reset_n(reset_n),
+    .output_reset_n(output_reset_n)
+  );
 
   logic command_clk;
 

@@ -4,8 +4,7 @@ module l2c_port_next
   import l2c_pkg::*;
 (
   input  logic              clk,
-  input  logic              reset_n,
-  input  logic              output_reset_n,
+  input  logic              rst_n,
   input  logic              scan_en,
   input  logic              open,
 
@@ -31,6 +30,17 @@ module l2c_port_next
   input  logic [BEAT_W-1:0] fill_beat,
   input  logic [DATA_W-1:0] fill_data
 );
+
+  // Local reset copy, so that only the reset pin runs up the spine
+  logic reset_n;
+  logic output_reset_n;
+
+  l2c_port_reset u_reset (
+    .clk(clk),
+    .rst_n(rst_n),
+    .reset_n(reset_n),
+    .output_reset_n(output_reset_n)
+  );
 
   localparam int MISS_W = LINE_W + 2 + ENTRY_W;
   localparam int FILL_W = ENTRY_W + BEAT_W + DATA_W;
