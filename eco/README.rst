@@ -123,8 +123,8 @@ Worst path out of ``pre_match``            82.9 ps     83.1 ps
 Note that these netlists are rebuilt and repaired from the RTL. The
 metal-only change keeps the base's cells where they are and at their size,
 so it is timed again on the routed base database when it is made. The
-top's committed settings run no timing repair in placement, so the top
-change is not yet timed against the clock there (see the run record).
+placed top is in the run record: the change's own paths keep more than
+90 ps there.
 
 Running it
 ----------

@@ -126,24 +126,33 @@ inverter driving six loads behind a select of fan-out 25. Synthesis's own
 layout estimate, which counts wires, the clock tree and port buffers, meets
 the clock by 6 ps in the base and by 3 ps in the patched top.
 
-Both top netlists were also placed with the top's committed settings (flow
-of commit 1ce824a, ``make eco-place-top``). Those settings run no timing
-repair during placement, and the coalescer and crossbar region misses the
-clock by about 600 ps in both, so only the read-data path compares.
+Both top netlists were also placed with the top's settings of commit
+1f25d7a, which repair setup inside detailed placement (``make
+eco-place-top``, with ``ECO_TOP_FLOW_DIR`` at an export of that commit's
+``flow/``). Both read the same bank view, a provisional one written before
+the outline of aae0f7a, since the build held no newer one. The reset crosses
+the whole die in one cycle and the top's report times it apart, so the table
+gives it a row of its own.
 
 =======================================  ==========  ==========
-Top, ``3_place``, before timing repair   Base        Patch
+Top at ``3_place``, slow corner          Base        Patch
 =======================================  ==========  ==========
-Worst setup slack                        -662.4 ps   -644.3 ps
-Paths into ``hrdata``                    57.7 ps     104.7 ps
-Paths out of the heads' opcodes          -662.4 ps   -595.8 ps
-Paths out of CTRL.ATOMIC_ALONE           none        -539.8 ps
+Worst setup slack, from the reset        -96.4 ps    -27.3 ps
+Worst setup slack, all other starts      42.0 ps     16.7 ps
+Paths into ``hrdata``                    148.1 ps    73.9 ps
+Paths out of the heads' opcodes          95.5 ps     93.7 ps
+Paths out of CTRL.COALESCE               118.8 ps    142.7 ps
+Paths out of CTRL.ATOMIC_ALONE           none        180.1 ps
 =======================================  ==========  ==========
 
-The read-data path meets the clock in both once placed. The paths out of
-the new register run through the same unrepaired group logic as those out of
-the heads, so the top change is unchecked for timing until the top's
-placement repairs that region.
+The change's own paths, out of the new register and through the group rule
+from the heads' opcodes, keep more than 90 ps. The read-data path keeps
+74 ps where the base keeps 148 ps, on the decode that synthesis rebuilt.
+The patched top's worst path outside the reset ends at
+``u_ahb.request_count[31]``, which the change does not reach. A metal-only
+change leaves the base's decode as it is, so these two differences are
+expected to go with the rebuild, but that is shown only by timing the change
+on the routed base.
 
 Bench and checks
 ----------------
@@ -171,6 +180,6 @@ Not checked
 The metal-only changes themselves were not made: no spare cell was wired,
 and neither change was routed, proved against its RTL on the routed
 database or signed off. The patched netlists here were rebuilt and repaired
-from the RTL, which a metal-only change cannot do. The top was placed
-without timing repair, so the top change's own paths are not yet timed
-against the clock. Hold was looked at only in the stage reports.
+from the RTL, which a metal-only change cannot do. Neither level went
+through its clock tree or routing here, and hold was looked at only in the
+stage reports.
