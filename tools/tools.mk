@@ -29,3 +29,7 @@ SYNTH_FIGURES = awk -v pattern='$(2)' \
    FNR == NR && $$1 == "worst" && $$2 == "slack" { worst = $$3 } \
    FNR != NR && $$1 == "Endpoint" { last = $$4; if (ends == "" && pattern != "" && $$2 ~ pattern) ends = $$4 } \
    END { print cells, area, worst, (ends == "" ? "-" : ends), last }' $(1)/results.rpt $(1)/paths.rpt
+
+# Clock tree options of the layout program: the skew bound keeps the tree
+# from spending skew on setup, which the port budgets would not allow
+LAYOUT_CTS_ARGS = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 20"
