@@ -40,7 +40,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc
 BANK_MAKE = $(BANK_ORFS) $(LAYOUT_FLOW_VARS)
 
-.PHONY: synth-bank floorplan-bank gpl-bank place-bank image-bank route-estimate-bank check-floorplan-bank test-check-floorplan-bank test-stage-gate-bank eqcheck-bank ci-bank clean-bank redo-bank-floorplan redo-bank-place
+.PHONY: synth-bank floorplan-bank gpl-bank place-bank cts-bank route-bank final-bank views-bank signoff-bank image-bank image-routed-bank check-spares-bank test-check-spares-bank port-clock-bank test-port-clock-bank redo-bank-cts redo-bank-route route-estimate-bank check-floorplan-bank test-check-floorplan-bank test-stage-gate-bank eqcheck-bank ci-bank clean-bank redo-bank-floorplan redo-bank-place
 
 synth-bank: $(BANK_NETLIST)
 
@@ -77,6 +77,70 @@ place-bank: synth-bank
 	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/stage_report.tcl \
 	  REPORT_STAGE=3_place REPORT_SOURCE_SDC=$(BANK_FLOW_SDC) RUN_LOG_NAME_STEM=3_5_stage_report
 
+# Clock tree with spares, timing repair after it, and the stage report
+cts-bank: place-bank
+	$(BANK_MAKE) $(LAYOUT_CTS_ARGS) $(BANK_RESULTS)/4_cts.odb
+	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/stage_report.tcl \
+	  REPORT_STAGE=4_cts REPORT_SOURCE_SDC=$(BANK_FLOW_SDC) RUN_LOG_NAME_STEM=4_stage_report
+
+# Routing to a filled layout, then the finished layout with its GDS, DEF,
+# netlist and reports
+route-bank: cts-bank
+	$(BANK_MAKE) $(BANK_RESULTS)/5_route.odb
+	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/stage_report.tcl \
+	  REPORT_STAGE=5_route REPORT_SOURCE_SDC=$(BANK_FLOW_SDC) RUN_LOG_NAME_STEM=5_stage_report
+
+final-bank: route-bank
+	$(BANK_MAKE) finish
+	$(MAKE) --no-print-directory check-spares-bank
+
+# Abstract and timing views, each corner in a session of its own
+BANK_VIEWS ?= $(BANK_BUILD)/abstract
+BANK_VIEW_CORNERS = slow typ fast
+views-bank:
+	$(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/bank_views.tcl \
+	  VIEW_CORNER=$(corner) VIEW_CORNERS="$(BANK_VIEW_CORNERS)" VIEW_DIR=$(BANK_VIEWS) \
+	  VIEW_SDC=$(CURDIR)/constraints/l2c_bank.views.sdc RUN_LOG_NAME_STEM=7_views_$(corner) &&) true
+	ls -l $(BANK_VIEWS)/l2c_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/l2c_bank_$(corner).lib)
+
+# The whole sign-off run of the finished bank
+signoff-bank:
+	$(SIGNOFF) run signoff/l2c_bank.toml -j 8
+
+# Spare share and reach on a layout's DEF
+BANK_SPARES_DEF ?= $(BANK_RESULTS)/6_final.def
+check-spares-bank:
+	CHECK_DEF=$(BANK_SPARES_DEF) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit $(CURDIR)/scripts/check_spares.tcl
+
+# The check must refuse a layout whose only spare group is small and far
+test-check-spares-bank:
+	! $(MAKE) --no-print-directory check-spares-bank \
+	  BANK_SPARES_DEF=$(CURDIR)/tests/cases/bank_spares_far.def > $(BANK_BUILD)/check_spares_far.log 2>&1
+	grep "FAIL  spare share" $(BANK_BUILD)/check_spares_far.log
+	grep "FAIL  .* cells farther than 30 um" $(BANK_BUILD)/check_spares_far.log
+
+# Skew and insertion delay at the port registers, after the tree
+BANK_PORT_CLOCK_DB ?= $(BANK_RESULTS)/6_final.odb
+BANK_PORT_CLOCK_CORNER ?= slow
+port-clock-bank:
+	$(BANK_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/port_clock.tcl RUN_LOG_NAME_STEM=port_clock_$(BANK_PORT_CLOCK_CORNER) \
+	  PORT_CLOCK_DB=$(BANK_PORT_CLOCK_DB) PORT_CLOCK_CORNER=$(BANK_PORT_CLOCK_CORNER) PORT_CLOCK_SDC=$(BANK_FLOW_SDC) \
+	  | grep -E "^(Port|Insertion|Skew|FAIL)"; exit $${PIPESTATUS[0]}
+
+# The check must refuse the placement, which has no tree yet
+test-port-clock-bank:
+	! $(MAKE) --no-print-directory port-clock-bank BANK_PORT_CLOCK_DB=$(BANK_RESULTS)/3_place.odb \
+	  > $(BANK_BUILD)/port_clock_untreed.log 2>&1
+	grep "FAIL  no clock tree" $(BANK_BUILD)/port_clock_untreed.log
+
+# Picture of the routed bank, small enough to keep with the run records
+image-routed-bank:
+	QT_QPA_PLATFORM=offscreen $(BANK_ORFS) run OPENROAD_EXE=openroad \
+	  RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/layout_image.tcl RUN_LOG_NAME_STEM=bank_routed_image \
+	  IMAGE_DEF=$(BANK_RESULTS)/6_final.def IMAGE_PNG=$(BANK_BUILD)/l2c_bank_routed_full.png
+	convert $(BANK_BUILD)/l2c_bank_routed_full.png -resize 35% -colors 64 runs/bank_routed.png
+
 # Global route of the placed bank, for congestion and wire delay
 route-estimate-bank:
 	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/route_estimate.tcl \
@@ -97,7 +161,13 @@ redo-bank-floorplan:
 	$(BANK_ORFS) clean_floorplan clean_place
 
 redo-bank-place:
-	$(BANK_ORFS) clean_place
+	$(BANK_ORFS) clean_place clean_cts clean_route clean_finish
+
+redo-bank-cts:
+	$(BANK_ORFS) clean_cts clean_route clean_finish
+
+redo-bank-route:
+	$(BANK_ORFS) clean_route clean_finish
 
 # Floorplan and scan check of the placed bank, run by OpenROAD on the DEF
 BANK_CHECK_DEF ?= $(BANK_RESULTS)/3_place.def

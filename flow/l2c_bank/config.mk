@@ -65,3 +65,23 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # Reports: the miss-status loop ends at the table's registers
 export REPORT_LOOP_PINS    = u_miss_table.*/D
 export SKIP_REPORT_METRICS = 0
+
+# Clock tree: spares and SRAM clock pins before the tree, timing repair after
+# it with the constraints read again. SDC_FILE is gone by then, so the flow
+# passes the SDC as BANK_FLOW_SDC.
+export PRE_CTS_TCL            = $(BANK_FLOW_DIR)/scripts/bank_cts_prepare.tcl
+export POST_CTS_TCL           = $(BANK_FLOW_DIR)/scripts/bank_cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BANK_SPARE_SHARE       = 0.04
+export BANK_SPARE_PITCH       = 34
+export BANK_SPARE_FLOPS       = 4
+
+# Hold margin in ps, repaired at both corners. The SRAM inputs need about
+# 50 ps of hold each, so the margin stays small to leave room for buffers.
+export HOLD_SLACK_MARGIN = 15
+
+# Routing: detailed routing starts only after a global route without overflow
+export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/scripts/bank_route_check.tcl
+
+# Views: one session for each corner, typical included
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -2,8 +2,22 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(REPORT_STAGE)
-load_design $stage.odb 2_floorplan.sdc
-estimate_parasitics -placement
+
+# Stages from the clock tree on carry their own SDC, with the tree built;
+# routed stages are extracted
+if { [regexp {^[456]_} $stage] } {
+  set stage_sdc [lindex [lsort [glob -directory $::env(RESULTS_DIR) -tails [string range $stage 0 0]_*.sdc]] 0]
+  load_design $stage.odb $stage_sdc
+  set ::clock_tree_built 1
+  set_propagated_clock [all_clocks]
+} else {
+  load_design $stage.odb 2_floorplan.sdc
+}
+if { [regexp {^[56]_} $stage] && ![string match 5_1_* $stage] } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 set reports $::env(REPORTS_DIR)
 set block [ord::get_db_block]

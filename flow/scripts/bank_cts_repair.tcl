@@ -1,0 +1,90 @@
+# Bank repair after the clock tree
+
+set block [ord::get_db_block]
+
+# Follow a clock net back through the tree's buffers and inverters, and
+# tell whether it reaches the clock port without passing a clock gate
+set clock_net [[$block findBTerm clk] getNet]
+proc ungated { net clock_net } {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if { $net == $clock_net } {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver == "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]] } {
+      return 0
+    }
+    set net ""
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set net [$iterm getNet]
+      }
+    }
+    if { $net == "" || $net == "NULL" } {
+      return 0
+    }
+  }
+  return 0
+}
+
+# Find the ungated leaf nets of the register tree, with their register
+# clock pins. A gated leaf would stop an SRAM's clock with its enable.
+set leaves {}
+foreach net [$block getNets] {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { [string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] == "CLK" } {
+      lappend sinks $iterm
+    }
+  }
+  if { [llength $sinks] > 0 && $net != $clock_net && [ungated $net $clock_net] } {
+    lappend leaves [list $net $sinks]
+  }
+}
+
+# Hang each SRAM clock pin on the leaf with the closest register
+foreach pin $::bank_sram_clock_pins {
+  set pin_box [$pin getBBox]
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net sinks
+    foreach sink $sinks {
+      set box [[$sink getInst] getBBox]
+      set distance [expr {abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin])}]
+      if { $best == "" || $distance < $best_distance } {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  set macro [$pin getInst]
+  $macro setDoNotTouch 0
+  $pin connect $best
+  $macro setDoNotTouch 1
+  utl::info FLW 51 [format "%s/%s on %s, nearest register %.1f um away" \
+    [[$pin getInst] getName] [[$pin getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
+}
+
+# Read the constraints again, so that port budgets count from the tree
+set ::clock_tree_built 1
+read_sdc $::env(BANK_FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners, with the miss-status loop held to
+# its margin, then take the margin off again so the stage's SDC is the clock
+read_sdc $::env(BANK_T3_MARGIN_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+repair_timing_helper
+unset_clock_uncertainty -setup [get_pins -hierarchical u_miss_table.*/CLK]
+detailed_placement
+utl::info FLW 52 "Placement violations after repair [check_placement -verbose]."
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

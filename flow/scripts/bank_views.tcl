@@ -1,0 +1,33 @@
+# Bank abstract and timing views
+
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEW_DIR)
+file mkdir $views
+
+# Load one corner's libraries alone, since with several loaded every view
+# takes the slow corner's clock-to-output
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Read the views' constraints, which name no driving cell: its delay at the
+# clock port would go into every arc
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+
+# Write the model with no source latency, which the top adds itself
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name l2c_bank_$corner -cell_name l2c_bank $views/l2c_bank_$corner.lib
+puts "Views: wrote $views/l2c_bank_$corner.lib"
+
+# Write the abstract once, with the first corner
+if { $corner == [lindex $::env(VIEW_CORNERS) 0] } {
+  write_abstract_lef -bloat_occupied_layers $views/l2c_bank.lef
+  puts "Views: wrote $views/l2c_bank.lef"
+}
