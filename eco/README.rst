@@ -139,6 +139,7 @@ Target                  Does
 ``eco-test-unpatched``  runs each directed check on the base copy, where it must fail
 ``eco-bench``           runs the project's testbench on every copy
 ``eco-regress``         runs the bench's random runs over more seeds on the copy with both patches
+``eco-monitor``         runs the bench and its seeds again with a monitor in the patched table
 ``eco-synth``           synthesizes the bank, the top and each changed module, base and patched
 ``eco-equivalence``     proves each patched level's netlist equal to its patched RTL
 ``eco-place``           places the base and the patched bank with the bank's flow
@@ -165,6 +166,18 @@ and LEF from the bank's abstract step, which ``eco-synth`` first copies to
 ``eco-timing`` fails when the placed base keeps less than
 ``ECO_T3_RESERVE_PS`` (150 ps) of T3 slack or the patched loop misses the
 clock, and ``test-eco-timing`` shows it failing on a reserve of 1000 ps.
+
+Bench monitor
+-------------
+
+The partition's select leaves out the entry's active bit, which is safe only
+because a stale T2 match with a started fill never meets a line match in T3.
+``tests/bank_fill_no_merge_monitor.patch`` adds a monitor to the patched
+miss-status table that reports that case as an error and prints a line for
+every merge that the change refuses. ``eco-monitor`` runs the bench and its
+seeded runs with it, and fails on any such error or when no merge is
+refused. ``test-eco-monitor`` shows the monitor failing on a select that
+reads the active bit the wrong way.
 
 Directed checks
 ---------------

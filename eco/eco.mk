@@ -12,7 +12,8 @@ eco_patches_respin := $(eco_patches_bank_fill_no_merge) $(eco_patches_port_atomi
 
 .PHONY: eco-rtl eco-bench eco-test eco-test-unpatched eco-synth eco-place eco-timing eco
 
-eco: eco-rtl eco-test eco-test-unpatched eco-bench eco-regress eco-synth eco-equivalence eco-place eco-place-top eco-timing test-eco-timing
+eco: eco-rtl eco-test eco-test-unpatched eco-bench eco-regress eco-monitor test-eco-monitor eco-synth eco-equivalence \
+  eco-place eco-place-top eco-timing test-eco-timing
 
 eco-rtl: $(addprefix eco-rtl-,$(ECO_COPIES))
 
@@ -23,6 +24,7 @@ eco-rtl-%:
 	mkdir -p $(ECO_BUILD)/$*
 	cp -r rtl tb $(ECO_BUILD)/$*/
 	for patch in $(eco_patches_$*); do patch -p1 -s -d $(ECO_BUILD)/$* < $(ECO_DIR)/$$patch || exit 1; done
+	$(eco_edit_$*)
 	python3 $(ECO_DIR)/design_copy.py $(BENCH_DESIGN) $(ECO_BUILD)/$* > $(ECO_BUILD)/$*/l2c_port.json
 
 # The project's testbench on each copy
@@ -255,3 +257,31 @@ eco-top-layout:
 	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(ECO_TOP_FLOW_DIR)/scripts/top_report.tcl TOP_STAGE=3_place RUN_LOG_NAME_STEM=3_place_eco_report
 	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(ECO_DIR)/eco_top_paths.tcl REPORT_STAGE=3_place \
 	  ECO_WIRE_RC=$(ECO_TOP_FLOW_DIR)/scripts/top_wire_rc.tcl RUN_LOG_NAME_STEM=3_place_eco_paths
+
+# Bench monitor on the copy with both patches. The partition's select leaves
+# out the entry's active bit, so the monitor checks that no stale T2 match
+# with a started fill meets a line match, and it counts the merges refused.
+eco_patches_monitor := $(eco_patches_respin) tests/bank_fill_no_merge_monitor.patch
+ECO_MONITOR = $(ECO_BUILD)/monitor
+
+.PHONY: eco-monitor test-eco-monitor
+eco-monitor: eco-rtl-monitor
+	mkdir -p $(ECO_MONITOR)/bench
+	$(MAKE) --no-print-directory bench BENCH_DESIGN=$(ECO_MONITOR)/l2c_port.json BENCH_DIR=$(ECO_MONITOR)/bench
+	$(MAKE) --no-print-directory bench-regress BENCH_DESIGN=$(ECO_MONITOR)/l2c_port.json BENCH_DIR=$(ECO_MONITOR)/bench
+	@logs=$$(ls $(ECO_MONITOR)/bench/*.log | grep -v regress.log); \
+	refused=$$(cat $$logs | grep -c "monitor: merge refused"); \
+	stale=$$(cat $$logs | grep -c "monitor: a stale"); \
+	echo "eco-monitor: $$(echo $$logs | wc -w) runs, $$refused merges refused after a fill started, $$stale stale matches"; \
+	[ $$stale -eq 0 ] && [ $$refused -gt 0 ]
+
+# The monitor must catch a select that reads the entry's active bit the wrong way
+eco_patches_monitor_fault := $(eco_patches_monitor)
+eco_edit_monitor_fault = sed -i 's/pre_match & ~active & fill_started/pre_match \& active \& fill_started/' \
+  $(ECO_BUILD)/monitor_fault/rtl/bank/l2c_bank_miss_table.sv
+
+test-eco-monitor: eco-rtl-monitor_fault
+	mkdir -p $(ECO_BUILD)/monitor_fault/bench
+	-$(MAKE) --no-print-directory bench-merge BENCH_DESIGN=$(ECO_BUILD)/monitor_fault/l2c_port.json \
+	  BENCH_DIR=$(ECO_BUILD)/monitor_fault/bench
+	grep -m 1 "monitor: a stale" $(ECO_BUILD)/monitor_fault/bench/merge.log

@@ -166,6 +166,13 @@ CTRL write of all ones::
 
     BENCH FAIL test ahb cycle 163: CTRL reserved bits: register 00 reads 00000003, expected 00000001
 
+With the bench monitor in the patched table (``make eco-monitor``), the 12
+bench runs and 70 seeded runs refused 37,504 merges after a fill had started,
+from 24 in the workload to 3,581 in one traffic run, so the bench exercises
+the change throughout. None of them met a stale T2 match with a started
+fill, the case that the select's omission of ``active`` relies on never
+happening.
+
 The patched bank and top netlists were each proved equal to their patched
 RTL, with ``scan_en`` held at 0 (``make eco-equivalence``).
 
