@@ -33,3 +33,9 @@ SYNTH_FIGURES = awk -v pattern='$(2)' \
 # Clock tree options of the layout program: the skew bound keeps the tree
 # from spending skew on setup, which the port budgets would not allow
 LAYOUT_CTS_ARGS = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 20"
+
+# Spare-cell mapping: the script reads SPARE_* from the environment. The
+# summary of its log is the cell count, then each cell type with its count.
+SPARE_MAP = $(SYNTHESIS_EXE) $(CURDIR)/tools/spare_map.tcl
+SPARE_SUMMARY = awk '$$3 == "cells" { total = $$1 } NF == 3 && $$3 ~ /_ASAP7_/ { list = list " " $$3 " x" $$1 } \
+  END { print total list }'
