@@ -72,34 +72,27 @@ the bench's copy, and only there.
 Gate estimates
 --------------
 
-The counts below are spare cells wired by hand from the base netlist's
-registers, whose scan flops give inverted outputs.
+The models in ``spares/`` give each change's logic with the base nets that it
+taps as inputs: the inverted outputs of the scan flops, and the select and
+read-data terms that the base already has. ``eco-spares`` maps them onto the
+spare types alone, in SLVT.
 
-========================================================  =================================  ======
-Partition: logic                                          Spare cells                        Count
-========================================================  =================================  ======
-``pre_match & fill_started``, two entries a cell          OAI22                              6
-OR of the six pairs                                       NOR2 x3, NAND2 x2, INV             6
-into the wait of the merge side                           NOR2, INV                          2
-total                                                                                        14
-========================================================  =================================  ======
+=========  =======================================================  ===================================  ======
+Change     Logic                                                    Spare cells                          Count
+=========  =======================================================  ===================================  ======
+partition  ``pre_match & fill_started`` over the twelve entries,    OAI22 x5, NOR2 x7, NAND2 x2, INV     15
+           ORed into the wait of the merge side
+top        CTRL bit 1 (next state and reset), read data bit 1 on    NAND2 x8, INV x9, OAI22, and one     18
+           the address and held sides, join mask on ports 1 to 3    spare scan flop
+=========  =======================================================  ===================================  ======
 
-========================================================  =================================  ======
-Top: logic                                                Spare cells                        Count
-========================================================  =================================  ======
-CTRL bit 1                                                spare scan flop                    1 flop
-next state: write select and reset                        AOI22, NOR2, INV x2                4
-read data bit 1, address and held sides                   AOI22 x2 (one input tied high),    5
-                                                          INV x3
-atomic join masked on ports 1 to 3                        NOR2 x3, INV                       4
-total                                                                                        13
-========================================================  =================================  ======
-
-Both are within the limit of 30. Synthesis of each changed module alone gives
-a delta of the same size for the partition (14 cells, 3.2 um2). The AHB-Lite
-module comes out 40 cells and 2.1 um2 larger, because synthesis rebuilds its
-read-data select, while the coalescer comes out 5 cells smaller. The run
-record ``runs/eco_trial.rst`` has the figures.
+Both are within the limit of 30. Most of the top's inverters give the other
+polarity of a tapped net, so fewer are needed where the base netlist already
+has it. Synthesis of each changed module alone gives a delta of 14 cells and
+3.2 um2 for the miss-status table. The AHB-Lite module comes out 40 cells and
+2.1 um2 larger, because synthesis rebuilds its read-data select, and the
+coalescer 5 cells smaller. The run record ``runs/eco_trial.rst`` has the
+figures.
 
 Timing against the base
 -----------------------
@@ -140,6 +133,7 @@ Target                  Does
 ``eco-bench``           runs the project's testbench on every copy
 ``eco-regress``         runs the bench's random runs over more seeds on the copy with both patches
 ``eco-monitor``         runs the bench and its seeds again with a monitor in the patched table
+``eco-spares``          maps each change's logic onto the spare types and checks the gate limit
 ``eco-synth``           synthesizes the bank, the top and each changed module, base and patched
 ``eco-equivalence``     proves each patched level's netlist equal to its patched RTL
 ``eco-place``           places the base and the patched bank with the bank's flow
@@ -163,7 +157,9 @@ Synthesis uses the project's script and the bank's settings from
 ``flow/flow.mk``. The top reads the bank as a macro, through the timing view
 and LEF from the bank's abstract step, which ``eco-synth`` first copies to
 ``build/eco/views/``. Set ``ECO_BANK_VIEW`` to use another view.
-``eco-timing`` fails when the placed base keeps less than
+``eco-spares`` fails above ``ECO_GATE_LIMIT`` (30) gates, and
+``test-eco-spares`` shows it failing on a limit of 10. ``eco-timing`` fails
+when the placed base keeps less than
 ``ECO_T3_RESERVE_PS`` (150 ps) of T3 slack or the patched loop misses the
 clock, and ``test-eco-timing`` shows it failing on a reserve of 1000 ps.
 

@@ -12,8 +12,8 @@ eco_patches_respin := $(eco_patches_bank_fill_no_merge) $(eco_patches_port_atomi
 
 .PHONY: eco-rtl eco-bench eco-test eco-test-unpatched eco-synth eco-place eco-timing eco
 
-eco: eco-rtl eco-test eco-test-unpatched eco-bench eco-regress eco-monitor test-eco-monitor eco-synth eco-equivalence \
-  eco-place eco-place-top eco-timing test-eco-timing
+eco: eco-rtl eco-test eco-test-unpatched eco-bench eco-regress eco-monitor test-eco-monitor eco-spares test-eco-spares \
+  eco-synth eco-equivalence eco-place eco-place-top eco-timing test-eco-timing
 
 eco-rtl: $(addprefix eco-rtl-,$(ECO_COPIES))
 
@@ -285,3 +285,29 @@ test-eco-monitor: eco-rtl-monitor_fault
 	-$(MAKE) --no-print-directory bench-merge BENCH_DESIGN=$(ECO_BUILD)/monitor_fault/l2c_port.json \
 	  BENCH_DIR=$(ECO_BUILD)/monitor_fault/bench
 	grep -m 1 "monitor: a stale" $(ECO_BUILD)/monitor_fault/bench/merge.log
+
+# Each change's logic mapped onto the spare types alone, in the SLVT flavour
+# that the spare groups beside the miss-status logic and the coalescer hold,
+# against the gate limit
+ECO_GATE_LIMIT ?= 30
+ECO_SPARE_CELLS = $(addsuffix _ASAP7_75t_SL,NAND2x1 NOR2x1 INVx1 AOI22x1 OAI22x1 XOR2x1 BUFx2 TIEHIx1 TIELOx1)
+ECO_SPARE_LIBS = $(addprefix $(PLATFORM_LIBS)/asap7sc7p5t_,SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+  INVBUF_SLVT_SS_nldm_220122.lib.gz AO_SLVT_SS_nldm_211120.lib.gz OA_SLVT_SS_nldm_211120.lib.gz)
+
+.PHONY: eco-spares test-eco-spares
+eco-spares: $(addprefix eco-spares-,$(ECO_TESTS))
+
+eco-spares-%:
+	@mkdir -p $(ECO_BUILD)/spares
+	@SPARE_TOP=$*_gates SPARE_SOURCES="$(CURDIR)/rtl/l2c_pkg.sv $(ECO_DIR)/spares/$*_gates.sv" \
+	SPARE_LIBS="$(ECO_SPARE_LIBS)" SPARE_CELLS="$(ECO_SPARE_CELLS)" \
+	$(SPARE_MAP) > $(ECO_BUILD)/spares/$*.log 2>&1 || { tail -20 $(ECO_BUILD)/spares/$*.log; exit 1; }
+	@summary=$$($(SPARE_SUMMARY) $(ECO_BUILD)/spares/$*.log); count=$${summary%% *}; \
+	echo "eco-spares $*: $$summary"; \
+	if [ -n "$$count" ] && [ "$$count" -le $(ECO_GATE_LIMIT) ]; then echo "eco-spares $*: $$count gates, within $(ECO_GATE_LIMIT)"; \
+	else echo "eco-spares $*: FAIL, $${count:-no count of} gates against a limit of $(ECO_GATE_LIMIT)"; exit 1; fi
+
+# The limit check must refuse a change above the limit
+test-eco-spares:
+	! $(MAKE) --no-print-directory eco-spares-bank_fill_no_merge ECO_GATE_LIMIT=10 > $(ECO_BUILD)/spares_fault.log 2>&1
+	grep "eco-spares bank_fill_no_merge: FAIL" $(ECO_BUILD)/spares_fault.log

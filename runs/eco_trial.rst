@@ -26,11 +26,14 @@ AHB-Lite slave alone               632          672          +40         85.4 um
 coalescer alone                    2,809        2,804        -5          398.9 um2       399.3 um2
 =================================  ===========  ===========  ==========  ==============  ==============
 
-The miss-status table grows by the 14 gates that the hand count in
-``eco/README.rst`` gives. The AHB-Lite slave gains its one register and 2.1
-um2, and synthesis rebuilt its read-data select from smaller gates, hence the
-40 cells. The top's own count is in the same range, 13 gates and a spare
-flop, so both changes stay within the limit of 30.
+The miss-status table grows by 14 cells. The AHB-Lite slave gains its one
+register and 2.1 um2, and synthesis rebuilt its read-data select from
+smaller gates, hence the 40 cells. Mapped onto the spare types alone
+(``make eco-spares``), the partition change takes 15 gates and the top
+change 18 and a spare flop, both within the limit of 30::
+
+    eco-spares bank_fill_no_merge: 15 INVx1_ASAP7_75t_SL x1 NAND2x1_ASAP7_75t_SL x2 NOR2x1_ASAP7_75t_SL x7 OAI22x1_ASAP7_75t_SL x5
+    eco-spares port_atomic_alone: 18 INVx1_ASAP7_75t_SL x9 NAND2x1_ASAP7_75t_SL x8 OAI22x1_ASAP7_75t_SL x1
 
 What the base lacks
 -------------------
@@ -38,7 +41,7 @@ What the base lacks
 The base keeps ``fill_started`` in each entry and the merge decision as its
 own gate group, but nothing selects the matched entry's ``fill_started``.
 The partition patch adds that select (the OR over twelve entries of
-``pre_match & fill_started``, 12 of its 14 gates). The base does carry the
+``pre_match & fill_started``, most of its 15 gates). The base does carry the
 state that the select needs, so no flop is added.
 
 First form of the partition patch
@@ -170,8 +173,8 @@ With the bench monitor in the patched table (``make eco-monitor``), the 12
 bench runs and 70 seeded runs refused 37,504 merges after a fill had started,
 from 24 in the workload to 3,581 in one traffic run, so the bench exercises
 the change throughout. None of them met a stale T2 match with a started
-fill, the case that the select's omission of ``active`` relies on never
-happening.
+fill, which is the case that leaving ``active`` out of the select would
+misread.
 
 The patched bank and top netlists were each proved equal to their patched
 RTL, with ``scan_en`` held at 0 (``make eco-equivalence``).
