@@ -86,9 +86,8 @@ top        CTRL bit 1 (next state and reset), read data bit 1 on    NAND2 x8, IN
            the address and held sides, join mask on ports 1 to 3    spare scan flop
 =========  =======================================================  ===================================  ======
 
-Both are within the limit of 30. Most of the top's inverters give the other
-polarity of a tapped net, so fewer are needed where the base netlist already
-has it. Synthesis of each changed module alone gives a delta of 14 cells and
+Both are within the limit of 30. Four of the top's inverters only give the
+other polarity of a tapped net, and fall away where the base netlist has it. Synthesis of each changed module alone gives a delta of 14 cells and
 3.2 um2 for the miss-status table. The AHB-Lite module comes out 40 cells and
 2.1 um2 larger, because synthesis rebuilds its read-data select, and the
 coalescer 5 cells smaller. The run record ``runs/eco_trial.rst`` has the
