@@ -4,10 +4,12 @@ source [file join [file dirname [info script]] top_wire_rc.tcl]
 
 # A wire over a partition can hold no repeater, because the partition has
 # every row under it. Only such a wire reaches further up the die than a
-# partition's width. A net of a few pins gets a strong buffer beside its
-# driver, and the wire beyond it is left to the router. A net with more
-# loads, such as the resets and scan_en, gets a trunk of strong buffers up
-# the spine and one root buffer for the loads of each region at each tap.
+# partition's width. A net of a few pins, or one whose loads stand at one
+# tap of the spine, gets a strong buffer beside its driver, and the wire
+# beyond it is left to the router, on M7 over the partition. A net with
+# loads along the die, such as the resets and scan_en, gets a trunk of
+# strong buffers up the spine and one root buffer for the loads of each
+# region at each tap.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_cell BUFx12f_ASAP7_75t_R
@@ -110,7 +112,7 @@ proc tap_of { place group taps } {
 
 # Collect the nets that reach over a partition, with their drivers' places
 # and their loads
-proc reaching_nets { block crossing few_pins } {
+proc reaching_nets { block crossing few_pins taps } {
   set short_nets {}
   set wide_nets {}
   foreach net [$block getNets] {
@@ -145,7 +147,12 @@ proc reaching_nets { block crossing few_pins } {
     if { $driver == "" || $high - $low < $crossing } {
       continue
     }
-    if { [llength [$net getITerms]] + [llength [$net getBTerms]] <= $few_pins } {
+    set load_taps {}
+    foreach load $loads {
+      lappend load_taps [tap_of [lindex $load 1] [[[lindex $load 0] getInst] getGroup] $taps]
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if { $pins <= $few_pins || [llength [lsort -unique $load_taps]] <= 1 } {
       lappend short_nets [list $net $driver]
     } else {
       lappend wide_nets [list $net $driver $loads]
@@ -158,7 +165,7 @@ proc reaching_nets { block crossing few_pins } {
 # nets, as from rst_n to the output registers, stays at its source and only
 # the last net of the chain runs up the trunk
 for { set pass 0 } { $pass < 4 } { incr pass } {
-  lassign [reaching_nets $block $crossing $few_pins] short_nets wide_nets
+  lassign [reaching_nets $block $crossing $few_pins $taps] short_nets wide_nets
   set moved 0
   foreach entry $wide_nets {
     lassign $entry net driver loads
@@ -176,7 +183,7 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
     break
   }
 }
-lassign [reaching_nets $block $crossing $few_pins] short_nets wide_nets
+lassign [reaching_nets $block $crossing $few_pins $taps] short_nets wide_nets
 
 # Buffer the short nets at their drivers
 foreach entry $short_nets {
@@ -240,16 +247,25 @@ foreach entry $wide_nets {
   }
 
   # Hang a root buffer for each region at its tap, placed among its loads.
-  # A few loads at the driver's own tap stay on the driver's net, which
-  # saves the chains of the output reset two buffers at each step.
+  # Loads within 15 um of the driver stay on the driver's net, which saves
+  # the chains of the output reset a buffer at each step.
   set root_index 0
   dict for {key members} $roots {
     lassign $key tap group
-    if { $tap == $driver_tap && [llength $members] <= 8 } {
+    if { $tap == $driver_tap } {
+      set far_members {}
       foreach load $members {
-        [lindex $load 0] connect $net
+        lassign [lindex $load 1] x y
+        if { abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1]) <= 15.0 } {
+          [lindex $load 0] connect $net
+        } else {
+          lappend far_members $load
+        }
       }
-      continue
+      set members $far_members
+      if { [llength $members] == 0 } {
+        continue
+      }
     }
     set x 0.0
     set y 0.0

@@ -6,10 +6,10 @@ source [file join [file dirname [info script]] top_wire_rc.tcl]
 # cell that repair placed inside a region joins that region. Before
 # placement, a cell that synthesis left without a group joins the group of
 # the cells that drive it, or else that of its loads. Nets of more than
-# eight pins, such as the resets and enables, are not counted, because they
-# reach every region. A cell driven only by such nets whose loads lie in
-# several regions stays free, and so do repair buffers outside every box,
-# as they serve long nets that belong in the spine.
+# eight pins, such as the resets and enables, count only in a last round,
+# because they reach every region, and there a cell joins the region of its
+# net's driver, where the net's trunk starts. Repair buffers outside every
+# box stay free, as they serve long nets that belong in the spine.
 set block [ord::get_db_block]
 
 proc region_at { inst regions } {
@@ -50,12 +50,12 @@ proc most_common { groups } {
 
 # In the strict form a cell waits until every cell that drives it has a
 # group, so that groups spread from the registers forward through the logic
-proc neighbour_group { inst strict } {
+proc neighbour_group { inst strict { limit 8 } } {
   set drivers {}
   set loads {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] > 8 } {
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] > $limit } {
       continue
     }
     foreach other [$net getITerms] {
@@ -87,7 +87,7 @@ proc neighbour_group { inst strict } {
 
 set regions [$block getRegions]
 set joined [dict create]
-foreach strict {1 0} {
+foreach {strict limit} {1 8 0 8 0 100000} {
   set added 1
   while { $added > 0 } {
     set added 0
@@ -99,7 +99,7 @@ foreach strict {1 0} {
       if { [$inst isPlaced] } {
         set group [region_at $inst $regions]
       } elseif { ![$master isSequential] } {
-        set group [neighbour_group $inst $strict]
+        set group [neighbour_group $inst $strict $limit]
       } else {
         set group "NULL"
       }
