@@ -122,6 +122,7 @@ proc reaching_nets { block crossing few_pins taps } {
     set low 1e12
     set high -1e12
     set driver ""
+    set driver_group "NULL"
     set loads {}
     foreach iterm [$net getITerms] {
       set place [iterm_place $iterm]
@@ -130,6 +131,7 @@ proc reaching_nets { block crossing few_pins taps } {
       }
       if { [$iterm isOutputSignal] } {
         set driver $place
+        set driver_group [[$iterm getInst] getGroup]
       } else {
         lappend loads [list $iterm $place]
       }
@@ -155,26 +157,34 @@ proc reaching_nets { block crossing few_pins taps } {
     if { $pins <= $few_pins || [llength [lsort -unique $load_taps]] <= 1 } {
       lappend short_nets [list $net $driver]
     } else {
-      lappend wide_nets [list $net $driver $loads]
+      lappend wide_nets [list $net $driver $loads $driver_group]
     }
   }
   return [list $short_nets $wide_nets]
 }
 
-# Draw the free logic on a wide net to its driver, so that a chain of such
-# nets, as from rst_n to the output registers, stays at its source and only
-# the last net of the chain runs up the trunk
+# Draw the logic on a wide net of a few dozen pins to its driver, when it
+# is free or in the driver's region, so that a chain of such nets, as from
+# rst_n to the output registers, stays at its source and only the last net
+# of the chain runs up the trunk
 for { set pass 0 } { $pass < 4 } { incr pass } {
   lassign [reaching_nets $block $crossing $few_pins $taps] short_nets wide_nets
   set moved 0
   foreach entry $wide_nets {
-    lassign $entry net driver loads
+    lassign $entry net driver loads driver_group
+    if { [llength $loads] > 24 } {
+      continue
+    }
+    lassign $driver x y
+    set x [ord::microns_to_dbu $x]
+    set y [ord::microns_to_dbu $y]
     foreach load $loads {
       set inst [[lindex $load 0] getInst]
       set master [$inst getMaster]
-      if { [$inst getGroup] == "NULL" && [$master getType] == "CORE" && ![$master isSequential] } {
-        lassign $driver x y
-        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+      set group [$inst getGroup]
+      if { ($group == "NULL" || $group == $driver_group) && [$master getType] == "CORE"
+           && ![$master isSequential] && [$inst getLocation] != [list $x $y] } {
+        $inst setLocation $x $y
         incr moved
       }
     }
@@ -197,7 +207,7 @@ puts "Crossing wires: [llength $short_nets] buffered with $buffer_cell"
 # Build a trunk for each wide net
 set trunk_index 0
 foreach entry $wide_nets {
-  lassign $entry net driver loads
+  lassign $entry net driver loads driver_group
 
   # Sort the loads into roots by tap and region. Free logic beside the
   # driver stays on the driver's own net, because it leads on to the next
