@@ -115,6 +115,9 @@ foreach cell $others {
   }
   if { $nearest > $reach_max_um } {
     incr far
+    if { $far <= 5 } {
+      puts [format "Far: %s at (%.1f, %.1f) um, %.1f um from a group" $name [expr {$x / $micron}] [expr {$y / $micron}] $nearest]
+    }
   }
 }
 puts [format "Farthest cell from a group: %s at %.1f um" $farthest_name $farthest]

@@ -78,10 +78,12 @@ export BANK_SPARE_FLOPS       = 4
 
 # Hold margin in ps, repaired at both corners. The SRAM inputs need about
 # 50 ps of hold each, so the margin stays small to leave room for buffers.
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 20
 
 # Routing: detailed routing starts only after a global route without overflow
+export PRE_GLOBAL_ROUTE_TCL  = $(BANK_FLOW_DIR)/scripts/bank_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BANK_FLOW_DIR)/scripts/bank_route_check.tcl
 
 # Views: one session for each corner, typical included
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose

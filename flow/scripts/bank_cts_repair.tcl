@@ -81,7 +81,9 @@ estimate_parasitics -placement
 # its margin, then take the margin off again so the stage's SDC is the clock
 read_sdc $::env(BANK_T3_MARGIN_SDC)
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing_helper
+# Scan links between neighbouring flops need hold buffers nearly everywhere,
+# more than the stock limit of a fifth of the cells
+repair_timing_helper -max_buffer_percent 40
 unset_clock_uncertainty -setup [get_pins -hierarchical u_miss_table.*/CLK]
 detailed_placement
 utl::info FLW 52 "Placement violations after repair [check_placement -verbose]."

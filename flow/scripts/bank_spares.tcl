@@ -97,21 +97,71 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Place the groups up the partition, each centered in the rows west of the
+# macro column at its height
+proc free_right { y } {
+  set right [[[ord::get_db_block] getCoreArea] xMax]
+  foreach macro $::spare_macros {
+    set box [$macro getBBox]
+    if { [$box yMin] - $::spare_halo < $y && $y < [$box yMax] + $::spare_halo } {
+      set right [expr {min($right, [$box xMin] - $::spare_halo)}]
+    }
+  }
+  return $right
+}
+set ::spare_macros $macros
+set ::spare_halo $halo
+set centers {}
+for {set group 0} {$group < $group_count} {incr group} {
+  set center_y [expr {[$core yMin] + round(($group + 0.5) * $core_height / $group_count)}]
+  lappend centers [list [expr {([$core xMin] + [free_right $center_y]) / 2}] $center_y]
+}
+
+# Add a group wherever free rows remain out of reach, such as the strip
+# under the macro column. The reach kept here leaves room for the group's
+# own size and for legalization.
+set reach [expr {26.0 * $micron}]
+set step [expr {round(2.0 * $micron)}]
+while { 1 } {
+  set uncovered {}
+  for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+    for {set x [expr {[$core xMin] + $step / 2}]} {$x < [free_right $y]} {incr x $step} {
+      set covered 0
+      foreach center $centers {
+        if { hypot($x - [lindex $center 0], $y - [lindex $center 1]) <= $reach } {
+          set covered 1
+          break
+        }
+      }
+      if { !$covered } {
+        lappend uncovered [list $x $y]
+      }
+    }
+  }
+  if { [llength $uncovered] == 0 } {
+    break
+  }
+  lassign [lindex $uncovered 0] first_x first_y
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach point $uncovered {
+    lassign $point x y
+    if { hypot($x - $first_x, $y - $first_y) <= $reach } {
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  lappend centers [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+set group_count [llength $centers]
+
 set clock_net [[$block findBTerm clk] getNet]
 set total_area 0.0
 set total_cells 0
 for {set group 0} {$group < $group_count} {incr group} {
-  set center_y [expr {[$core yMin] + round(($group + 0.5) * $core_height / $group_count)}]
-
-  # Center the group in the rows west of the macro column at its height
-  set right [$core xMax]
-  foreach macro $macros {
-    set box [$macro getBBox]
-    if { [$box yMin] - $halo < $center_y + $halo && $center_y - $halo < [$box yMax] + $halo } {
-      set right [expr {min($right, [$box xMin] - $halo)}]
-    }
-  }
-  set center_x [expr {([$core xMin] + $right) / 2}]
+  lassign [lindex $centers $group] center_x center_y
 
   # Use SLVT gates beside the miss-status logic, for the respin's loop change
   set vt R

@@ -14,7 +14,7 @@ if { [regexp {^[456]_} $stage] } {
   load_design $stage.odb 2_floorplan.sdc
 }
 if { [regexp {^[56]_} $stage] && ![string match 5_1_* $stage] } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement
 }
@@ -27,8 +27,10 @@ set problems {}
 sta::redirect_string_begin
 read_sdc $::env(REPORT_SOURCE_SDC)
 set sdc_messages [sta::redirect_string_end]
+# STA-1122 is the fast library's own fault (arcs of XOR and XNOR cells
+# without their tables) and says nothing of the SDC
 foreach line [split $sdc_messages "\n"] {
-  if { [regexp {STA-[0-9]+} $line] } {
+  if { [regexp {STA-[0-9]+} $line] && ![regexp {STA-1122} $line] } {
     lappend problems "SDC: $line"
   }
 }
