@@ -868,6 +868,8 @@ ruleset g: 0..24; line: Line; f: 0..ENTRIES*SECTORS; done: boolean; v: Way do
     GroupAllowed(g)
     & (f > 0 -> missState[(f - 1) / SECTORS][(f - 1) % SECTORS] = Asked)
     & (done -> writebackCount > 0)
+    -- the victim matters only to a group at T3, so other cycles take one way
+    & (t3.kind != Request -> row[v].age = 0)
   ==>
   var use0: boolean; use1: boolean; op0: Op; op1: Op; s0: Sector; s1: Sector; fe: Entry; fs: Sector;
   begin
