@@ -284,8 +284,19 @@ foreach entry $wide_nets {
       set y [expr {$y + [lindex $load 1 1]}]
     }
     set count [llength $members]
-    set root [new_buffer $block $buffer_master trunk_${trunk_index}_root$root_index \
-      [list [expr {$x / $count}] [expr {$y / $count}]]]
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+
+    # An outer strip is reached only from its ends, so its root stands at
+    # the end nearer the tap
+    if { $group != "NULL" && [string match array_strip_* [$group getName]] } {
+      set box [lindex [[$group getRegion] getBoundaries] 0]
+      set strip_low [expr {[ord::dbu_to_microns [$box yMin]] + 1.0}]
+      set strip_high [expr {[ord::dbu_to_microns [$box yMax]] - 1.0}]
+      set tap_y [lindex $taps $tap]
+      set y [expr {abs($tap_y - $strip_low) < abs($tap_y - $strip_high) ? $strip_low : $strip_high}]
+    }
+    set root [new_buffer $block $buffer_master trunk_${trunk_index}_root$root_index [list $x $y]]
     if { $group != "NULL" } {
       $group addInst $root
     }
