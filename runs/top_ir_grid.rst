@@ -61,13 +61,13 @@ partitions' logic power is still an estimate. The M7 straps of A take about
 12% of the M7 tracks over a partition, which leaves 88% for the far banks'
 lanes (35%) and the near banks' next-level buses (23%).
 
-On the bank's own views and the 854.55 um die (run ``top-03``, 63 bumps a
-rail), A gives 7.16 mV (1.02%) on VDD and 8.71 mV (1.24%) on VSS, at a clock
-gate beside the port 3 FIFOs::
+On the bank's own views and the 854.55 um die (run ``top-04``, 63 bumps a
+rail), A gives 5.49 mV (0.78%) on VDD and 7.29 mV (1.04%) on VSS, at clock
+gates beside the port 2 and port 3 FIFOs::
 
-    VDD      7.16 mV  1.024 %
-    VSS      8.71 mV  1.244 %
-    limit 1.60 %, worst 1.244 %
+    VDD      5.49 mV  0.784 %
+    VSS      7.29 mV  1.042 %
+    limit 1.60 %, worst 1.042 %
 
 The worst node of A lies in the south region, among the clock gates and port
 registers beside the FIFO macros, where the cells are densest. At the

@@ -1,7 +1,7 @@
 Top: first placements of the top-level RTL
 ==========================================
 
-Runs ``top-01`` to ``top-03`` took the top-level RTL through synthesis with
+Runs ``top-01`` to ``top-04`` took the top-level RTL through synthesis with
 the bank partition as a black box, the floorplan of
 ``flow/l2c_port/config.mk``, the scan swap, placement and setup repair on
 the placement's wires. Timing is at SS
@@ -14,7 +14,8 @@ In ``top-01`` and ``top-02`` the partitions are a provisional abstract,
 because the bank had no placed database yet: a 49.95 x 349.92 um outline
 with the plan's pin sides and layers, M1 to M6 blocked, supply pins on M6
 straps, and Liberty arcs of 150 ps setup and 220 ps clock to output on every
-port. ``top-03`` reads the views of the placed bank (run ``bank-10``),
+port. ``top-03`` and ``top-04`` read the views of the placed bank (run
+``bank-10``),
 written by ``flow/scripts/top_bank_views.tcl`` one corner a session from the
 views SDC, in the 49.95 x 367.2 um outline and the 114 x 854.55 um die.
 Every figure that crosses a partition rests on these views, which have ideal
@@ -26,10 +27,10 @@ Netlist
 Synthesis of RTL 823fa85 gave 25,779 cells with 9,091 registers and an
 estimated worst slack of -64 ps (25,280 cells against the bank's own
 model). After the scan swap, the crossing buffers, the trunks and repair,
-``top-02`` holds 28,636 cells (1,644 buffers) on 5,039 um2. ``top-03`` holds
-34,483 cells (8,347 buffers) on 5,872 um2, 84.8% of the core with the
-partitions, FIFO macros and taps. Setup repair found 2,862 failing ends
-against the bank's views and added most of those buffers.
+``top-02`` holds 28,636 cells (1,644 buffers) on 5,039 um2. ``top-04`` holds
+32,725 cells (6,901 buffers) on 5,628 um2, 84.6% of the core with the
+partitions, FIFO macros and taps. Against the bank's views, setup repair
+found 2,862 failing ends in ``top-03`` and added most of those buffers.
 
 What decided the placement
 --------------------------
@@ -41,7 +42,7 @@ The worst path ran from a port register in the west strip through an
 inverter 52 um away in the spine to the bank's ``array_cmd_credit`` pin
 (-1,684 ps).
 
-Three changes followed, each on its own commit:
+These changes followed, each on its own commit:
 
 - Every region is fenced: the south region takes every cell with an RTL
   name that the other regions do not, and the logic between registers joins
@@ -54,8 +55,16 @@ Three changes followed, each on its own commit:
 - A wider net that reaches over a partition gets a trunk of BUFx12f up the
   spine, with a buffer at the south region, the middle of the near
   partitions, the middle channel, the middle of the far ones and the north
-  region, and one root buffer per region (75 nets, scan_en and the resets
-  among them).
+  region, and one root buffer per region. In ``top-02`` 75 nets got one.
+- In ``top-03`` the global route found 1,852 nets that had to leave the
+  bottom of the spine through 866 tracks (GRT-1285), because repair
+  buffers over the partitions were legalized into the spine and trunks ran
+  there for nets whose loads all stand in one region. Since ``top-04`` a
+  net whose loads stand at one tap crosses on M7 with a driver buffer like
+  the short ones (916 nets), only nets along the die get a trunk (9 nets:
+  scan_en, the resets and the output reset's chain), the logic on them
+  joins its driver's region and is drawn to the driver, and an outer
+  strip's root stands at the strip's end. The spine keeps 304 cells.
 
 =============================================  ==========  ===========  ==========
 placement                                      WNS (ps)    TNS (ps)     failing
@@ -65,71 +74,84 @@ all regions fenced, crossing buffers           -123        -123         1
 trunks for the wide nets                       -18         -81          6
 trunk buffers spread along the spine (top-02)  +43         0            0
 bank's own views, taller die (top-03)          -124        -1,263       18
+trunks only along the die (top-04)             -19         -60          8
 =============================================  ==========  ===========  ==========
 
-The first three rows come from the RTL before 823fa85 and the last two from
+The first three rows come from the RTL before 823fa85 and the others from
 823fa85. The first row is the flow's own report, with the platform's wire
 estimate, and the others are the stage report's, with M7 for vertical wires.
 
 Paths that need the RTL
 -----------------------
 
-In ``top-03`` every path that does not start at the reset meets, with
-33.6 ps to spare. All 18 failing ends start at ``rst_n`` or at the reset
-pipeline ``u_reset``:
+In ``top-04`` every path that does not start at the reset meets, with
+174 ps to spare. The 8 failing ends are the valid and ready registers of
+``u_next1`` and ``u_next3`` in the north region (-19 to -1 ps), and all of
+them start at ``rst_n``::
 
-=====================================================  ===========  ======================
-ends                                                   slack (ps)   start
-=====================================================  ===========  ======================
-``u_next1``, ``u_next3`` valid and ready (north)       -124 to -53  ``rst_n``, output reset
-``u_next0``, ``u_next2`` valid and ready (channel)     -61 to -40   ``rst_n``, output reset
-``u_array1``, ``u_array3`` ``cmd_valid`` (strips)      -58, -54     ``rst_n``, output reset
-``u_bank1/rst_n``, ``u_bank3/rst_n``                   -63          ``u_reset.stage2_n``
-=====================================================  ===========  ======================
+    500.0  500.0 ^ input external delay
+      5.3  505.3 ^ rst_n (in)
+      9.2  514.4 v _30201_/Y (INVx2_ASAP7_75t_SL)
+     67.3  581.8 v _30202_/Y (OR3x4_ASAP7_75t_SL)
+     22.0  603.7 ^ _30203_/Y (INVx11_ASAP7_75t_SL)
+     39.4  643.1 ^ _30204_/Y (AND2x6_ASAP7_75t_SL)
+     34.7  677.8 ^ trunk_7_0/Y (BUFx12f_ASAP7_75t_SL)
+     62.0  739.7 ^ trunk_7_1/Y (BUFx12f_ASAP7_75t_SL)
+     64.0  803.7 ^ trunk_7_2/Y (BUFx12f_ASAP7_75t_SL)
+     62.8  866.5 ^ trunk_7_3/Y (BUFx12f_ASAP7_75t_SL)
+     54.1  920.6 ^ trunk_7_4/Y (BUFx6f_ASAP7_75t_SL)
+     18.0  938.6 ^ trunk_7_root0/Y (BUFx12f_ASAP7_75t_SL)
+     22.8  961.4 ^ remap9608/Y (OA21x2_ASAP7_75t_SL)
+            961.6   data arrival time
+    -18.6   slack (VIOLATED)
 
 The output reset (``rst_n & stage1_n & stage2_n`` in ``l2c_port_reset``)
 clears every port register in the cycle that first sees ``rst_n`` low, so
 the pin must reach the north region 830 um away within what is left of its
-500 ps input budget. The worst path::
+500 ps input budget. The output reset's four gates at the pin take 138 ps
+and the trunk about 63 ps for each of its 180 um legs. The slack of this
+cone swung from -570 to +43 ps between runs that only regrouped a few of
+its gates, so placement cannot hold it, and the global route below makes it
+worse. Two RTL changes would settle it. Give
+each region (north region, middle channel, outer strips) its own copy of
+the output reset, the AND of ``rst_n`` with stage registers beside it, so
+that only the ``rst_n`` pin runs up the trunk. And register ``reset_n`` once
+more beside each partition's ``rst_n`` pin in the spine, because the bank's
+view needs that pin 463 ps before the edge for its own reset tree, and the
+far partitions' pins lie 570 um from ``u_reset`` (-63 ps in ``top-03``,
++57 ps in ``top-04``, -9 ps after the global route).
 
-    500.0  500.0 v input external delay
-      5.7  505.7 v rst_n (in)
-     11.6  517.3 ^ _30201_/Y (INVx2_ASAP7_75t_SL)
-     57.3  574.6 ^ _30202_/Y (OR3x4_ASAP7_75t_SL)
-     32.0  606.6 v _30203_/Y (CKINVDCx16_ASAP7_75t_SL)
-    124.0  730.6 v trunk_72_0/Y (BUFx12f_ASAP7_75t_SL)
-     71.2  801.8 v trunk_72_1/Y (BUFx12f_ASAP7_75t_SL)
-     79.3  881.0 v trunk_72_2/Y (BUFx16f_ASAP7_75t_SL)
-     78.4  959.5 v trunk_72_3/Y (BUFx12f_ASAP7_75t_SL)
-     59.9 1019.3 v trunk_72_4/Y (BUFx6f_ASAP7_75t_SL)
-     20.4 1039.7 v trunk_72_root2/Y (BUFx12f_ASAP7_75t_SL)
-     35.8 1075.5 v u_next3.u_fill.out_valid$_SDFF_PP0_/D
-    -123.5   slack (VIOLATED)
+Global route
+------------
 
-The trunk itself takes about 70 ps for each of its 180 um legs, and the
-output reset's gates before it as much again. The slack of this cone swung
-from -570 to +43 ps between runs that only regrouped a few of its gates, so
-placement cannot hold it. Two RTL changes would. Give each region (north
-region, middle channel, outer strips) its own copy of the output reset, the
-AND of ``rst_n`` with stage registers that stand beside it, so that only the
-``rst_n`` pin runs up the trunk. And register ``reset_n`` once more beside
-each partition's ``rst_n`` pin in the spine, because the bank's view needs
-the pin 463 ps before the edge for its own reset tree, and the far
-partitions' pins lie 570 um from ``u_reset``.
+A global route of ``top-04`` with the clock left out (fanout over 400),
+beyond this stage's target, ends with 5,496 tracks of overflow on 0.5% of
+the die. The tightest area is the top of the south region beside the
+spine's foot (x 40 to 64, y 60 to 92, up to 623% of capacity), where the
+near partitions' crossbar pins, the far lanes turning up onto M7 and the
+trunks meet. On the routed wires 18 ends fail, with a worst slack of
+-63 ps and a TNS of -647 ps: the reset paths above, the far partitions'
+``rst_n`` (-9 ps), one fill-data bit of ``u_next0`` (-45 ps) and two ack
+queue bits (-12 and -1 ps). The foot of the spine needs more room, for
+instance with the near banks' lane registers spread along the partitions'
+south edges.
 
 Failed or unchecked
 -------------------
 
-- Slew: 1,037 pins of ``top-03`` break the 320 ps limit in the placement
-  estimate, 951 of them on the far side of a wire over a partition (450 to
-  590 ps). Such a wire can hold no repeater. The plan's hand estimate for
-  360 um of M7 is 215 ps, so global routing has to tell which figure holds.
+- Slew: 1,749 pins of ``top-04`` break the 320 ps limit in the placement
+  estimate, 1,665 of them on the far side of a wire over a partition (450
+  to 590 ps). Such a wire can hold no repeater. The plan's hand estimate
+  for 360 um of M7 is 215 ps, and the global route above still reads
+  1,760 slew faults, so the crossing wires need wider M7 or a shorter
+  reach.
 - Hold is -7 ps at ideal clocks and is not repaired before the clock tree,
   which was not built, nor was the top's trunk to the partitions' clock pins.
 - The scan flops are swapped, but the top's chains are not stitched, and no
   spare cells are placed yet.
-- No global route, so no overflow figure. In ``top-03`` the middle channel
-  holds 690 um2 of cells in 1,139 um2 (61%), above the plan's 40% before
-  repair, and 2,396 cells (295 um2) stand free in the spine.
+- The middle channel holds 703 um2 of cells in 1,139 um2 (62%) in
+  ``top-04``, above the plan's 40% before repair.
 - Timing across the partitions' pins rests on their placement-stage views,
   with ideal clocks inside them.
+- The picture ``runs/top_placed.png`` is drawn by ``flow/scripts/top_image.tcl``
+  from the DEF of ``top-04`` at 0.5 um a pixel.
