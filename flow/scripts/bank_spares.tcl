@@ -45,7 +45,6 @@ set group_pitch [expr {round($::env(BANK_SPARE_PITCH) * $micron)}]
 set core_height [expr {[$core yMax] - [$core yMin]}]
 set group_count [expr {int(ceil(double($core_height) / $group_pitch))}]
 set share $::env(BANK_SPARE_SHARE)
-set group_area [expr {$cell_area * $share / (1.0 - $share) / $group_count}]
 set flop_count $::env(BANK_SPARE_FLOPS)
 set halo [expr {round(2.0 * $micron)}]
 
@@ -120,7 +119,7 @@ for {set group 0} {$group < $group_count} {incr group} {
 # Add a group wherever free rows remain out of reach, such as the strip
 # under the macro column. The reach kept here leaves room for the group's
 # own size and for legalization.
-set reach [expr {26.0 * $micron}]
+set reach [expr {27.0 * $micron}]
 set step [expr {round(2.0 * $micron)}]
 while { 1 } {
   set uncovered {}
@@ -156,6 +155,7 @@ while { 1 } {
   lappend centers [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
 set group_count [llength $centers]
+set group_area [expr {$cell_area * $share / (1.0 - $share) / $group_count}]
 
 set clock_net [[$block findBTerm clk] getNet]
 set total_area 0.0
