@@ -7,4 +7,5 @@ SIM_RUN = $(SIMULATOR_EXE) sim --threads 1 -f $(1) --top $(2) --seed 1 $(3) > $(
 
 # Netlist run from X with the cell models' timing off, for the scan shift
 # and X checks: $(NETLIST_SIM) file_list top log threads
-NETLIST_SIM = SIMULATOR_EXE=$(SIMULATOR_EXE) $(CURDIR)/tools/sim_netlist.sh
+NETLIST_SIM = $(CURDIR)/tools/sim_netlist.sh
+export SIMULATOR_EXE
