@@ -22,3 +22,4 @@ include tools/tools.mk
 -include flow/flow.mk
 -include constraints/constraints.mk
 -include eco/eco.mk
+-include scripts/checks.mk
