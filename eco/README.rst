@@ -100,23 +100,27 @@ The patched bank netlist was synthesized and placed with the bank's own flow,
 as was the base beside it. Both keep more than the 150 ps that the T3 loop
 (the paths into the miss-status table's registers) reserves for the change.
 The new term's own paths start at ``fill_started``. The line match
-(``pre_match``) also reaches the T4 command registers, with 83 ps in both,
+(``pre_match``) also reaches the T4 command registers, with 54 to 57 ps,
 which the reserve does not cover.
 
 =========================================  ==========  ==========
 Bank, slow corner, after placement repair  Base        Patched
 =========================================  ==========  ==========
-T3 loop slack                              210.5 ps    213.5 ps
-Worst setup slack                          53.4 ps     49.8 ps
-Worst path out of ``fill_started``         511.3 ps    216.8 ps
-Worst path out of ``pre_match``            82.9 ps     83.1 ps
+T3 loop slack                              205.4 ps    197.9 ps
+Worst setup slack                          50.2 ps     50.2 ps
+Worst path out of ``fill_started``         504.6 ps    279.4 ps
+Worst path out of ``pre_match``            54.1 ps     57.1 ps
 =========================================  ==========  ==========
+
+In the placed top the change's own paths keep 123.9 ps (out of the new
+register) and 50.9 ps (through the group rule). The rebuilt patched top
+misses by 168 ps from the reset input into ``hrdata``, a path that the change
+does not reach, and the base keeps only 8.5 ps there. The run record
+``runs/eco_trial.rst`` gives the details.
 
 Note that these netlists are rebuilt and repaired from the RTL. The
 metal-only change keeps the base's cells where they are and at their size,
-so it is timed again on the routed base database when it is made. The
-placed top is in the run record: the change's own paths keep more than
-90 ps there.
+so it is timed again on the routed base database when it is made.
 
 Running it
 ----------

@@ -47,7 +47,7 @@ Top respin: CTRL.ATOMIC_ALONE keeps atomics out of the coalescer's groups
      .head_valid(head_valid),
      .head_header(head_header),
      .head_data(head_data),
-@@ -451,7 +453,8 @@
+@@ -463,7 +465,8 @@
      .requests(accepted),
      .groups(lane_valid),
      .acks(ack_valid),
