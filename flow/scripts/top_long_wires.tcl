@@ -87,8 +87,9 @@ set taps [list \
   [expr {($far_high + $die_top) / 2}]]
 
 # Tap of a load: its region's own tap, the end of an outer strip that is
-# nearer, or else the nearest one
-proc tap_of { place group taps } {
+# fewer legs from the driver's tap (else the nearer end), or else the
+# nearest one
+proc tap_of { place group taps { driver_tap 0 } } {
   lassign $place x y
   set name [expr {$group == "NULL" ? "" : [$group getName]}]
   switch -glob -- $name {
@@ -96,9 +97,12 @@ proc tap_of { place group taps } {
     middle_channel { return 2 }
     north_region { return 4 }
     array_strip_* {
-      if { $y < [lindex $taps 1] } { return 0 }
-      if { $y < [lindex $taps 3] } { return 2 }
-      return 4
+      set ends [expr {$y < [lindex $taps 2] ? {0 2} : {2 4}}]
+      lassign $ends low high
+      if { abs($low - $driver_tap) != abs($high - $driver_tap) } {
+        return [expr {abs($low - $driver_tap) < abs($high - $driver_tap) ? $low : $high}]
+      }
+      return [expr {$y < [lindex $taps [expr {$low + 1}]] ? $low : $high}]
     }
   }
   set best 0
@@ -220,7 +224,7 @@ foreach entry $wide_nets {
     lassign $load iterm place
     set inst [$iterm getInst]
     set group [$inst getGroup]
-    set tap [tap_of $place $group $taps]
+    set tap [tap_of $place $group $taps $driver_tap]
     if { $group == "NULL" && $tap == $driver_tap && ![[$inst getMaster] isBlock] } {
       continue
     }
