@@ -61,13 +61,12 @@ partitions' logic power is still an estimate. The M7 straps of A take about
 12% of the M7 tracks over a partition, which leaves 88% for the far banks'
 lanes (35%) and the near banks' next-level buses (23%).
 
-On the bank's own views and the 854.55 um die (run ``top-04``, 63 bumps a
-rail), A gives 5.49 mV (0.78%) on VDD and 7.29 mV (1.04%) on VSS, at clock
-gates beside the port 2 and port 3 FIFOs::
+On the bank's own views and the 854.55 um die (run ``top-05``, 63 bumps a
+rail), A gives 7.42 mV (1.06%) on VDD and 6.73 mV (0.96%) on VSS, at clock
+gates beside the port 0 and port 3 FIFOs::
 
-    VDD      5.49 mV  0.784 %
-    VSS      7.29 mV  1.042 %
-    limit 1.60 %, worst 1.042 %
+    VDD      7.42 mV  1.059 %
+    VSS      6.73 mV  0.962 %
 
 The worst node of A lies in the south region, among the clock gates and port
 registers beside the FIFO macros, where the cells are densest. At the

@@ -1,7 +1,7 @@
 Top: first placements of the top-level RTL
 ==========================================
 
-Runs ``top-01`` to ``top-04`` took the top-level RTL through synthesis with
+Runs ``top-01`` to ``top-05`` took the top-level RTL through synthesis with
 the bank partition as a black box, the floorplan of
 ``flow/l2c_port/config.mk``, the scan swap, placement and setup repair on
 the placement's wires. Timing is at SS
@@ -14,7 +14,7 @@ In ``top-01`` and ``top-02`` the partitions are a provisional abstract,
 because the bank had no placed database yet: a 49.95 x 349.92 um outline
 with the plan's pin sides and layers, M1 to M6 blocked, supply pins on M6
 straps, and Liberty arcs of 150 ps setup and 220 ps clock to output on every
-port. ``top-03`` and ``top-04`` read the views of the placed bank (run
+port. ``top-03`` to ``top-05`` read the views of the placed bank (run
 ``bank-10``),
 written by ``flow/scripts/top_bank_views.tcl`` one corner a session from the
 views SDC, in the 49.95 x 367.2 um outline and the 114 x 854.55 um die.
@@ -26,9 +26,10 @@ Netlist
 
 Synthesis of RTL 823fa85 gave 25,779 cells with 9,091 registers and an
 estimated worst slack of -64 ps (25,280 cells against the bank's own
-model). After the scan swap, the crossing buffers, the trunks and repair,
-``top-02`` holds 28,636 cells (1,644 buffers) on 5,039 um2. ``top-04`` holds
-32,725 cells (6,901 buffers) on 5,628 um2, 84.6% of the core with the
+model). RTL 9b4b610, which gives every region its own reset copy, gave
+25,490 cells with 9,115 registers against that model. After the scan swap, the crossing buffers, the trunks and repair,
+``top-02`` holds 28,636 cells (1,644 buffers) on 5,039 um2. ``top-05`` holds
+32,913 cells (6,918 buffers) on 5,647 um2, 84.6% of the core with the
 partitions, FIFO macros and taps. Against the bank's views, setup repair
 found 2,862 failing ends in ``top-03`` and added most of those buffers.
 
@@ -65,6 +66,10 @@ These changes followed, each on its own commit:
   scan_en, the resets and the output reset's chain), the logic on them
   joins its driver's region and is drawn to the driver, and an outer
   strip's root stands at the strip's end. The spine keeps 304 cells.
+- RTL 9b4b610 took up the finding below and gave each data-array slice,
+  next-level slice and partition link its own reset copy, so that only
+  ``rst_n`` runs up the spine. ``top-05`` feeds an outer strip from the end
+  that is fewer trunk legs from the driver.
 
 =============================================  ==========  ===========  ==========
 placement                                      WNS (ps)    TNS (ps)     failing
@@ -75,14 +80,21 @@ trunks for the wide nets                       -18         -81          6
 trunk buffers spread along the spine (top-02)  +43         0            0
 bank's own views, taller die (top-03)          -124        -1,263       18
 trunks only along the die (top-04)             -19         -60          8
+reset copy in every region (top-05)            +37         0            0
 =============================================  ==========  ===========  ==========
 
-The first three rows come from the RTL before 823fa85 and the others from
-823fa85. The first row is the flow's own report, with the platform's wire
+The first three rows come from the RTL before 823fa85, the next three from
+823fa85 and the last from 9b4b610. The first row is the flow's own report, with the platform's wire
 estimate, and the others are the stage report's, with M7 for vertical wires.
 
-Paths that need the RTL
------------------------
+Reset paths
+-----------
+
+In ``top-05`` every setup path meets. The worst, with 37 ps, runs from
+``rst_n`` up the trunk to ``u_next1.u_fill.in_ready`` in the north region,
+and the worst of the others, with 103 ps, from the reset copy of
+``g_bank_link[0]`` to ``u_bank0/rst_n``. The section below records how the
+reset paths failed in ``top-04`` and why the RTL changed.
 
 In ``top-04`` every path that does not start at the reset meets, with
 174 ps to spare. The 8 failing ends are the valid and ready registers of
@@ -124,34 +136,45 @@ far partitions' pins lie 570 um from ``u_reset`` (-63 ps in ``top-03``,
 Global route
 ------------
 
-A global route of ``top-04`` with the clock left out (fanout over 400),
-beyond this stage's target, ends with 5,496 tracks of overflow on 0.5% of
-the die. The tightest area is the top of the south region beside the
-spine's foot (x 40 to 64, y 60 to 92, up to 623% of capacity), where the
-near partitions' crossbar pins, the far lanes turning up onto M7 and the
-trunks meet. On the routed wires 18 ends fail, with a worst slack of
--63 ps and a TNS of -647 ps: the reset paths above, the far partitions'
-``rst_n`` (-9 ps), one fill-data bit of ``u_next0`` (-45 ps) and two ack
-queue bits (-12 and -1 ps). The foot of the spine needs more room, for
-instance with the near banks' lane registers spread along the partitions'
-south edges.
+A global route of the placed top with the clock left out (fanout over
+400), beyond this stage's target, still overflows at the foot of the spine:
+
+=============================  ===============  ===============
+figure                         top-04           top-05
+=============================  ===============  ===============
+overflow (tracks)              5,496            5,064
+die above 100%                 0.5%             0.4%
+tightest area                  623%             554%
+WNS on routed wires (ps)       -63              -89
+TNS on routed wires (ps)       -647             -503
+failing ends                   18               19
+=============================  ===============  ===============
+
+The tightest area is the top of the south region beside the spine's foot
+(x 40 to 64, y 60 to 92), where the near partitions' crossbar pins, the far
+lanes turning up onto M7 and the trunks meet. In ``top-05`` the routed
+wires fail the crossbar's credit count and the far acks' credit return
+(-89 ps, paths over a partition) and the reset paths to the north region
+(-25 ps). The foot of the spine needs more room, for instance with the near
+banks' lane registers spread along the partitions' south edges, before the
+clock tree and detailed routing.
 
 Failed or unchecked
 -------------------
 
-- Slew: 1,749 pins of ``top-04`` break the 320 ps limit in the placement
-  estimate, 1,665 of them on the far side of a wire over a partition (450
-  to 590 ps). Such a wire can hold no repeater. The plan's hand estimate
+- Slew: 1,810 pins of ``top-05`` break the 320 ps limit in the placement
+  estimate, nearly all on the far side of a wire over a partition (450 to
+  590 ps). Such a wire can hold no repeater. The plan's hand estimate
   for 360 um of M7 is 215 ps, and the global route above still reads
-  1,760 slew faults, so the crossing wires need wider M7 or a shorter
+  1,830 slew faults, so the crossing wires need wider M7 or a shorter
   reach.
 - Hold is -7 ps at ideal clocks and is not repaired before the clock tree,
   which was not built, nor was the top's trunk to the partitions' clock pins.
 - The scan flops are swapped, but the top's chains are not stitched, and no
   spare cells are placed yet.
-- The middle channel holds 703 um2 of cells in 1,139 um2 (62%) in
-  ``top-04``, above the plan's 40% before repair.
+- The middle channel holds 704 um2 of cells in 1,139 um2 (62%) in
+  ``top-05``, above the plan's 40% before repair.
 - Timing across the partitions' pins rests on their placement-stage views,
   with ideal clocks inside them.
 - The picture ``runs/top_placed.png`` is drawn by ``flow/scripts/top_image.tcl``
-  from the DEF of ``top-04`` at 0.5 um a pixel.
+  from the DEF of ``top-05`` at 0.5 um a pixel.
