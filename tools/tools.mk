@@ -39,3 +39,7 @@ LAYOUT_CTS_ARGS = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew
 SPARE_MAP = $(SYNTHESIS_EXE) $(CURDIR)/tools/spare_map.tcl
 SPARE_SUMMARY = awk '$$3 == "cells" { total = $$1 } NF == 3 && $$3 ~ /_ASAP7_/ { list = list " " $$3 " x" $$1 } \
   END { print total list }'
+
+# A script of OpenROAD commands in the layout program, outside the stock
+# flow: $(LAYOUT_RUN) script.tcl
+LAYOUT_RUN = $(LAYOUT_EXE) -no_init -no_splash -threads $(THREADS) -exit
