@@ -7,17 +7,18 @@ CHECKS_SIGNOFF     ?= $(abspath $(BUILD))/signoff
 
 .PHONY: own-checks test-own-checks \
   scan-shift-bank scan-shift-top test-scan-shift \
-  xcheck-bank xcheck-top test-xcheck
+  xcheck-bank xcheck-top test-xcheck \
+  flat-timing flat-timing-bank test-flat-timing
 
 # Every check runs, and the target fails if any of them failed
-OWN_CHECKS = scan-shift-bank scan-shift-top xcheck-bank xcheck-top
+OWN_CHECKS = scan-shift-bank scan-shift-top xcheck-bank xcheck-top flat-timing
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; echo "own checks PASS"
 
-test-own-checks: test-scan-shift test-xcheck
+test-own-checks: test-scan-shift test-xcheck test-flat-timing
 
 # Scan shift through every chain of each level's final netlist
 SCAN_BANK_NETLIST ?= $(CHECKS_BANK_RESULT)/6_final.v
@@ -54,3 +55,45 @@ test-xcheck:
 	mkdir -p $(CHECKS_BUILD)
 	! $(XCHECK) xcheck_case $(CHECKS_BUILD)/xcheck_case tests/cases/xcheck_valid_unreset.v > $(CHECKS_BUILD)/xcheck_case.log 2>&1
 	grep "req_valid unknown" $(CHECKS_BUILD)/xcheck_case.log
+
+# Flat timing, each corner and mode in a session of its own. Parasitics come
+# from the sign-off run where it has written them, else from the flow's final
+# stage; CORNER in a path stands for the corner.
+FLAT_BUILD    ?= $(CHECKS_BUILD)/flat
+FLAT_CORNERS  ?= slow fast
+FLAT_MODES    ?= func shift
+FLAT_BANK_SPEF ?= $(if $(wildcard $(CHECKS_SIGNOFF)/l2c_bank/parasitics/slow.spef),\
+  $(CHECKS_SIGNOFF)/l2c_bank/parasitics/CORNER.spef,$(CHECKS_BANK_RESULT)/6_final.spef)
+FLAT_TOP_SPEF ?= $(if $(wildcard $(CHECKS_SIGNOFF)/l2c_port/parasitics/slow.spef),\
+  $(CHECKS_SIGNOFF)/l2c_port/parasitics/CORNER.spef,$(CHECKS_TOP_RESULT)/6_final.spef)
+FLAT_PARTITIONS ?= $(foreach bank,0 1 2 3,u_bank$(bank) $(SCAN_BANK_NETLIST) $(strip $(FLAT_BANK_SPEF)))
+
+# $(call FLAT_RUN,tag,top,netlist,spef,partitions,sdc prefix)
+FLAT_RUN = mkdir -p $(FLAT_BUILD); status=0; \
+  for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+    log=$(FLAT_BUILD)/$(1)_$${corner}_$${mode}.log; \
+    ( cd $(FLAT_BUILD) && FLAT_TOP=$(2) FLAT_NETLIST=$(3) FLAT_SPEF=$(strip $(4)) FLAT_PARTITIONS="$(strip $(5))" \
+      FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=$(6).$$mode.sdc FLOW_HOME=$(FLOW_HOME) \
+      $(LAYOUT_RUN) $(CURDIR)/scripts/flat_timing.tcl ) > $$log 2>&1 || status=1; \
+    grep -E "^flat_timing: (FAIL|$$corner $$mode setup)" $$log || { echo "flat_timing: FAIL $$corner $$mode, no result in $$log"; status=1; }; \
+  done; done; \
+  if [ $$status -eq 0 ]; then echo "flat_timing: PASS $(1)"; else echo "flat_timing: FAIL $(1)"; fi; exit $$status
+
+flat-timing:
+	@$(call FLAT_RUN,top,l2c_port,$(SCAN_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_PARTITIONS),$(CURDIR)/constraints/l2c_port)
+
+# The partition alone, on its own constraints
+FLAT_BANK_SDC ?= $(CURDIR)/constraints/l2c_bank
+flat-timing-bank:
+	@$(call FLAT_RUN,bank,l2c_bank,$(SCAN_BANK_NETLIST),$(FLAT_BANK_SPEF),,$(FLAT_BANK_SDC))
+
+# The timing must fail on the bank clocked at twice its rate, and a missing
+# netlist must fail too
+test-flat-timing:
+	mkdir -p $(CHECKS_BUILD)
+	! $(MAKE) --no-print-directory flat-timing-bank FLAT_CORNERS=slow FLAT_MODES=half_period \
+	  FLAT_BUILD=$(CHECKS_BUILD)/flat_case FLAT_BANK_SDC=$(CURDIR)/tests/cases/flat_timing > $(CHECKS_BUILD)/flat_case.log 2>&1
+	grep "FAIL slow half_period has negative slack" $(CHECKS_BUILD)/flat_case.log
+	! $(MAKE) --no-print-directory flat-timing FLAT_CORNERS=slow FLAT_MODES=func FLAT_BUILD=$(CHECKS_BUILD)/flat_case \
+	  SCAN_TOP_NETLIST=$(CHECKS_BUILD)/no_such_netlist.v > $(CHECKS_BUILD)/flat_missing.log 2>&1
+	grep "FAIL slow func: missing .*no_such_netlist.v" $(CHECKS_BUILD)/flat_missing.log
