@@ -32,7 +32,7 @@ time                     one message per step             one clock cycle per st
 requests                 one member at a time             groups of one or two members
 beat                     one beat per sector, 2 bytes     one beat per sector, 1 byte
 waiters per entry        2                                2
-wait-buffer slots        2                                4, input stops below 4 free
+wait-buffer slots        2, input stops when full         4, input stops below 4 free
 next level               reads memory when it takes a     reads memory when it presents
                          miss, returns fills in any       a fill, in any order and cycle
                          order
@@ -106,15 +106,16 @@ each run's progress and outcome. ``make model-pass`` and
 =====================  ========================================  ==========  ========
 run                    constants                                 states      seconds
 =====================  ========================================  ==========  ========
-message                4 requests, reads and writes, write       711,070     108
+message                4 requests, reads and writes, write       711,070     104
                        enables byte 0 or both
-message_atomics        3 requests, reads, writes and atomics     861,037     146
-pipeline               3 requests, reads and writes              184,032     199
-pipeline_groups        5 requests, atomics, one line, sector 0   194,040     198
+message_atomics        3 requests, reads, writes and atomics     861,037     139
+pipeline               3 requests, reads and writes              184,032     177
+pipeline_groups        5 requests, atomics, one line, sector 0   194,040     166
 =====================  ========================================  ==========  ========
 
 The figures are from ``make model THREADS=8`` on a 15-core machine shared
-with other jobs. Every fault run found its counterexample within 20 s. Most of the time goes to the liveness check, which runs after
+with other jobs. Every fault run found its counterexample within 20 s,
+and the whole of ``make model`` took 20 minutes, most of it compiling. Most of the time goes to the liveness check, which runs after
 the state space has been explored.
 
 Faults in the rules as written
