@@ -325,7 +325,10 @@ Line miss
 Sector miss
   A request to a resident line whose sector is not valid takes an entry on the
   same way, keeps the tag and the other sectors, sends no evict and asks only
-  for the missing sectors.
+  for the missing sectors. The kept sectors stay valid, and dirty where they
+  were. While the entry is active, a request to a kept sector is performed
+  on the data array like a request to a filled beat, and is never fetched
+  again.
 
 Merge
   A request to a line with an active entry merges into it. A write to a beat
@@ -368,9 +371,9 @@ Fill
 
 Retire
   An entry retires when every beat it asked for is written, every waiter is
-  served and no write-back is pending. The sector state of its way is written
-  as sectors are asked for and written, but no request to the line can read
-  it while the entry is active, because the entry takes it first.
+  served and no write-back is pending. From then on its sectors are resident.
+  A sector is dirty if any write was folded into it or performed on it while
+  the entry was active, so that a later evict writes it back.
 
 Victim
   A tag match on a way that an active entry holds for another line is a miss,
