@@ -205,3 +205,88 @@ ci-bank: gpl-bank
 	$(MAKE) --no-print-directory test-stage-gate-bank
 	$(MAKE) --no-print-directory eqcheck-bank BANK_EQ_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory early-bank
+
+# ---------------------------------------------------------------------------
+# Top level
+
+TOP_BUILD    ?= $(abspath $(BUILD))/top
+TOP_FLOW_DIR := $(CURDIR)/flow
+TOP_RESULTS   = $(TOP_BUILD)/results/asap7/l2c_port/base
+TOP_NETLIST  ?= $(TOP_BUILD)/synth/l2c_port.v
+TOP_FLOW_SDC ?= $(CURDIR)/constraints/l2c_port.flow.sdc
+TOP_THREADS  ?= 4
+
+# The bank partition stands in synthesis as the cell of its timing view, so
+# only the text of its top module is read
+TOP_SOURCES = $(CURDIR)/rtl/l2c_pkg.sv $(wildcard $(CURDIR)/rtl/common/*.sv) \
+  $(CURDIR)/rtl/bank/l2c_bank.sv $(wildcard $(CURDIR)/rtl/port/*.sv)
+
+# The bank's views. The placed top is timed with ideal clocks, so it reads
+# views written from the bank's placement, which has ideal clocks too. The
+# finished bank's views ($(BANK_VIEWS)) carry its clock tree and serve once
+# the top has its own.
+TOP_EARLY_VIEWS = $(TOP_BUILD)/bank_abstract
+TOP_BANK_ABSTRACT ?= $(TOP_EARLY_VIEWS)
+TOP_BANK_STAGE ?= 3_place
+TOP_MACRO_LIBS = $(PLATFORM_LIBS)/fakeregfile_64x64.lib $(TOP_BANK_ABSTRACT)/l2c_bank_slow.lib
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(TOP_FLOW_DIR)/l2c_port/config.mk \
+  WORK_HOME=$(TOP_BUILD) FLOW_HOME=$(FLOW_HOME) \
+  TOP_FLOW_DIR=$(TOP_FLOW_DIR) TOP_NETLIST=$(TOP_NETLIST) \
+  TOP_SOURCES="$(TOP_SOURCES)" TOP_FLOW_SDC=$(TOP_FLOW_SDC) \
+  TOP_BANK_ABSTRACT=$(TOP_BANK_ABSTRACT) NUM_CORES=$(TOP_THREADS) \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_MAKE = $(TOP_ORFS) $(LAYOUT_FLOW_VARS)
+
+.PHONY: views-top-early synth-top place-top ir-top image-top clean-top
+
+# Bank views from its placement, one corner a session
+views-top-early: $(TOP_EARLY_VIEWS)/l2c_bank_slow.lib
+
+$(TOP_EARLY_VIEWS)/l2c_bank_slow.lib: $(BANK_RESULTS)/$(TOP_BANK_STAGE).odb
+	$(foreach corner,slow fast,$(BANK_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/top_bank_views.tcl \
+	  VIEW_CORNER=$(corner) VIEW_DB=$< VIEW_DIR=$(TOP_EARLY_VIEWS) \
+	  VIEW_SDC=$(CURDIR)/constraints/l2c_bank.views.sdc RUN_LOG_NAME_STEM=top_views_$(corner) &&) true
+
+synth-top: $(TOP_RESULTS)/1_2_yosys.v
+
+# The flow takes the netlist as its synthesis result. A new one removes
+# 1_synth.odb, which reruns every stage after it.
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_FLOW_SDC)
+	mkdir -p $(TOP_RESULTS)
+	cp -p $(TOP_NETLIST) $@
+	cp -p $(TOP_FLOW_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	rm -f $(TOP_RESULTS)/1_synth.odb
+
+$(TOP_NETLIST): $(TOP_SOURCES) $(TOP_FLOW_SDC) $(TOP_BANK_ABSTRACT)/l2c_bank_slow.lib tools/synth.tcl
+	@echo "== synthesis of l2c_port"
+	mkdir -p $(TOP_BUILD)/synth $(TOP_RESULTS)
+	SYNTH_TOP=l2c_port SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_SDC=$(TOP_FLOW_SDC) \
+	SYNTH_SDC_DIR=/opt/signoff SYNTH_NETLIST=$@ \
+	SYNTH_STAGES=$(TOP_BUILD)/synth/stages SYNTH_REPORTS=$(TOP_BUILD)/synth/reports \
+	SYNTH_THREADS=$(TOP_THREADS) SYNTH_LIBS="$(BANK_SYNTH_LIBS)" SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	SYNTH_DONT_USE="$(BANK_SYNTH_DONT_USE)" \
+	$(SYNTH_RUN) > $(TOP_BUILD)/synth/synth.log 2>&1 || (tail -30 $(TOP_BUILD)/synth/synth.log; exit 1)
+	$(SYNTH_SUMMARY) $(TOP_BUILD)/synth/synth.log
+
+# Placement with setup repair, then the stage report and its DEF
+place-top: synth-top
+	$(TOP_MAKE) $(TOP_RESULTS)/3_place.odb
+	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/top_report.tcl \
+	  TOP_STAGE=3_place RUN_LOG_NAME_STEM=3_top_report
+
+# Static IR drop of the placed top, each rail fed at its bumps
+ir-top:
+	$(TOP_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/ir_top.tcl RUN_LOG_NAME_STEM=ir_top \
+	  IR_DB=$(TOP_RESULTS)/3_place.odb IR_SDC=$(TOP_RESULTS)/2_floorplan.sdc IR_OUT=$(TOP_BUILD)/ir
+
+# Picture of the placed top, drawn by OpenROAD from the DEF
+image-top:
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run OPENROAD_EXE=openroad \
+	  RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/top_image.tcl RUN_LOG_NAME_STEM=top_image \
+	  IMAGE_DEF=$(TOP_RESULTS)/3_place.def IMAGE_PNG=$(TOP_BUILD)/l2c_port_placed.png \
+	  IMAGE_RESOLUTION=0.5
+
+clean-top:
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects $(TOP_BUILD)/synth

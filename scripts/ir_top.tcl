@@ -19,7 +19,7 @@ file mkdir $out_dir
 
 # Load the placed top and its libraries
 puts "ir_top: reading [setting IR_DB {}]"
-foreach lib [setting IR_LIBS {}] {
+foreach lib [setting IR_LIBS [setting LIB_FILES {}]] {
   read_liberty $lib
 }
 read_db $::env(IR_DB)

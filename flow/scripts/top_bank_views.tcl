@@ -2,7 +2,7 @@
 
 # Read the placed bank at one corner only, because with several corners
 # loaded the fast view takes the slow clock to output
-foreach lib $::env(VIEW_LIBS) {
+foreach lib $::env([string toupper $::env(VIEW_CORNER)]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(VIEW_DB)
