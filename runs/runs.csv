@@ -17,3 +17,4 @@ top-03,l2c_port,3_place,823fa85,6b3f3ea,-123.5,-1263.0,-7.0,,,,5872.3,84.8,34483
 bank-13,l2c_bank,3_place,2dfce27,e91fe1c,50.2,0.0,3.9,205.4,594,,5063.1,53.5,29598,1512,bank_forward_onehot.rst
 top-04,l2c_port,3_place,823fa85,893eb82,-18.6,-60.1,-6.9,,5496,,5628.3,84.6,32725,6901,top_placement.rst
 top-05,l2c_port,3_place,9b4b610,d319d61,37.0,0.0,-7.0,,5064,,5646.6,84.6,32913,6918,top_placement.rst
+top-06,l2c_port,3_place,9b4b610,df764bb,33.0,0.0,-7.0,,,,5640.9,84.6,32859,6871,top_placement.rst

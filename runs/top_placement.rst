@@ -81,11 +81,14 @@ trunk buffers spread along the spine (top-02)  +43         0            0
 bank's own views, taller die (top-03)          -124        -1,263       18
 trunks only along the die (top-04)             -19         -60          8
 reset copy in every region (top-05)            +37         0            0
+clean run of make place-top (top-06)           +33         0            0
 =============================================  ==========  ===========  ==========
 
 The first three rows come from the RTL before 823fa85, the next three from
-823fa85 and the last from 9b4b610. The first row is the flow's own report, with the platform's wire
-estimate, and the others are the stage report's, with M7 for vertical wires.
+823fa85 and the last two from 9b4b610. ``top-06`` reads views written from
+the bank's newer placement (RTL 2dfce27). The first row is the flow's own
+report, with the platform's wire estimate, and the others are the stage
+report's, with M7 for vertical wires.
 
 Reset paths
 -----------
@@ -159,6 +162,21 @@ wires fail the crossbar's credit count and the far acks' credit return
 banks' lane registers spread along the partitions' south edges, before the
 clock tree and detailed routing.
 
+Against the finished bank's views
+---------------------------------
+
+The bank's views from its routed layout carry its clock tree, 330 to 341 ps
+from the clock pin to its registers, in every arc. A top with ideal clocks
+reads its outputs 300 ps late: placed against them, the top reached -284 ps,
+and setup repair gave up on every other path. With the partitions' clock
+pins timed 340 ps early, as a balanced tree will have them, the bank's own
+input needs show: ``rst_n`` must arrive 135 to 166 ps after the top's clock
+edge (-201 to -232 ps now, from the reset copies in the south region and
+middle channel) and ``ack_credit`` of ``u_bank0`` 50 to 71 ps after it
+(-160 ps). These views therefore serve only once the top has its own tree,
+and the bank's reset and credit inputs, or the top's registers beside those
+pins, need a second look before then. ``TOP_BANK_ABSTRACT`` selects them.
+
 Failed or unchecked
 -------------------
 
@@ -175,6 +193,7 @@ Failed or unchecked
 - The middle channel holds 704 um2 of cells in 1,139 um2 (62%) in
   ``top-05``, above the plan's 40% before repair.
 - Timing across the partitions' pins rests on their placement-stage views,
-  with ideal clocks inside them.
+  with ideal clocks inside them, and the FIFO macros' arcs on typical-only
+  Liberty with a 10% derate, so every figure is an estimate.
 - The picture ``runs/top_placed.png`` is drawn by ``flow/scripts/top_image.tcl``
   from the DEF of ``top-05`` at 0.5 um a pixel.
