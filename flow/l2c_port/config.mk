@@ -15,7 +15,8 @@ export CORNER              = WC
 # Libraries, low threshold first so flops and clock buffers come from it
 export ASAP7_USE_VT = LVT RVT SLVT
 
-# Bank abstract: LEF of the placed partition and one Liberty view a corner
+# Bank views: the outline LEF and the slow Liberty view, from the folder
+# that the make include chooses
 TOP_BANK_ABSTRACT ?= $(TOP_FLOW_DIR)/../build/bank/abstract
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
                          $(TOP_BANK_ABSTRACT)/l2c_bank.lef
@@ -34,7 +35,9 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
-# Partitions and FIFO macros
+# Partitions and FIFO macros. The macro placer's halo would block the 10 um
+# channels and the 2 um outer strips, so it is 0, and rows stop only 0.2 um
+# short of a macro.
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/scripts/top_macros.tcl
 export MACRO_PLACE_HALO    = 0 0
 export MACRO_ROWS_HALO_X   = 0.216
@@ -53,7 +56,9 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scripts/scan_swap.tcl
 export PDN_TCL     = $(TOP_FLOW_DIR)/scripts/top_pdn.tcl
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/scripts/top_tapcell.tcl
 
-# Placement
+# Placement. Every port is registered inside, so ports get no buffer.
+# Timing-driven global placement stays off, because the buffers that it
+# adds land over the partitions and legalize into the spine.
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/scripts/top_wire_rc.tcl
 export PRE_RESIZE_TCL         = $(TOP_FLOW_DIR)/scripts/top_long_wires.tcl
 export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW_DIR)/scripts/top_region_join.tcl

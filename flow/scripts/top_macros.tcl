@@ -24,9 +24,9 @@ proc height_of { block name } {
 # Partitions: bank0 and bank1 in the west column, bank2 and bank3 in the
 # east column. The west copies are mirrored about the vertical axis so that
 # every data-array edge faces the die edge. The near banks start at the top
-# of the south region on a row boundary, and the far banks leave a 10 um
+# of the south region on a row boundary, and the far banks stand a 10 um
 # channel above them.
-set die_width 114.0
+set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set strip_west 2.0
 set spine 10.0
 set south_top 90.18
@@ -53,10 +53,10 @@ foreach name $banks location [list \
   puts "Partition $name at $x $y $orientation"
 }
 
-# Ingress FIFOs: three register files a port, in a 28.5 um column per port.
-# The two data files stand back to back, pins outward, on the port
-# registers; the header file sits above them, pins west, under the
-# coalescer.
+# Ingress FIFOs: three register files a port, in a quarter of the width
+# each. The two data files stand back to back with their pins outward, just
+# above the port registers. The header file sits above them with its pins
+# to the west, under the coalescer.
 set fifos [macros_of $block fakeregfile_64x64]
 if { [llength $fifos] != 12 } {
   error "expected twelve fakeregfile_64x64 instances, found [llength $fifos]"
@@ -73,15 +73,15 @@ for { set port 0 } { $port < 4 } { incr port } {
   if { $header == "" } {
     set header [lindex $files 0]
   }
-  lassign [lsearch -all -inline -exact -not $files $header] data_low data_high
+  lassign [lsearch -all -inline -exact -not $files $header] west_file east_file
   set pair_x [expr {$port * $column + ($column - 2 * $fifo_width) / 2}]
   set pair_x [expr {round($pair_x / 0.054) * 0.054}]
-  place_macro -macro_name $data_low -location [list $pair_x $data_y] -orientation R0 -exact
-  place_macro -macro_name $data_high -location [list [expr {$pair_x + $fifo_width}] $data_y] \
+  place_macro -macro_name $west_file -location [list $pair_x $data_y] -orientation R0 -exact
+  place_macro -macro_name $east_file -location [list [expr {$pair_x + $fifo_width}] $data_y] \
     -orientation MY -exact
   set header_x [expr {$pair_x + $fifo_width / 2}]
   place_macro -macro_name $header -location [list $header_x $header_y] -orientation R0 -exact
-  puts "Port $port FIFOs: $data_low $data_high at $pair_x $data_y, $header at $header_x $header_y"
+  puts [format "Port %d FIFOs: %s and %s at %.3f %.2f, %s at %.3f %.2f" $port $west_file $east_file $pair_x $data_y $header $header_x $header_y]
 
   # Keep 1 um along each pin edge free of the placer's cells so the router
   # reaches the M4 pins. The blockage is soft because the row end taps stand
