@@ -159,7 +159,7 @@ proc reaching_nets { block crossing few_pins taps } {
     }
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
     if { $pins <= $few_pins || [llength [lsort -unique $load_taps]] <= 1 } {
-      lappend short_nets [list $net $driver]
+      lappend short_nets [list $net $driver $loads]
     } else {
       lappend wide_nets [list $net $driver $loads $driver_group]
     }
@@ -199,11 +199,18 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
 }
 lassign [reaching_nets $block $crossing $few_pins $taps] short_nets wide_nets
 
-# Buffer the short nets at their drivers
+# Buffer the short nets in their drivers' regions, below or above the
+# middle of their loads, so that the wires rise onto M7 spread across the
+# die instead of at the crossbar
 foreach entry $short_nets {
-  lassign $entry net driver
+  lassign $entry net driver loads
+  set x 0.0
+  foreach load $loads {
+    set x [expr {$x + [lindex $load 1 0]}]
+  }
+  set x [expr {[llength $loads] > 0 ? $x / [llength $loads] : [lindex $driver 0]}]
   set buffer [insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
-    -location $driver -buffer_name cross_buf -net_name cross_net]
+    -location [list $x [lindex $driver 1]] -buffer_name cross_buf -net_name cross_net]
   set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
 }
 puts "Crossing wires: [llength $short_nets] buffered with $buffer_cell"

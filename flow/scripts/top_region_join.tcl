@@ -1,5 +1,6 @@
 # Top region members
 
+# Time with the top's wire estimates
 source [file join [file dirname [info script]] top_wire_rc.tcl]
 
 # The placer keeps every cell outside a group out of the group's box. So a
