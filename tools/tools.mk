@@ -31,8 +31,10 @@ SYNTH_FIGURES = awk -v pattern='$(2)' \
    END { print cells, area, worst, (ends == "" ? "-" : ends), last }' $(1)/results.rpt $(1)/paths.rpt
 
 # Clock tree options of the layout program: the skew bound keeps the tree
-# from spending skew on setup, which the port budgets would not allow
-LAYOUT_CTS_ARGS = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 20"
+# from spending skew on setup, which the port budgets would not allow, and
+# the slew aim (ps at the slow corner) keeps the branches behind clock
+# gates within sign-off's 60 ps at the typical one
+LAYOUT_CTS_ARGS = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 45"
 
 # Spare-cell mapping: the script reads SPARE_* from the environment. The
 # summary of its log is the cell count, then each cell type with its count.
