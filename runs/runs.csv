@@ -18,3 +18,6 @@ bank-13,l2c_bank,3_place,2dfce27,e91fe1c,50.2,0.0,3.9,205.4,594,,5063.1,53.5,295
 top-04,l2c_port,3_place,823fa85,893eb82,-18.6,-60.1,-6.9,,5496,,5628.3,84.6,32725,6901,top_placement.rst
 top-05,l2c_port,3_place,9b4b610,d319d61,37.0,0.0,-7.0,,5064,,5646.6,84.6,32913,6918,top_placement.rst
 top-06,l2c_port,3_place,9b4b610,df764bb,33.0,0.0,-7.0,,,,5640.9,84.6,32859,6871,top_placement.rst
+bank-14,l2c_bank,6_final,2dfce27,5b78e97,0.0,0.0,-7.2,92.4,0,0,6176.7,59.6,41769,11856,bank_routed.rst
+bank-15,l2c_bank,6_final,2dfce27,5b4112a,0.0,0.0,9.9,150.1,0,0,6324.6,60.4,43274,13436,bank_routed.rst
+top-07,l2c_port,3_place,9b4b610,cdf3eac,31.4,0.0,-7.0,,4808,,5673.4,84.6,33182,7123,top_placement.rst

@@ -61,14 +61,19 @@ partitions' logic power is still an estimate. The M7 straps of A take about
 12% of the M7 tracks over a partition, which leaves 88% for the far banks'
 lanes (35%) and the near banks' next-level buses (23%).
 
-On the bank's own views and the 854.55 um die (run ``top-05``, 63 bumps a
-rail), A gives 7.42 mV (1.06%) on VDD and 6.73 mV (0.96%) on VSS, at clock
-gates beside the port 0 and port 3 FIFOs::
+On the bank's own views and the 854.55 um die (63 bumps a rail), A gave
+1.06% in ``top-05`` and, with ``make ir-top``, in ``top-07``::
 
-    VDD      7.42 mV  1.059 %
-    VSS      6.73 mV  0.962 %
+    VDD      9.01 mV  1.287 %
+    VSS      9.65 mV  1.378 %
+    limit 1.60 %, worst 1.378 %
 
-The worst node of A lies in the south region, among the clock gates and port
+The worst nodes of ``top-07`` (six above 7.5 mV) sit at one clock gate and
+its neighbours at a row end beside the port 0 header FIFO, so the figure
+follows the placement of a few cells more than the upper straps. An M5
+strap over every row piece beside a FIFO macro would take most of it.
+
+On the provisional abstract the worst node of A lies in the south region, among the clock gates and port
 registers beside the FIFO macros, where the cells are densest. At the
 partitions' M6 pins the drop is 2.7 mV (0.38%) on VDD and 1.4 mV on VSS, so
 the top's share goes mostly to its own rows.

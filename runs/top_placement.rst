@@ -1,7 +1,7 @@
 Top: first placements of the top-level RTL
 ==========================================
 
-Runs ``top-01`` to ``top-05`` took the top-level RTL through synthesis with
+Runs ``top-01`` to ``top-07`` took the top-level RTL through synthesis with
 the bank partition as a black box, the floorplan of
 ``flow/l2c_port/config.mk``, the scan swap, placement and setup repair on
 the placement's wires. Timing is at SS
@@ -15,7 +15,8 @@ because the bank had no placed database yet: a 49.95 x 349.92 um outline
 with the plan's pin sides and layers, M1 to M6 blocked, supply pins on M6
 straps, and Liberty arcs of 150 ps setup and 220 ps clock to output on every
 port. ``top-03`` to ``top-05`` read the views of the placed bank (run
-``bank-10``),
+``bank-10``), and ``top-06`` and ``top-07`` those of its placement of RTL
+2dfce27,
 written by ``flow/scripts/top_bank_views.tcl`` one corner a session from the
 views SDC, in the 49.95 x 367.2 um outline and the 114 x 854.55 um die.
 Every figure that crosses a partition rests on these views, which have ideal
@@ -28,8 +29,8 @@ Synthesis of RTL 823fa85 gave 25,779 cells with 9,091 registers and an
 estimated worst slack of -64 ps (25,280 cells against the bank's own
 model). RTL 9b4b610, which gives every region its own reset copy, gave
 25,490 cells with 9,115 registers against that model. After the scan swap, the crossing buffers, the trunks and repair,
-``top-02`` holds 28,636 cells (1,644 buffers) on 5,039 um2. ``top-05`` holds
-32,913 cells (6,918 buffers) on 5,647 um2, 84.6% of the core with the
+``top-02`` holds 28,636 cells (1,644 buffers) on 5,039 um2. ``top-07`` holds
+33,182 cells (7,123 buffers) on 5,673 um2, 84.6% of the core with the
 partitions, FIFO macros and taps. Against the bank's views, setup repair
 found 2,862 failing ends in ``top-03`` and added most of those buffers.
 
@@ -70,6 +71,9 @@ These changes followed, each on its own commit:
   next-level slice and partition link its own reset copy, so that only
   ``rst_n`` runs up the spine. ``top-05`` feeds an outer strip from the end
   that is fewer trunk legs from the driver.
+- In ``top-07`` a crossing wire's buffer stands in its driver's region
+  below or above the middle of its loads, not at the driver, so that the
+  wires rise onto M7 across the die instead of beside the crossbar.
 
 =============================================  ==========  ===========  ==========
 placement                                      WNS (ps)    TNS (ps)     failing
@@ -82,21 +86,22 @@ bank's own views, taller die (top-03)          -124        -1,263       18
 trunks only along the die (top-04)             -19         -60          8
 reset copy in every region (top-05)            +37         0            0
 clean run of make place-top (top-06)           +33         0            0
+crossing buffers below their loads (top-07)    +31         0            0
 =============================================  ==========  ===========  ==========
 
 The first three rows come from the RTL before 823fa85, the next three from
-823fa85 and the last two from 9b4b610. ``top-06`` reads views written from
-the bank's newer placement (RTL 2dfce27). The first row is the flow's own
+823fa85 and the last three from 9b4b610. The first row is the flow's own
 report, with the platform's wire estimate, and the others are the stage
 report's, with M7 for vertical wires.
 
 Reset paths
 -----------
 
-In ``top-05`` every setup path meets. The worst, with 37 ps, runs from
-``rst_n`` up the trunk to ``u_next1.u_fill.in_ready`` in the north region,
-and the worst of the others, with 103 ps, from the reset copy of
-``g_bank_link[0]`` to ``u_bank0/rst_n``. The section below records how the
+In ``top-07`` every setup path meets. The worst, with 31 ps, runs from
+``rst_n`` up the trunk to the valid and ready registers of the north
+region, and the worst of the others has 112 ps. In ``top-05`` these were
+37 ps and 103 ps, the latter from the reset copy of ``g_bank_link[0]`` to
+``u_bank0/rst_n``. The section below records how the
 reset paths failed in ``top-04`` and why the RTL changed.
 
 In ``top-04`` every path that does not start at the reset meets, with
@@ -142,25 +147,26 @@ Global route
 A global route of the placed top with the clock left out (fanout over
 400), beyond this stage's target, still overflows at the foot of the spine:
 
-=============================  ===============  ===============
-figure                         top-04           top-05
-=============================  ===============  ===============
-overflow (tracks)              5,496            5,064
-die above 100%                 0.5%             0.4%
-tightest area                  623%             554%
-WNS on routed wires (ps)       -63              -89
-TNS on routed wires (ps)       -647             -503
-failing ends                   18               19
-=============================  ===============  ===============
+=============================  ==========  ==========  ==========
+figure                         top-04      top-05      top-07
+=============================  ==========  ==========  ==========
+overflow (tracks)              5,496       5,064       4,808
+die above 100%                 0.5%        0.4%        0.3%
+tightest area                  623%        554%        424%
+WNS on routed wires (ps)       -63         -89         -30
+TNS on routed wires (ps)       -647        -503        -327
+failing ends                   18          19          17
+=============================  ==========  ==========  ==========
 
 The tightest area is the top of the south region beside the spine's foot
 (x 40 to 64, y 60 to 92), where the near partitions' crossbar pins, the far
 lanes turning up onto M7 and the trunks meet. In ``top-05`` the routed
-wires fail the crossbar's credit count and the far acks' credit return
-(-89 ps, paths over a partition) and the reset paths to the north region
-(-25 ps). The foot of the spine needs more room, for instance with the near
-banks' lane registers spread along the partitions' south edges, before the
-clock tree and detailed routing.
+wires failed the crossbar's credit count and the far acks' credit return
+(-89 ps, paths over a partition). Spreading the crossing buffers in
+``top-07`` closed those, and only ends that ``rst_n`` reaches fail there
+(-30 ps, north region and outer strips). The foot of the spine still needs
+more room before the clock tree and detailed routing, for instance with the
+near banks' lane registers spread along the partitions' south edges.
 
 Against the finished bank's views
 ---------------------------------
@@ -180,20 +186,21 @@ pins, need a second look before then. ``TOP_BANK_ABSTRACT`` selects them.
 Failed or unchecked
 -------------------
 
-- Slew: 1,810 pins of ``top-05`` break the 320 ps limit in the placement
+- Slew: 1,773 pins of ``top-07`` break the 320 ps limit in the placement
   estimate, nearly all on the far side of a wire over a partition (450 to
   590 ps). Such a wire can hold no repeater. The plan's hand estimate
   for 360 um of M7 is 215 ps, and the global route above still reads
-  1,830 slew faults, so the crossing wires need wider M7 or a shorter
+  1,716 slew faults, so the crossing wires need wider M7 or a shorter
   reach.
 - Hold is -7 ps at ideal clocks and is not repaired before the clock tree,
   which was not built, nor was the top's trunk to the partitions' clock pins.
 - The scan flops are swapped, but the top's chains are not stitched, and no
   spare cells are placed yet.
-- The middle channel holds 704 um2 of cells in 1,139 um2 (62%) in
-  ``top-05``, above the plan's 40% before repair.
+- The middle channel holds about 705 um2 of cells in 1,139 um2 (62%),
+  above the plan's 40% before repair.
 - Timing across the partitions' pins rests on their placement-stage views,
   with ideal clocks inside them, and the FIFO macros' arcs on typical-only
   Liberty with a 10% derate, so every figure is an estimate.
-- The picture ``runs/top_placed.png`` is drawn by ``flow/scripts/top_image.tcl``
-  from the DEF of ``top-05`` at 0.5 um a pixel.
+- The picture ``runs/top_placed.png`` is drawn by ``make image-top``
+  (``flow/scripts/top_image.tcl``) from the DEF of ``top-07`` at 0.5 um a
+  pixel.
