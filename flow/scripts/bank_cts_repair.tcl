@@ -1,6 +1,7 @@
 # Bank repair after the clock tree
 
 set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
 
 # Follow a clock net back through the tree's buffers and inverters, and
 # tell whether it reaches the clock port without passing a clock gate
@@ -47,8 +48,13 @@ foreach net [$block getNets] {
   }
 }
 
-# Hang each SRAM clock pin on the leaf with the closest register
+# Hang each SRAM on the branch of the leaf with the closest register,
+# through a buffer of the leaf's own size beside the macro. On the leaf
+# itself its two clock pins slowed that leaf's edge past the slew limit and
+# made its registers the latest at the ports.
+set buffered {}
 foreach pin $::bank_sram_clock_pins {
+  set macro [$pin getInst]
   set pin_box [$pin getBBox]
   set best ""
   set best_distance 0
@@ -63,13 +69,39 @@ foreach pin $::bank_sram_clock_pins {
       }
     }
   }
-  set macro [$pin getInst]
+
+  # Add one buffer for each macro, on the net that drives the leaf buffer
+  if { ![dict exists $buffered [$macro getName]] } {
+    set leaf_buffer ""
+    foreach iterm [$best getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set leaf_buffer [$iterm getInst]
+      }
+    }
+    set branch ""
+    foreach iterm [$leaf_buffer getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+        set branch [$iterm getNet]
+      }
+    }
+    set master [$leaf_buffer getMaster]
+    set buffer [odb::dbInst_create $block $master "sram_clock_buffer_[dict size $buffered]"]
+    set sram_net [odb::dbNet_create $block "sram_clock_[dict size $buffered]"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm Y] connect $sram_net
+    set x [expr {max([[$block getCoreArea] xMin], [[$macro getBBox] xMin] - 3 * $micron - [$master getWidth])}]
+    $buffer setLocation $x [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    dict set buffered [$macro getName] $sram_net
+    utl::info FLW 51 [format "%s on %s through %s (%s), nearest register %.1f um away" \
+      [$macro getName] [$branch getName] [$buffer getName] [$master getName] [expr {double($best_distance) / $micron}]]
+  }
   $macro setDoNotTouch 0
-  $pin connect $best
+  $pin connect [dict get $buffered [$macro getName]]
   $macro setDoNotTouch 1
-  utl::info FLW 51 [format "%s/%s on %s, nearest register %.1f um away" \
-    [[$pin getInst] getName] [[$pin getMTerm] getName] [$best getName] [expr {$best_distance / 1000.0}]]
 }
+global_connect
 
 # Read the constraints again, so that port budgets count from the tree
 set ::clock_tree_built 1

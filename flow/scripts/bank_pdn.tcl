@@ -16,11 +16,21 @@ add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}
 add_pdn_connect -grid {core} -layers {M5 M6}
 
-# Macro grid: denser M5 straps over each SRAM's M4 rails, tied up to the M6
-# straps. The 8.36 um register files would otherwise see one strap pair.
+# Macro grid: denser M5 straps over each tag SRAM's M4 rails, tied up to
+# the M6 straps
 define_pdn_grid -name {sram} -voltage_domains {CORE} -macro \
-  -cells {fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64} \
+  -cells {fakeram7_64x256} \
   -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
 add_pdn_stripe -grid {sram} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2.7} -offset {1.35}
 add_pdn_connect -grid {sram} -layers {M4 M5}
 add_pdn_connect -grid {sram} -layers {M5 M6}
+
+# Register file grid: M5 straps at half the pitch. Over the tags' grid the
+# register files dropped 0.64% of the supply at sign-off, against the
+# partition's 0.4%.
+define_pdn_grid -name {regfile} -voltage_domains {CORE} -macro \
+  -cells {fakeregfile_64x64 fakeregfile_128x64} \
+  -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+add_pdn_stripe -grid {regfile} -layer {M5} -width {0.12} -spacing {0.072} -pitch {1.35} -offset {0.675}
+add_pdn_connect -grid {regfile} -layers {M4 M5}
+add_pdn_connect -grid {regfile} -layers {M5 M6}
