@@ -85,6 +85,8 @@ package l2c_ref_pkg;
   int miss_ready_percent = 80;
   int fill_gap_percent = 10;
   bit hold_fills [BANKS];
+  bit line_held [BANKS];
+  bit [32:0] held_line [BANKS];
 
   // Fill releases for held banks: line, beat and the earliest cycle
   typedef struct {

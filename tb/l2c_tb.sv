@@ -418,6 +418,75 @@ module l2c_tb;
     if (cycle > cycle_limit) fail($sformatf("run exceeded %0d cycles", cycle_limit));
   end
 
+  // Bank 0 activity, kept for the directed tests from the protocol models
+  typedef struct {
+    longint cycle;
+    bit [1:0] opcode;
+    bit [5:0] set;
+    bit [3:0] way;
+    bit [2:0] beat;
+    bit write;
+    bit [3:0] dest_valid;
+    bit [PORTS-1:0][32:0] dest_line;
+    bit [24:0] tag;
+    bit [3:0] sectors;
+  } command_record_t;
+
+  typedef struct {
+    longint cycle;
+    bit [32:0] line;
+    bit [1:0] sector;
+    bit [3:0] entry;
+  } miss_record_t;
+
+  typedef struct {
+    longint cycle;
+    bit [3:0] entry;
+    bit [2:0] beat;
+  } fill_record_t;
+
+  bit recording;
+  command_record_t commands_seen [$];
+  miss_record_t misses_seen [$];
+  fill_record_t fills_seen [$];
+  longint dones_seen [$];
+
+  always @(posedge clk)
+    if (rst_n && recording) begin
+      if (array_cmd_valid[0] === 1'b1) begin
+        command_record_t item;
+        item.cycle = cycle;
+        item.opcode = array_cmd_opcode[0];
+        item.set = array_cmd_set[0];
+        item.way = array_cmd_way[0];
+        item.beat = array_cmd_beat[0];
+        item.write = array_cmd_write[0];
+        item.dest_valid = array_cmd_dest_valid[0];
+        item.tag = array_cmd_tag[0];
+        item.sectors = array_cmd_sectors[0];
+        for (int port = 0; port < PORTS; port++)
+          item.dest_line[port] = array_cmd_dest_valid[0][port] ?
+                                 line_of(requests[port][array_cmd_dest_source[0][port*8 +: 8]].beat_address) : 33'h0;
+        commands_seen.push_back(item);
+      end
+      if (next_miss_valid[0] === 1'b1 && next_miss_ready[0] === 1'b1) begin
+        miss_record_t item;
+        item.cycle = cycle;
+        item.line = next_miss_line[0];
+        item.sector = next_miss_sector[0];
+        item.entry = next_miss_entry[0];
+        misses_seen.push_back(item);
+      end
+      if (next_fill_valid[0] && next_fill_ready[0] === 1'b1) begin
+        fill_record_t item;
+        item.cycle = cycle;
+        item.entry = next_fill_entry[0];
+        item.beat = next_fill_beat[0];
+        fills_seen.push_back(item);
+      end
+      if (array_evict_done[0]) dones_seen.push_back(cycle);
+    end
+
   // Stimulus
   function automatic void send(int port, bit [3:0] opcode, bit [35:0] beat_address, bit [127:0] data,
                                bit [15:0] be, longint not_before = 0, bit [7:0] flags = 0, bit after_idle = 0);
@@ -649,6 +718,7 @@ module l2c_tb;
     fill_gap_percent = 10;
     for (int bank = 0; bank < BANKS; bank++) begin
       hold_fills[bank] = 0;
+      line_held[bank] = 0;
       fill_releases[bank].delete();
     end
   endtask
@@ -1432,6 +1502,517 @@ module l2c_tb;
     end
     note("review: entry reuse done");
     sweep("review");
+    test_models();
+  endtask
+
+  // Directed tests from the protocol models' counterexamples, all in bank 0, set 0
+  string model_run;
+  string model_name;
+  longint model_accepted;
+  longint model_acked;
+
+  function automatic bit [32:0] line_a();
+    return make_line(0, 0, 0);
+  endfunction
+
+  function automatic bit [32:0] line_b();
+    return make_line(0, 0, 1);
+  endfunction
+
+  function automatic bit [32:0] line_c(int k);
+    return make_line(0, 0, 2 + k);
+  endfunction
+
+  function automatic void model_fail(string message);
+    fail({model_name, ": ", message});
+  endfunction
+
+  // Start each test from a reset, with the next level answering after 20 cycles and write-backs after 10
+  task automatic model_begin(string name);
+    reset_block(3);
+    wait_open();
+    default_knobs();
+    array_delay_max = 0;
+    writeback_delay_min = 10;
+    writeback_delay_max = 10;
+    fill_delay_min = 20;
+    fill_delay_max = 20;
+    miss_ready_percent = 100;
+    fill_gap_percent = 0;
+    commands_seen.delete();
+    misses_seen.delete();
+    fills_seen.delete();
+    dones_seen.delete();
+    recording = 1;
+    model_name = name;
+    test_name = {model_run, " ", name};
+    model_accepted = accepted_count.sum() with (longint'(item));
+    model_acked = acked_count.sum() with (longint'(item));
+  endtask
+
+  function automatic longint accepted_in_test();
+    return (accepted_count.sum() with (longint'(item))) - model_accepted;
+  endfunction
+
+  function automatic longint acked_in_test();
+    return (acked_count.sum() with (longint'(item))) - model_acked;
+  endfunction
+
+  // Read back every beat written in the test, then count the acknowledgements
+  task automatic model_end();
+    bit [35:0] beats [$];
+    drain(model_name);
+    foreach (version_count[beat_address]) beats.push_back(beat_address);
+    foreach (beats[position]) read(0, beats[position], 0, FLAG_EXACT);
+    drain({model_name, " read-back"});
+    if (acked_in_test() != accepted_in_test())
+      model_fail($sformatf("%0d requests accepted, %0d acknowledged", accepted_in_test(), acked_in_test()));
+    recording = 0;
+    test_name = model_run;
+    note({model_name, " passed"});
+  endtask
+
+  // Wait until every request is done while held fills stay out
+  task automatic settle(string what);
+    longint start = cycle;
+    int still = 0;
+    while (still < 20) begin
+      @(negedge clk);
+      if (queued() == 0 && outstanding == 0 && array_queued[0] == 0) still++;
+      else still = 0;
+      if (cycle - start > 5000) model_fail($sformatf("%s did not settle: %0d requests outstanding", what, outstanding));
+    end
+  endtask
+
+  task automatic wait_accepted(int port, bit [35:0] beat_address, bit [3:0] opcode, longint since, output longint at);
+    longint start = cycle;
+    int source = -1;
+    while (source < 0) begin
+      @(negedge clk);
+      source = find_request(port, beat_address, opcode, since);
+      if (cycle - start > 500) model_fail($sformatf("port %0d request to %09h never accepted", port, beat_address));
+    end
+    at = requests[port][source].accept_cycle;
+  endtask
+
+  task automatic wait_returned(int port, bit [35:0] beat_address, longint since);
+    longint start = cycle;
+    int source = find_request(port, beat_address, OPCODE_READ, since);
+    while (source < 0 || !requests[port][source].returned) begin
+      @(negedge clk);
+      source = find_request(port, beat_address, OPCODE_READ, since);
+      if (cycle - start > 1000) model_fail($sformatf("port %0d read of %09h never returned", port, beat_address));
+    end
+  endtask
+
+  // Release both beats of a held sector, the given beat last
+  function automatic void release_sector(bit [32:0] line, int sector, longint at, int last_beat);
+    release_t item;
+    item.line = line;
+    item.beat = 3'(sector * 2 + (last_beat % 2 == 0 ? 1 : 0));
+    item.at_cycle = at - 1;
+    fill_releases[0].push_back(item);
+    item.beat = 3'(last_beat);
+    item.at_cycle = at;
+    fill_releases[0].push_back(item);
+  endfunction
+
+  // Read each line once from one port, in order
+  task automatic read_lines(int first, int last);
+    for (int k = first; k <= last; k++) begin
+      read(0, {line_c(k), 3'd0});
+      settle("set fill");
+    end
+  endtask
+
+  // Way of a line from the access commands that returned its data
+  function automatic int way_read(bit [32:0] line, int from);
+    for (int position = from; position < commands_seen.size(); position++)
+      if (commands_seen[position].opcode == COMMAND_ACCESS)
+        for (int port = 0; port < PORTS; port++)
+          if (commands_seen[position].dest_valid[port] && commands_seen[position].dest_line[port] == line)
+            return int'(commands_seen[position].way);
+    return -1;
+  endfunction
+
+  // Line of each fill command, from the fill beats in the order the bank took them
+  function automatic void fill_lines(output bit [32:0] lines [$], output int positions [$]);
+    int taken = 0;
+    lines.delete();
+    positions.delete();
+    foreach (commands_seen[position])
+      if (commands_seen[position].opcode == COMMAND_FILL) begin
+        bit [32:0] line = '1;
+        if (taken >= fills_seen.size()) model_fail("bench: more fill commands than fill beats taken");
+        if (fills_seen[taken].beat != commands_seen[position].beat)
+          model_fail($sformatf("bench: fill command %0d writes beat %0d, fill beat %0d was taken", taken,
+                               commands_seen[position].beat, fills_seen[taken].beat));
+        foreach (misses_seen[miss])
+          if (misses_seen[miss].entry == fills_seen[taken].entry && misses_seen[miss].cycle <= fills_seen[taken].cycle)
+            line = misses_seen[miss].line;
+        lines.push_back(line);
+        positions.push_back(position);
+        taken++;
+      end
+  endfunction
+
+  // Position of the first evict of a line, or -1
+  function automatic int evict_of(bit [32:0] line);
+    foreach (commands_seen[position])
+      if (commands_seen[position].opcode == COMMAND_EVICT && commands_seen[position].set == 6'(set_of_line(line)) &&
+          commands_seen[position].tag == line[32:8])
+        return position;
+    return -1;
+  endfunction
+
+  // M1: a read of a kept sector during a sector miss is served from the array, not fetched again
+  task automatic model_m1();
+    bit [32:0] a = line_a();
+    model_begin("model_m1");
+    write(0, {a, 3'd0}, 16'h00ff);
+    drain("model_m1 write miss");
+    fill_delay_min = 50;
+    fill_delay_max = 50;
+    read(0, {a, 3'd2});
+    wait_for_miss(a, 1);
+    read(1, {a, 3'd0}, 0, FLAG_EXACT);
+    model_end();
+    if (misses_of(a, 0) != 1) model_fail($sformatf("A sector 0 was fetched %0d times, once expected", misses_of(a, 0)));
+  endtask
+
+  // M2: a write to a filled beat of an open entry makes its sector dirty
+  task automatic model_m2();
+    bit [32:0] a = line_a();
+    longint start;
+    int evict;
+    int extra = 0;
+    model_begin("model_m2");
+    line_held[0] = 1;
+    held_line[0] = a;
+    start = cycle + 4;
+    read(0, {a, 3'd0}, start, FLAG_EXACT);
+    write(0, {a, 3'd2}, 16'hffff, start + 1);
+    wait_for_miss(a, 0);
+    wait_for_miss(a, 1);
+    release_sector(a, 0, cycle + 1, 1);
+    release_sector(a, 1, cycle + 50, 3);
+    wait_returned(0, {a, 3'd0}, start);
+    write(1, {a, 3'd0}, 16'hffff);
+    wait_releases(0);
+    line_held[0] = 0;
+    drain("model_m2 open entry");
+
+    // Fill the set behind A, then miss until A is the victim
+    read_lines(0, 15);
+    evict = evict_of(a);
+    while (evict < 0 && extra < 16) begin
+      read_lines(16 + extra, 16 + extra);
+      evict = evict_of(a);
+      extra++;
+    end
+    drain("model_m2 evict");
+    if (evict < 0) model_fail("A was never evicted");
+    if (commands_seen[evict].sectors != 4'b0011)
+      model_fail($sformatf("evict of A carries sectors %04b, 0011 expected", commands_seen[evict].sectors));
+    for (int beat = 0; beat < 4; beat += 2)
+      if (next_value({a, 3'(beat)}) != current_value({a, 3'(beat)}))
+        model_fail($sformatf("next level holds %032h for A beat %0d, %032h was written", next_value({a, 3'(beat)}),
+                             beat, current_value({a, 3'(beat)})));
+    note($sformatf("model_m2: A evicted by the miss of C%0d", 15 + extra));
+    model_end();
+  endtask
+
+  // M3: a read behind a released write returns the write, whatever the fill's timing
+  task automatic model_m3();
+    bit [32:0] a = line_a();
+    longint start;
+    longint first;
+    longint written;
+    longint second;
+    // The miss leaves about nine cycles after the first read, so the sweep runs past that
+    for (int delay = 0; delay <= 12; delay++) begin
+      model_begin($sformatf("model_m3 fill %0d", delay));
+      line_held[0] = 1;
+      held_line[0] = a;
+      start = cycle + 4;
+      read(0, {a, 3'd2}, start, FLAG_EXACT);
+      write(0, {a, 3'd2}, 16'hffff, start + 1);
+      read(0, {a, 3'd2}, start + 2, FLAG_EXACT);
+      wait_accepted(0, {a, 3'd2}, OPCODE_READ, start, first);
+      wait_accepted(0, {a, 3'd2}, OPCODE_WRITE, start, written);
+      wait_accepted(0, {a, 3'd2}, OPCODE_READ, first + 1, second);
+      if (written != first + 1 || second != first + 2)
+        model_fail($sformatf("bench: read, write and read accepted at %0d, %0d and %0d", first, written, second));
+      release_sector(a, 1, second + delay, 3);
+      wait_releases(0);
+      line_held[0] = 0;
+      model_end();
+    end
+  endtask
+
+  // M4: an atomic miss followed by three groups of four reads
+  task automatic model_m4();
+    bit [32:0] a = line_a();
+    longint start;
+    longint first;
+    longint at;
+    model_begin("model_m4");
+    start = cycle + 4;
+    atomic(0, {a, 3'd0}, 16'hffff, start, FLAG_EXACT);
+    for (int step = 1; step <= 3; step++)
+      for (int port = 0; port < PORTS; port++) read(port, {a, 3'd0}, start + step, FLAG_EXACT);
+    wait_accepted(0, {a, 3'd0}, OPCODE_ATOMIC, start, first);
+    for (int step = 1; step <= 3; step++)
+      for (int port = 0; port < PORTS; port++) begin
+        wait_accepted(port, {a, 3'd0}, OPCODE_READ, first + step, at);
+        if (at != first + step)
+          model_fail($sformatf("bench: port %0d read %0d accepted %0d cycles after the atomic", port, step, at - first));
+      end
+    drain("model_m4 groups");
+    if (acked_in_test() != 13) model_fail($sformatf("%0d acknowledgements, 13 expected", acked_in_test()));
+    model_end();
+  endtask
+
+  // M5: a miss that takes the way of an entry retiring at the same time evicts its dirty sector
+  task automatic model_m5();
+    bit [32:0] a = line_a();
+    bit [32:0] b = line_b();
+    bit [32:0] lines [$];
+    int positions [$];
+    longint start;
+    int way_a;
+    int way_b;
+    int first_b;
+    int evict;
+    int taken = 0;
+    for (int delay = 0; delay <= 6; delay++) begin
+      model_begin($sformatf("model_m5 fill %0d", delay));
+      read_lines(0, 15);
+      line_held[0] = 1;
+      held_line[0] = a;
+      write(0, {a, 3'd0}, 16'hffff);
+      wait_for_miss(a, 0);
+      settle("model_m5 write miss");
+
+      // Touch every other way once, C0 last since A may have taken its way
+      read_lines(1, 15);
+      read_lines(0, 0);
+      start = cycle + 4;
+      read(1, {b, 3'd0}, start);
+      release_sector(a, 0, start + delay, 0);
+      wait_releases(0);
+      line_held[0] = 0;
+      drain("model_m5 retire against a miss");
+      if (find_request(1, {b, 3'd0}, OPCODE_READ, start) < 0 ||
+          requests[1][find_request(1, {b, 3'd0}, OPCODE_READ, start)].accept_cycle != start)
+        model_fail("bench: B's read was not accepted in the planned cycle");
+
+      // Ways of A and B from their fill commands
+      fill_lines(lines, positions);
+      way_a = -1;
+      way_b = -1;
+      first_b = -1;
+      foreach (lines[index]) begin
+        if (lines[index] == a) way_a = int'(commands_seen[positions[index]].way);
+        if (lines[index] == b && first_b < 0) begin
+          way_b = int'(commands_seen[positions[index]].way);
+          first_b = positions[index];
+        end
+      end
+      if (way_a < 0 || way_b < 0) model_fail("bench: no fill command of A or B");
+      if (way_a == way_b) begin
+        taken++;
+        evict = evict_of(a);
+        if (evict < 0 || evict > first_b)
+          model_fail($sformatf("B took A's way %0d without an evict of A ahead of its fill", way_a));
+        if (commands_seen[evict].way != 4'(way_a) || commands_seen[evict].sectors != 4'b0001)
+          model_fail($sformatf("evict of A from way %0d with sectors %04b, way %0d and sectors 0001 expected",
+                               commands_seen[evict].way, commands_seen[evict].sectors, way_a));
+      end
+      note($sformatf("model_m5: fill %0d cycles after B, A in way %0d, B in way %0d", delay, way_a, way_b));
+      model_end();
+    end
+    note($sformatf("model_m5: B took A's way at %0d of 7 fill times", taken));
+  endtask
+
+  // R1: two misses to one set in consecutive cycles both stay resident
+  task automatic model_r1();
+    bit [32:0] a = line_a();
+    bit [32:0] b = line_b();
+    longint start;
+    model_begin("model_r1");
+    start = cycle + 4;
+    write(0, {a, 3'd0}, 16'hffff, start);
+    read(0, {b, 3'd0}, start + 1);
+    drain("model_r1 misses");
+    read(1, {a, 3'd0}, 0, FLAG_LATENCY);
+    drain("model_r1 A");
+    read(2, {b, 3'd0}, 0, FLAG_LATENCY);
+    drain("model_r1 B");
+    for (int line = 0; line < 2; line++)
+      if (misses_of(line == 0 ? a : b, 0) != 1)
+        model_fail($sformatf("%s sector 0 fetched %0d times, once expected", line == 0 ? "A" : "B",
+                             misses_of(line == 0 ? a : b, 0)));
+    note($sformatf("model_r1: A in way %0d, B in way %0d", way_read(a, 0), way_read(b, 0)));
+    model_end();
+  endtask
+
+  // R2: a write behind a waiting read of its beat is not seen by the read
+  task automatic model_r2();
+    bit [32:0] a = line_a();
+    longint start;
+    model_begin("model_r2");
+    start = cycle + 4;
+    read(0, {a, 3'd2}, start, FLAG_EXACT);
+    write(0, {a, 3'd2}, 16'h8000, start + 1);
+    model_end();
+  endtask
+
+  // R3a: a write to a sector the entry has not asked for adds the sector
+  task automatic model_r3a();
+    bit [32:0] a = line_a();
+    longint start;
+    model_begin("model_r3a");
+    start = cycle + 4;
+    read(0, {a, 3'd2}, start);
+    write(0, {a, 3'd0}, 16'h0100, start + 1);
+    model_end();
+    if (misses_of(a, 0) != 1) model_fail($sformatf("A sector 0 fetched %0d times, once expected", misses_of(a, 0)));
+  endtask
+
+  // R3b: a sector miss stays on the line's way
+  task automatic model_r3b();
+    bit [32:0] a = line_a();
+    int from;
+    int way = -1;
+    model_begin("model_r3b");
+    write(0, {a, 3'd0}, 16'hffff);
+    drain("model_r3b write miss");
+    from = commands_seen.size();
+    read(0, {a, 3'd2});
+    model_end();
+    for (int position = from; position < commands_seen.size(); position++) begin
+      if (commands_seen[position].opcode == COMMAND_EVICT)
+        model_fail($sformatf("evict of way %0d after a sector miss", commands_seen[position].way));
+      if (commands_seen[position].opcode == COMMAND_ACCESS)
+        for (int port = 0; port < PORTS; port++)
+          if (commands_seen[position].dest_valid[port] && commands_seen[position].dest_line[port] == a) begin
+            if (way >= 0 && commands_seen[position].way != 4'(way))
+              model_fail($sformatf("A read from way %0d and way %0d", way, commands_seen[position].way));
+            way = int'(commands_seen[position].way);
+          end
+    end
+    if (way < 0) model_fail("bench: no access command for A");
+  endtask
+
+  // R4: a read of a victim waits for its write-back before it misses
+  task automatic model_r4();
+    bit [32:0] a = line_a();
+    bit [32:0] b = line_b();
+    longint start;
+    int evict;
+    int done = -1;
+    int earlier = 0;
+    longint miss_cycle = -1;
+    model_begin("model_r4");
+    write(0, {a, 3'd0}, 16'hffff);
+    drain("model_r4 dirty A");
+    read_lines(0, 14);
+    drain("model_r4 full set");
+    if (evict_of(a) >= 0) model_fail("bench: A was evicted before B's miss");
+    writeback_delay_min = 100;
+    writeback_delay_max = 100;
+    start = cycle + 4;
+    read(1, {b, 3'd0}, start);
+    read(0, {a, 3'd0}, start + 1, FLAG_EXACT);
+    drain("model_r4 victim read");
+    evict = evict_of(a);
+    if (evict < 0) model_fail("bench: B's miss did not evict A, the oldest line");
+    for (int position = 0; position < evict; position++)
+      if (commands_seen[position].opcode == COMMAND_EVICT) earlier++;
+    if (earlier >= dones_seen.size()) model_fail("no evict_done for the evict of A");
+    foreach (misses_seen[position])
+      if (misses_seen[position].line == a && misses_seen[position].cycle > commands_seen[evict].cycle && miss_cycle < 0)
+        miss_cycle = misses_seen[position].cycle;
+    if (miss_cycle < 0) model_fail("no miss for A after its evict");
+    if (miss_cycle < dones_seen[earlier])
+      model_fail($sformatf("miss for A at cycle %0d, its write-back accepted at %0d", miss_cycle, dones_seen[earlier]));
+    model_end();
+  endtask
+
+  // R5: reads behind an atomic miss fill the wait buffer and are all served
+  task automatic model_r5();
+    bit [32:0] a = line_a();
+    longint start;
+    model_begin("model_r5");
+    line_held[0] = 1;
+    held_line[0] = a;
+    start = cycle + 4;
+    atomic(1, {a, 3'd0}, 16'hffff, start, FLAG_EXACT);
+    for (int step = 1; step <= 12; step++) read(0, {a, 3'd0}, start + step, FLAG_EXACT);
+    wait_for_miss(a, 0);
+    release_sector(a, 0, cycle + 50, 1);
+    wait_releases(0);
+    line_held[0] = 0;
+    drain("model_r5");
+    if (acked_in_test() != 13) model_fail($sformatf("%0d acknowledgements, 13 expected", acked_in_test()));
+    model_end();
+  endtask
+
+  // R6: two writes to one beat of a missing line, whatever the fill's timing
+  task automatic model_r6(string name, int gap);
+    bit [32:0] a = line_a();
+    longint start;
+    longint first;
+    longint second;
+    for (int delay = 0; delay <= 12; delay++) begin
+      model_begin($sformatf("%s fill %0d", name, delay));
+      line_held[0] = 1;
+      held_line[0] = a;
+      start = cycle + 4;
+      write(0, {a, 3'd2}, 16'h00ff, start);
+      write(0, {a, 3'd2}, 16'h0ff0, start + gap);
+      wait_accepted(0, {a, 3'd2}, OPCODE_WRITE, start, first);
+      wait_accepted(0, {a, 3'd2}, OPCODE_WRITE, first + 1, second);
+      if (second != first + gap)
+        model_fail($sformatf("bench: writes accepted at %0d and %0d, %0d apart expected", first, second, gap));
+      release_sector(a, 1, second + delay, 2);
+      wait_releases(0);
+      line_held[0] = 0;
+      model_end();
+    end
+  endtask
+
+  // R7: an entry reused for another line fills it without the old line's bytes
+  task automatic model_r7();
+    bit [32:0] a = line_a();
+    bit [32:0] b = line_b();
+    model_begin("model_r7");
+    write(1, {a, 3'd0}, 16'h0100);
+    drain("model_r7 write miss");
+    read(0, {b, 3'd0}, 0, FLAG_EXACT);
+    drain("model_r7 read miss");
+    if (misses_seen.size() == 2)
+      note($sformatf("model_r7: A in entry %0d, B in entry %0d", misses_seen[0].entry, misses_seen[1].entry));
+    model_end();
+  endtask
+
+  task automatic test_models();
+    model_run = test_name;
+    model_m1();
+    model_m2();
+    model_m3();
+    model_m4();
+    model_m5();
+    model_r1();
+    model_r2();
+    model_r3a();
+    model_r3b();
+    model_r4();
+    model_r5();
+    model_r6("model_r6a", 1);
+    model_r6("model_r6b", 2);
+    model_r7();
   endtask
 
   // Sustained workload over resident lines
@@ -1521,6 +2102,7 @@ module l2c_tb;
       "reset": test_reset();
       "ahb": test_ahb();
       "review": test_review();
+      "models": test_models();
       "workload": test_workload();
       default: fail({"unknown test ", test_name});
     endcase

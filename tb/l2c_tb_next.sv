@@ -56,8 +56,17 @@ module l2c_tb_next
     end else begin
       int ready [$];
       if (chance(STREAM_NEXT + index, fill_gap_percent)) return -1;
+
+      // A held line's beats go only as released, every other beat when due
+      if (line_held[index] && fill_releases[index].size() > 0 && fill_releases[index][0].at_cycle <= cycle + 1)
+        foreach (beats[position])
+          if (beats[position].line == fill_releases[index][0].line && beats[position].beat == fill_releases[index][0].beat) begin
+            void'(fill_releases[index].pop_front());
+            return position;
+          end
       foreach (beats[position])
-        if (beats[position].due <= cycle + 1) ready.push_back(position);
+        if (beats[position].due <= cycle + 1 && !(line_held[index] && beats[position].line == held_line[index]))
+          ready.push_back(position);
       if (ready.size() == 0) return -1;
       return ready[pick(STREAM_NEXT + index, 0, ready.size() - 1)];
     end

@@ -47,8 +47,8 @@ bench-%: $(BENCH_DIR)/files.f
 	  echo "bench $*: FAIL, see $(BENCH_DIR)/$*.log"; exit 1; \
 	fi
 
-# Each model fault must make the review run fail
-bench-faults: $(addprefix bench-fault-,$(BENCH_FAULTS))
+# Each model fault must make the review run fail, and the tests from the protocol models alone too
+bench-faults: $(addprefix bench-fault-,$(BENCH_FAULTS)) $(addprefix bench-model-fault-,$(BENCH_FAULTS))
 
 bench-fault-%: $(BENCH_DIR)/files.f
 	@$(call SIM_RUN,$<,$(BENCH_TOP),+test=review +fault=$* +period_ns=1,$(BENCH_DIR)/fault-$*.log); \
@@ -56,6 +56,14 @@ bench-fault-%: $(BENCH_DIR)/files.f
 	  echo "bench fault $*: caught, $$(grep -m 1 'BENCH FAIL' $(BENCH_DIR)/fault-$*.log)"; \
 	else \
 	  echo "bench fault $*: not caught, see $(BENCH_DIR)/fault-$*.log"; exit 1; \
+	fi
+
+bench-model-fault-%: $(BENCH_DIR)/files.f
+	@$(call SIM_RUN,$<,$(BENCH_TOP),+test=models +fault=$* +period_ns=1,$(BENCH_DIR)/model-fault-$*.log); \
+	if grep -q 'BENCH FAIL' $(BENCH_DIR)/model-fault-$*.log; then \
+	  echo "bench model fault $*: caught, $$(grep -m 1 'BENCH FAIL' $(BENCH_DIR)/model-fault-$*.log)"; \
+	else \
+	  echo "bench model fault $*: not caught, see $(BENCH_DIR)/model-fault-$*.log"; exit 1; \
 	fi
 
 # More seeds of the random runs (make bench-regress BENCH_SEEDS=20)
