@@ -167,18 +167,16 @@ proc reaching_nets { block crossing few_pins taps } {
   return [list $short_nets $wide_nets]
 }
 
-# Draw the logic on a wide net of a few dozen pins to its driver, when it
-# is free or in the driver's region, so that a chain of such nets, as from
-# rst_n to the output registers, stays at its source and only the last net
-# of the chain runs up the trunk
+# Draw the free logic on a wide net to its driver, and on a net of a few
+# dozen pins the logic of the driver's region too, so that a chain of such
+# nets, as from rst_n to the output registers, stays at its source and only
+# the last net of the chain runs up the trunk
 for { set pass 0 } { $pass < 4 } { incr pass } {
   lassign [reaching_nets $block $crossing $few_pins $taps] short_nets wide_nets
   set moved 0
   foreach entry $wide_nets {
     lassign $entry net driver loads driver_group
-    if { [llength $loads] > 24 } {
-      continue
-    }
+    set few_loads [expr {[llength $loads] <= 24}]
     lassign $driver x y
     set x [ord::microns_to_dbu $x]
     set y [ord::microns_to_dbu $y]
@@ -186,7 +184,7 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
       set inst [[lindex $load 0] getInst]
       set master [$inst getMaster]
       set group [$inst getGroup]
-      if { ($group == "NULL" || $group == $driver_group) && [$master getType] == "CORE"
+      if { ($group == "NULL" || ($few_loads && $group == $driver_group)) && [$master getType] == "CORE"
            && ![$master isSequential] && [$inst getLocation] != [list $x $y] } {
         $inst setLocation $x $y
         incr moved

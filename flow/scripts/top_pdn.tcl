@@ -16,8 +16,8 @@ add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {
 # Straps over the whole die, partitions included. M7 stays sparse because
 # the far banks' buses run on it over the near banks.
 add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {4.856} -pitch {10.8} -offset {2.0}
-add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {2.4} -pitch {8.0} -offset {1.0}
-add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {2.4} -pitch {8.0} -offset {1.0}
+add_pdn_stripe -grid {core} -layer {M8} -width {1.6} -spacing {1.4} -pitch {6.0} -offset {1.0}
+add_pdn_stripe -grid {core} -layer {M9} -width {1.6} -spacing {1.4} -pitch {6.0} -offset {1.0}
 
 # Vias. The M6-M7 and M8-M9 arrays are spread to the deck's cut spacing.
 add_pdn_connect -grid {core} -layers {M1 M2}
