@@ -6,8 +6,9 @@ The top's power grid was sized by a static IR run on the first placed top
 The run is ``scripts/ir_top.tcl`` on the detailed placement, after timing
 repair. Each rail is fed only at its own micro-bumps, over the 16 um pad
 footprint on the M9 straps. The bumps stand in three columns (x 17, 57 and
-97 um) with a row every 20 um from y 20 to 800, VDD and VSS alternating, so
-that each rail has 60 bumps on a 40 um pitch, staggered with the other rail.
+97 um) with a row every 20 um, VDD and VSS alternating, so that each rail
+has 60 bumps on a 40 um pitch (63 on the 854.55 um die), staggered with the
+other rail.
 
 Power
 -----
@@ -50,25 +51,38 @@ FAIL`` there::
     VSS     14.29 mV  2.042 %
     limit 1.60 %, worst 2.042 %
 
-Choice A is committed in ``flow/scripts/top_pdn.tcl``::
+A was kept at first. B and C pass too, but with less than 20% of the share
+in hand, while the partitions' logic power is still an estimate. The M7
+straps of A take about 12% of the M7 tracks over a partition, which leaves
+88% for the far banks' lanes (35%) and the near banks' next-level buses
+(23%).
 
-    VDD      5.31 mV  0.758 %
-    VSS      6.06 mV  0.866 %
-    limit 1.60 %, worst 0.866 %
+The sign-off configuration places its bumps by another reading of the
+stagger: VDD in three columns, VSS in two columns offset by 20 um in x and
+y, so VSS has 42 bumps instead of 63. Fed that way, A reached 1.65% on VSS
+in run ``top-07``. Choice E, committed in ``flow/scripts/top_pdn.tcl``,
+keeps A's M7 and brings the M8 and M9 pairs to 6 um, which costs no signal
+track:
 
-B and C pass too, but with less than 20% of the share in hand, while the
-partitions' logic power is still an estimate. The M7 straps of A take about
-12% of the M7 tracks over a partition, which leaves 88% for the far banks'
-lanes (35%) and the near banks' next-level buses (23%).
+=======  ======================  ======================  =============  =============
+choice   M7 straps               M8 and M9 straps        three columns  sign-off's
+=======  ======================  ======================  =============  =============
+A        0.544 um, pair 10.8 um  1.6 um, pair 8 um       1.38%          1.65%
+E        0.544 um, pair 10.8 um  1.6 um, pair 6 um       1.33%          1.49%
+=======  ======================  ======================  =============  =============
 
-On the bank's own views and the 854.55 um die (63 bumps a rail), A gave
-1.06% in ``top-05`` and, with ``make ir-top``, in ``top-07``::
+These figures are the worse rail of ``top-07``'s placement. On the placement
+of ``top-08`` E gives::
 
-    VDD      9.01 mV  1.287 %
-    VSS      9.65 mV  1.378 %
-    limit 1.60 %, worst 1.378 %
+    net  worst drop  of 0.70 V
+    VDD      5.04 mV  0.720 %
+    VSS      7.14 mV  1.020 %
+    limit 1.60 %, worst 1.020 %
 
-The worst nodes of ``top-07`` (six above 7.5 mV) sit at one clock gate and
+and 1.18% on VSS under the sign-off's bumps.
+
+On the bank's own views and the 854.55 um die A gave 1.06% in ``top-05``.
+The worst nodes of ``top-07`` (six above 7.5 mV) sat at one clock gate and
 its neighbours at a row end beside the port 0 header FIFO, so the figure
 follows the placement of a few cells more than the upper straps. An M5
 strap over every row piece beside a FIFO macro would take most of it.

@@ -1,7 +1,7 @@
 Top: first placements of the top-level RTL
 ==========================================
 
-Runs ``top-01`` to ``top-07`` took the top-level RTL through synthesis with
+Runs ``top-01`` to ``top-08`` took the top-level RTL through synthesis with
 the bank partition as a black box, the floorplan of
 ``flow/l2c_port/config.mk``, the scan swap, placement and setup repair on
 the placement's wires. Timing is at SS
@@ -15,8 +15,7 @@ because the bank had no placed database yet: a 49.95 x 349.92 um outline
 with the plan's pin sides and layers, M1 to M6 blocked, supply pins on M6
 straps, and Liberty arcs of 150 ps setup and 220 ps clock to output on every
 port. ``top-03`` to ``top-05`` read the views of the placed bank (run
-``bank-10``), and ``top-06`` and ``top-07`` those of its placement of RTL
-2dfce27,
+``bank-10``), and ``top-06`` to ``top-08`` those of its later placements,
 written by ``flow/scripts/top_bank_views.tcl`` one corner a session from the
 views SDC, in the 49.95 x 367.2 um outline and the 114 x 854.55 um die.
 Every figure that crosses a partition rests on these views, which have ideal
@@ -87,10 +86,15 @@ trunks only along the die (top-04)             -19         -60          8
 reset copy in every region (top-05)            +37         0            0
 clean run of make place-top (top-06)           +33         0            0
 crossing buffers below their loads (top-07)    +31         0            0
+the bank's next placement, grid E (top-08)     -42         -264         14
 =============================================  ==========  ===========  ==========
 
 The first three rows come from the RTL before 823fa85, the next three from
-823fa85 and the last three from 9b4b610. The first row is the flow's own
+823fa85 and the last four from 9b4b610. In ``top-08`` only the bank's
+views (from its newest placement) and the M8 and M9 pitch changed, and
+the 14 failing ends are again reset paths from ``rst_n`` (-42 to -3 ps),
+while every other path keeps 63 ps. The reset paths' slack thus moves by
+tens of picoseconds with each new bank view. The first row is the flow's own
 report, with the platform's wire estimate, and the others are the stage
 report's, with M7 for vertical wires.
 
