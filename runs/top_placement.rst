@@ -151,16 +151,16 @@ Global route
 A global route of the placed top with the clock left out (fanout over
 400), beyond this stage's target, still overflows at the foot of the spine:
 
-=============================  ==========  ==========  ==========
-figure                         top-04      top-05      top-07
-=============================  ==========  ==========  ==========
-overflow (tracks)              5,496       5,064       4,808
-die above 100%                 0.5%        0.4%        0.3%
-tightest area                  623%        554%        424%
-WNS on routed wires (ps)       -63         -89         -30
-TNS on routed wires (ps)       -647        -503        -327
-failing ends                   18          19          17
-=============================  ==========  ==========  ==========
+=============================  ==========  ==========  ==========  ==========
+figure                         top-04      top-05      top-07      top-08
+=============================  ==========  ==========  ==========  ==========
+overflow (tracks)              5,496       5,064       4,808       4,566
+die above 100%                 0.5%        0.4%        0.3%        0.4%
+tightest area                  623%        554%        424%        432%
+WNS on routed wires (ps)       -63         -89         -30         -405
+TNS on routed wires (ps)       -647        -503        -327        -10,768
+failing ends                   18          19          17          20
+=============================  ==========  ==========  ==========  ==========
 
 The tightest area is the top of the south region beside the spine's foot
 (x 40 to 64, y 60 to 92), where the near partitions' crossbar pins, the far
@@ -168,7 +168,24 @@ lanes turning up onto M7 and the trunks meet. In ``top-05`` the routed
 wires failed the crossbar's credit count and the far acks' credit return
 (-89 ps, paths over a partition). Spreading the crossing buffers in
 ``top-07`` closed those, and only ends that ``rst_n`` reaches fail there
-(-30 ps, north region and outer strips). The foot of the spine still needs
+(-30 ps, north region and outer strips). In ``top-08`` one crossing wire
+from the output reset's inverter at the ``rst_n`` pin to the middle channel
+takes 702 ps on its routed wire (85 fF), against about 100 ps in the
+placement estimate, and the reset paths into ``u_next0`` and ``u_next2``
+fail by up to -405 ps::
+
+    500.0  500.0 ^ input external delay
+     42.0  542.0 ^ rst_n (in)
+      9.5  551.6 v _41863_/Y (INVx5_ASAP7_75t_SL)
+     31.9  583.5 v cross_buf1326/Y (BUFx12f_ASAP7_75t_SL)
+    701.5 1285.0 v _42523_/Y (OR3x1_ASAP7_75t_L)
+    ...
+   -405.0   slack (VIOLATED)
+
+The wires over the partitions are therefore the top's main risk: the
+placement estimate takes them on M7, and the global route does not keep
+them there. They need the router's own per-net layer range (M7) before the
+clock tree, and their slew and delay read again. The foot of the spine still needs
 more room before the clock tree and detailed routing, for instance with the
 near banks' lane registers spread along the partitions' south edges.
 
