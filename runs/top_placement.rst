@@ -170,7 +170,7 @@ wires failed the crossbar's credit count and the far acks' credit return
 ``top-07`` closed those, and only ends that ``rst_n`` reaches fail there
 (-30 ps, north region and outer strips). In ``top-08`` one crossing wire
 from the output reset's inverter at the ``rst_n`` pin to the middle channel
-takes 702 ps on its routed wire (85 fF), against about 100 ps in the
+takes 702 ps on its routed wire (85 fF), against 345 ps in the
 placement estimate, and the reset paths into ``u_next0`` and ``u_next2``
 fail by up to -405 ps::
 
