@@ -5,25 +5,30 @@ CHECKS_BANK_RESULT ?= $(abspath $(BUILD))/bank/results/asap7/l2c_bank/base
 CHECKS_TOP_RESULT  ?= $(abspath $(BUILD))/top/results/asap7/l2c_port/base
 CHECKS_SIGNOFF     ?= $(abspath $(BUILD))/signoff
 
+# A check that runs past this ends as a failure
+CHECKS_TIME_LIMIT  ?= timeout 3600
+
 .PHONY: own-checks test-own-checks \
   scan-shift-bank scan-shift-top test-scan-shift \
   xcheck-bank xcheck-top test-xcheck \
-  flat-timing flat-timing-bank test-flat-timing
+  flat-timing flat-timing-bank test-flat-timing \
+  check-slvt test-check-slvt check-channels test-check-channels check-ir-split test-check-ir-split
 
 # Every check runs, and the target fails if any of them failed
-OWN_CHECKS = scan-shift-bank scan-shift-top xcheck-bank xcheck-top flat-timing
+OWN_CHECKS = scan-shift-bank scan-shift-top xcheck-bank xcheck-top flat-timing \
+  check-slvt check-channels check-ir-split
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; echo "own checks PASS"
 
-test-own-checks: test-scan-shift test-xcheck test-flat-timing
+test-own-checks: test-scan-shift test-xcheck test-flat-timing test-check-slvt test-check-channels test-check-ir-split
 
 # Scan shift through every chain of each level's final netlist
 SCAN_BANK_NETLIST ?= $(CHECKS_BANK_RESULT)/6_final.v
 SCAN_TOP_NETLIST  ?= $(CHECKS_TOP_RESULT)/6_final.v
-SCAN_SHIFT = NETLIST_SIM="$(NETLIST_SIM)" FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh
+SCAN_SHIFT = $(CHECKS_TIME_LIMIT) env NETLIST_SIM="$(NETLIST_SIM)" FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh
 
 scan-shift-bank:
 	$(SCAN_SHIFT) l2c_bank $(CHECKS_BUILD)/scan_bank $(SCAN_BANK_NETLIST)
@@ -40,7 +45,7 @@ test-scan-shift:
 # Control outputs after reset, on the synthesized and the final netlists
 XCHECK_BANK_SYNTH ?= $(abspath $(BUILD))/bank/synth/l2c_bank.v
 XCHECK_TOP_SYNTH  ?= $(abspath $(BUILD))/top/synth/l2c_port.v
-XCHECK = NETLIST_SIM="$(NETLIST_SIM)" FLOW_HOME=$(FLOW_HOME) scripts/xcheck.sh
+XCHECK = $(CHECKS_TIME_LIMIT) env NETLIST_SIM="$(NETLIST_SIM)" FLOW_HOME=$(FLOW_HOME) scripts/xcheck.sh
 
 xcheck-bank:
 	$(XCHECK) l2c_bank $(CHECKS_BUILD)/xcheck_bank_synth $(XCHECK_BANK_SYNTH)
@@ -74,7 +79,7 @@ FLAT_RUN = mkdir -p $(FLAT_BUILD); status=0; \
     log=$(FLAT_BUILD)/$(1)_$${corner}_$${mode}.log; \
     ( cd $(FLAT_BUILD) && FLAT_TOP=$(2) FLAT_NETLIST=$(3) FLAT_SPEF=$(strip $(4)) FLAT_PARTITIONS="$(strip $(5))" \
       FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=$(6).$$mode.sdc FLOW_HOME=$(FLOW_HOME) \
-      $(LAYOUT_RUN) $(CURDIR)/scripts/flat_timing.tcl ) > $$log 2>&1 || status=1; \
+      $(CHECKS_TIME_LIMIT) $(LAYOUT_RUN) $(CURDIR)/scripts/flat_timing.tcl ) > $$log 2>&1 || status=1; \
     grep -E "^flat_timing: (FAIL|$$corner $$mode setup)" $$log || { echo "flat_timing: FAIL $$corner $$mode, no result in $$log"; status=1; }; \
   done; done; \
   if [ $$status -eq 0 ]; then echo "flat_timing: PASS $(1)"; else echo "flat_timing: FAIL $(1)"; fi; exit $$status
@@ -97,3 +102,48 @@ test-flat-timing:
 	! $(MAKE) --no-print-directory flat-timing FLAT_CORNERS=slow FLAT_MODES=func FLAT_BUILD=$(CHECKS_BUILD)/flat_case \
 	  SCAN_TOP_NETLIST=$(CHECKS_BUILD)/no_such_netlist.v > $(CHECKS_BUILD)/flat_missing.log 2>&1
 	grep "FAIL slow func: missing .*no_such_netlist.v" $(CHECKS_BUILD)/flat_missing.log
+
+# Share of super-low threshold cells at each level
+SLVT_BANK_DEF ?= $(CHECKS_BANK_RESULT)/6_final.def
+SLVT_TOP_DEF  ?= $(CHECKS_TOP_RESULT)/6_final.def
+check-slvt:
+	@status=0; \
+	tclsh scripts/check_slvt.tcl l2c_bank $(SLVT_BANK_DEF) || status=1; \
+	tclsh scripts/check_slvt.tcl l2c_port $(SLVT_TOP_DEF) || status=1; \
+	exit $$status
+
+# The check must refuse a level where three cells in five are SLVT
+test-check-slvt:
+	mkdir -p $(CHECKS_BUILD)
+	! tclsh scripts/check_slvt.tcl slvt_case tests/cases/slvt_heavy.def > $(CHECKS_BUILD)/slvt_case.log 2>&1
+	grep "FAIL slvt_case SLVT 60.0%" $(CHECKS_BUILD)/slvt_case.log
+
+# Partition utilization on the placed partition, where the floorplan is
+# sized, and channels between the partitions at the top
+CHANNELS_BANK_DEF ?= $(CHECKS_BANK_RESULT)/3_place.def
+CHANNELS_TOP_DEF  ?= $(CHECKS_TOP_RESULT)/6_final.def
+check-channels:
+	CHECK_BANK_DEF=$(CHANNELS_BANK_DEF) CHECK_TOP_DEF=$(CHANNELS_TOP_DEF) FLOW_HOME=$(FLOW_HOME) \
+	  $(CHECKS_TIME_LIMIT) openroad -no_init -no_splash -exit $(CURDIR)/scripts/check_channels.tcl \
+	  | grep "^check_channels"; exit $${PIPESTATUS[0]}
+
+# The check must refuse a spine of 14 um
+test-check-channels:
+	mkdir -p $(CHECKS_BUILD)
+	! $(MAKE) --no-print-directory check-channels CHANNELS_TOP_DEF=$(CURDIR)/tests/cases/channels_wide_spine.def \
+	  > $(CHECKS_BUILD)/channels_case.log 2>&1
+	grep "FAIL  vertical channel between u_bank0 and u_bank2 14.00 um" $(CHECKS_BUILD)/channels_case.log
+
+# Static IR drop of each level, the partition's from its sign-off run and the
+# top's from its sign-off run or its own grid analysis
+IR_BANK_DIR ?= $(CHECKS_SIGNOFF)/l2c_bank/ir
+IR_TOP_DIR  ?= $(if $(wildcard $(CHECKS_SIGNOFF)/l2c_port/ir/VDD.voltage.csv),$(CHECKS_SIGNOFF)/l2c_port/ir,$(abspath $(BUILD))/top/ir)
+check-ir-split:
+	tclsh scripts/check_ir_split.tcl $(IR_BANK_DIR) $(IR_TOP_DIR)
+
+# The check must refuse a partition that takes 0.5% on VDD
+test-check-ir-split:
+	mkdir -p $(CHECKS_BUILD)
+	! $(MAKE) --no-print-directory check-ir-split IR_BANK_DIR=tests/cases/ir_split_partition_high/partition \
+	  IR_TOP_DIR=tests/cases/ir_split_partition_high/top > $(CHECKS_BUILD)/ir_split_case.log 2>&1
+	grep "FAIL  VDD partition drop 0.500%" $(CHECKS_BUILD)/ir_split_case.log
