@@ -245,7 +245,7 @@ TOP_MAKE = $(TOP_ORFS) $(LAYOUT_FLOW_VARS)
 views-top-early: $(TOP_EARLY_VIEWS)/l2c_bank_slow.lib
 
 $(TOP_EARLY_VIEWS)/l2c_bank_slow.lib: $(BANK_RESULTS)/$(TOP_BANK_STAGE).odb
-	$(foreach corner,slow fast,$(BANK_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/top_bank_views.tcl \
+	$(foreach corner,slow typ fast,$(BANK_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/top_bank_views.tcl \
 	  VIEW_CORNER=$(corner) VIEW_DB=$< VIEW_DIR=$(TOP_EARLY_VIEWS) \
 	  VIEW_SDC=$(CURDIR)/constraints/l2c_bank.views.sdc RUN_LOG_NAME_STEM=top_views_$(corner) &&) true
 
