@@ -1854,6 +1854,8 @@ module l2c_tb;
         model_fail($sformatf("%s sector 0 fetched %0d times, once expected", line == 0 ? "A" : "B",
                              misses_of(line == 0 ? a : b, 0)));
     note($sformatf("model_r1: A in way %0d, B in way %0d", way_read(a, 0), way_read(b, 0)));
+    if (way_read(a, 0) < 0 || way_read(a, 0) / 8 != way_read(b, 0) / 8)
+      model_fail($sformatf("bench: A and B took ways %0d and %0d, not in one tag row", way_read(a, 0), way_read(b, 0)));
     model_end();
   endtask
 
