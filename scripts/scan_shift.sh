@@ -33,7 +33,7 @@ rm -f "$work"/chains.* "$work"/sim.log "$work"/scan_shift_dut.svh
 # Trace the chains in the netlist
 echo "scan_shift: tracing $chains chains of $top in ${netlists[*]}"
 tclsh "$here/tests/scan/scan_chains.tcl" "$top" "$chains" "${netlists[@]}" > "$work/chains.txt" 2> "$work/chains.log" \
-  || fail "chain trace: $(grep -v '^Reading' "$work/chains.log" | head -1)"
+  || fail "chain trace: $(grep -v -e '^Reading' -e 'on a chain$' "$work/chains.log" | head -1)"
 [ "$(grep -c '^chain ' "$work/chains.txt")" -eq "$chains" ] || fail "chain trace found $(grep -c '^chain ' "$work/chains.txt") chains"
 sed 's/^/scan_shift: /' "$work/chains.txt"
 grep "scan flops on a chain" "$work/chains.log" | sed 's/^/scan_shift: /'

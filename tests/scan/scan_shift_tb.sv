@@ -47,17 +47,21 @@ module scan_shift_tb;
     end
 
     // Shift with scan_en high and compare each output with the bit sent a
-    // chain length earlier
+    // chain length earlier. Strobe late in the cycle, because a lockup latch
+    // on the scan output passes its bit only while the clock is low.
     for (int cycle = 0; cycle < longest + COMPARED; cycle++) begin
       @(negedge clk);
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        sent[chain].push_back(step(chain));
+        scan_in[chain] = sent[chain][cycle];
+      end
+      #(PERIOD * 2 / 5);
       for (int chain = 0; chain < CHAINS; chain++) begin
         if (cycle >= LENGTHS[chain]) begin
           if (scan_out[chain] === sent[chain][cycle - LENGTHS[chain]]) agreements[chain]++;
           else if (scan_out[chain] === ~sent[chain][cycle - LENGTHS[chain]]) complements[chain]++;
           else unknowns[chain]++;
         end
-        sent[chain].push_back(step(chain));
-        scan_in[chain] = sent[chain][cycle];
       end
       if (cycle % 1000 == 999) $display("scan_shift: %0d of %0d cycles shifted", cycle + 1, longest + COMPARED);
     end

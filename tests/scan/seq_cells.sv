@@ -26,6 +26,11 @@ module name (output GCLK, input ENA, input SE, input CLK); \
   assign GCLK = CLK & enable; \
 endmodule
 
+// Physical cells without logic, which a netlist written from a layout keeps
+`define EMPTY_CELL(name) \
+module name (); \
+endmodule
+
 `define VT_CELLS(vt) \
 `SCAN_FLOP(SDFHx1_ASAP7_75t_``vt) \
 `SCAN_FLOP(SDFHx2_ASAP7_75t_``vt) \
@@ -41,7 +46,17 @@ endmodule
 `CLOCK_GATE(ICGx2_ASAP7_75t_``vt) \
 `CLOCK_GATE(ICGx3_ASAP7_75t_``vt) \
 `CLOCK_GATE(ICGx4_ASAP7_75t_``vt) \
-`CLOCK_GATE(ICGx5_ASAP7_75t_``vt)
+`CLOCK_GATE(ICGx5_ASAP7_75t_``vt) \
+`EMPTY_CELL(TAPCELL_ASAP7_75t_``vt) \
+`EMPTY_CELL(TAPCELL_WITH_FILLER_ASAP7_75t_``vt) \
+`EMPTY_CELL(FILLER_ASAP7_75t_``vt) \
+`EMPTY_CELL(FILLERxp5_ASAP7_75t_``vt) \
+`EMPTY_CELL(DECAPx1_ASAP7_75t_``vt) \
+`EMPTY_CELL(DECAPx2_ASAP7_75t_``vt) \
+`EMPTY_CELL(DECAPx2b_ASAP7_75t_``vt) \
+`EMPTY_CELL(DECAPx4_ASAP7_75t_``vt) \
+`EMPTY_CELL(DECAPx6_ASAP7_75t_``vt) \
+`EMPTY_CELL(DECAPx10_ASAP7_75t_``vt)
 
 `VT_CELLS(R)
 `VT_CELLS(L)
