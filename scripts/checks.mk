@@ -48,12 +48,16 @@ XCHECK_TOP_SYNTH  ?= $(abspath $(BUILD))/top/synth/l2c_port.v
 XCHECK = $(CHECKS_TIME_LIMIT) env NETLIST_SIM="$(NETLIST_SIM)" FLOW_HOME=$(FLOW_HOME) scripts/xcheck.sh
 
 xcheck-bank:
-	$(XCHECK) l2c_bank $(CHECKS_BUILD)/xcheck_bank_synth $(XCHECK_BANK_SYNTH)
-	$(XCHECK) l2c_bank $(CHECKS_BUILD)/xcheck_bank_final $(SCAN_BANK_NETLIST)
+	@status=0; \
+	$(XCHECK) l2c_bank $(CHECKS_BUILD)/xcheck_bank_synth $(XCHECK_BANK_SYNTH) || status=1; \
+	$(XCHECK) l2c_bank $(CHECKS_BUILD)/xcheck_bank_final $(SCAN_BANK_NETLIST) || status=1; \
+	exit $$status
 
 xcheck-top:
-	$(XCHECK) l2c_port $(CHECKS_BUILD)/xcheck_top_synth $(XCHECK_TOP_SYNTH) $(XCHECK_BANK_SYNTH)
-	$(XCHECK) l2c_port $(CHECKS_BUILD)/xcheck_top_final $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST)
+	@status=0; \
+	$(XCHECK) l2c_port $(CHECKS_BUILD)/xcheck_top_synth $(XCHECK_TOP_SYNTH) $(XCHECK_BANK_SYNTH) || status=1; \
+	$(XCHECK) l2c_port $(CHECKS_BUILD)/xcheck_top_final $(SCAN_TOP_NETLIST) $(SCAN_BANK_NETLIST) || status=1; \
+	exit $$status
 
 # The check must fail on a valid flop that reset never reaches
 test-xcheck:
