@@ -1,0 +1,164 @@
+Own checks
+==========
+
+The sign-off command judges each level on its own. A few targets of the
+Karaganda-L2C requirements (sections Targets and Verification and sign-off)
+lie outside what it measures, so the project checks them with short scripts
+of its own. Each script reports its progress, ends with a ``PASS`` or
+``FAIL`` line and exits non-zero on a failure. A missing input, a line that
+cannot be read, a crash or a run past the time limit (``CHECKS_TIME_LIMIT``,
+one hour) is a failure.
+
+You run them all with ``make own-checks``, which runs every check even after
+one fails and lists the failed ones at the end. ``make test-own-checks`` runs
+each script on its bad input in ``tests/cases/`` and expects the failure.
+
+Checks
+------
+
+=====================  ==================================  ============================================
+target                 script                              what passes
+=====================  ==================================  ============================================
+``scan-shift-bank``    ``scripts/scan_shift.sh``           every chain of the final netlist shifts a
+                                                           pseudo-random pattern through unchanged
+``scan-shift-top``     ``scripts/scan_shift.sh``           the same at the top, over the four
+                                                           partitions
+``xcheck-bank``        ``scripts/xcheck.sh``               no control output is unknown after reset,
+                                                           on the synthesized and the final netlist
+``xcheck-top``         ``scripts/xcheck.sh``               the same at the top
+``flat-timing``        ``scripts/flat_timing.tcl``         setup and hold met at the slow and fast
+                                                           corner in both modes, timed flat across
+                                                           the hierarchy
+``check-slvt``         ``scripts/check_slvt.tcl``          SLVT at most 35% of the cells at each level
+``check-channels``     ``scripts/check_channels.tcl``      partition utilization at most 54%, channels
+                                                           between partitions at most 10 um
+``check-ir-split``     ``scripts/check_ir_split.tcl``      static IR drop per rail at most 0.4% in the
+                                                           partition, 1.6% at the top and 2% in sum
+=====================  ==================================  ============================================
+
+Inputs are read from ``build/`` and never written there. The results go to
+``build/checks/``. Every input path is a make variable, so you can point a
+check at another stage, for example
+``make scan-shift-bank SCAN_BANK_NETLIST=build/bank/results/asap7/l2c_bank/base/3_place.v``.
+
+Scan shift
+----------
+
+The script first traces the chains in the netlist (``tests/scan/scan_chains.tcl``).
+It follows each ``scan_in[i]`` through buffers, inverters, lockup latches and
+scan flops to ``scan_out[i]``, and into a partition instance through its own
+netlist. The trace fails on a broken or forked chain, on a scan flop that is
+on no chain, and on a chain that inverts its data, which happens when an odd
+chain lacks its closing inverter. The chain lengths for the testbench come
+from this trace.
+
+The testbench (``tests/scan/scan_shift_tb.sv``) holds ``scan_en`` high and
+clocks at 100 MHz from all-X. It shifts the chain length plus 256 bits into
+each chain and compares every bit at ``scan_out`` with the one sent a chain
+length earlier. The output is strobed late in the cycle, because a lockup
+latch at a partition's scan output passes its bit only while the clock is
+low. Sequential cells are the project's own models with a 1 ps clock-to-output
+delay, so a zero-delay clock tree cannot race. At the top the top netlist is
+simulated with the bank netlist under each of the four instances.
+
+X check
+-------
+
+The testbench (``tests/xcheck/xcheck_tb.sv``) starts from all-X with the
+clock running and ``rst_n`` low for 16 cycles, then holds every input idle
+(``ahb_hready`` high, the rest low) for 400 cycles, which covers the walk of
+the 64 sets. A control output is every output whose name contains
+``valid``, ``ready``, ``credit``, ``init_done``, ``hreadyout`` or ``hresp``.
+Each must be known at every cycle after the reset ends. The testbench prints
+the first unknown cycle of each failing output and the final value of every
+control output.
+
+Flat timing
+-----------
+
+Each corner and mode runs in a session of its own, so that a report holds
+one corner alone. The session reads the corner's libraries, the top netlist
+and the bank netlist, links the top over the four instances, and reads the
+top's parasitics and each copy's with ``read_spef -path u_bankN``. The mode's
+SDC from ``constraints/`` is read with the clock tree taken as built, and the
+parasitics are read once more after it, because its ``set_load`` leaves the
+nets timed without them. Parasitics come from the sign-off run where it has
+written ``parasitics/slow.spef``, else from the flow's ``6_final.spef``, which
+serves both corners because the kit has one set of extraction rules.
+
+``make flat-timing-bank`` times the partition alone with its own SDCs, which
+you can use before the top is routed.
+
+Utilization and channels
+------------------------
+
+Utilization is measured as the floorplan defines it: cells and taps without
+fill and decap, plus macros, over the core. The check reads the placed
+partition (``3_place.def``), because the outline is sized at placement and
+the clock tree, hold buffers and spare groups add cells later. Channels are
+measured between every two partitions that face each other along a side in
+the top DEF, which covers the spine and the middle channel. The partition's
+outline is taken from its own DEF and turned with each instance.
+
+IR split
+--------
+
+The script reads ``VDD.voltage.csv`` and ``VSS.voltage.csv`` of each level,
+as the grid analysis writes them. The partition's come from its sign-off run
+(``build/signoff/l2c_bank/ir/``), the top's from its sign-off run or, before
+that, from ``scripts/ir_top.tcl`` (``build/top/ir/``). The drop of a power
+rail is the supply (0.70 V) less its lowest node, and that of a ground rail
+is its highest node.
+
+Results
+-------
+
+These figures were measured on the bank's final stage and on a placed top,
+because the top had not been routed yet.
+
+===============================  =============================================  =======
+check                            figure                                         verdict
+===============================  =============================================  =======
+scan shift, bank                 8 chains of 1002 to 1028 flops, all 8099       pass
+                                 flops chained
+scan shift, placed top           9059 of the top's own flops on no chain        fail
+X check, bank                    7 control outputs known, ``init_done`` high    pass
+                                 within 400 cycles
+X check, synthesized top         ``arrayN_cmd_dest_valid`` unknown after        fail
+                                 reset, 26 other outputs known
+X check, placed top              the same four outputs unknown                  fail
+flat timing, bank alone          setup +35.5 ps (slow, func), hold +14.1 ps     pass
+                                 (fast)
+flat timing, top                 no routed top netlist                          fail
+SLVT                             bank 3.9%, placed top 5.2%                     pass
+utilization                      placed bank 53.3% (60.1% at the final stage)   pass
+channels, placed top             9.99 um between rows, 10.00 um spine           pass
+IR split                         no partition IR results yet                    fail
+===============================  =============================================  =======
+
+The unknown ``cmd_dest_valid`` comes from the top's array-port register,
+which stores it with the command fields under the clock gate of
+``cmd_valid`` and has no reset. The partition resets the same output, so
+the two levels differ. The top's chains on the placed top run through the
+four partitions only. In a trial with that part of the trace left out, every
+chain of 4008 to 4112 flops shifted its pattern unchanged through the
+partitions and their lockup latches.
+
+Bad inputs
+----------
+
+================================  =========================================  ========================================
+check                             bad input                                  failure seen
+================================  =========================================  ========================================
+scan shift                        ``scan_shift_enable_tied.v``, a flop with  chain 3: 136 of 256 bits agree
+                                  its scan enable tied low
+X check                           ``xcheck_valid_unreset.v``, a valid flop   ``req_valid`` unknown from the first
+                                  without reset                              cycle after reset
+flat timing                       ``flat_timing.half_period.sdc``, the bank  negative slack at the slow corner, and
+                                  at 2 GHz, and a missing netlist            a missing file named
+SLVT                              ``slvt_heavy.def``                         SLVT 60.0% of cells
+channels                          ``channels_wide_spine.def``, a 14 um       both spine channels at 14.00 um
+                                  spine
+IR split                          ``ir_split_partition_high/``, 3.5 mV       VDD partition drop 0.500%
+                                  on the partition's VDD
+================================  =========================================  ========================================
