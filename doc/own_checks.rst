@@ -114,7 +114,8 @@ Results
 -------
 
 These figures were measured on the bank's final stage and on a placed top,
-because the top had not been routed yet.
+because the top had not been routed yet. The partition's IR drop is from its
+sign-off run and the top's from its own grid analysis of the placed top.
 
 ===============================  =============================================  =======
 check                            figure                                         verdict
@@ -133,8 +134,13 @@ flat timing, top                 no routed top netlist                          
 SLVT                             bank 3.9%, placed top 5.2%                     pass
 utilization                      placed bank 53.3% (60.1% at the final stage)   pass
 channels, placed top             9.99 um between rows, 10.00 um spine           pass
-IR split                         no partition IR results yet                    fail
+IR split, VDD                    partition 0.489%, top 0.720%, sum 1.209%       fail
+IR split, VSS                    partition 0.507%, top 1.020%, sum 1.528%       fail
 ===============================  =============================================  =======
+
+The partition takes 3.43 mV on VDD and 3.55 mV on VSS, which is more than
+its 0.4% share, although each sum stays within 2%. The sign-off run's own log
+gives the same drops (0.49% and 0.51%).
 
 The unknown ``cmd_dest_valid`` comes from the top's array-port register,
 which stores it with the command fields under the clock gate of
