@@ -29,6 +29,9 @@ document                                           what you find there
                                                    protocol and pipeline
 `Constraints <constraints.rst>`_                   clocks, modes, port budgets
                                                    and timing exceptions
+`Own checks <own_checks.rst>`_                     the project's scripts for
+                                                   what the sign-off command
+                                                   does not measure
 =================================================  ============================
 
 The interface is the contract. Where another document seems to disagree with
