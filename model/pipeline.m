@@ -218,7 +218,7 @@ begin
        & writebackCount = 0;
 end;
 
--- Row helpers
+-- Row functions
 
 procedure Touch(var r: Row; w: Way);
 var old: Age;
