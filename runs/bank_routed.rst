@@ -1,44 +1,92 @@
-Bank: clock tree, spares, routing and views
-===========================================
+Bank: clock tree, spares, routing and sign-off
+==============================================
 
-Run ``bank-13`` took the bank partition of RTL 2dfce27 (the T4 way registered
-one-hot, decoded in T3) from placement to GDS with ``make final-bank``, wrote
-its abstract and timing views with ``make views-bank``, and ran the whole
-sign-off with ``make signoff-bank``. You can see the routed layout in
-``bank_routed.png``.
+Runs ``bank-14`` to ``bank-16`` took the bank partition of RTL 2dfce27 (the
+T4 way registered one-hot, decoded in T3) from placement to GDS with
+``make final-bank``, wrote its abstract and timing views with
+``make views-bank``, and ran the whole sign-off with ``make signoff-bank``
+on ``bank-15`` and ``bank-16``. You can see the routed layout of ``bank-16``
+in ``bank_routed.png``.
+
+=================================  ==========  ==========  ==========
+Figure                             bank-14     bank-15     bank-16
+=================================  ==========  ==========  ==========
+Global route overflow              0           0           0
+Router violations                  0           0           0
+Setup slack, routed (slow)         +15.7 ps    +33.9 ps    +35.5 ps
+Hold slack, routed                 -7.2 ps     +7.0 ps     +14.6 ps
+T3 loop slack, routed              92.4 ps     150.1 ps    170.1 ps
+Port registers, most off the mean  \-          39.6 ps     11.0 ps
+Cells, buffers                     41,769      43,274      42,691
+                                   11,856      13,436      13,044
+Cell area                          6,177 um2   6,325 um2   6,270 um2
+Utilization                        59.6%       60.4%       60.1%
+Spare share, farthest cell         3.4%, 33.0  3.4%, 22.6  3.5%, 22.3
+Sign-off setup, hold               \-          +46.1 ps,   +43.4 ps,
+                                               +9.9 ps     +14.3 ps
+Sign-off checks failed             \-          4           1
+=================================  ==========  ==========  ==========
+
+Sign-off
+--------
+
+The whole run of ``bank-16`` (``signoff run signoff/l2c_bank.toml -j 8
+--record``, 23 minutes) passed 26 checks and failed only ``ir``::
+
+    fail drop/VDD: 0.48943 % (at most 0.4), 3.43 mV at u_ages.u_macro (44.77, 127.152)
+    fail drop/VSS: 0.50743 % (at most 0.4), 3.55 mV at u_sector_dirty.u_macro (44.77, 155.232)
+    figures: cell_area_um2=6269.95 power_mw=66.28 setup_slack_ns=0.0434 hold_slack_ns=0.014281 wire_length_um=364012
+
+Slack, clocks, electrical, DRC, LVS, routing, equivalence and the benches
+all pass, at both corners and in both modes. The run of ``bank-15`` also
+failed ``clocks``, ``electrical`` and ``record`` (no ``runs/signoff.csv`` yet),
+for the causes below. The misses that stand are listed in
+``signoff/pending``.
+
+The floorplan check (``make check-floorplan-bank`` on the final DEF) passes
+the macros, pins, layers and chains, which all pass their data unchanged,
+but fails two targets. Utilization is 60.1% against 54%, and the chains hold
+1002 to 1028 flops against a spread of 2, because the 72 spare flops are
+stitched into the chain that passes their group.
 
 Clock tree
 ----------
 
 The tree is built after the spare groups are added. The SRAM clock pins are
-taken off the clock net before the tree and hung on the nearest ungated
-register leaf after it, so the macros are clocked with their registers.
-Clock wires are estimated on M5, and the tree's skew is bounded at 20 ps.
-The first try hung the tag macros on leaves behind clock gates, which would
-have stopped their clock with a gate's enable. The flow now follows each leaf
-back to the clock port and takes only leaves without a gate.
+taken off the clock net before the tree, and clock wires are estimated on M5.
+The tree's skew is bounded at 20 ps. After the tree, each SRAM is hung on the
+branch of the register leaf nearest to it, through a buffer of that leaf's
+own size beside the macro, so the macros are clocked with their registers.
 
-The tree builder's own figures and those of the port clock check
-(``make port-clock-bank``) on the finished layout::
+Two ways of hanging the SRAMs failed first. The tag macros were put on
+leaves behind clock gates, which would have stopped their clock with a
+gate's enable, so the flow now follows each leaf back to the clock port and
+takes only leaves without a gate. In ``bank-15`` each SRAM's two clock pins
+sat on the register leaf itself. Sign-off then failed the clock slew::
 
-    CTS-0901  Latency 329.7 - 341.0 ps, skew 11.2 ps, largest slew at a register 37.7 ps
-    slow: 2621 clock pins, mean 345.5 ps, 39.6 ps at most from the mean (limit 50.0)
-    fast: 2621 clock pins, mean 185.0 ps, 26.3 ps at most from the mean (limit 50.0)
+    fail slew/func/TT: 90.762 ps (at most 60), u_fill_buffer.head_data[46]$_DFFE_PP_/CLK; 116 of 8099 pins over
 
-The latest port registers are the fill buffer's head data, which sit behind
-a clock gate. Gated branches are balanced coarsely, so they set the skew.
+The same leaf made the fill buffer's registers the latest port registers
+(385.1 ps against a mean of 345.5). With the buffer on the branch, and the
+tree aiming at 45 ps of slew, ``bank-16`` reads::
+
+    CTS-0901  Latency 321.4 - 340.8 ps, skew 19.4 ps, largest slew at a register 44.8 ps
+    slow: 2621 clock pins, mean 340.3 ps, 11.0 ps at most from the mean (limit 50.0)
+    fast: 2621 clock pins, mean 186.1 ps, 10.2 ps at most from the mean (limit 50.0)
+
+The last two lines come from ``make port-clock-bank``.
 
 Hold
 ----
 
-About 2,900 scan flops are stitched by location, and each link from QN to the
-next SI is short. With 5% derates on 340 ps of latency, nearly every link
-needs a hold buffer. The stock repair stopped at its limit of a fifth of the
-cells (RSZ-0508) with 9.7 ps of hold, and the routed layout then missed hold
-by 7.2 ps at the fast corner, on links into the fill buffer's late branch.
-The repair after the tree now may add buffers up to 40% of the cells and aims
-at a 20 ps margin. It inserted 9,754 hold buffers, and the repair after global
-routing 1,281 more.
+About 2,900 scan flops are stitched by location, and each link from QN to
+the next SI is short. With 5% derates on 340 ps of latency, nearly every link
+needs a hold buffer. In ``bank-14`` the repair after the tree stopped at its
+limit of a fifth of the cells (RSZ-0508) with 9.7 ps of hold, and the routed
+layout missed hold by 7.2 ps at the fast corner. The repair after the tree
+now may add buffers up to 40% of the cells and aims at a 20 ps margin. In
+``bank-16`` it inserted 9,640 hold buffers, and the repair after global
+routing 1,026 more.
 
 Routing
 -------
@@ -53,53 +101,59 @@ edge, so the flow keeps the quarter on M2 and keeps nothing back on M3 to
 M6. The global route then has no overflow, and detailed routing ends with no
 violations after its optimization passes.
 
-===============================  ================  ==================
-Figure                           first route       ``bank-13``
-===============================  ================  ==================
-Layer adjustment M3 to M6        5%                0%
-Hold buffer limit, margin        20%, 15 ps        40%, 20 ps
-Spare groups, share at routing   11, 3.4%          18, 3.4%
-Farthest cell from a group       33.0 um           22.6 um
-Global route overflow            0                 0
-Router violations                0                 0
-Setup slack, routed (slow)       +15.7 ps          +33.9 ps
-Hold slack, routed               -7.2 ps           +7.0 ps
-T3 loop slack, routed            92.4 ps           150.1 ps
-Cells, buffers                   41,769, 11,856    43,274, 13,436
-Cell area                        6,177 um2         6,325 um2
-Utilization                      60%               60%
-===============================  ================  ==================
-
-The T3 loop lost 95 ps between the tree and the first route, because the
-repair after global routing timed it against the clock alone. The flow now
-holds the loop to its margin there too, as in placement. The routed loop has
-150.1 ps of slack, just at the 150 ps that the respin needs.
+The T3 loop lost 95 ps between the tree and the route of ``bank-14``,
+because the repair after global routing timed it against the clock alone.
+The flow now holds the loop to its margin there too, as in placement.
 
 Spares
 ------
 
 Eleven groups stand up the partition, each centered in the rows west of the
-macro column. The first route left eight cells 30 to 33 um from a group, in
-the strip under the tag macros. The flow now adds a group wherever rows are
-out of reach, which gives 18 groups. Each holds four scan flops on their local
-clock leaf, stitched in pairs into the nearest chain so that the chain keeps
-its polarity, and 22 sets of NAND2, NOR2, INV, AOI22, OAI22, XOR2 and BUF with
-inputs on tie cells. The three groups beside the miss-status table use SLVT
-gates. ``make check-spares-bank`` on the final DEF::
+macro column. ``bank-14`` left eight cells 30 to 33 um from a group, in the
+strip under the tag macros, so the flow now adds a group wherever rows are
+out of reach, which gives 18 groups. Each holds four scan flops on their
+local clock leaf, stitched in pairs into the nearest chain so that the chain
+keeps its polarity, and sets of NAND2, NOR2, INV, AOI22, OAI22, XOR2 and BUF
+with inputs on tie cells. The groups beside the miss-status table use SLVT
+gates. ``make check-spares-bank`` on the final DEF of ``bank-16``::
 
-    Cells: 41258, 6324.6 um2; spares: 18 groups, 217.0 um2
-    pass  spare share 3.43% of cell area (at least 3%)
-    Farthest cell from a group: hold16362 at 22.6 um
+    Cells: 40675, 6270.0 um2; spares: 18 groups, 217.0 um2
+    pass  spare share 3.46% of cell area (at least 3%)
+    Farthest cell from a group: output696 at 22.3 um
 
-Note that the spare flops make some chains four or eight flops longer than
-others.
+
+Power grid
+----------
+
+Sign-off of ``bank-15`` read 0.64% of static drop against the partition's
+0.4%, at the register files::
+
+    fail drop/VDD: 0.63686 % (at most 0.4), 4.46 mV at u_ages.u_macro (44.77, 127.152)
+    fail drop/VSS: 0.665 % (at most 0.4), 4.66 mV at u_sector_dirty.u_macro (44.77, 155.232)
+
+The register files are 8.36 um wide and had three strap pairs each. They now
+have their own macro grid with M5 straps at half the pitch.
+
+Ports
+-----
+
+``bank-15`` also failed ``electrical`` on four next-level inputs, whose port
+buffers the repairs had taken out::
+
+    fail port_buffers: 4 ports meet logic with no buffer or pad between: next_fill_beat[2], next_fill_entry[0], next_fill_entry[1], next_fill_entry[2]
+
+Before the tree the flow now puts a buffer on any data port that has no
+buffer or inverter, and keeps every port cell from later repairs.
 
 Views
 -----
 
 Each corner's view is written in a session of its own from the views' SDC,
-which names no driving cell. The clock-to-output of ``next_miss_valid`` reads
-525.8, 370.3 and 284.1 ps at its first load in the slow, typical and fast
-views. Utilization is 60% against the 54% target, because hold buffers and
-repair after the tree add 25% to the placed cell area (R12 estimated 8 to
-24%).
+which names no driving cell. The clock-to-output of ``next_miss_valid`` at
+its first load reads 525.8, 370.3 and 284.1 ps in the slow, typical and fast
+views of ``bank-15``. The views of ``bank-16`` time with +35.5, +230.4 and
++293.3 ps of setup and +22.5, +14.0 and +6.1 ps of hold at the slow, typical
+and fast corners.
+
+Utilization is 60% against the 54% target, because hold buffers and repair
+after the tree add 25% to the placed cell area (R12 estimated 8 to 24%).
