@@ -1668,6 +1668,7 @@ module l2c_tb;
   // M1: a read of a kept sector during a sector miss is served from the array, not fetched again
   task automatic model_m1();
     bit [32:0] a = line_a();
+    longint asked;
     model_begin("model_m1");
     write(0, {a, 3'd0}, 16'h00ff);
     drain("model_m1 write miss");
@@ -1675,7 +1676,13 @@ module l2c_tb;
     fill_delay_max = 50;
     read(0, {a, 3'd2});
     wait_for_miss(a, 1);
+    asked = cycle;
     read(1, {a, 3'd0}, 0, FLAG_EXACT);
+    drain("model_m1 sector miss");
+    foreach (fills_seen[position])
+      if (fills_seen[position].beat == 3'd2)
+        note($sformatf("model_m1: A beat 0 read at cycle %0d, sector 1 filled at %0d",
+                       requests[1][find_request(1, {a, 3'd0}, OPCODE_READ, asked)].command_cycle, fills_seen[position].cycle));
     model_end();
     if (misses_of(a, 0) != 1) model_fail($sformatf("A sector 0 was fetched %0d times, once expected", misses_of(a, 0)));
   endtask
@@ -1785,7 +1792,9 @@ module l2c_tb;
     int first_b;
     int evict;
     int taken = 0;
-    for (int delay = 0; delay <= 6; delay++) begin
+
+    // Sweep a few cycles past each end, where A retires well before or after B decides
+    for (int delay = -3; delay <= 9; delay++) begin
       model_begin($sformatf("model_m5 fill %0d", delay));
       read_lines(0, 15);
       line_held[0] = 1;
@@ -1832,7 +1841,7 @@ module l2c_tb;
       note($sformatf("model_m5: fill %0d cycles after B, A in way %0d, B in way %0d", delay, way_a, way_b));
       model_end();
     end
-    note($sformatf("model_m5: B took A's way at %0d of 7 fill times", taken));
+    note($sformatf("model_m5: B took A's way at %0d of 13 fill times", taken));
   endtask
 
   // R1: two misses to one set in consecutive cycles both stay resident
