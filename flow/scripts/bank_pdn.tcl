@@ -25,12 +25,12 @@ add_pdn_stripe -grid {sram} -layer {M5} -width {0.12} -spacing {0.072} -pitch {2
 add_pdn_connect -grid {sram} -layers {M4 M5}
 add_pdn_connect -grid {sram} -layers {M5 M6}
 
-# Register file grid: M5 straps at half the pitch. Over the tags' grid the
-# register files dropped 0.64% of the supply at sign-off, against the
-# partition's 0.4%.
+# Register file grid: M5 straps of nearly twice the width at half the
+# pitch. Over the tags' grid the register files dropped 0.64% of the supply
+# at sign-off, against the partition's 0.4%, and 0.49% with narrow straps.
 define_pdn_grid -name {regfile} -voltage_domains {CORE} -macro \
   -cells {fakeregfile_64x64 fakeregfile_128x64} \
   -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
-add_pdn_stripe -grid {regfile} -layer {M5} -width {0.12} -spacing {0.072} -pitch {1.35} -offset {0.675}
+add_pdn_stripe -grid {regfile} -layer {M5} -width {0.216} -spacing {0.072} -pitch {1.35} -offset {0.675}
 add_pdn_connect -grid {regfile} -layers {M4 M5}
 add_pdn_connect -grid {regfile} -layers {M5 M6}
