@@ -1,31 +1,33 @@
 Bank: clock tree, spares, routing and sign-off
 ==============================================
 
-Runs ``bank-14`` to ``bank-16`` took the bank partition of RTL 2dfce27 (the
+Runs ``bank-14`` to ``bank-17`` took the bank partition of RTL 2dfce27 (the
 T4 way registered one-hot, decoded in T3) from placement to GDS with
 ``make final-bank``, wrote its abstract and timing views with
 ``make views-bank``, and ran the whole sign-off with ``make signoff-bank``
-on ``bank-15`` and ``bank-16``. You can see the routed layout of ``bank-16``
+on ``bank-15`` to ``bank-17``. You can see the routed layout of ``bank-17``
 in ``bank_routed.png``.
 
-=================================  ==========  ==========  ==========
-Figure                             bank-14     bank-15     bank-16
-=================================  ==========  ==========  ==========
-Global route overflow              0           0           0
-Router violations                  0           0           0
-Setup slack, routed (slow)         +15.7 ps    +33.9 ps    +35.5 ps
-Hold slack, routed                 -7.2 ps     +7.0 ps     +14.6 ps
-T3 loop slack, routed              92.4 ps     150.1 ps    170.1 ps
-Port registers, most off the mean  \-          39.6 ps     11.0 ps
-Cells, buffers                     41,769      43,274      42,691
-                                   11,856      13,436      13,044
-Cell area                          6,177 um2   6,325 um2   6,270 um2
-Utilization                        59.6%       60.4%       60.1%
-Spare share, farthest cell         3.4%, 33.0  3.4%, 22.6  3.5%, 22.3
-Sign-off setup, hold               \-          +46.1 ps,   +43.4 ps,
-                                               +9.9 ps     +14.3 ps
-Sign-off checks failed             \-          4           1
-=================================  ==========  ==========  ==========
+=================================  ==========  ==========  ==========  ==========
+Figure                             bank-14     bank-15     bank-16     bank-17
+=================================  ==========  ==========  ==========  ==========
+Global route overflow              0           0           0           0
+Router violations                  0           0           0           0
+Setup slack, routed (slow)         +15.7 ps    +33.9 ps    +35.5 ps    +28.5 ps
+Hold slack, routed                 -7.2 ps     +7.0 ps     +14.6 ps    +8.6 ps
+T3 loop slack, routed              92.4 ps     150.1 ps    170.1 ps    174.1 ps
+Port registers, most off the mean  \-          39.6 ps     11.0 ps     20.7 ps
+Cells                              41,769      43,274      42,691      42,332
+Buffers                            11,856      13,436      13,044      12,515
+Cell area (um2)                    6,177       6,325       6,270       6,222
+Utilization                        59.6%       60.4%       60.1%       59.8%
+Spare share                        3.4%        3.4%        3.5%        3.5%
+Farthest cell from a group (um)    33.0        22.6        22.3        22.0
+Sign-off setup slack               \-          +46.1 ps    +43.4 ps    +33.5 ps
+Sign-off hold slack                \-          +9.9 ps     +14.3 ps    +8.0 ps
+Sign-off IR drop, worst rail       \-          0.665%      0.507%      0.32%
+Sign-off checks failed             \-          4           1           1 (rows)
+=================================  ==========  ==========  ==========  ==========
 
 Sign-off
 --------
@@ -35,17 +37,24 @@ The whole run of ``bank-16`` (``signoff run signoff/l2c_bank.toml -j 8
 
     fail drop/VDD: 0.48943 % (at most 0.4), 3.43 mV at u_ages.u_macro (44.77, 127.152)
     fail drop/VSS: 0.50743 % (at most 0.4), 3.55 mV at u_sector_dirty.u_macro (44.77, 155.232)
-    figures: cell_area_um2=6269.95 power_mw=66.28 setup_slack_ns=0.0434 hold_slack_ns=0.014281 wire_length_um=364012
 
-Slack, clocks, electrical, DRC, LVS, routing, equivalence and the benches
-all pass, at both corners and in both modes. The run of ``bank-15`` also
-failed ``clocks``, ``electrical`` and ``record`` (no ``runs/signoff.csv`` yet),
-for the causes below. The misses that stand are listed in
-``signoff/pending``.
+The register files then got M5 straps of 0.216 um in place of 0.12 um. The
+whole run of ``bank-17`` reads 0.32% (2.24 mV) of drop, and every check
+passes on its figures::
+
+    figures: cell_area_um2=6222 wire_length_um=3.636e+05 power_mw=66.216 period_ns=1 setup_slack_ns=0.033461 hold_slack_ns=0.007992
+
+That run still ended in SIGNOFF FAIL, on ``ir`` alone, because the open
+items held the rows of the 0.49% drop, under which nothing failed any more.
+The rows were removed and ``signoff run signoff/l2c_bank.toml --only ir``
+was run again, but the whole run was not repeated after that. The run of
+``bank-15`` also failed ``clocks``, ``electrical`` and ``record`` (no
+``runs/signoff.csv`` yet), for the causes below. The project's open items
+(``tb/pending``) hold the two floorplan targets that the bank misses.
 
 The floorplan check (``make check-floorplan-bank`` on the final DEF) passes
 the macros, pins, layers and chains, which all pass their data unchanged,
-but fails two targets. Utilization is 60.1% against 54%, and the chains hold
+but fails two targets. Utilization is 59.8% against 54%, and the chains hold
 1002 to 1028 flops against a spread of 2, because the 72 spare flops are
 stitched into the chain that passes their group.
 
@@ -132,7 +141,8 @@ Sign-off of ``bank-15`` read 0.64% of static drop against the partition's
     fail drop/VSS: 0.665 % (at most 0.4), 4.66 mV at u_sector_dirty.u_macro (44.77, 155.232)
 
 The register files are 8.36 um wide and had three strap pairs each. They now
-have their own macro grid with M5 straps at half the pitch.
+have their own macro grid with M5 straps at half the pitch (0.49% in
+``bank-16``), and then nearly twice as wide (0.32% in ``bank-17``).
 
 Ports
 -----
@@ -151,9 +161,12 @@ Views
 Each corner's view is written in a session of its own from the views' SDC,
 which names no driving cell. The clock-to-output of ``next_miss_valid`` at
 its first load reads 525.8, 370.3 and 284.1 ps in the slow, typical and fast
-views of ``bank-15``. The views of ``bank-16`` time with +35.5, +230.4 and
-+293.3 ps of setup and +22.5, +14.0 and +6.1 ps of hold at the slow, typical
-and fast corners.
+views of ``bank-15``. The views of ``bank-17`` time with +28.6, +226.6 and
++287.2 ps of setup and -5.0, +5.9 and +2.6 ps of hold at the slow, typical
+and fast corners. These sessions give the ports no driving cell, so their
+hold is not that of sign-off (+8.0 ps), and the top times the ports with its
+own drivers.
 
 Utilization is 60% against the 54% target, because hold buffers and repair
-after the tree add 25% to the placed cell area (R12 estimated 8 to 24%).
+after the tree add 23 to 25% to the placed cell area (R12 estimated 8 to
+24%).

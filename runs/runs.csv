@@ -23,3 +23,4 @@ bank-15,l2c_bank,6_final,2dfce27,5b4112a,0.0,0.0,9.9,150.1,0,0,6324.6,60.4,43274
 top-07,l2c_port,3_place,9b4b610,cdf3eac,31.4,0.0,-7.0,,4808,,5673.4,84.6,33182,7123,top_placement.rst
 top-08,l2c_port,3_place,9b4b610,e1e1d68,-42.2,-264.4,-7.0,,4566,,5726.4,84.7,33417,7277,top_placement.rst
 bank-16,l2c_bank,6_final,2dfce27,f14a021,0.0,0.0,14.3,170.1,0,0,6270.0,60.1,42691,13044,bank_routed.rst
+bank-17,l2c_bank,6_final,2dfce27,47b7f37,0.0,0.0,8.0,174.1,0,0,6222.0,59.8,42332,12515,bank_routed.rst
