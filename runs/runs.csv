@@ -24,3 +24,8 @@ top-07,l2c_port,3_place,9b4b610,cdf3eac,31.4,0.0,-7.0,,4808,,5673.4,84.6,33182,7
 top-08,l2c_port,3_place,9b4b610,e1e1d68,-42.2,-264.4,-7.0,,4566,,5726.4,84.7,33417,7277,top_placement.rst
 bank-16,l2c_bank,6_final,2dfce27,f14a021,0.0,0.0,14.3,170.1,0,0,6270.0,60.1,42691,13044,bank_routed.rst
 bank-17,l2c_bank,6_final,2dfce27,47b7f37,0.0,0.0,8.0,174.1,0,0,6222.0,59.8,42332,12515,bank_routed.rst
+top-09,l2c_port,3_place,9b4b610,b6543aa,-350.0,-17013.1,-7.0,,,,5074.4,,27681,,top_scan_spares.rst
+top-10,l2c_port,3_place,9b4b610,b6543aa,-316.7,-20396.0,-7.0,,,,5268.5,,29151,,top_scan_spares.rst
+top-11,l2c_port,3_place,9b4b610,b6543aa,-317.6,-17744.6,-7.0,,,,5272.7,,29213,,top_scan_spares.rst
+top-12,l2c_port,3_place,77e1e79,b6543aa,-264.9,-32013.2,-7.0,,,,5023.9,,27314,,top_scan_spares.rst
+top-13,l2c_port,3_place,77e1e79,b6543aa,-332.3,-45908.0,-7.0,,,,5283.4,,29214,,top_scan_spares.rst
