@@ -58,7 +58,7 @@ if { $channel_high == 0 || $north_low == 0 } {
 }
 
 # Sort the flops into the south region and the west and east columns. The
-# south is taken in bands of ten rows that snake east and west; a column
+# south is taken in bands of ten rows that snake east and west. A column
 # runs from its near strip through the channel and its far strip to the
 # north region.
 set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]

@@ -1,6 +1,5 @@
 # Top spare cell groups
 
-set db [ord::get_db]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set site [[lindex [$block getRows] 0] getSite]
@@ -66,7 +65,7 @@ foreach module {u_coalescer u_ahb} {
   lappend fast_boxes [list $x_low $y_low $x_high $y_high]
 }
 
-# Regions of the floorplan; a point in none of them is in the spine
+# Regions of the floorplan. A point in none of them is in the spine.
 set regions {}
 foreach region [$block getRegions] {
   foreach box [$region getBoundaries] {
@@ -84,7 +83,7 @@ proc region_of { x y } {
 }
 set ::spare_regions $regions
 
-# Sample every row each micron; a group must come within reach of each
+# Sample every row each micron. A group must come within reach of each
 # point. The reach leaves 3 um for the sampling and the cells' own size.
 set reach [expr {27.0 * $micron}]
 set step $micron
@@ -310,7 +309,6 @@ for {set group 0} {$group < $group_count} {incr group} {
   # Add the scan flops, inputs tied low, on the clock net for the tree.
   # The scan stitch puts them on a chain.
   set cells {}
-  set flops {}
   for {set index 0} {$index < $flop_count} {incr index} {
     set tie [odb::dbInst_create $block [find_master TIELOx1_ASAP7_75t_$flop_vt] "spare_${group}_flop_tie_$index"]
     set tie_net [odb::dbNet_create $block "spare_${group}_flop_low_$index"]
@@ -321,7 +319,6 @@ for {set group 0} {$group < $group_count} {incr group} {
     [$flop findITerm SE] connect $enable_net
     $tie setDoNotTouch 1
     lappend cells $flop $tie
-    lappend flops $flop
   }
 
   # Add the gate sets, each on one tie cell
