@@ -46,8 +46,9 @@ passes on its figures::
 
 That run still ended in SIGNOFF FAIL, on ``ir`` alone, because the open
 items held the rows of the 0.49% drop, under which nothing failed any more.
-The rows were removed and ``signoff run signoff/l2c_bank.toml --only ir``
-was run again, but the whole run was not repeated after that. The run of
+The rows were removed, and ``signoff run signoff/l2c_bank.toml --only ir``
+then passed (2 of 2 items, SIGNOFF PARTIAL). The whole run was not repeated
+after that. The run of
 ``bank-15`` also failed ``clocks``, ``electrical`` and ``record`` (no
 ``runs/signoff.csv`` yet), for the causes below. The project's open items
 (``tb/pending``) hold the two floorplan targets that the bank misses.
