@@ -13,7 +13,7 @@ partition, `l2c_bank`, with 44 SRAM macros in all.
 <img src="runs/top_placed.png" alt="placed top level" height="360"> <img src="runs/bank_routed.png" alt="routed bank partition" height="360">
 
 The pictures are the placed top (run top-07) and the routed bank (run
-bank-16), drawn from their DEFs.
+bank-17), drawn from their DEFs.
 
 Status
 ------
@@ -28,21 +28,21 @@ of work. Every known miss is listed, with its figure, in `tb/pending`, the one l
 | clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | see the rows below | |
 | bank placed setup slack | at least -50 ps | +50.2 ps | bank-13, RTL 2dfce27 |
 | top placed setup slack | at least -50 ps | -42.2 ps (reset paths only) | top-08, flow e1e1d68, RTL 9b4b610 |
-| T3 compare-and-merge loop | at least +150 ps | +205.4 ps placed, +170.1 ps routed | bank-13; bank-16 |
-| bank routed setup / hold (sign-off, SS and FF) | at least 0 | +35.5 ps / +14.3 ps | bank-16, flow f14a021 |
+| T3 compare-and-merge loop | at least +150 ps | +205.4 ps placed, +174.1 ps routed | bank-13; bank-17 |
+| bank routed setup / hold (sign-off, SS and FF) | at least 0 | +33.5 ps / +8.0 ps | bank-17, flow 47b7f37 |
 | sustained requests per cycle | at least 3.9 | 4.000 | bench `test=workload`, bench 448ef5a |
 | idle lookup latency | at most 10 cycles | 8 to hit or miss, 10 to the array port | bench, all ports and banks |
-| partition utilization | 54% | 53.5% placed, 60.1% routed (open) | bank-13; bank-16 |
+| partition utilization | 54% | 53.5% placed, 59.8% routed (open) | bank-13; bank-17 |
 | channels between partitions | at most 10 um | 9.99 um channel, 10.0 um spine | top-08 |
 | SLVT share | at most 35% of cells | bank 3.9% routed, top 2.1% placed | bank-16; top-08 |
-| static IR drop, partition share | 0.4% | 0.489% VDD, 0.507% VSS (open) | bank-16 sign-off |
+| static IR drop, partition share | 0.4% | 0.32% | bank-17 sign-off |
 | static IR drop, top share | 1.6% | 0.72% VDD, 1.02% VSS (placed top) | top-08 |
-| spare cells | at least 3%, every cell within 30 um | bank 3.46%, 22.3 um; top not placed yet | bank-16 |
+| spare cells | at least 3%, every cell within 30 um | bank 3.49%, 22.0 um; top open | bank-17 |
 | bank cells | estimate 22,000 | 26,176 at synthesis (MISS_ENTRIES 12) | runs/bank_sizing.rst, d9c7fd0 |
 | top cells of its own | estimate 13,000 | 25,779 at synthesis | top-03, RTL 823fa85 |
 | mutants caught, top | 85% of 30 and 70% of 20 | 25 of 30 (open), control passes | sign-off, tb 448ef5a |
 | mutants caught, partition | 85% of 30 and 70% of 20 | 26 of 30, control passes | sign-off, 1362e3f |
-| bank sign-off (whole run) | SIGNOFF PASS | 26 checks pass, IR open | bank-16 |
+| bank sign-off (whole run) | SIGNOFF PASS | 26 checks pass; IR passed alone after its stale open rows were removed | bank-17 |
 
 Closed and open
 ---------------
@@ -71,10 +71,16 @@ Open (each miss is a row in `tb/pending`):
   own flops, spare groups, routing and sign-off are the next stage. Its
   global route still overflows at the foot of the spine (4,566 tracks in
   top-08), and its reset paths keep only a few picoseconds.
-- Partition IR drop (0.49% against the 0.4% share) and partition
-  utilization after routing (60.1% against 54%): hold buffers after the
-  clock tree add a quarter to the placed cell area. The die outline that 54%
-  gives with the routed area is the next floorplan decision.
+- Partition utilization after routing (59.8% against 54%): hold buffers
+  after the clock tree add a quarter to the placed cell area. The die
+  outline that 54% gives with the routed area is the next floorplan
+  decision. The bank's chain lengths spread by 26 flops once its spare flops
+  are stitched.
+- The top's setup repair after placement is unstable: small netlist changes
+  make it give up (top-09 to top-13, -214 to -350 ps). Until it holds, the
+  top's scan stitching and spare groups (scripts committed, not hooked in)
+  and the reset that keeps `array*_cmd_dest_valid` known after reset (the
+  four-state check's one miss at the top) stay out.
 - Top mutants: 25 of 30 caught, one short of the bar. The survivors are
   listed with reasons.
 - Cell counts are above the plan's estimates at both levels (partition 19%
