@@ -171,3 +171,51 @@ own drivers.
 Utilization is 60% against the 54% target, because hold buffers and repair
 after the tree add 23 to 25% to the placed cell area (R12 estimated 8 to
 24%).
+
+Whole run of bank-17 with the open list cleaned
+-----------------------------------------------
+
+With the stale IR rows gone from ``tb/pending``, the whole run was repeated
+on the same database (``make signoff-bank``, repository at 73e9fc0, RTL
+2dfce27, 24 minutes). It gives SIGNOFF PASS at the partition's level::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 35 s
+    PASS  grid         7 of 7 items passed, 46 s
+    PASS  size         2 of 2 items passed, 54 s
+    PASS  structure    6 of 6 items passed, 61 s
+    PASS  design       14 of 14 items passed, 95 s
+    PASS  lvs          7 of 7 items passed, 218 s
+    PASS  parasitics   3 of 3 items passed, 230 s
+    PASS  electrical   13 of 13 items passed, 230 s
+    PASS  corners      11 of 11 items passed, 232 s
+    PASS  slack        36 of 36 items passed, 232 s
+    PASS  crossings    2 of 2 items passed, 240 s
+    PASS  equiv        6 of 6 items passed, 671 s
+    PASS  coverage     3 of 3 items passed, 672 s
+    PASS  routing      6 of 6 items passed, 770 s
+    PASS  exceptions   3 of 3 items passed, 890 s
+    PASS  clocks       10 of 10 items passed, 891 s
+    PASS  constrained  19 of 19 items passed, 891 s
+    PASS  sdc          20 of 20 items passed, 895 s
+    PASS  bench        4 of 4 items passed, 900 s
+    PASS  macros       15 of 15 items passed, 954 s
+    PASS  gatesim      2 of 2 items passed, 1213 s
+    PASS  rtl          6 of 6 items passed, 1243 s
+    PASS  drc          3 of 3 items passed, 1293 s
+    PASS  power        3 of 3 items passed, 1335 s
+    PASS  mutants      2 of 2 items passed, 1386 s
+    PASS  ir           2 of 2 items passed, 1439 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       15 of 15 items passed, 0 s
+    SIGNOFF PASS l2c_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+The open rows ``bank_utilization`` and ``bank_scan_chain_lengths`` are the
+project's own checks, which the command does not judge, and stay open. The
+top level has no such run yet, so the design is not signed off.
+
