@@ -30,8 +30,8 @@ of work. Every known miss is listed, with its figure, in `tb/pending`, the one l
 | top placed setup slack | at least -50 ps | -42.2 ps (reset paths only) | top-08, flow e1e1d68, RTL 9b4b610 |
 | T3 compare-and-merge loop | at least +150 ps | +205.4 ps placed, +174.1 ps routed | bank-13; bank-17 |
 | bank routed setup / hold (sign-off, SS and FF) | at least 0 | +33.5 ps / +8.0 ps | bank-17, flow 47b7f37 |
-| sustained requests per cycle | at least 3.9 | 4.000 | bench `test=workload`, bench 448ef5a |
-| idle lookup latency | at most 10 cycles | 8 to hit or miss, 10 to the array port | bench, all ports and banks |
+| sustained requests per cycle | at least 3.9 | 4.000 | bench `test=workload`, CI run at a7d982a |
+| idle lookup latency | at most 10 cycles | 8 to hit or miss, 10 to the array port | bench assertion on every port and bank, CI run at a7d982a |
 | partition utilization | 54% | 53.5% placed, 59.8% routed (open) | bank-13; bank-17 |
 | channels between partitions | at most 10 um | 9.99 um channel, 10.0 um spine | top-08 |
 | SLVT share | at most 35% of cells | bank 3.9% routed, top 2.1% placed | bank-16; top-08 |
