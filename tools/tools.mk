@@ -14,6 +14,12 @@ SYNTH_SUMMARY = grep -E "FLOW-04|^cells|^area|^worst"
 # Layout: the stock flow runs the layout program in OpenROAD's place
 LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
 
+# Settings of the layout program for the top's repairs and crossing wires,
+# sourced by the flow's hooks where given
+TOP_LAYOUT_FLOW_VARS = $(LAYOUT_FLOW_VARS) \
+  TOP_REPAIR_SETTINGS_TCL=$(CURDIR)/tools/top_repair_settings.tcl \
+  TOP_CROSSING_LAYERS_TCL=$(CURDIR)/tools/top_crossing_layers.tcl
+
 # Equivalence of a layout netlist with its RTL:
 # $(call EQUIV_NETLIST,top,netlist,work,hints,removed ports,constants,libs,sources)
 EQUIV_NETLIST = THREADS=$(THREADS) SYNTHESIS_EXE=$(SYNTHESIS_EXE) EQUIVALENCE_EXE=$(EQUIVALENCE_EXE) \
