@@ -70,6 +70,15 @@ package l2c_ref_pkg;
   longint port_open_cycle [PORTS];
   int reset_edges = 0;
 
+  // The block acts on rst_n this many edges late, so its outputs are idle in
+  // reset only from the next edge on, and a reset lasts one edge longer
+  localparam int RESET_STAGES = 4;
+  localparam int RESET_MIN_CYCLES = RESET_STAGES + 1;
+
+  function automatic bit block_in_reset();
+    return reset_edges > RESET_STAGES;
+  endfunction
+
   // Random streams, one for each model so that process order at an edge never matters
   localparam int STREAM_TEST = 0;
   localparam int STREAM_ARRAY = 1;

@@ -10,7 +10,6 @@ module l2c_tb;
   localparam int STALL_CYCLES = 4000;
   localparam int DRAIN_CYCLES = 40000;
   localparam int OPEN_CYCLES = 200;
-  localparam int RESET_STAGES = 2;
   localparam int SHARE_WINDOW = 300;
   localparam realtime INPUT_DELAY = 0.1ns;
 
@@ -363,7 +362,7 @@ module l2c_tb;
     if (!rst_n) begin
       if (reset_edges == 0) reset_epoch();
       for (int port = 0; port < PORTS; port++)
-        if (reset_edges > 0 && net_ack_valid[port] !== 1'b0)
+        if (block_in_reset() && net_ack_valid[port] !== 1'b0)
           fail($sformatf("net%0d_ack_valid is %b in reset", port, net_ack_valid[port]));
       reset_release_cycle = cycle + 1;
     end else begin
@@ -571,6 +570,7 @@ module l2c_tb;
 
   // Reset the block and every model on the same edge
   task automatic reset_block(int length);
+    if (length < RESET_MIN_CYCLES) fail($sformatf("bench: a reset of %0d cycles is shorter than the interface allows", length));
     @(negedge clk);
     for (int port = 0; port < PORTS; port++) stimulus[port].delete();
     rst_n = 0;
@@ -1137,17 +1137,18 @@ module l2c_tb;
         @(negedge clk);
       end
       note($sformatf("reset: round %0d resets with %0d requests outstanding", round, outstanding));
-      reset_block(round == 0 ? 1 : pick(STREAM_TEST, 1, 6));
+      reset_block(round == 0 ? RESET_MIN_CYCLES : pick(STREAM_TEST, RESET_MIN_CYCLES, RESET_MIN_CYCLES + 5));
       default_knobs();
       if (round == 3) begin
         wait_cycles(20);
         note("reset: another reset in the middle of the walk");
-        reset_block(1);
+        reset_block(RESET_MIN_CYCLES);
       end
 
-      // Queue the first accesses and a STATUS read before the walk ends
+      // Queue the first accesses and a STATUS read before the walk ends. In
+      // the first round the read is offered from the edge that ends the reset.
       for (int port = 0; port < PORTS; port++) read(port, make_beat(port, 2 + round, 11, port));
-      wait_cycles(RESET_STAGES + 1 + round * 10);
+      wait_cycles(round * 10);
       bus_requests.push_back(status);
       wait_open();
       for (int port = 0; port < PORTS; port++)
@@ -1157,6 +1158,9 @@ module l2c_tb;
       while (bus_results.size() == 0) @(negedge clk);
       result = bus_results.pop_front();
       note($sformatf("reset: STATUS read during the walk took %0d wait states and read %08h", result.waits, result.data));
+      if (round == 0 && result.start_cycle != reset_release_cycle + RESET_STAGES)
+        fail($sformatf("STATUS read offered as the reset ended was taken at %0d, the block left reset at %0d",
+                       result.start_cycle, reset_release_cycle + RESET_STAGES));
       if (result.done_cycle < open_cycle - 3)
         fail($sformatf("STATUS read started in the walk completed at %0d, before the walk ended at %0d",
                        result.done_cycle, open_cycle));
@@ -1167,7 +1171,7 @@ module l2c_tb;
       check_counters("after reset");
     end
 
-    // Resets of one cycle while full FIFOs return their credits
+    // Resets of the shortest length while full FIFOs return their credits
     for (int round = 0; round < 8; round++) begin
       for (int bank = 0; bank < BANKS; bank++) hold_fills[bank] = 1;
       for (int step = 0; step < 150; step++)
@@ -1176,12 +1180,12 @@ module l2c_tb;
       wait_cycles(200);
       for (int bank = 0; bank < BANKS; bank++) hold_fills[bank] = 0;
       wait_cycles(round * 3);
-      note($sformatf("reset: one-cycle reset %0d with %0d requests outstanding", round, outstanding));
-      reset_block(1);
+      note($sformatf("reset: shortest reset %0d with %0d requests outstanding", round, outstanding));
+      reset_block(RESET_MIN_CYCLES);
       default_knobs();
       wait_open();
-      drain("after a one-cycle reset");
-      check_credits("after a one-cycle reset");
+      drain("after a shortest reset");
+      check_credits("after a shortest reset");
     end
     random_traffic(300, 0, 4, 24, 30, 5, 2);
     drain("reset");
@@ -1205,13 +1209,15 @@ module l2c_tb;
     // Reads as the block leaves reset and in the middle of the walk are held until it ends
     @(negedge clk);
     rst_n = 1;
-    wait_cycles(RESET_STAGES);
     bus_requests.push_back(status);
     wait_open();
     while (bus_results.size() == 0) @(negedge clk);
     result = bus_results.pop_front();
     note($sformatf("ahb: STATUS read started at %0d took %0d wait states, walk ended at %0d", result.start_cycle,
                    result.waits, open_cycle));
+    if (result.start_cycle != reset_release_cycle + RESET_STAGES)
+      fail($sformatf("STATUS read offered as the reset ended was taken at %0d, the block left reset at %0d",
+                     result.start_cycle, reset_release_cycle + RESET_STAGES));
     if (result.done_cycle < open_cycle - 3)
       fail($sformatf("STATUS read started at %0d in the walk completed at %0d, before the walk ended at %0d",
                      result.start_cycle, result.done_cycle, open_cycle));
@@ -1367,7 +1373,7 @@ module l2c_tb;
     note("ahb: counters done");
 
     // Reset returns the registers to their reset values
-    reset_block(3);
+    reset_block(RESET_MIN_CYCLES);
     wait_open();
     expect_register(REGISTER_CTRL, 32'h1, "CTRL after reset");
     check_counters("after reset");
@@ -1529,7 +1535,7 @@ module l2c_tb;
 
   // Start each test from a reset, with the next level answering after 20 cycles and write-backs after 10
   task automatic model_begin(string name);
-    reset_block(3);
+    reset_block(RESET_MIN_CYCLES);
     wait_open();
     default_knobs();
     array_delay_max = 0;

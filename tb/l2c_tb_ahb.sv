@@ -58,7 +58,7 @@ module l2c_tb_ahb
 
   always @(posedge clk) begin
     if (!rst_n) begin
-      if (reset_edges > 0 && hreadyout !== 1'b1) fail($sformatf("ahb_hreadyout is %b in reset", hreadyout));
+      if (block_in_reset() && hreadyout !== 1'b1) fail($sformatf("ahb_hreadyout is %b in reset", hreadyout));
       address_active = 0;
       data_active = 0;
       hold = 0;
@@ -105,8 +105,10 @@ module l2c_tb_ahb
           address_active = 0;
         end
 
-        // Start the next address phase, held by another slave where the request asks
-        if (bus_requests.size() > 0 && !(bus_requests[0].hold > 0 && data_active)) begin
+        // Start the next address phase, held by another slave where the request asks. The
+        // first one after a reset is sampled on the edge at which the block leaves it.
+        if (bus_requests.size() > 0 && !(bus_requests[0].hold > 0 && data_active) &&
+            cycle >= reset_release_cycle + RESET_STAGES - 1) begin
           address_item = bus_requests.pop_front();
           address_active = 1;
           hsel <= !address_item.unselected;

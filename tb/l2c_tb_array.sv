@@ -137,8 +137,8 @@ module l2c_tb_array
     bit evicted;
     bit done;
     if (!rst_n) begin
-      if (reset_edges > 0 && cmd_valid === 1'b1) fail($sformatf("array%0d command during reset", index));
-      if (reset_edges > 0 && cmd_valid !== 1'b0 && cmd_valid !== 1'b1)
+      if (block_in_reset() && cmd_valid === 1'b1) fail($sformatf("array%0d command during reset", index));
+      if (block_in_reset() && cmd_valid !== 1'b0 && cmd_valid !== 1'b1)
         fail($sformatf("array%0d_cmd_valid is unknown in reset", index));
       commands.delete();
       writebacks.delete();

@@ -75,8 +75,8 @@ module l2c_tb_next
   always @(posedge clk) begin
     bit delivered;
     if (!rst_n) begin
-      if (reset_edges > 0 && miss_valid !== 1'b0) fail($sformatf("next%0d_miss_valid is %b in reset", index, miss_valid));
-      if (reset_edges > 0 && fill_ready !== 1'b0) fail($sformatf("next%0d_fill_ready is %b in reset", index, fill_ready));
+      if (block_in_reset() && miss_valid !== 1'b0) fail($sformatf("next%0d_miss_valid is %b in reset", index, miss_valid));
+      if (block_in_reset() && fill_ready !== 1'b0) fail($sformatf("next%0d_fill_ready is %b in reset", index, fill_ready));
       beats.delete();
       for (int entry = 0; entry < 16; entry++) entry_beats[entry] = 0;
       held = 0;

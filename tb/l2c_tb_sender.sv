@@ -51,9 +51,9 @@ module l2c_tb_sender
       open = 0;
       sender_credits[index] = 0;
       req_valid <= 0;
-      if (req_credit === 1'b1 && reset_edges > 0)
+      if (req_credit === 1'b1 && block_in_reset())
         fail($sformatf("net%0d_req_credit pulsed during reset", index));
-      if (req_ready === 1'b1 && reset_edges > 0)
+      if (req_ready === 1'b1 && block_in_reset())
         fail($sformatf("net%0d_req_ready high during reset", index));
     end else begin
       transfer = req_valid && req_ready === 1'b1;

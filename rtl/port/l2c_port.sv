@@ -179,15 +179,15 @@ module l2c_port
 
 );
 
-  // Reset pipeline
+  // Reset pipeline: pin and spine stages, then the south region's last stage
+  logic trunk_reset_n;
   logic reset_n;
-  logic output_reset_n;
 
   l2c_port_reset u_reset (
     .clk(clk),
     .rst_n(rst_n),
-    .reset_n(reset_n),
-    .output_reset_n(output_reset_n)
+    .trunk_n(trunk_reset_n),
+    .reset_n(reset_n)
   );
 
   // Network request ports
@@ -236,12 +236,12 @@ module l2c_port
   assign net3_ack_valid = ack_valid[3];
   assign net3_ack_source = ack_source[3];
 
-  // Walk status from every bank, cleared from the first reset edge
+  // Walk status from every bank
   logic [BANKS-1:0] init_done;
   logic             walk_done;
 
   always_ff @(posedge clk) begin
-    if (!output_reset_n) begin
+    if (!reset_n) begin
       walk_done <= 1'b0;
     end else begin
       walk_done <= &init_done;
@@ -260,7 +260,6 @@ module l2c_port
     l2c_port_ingress u_ingress (
       .clk(clk),
       .reset_n(reset_n),
-      .output_reset_n(output_reset_n),
       .scan_en(scan_en),
       .open(walk_done),
       .req_valid(req_valid[port]),
@@ -367,23 +366,39 @@ module l2c_port
   logic [BANKS-1:0][SOURCE_W*PORTS-1:0]   return_ack_source;
   logic [BANKS-1:0][PORTS-1:0]            return_ack_credit;
 
+  logic [BANKS-1:0]                       region_reset_n;
   logic [BANKS-1:0]                       bank_reset_n;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_link
-    // Local reset copy beside the partition's reset pin
-    logic link_output_reset_n;
+    // Region stage of the reset: south region for the near banks, middle
+    // channel for the far ones. It feeds the last stages of this link, the
+    // bank's outer strip and its next-level slice, each at most one
+    // partition's length away.
+    logic link_reset_n;
 
-    l2c_port_reset u_reset (
+    l2c_port_reset_stage u_reset (
       .clk(clk),
-      .rst_n(rst_n),
-      .reset_n(bank_reset_n[bank]),
-      .output_reset_n(link_output_reset_n)
+      .reset_in_n(trunk_reset_n),
+      .reset_n(region_reset_n[bank])
+    );
+
+    l2c_port_reset_stage u_link_reset (
+      .clk(clk),
+      .reset_in_n(region_reset_n[bank]),
+      .reset_n(link_reset_n)
+    );
+
+    // Drive the partition's reset pin from a stage of its own
+    l2c_port_reset_stage u_bank_reset (
+      .clk(clk),
+      .reset_in_n(region_reset_n[bank]),
+      .reset_n(bank_reset_n[bank])
     );
 
     // Second lane register (E4), in the middle channel for the far banks
     l2c_port_lane u_lane (
       .clk(clk),
-      .reset_n(bank_reset_n[bank]),
+      .reset_n(link_reset_n),
       .scan_en(scan_en),
       .in_valid(lane_valid[bank]),
       .in_line(lane_line[bank]),
@@ -406,7 +421,7 @@ module l2c_port
     // Acks, credits and walk status back from the bank
     l2c_port_ack_stage u_ack_stage (
       .clk(clk),
-      .reset_n(bank_reset_n[bank]),
+      .reset_n(link_reset_n),
       .bank_init_done(bank_init_done[bank]),
       .bank_xbar_credit(bank_xbar_credit[bank]),
       .bank_ack_valid(bank_ack_valid[bank]),
@@ -435,7 +450,6 @@ module l2c_port
     l2c_port_ack_queue u_ack_queue (
       .clk(clk),
       .reset_n(reset_n),
-      .output_reset_n(output_reset_n),
       .in_valid(queue_valid),
       .in_source(queue_source),
       .in_credit(queue_credit),
@@ -447,7 +461,6 @@ module l2c_port
   // AHB-Lite registers
   l2c_port_ahb u_ahb (
     .clk(clk),
-    .bus_reset_n(rst_n),
     .reset_n(reset_n),
     .hsel(ahb_hsel),
     .haddr(ahb_haddr),
@@ -573,7 +586,7 @@ module l2c_port
 
   l2c_port_array u_array0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .region_reset_n(region_reset_n[0]),
     .scan_en(scan_en),
     .bank_cmd_valid(bank0_cmd_valid),
     .bank_cmd_opcode(bank0_cmd_opcode),
@@ -609,7 +622,7 @@ module l2c_port
 
   l2c_port_next u_next0 (
     .clk(clk),
-    .rst_n(rst_n),
+    .region_reset_n(region_reset_n[0]),
     .scan_en(scan_en),
     .open(walk_done),
     .bank_miss_valid(bank0_miss_valid),
@@ -709,7 +722,7 @@ module l2c_port
 
   l2c_port_array u_array1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .region_reset_n(region_reset_n[1]),
     .scan_en(scan_en),
     .bank_cmd_valid(bank1_cmd_valid),
     .bank_cmd_opcode(bank1_cmd_opcode),
@@ -745,7 +758,7 @@ module l2c_port
 
   l2c_port_next u_next1 (
     .clk(clk),
-    .rst_n(rst_n),
+    .region_reset_n(region_reset_n[1]),
     .scan_en(scan_en),
     .open(walk_done),
     .bank_miss_valid(bank1_miss_valid),
@@ -845,7 +858,7 @@ module l2c_port
 
   l2c_port_array u_array2 (
     .clk(clk),
-    .rst_n(rst_n),
+    .region_reset_n(region_reset_n[2]),
     .scan_en(scan_en),
     .bank_cmd_valid(bank2_cmd_valid),
     .bank_cmd_opcode(bank2_cmd_opcode),
@@ -881,7 +894,7 @@ module l2c_port
 
   l2c_port_next u_next2 (
     .clk(clk),
-    .rst_n(rst_n),
+    .region_reset_n(region_reset_n[2]),
     .scan_en(scan_en),
     .open(walk_done),
     .bank_miss_valid(bank2_miss_valid),
@@ -981,7 +994,7 @@ module l2c_port
 
   l2c_port_array u_array3 (
     .clk(clk),
-    .rst_n(rst_n),
+    .region_reset_n(region_reset_n[3]),
     .scan_en(scan_en),
     .bank_cmd_valid(bank3_cmd_valid),
     .bank_cmd_opcode(bank3_cmd_opcode),
@@ -1017,7 +1030,7 @@ module l2c_port
 
   l2c_port_next u_next3 (
     .clk(clk),
-    .rst_n(rst_n),
+    .region_reset_n(region_reset_n[3]),
     .scan_en(scan_en),
     .open(walk_done),
     .bank_miss_valid(bank3_miss_valid),

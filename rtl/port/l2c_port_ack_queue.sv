@@ -5,7 +5,6 @@ module l2c_port_ack_queue
 (
   input  logic                            clk,
   input  logic                            reset_n,
-  input  logic                            output_reset_n,
 
   input  logic [BANKS-1:0]                in_valid,
   input  logic [BANKS-1:0][SOURCE_W-1:0]  in_source,
@@ -83,7 +82,7 @@ module l2c_port_ack_queue
   end
 
   always_ff @(posedge clk) begin
-    if (!output_reset_n) begin
+    if (!reset_n) begin
       ack_valid <= 1'b0;
     end else begin
       ack_valid <= nonempty != '0;

@@ -4,7 +4,6 @@ module l2c_port_ahb
   import l2c_pkg::*;
 (
   input  logic             clk,
-  input  logic             bus_reset_n,
   input  logic             reset_n,
 
   input  logic             hsel,
@@ -48,10 +47,9 @@ module l2c_port_ahb
   assign data_done = data_valid & hreadyout;
   assign waiting = data_valid & ~hreadyout;
 
-  // Run the bus on the raw reset, so that an address phase in the first
-  // cycle after reset is taken and then held until the walk ends
+  // Take an address phase and hold it until the walk ends
   always_ff @(posedge clk) begin
-    if (!bus_reset_n) begin
+    if (!reset_n) begin
       data_valid <= 1'b0;
       data_write <= 1'b0;
       data_full_word <= 1'b0;
@@ -171,7 +169,7 @@ module l2c_port_ahb
   end
 
   always_ff @(posedge clk) begin
-    if (!bus_reset_n) begin
+    if (!reset_n) begin
       hrdata <= '0;
     end else if (waiting) begin
       hrdata <= held_value;
@@ -182,7 +180,7 @@ module l2c_port_ahb
 
   // Wait states: a data phase started before the walk ends is held
   always_ff @(posedge clk) begin
-    if (!bus_reset_n) begin
+    if (!reset_n) begin
       hreadyout <= 1'b1;
     end else if (address_phase | waiting) begin
       hreadyout <= walk_done;

@@ -4,7 +4,7 @@ module l2c_port_array
   import l2c_pkg::*;
 (
   input  logic                      clk,
-  input  logic                      rst_n,
+  input  logic                      region_reset_n,
   input  logic                      scan_en,
 
   input  logic                      bank_cmd_valid,
@@ -40,21 +40,19 @@ module l2c_port_array
   input  logic                      evict_done
 );
 
-  // Local reset copy, so that only the reset pin runs up the spine
+  // Last reset stage, in the outer strip
   logic reset_n;
-  logic output_reset_n;
 
-  l2c_port_reset u_reset (
+  l2c_port_reset_stage u_reset (
     .clk(clk),
-    .rst_n(rst_n),
-    .reset_n(reset_n),
-    .output_reset_n(output_reset_n)
+    .reset_in_n(region_reset_n),
+    .reset_n(reset_n)
   );
 
   logic command_clk;
 
   always_ff @(posedge clk) begin
-    if (!output_reset_n) begin
+    if (!reset_n) begin
       cmd_valid <= 1'b0;
     end else begin
       cmd_valid <= bank_cmd_valid;

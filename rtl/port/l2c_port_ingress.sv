@@ -5,7 +5,6 @@ module l2c_port_ingress
 (
   input  logic                clk,
   input  logic                reset_n,
-  input  logic                output_reset_n,
   input  logic                scan_en,
   input  logic                open,
 
@@ -239,7 +238,7 @@ module l2c_port_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (!output_reset_n) begin
+    if (!reset_n) begin
       req_credit <= 1'b0;
     end else begin
       req_credit <= credit_pulse;
@@ -253,7 +252,7 @@ module l2c_port_ingress
   assign committed = {1'b0, count} + {{COUNT_W{1'b0}}, fifo_write} + {{COUNT_W{1'b0}}, port_load};
 
   always_ff @(posedge clk) begin
-    if (!output_reset_n) begin
+    if (!reset_n) begin
       req_ready <= 1'b0;
     end else begin
       req_ready <= open & (committed < (COUNT_W + 1)'(NET_CREDITS));

@@ -4,7 +4,7 @@ module l2c_port_next
   import l2c_pkg::*;
 (
   input  logic              clk,
-  input  logic              rst_n,
+  input  logic              region_reset_n,
   input  logic              scan_en,
   input  logic              open,
 
@@ -31,15 +31,13 @@ module l2c_port_next
   input  logic [DATA_W-1:0] fill_data
 );
 
-  // Local reset copy, so that only the reset pin runs up the spine
+  // Last reset stage, beside the slice
   logic reset_n;
-  logic output_reset_n;
 
-  l2c_port_reset u_reset (
+  l2c_port_reset_stage u_reset (
     .clk(clk),
-    .rst_n(rst_n),
-    .reset_n(reset_n),
-    .output_reset_n(output_reset_n)
+    .reset_in_n(region_reset_n),
+    .reset_n(reset_n)
   );
 
   localparam int MISS_W = LINE_W + 2 + ENTRY_W;
@@ -51,7 +49,6 @@ module l2c_port_next
   ) u_miss (
     .clk(clk),
     .reset_n(reset_n),
-    .output_reset_n(output_reset_n),
     .scan_en(scan_en),
     .open(1'b1),
     .in_valid(bank_miss_valid),
@@ -68,7 +65,6 @@ module l2c_port_next
   ) u_fill (
     .clk(clk),
     .reset_n(reset_n),
-    .output_reset_n(output_reset_n),
     .scan_en(scan_en),
     .open(open),
     .in_valid(fill_valid),

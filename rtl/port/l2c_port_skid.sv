@@ -5,7 +5,6 @@ module l2c_port_skid #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
-  input  logic             output_reset_n,
   input  logic             scan_en,
   input  logic             open,
 
@@ -36,7 +35,7 @@ module l2c_port_skid #(
   assign skid_valid_next = (skid_valid | skid_load) & ~main_free;
 
   always_ff @(posedge clk) begin
-    if (!output_reset_n) begin
+    if (!reset_n) begin
       out_valid <= 1'b0;
       in_ready <= 1'b0;
     end else begin

@@ -16,13 +16,18 @@ module l2c_port_test;
 
   always #0.5 clk = ~clk;
 
-  // Reset as sampled by the last rising edge, for the checks during reset
-  logic reset_applied = 1'b1;
+  // The block's outputs are idle from the fifth edge that samples rst_n low,
+  // and it leaves reset on the fourth edge after the one that samples it high
+  localparam int RESET_STAGES = 4;
+  int   reset_edges = 0;
+  logic reset_applied;
 
   always @(posedge clk) begin
     edge_count <= edge_count + 1;
-    reset_applied <= !rst_n;
+    reset_edges <= rst_n ? 0 : reset_edges + 1;
   end
+
+  assign reset_applied = reset_edges > RESET_STAGES;
 
   // Ports of the block
   logic [3:0]         req_valid = '0;
@@ -487,9 +492,9 @@ module l2c_port_test;
     end
   end
 
-  // Control outputs are never unknown once the first reset edge has passed
+  // Control outputs are never unknown once the reset has reached every stage
   always @(negedge clk) begin
-    if (edge_count > 1 && $isunknown({req_ready, req_credit, ack_valid, hreadyout, hresp, cmd_valid, miss_valid, fill_ready})) begin
+    if (edge_count > RESET_STAGES && $isunknown({req_ready, req_credit, ack_valid, hreadyout, hresp, cmd_valid, miss_valid, fill_ready})) begin
       $display("ERROR: unknown control output at edge %0d", edge_count);
       errors++;
     end
@@ -546,11 +551,12 @@ module l2c_port_test;
     int           start_fills;
 
     // Reset: everything quiet, HREADYOUT high
-    repeat (5) @(negedge clk);
+    repeat (RESET_STAGES + 2) @(negedge clk);
     check(hreadyout === 1'b1, "HREADYOUT low during reset");
     rst_n = 1'b1;
 
     // An access in the first cycle after reset waits for the walk
+    repeat (RESET_STAGES) @(negedge clk);
     $display("[%0d] reset released, reading STATUS during the walk", edge_count);
     ahb_access(1'b0, 8'h04, 3'd2, '0, value, waits);
     check(value == 32'd1, "STATUS.READY not set after the walk");
@@ -741,10 +747,10 @@ module l2c_port_test;
     end
     repeat (150) @(negedge clk);
     rst_n = 1'b0;
-    @(negedge clk);
+    repeat (RESET_STAGES + 1) @(negedge clk);
     rst_n = 1'b1;
-    @(negedge clk);
     queue_request(1, OPCODE_READ, line_in_bank(3, 3), 3'd0, '0, '0);
+    repeat (RESET_STAGES) @(negedge clk);
     ahb_read(8'h08, value);
     check(value == 32'd0, $sformatf("REQ_COUNT %0d after reset", value));
     wait_credits();
