@@ -69,6 +69,18 @@ module l2c_port_array
     end
   end
 
+  // Reset the write flag and the destination valids, so that no qualifier
+  // of a command is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cmd_write <= 1'b0;
+      cmd_dest_valid <= '0;
+    end else if (bank_cmd_valid) begin
+      cmd_write <= bank_cmd_write;
+      cmd_dest_valid <= bank_cmd_dest_valid;
+    end
+  end
+
   l2c_clock_gate u_command_gate (
     .clk(clk),
     .enable(bank_cmd_valid),
@@ -81,10 +93,8 @@ module l2c_port_array
     cmd_set <= bank_cmd_set;
     cmd_way <= bank_cmd_way;
     cmd_beat <= bank_cmd_beat;
-    cmd_write <= bank_cmd_write;
     cmd_data <= bank_cmd_data;
     cmd_be <= bank_cmd_be;
-    cmd_dest_valid <= bank_cmd_dest_valid;
     cmd_dest_source <= bank_cmd_dest_source;
     cmd_dest_beat <= bank_cmd_dest_beat;
     cmd_tag <= bank_cmd_tag;
