@@ -495,8 +495,10 @@ package l2c_ref_pkg;
     next_image[beat_address] = data;
   endfunction
 
-  // Group rules of the coalescer: the leading port of every head's group, or -1 where it waits
-  function automatic void form_groups(input bit [3:0] valid, input bit [32:0] line [PORTS],
+  // Group rules of the coalescer: the leading port of every head's group, or -1 where it waits.
+  // A head marked as waiting, because no earlier group took it, leads its line ahead of the
+  // unmarked ones, and the lower port leads among equals. Only higher ports join a group.
+  function automatic void form_groups(input bit [3:0] valid, input bit [3:0] waiting, input bit [32:0] line [PORTS],
                                       input bit [3:0] opcode [PORTS], input bit [2:0] beat [PORTS],
                                       input bit coalesce, output int leader [PORTS]);
     bit [3:0] taken = 0;
@@ -505,18 +507,18 @@ package l2c_ref_pkg;
       bit has_data;
       bit has_read;
       bit closed;
+      bit behind;
       bit [2:0] write_beat;
       if (!valid[first] || taken[first]) continue;
-      if (!coalesce) begin
-        bit blocked = 0;
-        for (int lower = 0; lower < first; lower++)
-          if (valid[lower] && line[lower] == line[first]) blocked = 1;
-        if (!blocked) leader[first] = first;
-        taken[first] = 1;
-        continue;
-      end
+      behind = 0;
+      for (int other = 0; other < PORTS; other++)
+        if (other != first && valid[other] && line[other] == line[first] &&
+            (waiting[other] && !waiting[first] || waiting[other] == waiting[first] && other < first))
+          behind = 1;
+      if (behind) continue;
       leader[first] = first;
       taken[first] = 1;
+      if (!coalesce) continue;
       has_data = is_write(opcode[first]) || is_atomic(opcode[first]);
       has_read = !has_data;
       closed = is_atomic(opcode[first]);

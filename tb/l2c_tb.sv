@@ -755,13 +755,15 @@ module l2c_tb;
                                       bit [2:0] beat [PORTS], bit coalesce);
     int total = 0;
     int leader [PORTS];
+    bit [3:0] waiting = 0;
     while (valid != 0) begin
-      form_groups(valid, line, opcode, beat, coalesce, leader);
+      form_groups(valid, waiting, line, opcode, beat, coalesce, leader);
       for (int port = 0; port < PORTS; port++)
         if (leader[port] >= 0) begin
           valid[port] = 0;
           if (leader[port] == port) total++;
         end
+      waiting = valid;
     end
     return total;
   endfunction
@@ -925,6 +927,35 @@ module l2c_tb;
     end
     bus_write(REGISTER_CTRL, 32'h1);
     note("merge: same-cycle groups done");
+
+    // A head left out of a group leads the next one for its line, so a
+    // stream of atomics on port 0 holds port 1's write back for a few cycles only
+    for (int coalescing = 1; coalescing >= 0; coalescing--) begin
+      bit [32:0] target = make_line(1, 22, 70 + coalescing);
+      bit [35:0] streamed = {target, 3'(owned_beat(0, target, 0))};
+      bit [35:0] written = {target, 3'(owned_beat(1, target, 1))};
+      int waited;
+      bus_write(REGISTER_CTRL, 32'(coalescing));
+      read(0, streamed);
+      drain("resident line for the stream");
+      start = cycle + 4;
+      for (int index = 0; index < 120; index++) atomic(0, streamed, 16'h0003, start);
+      write(1, written, 16'h0ff0, start + 40);
+      source = -1;
+      while (source < 0 || !requests[1][source].acked) begin
+        @(negedge clk);
+        if (source < 0) source = find_request(1, written, OPCODE_WRITE, start);
+        if (cycle > start + 2000) fail("merge: the write behind the stream of atomics was never acknowledged");
+      end
+      waited = int'(requests[1][source].ack_cycle - requests[1][source].accept_cycle);
+      note($sformatf("merge: write behind a stream of atomics (coalescing %0b) acknowledged %0d cycles after acceptance, %0d atomics still to send",
+                     coalescing, waited, stimulus[0].size()));
+      if (waited > 40 || stimulus[0].size() == 0)
+        fail($sformatf("merge: the write on port 1 waited %0d cycles behind the stream of atomics on port 0", waited));
+      drain("stream of atomics");
+    end
+    bus_write(REGISTER_CTRL, 32'h1);
+    note("merge: heads left out of a group done");
 
     // Requests to a line whose fills are held merge into its entry
     for (int round = 0; round < 4; round++) begin

@@ -170,16 +170,46 @@ module l2c_coalescer
     assign carries_data[port] = ~is_read[port];
   end
 
-  // Lead a group unless a lower port's head is to the same line. This is
-  // worked out for the heads that will be in place, like the compares, so
-  // that arbitration starts from a register.
+  // Mark a head that no group took until it leaves. Without the mark a
+  // stream of heads on a lower port that cannot share a group with it would
+  // keep it waiting for as long as the stream lasts.
+  logic [PORTS-1:0] waiting;
+  logic [PORTS-1:0] waiting_next;
+  logic [PORTS-1:0] grouped;
+
+  always_comb begin
+    grouped = '0;
+    for (int first = 0; first < PORTS; first++) begin
+      grouped = grouped | member[first];
+    end
+  end
+
+  assign waiting_next = slot_valid & ~pop & (waiting | ~grouped);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      waiting <= '0;
+    end else begin
+      waiting <= waiting_next;
+    end
+  end
+
+  // Lead a group unless another head to the same line goes first: a marked
+  // head before an unmarked one, else the lower port. This is worked out for
+  // the heads that will be in place, like the compares, so that arbitration
+  // starts from a register.
   logic [PORTS-1:0] leader_next;
 
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       leader_next[port] = slot_valid_next[port];
-      for (int low = 0; low < port; low++) begin
-        if (slot_valid_next[low] & same_line_next[low][port]) begin
+      for (int other = 0; other < PORTS; other++) begin
+        if (other < port && slot_valid_next[other] && same_line_next[other][port] &&
+            (waiting_next[other] || !waiting_next[port])) begin
+          leader_next[port] = 1'b0;
+        end
+        if (other > port && slot_valid_next[other] && same_line_next[port][other] &&
+            waiting_next[other] && !waiting_next[port]) begin
           leader_next[port] = 1'b0;
         end
       end
@@ -194,8 +224,9 @@ module l2c_coalescer
     end
   end
 
-  // Join same-line heads in port order up to the first that cannot join.
-  // The atomic term is kept as one gate so that a metal change can mask it.
+  // Join same-line heads above the leader in port order up to the first that
+  // cannot join. The atomic term is kept as one gate so that a metal change
+  // can mask it.
   logic [PORTS-1:0][PORTS-1:0] atomic_join;
 
   always_comb begin

@@ -656,6 +656,34 @@ module l2c_port_test;
     ahb_write(8'h00, 32'd1);
     $display("[%0d] coalescing off: one member per group", edge_count);
 
+    // A head left out of a group leads the next group for its line, so a
+    // stream on a lower port to that line cannot hold it back
+    for (int coalescing = 1; coalescing >= 0; coalescing--) begin
+      int waited;
+      int start_acked;
+      ahb_write(8'h00, 32'(coalescing));
+      line = line_in_bank(1, 61 + coalescing);
+      for (int index = 0; index < 400; index++) begin
+        queue_request(0, coalescing ? OPCODE_ATOMIC : OPCODE_READ, line, 3'd2, data_a, 16'h0001);
+      end
+      repeat (80) @(negedge clk);
+      start_acked = acked[1];
+      queue_request(1, coalescing ? OPCODE_WRITE : OPCODE_READ, line, 3'd2, data_b, 16'h0100);
+      waited = 0;
+      while (acked[1] == start_acked && waited < 1000) begin
+        @(negedge clk);
+        waited++;
+      end
+      check(acked[1] != start_acked, "port 1 was never acknowledged");
+      check(waited < 30 && send_queue[0].size() > 0,
+            $sformatf("port 1 (coalescing %0d) was acknowledged after %0d cycles, with %0d of the stream on port 0 left",
+                      coalescing, waited, send_queue[0].size()));
+      $display("[%0d] port 1 behind a stream on port 0 to its line (coalescing %0d): acknowledged after %0d cycles, %0d of the stream left",
+               edge_count, coalescing, waited, send_queue[0].size());
+      wait_idle();
+    end
+    ahb_write(8'h00, 32'd1);
+
     // Registers
     wait_idle();
     total = accepted[0] + accepted[1] + accepted[2] + accepted[3];
