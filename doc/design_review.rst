@@ -189,3 +189,14 @@ sections "Faults in the rules as written" and "Tests from the models".
        and the T3 loop's timing includes it.
      - Bench ``model_m5``. Pipeline model, fault run
        ``pipeline_late_forward``.
+   * - R16
+     - A sector miss is open on a line whose kept sector 0 is dirty. A read
+       of sector 0 merges as an unrequested sector and is fetched again, and
+       the stale fill overwrites the dirty data. This is M1 reached by a
+       read.
+     - serious
+     - None needed. The RTL carries the fix of M1, so the entry starts with
+       its kept sectors requested and their beats filled.
+     - Bank test ``kept_sector_race``: a read and a write of sector 0 from
+       0 to 5 cycles behind the sector miss, performed while the fill is
+       held, and no second miss. Bench ``model_m1``.

@@ -223,8 +223,8 @@ field         bits  content
 active        1     the entry is in use
 line          33    line address, bits [39:7]
 way           4     way that the entry holds in its set
-requested     4     sectors asked of the next level
-filled        8     beats written to the data array
+requested     4     sectors asked of the next level or kept by a sector miss
+filled        8     beats written to the data array or kept by a sector miss
 merged        8     beats with bytes folded into the line buffer
 victim_tag    25    tag of the old line while its write-back is pending
 victim_busy   1     evict sent and ``evict_done`` not yet seen
@@ -232,8 +232,9 @@ waiters       4x14  valid, port (2), source (8) and beat (3) of a waiting read
 ============  ====  ===========================================================
 
 The victim is kept as a tag alone, because it shares the entry's set and the
-tag and set name a line within a bank. The fill has started when any
-``filled`` bit is set, which the respin uses (see `Respin hooks`_).
+tag and set name a line within a bank. The fill has started once the
+entry's first fill beat is written, which the respin uses (see `Respin
+hooks`_).
 
 Rules
 ~~~~~
@@ -258,7 +259,11 @@ Rules
    its set, chosen by the replacement ages among the remaining ways. A tag
    hit on a way that no entry holds, with the wanted sector invalid, is a
    sector miss. It takes an entry on that same way, keeps the tag and the
-   other sectors, sends no evict and asks only for the missing sectors.
+   other sectors, sends no evict and asks only for the missing sectors. The
+   entry starts with the kept sectors requested and their beats filled, so a
+   request to a kept sector is performed on the data array under rule 1. It
+   is never fetched again, because the next level may still hold data older
+   than a dirty kept sector.
 5. A tag hit on a way that an active entry holds for another line is a miss,
    because that line is being replaced.
 6. At a line allocation the bank writes the new tag, clears the way's sector

@@ -198,10 +198,15 @@ module l2c_bank_test;
   int xbar_credits = 0;
 
   // Probe groups of one member on port 0
+  localparam int PROBE_READ = 0;
+  localparam int PROBE_WRITE = 1;
+  localparam int PROBE_ATOMIC = 2;
+
   logic [32:0] probe_line;
   logic [2:0]  probe_beat;
   bit          probe = 0;
-  bit          probe_write = 0;
+  int          probe_kind = PROBE_READ;
+  int          probe_last_source = -1;
 
   task automatic send_group();
     logic [32:0]  line;
@@ -247,7 +252,7 @@ module l2c_bank_test;
       if (s < 0) begin
         continue;
       end
-      kind = probe ? (probe_write ? 60 : 0) : $urandom_range(0, 99);
+      kind = !probe ? $urandom_range(0, 99) : (probe_kind == PROBE_ATOMIC) ? 95 : (probe_kind == PROBE_WRITE) ? 60 : 0;
       if (kind < 55 && !has_data) begin
         valid[p] = 1'b1;
         op[2*p +: 2] = MEMBER_READ;
@@ -278,6 +283,9 @@ module l2c_bank_test;
     end
     if (valid == '0) begin
       return;
+    end
+    if (probe) begin
+      probe_last_source = source[7:0];
     end
 
     // Reads and an atomic see the line before the group's write
@@ -321,6 +329,7 @@ module l2c_bank_test;
   bit [35:0]   evict_key [$][$];
   logic [127:0] evict_data [$][$];
   int          array_credits = ARRAY_CREDITS;
+  logic [3:0]  evicted_sectors [bit [32:0]];
 
   always @(posedge clk) begin
     if (rst_n && array_cmd_valid) begin
@@ -394,6 +403,7 @@ module l2c_bank_test;
           logic [127:0] values [$];
           logic [32:0]  line;
           line = {array_cmd_tag, array_cmd_set, array_cmd_set[1:0]};
+          evicted_sectors[line] = (evicted_sectors.exists(line) ? evicted_sectors[line] : 4'b0) | array_cmd_sectors;
           for (int b = 0; b < 8; b++) begin
             if (array_cmd_sectors[b / 2]) begin
               keys.push_back({line, 3'(b)});
@@ -444,12 +454,18 @@ module l2c_bank_test;
 
   fill_t fills [$];
   bit    fill_active = 0;
+  int    misses_sent [bit [34:0]];
+
+  function automatic int misses_of(logic [32:0] line, logic [1:0] sector);
+    return misses_sent.exists({line, sector}) ? misses_sent[{line, sector}] : 0;
+  endfunction
 
   always @(posedge clk) begin
     if (rst_n && next_miss_valid && next_miss_ready) begin
       if (trace) begin
         $display("%0d miss line %h sector %0d entry %0d", cycle, next_miss_line, next_miss_sector, next_miss_entry);
       end
+      misses_sent[{next_miss_line, next_miss_sector}] = misses_of(next_miss_line, next_miss_sector) + 1;
       for (int i = 0; i < 2; i++) begin
         fill_t beat_fill;
         beat_fill.due = cycle + ((phase == 5) ? $urandom_range(60, 200) : $urandom_range(3, 40));
@@ -562,10 +578,10 @@ module l2c_bank_test;
     end
   end
 
-  task automatic send_probe(logic [32:0] line, logic [2:0] beat, bit write = 0);
+  task automatic send_probe(logic [32:0] line, logic [2:0] beat, int kind = PROBE_READ);
     probe_line = line;
     probe_beat = beat;
-    probe_write = write;
+    probe_kind = kind;
     probe_request = 1;
     while (probe_request) begin
       @(posedge clk);
@@ -596,7 +612,7 @@ module l2c_bank_test;
   task automatic victim_race(logic [5:0] set);
     fill_set(set, 1);
     send_probe({25'd17, set, set[1:0]}, 3'd0);
-    send_probe({25'd1, set, set[1:0]}, 3'd0, 1);
+    send_probe({25'd1, set, set[1:0]}, 3'd0, PROBE_WRITE);
     drain();
     send_probe({25'd18, set, set[1:0]}, 3'd2);
     send_probe({25'd19, set, set[1:0]}, 3'd4);
@@ -616,15 +632,15 @@ module l2c_bank_test;
     line = {25'd1, set, set[1:0]};
     hold_fills = 1;
     send_probe(line, 3'd0);
-    send_probe(line, 3'd0, 1);
+    send_probe(line, 3'd0, PROBE_WRITE);
     repeat (10) @(negedge clk);
     hold_fills = 0;
     drain();
     send_probe(line, 3'd0);
     line = {25'd2, set, set[1:0]};
     hold_fills = 1;
-    send_probe(line, 3'd2, 1);
-    send_probe(line, 3'd2, 1);
+    send_probe(line, 3'd2, PROBE_WRITE);
+    send_probe(line, 3'd2, PROBE_WRITE);
     repeat (10) @(negedge clk);
     hold_fills = 0;
     drain();
@@ -633,7 +649,7 @@ module l2c_bank_test;
     send_probe(line, 3'd0);
     drain();
     send_probe(line, 3'd4);
-    send_probe(line, 3'd0, 1);
+    send_probe(line, 3'd0, PROBE_WRITE);
     drain();
     send_probe(line, 3'd0);
     drain();
@@ -642,13 +658,13 @@ module l2c_bank_test;
   // A write folded into a missing beat next to that beat's fill, in both orders
   task automatic fill_race(logic [32:0] line, bit fill_first);
     hold_fills = 1;
-    send_probe(line, 3'd0, 1);
+    send_probe(line, 3'd0, PROBE_WRITE);
     repeat (30) @(negedge clk);
     if (fill_first) begin
       release_fill(line, 3'd0);
-      send_probe(line, 3'd0, 1);
+      send_probe(line, 3'd0, PROBE_WRITE);
     end else begin
-      send_probe(line, 3'd0, 1);
+      send_probe(line, 3'd0, PROBE_WRITE);
       release_fill(line, 3'd0);
     end
     hold_fills = 0;
@@ -657,9 +673,65 @@ module l2c_bank_test;
     drain();
   endtask
 
+  task automatic wait_miss(logic [32:0] line, logic [1:0] sector);
+    int start;
+    start = cycle;
+    while (misses_of(line, sector) == 0 && cycle < start + 200) begin
+      @(negedge clk);
+    end
+    if (misses_of(line, sector) == 0) begin
+      $display("ERROR cycle %0d: no miss for line %h sector %0d", cycle, line, sector);
+      errors++;
+    end
+  endtask
+
+  // Sector 0 dirty, then a sector miss on sector 2 and, while its fill is held, a read and a
+  // write of sector 0. Both must be performed on the array without fetching sector 0 again.
+  task automatic kept_sector_race(logic [5:0] set, int tag, int gap);
+    logic [32:0] line;
+    int          read_source;
+    int          write_source;
+    line = {25'(tag), set, set[1:0]};
+    send_probe(line, 3'd0, PROBE_WRITE);
+    settle();
+    hold_fills = 1;
+    send_probe(line, 3'd4);
+    repeat (gap) @(negedge clk);
+    send_probe(line, 3'd0);
+    read_source = probe_last_source;
+    send_probe(line, 3'd1, PROBE_WRITE);
+    write_source = probe_last_source;
+    repeat (30) @(negedge clk);
+    if (wants_data[0][read_source] || wants_ack[0][write_source]) begin
+      $display("ERROR cycle %0d: a request to a kept sector of line %h waited for the sector miss's fill", cycle,
+               line);
+      errors++;
+    end
+    if (misses_of(line, 2'd0) != 1) begin
+      $display("ERROR cycle %0d: line %h sector 0 fetched %0d times", cycle, line, misses_of(line, 2'd0));
+      errors++;
+    end
+    hold_fills = 0;
+    drain();
+    send_probe(line, 3'd0);
+    send_probe(line, 3'd1);
+    drain();
+  endtask
+
   task automatic drain();
     while (outstanding > 0 && cycle < TIMEOUT) begin
       @(negedge clk);
+    end
+  endtask
+
+  // Wait for every miss and fill too, so that no entry is left active
+  task automatic settle();
+    int quiet;
+    drain();
+    quiet = 0;
+    while (quiet < 20 && cycle < TIMEOUT) begin
+      @(negedge clk);
+      quiet = (next_miss_valid || fills.size() > 0 || fill_active) ? 0 : quiet + 1;
     end
   endtask
 
@@ -789,6 +861,12 @@ module l2c_bank_test;
     victim_race(6'd44);
     victim_race(6'd45);
     $display("bank test: victim races done, %0d errors", errors);
+
+    // Miss-handling races
+    for (int gap = 0; gap < 6; gap++) begin
+      kept_sector_race(6'd48, 1 + gap, gap);
+    end
+    $display("bank test: kept sector races done, %0d errors", errors);
 
     // Slow next level over many lines, so that the table and the wait buffer fill; then two
     // lines with writes racing their fills
