@@ -200,3 +200,14 @@ sections "Faults in the rules as written" and "Tests from the models".
      - Bank test ``kept_sector_race``: a read and a write of sector 0 from
        0 to 5 cycles behind the sector miss, performed while the fill is
        held, and no second miss. Bench ``model_m1``.
+   * - R17
+     - A read waits on a beat, and a write to that beat arrives just after
+       the beat's fill. Rule 2 holds writes only to unfilled beats, so the
+       write is performed behind the fill and can reach the array ahead of
+       the waiter's access, which then returns the newer data.
+     - serious
+     - None needed. The RTL holds a write behind every waiting read of its
+       beat, filled or not, as the interface states. Rule 2 of the bank
+       specification now says so too.
+     - Bank test ``waiter_write_race``: the write from 4 cycles before to 8
+       after the fill. Holding only unfilled beats fails it at 0 to 3.

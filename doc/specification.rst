@@ -244,10 +244,15 @@ Rules
    the beat's ``merged`` bit. A read of an unfilled beat joins the waiters. A
    request to a sector that the entry has not requested adds the sector, and
    the bank sends one more next-level miss. A request to a filled beat is
-   performed on the data array, behind the fill write.
-2. A write to an unfilled beat that has older waiting reads of that beat does
-   not fold. It waits, with every later request to its line, until those
-   reads are served, because they must return the data from before it.
+   performed on the data array, behind the fill write, unless rule 2 holds
+   it.
+2. A write to a beat that has older waiting reads of that beat does not fold
+   and is not performed, whether the beat is filled or not. It waits, with
+   every later request to its line, until the access commands of those reads
+   have been issued, because they must return the data from before it. A
+   filled beat needs this too, because its waiters are served after the fill
+   command, and a write performed right behind the fill would reach the
+   array first.
 3. A request that its entry cannot take (all four waiters in use), a miss with
    no free entry, a request to a line whose write-back is still pending, and
    an atomic to a line with an active entry go to the wait buffer. An atomic

@@ -718,6 +718,30 @@ module l2c_bank_test;
     drain();
   endtask
 
+  // A read waits on beat 3 of a missing line, and a write to beat 3 arrives around that beat's
+  // fill, before it for a negative gap. The read must return the data from before the write.
+  task automatic waiter_write_race(logic [5:0] set, int tag, int gap);
+    logic [32:0] line;
+    line = {25'(tag), set, set[1:0]};
+    hold_fills = 1;
+    send_probe(line, 3'd3);
+    wait_miss(line, 2'd1);
+    release_fill(line, 3'd2);
+    if (gap < 0) begin
+      send_probe(line, 3'd3, PROBE_WRITE);
+      repeat (-gap - 1) @(negedge clk);
+      release_fill(line, 3'd3);
+    end else begin
+      release_fill(line, 3'd3);
+      repeat (gap) @(negedge clk);
+      send_probe(line, 3'd3, PROBE_WRITE);
+    end
+    hold_fills = 0;
+    drain();
+    send_probe(line, 3'd3);
+    drain();
+  endtask
+
   task automatic drain();
     while (outstanding > 0 && cycle < TIMEOUT) begin
       @(negedge clk);
@@ -867,6 +891,10 @@ module l2c_bank_test;
       kept_sector_race(6'd48, 1 + gap, gap);
     end
     $display("bank test: kept sector races done, %0d errors", errors);
+    for (int gap = -4; gap <= 8; gap++) begin
+      waiter_write_race(6'd49, 10 + gap, gap);
+    end
+    $display("bank test: waiter write races done, %0d errors", errors);
 
     // Slow next level over many lines, so that the table and the wait buffer fill; then two
     // lines with writes racing their fills
