@@ -211,3 +211,15 @@ sections "Faults in the rules as written" and "Tests from the models".
        specification now says so too.
      - Bank test ``waiter_write_race``: the write from 4 cycles before to 8
        after the fill. Holding only unfilled beats fails it at 0 to 3.
+   * - R18
+     - A fill must set its sector valid, but it enters at T3 and has no copy
+       of its set's sector-state row. A row rebuilt from a copy taken at
+       allocation clears the dirty bit of another way written since, and
+       that way is later evicted without a write-back.
+     - serious
+     - None needed. Sector state is written only by requests at T4, under
+       the register files' bit mask, and a fill writes none. The bank
+       specification, section Miss handling, now says so.
+     - Bank test ``fill_state_race``: a write hit on another way of the set
+       from 3 cycles before to 6 after the fill, then both lines evicted
+       with their sector 0.

@@ -277,11 +277,12 @@ Rules
    a new miss to the victim cannot overtake its write-back. Each allocation
    holds T1 for one cycle, because the single-port tag macros cannot read and
    write in one cycle.
-7. A fill beat enters the pipeline at T3 as a separate slot, which orders it
-   against merges into its beat. At T4 it is merged with the line
-   buffer row under its byte enables, reading around a line-buffer write still
-   in flight, and written to the data array. The beat's waiters are served
-   after that write, oldest first.
+7. A fill beat takes the T1 slot ahead of every request and reaches T3 as a
+   separate slot, which orders it against merges into its beat. It reads no
+   state row. At T4 it is merged with the line buffer row under its byte
+   enables, reading around a line-buffer write still in flight, and written
+   to the data array. The beat's waiters are served after that write, oldest
+   first.
 8. An entry retires when every requested beat is written, every waiter is
    served and no write-back is pending.
 
@@ -302,12 +303,36 @@ without a stall. Splitting this loop over two cycles would break the merge
 order. Its timing is protected by a budget instead (see `Timing budgets`_).
 
 The tag macros have no write mask, so a tag write rewrites all eight ways of
-its row. Every state row written at T4 (tags, sector state, ages) is built from
-the newest copy of that row and forwarded to the requests of the same set in
-T1, T2 and T3. Byte enables in the line buffer count only where the entry's
-``merged`` bit for the beat is set, and that bit is cleared at allocation. A
-reused entry therefore ignores the enables of an earlier line. The first merge
-into a beat writes its whole byte-enable row.
+its row. Every state row written at T4 is forwarded to the requests of the
+same set in T1, T2 and T3. The tag and age rows are written whole and are
+built from the newest copy of the row. The sector-state rows are written
+under a bit mask, as the next section describes.
+
+Byte enables in the line buffer count only where the entry's ``merged`` bit
+for the beat is set, and that bit is cleared at allocation. A reused entry
+therefore ignores the enables of an earlier line. The first merge into a beat
+writes its whole byte-enable row.
+
+Sector state
+~~~~~~~~~~~~
+
+Sector state is written only by requests, at their T4, and only the bits of
+the request's way under the register files' bit mask. No sector-state row is
+rebuilt from a copy, so a write to one way never changes another.
+
+- A line allocation writes the way's valid bits to the sectors that it asks
+  for and clears the rest. It writes the dirty bit of the sector that it
+  writes, if any, and clears the rest.
+- A sector miss, or a request that adds a sector to an active entry, sets
+  the valid bits of the sectors that it asks for.
+- A write that is folded or performed on the array sets its sector's dirty
+  bit.
+- A fill writes no sector state, so it needs no copy of a state row.
+
+A valid bit is set before its sector is filled, but nothing reads it as
+resident data meanwhile. Every request to the line meets the active entry,
+and the entry holds the way, so no victim search sees it, until every
+requested beat is written.
 
 Wait buffer
 ~~~~~~~~~~~

@@ -742,6 +742,46 @@ module l2c_bank_test;
     drain();
   endtask
 
+  // A write hit on one way of a set next to the fill of a write miss on another way. Both
+  // lines are then evicted, and each must be written back with its sector 0.
+  task automatic fill_state_race(logic [5:0] set, int round, int gap);
+    logic [32:0] resident;
+    logic [32:0] missing;
+    resident = {25'(100 + round), set, set[1:0]};
+    missing = {25'(200 + round), set, set[1:0]};
+    send_probe(resident, 3'd0);
+    settle();
+    hold_fills = 1;
+    send_probe(missing, 3'd0, PROBE_WRITE);
+    wait_miss(missing, 2'd0);
+    release_fill(missing, 3'd1);
+    if (gap < 0) begin
+      send_probe(resident, 3'd0, PROBE_WRITE);
+      repeat (-gap - 1) @(negedge clk);
+      release_fill(missing, 3'd0);
+    end else begin
+      release_fill(missing, 3'd0);
+      repeat (gap) @(negedge clk);
+      send_probe(resident, 3'd0, PROBE_WRITE);
+    end
+    hold_fills = 0;
+    drain();
+
+    // Evict the set
+    for (int tag = 0; tag < 16; tag++) begin
+      send_probe({25'(300 + 16 * round + tag), set, set[1:0]}, 3'd2);
+    end
+    drain();
+    if (!evicted_sectors.exists(resident) || !evicted_sectors[resident][0]
+        || !evicted_sectors.exists(missing) || !evicted_sectors[missing][0]) begin
+      $display("ERROR cycle %0d: a written line of set %0d was evicted without its sector 0", cycle, set);
+      errors++;
+    end
+    send_probe(resident, 3'd0);
+    send_probe(missing, 3'd0);
+    drain();
+  endtask
+
   task automatic drain();
     while (outstanding > 0 && cycle < TIMEOUT) begin
       @(negedge clk);
@@ -895,6 +935,10 @@ module l2c_bank_test;
       waiter_write_race(6'd49, 10 + gap, gap);
     end
     $display("bank test: waiter write races done, %0d errors", errors);
+    for (int gap = -3; gap <= 6; gap++) begin
+      fill_state_race(6'd50, 3 + gap, gap);
+    end
+    $display("bank test: fill state races done, %0d errors", errors);
 
     // Slow next level over many lines, so that the table and the wait buffer fill; then two
     // lines with writes racing their fills
