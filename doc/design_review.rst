@@ -223,3 +223,16 @@ sections "Faults in the rules as written" and "Tests from the models".
      - Bank test ``fill_state_race``: a write hit on another way of the set
        from 3 cycles before to 6 after the fill, then both lines evicted
        with their sector 0.
+   * - R19
+     - No rule says what an atomic does when its beat is not in the cache.
+       Folded into the line buffer it never returns the old beat, as a
+       waiter it loses its data, and waiting without an entry it waits
+       forever.
+     - serious
+     - None needed in the RTL. An atomic that misses takes an entry or adds
+       its sector as a read would, without a waiter, and waits in the wait
+       buffer with its data, ahead of later requests to its line, until the
+       line has no active entry. The interface and the bank specification
+       now say so.
+     - Bank test ``atomic_miss``: atomics to an absent line and to a line
+       whose fill is held. Bench ``model_m4``.

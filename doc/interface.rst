@@ -345,9 +345,15 @@ Write behind a waiting read
   beat whose fill has been written but whose waiters are not yet served too.
 
 Atomic
-  An atomic is performed only as a hit. An atomic to a line with an active
-  entry waits in the wait buffer. An atomic that misses allocates an entry as
-  a read would, without a waiter, and waits in the wait buffer.
+  An atomic is performed only as a hit, by one access command that returns
+  the old beat and writes the new bytes. An atomic to a line with an active
+  entry waits in the wait buffer. An atomic that misses allocates an entry,
+  or adds its sector to the line's entry, as a read would but without a
+  waiter, and waits in the wait buffer. A waiting atomic keeps its data and
+  byte enables in its slot. It is never folded into a line buffer and never
+  joins the waiters. It is performed once its line is resident with no
+  active entry, so the fill and every older waiter of the line come first,
+  and every later request to the line waits behind it.
 
 Wait buffer
   A request that its entry cannot take (an entry holds one waiting read for

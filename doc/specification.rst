@@ -256,10 +256,12 @@ Rules
 3. A request that its entry cannot take (all four waiters in use), a miss with
    no free entry, a request to a line whose write-back is still pending, and
    an atomic to a line with an active entry go to the wait buffer. An atomic
-   that misses allocates an entry as a read would, without a waiter, and then
-   waits there too, because an atomic is performed only as a hit. Every later
-   request to a line that has a request in the wait buffer also waits there.
-   Requests to other lines go on.
+   that misses allocates an entry, or adds its sector to the line's entry, as
+   a read would but without a waiter, and then waits there too, because an
+   atomic is performed only as a hit. Its slot keeps its data and byte
+   enables, and it is performed once its line has no active entry. Every
+   later request to a line that has a request in the wait buffer also waits
+   there. Requests to other lines go on.
 4. A new line miss takes a free entry and a way that no active entry holds in
    its set, chosen by the replacement ages among the remaining ways. A tag
    hit on a way that no entry holds, with the wanted sector invalid, is a

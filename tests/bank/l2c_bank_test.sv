@@ -782,6 +782,42 @@ module l2c_bank_test;
     drain();
   endtask
 
+  // Atomics to beats that are not in the cache: to an absent line with a read right behind,
+  // and to a line whose fill is held, gap cycles after the read that missed
+  task automatic atomic_miss(logic [5:0] set, int tag, int gap);
+    logic [32:0] line;
+    int          atomic_source;
+    line = {25'(tag), set, set[1:0]};
+    send_probe(line, 3'd2, PROBE_ATOMIC);
+    send_probe(line, 3'd2);
+    drain();
+    if (misses_of(line, 2'd1) != 1) begin
+      $display("ERROR cycle %0d: atomic miss on line %h sent %0d misses for its sector", cycle, line,
+               misses_of(line, 2'd1));
+      errors++;
+    end
+
+    line = {25'(tag + 1), set, set[1:0]};
+    hold_fills = 1;
+    send_probe(line, 3'd0);
+    repeat (gap) @(negedge clk);
+    send_probe(line, 3'd1, PROBE_ATOMIC);
+    atomic_source = probe_last_source;
+    send_probe(line, 3'd1);
+    send_probe(line, 3'd6, PROBE_ATOMIC);
+    repeat (30) @(negedge clk);
+    if (!wants_ack[0][atomic_source]) begin
+      $display("ERROR cycle %0d: an atomic to an unfilled beat of line %h was performed before its fill", cycle,
+               line);
+      errors++;
+    end
+    hold_fills = 0;
+    drain();
+    send_probe(line, 3'd1);
+    send_probe(line, 3'd6);
+    drain();
+  endtask
+
   task automatic drain();
     while (outstanding > 0 && cycle < TIMEOUT) begin
       @(negedge clk);
@@ -939,6 +975,10 @@ module l2c_bank_test;
       fill_state_race(6'd50, 3 + gap, gap);
     end
     $display("bank test: fill state races done, %0d errors", errors);
+    for (int gap = 0; gap < 6; gap++) begin
+      atomic_miss(6'd51, 1 + 2 * gap, gap);
+    end
+    $display("bank test: atomic misses done, %0d errors", errors);
 
     // Slow next level over many lines, so that the table and the wait buffer fill; then two
     // lines with writes racing their fills
