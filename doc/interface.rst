@@ -130,7 +130,9 @@ ahb_hresp       out  1      always 0 (OKAY)
 
 The slave has no error response. An address phase is taken when ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans[1]`` are high. ``ahb_hreadyout`` is high
-during reset. A data phase that starts before the set walk has ended is held
+while the block is in reset, and the first address phase after a reset is
+the one sampled on the fifth edge after ``rst_n`` rises (see `Reset and the
+set walk`_). A data phase that starts before the set walk has ended is held
 with ``ahb_hreadyout`` low until the walk ends, and then completes. Otherwise
 every access completes with no wait state. A write with a size other than 32
 bits is completed and ignored. Reads of any size return the whole register.
@@ -399,17 +401,49 @@ Cases whose order is free
 Reset and the set walk
 ----------------------
 
-A reset is ``rst_n`` held low for at least one cycle. It must be applied on the same
-edge to the network senders, the data arrays and the next level, so that no
-transfer, credit or fill from before the reset is seen after it. A request or
-fill in flight is lost. The reset passes through a two-stage register pipeline, so the block
-leaves reset two cycles after ``rst_n`` rises. After the last stage each bank walks its 64 sets once, one set a
-cycle, writing every tag invalid, clearing sector state and loading the ages
-in a legal order. During the reset and the walk no port accepts a transfer and
-no credit is granted. When every bank has ended its walk, STATUS.READY rises,
-the network credits are granted and ``netN_req_ready`` and
-``nextB_fill_ready`` rise. The first request may be sent in the cycle after
-its first credit pulse, and it is performed like any other.
+A reset is ``rst_n`` held low for at least five cycles. It must be applied on
+the same edge to the network senders, the data arrays, the next level and the
+AHB-Lite master, so that no transfer, credit or fill from before the reset is
+seen after it. A request or fill in flight is lost.
+
+The block registers ``rst_n`` beside its pin and passes it through four
+register stages before it resets a flop, so it follows ``rst_n`` four cycles
+late in both directions. Every flop of the top level and of the banks enters
+and leaves reset on the same edge. Call L0 the first rising edge of ``clk``
+that samples ``rst_n`` low and H0 the first that samples it high again, and
+number the edges after each of them.
+
+==============  ==============================================================
+edges           block and outputs
+==============  ==============================================================
+L0 to L3        the block runs on. Its outputs may still carry transfers,
+                credit pulses, acknowledgements, array commands, misses and
+                ``nextB_fill_ready``, and ``ahb_hreadyout`` stays low in a
+                held data phase
+L4 to H3        every flop is in reset. Valids, readies and credits are low,
+                and ``ahb_hreadyout`` is high
+H4 on           the block samples its inputs again, and the set walk starts
+==============  ==============================================================
+
+The neighbours ignore the block's outputs only while they are in reset
+themselves, so ``rst_n`` must be low on at least five edges (L0 to L4). The
+outputs seen on L1 to L4 then fall in the neighbours' reset, and from L5 on
+they are idle.
+
+An AHB-Lite master must keep the bus idle on H0 to H3, because
+``ahb_hreadyout`` is high there and an address phase would be lost. The first
+address phase that the block takes is the one sampled on H4.
+The network senders hold no credits and the data arrays and the next level
+have nothing outstanding, so they need no such rule.
+
+After the reset each bank walks its 64 sets once, one set a cycle, writing
+every tag invalid, clearing sector state and loading the ages in a legal
+order. During the reset and the walk no port accepts a transfer and no credit
+is granted. When every bank has ended its walk, STATUS.READY rises, the
+network credits are granted and ``netN_req_ready`` and ``nextB_fill_ready``
+rise. The first request may be sent in the cycle after its first credit
+pulse, and it is performed like any other. A data phase that started before
+the walk ended is held until then, as the AHB-Lite section describes.
 
 A reset in the middle of traffic loses every request in the block and every
 request's acknowledgement, and returns the counters and CTRL to their reset

@@ -77,14 +77,43 @@ functional mode.
 Reset
 ~~~~~
 
-``rst_n`` passes two register stages at the top and then resets the banks
-and the top's own logic together, so every flop leaves reset in the same
-cycle. The port registers are held idle from the first edge that sees
-``rst_n`` low, because the neighbours are reset on that same edge, and they
-leave reset with the rest. The block has a single clock domain, so a reset
-always resets the whole block. The slice applies ``rst_n`` on the same edge to
-the network senders, the data arrays and the next level, so no transfer,
-credit or fill from before a reset is seen after it.
+``rst_n`` is registered beside its pin and reaches every flop through four
+register stages. Each stage stands in the region that it feeds, and no stage is
+more than one partition's length from the one before it, so no reset path has
+to cross the die in a cycle. A top wire over a partition can hold no repeater,
+and the far regions lie 350 to 700 um from the pin, which a path from the
+port could not reach within its 500 ps input budget.
+
+=====  ==================================  =====================================
+stage  instances                           region
+=====  ==================================  =====================================
+1      ``u_reset`` (pin)                   south region, beside the pin
+2      ``u_reset`` (spine)                 south region, at the foot of the
+                                           spine
+3      ``g_bank_link[b].u_reset``          south region for bank0 and bank2,
+                                           middle channel for bank1 and bank3
+4      ``u_reset`` (south)                 south region
+4      ``g_bank_link[b].u_link_reset``     the link's region, for its lane and
+                                           return registers
+4      ``g_bank_link[b].u_bank_reset``     the link's region, drives the reset
+                                           pin of partition b
+4      ``u_array<b>.u_reset``              outer strip of bank b, fed from
+                                           link b
+4      ``u_next<b>.u_reset``               middle channel for bank0 and bank2,
+                                           north region for bank1 and bank3,
+                                           fed from link b
+=====  ==================================  =====================================
+
+Every flop of the top and of the banks, outputs included, is reset by the last
+stage of its region, so all of them enter and leave reset on the same edge,
+four cycles after ``rst_n`` falls or rises. A reset must therefore be held for
+at least five cycles, because the neighbours are reset on the edge that first
+samples ``rst_n`` low while the block's outputs may stay active for four more.
+The block has a single clock domain, so a reset always resets the whole block.
+The slice applies ``rst_n`` on the same edge to the network senders, the data
+arrays, the next level and the AHB-Lite master, so no transfer, credit or fill
+from before a reset is seen after it. The exact edges are given in the
+Karaganda-L2C interface, section Reset and the set walk.
 
 The SRAMs come up with any contents. After the last reset stage each bank
 walks its 64 sets, one a cycle, writing every tag invalid, clearing the sector
@@ -92,8 +121,10 @@ state and loading the ages in a legal order. Until every bank has raised
 ``init_done`` no port accepts a transfer. Network ``ready`` and the next-level
 ``fill_ready`` stay low, and no network credit is granted. The data-array
 credits are held from reset on, but no command is issued before the walk
-ends. AHB-Lite keeps HREADYOUT high during reset, as the protocol requires,
-and inserts wait states into a data phase until the walk has ended. The
+ends. AHB-Lite keeps HREADYOUT high while the block is in reset, and inserts
+wait states into a data phase until the walk has ended. A data phase that is
+held when ``rst_n`` falls keeps HREADYOUT low until the reset reaches the
+AHB-Lite registers four cycles later, while the master is already in reset. The
 interface document gives the outcome at the ports (the Karaganda-L2C
 interface, section Reset and the set walk).
 
