@@ -236,3 +236,20 @@ sections "Faults in the rules as written" and "Tests from the models".
        now say so.
      - Bank test ``atomic_miss``: atomics to an absent line and to a line
        whose fill is held. Bench ``model_m4``.
+   * - R20
+     - Port 0 sends a stream of atomics to one line and port 1's head is a
+       write to it. In every cycle port 0's head leads the only group for
+       the line, the write cannot join a group that holds an atomic, and
+       the crossbar has no other group to choose. Port 1 waits for as long
+       as the stream lasts, and hangs if port 0 polls a lock that the write
+       releases.
+     - serious
+     - A head that no group took is marked until it is taken, and a marked
+       head leads its line's group ahead of unmarked ones, the lower port
+       first among equals. Members still join above the leader in port
+       order. The interface, section Groups in the coalescer, and the
+       reference model say so.
+     - Bench ``merge`` and the top-level directed test: a write on port 1
+       behind a stream on port 0, with coalescing on (atomics) and off
+       (reads). Before the fix the write waited 130 and 335 cycles, until
+       the stream ended, and now 21 and 16.

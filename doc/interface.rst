@@ -277,10 +277,13 @@ Groups in the coalescer
 -----------------------
 
 In each cycle the coalescer looks at the head request of every port. Heads to
-one line form a group, led by the lowest-numbered port among them. The heads of
-the later ports to that line join the group in port order, up to the first one
-that cannot join. That head and every later head to the line wait for a later
-cycle. A head joins under these rules:
+one line form a group. A head that waited in an earlier cycle because no group
+took it is marked, and keeps the mark until it is taken. The group is led by
+the lowest-numbered marked head to the line, or by the lowest-numbered head
+when none is marked. The heads of higher-numbered ports to that line join the
+group in port order, up to the first one that cannot join. That head, every
+later head to the line and every head of a lower port to the line wait for a
+later cycle. A head joins under these rules:
 
 - A read joins while the group holds no write or atomic.
 - A write joins while the group holds no write or atomic, or holds only writes
@@ -291,10 +294,16 @@ cycle. A head joins under these rules:
 
 A write to CTRL.COALESCE takes effect from the cycle after its data phase,
 and groups formed before then are not changed. With CTRL.COALESCE at 0 every
-group has one member, the head of its leading
-port, and a head waits while a lower port's head is to the same line. Members
-of a group are performed as if one at a time in port order, so every read of
-a group returns data from before its writes.
+group has one member, its leader, and every other head to the line waits.
+Members of a group are performed as if one at a time in port order, so every
+read of a group returns data from before its writes.
+
+The mark bounds the wait of every head. Without it a stream of atomics on
+port 0 to one line would lead every group for that line, and a write to the
+line on port 1, which cannot join a group that holds an atomic, would wait for
+as long as the stream lasts. With it the write leads the group after the one
+that left it out. A marked head waits for at most one group of each lower
+marked port to its line.
 
 The crossbar gives each bank at most one group a cycle, chosen round robin
 over the leading ports of the groups for that bank, and only while it holds a
