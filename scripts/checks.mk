@@ -12,10 +12,11 @@ CHECKS_TIME_LIMIT  ?= timeout 3600
   scan-shift-bank scan-shift-top test-scan-shift \
   xcheck-bank xcheck-top test-xcheck \
   flat-timing flat-timing-bank test-flat-timing \
+  shift-hold-bank shift-hold-top test-shift-hold \
   check-slvt test-check-slvt check-channels test-check-channels check-ir-split test-check-ir-split
 
 # Every check runs, and the target fails if any of them failed
-OWN_CHECKS = scan-shift-bank scan-shift-top xcheck-bank xcheck-top flat-timing \
+OWN_CHECKS = scan-shift-bank scan-shift-top xcheck-bank xcheck-top flat-timing shift-hold-bank shift-hold-top \
   check-slvt check-channels check-ir-split
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -23,7 +24,7 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; echo "own checks PASS"
 
-test-own-checks: test-scan-shift test-xcheck test-flat-timing test-check-slvt test-check-channels test-check-ir-split
+test-own-checks: test-scan-shift test-xcheck test-flat-timing test-shift-hold test-check-slvt test-check-channels test-check-ir-split
 
 # Scan shift through every chain of each level's final netlist
 SCAN_BANK_NETLIST ?= $(CHECKS_BANK_RESULT)/6_final.v
@@ -65,17 +66,25 @@ test-xcheck:
 	! $(XCHECK) xcheck_case $(CHECKS_BUILD)/xcheck_case tests/cases/xcheck_valid_unreset.v > $(CHECKS_BUILD)/xcheck_case.log 2>&1
 	grep "req_valid unknown" $(CHECKS_BUILD)/xcheck_case.log
 
-# Flat timing, each corner and mode in a session of its own. Parasitics come
-# from the sign-off run where it has written them, else from the flow's final
-# stage; CORNER in a path stands for the corner.
-FLAT_BUILD    ?= $(CHECKS_BUILD)/flat
-FLAT_CORNERS  ?= slow fast
-FLAT_MODES    ?= func shift
-FLAT_BANK_SPEF ?= $(if $(wildcard $(CHECKS_SIGNOFF)/l2c_bank/parasitics/slow.spef),\
-  $(CHECKS_SIGNOFF)/l2c_bank/parasitics/CORNER.spef,$(CHECKS_BANK_RESULT)/6_final.spef)
-FLAT_TOP_SPEF ?= $(if $(wildcard $(CHECKS_SIGNOFF)/l2c_port/parasitics/slow.spef),\
-  $(CHECKS_SIGNOFF)/l2c_port/parasitics/CORNER.spef,$(CHECKS_TOP_RESULT)/6_final.spef)
-FLAT_PARTITIONS ?= $(foreach bank,0 1 2 3,u_bank$(bank) $(SCAN_BANK_NETLIST) $(strip $(FLAT_BANK_SPEF)))
+# Final layout of a level: the sign-off run's netlist and parasitics where
+# that run is not older than the flow's final stage, else the flow's own.
+# In a path, PROCESS stands for the corner's process (SS, FF) and CORNER for
+# its name (slow, fast).
+# $(call LEVEL_NETLIST,design,flow results), $(call LEVEL_SPEF,design,flow results)
+SIGNOFF_LAYOUT = $(shell [ -s $(CHECKS_SIGNOFF)/$(1)/parasitics/SS.spef ] && \
+  [ ! $(2)/6_final.v -nt $(CHECKS_SIGNOFF)/$(1)/layout/final.v ] && echo yes)
+LEVEL_NETLIST = $(if $(call SIGNOFF_LAYOUT,$(1),$(2)),$(CHECKS_SIGNOFF)/$(1)/layout/final.v,$(2)/6_final.v)
+LEVEL_SPEF = $(if $(call SIGNOFF_LAYOUT,$(1),$(2)),$(CHECKS_SIGNOFF)/$(1)/parasitics/PROCESS.spef,$(2)/6_final.spef)
+
+# Flat timing, each corner and mode in a session of its own
+FLAT_BUILD       ?= $(CHECKS_BUILD)/flat
+FLAT_CORNERS     ?= slow fast
+FLAT_MODES       ?= func shift
+FLAT_BANK_NETLIST ?= $(call LEVEL_NETLIST,l2c_bank,$(CHECKS_BANK_RESULT))
+FLAT_BANK_SPEF   ?= $(call LEVEL_SPEF,l2c_bank,$(CHECKS_BANK_RESULT))
+FLAT_TOP_NETLIST ?= $(call LEVEL_NETLIST,l2c_port,$(CHECKS_TOP_RESULT))
+FLAT_TOP_SPEF    ?= $(call LEVEL_SPEF,l2c_port,$(CHECKS_TOP_RESULT))
+FLAT_PARTITIONS  ?= $(foreach bank,0 1 2 3,u_bank$(bank) $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF))
 
 # $(call FLAT_RUN,tag,top,netlist,spef,partitions,sdc prefix)
 FLAT_RUN = mkdir -p $(FLAT_BUILD); status=0; \
@@ -89,12 +98,12 @@ FLAT_RUN = mkdir -p $(FLAT_BUILD); status=0; \
   if [ $$status -eq 0 ]; then echo "flat_timing: PASS $(1)"; else echo "flat_timing: FAIL $(1)"; fi; exit $$status
 
 flat-timing:
-	@$(call FLAT_RUN,top,l2c_port,$(SCAN_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_PARTITIONS),$(CURDIR)/constraints/l2c_port)
+	@$(call FLAT_RUN,top,l2c_port,$(FLAT_TOP_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_PARTITIONS),$(CURDIR)/constraints/l2c_port)
 
 # The partition alone, on its own constraints
 FLAT_BANK_SDC ?= $(CURDIR)/constraints/l2c_bank
 flat-timing-bank:
-	@$(call FLAT_RUN,bank,l2c_bank,$(SCAN_BANK_NETLIST),$(FLAT_BANK_SPEF),,$(FLAT_BANK_SDC))
+	@$(call FLAT_RUN,bank,l2c_bank,$(FLAT_BANK_NETLIST),$(FLAT_BANK_SPEF),,$(FLAT_BANK_SDC))
 
 # The timing must fail on the bank clocked at twice its rate, and a missing
 # netlist must fail too
@@ -104,8 +113,56 @@ test-flat-timing:
 	  FLAT_BUILD=$(CHECKS_BUILD)/flat_case FLAT_BANK_SDC=$(CURDIR)/tests/cases/flat_timing > $(CHECKS_BUILD)/flat_case.log 2>&1
 	grep "FAIL slow half_period has negative slack" $(CHECKS_BUILD)/flat_case.log
 	! $(MAKE) --no-print-directory flat-timing FLAT_CORNERS=slow FLAT_MODES=func FLAT_BUILD=$(CHECKS_BUILD)/flat_case \
-	  SCAN_TOP_NETLIST=$(CHECKS_BUILD)/no_such_netlist.v > $(CHECKS_BUILD)/flat_missing.log 2>&1
+	  FLAT_TOP_NETLIST=$(CHECKS_BUILD)/no_such_netlist.v > $(CHECKS_BUILD)/flat_missing.log 2>&1
 	grep "FAIL slow func: missing .*no_such_netlist.v" $(CHECKS_BUILD)/flat_missing.log
+
+# Scan shift timing of each level's final layout with scan_en free, in
+# OpenROAD's timer, which sign-off also uses. The top reads the partitions'
+# timing views, so their own shift paths are checked at the bank level.
+SHIFT_BUILD        ?= $(CHECKS_BUILD)/shift_hold
+SHIFT_CORNERS      ?= slow fast
+SHIFT_TIMER        ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+SHIFT_BANK_NETLIST ?= $(call LEVEL_NETLIST,l2c_bank,$(CHECKS_BANK_RESULT))
+SHIFT_BANK_SPEF    ?= $(call LEVEL_SPEF,l2c_bank,$(CHECKS_BANK_RESULT))
+SHIFT_TOP_NETLIST  ?= $(call LEVEL_NETLIST,l2c_port,$(CHECKS_TOP_RESULT))
+SHIFT_TOP_SPEF     ?= $(call LEVEL_SPEF,l2c_port,$(CHECKS_TOP_RESULT))
+SHIFT_BANK_VIEWS   ?= $(abspath $(BUILD))/bank/abstract/l2c_bank_CORNER.lib $(abspath $(BUILD))/bank/abstract/l2c_bank.lef
+SHIFT_BANK_TOP     ?= l2c_bank
+SHIFT_KEEP_SCAN_EN ?= 0
+
+# $(call SHIFT_RUN,tag,top,netlist,spef,sdc,views)
+SHIFT_RUN = mkdir -p $(SHIFT_BUILD); status=0; \
+  for corner in $(SHIFT_CORNERS); do \
+    log=$(SHIFT_BUILD)/$(1)_$$corner.log; \
+    ( cd $(SHIFT_BUILD) && SHIFT_TOP=$(2) SHIFT_NETLIST=$(3) SHIFT_SPEF=$(strip $(4)) SHIFT_SDC=$(5) \
+      SHIFT_VIEWS="$(strip $(6))" SHIFT_CORNER=$$corner SHIFT_TABLE=$(SHIFT_BUILD)/$(1)_$$corner.endpoints \
+      SHIFT_KEEP_SCAN_EN=$(SHIFT_KEEP_SCAN_EN) \
+      FLOW_HOME=$(FLOW_HOME) $(CHECKS_TIME_LIMIT) $(SHIFT_TIMER) $(CURDIR)/scripts/shift_hold.tcl ) > $$log 2>&1 || status=1; \
+    grep -E "^shift_hold: ($$corner |FAIL|PASS)" $$log || status=1; \
+    grep -q "^shift_hold: PASS $$corner$$" $$log || { echo "shift_hold: FAIL $$corner, no verdict in $$log"; status=1; }; \
+  done; \
+  if [ $$status -eq 0 ]; then echo "shift_hold: PASS $(1)"; else echo "shift_hold: FAIL $(1)"; fi; exit $$status
+
+shift-hold-bank:
+	@$(call SHIFT_RUN,bank,$(SHIFT_BANK_TOP),$(SHIFT_BANK_NETLIST),$(SHIFT_BANK_SPEF),$(CURDIR)/constraints/l2c_bank.shift.sdc,)
+
+shift-hold-top:
+	@$(call SHIFT_RUN,top,l2c_port,$(SHIFT_TOP_NETLIST),$(SHIFT_TOP_SPEF),$(CURDIR)/constraints/l2c_port.shift.sdc,$(SHIFT_BANK_VIEWS))
+
+# The check must fail on two gated flops whose scan hop misses hold, on
+# the same pair timed with scan_en held at 1 as the shift mode holds it,
+# which leaves both without a clock, and on missing parasitics
+SHIFT_CASE = $(MAKE) --no-print-directory shift-hold-bank SHIFT_CORNERS=fast SHIFT_BUILD=$(CHECKS_BUILD)/shift_case \
+  SHIFT_BANK_TOP=shift_hold_case SHIFT_BANK_NETLIST=$(CURDIR)/tests/cases/shift_hold_gated_pair.v SHIFT_BANK_SPEF=$(CURDIR)/tests/cases/shift_hold_gated_pair.spef
+test-shift-hold:
+	mkdir -p $(CHECKS_BUILD)
+	! $(SHIFT_CASE) > $(CHECKS_BUILD)/shift_case.log 2>&1
+	grep "FAIL fast: .*scan hop hold slack negative" $(CHECKS_BUILD)/shift_case.log
+	grep "^second/SI .* -" $(CHECKS_BUILD)/shift_case/bank_fast.endpoints
+	! $(SHIFT_CASE) SHIFT_KEEP_SCAN_EN=1 > $(CHECKS_BUILD)/shift_unclocked.log 2>&1
+	grep "FAIL fast: 2 scan cells without a clock" $(CHECKS_BUILD)/shift_unclocked.log
+	! $(SHIFT_CASE) SHIFT_BANK_SPEF=$(CHECKS_BUILD)/no_such_parasitics.spef > $(CHECKS_BUILD)/shift_missing.log 2>&1
+	grep "FAIL fast: missing .*no_such_parasitics.spef" $(CHECKS_BUILD)/shift_missing.log
 
 # Share of super-low threshold cells at each level
 SLVT_BANK_DEF ?= $(CHECKS_BANK_RESULT)/6_final.def

@@ -1,14 +1,17 @@
 # Flat timing across the hierarchy
 
 # One corner and one mode a session, so each report holds that corner alone.
-# FLAT_PARTITIONS lists "instance netlist spef" for every partition copy, and
-# a SPEF path may hold CORNER, which stands for the corner's name.
+# FLAT_PARTITIONS lists "instance netlist spef" for every partition copy. In
+# a SPEF path, CORNER stands for the corner's name and PROCESS for its
+# process (SS, FF).
 set top $::env(FLAT_TOP)
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set sdc_file $::env(FLAT_SDC)
 set top_netlist $::env(FLAT_NETLIST)
-set top_spef [string map [list CORNER $corner] $::env(FLAT_SPEF)]
+set process [dict get {slow SS fast FF} $corner]
+set names [list CORNER $corner PROCESS $process]
+set top_spef [string map $names $::env(FLAT_SPEF)]
 set partitions [expr {[info exists ::env(FLAT_PARTITIONS)] ? $::env(FLAT_PARTITIONS) : {}}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set result "$corner $mode"
@@ -25,7 +28,7 @@ foreach {instance netlist spef} $partitions {
   if { [lsearch -exact $netlists $netlist] < 0 } {
     lappend netlists $netlist
   }
-  lappend spefs $instance [string map [list CORNER $corner] $spef]
+  lappend spefs $instance [string map $names $spef]
 }
 foreach file [concat $netlists [dict values $spefs] [list $sdc_file]] {
   if { ![file readable $file] || [file size $file] == 0 } {
@@ -35,7 +38,6 @@ foreach file [concat $netlists [dict values $spefs] [list $sdc_file]] {
 
 # Libraries of the corner: every threshold flavour, then the SRAMs, which
 # have one view for all corners
-set process [dict get {slow SS fast FF} $corner]
 set libraries {}
 foreach kind {AO INVBUF OA SEQ SIMPLE} {
   foreach vt {LVT RVT SLVT} {
