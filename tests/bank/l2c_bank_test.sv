@@ -783,10 +783,12 @@ module l2c_bank_test;
   endtask
 
   // Atomics to beats that are not in the cache: to an absent line with a read right behind,
-  // and to a line whose fill is held, gap cycles after the read that missed
+  // and to an unrequested and a requested sector of a line whose fill is held, gap cycles
+  // after the read that missed
   task automatic atomic_miss(logic [5:0] set, int tag, int gap);
     logic [32:0] line;
     int          atomic_source;
+    int          added_source;
     line = {25'(tag), set, set[1:0]};
     send_probe(line, 3'd2, PROBE_ATOMIC);
     send_probe(line, 3'd2);
@@ -801,14 +803,20 @@ module l2c_bank_test;
     hold_fills = 1;
     send_probe(line, 3'd0);
     repeat (gap) @(negedge clk);
+    send_probe(line, 3'd6, PROBE_ATOMIC);
+    added_source = probe_last_source;
     send_probe(line, 3'd1, PROBE_ATOMIC);
     atomic_source = probe_last_source;
     send_probe(line, 3'd1);
-    send_probe(line, 3'd6, PROBE_ATOMIC);
     repeat (30) @(negedge clk);
-    if (!wants_ack[0][atomic_source]) begin
+    if (!wants_ack[0][atomic_source] || !wants_ack[0][added_source]) begin
       $display("ERROR cycle %0d: an atomic to an unfilled beat of line %h was performed before its fill", cycle,
                line);
+      errors++;
+    end
+    if (misses_of(line, 2'd3) != 1) begin
+      $display("ERROR cycle %0d: an atomic to an unrequested sector of line %h sent %0d misses", cycle, line,
+               misses_of(line, 2'd3));
       errors++;
     end
     hold_fills = 0;
