@@ -234,8 +234,9 @@ sections "Faults in the rules as written" and "Tests from the models".
        buffer with its data, ahead of later requests to its line, until the
        line has no active entry. The interface and the bank specification
        now say so.
-     - Bank test ``atomic_miss``: atomics to an absent line and to a line
-       whose fill is held. Bench ``model_m4``.
+     - Bank test ``atomic_miss``: atomics to an absent line, and to a
+       requested and an unrequested sector of a line whose fill is held.
+       Bench ``model_m4``.
    * - R20
      - Port 0 sends a stream of atomics to one line and port 1's head is a
        write to it. In every cycle port 0's head leads the only group for
