@@ -254,3 +254,19 @@ sections "Faults in the rules as written" and "Tests from the models".
        behind a stream on port 0, with coalescing on (atomics) and off
        (reads). Before the fix the write waited 130 and 335 cycles, until
        the stream ended, and now 21 and 16.
+   * - R21
+     - The shift mode holds ``scan_en`` at 1, so no clock gate passes an
+       edge in the timer, and 6,401 of the bank's 8,099 scan flops have no
+       clock. The functional mode holds it at 0, which turns the SI checks
+       off. Two adjacent chain flops behind gates, whose scan hop misses
+       hold by 10 ps at FF after routing, pass both modes. The flow's SDC
+       leaves ``scan_en`` free, but serves only repair.
+     - moderate
+     - A check of the project's own times each level's final netlist with
+       its extracted parasitics at SS and FF on the shift mode's SDC with
+       ``scan_en`` freed. It fails on a negative slack and on a scan cell
+       without a clock. The bank passes it (SI hold +7.9 ps at SS), so its
+       layout stays as it is.
+     - ``make shift-hold-bank`` and ``make shift-hold-top``. Bad input
+       ``shift_hold_gated_pair.v``: hold -18.1 ps at FF, and both flops
+       without a clock with ``scan_en`` held at 1.

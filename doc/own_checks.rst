@@ -29,6 +29,11 @@ target                 script                              what passes
 ``flat-timing``        ``scripts/flat_timing.tcl``         setup and hold met at the slow and fast
                                                            corner in both modes, timed flat across
                                                            the hierarchy
+``shift-hold-bank``    ``scripts/shift_hold.tcl``          every scan hop and chain end meets setup
+                                                           and hold at both corners with ``scan_en``
+                                                           free, and every scan cell has a clock
+``shift-hold-top``     ``scripts/shift_hold.tcl``          the same at the top, over the partitions'
+                                                           timing views
 ``check-slvt``         ``scripts/check_slvt.tcl``          SLVT at most 35% of the cells at each level
 ``check-channels``     ``scripts/check_channels.tcl``      partition utilization at most 54%, channels
                                                            between partitions at most 10 um
@@ -82,12 +87,51 @@ and the bank netlist, links the top over the four instances, and reads the
 top's parasitics and each copy's with ``read_spef -path u_bankN``. The mode's
 SDC from ``constraints/`` is read with the clock tree taken as built, and the
 parasitics are read once more after it, because its ``set_load`` leaves the
-nets timed without them. Parasitics come from the sign-off run where it has
-written ``parasitics/slow.spef``, else from the flow's ``6_final.spef``, which
-serves both corners because the kit has one set of extraction rules.
+nets timed without them. The target runs both corners in both modes and
+fails if any of the four sessions has a negative slack, misses an input or
+ends without its result line.
+
+Each level's netlist and parasitics are taken as a pair. They come from the
+level's sign-off run (``layout/final.v`` with ``parasitics/SS.spef`` and
+``FF.spef``) where that run is not older than the flow's final stage, and
+from the flow's ``6_final.v`` and ``6_final.spef`` otherwise. The kit has one
+set of extraction rules, so the flow's one SPEF serves both corners.
 
 ``make flat-timing-bank`` times the partition alone with its own SDCs, which
 you can use before the top is routed.
+
+Shift timing
+------------
+
+The sign-off modes hold ``scan_en`` by case analysis. Held at 1 in the shift
+mode, it stops the edge of every ASAP7 clock gate in the timer, so every
+flop behind a gate has no clock. Held at 0 in the functional mode, it turns
+the SI checks off. A scan hop between two gated flops is therefore timed in
+neither mode. The flow's SDC leaves ``scan_en`` free, but only for repair.
+
+``scripts/shift_hold.tcl`` times each level's final layout with ``scan_en``
+free. At each corner it reads the same netlist and parasitics as the flat
+timing, then the shift mode's SDC (10 ns period, 30 ps of setup and 8 ps of
+hold uncertainty, 5% OCV), and frees ``scan_en`` with
+``unset_case_analysis``, so that both values reach every clock gate and scan
+flop. It runs in OpenROAD's own timer, which is the one that the sign-off
+command times the modes in. The session reports the following at each
+corner:
+
+* the scan cells (flops with an SI pin, and lockup latches) without a clock,
+  first with ``scan_en`` as the shift mode sets it and then with it free
+* setup and hold slack at every scan hop (each SI pin)
+* the same at every chain end (lockup latch inputs, partition scan inputs
+  and the level's ``scan_out`` ports)
+* the worst setup and hold paths from ``scan_en``
+
+Every endpoint's setup and hold slack is listed in
+``build/checks/shift_hold/LEVEL_CORNER.endpoints``. The check fails on a
+negative slack, on a scan cell without a clock once ``scan_en`` is free, on
+a scan hop or chain end without any check, and on a missing input. At the
+top, the partitions are read as their timing views
+(``build/bank/abstract/l2c_bank_slow.lib`` and ``l2c_bank_fast.lib``), so
+their own shift paths are checked by ``shift-hold-bank``.
 
 Utilization and channels
 ------------------------
@@ -128,9 +172,15 @@ X check, bank                    7 control outputs known, ``init_done`` high    
 X check, synthesized top         ``arrayN_cmd_dest_valid`` unknown after        fail
                                  reset, 26 other outputs known
 X check, placed top              the same four outputs unknown                  fail
-flat timing, bank alone          setup +35.5 ps (slow, func), hold +14.1 ps     pass
-                                 (fast)
+flat timing, bank alone          setup +33.5 ps (slow, func), hold +8.0 ps      pass
+                                 (fast), on the sign-off run of ``bank-17``
 flat timing, top                 no routed top netlist                          fail
+shift timing, bank               6401 of 8099 scan flops without a clock as     pass
+                                 the shift mode holds ``scan_en``, none once
+                                 it is free. Worst SI hold +7.9 ps (slow) and
+                                 +8.7 ps (fast), chain ends +81.4 ps, setup
+                                 +5126.9 ps
+shift timing, top                no routed top netlist                          fail
 SLVT                             bank 3.9%, placed top 5.2%                     pass
 utilization                      placed bank 53.3% (60.1% at the final stage)   pass
 channels, placed top             9.99 um between rows, 10.00 um spine           pass
@@ -162,6 +212,10 @@ X check                           ``xcheck_valid_unreset.v``, a valid flop   ``r
                                   without reset                              cycle after reset
 flat timing                       ``flat_timing.half_period.sdc``, the bank  negative slack at the slow corner, and
                                   at 2 GHz, and a missing netlist            a missing file named
+shift timing                      ``shift_hold_gated_pair.v``, two flops     hold -18.1 ps at ``second/SI`` (fast).
+                                  behind one clock gate with the second      With ``scan_en`` held at 1, both flops
+                                  clocked three buffers late, and missing    without a clock. A missing file named
+                                  parasitics
 SLVT                              ``slvt_heavy.def``                         SLVT 60.0% of cells
 channels                          ``channels_wide_spine.def``, a 14 um       both spine channels at 14.00 um
                                   spine
