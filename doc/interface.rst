@@ -108,7 +108,10 @@ it. The acknowledgement has no ready: the sender must take one in every cycle.
 A request is acknowledged once it is performed, which is when its data-array
 command is issued, or, for a write folded into a miss-status entry's line
 buffer, when it is folded. Acknowledgements of one port can return out of
-request order.
+request order. A port takes at most one acknowledgement a cycle. When
+acknowledgements from several banks wait for one port, the port takes them
+round robin over the banks, beginning with the bank after the one it took
+last, which it remembers through idle cycles.
 
 AHB-Lite register port (``ahb_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -403,7 +406,8 @@ Cases whose order is free
 - The order in which banks process requests to different lines.
 - The order of groups from different ports to one line in different cycles,
   which is the order in which the crossbar chooses them.
-- The order of acknowledgements on one port.
+- The order of acknowledgements on one port, apart from the round robin
+  among banks whose acknowledgements wait together.
 - Which way a new miss takes among the free ways, and the order of next-level
   misses of different entries.
 

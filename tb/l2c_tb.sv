@@ -931,10 +931,13 @@ module l2c_tb;
     // A head left out of a group leads the next one for its line, so a
     // stream of atomics on port 0 holds port 1's write back for a few cycles only
     for (int coalescing = 1; coalescing >= 0; coalescing--) begin
-      bit [32:0] target = make_line(1, 22, 70 + coalescing);
-      bit [35:0] streamed = {target, 3'(owned_beat(0, target, 0))};
-      bit [35:0] written = {target, 3'(owned_beat(1, target, 1))};
+      bit [32:0] target;
+      bit [35:0] streamed;
+      bit [35:0] written;
       int waited;
+      target = make_line(1, 22, 70 + coalescing);
+      streamed = {target, 3'(owned_beat(0, target, 0))};
+      written = {target, 3'(owned_beat(1, target, 1))};
       bus_write(REGISTER_CTRL, 32'(coalescing));
       read(0, streamed);
       drain("resident line for the stream");
@@ -956,6 +959,54 @@ module l2c_tb;
     end
     bus_write(REGISTER_CTRL, 32'h1);
     note("merge: heads left out of a group done");
+
+    // Acknowledgements that meet in a port's queue leave round robin over the
+    // banks, starting after the bank taken last even when the queue ran empty
+    begin
+      bit [35:0] near;
+      bit [35:0] far [2];
+      int sources [2];
+      longint at;
+      near = {make_line(2, 23, 5), 3'd0};
+      far[0] = {make_line(1, 23, 80), 3'd0};
+      far[1] = {make_line(3, 23, 80), 3'd0};
+      array_delay_max = 0;
+      read(1, near);
+      drain("resident line for the acknowledgements");
+      hold_fills[1] = 1;
+      hold_fills[3] = 1;
+      start = cycle;
+      read(0, far[0]);
+      read(0, far[1]);
+      wait_for_miss(far[0][35:3], 0);
+      wait_for_miss(far[1][35:3], 0);
+      read(0, near);
+      wait_cycles(40);
+      at = cycle + 10;
+      for (int index = 0; index < 2; index++) begin
+        release_t item;
+        item.line = far[index][35:3];
+        item.beat = 3'd0;
+        item.at_cycle = at;
+        fill_releases[2 * index + 1].push_back(item);
+        item.beat = 3'd1;
+        item.at_cycle = at + 20;
+        fill_releases[2 * index + 1].push_back(item);
+      end
+      wait_releases(1);
+      wait_releases(3);
+      hold_fills[1] = 0;
+      hold_fills[3] = 0;
+      drain("acknowledgements that meet");
+      for (int index = 0; index < 2; index++) sources[index] = find_request(0, far[index], OPCODE_READ, start);
+      if (sources[0] < 0 || sources[1] < 0) fail("merge: a read behind a held fill was not found");
+      note($sformatf("merge: after bank 2, the acknowledgements from banks 1 and 3 left at %0d and %0d",
+                     requests[0][sources[0]].ack_cycle, requests[0][sources[1]].ack_cycle));
+      if (requests[0][sources[1]].ack_cycle + 1 != requests[0][sources[0]].ack_cycle)
+        fail($sformatf("merge: after bank 2 the acknowledgement from bank 3 must leave the cycle before bank 1's (%0d, %0d)",
+                       requests[0][sources[1]].ack_cycle, requests[0][sources[0]].ack_cycle));
+      default_knobs();
+    end
 
     // Requests to a line whose fills are held merge into its entry
     for (int round = 0; round < 4; round++) begin
