@@ -1,37 +1,8 @@
 # Bank congestion check after global routing
 
-# Read the congestion map that the global route wrote, and stop before
-# detailed routing while any gcell overflows, since the router would then
-# leave shorts in the crowded rows beside the tag macros
-set overflow 0
-set places {}
-set latest ""
-foreach name {congestion_post_recover_power congestion_post_repair_timing congestion_post_repair_design congestion} {
-  if { $latest == "" && [file exists $::env(REPORTS_DIR)/$name.rpt] } {
-    set latest $::env(REPORTS_DIR)/$name.rpt
-  }
-}
-if { $latest != "" } {
-  puts "Congestion: reading $latest"
-  set map [open $latest]
-  set direction ""
-  foreach line [split [read $map] "\n"] {
-    regexp {violation type: (\S+) congestion} $line -> direction
-    if { [regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\)} $line -> x y] } {
-      incr overflow
-      dict incr places [format "%s, x %d to %d, y %d to %d" $direction \
-        [expr {int($x / 10) * 10}] [expr {int($x / 10) * 10 + 10}] [expr {int($y / 20) * 20}] [expr {int($y / 20) * 20 + 20}]]
-    }
-  }
-  close $map
-}
-dict for {place count} $places {
-  puts "Congestion: $count gcells, $place um"
-}
-if { $overflow > 0 } {
-  utl::error FLW 60 "$overflow gcells overflow after global routing; see $latest"
-}
-puts "Congestion: no overflow after global routing"
+# Stop before detailed routing while any gcell overflows, since the
+# router would then leave shorts in the crowded rows beside the tag macros
+source [file join [file dirname [info script]] congestion_check.tcl]
 
 # Take the loop margin off, so that the stage's SDC holds the clock alone
 unset_clock_uncertainty -setup [get_pins -hierarchical u_miss_table.*/CLK]
