@@ -18,7 +18,8 @@ LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
 # sourced by the flow's hooks where given
 TOP_LAYOUT_FLOW_VARS = $(LAYOUT_FLOW_VARS) \
   TOP_REPAIR_SETTINGS_TCL=$(CURDIR)/tools/top_repair_settings.tcl \
-  TOP_CROSSING_LAYERS_TCL=$(CURDIR)/tools/top_crossing_layers.tcl
+  TOP_CROSSING_LAYERS_TCL=$(CURDIR)/tools/top_crossing_layers.tcl \
+  TOP_TRUNK_LAYERS_TCL=$(CURDIR)/tools/top_trunk_layers.tcl
 
 # Equivalence of a layout netlist with its RTL:
 # $(call EQUIV_NETLIST,top,netlist,work,hints,removed ports,constants,libs,sources)
@@ -41,6 +42,12 @@ SYNTH_FIGURES = awk -v pattern='$(2)' \
 # the slew aim (ps at the slow corner) keeps the branches behind clock
 # gates within sign-off's 60 ps at the typical one
 LAYOUT_CTS_ARGS = CTS_ARGS="-sink_clustering_enable -repair_clock_nets -max_skew 20 -max_slew 45"
+
+# The top builds its tree in its own hook, so that the new cells join the
+# regions before legalizing, and the flow's step keeps that tree. The
+# tree spans the whole strip, where a bound of 20 ps made the tree builder
+# hold back most of its skew for legalizing and routing.
+TOP_LAYOUT_CTS_ARGS = CTS_ARGS="-keep_tree" TOP_TREE_ARGS="-max_skew 50 -max_slew 45"
 
 # Spare-cell mapping: the script reads SPARE_* from the environment. The
 # summary of its log is the cell count, then each cell type with its count.
