@@ -4,7 +4,7 @@ SHELL := /bin/bash
 BUILD ?= build
 THREADS ?= 8
 
-.PHONY: all test ci-top
+.PHONY: all test ci-top signoff views
 
 all: test
 
@@ -22,6 +22,31 @@ ci-top:
 	$(MAKE) --no-print-directory synth-top TOP_BANK_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory early-top EARLY_TOP=$(BUILD)/top/synth/l2c_port.v \
 	  EARLY_BANK_VIEWS=$(BUILD)/top/bank_abstract
+
+# Every level from the RTL to GDS, the sign-off command on each, the bank's
+# first because the top's run reads it, then the project's own checks
+signoff:
+	$(MAKE) --no-print-directory final-bank
+	$(MAKE) --no-print-directory views-bank
+	$(MAKE) --no-print-directory signoff-bank
+	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory own-checks
+
+# Hand-off views of both levels, gathered in one folder: GDS, abstract,
+# timing view of each corner, netlist, parasitics and the constraints
+HANDOFF ?= $(BUILD)/handoff
+views:
+	$(MAKE) --no-print-directory final-bank
+	$(MAKE) --no-print-directory views-bank
+	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory views-top
+	mkdir -p $(HANDOFF)/l2c_bank $(HANDOFF)/l2c_port
+	cp $(BANK_RESULTS)/6_final.gds $(BANK_RESULTS)/6_final.v $(BANK_RESULTS)/6_final.spef $(HANDOFF)/l2c_bank/
+	cp $(BANK_VIEWS)/l2c_bank.lef $(BANK_VIEWS)/l2c_bank_*.lib constraints/l2c_bank.func.sdc constraints/l2c_bank.shift.sdc $(HANDOFF)/l2c_bank/
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/l2c_port/
+	cp $(TOP_VIEWS)/l2c_port.lef $(TOP_VIEWS)/l2c_port_*.lib constraints/l2c_port.func.sdc constraints/l2c_port.shift.sdc $(HANDOFF)/l2c_port/
+	ls -l $(HANDOFF)/*
 
 include tools/tools.mk
 -include tb/tb.mk

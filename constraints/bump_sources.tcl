@@ -1,8 +1,6 @@
 # Bump feed points of the top level
 
-# Die and bumps
-set die_width 114.0
-set die_height 820.0
+# Bumps
 set bump_pitch 40.0
 set pad_size 16.0
 set strap_layer M9
@@ -13,6 +11,13 @@ set channel [open $def_file]
 set text [read $channel]
 close $channel
 regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units
+
+# Read the die from the DEF
+if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> die_x0 die_y0 die_x1 die_y1]} {
+  error "no DIEAREA in $def_file"
+}
+set die_width [expr {($die_x1 - $die_x0) / double($units)}]
+set die_height [expr {($die_y1 - $die_y0) / double($units)}]
 set pins [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
 foreach rail {VDD VSS} {
   set straps($rail) {}

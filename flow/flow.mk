@@ -98,8 +98,8 @@ final-bank: route-bank
 BANK_VIEWS ?= $(BANK_BUILD)/abstract
 BANK_VIEW_CORNERS = slow typ fast
 views-bank:
-	$(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/bank_views.tcl \
-	  VIEW_CORNER=$(corner) VIEW_CORNERS="$(BANK_VIEW_CORNERS)" VIEW_DIR=$(BANK_VIEWS) \
+	$(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/block_views.tcl \
+	  VIEW_CORNER=$(corner) VIEW_CORNERS="$(BANK_VIEW_CORNERS)" VIEW_DIR=$(BANK_VIEWS) VIEW_CELL=l2c_bank \
 	  VIEW_SDC=$(CURDIR)/constraints/l2c_bank.views.sdc RUN_LOG_NAME_STEM=7_views_$(corner) &&) true
 	ls -l $(BANK_VIEWS)/l2c_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/l2c_bank_$(corner).lib)
 
@@ -237,9 +237,9 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   TOP_SOURCES="$(TOP_SOURCES)" TOP_FLOW_SDC=$(TOP_FLOW_SDC) \
   TOP_BANK_ABSTRACT=$(TOP_BANK_ABSTRACT) NUM_CORES=$(TOP_THREADS) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
-TOP_MAKE = $(TOP_ORFS) $(LAYOUT_FLOW_VARS)
+TOP_MAKE = $(TOP_ORFS) $(TOP_LAYOUT_FLOW_VARS)
 
-.PHONY: views-top-early synth-top place-top ir-top image-top clean-top
+.PHONY: views-top-early synth-top place-top cts-top route-top final-top views-top signoff-top port-clock-top ir-top image-top image-routed-top clean-top redo-top-cts redo-top-route
 
 # Bank views from its placement, one corner a session
 views-top-early: $(TOP_EARLY_VIEWS)/l2c_bank_slow.lib
@@ -275,6 +275,60 @@ place-top: synth-top
 	$(TOP_MAKE) $(TOP_RESULTS)/3_place.odb
 	$(TOP_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/top_report.tcl \
 	  TOP_STAGE=3_place RUN_LOG_NAME_STEM=3_top_report
+
+# From the clock tree on, the top reads the finished bank's views, whose
+# clock pins carry the latency of the bank's own tree
+TOP_FINISH_MAKE = $(TOP_ORFS) TOP_BANK_ABSTRACT=$(BANK_VIEWS) $(TOP_LAYOUT_FLOW_VARS)
+
+# Clock tree with timing repair after it, and the stage report
+cts-top: place-top
+	$(TOP_FINISH_MAKE) $(TOP_LAYOUT_CTS_ARGS) $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FINISH_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/top_report.tcl \
+	  TOP_STAGE=4_cts RUN_LOG_NAME_STEM=4_top_report
+
+# Routing, then the finished layout with its GDS, DEF, netlist and reports
+route-top: cts-top
+	$(TOP_FINISH_MAKE) $(TOP_RESULTS)/5_route.odb
+	$(TOP_FINISH_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/top_report.tcl \
+	  TOP_STAGE=5_route RUN_LOG_NAME_STEM=5_top_report
+
+final-top: route-top
+	$(TOP_FINISH_MAKE) finish
+
+# The top's own abstract and timing views for chip integration, each
+# corner in a session of its own
+TOP_VIEWS ?= $(TOP_BUILD)/views
+views-top:
+	$(foreach corner,$(BANK_VIEW_CORNERS),$(TOP_FINISH_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/block_views.tcl \
+	  VIEW_CORNER=$(corner) VIEW_CORNERS="$(BANK_VIEW_CORNERS)" VIEW_DIR=$(TOP_VIEWS) VIEW_CELL=l2c_port \
+	  VIEW_SDC=$(CURDIR)/constraints/l2c_port.views.sdc RUN_LOG_NAME_STEM=7_views_$(corner) &&) true
+	ls -l $(TOP_VIEWS)/l2c_port.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(TOP_VIEWS)/l2c_port_$(corner).lib)
+
+# The whole sign-off run of the finished top, after the bank's
+signoff-top:
+	$(SIGNOFF) run signoff/l2c_port.toml -j 4
+
+# Skew and insertion delay at the top's port registers, after the tree
+TOP_PORT_CLOCK_DB ?= $(TOP_RESULTS)/6_final.odb
+TOP_PORT_CLOCK_CORNER ?= slow
+port-clock-top:
+	$(TOP_FINISH_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/port_clock.tcl RUN_LOG_NAME_STEM=port_clock_$(TOP_PORT_CLOCK_CORNER) \
+	  PORT_CLOCK_DB=$(TOP_PORT_CLOCK_DB) PORT_CLOCK_CORNER=$(TOP_PORT_CLOCK_CORNER) PORT_CLOCK_SDC=$(TOP_FLOW_SDC) \
+	  | grep -E "^(Port|Insertion|Skew|FAIL)"; exit $${PIPESTATUS[0]}
+
+# Restart from a stage that changed
+redo-top-cts:
+	$(TOP_ORFS) clean_cts clean_route clean_finish
+
+redo-top-route:
+	$(TOP_ORFS) clean_route clean_finish
+
+# Picture of the routed top
+image-routed-top:
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run OPENROAD_EXE=openroad \
+	  RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/top_image.tcl RUN_LOG_NAME_STEM=top_routed_image \
+	  IMAGE_DEF=$(TOP_RESULTS)/6_final.def IMAGE_PNG=$(TOP_BUILD)/l2c_port_routed.png \
+	  IMAGE_RESOLUTION=0.5
 
 # Static IR drop of the placed top, each rail fed at its bumps
 ir-top:

@@ -25,7 +25,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # Flops without a scan twin stay out of repair too
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ* DFFASR*
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* DFFASR*
 
 # Floorplan: 114 x 854.55 um strip, core on the die edge: south region 90.18,
 # two partitions of 367.2 with a 9.99 channel, north region 19.98
@@ -49,8 +49,18 @@ export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/scripts/top_pins.tcl
 export IO_PLACER_H    = M4 M6
 export IO_PLACER_V    = M5 M7
 
-# Scan: swap after the floorplan
-export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scripts/scan_swap.tcl
+# Scan: swap after the floorplan, then add the spare groups and stitch the
+# top's flops by location after the first global placement, ahead of chain i
+# of the near west partition
+export POST_FLOORPLAN_TCL            = $(TOP_FLOW_DIR)/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scripts/top_scan_stitch.tcl
+export SCAN_CHAINS            = 8
+export SCAN_INVERTER          = INVx1_ASAP7_75t_R
+export TOP_SCAN_FIRST_BANK    = u_bank0
+export TOP_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
+export TOP_SCAN_ENABLE_FANOUT = 32
+export TOP_SPARE_SHARE        = 0.04
+export TOP_SPARE_FLOPS        = 2
 
 # Power grid and taps
 export PDN_TCL     = $(TOP_FLOW_DIR)/scripts/top_pdn.tcl
@@ -67,3 +77,38 @@ export PLACE_DENSITY          = 0.60
 export DONT_BUFFER_PORTS      = 1
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Corners: repair at both, each with the partitions' view of that corner
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                        $(TOP_BANK_ABSTRACT)/l2c_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                        $(TOP_BANK_ABSTRACT)/l2c_bank_fast.lib
+export TYP_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                        $(TOP_BANK_ABSTRACT)/l2c_bank_typ.lib
+
+# Clock tree: a trunk up the spine to the partitions' pins, the tree
+# builder under the top's own root, that root then delayed until its
+# registers meet the partitions'. The FIFO macros hang on the register
+# tree, and the port budgets are read again once the tree stands, before
+# timing repair.
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/scripts/top_cts_prepare.tcl
+export TOP_TRUNK_BUFFER       = BUFx12f_ASAP7_75t_R
+export TOP_TRUNK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
+export TOP_TRUNK_STEP         = 10
+export TOP_TRUNK_PITCH        = 150
+export TOP_STRIP_LEAF_BUFFER  = BUFx4_ASAP7_75t_R
+export TOP_STRIP_LEAF_SINKS   = 16
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/scripts/top_cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/scripts/top_route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/scripts/congestion_check.tcl
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+
+# The flow's repairs after global routing legalize their new cells without
+# a region, which moves them out of the regions' boxes. The top's timing is
+# repaired after the tree, where new cells join their regions first.
+export SKIP_INCREMENTAL_REPAIR = 1

@@ -1,7 +1,8 @@
-# Bank abstract and timing views
+# Abstract and timing views of a finished block
 
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
+set cell $::env(VIEW_CELL)
 file mkdir $views
 
 # Load one corner's libraries alone, since with several loaded every view
@@ -23,11 +24,11 @@ report_worst_slack -min
 
 # Write the model with no source latency, which the top adds itself
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name l2c_bank_$corner -cell_name l2c_bank $views/l2c_bank_$corner.lib
-puts "Views: wrote $views/l2c_bank_$corner.lib"
+write_timing_model -library_name ${cell}_$corner -cell_name $cell $views/${cell}_$corner.lib
+puts "Views: wrote $views/${cell}_$corner.lib"
 
 # Write the abstract once, with the first corner
 if { $corner == [lindex $::env(VIEW_CORNERS) 0] } {
-  write_abstract_lef -bloat_occupied_layers $views/l2c_bank.lef
-  puts "Views: wrote $views/l2c_bank.lef"
+  write_abstract_lef -bloat_occupied_layers $views/$cell.lef
+  puts "Views: wrote $views/$cell.lef"
 }

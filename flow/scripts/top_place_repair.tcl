@@ -3,6 +3,9 @@
 # Repair setup on the placement's wires. Hold waits for the clock tree,
 # because ideal clocks would only fill the spine with hold buffers.
 source [file join [file dirname [info script]] top_wire_rc.tcl]
+if { [info exists ::env(TOP_REPAIR_SETTINGS_TCL)] } {
+  source $::env(TOP_REPAIR_SETTINGS_TCL)
+}
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 

@@ -2,8 +2,16 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(TOP_STAGE)
-load_design $stage.odb 2_floorplan.sdc
-source [file join [file dirname [info script]] top_wire_rc.tcl]
+# Time a layout with its tree by its own constraints and the tree's
+# clocks, and one without by ideal clocks
+if { [regexp {^[456]_} $stage] } {
+  load_design $stage.odb $stage.sdc
+  source [file join [file dirname [info script]] top_wire_rc.tcl]
+  set_propagated_clock [all_clocks]
+} else {
+  load_design $stage.odb 2_floorplan.sdc
+  source [file join [file dirname [info script]] top_wire_rc.tcl]
+}
 estimate_parasitics -placement
 
 set reports $::env(REPORTS_DIR)

@@ -5,3 +5,7 @@
 # the resistance hardly counts.
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -signal -layers {M4 M7}
+
+# Estimate clock wires on M5, where the trunk and branches are routed,
+# instead of the platform's mean clock wire, nearly three times as resistive
+set_wire_rc -clock -layer M5

@@ -1,0 +1,33 @@
+# Top repair after the clock tree
+
+# Hang the FIFO macros on the register tree
+source [file join [file dirname [info script]] sram_clock_on.tcl]
+
+# Delay the top's root until its registers meet the partitions'
+source [file join [file dirname [info script]] top_wire_rc.tcl]
+source [file join [file dirname [info script]] top_clock_balance.tcl]
+
+# Read the constraints again, so that port budgets count from the tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+source [file join [file dirname [info script]] top_wire_rc.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup and hold at both corners. With the partitions' own trees
+# behind their pins, the top's registers are clocked about 750 ps after the
+# port, and the derates then open about a tenth of that between early and
+# late branches, so every input port and many scan links need hold buffers,
+# more than the stock limit of a fifth of the cells.
+set_dont_use $::env(DONT_USE_CELLS)
+if { [catch {repair_timing_helper -max_buffer_percent 100} message] } {
+  utl::warn FLW 74 "Repair after the tree stopped: $message"
+}
+
+# Keep the new cells in the regions they stand in, then legalize
+source [file join [file dirname [info script]] top_region_join.tcl]
+detailed_placement
+utl::info FLW 52 "Placement violations after repair [check_placement -verbose]."
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
