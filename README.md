@@ -44,6 +44,15 @@ of work. Every known miss is listed, with its figure, in `tb/pending`, the one l
 | mutants caught, partition | 85% of 30 and 70% of 20 | 26 of 30, control passes | sign-off, 1362e3f |
 | bank sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | bank-17, repository 73e9fc0 |
 
+RTL freeze
+----------
+
+The RTL of both levels (`rtl/`) is frozen at the commit titled "RTL freeze",
+after the reset rework, the coalescer's fairness rule and the reset of the
+array ports' destination valids that the layout runs, the design review and
+the four-state check called for. From then on an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
+
 Closed and open
 ---------------
 
