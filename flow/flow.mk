@@ -101,6 +101,7 @@ views-bank:
 	$(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/block_views.tcl \
 	  VIEW_CORNER=$(corner) VIEW_CORNERS="$(BANK_VIEW_CORNERS)" VIEW_DIR=$(BANK_VIEWS) VIEW_CELL=l2c_bank \
 	  VIEW_SDC=$(CURDIR)/constraints/l2c_bank.views.sdc RUN_LOG_NAME_STEM=7_views_$(corner) &&) true
+	python3 $(BANK_FLOW_DIR)/scripts/abstract_pin_access.py $(BANK_VIEWS)/l2c_bank.lef
 	ls -l $(BANK_VIEWS)/l2c_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/l2c_bank_$(corner).lib)
 
 # The whole sign-off run of the finished bank
@@ -248,6 +249,7 @@ $(TOP_EARLY_VIEWS)/l2c_bank_slow.lib: $(BANK_RESULTS)/$(TOP_BANK_STAGE).odb
 	$(foreach corner,slow typ fast,$(BANK_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/top_bank_views.tcl \
 	  VIEW_CORNER=$(corner) VIEW_DB=$< VIEW_DIR=$(TOP_EARLY_VIEWS) \
 	  VIEW_SDC=$(CURDIR)/constraints/l2c_bank.views.sdc RUN_LOG_NAME_STEM=top_views_$(corner) &&) true
+	python3 $(TOP_FLOW_DIR)/scripts/abstract_pin_access.py $(TOP_EARLY_VIEWS)/l2c_bank.lef
 
 synth-top: $(TOP_RESULTS)/1_2_yosys.v
 

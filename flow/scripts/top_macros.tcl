@@ -43,13 +43,15 @@ set east_x [expr {$west_x + $bank_width + $spine}]
 set near_y $south_top
 set far_y [expr {$near_y + $bank_height + $channel}]
 
+# place_macro puts each one's pins on the routing tracks, so that the
+# router finds a way into every pin, mirrored copies included
 foreach name $banks location [list \
     [list $west_x $near_y MY] \
     [list $west_x $far_y MY] \
     [list $east_x $near_y R0] \
     [list $east_x $far_y R0]] {
   lassign $location x y orientation
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
   puts "Partition $name at $x $y $orientation"
 }
 
@@ -76,11 +78,11 @@ for { set port 0 } { $port < 4 } { incr port } {
   lassign [lsearch -all -inline -exact -not $files $header] west_file east_file
   set pair_x [expr {$port * $column + ($column - 2 * $fifo_width) / 2}]
   set pair_x [expr {round($pair_x / 0.054) * 0.054}]
-  place_macro -macro_name $west_file -location [list $pair_x $data_y] -orientation R0 -exact
+  place_macro -macro_name $west_file -location [list $pair_x $data_y] -orientation R0
   place_macro -macro_name $east_file -location [list [expr {$pair_x + $fifo_width}] $data_y] \
-    -orientation MY -exact
+    -orientation MY
   set header_x [expr {$pair_x + $fifo_width / 2}]
-  place_macro -macro_name $header -location [list $header_x $header_y] -orientation R0 -exact
+  place_macro -macro_name $header -location [list $header_x $header_y] -orientation R0
   puts [format "Port %d FIFOs: %s and %s at %.3f %.2f, %s at %.3f %.2f" $port $west_file $east_file $pair_x $data_y $header $header_x $header_y]
 
   # Keep 1 um along each pin edge free of the placer's cells so the router
