@@ -24,8 +24,11 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(TOP_BANK_ABSTRACT)/l2c_bank_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
 
-# Flops without a scan twin stay out of repair too
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* DFFASR*
+# Flops without a scan twin stay out of repair too, and so do the cells
+# wider than the 1.566 um that an outer strip's rows hold between their end
+# taps
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* DFFASR* \
+                        BUFx24_* CKINVDCx16_* CKINVDCx20_* ICGx*DC_* SDFHx4_*
 
 # Floorplan: 114 x 854.55 um strip, core on the die edge: south region 90.18,
 # two partitions of 367.2 with a 9.99 channel, north region 19.98
@@ -69,7 +72,7 @@ export TAPCELL_TCL = $(TOP_FLOW_DIR)/scripts/top_tapcell.tcl
 # Placement. Every port is registered inside, so ports get no buffer.
 # Timing-driven global placement stays off, because the buffers that it
 # adds land over the partitions and legalize into the spine.
-export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/scripts/top_wire_rc.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/scripts/top_region_join.tcl
 export PRE_RESIZE_TCL         = $(TOP_FLOW_DIR)/scripts/top_long_wires.tcl
 export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW_DIR)/scripts/top_region_join.tcl
 export POST_DETAIL_PLACE_TCL  = $(TOP_FLOW_DIR)/scripts/top_place_repair.tcl
@@ -107,6 +110,7 @@ export HOLD_SLACK_MARGIN      = 10
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/scripts/top_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/scripts/congestion_check.tcl
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/scripts/top_route_finish.tcl
 
 # The flow's repairs after global routing legalize their new cells without
 # a region, which moves them out of the regions' boxes. The top's timing is

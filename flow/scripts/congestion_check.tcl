@@ -27,7 +27,9 @@ if { $latest != "" } {
 dict for {place count} $places {
   puts "Congestion: $count gcells, $place um"
 }
-if { $overflow > 0 } {
+if { $overflow > 0 && [info exists ::env(ROUTE_WITH_OVERFLOW)] && $::env(ROUTE_WITH_OVERFLOW) } {
+  utl::warn FLW 61 "$overflow gcells overflow after global routing, and the route goes on as asked; see $latest"
+} elseif { $overflow > 0 } {
   utl::error FLW 60 "$overflow gcells overflow after global routing; see $latest"
 }
 puts "Congestion: no overflow after global routing"

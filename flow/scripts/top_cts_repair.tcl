@@ -26,8 +26,12 @@ if { [catch {repair_timing_helper -max_buffer_percent 100} message] } {
 
 # Keep the new cells in the regions they stand in, then legalize
 source [file join [file dirname [info script]] top_region_join.tcl]
-detailed_placement
-utl::info FLW 52 "Placement violations after repair [check_placement -verbose]."
+if { [catch {detailed_placement} message] } {
+  utl::warn FLW 75 "Legalizing after the repair left cells without a place: $message"
+}
+if { [catch {check_placement -verbose} message] } {
+  utl::warn FLW 52 "Placement violations after repair: $message"
+}
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -6,11 +6,14 @@ source [file join [file dirname [info script]] top_wire_rc.tcl]
 # The placer keeps every cell outside a group out of the group's box. So a
 # cell that repair placed inside a region joins that region. Before
 # placement, a cell that synthesis left without a group joins the group of
-# the cells that drive it, or else that of its loads. Nets of more than
+# the cells that drive it, or else that of its loads, a macro counting
+# for the region it stands in. Nets of more than
 # eight pins, such as the resets and enables, count only in a last round,
 # because they reach every region, and there a cell joins the region of its
 # net's driver, where the net's trunk starts. Repair buffers outside every
-# box stay free, as they serve long nets that belong in the spine.
+# box stay free, as they serve long nets that belong in the spine. A tie
+# cell always joins the region of what it ties, wherever it was placed,
+# since the placer put the ties of the FIFO files' mask pins in the spine.
 set block [ord::get_db_block]
 
 proc region_at { inst regions } {
@@ -61,10 +64,19 @@ proc neighbour_group { inst strict { limit 8 } } {
     }
     foreach other [$net getITerms] {
       set neighbour [$other getInst]
-      if { $neighbour == $inst || [[$neighbour getMaster] isBlock] } {
+      if { $neighbour == $inst } {
         continue
       }
       set group [$neighbour getGroup]
+
+      # A macro is in no group: take the region it stands in, so that the
+      # tie cells of a FIFO file's mask pins stay beside it
+      if { [[$neighbour getMaster] isBlock] } {
+        set group [region_at $neighbour [[ord::get_db_block] getRegions]]
+        if { $group == "NULL" } {
+          continue
+        }
+      }
       if { [$other isOutputSignal] } {
         if { $group == "NULL" && $strict } {
           return "WAIT"
@@ -94,10 +106,10 @@ foreach {strict limit} {1 8 0 8 0 100000} {
     set added 0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
-      if { [$inst getGroup] != "NULL" || [$master getType] != "CORE" } {
+      if { [$inst getGroup] != "NULL" || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW} } {
         continue
       }
-      if { [$inst isPlaced] } {
+      if { [$inst isPlaced] && ![string match TIE* [$master getName]] } {
         set group [region_at $inst $regions]
       } elseif { ![$master isSequential] } {
         set group [neighbour_group $inst $strict $limit]
