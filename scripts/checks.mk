@@ -138,8 +138,9 @@ SHIFT_RUN = mkdir -p $(SHIFT_BUILD); status=0; \
       SHIFT_VIEWS="$(strip $(6))" SHIFT_CORNER=$$corner SHIFT_TABLE=$(SHIFT_BUILD)/$(1)_$$corner.endpoints \
       SHIFT_KEEP_SCAN_EN=$(SHIFT_KEEP_SCAN_EN) \
       FLOW_HOME=$(FLOW_HOME) $(CHECKS_TIME_LIMIT) $(SHIFT_TIMER) $(CURDIR)/scripts/shift_hold.tcl ) > $$log 2>&1 || status=1; \
-    grep -E "^shift_hold: ($$corner |FAIL|PASS)" $$log || status=1; \
-    grep -q "^shift_hold: PASS $$corner$$" $$log || { echo "shift_hold: FAIL $$corner, no verdict in $$log"; status=1; }; \
+    grep -E "^shift_hold: ($$corner |FAIL|PASS)" $$log; \
+    grep -q "^shift_hold: PASS $$corner$$" $$log || status=1; \
+    grep -qE "^shift_hold: (PASS|FAIL) $$corner" $$log || echo "shift_hold: FAIL $$corner, no verdict in $$log"; \
   done; \
   if [ $$status -eq 0 ]; then echo "shift_hold: PASS $(1)"; else echo "shift_hold: FAIL $(1)"; fi; exit $$status
 
