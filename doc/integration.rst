@@ -112,15 +112,18 @@ at the neighbours' registers. In scan shift ``clk`` runs at 100 MHz with
 Reset sequence
 --------------
 
-Assert ``rst_n`` low for at least one cycle, on the same clock edge at the
-block, the network senders, the data arrays and the next level. A sender or
-array that is reset later could see a credit, transfer or fill from before
-the reset, which the block no longer knows about.
+Assert ``rst_n`` low for at least five cycles, on the same clock edge at the
+block, the network senders, the data arrays, the next level and the AHB-Lite
+master. A sender or array that is reset later could see a credit, transfer or
+fill from before the reset, which the block no longer knows about.
 
-1. While ``rst_n`` is low the block accepts no transfer. ``netN_req_ready``
+1. The block follows ``rst_n`` four cycles late in both directions, because
+   the reset passes four register stages on its way up the die. For those
+   four cycles after ``rst_n`` falls its outputs may still carry traffic,
+   which the neighbours, in reset themselves, ignore. Then, until four cycles
+   after ``rst_n`` rises, the block accepts no transfer: ``netN_req_ready``
    and ``nextB_fill_ready`` are low, and ``ahb_hreadyout`` is high.
-2. After ``rst_n`` rises the reset passes two register stages, and each
-   bank then walks its 64 sets, one a cycle.
+2. Each bank then walks its 64 sets, one a cycle.
 3. When every bank has ended its walk, STATUS.READY reads 1,
    ``netN_req_ready`` and ``nextB_fill_ready`` rise, and each network port
    receives its 64 credits as one pulse a cycle.
