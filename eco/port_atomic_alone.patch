@@ -10,17 +10,18 @@ Top respin: CTRL.ATOMIC_ALONE keeps atomics out of the coalescer's groups
  
    input  logic [PORTS-1:0]                     head_valid,
    input  logic [PORTS-1:0][HEADER_W-1:0]       head_header,
-@@ -195,7 +196,8 @@
+@@ -225,8 +226,8 @@
    end
  
-   // Join same-line heads in port order up to the first that cannot join.
--  // The atomic term is kept as one gate so that a metal change can mask it.
-+  // CTRL.ATOMIC_ALONE masks the atomic term, so an atomic then leads a group
-+  // of its own.
+   // Join same-line heads above the leader in port order up to the first that
+-  // cannot join. The atomic term is kept as one gate so that a metal change
+-  // can mask it.
++  // cannot join. CTRL.ATOMIC_ALONE masks the atomic term, so an atomic that
++  // no group took is marked and leads a group of its own.
    logic [PORTS-1:0][PORTS-1:0] atomic_join;
  
    always_comb begin
-@@ -218,7 +220,7 @@
+@@ -249,7 +250,7 @@
          same = slot_valid[port] & same_line[first][port];
          read_join = is_read[port] & ~group_data;
          write_join = is_write[port] & (~group_data | (group_writes & same_beat[first][port]));
@@ -31,7 +32,7 @@ Top respin: CTRL.ATOMIC_ALONE keeps atomics out of the coalescer's groups
          open_group = open_group & (~same | joins);
 --- a/rtl/port/l2c_port.sv
 +++ b/rtl/port/l2c_port.sv
-@@ -280,6 +280,7 @@
+@@ -279,6 +279,7 @@
  
    // Coalescer
    logic                              coalesce;
@@ -39,7 +40,7 @@ Top respin: CTRL.ATOMIC_ALONE keeps atomics out of the coalescer's groups
    logic [PORTS-1:0][1:0]             slot_op;
    logic [PORTS-1:0][SOURCE_W-1:0]    slot_source;
    logic [PORTS-1:0][LINE_W-1:0]      slot_line;
-@@ -296,6 +297,7 @@
+@@ -295,6 +296,7 @@
      .reset_n(reset_n),
      .scan_en(scan_en),
      .coalesce(coalesce),
@@ -47,7 +48,7 @@ Top respin: CTRL.ATOMIC_ALONE keeps atomics out of the coalescer's groups
      .head_valid(head_valid),
      .head_header(head_header),
      .head_data(head_data),
-@@ -463,7 +465,8 @@
+@@ -476,7 +478,8 @@
      .requests(accepted),
      .groups(lane_valid),
      .acks(ack_valid),
@@ -59,7 +60,7 @@ Top respin: CTRL.ATOMIC_ALONE keeps atomics out of the coalescer's groups
    // Scan chains: top flops, then bank0, bank1, bank3 and bank2
 --- a/rtl/port/l2c_port_ahb.sv
 +++ b/rtl/port/l2c_port_ahb.sv
-@@ -26,7 +26,8 @@
+@@ -25,7 +25,8 @@
    input  logic [PORTS-1:0] requests,
    input  logic [BANKS-1:0] groups,
    input  logic [PORTS-1:0] acks,
@@ -69,7 +70,7 @@ Top respin: CTRL.ATOMIC_ALONE keeps atomics out of the coalescer's groups
  );
  
    localparam logic [5:0] WORD_CTRL = 6'h00;
-@@ -81,6 +82,7 @@
+@@ -79,6 +80,7 @@
  
    // Registers and counters
    logic        coalesce_next;
@@ -77,7 +78,7 @@ Top respin: CTRL.ATOMIC_ALONE keeps atomics out of the coalescer's groups
    logic [31:0] request_count;
    logic [31:0] group_count;
    logic [31:0] ack_count;
-@@ -122,6 +124,7 @@
+@@ -120,6 +122,7 @@
    end
  
    assign coalesce_next = store_ctrl ? hwdata[0] : coalesce;
@@ -85,7 +86,7 @@ Top respin: CTRL.ATOMIC_ALONE keeps atomics out of the coalescer's groups
    assign request_count_next = clear_requests ? '0 : request_count + 32'(request_step);
    assign group_count_next = clear_groups ? '0 : group_count + 32'(group_step);
    assign ack_count_next = clear_acks ? '0 : ack_count + 32'(ack_step);
-@@ -129,11 +132,13 @@
+@@ -127,11 +130,13 @@
    always_ff @(posedge clk) begin
      if (!reset_n) begin
        coalesce <= 1'b1;
@@ -99,7 +100,7 @@ Top respin: CTRL.ATOMIC_ALONE keeps atomics out of the coalescer's groups
        request_count <= request_count_next;
        group_count <= group_count_next;
        ack_count <= ack_count_next;
-@@ -150,7 +155,7 @@
+@@ -148,7 +153,7 @@
  
    always_comb begin
      case (haddr[7:2])
@@ -108,7 +109,7 @@ Top respin: CTRL.ATOMIC_ALONE keeps atomics out of the coalescer's groups
        WORD_STATUS: address_value = {31'd0, walk_done};
        WORD_REQ_COUNT: address_value = clear_requests ? '0 : request_count;
        WORD_GROUP_COUNT: address_value = clear_groups ? '0 : group_count;
-@@ -161,7 +166,7 @@
+@@ -159,7 +164,7 @@
  
    always_comb begin
      case (data_word)

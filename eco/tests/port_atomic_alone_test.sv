@@ -329,14 +329,22 @@ module port_atomic_alone_test;
     end
   endtask
 
-  // Reset, then wait for the walk through a STATUS read and for the credits
+  // Reset for the minimum five edges, keep the bus idle while the block
+  // follows rst_n out of reset, then wait for the walk through a STATUS read
+  // and for the credits
+  localparam int RESET_STAGES = 4;
+
   task automatic reset_block();
     logic [31:0] status;
     @(negedge clk);
     rst_n = 1'b0;
-    repeat (10) @(negedge clk);
+    repeat (RESET_STAGES + 1) @(negedge clk);
     rst_n = 1'b1;
+    repeat (RESET_STAGES) @(negedge clk);
     bus(1'b0, REGISTER_STATUS, '0, status);
+    if (status !== 32'h1) begin
+      fail($sformatf("STATUS reads %h after the walk, 00000001 expected", status));
+    end
     while (credits[0] == 0 || credits[1] == 0) begin
       @(negedge clk);
     end
