@@ -25,6 +25,9 @@ foreach vt {L R SL} {
 foreach macro {fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64} {
   read_lef $platform/$macro.lef
 }
+foreach lef [expr {[info exists ::env(CHECK_BLOCK_LEFS)] ? $::env(CHECK_BLOCK_LEFS) : ""}] {
+  read_lef $lef
+}
 puts "Reading $::env(CHECK_DEF)"
 read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]

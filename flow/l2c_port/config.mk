@@ -24,6 +24,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                          $(TOP_BANK_ABSTRACT)/l2c_bank_slow.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# The finished bank's layout, merged into the top's GDS
+TOP_BANK_GDS ?= $(TOP_FLOW_DIR)/../build/bank/results/asap7/l2c_bank/base/6_final.gds
+export ADDITIONAL_GDS = $(TOP_BANK_GDS)
+
 # Flops without a scan twin stay out of repair too, and so do the cells
 # wider than the 1.566 um that an outer strip's rows hold between their end
 # taps
@@ -62,7 +66,9 @@ export SCAN_INVERTER          = INVx1_ASAP7_75t_R
 export TOP_SCAN_FIRST_BANK    = u_bank0
 export TOP_SCAN_ENABLE_BUFFER = BUFx4_ASAP7_75t_R
 export TOP_SCAN_ENABLE_FANOUT = 32
-export TOP_SPARE_SHARE        = 0.04
+# The share is of the placed cell area, which the hold buffers after the
+# tree nearly double
+export TOP_SPARE_SHARE        = 0.07
 export TOP_SPARE_FLOPS        = 2
 
 # Power grid and taps

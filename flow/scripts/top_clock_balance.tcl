@@ -91,6 +91,57 @@ proc mean_arrival { pins } {
   return [expr {$sum / $count}]
 }
 
+# Registers on a leaf buffer's own net, and the strip leaves below a root
+proc leaf_registers { leaf } {
+  set pins {}
+  foreach iterm [[[[ord::get_db_block] findInst $leaf] findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]] } {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+proc strip_leaves { root { output Y } } {
+  set block [ord::get_db_block]
+  set nets [list [[[$block findInst $root] findITerm $output] getNet]]
+  set leaves {}
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      if { [string match clock_strip_*_leaf_* [$inst getName]] } {
+        lappend leaves [$inst getName]
+      }
+      if { ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]] } {
+        foreach output_pin [$inst getITerms] {
+          if { [$output_pin isOutputSignal] && [$output_pin getNet] != "NULL" } {
+            lappend nets [$output_pin getNet]
+          }
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+# Latest mean among a strip's leaves
+proc latest_leaf { leaves } {
+  set latest ""
+  foreach leaf $leaves {
+    set mean [mean_arrival [leaf_registers $leaf]]
+    if { $mean != "" && ($latest == "" || $mean > $latest) } {
+      set latest $mean
+    }
+  }
+  return $latest
+}
+
 # Put a buffer between a driver's input net and the driver
 proc delay_before { driver_name { pin A } } {
   set block [ord::get_db_block]
@@ -202,7 +253,11 @@ for {set step 0} {$step < 80} {incr step} {
   set target [target_of $partition_pins $behind_pin]
   set moved 0
   dict for {tap registers} $taps {
-    if { [mean_arrival $registers] < $target - $::env(TOP_TRUNK_STEP) } {
+    set mean [mean_arrival $registers]
+    if { [string match clock_tap_array_strip_* $tap] } {
+      set mean [latest_leaf [strip_leaves $tap]]
+    }
+    if { $mean != "" && $mean < $target - $::env(TOP_TRUNK_STEP) } {
       delay_before $tap
       incr moved
     }
@@ -219,6 +274,25 @@ for {set step 0} {$step < 80} {incr step} {
   }
   estimate_parasitics -placement
 }
+# Delay each early leaf of the outer strips, whose repeaters up the strip
+# leave the near end earlier than the far end
+set strip_leaf_list [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] clock_strip_*_leaf_*]
+for {set step 0} {$step < 40} {incr step} {
+  set target [target_of $partition_pins $behind_pin]
+  set moved 0
+  foreach leaf $strip_leaf_list {
+    set mean [mean_arrival [leaf_registers $leaf]]
+    if { $mean != "" && $mean < $target - $::env(TOP_TRUNK_STEP) } {
+      delay_before $leaf
+      incr moved
+    }
+  }
+  if { $moved == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 foreach pin $partition_pins {
   puts [format "Clock balance: %s at %.1f ps, its registers at about %.1f ps" $pin [arrival $pin] [expr {[arrival $pin] + $behind_pin}]]
 }

@@ -55,6 +55,30 @@ foreach name $banks location [list \
   puts "Partition $name at $x $y $orientation"
 }
 
+# Snapping to the tracks can widen the spine past its 10 um: step the east
+# column west by a track until it fits
+set pitch [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M5] getPitch]]
+for {set step 0} {$step < 4} {incr step} {
+  set west_edge 0
+  set east_edge 1e9
+  foreach name $banks {
+    set box [[$block findInst $name] getBBox]
+    if { [$box xMin] < [[$block getDieArea] xMax] / 2 } {
+      set west_edge [expr {max($west_edge, [ord::dbu_to_microns [$box xMax]])}]
+    } else {
+      set east_edge [expr {min($east_edge, [ord::dbu_to_microns [$box xMin]])}]
+    }
+  }
+  if { $east_edge - $west_edge <= $spine } {
+    break
+  }
+  set east_x [expr {$east_x - $pitch}]
+  foreach name [lrange $banks 2 3] y [list $near_y $far_y] {
+    place_macro -macro_name $name -location [list $east_x $y] -orientation R0
+  }
+}
+puts [format "Spine between the partitions: %.3f um" [expr {$east_edge - $west_edge}]]
+
 # Ingress FIFOs: three register files a port, in a quarter of the width
 # each. The two data files stand back to back with their pins outward, just
 # above the port registers. The header file sits above them with its pins

@@ -5,7 +5,8 @@ set stage $::env(TOP_STAGE)
 # Time a layout with its tree by its own constraints and the tree's
 # clocks, and one without by ideal clocks
 if { [regexp {^[456]_} $stage] } {
-  load_design $stage.odb $stage.sdc
+  set sdc [expr {[file exists $::env(RESULTS_DIR)/$stage.sdc] ? "$stage.sdc" : "4_cts.sdc"}]
+  load_design $stage.odb $sdc
   source [file join [file dirname [info script]] top_wire_rc.tcl]
   set_propagated_clock [all_clocks]
 } else {
