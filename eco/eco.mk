@@ -75,10 +75,13 @@ eco_synth_margin_bank = $(BANK_SYNTH_MARGIN)
 eco_synth_macro_libs_bank = $(BANK_MACRO_LIBS)
 eco_synth_lefs_bank = $(BANK_SYNTH_LEFS)
 
-# The top takes the bank as a macro, from the timing view and LEF that the
-# bank's abstract step writes, copied here so that a new bank run cannot
-# change a comparison half way
-ECO_BANK_VIEW ?= $(firstword $(wildcard $(BUILD)/bank/abstract/l2c_bank_slow.lib $(BUILD)/top/abstract/l2c_bank_slow.lib))
+# The top takes the bank as a macro, from the timing views and LEF that the
+# bank's placement or abstract step writes, copied here so that a new bank
+# run cannot change a comparison half way. Synthesis reads the slow view, and
+# the top's layout flow reads every corner beside it. The placed top has
+# ideal clocks, so the views from the bank's placement come first.
+ECO_BANK_VIEW ?= $(firstword $(wildcard $(BUILD)/top/bank_abstract/l2c_bank_slow.lib \
+  $(BUILD)/bank/abstract/l2c_bank_slow.lib $(BUILD)/top/abstract/l2c_bank_slow.lib))
 ECO_VIEWS = $(ECO_BUILD)/views
 eco_synth_top_port = l2c_port
 eco_synth_sources_port = $(1)/rtl/l2c_pkg.sv $(wildcard $(1)/rtl/common/*.sv) $(wildcard $(1)/rtl/port/*.sv)
@@ -106,7 +109,7 @@ eco_synth_sdc_coalescer = $(eco_synth_sdc_port)
 eco-views:
 	@test -n "$(ECO_BANK_VIEW)" || { echo "eco: no timing view of the bank; run the bank's abstract step first"; exit 1; }
 	mkdir -p $(ECO_VIEWS)
-	cp -p $(ECO_BANK_VIEW) $(dir $(ECO_BANK_VIEW))l2c_bank.lef $(ECO_VIEWS)/
+	cp -p $(wildcard $(dir $(ECO_BANK_VIEW))l2c_bank_*.lib) $(dir $(ECO_BANK_VIEW))l2c_bank.lef $(ECO_VIEWS)/
 
 ECO_SYNTH_RUNS := bank-base bank-bank_fill_no_merge port-base port-port_atomic_alone \
   table-base table-bank_fill_no_merge ahb-base ahb-port_atomic_alone coalescer-base coalescer-port_atomic_alone
@@ -233,17 +236,23 @@ ECO_TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(ECO_TOP_BUILD) FLOW_HOME=$(FLOW_HOME) \
   TOP_SOURCES="$(ECO_TOP_SOURCES)" TOP_NETLIST=$(ECO_TOP_NETLIST) \
   TOP_FLOW_SDC=$(eco_synth_sdc_port) TOP_BANK_ABSTRACT=$(ECO_VIEWS) \
-  NUM_CORES=$(THREADS) $(LAYOUT_FLOW_VARS) \
+  NUM_CORES=$(THREADS) $(TOP_LAYOUT_FLOW_VARS) \
   -o $(ECO_TOP_RESULTS)/1_2_yosys.v -o $(ECO_TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: eco-place-top eco-top-layout
+.PHONY: eco-place-top eco-top-layout eco-top-paths
 eco-place-top: $(addprefix eco-place-top-,$(ECO_TOP_COPIES))
+
+eco_top_copy_vars = ECO_TOP_BUILD=$(ECO_PLACE)/top-$(1) ECO_TOP_NETLIST=$(ECO_SYNTH)/port-$(1)/netlist.v \
+  ECO_TOP_SOURCES="$(call eco_synth_sources_port,$(ECO_BUILD)/$(1))"
 
 eco-place-top-%:
 	@test -f $(ECO_SYNTH)/port-$*/netlist.v || { echo "eco: no top netlist of copy $*; run make eco-synth first"; exit 1; }
-	$(MAKE) --no-print-directory eco-top-layout ECO_TOP_BUILD=$(ECO_PLACE)/top-$* \
-	  ECO_TOP_NETLIST=$(ECO_SYNTH)/port-$*/netlist.v \
-	  ECO_TOP_SOURCES="$(call eco_synth_sources_port,$(ECO_BUILD)/$*)"
+	$(MAKE) --no-print-directory eco-top-layout $(call eco_top_copy_vars,$*)
+
+# Time the change's paths again on a placed top
+eco-paths-top-%:
+	@test -f $(ECO_PLACE)/top-$*/results/asap7/l2c_port/base/3_place.odb || { echo "eco: no placed top of copy $*; run make eco-place-top first"; exit 1; }
+	$(MAKE) --no-print-directory eco-top-paths $(call eco_top_copy_vars,$*)
 
 eco-top-layout:
 	@echo "== placement of $(ECO_TOP_NETLIST)"
@@ -255,6 +264,9 @@ eco-top-layout:
 	$(ECO_TOP_ORFS) $(ECO_TOP_RESULTS)/2_floorplan.odb
 	$(ECO_TOP_ORFS) $(ECO_TOP_RESULTS)/3_place.odb
 	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(ECO_TOP_FLOW_DIR)/scripts/top_report.tcl TOP_STAGE=3_place RUN_LOG_NAME_STEM=3_place_eco_report
+	$(MAKE) --no-print-directory eco-top-paths
+
+eco-top-paths:
 	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(ECO_DIR)/eco_top_paths.tcl REPORT_STAGE=3_place \
 	  ECO_WIRE_RC=$(ECO_TOP_FLOW_DIR)/scripts/top_wire_rc.tcl RUN_LOG_NAME_STEM=3_place_eco_paths
 

@@ -10,10 +10,11 @@ file delete $report
 # Time the whole level
 puts "Worst setup slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
 
-# Time the read data, the group rule and the control register
+# Time the read data, the group rule, the mark and the control register
 foreach {label direction pattern} {
   "into the read data" -to {u_ahb.hrdata*/D}
   "out of the heads' opcodes" -from {u_coalescer.g_slot*.op*/CLK}
+  "into the leaders" -to {u_coalescer.leader*/D}
   "out of CTRL.COALESCE" -from {u_ahb.coalesce*/CLK}
   "out of CTRL.ATOMIC_ALONE" -from {u_ahb.atomic_alone*/CLK}
 } {
