@@ -265,8 +265,9 @@ sections "Faults in the rules as written" and "Tests from the models".
      - A check of the project's own times each level's final netlist with
        its extracted parasitics at SS and FF on the shift mode's SDC with
        ``scan_en`` freed. It fails on a negative slack and on a scan cell
-       without a clock. The bank passes it (SI hold +7.9 ps at SS), so its
-       layout stays as it is.
+       without a clock. The bank passes it (SI hold +7.9 ps at SS). The
+       first routed top misses by up to 23.5 ps at FF, ten of those hops
+       behind gates, and the misses stand in the open items.
      - ``make shift-hold-bank`` and ``make shift-hold-top``. Bad input
        ``shift_hold_gated_pair.v``: hold -18.1 ps at FF, and both flops
        without a clock with ``scan_en`` held at 1.

@@ -158,7 +158,8 @@ Results
 -------
 
 These figures were measured on the bank's final stage and on a placed top,
-because the top had not been routed yet. The partition's IR drop is from its
+except the timing figures, which come from the bank's sign-off run and from
+the first routed top (``runs/flat_timing.rst``). The partition's IR drop is from its
 sign-off run and the top's from its own grid analysis of the placed top.
 
 ===============================  =============================================  =======
@@ -174,13 +175,17 @@ X check, synthesized top         ``arrayN_cmd_dest_valid`` unknown after        
 X check, placed top              the same four outputs unknown                  fail
 flat timing, bank alone          setup +33.5 ps (slow, func), hold +8.0 ps      pass
                                  (fast), on the sign-off run of ``bank-17``
-flat timing, top                 no routed top netlist                          fail
+flat timing, top                 setup -522.3 ps (slow, func), hold -23.5 ps    fail
+                                 (fast), on a routed top with shorts
 shift timing, bank               6401 of 8099 scan flops without a clock as     pass
                                  the shift mode holds ``scan_en``, none once
                                  it is free. Worst SI hold +7.9 ps (slow) and
                                  +8.7 ps (fast), chain ends +81.4 ps, setup
                                  +5126.9 ps
-shift timing, top                no routed top netlist                          fail
+shift timing, top                7264 of 9247 scan cells without a clock as     fail
+                                 the shift mode holds ``scan_en``, none once
+                                 it is free. 24 hold misses at fast, worst
+                                 -23.5 ps at a spare flop's SI
 SLVT                             bank 3.9%, placed top 5.2%                     pass
 utilization                      placed bank 53.3% (60.1% at the final stage)   pass
 channels, placed top             9.99 um between rows, 10.00 um spine           pass

@@ -6,10 +6,18 @@ commit 40a47f2, with ``make flat-timing-bank`` and ``make shift-hold-bank``.
 Both read the netlist and the SS and FF parasitics of the bank's sign-off
 run (``build/signoff/l2c_bank/layout/final.v`` and
 ``parasitics/SS.spef``, ``FF.spef``), because that run is newer than the
-flow's final stage. The top was not timed, because its flow has not yet
-written a routed layout. Its detailed routing stopped with unrouted nets,
-so ``make flat-timing`` and ``make shift-hold-top`` fail on the missing
-``6_final.v``.
+flow's final stage.
+
+The top was timed with ``make flat-timing`` and ``make shift-hold-top`` on
+the flow's final layout of 07:06, with the same scripts. The flow's final
+report kept no parasitics for it, because its extraction found 2324
+shorted nets. The netlist and parasitics were taken
+from ``signoff run signoff/l2c_port.toml --only parasitics -j 4`` instead,
+written to a build folder of its own and given to the targets as
+``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``SHIFT_TOP_NETLIST`` and
+``SHIFT_TOP_SPEF``. That run failed its own check on 3 of 68,703 loaded
+nets (``_26357_``, ``_26365_``, ``trunk_net_11_1``). The top's figures
+therefore rest on a layout with shorts and are not sign-off figures.
 
 Flat timing of the bank
 -----------------------
@@ -70,11 +78,80 @@ flop sits behind a clock gate, so the shift mode as written leaves it
 untimed. No scan hop between gated flops misses hold, and the layout stays
 as it is.
 
+Flat timing of the top
+----------------------
+
+The top netlist was linked over the four bank copies, each with the bank's
+sign-off parasitics by instance path. The functional mode fails setup at
+both corners, and hold fails at the fast corner in both modes.
+
+======  =====  ===========  =========  ==================================================
+corner  mode   setup        hold       worst paths
+======  =====  ===========  =========  ==================================================
+slow    func   -522.3 ps    +0.4 ps    setup ``u_crossbar.g_lane[1].data[78]`` to
+                                       ``g_bank_link[1].u_lane.out_data[78]``, hold
+                                       ``u_bank1/array_cmd_way[0]`` to
+                                       ``u_array1.cmd_way[0]``
+slow    shift  +217.9 ps    +0.4 ps    setup ``g_scan[0].u_lockup_bank2.u_latch`` to
+                                       ``scan_out[0]``, hold as in func
+fast    func   -202.2 ps    -23.5 ps   setup as at slow, hold ``u_array2.cmd_set[2]``
+                                       to ``spare_22_flop_0``
+fast    shift  +552.5 ps    -23.5 ps   setup as at slow, hold as in func
+======  =====  ===========  =========  ==================================================
+
+The setup path loses 862 ps on one wire of 189 fF behind a BUFx24, which
+suggests that it runs through the shorts::
+
+         1  189.4   23.4   49.1  971.7 ^ cross_buf888/Y (BUFx24_ASAP7_75t_R)
+                  2598.7  862.4 1834.1 ^ g_bank_link[1].u_lane.out_data[78]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)
+                               -522.3   slack (VIOLATED)
+
+The worst hold path at the slow corner crosses the partition's boundary
+(a bank's array command into the top's array port), which only a flat run
+times with both levels' wires.
+
+Shift timing of the top
+-----------------------
+
+With ``scan_en`` held at 1, 7264 of the top's 9247 scan cells (9215 flops
+and 32 lockup latches) have no clock. With it free, every cell has a clock,
+the slow corner passes, and 24 endpoints miss hold at the fast corner.
+
+====================================  ===============  ===============
+figure                                slow             fast
+====================================  ===============  ===============
+scan cells without a clock, held      7264             7264
+scan cells without a clock, free      0                0
+SI hold, worst of 9215                +1.6 ps          -23.5 ps (18)
+chain ends (72), hold                 +25.9 ps         -22.2 ps (6)
+paths from ``scan_en``, hold          +38.4 ps         +18.7 ps
+setup, worst                          +299.5 ps        +581.0 ps
+====================================  ===============  ===============
+
+The worst miss is the hop into the spare flop ``spare_22_flop_0``, whose
+clock arrives 91 ps after that of the flop before it::
+
+      35.1  365.1 v u_array2.cmd_set[2]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+      16.8  381.9 v rebuffer20396/Y (BUFx3_ASAP7_75t_R)
+       5.7  387.6 v spare_22_flop_0/SI (SDFHx1_ASAP7_75t_R)
+     421.0  421.0   clock network delay (propagated)
+     -31.9  397.1   clock reconvergence pessimism
+      14.0  411.1   library hold time
+            -23.5   slack (VIOLATED)
+
+A second run with ``scan_en`` held at 1 (``SHIFT_KEEP_SCAN_EN=1``) shows
+which misses the shift mode as written would see. Ten of the 18 SI misses,
+down to -23.5 ps (``spare_22_flop_0``) and -10.4 ps
+(``g_ingress[1].u_ingress.tail_entry[97]``), have no check there, because
+their flops sit behind clock gates. The other eight SI misses (down to
+-3.1 ps) and the six lockup latches after bank2 (down to -22.2 ps) are
+timed in that mode too. The layout was not changed, and the misses stand in
+the open items as ``shift_hold_top``.
+
 What was not checked
 --------------------
 
-The top's flat timing in both modes and its shift timing were not run,
-because there is no routed top. A trial of ``make flat-timing`` on the
-netlist of the top's placed database linked the four bank copies and read
-each copy's SPEF by instance path in all four sessions. The top's own nets
-had no parasitics and no clock tree there, so its slacks are not recorded.
+The top's figures come from a layout with shorts, for which its own flow
+gave no parasitics. The partitions at the top are the bank of ``bank-17``.
+The shift timing of the top reads the bank as its timing views, so paths
+inside a bank are covered by the bank's run alone.
