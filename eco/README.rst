@@ -3,9 +3,10 @@ Respin changes
 
 The next stepping of Karaganda-L2C carries two metal-only changes, one in the
 bank partition and one in the top. Each is kept here as a patch against the
-committed RTL. The RTL, bench and scripts stay as they are, so that make
-rebuilds the base database from them, and make applies the patches to copies
-under ``build/eco/``.
+frozen RTL (commit 9d12d99). The RTL, bench and scripts stay as they are, so
+that make rebuilds the base database from them, and make applies the patches
+to copies under ``BUILD/eco/``. A patch that no longer applies is rewritten
+here, never the RTL.
 
 =================================  ==============================  ==============================================
 Patch                              Change                          Files
@@ -59,11 +60,16 @@ Bit    Name            Reset  Access  Function
 =====  ==============  =====  ======  ==============================================
 
 While ATOMIC_ALONE is set, an atomic never joins a group led by another head.
-The group before it closes, and the atomic leads a group of its own in a later
-cycle. The heads behind it in port order wait, as they do behind any head that
-cannot join. A group led by an atomic already takes no other member in the
-base. A write of the bit takes effect from the cycle after its data phase,
-like a write of COALESCE.
+The group before it closes, and the heads behind it in port order wait, as
+they do behind any head that cannot join. The atomic is then marked like
+every head that no group took, so it leads the next group for its line ahead
+of the unmarked heads. A group led by an atomic already takes no other member
+in the base. A write of the bit takes effect from the cycle after its data
+phase, like a write of COALESCE.
+
+The mask sits in the join rule, ahead of the group membership. Note that the
+membership also decides the mark and the next leader, so the masked term
+reaches the coalescer's ``leader`` registers as well as the pop of each head.
 
 The bench writes all ones to CTRL and expects to read 1 back, which the
 change makes 3. ``port_atomic_alone_bench.patch`` changes that expectation in
@@ -86,36 +92,67 @@ top        CTRL bit 1 (next state and reset), read data bit 1 on    NAND2 x8, IN
            the address and held sides, join mask on ports 1 to 3    spare scan flop
 =========  =======================================================  ===================================  ======
 
-Both are within the limit of 30. Four of the top's inverters only give the
-other polarity of a tapped net, and fall away where the base netlist has it. Synthesis of each changed module alone gives a delta of 14 cells and
-3.2 um2 for the miss-status table. The AHB-Lite module comes out 40 cells and
-2.1 um2 larger, because synthesis rebuilds its read-data select, and the
-coalescer 5 cells smaller. The run record ``runs/eco_trial.rst`` has the
-figures.
+Both are within the limit of 30 (``make eco-spares BUILD=build/h4``, run
+beside RTL 9d12d99). Four of the top's inverters only give the
+other polarity of a tapped net, and fall away where the base netlist has it.
+
+Synthesis of each changed module alone, on RTL 9d12d99 with ``make eco-synth
+BUILD=build/h4``, gives these deltas. Synthesis rebuilds the logic around a
+change, so they give its size only roughly.
+
+=========================  ==========  ==========  =====  ==========
+Module                     Base cells  Patched     Delta  Area delta
+=========================  ==========  ==========  =====  ==========
+miss-status table          8,959       8,973       +14    +3.2 um2
+AHB-Lite slave             631         655         +24    +1.0 um2
+coalescer                  2,819       2,843       +24    +1.0 um2
+=========================  ==========  ==========  =====  ==========
+
+The run record ``runs/eco_trial.rst`` has the rest of the figures.
 
 Timing against the base
 -----------------------
 
-The patched bank netlist was synthesized and placed with the bank's own flow,
-as was the base beside it. Both keep more than the 150 ps that the T3 loop
-(the paths into the miss-status table's registers) reserves for the change.
-The new term's own paths start at ``fill_started``. The line match
-(``pre_match``) also reaches the T4 command registers, with 54 to 57 ps,
-which the reserve does not cover.
+Each level was synthesized from the base and the patched copy of RTL 9d12d99
+and placed through ``3_place`` with its own flow and repair settings, as the
+commands below show. The figures are at the slow corner with ideal clocks.
+Both banks keep more than the 150 ps that the T3 loop (the paths into the
+miss-status table's registers) reserves for the change. The new term's own
+paths start at ``fill_started``. The line match (``pre_match``) also reaches
+the T4 command registers, with 52 to 60 ps, which the reserve does not cover.
 
 =========================================  ==========  ==========
-Bank, slow corner, after placement repair  Base        Patched
+Bank, after placement repair               Base        Patched
 =========================================  ==========  ==========
-T3 loop slack                              205.4 ps    197.9 ps
-Worst setup slack                          50.2 ps     50.2 ps
-Worst path out of ``fill_started``         504.6 ps    279.4 ps
-Worst path out of ``pre_match``            54.1 ps     57.1 ps
+T3 loop slack                              205.4 ps    192.8 ps
+Worst setup slack                          44.7 ps     49.1 ps
+Worst path out of ``fill_started``         500.9 ps    289.2 ps
+Worst path out of ``pre_match``            52.2 ps     59.5 ps
 =========================================  ==========  ==========
 
-In the placed top the change's own paths keep 123.9 ps (out of the new
-register) and 50.9 ps (through the group rule). The rebuilt patched top
-misses by 168 ps from the reset input into ``hrdata``, a path that the change
-does not reach, and the base keeps only 8.5 ps there. The run record
+The top change touches the read data, the group rule out of the heads'
+opcodes, the leader registers through the mark, and the paths out of both
+CTRL bits. Every one of them meets in both tops.
+
+=========================================  ==========  ==========
+Top, after placement repair                Base        Patched
+=========================================  ==========  ==========
+Worst setup slack                          111.6 ps    89.8 ps
+Paths into ``hrdata``                      111.6 ps    89.8 ps
+Paths out of the heads' opcodes            177.5 ps    140.8 ps
+Paths into ``leader``                      188.6 ps    168.2 ps
+Paths out of CTRL.COALESCE                 237.1 ps    219.7 ps
+Paths out of CTRL.ATOMIC_ALONE             none        197.8 ps
+=========================================  ==========  ==========
+
+The figures come from::
+
+    make eco-synth eco-place eco-place-top eco-timing BUILD=build/h4 THREADS=4 \
+      ECO_BANK_VIEW=build/top/bank_abstract/l2c_bank_slow.lib
+
+The top was placed with ``ECO_TOP_FLOW_DIR`` set to a copy of ``flow/`` from
+commit 3ffddc0, because the macro placement of the next commit stops on a
+partition that it has already locked (ODB-0359). The run record
 ``runs/eco_trial.rst`` gives the details.
 
 Note that these netlists are rebuilt and repaired from the RTL. The
@@ -130,7 +167,7 @@ You apply, check and time the changes with these make targets.
 ======================  ==========================================================================
 Target                  Does
 ======================  ==========================================================================
-``eco-rtl``             copies ``rtl/`` and ``tb/`` to ``build/eco/COPY/`` and applies the patches
+``eco-rtl``             copies ``rtl/`` and ``tb/`` to ``BUILD/eco/COPY/`` and applies the patches
 ``eco-test``            runs each directed check on its patched copy
 ``eco-test-unpatched``  runs each directed check on the base copy, where it must fail
 ``eco-bench``           runs the project's testbench on every copy
@@ -141,6 +178,7 @@ Target                  Does
 ``eco-equivalence``     proves each patched level's netlist equal to its patched RTL
 ``eco-place``           places the base and the patched bank with the bank's flow
 ``eco-place-top``       places the base and the patched top with the top's settings
+``eco-paths-top-COPY``  times the top change's paths again on a placed top
 ``eco-timing``          prints the figures and checks the T3 reserve
 ``eco``                 all of these in turn
 ======================  ==========================================================================
@@ -148,18 +186,23 @@ Target                  Does
 The copies are ``base`` (no patch), ``bank_fill_no_merge``,
 ``port_atomic_alone`` (with the bench patch) and ``respin`` (all three).
 ``eco-rtl-COPY`` removes the copy's ``rtl/`` and ``tb/``, copies the committed
-ones, and runs ``patch -p1 -d build/eco/COPY`` with each of its patches in
+ones, and runs ``patch -p1 -d BUILD/eco/COPY`` with each of its patches in
 turn, so that a patch that no longer applies stops make. It then writes
-``build/eco/COPY/l2c_port.json``, the design description with its RTL and
+``BUILD/eco/COPY/l2c_port.json``, the design description with its RTL and
 bench files pointed into the copy (``design_copy.py``). The bench runs on the
 copy as::
 
-    make bench BENCH_DESIGN=build/eco/COPY/l2c_port.json BENCH_DIR=build/eco/COPY/bench
+    make bench BENCH_DESIGN=BUILD/eco/COPY/l2c_port.json BENCH_DIR=BUILD/eco/COPY/bench
 
 Synthesis uses the project's script and the bank's settings from
-``flow/flow.mk``. The top reads the bank as a macro, through the timing view
-and LEF from the bank's abstract step, which ``eco-synth`` first copies to
-``build/eco/views/``. Set ``ECO_BANK_VIEW`` to use another view.
+``flow/flow.mk``. The top reads the bank as a macro, through the timing views
+and LEF that the bank's placement writes for the top
+(``BUILD/top/bank_abstract/``), or else those of its abstract step.
+``eco-synth`` first copies every corner of them to ``BUILD/eco/views/``, so
+that a new bank run cannot change a comparison half way. Set
+``ECO_BANK_VIEW`` to the slow view of another set. The top's placement runs
+the flow of ``ECO_TOP_FLOW_DIR`` (``flow/``) with the top's own repair
+settings.
 ``eco-spares`` fails above ``ECO_GATE_LIMIT`` (30) gates, and
 ``test-eco-spares`` shows it failing on a limit of 10. ``eco-timing`` fails
 when the placed base keeps less than
@@ -199,5 +242,7 @@ Check                                What it does                               
                                      make one group with the bit clear and two
                                      with it set (GROUP_COUNT). CTRL reads 1
                                      after reset, 3 after a write of 3, and 1
-                                     again after another reset.
+                                     again after another reset. Each reset is
+                                     the minimum five cycles, and the bus is
+                                     idle for four more.
 ===================================  ==========================================  ================================================

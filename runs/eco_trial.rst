@@ -1,14 +1,77 @@
 Respin: patched RTL synthesized and timed against the base
 ===========================================================
 
-Both respin patches in ``eco/`` were applied to copies of the RTL of commit
-9b4b610, and each level was synthesized from the base and the patched copy
-with the bank flow's script and settings. The bank was then placed from both
-netlists with its own flow (commit 5b78e97) through ``3_place``, and the top
-with its settings of commit 11f0bb2, each in a folder of its own under
-``build/eco/``. ``make eco`` repeats all of it, and a repeat of the bank's
-placement on 4 and on 8 threads gave the same figures. An earlier form of the
-partition patch was compared on the RTL of commit 2cb391b.
+Both respin patches in ``eco/`` were applied to copies of the frozen RTL
+(commit 9d12d99), and each level was synthesized from the base and the
+patched copy with the project's script and settings. The bank was then
+placed from both netlists with its own flow through ``3_place``, and the top
+with its own flow and repair settings, each in a folder of its own under
+``build/h4/eco/``. The figures below come from these commands, on 4 threads::
+
+    make eco-rtl eco-test eco-test-unpatched eco-bench eco-regress BUILD=build/h4 THREADS=4
+    make eco-monitor test-eco-monitor eco-spares test-eco-spares BUILD=build/h4 THREADS=4
+    make eco-synth eco-equivalence eco-place eco-place-top eco-timing test-eco-timing \
+      BUILD=build/h4 THREADS=4 ECO_BANK_VIEW=build/top/bank_abstract/l2c_bank_slow.lib \
+      ECO_TOP_FLOW_DIR=$PWD/build/h4/flow_3ffddc0/flow
+
+The last line points the top's placement at a copy of ``flow/`` from commit
+3ffddc0 (``git archive 3ffddc0 flow``), for the reason given under "Not
+checked". The bank was placed with the same flow.
+
+The top patch on the frozen RTL
+-------------------------------
+
+The top patch was written before the coalescer learnt to mark a head that no
+group took (commit 93b2105). On the frozen RTL ``make eco-rtl`` stopped at
+the copy ``port_atomic_alone``::
+
+    1 out of 3 hunks FAILED -- saving rejects to file rtl/port/l2c_coalescer.sv.rej
+
+Only the comment above the join rule had changed. The mask itself, one more
+input on the gate that forms ``atomic_join``, applied at an offset, as did the
+hunks of the AHB-Lite slave and the top. The patch was made again from the
+frozen files with the same logic, and its comment now says that the atomic is
+marked and leads a group of its own. The bench patch applied 158 lines down
+and was made again at its place. The bank patch applied as it stood.
+
+Since 93b2105 the membership of a group also sets the mark and the next
+leader, so the masked term now reaches the ``leader`` registers. Those paths
+were added to the top's path report (``eco/eco_top_paths.tcl``).
+
+The directed check of the top change still released ``rst_n`` and offered
+a STATUS read on the next edge. Since the reset rework (commit da34c94) the
+block follows ``rst_n`` four cycles late, and an address phase before the
+fifth edge is lost. The check now holds ``rst_n`` low for the minimum five
+cycles and keeps the bus idle for four more, then checks that STATUS reads 1.
+
+The top's placement
+-------------------
+
+The first placement of the tops missed by far, because ``eco.mk`` gave the
+top's flow the layout program's plain settings, not the top's repair
+settings. Repair after detailed placement then kept none of its changes::
+
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    base:    final ... -264.433 ps  166 failing ends
+    patched: final ... -295.254 ps  115 failing ends
+
+``eco.mk`` now passes the top's settings, as the project's top flow does,
+and copies every corner of the bank's views, since the top's flow reads the
+fast and typical views too (STA-1000 on ``l2c_bank_fast.lib`` before). The
+views are those that the bank's placement writes for the top, as in the
+project's own top flow, and the top was synthesized again against them.
+
+=========================================  ==========  ==========  ==========  ==========
+Top at ``3_place``                         Base        Patched     Base        Patched
+                                           plain       plain       top's       top's
+=========================================  ==========  ==========  ==========  ==========
+Worst setup slack                          -187.2 ps   -234.9 ps   111.6 ps    89.8 ps
+Paths out of the heads' opcodes            -141.4 ps   -226.7 ps   177.5 ps    140.8 ps
+Paths out of CTRL.ATOMIC_ALONE             none        -188.4 ps   none        197.8 ps
+=========================================  ==========  ==========  ==========  ==========
+
+The first two columns read the bank's abstract views, the last two the
+views from its placement.
 
 Cell deltas
 -----------
@@ -18,51 +81,46 @@ restructuring elsewhere. Each changed module was therefore also synthesized
 alone, which rebuilds little beyond the change.
 
 =================================  ===========  ===========  ==========  ==============  ==============
-Synthesis                          Base cells   Patched      Delta       Base area       Patched area
+Synthesis, RTL 9d12d99             Base cells   Patched      Delta       Base area       Patched area
 =================================  ===========  ===========  ==========  ==============  ==============
 bank partition                     26,088       25,780       -308        8,724.3 um2     8,710.5 um2
 miss-status table alone            8,959        8,973        +14         1,247.5 um2     1,250.7 um2
-top, bank as a macro               25,396       25,427       +31         76,757.2 um2    76,759.0 um2
-AHB-Lite slave alone               632          672          +40         85.4 um2        87.4 um2
-coalescer alone                    2,809        2,804        -5          398.9 um2       399.3 um2
+top, bank as a macro               25,528       25,806       +278        45,324.9 um2    45,356.2 um2
+AHB-Lite slave alone               631          655          +24         85.7 um2        86.7 um2
+coalescer alone                    2,819        2,843        +24         402.2 um2       403.2 um2
 =================================  ===========  ===========  ==========  ==============  ==============
 
-The miss-status table grows by 14 cells. The AHB-Lite slave gains its one
-register and 2.1 um2, and synthesis rebuilt its read-data select from
-smaller gates, hence the 40 cells. Mapped onto the spare types alone
-(``make eco-spares``), the partition change takes 15 gates and the top
-change 18 and a spare flop, both within the limit of 30::
+The bank's figures are those of RTL 9b4b610, whose bank the freeze kept.
+The AHB-Lite slave gains its one register and 1.0 um2. Mapped onto the spare
+types alone (``make eco-spares``), the partition change takes 15 gates and
+the top change 18 and a spare flop, both within the limit of 30::
 
     eco-spares bank_fill_no_merge: 15 INVx1_ASAP7_75t_SL x1 NAND2x1_ASAP7_75t_SL x2 NOR2x1_ASAP7_75t_SL x7 OAI22x1_ASAP7_75t_SL x5
     eco-spares port_atomic_alone: 18 INVx1_ASAP7_75t_SL x9 NAND2x1_ASAP7_75t_SL x8 OAI22x1_ASAP7_75t_SL x1
 
-What the base lacks
--------------------
-
-The base keeps ``fill_started`` in each entry and the merge decision as its
-own gate group, but nothing selects the matched entry's ``fill_started``.
-The partition patch adds that select (the OR over twelve entries of
-``pre_match & fill_started``, most of its 15 gates). The base does carry the
-state that the select needs, so no flop is added.
+The partition patch adds the select of the matched entry's ``fill_started``
+(the OR over twelve entries of ``pre_match & fill_started``, most of its 15
+gates). The base carries the state that the select needs, so no flop is
+added.
 
 Bank
 ----
 
-=======================================  ==========  ==============
-Bank, slow corner                        Base        Patch
-=======================================  ==========  ==============
-Worst slack, synthesis                   -51.8 ps    -91.0 ps
-T3 loop, synthesis, beyond the reserve   -51.8 ps    above -35.4 ps
-T3 loop after global placement           57.0 ps     115.4 ps
-T3 loop at ``3_place``                   205.4 ps    197.9 ps
-Worst setup at ``3_place``               50.2 ps     50.2 ps
-Hold at ``3_place``                      3.9 ps      2.1 ps
-From ``pre_match`` at ``3_place``        54.1 ps     57.1 ps
-From ``fill_started`` at ``3_place``     504.6 ps    279.4 ps
-Cells at ``3_place``                     29,598      28,979
-Buffers at ``3_place``                   1,512       1,501
-Cell area at ``3_place``                 5,063 um2   5,020 um2
-=======================================  ==========  ==============
+=======================================  ============  ==============
+Bank, slow corner, RTL 9d12d99           Base          Patch
+=======================================  ============  ==============
+Worst slack, synthesis                   -51.8 ps      -91.0 ps
+T3 loop, synthesis, beyond the reserve   -51.8 ps      above -35.4 ps
+T3 loop after global placement           89.1 ps       99.3 ps
+T3 loop at ``3_place``                   205.4 ps      192.8 ps
+Worst setup at ``3_place``               44.7 ps       49.1 ps
+Hold at ``3_place``                      2.0 ps        4.0 ps
+From ``pre_match`` at ``3_place``        52.2 ps       59.5 ps
+From ``fill_started`` at ``3_place``     500.9 ps      289.2 ps
+Cells at ``3_place``                     29,647        29,044
+Buffers at ``3_place``                   1,577         1,476
+Cell area at ``3_place``                 5,091.8 um2   5,026.7 um2
+=======================================  ============  ==============
 
 Synthesis times the table's registers with 150 ps of extra margin, so its T3
 figure is what is left beyond the reserve. It lists only the 20 worst paths,
@@ -71,38 +129,34 @@ the last one listed. Its slacks use ideal clocks and wires by fan-out, before
 any repair. The rows "From" give the worst path that starts at the twelve
 registers named, which the new term reads.
 
-After placement repair the patched loop keeps 197.9 ps, 7.5 ps less than the
-base and 47.9 ps above the reserve. Its worst path is the join of a read,
-which now also waits on the new term::
+After placement repair the patched loop keeps 192.8 ps, 12.6 ps less than
+the base and 42.8 ps above the reserve. On RTL 9b4b610 the same patch kept
+197.9 ps against the base's 205.4 ps. The patched loop's worst path now runs
+between two entries' sector-send flags::
 
-    Startpoint: u_miss_table.active[10]$_SDFF_PP0_
-    Endpoint: u_miss_table.waiter_valid[9][1]$_SDFFE_PP0P_
-            197.9   slack (MET)
-
-In the patched synthesis the worst path ran from the reset input into the
-wait buffer's insert registers, which the T3 margin does not cover, at
--91.0 ps before repair. Placement repair closed it, and the worst setup
-slack after placement is the same 50.2 ps in both.
+    Startpoint: u_miss_table.send[1][2]$_SDFF_PP0_
+    Endpoint: u_miss_table.send[10][3]$_SDFF_PP0_
+            192.8   slack (MET)
 
 The new term's own worst path starts at ``fill_started`` and ends in a T4
 command register. The worst path from ``pre_match`` is the line match into
 the T4 age update, which the base has too::
 
-    Startpoint: u_miss_table.fill_started[9]$_DFFE_PP_
+    Startpoint: u_miss_table.fill_started[8]$_DFFE_PP_
     Endpoint: t4_dirty_mask[2]$_SDFF_PP0_
-            279.4   slack (MET)
+            289.2   slack (MET)
 
-    Startpoint: u_miss_table.pre_match[7]$_SDFF_PP0_
-    Endpoint: t4_new_ages[58]$_DFF_P_
-             57.1   slack (MET)
+    Startpoint: u_miss_table.pre_match[5]$_SDFF_PP0_
+    Endpoint: t4_new_ages[30]$_DFF_P_
+             59.5   slack (MET)
 
 The reserve is held on the paths into the table's registers, as the T3
-margin file and the stage report define them, and the base keeps 205.4 ps
-there. The same decision also ends in the T4 command registers and the wait
-buffer, where the base placement leaves 54 ps from the line match and
-synthesis gives no margin. How much of that the metal-only change takes
-depends on where the base netlist's merge side meets its wait term, so it is
-measured when the change is made on the routed base.
+margin file and the stage report define them. The same decision also ends
+in the T4 command registers and the wait buffer, where the base placement
+leaves 52 ps from the line match and synthesis gives no margin. How much of
+that the metal-only change takes depends on where the base netlist's merge
+side meets its wait term, so it is measured when the change is made on the
+routed base.
 
 First form of the partition patch
 ---------------------------------
@@ -139,74 +193,78 @@ Top
 ---
 
 =======================================  ==========  ==========
-Top, slow corner                         Base        Patch
+Top, slow corner, RTL 9d12d99            Base        Patch
 =======================================  ==========  ==========
-Worst slack, synthesis                   -158.8 ps   -180.7 ps
-Worst setup at ``3_place``, from reset   8.5 ps      -168.0 ps
-Worst setup at ``3_place``, other        73.4 ps     13.6 ps
-Paths into ``hrdata``                    74.1 ps     -168.0 ps
-Paths out of the heads' opcodes          105.3 ps    50.9 ps
-Paths out of CTRL.COALESCE               124.8 ps    156.0 ps
-Paths out of CTRL.ATOMIC_ALONE           none        123.9 ps
+Worst slack, synthesis                   -229.6 ps   -133.0 ps
+Worst setup at ``3_place``               111.6 ps    89.8 ps
+Reset paths at ``3_place``               203.2 ps    185.0 ps
+Hold at ``3_place``                      -8.8 ps     -7.0 ps
+Paths into ``hrdata``                    111.6 ps    89.8 ps
+Paths out of the heads' opcodes          177.5 ps    140.8 ps
+Paths into the ``leader`` registers      188.6 ps    168.2 ps
+Paths out of CTRL.COALESCE               237.1 ps    219.7 ps
+Paths out of CTRL.ATOMIC_ALONE           none        197.8 ps
+Cells at ``3_place``                     29,522      30,073
 =======================================  ==========  ==========
 
-Both top netlists read the same bank view, a provisional one written before
-the outline of aae0f7a, since the build held no newer one. In synthesis the
-worst path of both is the AHB-Lite read path into ``hrdata``, before repair.
-The top's report times the reset apart, because it crosses the whole die in
-one cycle.
+In synthesis the worst path of both is the AHB-Lite read path from
+``ahb_haddr`` into ``hrdata``, before repair. After placement repair every
+path meets in both tops. The worst path of the patched top is the same read
+path, now 21.8 ps closer to the clock than in the base. The change's own
+paths keep 140.8 ps through the group rule and 168.2 ps into the leaders.
+Out of the new register the worst path runs through the group rule and the
+pop into an ingress FIFO's read pointer::
 
-The change's own paths, out of the new register and through the group rule
-from the heads' opcodes, keep 123.9 ps and 50.9 ps. The patched top misses
-by 168 ps from the reset input into ``hrdata``, a path that the change does
-not reach::
+    Startpoint: u_ahb.atomic_alone$_DFF_P_
+    Endpoint: g_ingress[3].u_ingress.read_pointer[5]$_DFF_P_
+        65.2   65.2 ^ u_ahb.atomic_alone$_DFF_P_/QN (SDFHx4_ASAP7_75t_L)
+        ...
+        62.3  738.7 v _36220_/Y (AO33x2_ASAP7_75t_R)
+            197.8   slack (MET)
 
-    Startpoint: rst_n (input port clocked by clk)
-    Endpoint: u_ahb.hrdata[4]$_SDFF_PP0_
-     the reset trunk (four BUFx12f), then a NOR2x1p5 at 207 ps that
-     synthesis shared between the bus reset and the read-data select
-           -168.0   slack (VIOLATED)
-
-In the base the paths into ``hrdata`` keep 74.1 ps. A metal-only change
-keeps the base's read-data select and reset gating as they are, but the
-base itself keeps only 8.5 ps from the reset, so the top change must be timed
-on the routed base before it is taken.
+The hold figures are those before the clock tree, with ideal clocks.
 
 Bench and checks
 ----------------
 
-The project's bench of commit e91fe1c passed all 12 runs on every copy
+The project's bench of commit 9d12d99 passed all 12 runs on every copy
 (base, each patch, both patches), with a workload figure of 4.000 requests a
 cycle on each. Its random runs over ten seeds (``make eco-regress``) passed
-all 70 on the copy with both patches. The bench run ``ahb`` fails on the top
-patch without its bench patch, as it must, because the bench reads back a
-CTRL write of all ones::
-
-    BENCH FAIL test ahb cycle 163: CTRL reserved bits: register 00 reads 00000003, expected 00000001
+all 70 on the copy with both patches.
 
 With the bench monitor in the patched table (``make eco-monitor``), the 12
-bench runs and 70 seeded runs refused 37,504 merges after a fill had started,
-from 24 in the workload to 3,581 in one traffic run, so the bench exercises
-the change throughout. None of them met a stale T2 match with a started
-fill, which is the case that leaving ``active`` out of the select would
-misread.
+bench runs and 70 seeded runs refused 37,403 merges after a fill had
+started, and none of them met a stale T2 match with a started fill, which is
+the case that leaving ``active`` out of the select would misread.
+``make test-eco-monitor`` caught the select with ``active`` the wrong way::
+
+    ERROR: .../monitor_fault/rtl/bank/l2c_bank_miss_table.sv:306: monitor: a stale T2 match with its fill started under a line match
 
 The patched bank and top netlists were each proved equal to their patched
-RTL, with ``scan_en`` held at 0 (``make eco-equivalence``).
-
-Each directed check passes on its patched copy and fails on the base::
+RTL, with ``scan_en`` held at 0 (``make eco-equivalence``). Each directed
+check passes on its patched copy and fails on the base::
 
     CHECK FAIL: the entry took a merge after its fill started (cycle 128)
-    CHECK FAIL: an atomic joined a group while CTRL.ATOMIC_ALONE was set (cycle 187)
+    CHECK FAIL: an atomic joined a group while CTRL.ATOMIC_ALONE was set (cycle 184)
+
+``test-eco-spares`` and ``test-eco-timing`` failed as they must on a gate
+limit of 10 and a reserve of 1000 ps.
 
 Not checked
 -----------
 
-The metal-only changes themselves were not made: no spare cell was wired,
-and neither change was routed, proved against its RTL on the routed
-database or signed off. The patched netlists here were rebuilt and repaired
-from the RTL, which a metal-only change cannot do. Neither level went
-through its clock tree or routing here, and hold was looked at only in the
-stage reports. The T3 margin file covers only the table's registers, while
-the decision that the partition change extends also ends in the T4 command
-registers and the wait buffer.
+The top's flow of commit 6637af5 stops in its macro placement on both
+netlists, when it steps the east partitions west a track after
+``place_macro`` has locked them::
+
+    [ERROR ODB-0359] Attempt to change the origin of LOCKED instance u_bank2
+
+The top figures therefore come from the flow of commit 3ffddc0, and were not
+repeated with the newer flow. The metal-only changes themselves were not
+made. No spare cell was wired, and neither change was routed, proved against
+its RTL on the routed database or signed off. The patched netlists here were
+rebuilt and repaired from the RTL, which a metal-only change cannot do.
+Neither level went through its clock tree or routing here, and hold was
+looked at only in the stage reports. The T3 margin file covers only the
+table's registers, while the decision that the partition change extends
+also ends in the T4 command registers and the wait buffer.
