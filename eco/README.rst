@@ -240,9 +240,11 @@ Check                                What it does                               
 ``port_atomic_alone_test.sv``        On the top with four banks, a read and an   ``an atomic joined a group while CTRL.ATOMIC_ALONE
                                      atomic to one line, offered in one cycle,   was set``
                                      make one group with the bit clear and two
-                                     with it set (GROUP_COUNT). CTRL reads 1
-                                     after reset, 3 after a write of 3, and 1
-                                     again after another reset. Each reset is
-                                     the minimum five cycles, and the bus is
-                                     idle for four more.
+                                     with it set (GROUP_COUNT). With a read on
+                                     port 2 as well they make two groups with
+                                     the bit clear and three with it set. CTRL
+                                     reads 1 after reset, 3 after a write of 3,
+                                     and 1 again after another reset. Each
+                                     reset is the minimum five cycles, and the
+                                     bus is idle for four more.
 ===================================  ==========================================  ================================================

@@ -43,6 +43,11 @@ a STATUS read on the next edge. Since the reset rework (commit da34c94) the
 block follows ``rst_n`` four cycles late, and an address phase before the
 fifth edge is lost. The check now holds ``rst_n`` low for the minimum five
 cycles and keeps the bus idle for four more, then checks that STATUS reads 1.
+It also offers a read on port 2 behind the atomic, which must give three
+groups with the bit set and two with it clear, so that the mark's part in the
+change is covered. The base gives two with the bit set::
+
+    CHECK FAIL: 2 groups for a read, an atomic and a read with CTRL.ATOMIC_ALONE set, 3 expected (cycle 254)
 
 The top's placement
 -------------------

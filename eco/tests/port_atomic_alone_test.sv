@@ -359,7 +359,7 @@ module port_atomic_alone_test;
     next_source++;
   endfunction
 
-  task automatic send_pair(logic [32:0] line);
+  task automatic send_pair(logic [32:0] line, bit read_behind = 1'b0);
     @(negedge clk);
     req_header[0] = header_of(OPCODE_READ, line, 3'd0);
     req_header[1] = header_of(OPCODE_ATOMIC, line, 3'd1);
@@ -367,15 +367,21 @@ module port_atomic_alone_test;
     req_be[1] = 16'h000f;
     req_valid[0] = 1'b1;
     req_valid[1] = 1'b1;
-    @(posedge clk);
-    if (!req_ready[0] || !req_ready[1]) begin
-      fail("the two requests were not taken in one cycle");
+    if (read_behind) begin
+      req_header[2] = header_of(OPCODE_READ, line, 3'd2);
+      req_valid[2] = 1'b1;
     end
-    outstanding += 2;
+    @(posedge clk);
+    if (!req_ready[0] || !req_ready[1] || (read_behind && !req_ready[2])) begin
+      fail("the requests were not taken in one cycle");
+    end
+    outstanding += read_behind ? 3 : 2;
     @(negedge clk);
     req_valid[0] = 1'b0;
     req_valid[1] = 1'b0;
-    $display("check: cycle %0d read and atomic offered to line %h", cycle, line);
+    req_valid[2] = 1'b0;
+    $display("check: cycle %0d read and atomic offered to line %h%s", cycle, line,
+             read_behind ? ", with a read on port 2" : "");
   endtask
 
   task automatic drain();
@@ -426,7 +432,20 @@ module port_atomic_alone_test;
       fail($sformatf("%0d groups for a read and an atomic with CTRL.ATOMIC_ALONE set, 2 expected", groups_seen));
     end
 
+    // Offer a read on port 2 as well, which waits behind the atomic
+    bus_write(REGISTER_GROUP_COUNT, '0);
+    send_pair({22'd3, 7'd0, 2'd0, 2'd0}, 1'b1);
+    drain();
+    count_groups(3, "for a read, an atomic and a read with CTRL.ATOMIC_ALONE set");
+
+    bus_write(REGISTER_CTRL, 32'h1);
+    bus_write(REGISTER_GROUP_COUNT, '0);
+    send_pair({22'd4, 7'd0, 2'd0, 2'd0}, 1'b1);
+    drain();
+    count_groups(2, "for a read, an atomic and a read with CTRL.ATOMIC_ALONE clear");
+
     // A reset clears the bit
+    bus_write(REGISTER_CTRL, 32'h3);
     reset_block();
     expect_ctrl(32'h1, "after a second reset");
 
