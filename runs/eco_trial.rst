@@ -16,7 +16,9 @@ with its own flow and repair settings, each in a folder of its own under
 
 The last line points the top's placement at a copy of ``flow/`` from commit
 3ffddc0 (``git archive 3ffddc0 flow``), for the reason given under "Not
-checked". The bank was placed with the same flow.
+checked". The bank was placed with the same flow. A second run of the whole
+chain, ``make eco`` with the same settings, took 14 minutes and gave the same
+figures.
 
 The top patch on the frozen RTL
 -------------------------------
