@@ -94,7 +94,7 @@ proc mean_arrival { pins } {
 # Registers on a leaf buffer's own net, and the strip leaves below a root
 proc leaf_registers { leaf } {
   set pins {}
-  foreach iterm [[[[ord::get_db_block] findInst $leaf] findITerm Y] getNet] getITerms] {
+  foreach iterm [[[[[ord::get_db_block] findInst $leaf] findITerm Y] getNet] getITerms] {
     set inst [$iterm getInst]
     if { [$iterm isInputSignal] && [[$inst getMaster] isSequential] && ![string match ICG* [[$inst getMaster] getName]] } {
       lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"

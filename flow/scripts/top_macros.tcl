@@ -74,6 +74,7 @@ for {set step 0} {$step < 4} {incr step} {
   }
   set east_x [expr {$east_x - $pitch}]
   foreach name [lrange $banks 2 3] y [list $near_y $far_y] {
+    [$block findInst $name] setPlacementStatus PLACED
     place_macro -macro_name $name -location [list $east_x $y] -orientation R0
   }
 }

@@ -1,0 +1,75 @@
+Top: first routed layouts and their sign-off runs
+=================================================
+
+The top was taken from its netlist to GDS on the frozen RTL (9d12d99), with
+the finished bank's views and GDS (run bank-17), and the sign-off command was
+run on it whole, in both modes. The runs were asked to route on with
+overflow and to keep open nets (``ROUTE_WITH_OVERFLOW=1`` and
+``-allow_congestion`` on the make command line), so that sign-off could
+judge a complete layout. Neither is signed off.
+
+Routing
+-------
+
+The first global routes stopped on two faults that only a route shows:
+
+- No way into 5,308 macro pins (DRT-0073). The partition's abstract covered
+  M5 and M6 with one obstruction each over the whole outline, pins included,
+  and the FIFO files were placed off the routing tracks. The abstract's
+  obstructions are now cut into an inner block and edge bands with a notch
+  at each signal pin (``flow/scripts/abstract_pin_access.py``), and the
+  macros are placed on the tracks.
+- 10,730 overflowing gcells, 5,090 of them horizontal over the near
+  partitions at 100 to 200 um, where the top has no horizontal layer. The
+  placer had put the 768 tie cells of the FIFO files' mask pins in the spine
+  above the south region, since a tie cell joined no region. Tie cells now
+  join the region of what they tie, and the overflow fell to 431.
+
+Legalizing after the tree then found no place for ten scan-enable buffers
+that repair had sized to BUFx24 (1.62 um), wider than the 1.566 um that an
+outer strip's rows hold between their end taps. Cells wider than that are
+barred at the top.
+
+Sign-off of top-16
+------------------
+
+Run top-16 (flow 3ffddc0, with the GDS merge of 6637af5): 14,104 router
+violations were left, and the flow's final report wrote no parasitics
+(RCX-0577, 2,324 faults). The whole sign-off run gave, among its failures::
+
+    FAIL  structure    5 of 7 items passed
+    FAIL  parasitics   0 of 3 items passed   (3 open nets)
+    FAIL  electrical   6 of 13 items passed  (1,084 pins over 0.32 ns slew at SS)
+    FAIL  slack        28 of 36 items passed
+          setup/func/SS: -0.52215 ns, u_crossbar.g_lane[1].data[78] to
+          g_bank_link[1].u_lane.out_data[78]; 647 of 20792 endpoints miss
+          hold/func/FF: -0.023521 ns, u_array2.cmd_set[2] to spare_22_flop_0/SI
+    FAIL  equiv        5 of 6 items passed   (u_bank0/scan_in*, rewired by the stitch)
+    FAIL  lvs          5 of 7 items passed   (212 shorts, 3 opens)
+
+The slew misses are on the wires over the partitions (the far side of the
+lane wires into ``g_bank_link[*].u_lane``, the next-level fill data into
+``u_next*.u_fill``, the reset and scan-enable trunks) and on the spare
+flops' scan enables. The setup miss runs through one of those wires, where
+the shorts at the spine's foot also sit. The structure and equivalence
+failures are configuration: the AHB-Lite inputs that the registers do not
+read and the constant HRESP are now listed with their reasons, and the
+stitched scan inputs of ``u_bank0`` under ``[[inserted]]``.
+
+The project's own checks on top-16:
+
+==================================  =======================================
+check                               result
+==================================  =======================================
+scan shift, 8 chains, final netlists  pass, 5,164 to 5,256 flops a chain
+four-state, final netlist           pass, 30 control outputs known
+SLVT share                          pass, 1.9% of cells
+channels                            fail, spine 10.01 um (track snapping)
+spare share and reach               fail, 2.38% (hold buffers doubled the area), 24.0 um
+port register skew (slow)           fail, 208.8 ps from the mean, limit 50
+shift timing, scan_en free          fail, -23.5 ps at spare_22_flop_0/SI (FF)
+flat timing                         fail, setup -522.3 ps, hold -23.5 ps
+==================================  =======================================
+
+The spine, the spare share and the strips' port skew are mended in the
+flow for the next run (6637af5).
