@@ -336,6 +336,7 @@ image-routed-top:
 	  RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/top_image.tcl RUN_LOG_NAME_STEM=top_routed_image \
 	  IMAGE_DEF=$(TOP_RESULTS)/6_final.def IMAGE_PNG=$(TOP_BUILD)/l2c_port_routed.png \
 	  IMAGE_RESOLUTION=0.5
+	convert $(TOP_BUILD)/l2c_port_routed.png -colors 64 runs/top_routed.png
 
 # Static IR drop of the placed top, each rail fed at its bumps
 ir-top:

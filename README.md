@@ -10,94 +10,93 @@ every request. It is a tall strip between the two halves of the slice's data
 array: one top level, `l2c_port`, over four copies of one hardened bank
 partition, `l2c_bank`, with 44 SRAM macros in all.
 
-<img src="runs/top_placed.png" alt="placed top level" height="360"> <img src="runs/bank_routed.png" alt="routed bank partition" height="360">
+<img src="runs/top_routed.png" alt="routed top level" height="360"> <img src="runs/bank_routed.png" alt="routed bank partition" height="360">
 
-The pictures are the placed top (run top-07) and the routed bank (run
+The pictures are the routed top (run top-16) and the routed bank (run
 bank-17), drawn from their DEFs.
 
 Status
 ------
 
-The design is **not signed off**. Both levels are placed on the designed
-floorplan at 1.0 GHz, and the bank partition is routed to GDS and passes its
-own whole sign-off run (SIGNOFF PASS at the partition's level, run bank-17). The top's clock tree, routing and sign-off are the next stage
-of work. Every known miss is listed, with its figure, in `tb/pending`, the one list of open items that the sign-off command reads.
+The design is **not signed off**. Both levels are routed to GDS on the frozen
+RTL at 1.0 GHz. The bank partition passes its whole sign-off run (SIGNOFF
+PASS at the partition's level). The top's first routed layout (run top-16)
+was routed on with overflow to give the sign-off command a complete layout,
+and its whole run fails on setup, slew, shorts and opens, as listed below.
+Every known miss is in `tb/pending`, the one list of open items that the
+sign-off command reads.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| clock, setup at SS | 1.0 GHz, 30 ps uncertainty, 5% OCV | see the rows below | |
-| bank placed setup slack | at least -50 ps | +50.2 ps | bank-13, RTL 2dfce27 |
-| top placed setup slack | at least -50 ps | -42.2 ps (reset paths only) | top-08, flow e1e1d68, RTL 9b4b610 |
+| setup at SS, 30 ps uncertainty, 5% OCV | at least 0 | bank +33.5 ps; top -522.2 ps (647 endpoints) | bank-17; top-16 |
+| hold at SS and FF, 8 ps uncertainty | at least 0 | bank +8.0 ps; top -23.5 ps at FF (24 endpoints) | bank-17; top-16 |
 | T3 compare-and-merge loop | at least +150 ps | +205.4 ps placed, +174.1 ps routed | bank-13; bank-17 |
-| bank routed setup / hold (sign-off, SS and FF) | at least 0 | +33.5 ps / +8.0 ps | bank-17, flow 47b7f37 |
-| sustained requests per cycle | at least 3.9 | 4.000 | bench `test=workload`, CI run at a7d982a |
-| idle lookup latency | at most 10 cycles | 8 to hit or miss, 10 to the array port | bench assertion on every port and bank, CI run at a7d982a |
+| sustained requests per cycle | at least 3.9 | 4.000 | bench `test=workload` |
+| idle lookup latency | at most 10 cycles | 8 to hit or miss, 10 to the array port | bench assertion |
 | partition utilization | 54% | 53.5% placed, 59.8% routed (open) | bank-13; bank-17 |
-| channels between partitions | at most 10 um | 9.99 um channel, 10.0 um spine | top-08 |
-| SLVT share | at most 35% of cells | bank 3.9% routed, top 2.1% placed | bank-16; top-08 |
+| channels between partitions | at most 10 um | 9.95 um channel; spine 10.01 um (open), 9.96 um in the flow since 4ae374c | top-16; top-17 |
+| SLVT share | at most 35% of cells | bank 2.4%, top 1.9% | bank-17; top-16 |
 | static IR drop, partition share | 0.4% | 0.32% | bank-17 sign-off |
-| static IR drop, top share | 1.6% | 0.72% VDD, 1.02% VSS (placed top) | top-08 |
-| spare cells | at least 3%, every cell within 30 um | bank 3.49%, 22.0 um; top open | bank-17 |
-| bank cells | estimate 22,000 | 26,176 at synthesis (MISS_ENTRIES 12) | runs/bank_sizing.rst, d9c7fd0 |
-| top cells of its own | estimate 13,000 | 25,779 at synthesis | top-03, RTL 823fa85 |
-| mutants caught, top | 85% of 30 and 70% of 20 | 25 of 30 (open), control passes | sign-off, tb 448ef5a |
-| mutants caught, partition | 85% of 30 and 70% of 20 | 26 of 30, control passes | sign-off, 1362e3f |
-| bank sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | bank-17, repository 73e9fc0 |
+| static IR drop, top share | 1.6% | see `runs/top_routed.rst` | top-16 sign-off |
+| spare cells | at least 3%, every cell within 30 um | bank 3.49%, 22.0 um; top 2.38% (open), 24.0 um | bank-17; top-16 |
+| port register skew | 50 ps from the mean | bank 20.5 ps; top 208.8 ps (open) | bank-17; top-16 |
+| scan shift through every chain | pass | bank 8 chains, top 8 chains of 5,164 to 5,256 flops | bank-17; top-16 |
+| control outputs known after reset | all | bank 7 of 7, top 30 of 30 | synthesized and final netlists |
+| bank cells | estimate 22,000 | 26,176 at synthesis (MISS_ENTRIES 12) | runs/bank_sizing.rst |
+| top cells of its own | estimate 13,000 | 25,744 at synthesis, 64,740 routed | RTL 93b2105; top-16 |
+| coverage, lines and branches | at least 90% | bank 100% / 99.6%, top 100% / 100% | sign-off, RTL freeze |
+| mutants caught | 85% of 30 and 70% of 20 | bank 26 of 30, top 26 of 30, control passes | sign-off, RTL freeze |
+| bank sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | bank-17 layout, bench at 9d12d99 |
+| top sign-off (whole run) | SIGNOFF PASS | fails (see `runs/top_routed.rst`) | top-16 |
 
 RTL freeze
 ----------
 
-The RTL of both levels (`rtl/`) is frozen at the commit titled "RTL freeze",
-after the reset rework, the coalescer's fairness rule and the reset of the
-array ports' destination valids that the layout runs, the design review and
-the four-state check called for. From then on an RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+The RTL of both levels (`rtl/`) is frozen at commit 9d12d99, after the reset
+rework, the coalescer's fairness rule and the reset of the array ports'
+destination valids that the layout runs, the design review and the
+four-state check called for. From then on an RTL change needs a reason from
+a report, a review or a failing test, named in its commit.
 
 Closed and open
 ---------------
 
 Closed:
 
-- The specification (`doc/specification.rst`), the interface
-  (`doc/interface.rst`), the design review table and the two protocol models
-  (`make model`), with the five faults the models found written into the
-  specification and turned into bench tests.
-- Full-size RTL of both levels (MISS_ENTRIES 12, set from the synthesis
-  count), the transaction-level reference model and the self-checking
-  testbench, whose twelve runs pass in CI.
+- The specification, the interface, the design review (R1 to R21) and the
+  two protocol models (`make model`), with every case the second review of
+  the plan raised settled by a directed test or check.
+- Full-size RTL of both levels, frozen, with the reference model and the
+  self-checking testbench, coverage above 90% and both levels' mutant bars
+  met.
 - Constraints for both modes at both levels, with the partition's budgets
   derived from the top's (`doc/constraints.rst`).
-- Both levels placed on the designed floorplan at 1.0 GHz at SS within 50 ps
-  of the period, with scan flops, clock gates, OCV and uncertainty in; the
-  top's grid sized by an IR run at its bumps.
-- The bank routed to GDS with its views, and its whole sign-off run, which
-  gives SIGNOFF PASS at the partition's level (`runs/bank_routed.rst`).
-- The respin changes as RTL patches in `eco/`, synthesized and timed against
-  the base.
+- The bank routed to GDS with its abstract and a timing view per corner,
+  and its whole sign-off run (SIGNOFF PASS).
+- The top placed with its own scan chains and spare groups, a clock trunk up
+  the spine balanced to the partitions' clock-pin latency from their views
+  (`runs/top_clock_tree.rst`), routed to GDS and run whole through sign-off.
+- The project's own checks (`make own-checks`): scan shift through every
+  chain, the four-state check, flat timing, scan-shift timing with
+  `scan_en` free, SLVT share, channels, spare share and reach, port clock
+  skew and the IR split, each seen to fail on a bad input.
+- The respin changes as RTL patches in `eco/`, brought up to the frozen RTL,
+  synthesized, placed and timed against the base.
 
 Open (each miss is a row in `tb/pending`):
 
-- The top is placed, not yet routed: its clock tree, scan stitching of its
-  own flops, spare groups, routing and sign-off are the next stage. Its
-  global route still overflows at the foot of the spine (4,566 tracks in
-  top-08), and its reset paths keep only a few picoseconds.
-- Partition utilization after routing (59.8% against 54%): hold buffers
-  after the clock tree add a quarter to the placed cell area. The die
-  outline that 54% gives with the routed area is the next floorplan
-  decision. The bank's chain lengths spread by 26 flops once its spare flops
-  are stitched.
-- The top's setup repair after placement is unstable: small netlist changes
-  make it give up (top-09 to top-13, -214 to -350 ps). Until it holds, the
-  top's scan stitching and spare groups (scripts committed, not hooked in)
-  and the reset that keeps `array*_cmd_dest_valid` known after reset (the
-  four-state check's one miss at the top) stay out.
-- Top mutants: 25 of 30 caught, one short of the bar. The survivors are
-  listed with reasons.
-- Cell counts are above the plan's estimates at both levels (partition 19%
-  with MISS_ENTRIES at its lower bound, top about twice); the design is
-  neither padded nor cut.
-- RTL freeze, coverage at freeze, flat timing on the routed top, and the
-  scan shift of the top's chains.
+- The top's routing: the wires over the partitions break the slew limit
+  (1,084 pins at SS), the foot of the spine and the outer strips are
+  crowded, and the router left 14,104 violations, 212 shorts and 3 opens.
+  Setup misses by 522 ps through those wires; hold misses by 23.5 ps at FF.
+- The top's clock arrives about 750 ps after the port, set by the trunk to
+  the far partitions and their own 266 ps, so the derates call for about
+  28,000 hold buffers and the port registers spread by 209 ps.
+- Partition utilization after routing (59.8% against 54%) and the bank's
+  chain lengths, which spread by 26 flops once its spare flops are
+  stitched. The die outline that 54% gives is derived in the closing notes
+  of this stage and waits for the next floorplan.
+- The top's spare share after the hold buffers (2.38% against 3%).
 
 Using the repository
 --------------------
@@ -114,6 +113,10 @@ levels. It prints `N passed, N failed` at the end.
 | `make model` | the two protocol models (outside CI; needs the `rumur` package) |
 | `make place-bank` | the bank from synthesis through detailed placement |
 | `make cts-bank route-bank final-bank views-bank` | the bank's later stages |
+| `make place-top cts-top route-top final-top views-top` | the top's stages, on the finished bank's views from the tree on |
+| `make signoff` | every level from the RTL to GDS, the sign-off command on each, then the project's own checks |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/handoff` |
+| `make own-checks` | the project's own checks on the finished layouts |
 | `make check-floorplan-bank` | the floorplan and scan check of the placed bank |
 | `make eqcheck-bank` | equivalence of the bank's placed netlist with the RTL |
 | `make early` | the early sign-off of both levels |
