@@ -29,3 +29,7 @@ top-10,l2c_port,3_place,9b4b610,b6543aa,-316.7,-20396.0,-7.0,,,,5268.5,,29151,,t
 top-11,l2c_port,3_place,9b4b610,b6543aa,-317.6,-17744.6,-7.0,,,,5272.7,,29213,,top_scan_spares.rst
 top-12,l2c_port,3_place,77e1e79,b6543aa,-264.9,-32013.2,-7.0,,,,5023.9,,27314,,top_scan_spares.rst
 top-13,l2c_port,3_place,77e1e79,b6543aa,-332.3,-45908.0,-7.0,,,,5283.4,,29214,,top_scan_spares.rst
+top-14,l2c_port,3_place,uncommitted,3e49454,-14.4,-26.3,-9.1,,,,5490.4,,31688,,top_scan_spares.rst
+top-15,l2c_port,4_cts,uncommitted,ece6593,-92.9,-1142.6,-9.2,,,,8532.3,,64335,,top_clock_tree.rst
+top-16,l2c_port,6_final,9d12d99,3ffddc0,-522.2,-17210.0,-23.5,,431,14104,8750.3,,64740,,top_routed.rst
+top-17,l2c_port,5_2_route,9d12d99,4ae374c,-107.8,-619.2,-34.5,,1565,,9214.9,,71084,,top_routed.rst

@@ -73,3 +73,17 @@ flat timing                         fail, setup -522.3 ps, hold -23.5 ps
 
 The spine, the spare share and the strips' port skew are mended in the
 flow for the next run (6637af5).
+
+Second run (top-17)
+-------------------
+
+Run top-17 took the flow of 4ae374c: the spine at 9.96 um, spare groups at
+7% of the placed area, and delay buffers on the early leaves of the outer
+strips. The tree step reached -107.8 ps setup and -34.5 ps hold in its own
+estimate with 71,084 cells, and the global route overflowed in 1,387 gcells,
+nearly all horizontal in the outer strips (x 0 to 20 and 100 to 120 um, at
+200 to 300 and 600 um). The strips, two microns wide, now hold more spare
+cells, more hold buffers and the strips' delay buffers, and their rows run
+out. The detailed route passed 140,000 violations and was stopped. The
+strips need another answer than more cells: a wider strip, the array port's
+hold met by the clock rather than by buffers, or fewer spare groups there.

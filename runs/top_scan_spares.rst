@@ -126,3 +126,28 @@ Not checked
 
 Hold on the scan paths, the spare flops on their clock leaves and the
 routed scan wires wait for the clock tree. No sign-off run was made.
+
+The repair holds (top-14)
+-------------------------
+
+The repair's own summary named the cause: with one end out of reach, it took
+the whole target to be out of reach at the pace of its first steps and kept
+none of its changes (RSZ-9960, every row of its table marked as taken back).
+The layout program's repair settings for the top now go on closing the ends
+within reach and price speed at 10% of area a percent of period
+(``tools/top_repair_settings.tcl``). With the scan stitching and spare groups
+hooked in, on a netlist of the top's working RTL during the reset rework
+(not a commit), the placement then met setup everywhere but on the reset
+port's path:
+
+======  ======================================  =========  ==========
+run     repair settings                         WNS (ps)   TNS (ps)
+======  ======================================  =========  ==========
+top-13  stock                                   -332.3     -45,908
+(same)  stock, same netlist as top-14           -486.7     -59,313
+top-14  close the reachable ends, speed at 10%  -14.4      -26.3
+======  ======================================  =========  ==========
+
+Once the reset rework (da34c94) took ``rst_n`` off the far regions' paths,
+every placement of the frozen RTL met setup with ideal clocks (+64.9 to
++83.3 ps, reset paths +166 to +262 ps).
