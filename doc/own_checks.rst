@@ -157,22 +157,21 @@ is its highest node.
 Results
 -------
 
-These figures were measured on the bank's final stage and on a placed top,
-except the timing figures, which come from the bank's sign-off run and from
-the first routed top (``runs/flat_timing.rst``). The partition's IR drop is from its
-sign-off run and the top's from its own grid analysis of the placed top.
+These figures were measured on the bank's final stage (run bank-17) and on
+the first routed top (run top-16), with the timing and IR figures from the
+two levels' sign-off runs (``runs/flat_timing.rst``, ``runs/top_routed.rst``).
 
 ===============================  =============================================  =======
 check                            figure                                         verdict
 ===============================  =============================================  =======
 scan shift, bank                 8 chains of 1002 to 1028 flops, all 8099       pass
                                  flops chained
-scan shift, placed top           9059 of the top's own flops on no chain        fail
+scan shift, top                  8 chains of 5164 to 5256 flops through the     pass
+                                 top's 9215 flops and the four partitions
 X check, bank                    7 control outputs known, ``init_done`` high    pass
                                  within 400 cycles
-X check, synthesized top         ``arrayN_cmd_dest_valid`` unknown after        fail
-                                 reset, 26 other outputs known
-X check, placed top              the same four outputs unknown                  fail
+X check, top                     30 control outputs known within 400 cycles,    pass
+                                 synthesized and final netlists
 flat timing, bank alone          setup +33.5 ps (slow, func), hold +8.0 ps      pass
                                  (fast), on the sign-off run of ``bank-17``
 flat timing, top                 setup -522.3 ps (slow, func), hold -23.5 ps    fail
@@ -186,24 +185,18 @@ shift timing, top                7264 of 9247 scan cells without a clock as     
                                  the shift mode holds ``scan_en``, none once
                                  it is free. 24 hold misses at fast, worst
                                  -23.5 ps at a spare flop's SI
-SLVT                             bank 3.9%, placed top 5.2%                     pass
-utilization                      placed bank 53.3% (60.1% at the final stage)   pass
-channels, placed top             9.99 um between rows, 10.00 um spine           pass
-IR split, VDD                    partition 0.489%, top 0.720%, sum 1.209%       fail
-IR split, VSS                    partition 0.507%, top 1.020%, sum 1.528%       fail
+SLVT                             bank 2.4%, top 1.9%                            pass
+utilization                      placed bank 53.3% (59.8% routed)               pass
+channels, top                    9.95 um between rows, 10.01 um spine           fail
+spare cells, top                 2.38% of the cell area, farthest cell 24.0 um  fail
+port clock, top                  208.8 ps from the mean (slow)                  fail
+IR split, VDD                    partition 0.32%, top 2.76%, sum 3.06%          fail
+IR split, VSS                    partition 0.32%, top 3.27%, sum 3.59%          fail
 ===============================  =============================================  =======
 
-The partition takes 3.43 mV on VDD and 3.55 mV on VSS, which is more than
-its 0.4% share, although each sum stays within 2%. The sign-off run's own log
-gives the same drops (0.49% and 0.51%).
-
-The unknown ``cmd_dest_valid`` comes from the top's array-port register,
-which stores it with the command fields under the clock gate of
-``cmd_valid`` and has no reset. The partition resets the same output, so
-the two levels differ. The top's chains on the placed top run through the
-four partitions only. In a trial with that part of the trace left out, every
-chain of 4008 to 4112 flops shifted its pattern unchanged through the
-partitions and their lockup latches.
+The top's drop rose from its placed estimate (0.72% and 1.02%) with the
+power of about 28,000 hold buffers and a clock of about 750 ps, and its worst
+points lie at the spine's foot and under the south region's FIFO files.
 
 Bad inputs
 ----------
