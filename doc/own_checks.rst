@@ -190,7 +190,7 @@ utilization                      placed bank 53.3% (59.8% routed)               
 channels, top                    9.95 um between rows, 10.01 um spine           fail
 spare cells, top                 2.38% of the cell area, farthest cell 24.0 um  fail
 port clock, top                  208.8 ps from the mean (slow)                  fail
-IR split, VDD                    partition 0.32%, top 2.76%, sum 3.06%          fail
+IR split, VDD                    partition 0.30%, top 2.76%, sum 3.06%          fail
 IR split, VSS                    partition 0.32%, top 3.27%, sum 3.59%          fail
 ===============================  =============================================  =======
 
