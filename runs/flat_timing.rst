@@ -9,7 +9,7 @@ run (``build/signoff/l2c_bank/layout/final.v`` and
 flow's final stage.
 
 The top was timed with ``make flat-timing`` and ``make shift-hold-top`` on
-the flow's final layout of 07:06, with the same scripts. The flow's final
+the final layout of run ``top-16`` (RTL 9d12d99), with the same scripts. The flow's final
 report kept no parasitics for it, because its extraction found 2324
 shorted nets. The netlist and parasitics were taken
 from ``signoff run signoff/l2c_port.toml --only parasitics -j 4`` instead,
