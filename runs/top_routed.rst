@@ -58,18 +58,19 @@ stitched scan inputs of ``u_bank0`` under ``[[inserted]]``.
 
 The project's own checks on top-16:
 
-==================================  =======================================
-check                               result
-==================================  =======================================
-scan shift, 8 chains, final netlists  pass, 5,164 to 5,256 flops a chain
-four-state, final netlist           pass, 30 control outputs known
-SLVT share                          pass, 1.9% of cells
-channels                            fail, spine 10.01 um (track snapping)
-spare share and reach               fail, 2.38% (hold buffers doubled the area), 24.0 um
-port register skew (slow)           fail, 208.8 ps from the mean, limit 50
-shift timing, scan_en free          fail, -23.5 ps at spare_22_flop_0/SI (FF)
-flat timing                         fail, setup -522.3 ps, hold -23.5 ps
-==================================  =======================================
+=====================================  ==================================================
+check                                  result
+=====================================  ==================================================
+scan shift, 8 chains, final netlists   pass, 5,164 to 5,256 flops a chain
+four-state, final netlist              pass, 30 control outputs known
+SLVT share                             pass, 1.9% of cells
+channels                               fail, spine 10.01 um (track snapping)
+spare share and reach                  fail, 2.38% (hold buffers doubled the area), 24.0 um
+port register skew (slow)              fail, 208.8 ps from the mean, limit 50
+shift timing, scan_en free             fail, -23.5 ps at spare_22_flop_0/SI (FF)
+flat timing                            fail, setup -522.3 ps, hold -23.5 ps
+IR split                               fail, top 2.76% VDD and 3.27% VSS, sums 3.06% and 3.59%
+=====================================  ==================================================
 
 The spine, the spare share and the strips' port skew are mended in the
 flow for the next run (6637af5).
