@@ -230,16 +230,17 @@ dict for {group members} $spare_flops {
 }
 
 # Buffer scan_en at the flops: one buffer for each run of flops along the
-# tour in each region. The trunk step then drives these buffers up the
-# spine.
+# tour in each region, and in each 120 um of the spine, whose spare flops
+# belong to no region (one buffer over the whole spine gave 2.7 ns of slew
+# in run top-16). The trunk step then drives these buffers up the spine.
 set enable_master [[ord::get_db] findMaster $::env(TOP_SCAN_ENABLE_BUFFER)]
 set enable_fanout $::env(TOP_SCAN_ENABLE_FANOUT)
 set by_group [dict create]
 foreach iterm [$enable_net getITerms] {
   set inst [$iterm getInst]
   set group [$inst getGroup]
-  set key [expr {$group == "NULL" ? "" : [$group getName]}]
   lassign [center_of $inst] x y
+  set key [expr {$group == "NULL" ? "spine_[expr {$y / [ord::microns_to_dbu 120.0]}]" : [$group getName]}]
   set row_band [expr {$y / $band}]
   dict lappend by_group $key [list $row_band [expr {$row_band % 2 ? -$x : $x}] $iterm $x $y]
 }
@@ -263,7 +264,7 @@ dict for {key loads} $by_group {
     [$buffer findITerm Y] connect $local
     $buffer setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
     $buffer setPlacementStatus PLACED
-    if { $key != "" } {
+    if { ![string match spine_* $key] } {
       [$block findGroup $key] addInst $buffer
     }
     incr enable_buffers
