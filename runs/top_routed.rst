@@ -46,15 +46,30 @@ violations were left, and the flow's final report wrote no parasitics
           hold/func/FF: -0.023521 ns, u_array2.cmd_set[2] to spare_22_flop_0/SI
     FAIL  equiv        5 of 6 items passed   (u_bank0/scan_in*, rewired by the stitch)
     FAIL  lvs          5 of 7 items passed   (212 shorts, 3 opens)
+    FAIL  ir           0 of 2 items passed   (2.7566% VDD, 3.2717% VSS, at most 1.6)
+    FAIL  clocks       5 of 10 items passed  (port skew 0.2012 ns at SS, clock slew 225.66 ps at TT)
+    FAIL  routing      3 of 44 items passed  (3 opens and the checker's markers)
+    FAIL  drc          3 of 15 items passed  (M4.W.3 3318, V6.S.1-2-3 608, spacing at the spine's foot)
+    SIGNOFF FAIL l2c_port (not signed off): 18 passed; failed: equiv, rtl,
+    structure, routing, ir, drc, lvs, parasitics, slack, clocks, electrical,
+    record
+
+The whole run took 125 minutes (``make signoff-top``, 4 jobs). Bench,
+coverage (100% of lines and branches), mutants (26 of 30), gate-level
+simulation, crossings, power (374.8 mW), the grid, placement, size,
+constraints and exceptions pass.
 
 The slew misses are on the wires over the partitions (the far side of the
 lane wires into ``g_bank_link[*].u_lane``, the next-level fill data into
 ``u_next*.u_fill``, the reset and scan-enable trunks) and on the spare
 flops' scan enables. The setup miss runs through one of those wires, where
-the shorts at the spine's foot also sit. The structure and equivalence
-failures are configuration: the AHB-Lite inputs that the registers do not
+the shorts at the spine's foot also sit. The structure, equivalence and RTL
+failures were configuration: the AHB-Lite inputs that the registers do not
 read and the constant HRESP are now listed with their reasons, and the
-stitched scan inputs of ``u_bank0`` under ``[[inserted]]``.
+stitched scan inputs of ``u_bank0`` are held at 0 with ``scan_en`` under
+``[[inserted]]``. With that configuration the three checks pass on top-16's
+netlists (``signoff run --only structure`` and ``--only equiv,rtl``). The
+record check fails because ``runs/signoff.csv`` holds no row for the top yet.
 
 The project's own checks on top-16:
 
