@@ -37,7 +37,7 @@ sign-off command reads.
 | channels between partitions | at most 10 um | 9.95 um channel; spine 10.01 um (open), 9.96 um in the flow since 4ae374c | top-16; top-17 |
 | SLVT share | at most 35% of cells | bank 2.4%, top 1.9% | bank-17; top-16 |
 | static IR drop, partition share | 0.4% | 0.32% | bank-17 sign-off |
-| static IR drop, top share | 1.6% | see `runs/top_routed.rst` | top-16 sign-off |
+| static IR drop, top share | 1.6% | 2.76% VDD, 3.27% VSS (open) | top-16 sign-off |
 | spare cells | at least 3%, every cell within 30 um | bank 3.49%, 22.0 um; top 2.38% (open), 24.0 um | bank-17; top-16 |
 | port register skew | 50 ps from the mean | bank 20.5 ps; top 208.8 ps (open) | bank-17; top-16 |
 | scan shift through every chain | pass | bank 8 chains, top 8 chains of 5,164 to 5,256 flops | bank-17; top-16 |
@@ -47,7 +47,7 @@ sign-off command reads.
 | coverage, lines and branches | at least 90% | bank 100% / 99.6%, top 100% / 100% | sign-off, RTL freeze |
 | mutants caught | 85% of 30 and 70% of 20 | bank 26 of 30, top 26 of 30, control passes | sign-off, RTL freeze |
 | bank sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | bank-17 layout, bench at 9d12d99 |
-| top sign-off (whole run) | SIGNOFF PASS | fails (see `runs/top_routed.rst`) | top-16 |
+| top sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL, 18 checks pass (see `runs/top_routed.rst`) | top-16 |
 
 RTL freeze
 ----------
