@@ -16,8 +16,8 @@ Stock tree
 With the partitions' pins on the clock net, the tree builder balanced the
 top's registers against their insertion delay and built 4,578 buffers and
 561 mm of clock wire, with 695 to 1,163 ps of latency and 468 ps of skew.
-With the flow's dont-use list it stopped at once (CTS-0900, "the tree does
-not reach its root"), because that list held the ICG cells of the design's
+With the flow's dont-use list it stopped at once, reporting that the tree
+did not reach its root, because that list held the ICG cells of the design's
 own clock gates. The list no longer bars them.
 
 Trunk, taps and regions
@@ -37,7 +37,7 @@ gates' nets only. Four faults had to be found on the way:
   which gave gated trees of 20 to 50 mm of wire and slews up to 660 ps: the
   regions are opened while it runs, and its cells then join the region they
   stand in.
-- In a 2 um outer strip it could not reach a clock gate's root (CTS-0900):
+- In a 2 um outer strip it could not reach a clock gate's root:
   the strips' nets are buffered by the script, with a repeater every pitch
   along the strip and a leaf buffer for each run of 16 registers.
 - A delay cell that the tree builder used (HB1xp67, barred by the dont-use
@@ -65,7 +65,7 @@ With the registers at about 750 ps, the 5% derates open about 75 ps between
 an early and a late branch, and the input ports' budgets count from the
 mean arrival. Every input port and many scan links therefore need hold
 buffers: 28,351 of them in the repair after the tree, which at the stock
-limit of 40% of the cells stopped the repair (RSZ-0060). The limit is now
+limit of 40% of the cells stopped the repair. The limit is now
 100%. The placed top grows from 29,513 to 64,533 cells (5,308 to 8,658 um2
 of cell area).
 

@@ -13,7 +13,7 @@ Routing
 
 The first global routes stopped on two faults that only a route shows:
 
-- No way into 5,308 macro pins (DRT-0073). The partition's abstract covered
+- No way into 5,308 macro pins. The partition's abstract covered
   M5 and M6 with one obstruction each over the whole outline, pins included,
   and the FIFO files were placed off the routing tracks. The abstract's
   obstructions are now cut into an inner block and edge bands with a notch
@@ -35,7 +35,7 @@ Sign-off of top-16
 
 Run top-16 (flow 3ffddc0, with the GDS merge of 6637af5): 14,104 router
 violations were left, and the flow's final report wrote no parasitics
-(RCX-0577, 2,324 faults). The whole sign-off run gave, among its failures::
+(2,324 faults). The whole sign-off run gave, among its failures::
 
     FAIL  structure    5 of 7 items passed
     FAIL  parasitics   0 of 3 items passed   (3 open nets)

@@ -132,7 +132,7 @@ The repair holds (top-14)
 
 The repair's own summary named the cause: with one end out of reach, it took
 the whole target to be out of reach at the pace of its first steps and kept
-none of its changes (RSZ-9960, every row of its table marked as taken back).
+none of its changes (every row of its table marked as taken back).
 The layout program's repair settings for the top now go on closing the ends
 within reach and price speed at 10% of area a percent of period
 (``tools/top_repair_settings.tcl``). With the scan stitching and spare groups

@@ -169,7 +169,7 @@ dict for {tap iterms} $sinks {
 }
 
 # Clock the outer strips by hand. A strip is two microns wide, and the tree
-# builder could not reach the root of a clock gate's net there (CTS-0900).
+# builder could not reach the root of a clock gate's net there.
 # Each strip net gets a strong buffer at its driver and a leaf buffer for
 # each run of registers along the strip, at the run's middle.
 proc in_strip { block inst } {
