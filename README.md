@@ -31,8 +31,8 @@ sign-off command reads.
 | setup at SS, 30 ps uncertainty, 5% OCV | at least 0 | bank +33.5 ps; top -522.2 ps (647 endpoints) | bank-17; top-16 |
 | hold at SS and FF, 8 ps uncertainty | at least 0 | bank +8.0 ps; top -23.5 ps at FF (24 endpoints) | bank-17; top-16 |
 | T3 compare-and-merge loop | at least +150 ps | +205.4 ps placed, +174.1 ps routed | bank-13; bank-17 |
-| sustained requests per cycle | at least 3.9 | 4.000 | bench `test=workload` |
-| idle lookup latency | at most 10 cycles | 8 to hit or miss, 10 to the array port | bench assertion |
+| sustained requests per cycle | at least 3.9 | 4.000 | bench `test=workload`, RTL 9d12d99 (`make bench`, and the bench check of top-16's sign-off) |
+| idle lookup latency | at most 10 cycles | 8 to hit or miss, 10 to the array port | bench assertion on every port and bank, RTL 9d12d99 |
 | partition utilization | 54% | 53.5% placed, 59.8% routed (open) | bank-13; bank-17 |
 | channels between partitions | at most 10 um | 9.95 um channel; spine 10.01 um (open), 9.96 um in the flow since 4ae374c | top-16; top-17 |
 | SLVT share | at most 35% of cells | bank 2.4%, top 1.9% | bank-17; top-16 |
@@ -41,13 +41,19 @@ sign-off command reads.
 | spare cells | at least 3%, every cell within 30 um | bank 3.49%, 22.0 um; top 2.38% (open), 24.0 um | bank-17; top-16 |
 | port register skew | 50 ps from the mean | bank 20.5 ps; top 208.8 ps (open) | bank-17; top-16 |
 | scan shift through every chain | pass | bank 8 chains, top 8 chains of 5,164 to 5,256 flops | bank-17; top-16 |
-| control outputs known after reset | all | bank 7 of 7, top 30 of 30 | synthesized and final netlists |
-| bank cells | estimate 22,000 | 26,176 at synthesis (MISS_ENTRIES 12) | runs/bank_sizing.rst |
+| control outputs known after reset | all | bank 7 of 7, top 30 of 30 | synthesized and final netlists of bank-17 and top-16 (`make xcheck-bank xcheck-top`) |
+| bank cells | estimate 22,000 | 26,176 at synthesis (MISS_ENTRIES 12) | runs/bank_sizing.rst, d9c7fd0 |
 | top cells of its own | estimate 13,000 | 25,744 at synthesis, 64,740 routed | RTL 93b2105; top-16 |
-| coverage, lines and branches | at least 90% | bank 100% / 99.6%, top 100% / 100% | sign-off, RTL freeze |
-| mutants caught | 85% of 30 and 70% of 20 | bank 26 of 30, top 26 of 30, control passes | sign-off, RTL freeze |
+| coverage, lines and branches | at least 90% | bank 100% / 99.6%, top 100% / 100% | bank's whole sign-off run and top-16's, RTL 9d12d99 |
+| mutants caught | 85% of 30 and 70% of 20 | bank 26 of 30, top 26 of 30, control passes | bank's whole sign-off run and top-16's, RTL 9d12d99 |
 | bank sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | bank-17 layout, bench at 9d12d99 |
 | top sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL, 18 checks pass (see `runs/top_routed.rst`) | top-16 |
+
+Runs named above: bank-13 (RTL 2dfce27, flow e91fe1c), bank-17 (RTL 2dfce27,
+flow 47b7f37; its whole sign-off run repeated on the bench of RTL 9d12d99),
+top-16 (RTL 9d12d99, flow 3ffddc0 with the GDS merge of 6637af5) and top-17
+(RTL 9d12d99, flow 4ae374c, stopped in detailed routing). `runs/runs.csv`
+holds every run's figures, and each run has a record in `runs/`.
 
 RTL freeze
 ----------
