@@ -7,7 +7,11 @@ sharpest slew (``min_clock_tree_path`` and ``max_clock_tree_path``), about
 266 ps on average, so every top register must be clocked that much later
 than the latest partition pin. The runs below were made on the placement of
 the top's netlist with the finished bank's views (run bank-17) from the tree
-on, in the order in which they decided the flow. Figures are the stage's own
+on, in the order in which they decided the flow (run top-15, flow ece6593,
+on the netlist of top-14, which came from the top's working RTL during the
+reset rework, not from a commit). The trunk on M7 and the hold-buffer limit
+were then committed in 98d0fdd and ece6593, and the same tree was built on
+the frozen RTL in run top-16 (flow 3ffddc0). Figures are the stage's own
 estimates at SS with propagated clocks.
 
 Stock tree
