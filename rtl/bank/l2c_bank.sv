@@ -54,8 +54,18 @@ module l2c_bank
   output logic         next_fill_ready,
   input  logic [3:0]   next_fill_entry,
   input  logic [2:0]   next_fill_beat,
-  input  logic [127:0] next_fill_data
+  input  logic [127:0] next_fill_data,
+
+  // Feedthroughs, south edge to north edge, for the other bank of the column
+  input  logic [FT_NORTH_W-1:0] ft_north_in,
+  output logic [FT_NORTH_W-1:0] ft_north_out,
+  input  logic [FT_SOUTH_W-1:0] ft_south_in,
+  output logic [FT_SOUTH_W-1:0] ft_south_out
 );
+
+  // Plain connections: the layout adds their repeaters
+  assign ft_north_out = ft_north_in;
+  assign ft_south_out = ft_south_in;
 
   localparam int PAYLOAD_W = 2 * PORTS + SOURCE_W * PORTS + BEAT_W * PORTS + DATA_W + BE_W;
   localparam int GROUP_W = LINE_W + PORTS + PAYLOAD_W;

@@ -366,26 +366,47 @@ module l2c_port
   logic [BANKS-1:0][SOURCE_W*PORTS-1:0]   return_ack_source;
   logic [BANKS-1:0][PORTS-1:0]            return_ack_credit;
 
+  // Feedthrough buses at each partition's pins
+  logic [BANKS-1:0][FT_NORTH_W-1:0]       ft_north_in;
+  logic [BANKS-1:0][FT_NORTH_W-1:0]       ft_north_out;
+  logic [BANKS-1:0][FT_SOUTH_W-1:0]       ft_south_in;
+  logic [BANKS-1:0][FT_SOUTH_W-1:0]       ft_south_out;
+
+  // Next-level buses at the north region's registers
+  logic [BANKS-1:0]                       slice_miss_valid;
+  logic [BANKS-1:0]                       slice_miss_ready;
+  logic [BANKS-1:0][LINE_W-1:0]           slice_miss_line;
+  logic [BANKS-1:0][1:0]                  slice_miss_sector;
+  logic [BANKS-1:0][ENTRY_W-1:0]          slice_miss_entry;
+  logic [BANKS-1:0]                       slice_fill_valid;
+  logic [BANKS-1:0]                       slice_fill_ready;
+  logic [BANKS-1:0][ENTRY_W-1:0]          slice_fill_entry;
+  logic [BANKS-1:0][BEAT_W-1:0]           slice_fill_beat;
+  logic [BANKS-1:0][DATA_W-1:0]           slice_fill_data;
+
+  // Next-level buses at each partition's pins
+  logic [BANKS-1:0]                       bank_miss_valid;
+  logic [BANKS-1:0]                       bank_miss_ready;
+  logic [BANKS-1:0][LINE_W-1:0]           bank_miss_line;
+  logic [BANKS-1:0][1:0]                  bank_miss_sector;
+  logic [BANKS-1:0][ENTRY_W-1:0]          bank_miss_entry;
+  logic [BANKS-1:0]                       bank_fill_valid;
+  logic [BANKS-1:0]                       bank_fill_ready;
+  logic [BANKS-1:0][ENTRY_W-1:0]          bank_fill_entry;
+  logic [BANKS-1:0][BEAT_W-1:0]           bank_fill_beat;
+  logic [BANKS-1:0][DATA_W-1:0]           bank_fill_data;
+
   logic [BANKS-1:0]                       region_reset_n;
   logic [BANKS-1:0]                       bank_reset_n;
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_link
     // Region stage of the reset: south region for the near banks, middle
-    // channel for the far ones. It feeds the last stages of this link, the
-    // bank's outer strip and its next-level slice, each at most one
-    // partition's length away.
-    logic link_reset_n;
-
+    // channel for the far ones. It feeds the partition's last stage, the
+    // bank's outer strip and, from the middle channel, the north region.
     l2c_port_reset_stage u_reset (
       .clk(clk),
       .reset_in_n(trunk_reset_n),
       .reset_n(region_reset_n[bank])
-    );
-
-    l2c_port_reset_stage u_link_reset (
-      .clk(clk),
-      .reset_in_n(region_reset_n[bank]),
-      .reset_n(link_reset_n)
     );
 
     // Drive the partition's reset pin from a stage of its own
@@ -394,45 +415,85 @@ module l2c_port
       .reset_in_n(region_reset_n[bank]),
       .reset_n(bank_reset_n[bank])
     );
+  end
 
-    // Second lane register (E4), in the middle channel for the far banks
-    l2c_port_lane u_lane (
-      .clk(clk),
-      .reset_n(link_reset_n),
-      .scan_en(scan_en),
-      .in_valid(lane_valid[bank]),
-      .in_line(lane_line[bank]),
-      .in_member_valid(lane_member_valid[bank]),
-      .in_member_op(lane_member_op[bank]),
-      .in_member_source(lane_member_source[bank]),
-      .in_member_beat(lane_member_beat[bank]),
-      .in_data(lane_data[bank]),
-      .in_be(lane_be[bank]),
-      .out_valid(xbar_valid[bank]),
-      .out_line(xbar_line[bank]),
-      .out_member_valid(xbar_member_valid[bank]),
-      .out_member_op(xbar_member_op[bank]),
-      .out_member_source(xbar_member_source[bank]),
-      .out_member_beat(xbar_member_beat[bank]),
-      .out_data(xbar_data[bank]),
-      .out_be(xbar_be[bank])
-    );
+  // Each column holds a near bank (0 west, 2 east) above the south region and
+  // a far bank (1 and 3) above it. The near bank takes its group straight
+  // from its south lane register (E3). The far bank's group and ack credits
+  // run through the near bank's north-going feedthrough, and its acks,
+  // crossbar credit and walk status come back through the near bank's
+  // south-going one, so that the far bank is reached from the south region in
+  // one cycle. The near bank's next-level miss runs through the far bank's
+  // north-going feedthrough to the north region, and its fill back through
+  // the far bank's south-going one. Unused feedthrough inputs are tied low
+  // and unused outputs are left open.
+  for (genvar column = 0; column < 2; column++) begin : g_column
+    localparam int NEAR = 2 * column;
+    localparam int FAR = 2 * column + 1;
 
-    // Acks, credits and walk status back from the bank
-    l2c_port_ack_stage u_ack_stage (
-      .clk(clk),
-      .reset_n(link_reset_n),
-      .bank_init_done(bank_init_done[bank]),
-      .bank_xbar_credit(bank_xbar_credit[bank]),
-      .bank_ack_valid(bank_ack_valid[bank]),
-      .bank_ack_source(bank_ack_source[bank]),
-      .bank_ack_credit(bank_ack_credit[bank]),
-      .init_done(init_done[bank]),
-      .xbar_credit(credit_return[bank]),
-      .ack_valid(return_ack_valid[bank]),
-      .ack_source(return_ack_source[bank]),
-      .ack_credit(return_ack_credit[bank])
-    );
+    // Near bank, from the south region
+    assign xbar_valid[NEAR] = lane_valid[NEAR];
+    assign xbar_line[NEAR] = lane_line[NEAR];
+    assign xbar_member_valid[NEAR] = lane_member_valid[NEAR];
+    assign xbar_member_op[NEAR] = lane_member_op[NEAR];
+    assign xbar_member_source[NEAR] = lane_member_source[NEAR];
+    assign xbar_member_beat[NEAR] = lane_member_beat[NEAR];
+    assign xbar_data[NEAR] = lane_data[NEAR];
+    assign xbar_be[NEAR] = lane_be[NEAR];
+    assign init_done[NEAR] = bank_init_done[NEAR];
+    assign credit_return[NEAR] = bank_xbar_credit[NEAR];
+    assign return_ack_valid[NEAR] = bank_ack_valid[NEAR];
+    assign return_ack_source[NEAR] = bank_ack_source[NEAR];
+    assign bank_ack_credit[NEAR] = return_ack_credit[NEAR];
+
+    // Far bank's group and ack credits, north through the near bank
+    assign ft_north_in[NEAR] = {return_ack_credit[FAR], lane_be[FAR], lane_data[FAR],
+                                lane_member_beat[FAR], lane_member_source[FAR],
+                                lane_member_op[FAR], lane_member_valid[FAR], lane_line[FAR],
+                                lane_valid[FAR]};
+    assign {bank_ack_credit[FAR], xbar_be[FAR], xbar_data[FAR], xbar_member_beat[FAR],
+            xbar_member_source[FAR], xbar_member_op[FAR], xbar_member_valid[FAR],
+            xbar_line[FAR], xbar_valid[FAR]} = ft_north_out[NEAR];
+
+    // Far bank's acks, crossbar credit and walk status, south through the near bank
+    assign ft_south_in[NEAR] = {(FT_SOUTH_W - ACK_BITS)'(0), bank_init_done[FAR],
+                                bank_xbar_credit[FAR], bank_ack_source[FAR],
+                                bank_ack_valid[FAR]};
+    assign {init_done[FAR], credit_return[FAR], return_ack_source[FAR],
+            return_ack_valid[FAR]} = ft_south_out[NEAR][ACK_BITS-1:0];
+
+    // Far bank's own next level, straight to the north region
+    assign slice_miss_valid[FAR] = bank_miss_valid[FAR];
+    assign slice_miss_line[FAR] = bank_miss_line[FAR];
+    assign slice_miss_sector[FAR] = bank_miss_sector[FAR];
+    assign slice_miss_entry[FAR] = bank_miss_entry[FAR];
+    assign bank_miss_ready[FAR] = slice_miss_ready[FAR];
+    assign bank_fill_valid[FAR] = slice_fill_valid[FAR];
+    assign bank_fill_entry[FAR] = slice_fill_entry[FAR];
+    assign bank_fill_beat[FAR] = slice_fill_beat[FAR];
+    assign bank_fill_data[FAR] = slice_fill_data[FAR];
+    assign slice_fill_ready[FAR] = bank_fill_ready[FAR];
+
+    // Near bank's miss and fill ready, north through the far bank
+    assign ft_north_in[FAR] = {(FT_NORTH_W - MISS_BITS)'(0), bank_fill_ready[NEAR],
+                               bank_miss_entry[NEAR], bank_miss_sector[NEAR],
+                               bank_miss_line[NEAR], bank_miss_valid[NEAR]};
+    assign {slice_fill_ready[NEAR], slice_miss_entry[NEAR], slice_miss_sector[NEAR],
+            slice_miss_line[NEAR], slice_miss_valid[NEAR]} = ft_north_out[FAR][MISS_BITS-1:0];
+
+    // Near bank's fill and miss ready, south through the far bank
+    assign ft_south_in[FAR] = {slice_miss_ready[NEAR], slice_fill_data[NEAR],
+                               slice_fill_beat[NEAR], slice_fill_entry[NEAR],
+                               slice_fill_valid[NEAR]};
+    assign {bank_miss_ready[NEAR], bank_fill_data[NEAR], bank_fill_beat[NEAR],
+            bank_fill_entry[NEAR], bank_fill_valid[NEAR]} = ft_south_out[FAR];
+
+    // Feedthrough outputs that this column leaves open
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_feedthrough;
+    assign unused_feedthrough = ^{ft_south_out[NEAR][FT_SOUTH_W-1:ACK_BITS],
+                                  ft_north_out[FAR][FT_NORTH_W-1:MISS_BITS]};
+    /* verilator lint_on UNUSEDSIGNAL */
   end
 
   // Ack queues, one per network port
@@ -527,16 +588,6 @@ module l2c_port
   logic [3:0]   bank0_cmd_sectors;
   logic         bank0_cmd_credit;
   logic         bank0_evict_done;
-  logic         bank0_miss_valid;
-  logic         bank0_miss_ready;
-  logic [32:0]  bank0_miss_line;
-  logic [1:0]   bank0_miss_sector;
-  logic [3:0]   bank0_miss_entry;
-  logic         bank0_fill_valid;
-  logic         bank0_fill_ready;
-  logic [3:0]   bank0_fill_entry;
-  logic [2:0]   bank0_fill_beat;
-  logic [127:0] bank0_fill_data;
 
   l2c_bank u_bank0 (
     .clk(clk),
@@ -572,16 +623,20 @@ module l2c_port
     .array_cmd_sectors(bank0_cmd_sectors),
     .array_cmd_credit(bank0_cmd_credit),
     .array_evict_done(bank0_evict_done),
-    .next_miss_valid(bank0_miss_valid),
-    .next_miss_ready(bank0_miss_ready),
-    .next_miss_line(bank0_miss_line),
-    .next_miss_sector(bank0_miss_sector),
-    .next_miss_entry(bank0_miss_entry),
-    .next_fill_valid(bank0_fill_valid),
-    .next_fill_ready(bank0_fill_ready),
-    .next_fill_entry(bank0_fill_entry),
-    .next_fill_beat(bank0_fill_beat),
-    .next_fill_data(bank0_fill_data)
+    .next_miss_valid(bank_miss_valid[0]),
+    .next_miss_ready(bank_miss_ready[0]),
+    .next_miss_line(bank_miss_line[0]),
+    .next_miss_sector(bank_miss_sector[0]),
+    .next_miss_entry(bank_miss_entry[0]),
+    .next_fill_valid(bank_fill_valid[0]),
+    .next_fill_ready(bank_fill_ready[0]),
+    .next_fill_entry(bank_fill_entry[0]),
+    .next_fill_beat(bank_fill_beat[0]),
+    .next_fill_data(bank_fill_data[0]),
+    .ft_north_in(ft_north_in[0]),
+    .ft_north_out(ft_north_out[0]),
+    .ft_south_in(ft_south_in[0]),
+    .ft_south_out(ft_south_out[0])
   );
 
   l2c_port_array u_array0 (
@@ -622,19 +677,19 @@ module l2c_port
 
   l2c_port_next u_next0 (
     .clk(clk),
-    .region_reset_n(region_reset_n[0]),
+    .region_reset_n(region_reset_n[1]),
     .scan_en(scan_en),
     .open(walk_done),
-    .bank_miss_valid(bank0_miss_valid),
-    .bank_miss_ready(bank0_miss_ready),
-    .bank_miss_line(bank0_miss_line),
-    .bank_miss_sector(bank0_miss_sector),
-    .bank_miss_entry(bank0_miss_entry),
-    .bank_fill_valid(bank0_fill_valid),
-    .bank_fill_ready(bank0_fill_ready),
-    .bank_fill_entry(bank0_fill_entry),
-    .bank_fill_beat(bank0_fill_beat),
-    .bank_fill_data(bank0_fill_data),
+    .bank_miss_valid(slice_miss_valid[0]),
+    .bank_miss_ready(slice_miss_ready[0]),
+    .bank_miss_line(slice_miss_line[0]),
+    .bank_miss_sector(slice_miss_sector[0]),
+    .bank_miss_entry(slice_miss_entry[0]),
+    .bank_fill_valid(slice_fill_valid[0]),
+    .bank_fill_ready(slice_fill_ready[0]),
+    .bank_fill_entry(slice_fill_entry[0]),
+    .bank_fill_beat(slice_fill_beat[0]),
+    .bank_fill_data(slice_fill_data[0]),
     .miss_valid(next0_miss_valid),
     .miss_ready(next0_miss_ready),
     .miss_line(next0_miss_line),
@@ -663,16 +718,6 @@ module l2c_port
   logic [3:0]   bank1_cmd_sectors;
   logic         bank1_cmd_credit;
   logic         bank1_evict_done;
-  logic         bank1_miss_valid;
-  logic         bank1_miss_ready;
-  logic [32:0]  bank1_miss_line;
-  logic [1:0]   bank1_miss_sector;
-  logic [3:0]   bank1_miss_entry;
-  logic         bank1_fill_valid;
-  logic         bank1_fill_ready;
-  logic [3:0]   bank1_fill_entry;
-  logic [2:0]   bank1_fill_beat;
-  logic [127:0] bank1_fill_data;
 
   l2c_bank u_bank1 (
     .clk(clk),
@@ -708,16 +753,20 @@ module l2c_port
     .array_cmd_sectors(bank1_cmd_sectors),
     .array_cmd_credit(bank1_cmd_credit),
     .array_evict_done(bank1_evict_done),
-    .next_miss_valid(bank1_miss_valid),
-    .next_miss_ready(bank1_miss_ready),
-    .next_miss_line(bank1_miss_line),
-    .next_miss_sector(bank1_miss_sector),
-    .next_miss_entry(bank1_miss_entry),
-    .next_fill_valid(bank1_fill_valid),
-    .next_fill_ready(bank1_fill_ready),
-    .next_fill_entry(bank1_fill_entry),
-    .next_fill_beat(bank1_fill_beat),
-    .next_fill_data(bank1_fill_data)
+    .next_miss_valid(bank_miss_valid[1]),
+    .next_miss_ready(bank_miss_ready[1]),
+    .next_miss_line(bank_miss_line[1]),
+    .next_miss_sector(bank_miss_sector[1]),
+    .next_miss_entry(bank_miss_entry[1]),
+    .next_fill_valid(bank_fill_valid[1]),
+    .next_fill_ready(bank_fill_ready[1]),
+    .next_fill_entry(bank_fill_entry[1]),
+    .next_fill_beat(bank_fill_beat[1]),
+    .next_fill_data(bank_fill_data[1]),
+    .ft_north_in(ft_north_in[1]),
+    .ft_north_out(ft_north_out[1]),
+    .ft_south_in(ft_south_in[1]),
+    .ft_south_out(ft_south_out[1])
   );
 
   l2c_port_array u_array1 (
@@ -761,16 +810,16 @@ module l2c_port
     .region_reset_n(region_reset_n[1]),
     .scan_en(scan_en),
     .open(walk_done),
-    .bank_miss_valid(bank1_miss_valid),
-    .bank_miss_ready(bank1_miss_ready),
-    .bank_miss_line(bank1_miss_line),
-    .bank_miss_sector(bank1_miss_sector),
-    .bank_miss_entry(bank1_miss_entry),
-    .bank_fill_valid(bank1_fill_valid),
-    .bank_fill_ready(bank1_fill_ready),
-    .bank_fill_entry(bank1_fill_entry),
-    .bank_fill_beat(bank1_fill_beat),
-    .bank_fill_data(bank1_fill_data),
+    .bank_miss_valid(slice_miss_valid[1]),
+    .bank_miss_ready(slice_miss_ready[1]),
+    .bank_miss_line(slice_miss_line[1]),
+    .bank_miss_sector(slice_miss_sector[1]),
+    .bank_miss_entry(slice_miss_entry[1]),
+    .bank_fill_valid(slice_fill_valid[1]),
+    .bank_fill_ready(slice_fill_ready[1]),
+    .bank_fill_entry(slice_fill_entry[1]),
+    .bank_fill_beat(slice_fill_beat[1]),
+    .bank_fill_data(slice_fill_data[1]),
     .miss_valid(next1_miss_valid),
     .miss_ready(next1_miss_ready),
     .miss_line(next1_miss_line),
@@ -799,16 +848,6 @@ module l2c_port
   logic [3:0]   bank2_cmd_sectors;
   logic         bank2_cmd_credit;
   logic         bank2_evict_done;
-  logic         bank2_miss_valid;
-  logic         bank2_miss_ready;
-  logic [32:0]  bank2_miss_line;
-  logic [1:0]   bank2_miss_sector;
-  logic [3:0]   bank2_miss_entry;
-  logic         bank2_fill_valid;
-  logic         bank2_fill_ready;
-  logic [3:0]   bank2_fill_entry;
-  logic [2:0]   bank2_fill_beat;
-  logic [127:0] bank2_fill_data;
 
   l2c_bank u_bank2 (
     .clk(clk),
@@ -844,16 +883,20 @@ module l2c_port
     .array_cmd_sectors(bank2_cmd_sectors),
     .array_cmd_credit(bank2_cmd_credit),
     .array_evict_done(bank2_evict_done),
-    .next_miss_valid(bank2_miss_valid),
-    .next_miss_ready(bank2_miss_ready),
-    .next_miss_line(bank2_miss_line),
-    .next_miss_sector(bank2_miss_sector),
-    .next_miss_entry(bank2_miss_entry),
-    .next_fill_valid(bank2_fill_valid),
-    .next_fill_ready(bank2_fill_ready),
-    .next_fill_entry(bank2_fill_entry),
-    .next_fill_beat(bank2_fill_beat),
-    .next_fill_data(bank2_fill_data)
+    .next_miss_valid(bank_miss_valid[2]),
+    .next_miss_ready(bank_miss_ready[2]),
+    .next_miss_line(bank_miss_line[2]),
+    .next_miss_sector(bank_miss_sector[2]),
+    .next_miss_entry(bank_miss_entry[2]),
+    .next_fill_valid(bank_fill_valid[2]),
+    .next_fill_ready(bank_fill_ready[2]),
+    .next_fill_entry(bank_fill_entry[2]),
+    .next_fill_beat(bank_fill_beat[2]),
+    .next_fill_data(bank_fill_data[2]),
+    .ft_north_in(ft_north_in[2]),
+    .ft_north_out(ft_north_out[2]),
+    .ft_south_in(ft_south_in[2]),
+    .ft_south_out(ft_south_out[2])
   );
 
   l2c_port_array u_array2 (
@@ -894,19 +937,19 @@ module l2c_port
 
   l2c_port_next u_next2 (
     .clk(clk),
-    .region_reset_n(region_reset_n[2]),
+    .region_reset_n(region_reset_n[3]),
     .scan_en(scan_en),
     .open(walk_done),
-    .bank_miss_valid(bank2_miss_valid),
-    .bank_miss_ready(bank2_miss_ready),
-    .bank_miss_line(bank2_miss_line),
-    .bank_miss_sector(bank2_miss_sector),
-    .bank_miss_entry(bank2_miss_entry),
-    .bank_fill_valid(bank2_fill_valid),
-    .bank_fill_ready(bank2_fill_ready),
-    .bank_fill_entry(bank2_fill_entry),
-    .bank_fill_beat(bank2_fill_beat),
-    .bank_fill_data(bank2_fill_data),
+    .bank_miss_valid(slice_miss_valid[2]),
+    .bank_miss_ready(slice_miss_ready[2]),
+    .bank_miss_line(slice_miss_line[2]),
+    .bank_miss_sector(slice_miss_sector[2]),
+    .bank_miss_entry(slice_miss_entry[2]),
+    .bank_fill_valid(slice_fill_valid[2]),
+    .bank_fill_ready(slice_fill_ready[2]),
+    .bank_fill_entry(slice_fill_entry[2]),
+    .bank_fill_beat(slice_fill_beat[2]),
+    .bank_fill_data(slice_fill_data[2]),
     .miss_valid(next2_miss_valid),
     .miss_ready(next2_miss_ready),
     .miss_line(next2_miss_line),
@@ -935,16 +978,6 @@ module l2c_port
   logic [3:0]   bank3_cmd_sectors;
   logic         bank3_cmd_credit;
   logic         bank3_evict_done;
-  logic         bank3_miss_valid;
-  logic         bank3_miss_ready;
-  logic [32:0]  bank3_miss_line;
-  logic [1:0]   bank3_miss_sector;
-  logic [3:0]   bank3_miss_entry;
-  logic         bank3_fill_valid;
-  logic         bank3_fill_ready;
-  logic [3:0]   bank3_fill_entry;
-  logic [2:0]   bank3_fill_beat;
-  logic [127:0] bank3_fill_data;
 
   l2c_bank u_bank3 (
     .clk(clk),
@@ -980,16 +1013,20 @@ module l2c_port
     .array_cmd_sectors(bank3_cmd_sectors),
     .array_cmd_credit(bank3_cmd_credit),
     .array_evict_done(bank3_evict_done),
-    .next_miss_valid(bank3_miss_valid),
-    .next_miss_ready(bank3_miss_ready),
-    .next_miss_line(bank3_miss_line),
-    .next_miss_sector(bank3_miss_sector),
-    .next_miss_entry(bank3_miss_entry),
-    .next_fill_valid(bank3_fill_valid),
-    .next_fill_ready(bank3_fill_ready),
-    .next_fill_entry(bank3_fill_entry),
-    .next_fill_beat(bank3_fill_beat),
-    .next_fill_data(bank3_fill_data)
+    .next_miss_valid(bank_miss_valid[3]),
+    .next_miss_ready(bank_miss_ready[3]),
+    .next_miss_line(bank_miss_line[3]),
+    .next_miss_sector(bank_miss_sector[3]),
+    .next_miss_entry(bank_miss_entry[3]),
+    .next_fill_valid(bank_fill_valid[3]),
+    .next_fill_ready(bank_fill_ready[3]),
+    .next_fill_entry(bank_fill_entry[3]),
+    .next_fill_beat(bank_fill_beat[3]),
+    .next_fill_data(bank_fill_data[3]),
+    .ft_north_in(ft_north_in[3]),
+    .ft_north_out(ft_north_out[3]),
+    .ft_south_in(ft_south_in[3]),
+    .ft_south_out(ft_south_out[3])
   );
 
   l2c_port_array u_array3 (
@@ -1033,16 +1070,16 @@ module l2c_port
     .region_reset_n(region_reset_n[3]),
     .scan_en(scan_en),
     .open(walk_done),
-    .bank_miss_valid(bank3_miss_valid),
-    .bank_miss_ready(bank3_miss_ready),
-    .bank_miss_line(bank3_miss_line),
-    .bank_miss_sector(bank3_miss_sector),
-    .bank_miss_entry(bank3_miss_entry),
-    .bank_fill_valid(bank3_fill_valid),
-    .bank_fill_ready(bank3_fill_ready),
-    .bank_fill_entry(bank3_fill_entry),
-    .bank_fill_beat(bank3_fill_beat),
-    .bank_fill_data(bank3_fill_data),
+    .bank_miss_valid(slice_miss_valid[3]),
+    .bank_miss_ready(slice_miss_ready[3]),
+    .bank_miss_line(slice_miss_line[3]),
+    .bank_miss_sector(slice_miss_sector[3]),
+    .bank_miss_entry(slice_miss_entry[3]),
+    .bank_fill_valid(slice_fill_valid[3]),
+    .bank_fill_ready(slice_fill_ready[3]),
+    .bank_fill_entry(slice_fill_entry[3]),
+    .bank_fill_beat(slice_fill_beat[3]),
+    .bank_fill_data(slice_fill_data[3]),
     .miss_valid(next3_miss_valid),
     .miss_ready(next3_miss_ready),
     .miss_line(next3_miss_line),

@@ -52,6 +52,11 @@ module l2c_bank_test;
   logic [127:0] next_fill_data = '0;
   logic [7:0]   scan_out;
 
+  logic [l2c_pkg::FT_NORTH_W-1:0] ft_north_in = '0;
+  logic [l2c_pkg::FT_NORTH_W-1:0] ft_north_out;
+  logic [l2c_pkg::FT_SOUTH_W-1:0] ft_south_in = '0;
+  logic [l2c_pkg::FT_SOUTH_W-1:0] ft_south_out;
+
   l2c_bank dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -95,8 +100,26 @@ module l2c_bank_test;
     .next_fill_ready(next_fill_ready),
     .next_fill_entry(next_fill_entry),
     .next_fill_beat(next_fill_beat),
-    .next_fill_data(next_fill_data)
+    .next_fill_data(next_fill_data),
+    .ft_north_in(ft_north_in),
+    .ft_north_out(ft_north_out),
+    .ft_south_in(ft_south_in),
+    .ft_south_out(ft_south_out)
   );
+
+  // Feedthroughs: a new random word every cycle, each output equal to its
+  // input in the same cycle
+  int ft_checked = 0;
+
+  always @(negedge clk) begin
+    if (ft_north_out !== ft_north_in || ft_south_out !== ft_south_in) begin
+      $error("feedthrough output differs from its input");
+      errors++;
+    end
+    ft_checked++;
+    for (int i = 0; i < l2c_pkg::FT_NORTH_W; i++) ft_north_in[i] = 1'($urandom);
+    for (int i = 0; i < l2c_pkg::FT_SOUTH_W; i++) ft_south_in[i] = 1'($urandom);
+  end
 
   always #0.5 clk = ~clk;
 

@@ -50,8 +50,18 @@ module l2c_bank
   output logic         next_fill_ready,
   input  logic [3:0]   next_fill_entry,
   input  logic [2:0]   next_fill_beat,
-  input  logic [127:0] next_fill_data
+  input  logic [127:0] next_fill_data,
+
+  input  logic [FT_NORTH_W-1:0] ft_north_in,
+  output logic [FT_NORTH_W-1:0] ft_north_out,
+  input  logic [FT_SOUTH_W-1:0] ft_south_in,
+  output logic [FT_SOUTH_W-1:0] ft_south_out
 );
+
+  // Feedthroughs, as in the partition
+  assign ft_north_out = ft_north_in;
+  assign ft_south_out = ft_south_in;
+
 
   // Every group is a hit: queue it, pass T1 to T3, then register one access
   // and the acks at T4. Misses and fills only run a numbered stream each way, so

@@ -568,13 +568,15 @@ module l2c_port_test;
     check(req_ready == 4'hF, "ready low after the walk");
     $display("[%0d] 64 credits granted on every port", edge_count);
 
-    // Latency of a lone read
+    // Latency of a lone read to a far bank: the lane register (E3) drives the
+    // bank pins through the near bank's feedthrough, so the stand-in's
+    // command leaves nine cycles after acceptance
     clear_logs();
     queue_request(0, OPCODE_READ, line_in_bank(1, 5), 3'd2, '0, '0);
     wait_idle();
     command = command_log[1][0];
     latency = int'(command.edge_seen) - int'(last_accept_edge[0]) - 1;
-    check(latency == 10, $sformatf("array command driven %0d cycles after acceptance, 10 expected", latency));
+    check(latency == 9, $sformatf("array command driven %0d cycles after acceptance, 9 expected", latency));
     $display("[%0d] lone read: array command driven %0d cycles after acceptance", edge_count, latency);
     expect_command(1, 4'b0001, 1'b0, '0, "lone read");
 
