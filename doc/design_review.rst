@@ -10,6 +10,10 @@ in the fixed plan afterwards. Their fixes are in the models, and the
 interface specification and the bank RTL must carry them. The models, their traces and the tests named
 ``model_*`` are described in the Karaganda-L2C bank protocol models,
 sections "Faults in the rules as written" and "Tests from the models".
+Rows R22 to R25 are faults that the first full pass through layout showed in
+the floorplan, the clock tree, the shift mode and the outline. The
+Karaganda-L2C architecture, section Revision after the first full pass,
+carries their fixes.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +275,51 @@ sections "Faults in the rules as written" and "Tests from the models".
      - ``make shift-hold-bank`` and ``make shift-hold-top``. Bad input
        ``shift_hold_gated_pair.v``: hold -18.1 ps at FF, and both flops
        without a clock with ``scan_en`` held at 1.
+   * - R22
+     - The middle channel's registers are clocked about 270 ps before the
+       partitions' registers, and only about 270 ps of delay cells could
+       balance them. The E4 lane register into a far bank's input queue
+       then needs about 250 ps of hold on about 750 bits, 6,000 to 7,500
+       buffers in a channel of 1,219 um2.
+     - serious
+     - The middle channel's register stage is removed. A far bank is
+       reached in one cycle through the near bank's feedthroughs, and the
+       partition's crossbar input budget is set for the far copy. Each
+       top region's clock tap matches a partition branch plus the
+       partition's tree depth.
+     - Top placement and clock tree runs (``make place-top``, ``make
+       cts-top``): hold-fix cell count, port register spread at SS and FF
+       (``make port-clock-top``), and the far bank's crossbar and fill
+       paths at SS. Bench: the feedthrough check in every cycle (``make
+       bench``), fault run ``swapped_feedthrough`` (``make bench-faults``).
+   * - R23
+     - The sign-off shift mode holds ``scan_en`` at 1, so the flops behind
+       clock gates have no clock, and the bank's shift mode times only
+       1,698 of its 8,099 scan flops.
+     - serious
+     - The sign-off shift mode leaves ``scan_en`` free. The functional mode
+       holds it at 0.
+     - The sign-off shift mode at SS and FF at each level (``signoff run``,
+       checks slack and electrical), with its count of timed scan flops
+       (``make shift-hold-bank`` and ``make shift-hold-top``).
+   * - R24
+     - One repeater band at mid-height leaves runs of about 194 um on about
+       380 feedthrough wires, about 125 ps of RC delay on M5 and 220 ps on
+       M3, and the band sits on the partition's clock pin.
+     - moderate
+     - Repeater rows at a quarter, a half and three quarters of the height
+       beside the spine edge, clear of the clock pin, with no run over
+       120 um. Their area is counted in the outline.
+     - Bank placement (``make place-bank``): wire length between repeaters
+       and slew at SS on every feedthrough pin. The pin-pair check of the
+       feedthroughs (``scripts/check_feedthrough_pins.tcl``).
+   * - R25
+     - The first die-area goals (20,150 um2 for the partition and
+       109,200 um2 for the top) leave less than one row of margin above
+       the outline.
+     - moderate
+     - Goals of 20,500 and 111,500 um2. The outline is derived again from
+       the routed partition after the rework (51.95 x 387.72 um, die
+       121.9 x 895.59 um).
+     - The ``die_area_um2`` goal of ``signoff run`` at each level, and the
+       project's own utilization figure (``make check-floorplan-bank``).

@@ -12,14 +12,16 @@ integration notes if you place the block in the slice.
 =================================================  ============================
 document                                           what you find there
 =================================================  ============================
-`Specification <specification.rst>`_               the design, its floorplan,
-                                                   clocking, power, budgets and
+`Specification <specification.rst>`_               the design, its floorplan
+                                                   and feedthroughs, clocking,
+                                                   power, budgets, sizes and
                                                    respin hooks
 `Interface <interface.rst>`_                       every port and register, and
                                                    the outcome wherever
                                                    requests meet
 `Integration notes <integration.rst>`_             views delivered, port
-                                                   connection, reset sequence,
+                                                   connection, partition
+                                                   copies, reset sequence,
                                                    credits and what the
                                                    neighbours must do
 `Design review <design_review.rst>`_               faults found in the plan,

@@ -2,7 +2,7 @@ Karaganda-L2C integration notes
 ===============================
 
 You place ``l2c_port`` as one hard block in the strip between the two halves
-of an L2 slice's data array. It is 114 um wide and 854.55 um tall, runs on
+of an L2 slice's data array. It is 121.9 um wide and 895.59 um tall, runs on
 the fabric clock alone, and has one synchronous reset. The network and
 AHB-Lite ports are on the south edge, the next level on the north edge, and
 each bank's data-array port on the long edge that faces its array. The
@@ -97,8 +97,8 @@ N is the network port (0 to 3) and B the bank (0 to 3).
 
 The data-array ports of each bank leave from a port register in the 2 um
 strip at the block edge, beside that bank. A read hit reaches the data-array
-port ten cycles after the request was accepted, and hit or miss is known
-eight cycles after acceptance.
+port nine cycles after the request was accepted, and hit or miss is known
+seven cycles after acceptance.
 
 Clock
 -----
@@ -107,7 +107,54 @@ Clock
 the port to its registers is in its Liberty view. Balance the slice's clock
 tree to the block's port with that latency, so that the budgets above hold
 at the neighbours' registers. In scan shift ``clk`` runs at 100 MHz with
-``scan_en`` held at 1.
+``scan_en`` at 1. The shift-mode views are timed with ``scan_en`` free, so
+that the registers behind clock gates are timed too.
+
+Partition copies and feedthroughs
+---------------------------------
+
+The partition views are delivered for a top level that is timed or rebuilt
+from them. The top holds four copies of one partition layout. The near copies
+(``u_bank0`` west, ``u_bank2`` east) stand above the south region, and the
+far copies (``u_bank1``, ``u_bank3``) straight above them, beyond the 10 um
+middle channel. The west copies are mirrored (MY). Each copy passes two
+feedthrough buses from its south edge to its north edge, and the top uses
+them as follows:
+
+=========  ===============================  ===============================
+copy       north-going (``ft_north_*``)     south-going (``ft_south_*``)
+=========  ===============================  ===============================
+near       the far bank's crossbar group    the far bank's acks, crossbar
+           and its ack credits, from the    credit and ``init_done``, to the
+           lane register and the ack        ack queues and the walk status,
+           queues, bits [237:0]             bits [37:0]
+far        the near bank's next-level miss  the near bank's next-level fill
+           and fill ready, to its slice in  and miss ready, from its slice,
+           the north region, bits [40:0]    bits [136:0]
+=========  ===============================  ===============================
+
+The bit maps are in the Karaganda-L2C interface, section Bank partition
+ports. The top ties the inputs that no map uses low: ``ft_north_in[237:41]``
+of each far copy and ``ft_south_in[136:38]`` of each near copy. The outputs
+beside them (``ft_north_out[237:41]`` of a far copy and
+``ft_south_out[136:38]`` of a near copy) are left open.
+
+A far bank's crossbar group crosses the south region's lane register, the
+whole near partition and the middle channel in one cycle, about 450 um and
+300 ps at SS, so the design's timing rests on the following. Do not change
+them:
+
+- The copy that each instance is, its column and its orientation.
+- The ties above, and the open outputs, which must drive no load.
+- The hops across the middle channel. Each north pin of a near copy stands at
+  exactly the x and on the layer of the far copy's south pin that it meets,
+  and the wire between them is straight, with no buffer, register or logic.
+- The bit maps. A field moved to another bit no longer meets its pin.
+- The partition's pin budgets, which are set for the far copy's path, and the
+  feedthrough arcs in its timing views at every corner. Time the top only
+  with views that carry them.
+- Nothing of the top runs over a partition. Every bus between the regions
+  passes through a feedthrough.
 
 Reset sequence
 --------------

@@ -243,6 +243,66 @@ cycle, and the top level returns
 one on ``ack_credit[p]`` for each acknowledgement it takes off its queue for
 port p. Reserved opcodes reach the bank as reads.
 
+Feedthroughs
+~~~~~~~~~~~~
+
+Each bank also carries two buses for the other bank of its column, from its
+south edge to its north edge. The bank does not read them.
+
+==============  ===  =====  ===================================================
+port            dir  width  description
+==============  ===  =====  ===================================================
+ft_north_in     in   238    north-going bus, south edge
+ft_north_out    out  238    north-going bus, north edge
+ft_south_in     in   137    south-going bus, north edge
+ft_south_out    out  137    south-going bus, south edge
+==============  ===  =====  ===================================================
+
+Each output equals its input in the same cycle, in every mode, with no
+register between them. What a bus carries depends on the copy. In a near bank
+(``u_bank0``, ``u_bank2``) the north-going bus carries the far bank's
+crossbar group and ack credits and the south-going bus its acks, crossbar
+credit and ``init_done``. In a far bank (``u_bank1``, ``u_bank3``) the
+north-going bus carries the near bank's next-level miss and the south-going
+bus its fill. Each field is a port of the carried bank, with its bit 0 at the
+lowest bus bit. Inputs beyond a map are tied low at the top level, and the
+outputs beside them are left open.
+
+=========  ====================  =========  ====================
+near copy, north-going           near copy, south-going
+-------------------------------  -------------------------------
+bits       field                 bits       field
+=========  ====================  =========  ====================
+[0]        xbar_valid            [3:0]      ack_valid
+[33:1]     xbar_line             [35:4]     ack_source
+[37:34]    xbar_member_valid     [36]       xbar_credit
+[45:38]    xbar_member_op        [37]       init_done
+[77:46]    xbar_member_source    [136:38]   tied low
+[89:78]    xbar_member_beat
+[217:90]   xbar_data
+[233:218]  xbar_be
+[237:234]  ack_credit
+=========  ====================  =========  ====================
+
+=========  ====================  =========  ====================
+far copy, north-going            far copy, south-going
+-------------------------------  -------------------------------
+bits       field                 bits       field
+=========  ====================  =========  ====================
+[0]        next_miss_valid       [0]        next_fill_valid
+[33:1]     next_miss_line        [4:1]      next_fill_entry
+[35:34]    next_miss_sector      [7:5]      next_fill_beat
+[39:36]    next_miss_entry       [135:8]    next_fill_data
+[40]       next_fill_ready       [136]      next_miss_ready
+[237:41]   tied low
+=========  ====================  =========  ====================
+
+A far bank's crossbar pins therefore see the top level's lane register in the
+cycle after the crossbar grants the group, as a near bank's do, and its acks,
+crossbar credit and ``init_done`` reach the top level's registers in the
+cycle in which the bank drives them. A near bank's next-level pins meet the
+register slice of its next-level port in the same way.
+
 Registers
 ---------
 
@@ -268,12 +328,13 @@ Request flow and latency
 ------------------------
 
 A request passes through the port register, the ingress FIFO's output stage,
-the coalescer, the crossbar and a lane register to its bank. In the bank it
-passes the input queue and the tag pipeline stages T1 (state read), T2 (tag
+the coalescer, the crossbar and a lane register to its bank, which is reached
+in the next cycle whether it is a near or a far bank. In the bank it passes
+the input queue and the tag pipeline stages T1 (state read), T2 (tag
 compare), T3 (miss-status compare and merge) and T4 (commands). A read that
 hits in an idle slice, with coalescing on and credits available, drives its
-data-array command at the array port ten cycles after the cycle in which it
-was accepted. Hit or miss is decided eight cycles after acceptance. The last
+data-array command at the array port nine cycles after the cycle in which it
+was accepted. Hit or miss is decided seven cycles after acceptance. The last
 two cycles are the T4 command register and the port register.
 
 Groups in the coalescer

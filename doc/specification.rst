@@ -25,13 +25,16 @@ Levels and names
 ----------------
 
 =========  ==========  =====================  ===========  ==================
-level      module      instances              sign-off     estimate
+level      module      instances              sign-off     size
 =========  ==========  =====================  ===========  ==================
-top        l2c_port    1                      l2c_port     13,000 cells of
+top        l2c_port    1                      l2c_port     24,497 cells of
                                                            its own, 12 macros
-partition  l2c_bank    u_bank0 to u_bank3     l2c_bank     22,000 cells,
+partition  l2c_bank    u_bank0 to u_bank3     l2c_bank     26,176 cells,
                                                            8 macros
 =========  ==========  =====================  ===========  ==================
+
+The cell counts are synthesis counts, set against the plan's estimates in
+`Sizes`_.
 
 The sizes of the design are parameters of the RTL package ``l2c_pkg``. They
 are set there and not overridden at an instance, because the four banks are
@@ -63,7 +66,7 @@ item            name                value
 ==============  ==================  =========================================
 clock port      ``clk``             fabric clock, also AHB-Lite HCLK
 functional      ``func``            ``clk`` at 1.0 ns, ``scan_en`` held at 0
-scan shift      ``shift``           ``clk`` at 10 ns, ``scan_en`` held at 1
+scan shift      ``shift``           ``clk`` at 10 ns, ``scan_en`` free
 reset           ``rst_n``           active low, synchronous to ``clk``, the
                                     only reset
 scan enable     ``scan_en``         same name at both levels
@@ -72,7 +75,9 @@ scan chains     ``scan_in[7:0]``,   eight chains at each level
 ==============  ==================  =========================================
 
 The SDC clock is named ``clk`` in both modes. Scan capture runs in the
-functional mode.
+functional mode. The shift mode leaves ``scan_en`` free rather than holding
+it at 1, because an ASAP7 clock gate whose test enable is held at 1 passes no
+edge in the timer (see `Scan and spare cells`_).
 
 Reset
 ~~~~~
@@ -80,9 +85,9 @@ Reset
 ``rst_n`` is registered beside its pin and reaches every flop through four
 register stages. Each stage stands in the region that it feeds, and no stage is
 more than one partition's length from the one before it, so no reset path has
-to cross the die in a cycle. A top wire over a partition can hold no repeater,
-and the far regions lie 350 to 700 um from the pin, which a path from the
-port could not reach within its 500 ps input budget.
+to cross the die in a cycle. The far regions lie about 400 to 900 um from the
+pin, which a path from the port could not reach within its 500 ps input
+budget.
 
 =====  ==================================  =====================================
 stage  instances                           region
@@ -93,15 +98,13 @@ stage  instances                           region
 3      ``g_bank_link[b].u_reset``          south region for bank0 and bank2,
                                            middle channel for bank1 and bank3
 4      ``u_reset`` (south)                 south region
-4      ``g_bank_link[b].u_link_reset``     the link's region, for its lane and
-                                           return registers
 4      ``g_bank_link[b].u_bank_reset``     the link's region, drives the reset
                                            pin of partition b
 4      ``u_array<b>.u_reset``              outer strip of bank b, fed from
                                            link b
-4      ``u_next<b>.u_reset``               middle channel for bank0 and bank2,
-                                           north region for bank1 and bank3,
-                                           fed from link b
+4      ``u_next<b>.u_reset``               north region, fed from link 1
+                                           (``u_next0``, ``u_next1``) or
+                                           link 3 (``u_next2``, ``u_next3``)
 =====  ==================================  =====================================
 
 Every flop of the top and of the banks, outputs included, is reset by the last
@@ -155,22 +158,24 @@ edge   stage                                            place
 E0     port register captures the request               top, south edge
 E1     FIFO output stage (bypass when empty)            top, south region
 E2     coalescer compare and grouping                   top, south region
-E3     crossbar arbitration, first lane register        top, south region
-E4     second lane register                             top, middle channel
-                                                        (far banks) or south
-                                                        region (near banks)
-E5     bank input queue                                 partition
-E6     T1: tag, sector-state and replacement read       partition
-E7     T2: 16-way tag compare, state forwarding         partition
-E8     T3: miss-status compare and merge, hit or miss   partition
-E9     T4: commands to data array, line buffer, state,  partition
+E3     crossbar arbitration, lane register              top, south region
+E4     bank input queue                                 partition
+E5     T1: tag, sector-state and replacement read       partition
+E6     T2: 16-way tag compare, state forwarding         partition
+E7     T3: miss-status compare and merge, hit or miss   partition
+E8     T4: commands to data array, line buffer, state,  partition
        next level and acks
-E10    data-array port register                         top, outer strip beside
+E9     data-array port register                         top, outer strip beside
                                                         the bank's array pins
 =====  ===============================================  =======================
 
-The near banks get the second lane register in the south region as well, so
-that every bank sees the same latency and the same credit round trip.
+The lane register of a near bank drives that bank's crossbar pins straight
+from the south region. The lane register of a far bank drives the near bank's
+north-going feedthrough, whose outputs meet the far bank's crossbar pins
+across the middle channel, so a far bank is reached in the same cycle, about
+450 um from the register (see `Feedthroughs`_). No register stands between
+the south region and a bank, in either direction, and every bank sees the
+same latency and the same credit round trips.
 
 Every valid/ready path that a top register stage cuts (next-level miss and
 fill) uses a two-entry register slice, so that ``ready`` stays a register
@@ -182,61 +187,71 @@ Lookup latency
 ~~~~~~~~~~~~~~
 
 The requirements limit the time from the slice port to the tag hit or miss to
-ten cycles without contention. Hit or miss is decided at E8, eight cycles
-after acceptance, which leaves two cycles. Either can be spent on a repeater
-stage on the far banks' lanes or on a second coalescer stage, without another
-change. A read hit drives its data-array command at the port at E10, which is
-the latency that the interface states. The testbench asserts the lookup
-latency of an idle slice against the limit.
+ten cycles without contention. Hit or miss is decided at E7, seven cycles
+after acceptance, which leaves three cycles. Any of them can be spent on a
+register stage on the far banks' lanes or on a second coalescer stage, without
+another change. A read hit drives its data-array command at the port at E9,
+nine cycles after acceptance, which is the latency that the interface states.
+The testbench asserts this latency for every port and bank of an idle slice.
 
 Input queue and crossbar credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bank returns an input-queue credit when a group leaves the queue for T1.
-A credit spent in cycle c comes back as follows:
+A far bank's ``xbar_credit`` reaches the crossbar through the near bank's
+south-going feedthrough, without a register. A credit spent in cycle c comes
+back as follows, each event taking effect at the clock edge that ends its
+cycle:
 
 =====  ===================================================================
 cycle  event
 =====  ===================================================================
-c      crossbar grants the group and spends the credit, first lane register
-c+1    second lane register
-c+2    input queue write
-c+3    group leaves the queue for T1 (earliest), bank registers
+c      crossbar grants the group and spends the credit, lane register
+c+1    input queue write
+c+2    group leaves the queue for T1 (earliest), bank registers
        ``xbar_credit``
-c+4    top return register takes the credit
-c+5    crossbar credit counter is incremented
-c+6    the credit can be spent again
+c+3    crossbar credit counter is incremented
+c+4    the credit can be spent again
 =====  ===================================================================
 
-With a round trip of six cycles, a bank that is not stalled needs six credits
-to take a group in each cycle. The queue holds eight, which also covers
-one added repeater stage in each direction. The extra two entries absorb the
-cycle that each allocation holds T1 (see `Miss handling`_).
+With a round trip of four cycles, a bank that is not stalled needs four
+credits to take a group in each cycle. The queue holds eight, which leaves
+four for the cycles that allocations hold T1 (see `Miss handling`_) and for
+a register stage added later in each direction. Removing the middle
+channel's lane and return registers shortened this loop by two cycles, so the
+queue covers it with more margin than before.
 
 Acknowledgement credits
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A bank spends one of its four credits for port p on each acknowledgement, and
-the top returns the credit when the acknowledgement leaves the port's queue.
-Each bank's acknowledgements pass one return register at the top, in the
-middle channel for the far banks and in the south region for the near ones.
-The round trip is as follows:
+A bank holds eight acknowledgement credits for each port. It takes one for
+each port that a slot may acknowledge when the slot enters T1, and gives back
+at T4 those that the slot did not use. The top returns a credit on
+``ack_credit[p]`` in the cycle in which the acknowledgement leaves the port's
+queue for the network port register. The credit is decoded from the queue's
+registers, and a far bank's reaches it through the near bank's north-going
+feedthrough, so no register stands on the way back. A far bank's
+acknowledgements reach the queue through the near bank's south-going
+feedthrough in the same way. The round trip is as follows:
 
 =====  ===================================================================
 cycle  event
 =====  ===================================================================
-c      T4 spends the credit and registers the acknowledgement
-c+1    return register
-c+2    port queue write
-c+3    queue hands the acknowledgement to the network port register,
-       return register takes ``ack_credit[p]``
-c+4    bank credit counter is incremented
-c+5    the credit can be spent again
+c      slot enters T1 and takes the credit
+c+1    T2
+c+2    T3
+c+3    T4 registers the acknowledgement
+c+4    port queue write
+c+5    queue hands the acknowledgement to the network port register and
+       returns ``ack_credit[p]``, bank credit counter is incremented
+c+6    the credit can be spent again
 =====  ===================================================================
 
-The round trip is five cycles, so eight credits let one port take an
-acknowledgement from one bank in every cycle, with three credits to spare
-for a stalled return register.
+The round trip is six cycles, so eight credits let one port take an
+acknowledgement from one bank in every cycle, with two to spare for the
+cycles that the queue gives to other banks. Each queue holds eight entries
+for each bank, one for each credit, so it never overflows. With the middle
+channel's return registers the loop was eight cycles and used every credit.
 
 Miss handling
 -------------
@@ -385,8 +400,9 @@ Miss-status table size
 MISS_ENTRIES is planned at 16 and accepted from 12 to 16. An entry holds
 about 140 flops, and its compares and update logic add about 100 gates, about
 70 um2 in all (estimate). The table is therefore about a quarter of the
-partition's cell area. Each entry removed saves about 2.6 um of partition
-height at 54% utilization (70 / (0.54 x 50)), or about 5.2 um of die height.
+partition's cell area. Each entry removed saves about 2.5 um of partition
+height at 54% utilization (70 / (0.54 x 51.95)), or about 5.0 um of die
+height.
 The line-buffer macros keep their 128 rows whatever the entry count.
 
 The value is set from the partition's synthesis count so that the partition
@@ -460,73 +476,81 @@ need hold buffers.
 Floorplan
 ---------
 
-The die is 114 um wide and 854.55 um tall, an aspect of 1:7.5 within the
+The die is 121.9 um wide and 895.59 um tall, an aspect of 1:7.3 within the
 required 1:6 to 1:8. The partitions set both figures:
 
-- A partition is 50 um wide. That is a 1 um gap to the outer edge, the
-  33.25 um tag macro, a 2 um halo and about 14.7 um of rows for the tag
-  compare (49.95 um on the site grid).
-- The plan's core at 54% utilization was (4,657 + 4,793) / 0.54 = 17,500 um2,
-  where 4,793 um2 is the cell budget, which is 350 um tall. The placed
-  partition with twelve miss-status entries (run bank-09) holds about
-  9,790 um2 of macros, cells and taps, which at 54% needs 18,130 um2, or
-  363 um at 49.95 um wide. The partition is 49.95 x 367.2 um (1,360 rows of
-  0.27 um), 53.4% at that placement.
-- The width is 2 + 50 + 10 + 50 + 2 = 114 um (outer strip, partition, spine,
-  partition, outer strip).
-- The height is 90.18 + 367.2 + 9.99 + 367.2 + 19.98 = 854.55 um (south
+- A partition is 51.95 um wide. That is a 1 um gap to the outer edge, the
+  33.25 um tag macro, a 2 um halo and about 16.7 um of rows for the tag
+  compare on the spine side, on the site grid.
+- The outline is derived from the routed partition. Run bank-17 holds
+  6,222 um2 of cells beside the 4,657 um2 of macros, 10,879 um2 in all, which
+  at 54% needs 20,146 um2, or 387.8 um at 51.95 um wide. The partition is
+  51.95 x 387.72 um (1,436 rows of 0.27 um), 20,142 um2.
+- The feedthrough repeaters (about 1,125 cells, see `Feedthroughs`_) are
+  counted in the outline with 180 um2 kept for them. With them the partition
+  is at about 54.9%, and the die-area goal of the partition (20,500 um2) would
+  still allow 394.6 um of height if they had to be brought back to 54%.
+- The width is 4 + 51.95 + 10 + 51.95 + 4 = 121.9 um (outer strip,
+  partition, spine, partition, outer strip). The outer strips are at most
+  4 um wide.
+- The height is 90.18 + 387.72 + 9.99 + 387.72 + 19.98 = 895.59 um (south
   region, near partitions, middle channel, far partitions, north region, each
   on the 0.27 um row grid).
 
+That gives a die of 109,172 um2 against the goal of 111,500 um2. The first
+goals (20,150 and 109,200 um2) left less than one row of margin at either
+level, so they were raised, and the outline was derived again from the routed
+partition.
+
 Utilization is standard-cell area (fill and decap excluded) plus macro area,
-over the core area. The final outline follows from the measured cell area. A
-partition's height is (4,657 + cell area) / (0.54 x 50) and the die grows by
-twice the change.
+over the core area. A partition's height is (4,657 + cell area) / (0.54 x
+51.95) and the die grows by twice the change.
 
 Regions
 ~~~~~~~
 
-===============  ========================  =========  =========================
-region           place (um)                size (um)  contents
-===============  ========================  =========  =========================
-south region     full width, y 0 to 90     114 x 90   port registers, FIFO
-                                                      macros, coalescer,
-                                                      crossbar, ack queues,
-                                                      AHB-Lite registers
-bank0, bank2     west and east columns,    50 x 367   near partitions
-                 y 90 to 457
-middle channel   full width, y 457 to 467  114 x 10   lane and return
-                                                      registers of bank1 and
-                                                      bank3, next-level
-                                                      register slices of bank0
-                                                      and bank2, clock branch
-                                                      point
-bank1, bank3     west and east columns,    50 x 367   far partitions
-                 y 467 to 835
-spine            x 52 to 62, y 90 to 835   10 wide    clock trunk, reset and
-                                                      scan distribution, spare
-                                                      cells
-north region     full width, y 835 to 855  114 x 20   next-level register slices
-                                                      of bank1 and bank3
-outer strips     x 0 to 2 and 112 to 114   2 wide     data-array port registers
-                                                      and buffers, one spare
-                                                      group per bank
-===============  ========================  =========  =========================
+===============  ========================  ===========  =======================
+region           place (um)                size (um)    contents
+===============  ========================  ===========  =======================
+south region     full width, y 0 to 90     121.9 x 90   port registers, FIFO
+                                                        macros, coalescer,
+                                                        crossbar and lane
+                                                        registers, ack queues,
+                                                        AHB-Lite registers
+bank0, bank2     west and east columns,    51.95 x 388  near partitions
+                 y 90 to 478
+middle channel   full width, y 478 to 488  121.9 x 10   clock branch point,
+                                                        reset stages of bank1
+                                                        and bank3, the hops
+                                                        between the near and
+                                                        far partitions
+bank1, bank3     west and east columns,    51.95 x 388  far partitions
+                 y 488 to 876
+spine            x 56 to 66, y 90 to 876   10 wide      clock trunk, reset and
+                                                        scan distribution, spare
+                                                        cells
+north region     full width, y 876 to 896  121.9 x 20   next-level register
+                                                        slices of all four
+                                                        banks
+outer strips     x 0 to 4 and 117.9 to     at most 4    data-array port
+                 121.9                     wide         registers and buffers,
+                                                        one spare group per bank
+===============  ========================  ===========  =======================
 
 ::
 
-    y 855 +----------------------------------------+
+    y 896 +----------------------------------------+
           |              north region              |
-          |    next-level slices of bank1, bank3   |
-    y 835 +--+-------------+------+-------------+--+
+          |   next-level slices of banks 0 to 3    |
+    y 876 +--+-------------+------+-------------+--+
           |  |             |      |             |  |
           |o |    bank1    |  s   |    bank3    | o|
           |u |     (MY)    |  p   |     (R0)    | u|
           |t |             |  i   |             | t|
           |  |             |      |             |  |
-    y 467 +--+-------------+      +-------------+--+
+    y 488 +--+-------------+      +-------------+--+
           |    middle channel, clock branch point  |
-    y 457 +--+-------------+      +-------------+--+
+    y 478 +--+-------------+      +-------------+--+
           |  |             |      |             |  |
           |o |    bank0    |  n   |    bank2    | o|
           |u |     (MY)    |  e   |     (R0)    | u|
@@ -539,22 +563,23 @@ outer strips     x 0 to 2 and 112 to 114   2 wide     data-array port registers
     y   0 +----------------------------------------+
              net0   net1   clk, ahb   net2   net3
 
-          0  2            52     62            112 114   (x, um)
+          0  4          56     66          118 122   (x, um)
 
 Each port's three FIFO macros stand in the quarter of the south region's
-width (28.5 um) above that port's pins. Two of them stand side by side in a
-lower row and one in an upper row, which leaves about 11.8 um between the pair
-for pins and cells. The coalescer and crossbar fill the rows between and
-above the macros, and each bank's lane registers stand under its column.
+width (30.5 um) above that port's pins. Two of them stand side by side in a
+lower row and one in an upper row, which leaves room between the pair for
+pins and cells. The coalescer and crossbar fill the rows between and above
+the macros, and each column's lane registers stand under its near partition's
+south edge.
 
-The middle channel is the most crowded top region. It holds the lane and
-return registers of the two far banks (276 flops each) and the next-level
-register slices of the two near banks (about 352 flops each, two entries of
-the 39-bit miss and the 135-bit fill). That is about 1,260 scan flops or
-460 um2 in 1,140 um2, 40% before clock gates and hold buffers. The north
-region holds the two far banks' slices, about 260 um2 in 2,280 um2. Each
-outer strip holds the 240 data-array port registers of each of its two banks,
-about 90 um2 per bank, beside that bank's array pins.
+The middle channel holds no pipeline register. Every bus between the south
+region, the partitions and the north region crosses it as a straight 10 um
+hop from a near partition's north pin to the far partition's south pin above
+it. It keeps the clock branch point and the reset stages of the far banks.
+The north region holds the next-level register slices of all four banks
+(355 flops and about 141 um2 each at synthesis), about 564 um2 in 2,436 um2.
+Each outer strip holds the 240 data-array port registers of each of its two
+banks, about 90 um2 per bank, beside that bank's array pins.
 
 Partition
 ~~~~~~~~~
@@ -570,7 +595,7 @@ macros, south to north               height (um)           logic beside them
 ===================================  ====================  ===================
 tags 0 and 1                         2 x 46.8 = 93.6       tag compare, T2
                                                            registers (rows
-                                                           about 14.7 um wide)
+                                                           about 16.7 um wide)
 sector valid, sector dirty, ages     3 x 28.0 = 84.0       miss-status table,
                                                            wait buffer, T3
                                                            (rows 38.6 um wide)
@@ -578,10 +603,10 @@ line-buffer data 0, 1 and enables    3 x 33.6 = 100.8      sector merge, fill,
                                                            T4 command register
 ===================================  ====================  ===================
 
-The column is 278.4 um of the 367.2. It starts about 13 um above the south edge,
-which leaves the crossbar pins a channel, and its three groups stand about
-6.5 um apart. About 62 um of full-width rows remain at the north end. The order follows a request from the
-crossbar pins on the south edge to the fill pins on the north edge.
+The column is 278.4 um of the 387.72. It starts about 13 um above the south
+edge, which leaves the crossbar pins a channel, and its three groups stand
+about 6.5 um apart. The order follows a request from the crossbar pins on the
+south edge to the fill pins on the north edge.
 
 The data-array pins lie on the outer edge beside the narrow state and
 line-buffer macros, on M6, and reach the T4 command register across the
@@ -589,58 +614,114 @@ line-buffer macros, on M6, and reach the T4 command register across the
 leaves the pins a way in. Beside the 33.25 um tag macros the detour would
 be four times longer.
 
-=====================  ========================  ========  ====================
-edge                   pins                      count     layer
-=====================  ========================  ========  ====================
-south                  crossbar, ack             275       M5
-north                  next level                178       M5
-outer (data array)     data array                240       M6
-inner (spine)          clock, reset, scan,       20        M6
-                       ``init_done``
-=====================  ========================  ========  ====================
+=====================  ===============================  =====  ==============
+edge                   pins                             count  layer
+=====================  ===============================  =====  ==============
+south                  crossbar, ack, ``init_done``,    651    M3 and M5
+                       ``ft_north_in``,
+                       ``ft_south_out``
+north                  next level, ``ft_north_out``,    553    M3 and M5
+                       ``ft_south_in``
+outer (data array)     data array                       240    M6
+inner (spine)          clock, reset, scan               19     M6
+=====================  ===============================  =====  ==============
+
+``init_done`` stands on the south edge, because a far bank's walk status
+returns through the near bank's feedthrough.
+
+Feedthroughs
+~~~~~~~~~~~~
+
+Each partition carries two feedthrough buses from its south edge to its north
+edge, one in each direction, as plain connections in the RTL. The
+north-going bus runs from ``ft_north_in[237:0]`` to ``ft_north_out[237:0]``
+and the south-going one from ``ft_south_in[136:0]`` to
+``ft_south_out[136:0]``. The same layout serves both copies of a column, and
+each copy's buses carry other signals:
+
+=========  ==============  ==================================================
+copy       bus             carries
+=========  ==============  ==================================================
+near       north-going     the far bank's crossbar group and its four ack
+(bank0,                    credits, all 238 bits
+bank2)
+near       south-going     the far bank's acks, crossbar credit and
+                           ``init_done``, 38 bits
+far        north-going     the near bank's next-level miss and fill ready,
+(bank1,                    41 bits
+bank3)
+far        south-going     the near bank's next-level fill and miss ready,
+                           all 137 bits
+=========  ==============  ==================================================
+
+The bit maps are given in the Karaganda-L2C interface, section Bank partition
+ports. The top ties the unused inputs low (``ft_north_in[237:41]`` of a far
+copy and ``ft_south_in[136:38]`` of a near copy) and leaves the unused outputs
+open. No top signal runs over a partition.
+
+The flow inserts the repeaters, at most 120 um apart, in rows reserved at
+about a quarter, a half and three quarters of the partition's height beside
+the spine edge and clear of the clock pin, and routes the buses on M3 and M5.
+A single band at mid-height would leave runs of about 194 um on about 380
+wires, about 125 ps of RC delay on M5 and 220 ps on M3, and would sit on the
+clock pin. At 120 um the delay of a run falls to about 40% of that (wire
+delay grows with the square of the length, estimate).
+
+Every north-edge pin that meets a pin of the far partition or of the north
+region stands straight below that pin, at exactly the same x and on the same
+layer, so each hop across the middle channel is short and straight. One
+layout serves all four copies, so the rule pairs pins of the same layout:
+
+============================================  =================================
+north pin                                     meets the south pin above it
+============================================  =================================
+``ft_north_out[i]``                           crossbar or ``ack_credit`` bit i
+                                              of the group map
+``ft_south_in[k]``, k below 38                ack, ``xbar_credit`` or
+                                              ``init_done`` bit k of the ack
+                                              map
+``next_miss_*``, ``next_fill_ready``, bit j   ``ft_north_in[j]``
+of the miss map
+``next_fill_*``, ``next_miss_ready``, bit k   ``ft_south_out[k]``
+of the fill map
+============================================  =================================
+
+North pins without a partner (``ft_south_in[136:38]``) and the far copies'
+north-going outputs meet the north region.
+
+A far bank's crossbar group runs about 450 um in one cycle, from its lane
+register in the south region through the near partition and across the
+middle channel to the far bank's input queue, which the repeaters make about
+300 ps at SS. The partition's input budget on its crossbar pins is set for
+that far copy, and its timing views carry the feedthrough arcs at every
+corner. The budgets are given in the Karaganda-L2C constraints.
 
 Layers and channels
 ~~~~~~~~~~~~~~~~~~~
 
 Partitions route signals on M2 to M6 and take their power pins on M6. The top
-routes signals on M2 to M7. M8 and M9 carry only power. Over a partition the
-top has M7 alone, so a top wire there can neither turn nor reach a cell.
+routes signals on M2 to M7 in its own regions. M8 and M9 carry only power.
+Over a partition the top has M7 alone and uses it for nothing but its power
+via stacks.
 
 The channels between partitions (the spine and the middle channel) are 10 um
 wide, the most that the requirements allow. The technology LEF gives pitches of
 0.036 um on M3, 0.048 um on M5 and 0.064 um on M7, which gives a 10 um column
 277 + 208 + 156 = 641 vertical tracks. The crossbar and acknowledgement pins of
 one partition count 235 + 40 = 275 wires (from the interface's port tables), so
-the two far banks, whose lanes must pass the near banks, need 550. That would
-take 86% of every vertical track in the spine, before its clock trunk, power
-straps and cell access, so the crossbar does not run there.
-
-The crossbar runs on M7 over the near banks instead. A 50 um partition has
-781 M7 tracks. The 275 wires of a far bank take 35% of them, and the 178
-next-level wires of a near bank, which run north over the far bank, take 23%.
-The rest is left for the top's power via stacks. The near banks take their
-lanes straight from the south region through their south edges. The far
-banks' lanes and acknowledgements are registered in the middle channel under
-their south edges. Each bank's next-level bus has one register slice at the
-top. A far bank's slice stands in the north region. A near bank's stands in
-the middle channel above its north edge and drives the north pins over M7,
-which the 450 ps port budget allows (see the wire estimate below).
-
-A wire over a partition has no repeater, so its one-cycle reach is estimated
-from the kit's RC figures for M7 (12.5 ohm/um, 0.147 fF/um). A 360 um run
-has 4.5 kohm and 53 fF, which gives about 91 ps of wire delay (0.38 RC) and
-about 215 ps of transition (0.9 RC) at the far end. That is well inside a
-cycle and below the 320 ps transition limit of the SS library, provided that
-a strong buffer drives each wire at the via stack (estimate, to be confirmed
-by the trial placement and global route).
+the two far banks would need 550, or 86% of every vertical track in the
+spine, before its clock trunk, power straps and cell access. A wire over a
+partition can hold no repeater, and an unrepeated 360 um run on M7 already
+takes most of a cycle. The far banks' buses therefore pass through the near
+partitions, and the near banks' next-level buses through the far ones.
 
 Pins
 ~~~~
 
 Pins are placed by script from the data flow. The south edge carries the
 network ports in port order from west to east, with clock, reset, scan and
-AHB-Lite in the middle. That is 816 + 82 + 19 = 917 pins over 114 um, the
-densest edge, and they use M5 and M7 (4,156 tracks, 22% used). The north edge
+AHB-Lite in the middle. That is 816 + 82 + 19 = 917 pins over 121.9 um, the
+densest edge, and they use M5 and M7 (4,443 tracks, 21% used). The north edge
 carries the next-level ports in bank order (712 pins). Each long edge carries
 its two banks' data-array ports beside the banks' array pins (480 pins over
 the edge).
@@ -650,8 +731,8 @@ Taps
 
 The stock tap insertion leaves out rows under 14 um wide beside a macro. At
 the top the partitions are macros, so the floorplan script places the taps of
-the spine (10 um) and the outer strips (2 um) itself. The rows beside the tag
-macros are about 14.7 um wide and get end taps on both sides.
+the spine (10 um) and the outer strips (at most 4 um) itself. The rows beside
+the tag macros are about 16.7 um wide and get end taps on both sides.
 
 Clocking
 --------
@@ -660,39 +741,50 @@ Partition tree
 ~~~~~~~~~~~~~~
 
 Each partition builds a tree from its clock pin, which sits at the middle of
-the inner edge. SRAM clock pins are sinks of the register tree and
-are balanced with the flops, because the macros' Liberty has no internal
-clock latency. Clock gates are an RTL wrapper around the kit's ICG cell, with
-its test enable on ``scan_en``. The partition's clock-pin latency (pin to
-register) comes from its timing views and is the figure that the top
-balances to.
+the inner edge. SRAM clock pins are sinks of the register tree and are
+balanced with the flops, because the macros' Liberty has no internal clock
+latency. Clock gates are an RTL wrapper around the kit's ICG cell, with its
+test enable on ``scan_en``. The tree is built for a short insertion delay,
+with an aim of 220 ps at SS, because every top region's tap has to match it.
+The partition's clock-pin latency (pin to register) comes from its timing
+views and is the figure that the top balances to.
 
 Top tree
 ~~~~~~~~
 
 The clock port sits at the middle of the south edge. A trunk runs up the
-spine to a branch point in the middle channel at y 445. From there two
-branches of equal length (180 um) reach the clock pins of the near partitions
-at y 265 and of the far partitions at y 625. All four partitions therefore
-get the same latency from the port without padding.
+spine, unbranched, to the middle channel at about y 483. From there a
+symmetric tree of equal wire lengths and equal buffer stages reaches the four
+partition clock pins, at about y 284 and y 682, and one tap for each top
+region (south region, middle channel, north region and the strip segment of
+each bank). Below its tap a region's registers hang from a tree as deep as
+the partition's, so their latency is the partition pin latency plus the
+partition's clock-pin latency, and a register-to-register path across a
+boundary sees only the residual skew of the two trees. Delay cells only trim,
+by at most 40 ps on any branch.
 
-The registers of the top (south region, middle channel, north region and
-outer strips) are leaves of the same tree. Their latency is set to the
-partition pin latency plus the partition's clock-pin latency, so that a
-register-to-register path across a boundary sees only the residual skew of
-the two trees.
-The south region branches off the trunk early and is delayed to match, and the
-north region is fed from the far branch.
+The middle channel once held a register stage for the far banks' lanes and
+acknowledgements and the near banks' next-level slices. Its registers were
+clocked about 270 ps before the partitions' registers, and only about 270 ps
+of delay cells could have balanced them. The lane register into a far bank's
+input queue then needed about 250 ps of hold on about 750 bits, 6,000 to
+7,500 buffers that the 1,219 um2 channel cannot hold. The stage was removed,
+and every tap now matches a partition branch.
 
 ======================  ============================================
 item                    rule
 ======================  ============================================
-trunk                   clock port, up the spine to y 445, upper
-                        layers with double spacing
-branches                y 445 to y 265 and y 445 to y 625, equal
+trunk                   clock port, up the spine to the middle
+                        channel unbranched, upper layers with double
+                        spacing
+tree                    symmetric from the middle channel, equal
+                        wire lengths and buffer stages to the four
+                        partition pins and to one tap per top region
 partition pins          middle of each inner edge
-top leaves              balanced to partition pin latency plus the
-                        partition's clock-pin latency
+top leaves              a region's tap, then a tree as deep as the
+                        partition's
+delay cells             trim only, at most 40 ps on a branch
+partition tree          short insertion delay, aim 220 ps at SS
 SRAM clock pins         on the register tree at each level
 clock gates             ICG wrapper, test enable on ``scan_en``
 ======================  ============================================
@@ -704,8 +796,8 @@ Both levels have M1 and M2 follow-pin rails with M5 and M6 straps, and a
 macro grid over every SRAM's M4 power pins. The top adds M8 and M9 straps over
 the whole die, with via stacks through M7 onto the partitions' M6 straps.
 Power enters from micro-bumps on M9. Each rail's bumps are on a 40 um pitch,
-staggered with the other rail, which over 114 x 855 um gives three columns
-and about 21 rows, about 63 feed points per rail. The IR analysis feeds
+staggered with the other rail, which over 122 x 896 um gives three columns
+and about 22 rows, about 66 feed points per rail. The IR analysis feeds
 each rail only at its bumps, over each bump's 16 um pad footprint on the M9
 straps.
 
@@ -719,9 +811,9 @@ top         12 x 2                          24        34
 block       4 x 23 + 24                     116       166
 ==========  ==============================  ========  ==========
 
-That is 1.24 W/mm2 over the die before logic power, with local peaks of
+That is about 1.1 W/mm2 over the die before logic power, with local peaks of
 10.7 W/mm2 over the 128x64 files and 8.5 W/mm2 over the 64x64 files. The SRAMs
-alone draw about 2.8 mA from each bump.
+alone draw about 2.5 mA from each bump.
 
 The drops of the two levels add, so the 2% limit per rail is shared out.
 
@@ -744,8 +836,11 @@ own run. Sign-off then uses the workload's power.
 Scan and spare cells
 --------------------
 
-Every flop is a scan flop. A partition has eight chains, stitched by location
-after the first global placement. The top has eight chains. Chain i runs
+Every flop is a scan flop. A partition has eight chains. They are stitched
+by location after the first global placement, and stitched again after the
+clock tree in the order of the clock leaves, so that neighbouring flops of a
+chain share a leaf or hang from adjacent ones and a shift hop sees little
+skew. The top has eight chains, stitched the same way. Chain i runs
 through the flops of the top and then through chain i of bank0, bank1, bank3
 and bank2, in that order, which goes up the west column and down the east one
 and ends near ``scan_out`` on the south edge. A lockup latch at each
@@ -754,9 +849,11 @@ segment capture half a cycle late, so shift hold holds across the boundary.
 SRAM chip and write enables are held off while ``scan_en`` is high.
 
 An ASAP7 clock gate whose test enable is held at 1 passes no edge in the
-timer, so gated registers would be untimed in shift mode. The flow's SDC
-therefore leaves ``scan_en`` free and repairs shift hold, while the sign-off
-modes hold it by case analysis.
+timer. A shift mode that held ``scan_en`` at 1 left every register behind a
+clock gate without a clock, and timed only 1,698 of the bank's 8,099 scan
+flops. The sign-off shift mode, like the flow's SDC, therefore leaves
+``scan_en`` free, so every scan flop is timed and shift hold is repaired
+and checked on all of them. The functional mode holds ``scan_en`` at 0.
 
 Spare groups
 ~~~~~~~~~~~~
@@ -827,12 +924,14 @@ setup at SS) - 40 (OCV) - 150 (respin reserve) = 680 ps of logic (estimate).
 
 The top ports have the budgets of the requirements (network 500/500 ps, data
 array 400/400, next level 450/450, AHB-Lite 550/550, input/output delay). The
-budgets of the partition pins are set in the partition configuration. Every
-partition pin meets a top register within about 20 um (the lane and return
-registers, the next-level register slices and the data-array port registers in
-the outer strips). The cycle on such a path is split between the clock to
-output and wire of the top register and the logic inside the partition. The
-values are in the Karaganda-L2C constraints.
+budgets of the partition pins are set in the partition configuration, and one
+set serves all four copies, so each pin's budget is set for the copy with the
+longer path. The crossbar and acknowledgement pins are budgeted for a far
+copy, which meets the south region through the near copy's feedthrough, and
+the next-level pins for a near copy, which meets the north region through the
+far copy's. The data-array pins meet the port registers in the outer strips
+within about 20 um. The feedthrough pins leave the repeated wire its share of
+the cycle from pin to pin. The values are in the Karaganda-L2C constraints.
 
 Area budgets
 ------------
@@ -841,16 +940,81 @@ Area budgets
 item                 area (um2)             derivation
 ===================  =====================  ====================================
 partition macros     4,657                  see `Memories`_
-partition cells      4,400 to 5,000         after SRAM hold buffers and repair,
-                                            4,793 at 54%
-partition core       18,342                 49.95 x 367.2 um, from the
-                                            placed area at 54%
-die                  97,419                 114 x 854.55 um
-four partitions      73,366
-top-level area       24,053                 die less partitions
+partition cells      6,222                  routed, run bank-17 (the plan
+                                            budgeted 4,400 to 5,000)
+feedthrough          180                    kept for about 1,125 repeaters
+repeaters
+partition core       20,142                 51.95 x 387.72 um, from the
+                                            routed area at 54%
+partition goal       20,500                 358 um2 above the core
+die                  109,172                121.9 x 895.59 um
+die goal             111,500                2,328 um2 above the die
+four partitions      80,568
+top-level area       28,604                 die less partitions
 top macros           2,809                  12 register files
-top cells            about 2,700 to 3,300   13,000 cells (estimate)
+top cells            3,665                  synthesis of RTL f95d15d, see
+                                            `Sizes`_
 ===================  =====================  ====================================
+
+Sizes
+-----
+
+The plan estimated the cells of each level before the RTL was written. The
+synthesis counts are higher at both levels. The difference is in registers
+and in what a register costs in this kit. Neither level is padded, and
+nothing was cut to meet the estimates.
+
+=========  ========  =======================  ================================
+level      planned   synthesis                run
+=========  ========  =======================  ================================
+partition  22,000    26,176, 8,114 registers  bank RTL d9c7fd0 at MISS_ENTRIES
+                                              12 (see `Miss-status table
+                                              size`_)
+top        13,000    25,744                   RTL 93b2105, with the middle
+                                              channel's register stage
+top        13,000    24,513, 8,009 registers  RTL f95d15d, with the
+                                              feedthroughs
+=========  ========  =======================  ================================
+
+The top's counts include its 12 FIFO macros and the four partitions, so the
+top has 24,497 standard cells of its own at RTL f95d15d. They come from
+synthesis with the flow's settings (``make synth-top``, against the views of
+the placed bank, four threads). A second synthesis of the same RTL kept the
+top's modules apart to show where the cells go. It has 24,633 cells, because
+gates are not shared across the kept borders.
+
+=======================  =====  =====  =========  ===========================
+module                   count  cells  registers  contents
+=======================  =====  =====  =========  ===========================
+``l2c_port_ingress``     4      6,832  2,436      port registers, FIFO
+                                                  pointers and counters, the
+                                                  two-entry output stage
+                                                  (and 12 macros)
+``l2c_port_ack_queue``   4      4,965  1,232      eight entries for each bank
+                                                  in every port's queue
+``l2c_crossbar``         1      3,677  964        lane registers (E3), credit
+                                                  counters, arbiters
+``l2c_port_next``        4      3,625  1,420      two-entry miss and fill
+                                                  slices
+``l2c_coalescer``        1      2,843  800        head compare and grouping
+``l2c_port_array``       4      1,972  964        data-array port registers
+``l2c_port_ahb``         1      639    148        registers and counters
+reset, lockup latches,   -      64     45         reset stages, 32 lockup
+top level                                         latches
+=======================  =====  =====  =========  ===========================
+
+About four fifths of the cells are registers and the two cells that most
+registers bring with them. The kit's flop that synthesis uses (DFFHQNx1,
+swapped for its scan twin in the layout) has only an inverted output and no
+enable. Every register keeps its polarity, which adds
+an inverter (8,369 INVx1 in the flat netlist), and a register that holds its
+value takes a multiplexer in front of it (4,218 AO32x1).
+
+The routed counts are larger again: 42,332 cells in the bank (run bank-17)
+and 64,740 in the top (run top-16). Most of the top's increase was about
+28,000 hold buffers behind a clock tree of about 750 ps, which the symmetric
+tree and the removal of the middle channel's register stage are meant to
+cut.
 
 Respin hooks
 ------------
@@ -903,5 +1067,10 @@ AHB-Lite accesses and a sustained workload. The workload offers a request on
 every port in every cycle, spreads each cycle's requests over the four banks,
 stays within resident lines after a warm-up and prints ``FIGURE
 requests_per_cycle``, which must be at least 3.9. It also gives the activity
-for power. Each fault of the design review has a test or run (the
+for power. The project's own bench runs also compare, in every cycle, each
+far bank's crossbar pins and ack credits with its lane register and the
+queues' credits, and each near bank's next-level pins with its slice in the
+north region, field by field against the reference model's bit maps of the
+feedthroughs. That check looks inside the design, so the sign-off bench,
+which also runs on netlists, leaves it out. Each fault of the design review has a test or run (the
 Karaganda-L2C design review).

@@ -25,7 +25,50 @@ package l2c_ref_pkg;
   localparam int SOURCES = 256;
   localparam int NET_CREDITS = 64;
   localparam int ARRAY_CREDITS = 8;
-  localparam int HIT_LATENCY = 10;
+  localparam int HIT_LATENCY = 9;
+
+  // Feedthroughs of the partition copies, bit 0 first. A near bank (0 or 2)
+  // carries the far bank above it, a far bank (1 or 3) the near bank below it.
+  localparam int FT_NORTH_BITS = 238;
+  localparam int FT_SOUTH_BITS = 137;
+
+  // Near copy, north-going: the far bank's group and ack credits
+  localparam int FT_GROUP_VALID = 0;
+  localparam int FT_GROUP_LINE = 1;
+  localparam int FT_GROUP_MEMBER_VALID = 34;
+  localparam int FT_GROUP_MEMBER_OP = 38;
+  localparam int FT_GROUP_MEMBER_SOURCE = 46;
+  localparam int FT_GROUP_MEMBER_BEAT = 78;
+  localparam int FT_GROUP_DATA = 90;
+  localparam int FT_GROUP_BE = 218;
+  localparam int FT_GROUP_ACK_CREDIT = 234;
+  localparam int FT_GROUP_BITS = 238;
+
+  // Near copy, south-going: the far bank's acks, crossbar credit and walk status
+  localparam int FT_ACK_VALID = 0;
+  localparam int FT_ACK_SOURCE = 4;
+  localparam int FT_ACK_XBAR_CREDIT = 36;
+  localparam int FT_ACK_INIT_DONE = 37;
+  localparam int FT_ACK_BITS = 38;
+
+  // Far copy, north-going: the near bank's next-level miss and fill ready
+  localparam int FT_MISS_VALID = 0;
+  localparam int FT_MISS_LINE = 1;
+  localparam int FT_MISS_SECTOR = 34;
+  localparam int FT_MISS_ENTRY = 36;
+  localparam int FT_MISS_FILL_READY = 40;
+  localparam int FT_MISS_BITS = 41;
+
+  // Far copy, south-going: the near bank's fill and miss ready
+  localparam int FT_FILL_VALID = 0;
+  localparam int FT_FILL_ENTRY = 1;
+  localparam int FT_FILL_BEAT = 5;
+  localparam int FT_FILL_DATA = 8;
+  localparam int FT_FILL_MISS_READY = 136;
+  localparam int FT_FILL_BITS = 137;
+
+  // Bus kinds, for the field names in reports
+  typedef enum {FT_GROUP, FT_ACK, FT_MISS, FT_FILL} ft_kind_t;
 
   // Stimulus flags
   localparam bit [7:0] FLAG_EXACT = 8'h01;
@@ -543,6 +586,97 @@ package l2c_ref_pkg;
         if (is_atomic(opcode[later])) closed = 1;
       end
     end
+  endfunction
+
+  // Feedthrough words as the copies carry them. They keep X and Z, so that a
+  // comparison before reset sees what the wires see. Bits above a bus's used
+  // width are 0, because the top ties those inputs low.
+  function automatic logic [FT_NORTH_BITS-1:0] ft_group_word(logic valid, logic [32:0] line,
+      logic [3:0] member_valid, logic [7:0] member_op, logic [31:0] member_source, logic [11:0] member_beat,
+      logic [127:0] data, logic [15:0] be, logic [3:0] ack_credit);
+    logic [FT_NORTH_BITS-1:0] word = '0;
+    word[FT_GROUP_VALID] = valid;
+    word[FT_GROUP_LINE +: 33] = line;
+    word[FT_GROUP_MEMBER_VALID +: 4] = member_valid;
+    word[FT_GROUP_MEMBER_OP +: 8] = member_op;
+    word[FT_GROUP_MEMBER_SOURCE +: 32] = member_source;
+    word[FT_GROUP_MEMBER_BEAT +: 12] = member_beat;
+    word[FT_GROUP_DATA +: 128] = data;
+    word[FT_GROUP_BE +: 16] = be;
+    word[FT_GROUP_ACK_CREDIT +: 4] = ack_credit;
+    return word;
+  endfunction
+
+  function automatic logic [FT_SOUTH_BITS-1:0] ft_ack_word(logic [3:0] ack_valid, logic [31:0] ack_source,
+      logic xbar_credit, logic init_done);
+    logic [FT_SOUTH_BITS-1:0] word = '0;
+    word[FT_ACK_VALID +: 4] = ack_valid;
+    word[FT_ACK_SOURCE +: 32] = ack_source;
+    word[FT_ACK_XBAR_CREDIT] = xbar_credit;
+    word[FT_ACK_INIT_DONE] = init_done;
+    return word;
+  endfunction
+
+  function automatic logic [FT_NORTH_BITS-1:0] ft_miss_word(logic miss_valid, logic [32:0] miss_line,
+      logic [1:0] miss_sector, logic [3:0] miss_entry, logic fill_ready);
+    logic [FT_NORTH_BITS-1:0] word = '0;
+    word[FT_MISS_VALID] = miss_valid;
+    word[FT_MISS_LINE +: 33] = miss_line;
+    word[FT_MISS_SECTOR +: 2] = miss_sector;
+    word[FT_MISS_ENTRY +: 4] = miss_entry;
+    word[FT_MISS_FILL_READY] = fill_ready;
+    return word;
+  endfunction
+
+  function automatic logic [FT_SOUTH_BITS-1:0] ft_fill_word(logic fill_valid, logic [3:0] fill_entry,
+      logic [2:0] fill_beat, logic [127:0] fill_data, logic miss_ready);
+    logic [FT_SOUTH_BITS-1:0] word = '0;
+    word[FT_FILL_VALID] = fill_valid;
+    word[FT_FILL_ENTRY +: 4] = fill_entry;
+    word[FT_FILL_BEAT +: 3] = fill_beat;
+    word[FT_FILL_DATA +: 128] = fill_data;
+    word[FT_FILL_MISS_READY] = miss_ready;
+    return word;
+  endfunction
+
+  // Name of a feedthrough bit, such as xbar_line[1]
+  function automatic string ft_bit(string name, int index);
+    return $sformatf("%s[%0d]", name, index);
+  endfunction
+
+  function automatic string ft_field(ft_kind_t kind, int index);
+    case (kind)
+      FT_GROUP:
+        if (index >= FT_GROUP_BITS) return "tied input";
+        else if (index >= FT_GROUP_ACK_CREDIT) return ft_bit("ack_credit", index - FT_GROUP_ACK_CREDIT);
+        else if (index >= FT_GROUP_BE) return ft_bit("xbar_be", index - FT_GROUP_BE);
+        else if (index >= FT_GROUP_DATA) return ft_bit("xbar_data", index - FT_GROUP_DATA);
+        else if (index >= FT_GROUP_MEMBER_BEAT) return ft_bit("xbar_member_beat", index - FT_GROUP_MEMBER_BEAT);
+        else if (index >= FT_GROUP_MEMBER_SOURCE) return ft_bit("xbar_member_source", index - FT_GROUP_MEMBER_SOURCE);
+        else if (index >= FT_GROUP_MEMBER_OP) return ft_bit("xbar_member_op", index - FT_GROUP_MEMBER_OP);
+        else if (index >= FT_GROUP_MEMBER_VALID) return ft_bit("xbar_member_valid", index - FT_GROUP_MEMBER_VALID);
+        else if (index >= FT_GROUP_LINE) return ft_bit("xbar_line", index - FT_GROUP_LINE);
+        else return "xbar_valid";
+      FT_ACK:
+        if (index >= FT_ACK_BITS) return "tied input";
+        else if (index == FT_ACK_INIT_DONE) return "init_done";
+        else if (index == FT_ACK_XBAR_CREDIT) return "xbar_credit";
+        else if (index >= FT_ACK_SOURCE) return ft_bit("ack_source", index - FT_ACK_SOURCE);
+        else return ft_bit("ack_valid", index - FT_ACK_VALID);
+      FT_MISS:
+        if (index >= FT_MISS_BITS) return "tied input";
+        else if (index == FT_MISS_FILL_READY) return "next_fill_ready";
+        else if (index >= FT_MISS_ENTRY) return ft_bit("next_miss_entry", index - FT_MISS_ENTRY);
+        else if (index >= FT_MISS_SECTOR) return ft_bit("next_miss_sector", index - FT_MISS_SECTOR);
+        else if (index >= FT_MISS_LINE) return ft_bit("next_miss_line", index - FT_MISS_LINE);
+        else return "next_miss_valid";
+      default:
+        if (index == FT_FILL_MISS_READY) return "next_miss_ready";
+        else if (index >= FT_FILL_DATA) return ft_bit("next_fill_data", index - FT_FILL_DATA);
+        else if (index >= FT_FILL_BEAT) return ft_bit("next_fill_beat", index - FT_FILL_BEAT);
+        else if (index >= FT_FILL_ENTRY) return ft_bit("next_fill_entry", index - FT_FILL_ENTRY);
+        else return "next_fill_valid";
+    endcase
   endfunction
 
 endpackage

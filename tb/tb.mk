@@ -7,6 +7,10 @@ BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_
 BENCH_MODELS := $(wildcard models/*.sv)
 BENCH_FAULTS := early_done stale_fill lost_write
 
+# Checks that look inside the design, outside the design description's bench
+BENCH_PROBES := tb/l2c_tb_feedthrough.sv
+BENCH_PROBE_FAULTS := swapped_feedthrough
+
 include tools/sim.mk
 
 # Read the design description
@@ -34,7 +38,7 @@ bench:
 $(BENCH_DIR)/files.f: FORCE
 	@test -f $(BENCH_CELLS) || { echo "bench: no cell models at $(BENCH_CELLS)"; exit 1; }
 	@mkdir -p $(@D)
-	@printf '%s\n' $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) > $@
+	@printf '%s\n' $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) $(BENCH_PROBES) > $@
 
 # One run, named after its plusargs (traffic-2 is +test=traffic +seed=2)
 bench-%: $(BENCH_DIR)/files.f
@@ -48,7 +52,8 @@ bench-%: $(BENCH_DIR)/files.f
 	fi
 
 # Each model fault must make the review run fail, and the tests from the protocol models alone too
-bench-faults: $(addprefix bench-fault-,$(BENCH_FAULTS)) $(addprefix bench-model-fault-,$(BENCH_FAULTS))
+bench-faults: $(addprefix bench-fault-,$(BENCH_FAULTS)) $(addprefix bench-model-fault-,$(BENCH_FAULTS)) \
+  $(addprefix bench-probe-fault-,$(BENCH_PROBE_FAULTS))
 
 bench-fault-%: $(BENCH_DIR)/files.f
 	@$(call SIM_RUN,$<,$(BENCH_TOP),+test=review +fault=$* +period_ns=1,$(BENCH_DIR)/fault-$*.log); \
@@ -64,6 +69,15 @@ bench-model-fault-%: $(BENCH_DIR)/files.f
 	  echo "bench model fault $*: caught, $$(grep -m 1 'BENCH FAIL' $(BENCH_DIR)/model-fault-$*.log)"; \
 	else \
 	  echo "bench model fault $*: not caught, see $(BENCH_DIR)/model-fault-$*.log"; exit 1; \
+	fi
+
+# Each probe fault must be caught by its own check, not by a later symptom
+bench-probe-fault-%: $(BENCH_DIR)/files.f
+	@$(call SIM_RUN,$<,$(BENCH_TOP),+test=smoke +fault=$* +period_ns=1,$(BENCH_DIR)/probe-fault-$*.log); \
+	if grep -q 'BENCH FAIL.*feedthrough' $(BENCH_DIR)/probe-fault-$*.log; then \
+	  echo "bench probe fault $*: caught, $$(grep -m 1 'BENCH FAIL' $(BENCH_DIR)/probe-fault-$*.log)"; \
+	else \
+	  echo "bench probe fault $*: not caught by the feedthrough check, see $(BENCH_DIR)/probe-fault-$*.log"; exit 1; \
 	fi
 
 # More seeds of the random runs (make bench-regress BENCH_SEEDS=20)
