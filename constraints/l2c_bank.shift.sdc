@@ -5,9 +5,6 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Scan enable held high, so every scan flop loads SI and every clock gate passes the clock
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
@@ -28,6 +25,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Every port
+# scan_en is left free, so that every clock gate passes its edges and every scan flop is timed. It
+# changes only while the clock runs at the shift period, so its budget holds it to one shift cycle.
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4500 $inputs
 set_input_delay {*}$outside -min 0 $inputs

@@ -14,7 +14,7 @@ Clocks and modes
 mode       ``clk``   ``scan_en``  port budgets
 =========  ========  ===========  ===============================================
 ``func``   1000 ps   0            by interface, below
-``shift``  10000 ps  1            every port 4000/4000 at the top and 4500/4500
+``shift``  10000 ps  free         every port 4000/4000 at the top and 4500/4500
                                   in the partition
 =========  ========  ===========  ===============================================
 
@@ -33,6 +33,38 @@ SDC again after clock tree synthesis, with ``clock_tree_built`` set to 1,
 before it repairs timing. Synthesis and every other reader must be allowed to
 read that file in ``/opt/signoff``.
 
+Scan shift
+~~~~~~~~~~
+
+The ``shift`` mode leaves ``scan_en`` free at both levels. An ASAP7 clock
+gate whose test enable is held at 1 passes no edge in the timer, so with the
+port held high the flops behind every gate would have no clock and their
+shift paths would go untimed. Free, ``scan_en`` reaches each clock gate's
+test enable and each scan flop's ``SE`` pin as data, every gate passes its
+edges, and every scan flop is timed at the shift period, from ``SI`` and
+from ``D``.
+
+``scan_en`` changes only while the clock runs at the shift period, so it is
+timed as an ordinary input within one shift cycle, with no exception. Its
+budget is the mode's, 4000 ps at the top and 4500 ps in the partition (see
+`Partition budgets`_), which leaves the partition
+10000 - 30 - 4500 = 5470 ps to reach its last ``SE`` pin or clock gate.
+
+You can see the effect by counting the scan flops (cells with an ``SI`` pin)
+whose clock pin has a clock arrival once a mode's SDC is read, on the
+partition's placed layout with ideal clocks (run h7, SS).
+
+==============================  ==========  ==========  ===============
+mode                            scan flops  clocked     setup at ``SI``
+==============================  ==========  ==========  ===============
+``func``                        8027        8027        8027
+``shift``, ``scan_en`` free     8027        8027        8027
+``shift``, ``scan_en`` held 1   8027        1626        1379
+==============================  ==========  ==========  ===============
+
+The last row is the former shift mode, which left 6401 flops behind the 31
+clock gates unclocked.
+
 Files
 -----
 
@@ -41,12 +73,12 @@ file                                read by              differs from the mode's
 ==================================  ===================  ============================
 ``constraints/l2c_port.func.sdc``   sign-off ``func``
 ``constraints/l2c_port.shift.sdc``  sign-off ``shift``
-``constraints/l2c_port.flow.sdc``   synthesis, the flow  ``scan_en`` free
+``constraints/l2c_port.flow.sdc``   synthesis, the flow  ``scan_en`` free, multicycle
 ``constraints/l2c_bank.func.sdc``   sign-off ``func``
 ``constraints/l2c_bank.shift.sdc``  sign-off ``shift``
-``constraints/l2c_bank.flow.sdc``   synthesis, the flow  ``scan_en`` free
-``constraints/l2c_bank.views.sdc``  timing views         ``scan_en`` free, no driving
-                                                         cell
+``constraints/l2c_bank.flow.sdc``   synthesis, the flow  ``scan_en`` free, multicycle
+``constraints/l2c_bank.views.sdc``  timing views         ``scan_en`` free, multicycle,
+                                                         no driving cell
 ==================================  ===================  ============================
 
 Each file stands alone, because the flow copies its SDC into its results and
@@ -58,15 +90,15 @@ The flow's SDC
 ~~~~~~~~~~~~~~
 
 The layout flow works from one SDC, the functional one with ``scan_en`` left
-free. An ASAP7 clock gate whose test enable is held at 1 passes no edge in the
-timer, so with ``scan_en`` held the registers behind every gate would be
-untimed and their shift hold never repaired. Hold does not depend on the
+free, for the reason given under `Scan shift`_. Hold does not depend on the
 period, and the functional budgets leave less of the cycle than the shift
 ones at every port. The functional period therefore repairs shift hold and
-covers shift setup on every path except those from ``scan_en`` itself. That
-input changes only while the clock runs at the shift period, so it gets its
-shift budget and a setup multicycle of ten periods, with its hold check kept
-on the launching edge.
+covers shift setup on every path except those from ``scan_en`` itself. These
+get their shift budget and a setup multicycle of ten periods, with the hold
+check kept on the launching edge, so that repair leaves them alone. No
+testbench assertion or proof stands behind this multicycle, so sign-off does
+not rely on it. The ``shift`` mode times the same paths in one shift cycle
+without it.
 
 Timing views
 ~~~~~~~~~~~~
@@ -100,29 +132,86 @@ Every minimum delay is 0.
 Partition budgets
 -----------------
 
-Every functional pin of the partition faces a register of the top within
-about 20 um. These are the crossbar lane registers and acknowledgement
-stages, the next-level register slices, the data-array port registers in the
-outer strips and the last stage of the reset pipeline (the Karaganda-L2C
-specification, section Timing budgets). The top's part of such a path is one
-register and one buffered wire, so the partition's budget follows from the
-kit's SS figures, with the 5% derate on delays.
+One partition layout serves all four copies, so each pin takes the budget of
+the copy that has the farthest to go. The data-array pins and ``rst_n`` face
+a register of the top within about 20 um: the data-array port registers in
+the outer strips and the last stage of the reset pipeline. The near copies
+(bank0, bank2) take their crossbar lanes and return their acknowledgements
+straight across their south edges. The far copies (bank1, bank3) reach the
+south region only through the feedthroughs of the near copy below them, and a
+near copy reaches its next-level slice in the north region only through the
+far copy above it. Every hop across the middle channel is a short straight
+wire between aligned pins.
 
-=================================================  ====
-figure (SS, RVT)                                   ps
-=================================================  ====
-top register clock to output (``SDFHx1``)          70
-``BUFx4`` driving 12 fF (flop pin and 60 um wire)  62
-top register setup                                 49
-clock skew between the two levels' registers       30
-=================================================  ====
+The budgets follow from the kit's SS figures, with the 5% derate on delays.
 
-An input then arrives 70 + 62 + 30 = 162 ps after the mean clock edge, and an
+=======================================================  ====
+figure (SS, RVT)                                         ps
+=======================================================  ====
+top register clock to output (``SDFHx1``)                70
+``BUFx4`` driving 12 fF (flop pin and 60 um wire)        62
+top register setup                                       49
+clock skew between the two levels' registers             30
+feedthrough, four ``BUFx4`` stages over 390 um (below)   355
+=======================================================  ====
+
+The 30 ps of skew is the bound that sign-off puts on the registers at ports,
+and the top meets it by balancing its tree to the partition's clock-pin
+latency (the Karaganda-L2C specification, section Clocking).
+
+Pins facing a register
+~~~~~~~~~~~~~~~~~~~~~~
+
+An input arrives 70 + 62 + 30 = 162 ps after the mean clock edge, and an
 output must be at the pin 62 + 49 + 30 = 141 ps before the next one. Both are
 rounded up to 200 ps, which leaves margin for a wire three times as long as
-planned. The 30 ps of skew is the bound that sign-off puts on the registers at
-ports, and the top meets it by balancing its tree to the partition's
-clock-pin latency (the Karaganda-L2C specification, section Clocking).
+planned.
+
+Feedthroughs
+~~~~~~~~~~~~
+
+A feedthrough bit (``ft_north_in`` to ``ft_north_out``, ``ft_south_in`` to
+``ft_south_out``) is a wire of about 390 um across the partition, with a
+repeater at least every 120 um, in rows at a quarter, a half and three
+quarters of the height. Four ``BUFx4`` stages, each driving 98 um of wire
+(18.6 fF at M4's 0.189 fF/um, the largest of M3 to M5) and the next stage,
+take 355 ps in the timer with the SS RVT library and the derate (run h7). The
+feedthrough is given 370 ps.
+
+Its inputs face the lane registers of the far copies, which share the south
+region under each column with the near copy's own, and the north region's
+slices. Allowing a second buffered stage, such an input arrives
+70 + 2 x 62 + 30 = 224 ps after the edge, rounded up to 250 ps. The output
+budget is the rest of the cycle, 1000 - 30 - 250 - 370 = 350 ps.
+
+The far copy and the near copy's next level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A far copy's crossbar and credit inputs (``xbar_*``, ``ack_credit``) are
+launched by the lane register (E3) and the acknowledgement queues in the south
+region and cross the near copy's north feedthrough. They arrive
+250 + 370 = 620 ps after the edge, rounded up to 650 ps, which leaves 30 ps for
+the hop. The partition then has 1000 - 30 - 650 = 320 ps from these pins to
+its registers. Note that the budget binds the near copies as well, which
+take the same pins straight from the south region.
+
+A far copy's ``ack_valid``, ``ack_source``, ``xbar_credit`` and ``init_done``
+cross the near copy's south feedthrough to the acknowledgement queues and the
+walk-done register in the south region. They must leave the pin
+370 + 62 + 49 = 481 ps before the next edge, rounded up to 500 ps. The skew is
+counted once, in the partition's own uncertainty, and the 19 ps left over
+covers the hop.
+
+A near copy's ``next_miss_*`` and ``next_fill_ready`` cross the far copy's
+north feedthrough to the slice in the north region, which is the same path
+shape, so they also get 500 ps. Its ``next_fill_*`` and ``next_miss_ready``
+are launched by the slice and cross the far copy's south feedthrough, arriving
+70 + 62 + 370 = 502 ps after the edge. That is taken as 500 ps, because the
+slices stand within 20 um of the far copy's north pins, a third of the wire
+that the 62 ps stage counts.
+
+Scan ports and summary
+~~~~~~~~~~~~~~~~~~~~~~
 
 The scan ports keep the top's own 500/500, because their functional setup is
 not checked at the top (see `Exceptions`_), and ``scan_en`` is held in
@@ -130,24 +219,31 @@ not checked at the top (see `Exceptions`_), and ``scan_en`` is held in
 of the spine's buffer tree, some 450 ps at SS, so every partition port gets
 the top's 4000 ps plus 500 ps.
 
-==================================  ========================  =========  ===========
-pins                                face                      ``func``   ``shift``
-==================================  ========================  =========  ===========
-``xbar_*``, ``ack_*``,              lane registers and        200 / 200  4500 / 4500
-``init_done``                       acknowledgement stages
-``array_*``                         array port registers      200 / 200  4500 / 4500
-``next_*``                          next-level slices         200 / 200  4500 / 4500
-``rst_n``                           reset pipeline            200        4500
-``scan_en``, ``scan_in``,           top ports and lockup      500 / 500  4500 / 4500
-``scan_out``                        latches
-==================================  ========================  =========  ===========
+================================  =============================  =========  ===========
+pins                              face                           ``func``   ``shift``
+================================  =============================  =========  ===========
+``xbar_*``, ``ack_credit``        lane registers and ack         650        4500
+                                  queues, through a feedthrough
+``ack_valid``, ``ack_source``,    ack queues and walk-done       500        4500
+``xbar_credit``, ``init_done``    register, through a
+                                  feedthrough
+``next_*``                        next-level slices, through a   500 / 500  4500 / 4500
+                                  feedthrough
+``ft_*``                          as above, and the next copy    250 / 350  4500 / 4500
+``array_*``                       array port registers           200 / 200  4500 / 4500
+``rst_n``                         reset pipeline                 200        4500
+``scan_en``, ``scan_in``,         top ports and lockup latches   500 / 500  4500 / 4500
+``scan_out``
+================================  =============================  =========  ===========
 
 Every minimum delay is 0, as at the top's own ports. The earliest arrival
 from a top register at FF is its clock to output (30 ps) and one buffer
-(27 ps), which covers the 30 ps of skew with 27 ps to spare. Any hold shortfall across the boundary
-shows in the top's timing through the partition's fast view and is repaired
-on the top's side. The same values stand as ``[[timing.port]]`` entries in
-``signoff/l2c_bank.toml``.
+(27 ps), which covers the 30 ps of skew with 27 ps to spare, and a path
+through a feedthrough arrives later still. Any hold shortfall across the
+boundary shows in the top's timing through the partition's fast view and is
+repaired on the top's side. The same values stand as ``[[timing.port]]``
+entries in ``signoff/l2c_bank.toml``, and every SDC of the partition carries
+them, the flow's included, so that the flow repairs to them.
 
 Exceptions
 ----------
@@ -156,13 +252,12 @@ Exceptions
 constraint                                  SDC    reason
 ==========================================  =====  ================================
 ``set_case_analysis 0`` on ``scan_en``      func   functional mode, both levels
-``set_case_analysis 1`` on ``scan_en``      shift  shift mode, both levels
 setup false path to the banks' ``scan_in``  top    shift data only, see below
 setup false path through the banks'         top    shift data only, see below
 ``scan_out``
 setup false path to ``scan_out``            top    shift data only, see below
-setup multicycle 10, hold 9, from           flow   changes only at the shift period
-``scan_en``
+setup multicycle 10, hold 9, from           flow,  repair only, see `The flow's SDC`_
+``scan_en``                                 views
 ==========================================  =====  ================================
 
 The top's chains run from its own flops through bank0, bank1, bank3 and

@@ -144,15 +144,16 @@ SHIFT_RUN = mkdir -p $(SHIFT_BUILD); status=0; \
   done; \
   if [ $$status -eq 0 ]; then echo "shift_hold: PASS $(1)"; else echo "shift_hold: FAIL $(1)"; fi; exit $$status
 
+SHIFT_BANK_SDC ?= $(CURDIR)/constraints/l2c_bank.shift.sdc
 shift-hold-bank:
-	@$(call SHIFT_RUN,bank,$(SHIFT_BANK_TOP),$(SHIFT_BANK_NETLIST),$(SHIFT_BANK_SPEF),$(CURDIR)/constraints/l2c_bank.shift.sdc,)
+	@$(call SHIFT_RUN,bank,$(SHIFT_BANK_TOP),$(SHIFT_BANK_NETLIST),$(SHIFT_BANK_SPEF),$(SHIFT_BANK_SDC),)
 
 shift-hold-top:
 	@$(call SHIFT_RUN,top,l2c_port,$(SHIFT_TOP_NETLIST),$(SHIFT_TOP_SPEF),$(CURDIR)/constraints/l2c_port.shift.sdc,$(SHIFT_BANK_VIEWS))
 
 # The check must fail on two gated flops whose scan hop misses hold, on
-# the same pair timed with scan_en held at 1 as the shift mode holds it,
-# which leaves both without a clock, and on missing parasitics
+# the same pair timed with scan_en held at 1, which leaves both without a
+# clock, and on missing parasitics
 SHIFT_CASE = $(MAKE) --no-print-directory shift-hold-bank SHIFT_CORNERS=fast SHIFT_BUILD=$(CHECKS_BUILD)/shift_case \
   SHIFT_BANK_TOP=shift_hold_case SHIFT_BANK_NETLIST=$(CURDIR)/tests/cases/shift_hold_gated_pair.v SHIFT_BANK_SPEF=$(CURDIR)/tests/cases/shift_hold_gated_pair.spef
 test-shift-hold:
@@ -160,7 +161,8 @@ test-shift-hold:
 	! $(SHIFT_CASE) > $(CHECKS_BUILD)/shift_case.log 2>&1
 	grep "FAIL fast: .*scan hop hold slack negative" $(CHECKS_BUILD)/shift_case.log
 	grep "^second/SI .* -" $(CHECKS_BUILD)/shift_case/bank_fast.endpoints
-	! $(SHIFT_CASE) SHIFT_KEEP_SCAN_EN=1 > $(CHECKS_BUILD)/shift_unclocked.log 2>&1
+	! $(SHIFT_CASE) SHIFT_KEEP_SCAN_EN=1 SHIFT_BANK_SDC=$(CURDIR)/tests/cases/shift_hold_scan_en_held.sdc \
+	  > $(CHECKS_BUILD)/shift_unclocked.log 2>&1
 	grep "FAIL fast: 2 scan cells without a clock" $(CHECKS_BUILD)/shift_unclocked.log
 	! $(SHIFT_CASE) SHIFT_BANK_SPEF=$(CHECKS_BUILD)/no_such_parasitics.spef > $(CHECKS_BUILD)/shift_missing.log 2>&1
 	grep "FAIL fast: missing .*no_such_parasitics.spef" $(CHECKS_BUILD)/shift_missing.log

@@ -21,12 +21,21 @@ sdc = ["constraints/l2c_bank.shift.sdc"]
 
 # Port budgets, derived from the top level's in the Karaganda-L2C constraints, section Partition budgets
 
-# Crossbar lanes and acknowledgements, facing top registers
+# Crossbar lanes and acknowledgements, a far copy's through the near copy's feedthroughs
 [[timing.port]]
 name = ["xbar_*", "ack_*", "init_done"]
 modes = ["func"]
-input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.2]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# Feedthroughs, 370 ps left from pin to pin
+[[timing.port]]
+name = ["ft_*"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -39,12 +48,12 @@ output_ns = [0.0, 0.2]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Next level, facing the top's next-level registers
+# Next level, a near copy's through the far copy's feedthroughs
 [[timing.port]]
 name = ["next_*"]
 modes = ["func"]
-input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.2]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
