@@ -103,11 +103,13 @@ you can use before the top is routed.
 Shift timing
 ------------
 
-The sign-off modes hold ``scan_en`` by case analysis. Held at 1 in the shift
-mode, it stops the edge of every ASAP7 clock gate in the timer, so every
-flop behind a gate has no clock. Held at 0 in the functional mode, it turns
-the SI checks off. A scan hop between two gated flops is therefore timed in
-neither mode. The flow's SDC leaves ``scan_en`` free, but only for repair.
+Held at 1, ``scan_en`` stops the edge of every ASAP7 clock gate in the
+timer, so every flop behind a gate has no clock. Held at 0 in the functional
+mode, it turns the SI checks off. The sign-off shift mode therefore leaves
+``scan_en`` free, and the sign-off command times every scan hop in it. This
+check stays as the project's own view of the same paths: it reports the
+unclocked cells, the scan hops and the chain ends in one table per corner,
+and it also runs on a layout that the command has not yet judged.
 
 ``scripts/shift_hold.tcl`` times each level's final layout with ``scan_en``
 free. At each corner it reads the same netlist and parasitics as the flat
