@@ -64,13 +64,10 @@ set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Scan enable
-# scan_en is left free, so that clock gates pass the clock and shift paths get hold repair
-set_input_delay {*}$outside -max 4000 [get_ports scan_en]
+# scan_en is left free, so that clock gates pass the clock and shift paths get hold repair. Its
+# tree is timed at the functional period, which needs no exception and costs only buffers.
+set_input_delay {*}$outside -max 0 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
-# scan_en changes only while the clock runs at the shift period, so its paths get ten periods for setup
-set_multicycle_path 10 -setup -from [get_ports scan_en]
-# Hold on the scan_en paths stays on the launching edge
-set_multicycle_path 9 -hold -from [get_ports scan_en]
 
 # Scan shift paths
 # These chain paths carry data only in shift, whose setup the sign-off shift mode checks at the shift

@@ -73,11 +73,11 @@ file                                read by              differs from the mode's
 ==================================  ===================  ============================
 ``constraints/l2c_port.func.sdc``   sign-off ``func``
 ``constraints/l2c_port.shift.sdc``  sign-off ``shift``
-``constraints/l2c_port.flow.sdc``   synthesis, the flow  ``scan_en`` free, multicycle
+``constraints/l2c_port.flow.sdc``   synthesis, the flow  ``scan_en`` free
 ``constraints/l2c_bank.func.sdc``   sign-off ``func``
 ``constraints/l2c_bank.shift.sdc``  sign-off ``shift``
-``constraints/l2c_bank.flow.sdc``   synthesis, the flow  ``scan_en`` free, multicycle
-``constraints/l2c_bank.views.sdc``  timing views         ``scan_en`` free, multicycle,
+``constraints/l2c_bank.flow.sdc``   synthesis, the flow  ``scan_en`` free
+``constraints/l2c_bank.views.sdc``  timing views         ``scan_en`` free,
                                                          no driving cell
 ==================================  ===================  ============================
 
@@ -93,12 +93,11 @@ The layout flow works from one SDC, the functional one with ``scan_en`` left
 free, for the reason given under `Scan shift`_. Hold does not depend on the
 period, and the functional budgets leave less of the cycle than the shift
 ones at every port. The functional period therefore repairs shift hold and
-covers shift setup on every path except those from ``scan_en`` itself. These
-get their shift budget and a setup multicycle of ten periods, with the hold
-check kept on the launching edge, so that repair leaves them alone. No
-testbench assertion or proof stands behind this multicycle, so sign-off does
-not rely on it. The ``shift`` mode times the same paths in one shift cycle
-without it.
+covers shift setup on every path. Paths from ``scan_en`` itself are timed
+at the functional period too, from an input delay of 500 ps at the partition
+and 0 at the top. That is stricter than the test needs and costs only
+buffers in the enable's tree, but it needs no exception. The ``shift`` mode
+times the same paths in one shift cycle.
 
 Timing views
 ~~~~~~~~~~~~
@@ -256,8 +255,6 @@ setup false path to the banks' ``scan_in``  top    shift data only, see below
 setup false path through the banks'         top    shift data only, see below
 ``scan_out``
 setup false path to ``scan_out``            top    shift data only, see below
-setup multicycle 10, hold 9, from           flow,  repair only, see `The flow's SDC`_
-``scan_en``                                 views
 ==========================================  =====  ================================
 
 The top's chains run from its own flops through bank0, bank1, bank3 and
@@ -273,6 +270,11 @@ setup cannot be met at 1 GHz, and it need not be, for these reasons:
 - An ``SDFH`` flop loads ``SI`` only while ``SE`` is high. In ``func``,
   ``scan_en`` is held at 0, so no value on these paths reaches a state.
 - ``scan_out`` is read only by the tester, in shift.
+
+The equivalence check proves it: each level's netlist, with ``scan_en``
+held at 0 and the scan outputs taken off, is equal to its RTL, which has no
+scan path at all (``make eqcheck-bank``, and the sign-off command's
+``equiv`` check at both levels).
 
 The ``shift`` mode times the same paths at 10 ns with setup, and both modes
 check their hold. The false paths are setup only, so every port keeps its
