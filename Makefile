@@ -55,3 +55,19 @@ include tools/tools.mk
 -include constraints/constraints.mk
 -include eco/eco.mk
 -include scripts/checks.mk
+
+# Floorplan picture of the top from its final DEF, lying down with the south
+# edge at the left
+FLOORPLAN_DEF   ?= $(TOP_RESULTS)/6_final.def
+FLOORPLAN_CLOCK ?= clock_trunk* clock_branch* clock_tap*
+FLOORPLAN_PNG   ?= runs/top_floorplan.png
+FLOORPLAN_KEY    = south edge at left, west column on top: partitions blue, FIFO macros orange, regions dashed green, \
+  spare cells green, clock trunk and taps red, cell density grey
+.PHONY: image-floorplan-top
+image-floorplan-top:
+	mkdir -p $(BUILD)
+	python3 scripts/floorplan_image.py $(FLOORPLAN_DEF) $(BUILD)/top_floorplan.ppm \
+	  --lef $(TOP_BANK_ABSTRACT)/l2c_bank.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+	  $(addprefix --clock ,$(FLOORPLAN_CLOCK))
+	convert $(BUILD)/top_floorplan.ppm -background white -gravity south -splice 0x20 -font DejaVu-Sans \
+	  -pointsize 11 -fill black -annotate +0+3 "$(FLOORPLAN_KEY)" $(FLOORPLAN_PNG)
