@@ -13,7 +13,10 @@ sections "Faults in the rules as written" and "Tests from the models".
 Rows R22 to R25 are faults that the first full pass through layout showed in
 the floorplan, the clock tree, the shift mode and the outline. The
 Karaganda-L2C architecture, section Revision after the first full pass,
-carries their fixes.
+carries their fixes. Rows R26 to R35 come from a review of the feedthrough
+change by a reviewer who had no part in it and who read only the
+requirements and the changed specification. Where their fix lies in the
+layout, the row names the run or check that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -323,3 +326,131 @@ carries their fixes.
        121.9 x 895.59 um).
      - The ``die_area_um2`` goal of ``signoff run`` at each level, and the
        project's own utilization figure (``make check-floorplan-bank``).
+   * - R26
+     - Under the kit's stock tracks, which start M3 and M5 a quarter pitch
+       in, no width or origin puts a mirrored copy's edge pins on the top's
+       tracks, because the conditions modulo 0.036 and 0.048 um contradict.
+       Every hop of the west column, and of the east column at x 65.95 um,
+       then starts and ends 2 to 12 nm off track, and the router reaches the
+       454 pin pairs of each edge with off-track jogs in the 10 um channel.
+     - moderate
+     - Partition width 51.84 um and every column origin on a multiple of
+       0.144 um, the least common multiple of the two pitches, with the M3
+       and M5 tracks of both levels at offset 0 (or both at half a pitch),
+       so that both layers' tracks line up in the mirrored (MY) west column.
+       The Karaganda-L2C specification, section Feedthroughs, states the
+       rule.
+     - The feedthrough pin check (``scripts/check_feedthrough_pins.tcl``)
+       on the placed top, and the top's detailed route.
+   * - R27
+     - The 180 um2 kept for the feedthrough repeaters puts the 20,142 um2
+       outline at 54.9%. Held to 54% it needs 1,461 rows, 20,492.7 um2,
+       which leaves 7.3 um2 under the 20,500 um2 goal for a repeater area
+       that no run had measured.
+     - moderate
+     - The outline is derived again from the placed partition with its
+       port buffers and repeaters, at 54% (run record Bank: feedthrough pins
+       and repeaters), and the ``die_area_um2`` goal stays in the sign-off
+       command.
+     - Bank placement with the feedthroughs (``make place-bank``), the
+       utilization of ``make check-floorplan-bank``, and the
+       ``die_area_um2`` goal of ``signoff run`` on the partition.
+   * - R28
+     - Bank1's eight port-0 ack credits are held by hits while acks of
+       banks 0, 2 and 3 wait at port 0, and a fill reaches an entry with a
+       port-0 waiter. The specification said neither when the waiter is
+       served nor which credit its ack takes, so a model written from it
+       acknowledges the waiter without a credit, a ninth ack for an
+       eight-entry queue section.
+     - minor
+     - None needed in the RTL, which serves waiters in a slot of their own
+       and only against a credit. The specification (Miss handling, sections
+       Rules, Waiter service and Acknowledgement credits) and the interface
+       (Fill, Bank partition ports) now describe the service slot, its T1
+       place after the fill and ahead of replays and new groups, and its
+       credits.
+     - Bench ``credit_waiter`` (in the ``review`` run): port 0's queue
+       backed up from four banks, then the fill, at four fill times. The
+       waiter is served four or more cycles after the fill command, ahead
+       of every port-0 read of bank1 that waits for the same credit, and
+       every request is acknowledged once. In ``make bench`` it waited 5 to
+       7 cycles in all four rounds. Every bench run checks that no bank has
+       more reads of a port commanded and unacknowledged than its eight
+       credits. An RTL that serves waiters without a credit fails that
+       check, and one that serves them behind the groups fails the order
+       check.
+   * - R29
+     - The partition's pin budgets are set for the longer copy, so hold on
+       the 906 short paths (the near copies' crossbar and ack pins, the far
+       copies' next-level pins, 10 to 20 um each) would be repaired only in
+       the top.
+     - minor
+     - None needed. The partition's minimum input and output delays are 0,
+       which already is the shortest (near) copy, so hold at those pins is
+       checked for the short copy.
+     - Flat timing of the top at FF covers both copies (``make
+       flat-timing``).
+   * - R30
+     - The row widths beside the macros do not add up to the outline:
+       51.95 - 1 - 33.25 - 2 = 15.70 um beside the tags, not 16.7, and
+       40.59 um beside the narrow macros, not 38.6.
+     - minor
+     - The specification (Floorplan, sections Partition and Taps) gives the
+       widths that follow from the 51.84 um width, the 1 um gap and the
+       2 um halo: 15.59 um beside the tags and 40.48 um beside the narrow
+       macros.
+     - The floorplan check's macro keep-out item (``make
+       check-floorplan-bank``), which holds the 2 um halo that the widths
+       assume.
+   * - R31
+     - The mid-height repeater band was to stand beside the spine edge and
+       clear of the clock pin, but the pin sits at the middle of that edge,
+       so a band there is on it.
+     - minor
+     - The mid-height repeater row is kept clear of the clock pin. Each
+       block spans only the x range of its feedthroughs, at least 17.7 um
+       from the inner edge in run bank-19, and a block that would come near
+       the clock, reset and scan pins moves below them. The specification
+       (Feedthroughs) gives the rule.
+     - Bank placement (``make place-bank``), whose repeater step reports
+       each block's rows and x range.
+   * - R32
+     - The specification rejected top wires over a partition because an
+       unrepeated 360 um M7 run takes most of a cycle. With the platform's
+       M7 RC it is 4.51 kOhm and 52.9 fF, an RC of 239 ps (Elmore 119 ps),
+       a quarter of the cycle.
+     - minor
+     - The specification (Layers and channels) keeps the spine's tracks,
+       the missing repeaters and the M7 via stacks as the reasons, with the
+       slack and slew misses that run top-16 showed on such wires.
+     - None needed beyond the corrected derivation.
+   * - R33
+     - The specification let a spare latency cycle hold a register stage on
+       the far banks' lanes without another change. A far bank's read hit
+       would then reach its array port at E10, against the nine cycles that
+       the interface states for every bank and the testbench asserts, and a
+       matching ack stage brings the ack loop to eight cycles with no spare
+       credit.
+     - minor
+     - The specification (Lookup latency) says what such a stage changes:
+       the interface latency, the bench assertion, the input-queue loop and
+       the ack credit margin.
+     - The bench's idle-latency assertion (``smoke``), which such a stage
+       fails.
+   * - R34
+     - The integration notes put the data-array port registers in a 2 um
+       strip, against outer strips of up to 4 um.
+     - minor
+     - The integration notes (Connecting the ports) say up to 4 um.
+     - None needed.
+   * - R35
+     - The clock plan names no tap for the spine's 13 spare groups (52
+       flops) and 32 lockup latches. A spine group at y 280 um is about
+       200 um from both the south and the middle-channel taps, so its
+       latency is not that of a tree as deep as the partition's.
+     - minor
+     - Spine spare flops and lockup latches hang from the nearest region
+       tap, and the trunk stays unbranched below the middle channel.
+     - The top clock tree run on the feedthrough floorplan and its record,
+       with the latency of every spine flop and latch against the partition
+       pin latency.

@@ -95,10 +95,10 @@ clock, reset, scan       ``clk``, ``rst_n``,  500 / 500   none
 
 N is the network port (0 to 3) and B the bank (0 to 3).
 
-The data-array ports of each bank leave from a port register in the 2 um
-strip at the block edge, beside that bank. A read hit reaches the data-array
-port nine cycles after the request was accepted, and hit or miss is known
-seven cycles after acceptance.
+The data-array ports of each bank leave from a port register in the outer
+strip, at most 4 um wide, at the block edge beside that bank. A read hit
+reaches the data-array port nine cycles after the request was accepted, and
+hit or miss is known seven cycles after acceptance.
 
 Clock
 -----

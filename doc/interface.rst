@@ -107,11 +107,13 @@ Every accepted request is acknowledged exactly once on the port that accepted
 it. The acknowledgement has no ready: the sender must take one in every cycle.
 A request is acknowledged once it is performed, which is when its data-array
 command is issued, or, for a write folded into a miss-status entry's line
-buffer, when it is folded. Acknowledgements of one port can return out of
-request order. A port takes at most one acknowledgement a cycle. When
-acknowledgements from several banks wait for one port, the port takes them
-round robin over the banks, beginning with the bank after the one it took
-last, which it remembers through idle cycles.
+buffer, when it is folded. A read that waited in a miss-status entry is
+acknowledged when the access command that serves it after the fill is issued.
+Acknowledgements of one port can return out of request order. A port takes at
+most one acknowledgement a cycle. When acknowledgements from several banks
+wait for one port, the port takes them round robin over the banks, beginning
+with the bank after the one it took last, which it remembers through idle
+cycles.
 
 AHB-Lite register port (``ahb_``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -239,9 +241,11 @@ The top level holds eight input queue credits for each bank after the walk,
 one for each entry of the bank's input queue. The bank holds eight
 acknowledgement credits for each port after reset, which covers the credit
 round trip, so one port can take an acknowledgement from one bank in every
-cycle, and the top level returns
-one on ``ack_credit[p]`` for each acknowledgement it takes off its queue for
-port p. Reserved opcodes reach the bank as reads.
+cycle, and the top level returns one on ``ack_credit[p]`` for each
+acknowledgement it takes off its queue for port p. The bank takes a credit for
+every acknowledgement before it issues it, a waiting read's included, so at
+most eight acknowledgements of one bank and port are ever on their way to the
+port. Reserved opcodes reach the bank as reads.
 
 Feedthroughs
 ~~~~~~~~~~~~
@@ -447,8 +451,14 @@ Fill
   A fill beat enters the pipeline at T3 as a slot of its own, so it is ordered
   against merges into its beat. At T4 it is combined with the line buffer
   under the byte enables of the beat's merged writes and written to the data
-  array by a fill command. The beat's waiting reads are then served by access
-  commands, oldest first, with destinations combined where their ports differ.
+  array by a fill command. The beat's waiting reads, the read that took the
+  entry among them, are then served by access commands, the first at least
+  four cycles after the fill command. A command serves waiting reads of one
+  entry only, with a destination for each, and each read is acknowledged when
+  its command is issued. The bank serves a waiting read only while it holds an
+  acknowledgement credit of the read's port. A read whose port has no credit
+  waits in its entry without holding other requests back, and is served once a
+  credit of its port returns.
 
 Retire
   An entry retires when every beat it asked for is written, every waiter is

@@ -188,11 +188,20 @@ Lookup latency
 
 The requirements limit the time from the slice port to the tag hit or miss to
 ten cycles without contention. Hit or miss is decided at E7, seven cycles
-after acceptance, which leaves three cycles. Any of them can be spent on a
-register stage on the far banks' lanes or on a second coalescer stage, without
-another change. A read hit drives its data-array command at the port at E9,
-nine cycles after acceptance, which is the latency that the interface states.
-The testbench asserts this latency for every port and bank of an idle slice.
+after acceptance, which leaves three cycles. A read hit drives its data-array
+command at the port at E9, nine cycles after acceptance, which is the latency
+that the interface states. The testbench asserts this latency for every port
+and bank of an idle slice.
+
+A spare cycle can hold another register stage, but never without other
+changes. Any stage on a read hit's path moves its latency to ten cycles, so
+the interface and the testbench's assertion change with it. A stage on the
+far banks' lanes alone also makes a far bank's hit reach its array port at
+E10 and a near bank's at E9, which breaks the interface's rule that every
+bank sees the same latency. It lengthens the far banks' input-queue loop to
+five cycles, and a matching stage on their acknowledgements brings the ack
+loop back to eight cycles, which uses every credit (see `Acknowledgement
+credits`_).
 
 Input queue and crossbar credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -226,11 +235,14 @@ Acknowledgement credits
 
 A bank holds eight acknowledgement credits for each port. It takes one for
 each port that a slot may acknowledge when the slot enters T1, and gives back
-at T4 those that the slot did not use. The top returns a credit on
-``ack_credit[p]`` in the cycle in which the acknowledgement leaves the port's
-queue for the network port register. The credit is decoded from the queue's
-registers, and a far bank's reaches it through the near bank's north-going
-feedthrough, so no register stands on the way back. A far bank's
+at T4 those that the slot did not use. A group enters T1 only with a credit
+for the port of every member. A service slot takes credits only for the ports
+that have one free, and serves only their waiters (see `Waiter service`_), so
+a waiting read is never acknowledged without a credit. The top returns a
+credit on ``ack_credit[p]`` in the cycle in which the acknowledgement leaves
+the port's queue for the network port register. The credit is decoded from the
+queue's registers, and a far bank's reaches it through the near bank's
+north-going feedthrough, so no register stands on the way back. A far bank's
 acknowledgements reach the queue through the near bank's south-going
 feedthrough in the same way. The round trip is as follows:
 
@@ -325,12 +337,12 @@ Rules
    a new miss to the victim cannot overtake its write-back. Each allocation
    holds T1 for one cycle, because the single-port tag macros cannot read and
    write in one cycle.
-7. A fill beat takes the T1 slot ahead of every request and reaches T3 as a
-   separate slot, which orders it against merges into its beat. It reads no
-   state row. At T4 it is merged with the line buffer row under its byte
-   enables, reading around a line-buffer write still in flight, and written
-   to the data array. The beat's waiters are served after that write, oldest
-   first.
+7. A fill beat takes the T1 slot ahead of every other slot and reaches T3
+   as a separate slot, which orders it against merges into its beat. It
+   reads no state row. At T4 it is merged with the line buffer row under its
+   byte enables, reading around a line-buffer write still in flight, and
+   written to the data array. The beat's waiters are served after that write
+   by service slots (see `Waiter service`_).
 8. An entry retires when every requested beat is written, every waiter is
    served and no write-back is pending.
 
@@ -339,6 +351,52 @@ leaves at most MISS_ENTRIES - 1 active entries in the bank, each holding one
 way. With at most 16 entries against 16 ways, at most 15 ways of any set are
 held and at least one is free. This holds
 over the whole accepted range of MISS_ENTRIES.
+
+Waiter service
+~~~~~~~~~~~~~~
+
+Every read that waits in an entry, the read that allocated the entry
+included, is served by a service slot. A service slot carries no request and
+reads no memory. It passes T1 to T4 like any other slot and ends in one
+access command.
+
+A waiter is ready once the fill of its beat has passed T3. The bank registers
+the ports that have a ready waiter in any entry, so a service slot enters T1
+four cycles after the fill slot at the earliest, and its command leaves at
+least four cycles after the fill command.
+
+T1 takes one slot a cycle, in this order:
+
+=====  ===================  ===============================================
+order  slot                 needs
+=====  ===================  ===============================================
+1      fill beat            a data-array credit
+2      waiter service       a data-array credit, a ready waiter of a port
+                            with a free ack credit, and no other service
+                            slot in T2 or T3
+3      wait-buffer group    a data-array credit, an ack credit for the port
+                            of every member, a free tag port
+4      input-queue group    as a wait-buffer group, and four free wait-buffer
+                            slots
+=====  ===================  ===============================================
+
+A service slot needs no tag port, so it can enter T1 in a cycle that an
+allocation holds. With another service slot in T2 or T3 it waits, which
+keeps service slots at least three cycles apart.
+
+A service slot takes one ack credit for each port that has a ready waiter
+and a free credit, and only those ports can be served. At T2 it picks the
+lowest-numbered entry with a ready waiter of one of those ports, and at T3 it
+serves every ready waiter of that entry on those ports. At T4 it issues one
+access command, with a destination for each served waiter, and acknowledges
+each of them in the same cycle. It gives back the credits of the ports that
+it did not serve, and its data-array credit if it served none.
+
+A ready waiter whose port has no free credit stays in its entry and does not
+hold T1, so groups that need no credit of that port go on. When a credit of
+the port returns, the next service slot takes it ahead of every group, unless
+another service slot is in T2 or T3. Until the waiter is served its entry
+does not retire, and a write to its beat waits under rule 2.
 
 Compare and merge in one cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -401,7 +459,7 @@ MISS_ENTRIES is planned at 16 and accepted from 12 to 16. An entry holds
 about 140 flops, and its compares and update logic add about 100 gates, about
 70 um2 in all (estimate). The table is therefore about a quarter of the
 partition's cell area. Each entry removed saves about 2.5 um of partition
-height at 54% utilization (70 / (0.54 x 51.95)), or about 5.0 um of die
+height at 54% utilization (70 / (0.54 x 51.84)), or about 5.0 um of die
 height.
 The line-buffer macros keep their 128 rows whatever the entry count.
 
@@ -479,20 +537,28 @@ Floorplan
 The die is 121.9 um wide and 895.59 um tall, an aspect of 1:7.3 within the
 required 1:6 to 1:8. The partitions set both figures:
 
-- A partition is 51.95 um wide. That is a 1 um gap to the outer edge, the
-  33.25 um tag macro, a 2 um halo and about 16.7 um of rows for the tag
-  compare on the spine side, on the site grid.
-- The outline is derived from the routed partition. Run bank-17 holds
+- A partition is 51.84 um wide. That is a 1 um gap to the outer edge, the
+  33.25 um tag macro, a 2 um halo and 15.59 um of rows for the tag compare
+  on the spine side. The width is 360 times 0.144 um, so that both copies of
+  a column keep their edge pins on the top's tracks (see `Feedthroughs`_).
+- The outline was derived from the routed partition at the earlier width of
+  51.95 um. Run bank-17 holds
   6,222 um2 of cells beside the 4,657 um2 of macros, 10,879 um2 in all, which
   at 54% needs 20,146 um2, or 387.8 um at 51.95 um wide. The partition is
   51.95 x 387.72 um (1,436 rows of 0.27 um), 20,142 um2.
-- The feedthrough repeaters (about 1,125 cells, see `Feedthroughs`_) are
-  counted in the outline with 180 um2 kept for them. With them the partition
-  is at about 54.9%, and the die-area goal of the partition (20,500 um2) would
-  still allow 394.6 um of height if they had to be brought back to 54%.
+- The feedthroughs add a port buffer at each of their 750 pins and one
+  repeater in each of three blocks (see `Feedthroughs`_). The plan kept
+  180 um2 for them, which puts the bank-17 outline at about 54.9%. Held to
+  54%, the outline needs 1,461 rows, and the partition's die-area goal of
+  20,500 um2 keeps only about 7 um2 above it. The outline is therefore
+  derived again from the placed partition with its feedthroughs, at 54% and
+  51.84 um wide, and sign-off holds it to the goal. The die figures in this
+  section are those of the 51.95 x 387.72 um outline until that run.
 - The width is 4 + 51.95 + 10 + 51.95 + 4 = 121.9 um (outer strip,
-  partition, spine, partition, outer strip). The outer strips are at most
-  4 um wide.
+  partition, spine, partition, outer strip) for that outline. The outer
+  strips are at most 4 um wide and the spine at most 10 um. Every partition
+  origin is a multiple of 0.144 um, and the strips and the spine take the
+  widths that this leaves within those limits.
 - The height is 90.18 + 387.72 + 9.99 + 387.72 + 19.98 = 895.59 um (south
   region, near partitions, middle channel, far partitions, north region, each
   on the 0.27 um row grid).
@@ -504,7 +570,7 @@ partition.
 
 Utilization is standard-cell area (fill and decap excluded) plus macro area,
 over the core area. A partition's height is (4,657 + cell area) / (0.54 x
-51.95) and the die grows by twice the change.
+51.84) and the die grows by twice the change.
 
 Regions
 ~~~~~~~
@@ -595,13 +661,18 @@ macros, south to north               height (um)           logic beside them
 ===================================  ====================  ===================
 tags 0 and 1                         2 x 46.8 = 93.6       tag compare, T2
                                                            registers (rows
-                                                           about 16.7 um wide)
+                                                           15.59 um wide)
 sector valid, sector dirty, ages     3 x 28.0 = 84.0       miss-status table,
                                                            wait buffer, T3
-                                                           (rows 38.6 um wide)
+                                                           (rows 40.48 um wide)
 line-buffer data 0, 1 and enables    3 x 33.6 = 100.8      sector merge, fill,
                                                            T4 command register
+                                                           (rows 40.48 um wide)
 ===================================  ====================  ===================
+
+A row beside a macro is the partition width less the 1 um gap, the macro and
+its 2 um halo, so 51.84 - 1 - 33.25 - 2 = 15.59 um beside the tags and
+51.84 - 1 - 8.36 - 2 = 40.48 um beside the narrow macros.
 
 The column is 278.4 um of the 387.72. It starts about 13 um above the south
 edge, which leaves the crossbar pins a channel, and its three groups stand
@@ -659,13 +730,21 @@ ports. The top ties the unused inputs low (``ft_north_in[237:41]`` of a far
 copy and ``ft_south_in[136:38]`` of a near copy) and leaves the unused outputs
 open. No top signal runs over a partition.
 
-The flow inserts the repeaters, at most 120 um apart, in rows reserved at
-about a quarter, a half and three quarters of the partition's height beside
-the spine edge and clear of the clock pin, and routes the buses on M3 and M5.
-A single band at mid-height would leave runs of about 194 um on about 380
-wires, about 125 ps of RC delay on M5 and 220 ps on M3, and would sit on the
-clock pin. At 120 um the delay of a run falls to about 40% of that (wire
-delay grows with the square of the length, estimate).
+After global placement the flow puts a port buffer beside each feedthrough
+pin and one repeater on each feedthrough in each of three blocks of reserved
+rows, at 0.28, 0.5 and 0.74 of the partition's height, so that no run
+between two of them exceeds 120 um. The buses are routed on M3 and M5. A
+single band at mid-height would leave runs of about 194 um on about 380
+wires, about 125 ps of RC delay on M5 and 220 ps on M3. At 120 um the delay
+of a run falls to about 40% of that (wire delay grows with the square of the
+length, estimate).
+
+Each block spans only the x range of the feedthroughs that it repeats. In run
+bank-19 that range starts 17.7 um from the inner edge, so the middle block (at
+y 196.0 um) stands at least 17.7 um from the clock pin at the middle of that
+edge, and the rows beside the pin stay free for the first clock buffers. A
+block that would come within 5 um of the inner edge beside the clock, reset
+and scan pins is moved below them, with 3 um of clearance.
 
 Every north-edge pin that meets a pin of the far partition or of the north
 region stands straight below that pin, at exactly the same x and on the same
@@ -689,6 +768,17 @@ of the fill map
 North pins without a partner (``ft_south_in[136:38]``) and the far copies'
 north-going outputs meet the north region.
 
+Both ends of a hop stand on the top's M3 or M5 tracks only if the mirrored
+copies put them there too. A pin at local x lands at X0 + x in an upright
+copy at origin X0, and at X0 + W - x in a mirrored one of width W. The
+partition width and every partition origin are therefore multiples of
+0.144 um, the least common multiple of the 0.036 um M3 pitch and the
+0.048 um M5 pitch, and both levels start the M3 and M5 tracks at offset 0
+(or both at half a pitch). A pin on a partition track then falls on a top
+track in both orientations. With the kit's stock offsets of a quarter pitch,
+a mirrored copy's pins would stand half a pitch off the top's tracks
+whatever its width and origin.
+
 A far bank's crossbar group runs about 450 um in one cycle, from its lane
 register in the south region through the near partition and across the
 middle channel to the far bank's input queue, which the repeaters make about
@@ -711,9 +801,12 @@ wide, the most that the requirements allow. The technology LEF gives pitches of
 one partition count 235 + 40 = 275 wires (from the interface's port tables), so
 the two far banks would need 550, or 86% of every vertical track in the
 spine, before its clock trunk, power straps and cell access. A wire over a
-partition can hold no repeater, and an unrepeated 360 um run on M7 already
-takes most of a cycle. The far banks' buses therefore pass through the near
-partitions, and the near banks' next-level buses through the far ones.
+partition can hold no repeater, and M7 there carries the via stacks that feed
+the partition's M6 straps. Run top-16 still routed the lane buses over the
+partitions. Those wires gave its worst setup slack (-522.2 ps at SS) and most
+of its 1,084 slew misses, on the far side of the unrepeated runs. The far
+banks' buses therefore pass through the near partitions, and the near banks'
+next-level buses through the far ones.
 
 Pins
 ~~~~
@@ -732,7 +825,7 @@ Taps
 The stock tap insertion leaves out rows under 14 um wide beside a macro. At
 the top the partitions are macros, so the floorplan script places the taps of
 the spine (10 um) and the outer strips (at most 4 um) itself. The rows beside
-the tag macros are about 16.7 um wide and get end taps on both sides.
+the tag macros are 15.59 um wide and get end taps on both sides.
 
 Clocking
 --------
@@ -1058,19 +1151,21 @@ partition RTL is written, at two ports, one bank, two lines in one set, two
 sectors, two entries and two ways in one tag row. What the models found, and
 what they leave out, is in the Karaganda-L2C protocol models.
 
-A transaction-level reference model and the self-checking top-level
-testbench are written from this specification and the interface, by another
-author than the RTL's. The testbench covers ordinary traffic, merges,
-same-line storms, a full miss-status table, a full wait buffer, fills in every
-order, reset in mid-traffic, an access in the first cycle after reset,
-AHB-Lite accesses and a sustained workload. The workload offers a request on
-every port in every cycle, spreads each cycle's requests over the four banks,
-stays within resident lines after a warm-up and prints ``FIGURE
-requests_per_cycle``, which must be at least 3.9. It also gives the activity
-for power. The project's own bench runs also compare, in every cycle, each
-far bank's crossbar pins and ack credits with its lane register and the
-queues' credits, and each near bank's next-level pins with its slice in the
-north region, field by field against the reference model's bit maps of the
-feedthroughs. That check looks inside the design, so the sign-off bench,
-which also runs on netlists, leaves it out. Each fault of the design review has a test or run (the
-Karaganda-L2C design review).
+A transaction-level reference model and the self-checking top-level testbench
+are written from this specification and the interface, by another author than
+the RTL's. The testbench covers ordinary traffic, merges, same-line storms, a
+full miss-status table, a full wait buffer, fills in every order, a waiting
+read whose port has no acknowledgement credit free, reset in mid-traffic, an
+access in the first cycle after reset, AHB-Lite accesses and a sustained
+workload. In every run it checks that no bank has more reads of one port
+commanded and not yet acknowledged than its eight credits of that port. The
+workload offers a request on every port in every cycle, spreads each cycle's
+requests over the four banks, stays within resident lines after a warm-up and
+prints ``FIGURE requests_per_cycle``, which must be at least 3.9. It also
+gives the activity for power. The project's own bench runs also compare, in
+every cycle, each far bank's crossbar pins and ack credits with its lane
+register and the queues' credits, and each near bank's next-level pins with
+its slice in the north region, field by field against the reference model's
+bit maps of the feedthroughs. That check looks inside the design, so the
+sign-off bench, which also runs on netlists, leaves it out. Each fault of the
+design review has a test or run (the Karaganda-L2C design review).

@@ -486,6 +486,67 @@ module l2c_tb;
       if (array_evict_done[0]) dones_seen.push_back(cycle);
     end
 
+  // Acknowledgement credits. A bank takes a credit of the port for each read before its
+  // array command and gets it back when the read's acknowledgement leaves the port, so no
+  // bank ever has more reads of one port commanded and unacknowledged than it has credits.
+  localparam int ACK_CREDITS = 8;
+
+  typedef struct {
+    longint cycle;
+    bit [1:0] opcode;
+    bit [5:0] set;
+    bit [2:0] beat;
+    bit [3:0] dest_valid;
+    bit [PORTS-1:0][35:0] dest_address;
+    bit [PORTS-1:0][7:0] held;
+  } bank_command_t;
+
+  int acks_held [BANKS][PORTS];
+  int acks_held_most [BANKS][PORTS];
+  int traced_bank = -1;
+  bank_command_t traced_commands [$];
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int port = 0; port < PORTS; port++) acks_held[bank][port] = 0;
+    end else begin
+      for (int bank = 0; bank < BANKS; bank++)
+        if (array_cmd_valid[bank] === 1'b1 && array_cmd_opcode[bank] == COMMAND_ACCESS)
+          for (int port = 0; port < PORTS; port++)
+            if (array_cmd_dest_valid[bank][port] === 1'b1) acks_held[bank][port]++;
+      for (int port = 0; port < PORTS; port++)
+        if (net_ack_valid[port] === 1'b1 && !$isunknown(net_ack_source[port])) begin
+          request_t request;
+          request = requests[port][int'(net_ack_source[port])];
+          if (returns_data(request.opcode)) acks_held[bank_of_line(line_of(request.beat_address))][port]--;
+        end
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int port = 0; port < PORTS; port++) begin
+          if (acks_held[bank][port] > ACK_CREDITS)
+            fail($sformatf("bank %0d has %0d reads of port %0d commanded and not acknowledged, more than its %0d credits",
+                           bank, acks_held[bank][port], port, ACK_CREDITS));
+          if (acks_held[bank][port] > acks_held_most[bank][port]) acks_held_most[bank][port] = acks_held[bank][port];
+        end
+
+      // Every command of one bank, for the tests that time them
+      if (traced_bank >= 0 && array_cmd_valid[traced_bank] === 1'b1) begin
+        bank_command_t item;
+        item.cycle = cycle;
+        item.opcode = array_cmd_opcode[traced_bank];
+        item.set = array_cmd_set[traced_bank];
+        item.beat = array_cmd_beat[traced_bank];
+        item.dest_valid = array_cmd_dest_valid[traced_bank];
+        for (int port = 0; port < PORTS; port++) begin
+          item.dest_address[port] = item.dest_valid[port] ?
+                                    requests[port][array_cmd_dest_source[traced_bank][port*8 +: 8]].beat_address : 36'h0;
+          item.held[port] = 8'(acks_held[traced_bank][port]);
+        end
+        traced_commands.push_back(item);
+      end
+    end
+  end
+
   // Stimulus
   function automatic void send(int port, bit [3:0] opcode, bit [35:0] beat_address, bit [127:0] data,
                                bit [15:0] be, longint not_before = 0, bit [7:0] flags = 0, bit after_idle = 0);
@@ -1591,6 +1652,7 @@ module l2c_tb;
     note("review: entry reuse done");
     sweep("review");
     test_models();
+    test_credit_waiter();
   endtask
 
   // Directed tests from the protocol models' counterexamples, all in bank 0, set 0
@@ -2114,6 +2176,139 @@ module l2c_tb;
     model_r7();
   endtask
 
+  // A waiting read whose port has no acknowledgement credit left. In every bank an atomic
+  // miss and the port-1 reads behind it fill the wait buffer, so the input queue stops with
+  // port-0 hits in it. The atomics' fills release all four queues together, and port 0's
+  // queue then takes acknowledgements from four banks while it drains one a cycle. A fill
+  // reaches bank 1's entry with a port-0 waiter while bank 1 holds all its port-0 credits.
+  task automatic credit_waiter_round(int round, int fill_delay, output bit waited_for_credit);
+    int stream = 200;
+    int blockers = 4;
+    int order [BANKS] = '{0, 2, 3, 1};
+    int weighted [6] = '{1, 0, 1, 2, 1, 3};
+    bit [32:0] blocked [BANKS];
+    bit [32:0] resident [BANKS];
+    bit [32:0] waited;
+    bit [35:0] waiter;
+    longint start;
+    longint at;
+    longint fill_cycle = -1;
+    longint served_cycle = -1;
+    int fill_held = -1;
+    int first_after = -1;
+    int later = 0;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      blocked[bank] = make_line(bank, 16 + round, 30 + bank);
+      resident[bank] = make_line(bank, 24 + round, 40 + bank);
+      read(0, {resident[bank], 3'd0});
+    end
+    drain("credit_waiter resident lines");
+    array_delay_max = 0;
+    miss_ready_percent = 100;
+    fill_gap_percent = 0;
+    for (int bank = 0; bank < BANKS; bank++) hold_fills[bank] = 1;
+    traced_commands.delete();
+    traced_bank = 1;
+
+    // Queue a read miss in bank 1, atomic misses with port-1 reads behind them, then port 0's hits
+    start = cycle + 4;
+    waited = make_line(1, 32 + round, 60);
+    waiter = {waited, 3'd3};
+    read(0, waiter, start, FLAG_EXACT);
+    for (int bank = 0; bank < BANKS; bank++) atomic(1, {blocked[bank], 3'd0}, 16'hffff, start + 4);
+    for (int step = 0; step < blockers * BANKS; step++) read(1, {blocked[step % BANKS], 3'(step / BANKS % 2)}, start + 4);
+    for (int step = 0; step < stream; step++) begin
+      int bank = step < 8 * BANKS ? order[step % BANKS] : weighted[step % 6];
+      read(0, {resident[bank], 3'(step / 6 % 2)}, start + 4 + blockers * BANKS + 8);
+    end
+    for (int bank = 0; bank < BANKS; bank++) wait_for_miss(blocked[bank], 0);
+    wait_for_miss(waited, 1);
+    wait_cycles(150);
+
+    // Release the atomics' fills together, and the waited beat once the acknowledgements back up
+    at = cycle + 4;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int beat = 0; beat < 2; beat++) begin
+        release_t item;
+        item.line = blocked[bank];
+        item.beat = 3'(beat);
+        item.at_cycle = at;
+        fill_releases[bank].push_back(item);
+      end
+    for (int beat = 3; beat >= 2; beat--) begin
+      release_t item;
+      item.line = waited;
+      item.beat = 3'(beat);
+      item.at_cycle = at + fill_delay;
+      fill_releases[1].push_back(item);
+    end
+    for (int bank = 0; bank < BANKS; bank++) wait_releases(bank);
+    wait_cycles(40);
+    default_knobs();
+    drain("credit_waiter");
+    traced_bank = -1;
+    if (verbose)
+      foreach (traced_commands[position])
+        $display("[%0d] bank 1 command opcode %0d dest %b port-0 credits held %0d", traced_commands[position].cycle,
+                 traced_commands[position].opcode, traced_commands[position].dest_valid, traced_commands[position].held[0]);
+
+    // Find the waited beat's fill command and the access command that served the waiter
+    foreach (traced_commands[position]) begin
+      bank_command_t item;
+      item = traced_commands[position];
+      if (item.opcode == COMMAND_FILL && item.set == 6'(set_of_line(waited)) && item.beat == 3'd3 && fill_cycle < 0) begin
+        fill_cycle = item.cycle;
+        fill_held = int'(item.held[0]);
+      end
+      if (item.opcode == COMMAND_ACCESS && item.dest_valid[0] && item.dest_address[0] == waiter) begin
+        if (served_cycle >= 0) fail("credit_waiter: the waiting read was served twice");
+        served_cycle = item.cycle;
+      end
+    end
+    if (fill_cycle < 0 || served_cycle < 0) fail("credit_waiter: no fill command or no access command for the waited beat");
+
+    // Check that the first port-0 access from four cycles after the fill on is the waiter's
+    foreach (traced_commands[position])
+      if (traced_commands[position].opcode == COMMAND_ACCESS && traced_commands[position].dest_valid[0] &&
+          traced_commands[position].cycle >= fill_cycle + 4) begin
+        if (first_after < 0) first_after = position;
+        if (traced_commands[position].cycle > served_cycle) later++;
+      end
+    note($sformatf("credit_waiter: round %0d, fill command at %0d with %0d port-0 reads of bank 1 unacknowledged, waiter served %0d cycles later, %0d port-0 reads of bank 1 after it",
+                   round, fill_cycle, fill_held, served_cycle - fill_cycle, later));
+    if (served_cycle < fill_cycle + 4)
+      fail($sformatf("credit_waiter: the waiter was served %0d cycles after its fill command, four at the earliest",
+                     served_cycle - fill_cycle));
+    if (traced_commands[first_after].cycle != served_cycle)
+      fail($sformatf("credit_waiter: a port-0 read of bank 1 took a returned credit at %0d ahead of the ready waiter",
+                     traced_commands[first_after].cycle));
+    if (later == 0) fail("bench: no port-0 read of bank 1 was waiting for a credit behind the waiter");
+    waited_for_credit = served_cycle > fill_cycle + 4;
+  endtask
+
+  // Bank 1 gets a port-0 credit back every fourth cycle, so four fill times meet every phase
+  task automatic test_credit_waiter();
+    bit waited_for_credit;
+    int waits = 0;
+    longint accepted_before [PORTS];
+    longint acked_before [PORTS];
+    for (int port = 0; port < PORTS; port++) begin
+      accepted_before[port] = accepted_count[port];
+      acked_before[port] = acked_count[port];
+    end
+    for (int round = 0; round < 4; round++) begin
+      credit_waiter_round(round, 40 + round, waited_for_credit);
+      if (waited_for_credit) waits++;
+    end
+    note($sformatf("credit_waiter: port-0 reads unacknowledged at most %0d, %0d, %0d and %0d in banks 0 to 3, the waiter waited for a credit in %0d of 4 rounds",
+                   acks_held_most[0][0], acks_held_most[1][0], acks_held_most[2][0], acks_held_most[3][0], waits));
+    if (waits == 0) fail("bench: the waiter found a free credit in every round, so the credits were never all held");
+    for (int port = 0; port < PORTS; port++)
+      if (acked_count[port] - acked_before[port] != accepted_count[port] - accepted_before[port])
+        fail($sformatf("credit_waiter: port %0d had %0d requests accepted and %0d acknowledged", port,
+                       accepted_count[port] - accepted_before[port], acked_count[port] - acked_before[port]));
+  endtask
+
   // Sustained workload over resident lines
   task automatic test_workload();
     bit [32:0] lines [BANKS][PORTS];
@@ -2202,6 +2397,10 @@ module l2c_tb;
       "ahb": test_ahb();
       "review": test_review();
       "models": test_models();
+      "credit_waiter": begin
+        start_block();
+        test_credit_waiter();
+      end
       "workload": test_workload();
       default: fail({"unknown test ", test_name});
     endcase
