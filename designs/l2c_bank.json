@@ -4,7 +4,8 @@
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "l2c_tb", "files": ["rtl/port/*.sv", "tb/*.sv"], "inc": [], "data": [], "seconds": 40,
+  "bench": {"top": "l2c_tb", "files": ["rtl/port/*.sv", "tb/l2c_ref_pkg.sv", "tb/l2c_tb_sender.sv",
+                                              "tb/l2c_tb_array.sv", "tb/l2c_tb_next.sv", "tb/l2c_tb_ahb.sv", "tb/l2c_tb.sv"], "inc": [], "data": [], "seconds": 40,
             "instance": "dut.u_bank0", "plusargs": ["+test=smoke"]},
   "spec": "doc/interface.rst",
   "model": "tb/l2c_ref_pkg.sv",

@@ -3,10 +3,11 @@ Respin changes
 
 The next stepping of Karaganda-L2C carries two metal-only changes, one in the
 bank partition and one in the top. Each is kept here as a patch against the
-frozen RTL (commit 9d12d99). The RTL, bench and scripts stay as they are, so
-that make rebuilds the base database from them, and make applies the patches
-to copies under ``BUILD/eco/``. A patch that no longer applies is rewritten
-here, never the RTL.
+frozen RTL with the feedthrough buses (commit f95d15d), and the bench patch
+against the bench of commit ef06e4a. The RTL, bench and scripts stay as they
+are, so that make rebuilds the base database from them, and make applies the
+patches to copies under ``BUILD/eco/``. A patch that no longer applies is
+rewritten here, never the RTL.
 
 =================================  ==============================  ==============================================
 Patch                              Change                          Files
@@ -92,23 +93,26 @@ top        CTRL bit 1 (next state and reset), read data bit 1 on    NAND2 x8, IN
            the address and held sides, join mask on ports 1 to 3    spare scan flop
 =========  =======================================================  ===================================  ======
 
-Both are within the limit of 30 (``make eco-spares BUILD=build/h4``, run
-beside RTL 9d12d99). Four of the top's inverters only give the
+Both are within the limit of 30 (``make eco-spares BUILD=build/h5``, run
+beside RTL f95d15d). Four of the top's inverters only give the
 other polarity of a tapped net, and fall away where the base netlist has it.
 
-Synthesis of each changed module alone, on RTL 9d12d99 with ``make eco-synth
-BUILD=build/h4``, gives these deltas. Synthesis rebuilds the logic around a
-change, so they give its size only roughly.
+Synthesis of each changed module alone, on RTL f95d15d with the
+``eco-synth-table-*``, ``eco-synth-ahb-*`` and ``eco-synth-coalescer-*``
+targets and ``BUILD=build/h5``, gives these deltas. Synthesis rebuilds the
+logic around a change, so they give its size only roughly.
 
 =========================  ==========  ==========  =====  ==========
 Module                     Base cells  Patched     Delta  Area delta
 =========================  ==========  ==========  =====  ==========
-miss-status table          8,959       8,973       +14    +3.2 um2
+miss-status table          9,168       9,195       +27    +0.7 um2
 AHB-Lite slave             631         655         +24    +1.0 um2
-coalescer                  2,819       2,843       +24    +1.0 um2
+coalescer                  2,820       2,843       +23    +0.9 um2
 =========================  ==========  ==========  =====  ==========
 
-The run record ``runs/eco_trial.rst`` has the rest of the figures.
+On the same RTL, ``make eco-equivalence BUILD=build/h5`` proves both patched
+netlists equal to their patched RTL. The run record ``runs/eco_trial.rst``
+has the figures of the earlier RTL 9d12d99.
 
 Timing against the base
 -----------------------
@@ -116,10 +120,12 @@ Timing against the base
 Each level was synthesized from the base and the patched copy of RTL 9d12d99
 and placed through ``3_place`` with its own flow and repair settings, as the
 commands below show. The figures are at the slow corner with ideal clocks.
-Both banks keep more than the 150 ps that the T3 loop (the paths into the
-miss-status table's registers) reserves for the change. The new term's own
-paths start at ``fill_started``. The line match (``pre_match``) also reaches
-the T4 command registers, with 52 to 60 ps, which the reserve does not cover.
+These placements have not been repeated on RTL f95d15d, whose feedthroughs
+leave the changed modules as they were. Both banks keep more than the 150 ps
+that the T3 loop (the paths into the miss-status table's registers) reserves
+for the change. The new term's own paths start at ``fill_started``. The line
+match (``pre_match``) also reaches the T4 command registers, with 52 to 60 ps,
+which the reserve does not cover.
 
 =========================================  ==========  ==========
 Bank, after placement repair               Base        Patched

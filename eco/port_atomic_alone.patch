@@ -48,7 +48,7 @@ Top respin: CTRL.ATOMIC_ALONE keeps atomics out of the coalescer's groups
      .head_valid(head_valid),
      .head_header(head_header),
      .head_data(head_data),
-@@ -476,7 +478,8 @@
+@@ -537,7 +539,8 @@
      .requests(accepted),
      .groups(lane_valid),
      .acks(ack_valid),

@@ -2,7 +2,7 @@ Top respin: the bench reads CTRL.ATOMIC_ALONE back after an all-ones write
 
 --- a/tb/l2c_tb.sv
 +++ b/tb/l2c_tb.sv
-@@ -1310,13 +1310,13 @@
+@@ -1371,13 +1371,13 @@
      bus_write(REGISTER_CTRL, 32'h0);
      expect_register(REGISTER_CTRL, 32'h0, "CTRL cleared");
      bus_write(REGISTER_CTRL, 32'hffff_ffff);

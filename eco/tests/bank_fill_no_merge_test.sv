@@ -51,6 +51,10 @@ module bank_fill_no_merge_test;
   logic [3:0]   next_fill_entry = '0;
   logic [2:0]   next_fill_beat = '0;
   logic [127:0] next_fill_data = '0;
+  logic [FT_NORTH_W-1:0] ft_north_in = '0;
+  logic [FT_NORTH_W-1:0] ft_north_out;
+  logic [FT_SOUTH_W-1:0] ft_south_in = '0;
+  logic [FT_SOUTH_W-1:0] ft_south_out;
 
   l2c_bank dut (.*);
 
