@@ -26,7 +26,7 @@ early-top:
 	  --out $(CONSTRAINTS_BUILD)/early-top
 
 # Lock, design description, bench and mutants at both levels, side by side
-SOURCES_CHECKS ?= lock,design,bench,mutants
+SOURCES_CHECKS ?= lock,design,bench,coverage,mutants
 SOURCES_CORES ?= 6
 
 signoff-sources:

@@ -31,9 +31,9 @@ set outside [at_mean_arrival clk]
 # A far copy meets the south region through the near copy's feedthroughs, and every copy takes the far copy's budget
 set crossbar_inputs [get_ports -filter "direction == input" {xbar_* ack_*}]
 set crossbar_outputs [get_ports -filter "direction == output" {xbar_* ack_* init_done}]
-set_input_delay {*}$outside -max 650 $crossbar_inputs
+set_input_delay {*}$outside -max 600 $crossbar_inputs
 set_input_delay {*}$outside -min 0 $crossbar_inputs
-set_output_delay {*}$outside -max 500 $crossbar_outputs
+set_output_delay {*}$outside -max 550 $crossbar_outputs
 set_output_delay {*}$outside -min 0 $crossbar_outputs
 
 # Data array
@@ -48,16 +48,16 @@ set_output_delay {*}$outside -min 0 $array_outputs
 # A near copy meets the north region through the far copy's feedthroughs, and every copy takes the near copy's budget
 set next_inputs [get_ports -filter "direction == input" next_*]
 set next_outputs [get_ports -filter "direction == output" next_*]
-set_input_delay {*}$outside -max 500 $next_inputs
+set_input_delay {*}$outside -max 600 $next_inputs
 set_input_delay {*}$outside -min 0 $next_inputs
-set_output_delay {*}$outside -max 500 $next_outputs
+set_output_delay {*}$outside -max 550 $next_outputs
 set_output_delay {*}$outside -min 0 $next_outputs
 
 # Feedthroughs
 # Input and output budgets leave 370 ps of the cycle for the repeated wire from pin to pin
 set feedthrough_inputs [get_ports {ft_north_in* ft_south_in*}]
 set feedthrough_outputs [get_ports {ft_north_out* ft_south_out*}]
-set_input_delay {*}$outside -max 250 $feedthrough_inputs
+set_input_delay {*}$outside -max 200 $feedthrough_inputs
 set_input_delay {*}$outside -min 0 $feedthrough_inputs
 set_output_delay {*}$outside -max 350 $feedthrough_outputs
 set_output_delay {*}$outside -min 0 $feedthrough_outputs

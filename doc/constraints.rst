@@ -170,18 +170,19 @@ Feedthroughs
 ~~~~~~~~~~~~
 
 A feedthrough bit (``ft_north_in`` to ``ft_north_out``, ``ft_south_in`` to
-``ft_south_out``) is a wire of about 390 um across the partition, with a
-repeater at least every 120 um, in rows at a quarter, a half and three
-quarters of the height. Four ``BUFx4`` stages, each driving 98 um of wire
-(18.6 fF at M4's 0.189 fF/um, the largest of M3 to M5) and the next stage,
-take 355 ps in the timer with the SS RVT library and the derate (run h7). The
-feedthrough is given 370 ps.
+``ft_south_out``) is a wire of about 390 um across the partition, with a port
+buffer at each end and a repeater in each of three rows at about a quarter,
+a half and three quarters of the height. Placed, the worst bit takes 347 ps
+at SS. The global route detours the runs that cross the band of the tag
+SRAMs, where the feedthroughs share the vertical tracks with the partition's
+own wires, and the worst bit then takes 399 ps (run bank-20, in the bank's
+feedthrough record). The feedthrough is given 420 ps.
 
 Its inputs face the lane registers of the far copies, which share the south
 region under each column with the near copy's own, and the north region's
-slices. Allowing a second buffered stage, such an input arrives
-70 + 2 x 62 + 30 = 224 ps after the edge, rounded up to 250 ps. The output
-budget is the rest of the cycle, 1000 - 30 - 250 - 370 = 350 ps.
+slices. Such an input arrives 70 + 62 + 30 = 162 ps after the edge, rounded up
+to 200 ps. The output budget is the rest of the cycle,
+1000 - 30 - 200 - 420 = 350 ps.
 
 The far copy and the near copy's next level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -189,25 +190,23 @@ The far copy and the near copy's next level
 A far copy's crossbar and credit inputs (``xbar_*``, ``ack_credit``) are
 launched by the lane register (E3) and the acknowledgement queues in the south
 region and cross the near copy's north feedthrough. They arrive
-250 + 370 = 620 ps after the edge, rounded up to 650 ps, which leaves 30 ps for
-the hop. The partition then has 1000 - 30 - 650 = 320 ps from these pins to
-its registers. Note that the budget binds the near copies as well, which
-take the same pins straight from the south region.
+70 + 62 + 420 + 30 = 582 ps after the edge, rounded up to 600 ps, which leaves
+18 ps for the hop. The partition then has 1000 - 30 - 600 = 370 ps from these
+pins to its registers. Note that the budget binds the near copies as well,
+which take the same pins straight from the south region.
 
 A far copy's ``ack_valid``, ``ack_source``, ``xbar_credit`` and ``init_done``
 cross the near copy's south feedthrough to the acknowledgement queues and the
 walk-done register in the south region. They must leave the pin
-370 + 62 + 49 = 481 ps before the next edge, rounded up to 500 ps. The skew is
+420 + 62 + 49 = 531 ps before the next edge, rounded up to 550 ps. The skew is
 counted once, in the partition's own uncertainty, and the 19 ps left over
 covers the hop.
 
 A near copy's ``next_miss_*`` and ``next_fill_ready`` cross the far copy's
 north feedthrough to the slice in the north region, which is the same path
-shape, so they also get 500 ps. Its ``next_fill_*`` and ``next_miss_ready``
+shape, so they also get 550 ps. Its ``next_fill_*`` and ``next_miss_ready``
 are launched by the slice and cross the far copy's south feedthrough, arriving
-70 + 62 + 370 = 502 ps after the edge. That is taken as 500 ps, because the
-slices stand within 20 um of the far copy's north pins, a third of the wire
-that the 62 ps stage counts.
+70 + 62 + 420 + 30 = 582 ps after the edge, rounded up to 600 ps.
 
 Scan ports and summary
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -221,14 +220,14 @@ the top's 4000 ps plus 500 ps.
 ================================  =============================  =========  ===========
 pins                              face                           ``func``   ``shift``
 ================================  =============================  =========  ===========
-``xbar_*``, ``ack_credit``        lane registers and ack         650        4500
+``xbar_*``, ``ack_credit``        lane registers and ack         600        4500
                                   queues, through a feedthrough
-``ack_valid``, ``ack_source``,    ack queues and walk-done       500        4500
+``ack_valid``, ``ack_source``,    ack queues and walk-done       550        4500
 ``xbar_credit``, ``init_done``    register, through a
                                   feedthrough
-``next_*``                        next-level slices, through a   500 / 500  4500 / 4500
+``next_*``                        next-level slices, through a   600 / 550  4500 / 4500
                                   feedthrough
-``ft_*``                          as above, and the next copy    250 / 350  4500 / 4500
+``ft_*``                          as above, and the next copy    200 / 350  4500 / 4500
 ``array_*``                       array port registers           200 / 200  4500 / 4500
 ``rst_n``                         reset pipeline                 200        4500
 ``scan_en``, ``scan_in``,         top ports and lockup latches   500 / 500  4500 / 4500

@@ -25,16 +25,16 @@ sdc = ["constraints/l2c_bank.shift.sdc"]
 [[timing.port]]
 name = ["xbar_*", "ack_*", "init_done"]
 modes = ["func"]
-input_ns = [0.0, 0.65]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Feedthroughs, 370 ps left from pin to pin
+# Feedthroughs, 420 ps left from pin to pin
 [[timing.port]]
 name = ["ft_*"]
 modes = ["func"]
-input_ns = [0.0, 0.25]
+input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
@@ -52,8 +52,8 @@ load_ff = 10
 [[timing.port]]
 name = ["next_*"]
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
@@ -110,3 +110,10 @@ reason = "the flow swaps every flop for its scan twin after the floorplan and st
 top = "l2c_bank_test"
 files = ["tests/bank/l2c_bank_test.sv"]
 plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
+# Credits, fills and write-backs held back: acks within credits, no miss
+# ahead of its victim's write-back, replacement by age
+[[extra_bench]]
+top = "l2c_bank_hold_test"
+files = ["tests/bank/l2c_bank_hold_test.sv"]
+plusargs = ["+seed=1"]
