@@ -12,7 +12,8 @@ SYNTH_RUN = $(SYNTHESIS_EXE) $(CURDIR)/tools/synth.tcl
 SYNTH_SUMMARY = grep -E "FLOW-04|^cells|^area|^worst"
 
 # Layout: the stock flow runs the layout program in OpenROAD's place
-LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE)
+LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE) \
+  BANK_REPAIR_SETTINGS_TCL=$(CURDIR)/tools/bank_repair_settings.tcl
 
 # Settings of the layout program for the top's repairs and crossing wires,
 # sourced by the flow's hooks where given
