@@ -187,6 +187,37 @@ test-check-floorplan-bank:
 	  BANK_CHECK_DEF=$(CURDIR)/tests/cases/bank_macro_turned.def > $(BANK_BUILD)/check_turned.log 2>&1
 	grep "FAIL  u_sector_dirty.u_macro is MY" $(BANK_BUILD)/check_turned.log
 
+.PHONY: check-ft-pins-bank test-check-ft-pins-bank
+
+# Feedthrough pin pairs of the placed bank: each north pin at the x and on
+# the layer of the south pin that it faces in the copy above
+BANK_FT_PINS_DEF ?= $(BANK_RESULTS)/3_place.def
+check-ft-pins-bank:
+	CHECK_DEF=$(BANK_FT_PINS_DEF) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -no_init -no_splash -exit $(CURDIR)/scripts/check_feedthrough_pins.tcl
+
+# The check must refuse a north pin off its partner's track and a pair on
+# two layers
+test-check-ft-pins-bank:
+	mkdir -p $(BANK_BUILD)
+	! $(MAKE) --no-print-directory check-ft-pins-bank \
+	  BANK_FT_PINS_DEF=$(CURDIR)/tests/cases/bank_ft_pins_shifted.def > $(BANK_BUILD)/check_ft_pins_shifted.log 2>&1
+	grep -F "FAIL  xbar_line[0] / ft_north_out[1]: x 0.585 against 0.657 um" $(BANK_BUILD)/check_ft_pins_shifted.log
+	grep -F "FAIL  ft_north_in[0] / next_miss_valid: M5 against M3" $(BANK_BUILD)/check_ft_pins_shifted.log
+
+.PHONY: ft-report-bank
+
+# Feedthrough figures of a placed stage: longest run between two stops,
+# worst slew on a feedthrough pin and delay from pin to pin at the slow
+# corner, on placement wires or, with BANK_FT_ROUTE=1, on a global route
+BANK_FT_STAGE ?= 3_place
+BANK_FT_ROUTE ?= 0
+ft-report-bank:
+	$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/bank_feedthrough_report.tcl \
+	  REPORT_STAGE=$(BANK_FT_STAGE) REPORT_GLOBAL_ROUTE=$(BANK_FT_ROUTE) \
+	  RUN_LOG_NAME_STEM=$(BANK_FT_STAGE)_feedthrough_$(BANK_FT_ROUTE) \
+	  | grep -E "^Feedthrough|^worst slack|FLW-08"; exit $${PIPESTATUS[0]}
+
 # Equivalence of the last placed netlist with the RTL, scan outputs taken off
 # and scan_en held at 0
 BANK_EQ_STAGE ?= 3_3_place_gp
@@ -245,7 +276,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_MAKE = $(TOP_ORFS) $(TOP_LAYOUT_FLOW_VARS)
 
-.PHONY: views-top-early synth-top place-top cts-top route-top final-top views-top signoff-top port-clock-top ir-top image-top image-routed-top clean-top redo-top-cts redo-top-route
+.PHONY: views-top-early synth-top place-top cts-top grt-top route-top final-top views-top signoff-top port-clock-top clock-branches-top test-clock-branches-top ir-top image-top image-routed-top clean-top redo-top-cts redo-top-route
 
 # Bank views from its placement, one corner a session
 views-top-early: $(TOP_EARLY_VIEWS)/l2c_bank_slow.lib
@@ -293,6 +324,13 @@ cts-top: place-top
 	$(TOP_FINISH_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/top_report.tcl \
 	  TOP_STAGE=4_cts RUN_LOG_NAME_STEM=4_top_report
 
+# Global route alone, with its congestion check and the stage report, to
+# judge a layout before any detailed route
+grt-top: cts-top
+	$(TOP_FINISH_MAKE) $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FINISH_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/top_report.tcl \
+	  TOP_STAGE=5_1_grt RUN_LOG_NAME_STEM=5_1_top_report
+
 # Routing, then the finished layout with its GDS, DEF, netlist and reports
 route-top: cts-top
 	$(TOP_FINISH_MAKE) $(TOP_RESULTS)/5_route.odb
@@ -322,6 +360,21 @@ port-clock-top:
 	$(TOP_FINISH_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/port_clock.tcl RUN_LOG_NAME_STEM=port_clock_$(TOP_PORT_CLOCK_CORNER) \
 	  PORT_CLOCK_DB=$(TOP_PORT_CLOCK_DB) PORT_CLOCK_CORNER=$(TOP_PORT_CLOCK_CORNER) PORT_CLOCK_SDC=$(TOP_FLOW_SDC) \
 	  | grep -E "^(Port|Insertion|Skew|FAIL)"; exit $${PIPESTATUS[0]}
+
+# Clock arrival of each branch against the partitions' registers, one
+# corner a run
+TOP_CLOCK_DB ?= $(TOP_RESULTS)/4_cts.odb
+TOP_CLOCK_CORNER ?= slow
+clock-branches-top:
+	$(TOP_FINISH_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/top_clock_report.tcl RUN_LOG_NAME_STEM=clock_branches_$(TOP_CLOCK_CORNER) \
+	  CLOCK_REPORT_DB=$(TOP_CLOCK_DB) CLOCK_REPORT_CORNER=$(TOP_CLOCK_CORNER) \
+	  | grep -E "^(Partition|Aim|Branch|FAIL)"; exit $${PIPESTATUS[0]}
+
+# The report must refuse the placement, which has no tree yet
+test-clock-branches-top:
+	! $(MAKE) --no-print-directory clock-branches-top TOP_CLOCK_DB=$(TOP_RESULTS)/3_place.odb \
+	  > $(TOP_BUILD)/clock_branches_untreed.log 2>&1
+	grep "FAIL  no clock tree taps" $(TOP_BUILD)/clock_branches_untreed.log
 
 # Restart from a stage that changed
 redo-top-cts:

@@ -33,3 +33,25 @@ top-14,l2c_port,3_place,uncommitted,3e49454,-14.4,-26.3,-9.1,,,,5490.4,,31688,,t
 top-15,l2c_port,4_cts,uncommitted,ece6593,-92.9,-1142.6,-9.2,,,,8532.3,,64335,,top_clock_tree.rst
 top-16,l2c_port,6_final,9d12d99,3ffddc0,-522.2,-17210.0,-23.5,,431,14104,8750.3,,64740,,top_routed.rst
 top-17,l2c_port,5_2_route,9d12d99,4ae374c,-107.8,-619.2,-34.5,,1565,,9214.9,,71084,,top_routed.rst
+bank-18,l2c_bank,3_place,f95d15d,uncommitted,-39.5,-1672.8,1.4,161.2,,,5236.7,48.8,31204,3080,bank_feedthrough.rst
+bank-19,l2c_bank,3_place,f95d15d,uncommitted,-43.5,-98.1,4.4,165.2,0,,5293.4,49.1,31243,3123,bank_feedthrough.rst
+bank-20,l2c_bank,3_place,f95d15d,uncommitted,-1.8,-2.3,2.9,149.4,0,,5284.1,49.1,31241,3139,bank_feedthrough.rst
+bank-21,l2c_bank,3_place,f95d15d,uncommitted,-4.4,-4.9,2.3,162.2,0,,5285.2,49.1,31202,3008,bank_feedthrough.rst
+bank-22,l2c_bank,3_place,f95d15d,uncommitted,-19.6,-59.4,1.0,163.8,0,,5253.6,48.9,30893,3231,bank_feedthrough.rst
+bank-23,l2c_bank,3_place,f95d15d,uncommitted,-10.1,-20.2,2.8,154.2,0,,5282.0,49.1,31252,3201,bank_feedthrough.rst
+bank-24,l2c_bank,3_place,f95d15d,uncommitted,-26.2,-131.1,3.1,156.7,0,,5290.5,49.1,31239,3253,bank_feedthrough.rst
+bank-h2-1,l2c_bank,5_1_grt,f95d15d,uncommitted,-181.8,-11813.7,3.9,112.4,0,,6409.7,54.6,43192,12746,bank_clock_tree.rst
+bank-h2-2,l2c_bank,4_cts,f95d15d,uncommitted,-92.9,-8369.9,17.8,92.4,,,5704.9,51.1,34577,4294,bank_clock_tree.rst
+bank-h2-3,l2c_bank,5_1_grt,f95d15d,uncommitted,-92.5,-9570.4,11.9,114.9,0,,5735.8,51.3,34899,4617,bank_clock_tree.rst
+bank-h2-4,l2c_bank,4_cts,f95d15d,uncommitted,-54.2,-6883.1,16.9,134.0,,,5792.7,51.6,35045,4300,bank_clock_tree.rst
+bank-h2-5,l2c_bank,5_1_grt,f95d15d,uncommitted,-56.6,-8554.3,20.0,139.4,1,,5880.9,52.0,35817,5120,bank_clock_tree.rst
+bank-h2-6,l2c_bank,5_1_grt,f95d15d,uncommitted,-55.4,-9055.3,20.0,132.9,0,,5857.1,51.9,35606,4792,bank_clock_tree.rst
+bank-h2-7,l2c_bank,5_1_grt,f95d15d,uncommitted,-57.7,-9301.5,20.0,132.4,0,,5861.4,51.9,35698,4997,bank_clock_tree.rst
+bank-h2-8,l2c_bank,5_1_grt,f95d15d,uncommitted,-60.3,-8573.9,20.0,127.0,0,,5848.4,51.8,35488,4746,bank_clock_tree.rst
+bank-h2-9,l2c_bank,5_1_grt,f95d15d,uncommitted,-60.6,-9348.4,10.6,99.0,0,,5903.6,52.1,36209,5439,bank_clock_tree.rst
+bank-h2-10,l2c_bank,5_1_grt,f95d15d,uncommitted,-65.6,-9175.2,12.6,129.6,0,,5880.1,52.0,35926,5094,bank_clock_tree.rst
+top-18,l2c_port,5_1_grt,f95d15d,uncommitted,-1098.3,-12055.9,3.1,,4648,,7772.3,,59004,,top_feedthrough_floorplan.rst
+top-19,l2c_port,5_1_grt,f95d15d,uncommitted,-270.6,-1631.6,8.1,,41,,6892.1,,48582,,top_feedthrough_floorplan.rst
+top-20,l2c_port,5_1_grt,f95d15d,uncommitted,-165.2,-661.1,10.0,,85,,7007.5,,48641,,top_feedthrough_floorplan.rst
+top-21,l2c_port,5_1_grt,f95d15d,uncommitted,-247.6,-1763.2,1.5,,2,,6961.9,,49063,,top_feedthrough_floorplan.rst
+top-22,l2c_port,5_1_grt,f95d15d,uncommitted,-171.0,-1822.7,1.3,,2,,7071.9,,50444,,top_feedthrough_floorplan.rst

@@ -2,8 +2,8 @@
 
 # Targets of the floorplan (the Karaganda-L2C architecture, sections
 # Floorplan and Clock, scan and spare cells)
-set die_width_um 50.0
-set die_height_um 367.2
+set die_width_um 51.96
+set die_height_um 394.2
 set die_tolerance_um 0.2
 set utilization_max 0.54
 set chain_count 8
@@ -16,12 +16,16 @@ set macro_order {
 set pin_sides {
   xbar_* bottom
   ack_* bottom
+  init_done bottom
+  ft_north_in* bottom
+  ft_south_out* bottom
   next_* top
+  ft_north_out* top
+  ft_south_in* top
   array_* right
   clk left
   rst_n left
   scan_* left
-  init_done left
 }
 set top_signal_layer M6
 set supply_layer M6

@@ -20,11 +20,15 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Floorplan: a 50 x 367 um column, core on the die edge, 1360 rows of 0.27 um.
-# The height gives 54% utilization with the placed cell area of twelve
-# miss-status entries (about 9,790 um2 with macros and taps, run bank-09).
-export DIE_AREA  = 0 0 49.950 367.200
-export CORE_AREA = 0 0 49.950 367.200
+# Floorplan: a 51.96 x 394.2 um column, core on the die edge, 1460 rows of
+# 0.27 um. The routed cells and macros of run bank-17 (10,879.1 um2) and the
+# 750 port buffers of the feedthroughs (87.5 um2) fill 54% of 20,308.5 um2.
+# The three repeater blocks are kept whole (160.3 um2 in all), which gives
+# 20,468.8 um2, or 394.0 um of height, rounded up to whole rows. The width is
+# half an M5 pitch over a whole number of pitches, so that a mirrored copy
+# on the top's M5 grid keeps its pins on the top's tracks.
+export DIE_AREA  = 0 0 51.960 394.200
+export CORE_AREA = 0 0 51.960 394.200
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6
@@ -44,7 +48,9 @@ export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL    = $(BANK_FLOW_DIR)/scripts/bank_pdn.tcl
 export TAPCELL_TCL = $(BANK_FLOW_DIR)/scripts/bank_tapcell.tcl
 
-# Pins: vertical edges on M6, horizontal edges on M5
+# Pins: the south and north edges are placed by the pin script on M3 and
+# M5, each north pin on the track of the south pin that it faces across
+# the middle channel; the io placer puts the east and west pins on M6
 export IO_PLACER_H        = M6
 export IO_PLACER_V        = M5
 export PRE_IO_PLACEMENT_TCL = $(BANK_FLOW_DIR)/scripts/bank_pins.tcl
@@ -54,6 +60,18 @@ export POST_FLOORPLAN_TCL           = $(BANK_FLOW_DIR)/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW_DIR)/scripts/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_INVERTER = INVx1_ASAP7_75t_R
+
+# Feedthroughs: after global placement, a port buffer beside each pin and
+# one repeater in each of three fixed blocks, so that no wire between two
+# of them runs past 120 um. The blocks stand at these fractions of the
+# height, the first in the rows between the tags and the state group. Each
+# path's repeater stands at its share of the way from its south pin's x to
+# its north pin's x, a small share first, where the run is longest.
+export POST_GLOBAL_PLACE_TCL      = $(BANK_FLOW_DIR)/scripts/bank_feedthrough.tcl
+export BANK_FEEDTHROUGH_CELL      = BUFx12f_ASAP7_75t_L
+export BANK_FEEDTHROUGH_PORT_CELL = BUFx8_ASAP7_75t_L
+export BANK_FEEDTHROUGH_ROWS      = 0.28 0.5 0.74
+export BANK_FEEDTHROUGH_SHARES    = 0.1 0.5 0.8
 
 # Placement, with setup repair after legalization
 export PLACE_DENSITY = 0.62
@@ -66,18 +84,28 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export REPORT_LOOP_PINS    = u_miss_table.*/D
 export SKIP_REPORT_METRICS = 0
 
-# Clock tree: spares and SRAM clock pins before the tree, timing repair after
-# it with the constraints read again. SDC_FILE is gone by then, so the flow
-# passes the SDC as BANK_FLOW_SDC.
+# Clock tree: spares, copies of the clock gates and SRAM clock pins before
+# the tree, then the SRAM clocks, the scan chains in leaf order and timing
+# repair after it with the constraints read again. SDC_FILE is gone by
+# then, so the flow passes the SDC as BANK_FLOW_SDC. The SRAM setup to keep
+# is in ps, before repair.
 export PRE_CTS_TCL            = $(BANK_FLOW_DIR)/scripts/bank_cts_prepare.tcl
 export POST_CTS_TCL           = $(BANK_FLOW_DIR)/scripts/bank_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BANK_SPARE_SHARE       = 0.04
 export BANK_SPARE_PITCH       = 34
 export BANK_SPARE_FLOPS       = 4
+export BANK_CLOCK_GATE_FLOPS  = 12
+export BANK_CLOCK_GATE_CELL   = ICGx2_ASAP7_75t_SL
+export BANK_SRAM_CLOCK_LEVELS = 2
+export BANK_SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
+export BANK_SRAM_SETUP_KEEP   = 40
+export BANK_CLOCK_BUFFERS     = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+  BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 
-# Hold margin in ps, repaired at both corners. The SRAM inputs need about
-# 50 ps of hold each, so the margin stays small to leave room for buffers.
+# Hold margin in ps, repaired at both corners. The routed bank kept 8 ps of
+# it at sign-off (run bank-17), so it covers the step from estimated to
+# extracted wires and no more.
 export HOLD_SLACK_MARGIN = 20
 
 # Routing: detailed routing starts only after a global route without overflow

@@ -34,10 +34,27 @@ export ADDITIONAL_GDS = $(TOP_BANK_GDS)
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* DFFASR* \
                         BUFx24_* CKINVDCx16_* CKINVDCx20_* ICGx*DC_* SDFHx4_*
 
-# Floorplan: 114 x 854.55 um strip, core on the die edge: south region 90.18,
-# two partitions of 367.2 with a 9.99 channel, north region 19.98
-export DIE_AREA  = 0 0 114 854.55
-export CORE_AREA = 0 0 114 854.55
+# Floorplan. The partitions' size is read from their abstract. The width
+# holds two outer strips, the two partition columns and the spine. A strip
+# is 3.024 um, so that each of its rows holds a port register (1.35 um)
+# with a hold buffer or clock leaf beside it at about 70% of the 2.59 um
+# between its end taps. The height holds the south region, the near
+# partitions, the middle channel, the far partitions and the north region.
+# With 51.95 by 394.2 um partitions the die is 119.948 by 908.55 um
+# (108,978 um2, 1:7.6).
+export TOP_STRIP_WIDTH    = 3.024
+export TOP_SPINE_WIDTH    = 10.0
+export TOP_SOUTH_HEIGHT   = 90.18
+export TOP_CHANNEL_HEIGHT = 9.99
+export TOP_NORTH_HEIGHT   = 19.98
+TOP_BANK_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(TOP_BANK_ABSTRACT)/l2c_bank.lef)
+ifeq ($(words $(TOP_BANK_SIZE)),2)
+TOP_DIE_SIZE := $(shell echo $(TOP_BANK_SIZE) | awk '{ \
+  printf "%.3f %.3f", 2 * $(TOP_STRIP_WIDTH) + 2 * $$1 + $(TOP_SPINE_WIDTH), \
+    $(TOP_SOUTH_HEIGHT) + 2 * $$2 + $(TOP_CHANNEL_HEIGHT) + $(TOP_NORTH_HEIGHT) }')
+export DIE_AREA  = 0 0 $(TOP_DIE_SIZE)
+export CORE_AREA = 0 0 $(TOP_DIE_SIZE)
+endif
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
@@ -96,18 +113,29 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfil
 export TYP_LIB_FILES  = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                         $(TOP_BANK_ABSTRACT)/l2c_bank_typ.lib
 
-# Clock tree: a trunk up the spine to the partitions' pins, the tree
-# builder under the top's own root, that root then delayed until its
-# registers meet the partitions'. The FIFO macros hang on the register
-# tree, and the port budgets are read again once the tree stands, before
-# timing repair.
+# Clock tree: a trunk up the spine to the middle channel, and from there a
+# branch of matched stages to each partition pin and to a tap in each of
+# the top's regions. The tree builder works under the south and north
+# taps, and the strips are clocked by hand. Each clock gate is copied for
+# every group of TOP_CLOCK_GATE_FLOPS registers, and the tree is built of
+# SLVT buffers. After the tree each region branch gets stages until its
+# registers meet the partitions', and delay cells trim at most
+# TOP_TRIM_LIMIT ps a branch. The FIFO macros hang on the register tree,
+# and the port budgets are read again once the tree stands, before timing
+# repair.
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/scripts/top_cts_prepare.tcl
-export TOP_TRUNK_BUFFER       = BUFx12f_ASAP7_75t_R
+export TOP_TRUNK_BUFFER       = BUFx12f_ASAP7_75t_SL
 export TOP_TRUNK_DELAY_BUFFER = BUFx2_ASAP7_75t_R
 export TOP_TRUNK_STEP         = 10
 export TOP_TRUNK_PITCH        = 150
-export TOP_STRIP_LEAF_BUFFER  = BUFx4_ASAP7_75t_R
+export TOP_TRIM_LIMIT         = 40
+export TOP_STRIP_PITCH        = 60
+export TOP_STRIP_LEAF_BUFFER  = BUFx4_ASAP7_75t_SL
 export TOP_STRIP_LEAF_SINKS   = 16
+export TOP_GATE_CELL          = ICGx2_ASAP7_75t_SL
+export TOP_CLOCK_GATE_FLOPS   = 12
+export TOP_CLOCK_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                                BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/scripts/top_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10

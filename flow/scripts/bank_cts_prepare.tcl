@@ -51,11 +51,116 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 54 "$kept port buffers kept, $added of them added"
 
+# Split each clock gate's registers into compact groups and give every
+# group a copy of the gate beside it. With one gate for a few hundred
+# registers across the partition, the tree under the gate took most of the
+# insertion delay, and the gate saw the clock that much before its
+# registers, which the enable paths from the ports could not afford.
+set gate_group_size $::env(BANK_CLOCK_GATE_FLOPS)
+proc split_group { sinks size } {
+  if { [llength $sinks] <= $size } {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set index [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set groups [expr {int(ceil(double([llength $sinks]) / $size))}]
+  set half [expr {($groups / 2) * $size}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size] [split_group [lrange $sorted $half end] $size]]
+}
+set gate_master [[ord::get_db] findMaster $::env(BANK_CLOCK_GATE_CELL)]
+set gate_copies 0
+set gates 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+
+  # Give every gate the cell that drives its group
+  set kept [$gate isDoNotTouch]
+  $gate setDoNotTouch 0
+  $gate swapMaster $gate_master
+  $gate setDoNotTouch $kept
+
+  # Collect the gate's registers with their centers
+  set gated_net [[$gate findITerm GCLK] getNet]
+  if { $gated_net == "NULL" } {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  incr gates
+  set copy 0
+  foreach group [split_group $sinks $gate_group_size] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set x [expr {$sum_x / [llength $group] - [[$gate getMaster] getWidth] / 2}]
+    set y [expr {$sum_y / [llength $group]}]
+    set y [expr {$y - ($y - [$core yMin]) % [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+    # The first group keeps the gate itself, moved to its middle
+    if { $copy == 0 } {
+      set kept [$gate isDoNotTouch]
+      $gate setDoNotTouch 0
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      $gate setDoNotTouch $kept
+      incr copy
+      continue
+    }
+
+    # Add a copy of the gate for every other group, beside its registers
+    set twin [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy_$copy"]
+    foreach pin {CLK ENA SE} {
+      [$twin findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set twin_net [odb::dbNet_create $block "[$gated_net getName]_copy_$copy"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm GCLK] connect $twin_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    incr copy
+    incr gate_copies
+  }
+}
+
+# Buffer the enables again and legalize the gates
+global_connect
+estimate_parasitics -placement
+repair_design
+detailed_placement
+utl::info FLW 55 "$gates clock gates, $gate_copies copies added for groups of at most $gate_group_size registers"
+
 # Add the spare groups while the placement is still open
 source $::env(BANK_FLOW_DIR)/scripts/bank_spares.tcl
 
 # Take the SRAM clock pins off the clock net until the tree is built
 source $::env(BANK_FLOW_DIR)/scripts/sram_clock_off.tcl
+
+# Build the tree from SLVT buffers, since the platform's pick of RVT
+# buffers gave about 100 ps more insertion delay at the slow corner
+set_cts_config -buf_list $::env(BANK_CLOCK_BUFFERS)
 
 # Estimate clock wires on M5, where the tree is routed, instead of the
 # platform's mean clock wire, which is nearly three times as resistive

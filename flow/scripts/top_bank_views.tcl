@@ -6,8 +6,19 @@ foreach lib $::env([string toupper $::env(VIEW_CORNER)]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(VIEW_DB)
+
+# Time a bank with its clock tree by that tree, without source latency,
+# which the top adds itself
+set treed [regexp {^[456]_} [file tail $::env(VIEW_DB)]]
+if { $treed } {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
+if { $treed } {
+  set_propagated_clock [all_clocks]
+  set_clock_latency -source 0 [all_clocks]
+}
 estimate_parasitics -placement
 
 # Write the outline with every used layer blocked, and the timing model

@@ -3,7 +3,7 @@
 # Hang the FIFO macros on the register tree
 source [file join [file dirname [info script]] sram_clock_on.tcl]
 
-# Delay the top's root until its registers meet the partitions'
+# Give each region branch the stages that meet the partitions' registers
 source [file join [file dirname [info script]] top_wire_rc.tcl]
 source [file join [file dirname [info script]] top_clock_balance.tcl]
 
@@ -14,11 +14,9 @@ source [file join [file dirname [info script]] top_wire_rc.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup and hold at both corners. With the partitions' own trees
-# behind their pins, the top's registers are clocked about 750 ps after the
-# port, and the derates then open about a tenth of that between early and
-# late branches, so every input port and many scan links need hold buffers,
-# more than the stock limit of a fifth of the cells.
+# Repair setup and hold at both corners. The buffer limit stays off, so
+# that the stage report counts every hold buffer that the tree leaves the
+# repair to add.
 set_dont_use $::env(DONT_USE_CELLS)
 if { [catch {repair_timing_helper -max_buffer_percent 100} message] } {
   utl::warn FLW 74 "Repair after the tree stopped: $message"

@@ -197,6 +197,53 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
 }
 lassign [reaching_nets $block $crossing $few_pins $taps] short_nets wide_nets
 
+# Give the loads of a short net that stand in an outer strip a buffer of
+# their own at the strip's end nearest the driver, so that their wire runs
+# along the strip. Left on the net, they drew a branch across the
+# partition beside the strip on M6, where the partition leaves no track.
+set strip_buffers 0
+foreach entry $short_nets {
+  lassign $entry net driver loads
+  set strips [dict create]
+  foreach load $loads {
+    set group [[[lindex $load 0] getInst] getGroup]
+    if { $group != "NULL" && [string match array_strip_* [$group getName]] } {
+      dict lappend strips [$group getName] [lindex $load 0]
+    }
+  }
+  if { [dict size $strips] == 0 || [llength [dict get $strips [lindex [dict keys $strips] 0]]] == [llength $loads] } {
+    continue
+  }
+  dict for {strip iterms} $strips {
+    foreach region [$block getRegions] {
+      if { [$region getName] == $strip } {
+        set box [lindex [$region getBoundaries] 0]
+        set strip_group [lindex [$region getGroups] 0]
+      }
+    }
+    set driver_y [ord::microns_to_dbu [lindex $driver 1]]
+    set row [[[lindex [$block getRows] 0] getSite] getHeight]
+    set y [expr {min(max($driver_y, [$box yMin] + $row), [$box yMax] - 2 * $row)}]
+    set y [expr {$y - $y % $row}]
+    set x [expr {([$box xMin] + [$box xMax] - [$buffer_master getWidth]) / 2}]
+    set name "strip_buf_$strip_buffers"
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set strip_net [odb::dbNet_create $block "${name}_net"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $strip_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $strip_net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $strip_group addInst $buffer
+    incr strip_buffers
+  }
+}
+puts "Strip loads on their own buffer: $strip_buffers"
+lassign [reaching_nets $block $crossing $few_pins $taps] short_nets wide_nets
+
 # Buffer the short nets in their drivers' regions, below or above the
 # middle of their loads, so that the wires rise onto M7 spread across the
 # die instead of at the crossbar

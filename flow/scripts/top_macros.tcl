@@ -24,13 +24,14 @@ proc height_of { block name } {
 # Partitions: bank0 and bank1 in the west column, bank2 and bank3 in the
 # east column. The west copies are mirrored about the vertical axis so that
 # every data-array edge faces the die edge. The near banks start at the top
-# of the south region on a row boundary, and the far banks stand a 10 um
-# channel above them.
+# of the south region on a row boundary, and each far bank stands the middle
+# channel above its near bank, in the same orientation, so that the
+# feedthrough pins of the two meet straight across the channel.
 set die_width [ord::dbu_to_microns [[$block getDieArea] xMax]]
-set strip_west 2.0
-set spine 10.0
-set south_top 90.18
-set channel 9.99
+set strip_west $::env(TOP_STRIP_WIDTH)
+set spine $::env(TOP_SPINE_WIDTH)
+set south_top $::env(TOP_SOUTH_HEIGHT)
+set channel $::env(TOP_CHANNEL_HEIGHT)
 
 set banks [macros_of $block l2c_bank]
 if { [llength $banks] != 4 } {
@@ -43,15 +44,62 @@ set east_x [expr {$west_x + $bank_width + $spine}]
 set near_y $south_top
 set far_y [expr {$near_y + $bank_height + $channel}]
 
+# Put a mirrored copy's pins of one layer on that layer's tracks, the
+# layer that holds most of its pins
+proc place_on_layer_tracks { block name x y orientation } {
+  set inst [$block findInst $name]
+  set counts [dict create]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        dict lappend counts [[$box getTechLayer] getName] $box
+      }
+    }
+  }
+  set layer ""
+  dict for {name boxes} $counts {
+    if { [[[ord::get_db_tech] findLayer $name] getDirection] == "VERTICAL"
+         && ($layer == "" || [llength $boxes] > [llength [dict get $counts $layer]]) } {
+      set layer $name
+    }
+  }
+  $inst setOrient $orientation
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  lassign [$grid getGridPatternX 0] origin lines step
+  set box [lindex [dict get $counts $layer] 0]
+  set width [[$inst getMaster] getWidth]
+  set centre [expr {$orientation == "MY" ? $width - ([$box xMin] + [$box xMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+  set at [expr {[ord::microns_to_dbu $x] + $centre}]
+  set shift [expr {($step - ($at - $origin) % $step) % $step}]
+  $inst setLocation [expr {[ord::microns_to_dbu $x] + $shift}] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+  return $layer
+}
+
 # place_macro puts each one's pins on the routing tracks, so that the
-# router finds a way into every pin, mirrored copies included
-foreach name $banks location [list \
-    [list $west_x $near_y MY] \
-    [list $west_x $far_y MY] \
+# router finds a way into every pin. Where a mirrored copy has vertical
+# pins on two layers whose tracks cannot both meet them, it is placed with
+# the pins of its busiest vertical layer on the tracks instead, with a
+# warning. The east column goes first, and a west copy then takes the
+# height of its east neighbour, where the tracks of the horizontal pins lie.
+foreach name [concat [lrange $banks 2 3] [lrange $banks 0 1]] location [list \
     [list $east_x $near_y R0] \
-    [list $east_x $far_y R0]] {
+    [list $east_x $far_y R0] \
+    [list $west_x $near_y MY] \
+    [list $west_x $far_y MY]] {
   lassign $location x y orientation
-  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  if { $orientation == "MY" } {
+    set neighbour [lindex $banks [expr {[lsearch $banks $name] + 2}]]
+    set y [ord::dbu_to_microns [lindex [[$block findInst $neighbour] getLocation] 1]]
+  }
+  if { [catch {place_macro -macro_name $name -location [list $x $y] -orientation $orientation} message] } {
+    set layer [place_on_layer_tracks $block $name $x $y $orientation]
+    utl::warn FLW 77 "$name: $message; placed with its $layer pins on the tracks"
+  }
   puts "Partition $name at $x $y $orientation"
 }
 
@@ -79,6 +127,18 @@ for {set step 0} {$step < 4} {incr step} {
   }
 }
 puts [format "Spine between the partitions: %.3f um" [expr {$east_edge - $west_edge}]]
+
+# Check that each far partition stands exactly above its near one
+foreach {near far} $banks {
+  set near_inst [$block findInst $near]
+  set far_inst [$block findInst $far]
+  if { [lindex [$near_inst getLocation] 0] != [lindex [$far_inst getLocation] 0]
+       || [$near_inst getOrient] != [$far_inst getOrient] } {
+    error "$far does not stand straight above $near"
+  }
+  puts [format "Column %s under %s at x %.3f, %s" $near $far \
+    [ord::dbu_to_microns [lindex [$near_inst getLocation] 0]] [$near_inst getOrient]]
+}
 
 # Ingress FIFOs: three register files a port, in a quarter of the width
 # each. The two data files stand back to back with their pins outward, just

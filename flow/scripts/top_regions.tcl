@@ -51,15 +51,20 @@ foreach inst [$block getInsts] {
       [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
   }
 }
-set lowest [lindex [lsort -real -index 2 $banks] 0 2]
 set die_right [ord::dbu_to_microns [$die xMax]]
 set die_top [ord::dbu_to_microns [$die yMax]]
+set near_banks {}
+foreach bank $banks {
+  if { [lindex $bank 2] < $die_top / 2 } {
+    lappend near_banks [lindex $bank 0]
+  }
+}
 set channel_low 0.0
 set channel_high $die_top
 set north_low 0.0
 foreach bank $banks {
   lassign $bank index x1 y1 x2 y2
-  if { $y1 == $lowest } {
+  if { $index in $near_banks } {
     set channel_low [expr {max($channel_low, $y2)}]
   } else {
     set channel_high [expr {min($channel_high, $y1)}]
@@ -67,17 +72,15 @@ foreach bank $banks {
   }
 }
 
-# Middle channel: the far banks' second lane and return registers, and the
-# near banks' next-level slices. North region: the far banks' slices.
+# Middle channel: the far banks' reset stages. North region: every
+# next-level slice.
 set channel_cells {}
 set north_cells {}
 foreach bank $banks {
   lassign $bank index x1 y1 x2 y2
-  if { $y1 == $lowest } {
-    lappend channel_cells "u_next$index.*"
-  } else {
+  lappend north_cells "u_next$index.*"
+  if { $index ni $near_banks } {
     lappend channel_cells "g_bank_link\\\[$index\\\].*"
-    lappend north_cells "u_next$index.*"
   }
 }
 fence $block middle_channel [list 0.0 $channel_low $die_right $channel_high] $channel_cells
@@ -98,7 +101,99 @@ foreach bank $banks {
 # South region: every other cell that has an RTL name, but for the lockup
 # latches, which stand between a partition's scan output and the next one's
 # input
-fence $block south_region [list 0.0 0.0 $die_right $lowest] [list "*.*" "*\$_*"] [list "g_scan*"]
+set south_top $die_top
+foreach bank $banks {
+  set south_top [expr {min($south_top, [lindex $bank 2])}]
+}
+fence $block south_region [list 0.0 0.0 $die_right $south_top] [list "*.*" "*\$_*"] [list "g_scan*"]
+
+# Give each tied feedthrough input its own tie cell beside its pin, just
+# outside the partition, in the region that the spot falls in. The tie cells
+# were placed before the partitions, so they stand anywhere until here.
+proc region_group_at { block x y } {
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if { $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax] } {
+        return [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  return "NULL"
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set ties 0
+set tied_regions [dict create]
+foreach bank $banks {
+  set inst [$block findInst u_bank[lindex $bank 0]]
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    if { ![string match ft_*_in* [[$iterm getMTerm] getName]] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    set tie ""
+    foreach other [$net getITerms] {
+      if { [$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]] } {
+        set tie [$other getInst]
+      }
+    }
+    if { $tie == "" } {
+      continue
+    }
+
+    # Split off a tie cell of its own where the net has other loads
+    if { [llength [$net getITerms]] > 2 } {
+      set new_tie [odb::dbInst_create $block [$tie getMaster] "ft_tie_$ties"]
+      set new_net [odb::dbNet_create $block "ft_tie_${ties}_net"]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $new_net
+      $inst setDoNotTouch $kept
+      foreach pin [$new_tie getITerms] {
+        if { [$pin isOutputSignal] } {
+          $pin connect $new_net
+        }
+      }
+      set tie $new_tie
+    }
+
+    # Stand on the row next to the pin's edge
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set tie_width [[$tie getMaster] getWidth]
+    if { [$pin_box yMin] <= [$box yMin] } {
+      set y [expr {[$box yMin] - $row_height}]
+    } elseif { [$pin_box yMax] >= [$box yMax] } {
+      set y [$box yMax]
+    } elseif { [$pin_box xMin] <= [$box xMin] } {
+      set x [expr {[$box xMin] - $tie_width - $site_width}]
+      set y [expr {$y / $row_height * $row_height}]
+    } else {
+      set x [expr {[$box xMax] + $site_width}]
+      set y [expr {$y / $row_height * $row_height}]
+    }
+    set x [expr {$x / $site_width * $site_width}]
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    set group [region_group_at $block $x $y]
+    if { $group != "NULL" } {
+      if { [$tie getGroup] != "NULL" } {
+        [$tie getGroup] removeInst $tie
+      }
+      $group addInst $tie
+      dict incr tied_regions [$group getName]
+    } else {
+      dict incr tied_regions spine
+    }
+    incr ties
+  }
+}
+dict for {name count} $tied_regions {
+  puts "Feedthrough ties beside their pins, $name: $count"
+}
 
 # Add the logic between the named cells
 source [file join [file dirname [info script]] top_region_join.tcl]

@@ -78,8 +78,9 @@ set other_slack [get_property [lindex $other_paths 0] slack]
 report_checks -path_delay max -from $reset_starts -group_path_count 20 -format end \
   > $reports/${stage}_top_reset_ends.rpt
 
-# Count the top's own cells
+# Count the top's own cells, and the hold buffers among them
 set cells 0
+set hold_buffers 0
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -87,11 +88,14 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
+  if { [string match hold* [$inst getName]] } {
+    incr hold_buffers
+  }
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 
-set summary [format "stage=%s wns_ps=%.1f tns_ps=%.1f hold_ps=%.1f reset_ps=%.1f other_ps=%.1f cells=%d cell_area_um2=%.1f" \
-  $stage [expr {min(0, $setup_slack)}] $setup_tns $hold_slack $reset_slack $other_slack $cells $area]
+set summary [format "stage=%s wns_ps=%.1f tns_ps=%.1f hold_ps=%.1f reset_ps=%.1f other_ps=%.1f cells=%d hold_buffers=%d cell_area_um2=%.1f" \
+  $stage [expr {min(0, $setup_slack)}] $setup_tns $hold_slack $reset_slack $other_slack $cells $hold_buffers $area]
 puts "Summary: $summary"
 set stream [open $reports/${stage}_top_summary.txt w]
 puts $stream $summary
