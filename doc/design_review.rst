@@ -310,12 +310,18 @@ layout, the row names the run or check that shows it.
        380 feedthrough wires, about 125 ps of RC delay on M5 and 220 ps on
        M3, and the band sits on the partition's clock pin.
      - moderate
-     - Repeater rows at a quarter, a half and three quarters of the height
-       beside the spine edge, clear of the clock pin, with no run over
-       120 um. Their area is counted in the outline.
-     - Bank placement (``make place-bank``): wire length between repeaters
-       and slew at SS on every feedthrough pin. The pin-pair check of the
-       feedthroughs (``scripts/check_feedthrough_pins.tcl``).
+     - Three blocks of ``BUFx12f`` repeaters at 28%, 50% and 74% of the
+       height, clear of the clock pin, with ``BUFx8`` port buffers, and no
+       run over 120 um at placement. Their area is counted in the outline,
+       and the partition gives a feedthrough 420 ps. The global route
+       detours the feedthroughs around the tag SRAMs, and the detailed
+       route follows it, so runs over 120 um remain (415 runs, up to
+       194.9 um, at the global route of run bank-20). These runs are an
+       open item.
+     - The feedthrough report (``make ft-report-bank``, with
+       ``BANK_FT_ROUTE=1`` on the global route): the longest run between
+       two stops, the worst slew on a feedthrough pin and the delay from pin
+       to pin at SS.
    * - R25
      - The first die-area goals (20,150 um2 for the partition and
        109,200 um2 for the top) leave less than one row of margin above
@@ -334,24 +340,31 @@ layout, the row names the run or check that shows it.
        then starts and ends 2 to 12 nm off track, and the router reaches the
        454 pin pairs of each edge with off-track jogs in the 10 um channel.
      - moderate
-     - Partition width 51.84 um and every column origin on a multiple of
-       0.144 um, the least common multiple of the two pitches, with the M3
-       and M5 tracks of both levels at offset 0 (or both at half a pitch),
-       so that both layers' tracks line up in the mirrored (MY) west column.
-       The Karaganda-L2C specification, section Feedthroughs, states the
-       rule.
-     - The feedthrough pin check (``scripts/check_feedthrough_pins.tcl``)
-       on the placed top, and the top's detailed route.
+     - Both levels keep the kit's tracks, and only M5 is lined up. The
+       partition is 0.024 + 1,082 x 0.048 = 51.96 um wide, half an M5 pitch
+       over a whole number of pitches, and every column origin lies on the
+       0.048 um grid (outer strips of 3.024 um, a spine of about 9.96 um).
+       Every pin of the south and north edges is on an M5 track, each north
+       pin at the x of the south pin that it meets in the copy above, and no
+       edge pin is on M3. A mirrored copy's M5 pins then land on the top's
+       tracks. The Karaganda-L2C specification, section Feedthroughs, states
+       the rule.
+     - The pin-pair check (``make check-ft-pins-bank``), which refuses a
+       north pin off its partner's x and a pair on two layers (``make
+       test-check-ft-pins-bank``), and the top's detailed route.
    * - R27
      - The 180 um2 kept for the feedthrough repeaters puts the 20,142 um2
        outline at 54.9%. Held to 54% it needs 1,461 rows, 20,492.7 um2,
        which leaves 7.3 um2 under the 20,500 um2 goal for a repeater area
        that no run had measured.
      - moderate
-     - The outline is derived again from the placed partition with its
-       port buffers and repeaters, at 54% (run record Bank: feedthrough pins
-       and repeaters), and the ``die_area_um2`` goal stays in the sign-off
-       command.
+     - The outline is 51.96 x 394.2 um (1,460 rows), 20,482.6 um2, derived
+       from the routed cells and macros of run bank-17 at 54% with the port
+       buffers and the three repeater blocks added. The ``die_area_um2``
+       goal of 20,500 um2 stays in the sign-off command. The utilization of
+       the routed partition on this outline is not yet measured. With the
+       ``BUFx8`` port buffers and ``BUFx12f`` repeaters it is planned at
+       about 55.2%.
      - Bank placement with the feedthroughs (``make place-bank``), the
        utilization of ``make check-floorplan-bank``, and the
        ``die_area_um2`` goal of ``signoff run`` on the partition.

@@ -2,8 +2,9 @@ Karaganda-L2C integration notes
 ===============================
 
 You place ``l2c_port`` as one hard block in the strip between the two halves
-of an L2 slice's data array. It is 121.9 um wide and 895.59 um tall, runs on
-the fabric clock alone, and has one synchronous reset. The network and
+of an L2 slice's data array. It is about 119.9 um wide and 908.55 um tall,
+runs on the fabric clock alone, and has one synchronous reset. The exact
+width is given in the run record of the routed top. The network and
 AHB-Lite ports are on the south edge, the next level on the north edge, and
 each bank's data-array port on the long edge that faces its array. The
 behaviour at every port and register is specified in the Karaganda-L2C
@@ -96,7 +97,7 @@ clock, reset, scan       ``clk``, ``rst_n``,  500 / 500   none
 N is the network port (0 to 3) and B the bank (0 to 3).
 
 The data-array ports of each bank leave from a port register in the outer
-strip, at most 4 um wide, at the block edge beside that bank. A read hit
+strip, 3.024 um wide, at the block edge beside that bank. A read hit
 reaches the data-array port nine cycles after the request was accepted, and
 hit or miss is known seven cycles after acceptance.
 
@@ -114,12 +115,15 @@ Partition copies and feedthroughs
 ---------------------------------
 
 The partition views are delivered for a top level that is timed or rebuilt
-from them. The top holds four copies of one partition layout. The near copies
-(``u_bank0`` west, ``u_bank2`` east) stand above the south region, and the
-far copies (``u_bank1``, ``u_bank3``) straight above them, beyond the 10 um
-middle channel. The west copies are mirrored (MY). Each copy passes two
-feedthrough buses from its south edge to its north edge, and the top uses
-them as follows:
+from them. The top holds four copies of one partition layout, each
+51.96 x 394.2 um. The near copies (``u_bank0`` west, ``u_bank2`` east) stand
+above the south region, and the far copies (``u_bank1``, ``u_bank3``)
+straight above them, beyond the 10 um middle channel. The columns stand
+between outer strips of 3.024 um and a spine of about 9.96 um. The west
+copies are mirrored (MY). Every pin of a partition's south and north edges
+is on an M5 track, and its clock, reset and scan pins are on the inner edge
+at mid-height. Each copy passes two feedthrough buses from its south edge to
+its north edge, and the top uses them as follows:
 
 =========  ===============================  ===============================
 copy       north-going (``ft_north_*``)     south-going (``ft_south_*``)
@@ -139,16 +143,20 @@ of each far copy and ``ft_south_in[136:38]`` of each near copy. The outputs
 beside them (``ft_north_out[237:41]`` of a far copy and
 ``ft_south_out[136:38]`` of a near copy) are left open.
 
-A far bank's crossbar group crosses the south region's lane register, the
-whole near partition and the middle channel in one cycle, about 450 um and
-300 ps at SS, so the design's timing rests on the following. Do not change
-them:
+A far bank's crossbar group leaves the south region's lane register and
+crosses the whole near partition and the middle channel in one cycle, about
+450 um. The near partition's feedthrough is given 420 ps of that cycle at
+SS, so the design's timing rests on the following. Do not change them:
 
 - The copy that each instance is, its column and its orientation.
+- The column origins, which lie on the 0.048 um M5 grid. The partition's
+  width is a whole number of M5 pitches plus half a pitch, so a mirrored
+  copy placed there keeps its M5 pins on the top's tracks. Its M3 tracks
+  cannot line up as well, which is why no edge pin is on M3.
 - The ties above, and the open outputs, which must drive no load.
 - The hops across the middle channel. Each north pin of a near copy stands at
-  exactly the x and on the layer of the far copy's south pin that it meets,
-  and the wire between them is straight, with no buffer, register or logic.
+  exactly the x of the far copy's south pin that it meets, both on M5, and
+  the wire between them is straight, with no buffer, register or logic.
 - The bit maps. A field moved to another bit no longer meets its pin.
 - The partition's pin budgets, which are set for the far copy's path, and the
   feedthrough arcs in its timing views at every corner. Time the top only

@@ -459,7 +459,7 @@ MISS_ENTRIES is planned at 16 and accepted from 12 to 16. An entry holds
 about 140 flops, and its compares and update logic add about 100 gates, about
 70 um2 in all (estimate). The table is therefore about a quarter of the
 partition's cell area. Each entry removed saves about 2.5 um of partition
-height at 54% utilization (70 / (0.54 x 51.84)), or about 5.0 um of die
+height at 54% utilization (70 / (0.54 x 51.96)), or about 5.0 um of die
 height.
 The line-buffer macros keep their 128 rows whatever the entry count.
 
@@ -534,89 +534,97 @@ need hold buffers.
 Floorplan
 ---------
 
-The die is 121.9 um wide and 895.59 um tall, an aspect of 1:7.3 within the
-required 1:6 to 1:8. The partitions set both figures:
+The die is about 119.9 um wide and 908.55 um tall, an aspect of about 1:7.6
+within the required 1:6 to 1:8. The partitions set both figures:
 
-- A partition is 51.84 um wide. That is a 1 um gap to the outer edge, the
-  33.25 um tag macro, a 2 um halo and 15.59 um of rows for the tag compare
-  on the spine side. The width is 360 times 0.144 um, so that both copies of
-  a column keep their edge pins on the top's tracks (see `Feedthroughs`_).
-- The outline was derived from the routed partition at the earlier width of
-  51.95 um. Run bank-17 holds
-  6,222 um2 of cells beside the 4,657 um2 of macros, 10,879 um2 in all, which
-  at 54% needs 20,146 um2, or 387.8 um at 51.95 um wide. The partition is
-  51.95 x 387.72 um (1,436 rows of 0.27 um), 20,142 um2.
-- The feedthroughs add a port buffer at each of their 750 pins and one
-  repeater in each of three blocks (see `Feedthroughs`_). The plan kept
-  180 um2 for them, which puts the bank-17 outline at about 54.9%. Held to
-  54%, the outline needs 1,461 rows, and the partition's die-area goal of
-  20,500 um2 keeps only about 7 um2 above it. The outline is therefore
-  derived again from the placed partition with its feedthroughs, at 54% and
-  51.84 um wide, and sign-off holds it to the goal. The die figures in this
-  section are those of the 51.95 x 387.72 um outline until that run.
-- The width is 4 + 51.95 + 10 + 51.95 + 4 = 121.9 um (outer strip,
-  partition, spine, partition, outer strip) for that outline. The outer
-  strips are at most 4 um wide and the spine at most 10 um. Every partition
-  origin is a multiple of 0.144 um, and the strips and the spine take the
-  widths that this leaves within those limits.
-- The height is 90.18 + 387.72 + 9.99 + 387.72 + 19.98 = 895.59 um (south
+- A partition is 51.96 um wide. That is a 1 um gap to the outer edge, the
+  33.25 um tag macro, a 2 um halo and 15.71 um of rows for the tag compare
+  on the spine side. The width is 0.024 + 1,082 x 0.048 um, half an M5 pitch
+  over a whole number of pitches, so that a mirrored copy keeps its edge pins
+  on the top's M5 tracks (see `Feedthroughs`_).
+- A partition is 394.2 um tall (1,460 rows of 0.27 um), so its outline is
+  20,482.6 um2 against the die-area goal of 20,500 um2. The height was
+  derived from the routed cells and macros of run bank-17 (6,222 um2 of
+  cells beside 4,657 um2 of macros) at 54%, with the 750 port buffers of the
+  feedthroughs added (87.5 um2) and the three repeater blocks counted whole
+  (160.3 um2). That is 20,468.8 um2, or 393.9 um at 51.96 um wide, rounded
+  up to whole rows.
+- Those two feedthrough figures are for the smaller cells of the first
+  feedthrough runs. The BUFx8 port buffers and BUFx12f repeaters that the
+  flow now inserts take about 131 and 295 um2, which puts the outline at
+  about 55.2% (planned). Run bank-h2-10 reported 52.0% after its clock tree,
+  on a 51.95 um outline of the same height. The utilization of the routed
+  partition on this outline has not been measured yet.
+- The width is 3.024 + 51.96 + spine + 51.96 + 3.024 um (outer strip,
+  partition, spine, partition, outer strip), about 119.9 um. Each row of an
+  outer strip holds a port register (1.35 um) with a hold buffer or clock
+  leaf beside it, at about 70% of the 2.59 um between the row's end taps.
+  The strip is 63 M5 pitches wide, so the west column's origin lies on the
+  M5 grid. The die is derived with a 10 um spine. The floorplan puts the
+  east column's pins on the tracks and then steps the column west by one M5
+  pitch until the spine is at most 10 um, which leaves it about 9.96 um and
+  gives the difference to the east strip. The exact die width is given in
+  the run record of the routed top.
+- The height is 90.18 + 394.2 + 9.99 + 394.2 + 19.98 = 908.55 um (south
   region, near partitions, middle channel, far partitions, north region, each
   on the 0.27 um row grid).
 
-That gives a die of 109,172 um2 against the goal of 111,500 um2. The first
-goals (20,150 and 109,200 um2) left less than one row of margin at either
-level, so they were raised, and the outline was derived again from the routed
-partition.
+That gives a die of about 108,960 um2 against the goal of 111,500 um2. The
+first goals (20,150 and 109,200 um2) left less than one row of margin at
+either level, so they were raised. The partition's outline now stands
+17.4 um2 under its goal, a little more than one row of 14.0 um2.
 
 Utilization is standard-cell area (fill and decap excluded) plus macro area,
 over the core area. A partition's height is (4,657 + cell area) / (0.54 x
-51.84) and the die grows by twice the change.
+51.96) and the die grows by twice the change.
 
 Regions
 ~~~~~~~
 
-===============  ========================  ===========  =======================
-region           place (um)                size (um)    contents
-===============  ========================  ===========  =======================
-south region     full width, y 0 to 90     121.9 x 90   port registers, FIFO
-                                                        macros, coalescer,
-                                                        crossbar and lane
-                                                        registers, ack queues,
-                                                        AHB-Lite registers
-bank0, bank2     west and east columns,    51.95 x 388  near partitions
-                 y 90 to 478
-middle channel   full width, y 478 to 488  121.9 x 10   clock branch point,
-                                                        reset stages of bank1
-                                                        and bank3, the hops
-                                                        between the near and
-                                                        far partitions
-bank1, bank3     west and east columns,    51.95 x 388  far partitions
-                 y 488 to 876
-spine            x 56 to 66, y 90 to 876   10 wide      clock trunk, reset and
-                                                        scan distribution, spare
-                                                        cells
-north region     full width, y 876 to 896  121.9 x 20   next-level register
-                                                        slices of all four
-                                                        banks
-outer strips     x 0 to 4 and 117.9 to     at most 4    data-array port
-                 121.9                     wide         registers and buffers,
-                                                        one spare group per bank
-===============  ========================  ===========  =======================
+===============  ========================  ============  ======================
+region           place (um)                size (um)     contents
+===============  ========================  ============  ======================
+south region     full width, y 0 to 90.2   119.9 x 90.2  port registers, FIFO
+                                                         macros, coalescer,
+                                                         crossbar and lane
+                                                         registers, ack
+                                                         queues, AHB-Lite
+                                                         registers
+bank0, bank2     west and east columns,    51.96 x       near partitions
+                 y 90.2 to 484.4           394.2
+middle channel   full width, y 484.4 to    119.9 x 10.0  clock branch point,
+                 494.4                                   reset stages of bank1
+                                                         and bank3, the hops
+                                                         between the near and
+                                                         far partitions
+bank1, bank3     west and east columns,    51.96 x       far partitions
+                 y 494.4 to 888.6          394.2
+spine            x 55.0 to 64.9, y 90.2    about 9.96    clock trunk, reset and
+                 to 888.6                  wide          scan distribution,
+                                                         spare cells
+north region     full width, y 888.6 to    119.9 x 20.0  next-level register
+                 908.6                                   slices of all four
+                                                         banks
+outer strips     x 0 to 3.0 and 116.9 to   3.024 wide    data-array port
+                 the east edge                           registers and
+                                                         buffers, one spare
+                                                         group per bank
+===============  ========================  ============  ======================
 
 ::
 
-    y 896 +----------------------------------------+
+    y 909 +----------------------------------------+
           |              north region              |
           |   next-level slices of banks 0 to 3    |
-    y 876 +--+-------------+------+-------------+--+
+    y 889 +--+-------------+------+-------------+--+
           |  |             |      |             |  |
           |o |    bank1    |  s   |    bank3    | o|
           |u |     (MY)    |  p   |     (R0)    | u|
           |t |             |  i   |             | t|
           |  |             |      |             |  |
-    y 488 +--+-------------+      +-------------+--+
+    y 494 +--+-------------+      +-------------+--+
           |    middle channel, clock branch point  |
-    y 478 +--+-------------+      +-------------+--+
+    y 484 +--+-------------+      +-------------+--+
           |  |             |      |             |  |
           |o |    bank0    |  n   |    bank2    | o|
           |u |     (MY)    |  e   |     (R0)    | u|
@@ -629,12 +637,12 @@ outer strips     x 0 to 4 and 117.9 to     at most 4    data-array port
     y   0 +----------------------------------------+
              net0   net1   clk, ahb   net2   net3
 
-          0  4          56     66          118 122   (x, um)
+          0  3          55     65          117 120   (x, um)
 
 Each port's three FIFO macros stand in the quarter of the south region's
-width (30.5 um) above that port's pins. Two of them stand side by side in a
-lower row and one in an upper row, which leaves room between the pair for
-pins and cells. The coalescer and crossbar fill the rows between and above
+width (about 30 um) above that port's pins. Two of them stand side by side
+in a lower row and one in an upper row, which leaves room between the pair
+for pins and cells. The coalescer and crossbar fill the rows between and above
 the macros, and each column's lane registers stand under its near partition's
 south edge.
 
@@ -643,7 +651,7 @@ region, the partitions and the north region crosses it as a straight 10 um
 hop from a near partition's north pin to the far partition's south pin above
 it. It keeps the clock branch point and the reset stages of the far banks.
 The north region holds the next-level register slices of all four banks
-(355 flops and about 141 um2 each at synthesis), about 564 um2 in 2,436 um2.
+(355 flops and about 141 um2 each at synthesis), about 564 um2 in 2,396 um2.
 Each outer strip holds the 240 data-array port registers of each of its two
 banks, about 90 um2 per bank, beside that bank's array pins.
 
@@ -661,20 +669,20 @@ macros, south to north               height (um)           logic beside them
 ===================================  ====================  ===================
 tags 0 and 1                         2 x 46.8 = 93.6       tag compare, T2
                                                            registers (rows
-                                                           15.59 um wide)
+                                                           15.71 um wide)
 sector valid, sector dirty, ages     3 x 28.0 = 84.0       miss-status table,
                                                            wait buffer, T3
-                                                           (rows 40.48 um wide)
+                                                           (rows 40.60 um wide)
 line-buffer data 0, 1 and enables    3 x 33.6 = 100.8      sector merge, fill,
                                                            T4 command register
-                                                           (rows 40.48 um wide)
+                                                           (rows 40.60 um wide)
 ===================================  ====================  ===================
 
 A row beside a macro is the partition width less the 1 um gap, the macro and
-its 2 um halo, so 51.84 - 1 - 33.25 - 2 = 15.59 um beside the tags and
-51.84 - 1 - 8.36 - 2 = 40.48 um beside the narrow macros.
+its 2 um halo, so 51.96 - 1 - 33.25 - 2 = 15.71 um beside the tags and
+51.96 - 1 - 8.36 - 2 = 40.60 um beside the narrow macros.
 
-The column is 278.4 um of the 387.72. It starts about 13 um above the south
+The column is 278.4 um of the 394.2. It starts about 13 um above the south
 edge, which leaves the crossbar pins a channel, and its three groups stand
 about 6.5 um apart. The order follows a request from the crossbar pins on the
 south edge to the fill pins on the north edge.
@@ -688,10 +696,10 @@ be four times longer.
 =====================  ===============================  =====  ==============
 edge                   pins                             count  layer
 =====================  ===============================  =====  ==============
-south                  crossbar, ack, ``init_done``,    651    M3 and M5
+south                  crossbar, ack, ``init_done``,    651    M5
                        ``ft_north_in``,
                        ``ft_south_out``
-north                  next level, ``ft_north_out``,    553    M3 and M5
+north                  next level, ``ft_north_out``,    553    M5
                        ``ft_south_in``
 outer (data array)     data array                       240    M6
 inner (spine)          clock, reset, scan               19     M6
@@ -699,6 +707,18 @@ inner (spine)          clock, reset, scan               19     M6
 
 ``init_done`` stands on the south edge, because a far bank's walk status
 returns through the near bank's feedthrough.
+
+The pins of the south and north edges stand in 750 columns, each a south
+pin, a north pin or both on one M5 track. The columns are spread evenly over
+every M5 track that is clear of the M5 straps, from 0.5 um inside each
+corner, and no edge pin is on M3. The 375 columns nearer the inner edge hold
+the crossbar, ``ack_credit`` and acknowledgement pins on the south edge, with
+``ft_north_out`` and ``ft_south_in`` above them on the north edge. The 375
+nearer the outer edge hold ``ft_north_in`` and ``ft_south_out`` on the south
+edge, with the next-level pins above them. A feedthrough's input and output
+therefore stand about half the width apart. The clock, reset and scan pins
+lie within 10 um of the middle of the inner edge, where the spine's trunk and
+the chains meet.
 
 Feedthroughs
 ~~~~~~~~~~~~
@@ -730,25 +750,36 @@ ports. The top ties the unused inputs low (``ft_north_in[237:41]`` of a far
 copy and ``ft_south_in[136:38]`` of a near copy) and leaves the unused outputs
 open. No top signal runs over a partition.
 
-After global placement the flow puts a port buffer beside each feedthrough
-pin and one repeater on each feedthrough in each of three blocks of reserved
-rows, at 0.28, 0.5 and 0.74 of the partition's height, so that no run
-between two of them exceeds 120 um. The buses are routed on M3 and M5. A
-single band at mid-height would leave runs of about 194 um on about 380
-wires, about 125 ps of RC delay on M5 and 220 ps on M3. At 120 um the delay
-of a run falls to about 40% of that (wire delay grows with the square of the
-length, estimate).
+After global placement the flow replaces the wire of each feedthrough with a
+port buffer (``BUFx8``) beside each pin and one repeater (``BUFx12f``) in each
+of three blocks of reserved rows, at 0.28, 0.5 and 0.74 of the partition's
+height. The first block fills the full-width rows between the tags and the
+state group. Each path's repeaters stand at 10%, 50% and 80% of the way from
+its south pin's x to its north pin's x, so that the jog between the two pin
+columns falls in the shorter runs. At placement no run between two stops
+exceeds 120 um. A single band at mid-height would leave runs of about 194 um
+on about 380 wires, about 125 ps of RC delay on M5 and 220 ps on M3. At
+120 um the delay of a run falls to about 40% of that (wire delay grows with
+the square of the length, estimate).
 
-Each block spans only the x range of the feedthroughs that it repeats. In run
-bank-19 that range starts 17.7 um from the inner edge, so the middle block (at
-y 196.0 um) stands at least 17.7 um from the clock pin at the middle of that
-edge, and the rows beside the pin stay free for the first clock buffers. A
-block that would come within 5 um of the inner edge beside the clock, reset
-and scan pins is moved below them, with 3 um of clearance.
+The routes do not keep to 120 um. Over the band of the tag SRAMs the
+feedthroughs share M5 and M6 with the partition's own nets, and the global
+route detours them around the tags, which the detailed route then follows.
+In run bank-20, with the smaller cells of the first feedthrough runs, the
+global route left 415 runs over 120 um, the longest 194.9 um, and the worst
+feedthrough took 398.6 ps from pin to pin at SS. These long runs are an open
+item. The partition gives a feedthrough 420 ps, and ``make ft-report-bank``
+reports the longest run, the worst slew and the delay of every feedthrough,
+on the placement or, with ``BANK_FT_ROUTE=1``, on the global route.
+
+Each block spans only the x range of the feedthroughs that it repeats, so
+the rows beside the clock pin stay free for the first clock buffers. A block
+that would come within 5 um of the inner edge beside the clock, reset and
+scan pins is moved below them, with 3 um of clearance.
 
 Every north-edge pin that meets a pin of the far partition or of the north
-region stands straight below that pin, at exactly the same x and on the same
-layer, so each hop across the middle channel is short and straight. One
+region stands straight below that pin, at exactly the same x and on M5 like
+it, so each hop across the middle channel is short and straight. One
 layout serves all four copies, so the rule pairs pins of the same layout:
 
 ============================================  =================================
@@ -768,23 +799,33 @@ of the fill map
 North pins without a partner (``ft_south_in[136:38]``) and the far copies'
 north-going outputs meet the north region.
 
-Both ends of a hop stand on the top's M3 or M5 tracks only if the mirrored
-copies put them there too. A pin at local x lands at X0 + x in an upright
-copy at origin X0, and at X0 + W - x in a mirrored one of width W. The
-partition width and every partition origin are therefore multiples of
-0.144 um, the least common multiple of the 0.036 um M3 pitch and the
-0.048 um M5 pitch, and both levels start the M3 and M5 tracks at offset 0
-(or both at half a pitch). A pin on a partition track then falls on a top
-track in both orientations. With the kit's stock offsets of a quarter pitch,
-a mirrored copy's pins would stand half a pitch off the top's tracks
-whatever its width and origin.
+Both ends of a hop stand on the top's M5 tracks only if the mirrored copies
+put them there too. Both levels keep the kit's tracks, which start a quarter
+pitch in (M5 at 0.012 + 0.048n um, M3 at 0.009 + 0.036n um). A pin at local
+x lands at X0 + x in an upright copy at origin X0, and at X0 + W - x in a
+mirrored one of width W. A pin on the partition's M5 track 0.012 + 0.048n
+therefore lands at X0 + 0.012 + 0.048n upright and at X0 + W - 0.012 -
+0.048n mirrored. Both are top tracks when X0 is a multiple of 0.048 um and W
+is 0.024 um over one. The partition is 0.024 + 1,082 x 0.048 = 51.96 um
+wide, and every partition origin lies on the 0.048 um grid. The west column
+stands at 3.024 um (63 pitches), and the east column is placed with its pins
+on the tracks, which puts its origin on the grid too.
+
+The same rule for M3 would need W to be 0.018 um over a multiple of
+0.036 um. No width of the M5 form meets it (51.96 um leaves 0.012 um), so a
+mirrored copy can keep the tracks of only one vertical layer. The hops take
+M5, and no pin of the south and north edges is on M3. The pin-pair check
+(``make check-ft-pins-bank``) holds every north pin at the x and on the layer
+of the south pin that it meets, and the top's detailed route shows the hops
+on the tracks.
 
 A far bank's crossbar group runs about 450 um in one cycle, from its lane
 register in the south region through the near partition and across the
-middle channel to the far bank's input queue, which the repeaters make about
-300 ps at SS. The partition's input budget on its crossbar pins is set for
-that far copy, and its timing views carry the feedthrough arcs at every
-corner. The budgets are given in the Karaganda-L2C constraints.
+middle channel to the far bank's input queue. The near partition's
+feedthrough is given 420 ps of that cycle at SS. The partition's input
+budget on its crossbar pins is set for that far copy, and its timing views
+carry the feedthrough arcs at every corner. The budgets are given in the
+Karaganda-L2C constraints.
 
 Layers and channels
 ~~~~~~~~~~~~~~~~~~~
@@ -794,10 +835,11 @@ routes signals on M2 to M7 in its own regions. M8 and M9 carry only power.
 Over a partition the top has M7 alone and uses it for nothing but its power
 via stacks.
 
-The channels between partitions (the spine and the middle channel) are 10 um
-wide, the most that the requirements allow. The technology LEF gives pitches of
-0.036 um on M3, 0.048 um on M5 and 0.064 um on M7, which gives a 10 um column
-277 + 208 + 156 = 641 vertical tracks. The crossbar and acknowledgement pins of
+The channels between partitions (the spine and the middle channel) are about
+10 um wide (9.96 and 9.99 um), within the 10 um that the requirements allow.
+The technology LEF gives pitches of 0.036 um on M3, 0.048 um on M5 and
+0.064 um on M7, which gives a 10 um column 277 + 208 + 156 = 641 vertical
+tracks. The crossbar and acknowledgement pins of
 one partition count 235 + 40 = 275 wires (from the interface's port tables), so
 the two far banks would need 550, or 86% of every vertical track in the
 spine, before its clock trunk, power straps and cell access. A wire over a
@@ -813,19 +855,19 @@ Pins
 
 Pins are placed by script from the data flow. The south edge carries the
 network ports in port order from west to east, with clock, reset, scan and
-AHB-Lite in the middle. That is 816 + 82 + 19 = 917 pins over 121.9 um, the
-densest edge, and they use M5 and M7 (4,443 tracks, 21% used). The north edge
-carries the next-level ports in bank order (712 pins). Each long edge carries
-its two banks' data-array ports beside the banks' array pins (480 pins over
-the edge).
+AHB-Lite in the middle. That is 816 + 82 + 19 = 917 pins over about
+119.9 um, the densest edge, and they use M5 and M7 (4,371 tracks, 21% used).
+The north edge carries the next-level ports in bank order (712 pins). Each
+long edge carries its two banks' data-array ports beside the banks' array
+pins (480 pins over the edge).
 
 Taps
 ~~~~
 
 The stock tap insertion leaves out rows under 14 um wide beside a macro. At
 the top the partitions are macros, so the floorplan script places the taps of
-the spine (10 um) and the outer strips (at most 4 um) itself. The rows beside
-the tag macros are 15.59 um wide and get end taps on both sides.
+the spine (about 9.96 um) and the outer strips (3.024 um) itself. The rows
+beside the tag macros are 15.71 um wide and get end taps on both sides.
 
 Clocking
 --------
@@ -837,18 +879,22 @@ Each partition builds a tree from its clock pin, which sits at the middle of
 the inner edge. SRAM clock pins are sinks of the register tree and are
 balanced with the flops, because the macros' Liberty has no internal clock
 latency. Clock gates are an RTL wrapper around the kit's ICG cell, with its
-test enable on ``scan_en``. The tree is built for a short insertion delay,
-with an aim of 220 ps at SS, because every top region's tap has to match it.
-The partition's clock-pin latency (pin to register) comes from its timing
-views and is the figure that the top balances to.
+test enable on ``scan_en``. Before the tree each gate is copied for every
+group of at most 12 of its registers, at the group's centre, so that no
+gate's subtree holds up the rest of the tree. The tree is built of SLVT
+buffers for a short insertion delay, with an aim of 220 ps at SS, because
+every top region's tap has to match it. In run bank-h2-10 the registers take
+their clock 180.9 to 198.3 ps after the pin at SS, 187.6 ps on average
+(without derates). The partition's clock-pin latency (pin to register) comes
+from its timing views and is the figure that the top balances to.
 
 Top tree
 ~~~~~~~~
 
 The clock port sits at the middle of the south edge. A trunk runs up the
-spine, unbranched, to the middle channel at about y 483. From there a
+spine, unbranched, to the middle channel at about y 489. From there a
 symmetric tree of equal wire lengths and equal buffer stages reaches the four
-partition clock pins, at about y 284 and y 682, and one tap for each top
+partition clock pins, at about y 287 and y 691, and one tap for each top
 region (south region, middle channel, north region and the strip segment of
 each bank). Below its tap a region's registers hang from a tree as deep as
 the partition's, so their latency is the partition pin latency plus the
@@ -861,8 +907,8 @@ acknowledgements and the near banks' next-level slices. Its registers were
 clocked about 270 ps before the partitions' registers, and only about 270 ps
 of delay cells could have balanced them. The lane register into a far bank's
 input queue then needed about 250 ps of hold on about 750 bits, 6,000 to
-7,500 buffers that the 1,219 um2 channel cannot hold. The stage was removed,
-and every tap now matches a partition branch.
+7,500 buffers that the channel of about 1,200 um2 cannot hold. The stage was
+removed, and every tap now matches a partition branch.
 
 ======================  ============================================
 item                    rule
@@ -1035,15 +1081,16 @@ item                 area (um2)             derivation
 partition macros     4,657                  see `Memories`_
 partition cells      6,222                  routed, run bank-17 (the plan
                                             budgeted 4,400 to 5,000)
-feedthrough          180                    kept for about 1,125 repeaters
+feedthrough port     131                    750 ``BUFx8`` (planned)
+buffers
+feedthrough          295                    1,125 ``BUFx12f`` (planned)
 repeaters
-partition core       20,142                 51.95 x 387.72 um, from the
-                                            routed area at 54%
-partition goal       20,500                 358 um2 above the core
-die                  109,172                121.9 x 895.59 um
-die goal             111,500                2,328 um2 above the die
-four partitions      80,568
-top-level area       28,604                 die less partitions
+partition core       20,482.6               51.96 x 394.2 um, see `Floorplan`_
+partition goal       20,500                 17.4 um2 above the core
+die                  about 108,960          about 119.9 x 908.55 um (planned)
+die goal             111,500                about 2,540 um2 above the die
+four partitions      81,930.5
+top-level area       about 27,030           die less partitions
 top macros           2,809                  12 register files
 top cells            3,665                  synthesis of RTL f95d15d, see
                                             `Sizes`_
