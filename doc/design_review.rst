@@ -327,9 +327,9 @@ layout, the row names the run or check that shows it.
        109,200 um2 for the top) leave less than one row of margin above
        the outline.
      - moderate
-     - Goals of 20,500 and 111,500 um2. The outline is derived again from
-       the routed partition after the rework (51.95 x 387.72 um, die
-       121.9 x 895.59 um).
+     - Goals of 20,500 and 111,500 um2. The outline is derived again after
+       the rework, with the feedthrough buffers counted: 51.96 x 394.2 um
+       (20,482.6 um2), die about 119.9 x 908.55 um.
      - The ``die_area_um2`` goal of ``signoff run`` at each level, and the
        project's own utilization figure (``make check-floorplan-bank``).
    * - R26
@@ -409,8 +409,8 @@ layout, the row names the run or check that shows it.
        40.59 um beside the narrow macros, not 38.6.
      - minor
      - The specification (Floorplan, sections Partition and Taps) gives the
-       widths that follow from the 51.84 um width, the 1 um gap and the
-       2 um halo: 15.59 um beside the tags and 40.48 um beside the narrow
+       widths that follow from the 51.96 um width, the 1 um gap and the
+       2 um halo: 15.71 um beside the tags and 40.60 um beside the narrow
        macros.
      - The floorplan check's macro keep-out item (``make
        check-floorplan-bank``), which holds the 2 um halo that the widths
