@@ -55,3 +55,6 @@ top-19,l2c_port,5_1_grt,f95d15d,uncommitted,-270.6,-1631.6,8.1,,41,,6892.1,,4858
 top-20,l2c_port,5_1_grt,f95d15d,uncommitted,-165.2,-661.1,10.0,,85,,7007.5,,48641,,top_feedthrough_floorplan.rst
 top-21,l2c_port,5_1_grt,f95d15d,uncommitted,-247.6,-1763.2,1.5,,2,,6961.9,,49063,,top_feedthrough_floorplan.rst
 top-22,l2c_port,5_1_grt,f95d15d,uncommitted,-171.0,-1822.7,1.3,,2,,7071.9,,50444,,top_feedthrough_floorplan.rst
+bank-25,l2c_bank,6_final,f95d15d,uncommitted,-28.5,-555.0,9.0,,0,0,5918.2,51.6,36031,5301,bank_routed_feedthrough.rst
+bank-26,l2c_bank,6_final,f95d15d,uncommitted,-29.6,-241.5,13.2,,0,0,6057.9,52.3,35683,5126,bank_routed_feedthrough.rst
+bank-27,l2c_bank,6_final,f95d15d,36eef8c,-5.4,-18.6,8.0,147.0,0,0,6087.6,52.5,35876,5368,bank_routed_feedthrough.rst

@@ -109,13 +109,14 @@ report_checks -path_delay max -group_path_count 200 -format end > $reports/${sta
 report_checks -path_delay min -group_path_count 20 -format full -digits 1 > $reports/${stage}_hold.rpt
 
 # Time the loop that the level names on its own (the bank's miss-status
-# loop: paths into the table's registers)
+# loop: paths from registers into the table's registers). Paths from input
+# ports are held to their budgets instead.
 set loop_slack ""
 if { [info exists ::env(REPORT_LOOP_PINS)] && $::env(REPORT_LOOP_PINS) != "" } {
   set ends [get_pins -quiet $::env(REPORT_LOOP_PINS)]
   if { [llength $ends] > 0 } {
-    report_checks -path_delay max -to $ends -group_path_count 10 -format full -digits 1 > $reports/${stage}_loop.rpt
-    set loop_slack [format %.1f [get_property [lindex [find_timing_paths -path_delay max -to $ends] 0] slack]]
+    report_checks -path_delay max -from [all_registers] -to $ends -group_path_count 10 -format full -digits 1 > $reports/${stage}_loop.rpt
+    set loop_slack [format %.1f [get_property [lindex [find_timing_paths -path_delay max -from [all_registers] -to $ends] 0] slack]]
     puts "Loop: [llength $ends] register inputs, worst slack $loop_slack"
   }
 }
