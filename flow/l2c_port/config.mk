@@ -146,6 +146,9 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/scripts/congestion_check.tcl
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/scripts/top_route_finish.tcl
 
+# Final report: resistance for the straps on M8 and M9
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW_DIR)/scripts/top_final_report_prepare.tcl
+
 # The flow's repairs after global routing legalize their new cells without
 # a region, which moves them out of the regions' boxes. The top's timing is
 # repaired after the tree, where new cells join their regions first.
