@@ -94,6 +94,29 @@ final-bank: route-bank
 	$(BANK_MAKE) finish
 	$(MAKE) --no-print-directory check-spares-bank
 
+# Timing ECO of the finished bank, on a copy of its database in the flow
+# variant eco, whose 6_final files then stand beside the base's. Margins
+# are in ps and are repaired at both corners.
+.PHONY: eco-bank
+BANK_ECO_RESULTS = $(BANK_BUILD)/results/asap7/l2c_bank/eco
+BANK_ECO_SETUP_MARGIN ?= 3
+BANK_ECO_HOLD_MARGIN ?= 3
+BANK_ECO_MAKE = $(BANK_MAKE) FLOW_VARIANT=eco
+eco-bank: $(BANK_RESULTS)/6_final.odb
+	mkdir -p $(BANK_ECO_RESULTS)
+	cp -p $(BANK_RESULTS)/6_final.odb $(BANK_ECO_RESULTS)/6_0_routed.odb
+	cp -p $(BANK_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/6_0_routed.sdc
+	rm -f $(BANK_ECO_RESULTS)/6_1_fill.odb $(BANK_ECO_RESULTS)/6_final.*
+	$(BANK_ECO_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/bank_eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_INPUT=6_0_routed ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN)
+	cp -p $(BANK_ECO_RESULTS)/6_0_routed.sdc $(BANK_ECO_RESULTS)/6_1_fill.sdc
+	cp -p $(BANK_ECO_RESULTS)/6_0_routed.sdc $(BANK_ECO_RESULTS)/6_final.sdc
+	$(BANK_ECO_MAKE) do-6_report do-gds
+	$(BANK_ECO_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/stage_report.tcl \
+	  REPORT_STAGE=6_1_fill REPORT_SOURCE_SDC=$(BANK_FLOW_SDC) RUN_LOG_NAME_STEM=6_1_stage_report
+	$(MAKE) --no-print-directory check-spares-bank BANK_SPARES_DEF=$(BANK_ECO_RESULTS)/6_final.def
+	cat $(BANK_BUILD)/reports/asap7/l2c_bank/eco/eco_timing.rpt $(BANK_BUILD)/reports/asap7/l2c_bank/eco/6_1_fill_summary.txt
+
 # Abstract and timing views, each corner in a session of its own
 BANK_VIEWS ?= $(BANK_BUILD)/abstract
 BANK_VIEW_CORNERS = slow typ fast

@@ -1,0 +1,196 @@
+# Timing ECO of the routed bank
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set ::bank_eco_repair_options {}
+if { [info exists ::env(BANK_ECO_SETTINGS_TCL)] } {
+  source $::env(BANK_ECO_SETTINGS_TCL)
+}
+
+set ::corners {slow fast}
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+
+# Time each corner: worst slack, total negative slack and failing ends
+proc corner_figures { corner path_delay } {
+  set ends [find_timing_paths -path_delay $path_delay -corner $corner -slack_max 0 \
+    -group_path_count 100000 -endpoint_path_count 1]
+  set worst [get_property [lindex [find_timing_paths -path_delay $path_delay -corner $corner -sort_by_slack] 0] slack]
+  set total 0.0
+  foreach end $ends {
+    set total [expr {$total + [get_property $end slack]}]
+  }
+  return [list $worst $total [llength $ends]]
+}
+
+proc timing_table { title } {
+  set lines [list "$title" [format "%-6s %-5s %10s %10s %6s" corner check worst_ps tns_ps ends]]
+  foreach corner $::corners {
+    foreach {check path_delay} {setup max hold min} {
+      lassign [corner_figures $corner $path_delay] worst total count
+      set ::eco_slack($corner,$check) $worst
+      lappend lines [format "%-6s %-5s %10.2f %10.2f %6d" $corner $check $worst $total $count]
+    }
+  }
+  set text [join $lines "\n"]
+  puts $text
+  return $text
+}
+
+proc count_cells {} {
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if { [$master isBlock] || [string match TAPCELL* $name] || [string match FILLER* $name] || [string match DECAP* $name] } {
+      continue
+    }
+    incr cells
+  }
+  return $cells
+}
+
+# Extract the routed wires and read them into each corner, because a single
+# read left fast-corner hold off in the stock final report. Then read the
+# constraints again, so that port budgets count from the routed tree as in
+# the stage reports.
+proc extract_and_constrain { name } {
+  set spef $::env(RESULTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+  read_sdc $::env(BANK_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+}
+extract_and_constrain 6_0_routed
+set cells_before [count_cells]
+set table_before [timing_table "Routed, before the ECO"]
+report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_setup_before.rpt
+
+# Note every cell's master and place before the edits
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair setup and then hold at both corners, by sizing and buffering
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
+  -skip_buffer_removal -skip_last_gasp {*}$::bank_eco_repair_options
+set hold_worst [expr {min([lindex [corner_figures slow min] 0], [lindex [corner_figures fast min] 0])}]
+if { $hold_worst < $hold_margin } {
+  repair_timing -hold -hold_margin $hold_margin {*}$::bank_eco_repair_options
+}
+
+# Find the new and resized cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
+    lappend changed $inst
+  }
+}
+utl::info FLW 90 "ECO resized or added [llength $changed] cells."
+
+# Legalize only the changed cells, with every other placed cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $changed $inst] < 0 && [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 91 "Placement violations after the ECO [check_placement -verbose]."
+
+# Take in the cells that moved, which repair does to make room for a larger neighbour
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 1] != [$inst getLocation]
+       && [lsearch -exact $changed $inst] < 0 } {
+    lappend changed $inst
+    incr moved
+    utl::info FLW 94 "$name moved from [lindex [dict get $before $name] 1] to [$inst getLocation]."
+  }
+}
+
+# Destroy the wires of the nets whose pins changed or moved
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 92 "ECO reroutes [dict size $touched] nets of [llength $changed] cells."
+
+# Route the touched nets again
+global_route -end_incremental
+set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+if { [info exists ::env(OR_SEED)] } {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+set route_violations [detailed_route_num_drvs]
+
+# Fill the rows and join the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# Time the result on its extracted wires
+extract_and_constrain 6_1_fill
+set cells_after [count_cells]
+set table_after [timing_table "After the ECO"]
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 2 > $reports/eco_setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full -digits 2 > $reports/eco_hold.rpt
+
+# Write the stage report
+set report [open $reports/eco_timing.rpt w]
+puts $report "$table_before\ncells $cells_before\n"
+puts $report "$table_after\ncells $cells_after"
+puts $report "resized or added cells [expr {[llength $changed] - $moved}], moved cells $moved, rerouted nets [dict size $touched]"
+puts $report "router violations $route_violations"
+close $report
+puts "Router violations: $route_violations"
+puts "Cells: $cells_before before, $cells_after after"
+
+# Write the database for the final report
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# Stop on any miss left
+set problems {}
+if { $route_violations != 0 } {
+  lappend problems "$route_violations router violations"
+}
+foreach corner $::corners {
+  foreach check {setup hold} {
+    if { $::eco_slack($corner,$check) < 0 } {
+      lappend problems [format "%s slack %.2f ps at %s" $check $::eco_slack($corner,$check) $corner]
+    }
+  }
+}
+if { [llength $problems] > 0 } {
+  utl::error FLW 93 "ECO left [join $problems {, }]"
+}
