@@ -224,10 +224,10 @@ proc next_stage { net out_port inversions depth } {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master_name [[$inst getMaster] getName]
-    if { ![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} $master_name] } {
+    if { ![$iterm isInputSignal] || ![regexp {^(BUF|INV|CKINV|HB)} $master_name] } {
       continue
     }
-    set invert [string match INV* $master_name]
+    set invert [regexp {^(INV|CKINV)} $master_name]
     foreach out [$inst getITerms] {
       if { [$out isOutputSignal] && [$out getNet] != "NULL" } {
         set found [next_stage [$out getNet] $out_port [expr {$inversions + $invert}] [expr {$depth + 1}]]
