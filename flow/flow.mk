@@ -99,7 +99,7 @@ final-bank: route-bank
 # are in ps and are repaired at both corners.
 .PHONY: eco-bank
 BANK_ECO_RESULTS = $(BANK_BUILD)/results/asap7/l2c_bank/eco
-BANK_ECO_SETUP_MARGIN ?= 3
+BANK_ECO_SETUP_MARGIN ?= 10
 BANK_ECO_HOLD_MARGIN ?= 3
 BANK_ECO_MAKE = $(BANK_MAKE) FLOW_VARIANT=eco
 eco-bank: $(BANK_RESULTS)/6_final.odb
@@ -117,11 +117,12 @@ eco-bank: $(BANK_RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory check-spares-bank BANK_SPARES_DEF=$(BANK_ECO_RESULTS)/6_final.def
 	cat $(BANK_BUILD)/reports/asap7/l2c_bank/eco/eco_timing.rpt $(BANK_BUILD)/reports/asap7/l2c_bank/eco/6_1_fill_summary.txt
 
-# Abstract and timing views, each corner in a session of its own
+# Abstract and timing views of the bank after its ECO, each corner in a
+# session of its own
 BANK_VIEWS ?= $(BANK_BUILD)/abstract
 BANK_VIEW_CORNERS = slow typ fast
 views-bank:
-	$(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/block_views.tcl \
+	$(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_ECO_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/block_views.tcl \
 	  VIEW_CORNER=$(corner) VIEW_CORNERS="$(BANK_VIEW_CORNERS)" VIEW_DIR=$(BANK_VIEWS) VIEW_CELL=l2c_bank \
 	  VIEW_SDC=$(CURDIR)/constraints/l2c_bank.views.sdc RUN_LOG_NAME_STEM=7_views_$(corner) &&) true
 	python3 $(BANK_FLOW_DIR)/scripts/abstract_pin_access.py $(BANK_VIEWS)/l2c_bank.lef
@@ -132,7 +133,7 @@ signoff-bank:
 	$(SIGNOFF) run signoff/l2c_bank.toml -j 8
 
 # Spare share and reach on a layout's DEF
-BANK_SPARES_DEF ?= $(BANK_RESULTS)/6_final.def
+BANK_SPARES_DEF ?= $(BANK_ECO_RESULTS)/6_final.def
 check-spares-bank:
 	CHECK_DEF=$(BANK_SPARES_DEF) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit $(CURDIR)/scripts/check_spares.tcl
@@ -150,7 +151,7 @@ test-check-spares-bank:
 	grep "FAIL  .* cells farther than 30 um" $(BANK_BUILD)/check_spares_far.log
 
 # Skew and insertion delay at the port registers, after the tree
-BANK_PORT_CLOCK_DB ?= $(BANK_RESULTS)/6_final.odb
+BANK_PORT_CLOCK_DB ?= $(BANK_ECO_RESULTS)/6_final.odb
 BANK_PORT_CLOCK_CORNER ?= slow
 port-clock-bank:
 	$(BANK_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/port_clock.tcl RUN_LOG_NAME_STEM=port_clock_$(BANK_PORT_CLOCK_CORNER) \
@@ -167,7 +168,7 @@ test-port-clock-bank:
 image-routed-bank:
 	QT_QPA_PLATFORM=offscreen $(BANK_ORFS) run OPENROAD_EXE=openroad \
 	  RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/layout_image.tcl RUN_LOG_NAME_STEM=bank_routed_image \
-	  IMAGE_DEF=$(BANK_RESULTS)/6_final.def IMAGE_PNG=$(BANK_BUILD)/l2c_bank_routed_full.png
+	  IMAGE_DEF=$(BANK_ECO_RESULTS)/6_final.def IMAGE_PNG=$(BANK_BUILD)/l2c_bank_routed_full.png
 	convert $(BANK_BUILD)/l2c_bank_routed_full.png -resize 35% -colors 64 runs/bank_routed.png
 
 # Global route of the placed bank, for congestion and wire delay

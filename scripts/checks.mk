@@ -1,7 +1,7 @@
 # The project's own checks
 
 CHECKS_BUILD       ?= $(abspath $(BUILD))/checks
-CHECKS_BANK_RESULT ?= $(abspath $(BUILD))/bank/results/asap7/l2c_bank/base
+CHECKS_BANK_RESULT ?= $(abspath $(BUILD))/bank/results/asap7/l2c_bank/eco
 CHECKS_TOP_RESULT  ?= $(abspath $(BUILD))/top/results/asap7/l2c_port/base
 CHECKS_SIGNOFF     ?= $(abspath $(BUILD))/signoff
 

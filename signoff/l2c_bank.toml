@@ -3,7 +3,7 @@ design = "designs/l2c_bank.json"
 
 [vars]
 build = "build/bank"
-results = "build/bank/results/asap7/l2c_bank/base"
+results = "build/bank/results/asap7/l2c_bank/eco"
 
 [files]
 synth = "$build/synth/l2c_bank.v"

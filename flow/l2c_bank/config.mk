@@ -21,12 +21,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan: a 51.96 x 394.2 um column, core on the die edge, 1460 rows of
-# 0.27 um. The routed cells and macros of run bank-17 (10,879.1 um2) and the
-# 750 port buffers of the feedthroughs (87.5 um2) fill 54% of 20,308.5 um2.
-# The three repeater blocks are kept whole (160.3 um2 in all), which gives
-# 20,468.8 um2, or 394.0 um of height, rounded up to whole rows. The width is
-# half an M5 pitch over a whole number of pitches, so that a mirrored copy
-# on the top's M5 grid keeps its pins on the top's tracks.
+# 0.27 um. The height was derived from the routed cells and macros of run
+# bank-17 (10,879.1 um2) with the feedthrough buffers added, at 54%; the
+# routed bank-27 fills 53.0% of it. The width is half an M5 pitch over a
+# whole number of pitches, so that a mirrored copy on the top's M5 grid
+# keeps its pins on the top's tracks.
 export DIE_AREA  = 0 0 51.960 394.200
 export CORE_AREA = 0 0 51.960 394.200
 export MIN_ROUTING_LAYER     = M2
@@ -63,7 +62,7 @@ export SCAN_INVERTER = INVx1_ASAP7_75t_R
 
 # Feedthroughs: after global placement, a port buffer beside each pin and
 # one repeater in each of three fixed blocks, so that no wire between two
-# of them runs past 120 um. The blocks stand at these fractions of the
+# of them runs past 120 um at placement. The blocks stand at these fractions of the
 # height, the first in the rows between the tags and the state group. Each
 # path's repeater stands at its share of the way from its south pin's x to
 # its north pin's x, a small share first, where the run is longest.
@@ -98,7 +97,9 @@ export BANK_SPARE_FLOPS       = 4
 export BANK_CLOCK_GATE_FLOPS  = 12
 export BANK_CLOCK_GATE_CELL   = ICGx2_ASAP7_75t_SL
 export BANK_SRAM_CLOCK_LEVELS = 2
-export BANK_SRAM_CLOCK_BUFFER = BUFx16f_ASAP7_75t_SL
+# A BUFx16f there took 0.48% of the supply at its row's end beside the tag
+# SRAMs (bank-27 sign-off); a BUFx8 keeps the drop under 0.4%
+export BANK_SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
 export BANK_SRAM_SETUP_KEEP   = 40
 export BANK_CLOCK_BUFFERS     = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
   BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
