@@ -58,3 +58,6 @@ top-22,l2c_port,5_1_grt,f95d15d,uncommitted,-171.0,-1822.7,1.3,,2,,7071.9,,50444
 bank-25,l2c_bank,6_final,f95d15d,uncommitted,-28.5,-555.0,9.0,,0,0,5918.2,51.6,36031,5301,bank_routed_feedthrough.rst
 bank-26,l2c_bank,6_final,f95d15d,uncommitted,-29.6,-241.5,13.2,,0,0,6057.9,52.3,35683,5126,bank_routed_feedthrough.rst
 bank-27,l2c_bank,6_final,f95d15d,36eef8c,-5.4,-18.6,8.0,147.0,0,0,6087.6,52.5,35876,5368,bank_routed_feedthrough.rst
+top-25,l2c_port,6_final,f95d15d,uncommitted,-90.8,-486.8,1.7,,2,0,6916.1,,48519,,top_closure.rst
+top-26,l2c_port,6_final,f95d15d,uncommitted,-47.6,-196.1,7.2,,1,0,6869.5,,48107,,top_closure.rst
+top-27,l2c_port,6_final,f95d15d,uncommitted,-44.8,-205.8,5.4,,0,0,6675.2,,46395,,top_closure.rst

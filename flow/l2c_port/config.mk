@@ -25,7 +25,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
 export GDS_ALLOW_EMPTY = fake.*
 
 # The finished bank's layout, merged into the top's GDS
-TOP_BANK_GDS ?= $(TOP_FLOW_DIR)/../build/bank/results/asap7/l2c_bank/base/6_final.gds
+TOP_BANK_GDS ?= $(TOP_FLOW_DIR)/../build/bank/results/asap7/l2c_bank/eco/6_final.gds
 export ADDITIONAL_GDS = $(TOP_BANK_GDS)
 
 # Flops without a scan twin stay out of repair too, and so do the cells
@@ -72,6 +72,13 @@ export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/scripts/top_regions.tcl
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/scripts/top_pins.tcl
 export IO_PLACER_H    = M4 M6
 export IO_PLACER_V    = M5 M7
+
+# Pins stand three tracks apart. A pin on M7 drops to M5 through a stub on
+# the lowest M6 track, which the minimum area makes 0.068 um long, and two
+# such stubs need 0.05 um of end-of-line keep-out between them. At the
+# default of two tracks (0.128 um) neighbours on the south edge broke both
+# rules in run top-24.
+export PLACE_PINS_ARGS = -min_distance 3 -min_distance_in_tracks
 
 # Scan: swap after the floorplan, then add the spare groups and stitch the
 # top's flops by location after the first global placement, ahead of chain i

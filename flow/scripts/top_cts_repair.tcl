@@ -3,6 +3,12 @@
 # Hang the FIFO macros on the register tree
 source [file join [file dirname [info script]] sram_clock_on.tcl]
 
+# Put each FIFO clock buffer into the region beside its macro at once.
+# Without a group the legalizer moved all twelve into the spine above the
+# south region, up to 100 um from their macros, which clocked the FIFOs
+# 140 ps after the registers that write them at FF in run top-26.
+source [file join [file dirname [info script]] top_region_join.tcl]
+
 # Give each region branch the stages that meet the partitions' registers
 source [file join [file dirname [info script]] top_wire_rc.tcl]
 source [file join [file dirname [info script]] top_clock_balance.tcl]

@@ -154,11 +154,25 @@ proc reaching_nets { block crossing few_pins taps } {
       continue
     }
     set load_taps {}
+    set free_loads 0
     foreach load $loads {
-      lappend load_taps [tap_of [lindex $load 1] [[[lindex $load 0] getInst] getGroup] $taps]
+      set inst [[lindex $load 0] getInst]
+      lappend load_taps [tap_of [lindex $load 1] [$inst getGroup] $taps]
+      if { [$inst getGroup] == "NULL" && [[$inst getMaster] getType] == "CORE"
+           && ![[$inst getMaster] isSequential] } {
+        incr free_loads
+      }
     }
+    set load_taps [lsort -unique $load_taps]
+
+    # A net without free logic whose loads all stand two or more taps from
+    # its driver runs up the spine on a trunk too. Left to the router as one
+    # wire, the scan enable of the far partitions took 370 ps across 600 um
+    # in run top-24.
+    set distant [expr {$free_loads == 0 && [llength $load_taps] == 1
+                       && abs([lindex $load_taps 0] - [tap_of $driver NULL $taps]) >= 2}]
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-    if { $pins <= $few_pins || [llength [lsort -unique $load_taps]] <= 1 } {
+    if { !$distant && ($pins <= $few_pins || [llength $load_taps] <= 1) } {
       lappend short_nets [list $net $driver $loads]
     } else {
       lappend wide_nets [list $net $driver $loads $driver_group]

@@ -18,8 +18,11 @@ proc ports_matching { block pattern } {
 
 # Confine ports to a stretch of an edge, each bus in bit order. A group must
 # fit on one layer, so the buses, not whole interfaces, are grouped.
-proc keep_together { edge from to names } {
+proc keep_together { edge from to names { grouped 1 } } {
   set_io_pin_constraint -region "$edge:$from-$to" -pin_names $names
+  if { !$grouped } {
+    return
+  }
   set buses [dict create]
   foreach name $names {
     dict lappend buses [regsub {\[\d+\]$} $name ""] $name
@@ -33,13 +36,15 @@ proc keep_together { edge from to names } {
 
 # South edge: network ports 0 and 1 to the west, 2 and 3 to the east, with
 # clock, reset, scan and AHB-Lite between them. The clock pin sits on the
-# spine at the middle of the edge.
+# spine at the middle of the edge. The network buses stay ungrouped,
+# because at three tracks between pins a 128-bit bus found no run on one
+# layer between the straps.
 set middle [expr {$die_width / 2}]
-set port_span 22.0
+set port_span 24.0
 set edge_margin 0.5
 set x $edge_margin
 foreach port {0 1} {
-  keep_together bottom $x [expr {$x + $port_span}] [ports_matching $block "net${port}_*"]
+  keep_together bottom $x [expr {$x + $port_span}] [ports_matching $block "net${port}_*"] 0
   set x [expr {$x + $port_span}]
 }
 keep_together bottom $x [expr {$middle - 1.0}] \
@@ -49,7 +54,7 @@ set x [expr {$die_width - $edge_margin - 2 * $port_span}]
 keep_together bottom [expr {$middle + 1.0}] $x \
   [concat [ports_matching $block "scan_*"]]
 foreach port {2 3} {
-  keep_together bottom $x [expr {$x + $port_span}] [ports_matching $block "net${port}_*"]
+  keep_together bottom $x [expr {$x + $port_span}] [ports_matching $block "net${port}_*"] 0
   set x [expr {$x + $port_span}]
 }
 
