@@ -68,9 +68,53 @@ now counts only paths from registers into the miss-status table, because
 that table (76.8 ps) and says nothing about the loop that the respin
 extends. The loop keeps 147.0 ps of the 150 ps that the respin needs.
 
+bank-28 and its ECO
+-------------------
+
+The whole sign-off run of ``bank-27`` (``signoff run signoff/l2c_bank.toml
+--record``) passed 27 checks and failed only the static drop::
+
+    FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 0.47529 % (at most 0.4), 3.33 mV at sram_clock_buffer_0 (14.31, 106.65)
+        fail drop/VSS: 0.46114 % (at most 0.4), 3.23 mV at sram_clock_buffer_1 (14.742, 59.94)
+
+Both points are the clock buffers of the tag SRAMs, which the tree had made
+``BUFx16f`` cells, at the ends of the rows beside the tags. Only 13 nodes of
+the grid dropped more than 2.8 mV, all around these two buffers, and the
+average drop was 0.1 mV, so the grid itself was not short. ``bank-28`` gives
+the SRAM clock buffers ``BUFx8`` cells, and its drop passes (sign-off's ir
+and slack checks alone on its base layout, 658 s).
+
+Its routed setup then missed by 26.1 ps in the flow's report and 6.3 ps in
+sign-off's, on crossbar inputs into the input queue. The timing ECO
+(``make eco-bank``, runs/bank_eco.rst) with a 10 ps margin resized or added
+1,211 cells and rerouted 2,569 nets with no router violation, for +0.1 ps at
+SS in the flow's report. A 3 ps margin left -1.26 ps and stopped the stage.
+
+=================================  ===========  ============
+figure (SS unless named)           bank-28      bank-28, ECO
+=================================  ===========  ============
+setup, flow's report (ps)          -26.1        +0.1
+setup, sign-off (ps)               -6.3         +3.7
+hold at FF, sign-off (ps)          +10.3        +9.1
+T3 loop, registers only (ps)       +148.5       +147.2
+static drop, VDD / VSS             passes       passes
+cells                              36,030       36,361
+cell area (um2)                    6,099.0      6,133.1
+=================================  ===========  ============
+
+The whole sign-off run of the ECO's layout (23.5 minutes, ``-j 6``) ends::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: ... die_area_um2=20483 ... cell_area_um2=6133.1 ... power_mw=68.396
+             setup_slack_ns=0.00368 hold_slack_ns=0.009058 timed_endpoints=45683
+    SIGNOFF PASS l2c_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 Open
 ----
 
 The feedthroughs still detour around the tag SRAMs, so runs over 120 um
-remain. The setup misses of ``bank-27`` go to a timing ECO on the routed
-database.
+remain. The T3 loop keeps 147.2 ps, 2.8 ps short of the 150 ps that the
+respin needs.
