@@ -136,4 +136,52 @@ Open
   copied clock gates (``u_lane_gate``, ``u_head_gate``, ``u_tail_gate``,
   up to 482 ps), and on ``next_miss_line[2]`` of every partition (640 ps).
   Neither was examined.
-- No sign-off run was made on these layouts.
+- No sign-off run was made on top-25 to top-27.
+
+top-28 and top-29
+-----------------
+
+``top-28`` is the flow of 3a6d3fd on the bank after its ECO (``bank-28``),
+built with ``make final-top BUILD=build/t28 TOP_THREADS=8 THREADS=8
+ROUTE_WITH_OVERFLOW=1`` and the bank's ECO GDS. Its global route left 2
+gcells over (x 50 to 70 um, y 260 to 300 um, in the spine), and the detailed
+route left no violation. A sign-off run of the layout checks alone
+(``signoff run signoff/l2c_port.toml --only placement,grid,routing,
+parasitics,lvs,ir,corners,slack,clocks,electrical,goals,structure,equiv``)
+reads::
+
+    OPEN  slack        35 of 36 items passed
+        fail setup/func/SS: -0.15682 ns (at least 0), g_bank_link[0].u_bank_reset.reset_n$_DFF_P_/QN
+             to u_bank0/rst_n; 9 of 19090 endpoints miss, by 0.4315 ns in all
+    OPEN  electrical   6 of 13 items passed
+        fail slew/func/SS: 477 pins over; worst hold8278/A 0.7583 ns (at most 0.32)
+    OPEN  ir           0 of 2 items passed
+        fail drop/VDD: 2.383 % (at most 1.6), 16.7 mV at g_ingress[2].u_ingress.u_data_low_fifo.u_macro
+        fail drop/VSS: 3.581 % (at most 1.6), 25.1 mV at g_ingress[0].u_ingress.u_data_low_fifo.u_macro
+
+Routing, LVS and parasitics pass, apart from their stale pending rows, and
+hold passes at every corner. The worst setup path is the reset of a near
+bank: its last reset stage stands in the south region, about 200 um from the
+partition's ``rst_n`` pin at the middle of its inner edge, while the
+partition's budget counts on a register within about 20 um. The far banks'
+stages stand in the middle channel, at the same distance.
+
+``top-29`` put each partition's last reset stage in a small region of the
+spine beside its ``rst_n`` pin. Placement then met setup (0.0 ps, against
+-137.2 ps for ``top-28``) and the tree stage read -41.2 ps, but the global
+route overflowed 51 tracks at the top of the south region (x 46 to 72 um,
+y 78 to 90 um) and stopped. The change was taken back, so the flow stays at
+``top-28``; the script of the attempt was not committed.
+
+==================================  =========  =========
+figure                              top-28     top-29
+==================================  =========  =========
+setup after placement (ps)          -137.2     0.0
+setup after the tree (ps)           -84.6      -41.2
+setup after routing, flow (ps)      -68.4      not routed
+setup, sign-off (ps)                -156.8     \-
+global route overflow               2 gcells   51 tracks
+router violations                   0          \-
+hold buffers, share of cells        37.1%      38.7%
+==================================  =========  =========
+

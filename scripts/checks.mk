@@ -184,7 +184,7 @@ test-check-slvt:
 
 # Partition utilization on the placed partition, where the floorplan is
 # sized, and channels between the partitions at the top
-CHANNELS_BANK_DEF ?= $(CHECKS_BANK_RESULT)/3_place.def
+CHANNELS_BANK_DEF ?= $(abspath $(BUILD))/bank/results/asap7/l2c_bank/base/3_place.def
 CHANNELS_TOP_DEF  ?= $(CHECKS_TOP_RESULT)/6_final.def
 check-channels:
 	CHECK_BANK_DEF=$(CHANNELS_BANK_DEF) CHECK_TOP_DEF=$(CHANNELS_TOP_DEF) FLOW_HOME=$(FLOW_HOME) \
