@@ -8,124 +8,145 @@ banks with a miss-status table of its own, folds partial writes into line
 buffers, drives each bank's data array and the next level, and acknowledges
 every request. It is a tall strip between the two halves of the slice's data
 array: one top level, `l2c_port`, over four copies of one hardened bank
-partition, `l2c_bank`, with 44 SRAM macros in all.
+partition, `l2c_bank`, with 44 SRAM macros in all. Each bank carries
+feedthrough buses for the bank above or below it, so no top signal runs over
+a partition.
 
-<img src="runs/top_routed.png" alt="routed top level" height="360"> <img src="runs/bank_routed.png" alt="routed bank partition" height="360">
+<img src="runs/top_floorplan.png" alt="top floorplan" width="900">
 
-The pictures are the routed top (run top-16) and the routed bank (run
-bank-17), drawn from their DEFs.
+The floorplan of the routed top (run top-28), lying down with the south edge
+at the left and the west column on top: the four partitions (blue), the
+twelve FIFO macros of the south region (orange), the placement regions
+(dashed green), the spare cells (green) and the clock tree's trunk, stages
+and region roots (red), over the cell density (grey). It is drawn from the
+DEF by `make image-floorplan-top`.
+
+<img src="runs/bank_routed.png" alt="routed bank partition" height="300">
+
+The routed bank partition after its ECO (run bank-28), drawn from its DEF.
 
 Status
 ------
 
-The design is **not signed off**. Both levels are routed to GDS on the frozen
-RTL at 1.0 GHz. The bank partition passes its whole sign-off run (SIGNOFF
-PASS at the partition's level). The top's first routed layout (run top-16)
-was routed on with overflow to give the sign-off command a complete layout,
-and its whole run fails on setup, slew, shorts and opens, as listed below.
-Every known miss is in `tb/pending`, the one list of open items that the
-sign-off command reads.
+The bank partition is **signed off**: its whole sign-off run gives SIGNOFF
+PASS (28 checks) on run bank-28 after its timing ECO. The top is **not
+signed off**. Both levels are routed to GDS in the feedthrough architecture,
+and the top's routed layout has no router violation, no open and no short,
+but it misses setup on the partitions' reset pins, the slew limit, the
+static drop, the clock limits and its hold-buffer aim. Every known miss is
+a row in `tb/pending`, the one list of open items that the sign-off command
+reads.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 30 ps uncertainty, 5% OCV | at least 0 | bank +33.5 ps; top -522.2 ps (647 endpoints) | bank-17; top-16 |
-| hold at SS and FF, 8 ps uncertainty | at least 0 | bank +8.0 ps; top -23.5 ps at FF (24 endpoints) | bank-17; top-16 |
-| T3 compare-and-merge loop | at least +150 ps | +205.4 ps placed, +174.1 ps routed | bank-13; bank-17 |
-| sustained requests per cycle | at least 3.9 | 4.000 | bench `test=workload`, RTL 9d12d99 (`make bench`, and the bench check of top-16's sign-off) |
-| idle lookup latency | at most 10 cycles | 8 to hit or miss, 10 to the array port | bench assertion on every port and bank, RTL 9d12d99 |
-| partition utilization | 54% | 53.5% placed, 59.8% routed (open) | bank-13; bank-17 |
-| channels between partitions | at most 10 um | 9.95 um channel; spine 10.01 um (open), 9.96 um in the flow since 4ae374c | top-16; top-17 |
-| SLVT share | at most 35% of cells | bank 2.4%, top 1.9% | bank-17; top-16 |
-| static IR drop, partition share | 0.4% | 0.32% | bank-17 sign-off |
-| static IR drop, top share | 1.6% | 2.76% VDD, 3.27% VSS (open) | top-16 sign-off |
-| spare cells | at least 3%, every cell within 30 um | bank 3.49%, 22.0 um; top 2.38% (open), 24.0 um | bank-17; top-16 |
-| port register skew | 50 ps from the mean | bank 20.5 ps; top 208.8 ps (open) | bank-17; top-16 |
-| scan shift through every chain | pass | bank 8 chains, top 8 chains of 5,164 to 5,256 flops | bank-17; top-16 |
-| control outputs known after reset | all | bank 7 of 7, top 30 of 30 | synthesized and final netlists of bank-17 and top-16 (`make xcheck-bank xcheck-top`) |
-| bank cells | estimate 22,000 | 26,176 at synthesis (MISS_ENTRIES 12) | runs/bank_sizing.rst, d9c7fd0 |
-| top cells of its own | estimate 13,000 | 25,744 at synthesis, 64,740 routed | RTL 93b2105; top-16 |
-| coverage, lines and branches | at least 90% | bank 100% / 99.6%, top 100% / 100% | bank's whole sign-off run and top-16's, RTL 9d12d99 |
-| mutants caught | 85% of 30 and 70% of 20 | bank 26 of 30, top 26 of 30, control passes | bank's whole sign-off run and top-16's, RTL 9d12d99 |
-| bank sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | bank-17 layout, bench at 9d12d99 |
-| top sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL, 18 checks pass (see `runs/top_routed.rst`) | top-16 |
+| setup at SS, 30 ps uncertainty, 5% OCV | at least 0 | bank +3.7 ps; top -156.8 ps (9 ends, reset to the near banks' `rst_n`) | bank-28 ECO, 9f5d436; top-28, 3a6d3fd |
+| hold at SS and FF, 8 ps uncertainty | at least 0 | bank +9.1 ps; top passes (sign-off) | bank-28 ECO; top-28 |
+| T3 compare-and-merge loop | at least +150 ps kept for the respin | +147.2 ps (open) | bank-28 ECO, flow's stage report |
+| sustained requests per cycle | at least 3.9 | 4.000 | bench `test=workload`, RTL f95d15d |
+| idle lookup latency | at most 10 cycles | 7 to hit or miss, 9 to the array port | bench assertion on every port and bank, RTL f95d15d |
+| partition die area | at most 20,500 um2 | 20,482.6 um2 (51.96 x 394.2 um), 53.0% utilized | bank-28 ECO sign-off; bank-27 floorplan check |
+| top die area | at most 111,500 um2, aspect 1:6 to 1:8 | 108,997 um2 (119.968 x 908.55 um), 1:7.6 | top-28 |
+| channels between partitions | at most 10 um | spine 9.96 um, middle channel 9.99 um | top-28 |
+| SLVT share | at most 35% of cells | bank 18.0%, top 4.4% | bank-28 ECO; top-28 (`make check-slvt`) |
+| static IR drop, partition share | 0.4% | passes (sign-off) | bank-28 ECO |
+| static IR drop, top share | 1.6% | 2.38% VDD, 3.58% VSS (open) | top-28 sign-off, layout checks |
+| port register skew | 50 ps from the mean | bank passes; top 50.5 ps at SS, 51.6 ps at FF in sign-off (open), 43.0 and 34.1 ps in `make port-clock-top` | bank-28 ECO; top-24 sign-off; top-28 |
+| clock slew at TT | at most 60 ps | bank passes; top 186.7 ps (open) | bank-28 ECO; top-24 |
+| hold-fix cells | under 10% of a level's cells | bank 2.3% after the tree; top 37.1% (open) | bank-28; top-28 |
+| bank clock insertion at SS | aim 220 ps | 188 ps mean | bank-h2-10 |
+| scan chains | even lengths, shift through every chain | bank 1,013 and 1,014 flops; top 8 chains of about 5,055 flops; shift passes at both levels | bank-28 ECO; top-28 (`make scan-shift-bank scan-shift-top`) |
+| scan shift timing, `scan_en` free | passes | bank and top pass, top hold +4.1 ps at FF | bank-28 ECO; top-28 (`make shift-hold-bank shift-hold-top`) |
+| flat timing of the top with every bank copy | passes | setup -265.9 ps at SS (open), hold +4.1 ps | top-28 (`make flat-timing`) |
+| spare cells | at least 3%, every cell within 30 um | bank passes; top 4.88%, all within 30 um | bank-28 ECO; top-28 (`make check-spares-top`) |
+| control outputs known after reset | all | bank 7 of 7, top 30 of 30 | bank-28 ECO; top-28 (`make xcheck-bank xcheck-top`) |
+| coverage, lines and branches | at least 90% | bank 100% / 100%, top 100% / 100% | h5 runs on RTL f95d15d; bank-28 ECO sign-off |
+| mutants caught | 85% of 30 and 70% of 20 | bank 28 of 30 and 19 of 20 with its extra benches, top 26 of 30 and 18 of 20 | RTL f95d15d |
+| bank sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 23.5 minutes | bank-28 ECO, 6075a96 |
+| top sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL, 20 checks pass; slack, slew, drop, clocks, DRC and routing open (`runs/top_closure.rst`) | top-24 |
 
-Runs named above: bank-13 (RTL 2dfce27, flow e91fe1c), bank-17 (RTL 2dfce27,
-flow 47b7f37; its whole sign-off run repeated on the bench of RTL 9d12d99),
-top-16 (RTL 9d12d99, flow 3ffddc0 with the GDS merge of 6637af5) and top-17
-(RTL 9d12d99, flow 4ae374c, stopped in detailed routing). `runs/runs.csv`
-holds every run's figures, and each run has a record in `runs/`.
+CI (`.ci/run` on a clean clone of ea707fe with an empty HOME) passed 3 of 3
+steps in 14 minutes 51 seconds; the later commits change records, open
+items, the README and an own check that CI does not run.
 
-RTL freeze
-----------
+Runs named above, all on the RTL of f95d15d: bank-27 (flow 36eef8c) and
+bank-28 with its ECO (flow 9f5d436) in `runs/bank_routed_feedthrough.rst`;
+bank-h2-1 to bank-h2-10 in `runs/bank_clock_tree.rst`; top-24 (flow 36eef8c
+with the final report of f16fa2f, on bank-27) and top-25 to top-29
+(top-28: flow 3a6d3fd on bank-28 after its ECO) in `runs/top_closure.rst`
+and `runs/top_feedthrough_floorplan.rst`. `runs/runs.csv` holds every run's
+figures, and `runs/signoff.csv` the figures of the last whole sign-off run
+of each level: bank-28 after its ECO (SIGNOFF PASS) and top-24 (SIGNOFF
+FAIL).
 
-The RTL of both levels (`rtl/`) is frozen at commit 9d12d99, after the reset
-rework, the coalescer's fairness rule and the reset of the array ports'
-destination valids that the layout runs, the design review and the
-four-state check called for. From then on an RTL change needs a reason from
-a report, a review or a failing test, named in its commit.
+RTL
+---
+
+The RTL of both levels (`rtl/`) changed once after the freeze, in f95d15d,
+for the architecture's revision after the first full pass: each bank
+carries a 238-bit north-going and a 137-bit south-going feedthrough bus, and
+the middle channel's lane, ack and next-level register stage is gone. The
+reason is the top's first whole sign-off run (run top-16), whose crossing
+wires over the partitions missed setup by 522 ps and the slew limit at
+1,084 pins. The specification, the interface, the integration notes and
+the design review (rows R22 to R35, ten of them from a review of the change
+by a reviewer who had no part in it) say what each copy carries.
 
 Closed and open
 ---------------
 
 Closed:
 
-- The specification, the interface, the design review (R1 to R21) and the
-  two protocol models (`make model`), with every case the second review of
-  the plan raised settled by a directed test or check.
-- Full-size RTL of both levels, frozen, with the reference model and the
-  self-checking testbench, coverage above 90% and both levels' mutant bars
-  met.
-- Constraints for both modes at both levels, with the partition's budgets
-  derived from the top's (`doc/constraints.rst`).
-- The bank routed to GDS with its abstract and a timing view per corner,
-  and its whole sign-off run (SIGNOFF PASS).
-- The top placed with its own scan chains and spare groups, a clock trunk up
-  the spine balanced to the partitions' clock-pin latency from their views
-  (`runs/top_clock_tree.rst`), routed to GDS and run whole through sign-off.
-- The project's own checks (`make own-checks`): scan shift through every
-  chain, the four-state check, flat timing, scan-shift timing with
-  `scan_en` free, SLVT share, channels, spare share and reach, port clock
-  skew and the IR split, each seen to fail on a bad input.
-- The respin changes as RTL patches in `eco/`, brought up to the frozen RTL,
-  synthesized, placed and timed against the base.
+- Feedthroughs through every partition, with their pins on M5 so that the
+  mirrored west copies keep them on the top's tracks, each north pin straight
+  above the south pin it meets (`make check-ft-pins-bank`).
+- The partition's tree rebuilt for a short insertion delay (188 ps at SS),
+  its clock gates copied beside their registers, and its chains stitched
+  again in leaf order after the tree; the cells that hold repair adds fell
+  from 24.5% of the partition's cells (bank-h2-1) to 2.3% (bank-28).
+- The sign-off shift mode leaves `scan_en` free, so the command times every
+  scan flop (8,027 of 8,027 in the bank, against 1,626 before).
+- The partition's outline derived again at 54%, and the bank's whole
+  sign-off run passes after a timing ECO on its routed database (`make
+  eco-bank`).
+- The top's floorplan for the new outline, a trunk up the spine to the middle
+  channel with matched branches, and a routed top with no router violation,
+  open or short.
 
 Open (each miss is a row in `tb/pending`):
 
-- The top's routing: the wires over the partitions break the slew limit
-  (1,084 pins at SS), the foot of the spine and the outer strips are
-  crowded, and the router left 14,104 violations, 212 shorts and 3 opens.
-  Setup misses by 522 ps through those wires; hold misses by 23.5 ps at FF.
-- The top's clock arrives about 750 ps after the port, set by the trunk to
-  the far partitions and their own 266 ps, so the derates call for about
-  28,000 hold buffers and the port registers spread by 209 ps.
-- Partition utilization after routing (59.8% against 54%) and the bank's
-  chain lengths, which spread by 26 flops once its spare flops are
-  stitched. The die outline that 54% gives is derived in the closing notes
-  of this stage and waits for the next floorplan.
-- The top's spare share after the hold buffers (2.38% against 3%).
+- Top setup on the near banks' reset pins (-156.8 ps), where the last reset
+  stage stands about 200 um from the pin; a fix in the placement regions
+  (top-29) met setup at placement but overflowed the global route.
+- Top slew (477 pins), static drop at the FIFO macros (2.38% and 3.58%),
+  port register skew and clock slew, and the hold buffers that the zero
+  minimum port budgets call for (37.1% of the top's cells).
+- The partition keeps 147.2 ps for the respin's T3 term, 2.8 ps short.
+- Feedthrough runs over 120 um around the tag SRAMs, inside their 420 ps
+  budget.
 
 Using the repository
 --------------------
 
 `make test` is the test command. It runs what CI runs: the sign-off
-command's lock, design, bench and mutant checks at both levels, the bank
-flow through global placement with its floorplan and scan check and the
-equivalence of that netlist with the RTL, and the early sign-off of both
-levels. It prints `N passed, N failed` at the end.
+command's lock, design, bench, coverage and mutant checks at both levels,
+the bank flow through global placement with its floorplan and scan check
+and the equivalence of that netlist with the RTL, and the early sign-off of
+both levels. It prints `N passed, N failed` at the end.
 
 | target | what it does |
 |---|---|
 | `make bench` | the twelve testbench runs in the simulator |
 | `make model` | the two protocol models (outside CI; needs the `rumur` package) |
 | `make place-bank` | the bank from synthesis through detailed placement |
-| `make cts-bank route-bank final-bank views-bank` | the bank's later stages |
-| `make place-top cts-top route-top final-top views-top` | the top's stages, on the finished bank's views from the tree on |
-| `make signoff` | every level from the RTL to GDS, the sign-off command on each, then the project's own checks |
+| `make cts-bank route-bank final-bank eco-bank views-bank` | the bank's later stages, its timing ECO and its views |
+| `make place-top cts-top grt-top route-top final-top views-top` | the top's stages, on the finished bank's views from the tree on |
+| `make signoff` | every level from the RTL to GDS, the bank's ECO, the sign-off command on each, then the project's own checks |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/handoff` |
 | `make own-checks` | the project's own checks on the finished layouts |
-| `make check-floorplan-bank` | the floorplan and scan check of the placed bank |
+| `make check-floorplan-bank`, `make check-ft-pins-bank` | the bank's floorplan and scan check, and its feedthrough pin pairs |
 | `make eqcheck-bank` | equivalence of the bank's placed netlist with the RTL |
 | `make early` | the early sign-off of both levels |
+| `make image-floorplan-top` | the floorplan picture above |
 | `make eco-synth eco-timing` | the respin patches, synthesized and timed against the base |
 
 Build results go to `build/`, which you can make a link to a scratch folder.
