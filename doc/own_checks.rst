@@ -159,46 +159,39 @@ is its highest node.
 Results
 -------
 
-These figures were measured on the bank's final stage (run bank-17) and on
-the first routed top (run top-16), with the timing and IR figures from the
-two levels' sign-off runs (``runs/flat_timing.rst``, ``runs/top_routed.rst``).
+These figures were measured on the bank after its timing ECO (run
+``bank-28``) and on the routed top built on it (run ``top-28``), with the IR
+figures from the two levels' sign-off runs (``runs/bank_routed_feedthrough.rst``,
+``runs/top_closure.rst``).
 
 ===============================  =============================================  =======
 check                            figure                                         verdict
 ===============================  =============================================  =======
-scan shift, bank                 8 chains of 1002 to 1028 flops, all 8099       pass
+scan shift, bank                 8 chains of 1013 and 1014 flops, all 8111      pass
                                  flops chained
-scan shift, top                  8 chains of 5164 to 5256 flops through the     pass
-                                 top's 9215 flops and the four partitions
+scan shift, top                  8 chains of about 5,055 flops through the      pass
+                                 top's flops and the four partitions
 X check, bank                    7 control outputs known, ``init_done`` high    pass
                                  within 400 cycles
 X check, top                     30 control outputs known within 400 cycles,    pass
                                  synthesized and final netlists
-flat timing, bank alone          setup +33.5 ps (slow, func), hold +8.0 ps      pass
-                                 (fast), on the sign-off run of ``bank-17``
-flat timing, top                 setup -522.3 ps (slow, func), hold -23.5 ps    fail
-                                 (fast), on a routed top with shorts
-shift timing, bank               6401 of 8099 scan flops without a clock as     pass
-                                 the shift mode holds ``scan_en``, none once
-                                 it is free. Worst SI hold +7.9 ps (slow) and
-                                 +8.7 ps (fast), chain ends +81.4 ps, setup
-                                 +5126.9 ps
-shift timing, top                7264 of 9247 scan cells without a clock as     fail
-                                 the shift mode holds ``scan_en``, none once
-                                 it is free. 24 hold misses at fast, worst
-                                 -23.5 ps at a spare flop's SI
-SLVT                             bank 2.4%, top 1.9%                            pass
-utilization                      placed bank 53.3% (59.8% routed)               pass
-channels, top                    9.95 um between rows, 10.01 um spine           fail
-spare cells, top                 2.38% of the cell area, farthest cell 24.0 um  fail
-port clock, top                  208.8 ps from the mean (slow)                  fail
-IR split, VDD                    partition 0.30%, top 2.76%, sum 3.06%          fail
-IR split, VSS                    partition 0.32%, top 3.27%, sum 3.59%          fail
+flat timing, top                 setup -265.9 ps (slow, func), hold +4.1 ps     fail
+                                 (fast); shift mode passes at both corners
+shift timing, bank               every scan flop clocked, no hold miss at       pass
+                                 either corner
+shift timing, top                8,117 scan hops, hold +4.3 ps (slow) and       pass
+                                 +4.1 ps (fast)
+SLVT                             bank 18.0%, top 4.4%                           pass
+utilization                      routed bank 53.0% (``bank-27``)                pass
+channels, top                    9.96 um spine and middle channel               pass
+spare cells, top                 4.88% of the cell area, every cell within      pass
+                                 30 um
+port clock, top                  43.0 ps from the mean (slow), 34.1 ps (fast)   pass
+IR split, VDD                    partition 0.30%, top 2.38%, sum 2.69%          fail
+IR split, VSS                    partition 0.32%, top 3.58%, sum 3.90%          fail
 ===============================  =============================================  =======
 
-The top's drop rose from its placed estimate (0.72% and 1.02%) with the
-power of about 28,000 hold buffers and a clock of about 750 ps, and its worst
-points lie at the spine's foot and under the south region's FIFO files.
+The top's worst drop lies under the south region's FIFO register files.
 
 Bad inputs
 ----------
