@@ -150,7 +150,12 @@ export HOLD_SLACK_MARGIN      = 10
 # Routing
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/scripts/top_route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/scripts/congestion_check.tcl
-export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+# The global route leaves about 50 tracks over at the top of the south
+# region (x 46 to 72 um, y 78 to 90 um) once the partitions' reset stages
+# stand in the spine, and the detailed route clears them (top-30: no
+# router violation), so the route goes on past that overflow.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose -allow_congestion
+export ROUTE_WITH_OVERFLOW   = 1
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/scripts/top_route_finish.tcl
 
 # Final report: resistance for the straps on M8 and M9

@@ -72,6 +72,33 @@ foreach bank $banks {
   }
 }
 
+# Last reset stage of each partition beside its rst_n pin in the spine, so
+# that its wire to the pin stays short (the partition's rst_n budget counts
+# on a register within about 20 um). The region holds only that flop and
+# leaves the space open to other cells.
+foreach bank $banks {
+  lassign $bank index x1 y1 x2 y2
+  set pin_box [[[$block findInst u_bank$index] findITerm rst_n] getBBox]
+  set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  if { $x1 < $die_right - $x2 } {
+    set box [list $x2 [expr {$pin_y - 10}] [expr {$x2 + 4.5}] [expr {$pin_y + 10}]]
+  } else {
+    set box [list [expr {$x1 - 4.5}] [expr {$pin_y - 10}] $x1 [expr {$pin_y + 10}]]
+  }
+  lassign $box bx1 by1 bx2 by2
+  set region [odb::dbRegion_create $block bank_reset_$index]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $bx1] [ord::microns_to_dbu $by1] \
+    [ord::microns_to_dbu $bx2] [ord::microns_to_dbu $by2]
+  set group [odb::dbGroup_create $region bank_reset_$index]
+  foreach inst [$block getInsts] {
+    if { [string match "g_bank_link\\\[$index\\\].u_bank_reset.*" [string map {\\ ""} [$inst getName]]] } {
+      $group addInst $inst
+      puts [format "Reset stage %s beside u_bank%d/rst_n at y %.1f" [$inst getName] $index $pin_y]
+    }
+  }
+}
+
 # Middle channel: the far banks' reset stages. North region: every
 # next-level slice.
 set channel_cells {}
