@@ -65,4 +65,4 @@ bank-28,l2c_bank,6_final,f95d15d,9f5d436,-26.1,-160.7,9.3,148.5,0,0,6099.0,52.6,
 bank-28-eco,l2c_bank,6_final,f95d15d,9f5d436,0.0,0.0,8.9,147.2,0,0,6133.1,52.7,36361,5727,bank_routed_feedthrough.rst
 top-28,l2c_port,6_final,f95d15d,3a6d3fd,-68.4,-359.8,4.3,,2,0,6673.0,,46819,,top_closure.rst
 top-29,l2c_port,5_1_grt,f95d15d,uncommitted,-41.2,-92.0,3.5,,51,,6928.7,,48163,,top_closure.rst
-top-30,l2c_port,6_final,f95d15d,uncommitted,-41.2,-92.0,3.5,,51,0,6928.7,,48163,,top_closure.rst
+top-30,l2c_port,6_final,f95d15d,934a890,-41.2,-92.0,3.5,,51,0,6928.7,,48163,,top_closure.rst

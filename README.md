@@ -14,7 +14,7 @@ a partition.
 
 <img src="runs/top_floorplan.png" alt="top floorplan" width="900">
 
-The floorplan of the routed top (run top-28), lying down with the south edge
+The floorplan of the routed top (run top-30), lying down with the south edge
 at the left and the west column on top: the four partitions (blue), the
 twelve FIFO macros of the south region (orange), the placement regions
 (dashed green), the spare cells (green) and the clock tree's trunk, stages
@@ -32,33 +32,33 @@ The bank partition is **signed off**: its whole sign-off run gives SIGNOFF
 PASS (28 checks) on run bank-28 after its timing ECO. The top is **not
 signed off**. Both levels are routed to GDS in the feedthrough architecture,
 and the top's routed layout has no router violation, no open and no short,
-but it misses setup on the partitions' reset pins, the slew limit, the
-static drop, the clock limits and its hold-buffer aim. Every known miss is
+but it misses setup on the far banks' ack credits, the slew limit, the
+static drop, its flat timing and its hold-buffer aim. Every known miss is
 a row in `tb/pending`, the one list of open items that the sign-off command
 reads.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 30 ps uncertainty, 5% OCV | at least 0 | bank +3.7 ps; top -156.8 ps (9 ends, reset to the near banks' `rst_n`) | bank-28 ECO, 9f5d436; top-28, 3a6d3fd |
-| hold at SS and FF, 8 ps uncertainty | at least 0 | bank +9.1 ps; top passes (sign-off) | bank-28 ECO; top-28 |
+| setup at SS, 30 ps uncertainty, 5% OCV | at least 0 | bank +3.7 ps; top -39.1 ps (14 ends, the far banks' ack credits) | bank-28 ECO, 9f5d436; top-30, 934a890 |
+| hold at SS and FF, 8 ps uncertainty | at least 0 | bank +9.1 ps; top passes in sign-off, -26.9 ps at FF in flat timing (open) | bank-28 ECO; top-30 |
 | T3 compare-and-merge loop | at least +150 ps kept for the respin | +147.2 ps (open) | bank-28 ECO, flow's stage report |
 | sustained requests per cycle | at least 3.9 | 4.000 | bench `test=workload`, RTL f95d15d |
 | idle lookup latency | at most 10 cycles | 7 to hit or miss, 9 to the array port | bench assertion on every port and bank, RTL f95d15d |
 | partition die area | at most 20,500 um2 | 20,482.6 um2 (51.96 x 394.2 um), 53.0% utilized | bank-28 ECO sign-off; bank-27 floorplan check |
-| top die area | at most 111,500 um2, aspect 1:6 to 1:8 | 108,997 um2 (119.968 x 908.55 um), 1:7.6 | top-28 |
-| channels between partitions | at most 10 um | spine 9.96 um, middle channel 9.99 um | top-28 |
-| SLVT share | at most 35% of cells | bank 18.0%, top 4.4% | bank-28 ECO; top-28 (`make check-slvt`) |
+| top die area | at most 111,500 um2, aspect 1:6 to 1:8 | 108,997 um2 (119.968 x 908.55 um), 1:7.6 | top-30 |
+| channels between partitions | at most 10 um | 9.96 um | top-30 (`make check-channels`) |
+| SLVT share | at most 35% of cells | bank 18.0%, top 3.9% | bank-28 ECO; top-30 (`make check-slvt`) |
 | static IR drop, partition share | 0.4% | passes (sign-off) | bank-28 ECO |
-| static IR drop, top share | 1.6% | 2.38% VDD, 3.58% VSS (open) | top-28 sign-off, layout checks |
+| static IR drop, top share | 1.6% | 2.39% VDD, 3.59% VSS (open) | top-30 sign-off |
 | port register skew | 50 ps from the mean | bank passes; top 50.5 ps at SS, 51.6 ps at FF in sign-off (open), 43.0 and 34.1 ps in `make port-clock-top` | bank-28 ECO; top-24 sign-off; top-28 |
 | clock slew at TT | at most 60 ps | bank passes; top 186.7 ps (open) | bank-28 ECO; top-24 |
-| hold-fix cells | under 10% of a level's cells | bank 2.3% after the tree; top 37.1% (open) | bank-28; top-28 |
+| hold-fix cells | under 10% of a level's cells | bank 2.3% after the tree; top 38.7% (open) | bank-28; top-30 |
 | bank clock insertion at SS | aim 220 ps | 188 ps mean | bank-h2-10 |
-| scan chains | even lengths, shift through every chain | bank 1,013 and 1,014 flops; top 8 chains of about 5,055 flops; shift passes at both levels | bank-28 ECO; top-28 (`make scan-shift-bank scan-shift-top`) |
-| scan shift timing, `scan_en` free | passes | bank and top pass, top hold +4.1 ps at FF | bank-28 ECO; top-28 (`make shift-hold-bank shift-hold-top`) |
-| flat timing of the top with every bank copy | passes | setup -265.9 ps at SS (open), hold +4.1 ps | top-28 (`make flat-timing`) |
-| spare cells | at least 3%, every cell within 30 um | bank passes; top 4.88%, all within 30 um | bank-28 ECO; top-28 (`make check-spares-top`) |
-| control outputs known after reset | all | bank 7 of 7, top 30 of 30 | bank-28 ECO; top-28 (`make xcheck-bank xcheck-top`) |
+| scan chains | even lengths, shift through every chain | bank 1,013 and 1,014 flops; top 8 chains of about 5,055 flops; shift passes at both levels | bank-28 ECO; top-30 (`make scan-shift-bank scan-shift-top`) |
+| scan shift timing, `scan_en` free | passes | bank and top pass | bank-28 ECO; top-30 (`make shift-hold-bank shift-hold-top`) |
+| flat timing of the top with every bank copy | passes | setup -270.0 ps at SS, hold -26.9 ps at FF (open) | top-30 (`make flat-timing`) |
+| spare cells | at least 3%, every cell within 30 um | bank passes; top 4.73%, all within 30 um | bank-28 ECO; top-30 (`make check-spares-top`) |
+| control outputs known after reset | all | bank 7 of 7, top 30 of 30 | bank-28 ECO; top-30 (`make xcheck-bank xcheck-top`) |
 | coverage, lines and branches | at least 90% | bank 100% / 100%, top 100% / 100% | h5 runs on RTL f95d15d; bank-28 ECO sign-off |
 | mutants caught | 85% of 30 and 70% of 20 | bank 28 of 30 and 19 of 20 with its extra benches, top 26 of 30 and 18 of 20 | RTL f95d15d |
 | bank sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 23.5 minutes | bank-28 ECO, 6075a96 |
@@ -71,11 +71,11 @@ items, the README and an own check that CI does not run.
 Runs named above, all on the RTL of f95d15d: bank-27 (flow 36eef8c) and
 bank-28 with its ECO (flow 9f5d436) in `runs/bank_routed_feedthrough.rst`;
 bank-h2-1 to bank-h2-10 in `runs/bank_clock_tree.rst`; top-24 (flow 36eef8c
-with the final report of f16fa2f, on bank-27) and top-25 to top-29
-(top-28: flow 3a6d3fd on bank-28 after its ECO) in `runs/top_closure.rst`
-and `runs/top_feedthrough_floorplan.rst`. `runs/runs.csv` holds every run's
+with the final report of f16fa2f, on bank-27), top-25 to top-29, and top-30
+(flow 934a890 on bank-28 after its ECO) in `runs/top_closure.rst` and
+`runs/top_feedthrough_floorplan.rst`. `runs/runs.csv` holds every run's
 figures, and `runs/signoff.csv` the figures of the last whole sign-off run
-of each level: bank-28 after its ECO (SIGNOFF PASS) and top-24 (SIGNOFF
+of each level: bank-28 after its ECO (SIGNOFF PASS) and top-30 (SIGNOFF
 FAIL).
 
 RTL
@@ -110,16 +110,21 @@ Closed:
   eco-bank`).
 - The top's floorplan for the new outline, a trunk up the spine to the middle
   channel with matched branches, and a routed top with no router violation,
-  open or short.
+  open or short (sign-off's routing, LVS and parasitics checks pass on
+  top-30).
 
 Open (each miss is a row in `tb/pending`):
 
-- Top setup on the near banks' reset pins (-156.8 ps), where the last reset
-  stage stands about 200 um from the pin; a fix in the placement regions
-  (top-29) met setup at placement but overflowed the global route.
-- Top slew (477 pins), static drop at the FIFO macros (2.38% and 3.58%),
-  port register skew and clock slew, and the hold buffers that the zero
-  minimum port budgets call for (37.1% of the top's cells).
+- Top setup on the far banks' ack credits (-39.1 ps), which cross up to
+  80 um of the south region and then the near bank's feedthrough. The reset
+  pins (-156.8 ps in top-28) pass since the last reset stages stand beside
+  them in the spine.
+- Flat timing with the partitions' netlists (-270.0 ps setup at SS, -26.9 ps
+  hold at FF at the outer strips' array ports), which the partitions' timing
+  views do not show.
+- Top slew (451 pins), static drop at the FIFO macros (2.39% and 3.59%), the
+  DRC's M4 width markers, and the hold buffers that the zero minimum port
+  budgets call for (38.7% of the top's cells).
 - The partition keeps 147.2 ps for the respin's T3 term, 2.8 ps short.
 - Feedthrough runs over 120 um around the tag SRAMs, inside their 420 ps
   budget.
