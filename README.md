@@ -50,8 +50,8 @@ reads.
 | SLVT share | at most 35% of cells | bank 18.0%, top 3.9% | bank-28 ECO; top-30 (`make check-slvt`) |
 | static IR drop, partition share | 0.4% | passes (sign-off) | bank-28 ECO |
 | static IR drop, top share | 1.6% | 2.39% VDD, 3.59% VSS (open) | top-30 sign-off |
-| port register skew | 50 ps from the mean | bank passes; top 50.5 ps at SS, 51.6 ps at FF in sign-off (open), 43.0 and 34.1 ps in `make port-clock-top` | bank-28 ECO; top-24 sign-off; top-28 |
-| clock slew at TT | at most 60 ps | bank passes; top 186.7 ps (open) | bank-28 ECO; top-24 |
+| port register skew | 50 ps from the mean | bank passes; top 51.1 ps at SS (9 of 3,087 registers over), passes at FF (open) | bank-28 ECO; top-30 sign-off |
+| clock slew at TT | at most 60 ps | bank passes; top 109.4 ps at 140 of 8,149 clock pins (open) | bank-28 ECO; top-30 sign-off |
 | hold-fix cells | under 10% of a level's cells | bank 2.3% after the tree; top 38.7% (open) | bank-28; top-30 |
 | bank clock insertion at SS | aim 220 ps | 188 ps mean | bank-h2-10 |
 | scan chains | even lengths, shift through every chain | bank 1,013 and 1,014 flops; top 8 chains of about 5,055 flops; shift passes at both levels | bank-28 ECO; top-30 (`make scan-shift-bank scan-shift-top`) |
@@ -122,9 +122,10 @@ Open (each miss is a row in `tb/pending`):
 - Flat timing with the partitions' netlists (-270.0 ps setup at SS, -26.9 ps
   hold at FF at the outer strips' array ports), which the partitions' timing
   views do not show.
-- Top slew (451 pins), static drop at the FIFO macros (2.39% and 3.59%), the
-  DRC's M4 width markers, and the hold buffers that the zero minimum port
-  budgets call for (38.7% of the top's cells).
+- Top slew (451 pins), static drop at the FIFO macros (2.39% and 3.59%),
+  port register skew (51.1 ps) and clock slew (109.4 ps), the DRC's M4
+  width markers, and the hold buffers that the zero minimum port budgets
+  call for (38.7% of the top's cells).
 - The partition keeps 147.2 ps for the respin's T3 term, 2.8 ps short.
 - Feedthrough runs over 120 um around the tag SRAMs, inside their 420 ps
   budget.
