@@ -14,15 +14,15 @@ l2c_bank,timed_endpoints,45683
 l2c_bank,wire_length_um,541030
 l2c_port,bench_cycles,5841
 l2c_port,bench_requests_per_cycle,4
-l2c_port,cell_area_um2,6930.12
+l2c_port,cell_area_um2,7009.32
 l2c_port,core_area_um2,108966
 l2c_port,die_area_um2,108997
 l2c_port,excepted_endpoints,72
 l2c_port,exceptions,4
-l2c_port,hold_slack_ns,-0.008523
+l2c_port,hold_slack_ns,0.004056
 l2c_port,period_ns,1
-l2c_port,power_mw,381.896
-l2c_port,setup_slack_ns,-0.118789
+l2c_port,power_mw,381.517
+l2c_port,setup_slack_ns,-0.039108
 l2c_port,synth_cells,24366
 l2c_port,timed_endpoints,49307
-l2c_port,wire_length_um,412107
+l2c_port,wire_length_um,416095

@@ -188,6 +188,24 @@ router violations                   0          \-          0
 hold buffers, share of cells        37.1%      38.7%       38.7%
 ==================================  =========  ==========  =========
 
-A whole sign-off run of ``top-30`` with ``--record`` was started at the end
-of the session; its verdict is in the commit that follows it.
+The whole sign-off run of ``top-30`` (``signoff run signoff/l2c_port.toml
+-j 8 --record``, 47.6 minutes) ends::
+
+    OPEN  slack        35 of 36 items passed
+        fail setup/func/SS: -0.039108 ns (at least 0), g_ack[3].u_ack_queue.count[13]$_DFF_P_/QN
+             to u_bank3/ack_credit[3]; 14 of 19090 endpoints miss
+    OPEN  clocks       7 of 10 items passed
+        fail port_skew/func/SS/clk: 0.051127 ns (at most 0.05), u_array2.bank_evict_done$_DFF_P_/CLK
+        fail slew/func/TT: 109.41 ps (at most 60), spare_12_flop_0/CLK; 140 of 8149 pins over
+    OPEN  ir           0 of 2 items passed
+        fail drop/VDD: 2.386 % (at most 1.6), 16.7 mV at g_ingress[2].u_ingress.u_data_low_fifo.u_macro
+        fail drop/VSS: 3.5864 % (at most 1.6), 25.1 mV at g_ingress[0].u_ingress.u_data_low_fifo.u_macro
+    OPEN  drc          3 of 4 items passed
+        fail rule/M4.W.3: 3057 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+    SIGNOFF FAIL l2c_port (not signed off): 23 passed; failed: levels; open: ir, drc, slack, clocks, electrical
+
+Routing, LVS, parasitics, equivalence, the bench, coverage, mutants and
+corners pass, and hold passes with the partitions' timing views. The levels
+check failed only on the open-item row that the earlier bank report had
+called for, which is now removed.
 

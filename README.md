@@ -62,7 +62,7 @@ reads.
 | coverage, lines and branches | at least 90% | bank 100% / 100%, top 100% / 100% | h5 runs on RTL f95d15d; bank-28 ECO sign-off |
 | mutants caught | 85% of 30 and 70% of 20 | bank 28 of 30 and 19 of 20 with its extra benches, top 26 of 30 and 18 of 20 | RTL f95d15d |
 | bank sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 23.5 minutes | bank-28 ECO, 6075a96 |
-| top sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL, 20 checks pass; slack, slew, drop, clocks, DRC and routing open (`runs/top_closure.rst`) | top-24 |
+| top sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; slack, slew, drop, clocks and DRC open, and a stale open-item row failed the levels check (`runs/top_closure.rst`) | top-30, 47.6 minutes |
 
 CI (`.ci/run` on a clean clone of ea707fe with an empty HOME) passed 3 of 3
 steps in 14 minutes 51 seconds; the later commits change records, open
