@@ -64,9 +64,9 @@ reads.
 | bank sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 23.5 minutes | bank-28 ECO, 6075a96 |
 | top sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; slack, slew, drop, clocks and DRC open, and a stale open-item row failed the levels check (`runs/top_closure.rst`) | top-30, 47.6 minutes |
 
-CI (`.ci/run` on a clean clone of ea707fe with an empty HOME) passed 3 of 3
-steps in 14 minutes 51 seconds; the later commits change records, open
-items, the README and an own check that CI does not run.
+CI (`.ci/run` on a clean clone of 158241c with an empty HOME) passed 3 of 3
+steps in 14 minutes 14 seconds; the commit after it changes only this
+paragraph.
 
 Runs named above, all on the RTL of f95d15d: bank-27 (flow 36eef8c) and
 bank-28 with its ECO (flow 9f5d436) in `runs/bank_routed_feedthrough.rst`;
