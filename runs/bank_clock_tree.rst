@@ -213,3 +213,8 @@ part. It proved the netlist of ``bank-h2-1``, whose gates are not copied,
 in two minutes. Sign-off's ``equiv`` proves clock gates as enables, but it
 has not run on a copied layout yet, and the layout must not be routed
 before one of the two proves it.
+
+Commits
+-------
+
+The runs of this record were made on working-tree states of RTL f95d15d; the scripts and settings of ``bank-h2-10`` landed in commit 36eef8c.

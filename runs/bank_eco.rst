@@ -122,3 +122,8 @@ needs ``results`` in ``[vars]`` pointed at the ``eco`` variant
 (``$build/results/asap7/l2c_bank/eco``), with ``build`` at the folder that
 holds it. The ``synth`` netlist stays as it is, because the ECO only sizes
 cells.
+
+Commits
+-------
+
+The ECO stage of this record landed in commit 1f77088 (with its settings in f59506e); ``bank-27`` ran the flow of 36eef8c on RTL f95d15d.

@@ -170,3 +170,8 @@ feedthrough budgets of 250 ps in and 350 ps out. The floorplan check still
 holds the old outline and pin sides (``init_done`` on the west edge, no
 ``ft_*`` entry), so it fails on these layouts. The clock tree, routing and
 sign-off were not run.
+
+Commits
+-------
+
+The runs of this record were made on working-tree states of RTL f95d15d; their scripts and settings, in the state of ``bank-20`` with the pin scheme changed later to M5 only, landed in commit 36eef8c.

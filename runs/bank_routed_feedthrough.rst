@@ -118,3 +118,8 @@ Open
 The feedthroughs still detour around the tag SRAMs, so runs over 120 um
 remain. The T3 loop keeps 147.2 ps, 2.8 ps short of the 150 ps that the
 respin needs.
+
+Commits
+-------
+
+Commits: ``bank-25`` and ``bank-26`` ran working-tree states between 8db3190 and 36eef8c, ``bank-27`` the flow of 36eef8c, and ``bank-28`` with its ECO the flow of 9f5d436 (ECO stage of 1f77088). All ran on RTL f95d15d.

@@ -209,3 +209,7 @@ corners pass, and hold passes with the partitions' timing views. The levels
 check failed only on the open-item row that the earlier bank report had
 called for, which is now removed.
 
+Commits
+-------
+
+Commits: ``top-24`` ran the flow of 36eef8c with the final report of f16fa2f on ``bank-27``; the scripts of ``top-25`` to ``top-27`` landed in 3a6d3fd; ``top-28`` ran 3a6d3fd; ``top-29`` and ``top-30`` ran the reset regions of 934a890, ``top-29`` without routing on past the overflow. All ran on RTL f95d15d.

@@ -232,3 +232,8 @@ Open
   178 ps. This needs a check on the routed layout.
 - ``scan_en`` is now timed in one cycle, and its wires to the far banks'
   pins miss setup by 136 ps at SS after the tree.
+
+Commits
+-------
+
+The runs of this record were made on working-tree states of RTL f95d15d; the scripts and settings of ``top-21`` landed in commit 36eef8c.
