@@ -65,8 +65,8 @@ reads.
 | top sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; slack, slew, drop, clocks and DRC open, and a stale open-item row failed the levels check (`runs/top_closure.rst`) | top-30, 47.6 minutes |
 
 CI (`.ci/run` on a clean clone of 158241c with an empty HOME) passed 3 of 3
-steps in 14 minutes 14 seconds; the commit after it changes only this
-paragraph.
+steps in 14 minutes 14 seconds; the commits after it change only this
+paragraph and the run records.
 
 Runs named above, all on the RTL of f95d15d: bank-27 (flow 36eef8c) and
 bank-28 with its ECO (flow 9f5d436) in `runs/bank_routed_feedthrough.rst`;
