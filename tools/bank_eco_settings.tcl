@@ -2,4 +2,4 @@
 
 # Keep every cell where it stands during repair, so that only new and
 # resized cells need legalizing and rerouting
-set ::bank_eco_repair_options {-skip_cell_moves}
+set ::eco_repair_options {-skip_cell_moves}

@@ -13,8 +13,11 @@ SYNTH_SUMMARY = grep -E "FLOW-04|^cells|^area|^worst"
 
 # Layout: the stock flow runs the layout program in OpenROAD's place
 LAYOUT_FLOW_VARS = OPENROAD_EXE=$(LAYOUT_EXE) \
-  BANK_REPAIR_SETTINGS_TCL=$(CURDIR)/tools/bank_repair_settings.tcl \
-  BANK_ECO_SETTINGS_TCL=$(CURDIR)/tools/bank_eco_settings.tcl
+  BANK_REPAIR_SETTINGS_TCL=$(CURDIR)/tools/bank_repair_settings.tcl
+
+# Settings of the layout program for each level's timing ECO
+BANK_ECO_SETTINGS_TCL = $(CURDIR)/tools/bank_eco_settings.tcl
+TOP_ECO_SETTINGS_TCL = $(CURDIR)/tools/top_eco_settings.tcl
 
 # Settings of the layout program for the top's repairs and crossing wires,
 # sourced by the flow's hooks where given
