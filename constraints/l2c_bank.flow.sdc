@@ -18,6 +18,11 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 
 # Boundary load and drive
 set_load 10 [all_outputs]
+
+# Hold the output pins to the cells' 320 ps slew limit, which the top checks
+# at the partition's pins. Without it the port buffer of next_miss_line[2]
+# stood 210 um from its pin, and the top read 0.67 ns there (run top-30).
+set_max_transition 320 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 # Port budgets, counted from the mean clock arrival

@@ -92,7 +92,7 @@ route-bank: cts-bank
 
 final-bank: route-bank
 	$(BANK_MAKE) finish
-	$(MAKE) --no-print-directory check-spares-bank
+	$(MAKE) --no-print-directory check-spares-bank BANK_SPARES_DEF=$(BANK_RESULTS)/6_final.def
 
 # Timing ECO of the finished bank, on a copy of its database in the flow
 # variant eco, whose 6_final files then stand beside the base's. Margins
@@ -107,8 +107,9 @@ eco-bank: $(BANK_RESULTS)/6_final.odb
 	cp -p $(BANK_RESULTS)/6_final.odb $(BANK_ECO_RESULTS)/6_0_routed.odb
 	cp -p $(BANK_RESULTS)/6_final.sdc $(BANK_ECO_RESULTS)/6_0_routed.sdc
 	rm -f $(BANK_ECO_RESULTS)/6_1_fill.odb $(BANK_ECO_RESULTS)/6_final.*
-	$(BANK_ECO_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/bank_eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_INPUT=6_0_routed ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN)
+	$(BANK_ECO_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_INPUT=6_0_routed ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) \
+	  ECO_SDC=$(BANK_FLOW_SDC) ECO_SETTINGS_TCL=$(BANK_ECO_SETTINGS_TCL)
 	cp -p $(BANK_ECO_RESULTS)/6_0_routed.sdc $(BANK_ECO_RESULTS)/6_1_fill.sdc
 	cp -p $(BANK_ECO_RESULTS)/6_0_routed.sdc $(BANK_ECO_RESULTS)/6_final.sdc
 	$(BANK_ECO_MAKE) do-6_report do-gds

@@ -54,6 +54,13 @@ export IO_PLACER_H        = M6
 export IO_PLACER_V        = M5
 export PRE_IO_PLACEMENT_TCL = $(BANK_FLOW_DIR)/scripts/bank_pins.tcl
 
+# Clock pin height on an M6 track, clear of the M6 supply straps. Straps
+# pair up every 5.4 um, here and at the top, and cover 0.37 to 1.04 um of
+# each period. The near copies stand 3.84 um into a top period and the far
+# ones 3.0 um, so a pin 4.632 um into a period lies at least 1.1 um from a
+# strap of the partition and of the top in both copies.
+export BANK_CLOCK_PIN_Y   = 204.432
+
 # Scan: swap after the floorplan, stitch after the first placement
 export POST_FLOORPLAN_TCL           = $(BANK_FLOW_DIR)/scripts/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BANK_FLOW_DIR)/scripts/scan_stitch.tcl

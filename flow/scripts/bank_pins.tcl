@@ -158,10 +158,17 @@ set_io_pin_constraint -region right:$low-$high -pin_names $east
 # Clock, reset and scan on the inner (west) edge, at the middle of the
 # height where the spine's trunk and the chains meet
 set west {}
-foreach pattern {clk rst_n scan_*} {
+foreach pattern {rst_n scan_*} {
   set west [concat $west [ports_like $block $pattern]]
 }
 set middle [expr {$die_top / 2.0}]
 set_io_pin_constraint -region left:[expr {$middle - 10}]-[expr {$middle + 10}] -pin_names $west
+
+# Put the clock pin at a fixed height between the top's M6 supply straps in
+# both the near and the far copy. Placed with the others, it lay in line with
+# a strap that ended 0.1 um from it, and the router shorted the clock to the
+# strap (run top-34).
+place_pin -pin_name clk -layer M6 -location [list 0 $::env(BANK_CLOCK_PIN_Y)] -pin_size {0.069 0.032}
+lappend west clk
 
 puts "Pins: [llength $columns] columns on the south and north edges, [llength $east] east, [llength $west] west"

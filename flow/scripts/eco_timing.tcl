@@ -1,13 +1,13 @@
-# Timing ECO of the routed bank
+# Timing ECO of a routed level
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT).odb $::env(ECO_INPUT).sdc
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-set ::bank_eco_repair_options {}
-if { [info exists ::env(BANK_ECO_SETTINGS_TCL)] } {
-  source $::env(BANK_ECO_SETTINGS_TCL)
+set ::eco_repair_options {}
+if { [info exists ::env(ECO_SETTINGS_TCL)] } {
+  source $::env(ECO_SETTINGS_TCL)
 }
 
 set ::corners {slow fast}
@@ -66,7 +66,7 @@ proc extract_and_constrain { name } {
   foreach corner $::corners {
     read_spef -corner $corner $spef
   }
-  read_sdc $::env(BANK_FLOW_SDC)
+  read_sdc $::env(ECO_SDC)
   set_propagated_clock [all_clocks]
 }
 extract_and_constrain 6_0_routed
@@ -81,13 +81,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair setup and then hold at both corners, by sizing and buffering
+# Repair slew, capacitance and fanout where the level asks for it, then
+# setup and hold at both corners, by sizing and buffering
 global_route -start_incremental
+if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) } {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+}
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
-  -skip_buffer_removal -skip_last_gasp {*}$::bank_eco_repair_options
+  -skip_buffer_removal -skip_last_gasp {*}$::eco_repair_options
 set hold_worst [expr {min([lindex [corner_figures slow min] 0], [lindex [corner_figures fast min] 0])}]
 if { $hold_worst < $hold_margin } {
-  repair_timing -hold -hold_margin $hold_margin {*}$::bank_eco_repair_options
+  repair_timing -hold -hold_margin $hold_margin {*}$::eco_repair_options
 }
 
 # Find the new and resized cells
@@ -99,6 +103,11 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 90 "ECO resized or added [llength $changed] cells."
+
+# Let the level place its new cells, the top in its regions
+if { [info exists ::env(ECO_PLACE_TCL)] } {
+  source $::env(ECO_PLACE_TCL)
+}
 
 # Legalize only the changed cells, with every other placed cell locked
 set locked {}
@@ -192,5 +201,9 @@ foreach corner $::corners {
   }
 }
 if { [llength $problems] > 0 } {
-  utl::error FLW 93 "ECO left [join $problems {, }]"
+  if { [info exists ::env(ECO_ALLOW_MISSES)] && $::env(ECO_ALLOW_MISSES) } {
+    utl::warn FLW 95 "ECO left [join $problems {, }]"
+  } else {
+    utl::error FLW 93 "ECO left [join $problems {, }]"
+  }
 }
