@@ -81,12 +81,17 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Repair slew, capacitance and fanout where the level asks for it, then
-# setup and hold at both corners, by sizing and buffering
-global_route -start_incremental
-if { [info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN) } {
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+# Let the level move cells first, the bank its clock buffers at the ends
+# of rows
+if { [info exists ::env(ECO_MOVE_TCL)] } {
+  source $::env(ECO_MOVE_TCL)
 }
+
+# Repair setup and then hold at both corners, by sizing and buffering.
+# Slew is left to the flow's stages: on the routed top, repair_design
+# buffered the enable of the array command gates in a chain of about 50
+# cells and lost 700 ps (runs top-30 and top-35).
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
   -skip_buffer_removal -skip_last_gasp {*}$::eco_repair_options
 set hold_worst [expr {min([lindex [corner_figures slow min] 0], [lindex [corner_figures fast min] 0])}]
@@ -94,11 +99,61 @@ if { $hold_worst < $hold_margin } {
   repair_timing -hold -hold_margin $hold_margin {*}$::eco_repair_options
 }
 
-# Find the new and resized cells
+# Remove logic that drives nothing. Repair and the chains' restitch after
+# the tree left buffers on the old nets of scan_out[6] and scan_out[7],
+# which kept the ports' names, so that sign-off read two drivers on each
+# (run bank-31). Spare cells stay.
+set dead_nets [dict create]
+set removed 1
+while { $removed > 0 } {
+  set removed 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master getType] != "CORE" || [$master isSequential] || [string match spare_* [$inst getName]] } {
+      continue
+    }
+    set outputs 0
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if { ![$iterm isOutputSignal] } {
+        continue
+      }
+      incr outputs
+      set net [$iterm getNet]
+      if { $net != "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0) } {
+        incr loaded
+      }
+    }
+    if { $outputs == 0 || $loaded > 0 } {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+        lappend nets $net
+      }
+    }
+    utl::info FLW 98 "Removing [$inst getName], which drives nothing."
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+      if { [llength [$net getITerms]] + [llength [$net getBTerms]] == 0 } {
+        dict unset dead_nets [$net getName]
+        odb::dbNet_destroy $net
+      } else {
+        dict set dead_nets [$net getName] $net
+      }
+    }
+    incr removed
+  }
+}
+
+# Find the new, resized and moved cells
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
+  if { ![dict exists $before $name] || [dict get $before $name] != [list [[$inst getMaster] getName] [$inst getLocation]] } {
     lappend changed $inst
   }
 }
@@ -136,7 +191,7 @@ foreach inst [$block getInsts] {
 }
 
 # Destroy the wires of the nets whose pins changed or moved
-set touched [dict create]
+set touched $dead_nets
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
