@@ -31,6 +31,7 @@ signoff:
 	$(MAKE) --no-print-directory views-bank
 	$(MAKE) --no-print-directory signoff-bank
 	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory eco-top
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory own-checks
 
@@ -42,11 +43,12 @@ views:
 	$(MAKE) --no-print-directory eco-bank
 	$(MAKE) --no-print-directory views-bank
 	$(MAKE) --no-print-directory final-top
+	$(MAKE) --no-print-directory eco-top
 	$(MAKE) --no-print-directory views-top
 	mkdir -p $(HANDOFF)/l2c_bank $(HANDOFF)/l2c_port
 	cp $(BANK_ECO_RESULTS)/6_final.gds $(BANK_ECO_RESULTS)/6_final.v $(BANK_ECO_RESULTS)/6_final.spef $(HANDOFF)/l2c_bank/
 	cp $(BANK_VIEWS)/l2c_bank.lef $(BANK_VIEWS)/l2c_bank_*.lib constraints/l2c_bank.func.sdc constraints/l2c_bank.shift.sdc $(HANDOFF)/l2c_bank/
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.spef $(HANDOFF)/l2c_port/
+	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF)/l2c_port/
 	cp $(TOP_VIEWS)/l2c_port.lef $(TOP_VIEWS)/l2c_port_*.lib constraints/l2c_port.func.sdc constraints/l2c_port.shift.sdc $(HANDOFF)/l2c_port/
 	ls -l $(HANDOFF)/*
 
@@ -60,7 +62,7 @@ include tools/tools.mk
 
 # Floorplan picture of the top from its final DEF, lying down with the south
 # edge at the left
-FLOORPLAN_DEF   ?= $(TOP_RESULTS)/6_final.def
+FLOORPLAN_DEF   ?= $(TOP_ECO_RESULTS)/6_final.def
 FLOORPLAN_CLOCK ?= clock_trunk* clock_stage* clock_root*
 FLOORPLAN_PNG   ?= runs/top_floorplan.png
 FLOORPLAN_KEY    = south edge at left, west column on top: partitions blue, FIFO macros orange, regions dashed green, \

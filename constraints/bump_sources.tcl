@@ -32,10 +32,13 @@ foreach entry [split $pins ";"] {
   }
 }
 
-# Centre the VDD bumps across the die, and offset the VSS bumps by half a pitch in x and y
+# Centre the bump columns across the die, and offset the VSS rows by half a
+# pitch. Offset in x as well, VSS kept only two columns on a die 120 um wide,
+# and the FIFO files along the long edges drew their ground current 20 to
+# 35 um along M8 (3.59% of drop in run top-30).
 set first_x(VDD) [expr {fmod($die_width / 2.0, $bump_pitch)}]
 set first_y(VDD) [expr {$bump_pitch / 4.0}]
-set first_x(VSS) [expr {$first_x(VDD) + $bump_pitch / 2.0}]
+set first_x(VSS) $first_x(VDD)
 set first_y(VSS) [expr {$first_y(VDD) + $bump_pitch / 2.0}]
 
 proc points {rail} {

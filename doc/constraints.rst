@@ -291,7 +291,8 @@ ports and hold ``scan_en`` at 0 for the equivalence checks. The top allows
 the 32 lockup latches of its chains.
 
 The top's IR analysis feeds each rail at its micro-bumps. Each rail's bumps
-lie on a 40 um grid, with the other rail's offset by 20 um in x and y, and
+lie on a 40 um grid in three columns, with the VSS rows 20 um above the VDD
+rows, and
 each bump feeds its rail's M9 straps under its 16 um pad at three points
 along each strap. ``make bump-sources`` computes these points from the top's
 DEF into ``build/constraints/bump_sources.toml``. Copy them into the

@@ -329,7 +329,8 @@ layout, the row names the run or check that shows it.
      - moderate
      - Goals of 20,500 and 111,500 um2. The outline is derived again after
        the rework, with the feedthrough buffers counted: 51.96 x 394.2 um
-       (20,482.6 um2), die about 119.9 x 908.55 um.
+       (20,482.6 um2), die 121.696 x 908.55 um once the outer strips widened
+       to 3.888 um (110,567 um2).
      - The ``die_area_um2`` goal of ``signoff run`` at each level, and the
        project's own utilization figure (``make check-floorplan-bank``).
    * - R26
@@ -343,7 +344,7 @@ layout, the row names the run or check that shows it.
      - Both levels keep the kit's tracks, and only M5 is lined up. The
        partition is 0.024 + 1,082 x 0.048 = 51.96 um wide, half an M5 pitch
        over a whole number of pitches, and every column origin lies on the
-       0.048 um grid (outer strips of 3.024 um, a spine of about 9.96 um).
+       0.048 um grid (outer strips of 3.888 um, a spine of about 9.96 um).
        Every pin of the south and north edges is on an M5 track, each north
        pin at the x of the south pin that it meets in the copy above, and no
        edge pin is on M3. A mirrored copy's M5 pins then land on the top's

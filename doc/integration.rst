@@ -2,9 +2,8 @@ Karaganda-L2C integration notes
 ===============================
 
 You place ``l2c_port`` as one hard block in the strip between the two halves
-of an L2 slice's data array. It is about 119.9 um wide and 908.55 um tall,
-runs on the fabric clock alone, and has one synchronous reset. The exact
-width is given in the run record of the routed top. The network and
+of an L2 slice's data array. It is 121.696 um wide and 908.55 um tall,
+runs on the fabric clock alone, and has one synchronous reset. The network and
 AHB-Lite ports are on the south edge, the next level on the north edge, and
 each bank's data-array port on the long edge that faces its array. The
 behaviour at every port and register is specified in the Karaganda-L2C
@@ -97,7 +96,7 @@ clock, reset, scan       ``clk``, ``rst_n``,  500 / 500   none
 N is the network port (0 to 3) and B the bank (0 to 3).
 
 The data-array ports of each bank leave from a port register in the outer
-strip, 3.024 um wide, at the block edge beside that bank. A read hit
+strip, 3.888 um wide, at the block edge beside that bank. A read hit
 reaches the data-array port nine cycles after the request was accepted, and
 hit or miss is known seven cycles after acceptance.
 
@@ -119,7 +118,7 @@ from them. The top holds four copies of one partition layout, each
 51.96 x 394.2 um. The near copies (``u_bank0`` west, ``u_bank2`` east) stand
 above the south region, and the far copies (``u_bank1``, ``u_bank3``)
 straight above them, beyond the 10 um middle channel. The columns stand
-between outer strips of 3.024 um and a spine of about 9.96 um. The west
+between outer strips of 3.888 um and a spine of 9.96 um. The west
 copies are mirrored (MY). Every pin of a partition's south and north edges
 is on an M5 track, and its clock, reset and scan pins are on the inner edge
 at mid-height. Each copy passes two feedthrough buses from its south edge to

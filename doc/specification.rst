@@ -534,7 +534,7 @@ need hold buffers.
 Floorplan
 ---------
 
-The die is about 119.9 um wide and 908.55 um tall, an aspect of about 1:7.6
+The die is 121.696 um wide and 908.55 um tall, an aspect of about 1:7.5
 within the required 1:6 to 1:8. The partitions set both figures:
 
 - A partition is 51.96 um wide. That is a 1 um gap to the outer edge, the
@@ -555,12 +555,14 @@ within the required 1:6 to 1:8. The partitions set both figures:
   about 55.2% (planned). Run bank-h2-10 reported 52.0% after its clock tree,
   on a 51.95 um outline of the same height. The utilization of the routed
   partition on this outline has not been measured yet.
-- The width is 3.024 + 51.96 + spine + 51.96 + 3.024 um (outer strip,
-  partition, spine, partition, outer strip), about 119.9 um. Each row of an
-  outer strip holds a port register (1.35 um) with a hold buffer or clock
-  leaf beside it, at about 70% of the 2.59 um between the row's end taps.
-  The strip is 63 M5 pitches wide, so the west column's origin lies on the
-  M5 grid. The die is derived with a 10 um spine. The floorplan puts the
+- The width is 3.888 + 51.96 + spine + 51.96 + 3.888 um (outer strip,
+  partition, spine, partition, outer strip), 121.696 um. A row of an outer
+  strip ends 0.648 um short of the partition and holds a port register
+  (1.35 um) with its hold buffers, a clock leaf or the enable buffer of a
+  clock-gate copy beside it. At 3.024 um the strips had no room left for
+  those buffers, which then stood in the spine and drew wires across the
+  partitions (runs top-32 and top-33). The strip is 81 M5 pitches and 72
+  sites wide, so the west column's origin lies on the M5 grid. The die is derived with a 10 um spine. The floorplan puts the
   east column's pins on the tracks and then steps the column west by one M5
   pitch until the spine is at most 10 um, which leaves it about 9.96 um and
   gives the difference to the east strip. The exact die width is given in
@@ -569,7 +571,7 @@ within the required 1:6 to 1:8. The partitions set both figures:
   region, near partitions, middle channel, far partitions, north region, each
   on the 0.27 um row grid).
 
-That gives a die of about 108,960 um2 against the goal of 111,500 um2. The
+That gives a die of 110,567 um2 against the goal of 111,500 um2. The
 first goals (20,150 and 109,200 um2) left less than one row of margin at
 either level, so they were raised. The partition's outline now stands
 17.4 um2 under its goal, a little more than one row of 14.0 um2.
@@ -584,7 +586,7 @@ Regions
 ===============  ========================  ============  ======================
 region           place (um)                size (um)     contents
 ===============  ========================  ============  ======================
-south region     full width, y 0 to 90.2   119.9 x 90.2  port registers, FIFO
+south region     full width, y 0 to 90.2   121.7 x 90.2  port registers, FIFO
                                                          macros, coalescer,
                                                          crossbar and lane
                                                          registers, ack
@@ -592,20 +594,20 @@ south region     full width, y 0 to 90.2   119.9 x 90.2  port registers, FIFO
                                                          registers
 bank0, bank2     west and east columns,    51.96 x       near partitions
                  y 90.2 to 484.4           394.2
-middle channel   full width, y 484.4 to    119.9 x 10.0  clock branch point,
+middle channel   full width, y 484.4 to    121.7 x 10.0  clock branch point,
                  494.4                                   reset stages of bank1
                                                          and bank3, the hops
                                                          between the near and
                                                          far partitions
 bank1, bank3     west and east columns,    51.96 x       far partitions
                  y 494.4 to 888.6          394.2
-spine            x 55.0 to 64.9, y 90.2    about 9.96    clock trunk, reset and
-                 to 888.6                  wide          scan distribution,
+spine            x 55.8 to 65.8, y 90.2    9.96 wide     clock trunk, reset and
+                 to 888.6                                scan distribution,
                                                          spare cells
-north region     full width, y 888.6 to    119.9 x 20.0  next-level register
+north region     full width, y 888.6 to    121.7 x 20.0  next-level register
                  908.6                                   slices of all four
                                                          banks
-outer strips     x 0 to 3.0 and 116.9 to   3.024 wide    data-array port
+outer strips     x 0 to 3.9 and 117.8 to   3.888 wide    data-array port
                  the east edge                           registers and
                                                          buffers, one spare
                                                          group per bank
@@ -808,7 +810,7 @@ therefore lands at X0 + 0.012 + 0.048n upright and at X0 + W - 0.012 -
 0.048n mirrored. Both are top tracks when X0 is a multiple of 0.048 um and W
 is 0.024 um over one. The partition is 0.024 + 1,082 x 0.048 = 51.96 um
 wide, and every partition origin lies on the 0.048 um grid. The west column
-stands at 3.024 um (63 pitches), and the east column is placed with its pins
+stands at 3.888 um (81 pitches), and the east column is placed with its pins
 on the tracks, which puts its origin on the grid too.
 
 The same rule for M3 would need W to be 0.018 um over a multiple of
@@ -856,7 +858,7 @@ Pins
 Pins are placed by script from the data flow. The south edge carries the
 network ports in port order from west to east, with clock, reset, scan and
 AHB-Lite in the middle. That is 816 + 82 + 19 = 917 pins over about
-119.9 um, the densest edge, and they use M5 and M7 (4,371 tracks, 21% used).
+121.7 um, the densest edge, and they use M5 and M7.
 The north edge carries the next-level ports in bank order (712 pins). Each
 long edge carries its two banks' data-array ports beside the banks' array
 pins (480 pins over the edge).
@@ -866,7 +868,7 @@ Taps
 
 The stock tap insertion leaves out rows under 14 um wide beside a macro. At
 the top the partitions are macros, so the floorplan script places the taps of
-the spine (about 9.96 um) and the outer strips (3.024 um) itself. The rows
+the spine (9.96 um) and the outer strips (3.888 um) itself. The rows
 beside the tag macros are 15.71 um wide and get end taps on both sides.
 
 Clocking
@@ -1087,10 +1089,10 @@ feedthrough          295                    1,125 ``BUFx12f`` (planned)
 repeaters
 partition core       20,482.6               51.96 x 394.2 um, see `Floorplan`_
 partition goal       20,500                 17.4 um2 above the core
-die                  about 108,960          about 119.9 x 908.55 um (planned)
-die goal             111,500                about 2,540 um2 above the die
+die                  110,567                121.696 x 908.55 um (run top-37)
+die goal             111,500                933 um2 above the die
 four partitions      81,930.5
-top-level area       about 27,030           die less partitions
+top-level area       28,636.4               die less partitions
 top macros           2,809                  12 register files
 top cells            3,665                  synthesis of RTL f95d15d, see
                                             `Sizes`_

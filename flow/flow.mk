@@ -343,7 +343,7 @@ place-top: synth-top
 
 # From the clock tree on, the top reads the finished bank's views, whose
 # clock pins carry the latency of the bank's own tree
-TOP_FINISH_MAKE = $(TOP_ORFS) TOP_BANK_ABSTRACT=$(BANK_VIEWS) $(TOP_LAYOUT_FLOW_VARS)
+TOP_FINISH_MAKE = $(TOP_ORFS) TOP_BANK_ABSTRACT=$(BANK_VIEWS) TOP_BANK_GDS=$(BANK_ECO_RESULTS)/6_final.gds $(TOP_LAYOUT_FLOW_VARS)
 
 # Clock tree with timing repair after it, and the stage report
 cts-top: place-top
@@ -367,11 +367,34 @@ route-top: cts-top
 final-top: route-top
 	$(TOP_FINISH_MAKE) finish
 
+# Timing ECO of the finished top, on a copy of its database in the flow
+# variant eco. Setup and hold are repaired at both corners, and new cells
+# join the region they stand in. Misses that remain are reported for
+# sign-off to judge.
+.PHONY: eco-top
+TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/l2c_port/eco
+TOP_ECO_SETUP_MARGIN ?= 10
+TOP_ECO_HOLD_MARGIN ?= 3
+TOP_ECO_MAKE = $(TOP_FINISH_MAKE) FLOW_VARIANT=eco
+eco-top: $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(TOP_ECO_RESULTS)
+	cp -p $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_routed.odb
+	cp -p $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_routed.sdc
+	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_final.*
+	$(TOP_ECO_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_INPUT=6_0_routed ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_SDC=$(TOP_FLOW_SDC) ECO_SETTINGS_TCL=$(TOP_ECO_SETTINGS_TCL) \
+	  ECO_PLACE_TCL=$(TOP_FLOW_DIR)/scripts/top_region_join.tcl ECO_ALLOW_MISSES=1
+	cp -p $(TOP_ECO_RESULTS)/6_0_routed.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	cp -p $(TOP_ECO_RESULTS)/6_0_routed.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ECO_MAKE) do-6_report do-gds
+	cat $(TOP_BUILD)/reports/asap7/l2c_port/eco/eco_timing.rpt
+
 # The top's own abstract and timing views for chip integration, each
 # corner in a session of its own
 TOP_VIEWS ?= $(TOP_BUILD)/views
 views-top:
-	$(foreach corner,$(BANK_VIEW_CORNERS),$(TOP_FINISH_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/block_views.tcl \
+	$(foreach corner,$(BANK_VIEW_CORNERS),$(TOP_ECO_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/block_views.tcl \
 	  VIEW_CORNER=$(corner) VIEW_CORNERS="$(BANK_VIEW_CORNERS)" VIEW_DIR=$(TOP_VIEWS) VIEW_CELL=l2c_port \
 	  VIEW_SDC=$(CURDIR)/constraints/l2c_port.views.sdc RUN_LOG_NAME_STEM=7_views_$(corner) &&) true
 	ls -l $(TOP_VIEWS)/l2c_port.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(TOP_VIEWS)/l2c_port_$(corner).lib)
@@ -381,7 +404,7 @@ signoff-top:
 	$(SIGNOFF) run signoff/l2c_port.toml -j 4
 
 # Skew and insertion delay at the top's port registers, after the tree
-TOP_PORT_CLOCK_DB ?= $(TOP_RESULTS)/6_final.odb
+TOP_PORT_CLOCK_DB ?= $(TOP_ECO_RESULTS)/6_final.odb
 TOP_PORT_CLOCK_CORNER ?= slow
 port-clock-top:
 	$(TOP_FINISH_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/port_clock.tcl RUN_LOG_NAME_STEM=port_clock_$(TOP_PORT_CLOCK_CORNER) \
@@ -414,7 +437,7 @@ redo-top-route:
 image-routed-top:
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run OPENROAD_EXE=openroad \
 	  RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/top_image.tcl RUN_LOG_NAME_STEM=top_routed_image \
-	  IMAGE_DEF=$(TOP_RESULTS)/6_final.def IMAGE_PNG=$(TOP_BUILD)/l2c_port_routed.png \
+	  IMAGE_DEF=$(TOP_ECO_RESULTS)/6_final.def IMAGE_PNG=$(TOP_BUILD)/l2c_port_routed.png \
 	  IMAGE_RESOLUTION=0.5
 	convert $(TOP_BUILD)/l2c_port_routed.png -colors 64 runs/top_routed.png
 

@@ -2,7 +2,7 @@
 
 CHECKS_BUILD       ?= $(abspath $(BUILD))/checks
 CHECKS_BANK_RESULT ?= $(abspath $(BUILD))/bank/results/asap7/l2c_bank/eco
-CHECKS_TOP_RESULT  ?= $(abspath $(BUILD))/top/results/asap7/l2c_port/base
+CHECKS_TOP_RESULT  ?= $(abspath $(BUILD))/top/results/asap7/l2c_port/eco
 CHECKS_SIGNOFF     ?= $(abspath $(BUILD))/signoff
 
 # A check that runs past this ends as a failure

@@ -14,6 +14,7 @@ set supply [setting IR_SUPPLY_V 0.70]
 set limit_pct [setting IR_LIMIT_PCT 1.6]
 set bump_pitch [setting IR_BUMP_PITCH 40.0]
 set pad_size [setting IR_PAD_SIZE 16.0]
+set feed_size [setting IR_FEED_SIZE 1.6]
 set bank_logic_mw [setting IR_BANK_LOGIC_MW 15.0]
 file mkdir $out_dir
 
@@ -54,26 +55,47 @@ set_power_activity -global -activity 0.1
 puts [format "ir_top: macro power %.1f mW (partitions %.1f mW each)" \
   $macro_mw [expr {$bank_sram_mw + $bank_logic_mw}]]
 
-# Place the bumps: three columns on the bump pitch about the die's middle,
-# and a row every half pitch up the die, alternating VDD and VSS, so that
-# each rail's bumps stand on the pitch and are staggered with the other's
+# Place the feed points as the sign-off's bump table does. The bumps stand
+# in columns on the bump pitch about the die's middle, VSS rows half a pitch
+# above VDD rows, and each bump feeds its rail's M9 straps under its pad at
+# three points along each strap.
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
-set reach_x [expr {$die_width / 2 - $pad_size / 2}]
-set reach_y [expr {$die_height / 2 - $pad_size / 2}]
-set columns {}
-for { set k [expr {-int($reach_x / $bump_pitch)}] } { $k * $bump_pitch <= $reach_x } { incr k } {
-  lappend columns [expr {$die_width / 2 + $k * $bump_pitch}]
+set half [expr {$pad_size / 2}]
+set straps [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if { [[$box getTechLayer] getName] != "M9" } {
+          continue
+        }
+        dict lappend straps $net [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      }
+    }
+  }
 }
-set bumps [dict create VDD {} VSS {}]
-set step [expr {$bump_pitch / 2}]
-set rows [expr {2 * int(($reach_y - $step / 2) / $step + 1)}]
-for { set m 0 } { $m < $rows } { incr m } {
-  set y [expr {$die_height / 2 + ($m - $rows / 2 + 0.5) * $step}]
-  set net [expr {$m % 2 == 0 ? "VDD" : "VSS"}]
-  foreach x $columns {
-    dict lappend bumps $net [list $x $y]
+set first_x [dict create VDD [expr {fmod($die_width / 2, $bump_pitch)}]]
+dict set first_x VSS [dict get $first_x VDD]
+set first_y [dict create VDD [expr {$bump_pitch / 4}] VSS [expr {3 * $bump_pitch / 4}]]
+set feeds [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+  for { set y [dict get $first_y $net] } { $y + $half <= $die_height } { set y [expr {$y + $bump_pitch}] } {
+    for { set x [dict get $first_x $net] } { $x + $half <= $die_width } { set x [expr {$x + $bump_pitch}] } {
+      foreach centre [dict get $straps $net] {
+        if { abs($centre - $x) > $half } {
+          continue
+        }
+        foreach step {-6.0 0.0 6.0} {
+          dict lappend feeds $net [list $centre [expr {$y + $step}]]
+        }
+      }
+    }
+  }
+  if { [llength [dict get $feeds $net]] == 0 } {
+    puts "ir_top: FAIL, no M9 strap of $net lies under a bump"
+    exit 1
   }
 }
 
@@ -83,12 +105,12 @@ set results {}
 foreach net {VDD VSS} volts [list $supply 0.0] {
   set source_file $out_dir/$net.vsrc
   set stream [open $source_file w]
-  foreach bump [dict get $bumps $net] {
-    lassign $bump x y
-    puts $stream [format "%.3f, %.3f, %.1f, %.3f" $x $y $pad_size $volts]
+  foreach feed [dict get $feeds $net] {
+    lassign $feed x y
+    puts $stream [format "%.3f, %.3f, %.1f, %.3f" $x $y $feed_size $volts]
   }
   close $stream
-  puts "ir_top: $net fed at [llength [dict get $bumps $net]] bumps of $pad_size um"
+  puts "ir_top: $net fed at [llength [dict get $feeds $net]] points under its bumps"
 
   check_power_grid -net $net -error_file $out_dir/$net.connectivity.rpt
   set_pdnsim_net_voltage -net $net -voltage $volts

@@ -36,13 +36,15 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ* DFFASR* \
 
 # Floorplan. The partitions' size is read from their abstract. The width
 # holds two outer strips, the two partition columns and the spine. A strip
-# is 3.024 um, so that each of its rows holds a port register (1.35 um)
-# with a hold buffer or clock leaf beside it at about 70% of the 2.59 um
-# between its end taps. The height holds the south region, the near
-# partitions, the middle channel, the far partitions and the north region.
-# With 51.95 by 394.2 um partitions the die is 119.948 by 908.55 um
-# (108,978 um2, 1:7.6).
-export TOP_STRIP_WIDTH    = 3.024
+# is 3.888 um, nine times the common step of the sites and the M5 tracks, so
+# that the partitions stay on the top's tracks. At 3.024 um its rows had no
+# room left for the clock-gate copies' enable buffers and the repair
+# buffers of the array port, which then stood in the spine and drew wires
+# across the partitions (runs top-32 and top-33). The height holds the
+# south region, the near partitions, the middle channel, the far partitions
+# and the north region. With 51.96 by 394.2 um partitions the die is
+# 121.696 by 908.55 um (110,567 um2, 1:7.5).
+export TOP_STRIP_WIDTH    = 3.888
 export TOP_SPINE_WIDTH    = 10.0
 export TOP_SOUTH_HEIGHT   = 90.18
 export TOP_CHANNEL_HEIGHT = 9.99
@@ -60,11 +62,11 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # Partitions and FIFO macros. The macro placer's halo would block the 10 um
-# channels and the 2 um outer strips, so it is 0, and rows stop only 0.2 um
-# short of a macro.
+# channels and the outer strips, so it is 0, and rows stop 0.648 um short
+# of a macro, where the grid beside the partitions ends.
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/scripts/top_macros.tcl
 export MACRO_PLACE_HALO    = 0 0
-export MACRO_ROWS_HALO_X   = 0.216
+export MACRO_ROWS_HALO_X   = 0.648
 export MACRO_ROWS_HALO_Y   = 0.27
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/scripts/top_regions.tcl
 
@@ -138,14 +140,17 @@ export TOP_TRUNK_PITCH        = 150
 export TOP_TRIM_LIMIT         = 40
 export TOP_STRIP_PITCH        = 60
 export TOP_STRIP_LEAF_BUFFER  = BUFx4_ASAP7_75t_SL
-export TOP_STRIP_LEAF_SINKS   = 16
-export TOP_GATE_CELL          = ICGx2_ASAP7_75t_SL
+export TOP_STRIP_LEAF_SINKS   = 8
+export TOP_GATE_CELL          = ICGx3_ASAP7_75t_SL
 export TOP_CLOCK_GATE_FLOPS   = 12
+export TOP_GATE_ENABLE_COPIES = 4
+export TOP_GATE_ENABLE_BUFFER = BUFx6f_ASAP7_75t_SL
 export TOP_CLOCK_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
                                 BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/scripts/top_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
+export TOP_REPAIR_MOVE        = 20
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/scripts/top_route_prepare.tcl

@@ -121,6 +121,8 @@ proc split_group { sinks size } {
 set gate_master [$db findMaster $::env(TOP_GATE_CELL)]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set gate_copies 0
+set enable_master [$db findMaster $::env(TOP_GATE_ENABLE_BUFFER)]
+set enable_buffers 0
 foreach gate [$block getInsts] {
   if { ![string match ICG* [[$gate getMaster] getName]] || [string match *_copy_* [$gate getName]] } {
     continue
@@ -141,6 +143,7 @@ foreach gate [$block getInsts] {
     }
   }
   set copy 0
+  set twins {}
   foreach group [split_group $sinks $::env(TOP_CLOCK_GATE_FLOPS)] {
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])) - [$gate_master getWidth] / 2}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
@@ -170,9 +173,44 @@ foreach gate [$block getInsts] {
     $twin setLocation $x $y
     $twin setPlacementStatus PLACED
     $twin setDoNotTouch $kept
+    lappend twins [list $twin $x $y]
     incr copy
   }
+
+  # Drive the enable and scan enable of every few copies from a buffer
+  # among them. Unbuffered, one enable reached up to 20 copies along
+  # 170 um of a strip, and the copies' scan enables joined the local
+  # scan-enable nets, which left 340 pins over the slew limit in run top-30.
+  if { [llength $twins] > $::env(TOP_GATE_ENABLE_COPIES) } {
+    foreach pin {ENA SE} {
+      set shared [[$gate findITerm $pin] getNet]
+      if { $shared == "NULL" } {
+        continue
+      }
+      set cluster_index 0
+      foreach cluster [split_group $twins $::env(TOP_GATE_ENABLE_COPIES)] {
+        set name "[$gate getName]_${pin}_buffer_$cluster_index"
+        set buffer [odb::dbInst_create $block $enable_master $name]
+        set local [odb::dbNet_create $block "${name}_out"]
+        [$buffer findITerm A] connect $shared
+        [$buffer findITerm Y] connect $local
+        foreach member $cluster {
+          move_sink [[lindex $member 0] findITerm $pin] $local
+        }
+        set x [expr {round([tcl::mathop::+ {*}[lmap member $cluster {lindex $member 1}]] / double([llength $cluster]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap member $cluster {lindex $member 2}]] / double([llength $cluster]))}]
+        $buffer setLocation $x [expr {$y - $y % $row_height}]
+        $buffer setPlacementStatus PLACED
+        if { [$gate getGroup] != "NULL" } {
+          [$gate getGroup] addInst $buffer
+        }
+        incr cluster_index
+        incr enable_buffers
+      }
+    }
+  }
 }
+utl::info FLW 79 "Clock gates: $enable_buffers enable buffers for every $::env(TOP_GATE_ENABLE_COPIES) copies"
 utl::info FLW 78 "Clock gates: $gate_copies copies for groups of at most $::env(TOP_CLOCK_GATE_FLOPS) registers"
 
 # Collect the sinks by the region they stand in. A sink in no region, or

@@ -24,11 +24,17 @@ estimate_parasitics -placement
 # that the stage report counts every hold buffer that the tree leaves the
 # repair to add.
 set_dont_use $::env(DONT_USE_CELLS)
+set ::top_repair_before [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set ::top_repair_before [$inst getName] 1
+}
 if { [catch {repair_timing_helper -max_buffer_percent 100} message] } {
   utl::warn FLW 74 "Repair after the tree stopped: $message"
 }
 
-# Keep the new cells in the regions they stand in, then legalize
+# Move the new cells beside their pins, keep them in the regions they stand
+# in, then legalize
+source [file join [file dirname [info script]] top_repair_places.tcl]
 source [file join [file dirname [info script]] top_region_join.tcl]
 if { [catch {detailed_placement} message] } {
   utl::warn FLW 75 "Legalizing after the repair left cells without a place: $message"

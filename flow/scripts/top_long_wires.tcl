@@ -15,6 +15,7 @@ set db [ord::get_db]
 set buffer_cell BUFx12f_ASAP7_75t_R
 set buffer_master [$db findMaster $buffer_cell]
 set crossing 300.0
+set repeat_length 200.0
 set few_pins 6
 
 proc pin_place { object } {
@@ -260,19 +261,47 @@ lassign [reaching_nets $block $crossing $few_pins $taps] short_nets wide_nets
 
 # Buffer the short nets in their drivers' regions, below or above the
 # middle of their loads, so that the wires rise onto M7 spread across the
-# die instead of at the crossbar
+# die instead of at the crossbar. Loads that stand more than a partition's
+# half height from the driver get a repeater in the spine, half way to
+# them. With one buffer, the resets of the north region and of the far
+# partitions' reset stages reached 0.47 ns of slew over 400 um, and the
+# scan enable of the near partitions 0.38 ns (runs top-35 and top-36).
+set repeaters 0
 foreach entry $short_nets {
   lassign $entry net driver loads
   set x 0.0
+  set far {}
+  set far_y 0.0
   foreach load $loads {
     set x [expr {$x + [lindex $load 1 0]}]
+    if { abs([lindex $load 1 1] - [lindex $driver 1]) > $repeat_length } {
+      lappend far [lindex $load 0]
+      set far_y [expr {$far_y + [lindex $load 1 1]}]
+    }
   }
   set x [expr {[llength $loads] > 0 ? $x / [llength $loads] : [lindex $driver 0]}]
   set buffer [insert_buffer -net [$net getName] -buffer_cell $buffer_cell \
     -location [list $x [lindex $driver 1]] -buffer_name cross_buf -net_name cross_net]
-  set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  set output [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  if { [llength $far] > 0 } {
+    set name "cross_repeater_$repeaters"
+    set repeater [odb::dbInst_create $block $buffer_master $name]
+    set repeated [odb::dbNet_create $block "${name}_net"]
+    [$repeater findITerm A] connect [$block findNet [get_full_name $output]]
+    [$repeater findITerm Y] connect $repeated
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $repeated
+    }
+    set y [expr {([lindex $driver 1] + $far_y / [llength $far]) / 2}]
+    $repeater setLocation [ord::microns_to_dbu $spine_x] [ord::microns_to_dbu $y]
+    $repeater setPlacementStatus PLACED
+    set_dont_touch [get_nets ${name}_net]
+    incr repeaters
+  }
+  set_dont_touch $output
 }
-puts "Crossing wires: [llength $short_nets] buffered with $buffer_cell"
+puts "Crossing wires: [llength $short_nets] buffered with $buffer_cell, $repeaters with a repeater"
 
 # Build a trunk for each wide net
 set trunk_index 0
