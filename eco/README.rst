@@ -194,8 +194,10 @@ The copies are ``base`` (no patch), ``bank_fill_no_merge``,
 ``eco-rtl-COPY`` removes the copy's ``rtl/`` and ``tb/``, copies the committed
 ones, and runs ``patch -p1 -d BUILD/eco/COPY`` with each of its patches in
 turn, so that a patch that no longer applies stops make. It then writes
-``BUILD/eco/COPY/l2c_port.json``, the design description with its RTL and
-bench files pointed into the copy (``design_copy.py``). The bench runs on the
+``BUILD/eco/COPY/l2c_port.json`` and ``l2c_bank.json``, the design
+descriptions of both levels with their RTL and bench files pointed into the
+copy (``design_copy.py``). The respin's sign-off configurations read them.
+The bench runs on the
 copy as::
 
     make bench BENCH_DESIGN=BUILD/eco/COPY/l2c_port.json BENCH_DIR=BUILD/eco/COPY/bench
@@ -254,3 +256,124 @@ Check                                What it does                               
                                      reset is the minimum five cycles, and the
                                      bus is idle for four more.
 ===================================  ==========================================  ================================================
+
+Metal-only respin
+-----------------
+
+The respin stage makes each change on a copy of its level's routed database,
+in the flow variant ``respin`` beside the base's results. First
+``respin_taps.py`` finds the change's taps in the routed netlist by their
+function, because the names of the nets and of the cells that repair added
+differ from one layout to the next. It draws random register states,
+evaluates the routed netlist with the cells' Liberty functions, and takes
+each flop output and each net that the change's description
+(``*_taps.py``) defines. A pin that reads the net to be gated moves onto the
+first output of the change that keeps every register of the routed netlist
+equal to the netlist synthesized from the patched RTL, or stays where it is
+if none need it there. The draws include a regime of the description's own,
+so that rare states of the change's logic are met too. Note that draws are
+no proof: sign-off's ``equiv`` and ``rtl`` checks are.
+
+The layout script ``flow/scripts/respin_eco.tcl`` then reads the taps and
+the change file of this folder, which names each new gate with its spare
+kind and the pins that drive its inputs. A driver is a pin of the base
+netlist (``INSTANCE/PIN``), a port or another gate of the change. The
+script takes the nearest free spare of each kind, where a gate is free while
+its output is on no net, and a spare flop while a tie cell drives its D. It
+moves the inputs from their tie cells onto their drivers, destroys the wires
+of every net that gained or lost a pin, and routes them again from M2 to the
+top routing layer, so that M1 keeps its shapes. It stops if any cell has
+moved, changed or been added, and on any router violation. The stock flow's
+final report and GDS merge then write the ``6_final`` files.
+
+=============================  ===============================================================
+Target                         Does
+=============================  ===============================================================
+``respin-bank``                finds the taps and makes the partition change on the bank
+                               after its timing ECO, then runs the stage report on the result
+``xor-bank``                   compares every layer below M2 of the respin GDS with the base's
+``test-xor-bank``              moves one cell in a copy of the respin GDS, where the XOR must fail
+``test-respin-taps-bank``      gives the tap search the base's own netlist as the patched one,
+                               where it must fail
+``respin-test-bank``           runs the directed check on the respin and the base netlist
+``equivalence-respin-bank``    runs the project's equivalence check of the respin netlist
+                               against the patched RTL
+=============================  ===============================================================
+
+The XOR (``scripts/xor_layers.py``) merges each layer over the whole
+hierarchy and compares every layer and datatype of both files but V1 and M2
+and above, fill and devices included. A new via on a cell pin adds an M1
+pad inside the pin, which leaves the merged layer as it was.
+
+Partition change in the netlist
+...............................
+
+``bank_fill_no_merge.tcl`` builds the select from the inverted flop outputs,
+and ``bank_fill_no_merge_taps.py`` taps each ``pre_match`` flop behind the
+buffer that repair gave it, where it has one. The line match runs from these
+flops, and a direct tap on a flop's output slowed it by 40 ps and cost 16 ps
+of setup at the T4 age registers in a first trial. The base has no
+merge-side net of its own to gate, because synthesis folded
+``waiting_line`` into the wait of both sides. On bank-28 its inverse
+(``_30467_/Y``) feeds the merge side at four pins. Three of them act only
+when the line matches, and take the new wait as it is. The fourth
+(``remap8167/B``) also carries a resident-side term, so the new wait reaches
+it through the line match (``_30443_/Y``), which puts one gate on the loop's
+tail.
+
+The change takes 15 spare gates, all SLVT: thirteen in the group beside the
+``pre_match`` flops and two in the next group up, beside the merge side.
+``respin-bank`` on bank-28 after its timing ECO gave these figures (stage
+report of ``6_1_fill`` at the slow corner, XOR of ``xor-bank``).
+
+==============================  ==========  ====================================
+Figure                          Base        Respin
+==============================  ==========  ====================================
+Spare gates used                none        OAI22 x7, NOR2 x4, NAND2 x2, INV x2
+Spare flops used                none        none
+T3 loop slack                   147.2 ps    132.3 ps
+Worst setup slack               0.1 ps      0.1 ps
+Worst hold slack                8.9 ps      8.9 ps
+Nets the script rerouted        none        51
+Router violations               0           0
+Layers below M2 that differ     none        none of 20
+==============================  ==========  ====================================
+
+The worst loop path now runs from the line match through the OAI22 into
+``remap8167``, 42 ps for the gate and its wires. With the line match on the
+gate's ``A1`` pin the loop kept 2.5 ps more than on ``B2``. The XOR of a
+copy with one flop moved by 0.216 um finds 13 layers that differ.
+
+On bank-30 after its ECO, the same description found the taps again in
+the new netlist (line wait at ``remap8868/Y``, five pins to move, one of
+them through the line match), and the finder's draws find no register
+that differs from the patched synthesis. Its timing does not close: setup misses
+by 60.6 ps and the T3 loop by 19.7 ps at the slow corner. In that layout
+``pre_match[2]`` drives five loads with no buffer of its own, so the tap
+takes it to 172 ps from the clock, and the pin behind the line match is an
+AND5 on the path to the T4 dirty mask. That layout needs its own choice of
+taps before its respin can be signed off.
+
+``respin-test-bank`` runs the directed check on the routed netlists: it
+passes on the respin's and fails on the base's with its own message.
+``equivalence-respin-bank`` ends without a verdict (exit 2, 599 registers
+without a partner, the clock-gate copies and spare flops), as the same
+check does on the base's routed netlist. Sign-off's ``equiv`` and ``rtl``
+prove the respin netlist against the patched synthesis and the patched RTL.
+
+Top change in the netlist
+.........................
+
+The top change does not fit the spare limit on the routed top of run
+top-30. Synthesis folded the atomic term into the join rule: a read and an
+atomic join on the same terms, so the rule depends only on whether the head
+is a write, and no net of the netlist carries ``is_atomic`` into a join. The
+mask therefore has to reach every net that decides a join. For the six
+pairs of leader and later head there are 19 such nets, with the repair
+copies and complements, and with every one of them set to its patched
+value, 170 registers (the crossbar lanes' data and byte enables) still
+differ from the patched synthesis, because the lanes read the grouping
+through further nets. With a gate for each of these nets, and the select of
+each port's atomic head and the CTRL bit besides, the change needs well
+over 30 gates. It fits only in a top whose synthesis keeps
+``atomic_join`` as one gate for each pair, as the RTL's comment intends.

@@ -26,6 +26,7 @@ eco-rtl-%:
 	for patch in $(eco_patches_$*); do patch -p1 -s -d $(ECO_BUILD)/$* < $(ECO_DIR)/$$patch || exit 1; done
 	$(eco_edit_$*)
 	python3 $(ECO_DIR)/design_copy.py $(BENCH_DESIGN) $(ECO_BUILD)/$* > $(ECO_BUILD)/$*/l2c_port.json
+	python3 $(ECO_DIR)/design_copy.py designs/l2c_bank.json $(ECO_BUILD)/$* > $(ECO_BUILD)/$*/l2c_bank.json
 
 # The project's testbench on each copy
 eco-bench: $(addprefix eco-bench-,$(ECO_COPIES))
@@ -323,3 +324,111 @@ eco-spares-%:
 test-eco-spares:
 	! $(MAKE) --no-print-directory eco-spares-bank_fill_no_merge ECO_GATE_LIMIT=10 > $(ECO_BUILD)/spares_fault.log 2>&1
 	grep "eco-spares bank_fill_no_merge: FAIL" $(ECO_BUILD)/spares_fault.log
+
+# ---------------------------------------------------------------------------
+# Respin as metal-only changes on the routed databases of the frozen design.
+# Each level's change runs on a copy of its routed database in the flow
+# variant respin, beside the base's own results, with the spare cells that
+# are already placed. Only M2 and up may change.
+
+RESPIN_SCRIPT = $(CURDIR)/flow/scripts/respin_eco.tcl
+RESPIN_PYTHON ?= $(or $(PYTHON_EXE),python3)
+RESPIN_XOR = $(RESPIN_PYTHON) $(CURDIR)/scripts/xor_layers.py
+
+# Find a change's taps in a routed netlist by their function, against the
+# netlist synthesized from the patched RTL:
+# $(call RESPIN_TAPS,routed results,patched netlist,change,libraries,tap file)
+RESPIN_TAPS = mkdir -p $(dir $(5)) && $(RESPIN_PYTHON) $(ECO_DIR)/respin_taps.py \
+  --netlist $(1)/6_final.v --def $(1)/6_final.def --reference $(2) --change $(ECO_DIR)/$(3)_taps.py \
+  $(addprefix --lib ,$(4)) --out $(5)
+
+# Copy a routed database into the variant, apply the change with its taps,
+# and write the final files:
+# $(call RESPIN_STAGE,flow make,base results,respin results,change)
+define RESPIN_STAGE
+	rm -rf $(3) $(subst /results/,/reports/,$(3))
+	mkdir -p $(3)
+	cp -p $(2)/6_final.odb $(3)/6_0_base.odb
+	cp -p $(2)/6_final.sdc $(3)/6_0_base.sdc
+	$(1) run RUN_SCRIPT=$(RESPIN_SCRIPT) RUN_LOG_NAME_STEM=6_0_respin RESPIN_INPUT=6_0_base \
+	  RESPIN_TAPS=$(ECO_BUILD)/taps/$(4).tcl RESPIN_CHANGE=$(ECO_DIR)/$(4).tcl
+	cp -p $(3)/6_0_base.sdc $(3)/6_1_fill.sdc
+	cp -p $(3)/6_0_base.sdc $(3)/6_final.sdc
+	$(1) do-6_report do-gds
+endef
+
+# Partition: the change on the bank after its timing ECO
+BANK_RESPIN_RESULTS = $(BANK_BUILD)/results/asap7/l2c_bank/respin
+BANK_RESPIN_REPORTS = $(BANK_BUILD)/reports/asap7/l2c_bank/respin
+BANK_RESPIN_MAKE = $(BANK_MAKE) FLOW_VARIANT=respin
+
+.PHONY: respin-bank xor-bank test-xor-bank equivalence-respin-bank
+
+respin-bank:
+	@test -f $(BANK_ECO_RESULTS)/6_final.odb || { echo "respin: no routed bank in $(BANK_ECO_RESULTS); run make eco-bank first"; exit 1; }
+	test -f $(ECO_SYNTH)/bank-bank_fill_no_merge/netlist.v || \
+	  $(MAKE) --no-print-directory eco-rtl-bank_fill_no_merge eco-synth-bank-bank_fill_no_merge
+	$(call RESPIN_TAPS,$(BANK_ECO_RESULTS),$(ECO_SYNTH)/bank-bank_fill_no_merge/netlist.v,bank_fill_no_merge,$(BANK_SYNTH_LIBS) $(BANK_MACRO_LIBS),$(ECO_BUILD)/taps/bank_fill_no_merge.tcl)
+	$(call RESPIN_STAGE,$(BANK_RESPIN_MAKE),$(BANK_ECO_RESULTS),$(BANK_RESPIN_RESULTS),bank_fill_no_merge)
+	$(BANK_RESPIN_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/stage_report.tcl \
+	  REPORT_STAGE=6_1_fill REPORT_SOURCE_SDC=$(BANK_FLOW_SDC) RUN_LOG_NAME_STEM=6_1_stage_report
+	cat $(BANK_RESPIN_REPORTS)/respin.rpt $(BANK_RESPIN_REPORTS)/6_1_fill_summary.txt
+
+# The tap search must refuse a reference without the change: the base's own
+# routed netlist
+.PHONY: test-respin-taps-bank
+test-respin-taps-bank:
+	mkdir -p $(ECO_BUILD)/taps
+	! ( $(call RESPIN_TAPS,$(BANK_ECO_RESULTS),$(BANK_ECO_RESULTS)/6_final.v,bank_fill_no_merge,$(BANK_SYNTH_LIBS) $(BANK_MACRO_LIBS),$(ECO_BUILD)/taps/unchanged.tcl) ) \
+	  > $(ECO_BUILD)/taps/unchanged.log 2>&1
+	grep "respin taps: the patched netlist differs even with every load" $(ECO_BUILD)/taps/unchanged.log
+
+# Layers below M2 of the respin GDS against the base's
+xor-bank:
+	$(RESPIN_XOR) $(BANK_ECO_RESULTS)/6_final.gds $(BANK_RESPIN_RESULTS)/6_final.gds --top l2c_bank \
+	  --report $(BANK_RESPIN_REPORTS)/xor.rpt
+
+# The XOR must refuse a respin GDS with one cell moved
+test-xor-bank:
+	$(RESPIN_PYTHON) scripts/xor_moved_cell.py $(BANK_RESPIN_RESULTS)/6_final.gds \
+	  $(BANK_RESPIN_RESULTS)/moved_cell.gds --top l2c_bank
+	! $(RESPIN_XOR) $(BANK_ECO_RESULTS)/6_final.gds $(BANK_RESPIN_RESULTS)/moved_cell.gds --top l2c_bank \
+	  --report $(BANK_RESPIN_REPORTS)/xor_moved_cell.rpt > $(BANK_RESPIN_REPORTS)/xor_moved_cell.log 2>&1
+	grep "^FAIL" $(BANK_RESPIN_REPORTS)/xor_moved_cell.log
+	grep "xor: FAIL" $(BANK_RESPIN_REPORTS)/xor_moved_cell.log
+
+# The directed check on a routed bank netlist, from X with zero-delay cells:
+# the kit's combinational models in each threshold, the project's
+# sequential cells and memories. It must pass on the respin netlist and
+# fail on the base's with the check's own message.
+RESPIN_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+define RESPIN_NETLIST_TEST
+	rm -rf $(2) && mkdir -p $(2)/cells
+	for kind in AO INVBUF OA SIMPLE; do \
+	  source=$$(echo $(RESPIN_CELLS)/asap7sc7p5t_$${kind}_RVT_TT_*.v); \
+	  cp $$source $(2)/cells/$${kind}_R.v; \
+	  for vt in L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e '/^primitive/,/^endprimitive/d' $$source > $(2)/cells/$${kind}_$$vt.v; \
+	  done; \
+	done
+	{ ls $(2)/cells/*.v; echo $(CURDIR)/tests/scan/seq_cells.sv; ls $(CURDIR)/models/*.sv; \
+	  echo $(CURDIR)/rtl/l2c_pkg.sv; echo $(1); echo $(ECO_DIR)/tests/bank_fill_no_merge_test.sv; } > $(2)/files.f
+	@echo "== directed check on $(1)"
+	$(NETLIST_SIM) $(2)/files.f bank_fill_no_merge_test $(2)/sim.log 4; echo "exit $$?" >> $(2)/sim.log
+	grep -E "^(check|CHECK)|^exit" $(2)/sim.log
+endef
+
+.PHONY: respin-test-bank
+respin-test-bank:
+	$(call RESPIN_NETLIST_TEST,$(BANK_RESPIN_RESULTS)/6_final.v,$(ECO_BUILD)/tests/respin-bank)
+	grep -qx "CHECK PASS" $(ECO_BUILD)/tests/respin-bank/sim.log && grep -qx "exit 0" $(ECO_BUILD)/tests/respin-bank/sim.log
+	@echo "respin-test-bank: the respin netlist passes"
+	$(call RESPIN_NETLIST_TEST,$(BANK_ECO_RESULTS)/6_final.v,$(ECO_BUILD)/tests/respin-bank-base)
+	grep -m 1 "$(eco_unpatched_message_bank_fill_no_merge)" $(ECO_BUILD)/tests/respin-bank-base/sim.log
+	@echo "respin-test-bank: the base netlist fails as it must"
+
+# The respin netlist against the patched RTL, scan outputs off and scan_en
+# held at 0, with the patched synthesis as hints
+equivalence-respin-bank:
+	@test -d $(ECO_SYNTH)/bank-bank_fill_no_merge/stages || { echo "respin: no patched synthesis; run make eco-synth-bank-bank_fill_no_merge"; exit 1; }
+	$(call EQUIV_NETLIST,l2c_bank,$(BANK_RESPIN_RESULTS)/6_final.v,$(ECO_BUILD)/equivalence/respin-bank,$(ECO_SYNTH)/bank-bank_fill_no_merge/stages,scan_out,scan_en=0,$(BANK_SYNTH_LIBS) $(BANK_MACRO_LIBS),$(call eco_synth_sources_bank,$(ECO_BUILD)/bank_fill_no_merge))

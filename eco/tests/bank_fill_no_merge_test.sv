@@ -264,7 +264,9 @@ module bank_fill_no_merge_test;
     fill_beat(added.entry, 3'd5);
     wait_served(1, 8'd4, 100, "waiting read of the late line");
 
+    // Close with the bench's verdict line too, which sign-off's runs read
     $display("CHECK PASS");
+    $display("BENCH PASS");
     $finish;
   end
 

@@ -450,7 +450,9 @@ module port_atomic_alone_test;
     expect_ctrl(32'h1, "after a second reset");
 
     if (errors == 0) begin
+      // Close with the bench's verdict line too, which sign-off's runs read
       $display("CHECK PASS");
+      $display("BENCH PASS");
       $finish;
     end
     $fatal(1, $sformatf("%0d faults", errors));

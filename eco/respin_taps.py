@@ -1,0 +1,273 @@
+#!/usr/bin/env python3
+"""Taps of a respin change in a routed netlist."""
+
+import argparse
+import gzip
+import importlib.util
+import math
+import random
+import re
+import sys
+
+# Liberty operators in Python's bit operators
+OPERATORS = str.maketrans({"!": "~", "*": "&", "+": "|"})
+
+
+def read_liberty(paths):
+    """Each cell's output functions, and the cells that hold state."""
+    functions, directions, stateful = {}, {}, set()
+    for path in paths:
+        text = (gzip.open(path, "rt") if path.endswith(".gz") else open(path)).read()
+        starts = [match for match in re.finditer(r"\n\s*cell\s*\(\s*\"?([\w$]+)\"?\s*\)", text)]
+        for index, match in enumerate(starts):
+            cell = match.group(1)
+            end = starts[index + 1].start() if index + 1 < len(starts) else len(text)
+            body = text[match.end():end]
+            if re.search(r"\b(ff|latch|clock_gating_integrated_cell)\s*[(:]", body):
+                stateful.add(cell)
+            functions[cell], directions[cell] = {}, {}
+            groups = list(re.finditer(r"\b(pin|bus)\s*\(\s*\"?(\w+)\"?\s*\)", body))
+            for group_index, group in enumerate(groups):
+                group_end = groups[group_index + 1].start() if group_index + 1 < len(groups) else len(body)
+                group_text = body[group.end():group_end]
+                direction = re.search(r"direction\s*:\s*\"?(\w+)", group_text)
+                if direction:
+                    directions[cell][group.group(2)] = direction.group(1)
+                function = re.search(r"function\s*:\s*\"([^\"]*)\"", group_text)
+                if function and direction and direction.group(1) == "output":
+                    functions[cell][group.group(2)] = function.group(1).translate(OPERATORS)
+    return functions, directions, stateful
+
+
+class Netlist:
+    """A flat gate netlist with its drivers and loads."""
+
+    def __init__(self, path, library):
+        self.functions, self.directions, self.stateful = library
+        text = open(path).read()
+        body = text[text.index(");") + 2:]
+        self.cells = {}
+        pattern = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.S | re.M)
+        for match in pattern.finditer(body):
+            kind, name, connections = match.groups()
+            if kind in ("wire", "input", "output", "assign", "module"):
+                continue
+            pins = {}
+            for pin in re.finditer(r"\.(\w+)\((.*?)\)\s*(?:,|$)", connections, re.S):
+                value = pin.group(2).strip()
+                if value.startswith("{"):
+                    bits = [bit.strip() for bit in value[1:-1].split(",")]
+                    for position, bit in enumerate(bits):
+                        pins[f"{pin.group(1)}[{len(bits) - 1 - position}]"] = bit
+                else:
+                    pins[pin.group(1)] = value
+            self.cells[name.lstrip("\\")] = (kind, pins)
+        self.driver, self.loads = {}, {}
+        for name, (kind, pins) in self.cells.items():
+            for pin, net in pins.items():
+                if self.is_output(kind, pin):
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads.setdefault(net, []).append((name, pin))
+
+    def is_output(self, kind, pin):
+        return self.directions.get(kind, {}).get(pin.split("[")[0]) == "output"
+
+    def registers(self):
+        if not hasattr(self, "register_names"):
+            self.register_names = [name for name, (kind, pins) in self.cells.items()
+                                   if kind in self.stateful and "D" in pins]
+        return self.register_names
+
+    def find_register(self, pattern):
+        found = [name for name in self.registers() if name.startswith(pattern)]
+        if len(found) != 1:
+            sys.exit(f"respin taps: {len(found)} registers start with {pattern}")
+        return found[0]
+
+    def values(self, state, inputs, width, changes=None):
+        """Evaluate every net from register states and inputs, with changed pins."""
+        mask = (1 << width) - 1
+        values = {}
+
+        def value(net):
+            if net in values:
+                return values[net]
+            if net in ("1'b0", "1'h0"):
+                return 0
+            if net in ("1'b1", "1'h1"):
+                return mask
+            source = self.driver.get(net)
+            if source is None:
+                result = inputs.setdefault("port " + net, random.getrandbits(width))
+            else:
+                name, pin = source
+                kind, pins = self.cells[name]
+                if kind in self.stateful:
+                    stored = state.setdefault(name, random.getrandbits(width))
+                    result = (~stored & mask) if pin == "QN" else stored
+                elif pin not in self.functions.get(kind, {}):
+                    result = inputs.setdefault(f"{name}/{pin}", random.getrandbits(width))
+                else:
+                    values[net] = 0
+                    function = self.functions[kind][pin]
+                    names = {port: pin_value(name, port) for port in re.findall(r"[A-Z]\w*", function)}
+                    result = eval(function, {}, names) & mask
+            values[net] = result
+            return result
+
+        def pin_value(name, pin):
+            if changes and (name, pin) in changes:
+                return changes[(name, pin)](value)
+            return value(self.cells[name][1][pin])
+
+        return value, pin_value
+
+
+def read_places(path):
+    places = {}
+    for line in open(path):
+        match = re.match(r"\s*- (\S+) \S+ .*\b(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+        if match:
+            places[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)))
+    return places
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="routed netlist")
+    parser.add_argument("--def", dest="def_path", required=True, help="routed DEF, for the places")
+    parser.add_argument("--reference", required=True, help="netlist synthesized from the patched RTL")
+    parser.add_argument("--change", required=True, help="the change's tap description (Python)")
+    parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--width", type=int, default=4096)
+    parser.add_argument("--seeds", type=int, default=6)
+    args = parser.parse_args()
+
+    spec = importlib.util.spec_from_file_location("change", args.change)
+    change = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(change)
+
+    library = read_liberty(args.lib)
+    print(f"respin taps: reading {args.netlist} and {args.reference}", flush=True)
+    routed = Netlist(args.netlist, library)
+    reference = Netlist(args.reference, library)
+    places = read_places(args.def_path)
+    width = args.width
+    mask = (1 << width) - 1
+    shared = [name for name in routed.registers() if name in reference.cells]
+
+    # Draw register states, each bit set with the odds that the change's
+    # regime of the draw gives its register, one half where none does
+    def bits(odds):
+        if odds > 0.5:
+            return ~bits(1 - odds) & mask
+        value = random.getrandbits(width)
+        for _ in range(round(-math.log2(odds)) - 1):
+            value &= random.getrandbits(width)
+        return value
+
+    def draw(seed):
+        random.seed(seed)
+        regime = change.DRAWS[seed % len(change.DRAWS)]
+        state = {}
+        for name in sorted(set(routed.registers()) | set(reference.registers())):
+            prefixes = [prefix for prefix in regime if name.startswith(prefix)]
+            state[name] = bits(regime[max(prefixes, key=len)] if prefixes else 0.5)
+        return state, {"port scan_en": 0}
+
+    def register(state):
+        return lambda pattern: state[routed.find_register(pattern)]
+
+    # Flop taps: the inverted output, or the buffer that is its only load
+    # beside the scan chain
+    taps = {}
+    for tap, pattern in change.FLOPS.items():
+        name = routed.find_register(pattern)
+        net = routed.cells[name][1]["QN"]
+        loads = [load for load in routed.loads.get(net, []) if load[1] != "SI"]
+        if len(loads) == 1 and routed.cells[loads[0][0]][0].startswith("BUF"):
+            taps[tap] = f"{loads[0][0]}/Y"
+        else:
+            taps[tap] = f"{name}/QN"
+
+    # Net taps: every net that equals the function, the one nearest the
+    # cells that it is for
+    state, inputs = draw(0)
+    value, _ = routed.values(state, inputs, width)
+    nets = {net: value(net) for net in routed.driver}
+    for tap, (function, near) in change.NETS.items():
+        wanted = function(register(state), mask)
+        found = [net for net, bits in nets.items() if bits == wanted]
+        if not found:
+            sys.exit(f"respin taps: no net carries {tap}")
+        near_places = [places[cell] for cell in near(routed, taps, found)]
+        anchor = (sum(x for x, _ in near_places) // len(near_places), sum(y for _, y in near_places) // len(near_places))
+
+        def distance(net):
+            x, y = places[routed.driver[net][0]]
+            return abs(x - anchor[0]) + abs(y - anchor[1])
+
+        unbuffered = [net for net in found if not routed.cells[routed.driver[net][0]][0].startswith("BUF")]
+        best = min(unbuffered or found, key=distance)
+        taps[tap] = "/".join(routed.driver[best])
+        print(f"respin taps: {tap} is {taps[tap]} ({len(found)} nets carry it)", flush=True)
+        taps[tap + " nets"] = found
+
+    # Sort the loads of the moved net: each takes the first output of the
+    # change, in the order given, with which every register still matches
+    # the patched netlist over all draws
+    moved = change.LOADS["net"]
+    loads = sorted(load for net in taps[moved + " nets"] for load in routed.loads.get(net, []))
+    outputs = change.LOADS["outputs"]
+    draws = []
+    for seed in range(1, args.seeds + 1):
+        state, inputs = draw(seed)
+        reference_value, _ = reference.values(state, inputs, width)
+        expected = {name: reference_value(reference.cells[name][1]["D"]) for name in shared}
+        draws.append((state, inputs, expected))
+
+    for state, inputs, expected in draws:
+        for output, function in outputs.items():
+            inputs["output " + output] = function(register(state), mask)
+
+    def misses(choice):
+        count = 0
+        for state, inputs, expected in draws:
+            changes = {}
+            for load, output in choice.items():
+                if output is not None:
+                    changes[load] = (lambda bits: lambda value: bits)(inputs["output " + output])
+            value, _ = routed.values(state, dict(inputs), width, changes)
+            count += sum(1 for name in shared if value(routed.cells[name][1]["D"]) != expected[name])
+        return count
+
+    safe = list(outputs)[-1]
+    choice = {load: safe for load in loads}
+    if misses(choice):
+        sys.exit(f"respin taps: the patched netlist differs even with every load on {safe}")
+    for load in loads:
+        for output in [None] + list(outputs)[:-1]:
+            trial = dict(choice)
+            trial[load] = output
+            if misses(trial) == 0:
+                choice[load] = output
+                break
+        print(f"respin taps: {load[0]}/{load[1]} takes {choice[load] or 'nothing'}", flush=True)
+
+    # Write the taps and loads for the layout script
+    with open(args.out, "w") as out:
+        out.write(f"# Taps of {args.change.split('/')[-1]} in {args.netlist}\n\n")
+        for tap in sorted(key for key in taps if not key.endswith(" nets")):
+            out.write(f"set respin_tap({tap}) {{{taps[tap]}}}\n")
+        out.write("\nset respin_loads {\n")
+        for load in loads:
+            if choice[load] is not None:
+                out.write(f"  {{{load[0]}/{load[1]}}} {choice[load]}\n")
+        out.write("}\n")
+    print(f"respin taps: wrote {args.out}")
+
+
+if __name__ == "__main__":
+    main()

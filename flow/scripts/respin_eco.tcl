@@ -1,0 +1,308 @@
+# Metal-only respin change
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(RESPIN_INPUT).odb $::env(RESPIN_INPUT).sdc
+
+set block [ord::get_db_block]
+set reports $::env(REPORTS_DIR)
+set change [file rootname [file tail $::env(RESPIN_CHANGE)]]
+
+# Read the taps found in this database, then the change: respin_gates
+# lists each spare gate as name, kind and input pins with their drivers,
+# respin_flops each spare flop as name and D driver, respin_loads the base
+# pins that move onto a new output. A driver is a base pin
+# (INSTANCE/PIN), a port or a gate of the change.
+set respin_gates {}
+set respin_flops {}
+set respin_loads {}
+if { [info exists ::env(RESPIN_TAPS)] } {
+  source $::env(RESPIN_TAPS)
+}
+source $::env(RESPIN_CHANGE)
+
+proc respin_iterm { reference } {
+  set split [string last / $reference]
+  if { $split < 0 } {
+    return ""
+  }
+  set inst_name [string range $reference 0 [expr {$split - 1}]]
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if { $inst == "NULL" } {
+    utl::error FLW 120 "Respin: no instance $inst_name in the database."
+  }
+  set iterm [$inst findITerm [string range $reference [expr {$split + 1}] end]]
+  if { $iterm == "NULL" } {
+    utl::error FLW 121 "Respin: no pin $reference in the database."
+  }
+  return $iterm
+}
+
+proc center_of { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Collect the new cells: gates by kind, flops as SDFH
+set new_cells [dict create]
+foreach {name kind inputs} $respin_gates {
+  dict set new_cells $name [list $kind $inputs]
+}
+foreach {name driver} $respin_flops {
+  dict set new_cells $name [list SDFH [list D $driver]]
+}
+set new_names [dict keys $new_cells]
+
+# Find each base driver and load, and the points that pull each new cell
+set driver_nets [dict create]
+set anchors [dict create]
+foreach name $new_names {
+  dict set anchors $name {}
+}
+dict for {name cell} $new_cells {
+  foreach {pin driver} [lindex $cell 1] {
+    if { $driver in $new_names } {
+      continue
+    }
+    set iterm [respin_iterm $driver]
+    if { $iterm != "" } {
+      set net [$iterm getNet]
+      set point [center_of [$iterm getInst]]
+    } else {
+      set bterm [$block findBTerm $driver]
+      if { $bterm == "NULL" } {
+        utl::error FLW 122 "Respin: no port $driver in the database."
+      }
+      set net [$bterm getNet]
+      set box [$bterm getBBox]
+      set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if { $net == "NULL" } {
+      utl::error FLW 123 "Respin: $driver is on no net."
+    }
+    dict set driver_nets $driver $net
+    dict lappend anchors $name $point
+  }
+}
+set load_iterms {}
+foreach {reference name} $respin_loads {
+  if { $name ni $new_names } {
+    utl::error FLW 124 "Respin: load $reference names no new cell $name."
+  }
+  set iterm [respin_iterm $reference]
+  lappend load_iterms $iterm $name
+  dict lappend anchors $name [center_of [$iterm getInst]]
+}
+
+# Give a cell that touches only other new cells the mean of their points
+proc mean_point { points } {
+  set x 0
+  set y 0
+  foreach point $points {
+    incr x [lindex $point 0]
+    incr y [lindex $point 1]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+set neighbours [dict create]
+dict for {name cell} $new_cells {
+  foreach {pin driver} [lindex $cell 1] {
+    if { $driver in $new_names } {
+      dict lappend neighbours $name $driver
+      dict lappend neighbours $driver $name
+    }
+  }
+}
+set targets [dict create]
+foreach name $new_names {
+  if { [llength [dict get $anchors $name]] > 0 } {
+    dict set targets $name [mean_point [dict get $anchors $name]]
+  }
+}
+for {set round 0} {$round < [llength $new_names] && [dict size $targets] < [llength $new_names]} {incr round} {
+  foreach name $new_names {
+    if { [dict exists $targets $name] || ![dict exists $neighbours $name] } {
+      continue
+    }
+    set points {}
+    foreach other [dict get $neighbours $name] {
+      if { [dict exists $targets $other] } {
+        lappend points [dict get $targets $other]
+      }
+    }
+    if { [llength $points] > 0 } {
+      dict set targets $name [mean_point $points]
+    }
+  }
+}
+foreach name $new_names {
+  if { ![dict exists $targets $name] } {
+    utl::error FLW 125 "Respin: $name connects to nothing in the base."
+  }
+}
+
+# Free spares by kind. A gate is free while its output is on no net, a
+# flop while a tie cell drives its D.
+set free [dict create]
+set spare_count [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match spare_* [$inst getName]] } {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if { [regexp {^(NAND2|NOR2|INV|AOI22|OAI22|XOR2|BUF)x[0-9]+_} $master -> kind] } {
+    dict incr spare_count $kind
+    if { [[$inst findITerm Y] getNet] == "NULL" } {
+      dict lappend free $kind $inst
+    }
+  } elseif { [string match SDFH* $master] } {
+    dict incr spare_count SDFH
+    set net [[$inst findITerm D] getNet]
+    if { $net != "NULL" } {
+      foreach iterm [$net getITerms] {
+        if { [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+          dict lappend free SDFH $inst
+          break
+        }
+      }
+    }
+  }
+}
+
+# Take the nearest free spare of each kind, in the order of the change
+set spares [dict create]
+foreach name $new_names {
+  set kind [lindex [dict get $new_cells $name] 0]
+  lassign [dict get $targets $name] target_x target_y
+  set best ""
+  set best_distance 0
+  foreach inst [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
+    lassign [center_of $inst] x y
+    set distance [expr {abs($x - $target_x) + abs($y - $target_y)}]
+    if { $best == "" || $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if { $best == "" } {
+    utl::error FLW 126 "Respin: no free $kind spare for $name."
+  }
+  dict set spares $name $best
+  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $best]
+}
+
+# Note every cell's master and place before the edits
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+
+# Give each new cell an output net
+set touched [dict create]
+set output_nets [dict create]
+foreach name $new_names {
+  set inst [dict get $spares $name]
+  $inst setDoNotTouch 0
+  set output [expr {[lindex [dict get $new_cells $name] 0] == "SDFH" ? "QN" : "Y"}]
+  set net [[$inst findITerm $output] getNet]
+  if { $net == "NULL" } {
+    set net [odb::dbNet_create $block respin_${change}_$name]
+    [$inst findITerm $output] connect $net
+  }
+  dict set output_nets $name $net
+  dict set touched [$net getName] $net
+}
+
+# Move each input from its tie onto its driver
+foreach name $new_names {
+  set inst [dict get $spares $name]
+  foreach {pin driver} [lindex [dict get $new_cells $name] 1] {
+    set iterm [$inst findITerm $pin]
+    set tie_net [$iterm getNet]
+    if { $tie_net != "NULL" } {
+      dict set touched [$tie_net getName] $tie_net
+      set keep [$tie_net isDoNotTouch]
+      $tie_net setDoNotTouch 0
+      $iterm disconnect
+      $tie_net setDoNotTouch $keep
+    }
+    if { $driver in $new_names } {
+      set net [dict get $output_nets $driver]
+    } else {
+      set net [dict get $driver_nets $driver]
+    }
+    $iterm connect $net
+    dict set touched [$net getName] $net
+  }
+}
+
+# Move the loads onto the new outputs
+foreach {iterm name} $load_iterms {
+  set old_net [$iterm getNet]
+  if { $old_net != "NULL" } {
+    dict set touched [$old_net getName] $old_net
+    $iterm disconnect
+  }
+  $iterm connect [dict get $output_nets $name]
+}
+
+# Check that no cell moved, changed or was added
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name]
+       || [dict get $before $name] != [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+    lappend moved $name
+  }
+}
+if { [llength $moved] > 0 || [dict size $before] != [llength [$block getInsts]] } {
+  utl::error FLW 127 "Respin: cells changed: [lrange $moved 0 9]"
+}
+
+# Destroy the wires of the touched nets and route them again, M1 left as it is
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 128 "Respin reroutes [dict size $touched] nets."
+global_route -end_incremental
+set route_args [list -output_drc $reports/respin_route_drc.rpt -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+if { [info exists ::env(OR_SEED)] } {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+set route_violations [detailed_route_num_drvs]
+
+# Write the report: each new cell, the spares used of each kind, the nets
+set report [open $reports/respin.rpt w]
+puts $report "change $change"
+set used [dict create]
+foreach name $new_names {
+  set inst [dict get $spares $name]
+  set kind [lindex [dict get $new_cells $name] 0]
+  dict incr used $kind
+  lassign [center_of $inst] x y
+  puts $report [format "cell %-20s %-6s %-28s %-24s at (%.2f, %.2f) um" $name $kind [$inst getName] \
+    [[$inst getMaster] getName] [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+}
+foreach kind [lsort [dict keys $spare_count]] {
+  set count [expr {[dict exists $used $kind] ? [dict get $used $kind] : 0}]
+  puts $report [format "spares %-6s used %3d of %4d" $kind $count [dict get $spare_count $kind]]
+}
+set gate_count [expr {[llength $respin_gates] / 3}]
+puts $report "gates $gate_count"
+puts $report "flops [llength [dict keys $respin_flops]]"
+puts $report "rerouted nets [dict size $touched]"
+puts $report "router violations $route_violations"
+close $report
+puts "Respin $change: $gate_count gates, [llength [dict keys $respin_flops]] flops, [dict size $touched] nets rerouted, $route_violations router violations"
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+if { $route_violations != 0 } {
+  utl::error FLW 129 "Respin left $route_violations router violations."
+}
