@@ -101,7 +101,7 @@ final-bank: route-bank
 BANK_ECO_RESULTS = $(BANK_BUILD)/results/asap7/l2c_bank/eco
 BANK_ECO_SETUP_MARGIN ?= 10
 BANK_ECO_HOLD_MARGIN ?= 3
-BANK_RAIL_END_REACH ?= 2.4
+BANK_RAIL_END_INSET ?= 1.0
 BANK_ECO_MAKE = $(BANK_MAKE) FLOW_VARIANT=eco
 eco-bank: $(BANK_RESULTS)/6_final.odb
 	mkdir -p $(BANK_ECO_RESULTS)
@@ -111,7 +111,7 @@ eco-bank: $(BANK_RESULTS)/6_final.odb
 	$(BANK_ECO_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_INPUT=6_0_routed ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) \
 	  ECO_SDC=$(BANK_FLOW_SDC) ECO_SETTINGS_TCL=$(BANK_ECO_SETTINGS_TCL) \
-	  ECO_MOVE_TCL=$(BANK_FLOW_DIR)/scripts/bank_rail_ends.tcl BANK_RAIL_END_REACH=$(BANK_RAIL_END_REACH)
+	  ECO_MOVE_TCL=$(BANK_FLOW_DIR)/scripts/bank_rail_ends.tcl BANK_RAIL_END_INSET=$(BANK_RAIL_END_INSET)
 	cp -p $(BANK_ECO_RESULTS)/6_0_routed.sdc $(BANK_ECO_RESULTS)/6_1_fill.sdc
 	cp -p $(BANK_ECO_RESULTS)/6_0_routed.sdc $(BANK_ECO_RESULTS)/6_final.sdc
 	$(BANK_ECO_MAKE) do-6_report do-gds

@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set ::eco_repair_options {}
+set ::eco_setup_options {}
 if { [info exists ::env(ECO_SETTINGS_TCL)] } {
   source $::env(ECO_SETTINGS_TCL)
 }
@@ -74,11 +75,19 @@ set cells_before [count_cells]
 set table_before [timing_table "Routed, before the ECO"]
 report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_setup_before.rpt
 
-# Note every cell's master and place before the edits
+# Note every cell's master, place and nets before the edits
+proc cell_state { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net == "NULL" ? "" : [$net getName]}]
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
 remove_fillers
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [cell_state $inst]
 }
 
 # Let the level move cells first, the bank its clock buffers at the ends
@@ -92,8 +101,7 @@ if { [info exists ::env(ECO_MOVE_TCL)] } {
 # buffered the enable of the array command gates in a chain of about 50
 # cells and lost 700 ps (runs top-30 and top-35).
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
-  -skip_buffer_removal -skip_last_gasp {*}$::eco_repair_options
+repair_timing -setup -setup_margin $setup_margin {*}$::eco_setup_options {*}$::eco_repair_options
 set hold_worst [expr {min([lindex [corner_figures slow min] 0], [lindex [corner_figures fast min] 0])}]
 if { $hold_worst < $hold_margin } {
   repair_timing -hold -hold_margin $hold_margin {*}$::eco_repair_options
@@ -149,15 +157,15 @@ while { $removed > 0 } {
   }
 }
 
-# Find the new, resized and moved cells
+# Find the new, resized, moved and rewired cells
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { ![dict exists $before $name] || [dict get $before $name] != [list [[$inst getMaster] getName] [$inst getLocation]] } {
+  if { ![dict exists $before $name] || [dict get $before $name] != [cell_state $inst] } {
     lappend changed $inst
   }
 }
-utl::info FLW 90 "ECO resized or added [llength $changed] cells."
+utl::info FLW 90 "ECO added, resized, moved or rewired [llength $changed] cells."
 
 # Let the level place its new cells, the top in its regions
 if { [info exists ::env(ECO_PLACE_TCL)] } {
@@ -193,8 +201,18 @@ foreach inst [$block getInsts] {
 # Destroy the wires of the nets whose pins changed or moved
 set touched $dead_nets
 foreach inst $changed {
+  set nets {}
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
+    lappend nets [$iterm getNet]
+  }
+  if { [dict exists $before [$inst getName]] } {
+    foreach name [lindex [dict get $before [$inst getName]] 2] {
+      if { $name != "" } {
+        lappend nets [$block findNet $name]
+      }
+    }
+  }
+  foreach net $nets {
     if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
       dict set touched [$net getName] $net
     }
@@ -234,7 +252,7 @@ report_checks -path_delay min -group_path_count 20 -format full -digits 2 > $rep
 set report [open $reports/eco_timing.rpt w]
 puts $report "$table_before\ncells $cells_before\n"
 puts $report "$table_after\ncells $cells_after"
-puts $report "resized or added cells [expr {[llength $changed] - $moved}], moved cells $moved, rerouted nets [dict size $touched]"
+puts $report "changed cells [expr {[llength $changed] - $moved}], moved in legalizing $moved, rerouted nets [dict size $touched]"
 puts $report "router violations $route_violations"
 close $report
 puts "Router violations: $route_violations"
