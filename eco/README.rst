@@ -267,12 +267,27 @@ function, because the names of the nets and of the cells that repair added
 differ from one layout to the next. It draws random register states,
 evaluates the routed netlist with the cells' Liberty functions, and takes
 each flop output and each net that the change's description
-(``*_taps.py``) defines. A pin that reads the net to be gated moves onto the
-first output of the change that keeps every register of the routed netlist
-equal to the netlist synthesized from the patched RTL, or stays where it is
-if none need it there. The draws include a regime of the description's own,
-so that rare states of the change's logic are met too. Note that draws are
-no proof: sign-off's ``equiv`` and ``rtl`` checks are.
+(``*_taps.py``) defines, where a net must carry the function in every draw.
+The draws include a regime of the description's own, so that rare states
+of the change's logic are met too. Note that draws are no proof: sign-off's
+``equiv`` and ``rtl`` checks are.
+
+A pin that reads the net to be gated (the moved net) stays where it is, or
+moves onto the first output of the change that keeps every register of the
+routed netlist equal to the netlist synthesized from the patched RTL. The
+description also names a late output, one that reads a late signal such as
+the line match. It gates any net of the base and is right at every pin of
+the moved net. A pin that needs it keeps its net where a single net among
+the loads of the pin's cell can take the late output instead, because the
+required times there are later. That costs one inverter more. Where the
+function allows, the late output then gates another input of the same
+cell, the one with the fewest cells from a register, since that input
+arrives first.
+
+Among the nets that carry a function, the finder taps one whose loads all
+move, since the change replaces them, and otherwise the one nearest the
+cells that the tap is for. A buffer's output is taken only where no other
+net carries the function.
 
 The layout script ``flow/scripts/respin_eco.tcl`` then reads the taps and
 the change file of this folder, which names each new gate with its spare
@@ -314,45 +329,41 @@ buffer that repair gave it, where it has one. The line match runs from these
 flops, and a direct tap on a flop's output slowed it by 40 ps and cost 16 ps
 of setup at the T4 age registers in a first trial. The base has no
 merge-side net of its own to gate, because synthesis folded
-``waiting_line`` into the wait of both sides. On bank-28 its inverse
-(``_30467_/Y``) feeds the merge side at four pins. Three of them act only
-when the line matches, and take the new wait as it is. The fourth
-(``remap8167/B``) also carries a resident-side term, so the new wait reaches
-it through the line match (``_30443_/Y``), which puts one gate on the loop's
-tail.
+``waiting_line`` into the wait of both sides. Its inverse feeds the merge
+side at a few pins, which take ``merge_go``, the wait with the new term.
+One pin also carries a resident-side term, so the new term may reach it
+only where the line matches. That late output (``merge_go_matched``) is an
+OAI22 with the line match on its ``A1`` pin, which kept 2.5 ps more of the
+loop than ``B2`` on bank-28.
 
-The change takes 15 spare gates, all SLVT: thirteen in the group beside the
-``pre_match`` flops and two in the next group up, beside the merge side.
-``respin-bank`` on bank-28 after its timing ECO gave these figures (stage
-report of ``6_1_fill`` at the slow corner, XOR of ``xor-bank``).
+On bank-34 after its ECO, that pin is the ``A`` input of an AND5
+(``remap11198``) whose required time is 614 ps, while the line match
+arrives at 601 ps. The finder therefore leaves the AND5 on the old wait and
+gates the one load of the AND5 that needs it, an AO32 (``remap8891``), on
+its earliest input (``A3``, two cells from a register). The change takes
+16 spare gates, all SLVT: thirteen in the group beside the ``pre_match``
+flops and three in the next group up, beside the merge side.
+``respin-bank`` gave these figures (stage report of ``6_1_fill`` at the slow
+corner, XOR of ``xor-bank``).
 
 ==============================  ==========  ====================================
 Figure                          Base        Respin
 ==============================  ==========  ====================================
-Spare gates used                none        OAI22 x7, NOR2 x4, NAND2 x2, INV x2
+Spare gates used                none        OAI22 x7, NOR2 x4, INV x3, NAND2 x2
 Spare flops used                none        none
-T3 loop slack                   147.2 ps    132.3 ps
-Worst setup slack               0.1 ps      0.1 ps
-Worst hold slack                8.9 ps      8.9 ps
-Nets the script rerouted        none        51
+T3 loop slack                   152.0 ps    100.8 ps
+Worst setup slack               6.2 ps      6.0 ps
+Worst hold slack                7.9 ps      8.0 ps
+Nets the script rerouted        none        54
 Router violations               0           0
 Layers below M2 that differ     none        none of 20
 ==============================  ==========  ====================================
 
-The worst loop path now runs from the line match through the OAI22 into
-``remap8167``, 42 ps for the gate and its wires. With the line match on the
-gate's ``A1`` pin the loop kept 2.5 ps more than on ``B2``. The XOR of a
-copy with one flop moved by 0.216 um finds 13 layers that differ.
-
-On bank-30 after its ECO, the same description found the taps again in
-the new netlist (line wait at ``remap8868/Y``, five pins to move, one of
-them through the line match), and the finder's draws find no register
-that differs from the patched synthesis. Its timing does not close: setup misses
-by 60.6 ps and the T3 loop by 19.7 ps at the slow corner. In that layout
-``pre_match[2]`` drives five loads with no buffer of its own, so the tap
-takes it to 172 ps from the clock, and the pin behind the line match is an
-AND5 on the path to the T4 dirty mask. That layout needs its own choice of
-taps before its respin can be signed off.
+The worst loop path now runs from ``pre_match[2]``, which has no buffer of
+its own, through the line match and the OAI22 into ``remap8891``. The XOR
+of a copy with one flop moved by 0.216 um finds 13 layers that differ. The
+run record "Respin of the bank partition" gives the runs on bank-28, bank-30
+and bank-34.
 
 ``respin-test-bank`` runs the directed check on the routed netlists: it
 passes on the respin's and fails on the base's with its own message.
@@ -360,6 +371,14 @@ passes on the respin's and fails on the base's with its own message.
 without a partner, the clock-gate copies and spare flops), as the same
 check does on the base's routed netlist. Sign-off's ``equiv`` and ``rtl``
 prove the respin netlist against the patched synthesis and the patched RTL.
+
+The partition's sign-off configuration, ``signoff/l2c_bank_respin.toml``,
+takes the build folder, the respin's results and the base's results as
+variables, so you run it on your own build as::
+
+    signoff run signoff/l2c_bank_respin.toml -D build=BUILD \
+      -D results=BUILD/bank/results/asap7/l2c_bank/respin \
+      -D base_results=BUILD/bank/results/asap7/l2c_bank/eco -j 4 --out OUT
 
 Top change in the netlist
 .........................

@@ -1,8 +1,9 @@
 # Partition respin in spare gates
 
 # The taps come from respin_taps.py with bank_fill_no_merge_taps.py:
-# respin_tap names the base pin of each flop output and net, and
-# respin_loads the pins that read line_wait_n with the output each takes.
+# respin_tap names the base pin of each flop output and net, respin_loads
+# the pins that move with the output each takes, and respin_late the nets
+# past line_wait_n that a late output gates, each with its name.
 
 # Matched entry whose fill has started, from the inverted flop outputs
 set respin_gates {}
@@ -21,10 +22,22 @@ lappend respin_gates \
   entry_low_none INV {A entry_low} \
   fill_started NAND2 {A entry_low_none B entry_none_2}
 
-# Wait of the merge side. A pin that also carries a resident-side term
-# takes the new wait only where the line matches, with the line match on
-# the OAI22's fastest input.
-lappend respin_gates \
-  line_wait INV [list A $respin_tap(line_wait_n)] \
-  merge_go NOR2 {A line_wait B fill_started} \
-  merge_go_matched OAI22 [list A1 $respin_tap(line_match) A2 line_wait B1 fill_started B2 line_wait]
+# Wait of the merge side, for the pins that take it. A pin that also
+# carries a resident-side term takes the new wait only where the line
+# matches, with the line match on the OAI22's fastest input. Past a cell of
+# line_wait_n the gate reads that cell's output through an inverter.
+set outputs [dict values $respin_loads]
+if { "merge_go" in $outputs || "merge_go_matched" in $outputs } {
+  lappend respin_gates line_wait INV [list A $respin_tap(line_wait_n)]
+}
+if { "merge_go" in $outputs } {
+  lappend respin_gates merge_go NOR2 {A line_wait B fill_started}
+}
+if { "merge_go_matched" in $outputs } {
+  lappend respin_gates merge_go_matched OAI22 \
+    [list A1 $respin_tap(line_match) A2 line_wait B1 fill_started B2 line_wait]
+}
+foreach {name driver} $respin_late {
+  lappend respin_gates ${name}_n INV [list A $driver] \
+    $name OAI22 [list A1 $respin_tap(line_match) A2 ${name}_n B1 fill_started B2 ${name}_n]
+}

@@ -36,13 +36,14 @@ FLOPS.update({f"fill_started_n_{entry}": f"u_miss_table.fill_started[{entry}]$" 
 
 
 # Nets of the base: each function, and the cells whose place picks among
-# the nets that carry it
+# the nets that carry it. The line match is for the loads that take the
+# late output.
 def wait_loads(netlist, taps, nets):
     return [cell for net in nets for cell, _ in netlist.loads.get(net, [])]
 
 
 def match_loads(netlist, taps, nets):
-    return wait_loads(netlist, taps, taps["line_wait_n nets"])
+    return taps["late loads"] or wait_loads(netlist, taps, taps["line_wait_n nets"])
 
 
 NETS = {
@@ -50,16 +51,18 @@ NETS = {
     "line_match": (lambda register, mask: line_match(register), match_loads),
 }
 
-# The pins that read line_wait_n move onto one of these outputs, the first
-# that keeps every register equal to the patched netlist, or stay. The last
-# is right at every pin, because it passes the line match.
+# The pins that read line_wait_n move onto merge_go where every register
+# still equals the patched netlist, or stay. The late output gates a net of
+# the base with the matched entry's fill_started where the line match
+# holds. It is right at every pin of line_wait_n, and past the pin's cell
+# wherever that cell's loads can take it.
 LOADS = {
     "net": "line_wait_n",
     "outputs": {
         "merge_go": lambda register, mask: ~(waiting_line(register) | fill_started(register)) & mask,
-        "merge_go_matched": lambda register, mask:
-            ~(waiting_line(register) | (fill_started(register) & line_match(register))) & mask,
     },
+    "late": ("merge_go_matched", lambda register, mask, base:
+             base & ~(fill_started(register) & line_match(register)) & mask),
 }
 
 # Odds of a set bit in each register of a draw, by name. The second regime

@@ -79,6 +79,25 @@ class Netlist:
                                    if kind in self.stateful and "D" in pins]
         return self.register_names
 
+    def levels(self):
+        """Each net's count of cells from a register or a port."""
+        if not hasattr(self, "net_levels"):
+            self.net_levels = {}
+
+            def level(net):
+                if net not in self.net_levels:
+                    self.net_levels[net] = 0
+                    source = self.driver.get(net)
+                    if source is not None and self.cells[source[0]][0] not in self.stateful:
+                        kind, pins = self.cells[source[0]]
+                        inputs = [self.cells[source[0]][1][pin] for pin in pins if not self.is_output(kind, pin)]
+                        self.net_levels[net] = 1 + max((level(other) for other in inputs), default=0)
+                return self.net_levels[net]
+
+            for net in self.driver:
+                level(net)
+        return self.net_levels
+
     def find_register(self, pattern):
         found = [name for name in self.registers() if name.startswith(pattern)]
         if len(found) != 1:
@@ -192,79 +211,159 @@ def main():
         else:
             taps[tap] = f"{name}/QN"
 
-    # Net taps: every net that equals the function, the one nearest the
-    # cells that it is for
-    state, inputs = draw(0)
-    value, _ = routed.values(state, inputs, width)
-    nets = {net: value(net) for net in routed.driver}
-    for tap, (function, near) in change.NETS.items():
-        wanted = function(register(state), mask)
-        found = [net for net, bits in nets.items() if bits == wanted]
-        if not found:
-            sys.exit(f"respin taps: no net carries {tap}")
-        near_places = [places[cell] for cell in near(routed, taps, found)]
-        anchor = (sum(x for x, _ in near_places) // len(near_places), sum(y for _, y in near_places) // len(near_places))
-
-        def distance(net):
-            x, y = places[routed.driver[net][0]]
-            return abs(x - anchor[0]) + abs(y - anchor[1])
-
-        unbuffered = [net for net in found if not routed.cells[routed.driver[net][0]][0].startswith("BUF")]
-        best = min(unbuffered or found, key=distance)
-        taps[tap] = "/".join(routed.driver[best])
-        print(f"respin taps: {tap} is {taps[tap]} ({len(found)} nets carry it)", flush=True)
-        taps[tap + " nets"] = found
-
-    # Sort the loads of the moved net: each takes the first output of the
-    # change, in the order given, with which every register still matches
-    # the patched netlist over all draws
-    moved = change.LOADS["net"]
-    loads = sorted(load for net in taps[moved + " nets"] for load in routed.loads.get(net, []))
-    outputs = change.LOADS["outputs"]
+    # Nets of each function: those that carry it in every draw
     draws = []
+    for seed in range(args.seeds + 1):
+        state, inputs = draw(seed)
+        value, _ = routed.values(state, inputs, width)
+        draws.append((state, inputs, value))
+    found = {}
+    for tap, (function, _) in change.NETS.items():
+        candidates = list(routed.driver)
+        for state, _, value in draws:
+            wanted = function(register(state), mask)
+            candidates = [net for net in candidates if value(net) == wanted]
+        if not candidates:
+            sys.exit(f"respin taps: no net carries {tap}")
+        found[tap] = candidates
+        taps[tap + " nets"] = candidates
+
+    # Draws against the patched netlist, for the loads of the moved net
+    checks = []
     for seed in range(1, args.seeds + 1):
         state, inputs = draw(seed)
         reference_value, _ = reference.values(state, inputs, width)
         expected = {name: reference_value(reference.cells[name][1]["D"]) for name in shared}
-        draws.append((state, inputs, expected))
-
-    for state, inputs, expected in draws:
-        for output, function in outputs.items():
+        for output, function in change.LOADS["outputs"].items():
             inputs["output " + output] = function(register(state), mask)
+        checks.append((state, inputs, expected))
+
+    late_name, late_function = change.LOADS["late"]
 
     def misses(choice):
         count = 0
-        for state, inputs, expected in draws:
+        for state, inputs, expected in checks:
             changes = {}
             for load, output in choice.items():
-                if output is not None:
+                if output is None:
+                    continue
+                if isinstance(output, tuple):
+                    changes[load] = (lambda net, registers: lambda value: late_function(registers, mask, value(net)))(
+                        output[1], register(state))
+                else:
                     changes[load] = (lambda bits: lambda value: bits)(inputs["output " + output])
             value, _ = routed.values(state, dict(inputs), width, changes)
             count += sum(1 for name in shared if value(routed.cells[name][1]["D"]) != expected[name])
         return count
 
-    safe = list(outputs)[-1]
-    choice = {load: safe for load in loads}
+    # Sort the loads of the moved net. Each takes nothing or the first
+    # output of the change, in the order given, with which every register
+    # still matches the patched netlist over all draws. A load that needs
+    # the late output (the one that reads the late signal) keeps its net
+    # where a single net among the loads of its cell can take the late
+    # output instead, because their required times are later. The move then
+    # costs one gate more.
+    moved = change.LOADS["net"]
+    loads = sorted(load for net in found[moved] for load in routed.loads.get(net, []))
+    choice = {load: ("late", routed.cells[load[0]][1][load[1]]) for load in loads}
     if misses(choice):
-        sys.exit(f"respin taps: the patched netlist differs even with every load on {safe}")
+        sys.exit(f"respin taps: the patched netlist differs even with every load on {late_name}")
+
+    def later_loads(cell):
+        kind, pins = routed.cells[cell]
+        if kind in routed.stateful:
+            return []
+        return sorted((load, net) for pin, net in pins.items() if routed.is_output(kind, pin)
+                      for load in routed.loads.get(net, []))
+
+    # Where the function allows, gate the input of the same cell whose net
+    # has the fewest cells from a register, since it arrives first
+    levels = routed.levels()
+
+    def earliest_input(choice, load):
+        cell, pin = load
+        kind, pins = routed.cells[cell]
+        inputs = sorted((levels.get(net, 0), other) for other, net in pins.items()
+                        if not routed.is_output(kind, other) and other != pin and (cell, other) not in choice
+                        and net in routed.driver)
+        for level, other in inputs:
+            if level >= levels.get(pins[pin], 0):
+                break
+            trial = dict(choice)
+            trial[load] = None
+            trial[(cell, other)] = ("late", pins[other])
+            if misses(trial) == 0:
+                return trial
+        return choice
+
     for load in loads:
-        for output in [None] + list(outputs)[:-1]:
+        for output in [None] + list(change.LOADS["outputs"]):
             trial = dict(choice)
             trial[load] = output
             if misses(trial) == 0:
                 choice[load] = output
                 break
-        print(f"respin taps: {load[0]}/{load[1]} takes {choice[load] or 'nothing'}", flush=True)
+        else:
+            later = later_loads(load[0])
+            trial = dict(choice)
+            trial[load] = None
+            trial.update({later_load: ("late", net) for later_load, net in later})
+            if later and not any(later_load in choice for later_load, _ in later) and misses(trial) == 0:
+                for later_load, _ in later:
+                    trial[later_load] = None
+                    if misses(trial):
+                        trial[later_load] = ("late", dict(later)[later_load])
+                        trial = earliest_input(trial, later_load)
+                gated = {output[1] for later_load, output in trial.items()
+                         if isinstance(output, tuple) and later_load not in choice}
+                if len(gated) == 1:
+                    choice = trial
+                    print(f"respin taps: {load[0]}/{load[1]} keeps its net, {late_name} moves past {load[0]}",
+                          flush=True)
+                else:
+                    print(f"respin taps: {load[0]}/{load[1]} stays on {late_name}, {len(gated)} nets past it "
+                          "would need it", flush=True)
 
-    # Write the taps and loads for the layout script
+    # Name the late outputs: the one on the moved net by its own name, one
+    # on a later net by its name and a number, with that net's driver
+    late_nets = sorted({output[1] for output in choice.values() if isinstance(output, tuple)} - set(found[moved]))
+    late_outputs = {net: f"{late_name}_{index}" for index, net in enumerate(late_nets)}
+    for net in found[moved]:
+        late_outputs[net] = late_name
+    names = {load: late_outputs[output[1]] if isinstance(output, tuple) else output for load, output in choice.items()}
+    for load in sorted(names):
+        print(f"respin taps: {load[0]}/{load[1]} takes {names[load] or 'nothing'}", flush=True)
+    taps["late loads"] = [load[0] for load, output in choice.items() if isinstance(output, tuple)]
+
+    # Pick each net's tap among the nets that carry it: a net whose loads
+    # all leave it first, since the change replaces them, then the one
+    # nearest the cells that it is for
+    for tap, (_, near) in change.NETS.items():
+        near_places = [places[cell] for cell in near(routed, taps, found[tap])]
+        anchor = (sum(x for x, _ in near_places) // len(near_places), sum(y for _, y in near_places) // len(near_places))
+
+        def rank(net):
+            x, y = places[routed.driver[net][0]]
+            staying = [load for load in routed.loads.get(net, []) if names.get(load) is None]
+            return (len(staying) > 0, abs(x - anchor[0]) + abs(y - anchor[1]))
+
+        unbuffered = [net for net in found[tap] if not routed.cells[routed.driver[net][0]][0].startswith("BUF")]
+        best = min(unbuffered or found[tap], key=rank)
+        taps[tap] = "/".join(routed.driver[best])
+        print(f"respin taps: {tap} is {taps[tap]} ({len(found[tap])} nets carry it)", flush=True)
+
+    # Write the taps, the loads and the later nets for the layout script
     with open(args.out, "w") as out:
         out.write(f"# Taps of {args.change.split('/')[-1]} in {args.netlist}\n\n")
-        for tap in sorted(key for key in taps if not key.endswith(" nets")):
+        for tap in sorted(key for key in taps if not key.endswith(" nets") and key != "late loads"):
             out.write(f"set respin_tap({tap}) {{{taps[tap]}}}\n")
         out.write("\nset respin_loads {\n")
-        for load in loads:
-            if choice[load] is not None:
-                out.write(f"  {{{load[0]}/{load[1]}}} {choice[load]}\n")
+        for load in sorted(names):
+            if names[load] is not None:
+                out.write(f"  {{{load[0]}/{load[1]}}} {names[load]}\n")
+        out.write("}\n\nset respin_late {\n")
+        for net in late_nets:
+            out.write(f"  {late_outputs[net]} {{{'/'.join(routed.driver[net])}}}\n")
         out.write("}\n")
     print(f"respin taps: wrote {args.out}")
 

@@ -1,20 +1,23 @@
 include = "signoff/l2c_bank_respin.limits.toml"
 design = "$build/eco/bank_fill_no_merge/l2c_bank.json"
 
-# The build folder of the run (BUILD): make eco-rtl writes the patched copy
-# with its design description, eco-synth its synthesis and respin-bank the
-# respin layout beside the bank's timing ECO
+# The build folder of the run (BUILD), where make eco-rtl writes the patched
+# copy with its design description and eco-synth its synthesis, the respin
+# layout of make respin-bank, and the base's routed database after its
+# timing ECO
 [vars]
 build = "build"
+results = "build/bank/results/asap7/l2c_bank/respin"
+base_results = "build/bank/results/asap7/l2c_bank/eco"
 
 [files]
 synth = "$build/eco/synth/bank-bank_fill_no_merge/netlist.v"
-def = "$build/bank/results/asap7/l2c_bank/respin/6_final.def"
-gds = "$build/bank/results/asap7/l2c_bank/respin/6_final.gds"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 # Metal-only change against the signed-off bank after its timing ECO
 [frozen]
-start = "$build/bank/results/asap7/l2c_bank/eco/6_final.def"
+start = "$base_results/6_final.def"
 keep = ["logic", "placement", "base_layers", "pins", "outline"]
 except = [
   "t4_ack_members[*]", "t4_array_write", "t4_dirty_data[*]", "t4_dirty_mask[*]", "t4_fold",
@@ -26,7 +29,7 @@ except = [
   "u_wait_buffer.ahead_insert[*]", "u_wait_buffer.g_slot[*].stored_members[*]",
   "u_wait_buffer.occupied[*]", "u_wait_buffer.released",
 ]
-reason = "the respin's merge rule: the merge side's wait takes the matched entry's fill_started through 15 spare gates, which every register listed reads through the T3 decision (its merge, acknowledgement, fill and sector state, the T4 outputs and the wait buffer's insert); equiv and rtl prove the result against the patched RTL"
+reason = "the respin's merge rule: the merge side's wait takes the matched entry's fill_started through spare gates, which every register listed reads through the T3 decision (its merge, acknowledgement, fill and sector state, the T4 outputs and the wait buffer's insert); equiv and rtl prove the result against the patched RTL"
 
 # Modes
 [[mode]]

@@ -11,10 +11,12 @@ set change [file rootname [file tail $::env(RESPIN_CHANGE)]]
 # lists each spare gate as name, kind and input pins with their drivers,
 # respin_flops each spare flop as name and D driver, respin_loads the base
 # pins that move onto a new output. A driver is a base pin
-# (INSTANCE/PIN), a port or a gate of the change.
+# (INSTANCE/PIN), a port or a gate of the change. respin_late names the
+# base nets, by driver, that a late output of the change gates past a load.
 set respin_gates {}
 set respin_flops {}
 set respin_loads {}
+set respin_late {}
 if { [info exists ::env(RESPIN_TAPS)] } {
   source $::env(RESPIN_TAPS)
 }

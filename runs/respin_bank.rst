@@ -1,0 +1,177 @@
+Respin of the bank partition
+============================
+
+The partition change of the next stepping stops an entry from taking a
+merge once its fill has started. It is made as a metal-only ECO on the
+bank's routed database after its timing ECO, with spare gates that are
+already placed, by ``make respin-bank`` (the section "Metal-only respin" of
+the respin changes' README describes the stage). The change must stay
+within 30 spare gates, leave every cell where it is and at its size, keep
+the device, contact and M1 layers as they are, and meet timing at every
+corner with the T3 loop still positive. This record gives its runs on three
+bank layouts and the attempt at the top change.
+
+Bank-28
+-------
+
+On bank-28 after its ECO the tap finder found the line wait at
+``_30467_/Y``. Three of its merge-side pins took the wait with the new term,
+and the fourth (``remap8167/B``), which also carries a resident-side term,
+took it through the line match. The change used 15 gates (OAI22 x7, NOR2
+x4, NAND2 x2, INV x2) and rerouted 51 nets without a router violation. The
+T3 loop went from 147.2 ps to 132.3 ps, and the XOR of the 20 layers below
+M2 was empty. A copy with one flop moved by 0.216 um failed it on 13 layers.
+
+Its whole sign-off run (output ``l2c_bank_respin``) ended with 28 checks
+passed and two failed::
+
+    SIGNOFF FAIL l2c_bank_respin (not signed off): 28 passed; failed: electrical, record; not applicable: antenna, rebuilt, levels, faults
+
+The electrical check failed on the slew of the output ``next_miss_line[2]``
+(0.764 ns at SS, at most 0.32), which the base had as well. The record check
+fails on every run made without ``--record``, because ``runs/signoff.csv``
+has no row for the configuration.
+
+Bank-30
+-------
+
+On bank-30 after its ECO the same description found the taps again (line
+wait at ``remap8868/Y``, five pins to move, one of them through the line
+match), and the finder's draws found no register that differed from the
+patched synthesis. Timing did not close: setup missed by 60.6 ps and the T3
+loop by 19.7 ps at the slow corner. Two causes showed in the paths. The
+flop ``pre_match[2]`` drives five loads with no buffer of its own, so the
+direct tap took its clock-to-output delay to 172 ps. The pin behind the line
+match was an AND5 at the head of the path to the T4 dirty mask, driven by
+the OAI22 of the next spare group up with a slew of 102 ps. The finder of
+bank-34 below makes the same choice on bank-30's netlist as on bank-34's,
+but the bank-30 layout was not made again.
+
+Bank-34
+-------
+
+Bank-34 (commits 49d0f90 and 45c4af5) was copied into ``build/h15`` and the
+respin made with::
+
+    make eco-rtl-bank_fill_no_merge eco-rtl-base eco-synth-bank-bank_fill_no_merge BUILD=build/h15 THREADS=4
+    make respin-bank xor-bank test-xor-bank respin-test-bank test-respin-taps-bank BUILD=build/h15 THREADS=4
+    make equivalence-respin-bank BUILD=build/h15 THREADS=4
+
+The synthesis of bank-34 is the one of bank-30, and the finder of bank-28
+made the same choice as there, with the same result::
+
+    stage=6_1_fill wns_ps=-56.4 tns_ps=-525.2 hold_ps=8.0 loop_ps=-16.1 ... worst_setup_ps=-56.4
+
+The paths showed why. In the base the line match arrives at 601 ps
+(``remap8908/Y``), and the AND5 input (``remap11198/A``) is required by
+614 ps, so no gate between them can meet it::
+
+     1    6.5   99.9   39.7  653.3 ^ spare_6_oai22_0/Y (OAI22x1_ASAP7_75t_SL)
+     3    6.7   81.5   79.4  732.7 ^ remap11198/Y (AND5x1_ASAP7_75t_SL)
+     ...
+                             -56.4   slack (VIOLATED)
+
+The AND5 feeds three cells. The line match masks the AND5's term at two of
+them further on (``_30556_`` and ``remap8909`` pass it only when no line
+matches, and the AND4 ``remap8892`` is 0 whenever one does). Only the AO32
+``remap8891`` reads it where a line may match. The finder now leaves a pin
+on the old wait wherever a single net among the loads of its cell can take
+the late output instead, and then gates the input of that cell with the
+fewest cells from a register. It also takes a net only if it carries its
+function in every draw, and among those it taps first the one whose loads
+all move. On bank-34 this gives::
+
+    respin taps: remap11198/A keeps its net, merge_go_matched moves past remap11198
+    respin taps: remap8891/A3 takes merge_go_matched_0
+    respin taps: line_wait_n is _30467_/Y (2 nets carry it)
+    respin taps: line_match is remap4854/Y (3 nets carry it)
+
+A first version gated ``remap8891/A1``, the AND5's own output. That met
+setup but kept only 71.6 ps of the loop, because the inverter that it needs
+sat 12 um from the AND5 in the next spare group down and added 55 ps. The
+AO32's ``A3`` comes from an OR2 two cells from a register, so its inverter
+is off every late path. On bank-28 the same finder keeps its first choice,
+because five nets past ``remap8167`` would need the late output.
+
+================================  ===========  ===========  ===========
+Figure (stage report, SS)         Base         First run    Respin
+================================  ===========  ===========  ===========
+Spare gates                       none         15           16
+Worst setup slack                 6.2 ps       -56.4 ps     6.0 ps
+Total negative slack              0            -525.2 ps    0
+Worst hold slack (FF)             7.9 ps       8.0 ps       8.0 ps
+T3 loop slack                     152.0 ps     -16.1 ps     100.8 ps
+Nets rerouted                     none         52           54
+Router violations                 0            0            0
+================================  ===========  ===========  ===========
+
+The 16 gates are OAI22 x7, NOR2 x4, INV x3 and NAND2 x2, all SLVT, thirteen
+in spare group 5 and three in group 6. The worst setup path is a
+feedthrough output, as in the base. The loop's worst path now runs from
+``pre_match[2]`` through the line match (``remap4854/Y``, 594 ps) and the
+OAI22 (31.5 ps) into ``remap8891``. The direct tap on ``pre_match[2]``, which
+still has no buffer, costs 14 ps of its clock-to-output delay.
+
+The XOR of the 20 layers below M2 is empty, and the copy with one flop moved
+by 0.216 um fails on 13 of them. The directed check passes on the respin
+netlist and fails on the base's with ``CHECK FAIL: the entry took a merge
+after its fill started (cycle 128)``. The tap search fails as it must on the
+base's own netlist given as the patched one. The project's equivalence
+script ends without a verdict (exit 2, 599 registers without a partner), as
+on bank-28.
+
+Sign-off on bank-34
+...................
+
+The configuration reads the base through ``base_results`` and the respin
+through ``results``::
+
+    signoff run signoff/l2c_bank_respin.toml -D build=build/h15 \
+      -D results=build/h15/bank/results/asap7/l2c_bank/respin \
+      -D base_results=build/b34/bank/results/asap7/l2c_bank/eco \
+      -j 4 --out build/signoff/l2c_bank_respin_h15
+
+The run took 33 minutes (a first attempt stopped when the build disk
+filled up) and ended with 28 checks passed and two failed::
+
+    SIGNOFF FAIL l2c_bank_respin (not signed off): 28 passed; failed: ir, record; not applicable: antenna, rebuilt, levels, faults
+
+The ``ir`` check fails on the base's own VSS drop::
+
+    fail drop/VSS: 0.42829 % (at most 0.4), 3 mV at sram_clock_buffer_6 (39.366, 235.44)
+
+The base's whole run on bank-34 (output ``l2c_bank_b34``) fails it with the
+same figure, and the change touches no supply net. The ``record`` check
+fails because the run was made without ``--record``. The respin is
+therefore not signed off, and both misses stay open. Every other check
+passes, among them ``frozen`` (no cell added, removed, resized or moved),
+``equiv``, ``rtl``, ``bench`` with the directed check, ``gatesim``, ``drc``
+and ``electrical``, whose slew miss of bank-28 is gone in bank-34. Timing
+closes at every corner (function mode, sign-off's own extraction).
+
+==============  ==========  ==========  ==========  ==========
+Corner          Setup base  Setup       Hold base   Hold
+==============  ==========  ==========  ==========  ==========
+SS              15.4 ps     16.8 ps     29.4 ps     30.8 ps
+TT              84.2 ps     84.2 ps     20.1 ps     19.5 ps
+FF              118.2 ps    118.2 ps    8.5 ps      8.7 ps
+==============  ==========  ==========  ==========  ==========
+
+Shift mode keeps at least 575 ps of setup and 8.7 ps of hold.
+
+Top change
+----------
+
+The top change was tried on the routed top of run top-30 and does not fit.
+Synthesis merged the atomic term into the join rule: a read and an atomic
+join on the same terms, so no net carries ``is_atomic`` into a join, and
+the mask has to reach every net that decides one. For the six pairs of
+leader and later head there are 19 such nets, with the repair copies and
+complements. With all 19 set to their patched values, 170 registers (the
+crossbar lanes' data and byte enables) still differed from the patched
+synthesis, because the lanes read the grouping through further nets. A gate
+on each of the 19 nets, the select of each port's atomic head and the CTRL
+bit's own logic already take more than 30 gates before those registers are
+reached. The top respin is therefore a miss. It fits only a top whose
+synthesis keeps ``atomic_join`` as one gate for each pair, and it was not
+made.
