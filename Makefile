@@ -30,6 +30,9 @@ signoff:
 	$(MAKE) --no-print-directory eco-bank
 	$(MAKE) --no-print-directory views-bank
 	$(MAKE) --no-print-directory signoff-bank
+	$(MAKE) --no-print-directory eco-rtl-bank_fill_no_merge eco-rtl-base eco-synth-bank-bank_fill_no_merge
+	$(MAKE) --no-print-directory respin-bank xor-bank test-xor-bank respin-test-bank
+	$(MAKE) --no-print-directory signoff-respin-bank
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory eco-top
 	$(MAKE) --no-print-directory signoff-top

@@ -399,6 +399,11 @@ views-top:
 	  VIEW_SDC=$(CURDIR)/constraints/l2c_port.views.sdc RUN_LOG_NAME_STEM=7_views_$(corner) &&) true
 	ls -l $(TOP_VIEWS)/l2c_port.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(TOP_VIEWS)/l2c_port_$(corner).lib)
 
+# The whole sign-off run of the partition's respin, against its base
+.PHONY: signoff-respin-bank
+signoff-respin-bank:
+	$(SIGNOFF) run signoff/l2c_bank_respin.toml -j 4
+
 # The whole sign-off run of the finished top, after the bank's
 signoff-top:
 	$(SIGNOFF) run signoff/l2c_port.toml -j 4
