@@ -12,8 +12,9 @@ interface. This page says what you receive and what the slice must provide.
 Views delivered
 ---------------
 
-Two revisions are delivered, the base and a metal-only respin. Both are
-signed off at every level.
+Two revisions are delivered, the base and a metal-only respin. Each is
+handed off once it is signed off at every level; the README gives where
+each level stands.
 
 ===============  ====================================  =======================
 view             content                               levels

@@ -159,6 +159,26 @@ FF              118.2 ps    118.2 ps    8.5 ps      8.7 ps
 
 Shift mode keeps at least 575 ps of setup and 8.7 ps of hold.
 
+Bank-35
+-------
+
+Bank-35 is the partition that the base's sign-off now reads: bank-31 after
+the ECO of 6085990, which moves leaf clock buffers off the ends of rows.
+``make respin-bank`` on it (``BUILD=build/b35``), with the finder above,
+used 16 spare gates and no flop, rerouted 54 nets with no router violation,
+and left the T3 loop at 100.2 ps (153.1 ps in the base) with setup +2.4 ps
+and hold +7.4 ps in the stage report. ``make xor-bank`` found the 20 layers
+below M2 unchanged, ``make test-xor-bank`` failed on the moved-cell copy as
+it must, and ``make respin-test-bank`` passed on the respin netlist and
+failed on the base's.
+
+Its whole sign-off run (``signoff run signoff/l2c_bank_respin.toml -j 4
+--record``, output ``l2c_bank_respin_b35``) passed every check but the
+static drop, which is the base's own (0.403% and 0.420% at
+``clkbuf_3_0__f_clk``, the same as the base's run): frozen, equiv, rtl,
+slack (setup +14.3 ps at SS, hold +7.1 ps at FF), electrical, clocks, drc,
+the bench with the directed check and coverage among them.
+
 Top change
 ----------
 

@@ -66,3 +66,20 @@ bank-28-eco,l2c_bank,6_final,f95d15d,9f5d436,0.0,0.0,8.9,147.2,0,0,6133.1,52.7,3
 top-28,l2c_port,6_final,f95d15d,3a6d3fd,-68.4,-359.8,4.3,,2,0,6673.0,,46819,,top_closure.rst
 top-29,l2c_port,5_1_grt,f95d15d,uncommitted,-41.2,-92.0,3.5,,51,,6928.7,,48163,,top_closure.rst
 top-30,l2c_port,6_final,f95d15d,934a890,-41.2,-92.0,3.5,,51,0,6928.7,,48163,,top_closure.rst
+bank-29,l2c_bank,6_final,f95d15d,49d0f90,0.0,0.0,12.9,200.2,0,0,6042.4,,35545,5101,bank_pins_and_drop.rst
+bank-30,l2c_bank,5_route,f95d15d,uncommitted,,,,,0,2,,,,,bank_pins_and_drop.rst
+bank-31,l2c_bank,6_final,f95d15d,49d0f90,0.0,0.0,10.4,154.9,0,0,6088.5,53,35955,5384,bank_pins_and_drop.rst
+bank-32,l2c_bank,6_final,f95d15d,uncommitted,-25.0,-426.6,10.8,119.6,0,0,6160.4,,36827,5481,bank_pins_and_drop.rst
+bank-33,l2c_bank,5_route,f95d15d,uncommitted,-20.8,-244.9,10.6,179.1,0,0,6025.1,,35232,5128,bank_pins_and_drop.rst
+bank-34,l2c_bank,6_final,f95d15d,45c4af5,0.0,0.0,7.9,152.0,0,0,6088.0,53,35944,5384,bank_pins_and_drop.rst
+bank-35,l2c_bank,6_final,f95d15d,6085990,0.0,0.0,7.3,153.1,0,0,6088.1,53,35944,5384,bank_pins_and_drop.rst
+top-31,l2c_port,5_route,f95d15d,uncommitted,-28.9,-28.9,10.1,,591,12,6704.6,,46837,,top_closure.rst
+top-32,l2c_port,5_2_route,f95d15d,uncommitted,0.0,0.0,10.0,,0,,6678.0,,46630,,top_closure.rst
+top-33,l2c_port,5_2_route,f95d15d,uncommitted,-30.0,-36.6,6.8,,0,19,6678.0,,46630,,top_closure.rst
+top-34,l2c_port,5_route,f95d15d,uncommitted,-23.7,-40.6,9.2,,0,6,6720.5,,45868,,top_closure.rst
+top-35,l2c_port,6_final,f95d15d,uncommitted,-13.0,-52.6,4.1,,0,2,6543.5,,44376,,top_closure.rst
+top-36,l2c_port,6_final,f95d15d,uncommitted,-10.1,-12.9,6.5,,0,0,6682.0,,45963,,top_closure.rst
+top-37,l2c_port,6_final,f95d15d,3526461,-4.7,-4.8,9.2,,0,0,6615.0,,45519,,top_closure.rst
+top-38,l2c_port,5_route,f95d15d,uncommitted,-36.3,-112.7,9.2,,0,7,6823.9,,47820,,top_closure.rst
+bank-36,l2c_bank,6_0_eco,f95d15d,uncommitted,-3.96,-10.68,0.69,,0,0,,,35944,,bank_pins_and_drop.rst
+respin-bank-35,l2c_bank,6_final,f95d15d,1f1a8fb,0.0,0.0,7.4,100.2,0,0,6088.1,53,35944,5384,respin_bank.rst

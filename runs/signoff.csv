@@ -1,28 +1,41 @@
 name,figure,value
 l2c_bank,bench_cycles,2602
-l2c_bank,cell_area_um2,6133.14
+l2c_bank,cell_area_um2,6088.08
 l2c_bank,core_area_um2,20477.9
 l2c_bank,die_area_um2,20482.6
 l2c_bank,excepted_endpoints,0
 l2c_bank,exceptions,1
-l2c_bank,hold_slack_ns,0.009058
+l2c_bank,hold_slack_ns,0.007579
 l2c_bank,period_ns,1
-l2c_bank,power_mw,68.3959
-l2c_bank,setup_slack_ns,0.00368
+l2c_bank,power_mw,68.0338
+l2c_bank,setup_slack_ns,0.014277
 l2c_bank,synth_cells,26143
 l2c_bank,timed_endpoints,45683
-l2c_bank,wire_length_um,541030
+l2c_bank,wire_length_um,552278
+l2c_bank_respin,bench_cycles,2634
+l2c_bank_respin,cell_area_um2,6088.08
+l2c_bank_respin,core_area_um2,20477.9
+l2c_bank_respin,die_area_um2,20482.6
+l2c_bank_respin,excepted_endpoints,0
+l2c_bank_respin,exceptions,1
+l2c_bank_respin,hold_slack_ns,0.007138
+l2c_bank_respin,period_ns,1
+l2c_bank_respin,power_mw,68.0497
+l2c_bank_respin,setup_slack_ns,0.01431
+l2c_bank_respin,synth_cells,26249
+l2c_bank_respin,timed_endpoints,45683
+l2c_bank_respin,wire_length_um,553041
 l2c_port,bench_cycles,5841
 l2c_port,bench_requests_per_cycle,4
-l2c_port,cell_area_um2,7009.32
-l2c_port,core_area_um2,108966
-l2c_port,die_area_um2,108997
+l2c_port,cell_area_um2,6691.97
+l2c_port,core_area_um2,110536
+l2c_port,die_area_um2,110567
 l2c_port,excepted_endpoints,72
 l2c_port,exceptions,4
-l2c_port,hold_slack_ns,0.004056
+l2c_port,hold_slack_ns,0.003233
 l2c_port,period_ns,1
-l2c_port,power_mw,381.517
-l2c_port,setup_slack_ns,-0.039108
-l2c_port,synth_cells,24366
+l2c_port,power_mw,107.482
+l2c_port,setup_slack_ns,-0.001838
+l2c_port,synth_cells,24431
 l2c_port,timed_endpoints,49307
-l2c_port,wire_length_um,416095
+l2c_port,wire_length_um,397601

@@ -209,7 +209,137 @@ corners pass, and hold passes with the partitions' timing views. The levels
 check failed only on the open-item row that the earlier bank report had
 called for, which is now removed.
 
+
+top-31 to top-37: slew at the copied clock gates, strip room, pins and the grid
+-------------------------------------------------------------------------------
+
+The sign-off run of ``top-30`` counted 451 pins over the 0.32 ns slew limit.
+Sorted by the net that drives them, 213 sat on four local scan-enable nets,
+each a BUFx4 with 48 to 78 loads, and 127 on the enables of copied clock
+gates: one net reached up to 20 copies along 170 um of a strip, from the
+partition's ``array_cmd_valid`` pin or from an INVx2 in the south region.
+The scan-enable nets had grown past their 32 flops because every copy of a
+gate joins the scan enable of the gate it copies. The rest were the
+partitions' ``next_miss_line[2]`` and ``[32]`` pins, whose port buffers
+stood up to 210 um from the pin inside the partition, and long reset and
+scan-enable nets. Clock slew at TT was 110 to 129 ps on the strips' leaves,
+where a BUFx4 drove 16 clock-gate copies.
+
+Each attempt below ran from ``top-30``'s placement (``top-34`` on from the
+floorplan) with ``make final-top TOP_THREADS=8 THREADS=8``. Figures from
+the stage reports are on placement wire estimates.
+
+- ``top-30`` with a timing and slew ECO on its routed database. Before the
+  ECO the routed top read -37.6 ps at SS and -21.1 ps of hold at FF in the
+  flow's extraction. ``repair_design`` resized 1,467 cells and added 2,698
+  buffers, and setup fell to -863.3 ps: the enable of the array command
+  gates became a chain of about 50 buffers along the strip::
+
+      u_bank0/array_cmd_valid (l2c_bank)            756.70
+      rebuffer81100/Y (BUFx12f_ASAP7_75t_SL)        789.39
+      ... 40 more buffers ...
+      load_slew80510/Y (BUFx12f_ASAP7_75t_SL)      1785.97
+
+- ``top-31`` ran ``repair_design`` after the tree instead, with 8 sinks on a
+  strip leaf and ICGx3 copies. The tree stage fell to 60 limit misses
+  (377 in ``top-30``), but the global route overflowed 591 tracks and the
+  router left 12 shorts on M6 across the partitions. Repair had placed
+  buffers of strip nets in the spine.
+- ``top-32`` dropped that repair and gives every four copies of a gate a
+  buffer for their enable and scan enable (264 buffers). The tree stage read
+  +1.3 ps and 58 misses with no overflow, but the detailed route did not
+  converge (about 20 violations left at its tenth pass, stopped): the repair
+  after the tree had put buffers of the east copies' pin nets in the spine
+  (``rebuffer22519`` at x 63.6 um for ``u_bank2/array_cmd_data[65]`` at
+  x 116.9 um), and their wires crossed the partitions on M6.
+- ``top-33`` moves each new repair cell to the middle of its pins (328
+  moved). The tree stage read -30.0 ps, and the route again oscillated at
+  19 violations: the legalizer put the moved cells back into the spine,
+  because the 3.024 um strips had no free sites left.
+- ``top-34`` widened the strips to 3.888 um. The route left 6 violations,
+  all at ``u_bank0``'s clock pin, which lay on the track of a top M6 VSS
+  strap that ended 0.104 um from it.
+- ``top-35`` ran on ``bank-31``, whose clock pin stands clear of every M6
+  strap. It left 2 violations at another inner-edge pin of a far copy, on
+  the same kind of strap end. Its routed layout read -2.9 ps at SS in the
+  flow's extraction. With ``repair_design`` the ECO again lost 736.6 ps on
+  the same enable chain; without it the ECO ended at +2.5 ps.
+- ``top-36`` stops the die's grid 0.6 um short of the partitions' long
+  edges and the rows 0.648 um short of every macro. The route was clean.
+  14 slew misses remained, on the resets of the north region and the far
+  reset stages (0.47 ns over 400 um behind one BUFx24) and on the scan
+  enable of the near partitions (0.38 ns).
+- ``top-37`` gives each short crossing net a repeater in the spine for its
+  loads more than 200 um from the driver (4 repeaters). The stage report
+  has no slew miss left.
+
+The grid of the IR study (``runs/top_ir_grid.rst``) was in place from
+``top-35`` on.
+
+==================================  ========  ========  ========  ========  ========  ========
+figure                              top-30    top-32    top-34    top-35    top-36    top-37
+==================================  ========  ========  ========  ========  ========  ========
+setup after the tree (ps)           -41.2     +1.3      -23.7     -13.0     -10.1     -4.7
+hold after the tree (ps)            3.5       10.0      9.2       4.1       6.5       9.2
+slew and load misses (stage)        377       58        34        16        14        0
+global route overflow               51        0         0         0         0         0
+router violations                   0         stopped   6         2         0         0
+hold buffers                        18,622    14,614    16,022    14,253    15,764    15,203
+cells                               48,163    46,630    45,868    44,376    45,963    45,519
+==================================  ========  ========  ========  ========  ========  ========
+
+On ``top-35`` the own scripts read a clock slew of at most 39.8 ps at TT
+(no pin over 60 ps, against 140 in ``top-30``) and port register skew of
+43.4 ps at SS and 33.2 ps at FF from the mean (``make port-clock-top``).
+
+The sign-off run of ``top-37`` (stopped after 34 minutes, when the disk
+filled) still read a clock slew of 72.4 ps at TT on 27 of 8,149 register
+clock pins, behind the copies of ``g_ingress[3].u_ingress.u_port_gate``
+(12 registers on an ICGx3) and ``u_coalescer.g_slot[3].u_slot_gate``, and
+on strip leaves that drive two spare flops. ``top-38`` gave each gate copy
+8 registers and the strip leaves BUFx6f. The tree stage fell to -36.3 ps
+(TNS -112.7 ps) and the router left 7 violations, two of them M6 shorts
+into ``u_bank2`` at y 254 and 277 um where the extra copies crowd the
+spine's edge, so the flow keeps 12 registers and BUFx4 leaves.
+
+``make eco-top`` then repairs setup and hold on the routed database in the
+flow variant ``eco``, with every other cell locked, and with no slew
+repair. On ``top-37`` with the views of ``bank-34`` it took setup at SS
+from -0.08 to +0.61 ps, left hold at +3.4 ps at FF, and routed clean
+(47,348 cells). Sign-off and the own checks read the ``eco`` variant.
+
+The whole sign-off run of ``top-37`` after its ECO, on ``bank-35``
+(``signoff run signoff/l2c_port.toml -j 8 --record``, 57 minutes), ends::
+
+    OPEN  electrical   8 of 13 items passed
+        fail slew/func/SS: 1 pins over; worst trunk_0_2/A 0.323 ns (at most 0.32)
+        fail port_buffers: 361 ports meet logic with no buffer or pad between: ahb_haddr[2], ...
+    OPEN  slack        35 of 36 items passed
+        fail setup/func/SS: -0.001838 ns (at least 0), g_ack[0].u_ack_queue.count[14]$_DFF_P_/QN
+             to u_bank3/ack_credit[0]; 1 of 19090 endpoints miss
+    OPEN  clocks       8 of 10 items passed
+        fail slew/func/TT: 72.413 ps (at most 60), g_ingress[3].u_ingress.port_data[122]$_DFF_P_/CLK;
+             27 of 8149 pins over
+    OPEN  drc          3 of 4 items passed
+        fail rule/M4.W.3: 3570 of 'M4 vertical width may not be an even integer multiple of its minimum width'
+    FAIL  levels       0 of 1 items passed
+        fail l2c_bank: no run of its own has judged this GDS; see 'signoff help levels'
+    SIGNOFF FAIL l2c_port (not signed off): 24 passed; failed: levels; open: drc, slack, clocks, electrical
+
+The static drop passes (1.205% on VDD, 0.956% on VSS), and so do port
+register skew, hold (+3.2 ps), routing, LVS, parasitics, equivalence, the
+bench, coverage and mutants. The levels check fails because the
+partition's own run (``bank-35``) misses its drop. Against ``top-30`` the
+slew misses fell from 451 pins to one, the setup miss from -39.1 to
+-1.8 ps, and the cell area from 7,009 to 6,692 um2. The port-buffer item
+is new to this run. The flow buffers no port, since every port is
+registered; in ``top-30`` hold buffers stood at most ports, and fewer of
+them now may be why 361 ports meet logic directly (not checked).
+
 Commits
 -------
 
-Commits: ``top-24`` ran the flow of 36eef8c with the final report of f16fa2f on ``bank-27``; the scripts of ``top-25`` to ``top-27`` landed in 3a6d3fd; ``top-28`` ran 3a6d3fd; ``top-29`` and ``top-30`` ran the reset regions of 934a890, ``top-29`` without routing on past the overflow. All ran on RTL f95d15d.
+Commits: ``top-24`` ran the flow of 36eef8c with the final report of f16fa2f on ``bank-27``; the scripts of ``top-25`` to ``top-27`` landed in 3a6d3fd; ``top-28`` ran 3a6d3fd; ``top-29`` and ``top-30`` ran the reset regions of 934a890, ``top-29`` without routing on past the overflow. All ran on RTL f95d15d. ``top-31`` to ``top-36`` ran uncommitted
+steps toward 3526461, ``top-37`` the flow of 3526461 (its ECO the settings
+of e3bcdcb, on ``bank-35`` of 6085990), and ``top-38`` an uncommitted
+variant that was not kept.

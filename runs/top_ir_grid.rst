@@ -101,3 +101,58 @@ only choice A was run again on the placed bank's abstract. Their logic power of 
 estimates, and the SRAM figures are the plan's. The run is static and reads
 no workload. Sign-off's own ir check, with the workload's power, has not been
 run.
+
+The grid after top-30
+---------------------
+
+The whole sign-off run of ``top-30`` read 2.39% on VDD at a FIFO macro of
+port 2 and 3.59% on VSS at one of port 0, against 1.6%. The drop was read
+layer by layer at the two worst macros, by solving the analysis' own
+resistor network on the routed ``top-30`` (15.6 and 24.5 mV against
+sign-off's 16.7 and 25.1 mV). Figures are mV, averaged over the macro:
+
+=============================  =====  =====
+step                           VDD    VSS
+=============================  =====  =====
+bump to M9 over the macro      5.1    13.0
+M9 to M8 to M7                 0.0    0.1
+M7 to M6                       4.1    6.3
+M6 to M5                       2.7    1.7
+M5 to the M4 pins              2.0    1.8
+M4 pin to the macro's node     1.7    1.6
+=============================  =====  =====
+
+Three causes stood out. Each FIFO macro draws 7.5 mW at sign-off (the
+table's 2 mW on top of its Liberty's 5.5 mW), where the grid was sized for
+2 mW. The FIFO grid lost 8 to 11 mV between M7 and the pins, and five of
+the 24 macro and rail pairs had no M7 strap over them at all. And the bump
+table gave VSS only two columns (x 40 and 80 um), because its rows were
+offset by 20 um in x as well as in y on a die 120 um wide, so the FIFO
+clusters of ports 0 and 3 drew their ground current 20 to 35 um along M8.
+The specification plans three columns for each rail.
+
+The grid now has M8 and M9 straps 2 um wide and 1 um apart (the deck's
+limits), two of every three M8 straps VSS, and a FIFO macro grid with an
+M5 pair every 1.35 um, one over the macro's centre line, and its own M6 and
+M7 straps with via stacks up to M8. The VSS bumps stand in the same three
+columns as VDD, 20 um above them, and ``make bump-sources`` wrote the new
+table (552 points on VDD, 528 on VSS, against 330 before).
+``scripts/ir_top.tcl`` now feeds the rails as the table does.
+
+The grid study on ``top-30``'s placement gave, in the resistor network:
+
+======================================  ==========  ==========
+grid                                    VDD (mV)    VSS (mV)
+======================================  ==========  ==========
+top-30                                  15.6        24.5
+new grid, VSS in two columns            8.4         12.5
+new grid, VSS in three columns          8.4         7.6
+======================================  ==========  ==========
+
+The new grid takes 19.2% of M5, 20.6% of M6 and 38.3% of M7 over the FIFO
+macros (10.0, 11.8 and 12.1% before), and none of the spine. At the
+placement of the study the south region had 155 congested cells in the
+global route's estimate, against 113.
+
+The whole sign-off run of ``top-37`` on ``bank-34`` reads 8.44 mV (1.205%)
+on VDD and 6.70 mV (0.956%) on VSS, against 1.6%.

@@ -14,69 +14,74 @@ a partition.
 
 <img src="runs/top_floorplan.png" alt="top floorplan" width="900">
 
-The floorplan of the routed top (run top-30), lying down with the south edge
-at the left and the west column on top: the four partitions (blue), the
-twelve FIFO macros of the south region (orange), the placement regions
-(dashed green), the spare cells (green) and the clock tree's trunk, stages
-and region roots (red), over the cell density (grey). It is drawn from the
-DEF by `make image-floorplan-top`.
+The floorplan of the routed top (run top-37 after its ECO), lying down with
+the south edge at the left and the west column on top: the four partitions
+(blue), the twelve FIFO macros of the south region (orange), the placement
+regions (dashed green), the spare cells (green) and the clock tree's trunk,
+stages and region roots (red), over the cell density (grey). It is drawn
+from the DEF by `make image-floorplan-top`.
 
 <img src="runs/bank_routed.png" alt="routed bank partition" height="300">
 
-The routed bank partition after its ECO (run bank-28), drawn from its DEF.
+The routed bank partition after its ECO (run bank-35), drawn from its DEF.
 
 Status
 ------
 
-The bank partition is **signed off**: its whole sign-off run gives SIGNOFF
-PASS (28 checks) on run bank-28 after its timing ECO. The top is **not
-signed off**. Both levels are routed to GDS in the feedthrough architecture,
-and the top's routed layout has no router violation, no open and no short,
-but it misses setup on the far banks' ack credits, the slew limit, the
-static drop, its flat timing and its hold-buffer aim. Every known miss is
-a row in `tb/pending`, the one list of open items that the sign-off command
-reads.
+Neither level is signed off. The bank partition passed its whole sign-off
+run once (bank-28), but that layout put port buffers 210 um from two
+next-level pins and its clock pin beside a top strap. Rebuilt for the top
+(bank-35), it passes 27 of 28 checks and misses only the static drop, by
+0.02 percentage points at a clock buffer at a row end. The top (top-37 after
+its ECO, on bank-35) passes 24 checks, IR drop included, and misses setup by
+1.8 ps on one far-bank ack credit, one slew pin by 3 ps, port buffering,
+clock slew at TT on 27 pins, and the M4 width markers in DRC. The
+partition's respin is built as a metal-only ECO on bank-35 with a clean
+base-layer XOR; the top's respin does not fit in 30 spare gates. Every known
+miss is a row in `tb/pending`, the one list of open items that the sign-off
+command reads.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 30 ps uncertainty, 5% OCV | at least 0 | bank +3.7 ps; top -39.1 ps (14 ends, the far banks' ack credits) | bank-28 ECO, 9f5d436; top-30, 934a890 |
-| hold at SS and FF, 8 ps uncertainty | at least 0 | bank +9.1 ps; top passes in sign-off, -26.9 ps at FF in flat timing (open) | bank-28 ECO; top-30 |
-| T3 compare-and-merge loop | at least +150 ps kept for the respin | +147.2 ps (open) | bank-28 ECO, flow's stage report |
+| setup at SS, 30 ps uncertainty, 5% OCV | at least 0 | bank +14.3 ps; top -1.8 ps (1 of 19,090 ends, a far bank's ack credit) | bank-35, 6085990; top-37 ECO, e3bcdcb |
+| hold at SS and FF, 8 ps uncertainty | at least 0 | bank +7.6 ps; top passes in sign-off, -11.3 ps at FF in flat timing at the array tag outputs (open) | bank-35; top-37 ECO |
+| T3 compare-and-merge loop | at least +150 ps kept for the respin | +153.1 ps, +100.2 ps after the respin's change | bank-35, stage report |
 | sustained requests per cycle | at least 3.9 | 4.000 | bench `test=workload`, RTL f95d15d |
 | idle lookup latency | at most 10 cycles | 7 to hit or miss, 9 to the array port | bench assertion on every port and bank, RTL f95d15d |
-| partition die area | at most 20,500 um2 | 20,482.6 um2 (51.96 x 394.2 um), 53.0% utilized | bank-28 ECO sign-off; bank-27 floorplan check |
-| top die area | at most 111,500 um2, aspect 1:6 to 1:8 | 108,997 um2 (119.968 x 908.55 um), 1:7.6 | top-30 |
-| channels between partitions | at most 10 um | 9.96 um | top-30 (`make check-channels`) |
-| SLVT share | at most 35% of cells | bank 18.0%, top 3.9% | bank-28 ECO; top-30 (`make check-slvt`) |
-| static IR drop, partition share | 0.4% | passes (sign-off) | bank-28 ECO |
-| static IR drop, top share | 1.6% | 2.39% VDD, 3.59% VSS (open) | top-30 sign-off |
-| port register skew | 50 ps from the mean | bank passes; top 51.1 ps at SS (9 of 3,087 registers over), passes at FF (open) | bank-28 ECO; top-30 sign-off |
-| clock slew at TT | at most 60 ps | bank passes; top 109.4 ps at 140 of 8,149 clock pins (open) | bank-28 ECO; top-30 sign-off |
-| hold-fix cells | under 10% of a level's cells | bank 2.3% after the tree; top 38.7% (open) | bank-28; top-30 |
-| bank clock insertion at SS | aim 220 ps | 188 ps mean | bank-h2-10 |
-| scan chains | even lengths, shift through every chain | bank 1,013 and 1,014 flops; top 8 chains of about 5,055 flops; shift passes at both levels | bank-28 ECO; top-30 (`make scan-shift-bank scan-shift-top`) |
-| scan shift timing, `scan_en` free | passes | bank and top pass | bank-28 ECO; top-30 (`make shift-hold-bank shift-hold-top`) |
-| flat timing of the top with every bank copy | passes | setup -270.0 ps at SS, hold -26.9 ps at FF (open) | top-30 (`make flat-timing`) |
-| spare cells | at least 3%, every cell within 30 um | bank passes; top 4.73%, all within 30 um | bank-28 ECO; top-30 (`make check-spares-top`) |
-| control outputs known after reset | all | bank 7 of 7, top 30 of 30 | bank-28 ECO; top-30 (`make xcheck-bank xcheck-top`) |
-| coverage, lines and branches | at least 90% | bank 100% / 100%, top 100% / 100% | h5 runs on RTL f95d15d; bank-28 ECO sign-off |
-| mutants caught | 85% of 30 and 70% of 20 | bank 28 of 30 and 19 of 20 with its extra benches, top 26 of 30 and 18 of 20 | RTL f95d15d |
-| bank sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, 23.5 minutes | bank-28 ECO, 6075a96 |
-| top sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL, 23 checks pass; slack, slew, drop, clocks and DRC open, and a stale open-item row failed the levels check (`runs/top_closure.rst`) | top-30, 47.6 minutes |
+| partition die area | at most 20,500 um2 | 20,482.6 um2 (51.96 x 394.2 um), 53% utilized | bank-35 sign-off |
+| top die area | at most 111,500 um2, aspect 1:6 to 1:8 | 110,567 um2 (121.696 x 908.55 um), 1:7.5 | top-37 sign-off |
+| channels between partitions | at most 10 um | 9.96 um | top-37 (`make check-channels`) |
+| SLVT share | at most 35% of cells | bank 17.0%, top 3.3% | bank-35, top-37 ECO (`make check-slvt`) |
+| static IR drop, partition share | 0.4% | 0.403% VDD, 0.420% VSS (open) | bank-35 sign-off |
+| static IR drop, top share | 1.6% | 1.205% VDD, 0.956% VSS | top-37 sign-off |
+| port register skew | 50 ps from the mean | bank passes; top passes at every corner (41.7 ps SS, 32.3 ps FF by `make port-clock-top`) | bank-35; top-37 sign-off |
+| clock slew at TT | at most 60 ps | bank passes; top 72.4 ps at 27 of 8,149 clock pins (open) | bank-35; top-37 sign-off |
+| slew and port buffers | Liberty's 320 ps; a buffer at each port | bank passes; top one pin at 323 ps, 361 ports without a buffer (open) | bank-35; top-37 sign-off |
+| DRC | no class beyond a stock block's | bank passes; top 3,570 M4.W.3 markers, cause found (open) | bank-35; top-37 sign-off |
+| hold-fix cells | under 10% of a level's cells | bank 2.3% after the tree (bank-28); top 33.4% (open) | top-37, stage report |
+| scan chains | even lengths, shift through every chain | bank 1,013 and 1,014 flops; top 8 chains of about 5,100 flops; shift passes at both levels | bank-35; top-37 ECO (`make scan-shift-bank scan-shift-top`) |
+| scan shift timing, `scan_en` free | passes | bank and top pass | bank-35; top-37 ECO (`make shift-hold-bank shift-hold-top`) |
+| flat timing of the top with every bank copy | passes | setup -315.5 ps at SS on scan-in paths into the partitions, hold -11.3 ps at FF (open) | top-37 ECO (`make flat-timing`) |
+| spare cells | at least 3%, every cell within 30 um | both pass | bank-35; top-37 ECO (`make check-spares-bank check-spares-top`) |
+| control outputs known after reset | all | bank 7 of 7, top 30 of 30 | bank-35; top-37 ECO (`make xcheck-bank xcheck-top`) |
+| coverage, lines and branches | at least 90% | both pass in sign-off | bank-35; top-37 |
+| mutants caught | 85% of 30 and 70% of 20 | both pass in sign-off | bank-35; top-37 |
+| partition respin | at most 30 spare gates, no cell moved, XOR of base layers clean | 16 spare gates, 54 nets rerouted, XOR of 20 layers clean, the moved-cell case fails as it must | bank-35 respin (`make respin-bank xor-bank test-xor-bank`) |
+| top respin | at most 30 spare gates | does not map: more than 30 gates (open) | `runs/respin_bank.rst` |
+| bank sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL, 27 of 28 checks pass, the static drop open | bank-35, 6085990 |
+| top sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; slack, electrical, clocks and DRC open, and the levels check fails while the partition is not signed off (`runs/top_closure.rst`) | top-37 ECO, e3bcdcb |
 
-CI (`.ci/run` on a clean clone of 158241c with an empty HOME) passed 3 of 3
-steps in 14 minutes 14 seconds; the commits after it change only this
-paragraph and the run records.
+CI (`.ci/run` on a clean clone of 5e16e82 with an empty HOME) passed 3 of
+3 steps in 17 minutes 57 seconds; the commits after it change only the run
+records, `tb/pending` and this file.
 
-Runs named above, all on the RTL of f95d15d: bank-27 (flow 36eef8c) and
-bank-28 with its ECO (flow 9f5d436) in `runs/bank_routed_feedthrough.rst`;
-bank-h2-1 to bank-h2-10 in `runs/bank_clock_tree.rst`; top-24 (flow 36eef8c
-with the final report of f16fa2f, on bank-27), top-25 to top-29, and top-30
-(flow 934a890 on bank-28 after its ECO) in `runs/top_closure.rst` and
-`runs/top_feedthrough_floorplan.rst`. `runs/runs.csv` holds every run's
-figures, and `runs/signoff.csv` the figures of the last whole sign-off run
-of each level: bank-28 after its ECO (SIGNOFF PASS) and top-30 (SIGNOFF
-FAIL).
+Runs named above, all on the RTL of f95d15d: bank-28 in
+`runs/bank_routed_feedthrough.rst`; bank-29 to bank-35 in
+`runs/bank_pins_and_drop.rst`; top-30 to top-38 in `runs/top_closure.rst`,
+the top's grid in `runs/top_ir_grid.rst`, and the respin in
+`runs/respin_bank.rst`. `runs/runs.csv` holds every
+run's figures, and `runs/signoff.csv` the figures of the last whole sign-off
+run of each level.
 
 RTL
 ---
@@ -101,34 +106,45 @@ Closed:
   above the south pin it meets (`make check-ft-pins-bank`).
 - The partition's tree rebuilt for a short insertion delay (188 ps at SS),
   its clock gates copied beside their registers, and its chains stitched
-  again in leaf order after the tree; the cells that hold repair adds fell
-  from 24.5% of the partition's cells (bank-h2-1) to 2.3% (bank-28).
+  again in leaf order after the tree.
 - The sign-off shift mode leaves `scan_en` free, so the command times every
-  scan flop (8,027 of 8,027 in the bank, against 1,626 before).
-- The partition's outline derived again at 54%, and the bank's whole
-  sign-off run passes after a timing ECO on its routed database (`make
-  eco-bank`).
-- The top's floorplan for the new outline, a trunk up the spine to the middle
-  channel with matched branches, and a routed top with no router violation,
-  open or short (sign-off's routing, LVS and parasitics checks pass on
-  top-30).
+  scan flop.
+- The partition's outputs held to the slew limit, its clock pin clear of
+  every M6 strap of both levels, and a timing ECO on its routed database
+  that removes dead logic and moves leaf clock buffers off the ends of rows
+  (`make eco-bank`).
+- The top's clock-gate copies get an enable buffer for every four, the
+  outer strips are 3.888 um wide, repair buffers stand beside their pins,
+  and long crossing nets get a repeater: slew misses fell from 451 pins
+  (top-30) to one, and the top routes with no overflow and no router
+  violation.
+- The top's grid (2 um M8 and M9 straps, a FIFO macro grid up to M8) and
+  the VSS bumps in three columns: the top's drop fell from 2.39% and 3.59%
+  to 1.21% and 0.96%.
+- Port register skew at the top passes at every corner, and a timing ECO
+  runs on the routed top (`make eco-top`).
+- The partition's respin as a metal-only ECO on spare cells, with its
+  base-layer XOR and its failing case (`make respin-bank xor-bank
+  test-xor-bank`).
 
-Open (each miss is a row in `tb/pending`):
+Open (each miss is a row in `tb/pending`, with its attempts in `runs/`):
 
-- Top setup on the far banks' ack credits (-39.1 ps), which cross up to
-  80 um of the south region and then the near bank's feedthrough. The reset
-  pins (-156.8 ps in top-28) pass since the last reset stages stand beside
-  them in the spine.
-- Flat timing with the partitions' netlists (-270.0 ps setup at SS, -26.9 ps
-  hold at FF at the outer strips' array ports), which the partitions' timing
-  views do not show.
-- Top slew (451 pins), static drop at the FIFO macros (2.39% and 3.59%),
-  port register skew (51.1 ps) and clock slew (109.4 ps), the DRC's M4
-  width markers, and the hold buffers that the zero minimum port budgets
-  call for (38.7% of the top's cells).
-- The partition keeps 147.2 ps for the respin's T3 term, 2.8 ps short.
-- Feedthrough runs over 120 um around the tag SRAMs, inside their 420 ps
-  budget.
+- The partition's static drop: 0.403% and 0.420% against 0.4%, at a clock
+  buffer in a row that ends in an SRAM's halo, where no strap crosses it.
+- Top setup, -1.8 ps on one far bank's ack credit, which the sizing ECO
+  cannot close and a buffering ECO cannot route.
+- Top clock slew at TT (72.4 ps on 27 pins behind an ingress port gate's
+  copies), one slew pin at 323 ps, and 361 ports without a buffer.
+- Top DRC: the partition's GDS carries the register-file grid's via pads
+  but not the memories' M4 rails, so a parent sees each pad as an M4.W.3
+  marker. Copying the rails, cut back to each macro's obstruction, into the
+  partition's GDS cleared them on a copy of top-30; it is not landed.
+- Flat timing: the scan-in paths from the top's lockup latches into the
+  partitions miss by 315.5 ps in the function mode, and the array tag
+  outputs by 11.3 ps of hold at FF.
+- The top's hold buffers (33.4% of its cells against 10%), the top's
+  respin, which needs more than 30 gates, feedthrough runs over 120 um, and
+  the four surviving top mutants.
 
 Using the repository
 --------------------
@@ -145,8 +161,9 @@ both levels. It prints `N passed, N failed` at the end.
 | `make model` | the two protocol models (outside CI; needs the `rumur` package) |
 | `make place-bank` | the bank from synthesis through detailed placement |
 | `make cts-bank route-bank final-bank eco-bank views-bank` | the bank's later stages, its timing ECO and its views |
-| `make place-top cts-top grt-top route-top final-top views-top` | the top's stages, on the finished bank's views from the tree on |
-| `make signoff` | every level from the RTL to GDS, the bank's ECO, the sign-off command on each, then the project's own checks |
+| `make place-top cts-top grt-top route-top final-top eco-top views-top` | the top's stages, on the finished bank's views from the tree on, and its timing ECO |
+| `make respin-bank xor-bank respin-test-bank` | the partition's respin on its routed base, the XOR of the base layers and the directed test on both netlists |
+| `make signoff` | every level from the RTL to GDS, both ECOs and the partition's respin, the sign-off command on each, then the project's own checks |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC) in `build/handoff` |
 | `make own-checks` | the project's own checks on the finished layouts |
 | `make check-floorplan-bank`, `make check-ft-pins-bank` | the bank's floorplan and scan check, and its feedthrough pin pairs |
