@@ -18,6 +18,7 @@ BANK_SYNTH_LIBS = $(foreach vt,L R SL, \
   $(PLATFORM_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
 BANK_MACRO_LIBS = $(foreach m,fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_LIBS)/$(m).lib)
 PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 BANK_SYNTH_LEFS = $(PLATFORM_LEFS)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach m,fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_LEFS)/$(m).lef)
@@ -96,7 +97,9 @@ final-bank: route-bank
 
 # Timing ECO of the finished bank, on a copy of its database in the flow
 # variant eco, whose 6_final files then stand beside the base's. Margins
-# are in ps and are repaired at both corners.
+# are in ps and are repaired at both corners. The memories' M4 supply
+# rails are then copied from their LEF into the GDS, because a parent's
+# check sees no black box inside the partition.
 .PHONY: eco-bank
 BANK_ECO_RESULTS = $(BANK_BUILD)/results/asap7/l2c_bank/eco
 BANK_ECO_SETUP_MARGIN ?= 10
@@ -115,6 +118,8 @@ eco-bank: $(BANK_RESULTS)/6_final.odb
 	cp -p $(BANK_ECO_RESULTS)/6_0_routed.sdc $(BANK_ECO_RESULTS)/6_1_fill.sdc
 	cp -p $(BANK_ECO_RESULTS)/6_0_routed.sdc $(BANK_ECO_RESULTS)/6_final.sdc
 	$(BANK_ECO_MAKE) do-6_report do-gds
+	$(GDS_PYTHON) $(BANK_FLOW_DIR)/scripts/macro_rails.py $(BANK_ECO_RESULTS)/6_final.def $(BANK_ECO_RESULTS)/6_final.gds \
+	  $(foreach macro,fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_LEFS)/$(macro).lef)
 	$(BANK_ECO_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/stage_report.tcl \
 	  REPORT_STAGE=6_1_fill REPORT_SOURCE_SDC=$(BANK_FLOW_SDC) RUN_LOG_NAME_STEM=6_1_stage_report
 	$(MAKE) --no-print-directory check-spares-bank BANK_SPARES_DEF=$(BANK_ECO_RESULTS)/6_final.def
