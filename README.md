@@ -57,7 +57,7 @@ command reads.
 | port register skew | 50 ps from the mean | bank passes; top passes at every corner (41.7 ps SS, 32.3 ps FF by `make port-clock-top`) | bank-35; top-37 sign-off |
 | clock slew at TT | at most 60 ps | bank passes; top 72.4 ps at 27 of 8,149 clock pins (open) | bank-35; top-37 sign-off |
 | slew and port buffers | Liberty's 320 ps; a buffer at each port | bank passes; top one pin at 323 ps, 361 ports without a buffer (open) | bank-35; top-37 sign-off |
-| DRC | no class beyond a stock block's | bank passes; top 3,570 M4.W.3 markers, cause found (open) | bank-35; top-37 sign-off |
+| DRC | no class beyond a stock block's | bank passes; top 3,570 M4.W.3 markers (open), cleared on a copy by the fix of 428c2bf | bank-35; top-37 sign-off |
 | hold-fix cells | under 10% of a level's cells | bank 2.3% after the tree (bank-28); top 33.4% (open) | top-37, stage report |
 | scan chains | even lengths, shift through every chain | bank 1,013 and 1,014 flops; top 8 chains of about 5,100 flops; shift passes at both levels | bank-35; top-37 ECO (`make scan-shift-bank scan-shift-top`) |
 | scan shift timing, `scan_en` free | passes | bank and top pass | bank-35; top-37 ECO (`make shift-hold-bank shift-hold-top`) |
@@ -73,7 +73,8 @@ command reads.
 
 CI (`.ci/run` on a clean clone of 5e16e82 with an empty HOME) passed 3 of
 3 steps in 17 minutes 57 seconds; the commits after it change only the run
-records, `tb/pending` and this file.
+records, `tb/pending` and this file, and 428c2bf adds the memories' rails
+to the partition's GDS after the timing ECO, a step that CI does not run.
 
 Runs named above, all on the RTL of f95d15d: bank-28 in
 `runs/bank_routed_feedthrough.rst`; bank-29 to bank-35 in
@@ -137,8 +138,9 @@ Open (each miss is a row in `tb/pending`, with its attempts in `runs/`):
   copies), one slew pin at 323 ps, and 361 ports without a buffer.
 - Top DRC: the partition's GDS carries the register-file grid's via pads
   but not the memories' M4 rails, so a parent sees each pad as an M4.W.3
-  marker. Copying the rails, cut back to each macro's obstruction, into the
-  partition's GDS cleared them on a copy of top-30; it is not landed.
+  marker. The partition's ECO now copies the rails, cut back to each
+  macro's obstruction, into its GDS (428c2bf), which cleared the markers
+  on a copy of top-30; no whole run has been made on the new GDS yet.
 - Flat timing: the scan-in paths from the top's lockup latches into the
   partitions miss by 315.5 ps in the function mode, and the array tag
   outputs by 11.3 ps of hold at FF.
