@@ -71,10 +71,9 @@ command reads.
 | bank sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL, 27 of 28 checks pass, the static drop open | bank-35, 6085990 |
 | top sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL, 24 checks pass; slack, electrical, clocks and DRC open, and the levels check fails while the partition is not signed off (`runs/top_closure.rst`) | top-37 ECO, e3bcdcb |
 
-CI (`.ci/run` on a clean clone of 5e16e82 with an empty HOME) passed 3 of
-3 steps in 17 minutes 57 seconds; the commits after it change only the run
-records, `tb/pending` and this file, and 428c2bf adds the memories' rails
-to the partition's GDS after the timing ECO, a step that CI does not run.
+CI (`.ci/run` on a clean clone of 8c42c84 with an empty HOME) passed 3 of
+3 steps in 15 minutes 56 seconds; the commits after it change only this
+paragraph and the run records.
 
 Runs named above, all on the RTL of f95d15d: bank-28 in
 `runs/bank_routed_feedthrough.rst`; bank-29 to bank-35 in
