@@ -336,6 +336,20 @@ is new to this run. The flow buffers no port, since every port is
 registered; in ``top-30`` hold buffers stood at most ports, and fewer of
 them now may be why 361 ports meet logic directly (not checked).
 
+The DRC's M4.W.3 markers came from the register files' grid inside the
+partitions: its 0.216 um M5 straps land on the memories' M4 supply rails
+with a via whose M4 pad is as tall as the rail, and the memories have no
+layout, so at the top each of the 2,190 pads of a copy stood bare. The
+partition's own check adds the memories' LEF pins and never saw them.
+Since 428c2bf the partition's ECO copies those rails from the LEF into its
+GDS, cut back to each macro's M4 obstruction (drawn whole they gave 102
+M4.S.2 markers at the register files' signal pins, and a narrower via
+raised the partition's drop to 0.43%). With the rails drawn into
+``bank-35``'s GDS and ``top-37``'s GDS merged again, the top's DRC check
+alone (``signoff run signoff/l2c_port.toml --only drc -j 8``, 37 minutes,
+the same 237 windows) passes every rule; it fails only on its open-item
+row, which is removed. No whole run of either level has read the new GDS.
+
 Commits
 -------
 

@@ -35,7 +35,8 @@ next-level pins and its clock pin beside a top strap. Rebuilt for the top
 0.02 percentage points at a clock buffer at a row end. The top (top-37 after
 its ECO, on bank-35) passes 24 checks, IR drop included, and misses setup by
 1.8 ps on one far-bank ack credit, one slew pin by 3 ps, port buffering,
-clock slew at TT on 27 pins, and the M4 width markers in DRC. The
+clock slew at TT on 27 pins, and the M4 width markers in DRC, which the
+partition's rails step clears in a DRC-only run. The
 partition's respin is built as a metal-only ECO on bank-35 with a clean
 base-layer XOR; the top's respin does not fit in 30 spare gates. Every known
 miss is a row in `tb/pending`, the one list of open items that the sign-off
@@ -57,7 +58,7 @@ command reads.
 | port register skew | 50 ps from the mean | bank passes; top passes at every corner (41.7 ps SS, 32.3 ps FF by `make port-clock-top`) | bank-35; top-37 sign-off |
 | clock slew at TT | at most 60 ps | bank passes; top 72.4 ps at 27 of 8,149 clock pins (open) | bank-35; top-37 sign-off |
 | slew and port buffers | Liberty's 320 ps; a buffer at each port | bank passes; top one pin at 323 ps, 361 ports without a buffer (open) | bank-35; top-37 sign-off |
-| DRC | no class beyond a stock block's | bank passes; top 3,570 M4.W.3 markers (open), cleared on a copy by the fix of 428c2bf | bank-35; top-37 sign-off |
+| DRC | no class beyond a stock block's | bank passes; top 3,570 M4.W.3 markers in the whole run, none with the rails of 428c2bf (DRC-only run) | bank-35; top-37 sign-off and DRC-only run |
 | hold-fix cells | under 10% of a level's cells | bank 2.3% after the tree (bank-28); top 33.4% (open) | top-37, stage report |
 | scan chains | even lengths, shift through every chain | bank 1,013 and 1,014 flops; top 8 chains of about 5,100 flops; shift passes at both levels | bank-35; top-37 ECO (`make scan-shift-bank scan-shift-top`) |
 | scan shift timing, `scan_en` free | passes | bank and top pass | bank-35; top-37 ECO (`make shift-hold-bank shift-hold-top`) |
@@ -123,6 +124,10 @@ Closed:
   to 1.21% and 0.96%.
 - Port register skew at the top passes at every corner, and a timing ECO
   runs on the routed top (`make eco-top`).
+- The top's DRC: the partition's GDS carried the register-file grid's via
+  pads but not the memories' M4 rails. Its ECO now copies the rails into
+  the GDS (428c2bf), and the top's DRC check passes on top-37 with them
+  (a DRC-only run; no whole run has read the new GDS yet).
 - The partition's respin as a metal-only ECO on spare cells, with its
   base-layer XOR and its failing case (`make respin-bank xor-bank
   test-xor-bank`).
@@ -135,11 +140,6 @@ Open (each miss is a row in `tb/pending`, with its attempts in `runs/`):
   cannot close and a buffering ECO cannot route.
 - Top clock slew at TT (72.4 ps on 27 pins behind an ingress port gate's
   copies), one slew pin at 323 ps, and 361 ports without a buffer.
-- Top DRC: the partition's GDS carries the register-file grid's via pads
-  but not the memories' M4 rails, so a parent sees each pad as an M4.W.3
-  marker. The partition's ECO now copies the rails, cut back to each
-  macro's obstruction, into its GDS (428c2bf), which cleared the markers
-  on a copy of top-30; no whole run has been made on the new GDS yet.
 - Flat timing: the scan-in paths from the top's lockup latches into the
   partitions miss by 315.5 ps in the function mode, and the array tag
   outputs by 11.3 ps of hold at FF.
