@@ -95,16 +95,22 @@ final-bank: route-bank
 	$(BANK_MAKE) finish
 	$(MAKE) --no-print-directory check-spares-bank BANK_SPARES_DEF=$(BANK_RESULTS)/6_final.def
 
-# Timing ECO of the finished bank, on a copy of its database in the flow
-# variant eco, whose 6_final files then stand beside the base's. Margins
+# Timing ECO of the finished bank, in two rounds, on a copy of its database
+# in the flow variant eco, whose 6_final files then stand beside the base's.
+# The second round repairs what the first one's routing moved (bank-39 ended
+# its one round at -5.2 ps). Margins
 # are in ps and are repaired at both corners. The memories' M4 supply
 # rails are then copied from their LEF into the GDS, because a parent's
 # check sees no black box inside the partition.
 .PHONY: eco-bank
 BANK_ECO_RESULTS = $(BANK_BUILD)/results/asap7/l2c_bank/eco
-BANK_ECO_SETUP_MARGIN ?= 10
+BANK_ECO_SETUP_MARGIN ?= 20
 BANK_ECO_HOLD_MARGIN ?= 3
 BANK_RAIL_END_INSET ?= 1.0
+# The feedthroughs' repeaters and port buffers, which repair keeps, may
+# take their SLVT twins in the ECO, because their 394 um runs come within
+# a few ps of the 390 ps that their budget leaves (bank-39)
+BANK_ECO_FAST_CELLS ?= ft_*
 BANK_ECO_MAKE = $(BANK_MAKE) FLOW_VARIANT=eco
 eco-bank: $(BANK_RESULTS)/6_final.odb
 	mkdir -p $(BANK_ECO_RESULTS)
@@ -114,7 +120,15 @@ eco-bank: $(BANK_RESULTS)/6_final.odb
 	$(BANK_ECO_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_INPUT=6_0_routed ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) \
 	  ECO_SDC=$(BANK_FLOW_SDC) ECO_SETTINGS_TCL=$(BANK_ECO_SETTINGS_TCL) \
-	  ECO_MOVE_TCL=$(BANK_FLOW_DIR)/scripts/bank_rail_ends.tcl BANK_RAIL_END_INSET=$(BANK_RAIL_END_INSET)
+	  ECO_MOVE_TCL=$(BANK_FLOW_DIR)/scripts/bank_rail_ends.tcl BANK_RAIL_END_INSET=$(BANK_RAIL_END_INSET) \
+	  ECO_FAST_CELLS="$(BANK_ECO_FAST_CELLS)" ECO_ALLOW_MISSES=1
+	cp -p $(BANK_ECO_RESULTS)/6_1_fill.odb $(BANK_ECO_RESULTS)/6_0_first.odb
+	cp -p $(BANK_ECO_RESULTS)/6_0_routed.sdc $(BANK_ECO_RESULTS)/6_0_first.sdc
+	$(BANK_ECO_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_second \
+	  ECO_INPUT=6_0_first ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) \
+	  ECO_SDC=$(BANK_FLOW_SDC) ECO_SETTINGS_TCL=$(BANK_ECO_SETTINGS_TCL) \
+	  ECO_MOVE_TCL=$(BANK_FLOW_DIR)/scripts/bank_rail_ends.tcl BANK_RAIL_END_INSET=$(BANK_RAIL_END_INSET) \
+	  ECO_FAST_CELLS="$(BANK_ECO_FAST_CELLS)"
 	cp -p $(BANK_ECO_RESULTS)/6_0_routed.sdc $(BANK_ECO_RESULTS)/6_1_fill.sdc
 	cp -p $(BANK_ECO_RESULTS)/6_0_routed.sdc $(BANK_ECO_RESULTS)/6_final.sdc
 	$(BANK_ECO_MAKE) do-6_report do-gds

@@ -11,6 +11,12 @@ define_pdn_grid -name {core} -voltage_domains {CORE} -pins {M6}
 add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+# One more M5 pair at the east end of the rows beside the tag SRAMs. Those
+# rows end in the SRAMs' 2 um halo at 15.66 um, where the strap of 16.5 um
+# stands, so they were fed from 11.1 um alone, and a clock buffer at 15.1 um
+# dropped 0.42% of the supply at sign-off (bank-35), against the 0.4% limit.
+# Over the register files the pair runs between two straps of the grid.
+add_pdn_stripe -grid {core} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {15.300} -number_of_straps 1
 add_pdn_stripe -grid {core} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}

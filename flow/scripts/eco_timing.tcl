@@ -102,6 +102,37 @@ if { [info exists ::env(ECO_MOVE_TCL)] } {
 # cells and lost 700 ps (runs top-30 and top-35).
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin {*}$::eco_setup_options {*}$::eco_repair_options
+
+# Swap the kept cells that the level names, on paths still short of the
+# margin, to their SLVT twins. Repair leaves them alone, and a twin has the
+# same outline and pins, so no wire changes.
+if { [info exists ::env(ECO_FAST_CELLS)] } {
+  set swapped 0
+  foreach corner $::corners {
+    foreach end [find_timing_paths -path_delay max -corner $corner -slack_max $setup_margin \
+                   -group_path_count 10000 -endpoint_path_count 1] {
+      foreach point [get_property $end points] {
+        set inst [get_property [get_property $point pin] instance]
+        if { $inst == "" } {
+          continue
+        }
+        set name [get_full_name $inst]
+        set cell [get_property $inst ref_name]
+        set fast [regsub {_ASAP7_75t_(L|R)$} $cell {_ASAP7_75t_SL}]
+        if { $fast == $cell || ![string match $::env(ECO_FAST_CELLS) $name] } {
+          continue
+        }
+        set db_inst [$block findInst $name]
+        set kept [$db_inst isDoNotTouch]
+        $db_inst setDoNotTouch 0
+        $db_inst swapMaster [[ord::get_db] findMaster $fast]
+        $db_inst setDoNotTouch $kept
+        incr swapped
+      }
+    }
+  }
+  utl::info FLW 100 "ECO: $swapped cells of $::env(ECO_FAST_CELLS) swapped to SLVT on paths short of $setup_margin ps"
+}
 set hold_worst [expr {min([lindex [corner_figures slow min] 0], [lindex [corner_figures fast min] 0])}]
 if { $hold_worst < $hold_margin } {
   repair_timing -hold -hold_margin $hold_margin {*}$::eco_repair_options
