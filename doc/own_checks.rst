@@ -97,6 +97,21 @@ level's sign-off run (``layout/final.v`` with ``parasitics/SS.spef`` and
 from the flow's ``6_final.v`` and ``6_final.spef`` otherwise. The kit has one
 set of extraction rules, so the flow's one SPEF serves both corners.
 
+Two statements of the top's SDC need a translation in the flat netlist,
+and the session applies them after reading the SDC. The SDC's setup
+exceptions to a partition's ``scan_in`` pins name an endpoint at the top,
+but flat those pins are hierarchical and end no path, so the session applies
+each such exception through the same pins instead. Without that, the
+function mode timed the lockup latches' scan-in paths into the partitions'
+first flops at half a cycle (-315.5 ps on top-37). The port budgets count
+from the mean clock arrival of the layout's own registers, which flat takes
+in the partitions' registers and so picks another reference register than
+the top's sign-off does (the array tag outputs read -11.3 ps of hold at FF
+against +34.1 ps there). The session therefore leaves every path from an
+input port or to an output port to the top's sign-off, which times them on
+the same netlist and parasitics, and times every path between registers
+across the hierarchy.
+
 ``make flat-timing-bank`` times the partition alone with its own SDCs, which
 you can use before the top is routed.
 

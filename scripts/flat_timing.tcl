@@ -93,6 +93,29 @@ set ::clock_tree_built 1
 puts "flat_timing: constraints from $sdc_file"
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# A partition's pins are hierarchical pins here and end no path, so apply
+# the SDC's setup exceptions to them through the same pins
+if { [llength $partitions] > 0 } {
+  set sdc_text [open $sdc_file]
+  set through 0
+  while { [gets $sdc_text line] >= 0 } {
+    if { [regexp {^set_false_path (.*)-to (\[get_pins [^]]+\])\s*$} $line -> options pins] } {
+      eval "set_false_path $options-through $pins"
+      incr through
+    }
+  }
+  close $sdc_text
+  puts "flat_timing: $through exceptions to partition pins applied through them"
+
+  # Port budgets count from the mean clock arrival of the layout's own
+  # registers. Flat, the mean takes in the partitions' registers too, and its
+  # reference register is not the one the top is signed off with, so the
+  # ports are left to the top's sign-off, which times them on this netlist.
+  set_false_path -from [all_inputs -no_clocks]
+  set_false_path -to [all_outputs]
+  puts "flat_timing: port paths left to the top's sign-off"
+}
 read_parasitics $spefs
 
 # Drivers without parasitics
