@@ -16,7 +16,10 @@ Karaganda-L2C architecture, section Revision after the first full pass,
 carries their fixes. Rows R26 to R35 come from a review of the feedthrough
 change by a reviewer who had no part in it and who read only the
 requirements and the changed specification. Where their fix lies in the
-layout, the row names the run or check that shows it.
+layout, the row names the run or check that shows it. Rows R36 to R45 come
+from a review of the respin changes by a reviewer who had no part in them
+and who read only the requirements, the changed specification, the
+interface and the RTL patches.
 
 .. list-table::
    :header-rows: 1
@@ -468,3 +471,171 @@ layout, the row names the run or check that shows it.
      - The top clock tree run on the feedthrough floorplan and its record,
        with the latency of every spine flop and latch against the partition
        pin latency.
+   * - R36
+     - The interface described the base alone. It gave CTRL bit 1 as
+       reserved, so a bench written from it expects 0x1 after a write of all
+       ones and fails on the respin (0x3). A read on port 0 and an atomic on
+       port 1 to one line in one cycle with CTRL = 0x3 make one group by the
+       interface, but two in the respin, where ``atomic_join`` is 0, so
+       GROUP_COUNT rises by 2. A write to unfilled beat 1 two cycles behind
+       the fill slot of beat 0 in T3 folds and is acknowledged by the
+       interface, but waits in the respin until the entry retires.
+     - serious
+     - The interface has a section Respin: CTRL bit 1 ATOMIC_ALONE, when a
+       CTRL write acts, the join rule with the bit set, the merge rule once
+       a fill has started and the cases it changes, the respin's latency and
+       its cases whose order is free. The base's text stays, with a pointer
+       at each case that the respin changes.
+     - The respin bench and the directed checks of R37, R38 and R40, whose
+       expectations follow that section.
+   * - R37
+     - The respin bench patch only changed the CTRL read-back to 0x3 and
+       then cleared bit 1, so every traffic test ran with CTRL = 0x1, and
+       the reference model's group rule had no ATOMIC_ALONE input. A
+       coalescer without ``~atomic_alone`` in ``atomic_join`` passed all 12
+       runs of that bench.
+     - serious
+     - The bench patch gives ``form_groups`` and ``count_groups`` an
+       ``atomic_alone`` input and repeats shapes 5 to 12 of the same-cycle
+       patterns with CTRL = 0x3 (patterns 48 to 63). It sweeps a CTRL write
+       of 0x3 over a read and an atomic offered 8 cycles before to 8 after
+       it and requires the cut of the COALESCE sweep, and it makes the
+       revision check of R43.
+     - ``make eco-bench-respin BUILD=build/h19``: 12 of 12 runs pass, and
+       sign-off's bench check of the respin configuration passes. With the
+       bench patch on the base, pattern 50 (read, atomic, read and write to
+       beats 6, 6, 7, 6) counts 2 groups against 3. The coalescer above
+       fails pattern 50 and the sweep (0 rounds against 9), and the directed
+       check ``port_atomic_alone_test`` of the respin's sign-off fails on it
+       and on the base.
+   * - R38
+     - No test covered the partition change. The bench's merge test holds
+       every fill until its merges are done, so every merge lands before the
+       fill starts and the test passes on both revisions, and a respin with
+       ``merge_allowed = 1`` would pass it.
+     - serious
+     - None needed in the RTL. ``bank_fill_no_merge_test`` already drives
+       the new-sector case: beat 0 of a missed line is filled, then a read
+       of sector 2 from port 1 must send no miss and get no acknowledgement
+       for 80 cycles, and after beat 1 it replays as a sector miss of its
+       own. ``bank_fill_no_merge_write_test`` adds a write to the unfilled
+       beat 1 and a read of the filled beat 0 from port 2, which must wait
+       80 cycles. After beat 1 the fill command carries the raw fill data,
+       the write is performed by an access of its own and the read follows.
+     - ``make eco-test eco-test-unpatched BUILD=build/h19``: both checks
+       pass on the patched RTL, and the base fails them at cycle 128 (the
+       sector miss sent) and at cycle 99 (the write folded and
+       acknowledged). ``make respin-test-bank`` runs the first on the routed
+       respin and base netlists. The second has run on the RTL only.
+   * - R39
+     - The respin's wait ends only at retirement, which needs
+       ``evict_done``. A miss to M takes a way whose line V is dirty. M's
+       sector is filled and its read served, but the entry stays active
+       until V's write-back is accepted, with no bound that the block sets.
+       Every request to M waits meanwhile, where the base performs it as a
+       filled-beat access. Each waiting group takes a slot, and with five
+       slots held the input queue stops for every line of the bank. Neither
+       the specification nor the interface said until when.
+     - serious
+     - The specification (Respin hooks) decides that the wait lasts until
+       the entry retires, the victim's write-back and every waiter's service
+       included, and the interface (Respin) and the integration notes
+       (Telling the revisions apart) give the consequence. Ending the wait
+       once the beats are written and the waiters served needs about 12 more
+       gates in the RTL patch and a new respin, so the bank-wide hold stands
+       in the respin as a serious limit.
+     - ``bank_fill_no_merge_victim_test`` (``make eco-test
+       BUILD=build/h19``): with every way of the set dirty and the
+       write-back held for 200 cycles after the fill, six reads of the
+       refilled line are acknowledged 199 to 209 cycles after they are sent,
+       7 cycles after ``evict_done``, and a read of another set behind them
+       waits 194 cycles. The base acknowledges the first read 4 cycles after
+       it is sent and fails the check.
+   * - R40
+     - The specification started the fill when its first beat is written,
+       but the patch cuts at T3. With the fill slot in T3 at c and a request
+       in T3 at c+1 the request waits, although the fill command is still in
+       T4. The interface related a fill beat to no request and did not call
+       the outcome free, so no bench could predict it near the boundary.
+     - minor
+     - The specification (Miss-status entry, Respin hooks) says that a
+       request waits when its T3 follows the T3 of its entry's first fill
+       beat. The interface (Respin, section Cases whose order is free in the
+       respin) leaves the outcome free for a request accepted before that
+       beat is taken, gives the boundary of an idle block, and says that a
+       request accepted in that cycle or later waits.
+     - ``bank_fill_no_merge_offset_test`` (``make eco-test
+       BUILD=build/h19``) offers a write to the open beat from 6 cycles
+       before to 2 after the first fill beat on an idle top. It merges up to
+       4 cycles before and waits from 3 before, as the interface states.
+       The base merges at every offset and fails it.
+   * - R41
+     - Respin hooks named the OR of ``filled`` as the fill-started state.
+       A sector miss sets ``filled`` to the kept beats at allocation, while
+       the RTL's ``fill_started`` stays 0 until a fill slot. A write to kept
+       beat 0 before any fill beat then waits by the specification and is
+       performed by the RTL, so a change built from the table would not
+       equal the patch.
+     - minor
+     - The entry table gains ``fill_started`` (set by the first fill slot,
+       cleared at allocation). Respin hooks names it and says that kept
+       sectors do not start the fill.
+     - ``bank_fill_no_merge_write_test``: after a sector miss a write to
+       kept beat 0 is performed before any fill beat, and a write to kept
+       beat 1 after the first fill beat waits until the entry retires. A
+       copy of the patch that takes the OR of ``filled`` failed it at the
+       first of these writes. Sign-off's ``equiv`` and ``rtl`` prove the
+       partition's respin against the patch.
+   * - R42
+     - With ATOMIC_ALONE set, a read on port 0 and an atomic on port 1 to
+       line L in cycle 1, and no crossbar credit for L's bank in cycle 1.
+       Group {0} is formed and not chosen, port 1 is marked and port 0 is
+       not, so port 1's atomic leads alone in cycle 2, can be sent first,
+       and the read returns its data. The interface presented the pair as
+       one group performed in port order.
+     - minor
+     - The interface (Respin) says that with the bit set the atomic and the
+       heads offered with it form separate groups whose order is the
+       crossbar's, and lists the case as free.
+     - Missing: a bench case with the bank's crossbar credits spent in
+       cycle 1 that accepts either read value only with the bit set.
+   * - R43
+     - The revision check wrote 1 to CTRL bit 1 and read it back. Software
+       that writes 0x0000_0002 clears COALESCE on both revisions, so every
+       group then has one member, and leaves ATOMIC_ALONE set on the
+       respin.
+     - minor
+     - The specification (Respin hooks), the interface (Respin) and the
+       integration notes read CTRL, write the value with bit 1 set, read it
+       back and write the first value again.
+     - The respin bench's ``ahb`` run makes that check and expects 0x3,
+       then 0x1, and one group of a read and an atomic to one line
+       afterwards.
+   * - R44
+     - The base interface said only that CTRL bit 1 reads 0. The base bench
+       writes 0xffff_ffff to CTRL, and software that does the same, which
+       is legal on the base, turns ATOMIC_ALONE on when it runs on the
+       respin and changes its grouping and GROUP_COUNT.
+     - minor
+     - The interface (Registers) says to write 0 to reserved bits and what
+       an all-ones write does on the respin.
+     - None needed beyond the text. Pattern 50 of the respin bench shows
+       the change in GROUP_COUNT.
+   * - R45
+     - The respin lengthens same-line latency. With beats 0 and 1 in T3 at
+       c and c+1 and a read of beat 0 in T3 at c+2, the base issues the read
+       at c+3. The respin makes it wait, retires the entry at the end of
+       c+5, replays the read in T1 at c+7 and issues it at c+10, seven
+       cycles later at least. A stream of one group a cycle to the line
+       fills five slots in that window and stops the bank. The integration
+       notes said nothing of it.
+     - minor
+     - The interface (Respin, section Latency in the respin) and the
+       integration notes (Telling the revisions apart) give the added
+       latency, its dependence on ``evict_done`` and acknowledgement
+       credits, the cost of same-line streams during a fill, the unchanged
+       credits and the coalescer cycle that ATOMIC_ALONE adds.
+     - ``bank_fill_no_merge_write_test`` and
+       ``bank_fill_no_merge_victim_test`` give the figures in the notes.
+       Missing: a same-line storm on a missing line that reports requests
+       per cycle on both revisions.

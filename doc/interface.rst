@@ -317,12 +317,19 @@ to it are ignored.
 offset   name         type  description
 =======  ===========  ====  ===================================================
 0x00     CTRL         rw    bit 0 COALESCE (reset 1): cross-port coalescing on;
-                            bit 1 reserved, reads 0; bits [31:2] read 0
+                            bit 1 reserved on the base and read as 0,
+                            ATOMIC_ALONE in the respin (see `Respin`_);
+                            bits [31:2] read 0
 0x04     STATUS       ro    bit 0 READY: the set walk has ended
 0x08     REQ_COUNT    rw    requests accepted on all ports
 0x0C     GROUP_COUNT  rw    groups sent to the banks
 0x10     ACK_COUNT    rw    acknowledgements returned on all ports
 =======  ===========  ====  ===================================================
+
+Write 0 to reserved bits. The base ignores a 1 written to CTRL bit 1, but
+the respin takes it as ATOMIC_ALONE, so software that writes all ones to CTRL
+groups differently on the respin. A write to CTRL takes effect from the cycle
+after its data phase.
 
 The counters wrap at 2^32. A write of any value clears a counter, and a count
 in the same cycle as the clearing write is lost. A counter adds the number of
@@ -339,7 +346,9 @@ compare), T3 (miss-status compare and merge) and T4 (commands). A read that
 hits in an idle slice, with coalescing on and credits available, drives its
 data-array command at the array port nine cycles after the cycle in which it
 was accepted. Hit or miss is decided seven cycles after acceptance. The last
-two cycles are the T4 command register and the port register.
+two cycles are the T4 command register and the port register. In the
+respin, a request that meets an entry whose fill has started takes longer
+(see `Latency in the respin`_).
 
 Groups in the coalescer
 -----------------------
@@ -358,11 +367,14 @@ later cycle. A head joins under these rules:
   to the same beat. Writes to one beat combine bytewise, and where their byte
   enables overlap the higher port's byte wins.
 - An atomic joins while the group holds no write or atomic. Nothing joins
-  after an atomic.
+  after an atomic. In the respin, CTRL.ATOMIC_ALONE can keep an atomic out
+  of every group (see `ATOMIC_ALONE`_).
 
-A write to CTRL.COALESCE takes effect from the cycle after its data phase,
-and groups formed before then are not changed. With CTRL.COALESCE at 0 every
-group has one member, its leader, and every other head to the line waits.
+A write to CTRL takes effect from the cycle after its data phase. A group
+that the crossbar has chosen by then is not changed, and one that still
+waits for the crossbar is formed again under the new value. With
+CTRL.COALESCE at 0 every group has one member, its leader, and every other
+head to the line waits.
 Members of a group are performed as if one at a time in port order, so every
 read of a group returns data from before its writes.
 
@@ -415,7 +427,9 @@ Merge
   and is acknowledged. A read of a beat that is not yet filled joins the
   entry's waiters. A request to a sector the entry has not asked for adds the
   sector and sends one more miss. A request to a beat that is already filled
-  is performed on the data array, after that beat's fill command.
+  is performed on the data array, after that beat's fill command. In the
+  respin an entry takes merges only until its fill has started (see
+  `Requests after a fill has started`_).
 
 Write behind a waiting read
   A write to a beat that has older waiting reads of that beat does not fold
@@ -532,3 +546,120 @@ the walk ended is held until then, as the AHB-Lite section describes.
 A reset in the middle of traffic loses every request in the block and every
 request's acknowledgement, and returns the counters and CTRL to their reset
 values.
+
+Respin
+------
+
+The respin is a metal-only stepping of the block with two changes, one in
+the top level and one in each bank. The sections above describe the base
+and hold for the respin too, except where this section says otherwise. The
+ports, the credits and their counts are the same in both revisions.
+
+ATOMIC_ALONE
+~~~~~~~~~~~~
+
+The respin gives CTRL bit 1 a function.
+
+=====  ============  =====  ======  ==========================================
+bit    name          reset  access  function
+=====  ============  =====  ======  ==========================================
+1      ATOMIC_ALONE  0      rw      an atomic joins no group led by another
+                                    head
+=====  ============  =====  ======  ==========================================
+
+A write of the bit takes effect from the cycle after its data phase, like one
+of COALESCE. While the bit is set, an atomic does not join the group of a
+lower port's head. The group closes before it, and the atomic and every later
+head to its line wait and are marked, so the atomic leads the next group for
+its line and nothing joins after it. With COALESCE at 0 the bit has no
+effect, because every group already has one member.
+
+For example, a read, an atomic, a read and a write to beats 6, 6, 7 and 6 of
+one line, offered on ports 0 to 3 in one cycle, form two groups with the bit
+clear ({0, 1}, then {2, 3}) and three with it set ({0}, then {1}, then
+{2, 3}). GROUP_COUNT rises by 2 and by 3.
+
+With the bit set, a read and an atomic to one line offered in one cycle are
+two groups, and their order is the crossbar's, as for groups from different
+ports in different cycles. If the read's group is not chosen in its first
+cycle, the atomic, which is marked, leads the next group for the line. It can
+then be performed first, and the read returns the atomic's data. With the bit
+clear the two form one group, and the read always returns the data from
+before the atomic.
+
+Software tells the revisions apart by reading CTRL, writing the value read
+with bit 1 set, reading CTRL again and writing the first value back. The
+second read has bit 1 set on the respin and clear on the base, and CTRL ends
+as it was on both.
+
+Requests after a fill has started
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the respin an entry takes no merge once its fill has started, which is
+when its first fill beat has passed T3. A request to the line that reaches
+T3 after that beat waits in the wait buffer, and every later request to the
+line waits behind it, until the entry retires. It then enters T1 again and is
+handled as a new request, as a hit or as a sector miss. A request that
+reaches T3 before the first fill beat merges as in the base. Beats kept by a
+sector miss do not start the fill, so until the first fill beat a request to
+a kept sector is performed on the data array in both revisions.
+
+The table gives the cases of `Requests meeting in a bank`_ that change for a
+request that reaches T3 after its entry's first fill beat.
+
+=============================  ==================================  ===================================
+case                           base                                respin
+=============================  ==================================  ===================================
+write to a beat not yet        folded into the line buffer and     waits, is performed by an access
+filled                         acknowledged, and the beat's fill   command of its own after the entry
+                               command carries its bytes           retires and acknowledged then, and
+                                                                   the fill command carries the fill
+                                                                   data alone
+read of a beat not yet filled  joins the entry's waiters           waits, and is performed as a hit
+                                                                   after the entry retires
+request to a filled beat or a  performed on the data array after   waits, and is performed as a hit
+kept sector                    the beat's fill command             after the entry retires
+request to a sector that the   adds the sector, and one more miss  waits, and after the entry retires
+entry did not ask for          goes out                            takes a new entry as a sector miss
+                                                                   and sends its own miss
+write behind a waiting read    waits until those reads are served  waits until the entry retires,
+                                                                   which is later
+=============================  ==================================  ===================================
+
+Atomics, fills, victims and the wait buffer work as in the base, apart from
+what the table changes.
+
+The wait ends only when the entry retires. It therefore lasts until every
+requested beat is written, every waiter is served (a waiter of a port that
+has no acknowledgement credit included) and the victim's write-back is
+accepted (``evict_done``). The block sets no bound on the write-back, so a
+line that has just replaced a dirty line holds its requests for as long as
+the data array and the next level take. Each waiting group holds a slot of
+the wait buffer, and the input queue stops while fewer than four slots are
+free, so five groups waiting for one line stop the bank for every line.
+
+Latency in the respin
+~~~~~~~~~~~~~~~~~~~~~
+
+A request that meets no started fill has the base's latency. One that meets
+a started fill takes longer. Take both beats of a sector in T3 in cycles c
+and c+1 and a read of a filled beat in T3 in c+2. The base issues the read's
+command in c+3. The respin makes the read wait, retires the entry at the end
+of c+5, replays the read in T1 in c+7 and issues its command in c+10, seven
+cycles later. Beats that arrive apart, several sectors, a pending write-back
+and a waiter without a credit add to this. While ATOMIC_ALONE is set, an
+atomic that would have joined a read's group takes at least one more cycle in
+the coalescer.
+
+Cases whose order is free in the respin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Whether a request merges or waits when it is accepted before its entry's
+  first fill beat is taken on ``nextB_fill``. The outcome follows the order
+  in which the two reach T3, which a stall on either path can change. In an
+  idle block a request accepted four or more cycles before that beat merges,
+  and one accepted three cycles before it or later waits (the respin's
+  directed check ``bank_fill_no_merge_offset_test``). A request accepted
+  in the cycle in which the beat is taken, or later, always waits.
+- With ATOMIC_ALONE set, the order of an atomic and the heads to its line
+  offered with it.

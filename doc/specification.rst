@@ -286,13 +286,15 @@ filled        8     beats written to the data array or kept by a sector miss
 merged        8     beats with bytes folded into the line buffer
 victim_tag    25    tag of the old line while its write-back is pending
 victim_busy   1     evict sent and ``evict_done`` not yet seen
+fill_started  1     the entry's first fill beat has passed T3
 waiters       4x14  valid, port (2), source (8) and beat (3) of a waiting read
 ============  ====  ===========================================================
 
 The victim is kept as a tag alone, because it shares the entry's set and the
-tag and set name a line within a bank. The fill has started once the
-entry's first fill beat is written, which the respin uses (see `Respin
-hooks`_).
+tag and set name a line within a bank. ``fill_started`` is set by the entry's
+first fill slot and cleared at allocation. Beats kept by a sector miss are
+set in ``filled`` but do not start the fill. The respin uses the bit (see
+`Respin hooks`_).
 
 Rules
 ~~~~~
@@ -303,7 +305,8 @@ Rules
    request to a sector that the entry has not requested adds the sector, and
    the bank sends one more next-level miss. A request to a filled beat is
    performed on the data array, behind the fill write, unless rule 2 holds
-   it.
+   it. The respin ends this rule once the entry's fill has started (see
+   `Respin hooks`_).
 2. A write to a beat that has older waiting reads of that beat does not fold
    and is not performed, whether the beat is filled or not. It waits, with
    every later request to its line, until the access commands of those reads
@@ -1170,12 +1173,12 @@ proved equivalent to its RTL patch and signed off again.
 =========  ===================================  ==============================
 level      change                               what the base keeps for it
 =========  ===================================  ==============================
-partition  once an entry's fill has started     the ``filled`` bits, whose OR
-           returning it takes no more merges,   is the fill-started state, a
-           and later requests to its line wait  merge decision built as one
-                                                small gate group, 150 ps of T3
-                                                slack, SLVT spares beside the
-                                                miss-status logic
+partition  once an entry's fill has started     the ``fill_started`` bit of
+           it takes no more merges, and later   each entry, a merge decision
+           requests to its line wait            built as one small gate group,
+                                                150 ps of T3 slack, SLVT
+                                                spares beside the miss-status
+                                                logic
 top        CTRL bit 1 keeps atomics out of the  CTRL bit 1 reserved (reads
            cross-port coalescer                 0), the atomic group rule as
                                                 one gate level, spares near
@@ -1183,14 +1186,39 @@ top        CTRL bit 1 keeps atomics out of the  CTRL bit 1 reserved (reads
                                                 registers
 =========  ===================================  ==============================
 
-In the respin, CTRL bit 1 resets to 0 and reads back what was written. While
-it is 1 an atomic forms a group alone. Its flop is a spare scan flop
-without reset, so its reset is built from spare gates on the registered reset.
-Software can tell the two revisions apart by writing 1 to CTRL bit 1 and
-reading it back. The partition change adds about 16 gates to the tail of the
-T3 loop, which a metal-only change cannot size or move, so both RTL patches
-are synthesized and timed at the first full pass and the base keeps the slack
-they need.
+In the respin, a request waits when its T3 follows the T3 of its entry's
+first fill beat, and merges as in the base when its T3 comes first. A fill
+slot and a request never share T3. Beats kept by a sector miss do not start
+the fill, so until the first fill beat a request to a kept sector is still
+performed on the data array. A request that waits stays in the wait buffer,
+with every later request to its line, until the entry retires. It then
+replays as a hit, or as a sector miss on the same way with a new entry when
+it asks for a sector that the entry did not fetch.
+
+The entry retires under rule 8, so the wait also covers the service of every
+waiter, one whose port has no acknowledgement credit included, and the
+victim's write-back up to ``evict_done``. The block sets no bound on the
+write-back. A line that has just replaced a dirty line therefore holds its
+requests for as long as the next level takes to accept the write-back, and
+five waiting groups stop the input queue for every line of the bank (see
+`Wait buffer`_). Ending the wait once every requested beat is written and
+every waiter is served would take about 12 more gates in the RTL patch
+(estimate). The respin keeps the patch as it is and states the wait in the
+interface.
+
+In the respin, CTRL bit 1 (ATOMIC_ALONE) resets to 0 and reads back what was
+written. While it is 1 an atomic joins no group, so the group ahead of it
+closes and the atomic leads a group of its own. A write of the bit takes
+effect from the cycle after its data phase, like one of COALESCE, and the bit
+has no effect while COALESCE is 0. Its flop is a spare scan flop without
+reset, so its reset is built from spare gates on the registered reset.
+Software tells the two revisions apart by reading CTRL, writing the value
+read with bit 1 set, reading CTRL again and writing the first value back.
+Only the respin returns bit 1 set, and CTRL ends as it was on both.
+
+The partition change adds about 16 gates to the tail of the T3 loop, which a
+metal-only change cannot size or move, so both RTL patches are synthesized
+and timed at the first full pass and the base keeps the slack they need.
 
 Verification
 ------------

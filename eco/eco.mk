@@ -41,8 +41,17 @@ eco_test_files_bank_fill_no_merge = $(addprefix $(1)/rtl/,l2c_pkg.sv common/*.sv
 eco_test_files_port_atomic_alone = $(addprefix $(1)/rtl/,l2c_pkg.sv common/*.sv bank/*.sv port/*.sv)
 ECO_TESTS := bank_fill_no_merge port_atomic_alone
 
-eco-test: $(addprefix eco-test-,$(ECO_TESTS))
-eco-test-unpatched: $(addprefix eco-test-unpatched-,$(ECO_TESTS))
+# More checks of a change, each on a copy of its own with the change's patches
+ECO_CHECKS := $(ECO_TESTS) bank_fill_no_merge_write bank_fill_no_merge_victim bank_fill_no_merge_offset
+eco_patches_bank_fill_no_merge_write = $(eco_patches_bank_fill_no_merge)
+eco_test_files_bank_fill_no_merge_write = $(call eco_test_files_bank_fill_no_merge,$(1))
+eco_patches_bank_fill_no_merge_victim = $(eco_patches_bank_fill_no_merge)
+eco_test_files_bank_fill_no_merge_victim = $(call eco_test_files_bank_fill_no_merge,$(1))
+eco_patches_bank_fill_no_merge_offset = $(eco_patches_bank_fill_no_merge)
+eco_test_files_bank_fill_no_merge_offset = $(addprefix $(1)/rtl/,l2c_pkg.sv common/*.sv bank/*.sv port/*.sv)
+
+eco-test: $(addprefix eco-test-,$(ECO_CHECKS))
+eco-test-unpatched: $(addprefix eco-test-unpatched-,$(ECO_CHECKS))
 
 # Run a check on a copy: $(call ECO_TEST_RUN,test,copy,log)
 ECO_TEST_RUN = mkdir -p $(ECO_BUILD)/tests && \
@@ -60,6 +69,9 @@ eco-test-%: eco-rtl-%
 # The unpatched base must fail each check on the behaviour that the change adds
 eco_unpatched_message_bank_fill_no_merge = CHECK FAIL: the entry took a merge after its fill started
 eco_unpatched_message_port_atomic_alone = CHECK FAIL: an atomic joined a group while CTRL.ATOMIC_ALONE was set
+eco_unpatched_message_bank_fill_no_merge_write = CHECK FAIL: a write folded into an entry after its fill started
+eco_unpatched_message_bank_fill_no_merge_victim = CHECK FAIL: a read of a refilled line was performed while its victim's write-back was pending
+eco_unpatched_message_bank_fill_no_merge_offset = CHECK FAIL: a write merged although it was accepted
 
 eco-test-unpatched-%: eco-rtl-base
 	@echo "== directed check $* on the unpatched copy, which must fail"
