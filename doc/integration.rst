@@ -6,39 +6,72 @@ of an L2 slice's data array. It is 121.696 um wide and 908.55 um tall,
 runs on the fabric clock alone, and has one synchronous reset. The network and
 AHB-Lite ports are on the south edge, the next level on the north edge, and
 each bank's data-array port on the long edge that faces its array. The
-behaviour at every port and register is specified in the Karaganda-L2C
+behaviour at the ports and registers is specified in the Karaganda-L2C
 interface. This page says what you receive and what the slice must provide.
+
+Unless a figure names another run, it comes from the routed top of run
+top-37 after its timing ECO, built on the partition of run bank-35, and from
+the whole sign-off run of that layout.
 
 Views delivered
 ---------------
 
-Two revisions are delivered, the base and a metal-only respin. Each is
-handed off once it is signed off at every level; the README gives where
-each level stands.
-
-===============  ====================================  =======================
-view             content                               levels
-===============  ====================================  =======================
-GDS              full layout with the SRAM macros      top
+===============  ====================================  ===============  ===========================
+view             content                               levels           state at top-37 and bank-35
+===============  ====================================  ===============  ===========================
+GDS              full layout with the SRAM macros      top              written
                  merged
-LEF              abstract with pins, obstructions and  top, partition
-                 power pins
-Liberty          timing model at SS (0.63 V, 100 C)    top, partition
-                 and FF, functional and scan shift
-netlist          gate-level Verilog                    top, partition
-SPEF             extracted parasitics at SS and FF     top, partition
-SDC              constraints for ``func`` and          top, partition
+LEF              abstract with pins, obstructions and  top, partition   partition written, top not
+                 power pins                                             yet written
+Liberty          timing model at SS (0.63 V, 100 C),   top, partition   partition written, top not
+                 TT and FF, functional and scan shift                   yet written
+netlist          gate-level Verilog                    top, partition   written
+SPEF             extracted parasitics                  top, partition   written
+SDC              constraints for ``func`` and          top, partition   written
                  ``shift``
-===============  ====================================  =======================
+===============  ====================================  ===============  ===========================
 
-The respin changes M2 and above only. Its device, contact and M1 layers are
-identical to the base, which an XOR of those layers shows. Its pins and
-outline do not move, and the LEF stays the same. Its Liberty, netlist and SPEF
-are delivered again. Software can tell the revisions apart by writing 1 to
-CTRL bit 1 and reading it back, because the base reads 0 there.
+The top's abstract and timing views are written from the routed top by
+``make views``, which has not been run on top-37. Until it is, the pin
+tables below are read from the routed DEF, and the clock figures from the
+sign-off run.
 
 Timing through the SRAMs rests on the kit's typical-only macro Liberty with a
 10% derate, so those arcs in the views are estimates.
+
+Neither level is signed off. The misses below remain at hand-off, and you
+should know them before you close the slice.
+
+====================================  ===========================================  ==============
+item                                  figure                                       run
+====================================  ===========================================  ==============
+setup at SS                           -1.8 ps on one far bank's ack credit,        top-37
+                                      inside the block
+clock slew at TT                      72.4 ps on 27 of 8,149 register clock        top-37
+                                      pins, against 60 ps
+slew at SS                            one pin at 0.323 ns, against 0.32 ns         top-37
+port buffers                          361 ports meet logic with no buffer          top-37
+partition IR drop                     0.403% on VDD and 0.420% on VSS, against     bank-35
+                                      the partition's 0.4%
+flat timing with the partitions'      setup -315.5 ps on the scan-in paths into    top-37 with
+netlists                              the partitions in the function mode, hold    bank-35
+                                      -11.3 ps at FF at the array tag outputs
+DRC                                   3,570 M4.W.3 markers in the whole run, none  top-37
+                                      in a DRC-only run once the partition GDS
+                                      carried the memories' M4 rails
+top respin                            not built                                    \-
+====================================  ===========================================  ==============
+
+Two revisions are planned, the base and a metal-only respin. The respin
+changes M2 and above only, so its device, contact and M1 layers, its pins,
+its outline and its LEF stay those of the base. Its Liberty, netlist and SPEF
+are delivered again. The partition's change is built on bank-35 (run
+respin-bank-35) with 16 spare gates, and the XOR of the 20 layers below M2
+against the base is empty. The top's change did not fit in 30 spare gates on
+the routed top of top-30 and has not been built (Respin of the bank
+partition, section Top change), so no respin of the whole block exists yet.
+The partition's respin passes its sign-off run apart from the drop that the
+base misses too.
 
 Placing the block
 -----------------
@@ -54,76 +87,258 @@ west         data-array ports of bank0 (south half) and bank1 (north half)
 east         data-array ports of bank2 (south half) and bank3 (north half)
 ===========  =========================================================
 
-Place the block upright, so that the west edge faces the data-array half that
-holds banks 0 and 1. Put each bank's array pins straight across from the
+Place the block upright (R0), so that the west edge faces the data-array half
+that holds banks 0 and 1. Put each bank's array pins straight across from the
 block's pins for that bank, because the 400 ps budget leaves little for a
 long wire on your side.
 
-The block uses every layer inside its outline. Signals run on M2 to M7 and
-M8 and M9 carry power, so no slice route may cross it. Top-level pins are on
+The block uses all layers inside its outline. Signals run on M2 to M7, and
+M8 and M9 carry power, so no slice route or cell may enter it. Pins are on
 M5 and M7 along the south and north edges and on M4 and M6 along the long
 edges.
 
-Power enters through micro-bumps on M9. Each rail's bumps are on a 40 um
-pitch, staggered with the other rail. The block's static IR budget of 2% of
-the supply is measured from its bumps, so the drop in the package and bump
-array is the slice's.
+Pins
+----
 
-Connecting the ports
---------------------
+Each signal pin touches the die edge and stands on a routing track of the
+kit counted from the block's origin (M4 and M5 at 0.012 + 0.048n um, M6 and
+M7 at 0.016 + 0.064n um). Pin shapes are 0.024 x 0.084 um on M5, 0.032 x
+0.069 um on M7, 0.084 x 0.024 um on M4 and 0.069 x 0.032 um on M6. Pins on
+one layer are at least 0.144 um apart on M4 and M5 and 0.192 um apart on M6
+and M7. The tables give each bus with its span along the edge, read from the
+routed DEF of top-37 after its ECO (2,589 signal pins). N is the network
+port (0 to 3) and B the bank (0 to 3).
 
-Every input is captured by a register inside the block and every output
-leaves from one. The block is timed with a BUFx4 driving each input and
-10 fF on each output. Input delay is the part of the cycle that your side
-uses before the pin, and output delay the part that your side needs after it.
+The south edge (y = 0) carries 917 pins, 551 on M5 and 366 on M7. Each
+network port's buses share one stretch of the edge, on both layers.
 
-=======================  ===================  ==========  ======================
-interface                ports                in / out    handshake
-                                              delay (ps)
-=======================  ===================  ==========  ======================
-network request          ``netN_req_*``       500 / 500   valid and ready, 64
-                                                          credits per port
-network acknowledgement  ``netN_ack_*``       500 / 500   valid only, no ready
-AHB-Lite                 ``ahb_*``            550 / 550   AHB-Lite slave, 32
-                                                          bits
-data array               ``arrayB_*``         400 / 400   command valid with 8
-                                                          credits, evict done
-next level               ``nextB_*``          450 / 450   miss valid/ready, fill
-                                                          valid/ready
-clock, reset, scan       ``clk``, ``rst_n``,  500 / 500   none
-                         ``scan_*``
-=======================  ===================  ==========  ======================
+=============  =============================================  ====  ===  ======  ===================
+port           signals                                        bits  dir  layers  x (um)
+=============  =============================================  ====  ===  ======  ===================
+``net0_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  1.168 to 24.060
+``net0_req``   ``ready``, ``credit``                          2     out  M5      13.260 to 24.204
+``net0_ack``   ``valid``, ``source``                          9     out  M5, M7  0.732 to 24.492
+``net1_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  24.636 to 47.820
+``net1_req``   ``ready``, ``credit``                          2     out  M5, M7  30.108 to 47.824
+``net1_ack``   ``valid``, ``source``                          9     out  M5, M7  24.592 to 48.400
+``ahb``        ``hsel``, ``haddr``, ``htrans``, ``hwrite``,   48    in   M5, M7  49.692 to 59.728
+               ``hsize``, ``hwdata``, ``hready``
+``ahb``        ``hrdata``, ``hreadyout``, ``hresp``           34    out  M5, M7  48.540 to 59.484
+``rst_n``                                                     1     in   M7      56.464
+``clk``                                                       1     in   M7      61.840
+``scan``       ``scan_en``, ``scan_in``                       9     in   M5      61.932 to 63.084
+``scan``       ``scan_out``                                   8     out  M7      62.032 to 63.376
+``net2_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  73.308 to 96.208
+``net2_req``   ``ready``, ``credit``                          2     out  M5, M7  96.348 to 96.400
+``net2_ack``   ``valid``, ``source``                          9     out  M5, M7  96.492 to 97.168
+``net3_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  97.360 to 120.108
+``net3_req``   ``ready``, ``credit``                          2     out  M5      110.028 to 117.948
+``net3_ack``   ``valid``, ``source``                          9     out  M5, M7  97.212 to 120.828
+=============  =============================================  ====  ===  ======  ===================
 
-N is the network port (0 to 3) and B the bank (0 to 3).
+The north edge (y = 908.55 um) carries 712 pins, 195 on M5 and 517 on M7.
+Fill data is on M7 and the other next-level pins on M5, except four miss
+pins and ``next3_miss_ready``, which are on M7.
 
-The data-array ports of each bank leave from a port register in the outer
-strip, 3.888 um wide, at the block edge beside that bank. A read hit
-reaches the data-array port nine cycles after the request was accepted, and
-hit or miss is known seven cycles after acceptance.
+==============  =============================================  ====  ===  ======  ===================
+port            signals                                        bits  dir  layers  x (um)
+==============  =============================================  ====  ===  ======  ===================
+``next0_fill``  ``valid``, ``entry``, ``beat``, ``data``       136   in   M5, M7  6.160 to 30.544
+``next0_miss``  ``valid``, ``line``, ``sector``, ``entry``     40    out  M5      22.620 to 29.964
+``next0``       ``miss_ready``                                 1     in   M5      28.380
+``next0``       ``fill_ready``                                 1     out  M5      28.668
+``next1_fill``  ``valid``, ``entry``, ``beat``, ``data``       136   in   M5, M7  30.684 to 55.120
+``next1_miss``  ``valid``, ``line``, ``sector``, ``entry``     40    out  M5      31.260 to 38.028
+``next1``       ``miss_ready``                                 1     in   M5      37.884
+``next1``       ``fill_ready``                                 1     out  M5      32.556
+``next2_fill``  ``valid``, ``entry``, ``beat``, ``data``       136   in   M5, M7  66.448 to 90.832
+``next2_miss``  ``valid``, ``line``, ``sector``, ``entry``     40    out  M5      65.820 to 71.868
+``next2``       ``miss_ready``                                 1     in   M5      71.724
+``next2``       ``fill_ready``                                 1     out  M5      79.932
+``next3_fill``  ``valid``, ``entry``, ``beat``, ``data``       136   in   M5, M7  96.208 to 120.592
+``next3_miss``  ``valid``, ``line``, ``sector``, ``entry``     40    out  M5, M7  92.460 to 97.500
+``next3``       ``miss_ready``                                 1     in   M7      95.248
+``next3``       ``fill_ready``                                 1     out  M5      104.124
+==============  =============================================  ====  ===  ======  ===================
+
+The west edge (x = 0) and the east edge (x = 121.696 um) carry 480 pins
+each, on M4 and M6. A bank's 238 command outputs are ``cmd_valid``,
+``cmd_opcode``, ``cmd_set``, ``cmd_way``, ``cmd_beat``, ``cmd_write``,
+``cmd_data``, ``cmd_be``, ``cmd_dest_valid``, ``cmd_dest_source``,
+``cmd_dest_beat``, ``cmd_tag`` and ``cmd_sectors``.
+
+=====  ============  =================================  ====  ===  ======  ===================
+edge   port          signals                            bits  dir  layers  y (um)
+=====  ============  =================================  ====  ===  ======  ===================
+west   ``array0``    command outputs                    238   out  M4, M6  208.336 to 377.148
+west   ``array0``    ``cmd_credit``, ``evict_done``     2     in   M4, M6  280.528 to 286.284
+west   ``array1``    command outputs                    238   out  M4, M6  612.444 to 781.456
+west   ``array1``    ``cmd_credit``, ``evict_done``     2     in   M4      690.204 to 690.636
+east   ``array2``    command outputs                    238   out  M4, M6  208.336 to 377.296
+east   ``array2``    ``cmd_credit``, ``evict_done``     2     in   M4, M6  280.336 to 286.428
+east   ``array3``    command outputs                    238   out  M4, M6  612.444 to 781.456
+east   ``array3``    ``cmd_credit``, ``evict_done``     2     in   M4      690.204 to 690.636
+=====  ============  =================================  ====  ===  ======  ===================
+
+``VDD`` and ``VSS`` are pins on the M9 straps over the whole die (see `Power
+and bumps`_).
 
 Clock
 -----
 
-``clk`` enters at the middle of the south edge. The block's clock latency from
-the port to its registers is in its Liberty view. Balance the slice's clock
-tree to the block's port with that latency, so that the budgets above hold
-at the neighbours' registers. In scan shift ``clk`` runs at 100 MHz with
-``scan_en`` at 1. The shift-mode views are timed with ``scan_en`` free, so
-that the registers behind clock gates are timed too.
+``clk`` enters on M7 at x 61.840 um on the south edge. A trunk of BUFx12f
+buffers runs up the spine (x about 60 um), with repeaters at y 121, 244 and
+367 um, to a branch point in the middle channel at y 490 um. From there 15
+branches run to a driver beside each partition's clock pin (x 56.6 um for the
+west copies and 64.0 um for the east, at y 294 and 698 um) and to a tap for
+each top region. The taps serve the south region, the middle channel, the
+north region, each bank's segment of the outer strips and the last reset stage
+of each bank. A branch to a near partition runs down to y 202 um and back up
+to its pin, so that it matches the branch to the far partition. The branches
+are built for equal wire length and buffer depth (the Karaganda-L2C
+specification, section Top tree). Below its tap a region's registers hang from
+a tree as deep as the partition's, and delay cells (BUFx2) only trim the
+branches.
+
+The branch point switches 215.4 ps after the edge at ``clk`` at SS, 171.0 ps
+at TT and 148.4 ps at FF (late clock, sign-off timing reports). The clock then
+reaches the top's registers as follows:
+
+======  ==============  ===========  ============  ============================
+corner  earliest (ps)   mean (ps)    latest (ps)   earliest and latest pin
+======  ==============  ===========  ============  ============================
+SS      462.6           502.5        539.9         ``u_array2.cmd_be[5]``,
+                                                   ``g_scan[7].u_lockup_bank3``
+TT      363.9           401.1        436.4         ``u_array3.cmd_valid``,
+                                                   ``g_scan[7].u_lockup_bank3``
+FF      311.2           348.7        380.6         ``u_array2.cmd_beat[2]``,
+                                                   ``g_scan[7].u_lockup_bank3``
+======  ==============  ===========  ============  ============================
+
+These are the 8,149 register clock pins of the top. The sign-off run does not
+list the arrival at the four partition clock pins, and its worst SS setup
+path shows 318.6 ps at ``u_bank3/clk`` on the capture clock, which carries
+the 5% early derate. Behind its pin each partition adds the latency of its
+tree, which its timing views of bank-35 give for a rising edge with 10 ps
+of slew:
+
+======  =================================  =================================
+corner  earliest register (ps)             latest register (ps)
+======  =================================  =================================
+SS      137.5                              217.4
+TT      103.6                              173.2
+FF      83.8                               150.4
+======  =================================  =================================
+
+The whole block therefore looks to you like a clock pin with about 500 ps of
+insertion delay at SS. Balance the slice's tree to it as `Connecting the
+ports`_ describes. In scan shift ``clk`` runs at 100 MHz with ``scan_en`` at
+1. The shift-mode views are timed with ``scan_en`` free, so that the
+registers behind clock gates are timed too.
+
+Reset sequence
+--------------
+
+Assert ``rst_n`` low for at least five cycles, on the same clock edge at the
+block, the network senders, the data arrays, the next level and the AHB-Lite
+master. ``rst_n`` is synchronous to ``clk`` and timed like any other input. A
+sender or array that is reset later could see a credit, transfer or fill
+from before the reset, which the block no longer knows about.
+
+Call L0 the first edge of ``clk`` that samples ``rst_n`` low and H0 the first
+that samples it high again.
+
+1. The block follows ``rst_n`` four cycles late in both directions, because
+   the reset passes four register stages on its way up the die. On L0 to L3
+   its outputs may still carry traffic, which the neighbours, in reset
+   themselves, ignore. From L4 to H3 every flop is in reset,
+   ``netN_req_ready`` and ``nextB_fill_ready`` are low, and
+   ``ahb_hreadyout`` is high. Keep the AHB-Lite bus idle on H0 to H3.
+2. From H4 the block samples its inputs again. The first AHB-Lite address
+   phase that it takes is the one on H4. Each bank then walks its 64 sets,
+   one a cycle.
+3. When every bank has ended its walk, STATUS.READY reads 1,
+   ``netN_req_ready`` and ``nextB_fill_ready`` rise, and each network port
+   receives its 64 credits as one pulse a cycle.
+4. A sender may send in the cycle after its first credit pulse.
+
+In the testbench's ``ahb`` run on RTL f95d15d the first credit pulse came on
+H70, and the 64th therefore on H133. Wait for the first credit pulse, or poll
+STATUS.READY, rather than counting cycles. An AHB-Lite access during the walk
+completes after it, with wait states.
+
+After the reset CTRL reads 1 (COALESCE set), the counters read 0, the
+valid and credit outputs are low, and the block holds eight command credits for
+each data array. A reset in the middle of traffic loses every request in the
+block and its acknowledgement.
+
+Power and bumps
+---------------
+
+Power enters through micro-bumps on M9 that your bump array provides. They
+are not drawn in the block's layout. Each bump has a 16 um pad, and each rail
+has a 40 um grid of bumps in three columns, with the VSS rows 20 um above
+the VDD rows. The block's IR analysis feeds each rail at these bumps and
+nowhere else, at three points along each strap of the rail under the pad
+(552 points on VDD, 528 on VSS).
+
+====  ============================  ====================  =====
+rail  bump centres x (um)           bump centres y (um)   bumps
+====  ============================  ====================  =====
+VDD   20.848, 60.848, 100.848       10 + 40k, 10 to 890   69
+VSS   20.848, 60.848, 100.848       30 + 40k, 30 to 870   66
+====  ============================  ====================  =====
+
+The bumps land on M9 straps 2 um wide that run the full height of the die,
+VDD at x = 4 + 6n um (4 to 118) and VSS at x = 1 + 6n um (1 to 115). The M8
+straps below them are 2 um wide and run across the die, VDD at y = 7 + 9n um
+and VSS at y = 1 + 9n and 4 + 9n um, so two of every three are VSS. Via
+stacks from M8 land on the partitions' M6 straps.
+
+The 2% static drop of each rail is measured from the bumps, so the drop in
+the package and bump array is the slice's. It is split between the levels,
+0.4% for a partition from its M6 pins to its cells and 1.6% for the top from
+the bumps to the partitions' pins. The drops below are at the typical 0.70 V
+on the bench's workload.
+
+=========  ====  =========  ======  =====  =======  ====================================
+level      rail  drop (mV)  drop    share  result   worst node and run
+=========  ====  =========  ======  =====  =======  ====================================
+top        VDD   8.44       1.205%  1.6%   pass     ``g_ingress[1]``'s data-high FIFO
+                                                    macro at (41.44, 27.456), top-37
+top        VSS   6.70       0.956%  1.6%   pass     a cell at (73.44, 4.86), top-37
+partition  VDD   2.82       0.403%  0.4%   fail     ``clkbuf_3_0__f_clk`` at (15.07,
+                                                    81.8) in the partition, bank-35
+partition  VSS   2.94       0.420%  0.4%   fail     ``clkbuf_3_0__f_clk``, bank-35
+sum        VDD              1.608%  2%     pass     top-37 and bank-35
+sum        VSS              1.377%  2%     pass     top-37 and bank-35
+=========  ====  =========  ======  =====  =======  ====================================
+
+The split check fails on the partition's share on both rails, although each
+rail's sum stays within 2%. The partition's worst node is a clock buffer in a
+row that ends in an SRAM's halo, where no strap crosses it.
+
+Note that the top's analysis gives each partition no current, because the
+partition's views carry no power. Its drop covers the top's cells and its
+twelve FIFO macros (107.5 mW at TT), and not the 68.0 mW that each partition
+draws in the sign-off run of bank-35, which also flows through the top's M9
+and M8. The top's drop with the partitions' current has not been measured.
 
 Partition copies and feedthroughs
 ---------------------------------
 
 The partition views are delivered for a top level that is timed or rebuilt
-from them. The top holds four copies of one partition layout, each
-51.96 x 394.2 um. The near copies (``u_bank0`` west, ``u_bank2`` east) stand
-above the south region, and the far copies (``u_bank1``, ``u_bank3``)
-straight above them, beyond the 10 um middle channel. The columns stand
-between outer strips of 3.888 um and a spine of 9.96 um. The west
-copies are mirrored (MY). Every pin of a partition's south and north edges
-is on an M5 track, and its clock, reset and scan pins are on the inner edge
-at mid-height. Each copy passes two feedthrough buses from its south edge to
-its north edge, and the top uses them as follows:
+from them. The top holds four copies of one partition layout, each 51.96 x
+394.2 um. The near copies (``u_bank0`` west, ``u_bank2`` east) stand above the
+south region, and the far copies (``u_bank1``, ``u_bank3``) straight above
+them, beyond the middle channel of 9.96 um. The west copies are mirrored (MY)
+with their origin at x 3.888 um, and the east copies stand upright at x 65.808
+um. The near copies stand at y 90.24 um and the far copies at y 494.4 um. The
+columns stand between an outer strip of 3.888 um on the west, a spine of 9.96
+um and an outer strip of 3.928 um on the east. The pins of a partition's south
+and north edges are on M5 tracks, and its clock, reset and scan pins are on
+the inner edge at mid-height. Each copy passes two feedthrough buses from its
+south edge to its north edge, and the top uses them as follows:
 
 =========  ===============================  ===============================
 copy       north-going (``ft_north_*``)     south-going (``ft_south_*``)
@@ -138,10 +353,17 @@ far        the near bank's next-level miss  the near bank's next-level fill
 =========  ===============================  ===============================
 
 The bit maps are in the Karaganda-L2C interface, section Bank partition
-ports. The top ties the inputs that no map uses low: ``ft_north_in[237:41]``
-of each far copy and ``ft_south_in[136:38]`` of each near copy. The outputs
-beside them (``ft_north_out[237:41]`` of a far copy and
-``ft_south_out[136:38]`` of a near copy) are left open.
+ports. The top ties the inputs that no map uses low, each through a TIELOx1
+cell in the middle channel or at the top of the spine beside its pin.
+
+=====================  ========================  ====  ====================================
+copy                   tied input                bits  open output beside it
+=====================  ========================  ====  ====================================
+near (bank0, bank2)    ``ft_south_in[136:38]``   99    ``ft_south_out[136:38]``
+far (bank1, bank3)     ``ft_north_in[237:41]``   197   ``ft_north_out[237:41]``
+=====================  ========================  ====  ====================================
+
+That is 592 tie cells in top-37.
 
 A far bank's crossbar group leaves the south region's lane register and
 crosses the whole near partition and the middle channel in one cycle, about
@@ -155,8 +377,8 @@ SS, so the design's timing rests on the following. Do not change them:
   cannot line up as well, which is why no edge pin is on M3.
 - The ties above, and the open outputs, which must drive no load.
 - The hops across the middle channel. Each north pin of a near copy stands at
-  exactly the x of the far copy's south pin that it meets, both on M5, and
-  the wire between them is straight, with no buffer, register or logic.
+  the same x as the far copy's south pin that it meets, both on M5, and the
+  wire between them is straight, with no buffer, register or logic.
 - The bit maps. A field moved to another bit no longer meets its pin.
 - The partition's pin budgets, which are set for the far copy's path, and the
   feedthrough arcs in its timing views at every corner. Time the top only
@@ -164,35 +386,88 @@ SS, so the design's timing rests on the following. Do not change them:
 - Nothing of the top runs over a partition. Every bus between the regions
   passes through a feedthrough.
 
-Reset sequence
---------------
+Connecting the ports
+--------------------
 
-Assert ``rst_n`` low for at least five cycles, on the same clock edge at the
-block, the network senders, the data arrays, the next level and the AHB-Lite
-master. A sender or array that is reset later could see a credit, transfer or
-fill from before the reset, which the block no longer knows about.
+Every input is captured by a register inside the block and every output
+leaves from one. The block is timed with a BUFx4 driving each input and
+10 fF on each output. The flow puts no buffer at the ports, so 361 ports meet
+a register or its logic directly, and a heavier load or weaker driver on your
+side is not covered by the views.
 
-1. The block follows ``rst_n`` four cycles late in both directions, because
-   the reset passes four register stages on its way up the die. For those
-   four cycles after ``rst_n`` falls its outputs may still carry traffic,
-   which the neighbours, in reset themselves, ignore. Then, until four cycles
-   after ``rst_n`` rises, the block accepts no transfer: ``netN_req_ready``
-   and ``nextB_fill_ready`` are low, and ``ahb_hreadyout`` is high.
-2. Each bank then walks its 64 sets, one a cycle.
-3. When every bank has ended its walk, STATUS.READY reads 1,
-   ``netN_req_ready`` and ``nextB_fill_ready`` rise, and each network port
-   receives its 64 credits as one pulse a cycle.
-4. A sender may send in the cycle after its first credit pulse.
+The port budgets are input and output delays in the ``func`` mode, counted
+from the mean clock arrival at the block's registers, not from the ``clk``
+pin. An input delay is the part of the cycle that your side uses after that
+edge before the pin, and an output delay the part that your side needs after
+the pin before the next edge. The minimum delays are 0. In the ``shift`` mode
+each port has 4000 ps at the 10 ns period.
 
-The whole sequence takes about 70 cycles. Wait for the first credit pulse,
-or poll STATUS.READY, rather than counting cycles. An AHB-Lite access during
-the walk completes after it, with wait states.
+=======================  ==========================  ============  ============  ======================
+interface                ports                       input delay   output delay  handshake
+                                                     (ps)          (ps)
+=======================  ==========================  ============  ============  ======================
+network request          ``netN_req_*``              500           500           valid and ready, 64
+                                                                                 credits per port
+network acknowledgement  ``netN_ack_*``              \-            500           valid only, no ready
+AHB-Lite                 ``ahb_*``                   550           550           AHB-Lite slave, 32
+                                                                                 bits
+data array               ``arrayB_*``                400           400           command valid with 8
+                                                                                 credits, evict done
+next level               ``nextB_*``                 450           450           miss valid/ready,
+                                                                                 fill valid/ready
+reset and scan           ``rst_n``, ``scan_en``,     500           500           none
+                         ``scan_in``, ``scan_out``
+=======================  ==========================  ============  ============  ======================
 
-A reset in the middle of traffic loses every request in the block and its
-acknowledgement, and returns CTRL and the counters to their reset values.
+The mean arrival at each corner is the mean column of the table under
+`Clock`_. In the sign-off run the reference register nearest that mean is
+``g_ingress[1].u_ingress.port_header[27]``. The registers on port paths stay
+close to it:
+
+======  ==========================  ============================  ==============
+corner  sign-off, 3,087 registers   port clock check, 3,095       limit
+                                    clock pins
+======  ==========================  ============================  ==============
+SS      39.9 ps from the mean       41.7 ps from a mean of        50 ps
+                                    521.1 ps
+TT      37.2 ps                     not run                       50 ps
+FF      37.5 ps                     32.3 ps from a mean of        50 ps
+                                    351.0 ps
+======  ==========================  ============================  ==============
+
+The port clock check (``make port-clock-top`` on top-37) reads the flow's
+extraction and SDC, so its mean at SS lies 18.6 ps after the sign-off's.
+
+Balance the slice's tree so that your registers on these ports take their
+clock at the block's mean arrival. Seen from the ``clk`` pin, give the block
+its edge that much ahead of those registers. The block's latency changes by
+153.8 ps from SS to FF, so a tree balanced at one corner leaves a difference
+at the others, and that difference comes out of the budgets above. The
+block's hold at its inputs was checked only for data that changes no earlier
+than the mean edge, so a register on your side that is clocked earlier than
+that eats into margin that nothing has measured.
+
+At the outputs the sign-off run measured these slacks against the budgets:
+
+===================  ========  ========  ========  ===========================
+check                SS (ps)   TT (ps)   FF (ps)   worst port
+===================  ========  ========  ========  ===========================
+output setup slack   191.8     276.3     323.3     ``net0_ack_source[0]``
+output hold slack    101.1     59.0      34.1      ``array3_cmd_tag[0]``
+===================  ========  ========  ========  ===========================
+
+Input paths are part of the sign-off run's setup and hold, which pass at
+all three corners apart from the one miss inside the block listed under `Views
+delivered`_. Flat timing with the partitions' netlists does not confirm the
+hold slack at the array tag outputs (same list).
+
+The data-array ports of each bank leave from a port register in the outer
+strip beside that bank (3.888 um wide on the west, 3.928 um on the east). A
+read hit reaches the data-array port nine cycles after the request was
+accepted, and hit or miss is known seven cycles after acceptance.
 
 Credits
--------
+~~~~~~~
 
 ============================  =====  ==========================================
 credit                        count  held after reset by
@@ -212,10 +487,10 @@ returns each credit within five cycles of the command keeps one command a
 cycle flowing.
 
 What the neighbours must do
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Network senders
-  Keep to the credits and never reuse a source value on a port while an
+  Keep to the credits and do not reuse a source value on a port while an
   earlier request with that source on that port is unacknowledged. Take an
   acknowledgement in every cycle, because the acknowledgement port has no
   ready.
@@ -235,12 +510,94 @@ Next level
   reset. Accept the write-backs that the data arrays send.
 
 AHB-Lite master
-  Use 32-bit transfers to write the registers. The block never answers with
-  an error.
+  Use 32-bit transfers to write the registers. The block does not answer
+  with an error.
 
 Scan
-  Connect the eight chains at ``scan_in`` and ``scan_out`` on the south edge.
-  Every ``scan_out`` bit leaves from a lockup latch that is transparent while
-  the clock is low. The next block on the chain therefore takes the bit half
-  a shift cycle late, which covers a difference in clock latency of up to
-  half the 10 ns period.
+  Connect the eight chains at ``scan_in`` and ``scan_out`` on the south
+  edge. Each ``scan_out`` bit leaves from a lockup latch that is transparent
+  while the clock is low. The next block on the chain therefore takes the
+  bit half a shift cycle late, which covers a difference in clock latency of
+  up to half the 10 ns period.
+
+Telling the revisions apart
+---------------------------
+
+The respin gives CTRL bit 1 a meaning, ATOMIC_ALONE, which keeps each atomic
+out of the cross-port coalescer's groups (Respin changes, section Top
+change). Software tells the revisions apart by writing the bit and reading it
+back.
+
+========  ==========================  ==========================================
+revision  CTRL bit 1 after reset      CTRL bit 1 after a write of 1
+========  ==========================  ==========================================
+base      0                           0, the bit is reserved and reads 0
+respin    0                           1, and atomics then form groups alone
+========  ==========================  ==========================================
+
+Write CTRL with 32-bit transfers, because a write of another size is
+ignored. Read CTRL, write the value that you read with bit 1 set, read CTRL
+again and write the first value back. The second read tells the revision,
+and CTRL ends as it was on both. A write of 0x2 alone would clear COALESCE
+on both revisions and leave ATOMIC_ALONE set on the respin. For the same
+reason, write 0 to the reserved bits. A driver written for the base that
+writes all ones to CTRL sets ATOMIC_ALONE on the respin, which changes its
+grouping and GROUP_COUNT. A write takes effect from the cycle after its data
+phase.
+
+Only the top carries this bit. The partition's respin leaves CTRL as it is,
+so a block with the respin partitions under a base top still reads 0 and
+cannot be told from the base this way. As long as no respin top exists, the
+bit reads 0 on any delivered block.
+
+The respin leaves every credit count and credit loop as it is, but it
+changes latency and throughput for requests to a line whose fill has
+started. Such a request waits until the line's miss-status entry retires,
+which includes the victim's write-back up to ``evict_done`` and the service
+of waiters whose port has no acknowledgement credit (Karaganda-L2C
+interface, section Respin). The block sets no bound on the write-back, so
+the wait lasts as long as your next level takes to accept it. Each waiting
+group holds a wait-buffer slot, and five of them stop the bank for every
+line, so a stream of requests to one line during a fill costs the whole
+bank throughput.
+
+In the directed checks on the respin's RTL (``make eco-test
+BUILD=build/h19``), a write to the open beat and a read of the filled beat,
+sent to a bank after the first of two fill beats, were performed 10 and 14
+cycles after the second beat was taken. With the
+victim's write-back held for 200 cycles after the fill, six reads of the
+refilled line were acknowledged 199 to 209 cycles after they were sent, the
+first 7 cycles after ``evict_done``, while the base acknowledged the first
+4 cycles after it was sent. A read of another set of the same bank, sent
+behind them, waited 194 cycles. While ATOMIC_ALONE is set, an atomic that
+would have joined a read's group takes at least one more cycle in the
+coalescer.
+
+What you must not change
+------------------------
+
+The figures on this page hold only for the block as it was built and
+checked. Keep the following as they are:
+
+- The orientation. Place the block in R0 alone. The edges face their
+  neighbours only that way, the IR analysis and bump plan are for it, and
+  the die width (121.696 um) is not a whole number of M5 pitches plus half a
+  pitch, so a mirrored block would put its M5 pins off the M5 tracks.
+- The origin on the slice's track grid. If the slice keeps the kit's track
+  offsets from its own origin, place the block's origin on a multiple of
+  0.192 um in x and in y, so that the pins on M4 to M7 stay on the tracks.
+- The M8 and M9 straps. Feed the M9 straps from your bumps and do not cut,
+  narrow or add to either grid over the block.
+- The bump positions in the table under `Power and bumps`_. A bump that moves
+  or goes missing leaves its straps fed from farther away, and the drop
+  figures no longer apply.
+- The keep-out. Apart from the bump pads on the M9 straps, nothing of yours
+  enters the outline on any layer. Reach the pins from outside on their own
+  layer. The block's DRC was checked alone, not with a neighbour abutted.
+- The SDC budgets. The views and the block's timing closure assume the input
+  and output delays under `Connecting the ports`_. A budget that leaves the
+  block less of the cycle needs a new closure of the block.
+- The scan ports' ties. Tie ``scan_en`` to 0, or hold it there from the
+  test controller, in functional operation, because the function-mode views
+  and the equivalence proof assume it. Leave the chain order and the lockup
+  latches at ``scan_out`` as they are.
