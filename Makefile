@@ -37,23 +37,54 @@ signoff:
 	$(MAKE) --no-print-directory eco-top
 	$(MAKE) --no-print-directory signoff-top
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory handoff
 
-# Hand-off views of both levels, gathered in one folder: GDS, abstract,
-# timing view of each corner, netlist, parasitics and the constraints
+# Hand-off views of each level and revision under $(HANDOFF): the layouts
+# first, then the views, their copies and the file list
 HANDOFF ?= $(BUILD)/handoff
 views:
 	$(MAKE) --no-print-directory final-bank
 	$(MAKE) --no-print-directory eco-bank
 	$(MAKE) --no-print-directory views-bank
+	$(MAKE) --no-print-directory respin-bank
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory handoff
+
+# Copy one level and revision: $(call HANDOFF_COPY,cell,revision,results,views)
+define HANDOFF_COPY
+	mkdir -p $(HANDOFF)/$(1)/$(2)
+	cp -p $(3)/6_final.gds $(HANDOFF)/$(1)/$(2)/$(1).gds
+	cp -p $(3)/6_final.v $(HANDOFF)/$(1)/$(2)/$(1).v
+	cp -p $(4)/$(1).lef $(foreach corner,$(BANK_VIEW_CORNERS),$(4)/$(1)_$(corner).lib $(4)/$(1)_$(corner).spef) \
+	  constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/$(2)/
+endef
+
+# The top's respin is an open item, because its change needs more than 30
+# spare gates. The list names it as not built while tb/pending holds its
+# row, and fails without the row.
+HANDOFF_PENDING ?= tb/pending
+
+# The views that the layout runs leave out, then the copies and the list.
+# The sign-off run ends here too.
+.PHONY: handoff
+handoff:
+	$(MAKE) --no-print-directory views-respin-bank
+	$(MAKE) --no-print-directory parasitics-bank
 	$(MAKE) --no-print-directory views-top
-	mkdir -p $(HANDOFF)/l2c_bank $(HANDOFF)/l2c_port
-	cp $(BANK_ECO_RESULTS)/6_final.gds $(BANK_ECO_RESULTS)/6_final.v $(BANK_ECO_RESULTS)/6_final.spef $(HANDOFF)/l2c_bank/
-	cp $(BANK_VIEWS)/l2c_bank.lef $(BANK_VIEWS)/l2c_bank_*.lib constraints/l2c_bank.func.sdc constraints/l2c_bank.shift.sdc $(HANDOFF)/l2c_bank/
-	cp $(TOP_ECO_RESULTS)/6_final.gds $(TOP_ECO_RESULTS)/6_final.v $(TOP_ECO_RESULTS)/6_final.spef $(HANDOFF)/l2c_port/
-	cp $(TOP_VIEWS)/l2c_port.lef $(TOP_VIEWS)/l2c_port_*.lib constraints/l2c_port.func.sdc constraints/l2c_port.shift.sdc $(HANDOFF)/l2c_port/
-	ls -l $(HANDOFF)/*
+	$(MAKE) --no-print-directory parasitics-top
+	rm -rf $(HANDOFF)/l2c_bank $(HANDOFF)/l2c_port $(HANDOFF)/MANIFEST.txt
+	$(call HANDOFF_COPY,l2c_bank,base,$(BANK_ECO_RESULTS),$(BANK_VIEWS))
+	$(call HANDOFF_COPY,l2c_bank,respin,$(BANK_RESPIN_RESULTS),$(BANK_RESPIN_VIEWS))
+	$(call HANDOFF_COPY,l2c_port,base,$(TOP_ECO_RESULTS),$(TOP_VIEWS))
+	python3 scripts/handoff_manifest.py $(HANDOFF) --corners $(BANK_VIEW_CORNERS) --pending $(HANDOFF_PENDING) \
+	  --built l2c_bank/base $(BANK_ECO_RESULTS)/6_final.odb \
+	  --built l2c_bank/respin $(BANK_RESPIN_RESULTS)/6_final.odb \
+	  --built l2c_port/base $(TOP_ECO_RESULTS)/6_final.odb \
+	  --not-built l2c_port/respin top_respin "the top change needs more than 30 spare gates" \
+	  --note "Corners: slow is SS, typ is TT and fast is FF, in the Liberty and SPEF names." \
+	  --note "SPEF: the ASAP7 platform has one RC rules file with one model, so every corner's SPEF is the same nominal extraction."
+	cat $(HANDOFF)/MANIFEST.txt
 
 include tools/tools.mk
 -include tb/tb.mk

@@ -444,3 +444,21 @@ respin-test-bank:
 equivalence-respin-bank:
 	@test -d $(ECO_SYNTH)/bank-bank_fill_no_merge/stages || { echo "respin: no patched synthesis; run make eco-synth-bank-bank_fill_no_merge"; exit 1; }
 	$(call EQUIV_NETLIST,l2c_bank,$(BANK_RESPIN_RESULTS)/6_final.v,$(ECO_BUILD)/equivalence/respin-bank,$(ECO_SYNTH)/bank-bank_fill_no_merge/stages,scan_out,scan_en=0,$(BANK_SYNTH_LIBS) $(BANK_MACRO_LIBS),$(call eco_synth_sources_bank,$(ECO_BUILD)/bank_fill_no_merge))
+
+# Views of the bank's respin from its own database, each corner's timing
+# view in a session of its own, and its parasitics. A metal-only change
+# moves no pin, so its abstract must equal the base's.
+BANK_RESPIN_VIEWS ?= $(BANK_BUILD)/abstract_respin
+
+.PHONY: views-respin-bank
+views-respin-bank:
+	@test -f $(BANK_RESPIN_RESULTS)/6_final.odb || { echo "respin: no respin of the bank in $(BANK_RESPIN_RESULTS); run make respin-bank first"; exit 1; }
+	$(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_RESPIN_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/block_views.tcl \
+	  VIEW_CORNER=$(corner) VIEW_CORNERS="$(BANK_VIEW_CORNERS)" VIEW_DIR=$(BANK_RESPIN_VIEWS) VIEW_CELL=l2c_bank \
+	  VIEW_SDC=$(CURDIR)/constraints/l2c_bank.views.sdc RUN_LOG_NAME_STEM=7_views_$(corner) &&) true
+	python3 $(BANK_FLOW_DIR)/scripts/abstract_pin_access.py $(BANK_RESPIN_VIEWS)/l2c_bank.lef
+	cmp $(BANK_VIEWS)/l2c_bank.lef $(BANK_RESPIN_VIEWS)/l2c_bank.lef || \
+	  { echo "views-respin-bank: FAIL, the respin's abstract differs from the base's"; exit 1; }
+	$(call BLOCK_SPEF,$(BANK_RESPIN_MAKE),l2c_bank,$(BANK_RESPIN_VIEWS))
+	ls -l $(BANK_RESPIN_VIEWS)/l2c_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_RESPIN_VIEWS)/l2c_bank_$(corner).lib \
+	  $(BANK_RESPIN_VIEWS)/l2c_bank_$(corner).spef)

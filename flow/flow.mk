@@ -150,6 +150,17 @@ views-bank:
 	python3 $(BANK_FLOW_DIR)/scripts/abstract_pin_access.py $(BANK_VIEWS)/l2c_bank.lef
 	ls -l $(BANK_VIEWS)/l2c_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/l2c_bank_$(corner).lib)
 
+# Parasitics of a finished layout at each view corner, from the router's
+# own extraction, beside the timing views:
+# $(call BLOCK_SPEF,flow make,cell,folder)
+BLOCK_SPEF = $(1) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/block_parasitics.tcl \
+  SPEF_CELL=$(2) SPEF_DIR=$(3) SPEF_CORNERS="$(BANK_VIEW_CORNERS)" RUN_LOG_NAME_STEM=7_parasitics
+
+.PHONY: parasitics-bank parasitics-top
+parasitics-bank:
+	$(call BLOCK_SPEF,$(BANK_ECO_MAKE),l2c_bank,$(BANK_VIEWS))
+	ls -l $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/l2c_bank_$(corner).spef)
+
 # The whole sign-off run of the finished bank
 signoff-bank:
 	$(SIGNOFF) run signoff/l2c_bank.toml -j 8
@@ -417,6 +428,10 @@ views-top:
 	  VIEW_CORNER=$(corner) VIEW_CORNERS="$(BANK_VIEW_CORNERS)" VIEW_DIR=$(TOP_VIEWS) VIEW_CELL=l2c_port \
 	  VIEW_SDC=$(CURDIR)/constraints/l2c_port.views.sdc RUN_LOG_NAME_STEM=7_views_$(corner) &&) true
 	ls -l $(TOP_VIEWS)/l2c_port.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(TOP_VIEWS)/l2c_port_$(corner).lib)
+
+parasitics-top:
+	$(call BLOCK_SPEF,$(TOP_ECO_MAKE),l2c_port,$(TOP_VIEWS))
+	ls -l $(foreach corner,$(BANK_VIEW_CORNERS),$(TOP_VIEWS)/l2c_port_$(corner).spef)
 
 # The whole sign-off run of the partition's respin, against its base
 .PHONY: signoff-respin-bank
