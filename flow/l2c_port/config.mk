@@ -101,7 +101,8 @@ export TOP_SPARE_FLOPS        = 2
 export PDN_TCL     = $(TOP_FLOW_DIR)/scripts/top_pdn.tcl
 export TAPCELL_TCL = $(TOP_FLOW_DIR)/scripts/top_tapcell.tcl
 
-# Placement. Every port is registered inside, so ports get no buffer.
+# Placement. Every port is registered inside, so the flow's port buffers
+# stay off, and the inputs that meet a gate get a buffer after the tree.
 # Timing-driven global placement stays off, because the buffers that it
 # adds land over the partitions and legalize into the spine.
 export PRE_GLOBAL_PLACE_TCL   = $(TOP_FLOW_DIR)/scripts/top_region_join.tcl
@@ -143,6 +144,7 @@ export TOP_STRIP_LEAF_BUFFER  = BUFx4_ASAP7_75t_SL
 export TOP_STRIP_LEAF_SINKS   = 8
 export TOP_GATE_CELL          = ICGx3_ASAP7_75t_SL
 export TOP_CLOCK_GATE_FLOPS   = 12
+export TOP_CLOCK_GATE_SPAN    = 60
 export TOP_GATE_ENABLE_COPIES = 4
 export TOP_GATE_ENABLE_BUFFER = BUFx6f_ASAP7_75t_SL
 export TOP_CLOCK_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
@@ -150,6 +152,7 @@ export TOP_CLOCK_BUFFERS      = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASA
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/scripts/top_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
+export TOP_PORT_BUFFER        = BUFx4_ASAP7_75t_R
 export TOP_REPAIR_MOVE        = 20
 
 # Routing

@@ -105,18 +105,27 @@ set branch_y [expr {($near_high + $far_low) / 2}]
 # Split each clock gate's registers into compact groups of at most
 # TOP_CLOCK_GATE_FLOPS, and give every group a copy of the gate at its
 # middle. With one gate for 200 registers, the tree under the gate took
-# 150 to 180 ps at the slow corner, on top of the gate itself.
-proc split_group { sinks size } {
-  if { [llength $sinks] <= $size } {
-    return [list $sinks]
-  }
+# 150 to 180 ps at the slow corner, on top of the gate itself. A group
+# whose registers spread further than a span (width plus height, um) is
+# split again, because an ICGx3 drove 12 registers spread over 119 um with
+# a clock slew of 72 ps at TT in run top-37, against 60 ps. Three groups
+# spread over 60 um there, and 52 over 30 um.
+proc split_group { sinks size { span 0 } } {
   set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
   set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  set spread [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+  set count [llength $sinks]
+  if { $count <= $size && ($span == 0 || $count == 1 || $spread <= [ord::microns_to_dbu $span]) } {
+    return [list $sinks]
+  }
   set index [expr {[lindex $xs end] - [lindex $xs 0] > [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
-  set half [expr {(int(ceil(double([llength $sinks]) / $size)) / 2) * $size}]
-  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size] \
-    [split_group [lrange $sorted $half end] $size]]
+  set half [expr {(int(ceil(double($count) / $size)) / 2) * $size}]
+  if { $half == 0 } {
+    set half [expr {$count / 2}]
+  }
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [split_group [lrange $sorted $half end] $size $span]]
 }
 set gate_master [$db findMaster $::env(TOP_GATE_CELL)]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -144,7 +153,7 @@ foreach gate [$block getInsts] {
   }
   set copy 0
   set twins {}
-  foreach group [split_group $sinks $::env(TOP_CLOCK_GATE_FLOPS)] {
+  foreach group [split_group $sinks $::env(TOP_CLOCK_GATE_FLOPS) $::env(TOP_CLOCK_GATE_SPAN)] {
     set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])) - [$gate_master getWidth] / 2}]
     set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
     set y [expr {$y - $y % $row_height}]

@@ -24,13 +24,58 @@ estimate_parasitics -placement
 # that the stage report counts every hold buffer that the tree leaves the
 # repair to add.
 set_dont_use $::env(DONT_USE_CELLS)
+proc ::top_cell_nets { inst } {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net != "NULL" && [$net getSigType] == "SIGNAL" } {
+      lappend nets [$net getName]
+    }
+  }
+  return [lsort $nets]
+}
 set ::top_repair_before [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
-  dict set ::top_repair_before [$inst getName] 1
+  dict set ::top_repair_before [$inst getName] [top_cell_nets $inst]
 }
+# Buffer each input port that meets logic, ahead of the repair, which then
+# sizes the buffers with the paths behind them. Most port registers take
+# their data through an enable gate (AO32), and 361 inputs met such a gate
+# with no buffer between in run top-37, which sign-off counts as
+# unbuffered. Added after the repair, the buffers left the AHB-Lite inputs
+# 29.5 ps short at SS, and a second setup repair undid the partitions'
+# reset stages (run top-39).
+proc ::top_port_buffers {} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { $net == "NULL" || [$bterm getIoType] != "INPUT" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    set direct 0
+    foreach iterm [$net getITerms] {
+      if { ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]] } {
+        set direct 1
+      }
+    }
+    if { $direct } {
+      set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+      set place [list [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
+                      [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
+      insert_buffer -net [$net getName] -buffer_cell $::env(TOP_PORT_BUFFER) -buffer_name port_buffer -location $place
+      incr count
+    }
+  }
+  return $count
+}
+utl::info FLW 80 "Port buffers: [top_port_buffers] inputs buffered with $::env(TOP_PORT_BUFFER)"
+
 if { [catch {repair_timing_helper -max_buffer_percent 100} message] } {
   utl::warn FLW 74 "Repair after the tree stopped: $message"
 }
+
+# Buffer again the inputs whose buffer the repair removed
+utl::info FLW 81 "Port buffers after the repair: [top_port_buffers] more"
 
 # Move the new cells beside their pins, keep them in the regions they stand
 # in, then legalize

@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set buffer_cell BUFx12f_ASAP7_75t_R
 set buffer_master [$db findMaster $buffer_cell]
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_SL]
 set crossing 300.0
 set repeat_length 200.0
 set few_pins 6
@@ -332,7 +333,9 @@ foreach entry $wide_nets {
   # Run the trunk along the spine from the driver's tap, one buffer at each
   # tap, up and down as far as the loads reach. Beside the partitions the
   # trunks' buffers are spread over 22 um of the spine, so that legalization
-  # keeps each near its tap.
+  # keeps each near its tap. They are kept from repair, which had moved the
+  # near partitions' buffers 120 um south and left 340 um of wire to the
+  # middle channel at 0.323 ns of slew (run top-37).
   set tap_nets [dict create]
   foreach direction {1 -1} last [list $high_tap $low_tap] {
     set feed $net
@@ -345,11 +348,12 @@ foreach entry $wide_nets {
       if { $tap % 2 == 1 } {
         set tap_y [expr {$tap_y + ($trunk_index % 21 - 10) * 1.08}]
       }
-      set repeater [new_buffer $block $buffer_master trunk_${trunk_index}_$tap \
+      set repeater [new_buffer $block $trunk_master trunk_${trunk_index}_$tap \
         [list $spine_x $tap_y]]
       [$repeater findITerm A] connect $feed
       set feed [odb::dbNet_create $block trunk_net_${trunk_index}_$tap]
       [$repeater findITerm Y] connect $feed
+      $repeater setDoNotTouch 1
       dict set tap_nets $tap $feed
       incr tap $direction
     }

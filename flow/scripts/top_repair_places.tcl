@@ -5,7 +5,10 @@
 # then crossed the partition on M6 and left shorts (run top-32). Each cell
 # that the repair added and that stands more than TOP_REPAIR_MOVE um from the
 # middle of the pins it connects moves to that middle, unless a partition or
-# a macro stands there. It then joins the region of its new place.
+# a macro stands there. It then joins the region of its new place. A buffer
+# that the repair took over for other nets counts as new: one kept its place
+# in the west strip and drove a partition's reset 54 um away (run top-40).
+# Port buffers stay beside their ports.
 set block [ord::get_db_block]
 set limit [ord::microns_to_dbu $::env(TOP_REPAIR_MOVE)]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -23,7 +26,12 @@ foreach inst [$block getInsts] {
 
 set moved 0
 foreach inst [$block getInsts] {
-  if { [dict exists $::top_repair_before [$inst getName]] || [[$inst getMaster] isBlock] } {
+  set name [$inst getName]
+  if { [[$inst getMaster] isBlock] || [string match port_buffer* $name] } {
+    continue
+  }
+  if { [dict exists $::top_repair_before $name] && ([dict get $::top_repair_before $name] == [top_cell_nets $inst]
+       || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]) } {
     continue
   }
 

@@ -57,13 +57,33 @@ if { $channel_high == 0 || $north_low == 0 } {
   utl::error FLW 63 "no middle_channel or north_region fence"
 }
 
+# Find the spine between the partition columns
+set die_area [$block getDieArea]
+set spine_low [$die_area xMin]
+set spine_high [$die_area xMax]
+set middle_x [expr {([$die_area xMin] + [$die_area xMax]) / 2}]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] != [[$first_bank getMaster] getName] } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { [$box xMin] < $middle_x } {
+    set spine_low [expr {max($spine_low, [$box xMax])}]
+  } else {
+    set spine_high [expr {min($spine_high, [$box xMin])}]
+  }
+}
+
 # Sort the flops into the south region and the west and east columns. The
 # south is taken in bands of ten rows that snake east and west. A column
 # runs from its near strip through the channel and its far strip to the
-# north region.
+# north region. A flop in the spine beside the partitions joins the south
+# region's tour if it stands beside the near ones, else the channel's, so
+# that no link crosses a partition between the spine and a strip: one such
+# link from a partition's reset stage into the east strip missed setup by
+# 41 ps (run top-39).
 set band [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 set south_top [[$first_bank getBBox] yMin]
-set middle_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
 set south {}
 set west {}
 set east {}
@@ -71,11 +91,14 @@ foreach flop $flops {
   lassign $flop inst x y
   set row_band [expr {$y / $band}]
   set along [expr {$row_band % 2 ? -$x : $x}]
-  if { $y < $south_top } {
+  set in_spine [expr {$x > $spine_low && $x < $spine_high}]
+  if { $y < $south_top || ($in_spine && $y < $channel_low) } {
     lappend south [list 0 $row_band $along $inst $x]
     continue
   }
-  if { $y < $channel_low } {
+  if { $in_spine && $y >= $channel_high && $y < $north_low } {
+    set entry [list 1 $row_band $along $inst $x]
+  } elseif { $y < $channel_low } {
     set entry [list 0 $y 0 $inst $x]
   } elseif { $y < $channel_high } {
     set entry [list 1 $row_band $along $inst $x]
