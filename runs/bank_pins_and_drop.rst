@@ -98,10 +98,59 @@ never cross the rows. A strap inside each row end, or rows that reach the
 straps, would feed both sides; either changes the floorplan or the grid
 and needs a whole new partition run.
 
+bank-39: a strap at the rows' ends
+-----------------------------------
+
+``bank-39`` puts one more M5 pair into the core grid at x 15.3 um, inside
+the rows that end at 15.66 um beside the tag SRAMs, so that those rows are
+fed from both sides. Over the register files the pair runs between two
+straps of the grid and costs about six M5 tracks. Everything else is the
+flow of ``bank-35``.
+
+The rebuilt partition came out of routing at -7.9 ps of setup, on two
+feedthrough paths of 394 ps against the 390 ps that their budget leaves
+and on two ack credit counters. The ECO's one round reached -6.9 ps: its
+repair leaves the feedthroughs' repeaters and port buffers alone, because
+the feedthrough flow keeps them. The ECO therefore swaps those cells on
+paths short of its margin to their SLVT twins, which have the same outline
+and pins, and runs in two rounds, the second repairing what the first
+one's legalizing and routing moved. With a margin of 20 ps::
+
+    round   setup (ps)  hold (ps)  SLVT swaps  changed cells  rerouted nets
+    first      -5.19       8.36       210          --             --
+    second     +9.83       8.33        15          95            224
+
+The whole sign-off run (``signoff run signoff/l2c_bank.toml -j 8 --record``
+with the folders of ``bank-39``) passed 27 checks, the drop among them, and
+failed only on the open-items row of the drop, which nothing failed any
+more::
+
+    drop/VDD: 0.37543 % (at most 0.4), 2.63 mV at clkbuf_3_1__f_clk (8.91, 152.55)
+    drop/VSS: 0.32 % (at most 0.4), 2.24 mV at u_sector_dirty.u_macro (46.78, 155.232)
+
+With that row removed, the second whole run (the same command) gave::
+
+    SIGNOFF PASS l2c_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its sign-off timing reads setup +10.1 ps and hold +6.4 ps, and power 68.2 mW.
+
+=============================  =========  =========
+figure                         bank-35    bank-39
+=============================  =========  =========
+setup after the ECO (ps)       +2.3       +9.8
+hold after the ECO (ps)        +7.3       +8.3
+T3 loop (ps)                   153.1      153.8
+worst drop, sign-off           0.42%      0.375%
+cells                          35,944     35,362
+cell area (um2)                6,088.1    6,056.4
+router violations              0          0
+=============================  =========  =========
+
 Commits
 -------
 
 ``bank-29`` to ``bank-31`` ran the flow of 49d0f90 (``bank-30`` with the
 first clock height), ``bank-32`` and ``bank-33`` a pin script that was not
 kept, ``bank-34`` the ECO of 45c4af5, ``bank-35`` that of 6085990 and
-``bank-36`` an uncommitted variant of it. All ran on RTL f95d15d.
+``bank-36`` an uncommitted variant of it, and ``bank-39`` the flow of
+bc78610. All ran on RTL f95d15d.

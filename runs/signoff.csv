@@ -1,17 +1,17 @@
 name,figure,value
 l2c_bank,bench_cycles,2602
-l2c_bank,cell_area_um2,6088.08
+l2c_bank,cell_area_um2,6056.39
 l2c_bank,core_area_um2,20477.9
 l2c_bank,die_area_um2,20482.6
 l2c_bank,excepted_endpoints,0
 l2c_bank,exceptions,1
-l2c_bank,hold_slack_ns,0.007579
+l2c_bank,hold_slack_ns,0.006352
 l2c_bank,period_ns,1
-l2c_bank,power_mw,68.0338
-l2c_bank,setup_slack_ns,0.014277
+l2c_bank,power_mw,68.1609
+l2c_bank,setup_slack_ns,0.010129
 l2c_bank,synth_cells,26143
 l2c_bank,timed_endpoints,45683
-l2c_bank,wire_length_um,552278
+l2c_bank,wire_length_um,550093
 l2c_bank_respin,bench_cycles,2634
 l2c_bank_respin,cell_area_um2,6088.08
 l2c_bank_respin,core_area_um2,20477.9
