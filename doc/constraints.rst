@@ -254,6 +254,8 @@ setup false path to the banks' ``scan_in``  top    shift data only, see below
 setup false path through the banks'         top    shift data only, see below
 ``scan_out``
 setup false path to ``scan_out``            top    shift data only, see below
+setup false path from the partitions' reset  top    shift data only, see below
+stages to ``SI`` pins
 ==========================================  =====  ================================
 
 The top's chains run from its own flops through bank0, bank1, bank3 and
@@ -269,6 +271,15 @@ setup cannot be met at 1 GHz, and it need not be, for these reasons:
 - An ``SDFH`` flop loads ``SI`` only while ``SE`` is high. In ``func``,
   ``scan_en`` is held at 0, so no value on these paths reaches a state.
 - ``scan_out`` is read only by the tester, in shift.
+
+The last reset stage of each partition stands in the spine beside the
+partition's ``rst_n`` pin, but the stitching takes its flops in their place
+after the first placement, so their scan successors can stand in an outer
+strip or a region, up to 300 um away around a partition. In ``func`` the
+same argument holds for those links: each one ends at an ``SI`` pin, which
+no flop loads while ``scan_en`` is 0. Timed at 1 GHz, one such link missed
+setup by 36 to 41 ps after the tree (run top-39), and the repair had laid a
+chain of buffers through the strip that crossed the partition.
 
 The equivalence check proves it: each level's netlist, with ``scan_en``
 held at 0 and the scan outputs taken off, is equal to its RTL, which has no

@@ -98,6 +98,36 @@ proc neighbour_group { inst strict { limit 8 } } {
   return [most_common $drivers]
 }
 
+# A repair buffer that stands in a region joins it only if a cell or port
+# on its nets belongs there too. Repair put a buffer between two spine
+# cells into the west strip, and the router could then cross the partition
+# only on M6, which the partition holds (two shorts in run top-39).
+proc touches_group { inst group regions } {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+      continue
+    }
+    if { [llength [$net getBTerms]] > 0 } {
+      return 1
+    }
+    foreach other [$net getITerms] {
+      set neighbour [$other getInst]
+      if { $neighbour == $inst } {
+        continue
+      }
+      set other_group [$neighbour getGroup]
+      if { $other_group == "NULL" } {
+        set other_group [region_at $neighbour $regions]
+      }
+      if { $other_group == $group } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set regions [$block getRegions]
 set joined [dict create]
 foreach {strict limit} {1 8 0 8 0 100000} {
@@ -111,6 +141,10 @@ foreach {strict limit} {1 8 0 8 0 100000} {
       }
       if { [$inst isPlaced] && ![string match TIE* [$master getName]] } {
         set group [region_at $inst $regions]
+        if { $group != "NULL" && [regexp {^(load_slew|rebuffer|split|max_length|max_cap|wire|fanout)[0-9]+$} [$inst getName]]
+             && ![touches_group $inst $group $regions] } {
+          set group "NULL"
+        }
       } elseif { ![$master isSequential] } {
         set group [neighbour_group $inst $strict $limit]
       } else {
