@@ -405,6 +405,15 @@ final-top: route-top
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/l2c_port/eco
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_MARGIN ?= 3
+# Every cell on a path short of the margin may take its SLVT twin, the
+# launching register too: sizing alone left the far banks' ack credits at
+# -18.5 ps behind an SDFHx1 of 102 ps clock to output (top-39)
+TOP_ECO_FAST_CELLS ?= *
+# The far partitions' clock pins are driven by RVT buffers, which clock them
+# about 10 ps later: their ack credits come through the near partitions'
+# feedthroughs and missed by 1.0 ps with every cell on the path SLVT, while
+# every path out of them kept 32 ps or more (top-39)
+TOP_ECO_MASTERS ?= clock_pin_u_bank1:BUFx12f_ASAP7_75t_R clock_pin_u_bank3:BUFx12f_ASAP7_75t_R
 TOP_ECO_MAKE = $(TOP_FINISH_MAKE) FLOW_VARIANT=eco
 eco-top: $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_ECO_RESULTS)
@@ -414,7 +423,8 @@ eco-top: $(TOP_RESULTS)/6_final.odb
 	$(TOP_ECO_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_INPUT=6_0_routed ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_SDC=$(TOP_FLOW_SDC) ECO_SETTINGS_TCL=$(TOP_ECO_SETTINGS_TCL) \
-	  ECO_PLACE_TCL=$(TOP_FLOW_DIR)/scripts/top_region_join.tcl ECO_ALLOW_MISSES=1
+	  ECO_PLACE_TCL=$(TOP_FLOW_DIR)/scripts/top_region_join.tcl ECO_FAST_CELLS="$(TOP_ECO_FAST_CELLS)" ECO_FAST_ROUNDS=10 ECO_RESIZE_AFTER_SWAP=1 \
+	  ECO_MASTERS="$(TOP_ECO_MASTERS)" ECO_ALLOW_MISSES=1
 	cp -p $(TOP_ECO_RESULTS)/6_0_routed.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp -p $(TOP_ECO_RESULTS)/6_0_routed.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO_MAKE) do-6_report do-gds

@@ -90,6 +90,24 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
+# Give the cells that the level names another master of the same outline,
+# such as a slower clock buffer that shifts a partition's clock
+if { [info exists ::env(ECO_MASTERS)] } {
+  foreach pair $::env(ECO_MASTERS) {
+    lassign [split $pair :] name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if { $inst == "NULL" || $master == "NULL" || [$master getWidth] != [[$inst getMaster] getWidth] } {
+      utl::error FLW 101 "ECO: cannot give $name the master $master_name"
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $master
+    $inst setDoNotTouch $kept
+    utl::info FLW 102 "ECO: $name is now $master_name"
+  }
+}
+
 # Let the level move cells first, the bank its clock buffers at the ends
 # of rows
 if { [info exists ::env(ECO_MOVE_TCL)] } {
@@ -103,35 +121,48 @@ if { [info exists ::env(ECO_MOVE_TCL)] } {
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin {*}$::eco_setup_options {*}$::eco_repair_options
 
-# Swap the kept cells that the level names, on paths still short of the
-# margin, to their SLVT twins. Repair leaves them alone, and a twin has the
-# same outline and pins, so no wire changes.
+# Swap the cells that the level names, on paths still short of the margin,
+# to their SLVT twins, in up to ECO_FAST_ROUNDS rounds while a path needs
+# one. Repair leaves kept cells and registers alone, and a twin has the same
+# outline and pins, so no wire changes.
 if { [info exists ::env(ECO_FAST_CELLS)] } {
   set swapped 0
-  foreach corner $::corners {
-    foreach end [find_timing_paths -path_delay max -corner $corner -slack_max $setup_margin \
-                   -group_path_count 10000 -endpoint_path_count 1] {
-      foreach point [get_property $end points] {
-        set inst [get_property [get_property $point pin] instance]
-        if { $inst == "" } {
-          continue
+  set round_swaps 1
+  set rounds [expr {[info exists ::env(ECO_FAST_ROUNDS)] ? $::env(ECO_FAST_ROUNDS) : 1}]
+  for {set round 0} {$round < $rounds && $round_swaps > 0} {incr round} {
+    set round_swaps 0
+    foreach corner $::corners {
+      foreach end [find_timing_paths -path_delay max -corner $corner -slack_max $setup_margin \
+                     -group_path_count 10000 -endpoint_path_count 1] {
+        foreach point [get_property $end points] {
+          set pin [get_property $point pin]
+          set inst [get_property $pin instance]
+          if { $inst == "" || [get_property $pin is_clock] } {
+            continue
+          }
+          set name [get_full_name $inst]
+          set cell [get_property $inst ref_name]
+          set fast [regsub {_ASAP7_75t_(L|R)$} $cell {_ASAP7_75t_SL}]
+          if { $fast == $cell || ![string match $::env(ECO_FAST_CELLS) $name] } {
+            continue
+          }
+          set db_inst [$block findInst $name]
+          set kept [$db_inst isDoNotTouch]
+          $db_inst setDoNotTouch 0
+          $db_inst swapMaster [[ord::get_db] findMaster $fast]
+          $db_inst setDoNotTouch $kept
+          incr swapped
+          incr round_swaps
         }
-        set name [get_full_name $inst]
-        set cell [get_property $inst ref_name]
-        set fast [regsub {_ASAP7_75t_(L|R)$} $cell {_ASAP7_75t_SL}]
-        if { $fast == $cell || ![string match $::env(ECO_FAST_CELLS) $name] } {
-          continue
-        }
-        set db_inst [$block findInst $name]
-        set kept [$db_inst isDoNotTouch]
-        $db_inst setDoNotTouch 0
-        $db_inst swapMaster [[ord::get_db] findMaster $fast]
-        $db_inst setDoNotTouch $kept
-        incr swapped
       }
     }
   }
   utl::info FLW 100 "ECO: $swapped cells of $::env(ECO_FAST_CELLS) swapped to SLVT on paths short of $setup_margin ps"
+
+  # Size once more around the faster cells, where the level asks for it
+  if { $swapped > 0 && [info exists ::env(ECO_RESIZE_AFTER_SWAP)] && $::env(ECO_RESIZE_AFTER_SWAP) } {
+    repair_timing -setup -setup_margin $setup_margin {*}$::eco_setup_options {*}$::eco_repair_options
+  }
 }
 set hold_worst [expr {min([lindex [corner_figures slow min] 0], [lindex [corner_figures fast min] 0])}]
 if { $hold_worst < $hold_margin } {
