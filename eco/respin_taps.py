@@ -211,21 +211,25 @@ def main():
         else:
             taps[tap] = f"{name}/QN"
 
-    # Nets of each function: those that carry it in every draw
+    # Nets of each function: those that carry it in every draw, and those
+    # that carry its complement
     draws = []
     for seed in range(args.seeds + 1):
         state, inputs = draw(seed)
         value, _ = routed.values(state, inputs, width)
         draws.append((state, inputs, value))
-    found = {}
+    found, inverse = {}, {}
     for tap, (function, _) in change.NETS.items():
         candidates = list(routed.driver)
+        complements = list(routed.driver)
         for state, _, value in draws:
             wanted = function(register(state), mask)
             candidates = [net for net in candidates if value(net) == wanted]
+            complements = [net for net in complements if value(net) == ~wanted & mask]
         if not candidates:
             sys.exit(f"respin taps: no net carries {tap}")
         found[tap] = candidates
+        inverse[tap] = complements
         taps[tap + " nets"] = candidates
 
     # Draws against the patched netlist, for the loads of the moved net
@@ -247,7 +251,11 @@ def main():
             for load, output in choice.items():
                 if output is None:
                     continue
-                if isinstance(output, tuple):
+                if isinstance(output, tuple) and output[0] == "inverse":
+                    changes[load] = (lambda net, registers: lambda value:
+                                     ~late_function(registers, mask, ~value(net) & mask) & mask)(
+                        output[1], register(state))
+                elif isinstance(output, tuple):
                     changes[load] = (lambda net, registers: lambda value: late_function(registers, mask, value(net)))(
                         output[1], register(state))
                 else:
@@ -263,9 +271,28 @@ def main():
     # where a single net among the loads of its cell can take the late
     # output instead, because their required times are later. The move then
     # costs one gate more.
+    #
+    # Placement repair can rebuild a copy of the moved net in the other
+    # polarity (an AOI for an AO). Its loads read the wait inverted, so they
+    # are checked with the late output inverted, and each must end with
+    # nothing or with the late output on a single net past its cell, since
+    # the change has no inverted output. A complement whose cell reads a net
+    # that carries the wait follows that load, so its own loads are left out.
     moved = change.LOADS["net"]
     loads = sorted(load for net in found[moved] for load in routed.loads.get(net, []))
+    carriers = set(found[moved]) | set(inverse[moved])
+
+    def reads_carrier(net):
+        cell, output = routed.driver[net]
+        pins = routed.cells[cell][1]
+        return any(pins[pin] in carriers for pin in pins if pin != output)
+
+    copies = [net for net in inverse[moved] if not reads_carrier(net)]
+    inverse_loads = sorted(load for net in copies for load in routed.loads.get(net, []))
     choice = {load: ("late", routed.cells[load[0]][1][load[1]]) for load in loads}
+    choice.update({load: ("inverse", routed.cells[load[0]][1][load[1]]) for load in inverse_loads})
+    for load in inverse_loads:
+        print(f"respin taps: {load[0]}/{load[1]} reads the complement of {moved}", flush=True)
     if misses(choice):
         sys.exit(f"respin taps: the patched netlist differs even with every load on {late_name}")
 
@@ -296,8 +323,9 @@ def main():
                 return trial
         return choice
 
-    for load in loads:
-        for output in [None] + list(change.LOADS["outputs"]):
+    for load in sorted(loads + inverse_loads):
+        outputs = [] if load in inverse_loads else list(change.LOADS["outputs"])
+        for output in [None] + outputs:
             trial = dict(choice)
             trial[load] = output
             if misses(trial) == 0:
@@ -320,9 +348,12 @@ def main():
                     choice = trial
                     print(f"respin taps: {load[0]}/{load[1]} keeps its net, {late_name} moves past {load[0]}",
                           flush=True)
-                else:
+                elif load not in inverse_loads:
                     print(f"respin taps: {load[0]}/{load[1]} stays on {late_name}, {len(gated)} nets past it "
                           "would need it", flush=True)
+            if isinstance(choice[load], tuple) and choice[load][0] == "inverse":
+                sys.exit(f"respin taps: {load[0]}/{load[1]} reads the complement of {moved}, and no single net "
+                         f"past it can take {late_name}")
 
     # Name the late outputs: the one on the moved net by its own name, one
     # on a later net by its name and a number, with that net's driver
