@@ -179,6 +179,121 @@ static drop, which is the base's own (0.403% and 0.420% at
 slack (setup +14.3 ps at SS, hold +7.1 ps at FF), electrical, clocks, drc,
 the bench with the directed check and coverage among them.
 
+Bank-39
+-------
+
+Bank-39 is the partition that the base's sign-off now reads (SIGNOFF PASS,
+output ``l2c_bank``). Its synthesis is the one of bank-35, and its ECO ran
+two rounds with some cells swapped to SLVT. ``make respin-bank`` on it
+(``BUILD=build/b39``) first stopped at the tap search::
+
+    respin taps: the patched netlist differs even with every load on merge_go_matched
+
+With every pin of the line wait on the late output, 124 registers still
+differed from the patched synthesis (the T4 valid data and mask, and the
+table's ``fill_started``, ``filled``, ``present``, ``send`` and
+``waiter_valid`` bits). Only
+``_30467_/Y`` carried the line wait. In bank-35 a second copy, the AO21
+``remap8868``, fed the AND5 ``remap11198``. In bank-39 placement repair
+rebuilt that copy as the AOI21 ``remap6839``, whose net carries the wait's
+complement into the NOR2 ``remap9367``, and put an inverter (``remap6852``)
+in front of the OAI21 that replaced the AO32. The copy is already in the
+placed netlist, so neither ECO round made it. The finder only looked for
+nets equal to the wait, so the NOR2 kept reading the old one.
+
+The finder now also takes the nets that carry a function's complement.
+Their loads are checked with the late output inverted. The change has no
+inverted output, so each such load must end with nothing or with the late
+output on a single net past its cell, or the finder stops and names the pin.
+A complement net whose cell reads a net that carries the wait (here the
+inverter ``remap6852``) follows that load and is left out. On bank-35, which
+has no complement copy, the finder writes the same tap file as before. On a
+small netlist in which a buffer passes the complement into a flop it stops
+as it must::
+
+    respin taps: u8/A reads the complement of line_wait_n, and no single net past it can take merge_go_matched
+
+On bank-39 it gives::
+
+    respin taps: remap9367/A reads the complement of line_wait_n
+    respin taps: remap9367/A keeps its net, merge_go_matched moves past remap9367
+    respin taps: remap6852/A takes merge_go
+    respin taps: remap6853/A takes merge_go_matched_0
+    respin taps: line_wait_n is _30467_/Y (1 nets carry it)
+    respin taps: line_match is rebuffer4722/Y (2 nets carry it)
+
+The other three pins (``_30509_/A``, ``_30575_/C1`` and ``_30867_/C``) take
+``merge_go`` as on bank-35. The respin was made with::
+
+    make BUILD=build/b39 THREADS=4 respin-bank
+    make BUILD=build/b39 THREADS=4 xor-bank test-xor-bank respin-test-bank equivalence-respin-bank
+    make BUILD=build/b39 THREADS=4 test-respin-taps-bank
+
+It used 16 spare gates (OAI22 x7, NOR2 x4, INV x3, NAND2 x2, all SLVT,
+thirteen in spare group 5 and three in group 6) and no flop, and rerouted 54
+nets with no router violation::
+
+    stage=6_1_fill wns_ps=0.0 tns_ps=0.0 hold_ps=8.4 loop_ps=88.6 cells=35362 buffers=5124 cell_area_um2=6056.4 worst_setup_ps=6.6
+
+================================  ===========  ===========  ===========  ===========
+Figure (stage report, SS)         Bank-35      Bank-35      Bank-39      Bank-39
+                                  base         respin       base         respin
+================================  ===========  ===========  ===========  ===========
+Spare gates                       none         16           none         16
+Worst setup slack                 2.3 ps       2.4 ps       9.8 ps       6.6 ps
+Total negative slack              0            0            0            0
+Worst hold slack (FF)             7.3 ps       7.4 ps       8.3 ps       8.4 ps
+T3 loop slack                     153.1 ps     100.2 ps     153.8 ps     88.6 ps
+Nets rerouted                     none         54           none         54
+Router violations                 0            0            0            0
+================================  ===========  ===========  ===========  ===========
+
+The loop keeps 11.6 ps less than on bank-35. Its worst path runs from
+``u_wait_buffer.occupied[5]`` through the AOI21 copy and the NOR2 (571 ps),
+then through the late output's inverter (58 ps) and OAI22 (67 ps) into
+``remap6853``. The free OAI22 nearest the line match tap and ``remap6853``
+(both near y = 200 um) is in group 6 (y = 213 um), while the inverter sits
+in group 5 beside ``remap9367`` (y = 184 um), so it drives 31 um of wire.
+
+The XOR of the 20 layers below M2 is empty, and the copy with one flop moved
+by 0.216 um fails on 13 of them. The directed check passes on the respin
+netlist and fails on the base's with ``CHECK FAIL: the entry took a merge
+after its fill started (cycle 128)``. The tap search fails as it must on the
+base's own netlist given as the patched one. The project's equivalence
+script again ends without a verdict (exit 2, 599 registers without a
+partner), as on bank-28 and bank-34, and sign-off's own ``equiv`` and
+``rtl`` checks stand for it.
+
+Sign-off on bank-39
+...................
+
+The whole run took 30 minutes::
+
+    signoff run signoff/l2c_bank_respin.toml -D build=build/b39 \
+      -D results=build/b39/bank/results/asap7/l2c_bank/respin \
+      -D base_results=build/b39/bank/results/asap7/l2c_bank/eco --record -j 4
+
+It signs the respin off::
+
+    SIGNOFF PASS l2c_bank_respin: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``frozen`` passes (no cell added, removed, resized or moved), as do
+``equiv``, ``rtl``, ``gatesim``, ``drc``, ``electrical`` and the bench with
+the directed check. The static drop is the base's (0.375% on VDD and 0.32%
+on VSS). The run wrote its figures to ``runs/signoff.csv``, so ``record``
+had nothing to compare. Timing in function mode, with sign-off's own
+extraction:
+
+==============  ==========  ==========  ==========  ==========
+Corner          Setup base  Setup       Hold base   Hold
+==============  ==========  ==========  ==========  ==========
+SS              10.1 ps     10.7 ps     38.6 ps     39.3 ps
+TT              76.7 ps     76.2 ps     20.7 ps     20.5 ps
+FF              106.9 ps    107.1 ps    6.4 ps      6.8 ps
+==============  ==========  ==========  ==========  ==========
+
+Shift mode keeps 4.88 ns of setup and 6.8 ps of hold.
+
 Top change
 ----------
 

@@ -84,3 +84,4 @@ top-38,l2c_port,5_route,f95d15d,uncommitted,-36.3,-112.7,9.2,,0,7,6823.9,,47820,
 bank-36,l2c_bank,6_0_eco,f95d15d,uncommitted,-3.96,-10.68,0.69,,0,0,,,35944,,bank_pins_and_drop.rst
 respin-bank-35,l2c_bank,6_final,f95d15d,1f1a8fb,0.0,0.0,7.4,100.2,0,0,6088.1,53,35944,5384,respin_bank.rst
 bank-39,l2c_bank,6_final,f95d15d,bc78610,9.8,0.0,8.3,153.8,,0,6056.4,53,35362,5124,bank_pins_and_drop.rst
+respin-bank-39,l2c_bank,6_final,f95d15d,f30983b,0.0,0.0,8.4,88.6,0,0,6056.4,53,35362,5124,respin_bank.rst

@@ -13,18 +13,18 @@ l2c_bank,synth_cells,26143
 l2c_bank,timed_endpoints,45683
 l2c_bank,wire_length_um,550093
 l2c_bank_respin,bench_cycles,2634
-l2c_bank_respin,cell_area_um2,6088.08
+l2c_bank_respin,cell_area_um2,6056.39
 l2c_bank_respin,core_area_um2,20477.9
 l2c_bank_respin,die_area_um2,20482.6
 l2c_bank_respin,excepted_endpoints,0
 l2c_bank_respin,exceptions,1
-l2c_bank_respin,hold_slack_ns,0.007138
+l2c_bank_respin,hold_slack_ns,0.006841
 l2c_bank_respin,period_ns,1
-l2c_bank_respin,power_mw,68.0497
-l2c_bank_respin,setup_slack_ns,0.01431
+l2c_bank_respin,power_mw,68.179
+l2c_bank_respin,setup_slack_ns,0.01073
 l2c_bank_respin,synth_cells,26249
 l2c_bank_respin,timed_endpoints,45683
-l2c_bank_respin,wire_length_um,553041
+l2c_bank_respin,wire_length_um,550842
 l2c_port,bench_cycles,5841
 l2c_port,bench_requests_per_cycle,4
 l2c_port,cell_area_um2,6691.97
