@@ -289,6 +289,12 @@ move, since the change replaces them, and otherwise the one nearest the
 cells that the tap is for. A buffer's output is taken only where no other
 net carries the function.
 
+Placement repair can rebuild a copy of a function in the other polarity
+(on bank-39 the line wait reached a NOR2 through an AOI21). The finder
+therefore also collects the nets that carry a function's complement, and
+gives their loads the late output inverted where a single net past the
+load's cell can take it, or stops and names the pin.
+
 The layout script ``flow/scripts/respin_eco.tcl`` then reads the taps and
 the change file of this folder, which names each new gate with its spare
 kind and the pins that drive its inputs. A driver is a pin of the base
