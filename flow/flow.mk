@@ -397,9 +397,11 @@ route-top: cts-top
 final-top: route-top
 	$(TOP_FINISH_MAKE) finish
 
-# Timing ECO of the finished top, on a copy of its database in the flow
-# variant eco. Setup and hold are repaired at both corners, and new cells
-# join the region they stand in. Misses that remain are reported for
+# Timing ECO of the finished top, in two rounds, on a copy of its database
+# in the flow variant eco. Setup and hold are repaired at both corners, and
+# new cells join the region they stand in. The second round repairs what
+# the first one's routing moved (top-41 ended one round at -0.68 ps of hold
+# at FF on eight array outputs). Misses that remain are reported for
 # sign-off to judge.
 .PHONY: eco-top
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/l2c_port/eco
@@ -420,11 +422,14 @@ eco-top: $(TOP_RESULTS)/6_final.odb
 	cp -p $(TOP_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_0_routed.odb
 	cp -p $(TOP_RESULTS)/6_final.sdc $(TOP_ECO_RESULTS)/6_0_routed.sdc
 	rm -f $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_final.*
-	$(TOP_ECO_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_INPUT=6_0_routed ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	$(foreach round,first second,$(TOP_ECO_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/eco_timing.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_$(round) ECO_INPUT=$(if $(filter first,$(round)),6_0_routed,6_0_first) \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_SDC=$(TOP_FLOW_SDC) ECO_SETTINGS_TCL=$(TOP_ECO_SETTINGS_TCL) \
 	  ECO_PLACE_TCL=$(TOP_FLOW_DIR)/scripts/top_region_join.tcl ECO_FAST_CELLS="$(TOP_ECO_FAST_CELLS)" ECO_FAST_ROUNDS=10 ECO_RESIZE_AFTER_SWAP=1 \
-	  ECO_MASTERS="$(TOP_ECO_MASTERS)" ECO_ALLOW_MISSES=1
+	  ECO_MASTERS="$(TOP_ECO_MASTERS)" ECO_ALLOW_MISSES=1 && \
+	  cp -p $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_0_first.odb && \
+	  cp -p $(TOP_ECO_RESULTS)/6_0_routed.sdc $(TOP_ECO_RESULTS)/6_0_first.sdc &&) true
 	cp -p $(TOP_ECO_RESULTS)/6_0_routed.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp -p $(TOP_ECO_RESULTS)/6_0_routed.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO_MAKE) do-6_report do-gds

@@ -153,6 +153,7 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/scripts/top_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 10
 export TOP_PORT_BUFFER        = BUFx4_ASAP7_75t_R
+export TOP_LINK_BUFFER        = BUFx8_ASAP7_75t_R
 export TOP_REPAIR_MOVE        = 20
 
 # Routing

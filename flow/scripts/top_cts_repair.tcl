@@ -77,6 +77,35 @@ if { [catch {repair_timing_helper -max_buffer_percent 100} message] } {
 # Buffer again the inputs whose buffer the repair removed
 utl::info FLW 81 "Port buffers after the repair: [top_port_buffers] more"
 
+# Drive the far loads of each partition's last reset stage from a buffer
+# beside it. The stage stands in its fence in the spine, and its scan link
+# can run 270 um from there into a strip, which its own output drove at
+# 0.36 ns of slew at SS (run top-39).
+set link_buffers 0
+foreach stage [get_cells g_bank_link*.u_bank_reset.*] {
+  set db_stage [[ord::get_db_block] findInst [get_full_name $stage]]
+  lassign [$db_stage getLocation] stage_x stage_y
+  foreach output [get_pins -of_objects $stage -filter "direction == output"] {
+    set far {}
+    foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      set load_inst [[ord::get_db_block] findInst [get_full_name [get_property $load instance]]]
+      if { $load_inst == "NULL" } {
+        continue
+      }
+      lassign [$load_inst getLocation] x y
+      if { abs($x - $stage_x) + abs($y - $stage_y) > [ord::microns_to_dbu 30.0] } {
+        lappend far $load
+      }
+    }
+    if { [llength $far] > 0 } {
+      insert_buffer -load_pins $far -buffer_cell $::env(TOP_LINK_BUFFER) -buffer_name reset_link_buffer \
+        -location [list [ord::dbu_to_microns $stage_x] [ord::dbu_to_microns $stage_y]]
+      incr link_buffers
+    }
+  }
+}
+utl::info FLW 82 "Reset stages: $link_buffers far loads driven from a buffer beside the stage"
+
 # Move the new cells beside their pins, keep them in the regions they stand
 # in, then legalize
 source [file join [file dirname [info script]] top_repair_places.tcl]

@@ -130,7 +130,11 @@ proc reaching_nets { block crossing few_pins taps } {
     set driver ""
     set driver_group "NULL"
     set loads {}
+    set clock_loads 0
     foreach iterm [$net getITerms] {
+      if { [[$iterm getMTerm] getSigType] == "CLOCK" } {
+        incr clock_loads
+      }
       set place [iterm_place $iterm]
       if { $place == "" } {
         continue
@@ -152,7 +156,11 @@ proc reaching_nets { block crossing few_pins taps } {
       set low [expr {min($low, [lindex $place 1])}]
       set high [expr {max($high, [lindex $place 1])}]
     }
-    if { $driver == "" || $high - $low < $crossing } {
+    # A clock gate's output belongs to the tree, which copies the gate
+    # beside its registers. Buffered here, the gate of one array port's
+    # 232 registers had no registers left to copy for, and its buffer drove
+    # them all at 234 ps of clock slew (run top-39).
+    if { $driver == "" || $high - $low < $crossing || $clock_loads > 0 } {
       continue
     }
     set load_taps {}
@@ -332,10 +340,12 @@ foreach entry $wide_nets {
 
   # Run the trunk along the spine from the driver's tap, one buffer at each
   # tap, up and down as far as the loads reach. Beside the partitions the
-  # trunks' buffers are spread over 22 um of the spine, so that legalization
-  # keeps each near its tap. They are kept from repair, which had moved the
-  # near partitions' buffers 120 um south and left 340 um of wire to the
-  # middle channel at 0.323 ns of slew (run top-37).
+  # trunks' buffers are spread over 22 um of the spine below the fences of
+  # the partitions' reset stages, which fill the spine's width from 10 um
+  # below the middle of a partition to 10 um above it. Set inside a fence,
+  # a trunk's buffer was legalized 100 um south, and left 320 um of wire to
+  # the middle channel at 0.35 ns of slew (runs top-37 and top-39). Repair
+  # leaves them alone.
   set tap_nets [dict create]
   foreach direction {1 -1} last [list $high_tap $low_tap] {
     set feed $net
@@ -346,7 +356,7 @@ foreach entry $wide_nets {
     while { ($direction > 0 && $tap <= $last) || ($direction < 0 && $tap >= $last) } {
       set tap_y [lindex $taps $tap]
       if { $tap % 2 == 1 } {
-        set tap_y [expr {$tap_y + ($trunk_index % 21 - 10) * 1.08}]
+        set tap_y [expr {$tap_y - 14.0 - ($trunk_index % 21) * 1.08}]
       }
       set repeater [new_buffer $block $trunk_master trunk_${trunk_index}_$tap \
         [list $spine_x $tap_y]]

@@ -8,7 +8,8 @@
 # a macro stands there. It then joins the region of its new place. A buffer
 # that the repair took over for other nets counts as new: one kept its place
 # in the west strip and drove a partition's reset 54 um away (run top-40).
-# Port buffers stay beside their ports.
+# Port buffers stay beside their ports, and the reset stages' link
+# buffers beside their stages.
 set block [ord::get_db_block]
 set limit [ord::microns_to_dbu $::env(TOP_REPAIR_MOVE)]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -27,7 +28,7 @@ foreach inst [$block getInsts] {
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [[$inst getMaster] isBlock] || [string match port_buffer* $name] } {
+  if { [[$inst getMaster] isBlock] || [string match port_buffer* $name] || [string match reset_link_buffer* $name] } {
     continue
   }
   if { [dict exists $::top_repair_before $name] && ([dict get $::top_repair_before $name] == [top_cell_nets $inst]
