@@ -397,8 +397,8 @@ route-top: cts-top
 final-top: route-top
 	$(TOP_FINISH_MAKE) finish
 
-# Timing ECO of the finished top, in two rounds, on a copy of its database
-# in the flow variant eco. Setup and hold are repaired at both corners, and
+# Timing ECO of the finished top, in three rounds, on a copy of its
+# database in the flow variant eco. Setup and hold are repaired at both corners, and
 # new cells join the region they stand in. The second round repairs what
 # the first one's routing moved (top-41 ended one round at -0.68 ps of hold
 # at FF on eight array outputs). Misses that remain are reported for
@@ -411,6 +411,14 @@ TOP_ECO_HOLD_MARGIN ?= 3
 # launching register too: sizing alone left the far banks' ack credits at
 # -18.5 ps behind an SDFHx1 of 102 ps clock to output (top-39)
 TOP_ECO_FAST_CELLS ?= *
+# A third round takes the setup margin to 25 ps, because flat timing read
+# the far banks' ack credits 16 ps worse than the partitions' views do
+# (-5.4 ps against +11.3 ps on top-41), and puts a repeater on each long net
+# whose far loads still see 300 ps of slew (0.43 ns at a crossing repeater
+# and 0.37 ns at a trunk buffer on top-41)
+TOP_ECO_LAST_SETUP_MARGIN ?= 25
+TOP_ECO_SLEW_LIMIT ?= 300
+TOP_ECO_SLEW_BUFFER ?= BUFx12f_ASAP7_75t_SL
 # The far partitions' clock pins are driven by RVT buffers, which clock them
 # about 10 ps later: their ack credits come through the near partitions'
 # feedthroughs and missed by 1.0 ps with every cell on the path SLVT, while
@@ -430,6 +438,11 @@ eco-top: $(TOP_RESULTS)/6_final.odb
 	  ECO_MASTERS="$(TOP_ECO_MASTERS)" ECO_ALLOW_MISSES=1 && \
 	  cp -p $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_0_first.odb && \
 	  cp -p $(TOP_ECO_RESULTS)/6_0_routed.sdc $(TOP_ECO_RESULTS)/6_0_first.sdc &&) true
+	$(TOP_ECO_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_third \
+	  ECO_INPUT=6_0_first ECO_SETUP_MARGIN=$(TOP_ECO_LAST_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_SDC=$(TOP_FLOW_SDC) ECO_SETTINGS_TCL=$(TOP_ECO_SETTINGS_TCL) \
+	  ECO_PLACE_TCL=$(TOP_FLOW_DIR)/scripts/top_region_join.tcl ECO_FAST_CELLS="$(TOP_ECO_FAST_CELLS)" ECO_FAST_ROUNDS=10 ECO_RESIZE_AFTER_SWAP=1 \
+	  ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) ECO_ALLOW_MISSES=1
 	cp -p $(TOP_ECO_RESULTS)/6_0_routed.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp -p $(TOP_ECO_RESULTS)/6_0_routed.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO_MAKE) do-6_report do-gds

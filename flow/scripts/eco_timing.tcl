@@ -169,6 +169,73 @@ if { $hold_worst < $hold_margin } {
   repair_timing -hold -hold_margin $hold_margin {*}$::eco_repair_options
 }
 
+# Put a repeater half way to the loads of each long net whose far loads see
+# more than ECO_SLEW_LIMIT ps of slew at the slow corner, where the level
+# asks for it. Slew repair over the whole routed top had strung buffers in
+# chains (runs top-30 and top-35), so only these nets are touched.
+if { [info exists ::env(ECO_SLEW_LIMIT)] } {
+  set repeated 0
+  set span [ord::microns_to_dbu 150.0]
+  foreach net [$block getNets] {
+    if { [$net getSigType] != "SIGNAL" || [$net isSpecial] } {
+      continue
+    }
+    set driver ""
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      if { [$iterm isOutputSignal] } {
+        set driver [list $x $y]
+      } else {
+        lappend boxes [list $iterm $x $y]
+      }
+    }
+    if { $driver == "" || [llength $boxes] == 0 } {
+      continue
+    }
+    set far {}
+    foreach entry $boxes {
+      lassign $entry iterm x y
+      if { abs($x - [lindex $driver 0]) + abs($y - [lindex $driver 1]) < $span } {
+        continue
+      }
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if { $pin == "NULL" || $pin == "" } {
+        continue
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if { $slew > $::env(ECO_SLEW_LIMIT) } {
+        lappend far $pin
+        set far_x $x
+        set far_y $y
+      }
+    }
+    if { [llength $far] == 0 } {
+      continue
+    }
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    set kept_loads {}
+    foreach pin $far {
+      set load [$block findInst [get_full_name [get_property $pin instance]]]
+      if { [$load isDoNotTouch] } {
+        lappend kept_loads $load
+        $load setDoNotTouch 0
+      }
+    }
+    set place [list [ord::dbu_to_microns [expr {([lindex $driver 0] + $far_x) / 2}]] \
+                    [ord::dbu_to_microns [expr {([lindex $driver 1] + $far_y) / 2}]]]
+    insert_buffer -load_pins $far -buffer_cell $::env(ECO_SLEW_BUFFER) -buffer_name slew_repeater -location $place
+    foreach load $kept_loads {
+      $load setDoNotTouch 1
+    }
+    $net setDoNotTouch $kept
+    utl::info FLW 103 "ECO: [$net getName] gets a repeater at $place for [llength $far] loads"
+    incr repeated
+  }
+  utl::info FLW 104 "ECO: $repeated long nets repeated for slew"
+}
+
 # Remove logic that drives nothing. Repair and the chains' restitch after
 # the tree left buffers on the old nets of scan_out[6] and scan_out[7],
 # which kept the ports' names, so that sign-off read two drivers on each
