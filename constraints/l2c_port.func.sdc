@@ -76,5 +76,9 @@ set_false_path -setup -through [get_pins u_bank*/scan_out*]
 # Chain ends behind the last lockup latches, setup only
 set_false_path -setup -to [get_ports scan_out*]
 # Scan links out of the partitions' last reset stages, setup only. Those stages stand in the spine
-# beside the partitions' pins, and their scan successors in the outer strips or the regions
-set_false_path -setup -from [get_cells g_bank_link*.u_bank_reset.*] -to [get_pins */SI]
+# beside the partitions' pins, and their scan successors in the outer strips or the regions. A
+# netlist from before scan insertion has no SI pin, and so no such link.
+set scan_inputs_of_flops [get_pins -quiet */SI]
+if { [llength $scan_inputs_of_flops] > 0 } {
+  set_false_path -setup -from [get_cells g_bank_link*.u_bank_reset.*] -to $scan_inputs_of_flops
+}

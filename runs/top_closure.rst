@@ -350,10 +350,88 @@ alone (``signoff run signoff/l2c_port.toml --only drc -j 8``, 37 minutes,
 the same 237 windows) passes every rule; it fails only on its open-item
 row, which is removed. No whole run of either level has read the new GDS.
 
+top-39 to top-42: the top on bank-39
+-------------------------------------
+
+These runs build the top on the signed-off partition ``bank-39`` at 8
+threads (``make final-top eco-top BUILD=build/b39 TOP_THREADS=8 THREADS=8``).
+Each fix below answers a path or a marker read in the run before it.
+
+``top-40`` tried the first changes on ``bank-35``'s views at 4 threads and
+ran to the tree only. Its mean clock arrival sat 25 ps later than
+``top-37``'s, which left the AHB-Lite inputs and the ack credits 45 ps short;
+at a different thread count and with a different placement that comparison
+says little, and it was not pursued.
+
+``top-39`` went through these trials, each to the tree or to routing:
+
+- Port buffers after the repair: the AHB-Lite inputs missed by 29.5 ps. A
+  second setup repair after them strung buffers through the reset stages
+  (-241 ps). The port buffers now go in ahead of the repair (1,268 inputs),
+  and again wherever the repair removed one (none).
+- The scan chains linked a partition's last reset stage in the spine to a
+  register in an outer strip, around the partition (-41 ps). Spine flops
+  beside the partitions now join the south region's or the channel's tour.
+- After that the tree stood at -4.1 ps, but the router left two shorts on
+  M6 over ``u_bank0``: a repair buffer between two spine cells had joined the
+  west strip. Repair buffers now join a region only beside their own cells.
+  The first form of that rule took every buffer and inverter, lost the FIFO
+  memories' clock buffers to the spine and called for 30,454 hold buffers;
+  it now applies to the repair's own buffers only.
+- The reset stages' scan links still missed setup at 1 GHz (-36.3 ps). They
+  carry nothing in the function mode, so the function mode's SDC now has a
+  setup false path from the reset stages to ``SI`` pins, with its reason in
+  the constraints document, and the shift mode times them at 10 ns.
+- Routed with no violation, the ECO by sizing left the far banks' ack
+  credits at -18.5 ps. SLVT twins on the path, its launching register
+  included, took it to -1.0 ps, and RVT buffers at the far partitions' clock
+  pins, which clock them about 10 ps later, to +9.1 ps. Every path out of
+  those partitions kept 32 ps or more.
+
+The whole run of ``top-39`` (stopped before its DRC) passed slack, port
+buffers and the drop, and failed two ways. The crossing-net step had
+buffered an array port's clock-gate output, so one buffer drove 232 clock
+pins at 234 ps of slew at TT and those registers came 59 to 61 ps before
+the mean; and the wide nets' trunk buffers had been legalized up to 200 um
+from their taps (slew 0.35 to 0.36 ns).
+
+``top-41`` leaves nets with clock loads to the tree, sets the trunk buffers
+beside the partitions below the reset stages' fences, drives the reset
+stages' far loads from a buffer beside them, and runs the ECO in three
+rounds: two as before, and a third with a 25 ps margin that also puts a
+repeater on each long net whose far loads still see 300 ps. Flat timing had
+read the far banks' ack credits at -5.4 ps after two rounds, 16 ps worse
+than the partitions' views, and the whole run of the two-round layout
+failed three slew pins (0.43 ns at a crossing repeater).
+
+``top-42`` fixed the trunk buffers on their rows and kept the repair's
+moves away from every kept cell (uncommitted). Its tree read -303 ps on a
+partition's reset, where the repair's buffer now stood far from both pins,
+and the router left four violations at the channel's foot; it was not
+kept, and ``top-41`` was rebuilt from the committed flow, identical to the
+first build.
+
+====================================  =========  =========  =========
+figure                                top-37     top-39     top-41
+====================================  =========  =========  =========
+setup after the tree (ps)             -4.7       -14.1      -8.7
+hold buffers after the tree           15,203     12,628     11,363
+cells after the tree                  45,519     45,883     44,923
+hold-buffer share after the tree      33.4%      27.5%      25.3%
+router violations                     0          0          0
+setup after the ECO (ps)              -1.1       +9.1       +25.6
+hold at FF after the ECO (ps)         +3.2       +2.9       +3.3
+cells after the ECO                   --         47,725     46,822
+====================================  =========  =========  =========
+
+The ECO figures are the ECO's own timing (``eco_timing.rpt``).
+
 Commits
 -------
 
 Commits: ``top-24`` ran the flow of 36eef8c with the final report of f16fa2f on ``bank-27``; the scripts of ``top-25`` to ``top-27`` landed in 3a6d3fd; ``top-28`` ran 3a6d3fd; ``top-29`` and ``top-30`` ran the reset regions of 934a890, ``top-29`` without routing on past the overflow. All ran on RTL f95d15d. ``top-31`` to ``top-36`` ran uncommitted
 steps toward 3526461, ``top-37`` the flow of 3526461 (its ECO the settings
 of e3bcdcb, on ``bank-35`` of 6085990), and ``top-38`` an uncommitted
-variant that was not kept.
+variant that was not kept. ``top-39`` ran the steps of 77db29c to 108780b,
+``top-41`` the flow of f203dbb, both on ``bank-39``, and ``top-40`` and
+``top-42`` uncommitted variants.
