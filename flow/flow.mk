@@ -423,7 +423,10 @@ TOP_ECO_SLEW_BUFFER ?= BUFx12f_ASAP7_75t_SL
 # about 10 ps later: their ack credits come through the near partitions'
 # feedthroughs and missed by 1.0 ps with every cell on the path SLVT, while
 # every path out of them kept 32 ps or more (top-39)
-TOP_ECO_MASTERS ?= clock_pin_u_bank1:BUFx12f_ASAP7_75t_R clock_pin_u_bank3:BUFx12f_ASAP7_75t_R
+# One strip leaf drives eight sinks spread over four spare groups, and read
+# 60.6 ps of clock slew at TT on top-41, against 60 ps: it gets a BUFx6f.
+TOP_ECO_MASTERS ?= clock_pin_u_bank1:BUFx12f_ASAP7_75t_R clock_pin_u_bank3:BUFx12f_ASAP7_75t_R \
+                   clock_strip_58_leaf_2:BUFx6f_ASAP7_75t_SL
 TOP_ECO_MAKE = $(TOP_FINISH_MAKE) FLOW_VARIANT=eco
 eco-top: $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_ECO_RESULTS)

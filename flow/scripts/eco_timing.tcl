@@ -90,14 +90,15 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [cell_state $inst]
 }
 
-# Give the cells that the level names another master of the same outline,
-# such as a slower clock buffer that shifts a partition's clock
+# Give the cells that the level names another master, such as a slower
+# clock buffer that shifts a partition's clock. A wider one is legalized
+# with the other changed cells.
 if { [info exists ::env(ECO_MASTERS)] } {
   foreach pair $::env(ECO_MASTERS) {
     lassign [split $pair :] name master_name
     set inst [$block findInst $name]
     set master [[ord::get_db] findMaster $master_name]
-    if { $inst == "NULL" || $master == "NULL" || [$master getWidth] != [[$inst getMaster] getWidth] } {
+    if { $inst == "NULL" || $master == "NULL" } {
       utl::error FLW 101 "ECO: cannot give $name the master $master_name"
     }
     set kept [$inst isDoNotTouch]
