@@ -10,68 +10,77 @@ behaviour at the ports and registers is specified in the Karaganda-L2C
 interface. This page says what you receive and what the slice must provide.
 
 Unless a figure names another run, it comes from the routed top of run
-top-37 after its timing ECO, built on the partition of run bank-35, and from
+top-41 after its timing ECO, built on the partition of run bank-39, and from
 the whole sign-off run of that layout.
 
 Views delivered
 ---------------
 
 ===============  ====================================  ===============  ===========================
-view             content                               levels           state at top-37 and bank-35
+view             content                               levels           state at top-41 and bank-39
 ===============  ====================================  ===============  ===========================
-GDS              full layout with the SRAM macros      top              written
+GDS              full layout with the SRAM macros      top, partition   written
                  merged
-LEF              abstract with pins, obstructions and  top, partition   partition written, top not
-                 power pins                                             yet written
-Liberty          timing model at SS (0.63 V, 100 C),   top, partition   partition written, top not
-                 TT and FF, functional and scan shift                   yet written
+LEF              abstract with pins, obstructions and  top, partition   written
+                 power pins
+Liberty          timing model at SS (0.63 V, 100 C),   top, partition   written
+                 TT and FF, functional and scan shift
 netlist          gate-level Verilog                    top, partition   written
 SPEF             extracted parasitics                  top, partition   written
 SDC              constraints for ``func`` and          top, partition   written
                  ``shift``
 ===============  ====================================  ===============  ===========================
 
-The top's abstract and timing views are written from the routed top by
-``make views``, which has not been run on top-37. Until it is, the pin
-tables below are read from the routed DEF, and the clock figures from the
-sign-off run.
+``make handoff`` writes the top's abstract and timing views from the routed
+top and gathers every view of both levels, the partition's respin included,
+into one folder. Its ``MANIFEST.txt`` names the layout that each set comes
+from and gives each file's size and SHA-256. The slow, typical and fast SPEF
+are the same extraction, because the kit has one set of RC rules. The SDC
+files take the port budgets' reference from ``at_mean_arrival``, a procedure
+of the sign-off tool that is not part of the hand-off. It names the register
+clock pin nearest the mean clock arrival as ``-reference_pin``, so replace
+it with the pins listed under `Connecting the ports`_ if your timer lacks it.
+The pin tables below are read from the routed DEF, and the top's LEF carries
+the same 2,589 signal pins.
 
 Timing through the SRAMs rests on the kit's typical-only macro Liberty with a
 10% derate, so those arcs in the views are estimates.
 
-Neither level is signed off. The misses below remain at hand-off, and you
-should know them before you close the slice.
+The partition is signed off (SIGNOFF PASS, bank-39), and so is its respin.
+The top is not. Its whole sign-off run ends in SIGNOFF FAIL on the clock
+slew alone, and it passes the other 28 checks, timing, electrical, IR drop,
+DRC and LVS among them. Its DRC deck ran on 237 of the die's 1,183 windows,
+and it leaves out 324,128 markers in 14 rules that the kit's stock blocks
+break too. LVS traces the metal to the cells' pins and extracts no device,
+because the kit has no LVS deck. The misses below remain at hand-off, and
+you should know them before you close the slice.
 
 ====================================  ===========================================  ==============
 item                                  figure                                       run
 ====================================  ===========================================  ==============
-setup at SS                           -1.8 ps on one far bank's ack credit,        top-37
-                                      inside the block
-clock slew at TT                      72.4 ps on 27 of 8,149 register clock        top-37
-                                      pins, against 60 ps
-slew at SS                            one pin at 0.323 ns, against 0.32 ns         top-37
-port buffers                          361 ports meet logic with no buffer          top-37
-partition IR drop                     0.403% on VDD and 0.420% on VSS, against     bank-35
-                                      the partition's 0.4%
-flat timing with the partitions'      setup -315.5 ps on the scan-in paths into    top-37 with
-netlists                              the partitions in the function mode, hold    bank-35
-                                      -11.3 ps at FF at the array tag outputs
-DRC                                   3,570 M4.W.3 markers in the whole run, none  top-37
-                                      in a DRC-only run once the partition GDS
-                                      carried the memories' M4 rails
+clock slew at TT (sign-off check      60.6 ps on 3 of 8,149 register clock pins,   top-41
+``clocks`` fails)                     against 60 ps, worst ``spare_35_flop_0``,
+                                      a spare flop
+hold buffers                          11,363 of the 44,923 cells after the tree    top-41
+                                      (25.3%), against 10%
+feedthrough wires                     runs of up to 194.9 um between repeaters     bank-20
+                                      against 120 um, where routes detour round
+                                      the tag SRAMs, while every feedthrough
+                                      meets its budget in bank-39
+surviving mutants                     4 of the 30 top mutants survive (26          top-41
+                                      caught), none visible at an output of the
+                                      RTL bench
 top respin                            not built                                    \-
 ====================================  ===========================================  ==============
 
 Two revisions are planned, the base and a metal-only respin. The respin
 changes M2 and above only, so its device, contact and M1 layers, its pins,
 its outline and its LEF stay those of the base. Its Liberty, netlist and SPEF
-are delivered again. The partition's change is built on bank-35 (run
-respin-bank-35) with 16 spare gates, and the XOR of the 20 layers below M2
-against the base is empty. The top's change did not fit in 30 spare gates on
-the routed top of top-30 and has not been built (Respin of the bank
-partition, section Top change), so no respin of the whole block exists yet.
-The partition's respin passes its sign-off run apart from the drop that the
-base misses too.
+are delivered again. The partition's change is built on bank-39 (run
+respin-bank-39) with 16 spare gates, and the XOR of the 20 layers below M2
+against the base is empty. The top's change did not fit in 30 spare gates on the routed
+top of top-30 and has not been built (Respin of the bank partition, section
+Top change), so no respin of the whole block exists yet.
 
 Placing the block
 -----------------
@@ -106,39 +115,40 @@ M7 at 0.016 + 0.064n um). Pin shapes are 0.024 x 0.084 um on M5, 0.032 x
 0.069 um on M7, 0.084 x 0.024 um on M4 and 0.069 x 0.032 um on M6. Pins on
 one layer are at least 0.144 um apart on M4 and M5 and 0.192 um apart on M6
 and M7. The tables give each bus with its span along the edge, read from the
-routed DEF of top-37 after its ECO (2,589 signal pins). N is the network
+routed DEF of top-41 after its ECO (2,589 signal pins). N is the network
 port (0 to 3) and B the bank (0 to 3).
 
-The south edge (y = 0) carries 917 pins, 551 on M5 and 366 on M7. Each
+The south edge (y = 0) carries 917 pins, 550 on M5 and 367 on M7. Each
 network port's buses share one stretch of the edge, on both layers.
 
 =============  =============================================  ====  ===  ======  ===================
 port           signals                                        bits  dir  layers  x (um)
 =============  =============================================  ====  ===  ======  ===================
-``net0_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  1.168 to 24.060
-``net0_req``   ``ready``, ``credit``                          2     out  M5      13.260 to 24.204
+``net0_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  1.164 to 24.208
+``net0_req``   ``ready``, ``credit``                          2     out  M5, M7  4.816 to 13.260
 ``net0_ack``   ``valid``, ``source``                          9     out  M5, M7  0.732 to 24.492
-``net1_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  24.636 to 47.820
-``net1_req``   ``ready``, ``credit``                          2     out  M5, M7  30.108 to 47.824
-``net1_ack``   ``valid``, ``source``                          9     out  M5, M7  24.592 to 48.400
+``net1_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  24.592 to 47.676
+``net1_req``   ``ready``, ``credit``                          2     out  M5      25.644 to 30.108
+``net1_ack``   ``valid``, ``source``                          9     out  M5, M7  47.820 to 48.400
+``rst_n``                                                     1     in   M5      48.540
 ``ahb``        ``hsel``, ``haddr``, ``htrans``, ``hwrite``,   48    in   M5, M7  49.692 to 59.728
                ``hsize``, ``hwdata``, ``hready``
-``ahb``        ``hrdata``, ``hreadyout``, ``hresp``           34    out  M5, M7  48.540 to 59.484
-``rst_n``                                                     1     in   M7      56.464
+``ahb``        ``hrdata``, ``hreadyout``, ``hresp``           34    out  M5, M7  55.020 to 59.484
 ``clk``                                                       1     in   M7      61.840
-``scan``       ``scan_en``, ``scan_in``                       9     in   M5      61.932 to 63.084
-``scan``       ``scan_out``                                   8     out  M7      62.032 to 63.376
-``net2_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  73.308 to 96.208
-``net2_req``   ``ready``, ``credit``                          2     out  M5, M7  96.348 to 96.400
-``net2_ack``   ``valid``, ``source``                          9     out  M5, M7  96.492 to 97.168
-``net3_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  97.360 to 120.108
-``net3_req``   ``ready``, ``credit``                          2     out  M5      110.028 to 117.948
+``scan``       ``scan_en``, ``scan_in``                       9     in   M5, M7  61.932 to 62.940
+``scan``       ``scan_out``                                   8     out  M7      68.560 to 69.904
+``net2_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  73.452 to 96.492
+``net2_req``   ``ready``, ``credit``                          2     out  M5, M7  96.592 to 96.636
+``net2_ack``   ``valid``, ``source``                          9     out  M5, M7  73.308 to 97.168
+``net3_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  97.644 to 120.396
+``net3_req``   ``ready``, ``credit``                          2     out  M5, M7  110.028 to 116.368
 ``net3_ack``   ``valid``, ``source``                          9     out  M5, M7  97.212 to 120.828
 =============  =============================================  ====  ===  ======  ===================
 
-The north edge (y = 908.55 um) carries 712 pins, 195 on M5 and 517 on M7.
-Fill data is on M7 and the other next-level pins on M5, except four miss
-pins and ``next3_miss_ready``, which are on M7.
+The north edge (y = 908.55 um) carries 712 pins, 194 on M5 and 518 on M7.
+Fill data is on M7 and the other next-level pins on M5, except
+``next3_miss_valid``, ``next3_miss_entry`` and ``next3_miss_ready``, which
+are on M7.
 
 ==============  =============================================  ====  ===  ======  ===================
 port            signals                                        bits  dir  layers  x (um)
@@ -154,11 +164,11 @@ port            signals                                        bits  dir  layers
 ``next2_fill``  ``valid``, ``entry``, ``beat``, ``data``       136   in   M5, M7  66.448 to 90.832
 ``next2_miss``  ``valid``, ``line``, ``sector``, ``entry``     40    out  M5      65.820 to 71.868
 ``next2``       ``miss_ready``                                 1     in   M5      71.724
-``next2``       ``fill_ready``                                 1     out  M5      79.932
+``next2``       ``fill_ready``                                 1     out  M5      80.076
 ``next3_fill``  ``valid``, ``entry``, ``beat``, ``data``       136   in   M5, M7  96.208 to 120.592
-``next3_miss``  ``valid``, ``line``, ``sector``, ``entry``     40    out  M5, M7  92.460 to 97.500
+``next3_miss``  ``valid``, ``line``, ``sector``, ``entry``     40    out  M5, M7  92.604 to 97.500
 ``next3``       ``miss_ready``                                 1     in   M7      95.248
-``next3``       ``fill_ready``                                 1     out  M5      104.124
+``next3``       ``fill_ready``                                 1     out  M5      104.700
 ==============  =============================================  ====  ===  ======  ===================
 
 The west edge (x = 0) and the east edge (x = 121.696 um) carry 480 pins
@@ -171,13 +181,13 @@ each, on M4 and M6. A bank's 238 command outputs are ``cmd_valid``,
 edge   port          signals                            bits  dir  layers  y (um)
 =====  ============  =================================  ====  ===  ======  ===================
 west   ``array0``    command outputs                    238   out  M4, M6  208.336 to 377.148
-west   ``array0``    ``cmd_credit``, ``evict_done``     2     in   M4, M6  280.528 to 286.284
-west   ``array1``    command outputs                    238   out  M4, M6  612.444 to 781.456
+west   ``array0``    ``cmd_credit``, ``evict_done``     2     in   M4      279.516 to 286.284
+west   ``array1``    command outputs                    238   out  M4, M6  612.444 to 781.356
 west   ``array1``    ``cmd_credit``, ``evict_done``     2     in   M4      690.204 to 690.636
-east   ``array2``    command outputs                    238   out  M4, M6  208.336 to 377.296
-east   ``array2``    ``cmd_credit``, ``evict_done``     2     in   M4, M6  280.336 to 286.428
+east   ``array2``    command outputs                    238   out  M4, M6  208.336 to 377.292
+east   ``array2``    ``cmd_credit``, ``evict_done``     2     in   M4      280.380 to 286.284
 east   ``array3``    command outputs                    238   out  M4, M6  612.444 to 781.456
-east   ``array3``    ``cmd_credit``, ``evict_done``     2     in   M4      690.204 to 690.636
+east   ``array3``    ``cmd_credit``, ``evict_done``     2     in   M4, M6  690.256 to 690.780
 =====  ============  =================================  ====  ===  ======  ===================
 
 ``VDD`` and ``VSS`` are pins on the M9 straps over the whole die (see `Power
@@ -200,41 +210,62 @@ specification, section Top tree). Below its tap a region's registers hang from
 a tree as deep as the partition's, and delay cells (BUFx2) only trim the
 branches.
 
-The branch point switches 215.4 ps after the edge at ``clk`` at SS, 171.0 ps
-at TT and 148.4 ps at FF (late clock, sign-off timing reports). The clock then
+The drivers at the far partitions' clock pins (``clock_pin_u_bank1`` and
+``clock_pin_u_bank3``) are RVT BUFx12f cells, while the near partitions'
+drivers and the trunk are SLVT. The top's timing ECO swaps them (the flow's
+``TOP_ECO_MASTERS`` setting), so ``u_bank1`` and ``u_bank3`` take their clock
+about 10 ps later than ``u_bank0`` and ``u_bank2``. The far banks' ack
+credits reach them through the near partitions' feedthroughs and need that
+margin, while every path out of the far partitions kept 32 ps or more (run
+top-39). Keep both cells as they are when you re-time the block.
+
+The branch point switches 214.4 ps after the edge at ``clk`` at SS, 170.0 ps
+at TT and 147.4 ps at FF (late clock, sign-off timing reports). The clock then
 reaches the top's registers as follows:
 
 ======  ==============  ===========  ============  ============================
 corner  earliest (ps)   mean (ps)    latest (ps)   earliest and latest pin
 ======  ==============  ===========  ============  ============================
-SS      462.6           502.5        539.9         ``u_array2.cmd_be[5]``,
-                                                   ``g_scan[7].u_lockup_bank3``
-TT      363.9           401.1        436.4         ``u_array3.cmd_valid``,
-                                                   ``g_scan[7].u_lockup_bank3``
-FF      311.2           348.7        380.6         ``u_array2.cmd_beat[2]``,
-                                                   ``g_scan[7].u_lockup_bank3``
+SS      484.7           533.7        578.5         ``spare_27_flop_1``,
+                                                   ``g_scan[7].u_lockup_bank1``
+TT      380.3           422.5        458.1         ``spare_27_flop_1``,
+                                                   ``g_scan[7].u_lockup_bank1``
+FF      326.5           364.9        392.7         ``spare_36_flop_0``,
+                                                   ``g_scan[7].u_lockup_bank1``
 ======  ==============  ===========  ============  ============================
 
-These are the 8,149 register clock pins of the top. The sign-off run does not
-list the arrival at the four partition clock pins, and its worst SS setup
-path shows 318.6 ps at ``u_bank3/clk`` on the capture clock, which carries
-the 5% early derate. Behind its pin each partition adds the latency of its
-tree, which its timing views of bank-35 give for a rising edge with 10 ps
-of slew:
+These are the 8,149 register clock pins of the top, the 140 spare flops
+included. The earliest functional register is
+``g_bank_link[3].u_reset.reset_n``, the reset stage in the middle channel
+that serves ``u_bank3``, 1.5 ps after the earliest spare flop at SS. The sign-off run does not list the arrival at the four
+partition clock pins, and its worst SS setup path shows 328.9 ps at
+``u_bank1/clk`` on the capture clock, which carries the 5% early derate.
+Behind its pin each partition adds the latency of its tree, which its timing
+views of bank-39 give for a rising edge with 10 ps of slew:
 
 ======  =================================  =================================
 corner  earliest register (ps)             latest register (ps)
 ======  =================================  =================================
-SS      137.5                              217.4
-TT      103.6                              173.2
-FF      83.8                               150.4
+SS      158.6                              235.1
+TT      120.5                              181.5
+FF      99.9                               154.6
 ======  =================================  =================================
 
-The whole block therefore looks to you like a clock pin with about 500 ps of
+The whole block therefore looks to you like a clock pin with about 530 ps of
 insertion delay at SS. Balance the slice's tree to it as `Connecting the
 ports`_ describes. In scan shift ``clk`` runs at 100 MHz with ``scan_en`` at
 1. The shift-mode views are timed with ``scan_en`` free, so that the
 registers behind clock gates are timed too.
+
+The ``func`` SDC sets setup false paths on the links that carry scan data
+alone: to the partitions' ``scan_in``, through their ``scan_out``, to the
+``scan_out`` ports, and from each partition's last reset stage to the ``SI``
+pins that follow it on a chain. An ``SI`` pin loads nothing while
+``scan_en`` is 0, and the ``shift`` mode times these links at 10 ns
+(Karaganda-L2C constraints, section Exceptions). Keep these exceptions when
+you time the block's netlist inside the slice. Without them the reset
+stages' scan links, which run up to 300 um around a partition, miss setup
+by about 40 ps at 1 GHz (run top-39).
 
 Reset sequence
 --------------
@@ -304,25 +335,24 @@ on the bench's workload.
 =========  ====  =========  ======  =====  =======  ====================================
 level      rail  drop (mV)  drop    share  result   worst node and run
 =========  ====  =========  ======  =====  =======  ====================================
-top        VDD   8.44       1.205%  1.6%   pass     ``g_ingress[1]``'s data-high FIFO
-                                                    macro at (41.44, 27.456), top-37
-top        VSS   6.70       0.956%  1.6%   pass     a cell at (73.44, 4.86), top-37
-partition  VDD   2.82       0.403%  0.4%   fail     ``clkbuf_3_0__f_clk`` at (15.07,
-                                                    81.8) in the partition, bank-35
-partition  VSS   2.94       0.420%  0.4%   fail     ``clkbuf_3_0__f_clk``, bank-35
-sum        VDD              1.608%  2%     pass     top-37 and bank-35
-sum        VSS              1.377%  2%     pass     top-37 and bank-35
+top        VDD   8.46       1.208%  1.6%   pass     ``g_ingress[1]``'s data-high FIFO
+                                                    macro at (41.44, 27.456), top-41
+top        VSS   8.33       1.189%  1.6%   pass     a clock leaf buffer of the south
+                                                    region's clock gates at (116.532,
+                                                    15.66), top-41
+partition  VDD   2.63       0.375%  0.4%   pass     ``clkbuf_3_1__f_clk`` at (8.91,
+                                                    152.55) in the partition, bank-39
+partition  VSS   2.24       0.320%  0.4%   pass     the macro ``u_sector_dirty.u_macro``
+                                                    at (46.78, 155.232), bank-39
+sum        VDD              1.584%  2%     pass     top-41 and bank-39
+sum        VSS              1.509%  2%     pass     top-41 and bank-39
 =========  ====  =========  ======  =====  =======  ====================================
 
-The split check fails on the partition's share on both rails, although each
-rail's sum stays within 2%. The partition's worst node is a clock buffer in a
-row that ends in an SRAM's halo, where no strap crosses it.
-
-Note that the top's analysis gives each partition no current, because the
-partition's views carry no power. Its drop covers the top's cells and its
-twelve FIFO macros (107.5 mW at TT), and not the 68.0 mW that each partition
-draws in the sign-off run of bank-35, which also flows through the top's M9
-and M8. The top's drop with the partitions' current has not been measured.
+The split check (``make check-ir-split``) passes on both rails. The top's
+analysis counts the partitions' current. Each of the four copies draws the
+68.2 mW of the partition's own sign-off run (bank-39), which flows through
+the top's M9 and M8 to the copy's M6 straps, besides the top's own cells and
+its twelve FIFO macros. The top's run thus covers 380.9 mW at TT.
 
 Partition copies and feedthroughs
 ---------------------------------
@@ -363,7 +393,7 @@ near (bank0, bank2)    ``ft_south_in[136:38]``   99    ``ft_south_out[136:38]``
 far (bank1, bank3)     ``ft_north_in[237:41]``   197   ``ft_north_out[237:41]``
 =====================  ========================  ====  ====================================
 
-That is 592 tie cells in top-37.
+That is 592 tie cells in top-41.
 
 A far bank's crossbar group leaves the south region's lane register and
 crosses the whole near partition and the middle channel in one cycle, about
@@ -391,9 +421,9 @@ Connecting the ports
 
 Every input is captured by a register inside the block and every output
 leaves from one. The block is timed with a BUFx4 driving each input and
-10 fF on each output. The flow puts no buffer at the ports, so 361 ports meet
-a register or its logic directly, and a heavier load or weaker driver on your
-side is not covered by the views.
+10 fF on each output. The flow puts a buffer or inverter between every port
+and the block's logic, and the sign-off run finds no port without one. A
+heavier load or weaker driver on your side is not covered by the views.
 
 The port budgets are input and output delays in the ``func`` mode, counted
 from the mean clock arrival at the block's registers, not from the ``clk``
@@ -420,28 +450,30 @@ reset and scan           ``rst_n``, ``scan_en``,     500           500          
 =======================  ==========================  ============  ============  ======================
 
 The mean arrival at each corner is the mean column of the table under
-`Clock`_. In the sign-off run the reference register nearest that mean is
-``g_ingress[1].u_ingress.port_header[27]``. The registers on port paths stay
-close to it:
+`Clock`_. The sign-off run takes the register nearest that mean as the
+reference at each corner: ``u_array2.cmd_tag[9]`` at SS,
+``g_ingress[1].u_ingress.port_data[41]`` at TT and
+``g_ingress[3].u_ingress.head_entry[135]`` at FF. The registers on port
+paths stay close to it:
 
 ======  ==========================  ============================  ==============
 corner  sign-off, 3,087 registers   port clock check, 3,095       limit
                                     clock pins
 ======  ==========================  ============================  ==============
-SS      39.9 ps from the mean       41.7 ps from a mean of        50 ps
-                                    521.1 ps
-TT      37.2 ps                     not run                       50 ps
-FF      37.5 ps                     32.3 ps from a mean of        50 ps
-                                    351.0 ps
+SS      40.9 ps from the mean       39.8 ps from a mean of        50 ps
+                                    548.3 ps
+TT      34.2 ps                     not run                       50 ps
+FF      33.3 ps                     24.4 ps from a mean of        50 ps
+                                    367.9 ps
 ======  ==========================  ============================  ==============
 
-The port clock check (``make port-clock-top`` on top-37) reads the flow's
-extraction and SDC, so its mean at SS lies 18.6 ps after the sign-off's.
+The port clock check (``make port-clock-top`` on top-41) reads the flow's
+extraction and SDC, so its mean at SS lies 14.6 ps after the sign-off's.
 
 Balance the slice's tree so that your registers on these ports take their
 clock at the block's mean arrival. Seen from the ``clk`` pin, give the block
 its edge that much ahead of those registers. The block's latency changes by
-153.8 ps from SS to FF, so a tree balanced at one corner leaves a difference
+168.8 ps from SS to FF, so a tree balanced at one corner leaves a difference
 at the others, and that difference comes out of the budgets above. The
 block's hold at its inputs was checked only for data that changes no earlier
 than the mean edge, so a register on your side that is clocked earlier than
@@ -452,14 +484,17 @@ At the outputs the sign-off run measured these slacks against the budgets:
 ===================  ========  ========  ========  ===========================
 check                SS (ps)   TT (ps)   FF (ps)   worst port
 ===================  ========  ========  ========  ===========================
-output setup slack   191.8     276.3     323.3     ``net0_ack_source[0]``
-output hold slack    101.1     59.0      34.1      ``array3_cmd_tag[0]``
+output setup slack   149.1     247.2     302.1     ``net3_ack_source[6]``
+output hold slack    76.1      54.2      30.5      ``array0_cmd_tag[23]`` at FF
 ===================  ========  ========  ========  ===========================
 
 Input paths are part of the sign-off run's setup and hold, which pass at
-all three corners apart from the one miss inside the block listed under `Views
-delivered`_. Flat timing with the partitions' netlists does not confirm the
-hold slack at the array tag outputs (same list).
+all three corners. The least hold slack of the whole run is on an input,
+1.0 ps at FF from ``ahb_haddr[2]`` into ``u_ahb.hrdata[27]``, so the AHB-Lite
+master must not change the address before the block's mean edge. Flat timing
+with the partitions' netlists passes at SS and FF in both modes (top-41 with
+bank-39, setup +9.2 ps at SS and hold +2.1 ps at FF) and leaves the port
+paths to the sign-off run.
 
 The data-array ports of each bank leave from a port register in the outer
 strip beside that bank (3.888 um wide on the west, 3.928 um on the east). A

@@ -174,39 +174,41 @@ is its highest node.
 Results
 -------
 
-These figures were measured on the bank after its timing ECO (run
-``bank-28``) and on the routed top built on it (run ``top-28``), with the IR
-figures from the two levels' sign-off runs (``runs/bank_routed_feedthrough.rst``,
-``runs/top_closure.rst``).
+These figures were measured on the partition of run ``bank-39`` and on the
+routed top of run ``top-41`` built on it, both after their timing ECOs. The
+IR split reads the static drop of each level's sign-off run, in which the
+top's analysis gives each partition the 68.2 mW of the partition's own run.
 
 ===============================  =============================================  =======
 check                            figure                                         verdict
 ===============================  =============================================  =======
 scan shift, bank                 8 chains of 1013 and 1014 flops, all 8111      pass
                                  flops chained
-scan shift, top                  8 chains of about 5,055 flops through the      pass
+scan shift, top                  8 chains of 5,052 to 5,093 flops through the   pass
                                  top's flops and the four partitions
 X check, bank                    7 control outputs known, ``init_done`` high    pass
                                  within 400 cycles
 X check, top                     30 control outputs known within 400 cycles,    pass
                                  synthesized and final netlists
-flat timing, top                 setup -265.9 ps (slow, func), hold +4.1 ps     fail
+flat timing, top                 setup +9.2 ps (slow, func), hold +2.1 ps       pass
                                  (fast); shift mode passes at both corners
-shift timing, bank               every scan flop clocked, no hold miss at       pass
-                                 either corner
-shift timing, top                8,117 scan hops, hold +4.3 ps (slow) and       pass
-                                 +4.1 ps (fast)
-SLVT                             bank 18.0%, top 4.4%                           pass
-utilization                      routed bank 53.0% (``bank-27``)                pass
+shift timing, bank               8,111 scan hops, every scan flop clocked,      pass
+                                 hold +45.7 ps (slow) and +12.7 ps (fast)
+shift timing, top                8,117 scan hops and 72 chain ends, hold        pass
+                                 +16.1 ps (slow) and +3.4 ps (fast)
+SLVT                             bank 17.0%, top 4.5%                           pass
+utilization                      placed bank 49.9%                              pass
 channels, top                    9.96 um spine and middle channel               pass
-spare cells, top                 4.88% of the cell area, every cell within      pass
-                                 30 um
-port clock, top                  43.0 ps from the mean (slow), 34.1 ps (fast)   pass
-IR split, VDD                    partition 0.30%, top 2.38%, sum 2.69%          fail
-IR split, VSS                    partition 0.32%, top 3.58%, sum 3.90%          fail
+spare cells, top                 5.00% of the cell area, no cell farther than   pass
+                                 25.0 um from a group, on the routed top
+                                 before its ECO
+port clock, top                  39.8 ps from the mean (slow), 24.4 ps (fast)   pass
+IR split, VDD                    partition 0.375%, top 1.208%, sum 1.584%       pass
+IR split, VSS                    partition 0.320%, top 1.189%, sum 1.509%       pass
 ===============================  =============================================  =======
 
-The top's worst drop lies under the south region's FIFO register files.
+The top's worst drop lies in the south region, at a FIFO register file on
+VDD and at a clock leaf buffer on VSS.
 
 Bad inputs
 ----------
