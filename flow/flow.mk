@@ -423,10 +423,14 @@ TOP_ECO_SLEW_BUFFER ?= BUFx12f_ASAP7_75t_SL
 # about 10 ps later: their ack credits come through the near partitions'
 # feedthroughs and missed by 1.0 ps with every cell on the path SLVT, while
 # every path out of them kept 32 ps or more (top-39)
-# One strip leaf drives eight sinks spread over four spare groups, and read
-# 60.6 ps of clock slew at TT on top-41, against 60 ps: it gets a BUFx6f.
+# The strip leaves that drive spare groups spread along a strip read up to
+# 60.6 ps of clock slew at TT on top-41, against 60 ps, and those over
+# 56 ps get a BUFx6f; the crossbar gate copy at 59.5 ps gets an ICGx4.
 TOP_ECO_MASTERS ?= clock_pin_u_bank1:BUFx12f_ASAP7_75t_R clock_pin_u_bank3:BUFx12f_ASAP7_75t_R \
-                   clock_strip_58_leaf_2:BUFx6f_ASAP7_75t_SL
+                   clock_strip_58_leaf_2:BUFx6f_ASAP7_75t_SL clock_strip_0_leaf_0:BUFx6f_ASAP7_75t_SL \
+                   clock_strip_0_leaf_2:BUFx6f_ASAP7_75t_SL clock_strip_19_leaf_0:BUFx6f_ASAP7_75t_SL \
+                   clock_strip_58_leaf_0:BUFx6f_ASAP7_75t_SL clock_strip_38_leaf_2:BUFx6f_ASAP7_75t_SL \
+                   u_crossbar.g_lane[3].u_lane_gate.u_icg_copy_2:ICGx4_ASAP7_75t_SL
 TOP_ECO_MAKE = $(TOP_FINISH_MAKE) FLOW_VARIANT=eco
 eco-top: $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_ECO_RESULTS)
