@@ -406,7 +406,9 @@ final-top: route-top
 .PHONY: eco-top
 TOP_ECO_RESULTS = $(TOP_BUILD)/results/asap7/l2c_port/eco
 TOP_ECO_SETUP_MARGIN ?= 10
-TOP_ECO_HOLD_MARGIN ?= 3
+# Hold is repaired to 8 ps: with 3 ps the ECO read +3.0 ps at FF and
+# sign-off -0.04 ps at an AHB-Lite input (top-41 ECO of e46813d)
+TOP_ECO_HOLD_MARGIN ?= 8
 # Every cell on a path short of the margin may take its SLVT twin, the
 # launching register too: sizing alone left the far banks' ack credits at
 # -18.5 ps behind an SDFHx1 of 102 ps clock to output (top-39)
