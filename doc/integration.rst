@@ -463,7 +463,7 @@ corner  sign-off, 3,087 registers   port clock check, 3,095       limit
 SS      40.9 ps from the mean       39.8 ps from a mean of        50 ps
                                     548.3 ps
 TT      34.2 ps                     not run                       50 ps
-FF      33.3 ps                     24.4 ps from a mean of        50 ps
+FF      33.3 ps                     24.2 ps from a mean of        50 ps
                                     367.9 ps
 ======  ==========================  ============================  ==============
 
@@ -493,7 +493,7 @@ all three corners. The least hold slack of the whole run is on an input,
 1.0 ps at FF from ``ahb_haddr[2]`` into ``u_ahb.hrdata[27]``, so the AHB-Lite
 master must not change the address before the block's mean edge. Flat timing
 with the partitions' netlists passes at SS and FF in both modes (top-41 with
-bank-39, setup +9.2 ps at SS and hold +2.1 ps at FF) and leaves the port
+bank-39, setup +8.8 ps at SS and hold +6.4 ps at FF) and leaves the port
 paths to the sign-off run.
 
 The data-array ports of each bank leave from a port register in the outer

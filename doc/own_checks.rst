@@ -190,7 +190,7 @@ X check, bank                    7 control outputs known, ``init_done`` high    
                                  within 400 cycles
 X check, top                     30 control outputs known within 400 cycles,    pass
                                  synthesized and final netlists
-flat timing, top                 setup +9.2 ps (slow, func), hold +2.1 ps       pass
+flat timing, top                 setup +8.8 ps (slow, func), hold +6.4 ps       pass
                                  (fast); shift mode passes at both corners
 shift timing, bank               8,111 scan hops, every scan flop clocked,      pass
                                  hold +45.7 ps (slow) and +12.7 ps (fast)
@@ -202,7 +202,7 @@ channels, top                    9.96 um spine and middle channel               
 spare cells, top                 5.00% of the cell area, no cell farther than   pass
                                  25.0 um from a group, on the routed top
                                  before its ECO
-port clock, top                  39.8 ps from the mean (slow), 24.4 ps (fast)   pass
+port clock, top                  39.8 ps from the mean (slow), 24.2 ps (fast)   pass
 IR split, VDD                    partition 0.375%, top 1.208%, sum 1.584%       pass
 IR split, VSS                    partition 0.320%, top 1.189%, sum 1.509%       pass
 ===============================  =============================================  =======

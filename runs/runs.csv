@@ -86,6 +86,6 @@ respin-bank-35,l2c_bank,6_final,f95d15d,1f1a8fb,0.0,0.0,7.4,100.2,0,0,6088.1,53,
 bank-39,l2c_bank,6_final,f95d15d,bc78610,9.8,0.0,8.3,153.8,,0,6056.4,53,35362,5124,bank_pins_and_drop.rst
 respin-bank-39,l2c_bank,6_final,f95d15d,f30983b,0.0,0.0,8.4,88.6,0,0,6056.4,53,35362,5124,respin_bank.rst
 top-40,l2c_port,4_cts,f95d15d,uncommitted,-48.0,-424.7,6.7,,,,6827.1,,46932,,top_closure.rst
-top-39,l2c_port,6_final,f95d15d,108780b,9.1,0.0,2.9,,3,0,,,47725,,top_closure.rst
+top-39,l2c_port,6_final,f95d15d,108780b,9.1,0.0,2.9,,,0,,,47725,,top_closure.rst
 top-42,l2c_port,5_route,f95d15d,uncommitted,-303.0,-466.0,-3.4,,,4,6552.8,,44815,,top_closure.rst
-top-41,l2c_port,6_final,f95d15d,f203dbb,25.6,0.0,3.3,,,0,,,46822,,top_closure.rst
+top-41,l2c_port,6_final,f95d15d,79645de,25.5,0.0,8.0,,,0,6653.1,,47000,,top_closure.rst

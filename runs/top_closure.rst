@@ -411,6 +411,22 @@ and the router left four violations at the channel's foot; it was not
 kept, and ``top-41`` was rebuilt from the committed flow, identical to the
 first build.
 
+The whole runs of ``top-41`` then closed the last items by ECO on the
+same routed database:
+
+- After three ECO rounds (f203dbb), the run failed clock slew at TT: 60.6
+  ps at three spare flops behind one strip leaf (BUFx4). The ECO gave that
+  leaf a BUFx6f (9425f8a), and the next run read 60.5 ps at two spare
+  flops behind another leaf.
+- A timing session at TT over every register clock pin found five strip
+  leaves with sinks over 56 ps and one crossbar gate copy at 59.5 ps; the
+  ECO gives all six a stronger cell (e46813d), and the worst clock pin
+  reads 52.8 ps. That run passed 28 of 29 checks and missed hold by
+  0.04 ps at FF at the AHB-Lite input ``ahb_haddr[2]``, where the ECO had
+  read +3.0 ps.
+- The ECO repairs hold to 8 ps (79645de): +8.0 ps at FF in its own timing,
+  setup +25.5 ps, 0 router violations. FINAL_RUN
+
 ====================================  =========  =========  =========
 figure                                top-37     top-39     top-41
 ====================================  =========  =========  =========
@@ -419,9 +435,9 @@ hold buffers after the tree           15,203     12,628     11,363
 cells after the tree                  45,519     45,883     44,923
 hold-buffer share after the tree      33.4%      27.5%      25.3%
 router violations                     0          0          0
-setup after the ECO (ps)              -1.1       +9.1       +25.6
-hold at FF after the ECO (ps)         +3.2       +2.9       +3.3
-cells after the ECO                   --         47,725     46,822
+setup after the ECO (ps)              -1.1       +9.1       +25.5
+hold at FF after the ECO (ps)         +3.2       +2.9       +8.0
+cells after the ECO                   --         47,725     47,000
 ====================================  =========  =========  =========
 
 The ECO figures are the ECO's own timing (``eco_timing.rpt``).
@@ -433,5 +449,5 @@ Commits: ``top-24`` ran the flow of 36eef8c with the final report of f16fa2f on 
 steps toward 3526461, ``top-37`` the flow of 3526461 (its ECO the settings
 of e3bcdcb, on ``bank-35`` of 6085990), and ``top-38`` an uncommitted
 variant that was not kept. ``top-39`` ran the steps of 77db29c to 108780b,
-``top-41`` the flow of f203dbb, both on ``bank-39``, and ``top-40`` and
+``top-41`` the flow of f203dbb with the ECO of 79645de, both on ``bank-39``, and ``top-40`` and
 ``top-42`` uncommitted variants.
