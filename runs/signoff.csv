@@ -27,15 +27,15 @@ l2c_bank_respin,timed_endpoints,45683
 l2c_bank_respin,wire_length_um,550842
 l2c_port,bench_cycles,5841
 l2c_port,bench_requests_per_cycle,4
-l2c_port,cell_area_um2,6691.97
+l2c_port,cell_area_um2,6661.98
 l2c_port,core_area_um2,110536
 l2c_port,die_area_um2,110567
-l2c_port,excepted_endpoints,72
-l2c_port,exceptions,4
-l2c_port,hold_slack_ns,0.003233
+l2c_port,excepted_endpoints,76
+l2c_port,exceptions,5
+l2c_port,hold_slack_ns,0.004642
 l2c_port,period_ns,1
-l2c_port,power_mw,107.482
-l2c_port,setup_slack_ns,-0.001838
-l2c_port,synth_cells,24431
-l2c_port,timed_endpoints,49307
-l2c_port,wire_length_um,397601
+l2c_port,power_mw,380.931
+l2c_port,setup_slack_ns,0.025809
+l2c_port,synth_cells,24480
+l2c_port,timed_endpoints,49360
+l2c_port,wire_length_um,391528

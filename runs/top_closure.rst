@@ -425,7 +425,14 @@ same routed database:
   0.04 ps at FF at the AHB-Lite input ``ahb_haddr[2]``, where the ECO had
   read +3.0 ps.
 - The ECO repairs hold to 8 ps (79645de): +8.0 ps at FF in its own timing,
-  setup +25.5 ps, 0 router violations. FINAL_RUN
+  setup +25.5 ps, 0 router violations. Its whole run
+  (``signoff run signoff/l2c_port.toml -j 8 --record`` with the folders of
+  ``top-41``) gives::
+
+      SIGNOFF PASS l2c_port: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+  with setup +25.8 ps, hold +4.6 ps, 380.9 mW with the four partitions, and
+  a DRC that passes every rule.
 
 ====================================  =========  =========  =========
 figure                                top-37     top-39     top-41
