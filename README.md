@@ -79,9 +79,9 @@ items that the sign-off command reads.
 | top sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top-41, 79645de |
 | top respin sign-off | SIGNOFF PASS | not built: the top's change does not fit in 30 spare gates | `tb/pending` top_respin |
 
-CI (`.ci/run` on a clean clone of fc8d742 with an empty HOME) passed 3 of
-3 steps in 14 minutes 21 seconds; the commits after it change the top's
-ECO settings, the records and the documents.
+CI (`.ci/run` on a clean clone of e46813d with an empty HOME) passed 3 of
+3 steps in 13 minutes 38 seconds; the commits after it change the top's
+ECO hold margin, the records and the documents.
 
 Runs named above, all on the RTL of f95d15d: bank-39 in
 `runs/bank_pins_and_drop.rst`; top-39 to top-42 in `runs/top_closure.rst`;
