@@ -308,7 +308,9 @@ TOP_FLOW_DIR := $(CURDIR)/flow
 TOP_RESULTS   = $(TOP_BUILD)/results/asap7/l2c_port/base
 TOP_NETLIST  ?= $(TOP_BUILD)/synth/l2c_port.v
 TOP_FLOW_SDC ?= $(CURDIR)/constraints/l2c_port.flow.sdc
-TOP_THREADS  ?= 4
+# The top's runs take the same thread count as the bank's, since a run
+# repeats exactly only at the thread count that made it (top-41: 8)
+TOP_THREADS  ?= $(THREADS)
 
 # The bank partition stands in synthesis as the cell of its timing view, so
 # only the text of its top module is read
