@@ -24,6 +24,12 @@ estimate_parasitics -placement
 # that the stage report counts every hold buffer that the tree leaves the
 # repair to add.
 set_dont_use $::env(DONT_USE_CELLS)
+# The kit's delay cells, which the bar on fractional drives leaves out,
+# serve hold repair where a run names them
+if { [info exists ::env(TOP_HOLD_DELAY_CELLS)] && $::env(TOP_HOLD_DELAY_CELLS) != "" } {
+  unset_dont_use $::env(TOP_HOLD_DELAY_CELLS)
+  utl::info FLW 83 "Hold repair may use $::env(TOP_HOLD_DELAY_CELLS)"
+}
 proc ::top_cell_nets { inst } {
   set nets {}
   foreach iterm [$inst getITerms] {
