@@ -462,3 +462,50 @@ views-respin-bank:
 	$(call BLOCK_SPEF,$(BANK_RESPIN_MAKE),l2c_bank,$(BANK_RESPIN_VIEWS))
 	ls -l $(BANK_RESPIN_VIEWS)/l2c_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_RESPIN_VIEWS)/l2c_bank_$(corner).lib \
 	  $(BANK_RESPIN_VIEWS)/l2c_bank_$(corner).spef)
+
+# ---------------------------------------------------------------------------
+# The top's change against the 30-gate limit. The cut script masks the
+# change into a netlist at the nets that carry a membership bit (or the
+# atomic join term) and counts what still differs from the patched netlist
+# and the gates that the cut takes (runs/respin_bank.rst, "Top change").
+PORT_CUT = $(RESPIN_PYTHON) $(ECO_DIR)/port_atomic_alone_cut.py $(addprefix --lib ,$(BANK_SYNTH_LIBS) \
+  $(PLATFORM_LIBS)/fakeregfile_64x64.lib $(BANK_VIEWS)/l2c_bank_slow.lib)
+
+# A fit (0) and a measured miss (3) end the target; a broken run fails it
+PORT_CUT_STATUS = status=$$?; [ $$status -eq 0 ] || [ $$status -eq 3 ] || { echo "respin cut: the run broke ($$status)"; exit 1; }
+
+# On the routed top that sign-off passed, at the membership bits
+.PHONY: respin-cut-top respin-cut-kept
+respin-cut-top:
+	test -f $(ECO_SYNTH)/port-port_atomic_alone/netlist.v || \
+	  $(MAKE) --no-print-directory eco-rtl-port_atomic_alone eco-views eco-synth-port-port_atomic_alone
+	mkdir -p $(ECO_BUILD)/cut
+	$(PORT_CUT) --netlist $(TOP_ECO_RESULTS)/6_final.v --reference $(ECO_SYNTH)/port-port_atomic_alone/netlist.v \
+	  --start members --wide > $(ECO_BUILD)/cut/top.log 2>&1; $(PORT_CUT_STATUS)
+	grep -v "still differs" $(ECO_BUILD)/cut/top.log
+
+# On the top synthesized with the atomic join term kept as a net, base and
+# patched, at that term
+eco_keep_atomic_join = sed -i 's/^  logic \[PORTS-1:0\]\[PORTS-1:0\] atomic_join;/  (* keep *) logic [PORTS-1:0][PORTS-1:0] atomic_join;/' \
+  $(ECO_BUILD)/$(1)/rtl/port/l2c_coalescer.sv && grep -q "(\* keep \*) logic" $(ECO_BUILD)/$(1)/rtl/port/l2c_coalescer.sv
+eco_patches_kept :=
+eco_edit_kept = $(call eco_keep_atomic_join,kept)
+eco_patches_port_atomic_alone_kept := $(eco_patches_port_atomic_alone)
+eco_edit_port_atomic_alone_kept = $(call eco_keep_atomic_join,port_atomic_alone_kept)
+
+respin-cut-kept:
+	$(MAKE) --no-print-directory eco-rtl-kept eco-rtl-port_atomic_alone_kept eco-views
+	$(MAKE) --no-print-directory eco-synth-port-kept eco-synth-port-port_atomic_alone_kept
+	mkdir -p $(ECO_BUILD)/cut
+	$(PORT_CUT) --netlist $(ECO_SYNTH)/port-kept/netlist.v --reference $(ECO_SYNTH)/port-port_atomic_alone_kept/netlist.v \
+	  --start atomic_join > $(ECO_BUILD)/cut/kept.log 2>&1; $(PORT_CUT_STATUS)
+	grep -v "still differs" $(ECO_BUILD)/cut/kept.log
+
+# The cut search must refuse a reference without the change: the top's own
+# synthesized netlist
+.PHONY: test-respin-cut
+test-respin-cut:
+	mkdir -p $(ECO_BUILD)/cut
+	! $(PORT_CUT) --netlist $(ECO_SYNTH)/port-kept/netlist.v --reference $(ECO_SYNTH)/port-kept/netlist.v \
+	  --start atomic_join --width 64 > $(ECO_BUILD)/cut/unchanged.log 2>&1
+	grep "registers start with u_ahb.atomic_alone" $(ECO_BUILD)/cut/unchanged.log
