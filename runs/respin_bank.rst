@@ -297,16 +297,62 @@ Shift mode keeps 4.88 ns of setup and 6.8 ps of hold.
 Top change
 ----------
 
-The top change was tried on the routed top of run top-30 and does not fit.
-Synthesis merged the atomic term into the join rule: a read and an atomic
-join on the same terms, so no net carries ``is_atomic`` into a join, and
-the mask has to reach every net that decides one. For the six pairs of
-leader and later head there are 19 such nets, with the repair copies and
-complements. With all 19 set to their patched values, 170 registers (the
-crossbar lanes' data and byte enables) still differed from the patched
-synthesis, because the lanes read the grouping through further nets. A gate
-on each of the 19 nets, the select of each port's atomic head and the CTRL
-bit's own logic already take more than 30 gates before those registers are
-reached. The top respin is therefore a miss. It fits only a top whose
-synthesis keeps ``atomic_join`` as one gate for each pair, and it was not
-made.
+The top change (CTRL bit 1, ATOMIC_ALONE) was tried three ways, and does not
+fit in 30 spare gates on the signed-off top (top-41).
+
+Attempt 1, join nets (routed top of top-30). Synthesis merged the atomic
+term into the join rule: a read and an atomic join on the same terms, so
+no net carries ``is_atomic`` into a join, and the mask has to reach every
+net that decides one. For the six pairs of leader and later head there are
+19 such nets, with the repair copies and complements. With all 19 set to
+their patched values, 170 registers (the crossbar lanes' data and byte
+enables) still differed from the patched synthesis, because the lanes read
+the grouping through further nets. A gate on each of the 19 nets, the
+select of each port's atomic head and the CTRL bit's own logic already take
+more than 30 gates before those registers are reached.
+
+Attempt 2, membership bits (routed top of top-41, ``make respin-cut-top``,
+script of 0f46cc9). An atomic that joins a group carries data and ends the
+group's writes, so no head behind it joins; a masked atomic closes the
+group instead, with the same effect on the heads behind it. The change is
+therefore the same as masking each membership bit of a head above its
+leader, ``member[first][port] & ~(atomic_alone & is_atomic[port])``, and
+nothing else. The script draws register states and inputs (3 draws of
+4,096), evaluates the routed top and the netlist synthesized from the
+patched RTL, checks that the two agree at all 12,797 compare points with
+the bit clear, and looks for the nets where the mask can go:
+
+- 17 nets carry the six membership bits or their complements. Masked
+  there, 459 compare points still differ, most of them lane registers of
+  port 3, whose grouping the lanes read through terms that synthesis
+  formed before the membership bit (an AO22 and an AO21 into lane 0's
+  ``member_valid[3]``, for one).
+- Six nets that take a mask of their own, and two more found in the fan-in
+  of the last wrong nets (``net5852`` into lane 0's ``member_valid[3]``,
+  ``_14240_``), put every point right. Nets that the rest already cover are
+  then dropped: 10 nets remain, 5 of them without a complement in the
+  base, so the cut takes 15 gates.
+- The rest, counted from the nets that the base has: each port's keep (a
+  NOR2 and a NAND2 from the flops' inverted outputs, 6), the register (an
+  INV of the spare flop's output, an AOI22 for the store, a NOR2 for the
+  reset and a BUF at ``ahb_hwdata[1]``, which has no net in the base, 4),
+  and the read-back of both the held and the new value into bit 1 of the
+  read data (7).
+- That is 32 gates, and 36 with the four hold buffers that CTRL bit 0's
+  path from ``ahb_hwdata[0]`` carries in top-41 (the port's minimum budget
+  is zero). The search is greedy, so a smaller cut may exist; the fixed
+  part alone takes 17 gates, 21 with the hold buffers.
+
+Attempt 3, the atomic term kept (``make respin-cut-kept``, 0f46cc9). Base
+and patched RTL were synthesized again with ``atomic_join`` kept as a net
+(a ``keep`` attribute on a copy of the RTL, outside the frozen base). The
+six terms then sit on six nets; masked there alone, every compare point
+equals the patched netlist, with 9 gates at the cut. With the same fixed
+part the change takes 26 gates, and 30 with the hold buffers: at the limit.
+It would fit only on a new base built from that synthesis, which is not a
+metal-only change of the delivered base, so it was not made.
+
+The top respin is therefore a miss (``tb/pending`` top_respin): its figure
+is attempt 2's 32 gates (36 with hold buffers) against 30. A later base can
+keep the term as attempt 3 does; the RTL comment already asks for that
+gate.

@@ -89,3 +89,4 @@ top-40,l2c_port,4_cts,f95d15d,uncommitted,-48.0,-424.7,6.7,,,,6827.1,,46932,,top
 top-39,l2c_port,6_final,f95d15d,108780b,9.1,0.0,2.9,,,0,,,47725,,top_closure.rst
 top-42,l2c_port,5_route,f95d15d,uncommitted,-303.0,-466.0,-3.4,,,4,6552.8,,44815,,top_closure.rst
 top-41,l2c_port,6_final,f95d15d,79645de,25.5,0.0,8.0,,,0,6653.1,,47000,,top_closure.rst
+top-43,l2c_port,5_1_grt,f95d15d,bbbc590,-155.8,-216.5,-2.5,,92,,6126.5,,40473,,top_closure.rst

@@ -449,6 +449,40 @@ cells after the ECO                   --         47,725     47,000
 
 The ECO figures are the ECO's own timing (``eco_timing.rpt``).
 
+Hold cells: the kit's delay cells (top-43)
+------------------------------------------
+
+The third attempt on the top's share of hold cells frees the kit's delay
+cells (HB1xp67 to HB4xp67, which the flow's bar on fractional drives leaves
+out) for the repair after the tree (``TOP_HOLD_DELAY_CELLS``, bbbc590), so
+that each repair cell gives more delay. ``top-43`` reran the tree and the
+repair from the placement of ``top-41`` with them free, then the global
+route (``make cts-top grt-top BUILD=... TOP_HOLD_DELAY_CELLS='HB1xp67_ASAP7_75t_*
+HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*'``, 8 threads):
+
+====================================  =========  =========
+figure after the tree                 top-41     top-43
+====================================  =========  =========
+hold buffers                          11,363     6,572
+cells                                 44,923     40,473
+hold-buffer share                     25.3%      16.2%
+cell area (um2)                       6,547.0    6,126.5
+setup (ps)                            -8.7       -195.4
+hold (ps)                             -2.6       -2.5
+====================================  =========  =========
+
+The share falls by a third, still above the aim of 10%. Setup at the tree
+is lost at two far partitions' reset pins (-195.4 ps at bank 1, -74.4 ps
+at bank 3), behind their reset stages' outputs at 330 and 630 ps of slew.
+The net from bank 1's max-length buffer runs 51 um at y 706 um over the
+west partition, where the global route finds no horizontal track
+(capacity 0): that one net is 90 of the 92 overflowing gcell edges (setup
+-155.8 ps there), and the other two are single-track overflows in the
+south region. The run was not routed, and the top of
+record stays ``top-41``: the delay cells would need that buffer kept at its
+stage and a new whole sign-off run of the top, and they do not reach 10%
+either.
+
 Commits
 -------
 
@@ -457,4 +491,5 @@ steps toward 3526461, ``top-37`` the flow of 3526461 (its ECO the settings
 of e3bcdcb, on ``bank-35`` of 6085990), and ``top-38`` an uncommitted
 variant that was not kept. ``top-39`` ran the steps of 77db29c to 108780b,
 ``top-41`` the flow of f203dbb with the ECO of 79645de, both on ``bank-39``, and ``top-40`` and
-``top-42`` uncommitted variants.
+``top-42`` uncommitted variants. ``top-43`` ran the tree and global route of
+bbbc590 from the placement of ``top-41``.

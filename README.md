@@ -59,12 +59,12 @@ items that the sign-off command reads.
 | SLVT share | at most 35% of cells | bank 17.0%, top 4.5% | bank-39, top-41 (`make check-slvt`) |
 | static IR drop, partition | 0.4% | 0.375% VDD, 0.32% VSS | bank-39 sign-off |
 | static IR drop, top, with the partitions' current | 1.6% | 1.208% VDD, 1.189% VSS, with 68.2 mW in each partition copy | top-41 sign-off |
-| IR split, sum of both levels | 2% | 1.208% VDD, 1.189% VSS, with 68.2 mW in each partition copySPLIT | bank-39 and top-41 (`make check-ir-split`) |
+| IR split, sum of both levels | 2% | 1.584% VDD, 1.509% VSS (partition 0.375% and 0.32%, top 1.208% and 1.189%) | bank-39 and top-41 (`make check-ir-split`) |
 | port register skew | 50 ps from the mean | bank passes; top passes at every corner (39.8 ps at SS and 24.2 ps at FF from the mean by `make port-clock-top`) | bank-39; top-41 |
 | clock slew at TT | at most 60 ps | bank passes; top passes (worst 52.8 ps) | bank-39; top-41 |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits; a buffer at each port | both pass | bank-39; top-41 sign-off |
 | DRC | no class beyond a stock block's | bank passes; top passes | bank-39; top-41 sign-off |
-| hold-fix cells | under 10% of a level's cells | bank 2.3% after the tree (bank-28); top 25.3% (11,363 of 44,923 cells after the tree, open) | top-41, stage report |
+| hold-fix cells | under 10% of a level's cells | bank 2.3% after the tree (bank-28); top 25.3% (11,363 of 44,923 cells after the tree, open), 16.2% with the kit's delay cells (top-43, not routed) | top-41 and top-43, stage reports |
 | scan chains | even lengths, shift through every chain | 8 chains at each level; shift passes at both levels | bank-39; top-41 (`make scan-shift-bank scan-shift-top`) |
 | scan shift timing, `scan_en` free | passes | bank and top pass | bank-39; top-41 (`make shift-hold-bank shift-hold-top`) |
 | flat timing of the top with every bank copy | passes | passes: setup +8.8 ps at SS, hold +6.4 ps at FF | top-41 with bank-39 (`make flat-timing`) |
@@ -73,7 +73,7 @@ items that the sign-off command reads.
 | coverage, lines and branches | at least 90% | both pass in sign-off | bank-39; top-41 |
 | mutants caught | 85% of 30 and 70% of 20 | both pass in sign-off | bank-39; top-41 |
 | partition respin | at most 30 spare gates, no cell moved, XOR of base layers clean | 16 spare gates, 54 nets rerouted, XOR of 20 layers clean, the moved-cell case fails as it must | bank-39 respin, f30983b |
-| top respin | at most 30 spare gates | does not map: more than 30 gates (open) | `runs/respin_bank.rst` |
+| top respin | at most 30 spare gates | does not map: 32 gates by the best cut found on top-41, 36 with hold buffers (open) | top-41, 0f46cc9 (`make respin-cut-top`) |
 | bank sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | bank-39, bc78610 |
 | bank respin sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | respin of bank-39, f30983b |
 | top sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 29 checks | top-41, 79645de |
@@ -131,9 +131,13 @@ Closed in this release, with the runs and records that show them:
 Open (each miss is a row in `tb/pending`, with its attempts in `runs/`):
 
 - The top's hold buffers are 25.3% of its cells after the tree, against an
-  aim of 10%, most behind ports whose minimum budget is zero.
+  aim of 10%, most behind ports whose minimum budget is zero. With the kit's
+  delay cells free for the repair they fall to 16.2% (top-43), but that run
+  lost setup at two partitions' reset pins and was not routed.
 - The top's respin does not fit in 30 spare gates, so the respin top is not
-  built.
+  built. The best cut found on top-41 takes 32 gates (36 with the hold
+  buffers that the new register's input needs). A top synthesized with the
+  atomic join term kept would take 26 (30), but only as a new base.
 - Feedthrough runs over 120 um between repeaters in the partition, and four
   surviving top mutants, which no output of the RTL bench can see.
 
