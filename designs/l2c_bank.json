@@ -6,7 +6,10 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "l2c_tb", "files": ["rtl/port/*.sv", "tb/l2c_ref_pkg.sv", "tb/l2c_tb_sender.sv",
                                               "tb/l2c_tb_array.sv", "tb/l2c_tb_next.sv", "tb/l2c_tb_ahb.sv", "tb/l2c_tb.sv"], "inc": [], "data": [], "seconds": 40,
-            "instance": "dut.u_bank0", "plusargs": ["+test=smoke"]},
+            "instance": "dut.u_bank0",
+            "plusargs": ["+test=smoke", "+test=traffic +seed=1", "+test=traffic +seed=2", "+test=traffic +seed=3",
+                         "+test=merge", "+test=storm", "+test=full", "+test=fills", "+test=reset", "+test=ahb",
+                         "+test=review", "+test=workload"]},
   "spec": "doc/interface.rst",
   "model": "tb/l2c_ref_pkg.sv",
   "macros": ["fakeram7_64x256", "fakeregfile_64x64", "fakeregfile_128x64"],

@@ -1653,6 +1653,10 @@ module l2c_tb;
     sweep("review");
     test_models();
     test_credit_waiter();
+    reset_block(RESET_MIN_CYCLES);
+    wait_open();
+    default_knobs();
+    test_replacement();
   endtask
 
   // Directed tests from the protocol models' counterexamples, all in bank 0, set 0
@@ -2309,6 +2313,64 @@ module l2c_tb;
                        accepted_count[port] - accepted_before[port], acked_count[port] - acked_before[port]));
   endtask
 
+  // Replacement by age in sets 50 and 51 of every bank, filled one line at a time so that
+  // the ages follow the tags
+  task automatic test_replacement();
+    bit [32:0] order [BANKS][$];
+    bit [32:0] victim;
+    bit [32:0] newer;
+    longint start;
+    for (int tag = 0; tag < 16; tag++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        read(bank, {make_line(bank, 50, 600 + tag), 3'd0});
+        read((bank + 2) % PORTS, {make_line(bank, 51, 600 + tag), 3'd0});
+        order[bank].push_back(make_line(bank, 51, 600 + tag));
+      end
+      drain("set fill");
+    end
+
+    // Hit the oldest line, then miss: the next oldest goes
+    for (int bank = 0; bank < BANKS; bank++) read(bank, {make_line(bank, 50, 600), 3'd1});
+    drain("hit on the oldest line");
+    for (int bank = 0; bank < BANKS; bank++) read(bank, {make_line(bank, 50, 616), 3'd0});
+    drain("miss after the hit");
+    for (int bank = 0; bank < BANKS; bank++) begin
+      read(bank, {make_line(bank, 50, 600), 3'd0});
+      read((bank + 1) % PORTS, {make_line(bank, 50, 601), 3'd0});
+    end
+    drain("lines read again");
+    for (int bank = 0; bank < BANKS; bank++)
+      if (misses_of(make_line(bank, 50, 600), 0) != 1 || misses_of(make_line(bank, 50, 601), 0) != 2)
+        fail($sformatf("bank %0d replaced the line it had just hit: lines %09h and %09h were fetched %0d and %0d times, expected 1 and 2",
+                       bank, make_line(bank, 50, 600), make_line(bank, 50, 601), misses_of(make_line(bank, 50, 600), 0),
+                       misses_of(make_line(bank, 50, 601), 0)));
+    note("replacement: a hit makes its line the youngest");
+
+    // A read of the clean victim one or two cycles behind the miss that replaces it misses at
+    // once. The fills stay held, so nothing else could wake a read that waited.
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int gap = 1; gap <= 2; gap++) begin
+        victim = order[bank].pop_front();
+        newer = make_line(bank, 51, 700 + gap);
+        hold_fills[bank] = 1;
+        start = cycle + 4;
+        read(0, {newer, 3'd0}, start);
+        read(1, {victim, 3'd0}, start + gap);
+        while (misses_of(victim, 0) < 2 && cycle < start + 200) @(negedge clk);
+        if (misses_of(victim, 0) < 2)
+          fail($sformatf("bank %0d held a read of line %09h, sent %0d cycles after the miss that replaces it, until that fill",
+                         bank, victim, gap));
+        hold_fills[bank] = 0;
+        drain("victim read behind its miss");
+
+        // The victim's own miss took the next oldest line
+        void'(order[bank].pop_front());
+        order[bank].push_back(newer);
+        order[bank].push_back(victim);
+      end
+    note("replacement: a read of the victim behind its miss is not held");
+  endtask
+
   // Sustained workload over resident lines
   task automatic test_workload();
     bit [32:0] lines [BANKS][PORTS];
@@ -2400,6 +2462,10 @@ module l2c_tb;
       "credit_waiter": begin
         start_block();
         test_credit_waiter();
+      end
+      "replacement": begin
+        start_block();
+        test_replacement();
       end
       "workload": test_workload();
       default: fail({"unknown test ", test_name});
