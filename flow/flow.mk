@@ -161,9 +161,12 @@ parasitics-bank:
 	$(call BLOCK_SPEF,$(BANK_ECO_MAKE),l2c_bank,$(BANK_VIEWS))
 	ls -l $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_VIEWS)/l2c_bank_$(corner).spef)
 
-# The whole sign-off run of the finished bank
+# The whole sign-off run of the finished bank. SIGNOFF_RECORD=--record
+# writes each whole run's figures to runs/signoff.csv, which the record
+# check of every later run compares against
+SIGNOFF_RECORD ?=
 signoff-bank:
-	$(SIGNOFF) run signoff/l2c_bank.toml -j 8
+	$(SIGNOFF) run signoff/l2c_bank.toml -j 8 $(SIGNOFF_RECORD)
 
 # Spare share and reach on a layout's DEF
 BANK_SPARES_DEF ?= $(BANK_ECO_RESULTS)/6_final.def
@@ -475,11 +478,11 @@ parasitics-top:
 # The whole sign-off run of the partition's respin, against its base
 .PHONY: signoff-respin-bank
 signoff-respin-bank:
-	$(SIGNOFF) run signoff/l2c_bank_respin.toml -j 4
+	$(SIGNOFF) run signoff/l2c_bank_respin.toml -j 4 $(SIGNOFF_RECORD)
 
 # The whole sign-off run of the finished top, after the bank's
 signoff-top:
-	$(SIGNOFF) run signoff/l2c_port.toml -j 4
+	$(SIGNOFF) run signoff/l2c_port.toml -j 4 $(SIGNOFF_RECORD)
 
 # Skew and insertion delay at the top's port registers, after the tree
 TOP_PORT_CLOCK_DB ?= $(TOP_ECO_RESULTS)/6_final.odb
