@@ -1657,6 +1657,7 @@ module l2c_tb;
     wait_open();
     default_knobs();
     test_replacement();
+    test_folds();
   endtask
 
   // Directed tests from the protocol models' counterexamples, all in bank 0, set 0
@@ -2371,6 +2372,56 @@ module l2c_tb;
     note("replacement: a read of the victim behind its miss is not held");
   endtask
 
+  // Two writes from one port to one unfilled beat in consecutive cycles, with the fills held.
+  // The second fold must keep the first one's bytes that it does not write. In the first
+  // round the first write allocates the entry, in the second a read has allocated it before.
+  task automatic test_folds();
+    bit [32:0] line;
+    bit [35:0] address;
+    bit [15:0] first_be [2] = '{16'h0f0f, 16'hf0f0};
+    bit [15:0] second_be [2] = '{16'h00ff, 16'h0ff0};
+    longint accepted [$];
+    longint start;
+    int writer;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int round = 0; round < 2; round++) begin
+        line = make_line(bank, 52, 800 + round);
+        address = {line, 3'(3 + 2 * round)};
+        writer = owner_of(address);
+        hold_fills[bank] = 1;
+        if (round == 1) begin
+          read((writer + 1) % PORTS, {line, 3'd0});
+          wait_for_miss(line, 0);
+        end
+        start = cycle + 4;
+        write(writer, address, first_be[round], start);
+        write(writer, address, second_be[round], start + 1);
+        wait_for_miss(line, address[2:1]);
+        wait_cycles(20);
+
+        // Check that both writes were taken back to back and acknowledged before the fill
+        accepted.delete();
+        for (int source = 0; source < SOURCES; source++)
+          if (requests[writer][source].accept_cycle >= start && requests[writer][source].beat_address == address &&
+              requests[writer][source].opcode == OPCODE_WRITE) begin
+            accepted.push_back(requests[writer][source].accept_cycle);
+            if (!requests[writer][source].acked)
+              fail($sformatf("folds: bank %0d did not acknowledge a write folded into an entry in flight", bank));
+          end
+        accepted.sort();
+        if (accepted.size() != 2 || accepted[1] != accepted[0] + 1)
+          fail("bench: the two writes to one beat were not accepted in consecutive cycles");
+        expect_misses(line, address[2:1], 1, "two folds into one beat");
+
+        // The read-back from the writer must see both writes' bytes
+        hold_fills[bank] = 0;
+        drain("two folds into one beat");
+        read(writer, address, 0, FLAG_EXACT);
+        drain("two folds read back");
+      end
+    note("folds: two folds into one beat keep the bytes of both");
+  endtask
+
   // Sustained workload over resident lines
   task automatic test_workload();
     bit [32:0] lines [BANKS][PORTS];
@@ -2466,6 +2517,10 @@ module l2c_tb;
       "replacement": begin
         start_block();
         test_replacement();
+      end
+      "folds": begin
+        start_block();
+        test_folds();
       end
       "workload": test_workload();
       default: fail({"unknown test ", test_name});
