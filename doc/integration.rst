@@ -46,31 +46,30 @@ the same 2,589 signal pins.
 Timing through the SRAMs rests on the kit's typical-only macro Liberty with a
 10% derate, so those arcs in the views are estimates.
 
-The partition is signed off (SIGNOFF PASS, bank-39), and so is its respin.
-The top is not. Its whole sign-off run ends in SIGNOFF FAIL on the clock
-slew alone, and it passes the other 28 checks, timing, electrical, IR drop,
-DRC and LVS among them. Its DRC deck ran on 237 of the die's 1,183 windows,
-and it leaves out 324,128 markers in 14 rules that the kit's stock blocks
-break too. LVS traces the metal to the cells' pins and extracts no device,
-because the kit has no LVS deck. The misses below remain at hand-off, and
-you should know them before you close the slice.
+The partition, its respin and the top are each signed off (SIGNOFF PASS)
+in the release run, a ``make signoff`` from a clean checkout (runs bank-44,
+respin-bank-44 and top-44, which repeat bank-39, its respin and top-41 with
+the same figures). The respin of the whole block is not built. The top's
+DRC deck ran on a sample of the die's windows, and it leaves out markers in
+the rules that the kit's stock blocks break too. LVS traces the metal to the
+cells' pins and extracts no device, because the kit has no LVS deck. The
+misses and weaknesses below remain at hand-off, and you should know them
+before you close the slice.
 
 ====================================  ===========================================  ==============
 item                                  figure                                       run
 ====================================  ===========================================  ==============
-clock slew at TT (sign-off check      60.6 ps on 3 of 8,149 register clock pins,   top-41
-``clocks`` fails)                     against 60 ps, worst ``spare_35_flop_0``,
-                                      a spare flop
-hold buffers                          11,363 of the 44,923 cells after the tree    top-41
+hold buffers                          11,363 of the 44,923 cells after the tree    top-41, top-44
                                       (25.3%), against 10%
 feedthrough wires                     runs of up to 194.9 um between repeaters     bank-20
                                       against 120 um, where routes detour round
                                       the tag SRAMs, while every feedthrough
-                                      meets its budget in bank-39
-surviving mutants                     4 of the 30 top mutants survive (26          top-41
-                                      caught), none visible at an output of the
-                                      RTL bench
-top respin                            not built                                    \-
+                                      meets its budget in bank-44
+surviving mutants                     top 4 of 30 (none visible at an output of    top-44, bank-44
+                                      the RTL bench), partition 1 of 30 and 1 of
+                                      20 control
+top respin                            not built: 32 spare gates by the best cut,   top-41
+                                      against 30
 ====================================  ===========================================  ==============
 
 Two revisions are planned, the base and a metal-only respin. The respin
@@ -78,9 +77,9 @@ changes M2 and above only, so its device, contact and M1 layers, its pins,
 its outline and its LEF stay those of the base. Its Liberty, netlist and SPEF
 are delivered again. The partition's change is built on bank-39 (run
 respin-bank-39) with 16 spare gates, and the XOR of the 20 layers below M2
-against the base is empty. The top's change did not fit in 30 spare gates on the routed
-top of top-30 and has not been built (Respin of the bank partition, section
-Top change), so no respin of the whole block exists yet.
+against the base is empty. The top's change does not fit in 30 spare gates
+on the routed top of top-41, whose best cut takes 32 (Respin of the bank
+partition, section Top change), so no respin of the whole block exists yet.
 
 Placing the block
 -----------------
@@ -336,23 +335,24 @@ on the bench's workload.
 level      rail  drop (mV)  drop    share  result   worst node and run
 =========  ====  =========  ======  =====  =======  ====================================
 top        VDD   8.46       1.208%  1.6%   pass     ``g_ingress[1]``'s data-high FIFO
-                                                    macro at (41.44, 27.456), top-41
-top        VSS   8.33       1.189%  1.6%   pass     a clock leaf buffer of the south
+                                                    macro at (41.44, 27.456), top-44
+top        VSS   8.33       1.190%  1.6%   pass     a clock leaf buffer of the south
                                                     region's clock gates at (116.532,
-                                                    15.66), top-41
-partition  VDD   2.63       0.375%  0.4%   pass     ``clkbuf_3_1__f_clk`` at (8.91,
-                                                    152.55) in the partition, bank-39
-partition  VSS   2.24       0.320%  0.4%   pass     the macro ``u_sector_dirty.u_macro``
-                                                    at (46.78, 155.232), bank-39
-sum        VDD              1.584%  2%     pass     top-41 and bank-39
-sum        VSS              1.509%  2%     pass     top-41 and bank-39
+                                                    15.66), top-44
+partition  VDD   2.66       0.380%  0.4%   pass     ``clkbuf_3_1__f_clk`` at (8.91,
+                                                    152.55) in the partition, bank-44
+partition  VSS   2.25       0.322%  0.4%   pass     ``clkbuf_1_1__f_clk`` at (24.138,
+                                                    260.82) in the partition, bank-44
+sum        VDD              1.589%  2%     pass     top-44 and bank-44
+sum        VSS              1.512%  2%     pass     top-44 and bank-44
 =========  ====  =========  ======  =====  =======  ====================================
 
 The split check (``make check-ir-split``) passes on both rails. The top's
 analysis counts the partitions' current. Each of the four copies draws the
-68.2 mW of the partition's own sign-off run (bank-39), which flows through
-the top's M9 and M8 to the copy's M6 straps, besides the top's own cells and
-its twelve FIFO macros. The top's run thus covers 380.9 mW at TT.
+70.7 mW of the partition's own sign-off run on the sustained workload
+(bank-44), which flows through the top's M9 and M8 to the copy's M6 straps,
+besides the top's own cells and its twelve FIFO macros. The top's run thus
+covers 391.1 mW at TT.
 
 Partition copies and feedthroughs
 ---------------------------------

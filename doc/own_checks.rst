@@ -174,10 +174,13 @@ is its highest node.
 Results
 -------
 
-These figures were measured on the partition of run ``bank-39`` and on the
-routed top of run ``top-41`` built on it, both after their timing ECOs. The
-IR split reads the static drop of each level's sign-off run, in which the
-top's analysis gives each partition the 68.2 mW of the partition's own run.
+These figures were measured in the release run, on the partition of run
+``bank-44`` and on the routed top of run ``top-44`` built on it, both after
+their timing ECOs. The IR split reads the static drop of each level's
+sign-off run, in which the top's analysis gives each partition the 70.7 mW
+of the partition's own run. The release run's own checks leave out the
+spare cells and the port clock of the top, so those two rows come from
+top-41, whose layout top-44 repeats.
 
 ===============================  =============================================  =======
 check                            figure                                         verdict
@@ -195,7 +198,7 @@ flat timing, top                 setup +8.8 ps (slow, func), hold +6.4 ps       
 shift timing, bank               8,111 scan hops, every scan flop clocked,      pass
                                  hold +45.7 ps (slow) and +12.7 ps (fast)
 shift timing, top                8,117 scan hops and 72 chain ends, hold        pass
-                                 +16.1 ps (slow) and +3.4 ps (fast)
+                                 +16.0 ps (slow) and +6.4 ps (fast)
 SLVT                             bank 17.0%, top 4.5%                           pass
 utilization                      placed bank 49.9%                              pass
 channels, top                    9.96 um spine and middle channel               pass
@@ -203,8 +206,8 @@ spare cells, top                 5.00% of the cell area, no cell farther than   
                                  25.0 um from a group, on the routed top
                                  before its ECO
 port clock, top                  39.8 ps from the mean (slow), 24.2 ps (fast)   pass
-IR split, VDD                    partition 0.375%, top 1.208%, sum 1.584%       pass
-IR split, VSS                    partition 0.320%, top 1.189%, sum 1.509%       pass
+IR split, VDD                    partition 0.380%, top 1.208%, sum 1.589%       pass
+IR split, VSS                    partition 0.322%, top 1.190%, sum 1.512%       pass
 ===============================  =============================================  =======
 
 The top's worst drop lies in the south region, at a FIFO register file on

@@ -90,3 +90,6 @@ top-39,l2c_port,6_final,f95d15d,108780b,9.1,0.0,2.9,,,0,,,47725,,top_closure.rst
 top-42,l2c_port,5_route,f95d15d,uncommitted,-303.0,-466.0,-3.4,,,4,6552.8,,44815,,top_closure.rst
 top-41,l2c_port,6_final,f95d15d,79645de,25.5,0.0,8.0,,,0,6653.1,,47000,,top_closure.rst
 top-43,l2c_port,5_1_grt,f95d15d,bbbc590,-155.8,-216.5,-2.5,,92,,6126.5,,40473,,top_closure.rst
+bank-44,l2c_bank,6_final,f95d15d,fae447b,9.8,0.0,8.3,153.8,,0,6056.4,53,35362,5124,release.rst
+respin-bank-44,l2c_bank,6_final,f95d15d,fae447b,0.0,0.0,8.4,88.6,0,0,6056.4,53,35362,5124,release.rst
+top-44,l2c_port,6_final,f95d15d,fae447b,25.5,0.0,8.0,,,0,6653.1,,47000,,release.rst

@@ -1,5 +1,6 @@
 name,figure,value
-l2c_bank,bench_cycles,2602
+l2c_bank,bench_cycles,5841
+l2c_bank,bench_requests_per_cycle,4
 l2c_bank,cell_area_um2,6056.39
 l2c_bank,core_area_um2,20477.9
 l2c_bank,die_area_um2,20482.6
@@ -7,12 +8,13 @@ l2c_bank,excepted_endpoints,0
 l2c_bank,exceptions,1
 l2c_bank,hold_slack_ns,0.006352
 l2c_bank,period_ns,1
-l2c_bank,power_mw,68.1609
+l2c_bank,power_mw,70.6941
 l2c_bank,setup_slack_ns,0.010129
 l2c_bank,synth_cells,26143
 l2c_bank,timed_endpoints,45683
 l2c_bank,wire_length_um,550093
-l2c_bank_respin,bench_cycles,2634
+l2c_bank_respin,bench_cycles,5865
+l2c_bank_respin,bench_requests_per_cycle,4
 l2c_bank_respin,cell_area_um2,6056.39
 l2c_bank_respin,core_area_um2,20477.9
 l2c_bank_respin,die_area_um2,20482.6
@@ -20,7 +22,7 @@ l2c_bank_respin,excepted_endpoints,0
 l2c_bank_respin,exceptions,1
 l2c_bank_respin,hold_slack_ns,0.006841
 l2c_bank_respin,period_ns,1
-l2c_bank_respin,power_mw,68.179
+l2c_bank_respin,power_mw,70.6836
 l2c_bank_respin,setup_slack_ns,0.01073
 l2c_bank_respin,synth_cells,26249
 l2c_bank_respin,timed_endpoints,45683
@@ -34,7 +36,7 @@ l2c_port,excepted_endpoints,76
 l2c_port,exceptions,5
 l2c_port,hold_slack_ns,0.004642
 l2c_port,period_ns,1
-l2c_port,power_mw,380.931
+l2c_port,power_mw,391.064
 l2c_port,setup_slack_ns,0.025809
 l2c_port,synth_cells,24480
 l2c_port,timed_endpoints,49360

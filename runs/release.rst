@@ -1,0 +1,141 @@
+Release run: make signoff from a clean checkout
+==============================================
+
+Release 1.0 was built by one ``make signoff THREADS=8 SIGNOFF_RECORD=--record``
+in a fresh clone of fae447b, with an empty HOME and an empty build folder.
+The run rebuilt the partition, its ECO and views, the partition's respin,
+the top and its ECO from the RTL, ran the sign-off command on each level
+and revision, then the project's own checks and the hand-off views
+(3 h 54 min at 8 threads). The runs are named bank-44,
+respin-bank-44 and top-44. They repeat bank-39, its respin and top-41 with
+the same scripts at the same thread count, and their timing, area, cell
+and router figures are the same. What changed since those runs is the
+partition's own bench, which now runs all twelve bench runs (0d67ba5,
+fae447b), so the partition's power is taken on the workload run.
+
+The sign-off command's ``lock`` check reads N/A in the clone, which has no
+locked copy beside it. ``signoff lock`` in the project's own checkout
+passes on the same files (4 of 4 locked files equal).
+
+Partition (bank-44)
+-------------------
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+            note: all: 90.0% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS l2c_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+====================  ===============  ===============
+figure                bank-39          bank-44
+====================  ===============  ===============
+setup, SS             +10.1 ps         +10.1 ps
+hold                  +6.4 ps          +6.4 ps
+die                   20,482.6 um2     20,482.6 um2
+cells (synthesis)     26,143           26,143
+power, TT             68.2 mW (smoke)  70.7 mW (workload)
+IR drop, VDD and VSS  0.375%, 0.32%    0.380%, 0.322%
+own bench, all        70.0%            90.0%
+own bench, control    70.0%            95.0%
+====================  ===============  ===============
+
+The power and the drop rose because the partition's power is now taken on
+the sustained workload, which bank-39's bench did not run. The drop stays
+under its 0.4% share. The own-bench rows count the mutants that the
+partition's own bench catches alone, which is what binds at a release. With
+the partition's extra benches bank-44 catches 29 of 30 (96.7%) and 19 of
+20 control mutants (95.0%).
+
+Partition respin (respin-bank-44)
+---------------------------------
+
+The respin rebuilt on bank-44 as on bank-39: 16 spare gates (3 INV, 2
+NAND2, 4 NOR2, 7 OAI22), no spare flop, 54 nets rerouted, 0 router
+violations, T3 loop +88.6 ps after the change. The XOR of the 20 layers
+below M2 is empty, the moved-cell case fails as it must, and the directed
+check passes on the respin netlist and fails on the base ("CHECK FAIL: the
+entry took a merge after its fill started").
+
+::
+
+    PASS  frozen       6 of 6 items passed
+            note: logic: frozen.except allows 442 changes
+    PASS  slack        36 of 36 items passed
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=70.684 period_ns=1 setup_slack_ns=0.01073 hold_slack_ns=0.006841 ...
+    SIGNOFF PASS l2c_bank_respin: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Top (top-44)
+------------
+
+The top's flow and ECO rebuilt top-41's layout on bank-44: after the tree
+11,363 hold buffers in 44,923 cells, and after the ECO setup +25.5 ps at
+the slow corner and hold +8.0 ps at the fast corner in its own timing, 23
+cells changed, 59 nets rerouted, 0 router violations, 47,000 cells. ::
+
+    PASS  slack        36 of 36 items passed
+    PASS  power        3 of 3 items passed
+            note: each l2c_bank counts with the 70.69 mW of its own run
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 3 (all): rtl/bank/l2c_bank_wait_buffer.sv:119: '~in_flight[s]' stuck at 0, ...
+            note: survivor 18 (all): rtl/common/l2c_clock_gate.sv:10: ... scan_en inverted at pin SE of ...
+            note: survivor 19 (all): rtl/common/l2c_lockup_latch.sv:11: ... clk stuck at 0 at pin CLK of ...
+            note: survivor 24 (all): rtl/common/l2c_sram_64x256.sv:17: u_bank3.u_tag_low.chip_enable stuck at 1
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS l2c_port: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+====================  ================  ================
+figure                top-41            top-44
+====================  ================  ================
+setup, SS             +25.8 ps          +25.8 ps
+hold                  +4.6 ps           +4.6 ps
+die                   110,567 um2       110,567 um2
+power, TT             380.9 mW          391.1 mW
+IR drop, VDD and VSS  1.208%, 1.189%    1.208%, 1.190%
+clock slew, TT        52.8 ps           52.9 ps
+port skew, SS         \-                41.5 ps
+mutants, all          86.7%             86.7%
+mutants, control      90.0%             100%
+====================  ================  ================
+
+The top's power rose with the partitions' (70.7 mW a copy, from 68.2 mW),
+and its worst drop, in the south region, did not move. The replacement test
+(0d67ba5) catches the two control mutants (98 and 109) that top-41's run
+left.
+
+Own checks and hand-off
+-----------------------
+
+Every own check passed on the release layouts (``own checks PASS``): scan
+shift at both levels (8 chains of 1,013 and 1,014 flops in the partition,
+5,052 to 5,093 at the top), the X check (7 and 30 control outputs known),
+flat timing (setup +8.8 ps at SS, hold +6.4 ps at FF), shift timing with
+``scan_en`` free (hold +45.7 and +12.7 ps in the partition, +16.0 and +6.4
+ps at the top), SLVT (17.0% and 4.5%), channels, and the IR split::
+
+    check_ir_split: pass  VDD sum drop 1.589% (at most 2.0%)
+    check_ir_split: pass  VSS sum drop 1.512% (at most 2.0%)
+    own checks PASS
+
+The hand-off then gathered every view of the partition, its respin and the
+top under ``build/handoff``, with its ``MANIFEST.txt``. The manifest names
+the commit as fae447b "dirty", because ``--record`` had by then written the
+run's figures to ``runs/signoff.csv``; those rows are committed after the
+run. The top's respin is not built, so it has no views. The run ended with
+exit status 0 after 3 h 54 min.
+
+Not run or not judged
+---------------------
+
+- The sign-off command's ``lock`` check (N/A in the clone, see above).
+- The top's respin, which does not fit in 30 spare gates (``tb/pending``
+  top_respin), so its sign-off configuration was not run.
+- ``--release`` was not run: open rows stand in ``tb/pending``.
+
