@@ -283,7 +283,7 @@ chain of buffers through the strip that crossed the partition.
 
 The equivalence check proves it: each level's netlist, with ``scan_en``
 held at 0 and the scan outputs taken off, is equal to its RTL, which has no
-scan path at all (``make eqcheck-bank``, and the sign-off command's
+scan path at all (``make equiv-bank``, and the sign-off command's
 ``equiv`` check at both levels).
 
 The ``shift`` mode times the same paths at 10 ns with setup, and both modes

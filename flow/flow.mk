@@ -41,7 +41,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc
 BANK_MAKE = $(BANK_ORFS) $(LAYOUT_FLOW_VARS)
 
-.PHONY: synth-bank floorplan-bank gpl-bank place-bank cts-bank route-bank final-bank views-bank signoff-bank image-bank image-routed-bank check-spares-bank check-spares-top test-check-spares-bank port-clock-bank test-port-clock-bank redo-bank-cts redo-bank-route route-estimate-bank check-floorplan-bank test-check-floorplan-bank test-stage-gate-bank eqcheck-bank ci-bank clean-bank redo-bank-floorplan redo-bank-place
+.PHONY: synth-bank floorplan-bank gpl-bank place-bank cts-bank route-bank final-bank views-bank signoff-bank image-bank image-routed-bank check-spares-bank check-spares-top test-check-spares-bank port-clock-bank test-port-clock-bank redo-bank-cts redo-bank-route route-estimate-bank check-floorplan-bank test-check-floorplan-bank test-stage-gate-bank equiv-bank ci-bank clean-bank redo-bank-floorplan redo-bank-place
 
 synth-bank: $(BANK_NETLIST)
 
@@ -281,7 +281,7 @@ ft-report-bank:
 # Equivalence of the last placed netlist with the RTL, scan outputs taken off
 # and scan_en held at 0
 BANK_EQ_STAGE ?= 3_3_place_gp
-eqcheck-bank:
+equiv-bank:
 	$(call EQUIV_NETLIST,l2c_bank,$(BANK_RESULTS)/$(BANK_EQ_STAGE).v,$(BANK_BUILD)/equivalence,$(BANK_BUILD)/synth/stages,scan_out,scan_en=0,$(BANK_SYNTH_LIBS) $(BANK_MACRO_LIBS),$(BANK_SOURCES))
 
 # The stage gate must refuse an SDC with a name that matches nothing and a
@@ -300,7 +300,7 @@ ci-bank: gpl-bank
 	$(MAKE) --no-print-directory check-floorplan-bank BANK_CHECK_DEF=$(BANK_RESULTS)/3_3_place_gp.def
 	$(MAKE) --no-print-directory test-check-floorplan-bank
 	$(MAKE) --no-print-directory test-stage-gate-bank
-	$(MAKE) --no-print-directory eqcheck-bank BANK_EQ_STAGE=3_3_place_gp
+	$(MAKE) --no-print-directory equiv-bank BANK_EQ_STAGE=3_3_place_gp
 	$(MAKE) --no-print-directory early-bank
 
 # ---------------------------------------------------------------------------

@@ -204,7 +204,7 @@ and only ``bank-h2-5`` left a gcell edge one track over.
 1,014 flops).
 
 Equivalence of a netlist with copied clock gates is not proved. The
-project's run (``make eqcheck-bank`` on the netlist after the tree of
+project's run (``make equiv-bank`` on the netlist after the tree of
 ``bank-h2-5``) ended without a verdict after its 900 s, with the copies
 among 599 registers that it could not pair. The same job with the gates
 taken as enables ended so too, and again with the reset named and

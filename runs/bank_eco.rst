@@ -90,9 +90,9 @@ Equivalence
 -----------
 
 The project's equivalence check was run on the ECO netlist, as
-``eqcheck-bank`` does for the placed one::
+``equiv-bank`` does for the placed one::
 
-    make eqcheck-bank BUILD=build/h10 THREADS=4 \
+    make equiv-bank BUILD=build/h10 THREADS=4 \
       BANK_RESULTS=$PWD/build/h10/bank/results/asap7/l2c_bank/eco BANK_EQ_STAGE=6_final
 
 It ended after 10 minutes with no answer, which is a failure, not a pass::

@@ -54,7 +54,7 @@ of each feedthrough with a port buffer (``BUFx4f``) beside each pin and one
 repeater (``BUFx6f``) in each of three blocks. The flow's buffer removal
 leaves both ports of a feedthrough on one net, so the output gets a net of
 its own first. Every new cell is fixed and kept from the repairs, and the
-equivalence check of the placed netlist passes (``make eqcheck-bank``).
+equivalence check of the placed netlist passes (``make equiv-bank``).
 
 The first block fills the full-width rows between the tags and the state
 group (109.6 to 111.5 um), the second stands at half the height (196.0 to

@@ -129,7 +129,7 @@ Checks
 For commit 2dfce27, the bench passes 12 of 12 runs, the bank's directed
 random test passes on seeds 1 to 10, the partition sign-off passes its
 design and bench steps, and the placed netlist is equivalent to the RTL
-(``make eqcheck-bank BANK_EQ_STAGE=3_place``). A temporary assertion
+(``make equiv-bank BANK_EQ_STAGE=3_place``). A temporary assertion
 confirmed that ``t4_ways``, ``t4_half_ways`` and ``t5_ways`` equal the
 decode of the binary way on every cycle of seeds 1 to 3 (about 34,000
 cycles each).

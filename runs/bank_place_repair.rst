@@ -18,7 +18,7 @@ written into the stage's SDC, so the stage report and later stages time the
 loop against the clock alone. The repair found 312 ends in violation under
 the margin, resized 19,367 cells (8,285 by threshold) and exchanged 511
 buffers for 520. Its netlist stays equivalent to the RTL
-(``make eqcheck-bank BANK_EQ_STAGE=3_place``).
+(``make equiv-bank BANK_EQ_STAGE=3_place``).
 
 ===========================  ==========  ==========  ==========
 Figure (3_place, slow)       bank-03     bank-04     bank-05

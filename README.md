@@ -170,7 +170,7 @@ both levels. It prints `N passed, N failed` at the end.
 | `make views` | the hand-off views of each level and revision (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of each mode) in `build/handoff`, with a list of the files and the commit |
 | `make own-checks` | the project's own checks on the finished layouts |
 | `make check-floorplan-bank`, `make check-ft-pins-bank` | the bank's floorplan and scan check, and its feedthrough pin pairs |
-| `make eqcheck-bank` | equivalence of the bank's placed netlist with the RTL |
+| `make equiv-bank` | equivalence of the bank's placed netlist with the RTL |
 | `make early` | the early sign-off of both levels |
 | `make image-floorplan-top` | the floorplan picture above |
 | `make eco-synth eco-timing` | the respin patches, synthesized and timed against the base |
