@@ -501,6 +501,21 @@ respin-cut-kept:
 	  --start atomic_join > $(ECO_BUILD)/cut/kept.log 2>&1; $(PORT_CUT_STATUS)
 	grep -v "still differs" $(ECO_BUILD)/cut/kept.log
 
+# The least cut on the routed top after its timing ECO: every choice of
+# shared gates, each net's mask in the spare types, and a maximum flow from
+# the nets where the change starts to the compare points
+PORT_MINCUT = $(RESPIN_PYTHON) $(ECO_DIR)/port_atomic_alone_mincut.py $(addprefix --lib ,$(BANK_SYNTH_LIBS) \
+  $(PLATFORM_LIBS)/fakeregfile_64x64.lib $(BANK_VIEWS)/l2c_bank_slow.lib)
+
+.PHONY: respin-mincut-top
+respin-mincut-top:
+	test -f $(ECO_SYNTH)/port-port_atomic_alone/netlist.v || \
+	  $(MAKE) --no-print-directory eco-rtl-port_atomic_alone eco-views eco-synth-port-port_atomic_alone
+	mkdir -p $(ECO_BUILD)/cut
+	$(PORT_MINCUT) --netlist $(TOP_ECO_RESULTS)/6_final.v --reference $(ECO_SYNTH)/port-port_atomic_alone/netlist.v \
+	  --out $(ECO_BUILD)/cut/mincut.json > $(ECO_BUILD)/cut/mincut.log 2>&1; $(PORT_CUT_STATUS)
+	grep -v "still differs" $(ECO_BUILD)/cut/mincut.log
+
 # The cut search must refuse a reference without the change: the top's own
 # synthesized netlist
 .PHONY: test-respin-cut
