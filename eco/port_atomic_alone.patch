@@ -14,11 +14,11 @@ Top respin: CTRL.ATOMIC_ALONE keeps atomics out of the coalescer's groups
    end
  
    // Join same-line heads above the leader in port order up to the first that
--  // cannot join. The atomic term is kept as one gate so that a metal change
--  // can mask it.
+-  // cannot join. The atomic term is kept as a net of its own so that a metal
+-  // change can mask it.
 +  // cannot join. CTRL.ATOMIC_ALONE masks the atomic term, so an atomic that
 +  // no group took is marked and leads a group of its own.
-   logic [PORTS-1:0][PORTS-1:0] atomic_join;
+   (* keep *) logic [PORTS-1:0][PORTS-1:0] atomic_join;
  
    always_comb begin
 @@ -249,7 +250,7 @@

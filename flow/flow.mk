@@ -426,14 +426,16 @@ TOP_ECO_FAST_CELLS ?= *
 TOP_ECO_LAST_SETUP_MARGIN ?= 25
 TOP_ECO_SLEW_LIMIT ?= 300
 TOP_ECO_SLEW_BUFFER ?= BUFx12f_ASAP7_75t_SL
-# The far partitions' clock pins are driven by RVT buffers, which clock them
-# about 10 ps later: their ack credits come through the near partitions'
+# The far partitions' clock pins are driven by small RVT buffers, which
+# clock them later: their ack credits come through the near partitions'
 # feedthroughs and missed by 1.0 ps with every cell on the path SLVT, while
-# every path out of them kept 32 ps or more (top-39)
+# every path out of them kept 32 ps or more (top-39). On the base that keeps
+# the atomic join terms, a BUFx12f left bank 1's credit at -4.0 ps and a
+# BUFx3 gives +6.0 ps in, +15.1 ps out and +8.9 ps of hold in (top-45).
 # The strip leaves that drive spare groups spread along a strip read up to
 # 60.6 ps of clock slew at TT on top-41, against 60 ps, and those over
 # 56 ps get a BUFx6f; the crossbar gate copy at 59.5 ps gets an ICGx4.
-TOP_ECO_MASTERS ?= clock_pin_u_bank1:BUFx12f_ASAP7_75t_R clock_pin_u_bank3:BUFx12f_ASAP7_75t_R \
+TOP_ECO_MASTERS ?= clock_pin_u_bank1:BUFx3_ASAP7_75t_R clock_pin_u_bank3:BUFx3_ASAP7_75t_R \
                    clock_strip_58_leaf_2:BUFx6f_ASAP7_75t_SL clock_strip_0_leaf_0:BUFx6f_ASAP7_75t_SL \
                    clock_strip_0_leaf_2:BUFx6f_ASAP7_75t_SL clock_strip_19_leaf_0:BUFx6f_ASAP7_75t_SL \
                    clock_strip_58_leaf_0:BUFx6f_ASAP7_75t_SL clock_strip_38_leaf_2:BUFx6f_ASAP7_75t_SL \

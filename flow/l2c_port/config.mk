@@ -96,6 +96,7 @@ export TOP_SCAN_ENABLE_FANOUT = 32
 # tree nearly double
 export TOP_SPARE_SHARE        = 0.07
 export TOP_SPARE_FLOPS        = 2
+export TOP_SPARE_NEAR_SETS    = 3
 
 # Power grid and taps
 export PDN_TCL     = $(TOP_FLOW_DIR)/scripts/top_pdn.tcl

@@ -98,8 +98,13 @@ if { [info exists ::env(ECO_MASTERS)] } {
     lassign [split $pair :] name master_name
     set inst [$block findInst $name]
     set master [[ord::get_db] findMaster $master_name]
-    if { $inst == "NULL" || $master == "NULL" } {
-      utl::error FLW 101 "ECO: cannot give $name the master $master_name"
+    if { $master == "NULL" } {
+      utl::error FLW 101 "ECO: no master $master_name"
+    }
+    # A list made for one layout can name cells that another lacks
+    if { $inst == "NULL" } {
+      utl::warn FLW 105 "ECO: no cell $name in this layout, so it keeps no master of the list"
+      continue
     }
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0

@@ -301,9 +301,14 @@ for {set group 0} {$group < $group_count} {incr group} {
   if { $vt == "SL" } {
     incr slvt_groups
   }
+  # Groups beside the coalescer and the registers hold more gate sets,
+  # because the respin's change draws its gates from them
   set sets 1
+  if { $vt == "SL" } {
+    set sets $::env(TOP_SPARE_NEAR_SETS)
+  }
   if { $region == "spine" } {
-    set sets [expr {max(1, int(ceil(($spine_area - $flop_area) / $set_area)))}]
+    set sets [expr {max($sets, int(ceil(($spine_area - $flop_area) / $set_area)))}]
   }
 
   # Add the scan flops, inputs tied low, on the clock net for the tree.

@@ -225,9 +225,9 @@ module l2c_coalescer
   end
 
   // Join same-line heads above the leader in port order up to the first that
-  // cannot join. The atomic term is kept as one gate so that a metal change
-  // can mask it.
-  logic [PORTS-1:0][PORTS-1:0] atomic_join;
+  // cannot join. The atomic term is kept as a net of its own so that a metal
+  // change can mask it.
+  (* keep *) logic [PORTS-1:0][PORTS-1:0] atomic_join;
 
   always_comb begin
     member = '0;
