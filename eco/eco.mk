@@ -463,6 +463,80 @@ views-respin-bank:
 	ls -l $(BANK_RESPIN_VIEWS)/l2c_bank.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(BANK_RESPIN_VIEWS)/l2c_bank_$(corner).lib \
 	  $(BANK_RESPIN_VIEWS)/l2c_bank_$(corner).spef)
 
+# Top: the change on the top after its timing ECO. The cut and the rest of
+# the change come from the routed netlist, the layout from its database,
+# and the GDS merges the partition's respin.
+TOP_RESPIN_RESULTS = $(TOP_BUILD)/results/asap7/l2c_port/respin
+TOP_RESPIN_REPORTS = $(TOP_BUILD)/reports/asap7/l2c_port/respin
+TOP_RESPIN_MAKE = $(TOP_ORFS) TOP_BANK_ABSTRACT=$(BANK_VIEWS) TOP_BANK_GDS=$(BANK_RESPIN_RESULTS)/6_final.gds \
+  $(TOP_LAYOUT_FLOW_VARS) FLOW_VARIANT=respin
+# Buffers between ahb_hwdata[1] and the register, whose port has a minimum
+# budget of zero (runs/respin_bank.rst, section Top change)
+TOP_RESPIN_HOLD_BUFFERS ?= 0
+# The read data's bit 1 takes the new bit through the group of its last
+# product gate that the group count selects, because a gate after that
+# product missed setup by 25.5 ps on the address decode (top-45)
+TOP_RESPIN_READ_GROUP ?= C
+
+.PHONY: respin-top xor-top test-xor-top respin-test-top equivalence-respin-top views-respin-top
+respin-top:
+	@test -f $(TOP_ECO_RESULTS)/6_final.odb || { echo "respin: no routed top in $(TOP_ECO_RESULTS); run make eco-top first"; exit 1; }
+	@test -f $(BANK_RESPIN_RESULTS)/6_final.gds || { echo "respin: no respin of the bank; run make respin-bank first"; exit 1; }
+	test -f $(ECO_SYNTH)/port-port_atomic_alone/netlist.v || \
+	  $(MAKE) --no-print-directory eco-rtl-port_atomic_alone eco-views eco-synth-port-port_atomic_alone
+	mkdir -p $(ECO_BUILD)/taps
+	$(PORT_MINCUT) --netlist $(TOP_ECO_RESULTS)/6_final.v --reference $(ECO_SYNTH)/port-port_atomic_alone/netlist.v \
+	  --out $(ECO_BUILD)/taps/port_atomic_alone.json --tcl $(ECO_BUILD)/taps/port_atomic_alone.tcl \
+	  --hold-buffers $(TOP_RESPIN_HOLD_BUFFERS) --read-group $(TOP_RESPIN_READ_GROUP) \
+	  > $(ECO_BUILD)/taps/port_atomic_alone.log 2>&1 || \
+	  { grep -v "still differs" $(ECO_BUILD)/taps/port_atomic_alone.log | tail -30; exit 1; }
+	grep -E "least cut|the change takes" $(ECO_BUILD)/taps/port_atomic_alone.log
+	$(call RESPIN_STAGE,$(TOP_RESPIN_MAKE),$(TOP_ECO_RESULTS),$(TOP_RESPIN_RESULTS),port_atomic_alone)
+	cat $(TOP_RESPIN_REPORTS)/respin.rpt
+
+# Layers below M2 of the respin GDS against the base's
+xor-top:
+	$(RESPIN_XOR) $(TOP_ECO_RESULTS)/6_final.gds $(TOP_RESPIN_RESULTS)/6_final.gds --top l2c_port \
+	  --report $(TOP_RESPIN_REPORTS)/xor.rpt
+
+# The XOR must refuse a respin GDS with one cell moved
+test-xor-top:
+	$(RESPIN_PYTHON) scripts/xor_moved_cell.py $(TOP_RESPIN_RESULTS)/6_final.gds \
+	  $(TOP_RESPIN_RESULTS)/moved_cell.gds --top l2c_port
+	! $(RESPIN_XOR) $(TOP_ECO_RESULTS)/6_final.gds $(TOP_RESPIN_RESULTS)/moved_cell.gds --top l2c_port \
+	  --report $(TOP_RESPIN_REPORTS)/xor_moved_cell.rpt > $(TOP_RESPIN_REPORTS)/xor_moved_cell.log 2>&1
+	grep "^FAIL" $(TOP_RESPIN_REPORTS)/xor_moved_cell.log
+	grep "xor: FAIL" $(TOP_RESPIN_REPORTS)/xor_moved_cell.log
+
+# The directed check on a routed top netlist over the partition's RTL of
+# the same revision: it must pass on the respin netlist and fail on the
+# base's with the check's own message
+define RESPIN_TOP_NETLIST_TEST
+	rm -rf $(2) && mkdir -p $(2)/cells
+	for kind in AO INVBUF OA SIMPLE; do \
+	  source=$$(echo $(RESPIN_CELLS)/asap7sc7p5t_$${kind}_RVT_TT_*.v); \
+	  cp $$source $(2)/cells/$${kind}_R.v; \
+	  for vt in L SL; do \
+	    sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" -e '/^primitive/,/^endprimitive/d' $$source > $(2)/cells/$${kind}_$$vt.v; \
+	  done; \
+	done
+	{ ls $(2)/cells/*.v; echo $(CURDIR)/tests/scan/seq_cells.sv; ls $(CURDIR)/models/*.sv; \
+	  echo $(3)/rtl/l2c_pkg.sv; ls $(3)/rtl/common/*.sv $(3)/rtl/bank/*.sv; echo $(1); \
+	  echo $(ECO_DIR)/tests/port_atomic_alone_test.sv; } > $(2)/files.f
+	@echo "== directed check on $(1)"
+	$(NETLIST_SIM) $(2)/files.f port_atomic_alone_test $(2)/sim.log 4; echo "exit $$?" >> $(2)/sim.log
+	grep -E "^(check|CHECK)|^exit" $(2)/sim.log
+endef
+
+respin-test-top:
+	$(MAKE) --no-print-directory eco-rtl-respin eco-rtl-base
+	$(call RESPIN_TOP_NETLIST_TEST,$(TOP_RESPIN_RESULTS)/6_final.v,$(ECO_BUILD)/tests/respin-top,$(ECO_BUILD)/respin)
+	grep -qx "CHECK PASS" $(ECO_BUILD)/tests/respin-top/sim.log && grep -qx "exit 0" $(ECO_BUILD)/tests/respin-top/sim.log
+	@echo "respin-test-top: the respin netlist passes"
+	$(call RESPIN_TOP_NETLIST_TEST,$(TOP_ECO_RESULTS)/6_final.v,$(ECO_BUILD)/tests/respin-top-base,$(ECO_BUILD)/base)
+	grep -m 1 "$(eco_unpatched_message_port_atomic_alone)" $(ECO_BUILD)/tests/respin-top-base/sim.log
+	@echo "respin-test-top: the base netlist fails as it must"
+
 # ---------------------------------------------------------------------------
 # The top's change against the 30-gate limit. The cut script masks the
 # change into a netlist at the nets that carry a membership bit (or the

@@ -486,6 +486,11 @@ signoff-respin-bank:
 signoff-top:
 	$(SIGNOFF) run signoff/l2c_port.toml -j 4 $(SIGNOFF_RECORD)
 
+# The whole sign-off run of the top's respin over the respin partitions
+.PHONY: signoff-respin-top
+signoff-respin-top:
+	$(SIGNOFF) run signoff/l2c_port_respin.toml -j 4 $(SIGNOFF_RECORD)
+
 # Skew and insertion delay at the top's port registers, after the tree
 TOP_PORT_CLOCK_DB ?= $(TOP_ECO_RESULTS)/6_final.odb
 TOP_PORT_CLOCK_CORNER ?= slow

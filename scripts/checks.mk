@@ -13,11 +13,13 @@ CHECKS_TIME_LIMIT  ?= timeout 3600
   xcheck-bank xcheck-top test-xcheck \
   flat-timing flat-timing-bank test-flat-timing \
   shift-hold-bank shift-hold-top test-shift-hold \
-  check-slvt test-check-slvt check-channels test-check-channels check-ir-split test-check-ir-split
+  check-slvt test-check-slvt check-channels test-check-channels check-ir-split test-check-ir-split \
+  scan-shift-respin-top xcheck-respin-top flat-timing-respin shift-hold-respin-top
 
 # Every check runs, and the target fails if any of them failed
 OWN_CHECKS = scan-shift-bank scan-shift-top xcheck-bank xcheck-top flat-timing shift-hold-bank shift-hold-top \
-  check-slvt check-channels check-ir-split
+  check-slvt check-channels check-ir-split \
+  scan-shift-respin-top xcheck-respin-top flat-timing-respin shift-hold-respin-top
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  echo "== $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -211,3 +213,24 @@ test-check-ir-split:
 	! $(MAKE) --no-print-directory check-ir-split IR_BANK_DIR=tests/cases/ir_split_partition_high/partition \
 	  IR_TOP_DIR=tests/cases/ir_split_partition_high/top > $(CHECKS_BUILD)/ir_split_case.log 2>&1
 	grep "FAIL  VDD partition drop 0.500%" $(CHECKS_BUILD)/ir_split_case.log
+
+# The respin top over the respin partitions: the same checks on its final
+# layout, with the new flop in its chain and every partition copy flat
+CHECKS_RESPIN_BANK_RESULT ?= $(abspath $(BUILD))/bank/results/asap7/l2c_bank/respin
+CHECKS_RESPIN_TOP_RESULT  ?= $(abspath $(BUILD))/top/results/asap7/l2c_port/respin
+RESPIN_BANK_NETLIST ?= $(call LEVEL_NETLIST,l2c_bank_respin,$(CHECKS_RESPIN_BANK_RESULT))
+RESPIN_BANK_SPEF    ?= $(call LEVEL_SPEF,l2c_bank_respin,$(CHECKS_RESPIN_BANK_RESULT))
+RESPIN_TOP_NETLIST  ?= $(call LEVEL_NETLIST,l2c_port_respin,$(CHECKS_RESPIN_TOP_RESULT))
+RESPIN_TOP_SPEF     ?= $(call LEVEL_SPEF,l2c_port_respin,$(CHECKS_RESPIN_TOP_RESULT))
+
+scan-shift-respin-top:
+	$(SCAN_SHIFT) l2c_port $(CHECKS_BUILD)/scan_respin_top $(RESPIN_TOP_NETLIST) $(RESPIN_BANK_NETLIST)
+
+xcheck-respin-top:
+	$(XCHECK) l2c_port $(CHECKS_BUILD)/xcheck_respin_top_final $(RESPIN_TOP_NETLIST) $(RESPIN_BANK_NETLIST)
+
+flat-timing-respin:
+	@$(call FLAT_RUN,respin_top,l2c_port,$(RESPIN_TOP_NETLIST),$(RESPIN_TOP_SPEF),$(foreach bank,0 1 2 3,u_bank$(bank) $(RESPIN_BANK_NETLIST) $(RESPIN_BANK_SPEF)),$(CURDIR)/constraints/l2c_port)
+
+shift-hold-respin-top:
+	@$(call SHIFT_RUN,respin_top,l2c_port,$(RESPIN_TOP_NETLIST),$(RESPIN_TOP_SPEF),$(CURDIR)/constraints/l2c_port.shift.sdc,$(abspath $(BUILD))/bank/abstract_respin/l2c_bank_CORNER.lib $(abspath $(BUILD))/bank/abstract_respin/l2c_bank.lef)

@@ -44,6 +44,8 @@ proc center_of { inst } {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+set unread_ports [dict create]
+
 # Collect the new cells: gates by kind, flops as SDFH
 set new_cells [dict create]
 foreach {name kind inputs} $respin_gates {
@@ -75,6 +77,12 @@ dict for {name cell} $new_cells {
         utl::error FLW 122 "Respin: no port $driver in the database."
       }
       set net [$bterm getNet]
+      # An input that the base leaves unread gets its net once the
+      # incremental route has started
+      if { $net == "NULL" } {
+        dict set unread_ports $driver $bterm
+        set net $driver
+      }
       set box [$bterm getBBox]
       set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
@@ -105,11 +113,15 @@ proc mean_point { points } {
   }
   return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
+# A flop goes beside the gates that read it, since its output carries the
+# change's late paths, and not towards the logic of its next state
 set neighbours [dict create]
 dict for {name cell} $new_cells {
   foreach {pin driver} [lindex $cell 1] {
     if { $driver in $new_names } {
-      dict lappend neighbours $name $driver
+      if { [lindex [dict get $new_cells $name] 0] != "SDFH" } {
+        dict lappend neighbours $name $driver
+      }
       dict lappend neighbours $driver $name
     }
   }
@@ -199,6 +211,15 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Give the unread ports that the change reads their nets
+dict for {name bterm} $unread_ports {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType SIGNAL
+  $bterm connect $net
+  dict set driver_nets $name $net
+  utl::info FLW 131 "Respin: port $name gets a net."
+}
 
 # Give each new cell an output net
 set touched [dict create]
