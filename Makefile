@@ -23,21 +23,28 @@ ci-top:
 	$(MAKE) --no-print-directory early-top EARLY_TOP=$(BUILD)/top/synth/l2c_port.v \
 	  EARLY_BANK_VIEWS=$(BUILD)/top/bank_abstract
 
-# Every level from the RTL to GDS, the sign-off command on each, the bank's
-# first because the top's run reads it, then the project's own checks
+# Every level and revision from the RTL to GDS with its respin checks, the
+# hand-off views of all four, then the sign-off command on each, partitions
+# first because the tops' runs read them, and the project's own checks. The
+# views come before the sign-off runs, so that their list names the commit
+# before --record writes the run table.
 signoff:
 	$(MAKE) --no-print-directory final-bank
 	$(MAKE) --no-print-directory eco-bank
 	$(MAKE) --no-print-directory views-bank
-	$(MAKE) --no-print-directory signoff-bank
 	$(MAKE) --no-print-directory eco-rtl-bank_fill_no_merge eco-rtl-base eco-synth-bank-bank_fill_no_merge
 	$(MAKE) --no-print-directory respin-bank xor-bank test-xor-bank respin-test-bank
-	$(MAKE) --no-print-directory signoff-respin-bank
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory eco-top
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory eco-rtl-port_atomic_alone eco-views eco-synth-port-port_atomic_alone
+	$(MAKE) --no-print-directory respin-top xor-top test-xor-top respin-test-top
+	$(MAKE) --no-print-directory eco-rtl-respin
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory signoff-bank
+	$(MAKE) --no-print-directory signoff-respin-bank
+	$(MAKE) --no-print-directory signoff-top
+	$(MAKE) --no-print-directory signoff-respin-top
+	$(MAKE) --no-print-directory own-checks
 
 # Hand-off views of each level and revision under $(HANDOFF): the layouts
 # first, then the views, their copies and the file list
@@ -49,6 +56,7 @@ views:
 	$(MAKE) --no-print-directory respin-bank
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory eco-top
+	$(MAKE) --no-print-directory respin-top
 	$(MAKE) --no-print-directory handoff
 
 # Copy one level and revision: $(call HANDOFF_COPY,cell,revision,results,views)
@@ -57,33 +65,34 @@ define HANDOFF_COPY
 	cp -p $(3)/6_final.gds $(HANDOFF)/$(1)/$(2)/$(1).gds
 	cp -p $(3)/6_final.v $(HANDOFF)/$(1)/$(2)/$(1).v
 	cp -p $(4)/$(1).lef $(foreach corner,$(BANK_VIEW_CORNERS),$(4)/$(1)_$(corner).lib $(4)/$(1)_$(corner).spef) \
-	  constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/$(2)/
+	  $(4)/sdc/$(1).*.sdc $(HANDOFF)/$(1)/$(2)/
 endef
 
-# The top's respin is an open item, because its change needs more than 30
-# spare gates. The list names it as not built while tb/pending holds its
-# row, and fails without the row.
-HANDOFF_PENDING ?= tb/pending
-
-# The views that the layout runs leave out, then the copies and the list.
-# The sign-off run ends here too.
+# The views that the layout runs leave out, the mode constraints with their
+# reference pins resolved, then the copies, the file list and the check that
+# every hand-off SDC reads without the sign-off procedures
 .PHONY: handoff
 handoff:
 	$(MAKE) --no-print-directory views-respin-bank
 	$(MAKE) --no-print-directory parasitics-bank
 	$(MAKE) --no-print-directory views-top
 	$(MAKE) --no-print-directory parasitics-top
+	$(MAKE) --no-print-directory views-respin-top
+	$(MAKE) --no-print-directory sdc-views-bank sdc-views-respin-bank sdc-views-top sdc-views-respin-top
 	rm -rf $(HANDOFF)/l2c_bank $(HANDOFF)/l2c_port $(HANDOFF)/MANIFEST.txt
 	$(call HANDOFF_COPY,l2c_bank,base,$(BANK_ECO_RESULTS),$(BANK_VIEWS))
 	$(call HANDOFF_COPY,l2c_bank,respin,$(BANK_RESPIN_RESULTS),$(BANK_RESPIN_VIEWS))
 	$(call HANDOFF_COPY,l2c_port,base,$(TOP_ECO_RESULTS),$(TOP_VIEWS))
-	python3 scripts/handoff_manifest.py $(HANDOFF) --corners $(BANK_VIEW_CORNERS) --pending $(HANDOFF_PENDING) \
+	$(call HANDOFF_COPY,l2c_port,respin,$(TOP_RESPIN_RESULTS),$(TOP_RESPIN_VIEWS))
+	python3 scripts/handoff_manifest.py $(HANDOFF) --corners $(BANK_VIEW_CORNERS) --modes $(HANDOFF_SDC_MODES) \
 	  --built l2c_bank/base $(BANK_ECO_RESULTS)/6_final.odb \
 	  --built l2c_bank/respin $(BANK_RESPIN_RESULTS)/6_final.odb \
 	  --built l2c_port/base $(TOP_ECO_RESULTS)/6_final.odb \
-	  --not-built l2c_port/respin top_respin "the top change needs more than 30 spare gates" \
-	  --note "Corners: slow is SS, typ is TT and fast is FF, in the Liberty and SPEF names." \
-	  --note "SPEF: the ASAP7 platform has one RC rules file with one model, so every corner's SPEF is the same nominal extraction."
+	  --built l2c_port/respin $(TOP_RESPIN_RESULTS)/6_final.odb \
+	  --note "Corners: slow is SS, typ is TT and fast is FF, in the Liberty, SPEF and SDC names." \
+	  --note "SPEF: the ASAP7 platform has one RC rules file with one model, so every corner's SPEF is the same nominal extraction." \
+	  --note "SDC: each mode's port budgets count from one register clock pin, resolved on the layout; where the corners chose different pins, each corner has a file of its own."
+	$(MAKE) --no-print-directory check-handoff-sdc
 	cat $(HANDOFF)/MANIFEST.txt
 
 include tools/tools.mk
@@ -93,6 +102,7 @@ include tools/tools.mk
 -include constraints/constraints.mk
 -include eco/eco.mk
 -include scripts/checks.mk
+-include flow/handoff_sdc.mk
 
 # Floorplan picture of the top from its final DEF, lying down with the south
 # edge at the left

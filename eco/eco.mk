@@ -508,6 +508,22 @@ test-xor-top:
 	grep "^FAIL" $(TOP_RESPIN_REPORTS)/xor_moved_cell.log
 	grep "xor: FAIL" $(TOP_RESPIN_REPORTS)/xor_moved_cell.log
 
+# Views of the top's respin from its own database, each corner's timing
+# view in a session of its own, and its parasitics. Its abstract must equal
+# the base's.
+TOP_RESPIN_VIEWS ?= $(TOP_BUILD)/views_respin
+
+views-respin-top:
+	@test -f $(TOP_RESPIN_RESULTS)/6_final.odb || { echo "respin: no respin of the top in $(TOP_RESPIN_RESULTS); run make respin-top first"; exit 1; }
+	$(foreach corner,$(BANK_VIEW_CORNERS),$(TOP_RESPIN_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/block_views.tcl \
+	  VIEW_CORNER=$(corner) VIEW_CORNERS="$(BANK_VIEW_CORNERS)" VIEW_DIR=$(TOP_RESPIN_VIEWS) VIEW_CELL=l2c_port \
+	  VIEW_SDC=$(CURDIR)/constraints/l2c_port.views.sdc RUN_LOG_NAME_STEM=7_views_$(corner) &&) true
+	cmp $(TOP_VIEWS)/l2c_port.lef $(TOP_RESPIN_VIEWS)/l2c_port.lef || \
+	  { echo "views-respin-top: FAIL, the respin's abstract differs from the base's"; exit 1; }
+	$(call BLOCK_SPEF,$(TOP_RESPIN_MAKE),l2c_port,$(TOP_RESPIN_VIEWS))
+	ls -l $(TOP_RESPIN_VIEWS)/l2c_port.lef $(foreach corner,$(BANK_VIEW_CORNERS),$(TOP_RESPIN_VIEWS)/l2c_port_$(corner).lib \
+	  $(TOP_RESPIN_VIEWS)/l2c_port_$(corner).spef)
+
 # The directed check on a routed top netlist over the partition's RTL of
 # the same revision: it must pass on the respin netlist and fail on the
 # base's with the check's own message

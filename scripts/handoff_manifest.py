@@ -14,10 +14,17 @@ def fail(message):
     sys.exit(1)
 
 
-def expected_files(cell, corners):
-    names = [f"{cell}.gds", f"{cell}.lef", f"{cell}.v", f"{cell}.func.sdc", f"{cell}.shift.sdc"]
+def expected_files(cell, corners, modes, present):
+    names = [f"{cell}.gds", f"{cell}.lef", f"{cell}.v"]
     names += [f"{cell}_{corner}.lib" for corner in corners]
     names += [f"{cell}_{corner}.spef" for corner in corners]
+    # A mode's constraints are one file, or one a corner where the corners
+    # resolved different reference pins
+    for mode in modes:
+        if f"{cell}.{mode}.sdc" in present:
+            names.append(f"{cell}.{mode}.sdc")
+        else:
+            names += [f"{cell}.{mode}_{corner}.sdc" for corner in corners]
     return sorted(names)
 
 
@@ -50,7 +57,8 @@ def main():
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--built", nargs=2, action="append", default=[], metavar=("FOLDER", "DATABASE"))
     parser.add_argument("--not-built", nargs=3, action="append", default=[], metavar=("FOLDER", "ROW", "REASON"))
-    parser.add_argument("--pending", required=True)
+    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--pending", help="the open items, which must name each level that is not built")
     parser.add_argument("--note", action="append", default=[])
     args = parser.parse_args()
 
@@ -63,7 +71,7 @@ def main():
         commit += " dirty"
 
     # A level or revision that is not built must be an open item
-    open_items = pending_rows(args.pending)
+    open_items = pending_rows(args.pending) if args.not_built else set()
     not_built_lines = []
     for folder, row, reason in args.not_built:
         if row not in open_items:
@@ -85,7 +93,7 @@ def main():
         if not os.path.isfile(database):
             fail(f"{folder}: no source database {database}")
         present = sorted(os.listdir(path)) if os.path.isdir(path) else []
-        expected = expected_files(cell, args.corners)
+        expected = expected_files(cell, args.corners, args.modes, present)
         missing = [name for name in expected if name not in present]
         extra = [name for name in present if name not in expected]
         if missing:
@@ -99,7 +107,7 @@ def main():
             target = os.path.join(path, name)
             if os.path.getsize(target) == 0:
                 fail(f"{folder}/{name} is empty")
-            if name.endswith((".lib", ".lef", ".spef")) and os.path.getmtime(target) < built:
+            if name.endswith((".lib", ".lef", ".spef", ".sdc")) and os.path.getmtime(target) < built:
                 fail(f"{folder}/{name} is older than {database}")
 
         lines.append(f"{folder}: from {os.path.relpath(database)}")
