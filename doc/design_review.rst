@@ -19,7 +19,9 @@ requirements and the changed specification. Where their fix lies in the
 layout, the row names the run or check that shows it. Rows R36 to R45 come
 from a review of the respin changes by a reviewer who had no part in them
 and who read only the requirements, the changed specification, the
-interface and the RTL patches.
+interface and the RTL patches. Rows R46 to R48 come from a review of the
+top's respin change on base 1.1 by a reviewer who had no part in the cut
+and who read the requirements, the interface's CTRL section and the patch.
 
 .. list-table::
    :header-rows: 1
@@ -639,3 +641,52 @@ interface and the RTL patches.
        ``bank_fill_no_merge_victim_test`` give the figures in the notes.
        Missing: a same-line storm on a missing line that reports requests
        per cycle on both revisions.
+   * - R46
+     - Line L resident, CTRL at 0x3. Port 0 streams reads of L, port 1
+       streams atomics to L and port 2 offers one write to L. Port 1's
+       atomic cannot join port 0's group and is marked. In the next cycle
+       it leads, and port 0's new read, left below the leader, is marked
+       too, so ports 0 and 1 lead in turn and port 2 is never the lowest
+       marked head. The write waits 211 cycles, until the atomics end,
+       against 12 with CTRL at 0x1. The base does the same with writes to
+       beats 0 and 1 streaming on ports 0 and 1, and with reads on ports 0
+       and 1 at CTRL.COALESCE 0. The interface promised that a marked head
+       waits for at most one group of each lower marked port, the promise
+       that R20 rests on.
+     - major
+     - None in this release. Leaving unmarked a head that waits only below
+       a higher leader would bound the wait (about 11 cells, by the
+       review's count), but it changes the coalescer of the released base
+       and its interface. The interface (Groups in the coalescer) now
+       withdraws the bound and says which streams hold a head. The item is
+       open.
+     - ``make eco-test-wait`` (``port_atomic_alone_wait_test``), cases 1 to
+       3, which fail as a listed miss.
+   * - R47
+     - Line L resident in one sector, CTRL at 0x3. Port 0 streams reads of
+       another sector, so the bank replays them and often has no crossbar
+       credit. A lone atomic on port 1 leads only in cycles without a
+       credit, and port 0's new head, marked below it, takes each credit
+       that returns. The atomic is acknowledged 788 cycles after
+       acceptance, against 60 with CTRL at 0x1. R20's own case, atomics on
+       port 0 and a write on port 1, waits the same way under
+       back-pressure on both revisions.
+     - major
+     - None in this release, as for R46, whose change would cover this
+       case too. The interface says that a single stream holds a head
+       while the crossbar has no credit for the line's bank.
+     - ``make eco-test-wait``, cases 4 and 5, which fail as a listed miss.
+       The bench's ``merge`` run never backs the bank up, which is why it
+       passed.
+   * - R48
+     - The interface said that an atomic left out of a group under
+       ATOMIC_ALONE leads the next group for its line. With a write on port
+       0, a read on port 1 and then a read on port 0 beside an atomic on
+       port 2, the groups are {W0}, {R1}, {R0}, {A2}, because the lower
+       read is marked in the same cycle and leads first.
+     - minor
+     - The interface (ATOMIC_ALONE) says that the atomic leads after any
+       lower-numbered head of its line marked in the same cycle.
+     - None needed beyond the text. The order is free under the respin's
+       rules, and GROUP_COUNT is the same either way.
+

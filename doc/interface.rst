@@ -378,12 +378,23 @@ head to the line waits.
 Members of a group are performed as if one at a time in port order, so every
 read of a group returns data from before its writes.
 
-The mark bounds the wait of every head. Without it a stream of atomics on
-port 0 to one line would lead every group for that line, and a write to the
-line on port 1, which cannot join a group that holds an atomic, would wait for
-as long as the stream lasts. With it the write leads the group after the one
-that left it out. A marked head waits for at most one group of each lower
-marked port to its line.
+The mark shortens the wait of a head that a group left out. Without it a
+stream of atomics on port 0 to one line would lead every group for that line,
+and a write to the line on port 1, which cannot join a group that holds an
+atomic, would wait for as long as the stream lasts. With it the write leads
+the group after the one that left it out, while the bank takes a group every
+cycle.
+
+The mark does not bound every wait. A head of a lower port that waits below a
+higher marked leader is marked too, so two lower ports that stream heads to
+one line, which cannot share a group, can take the lead in turn and hold a
+head of a higher port to that line for as long as the streams last. Writes
+to two beats of one line on ports 0 and 1, reads on ports 0 and 1 with
+CTRL.COALESCE at 0, and in the respin reads and atomics with
+CTRL.ATOMIC_ALONE set, all do this. The same holds for a single stream while
+the crossbar has no credit for the line's bank in the cycles where the
+higher head leads. Do not let two ports stream requests to a line that a
+third port must also reach, such as a lock and its release.
 
 The crossbar gives each bank at most one group a cycle, chosen round robin
 over the leading ports of the groups for that bank, and only while it holds a
@@ -570,8 +581,9 @@ bit    name          reset  access  function
 A write of the bit takes effect from the cycle after its data phase, like one
 of COALESCE. While the bit is set, an atomic does not join the group of a
 lower port's head. The group closes before it, and the atomic and every later
-head to its line wait and are marked, so the atomic leads the next group for
-its line and nothing joins after it. With COALESCE at 0 the bit has no
+head to its line wait and are marked. The atomic then leads a later group for
+its line, after any lower-numbered head of the line that was marked in the
+same cycle, and nothing joins after it. With COALESCE at 0 the bit has no
 effect, because every group already has one member.
 
 For example, a read, an atomic, a read and a write to beats 6, 6, 7 and 6 of
