@@ -27,24 +27,33 @@ ci-top:
 # hand-off views of all four, then the sign-off command on each, partitions
 # first because the tops' runs read them, and the project's own checks. The
 # views come before the sign-off runs, so that their list names the commit
-# before --record writes the run table.
+# before --record writes the run table. The XORs, the views and the
+# partitions' runs go side by side, then the two tops' runs.
 signoff:
 	$(MAKE) --no-print-directory final-bank
 	$(MAKE) --no-print-directory eco-bank
 	$(MAKE) --no-print-directory views-bank
 	$(MAKE) --no-print-directory eco-rtl-bank_fill_no_merge eco-rtl-base eco-synth-bank-bank_fill_no_merge
-	$(MAKE) --no-print-directory respin-bank xor-bank test-xor-bank respin-test-bank
+	$(MAKE) --no-print-directory respin-bank respin-test-bank
 	$(MAKE) --no-print-directory final-top
 	$(MAKE) --no-print-directory eco-top
 	$(MAKE) --no-print-directory eco-rtl-port_atomic_alone eco-views eco-synth-port-port_atomic_alone
-	$(MAKE) --no-print-directory respin-top xor-top test-xor-top respin-test-top
+	$(MAKE) --no-print-directory respin-top respin-test-top
 	$(MAKE) --no-print-directory eco-rtl-respin
-	$(MAKE) --no-print-directory handoff
-	$(MAKE) --no-print-directory signoff-bank
-	$(MAKE) --no-print-directory signoff-respin-bank
-	$(MAKE) --no-print-directory signoff-top
-	$(MAKE) --no-print-directory signoff-respin-top
+	$(MAKE) --no-print-directory -j 3 signoff-xor-bank signoff-xor-top signoff-partitions
+	$(MAKE) --no-print-directory -j 2 signoff-top signoff-respin-top
 	$(MAKE) --no-print-directory own-checks
+
+.PHONY: signoff-xor-bank signoff-xor-top signoff-partitions
+signoff-xor-bank:
+	$(MAKE) --no-print-directory xor-bank test-xor-bank
+
+signoff-xor-top:
+	$(MAKE) --no-print-directory xor-top test-xor-top
+
+signoff-partitions:
+	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory -j 2 signoff-bank signoff-respin-bank
 
 # Hand-off views of each level and revision under $(HANDOFF): the layouts
 # first, then the views, their copies and the file list

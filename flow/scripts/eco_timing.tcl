@@ -189,15 +189,28 @@ if { [info exists ::env(ECO_SLEW_LIMIT)] } {
     set driver ""
     set boxes {}
     foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
+      # Measure from the pins, since a macro's origin can lie far from the
+      # pin that a long wire reaches
+      lassign [$iterm getAvgXY] found x y
+      if { !$found } {
+        lassign [[$iterm getInst] getLocation] x y
+      }
       if { [$iterm isOutputSignal] } {
         set driver [list $x $y]
+        set driver_iterm $iterm
       } else {
         lappend boxes [list $iterm $x $y]
       }
     }
     if { $driver == "" || [llength $boxes] == 0 } {
       continue
+    }
+    # A driver's own slew can stand above its far load's, and sign-off
+    # reads both
+    set driver_slew 0.0
+    set driver_pin [sta::find_pin "[[$driver_iterm getInst] getName]/[[$driver_iterm getMTerm] getName]"]
+    if { $driver_pin != "NULL" && $driver_pin != "" } {
+      set driver_slew [expr {max([get_property $driver_pin slew_max_rise], [get_property $driver_pin slew_max_fall])}]
     }
     set far {}
     foreach entry $boxes {
@@ -209,7 +222,7 @@ if { [info exists ::env(ECO_SLEW_LIMIT)] } {
       if { $pin == "NULL" || $pin == "" } {
         continue
       }
-      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall], $driver_slew)}]
       if { $slew > $::env(ECO_SLEW_LIMIT) } {
         lappend far $pin
         set far_x $x
