@@ -319,6 +319,15 @@ Target                         Does
 ``respin-test-bank``           runs the directed check on the respin and the base netlist
 ``equivalence-respin-bank``    runs the project's equivalence check of the respin netlist
                                against the patched RTL
+``respin-mincut-top``          finds the least cut of the top change on the routed top and
+                               counts its gates, without changing the layout
+``respin-top``                 finds the top change by function on the top after its timing
+                               ECO and makes it from the placed spares
+``xor-top``, ``test-xor-top``  the XOR of the top's layers below M2, and its moved-cell case
+``respin-test-top``            runs the directed check on the respin and the base top netlist
+``views-respin-top``           writes the respin top's abstract, timing views and SPEF
+``eco-test-wait``              the wait of a head behind same-line streams, which both copies
+                               still miss (a listed miss)
 =============================  ===============================================================
 
 The XOR (``scripts/xor_layers.py``) merges each layer over the whole
@@ -389,16 +398,30 @@ variables, so you run it on your own build as::
 Top change in the netlist
 .........................
 
-The top change does not fit the spare limit on the routed top of run
-top-30. Synthesis folded the atomic term into the join rule: a read and an
-atomic join on the same terms, so the rule depends only on whether the head
-is a write, and no net of the netlist carries ``is_atomic`` into a join. The
-mask therefore has to reach every net that decides a join. For the six
-pairs of leader and later head there are 19 such nets, with the repair
-copies and complements, and with every one of them set to its patched
-value, 170 registers (the crossbar lanes' data and byte enables) still
-differ from the patched synthesis, because the lanes read the grouping
-through further nets. With a gate for each of these nets, and the select of
-each port's atomic head and the CTRL bit besides, the change needs well
-over 30 gates. It fits only in a top whose synthesis keeps
-``atomic_join`` as one gate for each pair, as the RTL's comment intends.
+The top change masks the atomic join term of each pair of leader and later
+head, and adds the register and its read-back. ``port_atomic_alone_mincut.py``
+finds it by function in the routed top, as the taps finder does for the
+partition. It evaluates the routed netlist and the netlist synthesized from
+the patched RTL over random draws, carries the patched values through the
+nets that the bit changes, and takes as sources the nets whose patched value
+no longer follows from their inputs. The least cut between those sources and
+the changed compare points, by maximum flow, gives the nets to mask, where a
+net's cost is the gates of its cheapest mask in the spare types: on the net,
+on one input pin of its driver, or gated by a net of the base. The script
+then builds the register from the store select and the reset, and the
+read-back through the read path's own decode of the held and the address
+word, checks every compare point of the whole change against the patched
+netlist, and writes the change for the layout script.
+
+On the top of release 1.0 the atomic term was spread over ten nets of the
+join logic, and the change took 32 gates before any hold buffer. Base 1.1
+keeps the six terms as nets (``(* keep *)`` in the coalescer), and there the
+change takes 16 gates and one spare flop: four masks and the inverter of the
+new bit, four gates for the register, and seven for the read-back, which
+masks one input group of the read data's last product gate so that the
+address decode keeps its own path. Runs and counts are in the record
+Respin of the bank partition, section Top change.
+
+The top's sign-off configuration, ``signoff/l2c_port_respin.toml``, reads the
+respin partition's views and GDS, and its frozen check lists the registers
+whose logic reads the masked terms.

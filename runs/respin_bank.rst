@@ -9,7 +9,7 @@ the respin changes' README describes the stage). The change must stay
 within 30 spare gates, leave every cell where it is and at its size, keep
 the device, contact and M1 layers as they are, and meet timing at every
 corner with the T3 loop still positive. This record gives its runs on three
-bank layouts and the attempt at the top change.
+bank layouts and the top change, with its attempts and the base that takes it.
 
 Bank-28
 -------
@@ -297,8 +297,10 @@ Shift mode keeps 4.88 ns of setup and 6.8 ps of hold.
 Top change
 ----------
 
-The top change (CTRL bit 1, ATOMIC_ALONE) was tried three ways, and does not
-fit in 30 spare gates on the signed-off top (top-41).
+The top change (CTRL bit 1, ATOMIC_ALONE) was tried four ways on the top of
+release 1.0 and does not fit in 30 spare gates there. It fits on base 1.1
+of the top, which keeps the atomic join terms as nets, in 16 gates and one
+spare flop (top-45 and its respin).
 
 Attempt 1, join nets (routed top of top-30). Synthesis merged the atomic
 term into the join rule: a read and an atomic join on the same terms, so
@@ -352,7 +354,89 @@ part the change takes 26 gates, and 30 with the hold buffers: at the limit.
 It would fit only on a new base built from that synthesis, which is not a
 metal-only change of the delivered base, so it was not made.
 
-The top respin is therefore a miss (``tb/pending`` top_respin): its figure
-is attempt 2's 32 gates (36 with hold buffers) against 30. A later base can
-keep the term as attempt 3 does; the RTL comment already asks for that
-gate.
+Attempt 4, the least cut on the delivered top (``make respin-mincut-top``,
+b25f602). The routed top of release 1.0 (top-44, which the rebuild repeats
+cell for cell) was taken as it stands. The script carries the patched
+values through the nets that the bit changes, takes as sources the nets
+whose patched value no longer follows from their inputs (10 of them), and
+finds the cut of least gate cost between those and the 651 changed compare
+points by maximum flow, for each choice of shared gates (A, A & op[1] and
+its keep and kill for each port). A net's cost counts each mask in the
+spare types: one gate where the net's complement exists outside its own
+fan-out, or where the mask goes on one input pin of the net's driver, and
+one more for each inverter it needs. The exact cut takes 19 gates on 10
+nets with 5 shared gates, 24 in all. The register takes 4 (the port, the
+store select, the reset and the flop's D), and the read-back 4, through
+the read path's own decode of the held and the address word, with the CTRL
+address made from two nets of the address decode. With every gate in
+place the script's draws show no compare point that differs from the
+patched synthesis::
+
+    mincut: least cut 19 gates on 10 nets, shared gates ['both2', 'both3', 'keep2', 'keep3', 'kill3'] (5), 24 gates; 0 points differ
+    mincut: the change takes 32 gates (32 and 0 hold buffers) and one flop against 30; 0 points differ from the patched netlist
+
+That is 32 gates before any hold buffer, so the delivered top cannot take
+the change. Its hold was not measured there, since the count is over the
+limit without it. The cut is dear because synthesis spread the atomic term
+over ten nets of the join logic, seven of which have no complement outside
+their own fan-out.
+
+Base 1.1 (top-45)
+~~~~~~~~~~~~~~~~~
+
+Base 1.1 of the top keeps the six atomic join terms as nets
+(``(* keep *)`` on ``atomic_join`` in the coalescer, 7889a79). Its
+function is unchanged, and the sign-off run's equiv and rtl checks prove its
+netlist against the RTL. The spare groups within reach of the coalescer and
+the AHB-Lite registers hold three gate sets instead of one. The routed top
+missed setup by 4.0 ps at bank 1's acknowledgement credit, which comes
+through bank 0's feedthroughs, with the far partitions' clock pins on
+BUFx12f. A timing session on the routed database tried the RVT buffers
+from BUFx12f down to BUFx3 at both far clock pins:
+
+=============  ===========  ============  ==============
+bank 1 clock   setup in     setup out     hold in (FF)
+=============  ===========  ============  ==============
+BUFx12f        -4.0 ps      +25.8 ps      +11.4 ps
+BUFx8          +5.6 ps      +15.8 ps      +6.9 ps
+BUFx4          +13.0 ps     +7.5 ps       +3.9 ps
+BUFx3          +6.0 ps      +15.1 ps      +8.9 ps
+=============  ===========  ============  ==============
+
+BUFx3 was taken. After the ECO the flow's timer gives +5.7 ps of setup and
++8.1 ps of hold, with 46,894 cells and no router violation.
+
+On top-45 the least cut takes the six join terms, with the masks on pins of
+their loads, and one inverter for A. Masks of one signal by one kill are
+one gate, so the cut needs 5 gates. The register needs 4, and the
+read-back 7 (see below), 16 in all, with one spare flop::
+
+    mincut: least cut 6 gates on 6 nets, shared gates ['alone'] (1), 7 gates; 0 points differ
+    mincut: the read term masks group C of _41958_ (C1, C2)
+    mincut: the change takes 16 gates (16 and 0 hold buffers) and one flop against 30; 0 points differ from the patched netlist
+
+Two layouts of the change failed timing before this one, in the flow's
+timer on the routed respin:
+
+- The spare flop first went to the mean of all the new cells near it,
+  40 um from the masks. Its output then reached the masks through 218 ps
+  of clock-to-output and a 145 ps inverter, and the coalescer's slot gates
+  missed setup by 143.2 ps. The change script now puts a new flop beside
+  the gates that read it (``flow/scripts/respin_eco.tcl``), and the flop
+  went into the group beside the masks.
+- The read-back first replaced the read data's last inverter with an OAI22
+  placed 17 um away, which added 30 ps to the late address decode and
+  missed setup at ``hrdata[1]`` by 25.5 ps. The read term now masks the
+  two inputs of the product gate that the group count selects, whose
+  paths had 41 ps to spare, so the decode keeps its own path.
+
+The hold of the new bit's write path was measured at FF on the routed
+respin with no buffer, in the flow's timer. Every path from
+``ahb_hwdata[1]`` keeps at least +34.0 ps (the worst ends at ``hrdata[1]``,
+the spare flop's D keeps more), and ``hrdata[1]`` keeps +29.4 ps from any
+start, so the change takes no hold buffer. It uses INV x5, NOR2 x3,
+OAI22 x3, AOI22 x3 and NAND2 x2, and the SDFH spare ``spare_6_flop_1`` on
+the clock leaf and scan chain it already had. It rerouted 51 nets with no
+router violation, and the flow's timer gives the same worst slacks as the
+base (+5.7 ps setup, +8.1 ps hold).
+
