@@ -449,13 +449,16 @@ module port_atomic_alone_test;
     reset_block();
     expect_ctrl(32'h1, "after a second reset");
 
+    // Close with the bench's verdict line too, which sign-off's runs read.
+    // Verilator ends a $finish only at the end of the time step, so the
+    // failure stands in an else branch of its own.
     if (errors == 0) begin
-      // Close with the bench's verdict line too, which sign-off's runs read
       $display("CHECK PASS");
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $fatal(1, $sformatf("%0d faults", errors));
     end
-    $fatal(1, $sformatf("%0d faults", errors));
   end
 
   // Watchdog
