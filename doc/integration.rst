@@ -9,15 +9,18 @@ each bank's data-array port on the long edge that faces its array. The
 behaviour at the ports and registers is specified in the Karaganda-L2C
 interface. This page says what you receive and what the slice must provide.
 
-Unless a figure names another run, it comes from the routed top of run
-top-41 after its timing ECO, built on the partition of run bank-39, and from
-the whole sign-off run of that layout.
+Release 1.1 delivers base 1.1 of the top (run top-45) and its respin, over
+the partition of run bank-44 and its respin. Base 1.1 keeps release 1.0's
+floorplan, pins, power grid and clock plan, and differs in its netlist, its
+spare cells and its clock tree (Respin of the bank partition, section Top
+change). A figure names its run. Figures from top-41 and top-44 are of
+release 1.0's top, and are given where base 1.1 keeps what they describe.
 
 Views delivered
 ---------------
 
 ===============  ====================================  ===============  ===========================
-view             content                               levels           state at top-41 and bank-39
+view             content                               levels           state in release 1.1       
 ===============  ====================================  ===============  ===========================
 GDS              full layout with the SRAM macros      top, partition   written
                  merged
@@ -31,55 +34,70 @@ SDC              constraints for ``func`` and          top, partition   written
                  ``shift``
 ===============  ====================================  ===============  ===========================
 
-``make handoff`` writes the top's abstract and timing views from the routed
-top and gathers every view of both levels, the partition's respin included,
-into one folder. Its ``MANIFEST.txt`` names the layout that each set comes
-from and gives each file's size and SHA-256. The slow, typical and fast SPEF
-are the same extraction, because the kit has one set of RC rules. The SDC
-files take the port budgets' reference from ``at_mean_arrival``, a procedure
-of the sign-off tool that is not part of the hand-off. It names the register
-clock pin nearest the mean clock arrival as ``-reference_pin``, so replace
-it with the pins listed under `Connecting the ports`_ if your timer lacks it.
+``make handoff`` writes the abstract and timing views of both levels and
+both revisions from their routed databases and gathers them into one
+folder. Its ``MANIFEST.txt`` names the commit and the layout that each set
+comes from, and gives each file's size and SHA-256. The slow, typical and
+fast SPEF are the same extraction, because the kit has one set of RC rules.
+Each mode's SDC counts the port budgets from one register clock pin, the one
+whose clock arrival lies nearest the mean on that corner's layout, named as
+``-reference_pin``. The corners chose different pins at both levels, so each
+mode has one file a corner (``l2c_port.func_slow.sdc`` and so on). Every one
+of them reads in a timer session that has no procedure of the sign-off tool
+(``make check-handoff-sdc``).
 The pin tables below are read from the routed DEF, and the top's LEF carries
 the same 2,589 signal pins.
 
 Timing through the SRAMs rests on the kit's typical-only macro Liberty with a
 10% derate, so those arcs in the views are estimates.
 
-The partition, its respin and the top are each signed off (SIGNOFF PASS)
-in the release run, a ``make signoff`` from a clean checkout (runs bank-44,
-respin-bank-44 and top-44, which repeat bank-39, its respin and top-41 with
-the same figures). The respin of the whole block is not built. The top's
-DRC deck ran on a sample of the die's windows, and it leaves out markers in
-the rules that the kit's stock blocks break too. LVS traces the metal to the
-cells' pins and extracts no device, because the kit has no LVS deck. The
-misses and weaknesses below remain at hand-off, and you should know them
-before you close the slice.
+The partition, its respin and base 1.1 of the top are each signed off
+(SIGNOFF PASS) in the release 1.1 run from a clean checkout (runs bank-45,
+respin-bank-45 and top-45; bank-45 and its respin repeat bank-44 and its
+respin). The top's respin (respin-top-45) is built and checked but does
+not sign off, for the reasons in the table below. The top's DRC deck ran on a
+sample of the die's windows, and it leaves out markers in the rules that the
+kit's stock blocks break too. LVS traces the metal to the cells' pins and
+extracts no device, because the kit has no LVS deck. The misses and
+weaknesses below remain at hand-off, and you should know them before you
+close the slice.
 
 ====================================  ===========================================  ==============
 item                                  figure                                       run
 ====================================  ===========================================  ==============
-hold buffers                          11,363 of the 44,923 cells after the tree    top-41, top-44
-                                      (25.3%), against 10%
+wait behind same-line streams         a head waits 211 cycles behind two lower     eco-test-wait
+                                      ports' streams to its line, against 14,
+                                      and 790 under back-pressure, against 68
+                                      (see the interface, Groups in the
+                                      coalescer)
+hold buffers                          11,644 of the 44,894 cells after the tree    top-45
+                                      (25.9%), against 10%
 feedthrough wires                     runs of up to 194.9 um between repeaters     bank-20
                                       against 120 um, where routes detour round
                                       the tag SRAMs, while every feedthrough
-                                      meets its budget in bank-44
-surviving mutants                     top 4 of 30 (none visible at an output of    top-44, bank-44
+                                      meets its budget in bank-45
+surviving mutants                     top 4 of 30 (none visible at an output of    top-45, bank-45
                                       the RTL bench), partition 1 of 30 and 1 of
                                       20 control
-top respin                            not built: 32 spare gates by the best cut,   top-41
-                                      against 30
+top respin                            SIGNOFF FAIL: 3,570 M4.W.3 markers where     respin-top-45
+                                      the respin partition's GDS lacks short M4
+                                      shapes of the base partition's, and the
+                                      directed check's end in Verilator (fixed,
+                                      not yet run again)
+flat timing                           setup -8.2 ps at SS into bank 1's            top-45
+                                      acknowledgement credit counter
 ====================================  ===========================================  ==============
 
-Two revisions are planned, the base and a metal-only respin. The respin
+Two revisions are delivered, the base and a metal-only respin. The respin
 changes M2 and above only, so its device, contact and M1 layers, its pins,
-its outline and its LEF stay those of the base. Its Liberty, netlist and SPEF
-are delivered again. The partition's change is built on bank-39 (run
-respin-bank-39) with 16 spare gates, and the XOR of the 20 layers below M2
-against the base is empty. The top's change does not fit in 30 spare gates
-on the routed top of top-41, whose best cut takes 32 (Respin of the bank
-partition, section Top change), so no respin of the whole block exists yet.
+its outline and its LEF stay those of the base. Its Liberty, netlist, SPEF
+and SDC are delivered again. The partition's change takes 16 spare gates
+(run respin-bank-45), and the XOR of the 20 layers below M2 against the base
+is empty. The top's change takes 16 spare gates and one spare flop on base
+1.1 of the top (run respin-top-45), and the XOR of its 22 layers and
+datatypes below M2 against the base is empty. Release 1.0's top could not
+take it within 30 gates (Respin of the bank partition, section Top change),
+so base 1.1 replaces that top.
 
 Placing the block
 -----------------
@@ -334,17 +352,16 @@ on the bench's workload.
 =========  ====  =========  ======  =====  =======  ====================================
 level      rail  drop (mV)  drop    share  result   worst node and run
 =========  ====  =========  ======  =====  =======  ====================================
-top        VDD   8.46       1.208%  1.6%   pass     ``g_ingress[1]``'s data-high FIFO
-                                                    macro at (41.44, 27.456), top-44
-top        VSS   8.33       1.190%  1.6%   pass     a clock leaf buffer of the south
-                                                    region's clock gates at (116.532,
-                                                    15.66), top-44
+top        VDD   8.45       1.207%  1.6%   pass     ``g_ingress[1]``'s data-high FIFO
+                                                    macro at (41.44, 27.456), top-45
+top        VSS   7.12       1.017%  1.6%   pass     a slew buffer at (116.019, 14.58),
+                                                    top-45
 partition  VDD   2.66       0.380%  0.4%   pass     ``clkbuf_3_1__f_clk`` at (8.91,
-                                                    152.55) in the partition, bank-44
+                                                    152.55) in the partition, bank-45
 partition  VSS   2.25       0.322%  0.4%   pass     ``clkbuf_1_1__f_clk`` at (24.138,
-                                                    260.82) in the partition, bank-44
-sum        VDD              1.589%  2%     pass     top-44 and bank-44
-sum        VSS              1.512%  2%     pass     top-44 and bank-44
+                                                    260.82) in the partition, bank-45
+sum        VDD              1.587%  2%     pass     top-45 and bank-45
+sum        VSS              1.339%  2%     pass     top-45 and bank-45
 =========  ====  =========  ======  =====  =======  ====================================
 
 The split check (``make check-ir-split``) passes on both rails. The top's
@@ -492,9 +509,13 @@ Input paths are part of the sign-off run's setup and hold, which pass at
 all three corners. The least hold slack of the whole run is on an input,
 1.0 ps at FF from ``ahb_haddr[2]`` into ``u_ahb.hrdata[27]``, so the AHB-Lite
 master must not change the address before the block's mean edge. Flat timing
-with the partitions' netlists passes at SS and FF in both modes (top-41 with
-bank-39, setup +8.8 ps at SS and hold +6.4 ps at FF) and leaves the port
-paths to the sign-off run.
+with the partitions' netlists leaves the port paths to the sign-off run. On
+release 1.0's top it passed at SS and FF in both modes (top-41 with bank-39,
+setup +8.8 ps at SS and hold +6.4 ps at FF). On base 1.1 it misses setup at
+SS by 8.2 ps on the path from the acknowledgement queue of port 0 through
+bank 0's feedthroughs to bank 1's acknowledgement credit counter, which the
+sign-off run by the partitions' views gives +9.0 ps (top-45 with bank-45).
+This is an open item.
 
 The data-array ports of each bank leave from a port register in the outer
 strip beside that bank (3.888 um wide on the west, 3.928 um on the east). A
@@ -582,8 +603,8 @@ phase.
 
 Only the top carries this bit. The partition's respin leaves CTRL as it is,
 so a block with the respin partitions under a base top still reads 0 and
-cannot be told from the base this way. As long as no respin top exists, the
-bit reads 0 on any delivered block.
+cannot be told from the base this way. The respin of the whole block is the
+respin top over the four respin partitions, and only it reads the bit back.
 
 The respin leaves every credit count and credit loop as it is, but it
 changes latency and throughput for requests to a line whose fill has

@@ -1,5 +1,102 @@
-Release run: make signoff from a clean checkout
-==============================================
+Release runs: make signoff from a clean checkout
+================================================
+
+Release 1.1
+-----------
+
+Release 1.1 was built by ``make signoff THREADS=8 SIGNOFF_RECORD=--record``
+in a fresh clone of d3e423b, with an empty HOME and an empty build folder,
+at 19:26. The run rebuilt the partition, its ECO, views and respin, base 1.1
+of the top, its ECO and its respin, and the hand-off views of all four
+configurations, checked both respins (directed check on both netlists, the
+partition's XOR and the top's first XOR), and signed off the partition and
+its respin (runs bank-45 and respin-bank-45). After 64 minutes the kernel
+stopped the top's moved-cell XOR for want of memory, because sign-off runs
+outside the release run (the ``--release`` runs below) were going on beside
+it, and make stopped with it before the tops' runs. The same checkout and build folder
+then ran the remaining targets of ``make signoff`` as they stand in the
+Makefile: ``signoff-xor-top`` (the XOR again and its moved-cell case), then
+``make -j 2 signoff-top signoff-respin-top SIGNOFF_RECORD=--record`` (runs
+top-45 and respin-top-45), then ``make own-checks``. No file was changed in
+between. A single uninterrupted ``make signoff`` of all four configurations
+was not run.
+
+Every run and check of release 1.1, and its verdict:
+
+==============================  ==============================================================
+run or check                    result
+==============================  ==============================================================
+bank-45 (``l2c_bank``)          SIGNOFF PASS, 27 checks; the figures equal bank-44's (setup
+                                +10.1 ps, hold +6.4 ps, power 70.7 mW, drop 0.380% and 0.322%)
+respin-bank-45                  SIGNOFF PASS, 28 checks (setup +10.7 ps, hold +6.8 ps); 16
+                                spare gates, 54 nets rerouted, T3 loop +88.6 ps
+top-45 (``l2c_port``)           SIGNOFF PASS, 28 checks, levels on bank-45's PASS
+respin-top-45                   SIGNOFF FAIL, 26 checks passed; failed coverage, mutants
+                                and drc (see below)
+partition respin checks         directed check passes on the respin netlist and fails on the
+                                base; XOR of the 20 layers below M2 empty, the moved-cell
+                                case fails as it must
+top respin checks               16 spare gates and one spare flop, 51 nets rerouted, no router
+                                violation; directed check passes on the respin netlist and
+                                fails on the base; XOR of the 22 layers and datatypes below
+                                M2 empty, the moved-cell case fails on 13 of them
+hand-off views                  all four configurations, list naming d3e423b with no change
+                                in the checkout; every hand-off SDC reads without the
+                                sign-off procedures
+own checks                      FAIL: flat timing of both tops (below); scan shift, X check,
+                                shift timing, SLVT, channels and drop split pass
+==============================  ==============================================================
+
+Top-45 against top-44, from the sign-off runs:
+
+======================================  =================  =================
+figure                                  top-44             top-45
+======================================  =================  =================
+setup, SS                               +25.8 ps           +9.0 ps
+hold, FF                                +4.6 ps            +6.1 ps
+port register skew, SS                  41.5 ps            43.8 ps
+clock slew, TT                          52.9 ps            54.4 ps
+drop, VDD and VSS                       1.208%, 1.190%     1.207%, 1.017%
+power, TT, workload                     391.1 mW           390.8 mW
+cells after the ECO                     47,000             46,896
+hold buffers after the tree             11,363 (top-41)    11,644 (25.9%)
+SLVT share                              4.5%               5.4%
+mutants, all and control                86.7%, 100%        86.7%, 100%
+flat timing, setup at SS                +8.8 ps            -8.2 ps
+======================================  =================  =================
+
+The respin top failed three checks. Its coverage and mutant checks run the
+directed ATOMIC_ALONE check as an extra bench, and in Verilator that check
+reached its ``$fatal`` after ``$finish`` ("0 faults"), because Verilator
+ends a ``$finish`` only at the end of the time step. d4962b8 puts the
+failure in an else branch, after the run. The DRC deck found 3,570
+markers of rule M4.W.3 (vertical M4 of an even multiple of the minimum
+width) at x near 5 to 9 um and 113 to 115 um, over the four partition
+copies. The base top's run found none in its windows. The respin partition's
+GDS lacks short M4 shapes that the base partition's GDS has, for example
+at (42.7 to 47.5, 218.16) um in the partition, where the two DEFs carry
+the same wires. The partition's own sign-off run samples its windows and
+did not meet them. The cause is not found yet, and the item is open
+(``tb/pending`` respin_partition_m4).
+
+Flat timing of the top with the partitions' netlists misses setup at SS by
+8.2 ps on base 1.1 (8.3 ps on the respin), on the path from
+``g_ack[0].u_ack_queue.count[6]`` through bank 0's feedthroughs to bank
+1's acknowledgement credit counter. The sign-off run, which times the
+partitions by their views, gives that path +9.0 ps. The BUFx3 on bank 1's
+clock pin moved the view-based slack from -4.0 ps to +6.0 ps in the flow,
+but the flat path inside the partition still misses (``tb/pending``
+flat_timing_top). Every other own check passes on both tops.
+
+``signoff run --release`` on the partition and its respin (in the project's
+checkout, on the same layouts) gave SIGNOFF PASS with 29 and 30 checks and
+showed nothing open. It was not run on the two tops, whose release runs
+came too late for it, and the respin top would fail it on the items above.
+
+
+Release 1.0
+-----------
+
 
 Release 1.0 was built by one ``make signoff THREADS=8 SIGNOFF_RECORD=--record``
 in a fresh clone of fae447b, with an empty HOME and an empty build folder.

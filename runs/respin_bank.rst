@@ -440,3 +440,8 @@ the clock leaf and scan chain it already had. It rerouted 51 nets with no
 router violation, and the flow's timer gives the same worst slacks as the
 base (+5.7 ps setup, +8.1 ps hold).
 
+In the release 1.1 run (runs/release.rst) the respin top's sign-off run
+passed equiv, rtl, frozen, slack and clocks, and failed coverage and
+mutants on the directed check's ending in Verilator and drc on M4.W.3
+markers that come from the respin partition's GDS. Both are open.
+

@@ -93,3 +93,7 @@ top-43,l2c_port,5_1_grt,f95d15d,bbbc590,-155.8,-216.5,-2.5,,92,,6126.5,,40473,,t
 bank-44,l2c_bank,6_final,f95d15d,fae447b,9.8,0.0,8.3,153.8,,0,6056.4,53,35362,5124,release.rst
 respin-bank-44,l2c_bank,6_final,f95d15d,fae447b,0.0,0.0,8.4,88.6,0,0,6056.4,53,35362,5124,release.rst
 top-44,l2c_port,6_final,f95d15d,fae447b,25.5,0.0,8.0,,,0,6653.1,,47000,,release.rst
+bank-45,l2c_bank,6_final,f95d15d,d3e423b,9.8,0.0,8.3,153.8,,0,6056.4,53,35362,5124,release.rst
+respin-bank-45,l2c_bank,6_final,f95d15d,d3e423b,0.0,0.0,8.4,88.6,0,0,6056.4,53,35362,5124,release.rst
+top-45,l2c_port,6_final,7889a79,d3e423b,5.6,0.0,8.1,,,0,6651.2,,46896,,release.rst
+respin-top-45,l2c_port,6_final,7889a79,d3e423b,5.6,0.0,8.1,,0,0,6651.2,,46896,,release.rst

@@ -14,86 +14,103 @@ a partition.
 
 <img src="runs/top_floorplan.png" alt="top floorplan" width="600">
 
-The routed top after its ECO (run top-44), lying down with the south edge at
-the left: the four partitions (blue), the twelve FIFO macros of the south
+The routed top of release 1.1 after its ECO (run top-45), lying down with
+the south edge at the left: the four partitions (blue), the twelve FIFO macros of the south
 region (orange), the placement regions (dashed green), the spare cells
 (green) and the clock tree's trunk and region roots (red), over the cell
 density (grey). `make image-floorplan-top` draws it from the DEF.
 
-Release 1.0
------------
+Releases
+--------
 
-Release 1.0 is the commit tagged `v1.0`. Its figures come from one
+The project's history keeps branch main only, and each release is named by
+its commits.
+
+Release 1.0 (records in a4c1f3f) was built by one
 `make signoff THREADS=8 SIGNOFF_RECORD=--record` in a clean checkout of
-fae447b, with an empty HOME and an empty build folder (runs bank-44,
-respin-bank-44 and top-44, `runs/release.rst`). The commits after fae447b
-up to the tag add only records and documents. That run rebuilt every level
-from the RTL to GDS and gave SIGNOFF PASS for the partition, the
-partition's respin and the top, and every one of the project's own checks
-passed. The release is not signed off at every level, because the top's
-respin does not fit in 30 spare gates and is not built (see Status).
+fae447b (runs bank-44, respin-bank-44 and top-44). It signed off the
+partition, its respin and the top, but not the top's respin, which did not
+fit in 30 spare gates on that top.
+
+Release 1.1 is not complete. Its run began as one `make signoff` in a clean
+checkout of d3e423b (runs bank-45, respin-bank-45, top-45 and
+respin-top-45, `runs/release.rst`). It stopped after the partitions' runs,
+when the kernel killed the top's moved-cell XOR for want of memory, and the
+remaining targets of `make signoff` ran in the same checkout and build
+folder. Base 1.1 of the top replaces release 1.0's top, because the top's
+respin does not fit in 30 spare gates there (32 gates before any hold
+buffer, by an exact cut). Base 1.1 keeps the coalescer's six atomic join
+terms as nets and holds more spare gates beside the coalescer and the
+registers, and its respin takes 16 gates and one spare flop. The partition
+is release 1.0's.
 
 Status
 ------
 
-Signed off: the partition (bank-44), its metal-only respin
-(respin-bank-44) and the top on it (top-44), each SIGNOFF PASS in the
-release run. Not signed off: the respin of the top, which is not built.
-Every known miss and weakness is a row in `tb/pending`, the one list of
-open items that the sign-off command reads.
+Signed off in the release 1.1 run: the partition (bank-45), its metal-only
+respin (respin-bank-45) and base 1.1 of the top (top-45), each SIGNOFF PASS.
+`signoff run --release` on the partition and its respin also passed and
+showed nothing open. Not signed off: the top's respin (respin-top-45),
+which failed coverage and mutants on its directed check's ending in
+Verilator (fixed in d4962b8 and not yet run again) and DRC on 3,570 M4.W.3
+markers that come from the respin partition's GDS. Flat timing of base 1.1
+with the partitions' netlists misses setup by 8.2 ps, which the sign-off
+run by the partitions' views does not see. Every known miss and weakness
+is a row in `tb/pending` (see Closed and open).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| setup at SS, 30 ps uncertainty, 5% OCV | at least 0 | bank +10.1 ps; bank respin +10.7 ps; top +25.8 ps (SS) | bank-44, respin-bank-44, top-44; fae447b |
-| hold at SS, TT and FF, 8 ps uncertainty | at least 0 | bank +6.4 ps; bank respin +6.8 ps; top +4.6 ps (FF) | bank-44, respin-bank-44, top-44 |
-| T3 compare-and-merge loop | at least +150 ps kept for the respin | +153.8 ps, and +88.6 ps after the respin's change | bank-44 and respin-bank-44, stage reports |
-| sustained requests per cycle | at least 3.9 | 4.000 | bench `test=workload`, RTL f95d15d, in bank-44 and top-44 |
+| setup at SS, 30 ps uncertainty, 5% OCV | at least 0 | bank +10.1 ps; bank respin +10.7 ps; top +9.0 ps; top respin +9.1 ps | bank-45, respin-bank-45, top-45, respin-top-45; d3e423b |
+| hold at SS, TT and FF, 8 ps uncertainty | at least 0 | bank +6.4 ps; bank respin +6.8 ps; top +6.1 ps; top respin +6.1 ps (FF) | the same runs |
+| T3 compare-and-merge loop | at least +150 ps kept for the respin | +153.8 ps, and +88.6 ps after the respin's change | bank-45 and respin-bank-45, stage reports |
+| sustained requests per cycle | at least 3.9 | 4.000 | bench `test=workload`, RTL f95d15d, in bank-45 and top-45 |
 | idle lookup latency | at most 10 cycles | 7 to hit or miss, 9 to the array port | bench assertion on every port and bank, RTL f95d15d |
-| partition die area | at most 20,500 um2 | 20,482.6 um2 (51.96 x 394.2 um), 53% utilized | bank-44 |
-| top die area | at most 111,500 um2, aspect 1:6 to 1:8 | 110,567 um2 (121.696 x 908.55 um), 1:7.5 | top-44 |
-| channels between partitions | at most 10 um | 9.96 um | top-44 (`make check-channels`) |
-| SLVT share | at most 35% of cells | bank 17.0%, top 4.5% | bank-44, top-44 (`make check-slvt`) |
-| power at TT on the workload | reported | partition 70.7 mW a copy; top with the four copies 391.1 mW | bank-44, top-44 |
-| static IR drop, partition | 0.4% | 0.380% VDD, 0.322% VSS | bank-44 |
-| static IR drop, top, with the partitions' current | 1.6% | 1.208% VDD, 1.190% VSS, with 70.7 mW in each partition copy | top-44 |
-| IR split, sum of both levels | 2% | 1.589% VDD, 1.512% VSS (partition 0.380% and 0.322%, top 1.208% and 1.190%) | bank-44 and top-44 (`make check-ir-split`) |
-| port register skew | 50 ps from the mean | bank 13.3 ps (SS); top 41.5 ps (SS), 34.7 ps (TT), 33.3 ps (FF) | bank-44; top-44 sign-off |
-| clock slew at TT | at most 60 ps | bank 35.1 ps; top 52.9 ps | bank-44; top-44 |
-| slew, capacitance, port buffers | Liberty's and the SDC's limits; a buffer at each port | both pass | bank-44; top-44 |
-| DRC | no class beyond a stock block's | bank passes; top passes | bank-44; top-44 |
-| hold-fix cells | under 10% of a level's cells | bank 697 of 35,371 cells (2.0%, bank-44); top 25.3% (11,363 of 44,923 cells after the tree, open), 16.2% with the kit's delay cells (top-43, not routed) | top-41 and top-43, stage reports; top-44 repeats top-41 |
-| scan chains | even lengths, shift through every chain | 8 chains at each level; shift passes at both levels | bank-44; top-44 (`make scan-shift-bank scan-shift-top`) |
-| scan shift timing, `scan_en` free | passes | bank and top pass | bank-44; top-44 (`make shift-hold-bank shift-hold-top`) |
-| flat timing of the top with every bank copy | passes | passes: setup +8.8 ps at SS, hold +6.4 ps at FF | top-44 with bank-44 (`make flat-timing`) |
-| spare cells | at least 3%, every cell within 30 um | both pass | bank-44; top-44 (`make check-spares-bank check-spares-top`) |
-| control outputs known after reset | all | bank 7 of 7, top 30 of 30 | bank-44; top-44 (`make xcheck-bank xcheck-top`) |
-| coverage, lines and branches | at least 90% | bank 100% and 100% by its own bench; top 100% and 100% | bank-44; top-44 |
-| mutants caught | 85% of 30 and 70% of 20 | bank 96.7% and 95.0% (own bench alone 90.0% and 95.0%); top 86.7% (26 of 30) and 100% (20 of 20) | bank-44; top-44 |
-| partition respin | at most 30 spare gates, no cell moved, XOR of base layers clean | 16 spare gates, 54 nets rerouted, XOR of 20 layers clean, the moved-cell case fails as it must | respin-bank-44, f30983b |
-| top respin | at most 30 spare gates | does not map: 32 gates by the best cut found on top-41, 36 with hold buffers (open) | top-41, 0f46cc9 (`make respin-cut-top`) |
-| bank sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | bank-44, fae447b |
-| bank respin sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks | respin-bank-44, fae447b |
-| top sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with the levels check on bank-44's PASS | top-44, fae447b |
-| top respin sign-off | SIGNOFF PASS | not built: the top's change does not fit in 30 spare gates | `tb/pending` top_respin |
+| partition die area | at most 20,500 um2 | 20,482.6 um2 (51.96 x 394.2 um), 53% utilized | bank-45 |
+| top die area | at most 111,500 um2, aspect 1:6 to 1:8 | 110,567 um2 (121.696 x 908.55 um), 1:7.5 | top-45 |
+| channels between partitions | at most 10 um | 9.96 um | top-45 (`make check-channels`) |
+| SLVT share | at most 35% of cells | bank 17.0%, top 5.4% | bank-45, top-45 (`make check-slvt`) |
+| power at TT on the workload | reported | partition 70.7 mW a copy; top with the four copies 390.8 mW, its respin 390.7 mW | bank-45, top-45, respin-top-45 |
+| static IR drop, partition | 0.4% | 0.380% VDD, 0.322% VSS | bank-45 |
+| static IR drop, top, with the partitions' current | 1.6% | 1.207% VDD, 1.017% VSS (the respin the same) | top-45, respin-top-45 |
+| IR split, sum of both levels | 2% | 1.587% VDD, 1.339% VSS | bank-45 and top-45 (`make check-ir-split`) |
+| port register skew | 50 ps from the mean | bank 13.3 ps (SS); top 43.8 ps (SS), 36.1 ps (TT), 35.3 ps (FF), the respin the same | bank-45; top-45, respin-top-45 |
+| clock slew at TT | at most 60 ps | bank 35.1 ps; top 54.4 ps, the respin the same | bank-45; top-45, respin-top-45 |
+| slew, capacitance, port buffers | Liberty's and the SDC's limits; a buffer at each port | pass at every level and revision | the four runs |
+| DRC | no class beyond a stock block's | bank, bank respin and top pass; top respin fails on 3,570 M4.W.3 markers (open) | the four runs |
+| hold-fix cells | under 10% of a level's cells | bank 697 of 35,371 cells (2.0%); top 11,644 of 44,894 cells after the tree (25.9%, open) | bank-44, top-45 stage reports |
+| scan chains | even lengths, shift through every chain | 8 chains at each level; shift passes on the bank, the top and the respin top, whose new flop sits on a chain | bank-45, top-45, respin-top-45 (`make scan-shift-bank scan-shift-top scan-shift-respin-top`) |
+| scan shift timing, `scan_en` free | passes | bank, top and respin top pass | the same (`make shift-hold-bank shift-hold-top shift-hold-respin-top`) |
+| flat timing of the top with every bank copy | passes | fails: setup -8.2 ps at SS (respin -8.3 ps), hold +6.1 ps at FF (open) | top-45 with bank-45, respin-top-45 with respin-bank-45 (`make flat-timing flat-timing-respin`) |
+| control outputs known after reset | all | bank 7 of 7, top 30 of 30, respin top 30 of 30 | the release run's own checks |
+| coverage, lines and branches | at least 90% | bank 100% and 100%; top 100% and 100% | bank-45; top-45 |
+| mutants caught | 85% of 30 and 70% of 20 | bank 96.7% and 95.0% (own bench alone 90.0% and 95.0%); top 86.7% and 100% | bank-45; top-45 |
+| partition respin | at most 30 spare gates, no cell moved, XOR of base layers clean | 16 spare gates, 54 nets rerouted, XOR of 20 layers clean, the moved-cell case fails as it must | respin-bank-45 |
+| top respin | at most 30 spare gates, no cell moved, XOR of base layers clean | 16 spare gates and one spare flop on its clock leaf and scan chain, 51 nets rerouted, no hold buffer, XOR of 22 layers and datatypes clean, the moved-cell case fails as it must | respin-top-45 (`make respin-top xor-top test-xor-top`) |
+| partition sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 29 with `--release` | bank-45; d3e423b |
+| partition respin sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 30 with `--release` | respin-bank-45; d3e423b |
+| top sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with the levels check on bank-45's PASS | top-45; d3e423b |
+| top respin sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; coverage, mutants and drc failed (open) | respin-top-45; d3e423b |
 
 In the release run the sign-off command's `lock` check reads N/A, since
 the clone has no locked copy beside it, and `record` reads N/A, since the
 run wrote its figures to `runs/signoff.csv`. `signoff lock` passes in the
-project's checkout.
+project's checkout, and so do the `--release` runs made there.
 
-CI (`.ci/run` on a clean clone of fae447b with an empty HOME) passed 3 of
-3 steps in 15 minutes 31 seconds.
+CI (`.ci/run` on a clean clone of 0e6d1e3 with an empty HOME) passed 3 of
+3 steps in 13 minutes 10 seconds. The commits after it change the directed
+check's ending and records only.
 
-Runs named above: the release run in `runs/release.rst`; bank-39, which
-bank-44 repeats, in `runs/bank_pins_and_drop.rst`; top-39 to top-43 in
-`runs/top_closure.rst`; the partition's respin in `runs/respin_bank.rst`.
-`runs/runs.csv` holds every run's figures, and `runs/signoff.csv` the
-figures of the release run at each level.
+Runs named above: the release runs in `runs/release.rst`; bank-39, which
+bank-44 and bank-45 repeat, in `runs/bank_pins_and_drop.rst`; top-39 to
+top-43 in `runs/top_closure.rst`; both respins and top-45 in
+`runs/respin_bank.rst`. `runs/runs.csv` holds every run's figures, and
+`runs/signoff.csv` the figures of the release 1.1 run of each
+configuration, the respin top's from its failing run.
 
 RTL
 ---
 
-The RTL of both levels (`rtl/`) changed once after the freeze, in f95d15d,
+The RTL of both levels (`rtl/`) changed once in function after the freeze, in f95d15d,
 for the architecture's revision after the first full pass: each bank
 carries a 238-bit north-going and a 137-bit south-going feedthrough bus, and
 the middle channel's lane, ack and next-level register stage is gone. The
@@ -103,47 +120,58 @@ wires over the partitions missed setup by 522 ps and the slew limit at
 the design review (rows R22 to R35, ten of them from a review of the change
 by a reviewer who had no part in it) say what each copy carries.
 
+In 7889a79 the coalescer's `atomic_join` terms gained a `(* keep *)`
+attribute, so that synthesis keeps them as nets for the respin's masks. The
+function is the same, and the sign-off run's equivalence checks prove the
+base 1.1 netlist against the RTL.
+
 Closed and open
 ---------------
 
-Closed in this release, with the runs and records that show them:
+Closed since release 1.0, with the runs and records that show them:
 
-- Feedthroughs through every partition, each north pin straight above the
-  south pin it meets (`make check-ft-pins-bank`), and a partition tree
-  rebuilt for a short insertion delay, with its chains stitched in leaf
-  order.
-- The partition signs off (bank-39): an M5 pair at the ends of the rows
-  beside the tag SRAMs brought its static drop from 0.42% to 0.375%, and
-  its ECO runs two rounds with SLVT twins for the feedthrough paths.
-- The partition's respin signs off as a metal-only ECO on spare cells, with
-  a clean XOR of the base layers and its failing moved-cell case.
-- The top on bank-39 (top-41): port buffers at every input that meets
-  logic, clock-gate outputs left to the tree, wide-net trunk buffers kept at
-  their taps, no scan link across a partition, and an ECO in three rounds
-  (SLVT twins on short paths, later clocks at the far partitions, repeaters
-  on long nets still over 300 ps of slew). Flat timing with every
-  partition copy now passes.
-- The top's drop counts the partitions' current (the partition's own run
-  gives 70.7 mW a copy on the sustained workload).
-- One `make signoff` from a clean checkout rebuilds every level and signs
-  off the partition, its respin and the top (`runs/release.rst`).
-- The partition's own bench runs all twelve bench runs, and two directed
-  tests (replacement by age and two folds into one beat) catch the top's
-  two surviving control mutants and one of the partition's.
-- Hand-off views of each level and revision (`make views`), the
-  integration notes, and the respin review (rows R36 to R45 of the design
-  review).
+- The top's respin. On release 1.0's top an exact cut of the change takes
+  32 gates before any hold buffer. Base 1.1 keeps the six atomic join terms
+  as nets, and `make respin-top` finds the change there by function and
+  makes it from placed spares: 16 gates and the spare flop beside the
+  masks, on its clock leaf and scan chain, with 51 nets rerouted and no
+  hold buffer. Its XOR is clean, its directed check passes on its netlist
+  and fails on the base's, and sign-off's equivalence checks pass
+  (`runs/respin_bank.rst`, section Top change). It does not sign off yet
+  (see Open).
+- A review of the change by a reviewer who had no part in the cut (rows
+  R46 to R48 of the design review).
+- `make signoff` builds and checks all four configurations, runs the
+  sign-off command on each and gathers their hand-off views before the
+  sign-off runs record, so that the views' list names a clean commit
+  (d3e423b in the release 1.1 run).
+- The hand-off SDC of each mode names its reference pin on each corner's
+  layout and reads in a timer without the sign-off tool's procedures
+  (`make check-handoff-sdc`, and `make test-handoff-sdc` for its failing
+  cases).
+- The bank's equivalence target is `make equiv-bank`.
 
 Open (each miss is a row in `tb/pending`, with its attempts in `runs/`):
 
-- The top's hold buffers are 25.3% of its cells after the tree, against an
-  aim of 10%, most behind ports whose minimum budget is zero. With the kit's
-  delay cells free for the repair they fall to 16.2% (top-43), but that run
-  lost setup at two partitions' reset pins and was not routed.
-- The top's respin does not fit in 30 spare gates, so the respin top is not
-  built. The best cut found on top-41 takes 32 gates (36 with the hold
-  buffers that the new register's input needs). A top synthesized with the
-  atomic join term kept would take 26 (30), but only as a new base.
+- The top's respin does not sign off: its coverage and mutant runs failed
+  on the directed check's ending in Verilator, fixed in d4962b8 but not yet
+  run again in a whole run, and its DRC found 3,570 M4.W.3 markers where
+  the respin partition's GDS lacks short M4 shapes that the base
+  partition's has. The partition's own sign-off samples windows that
+  missed them, so release 1.0's partition respin carries the same fault.
+- Flat timing of base 1.1 with every partition copy misses setup at SS by
+  8.2 ps on the path into bank 1's acknowledgement credit counter (top-45;
+  top-44 passed with +8.8 ps).
+- `signoff run --release` was not run on the two tops.
+
+- A head of a higher port can wait as long as two lower ports stream heads
+  to its line that cannot share a group, or one port streams while the
+  bank has no crossbar credit (design review R46 and R47, on both
+  revisions). `make eco-test-wait` keeps the bound as a directed check that
+  both copies miss, and the interface no longer promises it.
+- The top's hold buffers are 25.9% of its cells after the tree on top-45
+  (25.3% on top-41), against an aim of 10%, most behind ports whose minimum
+  budget is zero.
 - Feedthrough runs over 120 um between repeaters in the partition.
 - Surviving mutants: four at the top, which no output of the RTL bench can
   see, and two in the partition, which act only on a line resident in two
@@ -166,8 +194,11 @@ both levels. It prints `N passed, N failed` at the end.
 | `make cts-bank route-bank final-bank eco-bank views-bank` | the bank's later stages, its timing ECO and its views |
 | `make place-top cts-top grt-top route-top final-top eco-top views-top` | the top's stages, on the finished bank's views from the tree on, and its timing ECO |
 | `make respin-bank xor-bank respin-test-bank` | the partition's respin on its routed base, the XOR of the base layers and the directed test on both netlists |
-| `make signoff` | every level from the RTL to GDS, both ECOs and the partition's respin, the sign-off command on each, then the project's own checks and the hand-off views; `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv` |
-| `make views` | the hand-off views of each level and revision (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of each mode) in `build/handoff`, with a list of the files and the commit |
+| `make respin-top xor-top respin-test-top` | the top's respin on its routed base, the XOR of the base layers and the directed test on both netlists |
+| `make respin-mincut-top` | the least cut of the top's change on the routed top, counted without a layout |
+| `make signoff` | all four configurations from the RTL to GDS with both ECOs and both respins, their hand-off views, the sign-off command on each, then the project's own checks; `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv` |
+| `make views` | the hand-off views of each level and revision (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of each mode at each corner) in `build/handoff`, with a list of the files and the commit |
+| `make eco-test-wait` | the directed check of a head's wait behind same-line streams, which both revisions still miss |
 | `make own-checks` | the project's own checks on the finished layouts |
 | `make check-floorplan-bank`, `make check-ft-pins-bank` | the bank's floorplan and scan check, and its feedthrough pin pairs |
 | `make equiv-bank` | equivalence of the bank's placed netlist with the RTL |
