@@ -406,6 +406,7 @@ respin-bank:
 	  $(MAKE) --no-print-directory eco-rtl-bank_fill_no_merge eco-synth-bank-bank_fill_no_merge
 	$(call RESPIN_TAPS,$(BANK_ECO_RESULTS),$(ECO_SYNTH)/bank-bank_fill_no_merge/netlist.v,bank_fill_no_merge,$(BANK_SYNTH_LIBS) $(BANK_MACRO_LIBS),$(ECO_BUILD)/taps/bank_fill_no_merge.tcl)
 	$(call RESPIN_STAGE,$(BANK_RESPIN_MAKE),$(BANK_ECO_RESULTS),$(BANK_RESPIN_RESULTS),bank_fill_no_merge)
+	$(call BANK_MACRO_RAILS,$(BANK_RESPIN_RESULTS))
 	$(BANK_RESPIN_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/stage_report.tcl \
 	  REPORT_STAGE=6_1_fill REPORT_SOURCE_SDC=$(BANK_FLOW_SDC) RUN_LOG_NAME_STEM=6_1_stage_report
 	cat $(BANK_RESPIN_REPORTS)/respin.rpt $(BANK_RESPIN_REPORTS)/6_1_fill_summary.txt

@@ -19,6 +19,11 @@ BANK_SYNTH_LIBS = $(foreach vt,L R SL, \
 BANK_MACRO_LIBS = $(foreach m,fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_LIBS)/$(m).lib)
 PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+# The memories' M4 rails, copied into a finished bank's GDS for the top's
+# DRC, which sees the GDS alone: $(call BANK_MACRO_RAILS,results)
+BANK_MACRO_RAILS = $(GDS_PYTHON) $(BANK_FLOW_DIR)/scripts/macro_rails.py $(1)/6_final.def $(1)/6_final.gds \
+  $(foreach macro,fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_LEFS)/$(macro).lef)
 BANK_SYNTH_LEFS = $(PLATFORM_LEFS)/asap7_tech_1x_201209.lef \
   $(foreach vt,L R SL,$(PLATFORM_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach m,fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_LEFS)/$(m).lef)
@@ -132,8 +137,7 @@ eco-bank: $(BANK_RESULTS)/6_final.odb
 	cp -p $(BANK_ECO_RESULTS)/6_0_routed.sdc $(BANK_ECO_RESULTS)/6_1_fill.sdc
 	cp -p $(BANK_ECO_RESULTS)/6_0_routed.sdc $(BANK_ECO_RESULTS)/6_final.sdc
 	$(BANK_ECO_MAKE) do-6_report do-gds
-	$(GDS_PYTHON) $(BANK_FLOW_DIR)/scripts/macro_rails.py $(BANK_ECO_RESULTS)/6_final.def $(BANK_ECO_RESULTS)/6_final.gds \
-	  $(foreach macro,fakeram7_64x256 fakeregfile_64x64 fakeregfile_128x64,$(PLATFORM_LEFS)/$(macro).lef)
+	$(call BANK_MACRO_RAILS,$(BANK_ECO_RESULTS))
 	$(BANK_ECO_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/stage_report.tcl \
 	  REPORT_STAGE=6_1_fill REPORT_SOURCE_SDC=$(BANK_FLOW_SDC) RUN_LOG_NAME_STEM=6_1_stage_report
 	$(MAKE) --no-print-directory check-spares-bank BANK_SPARES_DEF=$(BANK_ECO_RESULTS)/6_final.def
