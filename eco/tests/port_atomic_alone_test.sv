@@ -450,7 +450,7 @@ module port_atomic_alone_test;
     expect_ctrl(32'h1, "after a second reset");
 
     // Close with the bench's verdict line too, which sign-off's runs read.
-    // Verilator ends a $finish only at the end of the time step, so the
+    // A $finish can take effect only at the end of the time step, so the
     // failure stands in an else branch of its own.
     if (errors == 0) begin
       $display("CHECK PASS");
