@@ -79,11 +79,12 @@ feedthrough wires                     runs of up to 194.9 um between repeaters  
 surviving mutants                     top 4 of 30 (none visible at an output of    top-45, bank-45
                                       the RTL bench), partition 1 of 30 and 1 of
                                       20 control
-top respin                            SIGNOFF FAIL: 3,570 M4.W.3 markers where     respin-top-45
-                                      the respin partition's GDS lacks short M4
-                                      shapes of the base partition's, and the
-                                      directed check's end in Verilator (fixed,
-                                      not yet run again)
+top respin                            no whole SIGNOFF PASS yet: respin-top-45     respin-top-45,
+                                      failed DRC (3,570 M4.W.3 markers, where      respin-top-46
+                                      the respin partition's GDS lacked the
+                                      memories' M4 rails) and its directed
+                                      check's end in Verilator; both are fixed,
+                                      and those checks pass on respin-top-46
 flat timing                           setup -8.2 ps at SS into bank 1's            top-45
                                       acknowledgement credit counter
 ====================================  ===========================================  ==============
@@ -97,7 +98,10 @@ is empty. The top's change takes 16 spare gates and one spare flop on base
 1.1 of the top (run respin-top-45), and the XOR of its 22 layers and
 datatypes below M2 against the base is empty. Release 1.0's top could not
 take it within 30 gates (Respin of the bank partition, section Top change),
-so base 1.1 replaces that top.
+so base 1.1 replaces that top. The respin partition's GDS of release 1.0
+lacks the memories' M4 rails, which a parent's DRC needs because it sees
+the memories as empty cells. Take the partition's respin GDS from release
+1.1's build (a4ca838 on), which carries them.
 
 Placing the block
 -----------------

@@ -67,17 +67,38 @@ flat timing, setup at SS                +8.8 ps            -8.2 ps
 
 The respin top failed three checks. Its coverage and mutant checks run the
 directed ATOMIC_ALONE check as an extra bench, and in Verilator that check
-reached its ``$fatal`` after ``$finish`` ("0 faults"), because Verilator
-ends a ``$finish`` only at the end of the time step. d4962b8 puts the
-failure in an else branch, after the run. The DRC deck found 3,570
-markers of rule M4.W.3 (vertical M4 of an even multiple of the minimum
-width) at x near 5 to 9 um and 113 to 115 um, over the four partition
-copies. The base top's run found none in its windows. The respin partition's
-GDS lacks short M4 shapes that the base partition's GDS has, for example
-at (42.7 to 47.5, 218.16) um in the partition, where the two DEFs carry
-the same wires. The partition's own sign-off run samples its windows and
-did not meet them. The cause is not found yet, and the item is open
-(``tb/pending`` respin_partition_m4).
+reached its ``$fatal`` after ``$finish`` ("0 faults"), because a ``$finish``
+takes effect only at the end of the time step. d4962b8 puts the failure in
+an else branch, and 9ee8c94 rewords its comment, which Verilator had taken
+for a pragma. The DRC deck found 3,570 markers of rule M4.W.3 (vertical M4
+of an even multiple of the minimum width) at x near 5 to 9 um and 113 to
+115 um, over the four partition copies, and the base top's run found none.
+The respin partition's GDS lacked short M4 shapes that the base partition's
+GDS has, for example at (42.7 to 47.5, 218.16) um in the partition, where
+the two DEFs carry the same wires. They are the memories' M4 rails, which
+the partition's ECO copies into its GDS after the merge, because a parent
+sees the memories only as empty cells. The respin stage left that step
+out, and the partition's own sign-off draws the rails from the LEF, so it
+could not see the gap. a4ca838 adds the step to the respin stage. With it
+the partition's M4 at the markers equals the base's. Release 1.0's
+partition respin GDS lacks the rails in the same way.
+
+After a4ca838 and 9ee8c94 the same checkout and build folder ran the
+partition's respin stage again (respin-bank-46, the same 16 gates and
+wires, its GDS now with the rails) and the top's respin stage on it
+(respin-top-46, the same 16 gates and spare flop, 51 nets rerouted, no
+router violation). Runs of the sign-off command limited to the checks that
+had failed then passed on respin-top-46::
+
+    PASS  coverage     3 of 3 items passed         (lines 1,139 of 1,139, branches 385 of 385)
+    PASS  mutants      2 of 2 items passed         (all 26 of 30, 86.7%; control 19 of 20, 95%)
+    PASS  drc          3 of 3 items passed
+
+The XOR of the top's layers below M2 was not run again on respin-top-46,
+whose change from respin-top-45 is the partition's M4 rails. Whole sign-off
+runs of respin-bank-46 and respin-top-46 were started at 21:59 and had not
+ended when this record was written, so the top's respin is still not
+signed off.
 
 Flat timing of the top with the partitions' netlists misses setup at SS by
 8.2 ps on base 1.1 (8.3 ps on the respin), on the path from

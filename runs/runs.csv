@@ -97,3 +97,5 @@ bank-45,l2c_bank,6_final,f95d15d,d3e423b,9.8,0.0,8.3,153.8,,0,6056.4,53,35362,51
 respin-bank-45,l2c_bank,6_final,f95d15d,d3e423b,0.0,0.0,8.4,88.6,0,0,6056.4,53,35362,5124,release.rst
 top-45,l2c_port,6_final,7889a79,d3e423b,5.6,0.0,8.1,,,0,6651.2,,46896,,release.rst
 respin-top-45,l2c_port,6_final,7889a79,d3e423b,5.6,0.0,8.1,,0,0,6651.2,,46896,,release.rst
+respin-bank-46,l2c_bank,6_final,f95d15d,9ee8c94,0.0,0.0,8.4,88.6,0,0,6056.4,53,35362,5124,release.rst
+respin-top-46,l2c_port,6_final,7889a79,9ee8c94,5.6,0.0,8.1,,0,0,6651.2,,46896,,release.rst

@@ -50,10 +50,12 @@ Status
 Signed off in the release 1.1 run: the partition (bank-45), its metal-only
 respin (respin-bank-45) and base 1.1 of the top (top-45), each SIGNOFF PASS.
 `signoff run --release` on the partition and its respin also passed and
-showed nothing open. Not signed off: the top's respin (respin-top-45),
-which failed coverage and mutants on its directed check's ending in
-Verilator (fixed in d4962b8 and not yet run again) and DRC on 3,570 M4.W.3
-markers that come from the respin partition's GDS. Flat timing of base 1.1
+showed nothing open. Not signed off: the top's respin. Its run
+(respin-top-45) failed coverage and mutants on its directed check's ending
+in Verilator, and DRC on 3,570 M4.W.3 markers where the respin partition's
+GDS lacked the memories' M4 rails. d4962b8, 9ee8c94 and a4ca838 fix both,
+and on the rebuilt respin (respin-top-46) runs of those three checks pass,
+but its whole run had not ended at the stop. Flat timing of base 1.1
 with the partitions' netlists misses setup by 8.2 ps, which the sign-off
 run by the partitions' views does not see. Every known miss and weakness
 is a row in `tb/pending` (see Closed and open).
@@ -76,29 +78,28 @@ is a row in `tb/pending` (see Closed and open).
 | port register skew | 50 ps from the mean | bank 13.3 ps (SS); top 43.8 ps (SS), 36.1 ps (TT), 35.3 ps (FF), the respin the same | bank-45; top-45, respin-top-45 |
 | clock slew at TT | at most 60 ps | bank 35.1 ps; top 54.4 ps, the respin the same | bank-45; top-45, respin-top-45 |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits; a buffer at each port | pass at every level and revision | the four runs |
-| DRC | no class beyond a stock block's | bank, bank respin and top pass; top respin fails on 3,570 M4.W.3 markers (open) | the four runs |
+| DRC | no class beyond a stock block's | bank, bank respin and top pass; top respin failed on 3,570 M4.W.3 markers, and passes once the partition's respin GDS has the memories' M4 rails | the four runs; respin-top-46 (`--only drc`), a4ca838 |
 | hold-fix cells | under 10% of a level's cells | bank 697 of 35,371 cells (2.0%); top 11,644 of 44,894 cells after the tree (25.9%, open) | bank-44, top-45 stage reports |
 | scan chains | even lengths, shift through every chain | 8 chains at each level; shift passes on the bank, the top and the respin top, whose new flop sits on a chain | bank-45, top-45, respin-top-45 (`make scan-shift-bank scan-shift-top scan-shift-respin-top`) |
 | scan shift timing, `scan_en` free | passes | bank, top and respin top pass | the same (`make shift-hold-bank shift-hold-top shift-hold-respin-top`) |
 | flat timing of the top with every bank copy | passes | fails: setup -8.2 ps at SS (respin -8.3 ps), hold +6.1 ps at FF (open) | top-45 with bank-45, respin-top-45 with respin-bank-45 (`make flat-timing flat-timing-respin`) |
 | control outputs known after reset | all | bank 7 of 7, top 30 of 30, respin top 30 of 30 | the release run's own checks |
-| coverage, lines and branches | at least 90% | bank 100% and 100%; top 100% and 100% | bank-45; top-45 |
-| mutants caught | 85% of 30 and 70% of 20 | bank 96.7% and 95.0% (own bench alone 90.0% and 95.0%); top 86.7% and 100% | bank-45; top-45 |
+| coverage, lines and branches | at least 90% | bank 100% and 100%; top 100% and 100%; top respin 100% and 100% | bank-45; top-45; respin-top-46 (`--only coverage,mutants`), 9ee8c94 |
+| mutants caught | 85% of 30 and 70% of 20 | bank 96.7% and 95.0% (own bench alone 90.0% and 95.0%); top 86.7% and 100%; top respin 86.7% and 95.0% | the same runs |
 | partition respin | at most 30 spare gates, no cell moved, XOR of base layers clean | 16 spare gates, 54 nets rerouted, XOR of 20 layers clean, the moved-cell case fails as it must | respin-bank-45 |
 | top respin | at most 30 spare gates, no cell moved, XOR of base layers clean | 16 spare gates and one spare flop on its clock leaf and scan chain, 51 nets rerouted, no hold buffer, XOR of 22 layers and datatypes clean, the moved-cell case fails as it must | respin-top-45 (`make respin-top xor-top test-xor-top`) |
 | partition sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 27 checks; 29 with `--release` | bank-45; d3e423b |
 | partition respin sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks; 30 with `--release` | respin-bank-45; d3e423b |
 | top sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, with the levels check on bank-45's PASS | top-45; d3e423b |
-| top respin sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; coverage, mutants and drc failed (open) | respin-top-45; d3e423b |
+| top respin sign-off (whole run) | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; coverage, mutants and drc failed, and pass on respin-top-46 in runs of their own; no whole run of respin-top-46 has ended (open) | respin-top-45, d3e423b; respin-top-46, 9ee8c94 |
 
 In the release run the sign-off command's `lock` check reads N/A, since
 the clone has no locked copy beside it, and `record` reads N/A, since the
 run wrote its figures to `runs/signoff.csv`. `signoff lock` passes in the
 project's checkout, and so do the `--release` runs made there.
 
-CI (`.ci/run` on a clean clone of 0e6d1e3 with an empty HOME) passed 3 of
-3 steps in 13 minutes 10 seconds. The commits after it change the directed
-check's ending and records only.
+CI (`.ci/run` on a clean clone with an empty HOME) passed 3 of 3 steps on
+0e6d1e3 in 13 minutes 10 seconds and on 3b754e7 in 8 minutes 45 seconds.
 
 Runs named above: the release runs in `runs/release.rst`; bank-39, which
 bank-44 and bank-45 repeat, in `runs/bank_pins_and_drop.rst`; top-39 to
@@ -153,12 +154,14 @@ Closed since release 1.0, with the runs and records that show them:
 
 Open (each miss is a row in `tb/pending`, with its attempts in `runs/`):
 
-- The top's respin does not sign off: its coverage and mutant runs failed
-  on the directed check's ending in Verilator, fixed in d4962b8 but not yet
-  run again in a whole run, and its DRC found 3,570 M4.W.3 markers where
-  the respin partition's GDS lacks short M4 shapes that the base
-  partition's has. The partition's own sign-off samples windows that
-  missed them, so release 1.0's partition respin carries the same fault.
+- The top's respin has no whole SIGNOFF PASS yet. Its release run failed
+  coverage and mutants on the directed check's ending in Verilator, and
+  DRC on 3,570 M4.W.3 markers: the partition's respin stage left out the
+  memories' M4 rails that the base's ECO copies into its GDS, and the
+  partition's own sign-off, which draws them from the LEF, could not see
+  it. Release 1.0's partition respin GDS lacks the rails in the same way.
+  The fixes are in d4962b8, 9ee8c94 and a4ca838, and on respin-top-46 the
+  three checks pass in runs of their own.
 - Flat timing of base 1.1 with every partition copy misses setup at SS by
   8.2 ps on the path into bank 1's acknowledgement credit counter (top-45;
   top-44 passed with +8.8 ps).
