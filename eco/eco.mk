@@ -420,19 +420,23 @@ test-respin-taps-bank:
 	  > $(ECO_BUILD)/taps/unchanged.log 2>&1
 	grep "respin taps: the patched netlist differs even with every load" $(ECO_BUILD)/taps/unchanged.log
 
-# Layers below M2 of the respin GDS against the base's
-xor-bank:
-	$(RESPIN_XOR) $(BANK_ECO_RESULTS)/6_final.gds $(BANK_RESPIN_RESULTS)/6_final.gds --top l2c_bank \
-	  --report $(BANK_RESPIN_REPORTS)/xor.rpt
+# Layers below M2 of the respin GDS against the base's, and the same on a
+# copy with one cell moved, which the XOR must refuse:
+# $(call RESPIN_XOR_CHECK,base results,respin results,cell,reports)
+RESPIN_XOR_CHECK = $(RESPIN_XOR) $(1)/6_final.gds $(2)/6_final.gds --top $(3) --report $(4)/xor.rpt
+define RESPIN_XOR_FAULT
+	$(RESPIN_PYTHON) scripts/xor_moved_cell.py $(2)/6_final.gds $(2)/moved_cell.gds --top $(3)
+	! $(RESPIN_XOR) $(1)/6_final.gds $(2)/moved_cell.gds --top $(3) \
+	  --report $(4)/xor_moved_cell.rpt > $(4)/xor_moved_cell.log 2>&1
+	grep "^FAIL" $(4)/xor_moved_cell.log
+	grep "xor: FAIL" $(4)/xor_moved_cell.log
+endef
 
-# The XOR must refuse a respin GDS with one cell moved
+xor-bank:
+	$(call RESPIN_XOR_CHECK,$(BANK_ECO_RESULTS),$(BANK_RESPIN_RESULTS),l2c_bank,$(BANK_RESPIN_REPORTS))
+
 test-xor-bank:
-	$(RESPIN_PYTHON) scripts/xor_moved_cell.py $(BANK_RESPIN_RESULTS)/6_final.gds \
-	  $(BANK_RESPIN_RESULTS)/moved_cell.gds --top l2c_bank
-	! $(RESPIN_XOR) $(BANK_ECO_RESULTS)/6_final.gds $(BANK_RESPIN_RESULTS)/moved_cell.gds --top l2c_bank \
-	  --report $(BANK_RESPIN_REPORTS)/xor_moved_cell.rpt > $(BANK_RESPIN_REPORTS)/xor_moved_cell.log 2>&1
-	grep "^FAIL" $(BANK_RESPIN_REPORTS)/xor_moved_cell.log
-	grep "xor: FAIL" $(BANK_RESPIN_REPORTS)/xor_moved_cell.log
+	$(call RESPIN_XOR_FAULT,$(BANK_ECO_RESULTS),$(BANK_RESPIN_RESULTS),l2c_bank,$(BANK_RESPIN_REPORTS))
 
 # The directed check on a routed bank netlist, from X with zero-delay cells:
 # the kit's combinational models in each threshold, the project's
@@ -519,19 +523,12 @@ respin-top:
 	$(call RESPIN_STAGE,$(TOP_RESPIN_MAKE),$(TOP_ECO_RESULTS),$(TOP_RESPIN_RESULTS),port_atomic_alone)
 	cat $(TOP_RESPIN_REPORTS)/respin.rpt
 
-# Layers below M2 of the respin GDS against the base's
+# Layers below M2 of the respin GDS against the base's, and the moved cell
 xor-top:
-	$(RESPIN_XOR) $(TOP_ECO_RESULTS)/6_final.gds $(TOP_RESPIN_RESULTS)/6_final.gds --top l2c_port \
-	  --report $(TOP_RESPIN_REPORTS)/xor.rpt
+	$(call RESPIN_XOR_CHECK,$(TOP_ECO_RESULTS),$(TOP_RESPIN_RESULTS),l2c_port,$(TOP_RESPIN_REPORTS))
 
-# The XOR must refuse a respin GDS with one cell moved
 test-xor-top:
-	$(RESPIN_PYTHON) scripts/xor_moved_cell.py $(TOP_RESPIN_RESULTS)/6_final.gds \
-	  $(TOP_RESPIN_RESULTS)/moved_cell.gds --top l2c_port
-	! $(RESPIN_XOR) $(TOP_ECO_RESULTS)/6_final.gds $(TOP_RESPIN_RESULTS)/moved_cell.gds --top l2c_port \
-	  --report $(TOP_RESPIN_REPORTS)/xor_moved_cell.rpt > $(TOP_RESPIN_REPORTS)/xor_moved_cell.log 2>&1
-	grep "^FAIL" $(TOP_RESPIN_REPORTS)/xor_moved_cell.log
-	grep "xor: FAIL" $(TOP_RESPIN_REPORTS)/xor_moved_cell.log
+	$(call RESPIN_XOR_FAULT,$(TOP_ECO_RESULTS),$(TOP_RESPIN_RESULTS),l2c_port,$(TOP_RESPIN_REPORTS))
 
 # Views of the top's respin from its own database, each corner's timing
 # view in a session of its own, and its parasitics. Its abstract must equal
