@@ -98,8 +98,16 @@ The XOR of the top's layers below M2 was not run again on respin-top-46,
 whose change from respin-top-45 is the partition's M4 rails. Whole sign-off
 runs of respin-bank-46 and respin-top-46 with ``--record`` were started at
 21:59. The partition's respin gave SIGNOFF PASS with 28 checks. The top's
-respin had passed every check it had finished and was in its DRC when this
-record was written, so the top's respin is still not signed off.
+respin then ended with SIGNOFF FAIL, 28 checks passed and one failed::
+
+    FAIL  levels       0 of 1 items passed
+            fail l2c_bank: no run of its own has judged this GDS
+
+The two runs went side by side, and the top's levels check did not find the
+partition run's PASS on the rebuilt GDS, which that run gave only later.
+Every other check passed, drc, coverage and mutants included. The top's
+run must follow the partition's, and it has not been run again, so the
+top's respin is still not signed off.
 
 Flat timing of the top with the partitions' netlists misses setup at SS by
 8.2 ps on base 1.1 (8.3 ps on the respin), on the path from
