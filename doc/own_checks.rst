@@ -39,6 +39,11 @@ target                 script                              what passes
                                                            between partitions at most 10 um
 ``check-ir-split``     ``scripts/check_ir_split.tcl``      static IR drop per rail at most 0.4% in the
                                                            partition, 1.6% at the top and 2% in sum
+``check-spares``       ``scripts/check_spares.tcl``        on each level and revision as delivered,
+                                                           unused spare gates and flops at least 3%
+                                                           of the cell area, every group holding each
+                                                           spare kind and every cell within 30 um of
+                                                           a group
 =====================  ==================================  ============================================
 
 Inputs are read from ``build/`` and never written there. The results go to
@@ -161,6 +166,18 @@ measured between every two partitions that face each other along a side in
 the top DEF, which covers the spine and the middle channel. The partition's
 outline is taken from its own DEF and turned with each instance.
 
+Spare cells
+-----------
+
+The script reads a level's final DEF, with the partition's abstract at the
+top, and sorts the cells named ``spare_<group>_*`` into their groups. A spare
+that a metal change has wired, a gate with an input or a flop with its D
+input on a net that no tie cell drives, counts as a design cell, so on a
+respin only the spares still free are counted. Tap, fill and decap cells
+are not counted. It checks the spare share of the cell area, that every
+group holds each spare kind and its flops sit on a clock leaf and a scan
+chain, and the distance from each design cell to the nearest group's box.
+
 IR split
 --------
 
@@ -221,6 +238,8 @@ check                             bad input                                  fai
 ================================  =========================================  ========================================
 scan shift                        ``scan_shift_enable_tied.v``, a flop with  chain 3: 136 of 256 bits agree
                                   its scan enable tied low
+spare cells                       ``spares_used.def``, a group whose only    ``FAIL  group 0 holds every kind
+                                  NAND2 a change has wired                   (missing NAND2)``
 X check                           ``xcheck_valid_unreset.v``, a valid flop   ``req_valid`` unknown from the first
                                   without reset                              cycle after reset
 flat timing                       ``flat_timing.half_period.sdc``, the bank  negative slack at the slow corner, and

@@ -46,7 +46,7 @@ BANK_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc
 BANK_MAKE = $(BANK_ORFS) $(LAYOUT_FLOW_VARS)
 
-.PHONY: synth-bank floorplan-bank gpl-bank place-bank cts-bank route-bank final-bank views-bank signoff-bank image-bank image-routed-bank check-spares-bank check-spares-top test-check-spares-bank port-clock-bank test-port-clock-bank redo-bank-cts redo-bank-route route-estimate-bank check-floorplan-bank test-check-floorplan-bank test-stage-gate-bank equiv-bank ci-bank clean-bank redo-bank-floorplan redo-bank-place
+.PHONY: synth-bank floorplan-bank gpl-bank place-bank cts-bank route-bank final-bank views-bank signoff-bank image-bank image-routed-bank check-spares-bank test-check-spares-bank port-clock-bank test-port-clock-bank redo-bank-cts redo-bank-route route-estimate-bank check-floorplan-bank test-check-floorplan-bank test-stage-gate-bank equiv-bank ci-bank clean-bank redo-bank-floorplan redo-bank-place
 
 synth-bank: $(BANK_NETLIST)
 
@@ -176,11 +176,6 @@ signoff-bank:
 BANK_SPARES_DEF ?= $(BANK_ECO_RESULTS)/6_final.def
 check-spares-bank:
 	CHECK_DEF=$(BANK_SPARES_DEF) FLOW_HOME=$(FLOW_HOME) \
-	  openroad -no_init -no_splash -exit $(CURDIR)/scripts/check_spares.tcl
-
-# The same on the top, which reads the partition's abstract first
-check-spares-top:
-	CHECK_DEF=$(TOP_RESULTS)/6_final.def CHECK_BLOCK_LEFS=$(BANK_VIEWS)/l2c_bank.lef FLOW_HOME=$(FLOW_HOME) \
 	  openroad -no_init -no_splash -exit $(CURDIR)/scripts/check_spares.tcl
 
 # The check must refuse a layout whose only spare group is small and far

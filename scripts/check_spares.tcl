@@ -1,4 +1,4 @@
-# Bank spare cell check
+# Spare cell check of a level
 
 # Targets of the spare groups (the Karaganda-L2C requirements, section
 # Targets, and architecture, section Clock, scan and spare cells)
@@ -33,10 +33,42 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
+# A spare is used once a metal change has wired it: an input of a gate, or
+# the D input of a flop, on a net that no tie cell drives
+proc tied { iterm } {
+  set net [$iterm getNet]
+  if { $net == "NULL" } {
+    return 1
+  }
+  foreach other [$net getITerms] {
+    if { [$other isOutputSignal] && [string match TIE* [[[$other getInst] getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+proc used { inst } {
+  set master [$inst getMaster]
+  if { [string match TIE* [$master getName]] } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if { ![$iterm isInputSignal] || [lsearch {CLK SE SI} $name] >= 0 } {
+      continue
+    }
+    if { ![tied $iterm] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Sort the cells into spare groups and the rest; taps, fill and decap are
-# not cells here
+# not cells here, and a used spare counts as a cell of the design
 set cell_area 0.0
 set spare_area 0.0
+set used_spares 0
 set groups [dict create]
 set others {}
 foreach inst [$block getInsts] {
@@ -48,15 +80,19 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * [$master getHeight] / double($micron * $micron)}]
   set cell_area [expr {$cell_area + $area}]
   set box [$inst getBBox]
-  if { [regexp {^spare_([0-9]+)_} [$inst getName] -> group] } {
+  if { [regexp {^spare_([0-9]+)_} [$inst getName] -> group] && [used $inst] } {
+    incr used_spares
+    puts "Used spare: [$inst getName] ([$master getName])"
+  }
+  if { [regexp {^spare_([0-9]+)_} [$inst getName] -> group] && ![used $inst] } {
     set spare_area [expr {$spare_area + $area}]
     dict lappend groups $group $inst
   } else {
     lappend others [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] [$inst getName]]
   }
 }
-puts [format "Cells: %d, %.1f um2; spares: %d groups, %.1f um2" \
-  [llength $others] $cell_area [dict size $groups] $spare_area]
+puts [format "Cells: %d, %.1f um2; spares: %d groups, %.1f um2; used spares: %d" \
+  [llength $others] $cell_area [dict size $groups] $spare_area $used_spares]
 
 # Check the share of the cell area
 set share [expr {$cell_area > 0 ? $spare_area / $cell_area : 0}]

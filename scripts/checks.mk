@@ -14,11 +14,11 @@ CHECKS_TIME_LIMIT  ?= timeout 3600
   flat-timing flat-timing-bank test-flat-timing \
   shift-hold-bank shift-hold-top test-shift-hold \
   check-slvt test-check-slvt check-channels test-check-channels check-ir-split test-check-ir-split \
-  scan-shift-respin-top xcheck-respin-top flat-timing-respin shift-hold-respin-top
+  check-spares test-check-spares scan-shift-respin-top xcheck-respin-top flat-timing-respin shift-hold-respin-top
 
 # Every check runs, and the target fails if any of them failed
 OWN_CHECKS = scan-shift-bank scan-shift-top xcheck-bank xcheck-top flat-timing shift-hold-bank shift-hold-top \
-  check-slvt check-channels check-ir-split \
+  check-slvt check-channels check-ir-split check-spares \
   scan-shift-respin-top xcheck-respin-top flat-timing-respin shift-hold-respin-top
 own-checks:
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -26,7 +26,8 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; echo "own checks PASS"
 
-test-own-checks: test-scan-shift test-xcheck test-flat-timing test-shift-hold test-check-slvt test-check-channels test-check-ir-split
+test-own-checks: test-scan-shift test-xcheck test-flat-timing test-shift-hold test-check-slvt test-check-channels test-check-ir-split \
+  test-check-spares
 
 # Scan shift through every chain of each level's final netlist
 SCAN_BANK_NETLIST ?= $(CHECKS_BANK_RESULT)/6_final.v
@@ -213,6 +214,30 @@ test-check-ir-split:
 	! $(MAKE) --no-print-directory check-ir-split IR_BANK_DIR=tests/cases/ir_split_partition_high/partition \
 	  IR_TOP_DIR=tests/cases/ir_split_partition_high/top > $(CHECKS_BUILD)/ir_split_case.log 2>&1
 	grep "FAIL  VDD partition drop 0.500%" $(CHECKS_BUILD)/ir_split_case.log
+
+# Spare share and reach on each level's and revision's delivered layout, with
+# the spares that a respin wired counted as design cells
+SPARES_CHECK = FLOW_HOME=$(FLOW_HOME) $(CHECKS_TIME_LIMIT) openroad -no_init -no_splash -exit $(CURDIR)/scripts/check_spares.tcl
+SPARES_LEVELS = bank:$(CHECKS_BANK_RESULT): respin_bank:$(CHECKS_RESPIN_BANK_RESULT): \
+  top:$(CHECKS_TOP_RESULT):$(abspath $(BUILD))/bank/abstract/l2c_bank.lef \
+  respin_top:$(CHECKS_RESPIN_TOP_RESULT):$(abspath $(BUILD))/bank/abstract_respin/l2c_bank.lef
+check-spares:
+	@mkdir -p $(CHECKS_BUILD); status=0; \
+	for level in $(SPARES_LEVELS); do \
+	  IFS=: read -r name result lef <<< "$$level"; \
+	  echo "== spares $$name"; \
+	  CHECK_DEF=$$result/6_final.def CHECK_BLOCK_LEFS=$$lef $(SPARES_CHECK) > $(CHECKS_BUILD)/spares_$$name.log 2>&1 \
+	    || status=1; \
+	  grep -E "^(Cells|pass  spare share|Farthest|FAIL|Spare check)" $(CHECKS_BUILD)/spares_$$name.log \
+	    || { tail -n 3 $(CHECKS_BUILD)/spares_$$name.log; status=1; }; \
+	done; exit $$status
+
+# The check must refuse a group whose only NAND2 a change has wired
+test-check-spares:
+	mkdir -p $(CHECKS_BUILD)
+	! CHECK_DEF=$(CURDIR)/tests/cases/spares_used.def $(SPARES_CHECK) > $(CHECKS_BUILD)/spares_used_case.log 2>&1
+	grep "^Used spare: spare_0_nand2_0" $(CHECKS_BUILD)/spares_used_case.log
+	grep "FAIL  group 0 holds every kind (missing NAND2)" $(CHECKS_BUILD)/spares_used_case.log
 
 # The respin top over the respin partitions: the same checks on its final
 # layout, with the new flop in its chain and every partition copy flat
