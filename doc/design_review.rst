@@ -551,8 +551,8 @@ and who read the requirements, the interface's CTRL section and the patch.
        write-back held for 200 cycles after the fill, six reads of the
        refilled line are acknowledged 199 to 209 cycles after they are sent,
        7 cycles after ``evict_done``, and a read of another set behind them
-       waits 194 cycles. The base acknowledges the first read 4 cycles after
-       it is sent and fails the check.
+       waits 194 cycles. The base performs the reads while the write-back
+       is still pending and fails the check.
    * - R40
      - The specification started the fill when its first beat is written,
        but the patch cuts at T3. With the fill slot in T3 at c and a request

@@ -619,19 +619,8 @@ interface, section Respin). The block sets no bound on the write-back, so
 the wait lasts as long as your next level takes to accept it. Each waiting
 group holds a wait-buffer slot, and five of them stop the bank for every
 line, so a stream of requests to one line during a fill costs the whole
-bank throughput.
-
-In the directed checks on the respin's RTL (``make eco-test
-BUILD=build/h19``), a write to the open beat and a read of the filled beat,
-sent to a bank after the first of two fill beats, were performed 10 and 14
-cycles after the second beat was taken. With the
-victim's write-back held for 200 cycles after the fill, six reads of the
-refilled line were acknowledged 199 to 209 cycles after they were sent, the
-first 7 cycles after ``evict_done``, while the base acknowledged the first
-4 cycles after it was sent. A read of another set of the same bank, sent
-behind them, waited 194 cycles. While ATOMIC_ALONE is set, an atomic that
-would have joined a read's group takes at least one more cycle in the
-coalescer.
+bank throughput. The added latency is given in the Karaganda-L2C interface,
+section Latency in the respin.
 
 What you must not change
 ------------------------

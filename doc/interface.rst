@@ -342,13 +342,21 @@ A request passes through the port register, the ingress FIFO's output stage,
 the coalescer, the crossbar and a lane register to its bank, which is reached
 in the next cycle whether it is a near or a far bank. In the bank it passes
 the input queue and the tag pipeline stages T1 (state read), T2 (tag
+A read returns the counter as it stands in the cycle before the edge that
+ends its address phase, or 0 when a clearing write's data phase ends on that
+edge. A request is counted on the second edge after the one that accepts it,
+a group on the second edge after its crossbar grant, and an acknowledgement
+on the edge after the sender takes it.
+
 compare), T3 (miss-status compare and merge) and T4 (commands). A read that
 hits in an idle slice, with coalescing on and credits available, drives its
 data-array command at the array port nine cycles after the cycle in which it
 was accepted. Hit or miss is decided seven cycles after acceptance. The last
-two cycles are the T4 command register and the port register. In the
-respin, a request that meets an entry whose fill has started takes longer
-(see `Latency in the respin`_).
+two cycles are the T4 command register and the port register. In an idle
+slice a line miss that needs no evict drives its first next-level miss nine
+cycles after acceptance, like a hit's access command. In the respin, a
+request that meets an entry whose fill has started takes longer (see
+`Latency in the respin`_).
 
 Groups in the coalescer
 -----------------------
@@ -372,9 +380,10 @@ later cycle. A head joins under these rules:
 
 A write to CTRL takes effect from the cycle after its data phase. A group
 that the crossbar has chosen by then is not changed, and one that still
-waits for the crossbar is formed again under the new value. With
-CTRL.COALESCE at 0 every group has one member, its leader, and every other
-head to the line waits.
+waits for the crossbar is formed again under the new value. Heads that
+enter the coalescer on the edge that ends the data phase are grouped under
+the new value. With CTRL.COALESCE at 0 every group has one member, its
+leader, and every other head to the line waits.
 Members of a group are performed as if one at a time in port order, so every
 read of a group returns data from before its writes.
 
@@ -407,7 +416,10 @@ A bank takes one group a cycle and looks it up in T1 to T3. A line is
 resident when a tag of its set matches with valid set and no active
 miss-status entry holds that way for another line. In what follows a request
 means one member of a group. Members of one group are handled together and in
-port order.
+port order. Requests of one port to one line take effect in the order in
+which the port accepted them: each is performed after every earlier request
+of that port to the same beat, while a read of a filled beat may be performed
+ahead of an earlier read that waits for its own beat's fill.
 
 Hit
   A request to a resident line with its sector valid and no active entry is
@@ -419,10 +431,11 @@ Line miss
   entry and a way that no active entry holds in its set, chosen by the
   replacement state among the remaining ways. The bank writes the new tag and
   clears the way's sector state. The tag write holds T1 for one cycle, because
-  the tag memories have a single port. If the old line had dirty sectors it sends an
-  evict command for them ahead of any fill of the way, and the entry keeps the
-  old line's address until ``evict_done`` returns. It then sends one next-level
-  miss for each sector the group asks for.
+  the tag memories have a single port. If the old line had dirty sectors it
+  sends an evict command for them ahead of any fill of the way. It sends one
+  next-level miss for each sector the group asks for at once. The entry keeps
+  the old line's address until ``evict_done`` returns, so that requests to
+  the old line wait for its write-back.
 
 Sector miss
   A request to a resident line whose sector is not valid takes an entry on the

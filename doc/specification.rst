@@ -17,9 +17,10 @@ document says how the design meets it, and derives the sizes and margins of
 the implementation.
 
 Miss handling follows the XiangShan tutorial (MICRO 2023), section "L2 Cache
-Upgrade", features 2 ("Eliminate transactions serialization in the same set")
-and 3 ("Evict on Refill"). Only requests to the same line wait for each other,
-and a new miss takes a way that no active miss holds.
+Upgrade", feature 2 ("Eliminate transactions serialization in the same
+set"). Only requests to the same line wait for each other, and a new miss
+takes a way that no active miss holds. The way is taken and its old line
+evicted at allocation, so a request to the old line misses from then on.
 
 Levels and names
 ----------------
@@ -287,7 +288,8 @@ merged        8     beats with bytes folded into the line buffer
 victim_tag    25    tag of the old line while its write-back is pending
 victim_busy   1     evict sent and ``evict_done`` not yet seen
 fill_started  1     the entry's first fill beat has passed T3
-waiters       4x14  valid, port (2), source (8) and beat (3) of a waiting read
+waiters       4x12  valid, source (8) and beat (3) of the waiting read of
+                    each port
 ============  ====  ===========================================================
 
 The victim is kept as a tag alone, because it shares the entry's set and the
@@ -314,9 +316,9 @@ Rules
    filled beat needs this too, because its waiters are served after the fill
    command, and a write performed right behind the fill would reach the
    array first.
-3. A request that its entry cannot take (all four waiters in use), a miss with
-   no free entry, a request to a line whose write-back is still pending, and
-   an atomic to a line with an active entry go to the wait buffer. An atomic
+3. A request that its entry cannot take (its port's waiter in use), a miss
+   with no free entry, a request to a line whose write-back is still pending,
+   and an atomic to a line with an active entry go to the wait buffer. An atomic
    that misses allocates an entry, or adds its sector to the line's entry, as
    a read would but without a waiter, and then waits there too, because an
    atomic is performed only as a hit. Its slot keeps its data and byte
