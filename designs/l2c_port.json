@@ -7,10 +7,10 @@
   "bench": {"top": "l2c_tb",
             "files": ["tb/l2c_ref_pkg.sv", "tb/l2c_tb_sender.sv", "tb/l2c_tb_array.sv", "tb/l2c_tb_next.sv",
                       "tb/l2c_tb_ahb.sv", "tb/l2c_tb.sv"],
-            "inc": [], "data": [], "seconds": 40,
+            "inc": ["tb"], "data": [], "seconds": 40,
             "plusargs": ["+test=smoke", "+test=traffic +seed=1", "+test=traffic +seed=2", "+test=traffic +seed=3",
-                         "+test=merge", "+test=storm", "+test=full", "+test=fills", "+test=reset", "+test=ahb",
-                         "+test=review", "+test=workload"]},
+                         "+test=merge,wait_stream,wait_streams", "+test=storm", "+test=full", "+test=fills", "+test=reset",
+                         "+test=ahb,ahb_reset_edge", "+test=review", "+test=workload,credit_loop"]},
   "spec": "doc/interface.rst",
   "model": "tb/l2c_ref_pkg.sv",
   "macros": ["l2c_bank", "fakeram7_64x256", "fakeregfile_64x64", "fakeregfile_128x64"],

@@ -654,14 +654,16 @@ and who read the requirements, the interface's CTRL section and the patch.
        waits for at most one group of each lower marked port, the promise
        that R20 rests on.
      - major
-     - None in this release. Leaving unmarked a head that waits only below
-       a higher leader would bound the wait (about 11 cells, by the
-       review's count), but it changes the coalescer of the released base
-       and its interface. The interface (Groups in the coalescer) now
-       withdraws the bound and says which streams hold a head. The item is
-       open.
+     - A head is marked only when a group led by a lower-numbered port to
+       its line leaves it out, or when it leads a group that the crossbar
+       does not take. A head left below a higher leader stays unmarked, so
+       two lower streams cannot lead in turn, and each other port leads at
+       most one group of the line ahead of a head. The interface (Groups in
+       the coalescer) gives the bound, and the reference model marks the
+       same way. Closed.
      - ``make eco-test-wait`` (``port_atomic_alone_wait_test``), cases 1 to
-       3, which fail as a listed miss.
+       3, on both revisions, and the bench's ``wait_streams`` run (two and
+       three streams, reads with CTRL.COALESCE at 0, CTRL at 0x3).
    * - R47
      - Line L resident in one sector, CTRL at 0x3. Port 0 streams reads of
        another sector, so the bank replays them and often has no crossbar
@@ -672,12 +674,13 @@ and who read the requirements, the interface's CTRL section and the patch.
        port 0 and a write on port 1, waits the same way under
        back-pressure on both revisions.
      - major
-     - None in this release, as for R46, whose change would cover this
-       case too. The interface says that a single stream holds a head
-       while the crossbar has no credit for the line's bank.
-     - ``make eco-test-wait``, cases 4 and 5, which fail as a listed miss.
-       The bench's ``merge`` run never backs the bank up, which is why it
-       passed.
+     - The change of R46. A leader without a crossbar credit keeps its
+       mark and the lead, so a head below it cannot take each credit that
+       returns. Closed.
+     - ``make eco-test-wait``, cases 4 and 5, on both revisions, and the
+       bench's ``wait_stream`` run (one stream under back-pressure, on
+       either side of the waiting head). The ``merge`` run never backs the
+       bank up, which is why it passed.
    * - R48
      - The interface said that an atomic left out of a group under
        ATOMIC_ALONE leads the next group for its line. With a write on port
@@ -686,7 +689,9 @@ and who read the requirements, the interface's CTRL section and the patch.
        read is marked in the same cycle and leads first.
      - minor
      - The interface (ATOMIC_ALONE) says that the atomic leads after any
-       lower-numbered head of its line marked in the same cycle.
+       lower-numbered head of its line marked in the same cycle. Under the
+       mark rule of R46 port 0's second read is not marked, and the groups
+       are {W0}, {R1}, {A2}, {R0}.
      - None needed beyond the text. The order is free under the respin's
        rules, and GROUP_COUNT is the same either way.
 

@@ -65,11 +65,6 @@ close the slice.
 ====================================  ===========================================  ==============
 item                                  figure                                       run
 ====================================  ===========================================  ==============
-wait behind same-line streams         a head waits 211 cycles behind two lower     eco-test-wait
-                                      ports' streams to its line, against 14,
-                                      and 790 under back-pressure, against 68
-                                      (see the interface, Groups in the
-                                      coalescer)
 hold buffers                          11,644 of the 44,894 cells after the tree    top-45
                                       (25.9%), against 10%
 feedthrough wires                     runs of up to 194.9 um between repeaters     bank-20
@@ -303,11 +298,14 @@ that samples it high again.
 1. The block follows ``rst_n`` four cycles late in both directions, because
    the reset passes four register stages on its way up the die. On L0 to L3
    its outputs may still carry traffic, which the neighbours, in reset
-   themselves, ignore. From L4 to H3 every flop is in reset,
-   ``netN_req_ready`` and ``nextB_fill_ready`` are low, and
-   ``ahb_hreadyout`` is high. Keep the AHB-Lite bus idle on H0 to H3.
-2. From H4 the block samples its inputs again. The first AHB-Lite address
-   phase that it takes is the one on H4. Each bank then walks its 64 sets,
+   themselves, ignore. From L4 to H3 every flop outside the AHB-Lite
+   registers is in reset, and ``netN_req_ready`` and ``nextB_fill_ready``
+   are low. The AHB-Lite registers are reset from the first stage: they are
+   in reset from L1 to H0, and ``ahb_hreadyout`` is high on L2 to H1.
+2. From H1 the AHB-Lite registers take address phases, so your master may
+   start a transfer on the first edge after it leaves reset. Each data phase
+   is held with ``ahb_hreadyout`` low until the walk ends. From H4 the rest
+   of the block samples its inputs again, and each bank walks its 64 sets,
    one a cycle.
 3. When every bank has ended its walk, STATUS.READY reads 1,
    ``netN_req_ready`` and ``nextB_fill_ready`` rise, and each network port
@@ -316,11 +314,11 @@ that samples it high again.
 
 In the testbench's ``ahb`` run on RTL f95d15d the first credit pulse came on
 H70, and the 64th therefore on H133. Wait for the first credit pulse, or poll
-STATUS.READY, rather than counting cycles. An AHB-Lite access during the walk
-completes after it, with wait states.
+STATUS.READY, rather than counting cycles. An AHB-Lite access from H1 to the
+end of the walk completes after the walk, with wait states.
 
 After the reset CTRL reads 1 (COALESCE set), the counters read 0, the
-valid and credit outputs are low, and the block holds eight command credits for
+valid and credit outputs are low, and the block holds twelve command credits for
 each data array. A reset in the middle of traffic loses every request in the
 block and its acknowledgement.
 
@@ -534,17 +532,22 @@ credit                        count  held after reset by
 ============================  =====  ==========================================
 network request, per port     64     the block, which grants them to the
                                      sender after the walk
-data-array command, per bank  8      the block, which spends one on each
+data-array command, per bank  12     the block, which spends one on each
                                      command
 ============================  =====  ==========================================
 
 A network sender starts with no credit, may raise ``valid`` only while it
 holds one, and spends one on each transfer. The data array returns one
 ``arrayB_cmd_credit`` pulse for each command that it has taken out of its
-command buffer. The block keeps three cycles of that loop itself (its command
-register, its port register and the credit input register), so an array that
-returns each credit within five cycles of the command keeps one command a
-cycle flowing.
+command buffer, which holds twelve commands. A bank spends the credit when a
+group enters T1, so the loop takes 7 + N cycles, where N counts the edges from
+the one on which the array takes the command to the one on which the block
+samples its credit. The seven are the lookup stages from T1 to the command
+register (three), the port register, the edge on which the array takes the
+command, the credit input register and the counter. Twelve credits cover N up
+to five, so an array that returns each credit within five cycles of taking
+the command keeps one command a cycle flowing. With N at six a bank issues 12
+commands in 13 cycles.
 
 What the neighbours must do
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -556,7 +559,7 @@ Network senders
   ready.
 
 Data array
-  Hold a command buffer of at least eight commands, perform commands in the
+  Hold a command buffer of at least twelve commands, perform commands in the
   order received, and return a credit for each. For an access, return the
   read beats to the ports named in ``dest_valid`` with their sources and
   beats, then perform the write. Write back the sectors of an evict to the

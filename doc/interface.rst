@@ -135,12 +135,14 @@ ahb_hresp       out  1      always 0 (OKAY)
 
 The slave has no error response. An address phase is taken when ``ahb_hsel``,
 ``ahb_hready`` and ``ahb_htrans[1]`` are high. ``ahb_hreadyout`` is high
-while the block is in reset, and the first address phase after a reset is
-the one sampled on the fifth edge after ``rst_n`` rises (see `Reset and the
-set walk`_). A data phase that starts before the set walk has ended is held
-with ``ahb_hreadyout`` low until the walk ends, and then completes. Otherwise
-every access completes with no wait state. A write with a size other than 32
-bits is completed and ignored. Reads of any size return the whole register.
+while the registers are in reset, on L2 to H1, and the first address phase
+after a reset is the one sampled on H1, the first that a master reset with
+``rst_n`` can drive (see `Reset and the set walk`_). A data phase that starts before the set walk has ended is held
+with ``ahb_hreadyout`` low until the walk ends, and then completes. A held
+read returns the register as it stands when its data phase completes (STATUS
+then reads 1). Otherwise every access completes with no wait state. A write
+with a size other than 32 bits is completed and ignored. Reads of any size
+return the whole register.
 
 Data-array ports (``array0_`` to ``array3_``, one for each bank)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -165,9 +167,14 @@ arrayB_cmd_credit       in   1      returns one command credit
 arrayB_evict_done       in   1      the oldest evict's write-back is accepted
 ======================  ===  =====  ===========================================
 
-The block holds eight command credits for each array after reset and spends
-one on each command. The array performs commands in the order it receives
-them.
+The block holds twelve command credits for each array after reset and spends
+one on each command, so the array's command buffer holds twelve commands.
+The array performs commands in the order it receives them and returns one
+``arrayB_cmd_credit`` pulse for each command that it takes out of its buffer.
+A bank issues one command a cycle when the credit of each command is high on
+the fifth rising edge after the edge on which the array takes the command, or
+earlier. With the credit on edge N after that edge, a bank issues at most
+12 / (7 + N) commands a cycle.
 
 - An access first reads, for each set bit p of ``dest_valid``, the beat
   ``dest_beat[p]`` of the line at (set, way) and returns it to port p with
@@ -335,6 +342,12 @@ The counters wrap at 2^32. A write of any value clears a counter, and a count
 in the same cycle as the clearing write is lost. A counter adds the number of
 events in each cycle, so REQ_COUNT and ACK_COUNT can step by up to four.
 
+A read returns the counter as it stands in the cycle before the edge that
+ends its address phase, or 0 when a clearing write's data phase ends on that
+edge. A request is counted on the second edge after the one that accepts it,
+a group on the second edge after its crossbar grant, and an acknowledgement
+on the edge after the sender takes it.
+
 Request flow and latency
 ------------------------
 
@@ -342,12 +355,6 @@ A request passes through the port register, the ingress FIFO's output stage,
 the coalescer, the crossbar and a lane register to its bank, which is reached
 in the next cycle whether it is a near or a far bank. In the bank it passes
 the input queue and the tag pipeline stages T1 (state read), T2 (tag
-A read returns the counter as it stands in the cycle before the edge that
-ends its address phase, or 0 when a clearing write's data phase ends on that
-edge. A request is counted on the second edge after the one that accepts it,
-a group on the second edge after its crossbar grant, and an acknowledgement
-on the edge after the sender takes it.
-
 compare), T3 (miss-status compare and merge) and T4 (commands). A read that
 hits in an idle slice, with coalescing on and credits available, drives its
 data-array command at the array port nine cycles after the cycle in which it
@@ -362,8 +369,9 @@ Groups in the coalescer
 -----------------------
 
 In each cycle the coalescer looks at the head request of every port. Heads to
-one line form a group. A head that waited in an earlier cycle because no group
-took it is marked, and keeps the mark until it is taken. The group is led by
+one line form a group. A head is marked when a group led by a lower-numbered
+port to its line leaves it out, or when it leads a group that the crossbar
+does not take, and it keeps the mark until it is taken. The group is led by
 the lowest-numbered marked head to the line, or by the lowest-numbered head
 when none is marked. The heads of higher-numbered ports to that line join the
 group in port order, up to the first one that cannot join. That head, every
@@ -387,23 +395,24 @@ leader, and every other head to the line waits.
 Members of a group are performed as if one at a time in port order, so every
 read of a group returns data from before its writes.
 
-The mark shortens the wait of a head that a group left out. Without it a
+The mark bounds the wait of a head that a group left out. Without it a
 stream of atomics on port 0 to one line would lead every group for that line,
 and a write to the line on port 1, which cannot join a group that holds an
 atomic, would wait for as long as the stream lasts. With it the write leads
 the group after the one that left it out, while the bank takes a group every
 cycle.
 
-The mark does not bound every wait. A head of a lower port that waits below a
-higher marked leader is marked too, so two lower ports that stream heads to
-one line, which cannot share a group, can take the lead in turn and hold a
-head of a higher port to that line for as long as the streams last. Writes
-to two beats of one line on ports 0 and 1, reads on ports 0 and 1 with
-CTRL.COALESCE at 0, and in the respin reads and atomics with
-CTRL.ATOMIC_ALONE set, all do this. The same holds for a single stream while
-the crossbar has no credit for the line's bank in the cycles where the
-higher head leads. Do not let two ports stream requests to a line that a
-third port must also reach, such as a lock and its release.
+Once a head is in place, the crossbar sends at most three groups of its line
+ahead of the head's own group, at most one led by each other port, whatever
+the other ports send to the line. A head left below a higher-numbered leader
+is not marked, so lower ports that stream to the line cannot take the lead in
+turn, and a leader that finds no crossbar credit keeps the lead until a
+credit returns. Ahead of those groups the bank can hold one group in the lane
+register, eight in the input queue, one in each of T1 to T4 and a command in
+the array port register. A head's request therefore reaches its access
+command behind at most 17 access commands of its bank that follow its
+acceptance. Groups for other lines of the bank add to this, because the
+crossbar chooses among them round robin.
 
 The crossbar gives each bank at most one group a cycle, chosen round robin
 over the leading ports of the groups for that bank, and only while it holds a
@@ -531,20 +540,28 @@ seen after it. A request or fill in flight is lost.
 The block registers ``rst_n`` beside its pin and passes it through four
 register stages before it resets a flop, so it follows ``rst_n`` four cycles
 late in both directions. Every flop of the top level and of the banks enters
-and leaves reset on the same edge. Call L0 the first rising edge of ``clk``
+and leaves reset on the same edge, but for the AHB-Lite registers, which are
+reset from the first stage and so enter and leave reset three edges earlier.
+Call L0 the first rising edge of ``clk``
 that samples ``rst_n`` low and H0 the first that samples it high again, and
 number the edges after each of them.
 
 ==============  ==============================================================
 edges           block and outputs
 ==============  ==============================================================
-L0 to L3        the block runs on. Its outputs may still carry transfers,
+L0              the block runs on. Its outputs may still carry transfers,
                 credit pulses, acknowledgements, array commands, misses and
                 ``nextB_fill_ready``, and ``ahb_hreadyout`` stays low in a
                 held data phase
-L4 to H3        every flop is in reset. Valids, readies and credits are low,
+L1 to L3        the AHB-Lite registers are in reset, and ``ahb_hreadyout``
+                is high from L2 on. The rest of the block runs on as on L0
+L4 to H0        every flop is in reset. Valids, readies and credits are low,
                 and ``ahb_hreadyout`` is high
-H4 on           the block samples its inputs again, and the set walk starts
+H1 to H3        the AHB-Lite registers take address phases and hold each
+                data phase with ``ahb_hreadyout`` low. The rest of the block
+                is in reset
+H4 on           the rest of the block samples its inputs again, and the set
+                walk starts
 ==============  ==============================================================
 
 The neighbours ignore the block's outputs only while they are in reset
@@ -552,11 +569,11 @@ themselves, so ``rst_n`` must be low on at least five edges (L0 to L4). The
 outputs seen on L1 to L4 then fall in the neighbours' reset, and from L5 on
 they are idle.
 
-An AHB-Lite master must keep the bus idle on H0 to H3, because
-``ahb_hreadyout`` is high there and an address phase would be lost. The first
-address phase that the block takes is the one sampled on H4.
-The network senders hold no credits and the data arrays and the next level
-have nothing outstanding, so they need no such rule.
+An AHB-Lite master reset with ``rst_n`` may start a transfer as soon as it
+leaves reset: the block takes the address phase sampled on H1 or later and
+holds its data phase until the walk ends. The network senders hold no
+credits, and the data arrays and the next level have nothing outstanding, so
+no neighbour needs a rule for the first cycles after a reset.
 
 After the reset each bank walks its 64 sets once, one set a cycle, writing
 every tag invalid, clearing sector state and loading the ages in a legal

@@ -50,7 +50,7 @@ WAITERS            4             waiting reads held by one entry
 WAIT_SLOTS         8             wait-buffer slots in a bank
 INPUT_QUEUE_DEPTH  8             bank input queue entries, one crossbar credit
                                  each
-ARRAY_CREDITS      8             data-array command credits per bank
+ARRAY_CREDITS      12            data-array command credits per bank
 ACK_CREDITS        8             acknowledgement credits per bank and port
 NET_CREDITS        64            credits per network port, one per FIFO entry
 =================  ============  =============================================
@@ -93,7 +93,8 @@ budget.
 =====  ==================================  =====================================
 stage  instances                           region
 =====  ==================================  =====================================
-1      ``u_reset`` (pin)                   south region, beside the pin
+1      ``u_reset`` (pin)                   south region, beside the pin;
+                                           also resets the AHB-Lite registers
 2      ``u_reset`` (spine)                 south region, at the foot of the
                                            spine
 3      ``g_bank_link[b].u_reset``          south region for bank0 and bank2,
@@ -108,9 +109,14 @@ stage  instances                           region
                                            link 3 (``u_next2``, ``u_next3``)
 =====  ==================================  =====================================
 
-Every flop of the top and of the banks, outputs included, is reset by the last
-stage of its region, so all of them enter and leave reset on the same edge,
-four cycles after ``rst_n`` falls or rises. A reset must therefore be held for
+Every flop of the top and of the banks, outputs included, but for the
+AHB-Lite registers, is reset by the last stage of its region, so all of them
+enter and leave reset on the same edge, four cycles after ``rst_n`` falls or
+rises. The AHB-Lite registers stand beside the pin and are reset from stage
+1, so they leave reset on H1 and take the first address phase of a master
+that is reset with ``rst_n``; until the walk has ended they hold each data
+phase with HREADYOUT low, so no transfer completes while the logic behind
+them is in reset. A reset must therefore be held for
 at least five cycles, because the neighbours are reset on the edge that first
 samples ``rst_n`` low while the block's outputs may stay active for four more.
 The block has a single clock domain, so a reset always resets the whole block.
@@ -125,10 +131,11 @@ state and loading the ages in a legal order. Until every bank has raised
 ``init_done`` no port accepts a transfer. Network ``ready`` and the next-level
 ``fill_ready`` stay low, and no network credit is granted. The data-array
 credits are held from reset on, but no command is issued before the walk
-ends. AHB-Lite keeps HREADYOUT high while the block is in reset, and inserts
-wait states into a data phase until the walk has ended. A data phase that is
-held when ``rst_n`` falls keeps HREADYOUT low until the reset reaches the
-AHB-Lite registers four cycles later, while the master is already in reset. The
+ends. AHB-Lite keeps HREADYOUT high while its registers are in reset, from
+L2 to H1, and inserts wait states into a data phase until the walk has ended.
+A data phase that is held when ``rst_n`` falls keeps HREADYOUT low until the
+reset reaches the AHB-Lite registers on L1, while the master is already in
+reset. The
 interface document gives the outcome at the ports (the Karaganda-L2C
 interface, section Reset and the set walk).
 
@@ -265,6 +272,20 @@ acknowledgement from one bank in every cycle, with two to spare for the
 cycles that the queue gives to other banks. Each queue holds eight entries
 for each bank, one for each credit, so it never overflows. With the middle
 channel's return registers the loop was eight cycles and used every credit.
+
+Data-array credits
+~~~~~~~~~~~~~~~~~~
+
+A bank holds twelve command credits for its data array, and the array's
+command buffer holds twelve commands. A slot takes a credit when it enters
+T1 and gives it back at T4 if it issues no command. The loop is 7 + N
+cycles: the three stages from T1 to the command register, the top's port
+register, the edge on which the array takes the command, the top's credit
+input register and the bank's counter, and N, the edges from the array
+taking a command to the top sampling its credit. Twelve credits therefore
+keep one command a cycle flowing for N up to five. The credit selects
+between two sums of the counter's other terms, so that it can arrive late
+in the cycle from the port.
 
 Miss handling
 -------------

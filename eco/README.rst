@@ -63,8 +63,8 @@ Bit    Name            Reset  Access  Function
 While ATOMIC_ALONE is set, an atomic never joins a group led by another head.
 The group before it closes, and the heads behind it in port order wait, as
 they do behind any head that cannot join. The atomic is then marked like
-every head that no group took, so it leads the next group for its line ahead
-of the unmarked heads. A group led by an atomic already takes no other member
+every head that a group led by a lower port leaves out, so it leads the next
+group for its line ahead of the unmarked heads. A group led by an atomic already takes no other member
 in the base. A write of the bit takes effect from the cycle after its data
 phase, like a write of COALESCE.
 
@@ -326,8 +326,8 @@ Target                         Does
 ``xor-top``, ``test-xor-top``  the XOR of the top's layers below M2, and its moved-cell case
 ``respin-test-top``            runs the directed check on the respin and the base top netlist
 ``views-respin-top``           writes the respin top's abstract, timing views and SPEF
-``eco-test-wait``              the wait of a head behind same-line streams, which both copies
-                               still miss (a listed miss)
+``eco-test-wait``              the wait of a head behind same-line streams, which must stay
+                               within its bound on the respin copy and on the base
 =============================  ===============================================================
 
 The XOR (``scripts/xor_layers.py``) merges each layer over the whole

@@ -11,6 +11,7 @@ with open(design_path) as handle:
 # Point the RTL and bench files at the copy
 design["files"] = [f"{copy_root}/{name}" for name in design["files"]]
 design["bench"]["files"] = [f"{copy_root}/{name}" for name in design["bench"]["files"]]
+design["bench"]["inc"] = [f"{copy_root}/{name}" for name in design["bench"].get("inc", [])]
 
 json.dump(design, sys.stdout, indent=2)
 print()

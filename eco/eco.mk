@@ -79,29 +79,24 @@ eco-test-unpatched-%: eco-rtl-base
 	@grep -m 1 "$(eco_unpatched_message_$*)" $(ECO_BUILD)/tests/$*-unpatched.log
 	@echo "eco-test-unpatched $*: failed as it must"
 
-# The wait of a head behind same-line streams on lower ports, which the mark
-# does not bound yet. The check stays a listed miss, so it is kept out of
-# ECO_CHECKS, and eco-test-wait passes while it fails on the patched copy and
-# on the base with its own message.
+# The wait of a head behind same-line streams, on the respin copy and on the base
 eco_patches_port_atomic_alone_wait = $(eco_patches_port_atomic_alone)
 eco_test_files_port_atomic_alone_wait = $(call eco_test_files_port_atomic_alone,$(1))
-eco_unpatched_message_port_atomic_alone_wait = CHECK FAIL: a head waited [0-9]* cycles behind same-line streams, above the bound of
 
-# Run the check on a copy and count a failure with its message: $(call ECO_WAIT_RUN,copy,log)
-ECO_WAIT_RUN = echo "== directed check port_atomic_alone_wait on copy $(1), which must miss the bound"; \
+# Run the check on a copy and count a failure: $(call ECO_WAIT_RUN,copy,log)
+ECO_WAIT_RUN = echo "== directed check port_atomic_alone_wait on copy $(1)"; \
   ( $(call ECO_TEST_RUN,port_atomic_alone_wait,$(1),$(2)) ); status=$$?; \
   grep -E "^(check|CHECK)" $(2); \
-  if [ $$status -ne 0 ] && grep -q "$(eco_unpatched_message_port_atomic_alone_wait)" $(2); then \
-    echo "eco-test-wait $(1): the bound is still missed"; misses=$$((misses + 1)); \
-  else tail -n 5 $(2); echo "eco-test-wait $(1): FAIL, no miss of the bound, see $(2)"; fi
+  if [ $$status -eq 0 ] && grep -qx "CHECK PASS" $(2); then echo "eco-test-wait $(1): pass"; \
+  else tail -n 5 $(2); echo "eco-test-wait $(1): FAIL, see $(2)"; failed=$$((failed + 1)); fi
 
 .PHONY: eco-test-wait
 eco-test-wait: eco-rtl-port_atomic_alone_wait eco-rtl-base
-	@misses=0; \
+	@failed=0; \
 	$(call ECO_WAIT_RUN,port_atomic_alone_wait,$(ECO_BUILD)/tests/port_atomic_alone_wait.log); \
-	$(call ECO_WAIT_RUN,base,$(ECO_BUILD)/tests/port_atomic_alone_wait-unpatched.log); \
-	[ $$misses -eq 2 ] || exit 1; \
-	echo "eco-test-wait: both copies miss the bound"
+	$(call ECO_WAIT_RUN,base,$(ECO_BUILD)/tests/port_atomic_alone_wait-base.log); \
+	[ $$failed -eq 0 ] || exit 1; \
+	echo "eco-test-wait: the bound holds on both copies"
 
 # Synthesis of each level, base and patched, with the project's script and settings
 ECO_SYNTH = $(ECO_BUILD)/synth

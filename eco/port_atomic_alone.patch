@@ -10,18 +10,18 @@ Top respin: CTRL.ATOMIC_ALONE keeps atomics out of the coalescer's groups
  
    input  logic [PORTS-1:0]                     head_valid,
    input  logic [PORTS-1:0][HEADER_W-1:0]       head_header,
-@@ -225,8 +226,8 @@
+@@ -227,8 +228,8 @@
    end
  
    // Join same-line heads above the leader in port order up to the first that
 -  // cannot join. The atomic term is kept as a net of its own so that a metal
 -  // change can mask it.
-+  // cannot join. CTRL.ATOMIC_ALONE masks the atomic term, so an atomic that
-+  // no group took is marked and leads a group of its own.
++  // cannot join. CTRL.ATOMIC_ALONE masks the atomic term, so an atomic left
++  // out of a group led by a lower port is marked and leads a group of its own.
    (* keep *) logic [PORTS-1:0][PORTS-1:0] atomic_join;
  
    always_comb begin
-@@ -249,7 +250,7 @@
+@@ -251,7 +252,7 @@
          same = slot_valid[port] & same_line[first][port];
          read_join = is_read[port] & ~group_data;
          write_join = is_write[port] & (~group_data | (group_writes & same_beat[first][port]));

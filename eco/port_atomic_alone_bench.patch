@@ -2,13 +2,13 @@ Top respin: the bench reads CTRL.ATOMIC_ALONE back and checks the groups and the
 
 --- a/tb/l2c_ref_pkg.sv
 +++ b/tb/l2c_ref_pkg.sv
-@@ -540,10 +540,11 @@
+@@ -545,10 +545,11 @@
  
    // Group rules of the coalescer: the leading port of every head's group, or -1 where it waits.
-   // A head marked as waiting, because no earlier group took it, leads its line ahead of the
--  // unmarked ones, and the lower port leads among equals. Only higher ports join a group.
-+  // unmarked ones, and the lower port leads among equals. Only higher ports join a group. With
-+  // CTRL.ATOMIC_ALONE set an atomic joins no group, so it leads one of its own.
+   // A head marked as waiting, because a group led by a lower port left it out, leads its line
+-  // ahead of the unmarked ones, and the lower port leads among equals. Only higher ports join a group.
++  // ahead of the unmarked ones, and the lower port leads among equals. Only higher ports join a group.
++  // With CTRL.ATOMIC_ALONE set an atomic joins no group, so it leads one of its own.
    function automatic void form_groups(input bit [3:0] valid, input bit [3:0] waiting, input bit [32:0] line [PORTS],
                                        input bit [3:0] opcode [PORTS], input bit [2:0] beat [PORTS],
 -                                      input bit coalesce, output int leader [PORTS]);
@@ -16,7 +16,7 @@ Top respin: the bench reads CTRL.ATOMIC_ALONE back and checks the groups and the
      bit [3:0] taken = 0;
      for (int port = 0; port < PORTS; port++) leader[port] = -1;
      for (int first = 0; first < PORTS; first++) begin
-@@ -574,7 +575,7 @@
+@@ -579,7 +580,7 @@
          if (is_write(opcode[later]))
            joins = !has_data || (!has_read && beat[later] == write_beat);
          else
@@ -39,10 +39,10 @@ Top respin: the bench reads CTRL.ATOMIC_ALONE back and checks the groups and the
      while (valid != 0) begin
 -      form_groups(valid, waiting, line, opcode, beat, coalesce, leader);
 +      form_groups(valid, waiting, line, opcode, beat, coalesce, atomic_alone, leader);
+       waiting = waiting | left_out(valid, line, leader);
        for (int port = 0; port < PORTS; port++)
          if (leader[port] >= 0) begin
-           valid[port] = 0;
-@@ -942,12 +942,15 @@
+@@ -943,12 +943,15 @@
      longint start;
      start_block();
  
@@ -61,7 +61,7 @@ Top respin: the bench reads CTRL.ATOMIC_ALONE back and checks the groups and the
          0: begin opcode = '{OPCODE_READ, OPCODE_READ, OPCODE_READ, OPCODE_READ}; beat = '{0, 1, 2, 3}; end
          1: begin opcode = '{OPCODE_READ, OPCODE_READ, OPCODE_READ, OPCODE_READ}; beat = '{5, 5, 5, 5}; end
          2: begin opcode = '{OPCODE_READ, OPCODE_READ, OPCODE_WRITE, OPCODE_READ}; beat = '{0, 1, 1, 1}; end
-@@ -974,15 +977,17 @@
+@@ -975,15 +978,17 @@
          address[port] = {target, beat[port]};
          be[port] = 16'(draw(STREAM_TEST)) | 16'h0101;
        end
@@ -82,7 +82,7 @@ Top respin: the bench reads CTRL.ATOMIC_ALONE back and checks the groups and the
        for (int port = 0; port < PORTS; port++) read(port, address[port]);
        drain("read-back");
      end
-@@ -1345,6 +1350,7 @@
+@@ -1346,6 +1351,7 @@
      bit [32:0] line = make_line(1, 3, 9);
      bit [7:0] unlisted [5] = '{8'h14, 8'h18, 8'h40, 8'h80, 8'hfc};
      bit [7:0] counters [3] = '{REGISTER_REQ_COUNT, REGISTER_GROUP_COUNT, REGISTER_ACK_COUNT};
@@ -90,7 +90,7 @@ Top respin: the bench reads CTRL.ATOMIC_ALONE back and checks the groups and the
      status.write = 0;
      status.address = REGISTER_STATUS;
      status.data = 0;
-@@ -1371,13 +1377,13 @@
+@@ -1372,13 +1378,13 @@
      bus_write(REGISTER_CTRL, 32'h0);
      expect_register(REGISTER_CTRL, 32'h0, "CTRL cleared");
      bus_write(REGISTER_CTRL, 32'hffff_ffff);
@@ -109,7 +109,7 @@ Top respin: the bench reads CTRL.ATOMIC_ALONE back and checks the groups and the
      bus_write(8'h02, 32'h0);
      expect_register(REGISTER_CTRL, 32'h0, "CTRL written at offset 2");
      bus_write(REGISTER_CTRL, 32'h1);
-@@ -1508,8 +1514,65 @@
+@@ -1509,8 +1515,65 @@
        end
        note($sformatf("ahb: reads offered from %0d cycles after the CTRL write was queued were not coalesced", 9 - separate));
        if (separate == 0 || separate == 17) fail("the CTRL write never fell between the groups of the sweep");

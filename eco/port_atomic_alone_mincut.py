@@ -635,7 +635,7 @@ def main():
         "store": function_of(lambda draw: reg(draw, "u_ahb.hreadyout$") & reg(draw, "u_ahb.data_valid$")
                              & reg(draw, "u_ahb.data_write$") & reg(draw, "u_ahb.data_full_word$")
                              & word_zero([reg(draw, f"u_ahb.data_word[{bit}]$") for bit in range(6)])),
-        "reset_n": function_of(lambda draw: reg(draw, "u_reset.reset_n$")),
+        "reset_n": function_of(lambda draw: reg(draw, "u_reset.pin_n$")),
         "waiting": function_of(lambda draw: reg(draw, "u_ahb.data_valid$") & ~reg(draw, "u_ahb.hreadyout$") & mask),
         "held_ctrl": function_of(lambda draw: word_zero([reg(draw, f"u_ahb.data_word[{bit}]$") for bit in range(6)])),
         "address_ctrl": function_of(lambda draw: word_zero([draw["value"](f"ahb_haddr[{bit}]") for bit in range(2, 8)])),

@@ -7,7 +7,7 @@ package l2c_pkg;
   parameter int WAITERS = 4;
   parameter int WAIT_SLOTS = 8;
   parameter int INPUT_QUEUE_DEPTH = 8;
-  parameter int ARRAY_CREDITS = 8;
+  parameter int ARRAY_CREDITS = 12;
   parameter int ACK_CREDITS = 8;
   parameter int NET_CREDITS = 64;
   parameter int PORTS = 4;

@@ -24,7 +24,7 @@ package l2c_ref_pkg;
   localparam int BANKS = 4;
   localparam int SOURCES = 256;
   localparam int NET_CREDITS = 64;
-  localparam int ARRAY_CREDITS = 8;
+  localparam int ARRAY_CREDITS = 12;
   localparam int HIT_LATENCY = 9;
 
   // Feedthroughs of the partition copies, bit 0 first. A near bank (0 or 2)
@@ -130,6 +130,11 @@ package l2c_ref_pkg;
 
   // Knobs that the tests set
   int array_delay_max = 3;
+  // When above 0, the block samples each array credit exactly this many edges after the
+  // array took the command, and array_delay_max is not used
+  int array_credit_edges = 0;
+  // Above 1, an array performs commands and returns credits only in cycles that are multiples of it
+  int array_credit_period = 1;
   int writeback_delay_min = 4;
   int writeback_delay_max = 40;
   int fill_delay_min = 4;
@@ -539,8 +544,8 @@ package l2c_ref_pkg;
   endfunction
 
   // Group rules of the coalescer: the leading port of every head's group, or -1 where it waits.
-  // A head marked as waiting, because no earlier group took it, leads its line ahead of the
-  // unmarked ones, and the lower port leads among equals. Only higher ports join a group.
+  // A head marked as waiting, because a group led by a lower port left it out, leads its line
+  // ahead of the unmarked ones, and the lower port leads among equals. Only higher ports join a group.
   function automatic void form_groups(input bit [3:0] valid, input bit [3:0] waiting, input bit [32:0] line [PORTS],
                                       input bit [3:0] opcode [PORTS], input bit [2:0] beat [PORTS],
                                       input bit coalesce, output int leader [PORTS]);
@@ -586,6 +591,15 @@ package l2c_ref_pkg;
         if (is_atomic(opcode[later])) closed = 1;
       end
     end
+  endfunction
+
+  // Heads that a group led by a lower port to their line left out, which are marked from then on
+  function automatic bit [3:0] left_out(input bit [3:0] valid, input bit [32:0] line [PORTS], input int leader [PORTS]);
+    bit [3:0] marked = 0;
+    for (int port = 0; port < PORTS; port++)
+      for (int first = 0; first < port; first++)
+        if (valid[port] && leader[port] < 0 && leader[first] == first && line[first] == line[port]) marked[port] = 1;
+    return marked;
   endfunction
 
   // Feedthrough words as the copies carry them. They keep X and Z, so that a

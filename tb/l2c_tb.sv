@@ -819,12 +819,13 @@ module l2c_tb;
     bit [3:0] waiting = 0;
     while (valid != 0) begin
       form_groups(valid, waiting, line, opcode, beat, coalesce, leader);
+      waiting = waiting | left_out(valid, line, leader);
       for (int port = 0; port < PORTS; port++)
         if (leader[port] >= 0) begin
           valid[port] = 0;
           if (leader[port] == port) total++;
         end
-      waiting = valid;
+      waiting = waiting & valid;
     end
     return total;
   endfunction
@@ -2433,7 +2434,7 @@ module l2c_tb;
     int window = 1500;
     longint shares [PORTS];
     start_block();
-    array_delay_max = 0;
+    array_credit_edges = 5;
     miss_ready_percent = 100;
     fill_gap_percent = 0;
     fill_delay_min = 2;
@@ -2485,21 +2486,13 @@ module l2c_tb;
     end
   endtask
 
-  // Run
-  initial begin
-    string name;
-    if ($value$plusargs("test=%s", name)) test_name = name;
-    void'($value$plusargs("seed=%d", seed));
-    seed_streams(seed);
-    if ($value$plusargs("fault=%s", name)) begin
-      fault = name;
-      note({"model fault ", fault, " injected: this run must fail"});
-    end
-    reset_epoch();
-    default_knobs();
-    note($sformatf("test %s seed %0d period %.3f ns", test_name, seed, period_ns));
-    wait_cycles(8);
-    case (test_name)
+  `include "l2c_tb_credit_loop.svh"
+  `include "l2c_tb_wait.svh"
+  `include "l2c_tb_ahb_reset.svh"
+
+  // One test of a run; a run's +test may list several, separated by commas
+  task automatic run_test(string name);
+    case (name)
       "smoke": test_smoke();
       "traffic": test_traffic();
       "merge": test_merge();
@@ -2523,8 +2516,32 @@ module l2c_tb;
         test_folds();
       end
       "workload": test_workload();
-      default: fail({"unknown test ", test_name});
+      "wait_stream": test_wait_stream();
+      "wait_streams": test_wait_streams();
+      "ahb_reset_edge": test_ahb_reset_edge();
+      "credit_loop": test_credit_loop();
+      default: fail({"unknown test ", name});
     endcase
+  endtask
+
+  // Run
+  initial begin
+    string name;
+    if ($value$plusargs("test=%s", name)) test_name = name;
+    void'($value$plusargs("seed=%d", seed));
+    seed_streams(seed);
+    if ($value$plusargs("fault=%s", name)) begin
+      fault = name;
+      note({"model fault ", fault, " injected: this run must fail"});
+    end
+    reset_epoch();
+    default_knobs();
+    note($sformatf("test %s seed %0d period %.3f ns", test_name, seed, period_ns));
+    wait_cycles(8);
+    for (int first = 0, last = 0; first <= test_name.len(); first = last + 1) begin
+      for (last = first; last < test_name.len() && test_name[last] != ","; last++);
+      run_test(test_name.substr(first, last - 1));
+    end
     drain("end of run");
     check_credits("end of run");
     check_counters("end of run");

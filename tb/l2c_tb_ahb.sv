@@ -25,6 +25,10 @@ module l2c_tb_ahb
   int waits;
   longint data_start;
 
+  // Edge, counted from H0, that drives the first address phase after a reset.
+  // The block samples it on the next edge.
+  int first_address_edge = RESET_STAGES - 1;
+
   initial begin
     hsel = 0;
     haddr = 0;
@@ -105,10 +109,10 @@ module l2c_tb_ahb
           address_active = 0;
         end
 
-        // Start the next address phase, held by another slave where the request asks. The
-        // first one after a reset is sampled on the edge at which the block leaves it.
+        // Start the next address phase, held by another slave where the request asks. By
+        // default the first one after a reset is sampled on the edge at which the block leaves it.
         if (bus_requests.size() > 0 && !(bus_requests[0].hold > 0 && data_active) &&
-            cycle >= reset_release_cycle + RESET_STAGES - 1) begin
+            cycle >= reset_release_cycle + first_address_edge) begin
           address_item = bus_requests.pop_front();
           address_active = 1;
           hsel <= !address_item.unselected;

@@ -179,7 +179,9 @@ module l2c_tb_array
               command_issued(index, port, int'(command.dest_source[port*8 +: 8]), int'(command.set),
                              int'(command.dest_beat[port*3 +: 3]), command.write, int'(command.beat), command.be,
                              command.data);
-        command.due = cycle + pick(STREAM_ARRAY + index, 0, array_delay_max);
+        // The credit is driven on the edge the command is due, so the block samples it one edge later
+        if (array_credit_edges > 0) command.due = cycle + array_credit_edges - 1;
+        else command.due = cycle + pick(STREAM_ARRAY + index, 0, array_delay_max);
         if (command.due < last_due) command.due = last_due;
         last_due = command.due;
         commands.push_back(command);
@@ -194,7 +196,7 @@ module l2c_tb_array
       // Perform the oldest command and return its credit
       credit = 0;
       evicted = 0;
-      if (commands.size() > 0 && commands[0].due <= cycle) begin
+      if (commands.size() > 0 && commands[0].due <= cycle && cycle % longint'(array_credit_period) == 0) begin
         evicted = commands[0].opcode == COMMAND_EVICT;
         perform(commands.pop_front());
         credit = 1;

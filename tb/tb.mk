@@ -15,7 +15,7 @@ include tools/sim.mk
 
 # Read the design description
 bench_json = $(shell python3 -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print($(1))')
-bench_name = a.replace("+test=", "").replace(" +seed=", "-")
+bench_name = a.replace("+test=", "").replace(" +seed=", "-").replace(",", "+")
 BENCH_TOP := $(call bench_json,d["bench"]["top"])
 BENCH_RTL := $(wildcard $(call bench_json,*d["files"]))
 BENCH_SOURCES := $(call bench_json,*d["bench"]["files"])
@@ -40,7 +40,8 @@ $(BENCH_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) $(BENCH_PROBES) > $@
 
-# One run, named after its plusargs (traffic-2 is +test=traffic +seed=2)
+# One run, named after its plusargs (traffic-2 is +test=traffic +seed=2, and
+# ahb+ahb_reset_edge is +test=ahb,ahb_reset_edge)
 bench-%: $(BENCH_DIR)/files.f
 	@echo "bench $*: $(call bench_args,$*)"
 	@$(call SIM_RUN,$<,$(BENCH_TOP),$(call bench_args,$*) +period_ns=1,$(BENCH_DIR)/$*.log); \

@@ -398,9 +398,9 @@ module port_atomic_alone_wait_test;
     repeat (10) @(negedge clk);
   endtask
 
-  // A marked head waits for at most one group of each lower marked port to
-  // its line, and it is left out once before it is marked, so a head on
-  // port 2 is sent within 3 groups and one on port 1 within 2. A lone
+  // A head is sent after at most one group of its line led by each other
+  // port, so with streams only on the ports below it a head on port 2 is
+  // sent within 3 groups and one on port 1 within 2. A lone
   // request to a resident line is acknowledged 11 cycles after acceptance
   // (9 to its array command), and the bank takes a group every cycle, so
   // 11 + 3 = 14. While the bank replays the stream from its wait buffer, a

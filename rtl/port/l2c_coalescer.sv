@@ -170,21 +170,23 @@ module l2c_coalescer
     assign carries_data[port] = ~is_read[port];
   end
 
-  // Mark a head that no group took until it leaves. Without the mark a
-  // stream of heads on a lower port that cannot share a group with it would
-  // keep it waiting for as long as the stream lasts.
+  // Mark a head left out of a group led by a lower port, and a leader that
+  // the crossbar did not take, until it leaves. A head left below a higher
+  // leader stays unmarked, so that two lower streams cannot lead in turn.
   logic [PORTS-1:0] waiting;
   logic [PORTS-1:0] waiting_next;
-  logic [PORTS-1:0] grouped;
+  logic [PORTS-1:0] left_out;
 
   always_comb begin
-    grouped = '0;
+    left_out = '0;
     for (int first = 0; first < PORTS; first++) begin
-      grouped = grouped | member[first];
+      for (int port = first + 1; port < PORTS; port++) begin
+        left_out[port] = left_out[port] | (leader[first] & slot_valid[port] & same_line[first][port] & ~member[first][port]);
+      end
     end
   end
 
-  assign waiting_next = slot_valid & ~pop & (waiting | ~grouped);
+  assign waiting_next = slot_valid & ~pop & (waiting | left_out | leader);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

@@ -180,12 +180,14 @@ module l2c_port
 );
 
   // Reset pipeline: pin and spine stages, then the south region's last stage
+  logic pin_reset_n;
   logic trunk_reset_n;
   logic reset_n;
 
   l2c_port_reset u_reset (
     .clk(clk),
     .rst_n(rst_n),
+    .pin_n(pin_reset_n),
     .trunk_n(trunk_reset_n),
     .reset_n(reset_n)
   );
@@ -519,10 +521,11 @@ module l2c_port
     );
   end
 
-  // AHB-Lite registers
+  // AHB-Lite registers, reset from the pin's stage: from H1 they take an
+  // address phase and hold its data phase until the walk ends
   l2c_port_ahb u_ahb (
     .clk(clk),
-    .reset_n(reset_n),
+    .reset_n(pin_reset_n),
     .hsel(ahb_hsel),
     .haddr(ahb_haddr),
     .htrans(ahb_htrans),

@@ -3,11 +3,11 @@
 module l2c_port_reset (
   input  logic clk,
   input  logic rst_n,
+  output logic pin_n,
   output logic trunk_n,
   output logic reset_n
 );
 
-  logic pin_n;
   logic south_n;
 
   // Register the pin beside it, then once more at the foot of the spine

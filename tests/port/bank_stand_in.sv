@@ -158,7 +158,7 @@ module l2c_bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       array_cmd_valid <= 1'b0;
-      array_credits <= 4'd8;
+      array_credits <= 4'(ARRAY_CREDITS);
     end else begin
       array_cmd_valid <= done_valid;
       array_credits <= array_credits - 4'(done_valid) + 4'(array_cmd_credit);

@@ -47,6 +47,12 @@ is release 1.0's.
 Status
 ------
 
+The RTL of both levels has changed since release 1.1: twelve data-array
+credits a bank, the AHB-Lite registers reset from the pin's register stage,
+and a coalescer mark that bounds a head's wait. The figures below are
+release 1.1's, measured on the RTL before that change, and no layout of the
+current RTL has been signed off yet.
+
 Signed off in the release 1.1 run: the partition (bank-45), its metal-only
 respin (respin-bank-45) and base 1.1 of the top (top-45), each SIGNOFF PASS.
 `signoff run --release` on the partition and its respin also passed and
@@ -167,11 +173,6 @@ Open (each miss is a row in `tb/pending`, with its attempts in `runs/`):
   top-44 passed with +8.8 ps).
 - `signoff run --release` was not run on the two tops.
 
-- A head of a higher port can wait as long as two lower ports stream heads
-  to its line that cannot share a group, or one port streams while the
-  bank has no crossbar credit (design review R46 and R47, on both
-  revisions). `make eco-test-wait` keeps the bound as a directed check that
-  both copies miss, and the interface no longer promises it.
 - The top's hold buffers are 25.9% of its cells after the tree on top-45
   (25.3% on top-41), against an aim of 10%, most behind ports whose minimum
   budget is zero.
@@ -201,7 +202,7 @@ both levels. It prints `N passed, N failed` at the end.
 | `make respin-mincut-top` | the least cut of the top's change on the routed top, counted without a layout |
 | `make signoff` | all four configurations from the RTL to GDS with both ECOs and both respins, their hand-off views, the sign-off command on each, then the project's own checks; `SIGNOFF_RECORD=--record` writes the figures to `runs/signoff.csv` |
 | `make views` | the hand-off views of each level and revision (GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, the SDC of each mode at each corner) in `build/handoff`, with a list of the files and the commit |
-| `make eco-test-wait` | the directed check of a head's wait behind same-line streams, which both revisions still miss |
+| `make eco-test-wait` | the directed check of a head's wait behind same-line streams, on both revisions |
 | `make own-checks` | the project's own checks on the finished layouts |
 | `make check-floorplan-bank`, `make check-ft-pins-bank` | the bank's floorplan and scan check, and its feedthrough pin pairs |
 | `make equiv-bank` | equivalence of the bank's placed netlist with the RTL |
