@@ -1180,6 +1180,15 @@ module l2c_tb;
       for (int other = 1; other < 8; other += 2)
         if (other != 5 && other != 7) write(owner_of({line, 3'(other)}), {line, 3'(other)}, random_be(), cycle + 3);
       for (int sector = 0; sector < 4; sector++) wait_for_miss(line, sector);
+      // In the last round of each bank, hits to the bank's earlier line spend
+      // every array credit, which the array returns late, so that the fill
+      // beats wait in the fill buffer's head
+      if (round >= 8) begin
+        array_credit_edges = 200;
+        for (int hit = 0; hit < ARRAY_CREDITS; hit++)
+          read(0, {make_line(bank, 16 + round, 66 + round), 3'(hit % 8)});
+        wait_cycles(40);
+      end
       for (int position = 0; position < 8; position++) order[position] = round == 1 ? 7 - position : position;
       if (round > 1)
         for (int position = 7; position > 0; position--) begin
@@ -1200,6 +1209,7 @@ module l2c_tb;
       wait_releases(bank);
       hold_fills[bank] = 0;
       drain("fill order");
+      array_credit_edges = 0;
       for (int other = 0; other < 8; other++) read(other % 4, {line, 3'(other)});
       drain("fill read-back");
     end
