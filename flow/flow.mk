@@ -100,10 +100,12 @@ final-bank: route-bank
 	$(BANK_MAKE) finish
 	$(MAKE) --no-print-directory check-spares-bank BANK_SPARES_DEF=$(BANK_RESULTS)/6_final.def
 
-# Timing ECO of the finished bank, in two rounds, on a copy of its database
+# Timing ECO of the finished bank, in three rounds, on a copy of its database
 # in the flow variant eco, whose 6_final files then stand beside the base's.
-# The second round repairs what the first one's routing moved (bank-39 ended
-# its one round at -5.2 ps). Margins
+# Each round repairs what the one before it moved in routing (bank-39 ended
+# its one round at -5.2 ps; the first layout of twelve array credits went
+# from -23.1 ps through -20.1 ps to -2.4 ps in two, on a 315 um input path
+# of repeaters). Margins
 # are in ps and are repaired at both corners. The memories' M4 supply
 # rails are then copied from their LEF into the GDS, because a parent's
 # check sees no black box inside the partition.
@@ -131,6 +133,13 @@ eco-bank: $(BANK_RESULTS)/6_final.odb
 	cp -p $(BANK_ECO_RESULTS)/6_0_routed.sdc $(BANK_ECO_RESULTS)/6_0_first.sdc
 	$(BANK_ECO_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_second \
 	  ECO_INPUT=6_0_first ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) \
+	  ECO_SDC=$(BANK_FLOW_SDC) ECO_SETTINGS_TCL=$(BANK_ECO_SETTINGS_TCL) \
+	  ECO_MOVE_TCL=$(BANK_FLOW_DIR)/scripts/bank_rail_ends.tcl BANK_RAIL_END_INSET=$(BANK_RAIL_END_INSET) \
+	  ECO_FAST_CELLS="$(BANK_ECO_FAST_CELLS)" ECO_ALLOW_MISSES=1
+	cp -p $(BANK_ECO_RESULTS)/6_1_fill.odb $(BANK_ECO_RESULTS)/6_0_second.odb
+	cp -p $(BANK_ECO_RESULTS)/6_0_routed.sdc $(BANK_ECO_RESULTS)/6_0_second.sdc
+	$(BANK_ECO_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_third \
+	  ECO_INPUT=6_0_second ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) \
 	  ECO_SDC=$(BANK_FLOW_SDC) ECO_SETTINGS_TCL=$(BANK_ECO_SETTINGS_TCL) \
 	  ECO_MOVE_TCL=$(BANK_FLOW_DIR)/scripts/bank_rail_ends.tcl BANK_RAIL_END_INSET=$(BANK_RAIL_END_INSET) \
 	  ECO_FAST_CELLS="$(BANK_ECO_FAST_CELLS)"
