@@ -106,12 +106,14 @@ final-bank: route-bank
 # its one round at -5.2 ps; the first layout of twelve array credits went
 # from -23.1 ps through -20.1 ps to -2.4 ps in two, on a 315 um input path
 # of repeaters). Margins
-# are in ps and are repaired at both corners. The memories' M4 supply
+# are in ps and are repaired at both corners, and paths into the
+# miss-status table from registers keep the loop's margin for the respin. The memories' M4 supply
 # rails are then copied from their LEF into the GDS, because a parent's
 # check sees no black box inside the partition.
 .PHONY: eco-bank
 BANK_ECO_RESULTS = $(BANK_BUILD)/results/asap7/l2c_bank/eco
 BANK_ECO_SETUP_MARGIN ?= 20
+BANK_ECO_MARGIN ?= $(BANK_FLOW_DIR)/l2c_bank/t3_margin_eco.sdc
 BANK_ECO_HOLD_MARGIN ?= 3
 BANK_RAIL_END_INSET ?= 1.0
 # The feedthroughs' repeaters and port buffers, which repair keeps, may
@@ -126,21 +128,21 @@ eco-bank: $(BANK_RESULTS)/6_final.odb
 	rm -f $(BANK_ECO_RESULTS)/6_1_fill.odb $(BANK_ECO_RESULTS)/6_final.*
 	$(BANK_ECO_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_INPUT=6_0_routed ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) \
-	  ECO_SDC=$(BANK_FLOW_SDC) ECO_SETTINGS_TCL=$(BANK_ECO_SETTINGS_TCL) \
+	  ECO_SDC=$(BANK_FLOW_SDC) ECO_MARGIN_SDC=$(BANK_ECO_MARGIN) ECO_SETTINGS_TCL=$(BANK_ECO_SETTINGS_TCL) \
 	  ECO_MOVE_TCL=$(BANK_FLOW_DIR)/scripts/bank_rail_ends.tcl BANK_RAIL_END_INSET=$(BANK_RAIL_END_INSET) \
 	  ECO_FAST_CELLS="$(BANK_ECO_FAST_CELLS)" ECO_ALLOW_MISSES=1
 	cp -p $(BANK_ECO_RESULTS)/6_1_fill.odb $(BANK_ECO_RESULTS)/6_0_first.odb
 	cp -p $(BANK_ECO_RESULTS)/6_0_routed.sdc $(BANK_ECO_RESULTS)/6_0_first.sdc
 	$(BANK_ECO_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_second \
 	  ECO_INPUT=6_0_first ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) \
-	  ECO_SDC=$(BANK_FLOW_SDC) ECO_SETTINGS_TCL=$(BANK_ECO_SETTINGS_TCL) \
+	  ECO_SDC=$(BANK_FLOW_SDC) ECO_MARGIN_SDC=$(BANK_ECO_MARGIN) ECO_SETTINGS_TCL=$(BANK_ECO_SETTINGS_TCL) \
 	  ECO_MOVE_TCL=$(BANK_FLOW_DIR)/scripts/bank_rail_ends.tcl BANK_RAIL_END_INSET=$(BANK_RAIL_END_INSET) \
 	  ECO_FAST_CELLS="$(BANK_ECO_FAST_CELLS)" ECO_ALLOW_MISSES=1
 	cp -p $(BANK_ECO_RESULTS)/6_1_fill.odb $(BANK_ECO_RESULTS)/6_0_second.odb
 	cp -p $(BANK_ECO_RESULTS)/6_0_routed.sdc $(BANK_ECO_RESULTS)/6_0_second.sdc
 	$(BANK_ECO_MAKE) run RUN_SCRIPT=$(BANK_FLOW_DIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_third \
 	  ECO_INPUT=6_0_second ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) \
-	  ECO_SDC=$(BANK_FLOW_SDC) ECO_SETTINGS_TCL=$(BANK_ECO_SETTINGS_TCL) \
+	  ECO_SDC=$(BANK_FLOW_SDC) ECO_MARGIN_SDC=$(BANK_ECO_MARGIN) ECO_SETTINGS_TCL=$(BANK_ECO_SETTINGS_TCL) \
 	  ECO_MOVE_TCL=$(BANK_FLOW_DIR)/scripts/bank_rail_ends.tcl BANK_RAIL_END_INSET=$(BANK_RAIL_END_INSET) \
 	  ECO_FAST_CELLS="$(BANK_ECO_FAST_CELLS)"
 	cp -p $(BANK_ECO_RESULTS)/6_0_routed.sdc $(BANK_ECO_RESULTS)/6_1_fill.sdc
@@ -454,6 +456,10 @@ TOP_ECO_MASTERS ?= clock_pin_u_bank1:BUFx3_ASAP7_75t_R clock_pin_u_bank3:BUFx3_A
                    clock_strip_58_leaf_0:BUFx6f_ASAP7_75t_SL clock_strip_38_leaf_2:BUFx6f_ASAP7_75t_SL \
                    clock_strip_57_leaf_2:BUFx6f_ASAP7_75t_SL clock_strip_38_leaf_1:BUFx4_ASAP7_75t_R \
                    u_crossbar.g_lane[3].u_lane_gate.u_icg_copy_2:ICGx4_ASAP7_75t_SL
+# Rounds of routing again where the router left violations: the layout of
+# the repaired RTL (top-48) left shorts over two partitions, where repair
+# had put the repeaters of two bank reset nets in the outer strips
+TOP_ECO_ROUTE_RETRIES ?= 2
 TOP_ECO_MAKE = $(TOP_FINISH_MAKE) FLOW_VARIANT=eco
 eco-top: $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_ECO_RESULTS)
@@ -465,14 +471,15 @@ eco-top: $(TOP_RESULTS)/6_final.odb
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_SDC=$(TOP_FLOW_SDC) ECO_SETTINGS_TCL=$(TOP_ECO_SETTINGS_TCL) \
 	  ECO_PLACE_TCL=$(TOP_FLOW_DIR)/scripts/top_region_join.tcl ECO_FAST_CELLS="$(TOP_ECO_FAST_CELLS)" ECO_FAST_ROUNDS=10 ECO_RESIZE_AFTER_SWAP=1 \
-	  ECO_MASTERS="$(TOP_ECO_MASTERS)" ECO_ALLOW_MISSES=1 && \
+	  ECO_MASTERS="$(TOP_ECO_MASTERS)" ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) ECO_ALLOW_MISSES=1 && \
 	  cp -p $(TOP_ECO_RESULTS)/6_1_fill.odb $(TOP_ECO_RESULTS)/6_0_first.odb && \
 	  cp -p $(TOP_ECO_RESULTS)/6_0_routed.sdc $(TOP_ECO_RESULTS)/6_0_first.sdc &&) true
 	$(TOP_ECO_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_third \
 	  ECO_INPUT=6_0_first ECO_SETUP_MARGIN=$(TOP_ECO_LAST_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_SDC=$(TOP_FLOW_SDC) ECO_SETTINGS_TCL=$(TOP_ECO_SETTINGS_TCL) \
 	  ECO_PLACE_TCL=$(TOP_FLOW_DIR)/scripts/top_region_join.tcl ECO_FAST_CELLS="$(TOP_ECO_FAST_CELLS)" ECO_FAST_ROUNDS=10 ECO_RESIZE_AFTER_SWAP=1 \
-	  ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) ECO_ALLOW_MISSES=1
+	  ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) \
+	  ECO_ALLOW_MISSES=1
 	cp -p $(TOP_ECO_RESULTS)/6_0_routed.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	cp -p $(TOP_ECO_RESULTS)/6_0_routed.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ECO_MAKE) do-6_report do-gds

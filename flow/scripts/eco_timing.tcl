@@ -59,7 +59,7 @@ proc count_cells {} {
 # Extract the routed wires and read them into each corner, because a single
 # read left fast-corner hold off in the stock final report. Then read the
 # constraints again, so that port budgets count from the routed tree as in
-# the stage reports.
+# the stage reports, with the level's repair margin where it has one.
 proc extract_and_constrain { name } {
   set spef $::env(RESULTS_DIR)/$name.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -68,6 +68,9 @@ proc extract_and_constrain { name } {
     read_spef -corner $corner $spef
   }
   read_sdc $::env(ECO_SDC)
+  if { [info exists ::env(ECO_MARGIN_SDC)] } {
+    read_sdc $::env(ECO_MARGIN_SDC)
+  }
   set_propagated_clock [all_clocks]
 }
 extract_and_constrain 6_0_routed
@@ -383,6 +386,106 @@ if { [info exists ::env(OR_SEED)] } {
 }
 detailed_route {*}$route_args
 set route_violations [detailed_route_num_drvs]
+
+# Where the router left violations, route their nets again. A buffer or
+# inverter that drives such a net and lies far from its input's driver and
+# its loads, as repair can leave one across a partition from both, first
+# moves to their middle, and its input net is routed again too.
+proc violating_nets { report } {
+  set names {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^\s*srcs:} $line] } {
+      foreach word [lrange $line 1 end] {
+        if { [string match net:* $word] } {
+          lappend names [string range $word 4 end]
+        }
+      }
+    }
+  }
+  close $stream
+  return [lsort -unique $names]
+}
+proc net_pins { net skip } {
+  set points {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm getInst] != $skip } {
+      set box [[$iterm getInst] getBBox]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return $points
+}
+set retries [expr {[info exists ::env(ECO_ROUTE_RETRIES)] ? $::env(ECO_ROUTE_RETRIES) : 0}]
+for { set retry 1 } { $retry <= $retries && $route_violations > 0 } { incr retry } {
+  global_route -start_incremental
+  set again [dict create]
+  set shifted {}
+  foreach name [violating_nets $reports/eco_route_drc.rpt] {
+    set net [$block findNet $name]
+    if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    dict set again $name $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if { ![$iterm isOutputSignal] || [$inst isDoNotTouch] || [$inst getPlacementStatus] != "PLACED"
+           || ![regexp {^(BUF|INV)x} [$master getName]] } {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      if { $input == "NULL" } {
+        continue
+      }
+      set points [concat [net_pins $net $inst] [net_pins $input $inst]]
+      if { [llength $points] == 0 } {
+        continue
+      }
+      set x 0
+      set y 0
+      foreach point $points {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+      }
+      set x [expr {$x / [llength $points]}]
+      set y [expr {$y / [llength $points]}]
+      set box [$inst getBBox]
+      set distance [ord::dbu_to_microns [expr {round(hypot($x - ([$box xMin] + [$box xMax]) / 2, $y - ([$box yMin] + [$box yMax]) / 2))}]]
+      if { $distance > 20 } {
+        utl::info FLW 141 [format "ECO: %s moves %.1f um to the middle of its nets %s and %s." \
+          [$inst getName] $distance [$input getName] $name]
+        $inst setLocation $x $y
+        lappend shifted $inst
+        dict set again [$input getName] $input
+      }
+    }
+  }
+  if { [llength $shifted] > 0 } {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if { [lsearch -exact $shifted $inst] < 0 && [$inst getPlacementStatus] == "PLACED" } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach net [dict values $again] {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+    dict set touched [$net getName] $net
+  }
+  utl::info FLW 142 "ECO: route $retry again for $route_violations violations, on [dict size $again] nets, [llength $shifted] cells moved."
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  set route_violations [detailed_route_num_drvs]
+}
 
 # Fill the rows and join the supplies
 filler_placement $::env(FILL_CELLS)
