@@ -42,8 +42,8 @@ target                 script                              what passes
 ``check-spares``       ``scripts/check_spares.tcl``        on each level and revision as delivered,
                                                            unused spare gates and flops at least 3%
                                                            of the cell area, every group holding each
-                                                           spare kind and every cell within 30 um of
-                                                           a group
+                                                           spare kind that no change used up, and
+                                                           every cell within 30 um of a group
 =====================  ==================================  ============================================
 
 Inputs are read from ``build/`` and never written there. The results go to
@@ -177,6 +177,8 @@ respin only the spares still free are counted. Tap, fill and decap cells
 are not counted. It checks the spare share of the cell area, that every
 group holds each spare kind and its flops sit on a clock leaf and a scan
 chain, and the distance from each design cell to the nearest group's box.
+A kind that a change has used up in a group is noted, not failed, because
+the group held it in the base.
 
 IR split
 --------
@@ -238,8 +240,9 @@ check                             bad input                                  fai
 ================================  =========================================  ========================================
 scan shift                        ``scan_shift_enable_tied.v``, a flop with  chain 3: 136 of 256 bits agree
                                   its scan enable tied low
-spare cells                       ``spares_used.def``, a group whose only    ``FAIL  group 0 holds every kind
-                                  NAND2 a change has wired                   (missing NAND2)``
+spare cells                       ``spares_used.def``, a group with no XOR2  ``FAIL  group 0 holds every kind
+                                  whose only NAND2 a change has wired        (missing XOR2)``, and the NAND2
+                                                                             counted as used
 X check                           ``xcheck_valid_unreset.v``, a valid flop   ``req_valid`` unknown from the first
                                   without reset                              cycle after reset
 flat timing                       ``flat_timing.half_period.sdc``, the bank  negative slack at the slow corner, and

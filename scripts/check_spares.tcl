@@ -69,6 +69,7 @@ proc used { inst } {
 set cell_area 0.0
 set spare_area 0.0
 set used_spares 0
+set used_kinds [dict create]
 set groups [dict create]
 set others {}
 foreach inst [$block getInsts] {
@@ -83,6 +84,11 @@ foreach inst [$block getInsts] {
   if { [regexp {^spare_([0-9]+)_} [$inst getName] -> group] && [used $inst] } {
     incr used_spares
     puts "Used spare: [$inst getName] ([$master getName])"
+    foreach kind $kinds {
+      if { [string match ${kind}x* $name] } {
+        dict lappend used_kinds $group $kind
+      }
+    }
   }
   if { [regexp {^spare_([0-9]+)_} [$inst getName] -> group] && ![used $inst] } {
     set spare_area [expr {$spare_area + $area}]
@@ -125,11 +131,21 @@ dict for {group members} $groups {
         "[$inst getName] on a clock leaf and a scan chain"
     }
   }
+  # A kind that a change has used up counts as held
   set missing {}
+  set spent {}
   foreach kind $kinds {
-    if { [lsearch $found $kind] < 0 } {
+    if { [lsearch $found $kind] >= 0 } {
+      continue
+    }
+    if { [dict exists $used_kinds $group] && [lsearch [dict get $used_kinds $group] $kind] >= 0 } {
+      lappend spent $kind
+    } else {
       lappend missing $kind
     }
+  }
+  if { [llength $spent] > 0 } {
+    puts "Note: group $group has no $spent left after the change"
   }
   verdict [expr {[llength $missing] == 0}] "group $group holds every kind[expr {[llength $missing] ? " (missing $missing)" : ""}]"
   lappend boxes [list $x_low $y_low $x_high $y_high]

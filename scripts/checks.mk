@@ -232,12 +232,14 @@ check-spares:
 	    || { tail -n 3 $(CHECKS_BUILD)/spares_$$name.log; status=1; }; \
 	done; exit $$status
 
-# The check must refuse a group whose only NAND2 a change has wired
+# The check must refuse a group that never had an XOR2, and count the NAND2
+# that a change has wired as used
 test-check-spares:
 	mkdir -p $(CHECKS_BUILD)
 	! CHECK_DEF=$(CURDIR)/tests/cases/spares_used.def $(SPARES_CHECK) > $(CHECKS_BUILD)/spares_used_case.log 2>&1
 	grep "^Used spare: spare_0_nand2_0" $(CHECKS_BUILD)/spares_used_case.log
-	grep "FAIL  group 0 holds every kind (missing NAND2)" $(CHECKS_BUILD)/spares_used_case.log
+	grep "^Note: group 0 has no NAND2 left after the change" $(CHECKS_BUILD)/spares_used_case.log
+	grep "FAIL  group 0 holds every kind (missing XOR2)" $(CHECKS_BUILD)/spares_used_case.log
 
 # The respin top over the respin partitions: the same checks on its final
 # layout, with the new flop in its chain and every partition copy flat
