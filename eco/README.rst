@@ -3,8 +3,8 @@ Respin changes
 
 The next stepping of Karaganda-L2C carries two metal-only changes, one in the
 bank partition and one in the top. Each is kept here as a patch against the
-frozen RTL with the feedthrough buses (commit f95d15d), and the bench patch
-against the bench of commit ef06e4a. The RTL, bench and scripts stay as they
+RTL of commit dd1aaf4, which repairs the credit loop, the AHB-Lite reset and
+the coalescer's mark, and the bench patch against the bench of that commit. The RTL, bench and scripts stay as they
 are, so that make rebuilds the base database from them, and make applies the
 patches to copies under ``BUILD/eco/``. A patch that no longer applies is
 rewritten here, never the RTL.
