@@ -459,7 +459,7 @@ TOP_ECO_MASTERS ?= clock_pin_u_bank1:BUFx3_ASAP7_75t_R clock_pin_u_bank3:BUFx3_A
 # Rounds of routing again where the router left violations: the layout of
 # the repaired RTL (top-48) left shorts over two partitions, where repair
 # had put the repeaters of two bank reset nets in the outer strips
-TOP_ECO_ROUTE_RETRIES ?= 2
+TOP_ECO_ROUTE_RETRIES ?= 3
 TOP_ECO_MAKE = $(TOP_FINISH_MAKE) FLOW_VARIANT=eco
 eco-top: $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_ECO_RESULTS)

@@ -387,24 +387,35 @@ if { [info exists ::env(OR_SEED)] } {
 detailed_route {*}$route_args
 set route_violations [detailed_route_num_drvs]
 
-# Where the router left violations, route their nets again. A buffer or
-# inverter that drives such a net and lies far from its input's driver and
-# its loads, as repair can leave one across a partition from both, first
-# moves to their middle, and its input net is routed again too.
+# Where the router left violations, route their nets again. A repair buffer
+# whose net the router ran over a partition, and which sits in a region's
+# group that neither its input's driver nor its loads belong to, as repair
+# can leave one in an outer strip across a partition from both, first
+# leaves the group and moves to their middle, and its input net is routed
+# again too.
 proc violating_nets { report } {
   set names {}
+  set crossing {}
   set stream [open $report]
   foreach line [split [read $stream] "\n"] {
     if { [regexp {^\s*srcs:} $line] } {
+      set nets {}
+      set over_block 0
       foreach word [lrange $line 1 end] {
         if { [string match net:* $word] } {
-          lappend names [string range $word 4 end]
+          lappend nets [string range $word 4 end]
+        } elseif { [string match inst:* $word] } {
+          set over_block 1
         }
+      }
+      set names [concat $names $nets]
+      if { $over_block } {
+        set crossing [concat $crossing $nets]
       }
     }
   }
   close $stream
-  return [lsort -unique $names]
+  return [list [lsort -unique $names] [lsort -unique $crossing]]
 }
 proc net_pins { net skip } {
   set points {}
@@ -421,21 +432,36 @@ for { set retry 1 } { $retry <= $retries && $route_violations > 0 } { incr retry
   global_route -start_incremental
   set again [dict create]
   set shifted {}
-  foreach name [violating_nets $reports/eco_route_drc.rpt] {
+  lassign [violating_nets $reports/eco_route_drc.rpt] names crossing
+  foreach name $names {
     set net [$block findNet $name]
     if { $net == "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} } {
       continue
     }
     dict set again $name $net
+    if { [lsearch -exact $crossing $name] < 0 } {
+      continue
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if { ![$iterm isOutputSignal] || [$inst isDoNotTouch] || [$inst getPlacementStatus] != "PLACED"
-           || ![regexp {^(BUF|INV)x} [$master getName]] } {
+           || ![regexp {^(BUF|INV)x} [$master getName]]
+           || ![regexp {^(load_slew|rebuffer|split|max_cap|wire|fanout)[0-9]+$} [$inst getName]] } {
         continue
       }
       set input [[$inst findITerm A] getNet]
-      if { $input == "NULL" } {
+      set group [$inst getGroup]
+      if { $input == "NULL" || $group == "NULL" } {
+        continue
+      }
+      set stray 1
+      foreach other [concat [$input getITerms] [$net getITerms]] {
+        if { [$other getInst] != $inst && [[$other getInst] getGroup] == $group } {
+          set stray 0
+        }
+      }
+      if { !$stray } {
         continue
       }
       set points [concat [net_pins $net $inst] [net_pins $input $inst]]
@@ -455,6 +481,7 @@ for { set retry 1 } { $retry <= $retries && $route_violations > 0 } { incr retry
       if { $distance > 20 } {
         utl::info FLW 141 [format "ECO: %s moves %.1f um to the middle of its nets %s and %s." \
           [$inst getName] $distance [$input getName] $name]
+        $group removeInst $inst
         $inst setLocation $x $y
         lappend shifted $inst
         dict set again [$input getName] $input
