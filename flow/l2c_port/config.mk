@@ -167,6 +167,7 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/scripts/congestion_check.tcl
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose -allow_congestion
 export ROUTE_WITH_OVERFLOW   = 1
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/scripts/top_route_finish.tcl
+export TOP_ROUTE_RETRIES    ?= 3
 
 # Final report: resistance for the straps on M8 and M9
 export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW_DIR)/scripts/top_final_report_prepare.tcl

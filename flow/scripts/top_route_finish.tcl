@@ -11,3 +11,12 @@ if { [info exists ::env(ROUTE_WITH_OVERFLOW)] && $::env(ROUTE_WITH_OVERFLOW) } {
     return 1
   }
 }
+
+# Route again where the router left violations, as the ECO does, since
+# extraction refuses a layout with shorts between nets (the release run of
+# 2c2b4ce, repeated on 95d621c, left five after the top's detailed route)
+source [file join [file dirname [info script]] route_retry.tcl]
+if { [info exists ::env(TOP_ROUTE_RETRIES)] && $::env(TOP_ROUTE_RETRIES) > 0 } {
+  lassign [route_again $::env(REPORTS_DIR)/5_route_drc.rpt $::all_args $::env(TOP_ROUTE_RETRIES)] left retried
+  utl::info FLW 143 "Route: [dict size $retried] nets routed again, $left violations left."
+}
