@@ -99,3 +99,7 @@ top-45,l2c_port,6_final,7889a79,d3e423b,5.6,0.0,8.1,,,0,6651.2,,46896,,release.r
 respin-top-45,l2c_port,6_final,7889a79,d3e423b,5.6,0.0,8.1,,0,0,6651.2,,46896,,release.rst
 respin-bank-46,l2c_bank,6_final,f95d15d,9ee8c94,0.0,0.0,8.4,88.6,0,0,6056.4,53,35362,5124,release.rst
 respin-top-46,l2c_port,6_final,7889a79,9ee8c94,5.6,0.0,8.1,,0,0,6651.2,,46896,,release.rst
+bank-47,l2c_bank,6_final,,dd1aaf4,-3.0,,,,,,,,,,repair_layout.rst
+bank-48,l2c_bank,6_final,dd1aaf4,13a262c,2.2,0.0,14.8,114.8,,0,6234.2,,,,repair_layout.rst
+bank-49,l2c_bank,6_final,dd1aaf4,2c2b4ce,8.8,0.0,,185.7,,0,,,,,repair_layout.rst
+top-48,l2c_port,6_final,dd1aaf4,2c2b4ce,18.5,0.0,8.0,,,0,,,,,repair_layout.rst

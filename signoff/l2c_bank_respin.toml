@@ -28,8 +28,11 @@ except = [
   "u_miss_table.waiter_valid[*]",
   "u_wait_buffer.ahead_insert[*]", "u_wait_buffer.g_slot[*].stored_members[*]",
   "u_wait_buffer.occupied[*]", "u_wait_buffer.released",
+  "t4_alloc", "t4_evict", "t4_line_miss", "u_miss_table.ahead_alloc[*]", "u_miss_table.ahead_allocated",
+  "u_miss_table.ahead_evict", "u_miss_table.ahead_line_miss", "u_miss_table.first_taken_ahead",
+  "u_miss_table.victim_pending[*]",
 ]
-reason = "the respin's merge rule: the merge side's wait takes the matched entry's fill_started through spare gates, which every register listed reads through the T3 decision (its merge, acknowledgement, fill and sector state, the T4 outputs and the wait buffer's insert); equiv and rtl prove the result against the patched RTL"
+reason = "the respin's merge rule: the merge side's wait takes the matched entry's fill_started through spare gates, which every register listed reads through the T3 decision (its merge, acknowledgement, fill and sector state, the T4 outputs and the wait buffer's insert). Where synthesis shares a wait pin between the merge side and the resident side, the new gate passes the old wait unless the line matches, so the allocation's registers (t4_alloc to victim_pending) read spare gates with their function unchanged, since an allocation needs no line match; equiv and rtl prove the result against the patched RTL"
 
 # Modes
 [[mode]]
