@@ -1,6 +1,80 @@
 Release runs: make signoff from a clean checkout
 ================================================
 
+Layout of the repaired RTL (runs bank-50 to respin-top-50)
+----------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_RECORD=--record`` ran in a clean clone of
+f2f906f with an empty HOME and an empty build folder, on the RTL of dd1aaf4
+(twelve array credits, the AHB-Lite registers reset from the pin's register
+stage, the coalescer's new mark). It built all four configurations from the
+RTL to GDS in 42 minutes, then stopped at the partition respin's sign-off
+run. Its frozen check failed the logic item on 31 registers: in this
+synthesis the merge side and the resident side share one wait pin, and the
+respin's gate on that pin passes the old wait unless the line matches, so
+``t4_alloc``, ``t4_evict``, ``t4_line_miss``, the table's ``ahead_*``
+registers and ``victim_pending`` read spare gates with their function
+unchanged. d62a365 names them in the respin's ``frozen.except`` with that
+reason (``signoff run --only frozen`` then passed). The remaining targets
+(the partition respin's run, both tops' runs side by side, the own checks)
+then ran in the same clone and build folder with that one file changed.
+This is therefore not one uninterrupted ``make signoff``.
+
+==================  ================================================================
+run                 verdict
+==================  ================================================================
+bank-50             SIGNOFF PASS, 27 checks. Setup +8.3 ps, hold +14.8 ps, cell area
+                    6,233.7 um2, 72.92 mW.
+respin-bank-50      SIGNOFF PASS, 28 checks (after d62a365). Setup +8.1 ps. 16 spare
+                    gates, 53 nets rerouted, no router violation.
+top-50              SIGNOFF FAIL, 26 passed. Failed clocks: clock slew at TT 60.98
+                    ps on 3 of 8,149 clock pins (at most 60), worst at
+                    u_coalescer.g_slot[3].data[122]; failed electrical: load_slew3047/A at
+                    0.3276 ns (at most 0.32). Setup +20.2 ps, hold +5.1 ps,
+                    402.98 mW, DRC passed.
+respin-top-50       SIGNOFF FAIL, 26 passed. Failed slack: setup -23.3 ps from the
+                    respin's flop spare_6_flop_1 to the enable of ingress 3's head
+                    gate (7 endpoints), hold -15.6 ps at FF from ahb_hwdata[1] to
+                    spare_6_flop_1/D, and a minimum period of 1,017.1 ps at each
+                    partition's clock pin, from the respin partition's slow view;
+                    failed clocks (60.75 ps on 3 pins, worst at spare_64_flop_0) and electrical (9 pins, the
+                    worst 0.3597 ns at the inputs of spare_2_oai22_1 and
+                    spare_10_oai22_2).
+==================  ================================================================
+
+The respin partition's slow view carries a minimum period of 1,017.1 ps
+because the flow's extraction reads its worst path, through the respin's
+gates into ``t4_dirty_mask[2]``, at -17.1 ps, where the sign-off run reads
++12.2 ps on the same path (the flow's net capacitances are about 3% larger).
+The path runs from the change's inverter in spare group 5 (y = 180 um) to
+its OAI22 in group 6 (y = 212 um): the respin places each new cell at the
+mean of the base pins it touches, and these two cells touch base pins 25 um
+apart.
+
+Own checks, with their results in this build:
+
+==========================  ==================================================
+check                       result
+==========================  ==================================================
+scan shift                  pass, 8 chains at each level and on the respin top
+control outputs after reset pass: bank 7, top 30, respin top 30
+flat timing, top            pass: setup and hold meet at SS and FF
+flat timing, respin top     FAIL: setup -23.3 ps at SS, as in its sign-off run
+shift timing                pass on the bank, the top and the respin top
+SLVT share                  bank 20.1%, top 5.7%
+channels                    pass, 9.96 um
+IR split                    pass: VDD 0.305% + 1.219% = 1.524%, VSS 0.320% +
+                            1.016% = 1.336%
+spares                      bank 3.79% (farthest cell 21.4 um), respin 3.76%;
+                            top 5.22% (24.9 um), respin top 5.19%
+==========================  ==================================================
+
+Port-register skew at the top 38.0 ps at SS. Coverage 100% of lines and
+branches at every level. Mutants: bank and its respin 96.7% and 95.0%; top
+86.7% and 95.0%; respin top 86.7% and 90.0% (control survivors 100 and
+102). The figures of these runs are not in
+``runs/signoff.csv``, which keeps release 1.1's.
+
 Release 1.1
 -----------
 

@@ -103,3 +103,7 @@ bank-47,l2c_bank,6_final,,dd1aaf4,-3.0,,,,,,,,,,repair_layout.rst
 bank-48,l2c_bank,6_final,dd1aaf4,13a262c,2.2,0.0,14.8,114.8,,0,6234.2,,,,repair_layout.rst
 bank-49,l2c_bank,6_final,dd1aaf4,2c2b4ce,8.8,0.0,,185.7,,0,,,,,repair_layout.rst
 top-48,l2c_port,6_final,dd1aaf4,2c2b4ce,18.5,0.0,8.0,,,0,,,,,repair_layout.rst
+bank-50,l2c_bank,6_final,dd1aaf4,f2f906f,8.3,0.0,14.8,185.7,,0,6233.7,,37352,6260,release.rst
+respin-bank-50,l2c_bank,6_final,dd1aaf4,d62a365,8.1,0.0,14.8,72.5,,0,6233.7,,37352,6260,release.rst
+top-50,l2c_port,6_final,dd1aaf4,f2f906f,20.2,0.0,5.1,,,0,6624.5,,47232,,release.rst
+respin-top-50,l2c_port,6_final,dd1aaf4,d62a365,-23.3,-93.1,-15.6,,,0,6624.5,,,,release.rst

@@ -47,11 +47,27 @@ is release 1.0's.
 Status
 ------
 
-The RTL of both levels has changed since release 1.1: twelve data-array
-credits a bank, the AHB-Lite registers reset from the pin's register stage,
-and a coalescer mark that bounds a head's wait. The figures below are
-release 1.1's, measured on the RTL before that change, and no layout of the
-current RTL has been signed off yet.
+The RTL of both levels has changed since release 1.1 (dd1aaf4): twelve
+data-array credits a bank, the AHB-Lite registers reset from the pin's
+register stage, and a coalescer mark that bounds a head's wait. In the
+bench, the sustained workload takes 4.000 requests a cycle with each credit
+returned on the fifth edge after the array takes the command (`test=workload,credit_loop`),
+a CTRL write whose address phase falls on H1, H2 or H3 is held until the
+walk ends and then taken (`test=ahb,ahb_reset_edge`), and a head behind
+same-line streams waits at most 12 access commands (`test=merge,wait_stream,wait_streams`).
+
+The layout of that RTL is built but not signed off. One `make signoff` in a
+clean clone of f2f906f (runs bank-50 to respin-top-50, `runs/release.rst`)
+built all four configurations; the partition gave SIGNOFF PASS, and the
+partition's respin gave SIGNOFF PASS once d62a365 listed the allocation's
+registers under its frozen exceptions (in the same build, so not one
+uninterrupted run). The top failed on clock slew at TT (60.98 ps on 3 of
+8,149 clock pins, against 60) and on one data pin's slew (0.3276 ns against
+0.32). The top's respin failed those checks too, with setup -23.3 ps and
+hold -15.6 ps at its new flop, and a minimum period of 1,017.1 ps in the
+respin partition's slow view. Until a new release run passes, the table
+below gives release 1.1's figures, on the RTL before dd1aaf4, except where
+a row names a later run.
 
 Signed off in the release 1.1 run: the partition (bank-45), its metal-only
 respin (respin-bank-45) and base 1.1 of the top (top-45), each SIGNOFF PASS.
@@ -71,10 +87,11 @@ is a row in `tb/pending` (see Closed and open).
 | setup at SS, 30 ps uncertainty, 5% OCV | at least 0 | bank +10.1 ps; bank respin +10.7 ps; top +9.0 ps; top respin +9.1 ps | bank-45, respin-bank-45, top-45, respin-top-45; d3e423b |
 | hold at SS, TT and FF, 8 ps uncertainty | at least 0 | bank +6.4 ps; bank respin +6.8 ps; top +6.1 ps; top respin +6.1 ps (FF) | the same runs |
 | T3 compare-and-merge loop | at least +150 ps kept for the respin | +153.8 ps, and +88.6 ps after the respin's change | bank-45 and respin-bank-45, stage reports |
-| sustained requests per cycle | at least 3.9 | 4.000 | bench `test=workload`, RTL f95d15d, in bank-45 and top-45 |
+| sustained requests per cycle | at least 3.9 | 4.000, with each array credit returned on the fifth edge after the array takes the command | bench `test=workload,credit_loop`, RTL dd1aaf4, in bank-50 and top-50 |
 | idle lookup latency | at most 10 cycles | 7 to hit or miss, 9 to the array port | bench assertion on every port and bank, RTL f95d15d |
 | partition die area | at most 20,500 um2 | 20,482.6 um2 (51.96 x 394.2 um), 53% utilized | bank-45 |
 | top die area | at most 111,500 um2, aspect 1:6 to 1:8 | 110,567 um2 (121.696 x 908.55 um), 1:7.5 | top-45 |
+| spare cells | at least 3% of cell area, every cell within 30 um of a group | bank 3.79% (21.4 um), bank respin 3.76%; top 5.22% (24.9 um), top respin 5.19% | bank-50 and top-50 and their respins (`make check-spares`) |
 | channels between partitions | at most 10 um | 9.96 um | top-45 (`make check-channels`) |
 | SLVT share | at most 35% of cells | bank 17.0%, top 5.4% | bank-45, top-45 (`make check-slvt`) |
 | power at TT on the workload | reported | partition 70.7 mW a copy; top with the four copies 390.8 mW, its respin 390.7 mW | bank-45, top-45, respin-top-45 |
@@ -105,7 +122,7 @@ run wrote its figures to `runs/signoff.csv`. `signoff lock` passes in the
 project's checkout, and so do the `--release` runs made there.
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed 3 of 3 steps on
-0e6d1e3 in 13 minutes 10 seconds and on 3b754e7 in 8 minutes 45 seconds.
+f2f906f in 10 minutes 12 seconds.
 
 Runs named above: the release runs in `runs/release.rst`; bank-39, which
 bank-44 and bank-45 repeat, in `runs/bank_pins_and_drop.rst`; top-39 to
@@ -135,7 +152,16 @@ base 1.1 netlist against the RTL.
 Closed and open
 ---------------
 
-Closed since release 1.0, with the runs and records that show them:
+Closed since release 1.1, with the runs and records that show them:
+
+- The three RTL bugs of dd1aaf4 above, each with a bench test that fails
+  on the RTL before it and passes on it (`runs/repair_layout.rst`).
+- The spare-cell check runs on all four delivered layouts in the own
+  checks (cbe200c), and passes on bank-50, top-50 and their respins.
+- The sign-off waiver for unread AHB-Lite write data names only the bits
+  that the design does not read (0dbd667).
+
+Closed since release 1.0:
 
 - The top's respin. On release 1.0's top an exact cut of the change takes
   32 gates before any hold buffer. Base 1.1 keeps the six atomic join terms
@@ -160,17 +186,24 @@ Closed since release 1.0, with the runs and records that show them:
 
 Open (each miss is a row in `tb/pending`, with its attempts in `runs/`):
 
-- The top's respin has no whole SIGNOFF PASS yet. Its release run failed
-  coverage and mutants on the directed check's ending in Verilator, and
-  DRC on 3,570 M4.W.3 markers: the partition's respin stage left out the
-  memories' M4 rails that the base's ECO copies into its GDS, and the
-  partition's own sign-off, which draws them from the LEF, could not see
-  it. Release 1.0's partition respin GDS lacks the rails in the same way.
-  The fixes are in d4962b8, 9ee8c94 and a4ca838, and on respin-top-46 the
-  three checks pass in runs of their own.
-- Flat timing of base 1.1 with every partition copy misses setup at SS by
-  8.2 ps on the path into bank 1's acknowledgement credit counter (top-45;
-  top-44 passed with +8.8 ps).
+- No layout of the RTL of dd1aaf4 is signed off at the top. In runs top-50
+  and respin-top-50 the top misses the clock slew limit at TT on 3 pins
+  (60.98 ps and 60.75 ps, against 60) and the slew limit on one pin
+  (0.3276 ns against 0.32), and the top's respin also misses setup by
+  23.3 ps and hold by 15.6 ps at its new flop, has slew misses at 9 inputs
+  of its spare gates, and reads a minimum period of 1,017.1 ps from the
+  respin partition's slow view, whose path through the respin's gates the
+  flow's extraction reads at -17.1 ps and the sign-off run at +12.2 ps.
+  Flat timing of the respin top fails by the same 23.3 ps.
+
+- The top's respin has no whole SIGNOFF PASS on any base. On release
+  1.1 (respin-top-45) it failed coverage, mutants and DRC, whose fixes
+  (d4962b8, 9ee8c94, a4ca838) pass on respin-top-46 in runs of their own;
+  on the repaired RTL see the item above. Release 1.0's partition respin
+  GDS lacks the memories' M4 rails.
+- Flat timing of base 1.1 missed setup at SS by 8.2 ps into bank 1's
+  acknowledgement credit counter (top-45). On top-50, whose counter only
+  selects between two sums (dd1aaf4), flat timing passes at SS and FF.
 - `signoff run --release` was not run on the two tops.
 
 - The top's hold buffers are 25.9% of its cells after the tree on top-45
