@@ -16,6 +16,13 @@ spare cells and its clock tree (Respin of the bank partition, section Top
 change). A figure names its run. Figures from top-41 and top-44 are of
 release 1.0's top, and are given where base 1.1 keeps what they describe.
 
+These notes and the interface describe the RTL of dd1aaf4: twelve array
+credits a bank, the AHB-Lite registers out of reset from the pin's register
+stage, and the coalescer's bounded wait. Release 1.1's layouts predate that
+RTL and keep eight credits, the later AHB-Lite reset and the unbounded
+wait. The layout of dd1aaf4 (runs bank-50 to respin-top-50) signs off the
+partition and its respin, but not yet the top or the top's respin.
+
 Views delivered
 ---------------
 
