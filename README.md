@@ -14,8 +14,9 @@ a partition.
 
 <img src="runs/top_floorplan.png" alt="top floorplan" width="600">
 
-The routed top of release 1.1 after its ECO (run top-45), lying down with
-the south edge at the left: the four partitions (blue), the twelve FIFO macros of the south
+The routed top of the repaired RTL after its ECO (run top-50, clean clone of
+f2f906f; not signed off, see Status), lying down with the south edge at the
+left: the four partitions (blue), the twelve FIFO macros of the south
 region (orange), the placement regions (dashed green), the spare cells
 (green) and the clock tree's trunk and region roots (red), over the cell
 density (grey). `make image-floorplan-top` draws it from the DEF.
