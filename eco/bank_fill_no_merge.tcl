@@ -37,7 +37,11 @@ if { "merge_go_matched" in $outputs } {
   lappend respin_gates merge_go_matched OAI22 \
     [list A1 $respin_tap(line_match) A2 line_wait B1 fill_started B2 line_wait]
 }
+# A late pair sits beside the line match's driver: the line match reaches
+# the miss-status loop and the T4 dirty mask with the least slack of any
+# input here, and the fill's terms come from registers
 foreach {name driver} $respin_late {
   lappend respin_gates ${name}_n INV [list A $driver] \
     $name OAI22 [list A1 $respin_tap(line_match) A2 ${name}_n B1 fill_started B2 ${name}_n]
+  lappend respin_beside $name $respin_tap(line_match) ${name}_n $respin_tap(line_match)
 }

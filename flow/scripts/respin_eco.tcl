@@ -17,6 +17,7 @@ set respin_gates {}
 set respin_flops {}
 set respin_loads {}
 set respin_late {}
+set respin_beside {}
 if { [info exists ::env(RESPIN_TAPS)] } {
   source $::env(RESPIN_TAPS)
 }
@@ -153,6 +154,42 @@ foreach name $new_names {
     utl::error FLW 125 "Respin: $name connects to nothing in the base."
   }
 }
+# Connected new cells pull each other: each target becomes the mean of the
+# cell's base points and its new neighbours' targets, so that a gate and
+# the gate that it drives do not settle at the two ends of their net
+proc pulled_point { name anchors neighbours places } {
+  set points [dict get $anchors $name]
+  if { [dict exists $neighbours $name] } {
+    foreach other [dict get $neighbours $name] {
+      lappend points [dict get $places $other]
+    }
+  }
+  return [mean_point $points]
+}
+for {set round 0} {$round < 20} {incr round} {
+  set pulled [dict create]
+  foreach name $new_names {
+    dict set pulled $name [pulled_point $name $anchors $neighbours $targets]
+  }
+  set targets $pulled
+}
+# A cell that the change sets beside a base pin (a gate on a late path,
+# whose delay the path cannot spare) takes that pin's place as its target
+# and its spare first; the cells that it connects to then follow it
+set beside_names {}
+dict for {name reference} $respin_beside {
+  if { $name ni $new_names } {
+    utl::error FLW 132 "Respin: $name, set beside $reference, is no new cell."
+  }
+  dict set targets $name [center_of [[respin_iterm $reference] getInst]]
+  lappend beside_names $name
+}
+set place_order $beside_names
+foreach name $new_names {
+  if { $name ni $beside_names } {
+    lappend place_order $name
+  }
+}
 
 # Free spares by kind. A gate is free while its output is on no net, a
 # flop while a tie cell drives its D.
@@ -182,11 +219,21 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Take the nearest free spare of each kind, in the order of the change
+# Take the nearest free spare of each kind, in the order of the change. A
+# cell whose new neighbours already have their spares is pulled to those
+# spares rather than to the neighbours' targets.
 set spares [dict create]
-foreach name $new_names {
+foreach name $place_order {
   set kind [lindex [dict get $new_cells $name] 0]
-  lassign [dict get $targets $name] target_x target_y
+  set places $targets
+  dict for {other inst} $spares {
+    dict set places $other [center_of $inst]
+  }
+  if { [dict exists $respin_beside $name] } {
+    lassign [dict get $targets $name] target_x target_y
+  } else {
+    lassign [pulled_point $name $anchors $neighbours $places] target_x target_y
+  }
   set best ""
   set best_distance 0
   foreach inst [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
