@@ -444,18 +444,18 @@ TOP_ECO_SLEW_BUFFER ?= BUFx12f_ASAP7_75t_SL
 # BUFx3 gives +6.0 ps in, +15.1 ps out and +8.9 ps of hold in (top-45).
 # The strip leaves that drive spare groups spread along a strip read up to
 # 60.6 ps of clock slew at TT on top-41, against 60 ps, and those over
-# 56 ps get a BUFx6f; the crossbar gate copy at 59.5 ps gets an ICGx4. On
-# top-45, whose strips are numbered anew, strip 57's leaf 2 read 62.1 ps and
-# takes a BUFx6f too (61.1 ps at SS in the flow's timer, from 84.1). Strip
-# 38's leaf 1 clocks array 1's command registers straight from the strip,
-# 54.1 ps before the mean at SS, against 50: an RVT BUFx4 clocks them
-# 17.2 ps later.
+# 56 ps get a BUFx6f; the crossbar gate copy at 59.5 ps gets an ICGx4.
+# Strips are numbered anew in each layout, so a name here holds for the
+# layout of the repaired RTL (top-50) only, and a name that a layout lacks
+# is warned of and passed by. There, coalescer slot 3's gate copy 8 read
+# 61.0 ps at TT in sign-off (86.8 ps at SS in the flow's timer) and takes
+# an ICGx4; strip 37's leaf 2 (82.6 ps at SS; 60.8 ps at TT in the respin
+# top) and strip 55's leaf 2 (80.4 ps at SS) take a BUFx6f.
 TOP_ECO_MASTERS ?= clock_pin_u_bank1:BUFx3_ASAP7_75t_R clock_pin_u_bank3:BUFx3_ASAP7_75t_R \
-                   clock_strip_58_leaf_2:BUFx6f_ASAP7_75t_SL clock_strip_0_leaf_0:BUFx6f_ASAP7_75t_SL \
-                   clock_strip_0_leaf_2:BUFx6f_ASAP7_75t_SL clock_strip_19_leaf_0:BUFx6f_ASAP7_75t_SL \
-                   clock_strip_58_leaf_0:BUFx6f_ASAP7_75t_SL clock_strip_38_leaf_2:BUFx6f_ASAP7_75t_SL \
-                   clock_strip_57_leaf_2:BUFx6f_ASAP7_75t_SL clock_strip_38_leaf_1:BUFx4_ASAP7_75t_R \
-                   u_crossbar.g_lane[3].u_lane_gate.u_icg_copy_2:ICGx4_ASAP7_75t_SL
+                   clock_strip_0_leaf_0:BUFx6f_ASAP7_75t_SL clock_strip_0_leaf_2:BUFx6f_ASAP7_75t_SL \
+                   clock_strip_37_leaf_2:BUFx6f_ASAP7_75t_SL clock_strip_55_leaf_2:BUFx6f_ASAP7_75t_SL \
+                   u_crossbar.g_lane[3].u_lane_gate.u_icg_copy_2:ICGx4_ASAP7_75t_SL \
+                   u_coalescer.g_slot[3].u_slot_gate.u_icg_copy_8:ICGx4_ASAP7_75t_SL
 # Rounds of routing again where the router left violations: the layout of
 # the repaired RTL (top-48) left shorts over two partitions, where repair
 # had put the repeaters of two bank reset nets in the outer strips

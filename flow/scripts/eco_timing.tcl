@@ -181,10 +181,12 @@ if { $hold_worst < $hold_margin } {
 # Put a repeater half way to the loads of each long net whose far loads see
 # more than ECO_SLEW_LIMIT ps of slew at the slow corner, where the level
 # asks for it. Slew repair over the whole routed top had strung buffers in
-# chains (runs top-30 and top-35), so only these nets are touched.
+# chains (runs top-30 and top-35), so only these nets are touched. A load
+# counts from 100 um of pin distance: on top-50 a BUFx3 reached a BUFx16f
+# 124 um away over 250 um of detour, and sign-off read 0.3276 ns there.
 if { [info exists ::env(ECO_SLEW_LIMIT)] } {
   set repeated 0
-  set span [ord::microns_to_dbu 150.0]
+  set span [ord::microns_to_dbu 100.0]
   foreach net [$block getNets] {
     if { [$net getSigType] != "SIGNAL" || [$net isSpecial] } {
       continue
