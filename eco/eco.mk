@@ -495,8 +495,10 @@ TOP_RESPIN_REPORTS = $(TOP_BUILD)/reports/asap7/l2c_port/respin
 TOP_RESPIN_MAKE = $(TOP_ORFS) TOP_BANK_ABSTRACT=$(BANK_VIEWS) TOP_BANK_GDS=$(BANK_RESPIN_RESULTS)/6_final.gds \
   $(TOP_LAYOUT_FLOW_VARS) FLOW_VARIANT=respin
 # Buffers between ahb_hwdata[1] and the register, whose port has a minimum
-# budget of zero (runs/respin_bank.rst, section Top change)
-TOP_RESPIN_HOLD_BUFFERS ?= 0
+# budget of zero (runs/respin_bank.rst, section Top change): on top-50 the
+# register's D read -15.6 ps of hold at FF in sign-off with none, and its
+# port's 550 ps maximum budget leaves room for three
+TOP_RESPIN_HOLD_BUFFERS ?= 3
 # The read data's bit 1 takes the new bit through the group of its last
 # product gate that the group count selects, because a gate after that
 # product missed setup by 25.5 ps on the address decode (top-45)
