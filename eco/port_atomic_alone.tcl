@@ -11,3 +11,9 @@ set gate_limit 30
 if { [llength $respin_gates] / 3 > $gate_limit } {
   utl::error FLW 130 "Respin: the change takes [expr {[llength $respin_gates] / 3}] gates, above $gate_limit."
 }
+
+# The buffer of the register's output back to its next state sits beside
+# the register, so that the register drives only short wires
+if { [lsearch -exact $respin_gates alone_back] >= 0 } {
+  lappend respin_beside alone_back atomic_alone
+}

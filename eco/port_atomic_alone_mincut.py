@@ -769,8 +769,13 @@ def main():
         gates.append((f"hold_{index}", "BUF", [("A", source)]))
         source = f"hold_{index}"
     gates.append(("write_n", "INV", [("A", source)]))
+    # The register's output reaches the masks beside it directly and its
+    # own next state, at the write data's end, through a buffer, so that
+    # the long wire back does not slow its clock to output on the masks'
+    # paths (top-50: 219.7 ps into 23.2 fF)
+    gates.append(("alone_back", "BUF", [("A", "atomic_alone")]))
     gates.append(("next", "OAI22", [("A1", literal("store_n")), ("A2", "write_n"),
-                                    ("B1", literal("store")), ("B2", "atomic_alone")]))
+                                    ("B1", literal("store")), ("B2", "alone_back")]))
     gates.append(("next_reset_n", "NAND2", [("A", "next"), ("B", literal("reset_n"))]))
     gates.append(("next_reset", "INV", [("A", "next_reset_n")]))
 

@@ -175,19 +175,30 @@ for {set round 0} {$round < 20} {incr round} {
 }
 # A cell that the change sets beside a base pin (a gate on a late path,
 # whose delay the path cannot spare) takes that pin's place as its target
-# and its spare first; the cells that it connects to then follow it
+# and its spare first; the cells that it connects to then follow it. A cell
+# set beside another new cell takes its spare right after that cell's, as
+# near to it as a free one stands.
 set beside_names {}
+set beside_new [dict create]
 dict for {name reference} $respin_beside {
   if { $name ni $new_names } {
     utl::error FLW 132 "Respin: $name, set beside $reference, is no new cell."
   }
+  if { $reference in $new_names } {
+    dict lappend beside_new $reference $name
+    continue
+  }
   dict set targets $name [center_of [[respin_iterm $reference] getInst]]
   lappend beside_names $name
 }
-set place_order $beside_names
-foreach name $new_names {
-  if { $name ni $beside_names } {
-    lappend place_order $name
+set place_order {}
+foreach name [concat $beside_names $new_names] {
+  if { $name in $place_order || ([dict exists $respin_beside $name] && $name ni $beside_names) } {
+    continue
+  }
+  lappend place_order $name
+  if { [dict exists $beside_new $name] } {
+    lappend place_order {*}[dict get $beside_new $name]
   }
 }
 
@@ -229,8 +240,10 @@ foreach name $place_order {
   dict for {other inst} $spares {
     dict set places $other [center_of $inst]
   }
-  if { [dict exists $respin_beside $name] } {
+  if { $name in $beside_names } {
     lassign [dict get $targets $name] target_x target_y
+  } elseif { [dict exists $respin_beside $name] } {
+    lassign [center_of [dict get $spares [dict get $respin_beside $name]]] target_x target_y
   } else {
     lassign [pulled_point $name $anchors $neighbours $places] target_x target_y
   }
