@@ -451,11 +451,22 @@ TOP_ECO_SLEW_BUFFER ?= BUFx12f_ASAP7_75t_SL
 # 61.0 ps at TT in sign-off (86.8 ps at SS in the flow's timer) and takes
 # an ICGx4; strip 37's leaf 2 (82.6 ps at SS; 60.8 ps at TT in the respin
 # top) and strip 55's leaf 2 (80.4 ps at SS) take a BUFx6f.
+# The respin's atomic masks and read-back load base nets whose drivers the
+# base sized for their own loads: in the respin of top-50 the flow's timer
+# read -17.2 ps from coalescer slot 3's op[0] through a mask to ingress 3's
+# head-gate enable (the mask's taps remap6168, a NAND2xp33 at 68 ps, _30804_
+# and _30801_ drive it), and -6.6 ps from ahb_haddr[4] to hrdata[0] past the
+# read-back's decode tap _42373_. The base gives those drivers the drive
+# that the respin's loads need: the enable then read +22.0 ps, and hrdata[0]
+# -3.5 ps from ahb_haddr[7] past the other decode tap, remap11955, whose
+# next gate, an AND3x2 of low threshold at 57.7 ps, takes its SLVT twin.
 TOP_ECO_MASTERS ?= clock_pin_u_bank1:BUFx3_ASAP7_75t_R clock_pin_u_bank3:BUFx3_ASAP7_75t_R \
                    clock_strip_0_leaf_0:BUFx6f_ASAP7_75t_SL clock_strip_0_leaf_2:BUFx6f_ASAP7_75t_SL \
                    clock_strip_37_leaf_2:BUFx6f_ASAP7_75t_SL clock_strip_55_leaf_2:BUFx6f_ASAP7_75t_SL \
                    u_crossbar.g_lane[3].u_lane_gate.u_icg_copy_2:ICGx4_ASAP7_75t_SL \
-                   u_coalescer.g_slot[3].u_slot_gate.u_icg_copy_8:ICGx4_ASAP7_75t_SL
+                   u_coalescer.g_slot[3].u_slot_gate.u_icg_copy_8:ICGx4_ASAP7_75t_SL \
+                   remap6168:NAND2x1_ASAP7_75t_SL _30804_:INVx2_ASAP7_75t_SL _30801_:OR2x4_ASAP7_75t_SL \
+                   _42373_:NOR2x2_ASAP7_75t_SL _42387_:AND3x2_ASAP7_75t_SL
 # Rounds of routing again where the router left violations: the layout of
 # the repaired RTL (top-48) left shorts over two partitions, where repair
 # had put the repeaters of two bank reset nets in the outer strips
