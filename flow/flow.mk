@@ -434,7 +434,6 @@ TOP_ECO_FAST_CELLS ?= *
 # whose far loads still see 300 ps of slew (0.43 ns at a crossing repeater
 # and 0.37 ns at a trunk buffer on top-41)
 TOP_ECO_LAST_SETUP_MARGIN ?= 25
-TOP_ECO_MARGIN ?= $(TOP_FLOW_DIR)/l2c_port/respin_margin_eco.sdc
 TOP_ECO_SLEW_LIMIT ?= 300
 TOP_ECO_SLEW_BUFFER ?= BUFx12f_ASAP7_75t_SL
 # The far partitions' clock pins are driven by small RVT buffers, which
@@ -488,7 +487,7 @@ eco-top: $(TOP_RESULTS)/6_final.odb
 	  cp -p $(TOP_ECO_RESULTS)/6_0_routed.sdc $(TOP_ECO_RESULTS)/6_0_first.sdc &&) true
 	$(TOP_ECO_MAKE) run RUN_SCRIPT=$(TOP_FLOW_DIR)/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_third \
 	  ECO_INPUT=6_0_first ECO_SETUP_MARGIN=$(TOP_ECO_LAST_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO_SDC=$(TOP_FLOW_SDC) ECO_MARGIN_SDC=$(TOP_ECO_MARGIN) ECO_SETTINGS_TCL=$(TOP_ECO_SETTINGS_TCL) \
+	  ECO_SDC=$(TOP_FLOW_SDC) ECO_SETTINGS_TCL=$(TOP_ECO_SETTINGS_TCL) \
 	  ECO_PLACE_TCL=$(TOP_FLOW_DIR)/scripts/top_region_join.tcl ECO_FAST_CELLS="$(TOP_ECO_FAST_CELLS)" ECO_FAST_ROUNDS=10 ECO_RESIZE_AFTER_SWAP=1 \
 	  ECO_SLEW_LIMIT=$(TOP_ECO_SLEW_LIMIT) ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) ECO_ROUTE_RETRIES=$(TOP_ECO_ROUTE_RETRIES) \
 	  ECO_ALLOW_MISSES=1
