@@ -20,8 +20,12 @@ These notes and the interface describe the RTL of dd1aaf4: twelve array
 credits a bank, the AHB-Lite registers out of reset from the pin's register
 stage, and the coalescer's bounded wait. Release 1.1's layouts predate that
 RTL and keep eight credits, the later AHB-Lite reset and the unbounded
-wait. The layout of dd1aaf4 (runs bank-50 to respin-top-50) signs off the
-partition and its respin, but not yet the top or the top's respin.
+wait. Release 1.2 is the layout of dd1aaf4: one ``make signoff`` from a
+clean checkout of dc436a6 (runs bank-51, respin-bank-51, top-51 and
+respin-top-51) signs off all four configurations, the top's respin with
++3.6 ps of setup and +0.2 ps of hold at FF. Take release 1.2's views for
+the RTL described here; the tables below give release 1.1's figures
+unless a row names a later run.
 
 Views delivered
 ---------------

@@ -1,6 +1,89 @@
 Release runs: make signoff from a clean checkout
 ================================================
 
+Second layout of the repaired RTL (runs bank-51 to respin-top-51)
+-----------------------------------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_RECORD=--record`` ran once, uninterrupted,
+in a clean clone of dc436a6 with an empty build folder, from 21:24 to
+01:22 UTC (2026-12-22 to 23), on the RTL of dd1aaf4. No file of the clone
+changed during the run (``runs/signoff.csv`` is written by the run). It
+repeats runs bank-50 to respin-top-50 with these flow changes:
+
+- e05be70: the respin pulls connected new cells together, and a change can
+  set a cell beside a base pin. The partition change's late inverter and
+  OAI22 now sit together in spare group 6 beside the line match's driver;
+  the flow's timer reads the respin partition at +2.0 ps (-17.1 ps on
+  respin-bank-50), and its slow view's minimum period is 998.0 ps
+  (1,017.1 ps).
+- 5dd1933: the top's ECO sizes the clock buffers that drive the slow clock
+  pins of this layout (coalescer slot 3's gate copy 8 to an ICGx4, the
+  leaf 2 of strips 37 and 55 to a BUFx6f) and drops six names of top-45
+  that this layout lacks; its slew repeaters count loads from 100 um, which
+  repeats net3041, the net behind top-50's 0.3276 ns pin.
+- 690fc9c, dc5fbee: the top's respin puts three spare buffers before the
+  CTRL bit's register (hold), and a fourth beside the register that carries
+  its output back to its next state, so that the register drives only the
+  masks beside it.
+- dc436a6: the top's ECO gives the drivers of the respin's taps on the
+  join terms' and the read data's paths the drive that the respin's loads
+  need.
+
+bank-51 and respin-bank-51 repeat the layouts of bank-50 and respin-bank-50
+where the flow did not change: bank-51 is bank-50 (same figures).
+
+==================  ================================================================
+run                 verdict
+==================  ================================================================
+bank-51             SIGNOFF PASS, 27 checks. Setup +8.3 ps, hold +14.8 ps (FF),
+                    cell area 6,233.7 um2, 72.91 mW, drop 0.305% and 0.320%.
+respin-bank-51      SIGNOFF PASS, 28 checks. Setup +8.1 ps, hold +14.8 ps. 16 spare
+                    gates, 51 nets rerouted, T3 loop +88.1 ps in the stage report;
+                    slow view's minimum period 998.0 ps.
+top-51              SIGNOFF PASS, 28 checks, levels on bank-51's PASS. Setup +19.2
+                    ps (ahb_hready to u_ahb.data_word[5]), hold +3.8 ps at FF,
+                    clock slew 56.9 ps at TT, port skew 38.3 ps (SS), 403.0 mW,
+                    drop 1.219% and 1.015%, DRC passed, mutants 86.7% and 95.0%.
+respin-top-51       SIGNOFF PASS, 29 checks, levels on respin-bank-51's PASS. Setup
+                    +3.6 ps (u_coalescer.g_slot[0].op[1] through an atomic mask to
+                    u_coalescer.leader[3]), hold +0.2 ps at FF (ahb_hwdata[1]
+                    to the new register spare_6_flop_1/D), minimum period at the
+                    partitions' clock pins +2.0 ps, 24 spare gates and one spare
+                    flop, 59 nets rerouted, mutants 86.7% and 90.0%.
+==================  ================================================================
+
+The XORs of the layers below M2 are clean (20 layers on the partition, 22
+layers and datatypes on the top), and each moved-cell case fails as it
+must. The directed checks pass on both respin netlists and fail on both
+bases. The run's own checks all passed (``own checks PASS``):
+
+==========================  ==================================================
+check                       result
+==========================  ==================================================
+scan shift                  pass, 8 chains at each level and on the respin top
+control outputs after reset pass: bank 7, top 30, respin top 30
+flat timing, top            pass: setup +1.8 ps at SS, hold +6.1 ps at FF
+flat timing, respin top     pass: setup +1.7 ps at SS, hold +6.1 ps at FF
+shift timing                pass on the bank, the top and the respin top
+SLVT share                  bank 20.1%, top 5.6%
+channels                    pass, 9.96 um
+IR split                    pass: VDD 0.305% + 1.219% = 1.524%, VSS 0.320% +
+                            1.015% = 1.335%
+spares                      bank 3.79% (farthest cell 21.4 um), respin 3.76%;
+                            top 5.22% (24.9 um), respin top 5.18%
+==========================  ==================================================
+
+The thin margins of the top's respin come from its change. Each atomic
+mask puts an OAI22 or AOI22, with an inverter where the join term has no
+complement, on a join term's path, and loads the term's nets. In a build of
+8cc0f25, which gave paths from the slots' op registers 940 ps in the top
+ECO's last round, a sign-off slack run of the respin top read +13.3 ps of
+setup; hold at the new register stayed at +0.1 ps at FF. That commit is
+reverted (25a7cdb), since the release run of dc436a6 signs off without it.
+A fourth hold buffer before the register would give that hold some
+margin. CI (``.ci/run`` on a clean clone of 8cc0f25, empty HOME) passed 3
+of 3 steps in 16 min 38 s while the release run went on.
+
 Layout of the repaired RTL (runs bank-50 to respin-top-50)
 ----------------------------------------------------------
 

@@ -107,3 +107,7 @@ bank-50,l2c_bank,6_final,dd1aaf4,f2f906f,8.3,0.0,14.8,185.7,,0,6233.7,,37352,626
 respin-bank-50,l2c_bank,6_final,dd1aaf4,d62a365,8.1,0.0,14.8,72.5,,0,6233.7,,37352,6260,release.rst
 top-50,l2c_port,6_final,dd1aaf4,f2f906f,20.2,0.0,5.1,,,0,6624.5,,47232,,release.rst
 respin-top-50,l2c_port,6_final,dd1aaf4,d62a365,-23.3,-93.1,-15.6,,,0,6624.5,,,,release.rst
+bank-51,l2c_bank,6_final,dd1aaf4,dc436a6,8.3,0.0,14.8,185.7,,0,6233.7,53.7,37352,6260,release.rst
+respin-bank-51,l2c_bank,6_final,dd1aaf4,dc436a6,8.1,0.0,14.8,88.1,,0,6233.7,53.7,37352,6260,release.rst
+top-51,l2c_port,6_final,dd1aaf4,dc436a6,19.2,0.0,3.8,,,0,6621.6,83.2,47199,,release.rst
+respin-top-51,l2c_port,6_final,dd1aaf4,dc436a6,3.6,0.0,0.2,,,0,6621.6,83.2,47199,,release.rst
