@@ -193,41 +193,37 @@ is its highest node.
 Results
 -------
 
-These figures were measured in the release run, on the partition of run
-``bank-44`` and on the routed top of run ``top-44`` built on it, both after
-their timing ECOs. The IR split reads the static drop of each level's
-sign-off run, in which the top's analysis gives each partition the 70.7 mW
-of the partition's own run. The release run's own checks leave out the
-spare cells and the port clock of the top, so those two rows come from
-top-41, whose layout top-44 repeats.
+These figures were measured by the own checks of the release 1.2 run
+(``make signoff`` in a clean clone of dc436a6), on the partition of run
+``bank-51`` and its respin and on the routed top of run ``top-51`` and its
+respin, each after its timing ECO. The IR split reads the static drop of
+each level's sign-off run, in which the top's analysis gives each
+partition the 72.9 mW of the partition's own run.
 
 ===============================  =============================================  =======
 check                            figure                                         verdict
 ===============================  =============================================  =======
-scan shift, bank                 8 chains of 1013 and 1014 flops, all 8111      pass
-                                 flops chained
-scan shift, top                  8 chains of 5,052 to 5,093 flops through the   pass
-                                 top's flops and the four partitions
-X check, bank                    7 control outputs known, ``init_done`` high    pass
-                                 within 400 cycles
-X check, top                     30 control outputs known within 400 cycles,    pass
-                                 synthesized and final netlists
-flat timing, top                 setup +8.8 ps (slow, func), hold +6.4 ps       pass
+scan shift                       8 chains at each level and on the respin top   pass
+X check                          bank 7, top 30 and respin top 30 control       pass
+                                 outputs known within 400 cycles
+flat timing, top                 setup +1.8 ps (slow, func), hold +6.1 ps       pass
                                  (fast); shift mode passes at both corners
-shift timing, bank               8,111 scan hops, every scan flop clocked,      pass
-                                 hold +45.7 ps (slow) and +12.7 ps (fast)
-shift timing, top                8,117 scan hops and 72 chain ends, hold        pass
-                                 +16.0 ps (slow) and +6.4 ps (fast)
-SLVT                             bank 17.0%, top 4.5%                           pass
+flat timing, respin top          setup +1.7 ps (slow, func), hold +6.1 ps       pass
+                                 (fast)
+shift timing                     bank, top and respin top                       pass
+SLVT                             bank 20.1%, top 5.6%                           pass
 utilization                      placed bank 49.9%                              pass
 channels, top                    9.96 um spine and middle channel               pass
-spare cells, top                 5.00% of the cell area, no cell farther than   pass
-                                 25.0 um from a group, on the routed top
-                                 before its ECO
-port clock, top                  39.8 ps from the mean (slow), 24.2 ps (fast)   pass
-IR split, VDD                    partition 0.380%, top 1.208%, sum 1.589%       pass
-IR split, VSS                    partition 0.322%, top 1.190%, sum 1.512%       pass
+spare cells                      bank 3.79% (no cell farther than 21.4 um       pass
+                                 from a group), bank respin 3.76%; top 5.22%
+                                 (24.9 um), top respin 5.18%
+IR split, VDD                    partition 0.305%, top 1.219%, sum 1.524%       pass
+IR split, VSS                    partition 0.320%, top 1.015%, sum 1.335%       pass
 ===============================  =============================================  =======
+
+The port clock check of the top is not among the release run's own checks;
+its last figures (39.8 ps from the mean at SS, 24.2 ps at FF) are from
+top-41, and the sign-off run of top-51 reads a port skew of 38.3 ps at SS.
 
 The top's worst drop lies in the south region, at a FIFO register file on
 VDD and at a clock leaf buffer on VSS.
