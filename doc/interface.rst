@@ -623,11 +623,8 @@ clear ({0, 1}, then {2, 3}) and three with it set ({0}, then {1}, then
 
 With the bit set, a read and an atomic to one line offered in one cycle are
 two groups, and their order is the crossbar's, as for groups from different
-ports in different cycles. If the read's group is not chosen in its first
-cycle, the atomic, which is marked, leads the next group for the line. It can
-then be performed first, and the read returns the atomic's data. With the bit
-clear the two form one group, and the read always returns the data from
-before the atomic.
+ports in different cycles. With the bit clear the two form one group, and the
+read always returns the data from before the atomic.
 
 Software tells the revisions apart by reading CTRL, writing the value read
 with bit 1 set, reading CTRL again and writing the first value back. The
