@@ -9,29 +9,18 @@ each bank's data-array port on the long edge that faces its array. The
 behaviour at the ports and registers is specified in the Karaganda-L2C
 interface. This page says what you receive and what the slice must provide.
 
-Release 1.1 delivers base 1.1 of the top (run top-45) and its respin, over
-the partition of run bank-44 and its respin. Base 1.1 keeps release 1.0's
-floorplan, pins, power grid and clock plan, and differs in its netlist, its
-spare cells and its clock tree (Respin of the bank partition, section Top
-change). A figure names its run. Figures from top-41 and top-44 are of
-release 1.0's top, and are given where base 1.1 keeps what they describe.
-
-These notes and the interface describe the RTL of dd1aaf4: twelve array
-credits a bank, the AHB-Lite registers out of reset from the pin's register
-stage, and the coalescer's bounded wait. Release 1.1's layouts predate that
-RTL and keep eight credits, the later AHB-Lite reset and the unbounded
-wait. Release 1.2 is the layout of dd1aaf4: one ``make signoff`` from a
-clean checkout of dc436a6 (runs bank-51, respin-bank-51, top-51 and
-respin-top-51) signs off all four configurations, the top's respin with
-+3.6 ps of setup and +0.2 ps of hold at FF. Take release 1.2's views for
-the RTL described here; the tables below give release 1.1's figures
-unless a row names a later run.
+Release 1.2 delivers the top of run top-51 and its respin (respin-top-51),
+over the partition of run bank-51 and its respin (respin-bank-51). They are
+the layouts of the RTL that these notes and the interface describe
+(dd1aaf4), built by one ``make signoff`` from a clean checkout of dc436a6.
+A figure names its run. Where release 1.2 did not measure a figure again,
+the figure names the earlier run that measured it.
 
 Views delivered
 ---------------
 
 ===============  ====================================  ===============  ===========================
-view             content                               levels           state in release 1.1       
+view             content                               levels           state in release 1.2       
 ===============  ====================================  ===============  ===========================
 GDS              full layout with the SRAM macros      top, partition   written
                  merged
@@ -62,52 +51,47 @@ the same 2,589 signal pins.
 Timing through the SRAMs rests on the kit's typical-only macro Liberty with a
 10% derate, so those arcs in the views are estimates.
 
-The partition, its respin and base 1.1 of the top are each signed off
-(SIGNOFF PASS) in the release 1.1 run from a clean checkout (runs bank-45,
-respin-bank-45 and top-45; bank-45 and its respin repeat bank-44 and its
-respin). The top's respin (respin-top-45) is built and checked but does
-not sign off, for the reasons in the table below. The top's DRC deck ran on a
-sample of the die's windows, and it leaves out markers in the rules that the
-kit's stock blocks break too. LVS traces the metal to the cells' pins and
-extracts no device, because the kit has no LVS deck. The misses and
-weaknesses below remain at hand-off, and you should know them before you
-close the slice.
+The partition, its respin, the top and the top's respin are each signed
+off (SIGNOFF PASS) in the release 1.2 run (runs bank-51, respin-bank-51,
+top-51 and respin-top-51). The DRC deck ran on a sample of each die's
+windows (237 of 1,183 at the top, 48 of 240 in the partition), and it
+leaves out markers in the rules that the kit's stock blocks break too. LVS
+traces the metal to the cells' pins and extracts no device, because the kit
+has no LVS deck. The misses and weaknesses below remain at hand-off, and
+you should know them before you close the slice.
 
 ====================================  ===========================================  ==============
 item                                  figure                                       run
 ====================================  ===========================================  ==============
-hold buffers                          11,644 of the 44,894 cells after the tree    top-45
-                                      (25.9%), against 10%
-feedthrough wires                     runs of up to 194.9 um between repeaters     bank-20
-                                      against 120 um, where routes detour round
+hold buffers                          11,611 of the 45,283 cells after the tree    top-51
+                                      (25.6%), against 10%
+feedthrough wires                     runs of up to 194.9 um between repeaters     bank-20,
+                                      against 120 um, where routes detour round    bank-51
                                       the tag SRAMs, while every feedthrough
-                                      meets its budget in bank-45
-surviving mutants                     top 4 of 30 (none visible at an output of    top-45, bank-45
-                                      the RTL bench), partition 1 of 30 and 1 of
-                                      20 control
-top respin                            no whole SIGNOFF PASS yet: respin-top-45     respin-top-45,
-                                      failed DRC (3,570 M4.W.3 markers, where      respin-top-46
-                                      the respin partition's GDS lacked the
-                                      memories' M4 rails) and its directed
-                                      check's end in Verilator; both are fixed,
-                                      and those checks pass on respin-top-46
-flat timing                           setup -8.2 ps at SS into bank 1's            top-45
-                                      acknowledgement credit counter
+                                      meets its budget in bank-51
+surviving mutants                     top 4 of 30 and 1 of 20 control, partition   top-51,
+                                      1 of 30 and 1 of 20 control. The top's       bank-51
+                                      survivors 18, 19 and 24 and the
+                                      partition's 15 and 108 change nothing
+                                      that an output of the RTL bench shows; the
+                                      top's survivor 3 (a wait buffer's
+                                      in-flight term) and control mutant 100
+                                      are not analysed
+top respin margins                    setup +3.6 ps at SS through an atomic mask   respin-top-51
+                                      into the coalescer's leader register, and
+                                      hold +0.2 ps at FF into its new register
 ====================================  ===========================================  ==============
 
 Two revisions are delivered, the base and a metal-only respin. The respin
 changes M2 and above only, so its device, contact and M1 layers, its pins,
 its outline and its LEF stay those of the base. Its Liberty, netlist, SPEF
 and SDC are delivered again. The partition's change takes 16 spare gates
-(run respin-bank-45), and the XOR of the 20 layers below M2 against the base
-is empty. The top's change takes 16 spare gates and one spare flop on base
-1.1 of the top (run respin-top-45), and the XOR of its 22 layers and
-datatypes below M2 against the base is empty. Release 1.0's top could not
-take it within 30 gates (Respin of the bank partition, section Top change),
-so base 1.1 replaces that top. The respin partition's GDS of release 1.0
-lacks the memories' M4 rails, which a parent's DRC needs because it sees
-the memories as empty cells. Take the partition's respin GDS from release
-1.1's build (a4ca838 on), which carries them.
+(run respin-bank-51), and the XOR of the 20 layers below M2 against the base
+is empty. The top's change takes 24 spare gates and one spare flop (run
+respin-top-51), and the XOR of its 22 layers and datatypes below M2 against
+the base is empty. The partition's GDS of both revisions carries the
+memories' M4 rails, which a parent's DRC needs because it sees the memories
+as empty cells.
 
 Placing the block
 -----------------
@@ -142,39 +126,39 @@ M7 at 0.016 + 0.064n um). Pin shapes are 0.024 x 0.084 um on M5, 0.032 x
 0.069 um on M7, 0.084 x 0.024 um on M4 and 0.069 x 0.032 um on M6. Pins on
 one layer are at least 0.144 um apart on M4 and M5 and 0.192 um apart on M6
 and M7. The tables give each bus with its span along the edge, read from the
-routed DEF of top-41 after its ECO (2,589 signal pins). N is the network
+routed DEF of top-51 after its ECO (2,589 signal pins). N is the network
 port (0 to 3) and B the bank (0 to 3).
 
-The south edge (y = 0) carries 917 pins, 550 on M5 and 367 on M7. Each
+The south edge (y = 0) carries 917 pins, 553 on M5 and 364 on M7. Each
 network port's buses share one stretch of the edge, on both layers.
 
 =============  =============================================  ====  ===  ======  ===================
 port           signals                                        bits  dir  layers  x (um)
 =============  =============================================  ====  ===  ======  ===================
-``net0_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  1.164 to 24.208
-``net0_req``   ``ready``, ``credit``                          2     out  M5, M7  4.816 to 13.260
+``net0_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  1.360 to 24.348
+``net0_req``   ``ready``, ``credit``                          2     out  M7      5.008 to 13.264
 ``net0_ack``   ``valid``, ``source``                          9     out  M5, M7  0.732 to 24.492
-``net1_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  24.592 to 47.676
-``net1_req``   ``ready``, ``credit``                          2     out  M5      25.644 to 30.108
-``net1_ack``   ``valid``, ``source``                          9     out  M5, M7  47.820 to 48.400
-``rst_n``                                                     1     in   M5      48.540
+``net1_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  25.068 to 48.208
+``net1_req``   ``ready``, ``credit``                          2     out  M5, M7  25.932 to 30.544
+``net1_ack``   ``valid``, ``source``                          9     out  M5, M7  24.592 to 48.400
+``ahb``        ``hrdata``, ``hreadyout``, ``hresp``           34    out  M5, M7  48.540 to 59.484
 ``ahb``        ``hsel``, ``haddr``, ``htrans``, ``hwrite``,   48    in   M5, M7  49.692 to 59.728
                ``hsize``, ``hwdata``, ``hready``
-``ahb``        ``hrdata``, ``hreadyout``, ``hresp``           34    out  M5, M7  55.020 to 59.484
+``rst_n``                                                     1     in   M7      56.464
 ``clk``                                                       1     in   M7      61.840
-``scan``       ``scan_en``, ``scan_in``                       9     in   M5, M7  61.932 to 62.940
-``scan``       ``scan_out``                                   8     out  M7      68.560 to 69.904
-``net2_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  73.452 to 96.492
-``net2_req``   ``ready``, ``credit``                          2     out  M5, M7  96.592 to 96.636
+``scan``       ``scan_en``, ``scan_in``                       9     in   M5      61.932 to 63.084
+``scan``       ``scan_out``                                   8     out  M7      62.032 to 63.376
+``net2_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  73.884 to 96.924
+``net2_req``   ``ready``, ``credit``                          2     out  M5, M7  96.976 to 97.068
 ``net2_ack``   ``valid``, ``source``                          9     out  M5, M7  73.308 to 97.168
-``net3_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  97.644 to 120.396
-``net3_req``   ``ready``, ``credit``                          2     out  M5, M7  110.028 to 116.368
-``net3_ack``   ``valid``, ``source``                          9     out  M5, M7  97.212 to 120.828
+``net3_req``   ``valid``, ``header``, ``data``, ``be``        193   in   M5, M7  98.076 to 120.828
+``net3_req``   ``ready``, ``credit``                          2     out  M5      110.748 to 118.380
+``net3_ack``   ``valid``, ``source``                          9     out  M5, M7  97.212 to 97.936
 =============  =============================================  ====  ===  ======  ===================
 
-The north edge (y = 908.55 um) carries 712 pins, 194 on M5 and 518 on M7.
+The north edge (y = 908.55 um) carries 712 pins, 193 on M5 and 519 on M7.
 Fill data is on M7 and the other next-level pins on M5, except
-``next3_miss_valid``, ``next3_miss_entry`` and ``next3_miss_ready``, which
+``next3_miss_entry``, ``next3_miss_sector`` and ``next3_miss_ready``, which
 are on M7.
 
 ==============  =============================================  ====  ===  ======  ===================
@@ -191,10 +175,10 @@ port            signals                                        bits  dir  layers
 ``next2_fill``  ``valid``, ``entry``, ``beat``, ``data``       136   in   M5, M7  66.448 to 90.832
 ``next2_miss``  ``valid``, ``line``, ``sector``, ``entry``     40    out  M5      65.820 to 71.868
 ``next2``       ``miss_ready``                                 1     in   M5      71.724
-``next2``       ``fill_ready``                                 1     out  M5      80.076
+``next2``       ``fill_ready``                                 1     out  M5      79.500
 ``next3_fill``  ``valid``, ``entry``, ``beat``, ``data``       136   in   M5, M7  96.208 to 120.592
-``next3_miss``  ``valid``, ``line``, ``sector``, ``entry``     40    out  M5, M7  92.604 to 97.500
-``next3``       ``miss_ready``                                 1     in   M7      95.248
+``next3_miss``  ``valid``, ``line``, ``sector``, ``entry``     40    out  M5, M7  92.604 to 97.356
+``next3``       ``miss_ready``                                 1     in   M7      94.864
 ``next3``       ``fill_ready``                                 1     out  M5      104.700
 ==============  =============================================  ====  ===  ======  ===================
 
@@ -207,14 +191,14 @@ each, on M4 and M6. A bank's 238 command outputs are ``cmd_valid``,
 =====  ============  =================================  ====  ===  ======  ===================
 edge   port          signals                            bits  dir  layers  y (um)
 =====  ============  =================================  ====  ===  ======  ===================
-west   ``array0``    command outputs                    238   out  M4, M6  208.336 to 377.148
-west   ``array0``    ``cmd_credit``, ``evict_done``     2     in   M4      279.516 to 286.284
-west   ``array1``    command outputs                    238   out  M4, M6  612.444 to 781.356
-west   ``array1``    ``cmd_credit``, ``evict_done``     2     in   M4      690.204 to 690.636
-east   ``array2``    command outputs                    238   out  M4, M6  208.336 to 377.292
-east   ``array2``    ``cmd_credit``, ``evict_done``     2     in   M4      280.380 to 286.284
-east   ``array3``    command outputs                    238   out  M4, M6  612.444 to 781.456
-east   ``array3``    ``cmd_credit``, ``evict_done``     2     in   M4, M6  690.256 to 690.780
+west   ``array0``    command outputs                    238   out  M4, M6  207.760 to 375.760
+west   ``array0``    ``cmd_credit``, ``evict_done``     2     in   M6      288.592 to 289.936
+west   ``array1``    command outputs                    238   out  M4, M6  611.920 to 780.060
+west   ``array1``    ``cmd_credit``, ``evict_done``     2     in   M4, M6  693.136 to 694.092
+east   ``array2``    command outputs                    238   out  M4, M6  207.760 to 375.852
+east   ``array2``    ``cmd_credit``, ``evict_done``     2     in   M4, M6  288.592 to 289.740
+east   ``array3``    command outputs                    238   out  M4, M6  611.920 to 780.060
+east   ``array3``    ``cmd_credit``, ``evict_done``     2     in   M4      692.220 to 693.948
 =====  ============  =================================  ====  ===  ======  ===================
 
 ``VDD`` and ``VSS`` are pins on the M9 straps over the whole die (see `Power
@@ -225,7 +209,7 @@ Clock
 
 ``clk`` enters on M7 at x 61.840 um on the south edge. A trunk of BUFx12f
 buffers runs up the spine (x about 60 um), with repeaters at y 121, 244 and
-367 um, to a branch point in the middle channel at y 490 um. From there 15
+367 um, to a branch point in the middle channel at y 489 um. From there 15
 branches run to a driver beside each partition's clock pin (x 56.6 um for the
 west copies and 64.0 um for the east, at y 294 and 698 um) and to a tap for
 each top region. The taps serve the south region, the middle channel, the
@@ -238,47 +222,58 @@ a tree as deep as the partition's, and delay cells (BUFx2) only trim the
 branches.
 
 The drivers at the far partitions' clock pins (``clock_pin_u_bank1`` and
-``clock_pin_u_bank3``) are RVT BUFx12f cells, while the near partitions'
-drivers and the trunk are SLVT. The top's timing ECO swaps them (the flow's
-``TOP_ECO_MASTERS`` setting), so ``u_bank1`` and ``u_bank3`` take their clock
-about 10 ps later than ``u_bank0`` and ``u_bank2``. The far banks' ack
+``clock_pin_u_bank3``) are RVT BUFx3 cells, while the near partitions'
+drivers and the trunk are SLVT BUFx12f cells. The flow's ``TOP_ECO_MASTERS``
+setting gives the far drivers their cell, so ``u_bank1`` and ``u_bank3``
+take their clock about 8 ps later than ``u_bank0`` and ``u_bank2`` at SS and
+about 1 ps earlier at FF (table below). The far banks' ack
 credits reach them through the near partitions' feedthroughs and need that
 margin, while every path out of the far partitions kept 32 ps or more (run
 top-39). Keep both cells as they are when you re-time the block.
 
-The branch point switches 214.4 ps after the edge at ``clk`` at SS, 170.0 ps
-at TT and 147.4 ps at FF (late clock, sign-off timing reports). The clock then
-reaches the top's registers as follows:
+The branch point switches 214.3 ps after the edge at ``clk`` at SS, 169.8 ps
+at TT and 147.3 ps at FF (late clock, sign-off timing reports of top-51). The
+clock then reaches the top's registers as follows (the sign-off run's clock
+arrivals, top-51):
 
 ======  ==============  ===========  ============  ============================
 corner  earliest (ps)   mean (ps)    latest (ps)   earliest and latest pin
 ======  ==============  ===========  ============  ============================
-SS      484.7           533.7        578.5         ``spare_27_flop_1``,
-                                                   ``g_scan[7].u_lockup_bank1``
-TT      380.3           422.5        458.1         ``spare_27_flop_1``,
-                                                   ``g_scan[7].u_lockup_bank1``
-FF      326.5           364.9        392.7         ``spare_36_flop_0``,
-                                                   ``g_scan[7].u_lockup_bank1``
+SS      462.3           499.7        558.9         ``u_array3.cmd_write``,
+                                                   ``g_scan[2].u_lockup_bank0``
+TT      363.6           398.8        449.1         ``u_array3.cmd_write``,
+                                                   ``g_scan[2].u_lockup_bank0``
+FF      312.2           346.8        390.3         ``u_array3.cmd_write``,
+                                                   ``g_scan[2].u_lockup_bank0``
 ======  ==============  ===========  ============  ============================
 
 These are the 8,149 register clock pins of the top, the 140 spare flops
-included. The earliest functional register is
-``g_bank_link[3].u_reset.reset_n``, the reset stage in the middle channel
-that serves ``u_bank3``, 1.5 ps after the earliest spare flop at SS. The sign-off run does not list the arrival at the four
-partition clock pins, and its worst SS setup path shows 328.9 ps at
-``u_bank1/clk`` on the capture clock, which carries the 5% early derate.
+included. The earliest is a register of bank 3's data-array port, and the
+latest a scan lockup latch behind bank 0's scan output. The sign-off run does not
+list the arrival at the four partition clock pins. The flow's timer on the
+routed top (``make clock-branches-top`` on top-51, late clock) gives them as:
+
+======  ===========  ===========  ===========  ===========
+corner  ``u_bank0``  ``u_bank1``  ``u_bank2``  ``u_bank3``
+        (ps)         (ps)         (ps)         (ps)
+======  ===========  ===========  ===========  ===========
+SS      352.1        359.9        353.0        359.8
+TT      283.9        286.6        285.0        286.8
+FF      249.6        248.7        250.8        249.1
+======  ===========  ===========  ===========  ===========
+
 Behind its pin each partition adds the latency of its tree, which its timing
-views of bank-39 give for a rising edge with 10 ps of slew:
+views of bank-51 give for a rising edge with 10 ps of slew:
 
 ======  =================================  =================================
 corner  earliest register (ps)             latest register (ps)
 ======  =================================  =================================
-SS      158.6                              235.1
-TT      120.5                              181.5
-FF      99.9                               154.6
+SS      157.0                              191.3
+TT      122.8                              148.6
+FF      103.4                              128.7
 ======  =================================  =================================
 
-The whole block therefore looks to you like a clock pin with about 530 ps of
+The whole block therefore looks to you like a clock pin with about 500 ps of
 insertion delay at SS. Balance the slice's tree to it as `Connecting the
 ports`_ describes. In scan shift ``clk`` runs at 100 MHz with ``scan_en`` at
 1. The shift-mode views are timed with ``scan_en`` free, so that the
@@ -365,24 +360,25 @@ on the bench's workload.
 =========  ====  =========  ======  =====  =======  ====================================
 level      rail  drop (mV)  drop    share  result   worst node and run
 =========  ====  =========  ======  =====  =======  ====================================
-top        VDD   8.45       1.207%  1.6%   pass     ``g_ingress[1]``'s data-high FIFO
-                                                    macro at (41.44, 27.456), top-45
-top        VSS   7.12       1.017%  1.6%   pass     a slew buffer at (116.019, 14.58),
-                                                    top-45
-partition  VDD   2.66       0.380%  0.4%   pass     ``clkbuf_3_1__f_clk`` at (8.91,
-                                                    152.55) in the partition, bank-45
-partition  VSS   2.25       0.322%  0.4%   pass     ``clkbuf_1_1__f_clk`` at (24.138,
-                                                    260.82) in the partition, bank-45
-sum        VDD              1.587%  2%     pass     top-45 and bank-45
-sum        VSS              1.339%  2%     pass     top-45 and bank-45
+top        VDD   8.53       1.219%  1.6%   pass     ``g_ingress[1]``'s data-high FIFO
+                                                    macro at (41.44, 27.456), top-51
+top        VSS   7.11       1.015%  1.6%   pass     a clock buffer of the south region
+                                                    at (115.236, 11.34), top-51
+partition  VDD   2.13       0.305%  0.4%   pass     ``clkbuf_3_4__f_clk`` at (18.954,
+                                                    285.39) in the partition, bank-51
+partition  VSS   2.24       0.320%  0.4%   pass     the sector-dirty macro at (46.78,
+                                                    155.232) in the partition, bank-51
+sum        VDD              1.524%  2%     pass     top-51 and bank-51
+sum        VSS              1.335%  2%     pass     top-51 and bank-51
 =========  ====  =========  ======  =====  =======  ====================================
 
 The split check (``make check-ir-split``) passes on both rails. The top's
 analysis counts the partitions' current. Each of the four copies draws the
-70.7 mW of the partition's own sign-off run on the sustained workload
-(bank-44), which flows through the top's M9 and M8 to the copy's M6 straps,
+72.9 mW of the partition's own sign-off run on the sustained workload
+(bank-51), which flows through the top's M9 and M8 to the copy's M6 straps,
 besides the top's own cells and its twelve FIFO macros. The top's run thus
-covers 391.1 mW at TT.
+covers 403.0 mW at TT (top-51). The respin's figures are the same to within
+0.1 mW and 0.001% (respin-top-51).
 
 Partition copies and feedthroughs
 ---------------------------------
@@ -423,7 +419,7 @@ near (bank0, bank2)    ``ft_south_in[136:38]``   99    ``ft_south_out[136:38]``
 far (bank1, bank3)     ``ft_north_in[237:41]``   197   ``ft_north_out[237:41]``
 =====================  ========================  ====  ====================================
 
-That is 592 tie cells in top-41.
+That is 592 tie cells in top-51.
 
 A far bank's crossbar group leaves the south region's lane register and
 crosses the whole near partition and the middle channel in one cycle, about
@@ -471,7 +467,7 @@ network request          ``netN_req_*``              500           500          
 network acknowledgement  ``netN_ack_*``              \-            500           valid only, no ready
 AHB-Lite                 ``ahb_*``                   550           550           AHB-Lite slave, 32
                                                                                  bits
-data array               ``arrayB_*``                400           400           command valid with 8
+data array               ``arrayB_*``                400           400           command valid with 12
                                                                                  credits, evict done
 next level               ``nextB_*``                 450           450           miss valid/ready,
                                                                                  fill valid/ready
@@ -481,54 +477,56 @@ reset and scan           ``rst_n``, ``scan_en``,     500           500          
 
 The mean arrival at each corner is the mean column of the table under
 `Clock`_. The sign-off run takes the register nearest that mean as the
-reference at each corner: ``u_array2.cmd_tag[9]`` at SS,
-``g_ingress[1].u_ingress.port_data[41]`` at TT and
-``g_ingress[3].u_ingress.head_entry[135]`` at FF. The registers on port
-paths stay close to it:
+reference at each corner (top-51):
+``g_ingress[1].u_ingress.port_header[25]`` at SS,
+``u_coalescer.g_slot[2].data[53]`` at TT and
+``g_ingress[0].u_ingress.head_entry[14]`` at FF. The registers on port
+paths stay close to the mean:
 
 ======  ==========================  ============================  ==============
-corner  sign-off, 3,087 registers   port clock check, 3,095       limit
+corner  sign-off, 3,086 registers   port clock check, 3,094       limit
                                     clock pins
 ======  ==========================  ============================  ==============
-SS      40.9 ps from the mean       39.8 ps from a mean of        50 ps
-                                    548.3 ps
-TT      34.2 ps                     not run                       50 ps
-FF      33.3 ps                     24.2 ps from a mean of        50 ps
-                                    367.9 ps
+SS      38.3 ps from the mean       47.5 ps from a mean of        50 ps
+                                    517.4 ps
+TT      35.2 ps                     31.1 ps from a mean of        50 ps
+                                    406.7 ps
+FF      34.6 ps                     29.0 ps from a mean of        50 ps
+                                    349.8 ps
 ======  ==========================  ============================  ==============
 
-The port clock check (``make port-clock-top`` on top-41) reads the flow's
-extraction and SDC, so its mean at SS lies 14.6 ps after the sign-off's.
+Both columns are of top-51. The port clock check (``make port-clock-top``)
+reads the flow's extraction and SDC and takes the mean of the port
+registers alone, so its mean at SS lies 17.7 ps after the sign-off's.
 
 Balance the slice's tree so that your registers on these ports take their
 clock at the block's mean arrival. Seen from the ``clk`` pin, give the block
 its edge that much ahead of those registers. The block's latency changes by
-168.8 ps from SS to FF, so a tree balanced at one corner leaves a difference
+152.9 ps from SS to FF, so a tree balanced at one corner leaves a difference
 at the others, and that difference comes out of the budgets above. The
 block's hold at its inputs was checked only for data that changes no earlier
 than the mean edge, so a register on your side that is clocked earlier than
 that eats into margin that nothing has measured.
 
-At the outputs the sign-off run measured these slacks against the budgets:
+At the outputs the sign-off run of top-51 measured these slacks against the
+budgets:
 
 ===================  ========  ========  ========  ===========================
 check                SS (ps)   TT (ps)   FF (ps)   worst port
 ===================  ========  ========  ========  ===========================
-output setup slack   149.1     247.2     302.1     ``net3_ack_source[6]``
-output hold slack    76.1      54.2      30.5      ``array0_cmd_tag[23]`` at FF
+output setup slack   142.4     238.3     291.8     ``net3_ack_source[2]``
+output hold slack    87.6      57.0      31.1      ``array1_cmd_data[72]`` at FF
 ===================  ========  ========  ========  ===========================
 
 Input paths are part of the sign-off run's setup and hold, which pass at
 all three corners. The least hold slack of the whole run is on an input,
-1.0 ps at FF from ``ahb_haddr[2]`` into ``u_ahb.hrdata[27]``, so the AHB-Lite
-master must not change the address before the block's mean edge. Flat timing
-with the partitions' netlists leaves the port paths to the sign-off run. On
-release 1.0's top it passed at SS and FF in both modes (top-41 with bank-39,
-setup +8.8 ps at SS and hold +6.4 ps at FF). On base 1.1 it misses setup at
-SS by 8.2 ps on the path from the acknowledgement queue of port 0 through
-bank 0's feedthroughs to bank 1's acknowledgement credit counter, which the
-sign-off run by the partitions' views gives +9.0 ps (top-45 with bank-45).
-This is an open item.
+3.8 ps at FF from ``net3_req_header[20]`` into
+``g_ingress[3].u_ingress.port_header[20]`` (top-51), so a network sender
+must not change its request before the block's mean edge. Flat timing
+with the partitions' netlists leaves the port paths to the sign-off run. It
+passes at SS and FF in both modes: setup +1.8 ps at SS and hold +6.1 ps at
+FF (top-51 with bank-51), and setup +1.7 ps and hold +6.1 ps on the respin
+(respin-top-51 with respin-bank-51).
 
 The data-array ports of each bank leave from a port register in the outer
 strip beside that bank (3.888 um wide on the west, 3.928 um on the east). A

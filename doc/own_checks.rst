@@ -221,9 +221,11 @@ IR split, VDD                    partition 0.305%, top 1.219%, sum 1.524%       
 IR split, VSS                    partition 0.320%, top 1.015%, sum 1.335%       pass
 ===============================  =============================================  =======
 
-The port clock check of the top is not among the release run's own checks;
-its last figures (39.8 ps from the mean at SS, 24.2 ps at FF) are from
-top-41, and the sign-off run of top-51 reads a port skew of 38.3 ps at SS.
+The port clock check of the top is not among the release run's own checks.
+Run on the release build after it (``make port-clock-top`` at each corner,
+top-51), it passes: 47.5 ps from a mean of 517.4 ps at SS, 31.1 ps from
+406.7 ps at TT and 29.0 ps from 349.8 ps at FF, against 50 ps. The sign-off
+run of top-51 reads a port skew of 38.3 ps at SS.
 
 The top's worst drop lies in the south region, at a FIFO register file on
 VDD and at a clock leaf buffer on VSS.

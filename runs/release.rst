@@ -57,21 +57,21 @@ layers and datatypes on the top), and each moved-cell case fails as it
 must. The directed checks pass on both respin netlists and fail on both
 bases. The run's own checks all passed (``own checks PASS``):
 
-==========================  ==================================================
-check                       result
-==========================  ==================================================
-scan shift                  pass, 8 chains at each level and on the respin top
-control outputs after reset pass: bank 7, top 30, respin top 30
-flat timing, top            pass: setup +1.8 ps at SS, hold +6.1 ps at FF
-flat timing, respin top     pass: setup +1.7 ps at SS, hold +6.1 ps at FF
-shift timing                pass on the bank, the top and the respin top
-SLVT share                  bank 20.1%, top 5.6%
-channels                    pass, 9.96 um
-IR split                    pass: VDD 0.305% + 1.219% = 1.524%, VSS 0.320% +
-                            1.015% = 1.335%
-spares                      bank 3.79% (farthest cell 21.4 um), respin 3.76%;
-                            top 5.22% (24.9 um), respin top 5.18%
-==========================  ==================================================
+============================  ==================================================
+check                         result
+============================  ==================================================
+scan shift                    pass, 8 chains at each level and on the respin top
+control outputs after reset   pass: bank 7, top 30, respin top 30
+flat timing, top              pass: setup +1.8 ps at SS, hold +6.1 ps at FF
+flat timing, respin top       pass: setup +1.7 ps at SS, hold +6.1 ps at FF
+shift timing                  pass on the bank, the top and the respin top
+SLVT share                    bank 20.1%, top 5.6%
+channels                      pass, 9.96 um
+IR split                      pass: VDD 0.305% + 1.219% = 1.524%, VSS 0.320% +
+                              1.015% = 1.335%
+spares                        bank 3.79% (farthest cell 21.4 um), respin 3.76%;
+                              top 5.22% (24.9 um), respin top 5.18%
+============================  ==================================================
 
 The thin margins of the top's respin come from its change. Each atomic
 mask puts an OAI22 or AOI22, with an inverter where the join term has no
@@ -83,6 +83,52 @@ reverted (25a7cdb), since the release run of dc436a6 signs off without it.
 A fourth hold buffer before the register would give that hold some
 margin. CI (``.ci/run`` on a clean clone of 8cc0f25, empty HOME) passed 3
 of 3 steps in 16 min 38 s while the release run went on.
+
+Measurements on release 1.2's build after the run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These ran on 2026-12-23 in the release clone of dc436a6 and its build
+folder, after the run had ended, and changed no file that the run wrote.
+They give the integration notes and the README the figures of release 1.2
+that ``make signoff`` does not print.
+
+``make port-clock-top TOP_PORT_CLOCK_CORNER=slow`` (then ``typ``, ``fast``)
+on top-51::
+
+  Port registers: 3094 clock pins (0 of SRAMs), 0 untimed
+  slow: Insertion delay: mean 517.4 ps, latest 564.8 ps (u_array2.cmd_set[2]$_DFF_P_/CLK), earliest 481.1 ps (u_array3.cmd_write$_DFFE_PP_/CLK)
+        Skew: 83.8 ps from first to last, 47.5 ps at most from the mean (limit 50.0)
+  typ:  Insertion delay: mean 406.7 ps, latest 436.1 ps (u_array2.cmd_tag[24]$_DFF_P_/CLK), earliest 375.6 ps
+        Skew: 60.5 ps from first to last, 31.1 ps at most from the mean (limit 50.0)
+  fast: Insertion delay: mean 349.8 ps, latest 372.1 ps (g_ingress[3].u_ingress.port_header[24]$_DFF_P_/CLK), earliest 320.8 ps
+        Skew: 51.3 ps from first to last, 29.0 ps at most from the mean (limit 50.0)
+  Port clock: passed (each corner)
+
+``make clock-branches-top TOP_CLOCK_DB=<top-51's 6_final.odb>`` at each
+corner (late clock, the flow's extraction), partition clock pins::
+
+  slow: u_bank0 352.1 ps, u_bank1 359.9 ps, u_bank2 353.0 ps, u_bank3 359.8 ps; 171.7 ps behind the pin
+  typ:  u_bank0 283.9 ps, u_bank1 286.6 ps, u_bank2 285.0 ps, u_bank3 286.8 ps; 133.5 ps behind the pin
+  fast: u_bank0 249.6 ps, u_bank1 248.7 ps, u_bank2 250.8 ps, u_bank3 249.1 ps; 114.3 ps behind the pin
+
+Read from the run's files:
+
+- Hold buffers of bank-51: 1,258 of the 37,352 cells of its routed netlist
+  (891 inserted after the tree, 367 after global routing; 3.4%).
+- Clock arrivals of top-51's 8,149 register clock pins in the sign-off
+  timing: 462.3 / 499.7 / 558.9 ps (earliest, mean, latest) at SS, 363.6 /
+  398.8 / 449.1 ps at TT, 312.2 / 346.8 / 390.3 ps at FF; the branch point
+  ``clock_trunk_4`` switches at 214.3, 169.8 and 147.3 ps.
+- bank-51's timing views at 10 ps of clock slew: clock tree paths of 157.0
+  to 191.3 ps (slow), 122.8 to 148.6 ps (typ), 103.4 to 128.7 ps (fast).
+- Pins of top-51's routed DEF: 917 on the south edge (553 on M5, 364 on
+  M7), 712 on the north edge (193 and 519), 480 on each long edge; 592
+  tie cells on the partitions' unused feedthrough inputs.
+
+The bench on the head's RTL (dd1aaf4), outside the run: ``make
+bench-smoke`` passes with a hit latency of 9 cycles to the array port from
+each port to each bank (16 of 16), and ``make bench-ahb+ahb_reset_edge``
+passes, with a CTRL write on H1 held 68 cycles until the walk ends.
 
 Layout of the repaired RTL (runs bank-50 to respin-top-50)
 ----------------------------------------------------------
@@ -136,21 +182,21 @@ apart.
 
 Own checks, with their results in this build:
 
-==========================  ==================================================
-check                       result
-==========================  ==================================================
-scan shift                  pass, 8 chains at each level and on the respin top
-control outputs after reset pass: bank 7, top 30, respin top 30
-flat timing, top            pass: setup and hold meet at SS and FF
-flat timing, respin top     FAIL: setup -23.3 ps at SS, as in its sign-off run
-shift timing                pass on the bank, the top and the respin top
-SLVT share                  bank 20.1%, top 5.7%
-channels                    pass, 9.96 um
-IR split                    pass: VDD 0.305% + 1.219% = 1.524%, VSS 0.320% +
-                            1.016% = 1.336%
-spares                      bank 3.79% (farthest cell 21.4 um), respin 3.76%;
-                            top 5.22% (24.9 um), respin top 5.19%
-==========================  ==================================================
+============================  ==================================================
+check                         result
+============================  ==================================================
+scan shift                    pass, 8 chains at each level and on the respin top
+control outputs after reset   pass: bank 7, top 30, respin top 30
+flat timing, top              pass: setup and hold meet at SS and FF
+flat timing, respin top       FAIL: setup -23.3 ps at SS, as in its sign-off run
+shift timing                  pass on the bank, the top and the respin top
+SLVT share                    bank 20.1%, top 5.7%
+channels                      pass, 9.96 um
+IR split                      pass: VDD 0.305% + 1.219% = 1.524%, VSS 0.320% +
+                              1.016% = 1.336%
+spares                        bank 3.79% (farthest cell 21.4 um), respin 3.76%;
+                              top 5.22% (24.9 um), respin top 5.19%
+============================  ==================================================
 
 Port-register skew at the top 38.0 ps at SS. Coverage 100% of lines and
 branches at every level. Mutants: bank and its respin 96.7% and 95.0%; top

@@ -80,7 +80,7 @@ unless a row names another run. Every known miss and weakness is a row in
 | hold at SS, TT and FF, 8 ps uncertainty | at least 0 | bank +14.8 ps; bank respin +14.8 ps; top +3.8 ps; top respin +0.2 ps (each at FF) | the same runs |
 | T3 compare-and-merge loop | at least +150 ps kept for the respin | +185.7 ps, and +88.1 ps after the respin's change | bank-51 and respin-bank-51, stage reports |
 | sustained requests per cycle | at least 3.9 | 4.000, with each array credit returned on the fifth edge after the array takes the command | bench `test=workload,credit_loop`, RTL dd1aaf4, in bank-51 and top-51 |
-| idle lookup latency | at most 10 cycles | 7 to hit or miss, 9 to the array port | bench assertion on every port and bank, RTL f95d15d |
+| idle lookup latency | at most 10 cycles | 9 to the array port from every port to every bank (hit or miss known at 7) | bench assertion, `test=smoke`, RTL dd1aaf4 |
 | partition die area | at most 20,500 um2 | 20,482.6 um2 (51.96 x 394.2 um), 53.7% utilized | bank-51 |
 | top die area | at most 111,500 um2, aspect 1:6 to 1:8 | 110,567 um2 (121.696 x 908.55 um), 1:7.5 | top-51 |
 | spare cells | at least 3% of cell area, every cell within 30 um of a group | bank 3.79% (21.4 um), bank respin 3.76%; top 5.22% (24.9 um), top respin 5.18% | bank-51 and top-51 and their respins (`make check-spares`) |
@@ -94,7 +94,7 @@ unless a row names another run. Every known miss and weakness is a row in
 | clock slew at TT | at most 60 ps | bank 34.3 ps; top 56.9 ps, the respin the same | bank-51; top-51, respin-top-51 |
 | slew, capacitance, port buffers | Liberty's and the SDC's limits; a buffer at each port | pass at every level and revision | the four runs |
 | DRC | no class beyond a stock block's | pass at every level and revision | the four runs |
-| hold-fix cells | under 10% of a level's cells | bank 697 of 35,371 cells (2.0%); top 11,611 of 45,283 cells after the tree (25.6%, open) | bank-44; top-51 stage report |
+| hold-fix cells | under 10% of a level's cells | bank 1,258 hold buffers of its 37,352 cells (3.4%); top 11,611 of 45,283 cells after the tree (25.6%, open) | bank-51 routed netlist; top-51 stage report |
 | scan chains | even lengths, shift through every chain | 8 chains at each level; shift passes on the bank, the top and the respin top, whose new flop sits on a chain | bank-51, top-51, respin-top-51 (`make scan-shift-bank scan-shift-top scan-shift-respin-top`) |
 | scan shift timing, `scan_en` free | passes | bank, top and respin top pass | the same (`make shift-hold-bank shift-hold-top shift-hold-respin-top`) |
 | flat timing of the top with every bank copy | passes | passes: setup +1.8 ps at SS (respin +1.7 ps), hold +6.1 ps at FF (the respin the same) | top-51 with bank-51, respin-top-51 with respin-bank-51 (`make flat-timing flat-timing-respin`) |
@@ -126,20 +126,23 @@ configuration (runs bank-51 to respin-top-51).
 RTL
 ---
 
-The RTL of both levels (`rtl/`) changed once in function after the freeze, in f95d15d,
-for the architecture's revision after the first full pass: each bank
+The RTL of both levels (`rtl/`) changed in function twice after the
+freeze. The first change, in f95d15d, is the architecture's revision after
+the first full pass: each bank
 carries a 238-bit north-going and a 137-bit south-going feedthrough bus, and
 the middle channel's lane, ack and next-level register stage is gone. The
 reason is the top's first whole sign-off run (run top-16), whose crossing
 wires over the partitions missed setup by 522 ps and the slew limit at
 1,084 pins. The specification, the interface, the integration notes and
 the design review (rows R22 to R35, ten of them from a review of the change
-by a reviewer who had no part in it) say what each copy carries.
+by a reviewer who had no part in it) say what each copy carries. The
+second, in dd1aaf4, is the three repairs under Status.
 
 In 7889a79 the coalescer's `atomic_join` terms gained a `(* keep *)`
 attribute, so that synthesis keeps them as nets for the respin's masks. The
-function is the same, and the sign-off run's equivalence checks prove the
-base 1.1 netlist against the RTL.
+function is the same: the sign-off runs of top-51 and respin-top-51 prove
+each synthesised netlist equal to its RTL and each layout's netlist equal to
+the synthesised one.
 
 Closed and open
 ---------------
@@ -192,9 +195,11 @@ Open (each miss is a row in `tb/pending`, with its attempts in `runs/`):
   (25.9% on top-45), against an aim of 10%, most behind ports whose minimum
   budget is zero.
 - Feedthrough runs over 120 um between repeaters in the partition.
-- Surviving mutants: four at the top, which no output of the RTL bench can
-  see, and two in the partition, which act only on a line resident in two
-  ways or during reset.
+- Surviving mutants: four at the top and one control mutant (top-51), and
+  two in the partition (bank-51). Three of the top's (18, 19 and 24) change
+  nothing that an output of the RTL bench shows, and the partition's act
+  only on a line resident in two ways or during reset. The top's survivor 3
+  and control mutant 100 are not analysed.
 
 Using the repository
 --------------------
