@@ -254,8 +254,8 @@ setup false path to the banks' ``scan_in``  top    shift data only, see below
 setup false path through the banks'         top    shift data only, see below
 ``scan_out``
 setup false path to ``scan_out``            top    shift data only, see below
-setup false path from the partitions' reset  top    shift data only, see below
-stages to ``SI`` pins
+setup false path from the partitions'       top    shift data only, see below
+reset stages to ``SI`` pins
 ==========================================  =====  ================================
 
 The top's chains run from its own flops through bank0, bank1, bank3 and

@@ -89,14 +89,14 @@ Global route
 The global route of every run detours the runs that cross the tags. In
 ``bank-20`` nearly all of them miss 120 um, and the rest pass:
 
-==========================================  =====  ========  ====  =========
-run of ``bank-20``                          nets   over 120  mean  longest
-==========================================  =====  ========  ====  =========
-south port buffer to first block (north)    238    232       148.1 194.9 um
-first block to south port buffer (south)    137    129       134.7 168.2 um
-first to second block (north)               238    47        112.6 153.3 um
-every other run                             1,637  7         \-    123.1 um
-==========================================  =====  ========  ====  =========
+==========================================  =====  ========  =====  =========
+run of ``bank-20``                          nets   over 120  mean   longest
+==========================================  =====  ========  =====  =========
+south port buffer to first block (north)    238    232       148.1  194.9 um
+first block to south port buffer (south)    137    129       134.7  168.2 um
+first to second block (north)               238    47        112.6  153.3 um
+every other run                             1,637  7         \-     123.1 um
+==========================================  =====  ========  =====  =========
 
 One such net climbs over the tags on M5 and leaves its column on M6
 several times::

@@ -1,5 +1,5 @@
 Bank: wider crossbar channel (rejected)
-======================================
+=======================================
 
 A global route of the ``bank-06`` placement (``make route-estimate-bank``:
 signals on M2 to M6, the platform's 25% layer adjustment, no clock tree) left

@@ -382,7 +382,7 @@ over ten nets of the join logic, seven of which have no complement outside
 their own fan-out.
 
 Base 1.1 (top-45)
-~~~~~~~~~~~~~~~~~
+.................
 
 Base 1.1 of the top keeps the six atomic join terms as nets
 (``(* keep *)`` on ``atomic_join`` in the coalescer, 7889a79). Its

@@ -1,5 +1,5 @@
 Top: south-edge pins, long scan-enable wires and displaced clock buffers
-=======================================================================
+========================================================================
 
 Run ``top-24`` took the top on the bank views of ``bank-27`` to a routed
 layout. Its global route needed ``ROUTE_WITH_OVERFLOW=1``, the router left
