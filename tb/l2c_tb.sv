@@ -1669,6 +1669,7 @@ module l2c_tb;
     default_knobs();
     test_replacement();
     test_folds();
+    test_victim_ahead();
   endtask
 
   // Directed tests from the protocol models' counterexamples, all in bank 0, set 0
@@ -2433,6 +2434,28 @@ module l2c_tb;
     note("folds: two folds into one beat keep the bytes of both");
   endtask
 
+  // A hit one cycle behind a miss to its set, in a set that holds only the hit's line. The
+  // miss takes a way that is still invalid from the set walk, which leaves tag 0 in it, and
+  // the hit's line has tag 0 on purpose. The hit must not be taken for a read of the victim.
+  task automatic test_victim_ahead();
+    bit [32:0] resident;
+    bit [32:0] missing;
+    longint start;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      resident = make_line(bank, 57, 0);
+      missing = make_line(bank, 57, 960 + bank);
+      read(2, {resident, 3'd0});
+      drain("tag-0 line");
+      start = cycle + 4;
+      read(0, {missing, 3'd0}, start);
+      read(1, {resident, 3'd1}, start + 1);
+      drain("hit behind a miss into an invalid way");
+      expect_misses(resident, 0, 1, "victim_ahead: a hit behind a miss into an invalid way");
+      expect_misses(missing, 0, 1, "victim_ahead: the miss ahead of the hit");
+    end
+    note("victim_ahead: a hit behind a miss into an invalid way of tag 0 stays a hit");
+  endtask
+
   // Sustained workload over resident lines
   task automatic test_workload();
     bit [32:0] lines [BANKS][PORTS];
@@ -2524,6 +2547,10 @@ module l2c_tb;
       "folds": begin
         start_block();
         test_folds();
+      end
+      "victim_ahead": begin
+        start_block();
+        test_victim_ahead();
       end
       "workload": test_workload();
       "wait_stream": test_wait_stream();
