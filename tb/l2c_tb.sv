@@ -1670,6 +1670,7 @@ module l2c_tb;
     test_replacement();
     test_folds();
     test_victim_ahead();
+    test_victim_tag();
   endtask
 
   // Directed tests from the protocol models' counterexamples, all in bank 0, set 0
@@ -2456,6 +2457,42 @@ module l2c_tb;
     note("victim_ahead: a hit behind a miss into an invalid way of tag 0 stays a hit");
   endtask
 
+  // Four misses in a set of dirty lines while write-backs are slow, a read of another beat
+  // behind each miss, then a read of every old line. The read behind a miss must leave its
+  // entry holding the victim, so a read of the victim waits for the write-back and does not
+  // fetch stale data from the next level.
+  task automatic test_victim_tag();
+    bit [32:0] line;
+    longint start;
+    longint evicts;
+
+    // Fill set 59 of every bank with dirty lines
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int tag = 1; tag <= 16; tag++) begin
+        line = make_line(bank, 59, tag);
+        write(owner_of({line, 3'd5}), {line, 3'd5});
+      end
+    drain("set of dirty lines");
+    note("victim_tag: set 59 holds 16 dirty lines in every bank");
+
+    // Miss, read behind the miss, then read the old lines during the write-backs
+    writeback_delay_min = 100;
+    writeback_delay_max = 100;
+    evicts = evict_count.sum() with (longint'(item));
+    start = cycle + 4;
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int port = 0; port < PORTS; port++) read(port, {make_line(bank, 59, 20 + port), 3'd0}, start + bank);
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int port = 0; port < PORTS; port++)
+        read((port + 1) % PORTS, {make_line(bank, 59, 20 + port), 3'd1}, start + 8 + bank);
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int tag = 1; tag <= 16; tag++) read(tag % PORTS, {make_line(bank, 59, tag), 3'd5}, start + 16);
+    drain("old lines read during their write-backs");
+    default_knobs();
+    note($sformatf("victim_tag: %0d evicts, the old lines read back after their write-backs",
+                   (evict_count.sum() with (longint'(item))) - evicts));
+  endtask
+
   // Sustained workload over resident lines
   task automatic test_workload();
     bit [32:0] lines [BANKS][PORTS];
@@ -2551,6 +2588,10 @@ module l2c_tb;
       "victim_ahead": begin
         start_block();
         test_victim_ahead();
+      end
+      "victim_tag": begin
+        start_block();
+        test_victim_tag();
       end
       "workload": test_workload();
       "wait_stream": test_wait_stream();
