@@ -471,12 +471,13 @@ Wait buffer
 
 A slot holds the members of one group that wait, because they share one line.
 Up to three groups are in T1 to T3 at any time, and each of them can need a
-slot when it reaches T3. The input queue therefore releases a group to T1
-only while at least four slots are free, one for the group itself and three
-for those ahead of it. A group that leaves the wait buffer takes T1 ahead of
-the input queue and keeps its slot until it passes T3, so that it is counted
-once. Eight
-slots leave four that can fill before traffic to other lines is stopped.
+slot when it reaches T3. A group takes its slot at the end of T3. The input
+queue releases a group to T1 only while at least four slots are free, which
+covers the group itself and the two ahead of it in T2 and T3 with one slot to
+spare, so at most seven of the eight slots are ever occupied. A group that
+leaves the wait buffer takes T1 ahead of the input queue and keeps its slot
+until it passes T3, so that it is counted once. Eight slots leave four that
+can fill before traffic to other lines is stopped.
 
 Miss-status table size
 ~~~~~~~~~~~~~~~~~~~~~~
