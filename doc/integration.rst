@@ -70,13 +70,12 @@ feedthrough wires                     runs of up to 194.9 um between repeaters  
                                       the tag SRAMs, while every feedthrough
                                       meets its budget in bank-51
 surviving mutants                     top 4 of 30 and 1 of 20 control, partition   top-51,
-                                      1 of 30 and 1 of 20 control. The top's       bank-51
-                                      survivors 18, 19 and 24 and the
-                                      partition's 15 and 108 change nothing
-                                      that an output of the RTL bench shows; the
-                                      top's survivor 3 (a wait buffer's
-                                      in-flight term) and control mutant 100
-                                      are not analysed
+                                      1 of 30 and 1 of 20 control. None of the     bank-51
+                                      survivors changes anything at the ports,
+                                      apart from the top's control mutant 100,
+                                      which the bench catches since 5cd05b8.
+                                      The top's survivor 3 acts only on a
+                                      wait-buffer slot that is never occupied
 top respin margins                    setup +3.6 ps at SS through an atomic mask   respin-top-51
                                       into the coalescer's leader register, and
                                       hold +0.2 ps at FF into its new register

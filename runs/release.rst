@@ -130,6 +130,44 @@ bench-smoke`` passes with a hit latency of 9 cycles to the array port from
 each port to each bank (16 of 16), and ``make bench-ahb+ahb_reset_edge``
 passes, with a CTRL write on H1 held 68 cycles until the walk ends.
 
+Mutant checks with the review run's new tests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The release run left two top control mutants alive: 100 in the top and the
+respin top (``u_bank1.t3_victim_valid`` stuck at 1) and 102 in the respin
+top (``u_bank3.u_miss_table.active[2]`` stuck at 0). Mutant 100 takes a hit
+one cycle behind a miss into an invalid way of tag 0 for a read of the
+victim and fetches the line again. Mutant 102 lets a request that matches an
+active entry overwrite the entry's victim tag, so a read of the victim
+misses ahead of its write-back and takes stale data. The base caught 102 in
+the storm run by its timing alone, and the respin's refusal of merges after a
+fill has started moved the storm past it. The review run gained a test for
+each: victim_ahead (5cd05b8) and victim_tag (3555071). Its length went from
+63,810 to 65,023 cycles on the base.
+
+``signoff run signoff/CONFIG.toml --only lock,design,bench,coverage,mutants``
+then ran for each configuration on a clean clone of 3555071 (2026-12-23, 3
+threads each, side by side). All four passed design, bench, coverage and
+mutants (lock reads N/A there).
+
+==================  ====================  ====================  ====================
+configuration       all mutants           control mutants       survivors
+==================  ====================  ====================  ====================
+l2c_bank            29 of 30 (96.7%)      19 of 20 (95.0%)      15, control 108
+l2c_bank_respin     29 of 30 (96.7%)      19 of 20 (95.0%)      15, control 108
+l2c_port            26 of 30 (86.7%)      20 of 20 (100%)       3, 18, 19, 24
+l2c_port_respin     26 of 30 (86.7%)      20 of 20 (100%)       3, 18, 19, 24
+==================  ====================  ====================  ====================
+
+Survivor 3 removes ``~in_flight[7]`` from the eligibility of slot 7 of
+bank 1's wait buffer. Slot 7 is never occupied, since a group takes its
+slot at the end of T3 and the input queue releases a group only while at
+most four slots are occupied, with at most three groups (T1 to T3) not yet
+counted. A probe of the wait buffers in all twelve bench runs found at most
+seven slots occupied in any bank, and slot 7 never. The specification's
+Wait buffer section counted three groups ahead of a released group where
+there are two, and now counts two.
+
 Layout of the repaired RTL (runs bank-50 to respin-top-50)
 ----------------------------------------------------------
 

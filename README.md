@@ -69,7 +69,9 @@ dc436a6 (runs bank-51, respin-bank-51, top-51 and respin-top-51,
 `runs/release.rst`) built all four configurations from the RTL to GDS and
 gave SIGNOFF PASS on each: the partition (27 checks), its respin (28), the
 top (28, levels on bank-51's PASS) and the top's respin (29, levels on
-respin-bank-51's PASS). Later commits change only records and documents (8cc0f25, a top ECO margin, is reverted by 25a7cdb), so the head builds the same layouts. The run then passed every own check (`own checks PASS`),
+respin-bank-51's PASS). Later commits change records, documents and the bench's review run (two
+tests, 5cd05b8 and 3555071), not the RTL or the flow (8cc0f25, a top ECO
+margin, is reverted by 25a7cdb), so the head builds the same layouts. The run then passed every own check (`own checks PASS`),
 the spare cells of all four layouts included. The table below gives that run's figures
 unless a row names another run. Every known miss and weakness is a row in
 `tb/pending` (see Closed and open).
@@ -100,7 +102,7 @@ unless a row names another run. Every known miss and weakness is a row in
 | flat timing of the top with every bank copy | passes | passes: setup +1.8 ps at SS (respin +1.7 ps), hold +6.1 ps at FF (the respin the same) | top-51 with bank-51, respin-top-51 with respin-bank-51 (`make flat-timing flat-timing-respin`) |
 | control outputs known after reset | all | bank 7 of 7, top 30 of 30, respin top 30 of 30 | the release run's own checks |
 | coverage, lines and branches | at least 90% | 100% and 100% at every level and revision | the four runs |
-| mutants caught | 85% of 30 and 70% of 20 | bank and bank respin 96.7% and 95.0%; top 86.7% and 95.0%; top respin 86.7% and 90.0% | the four runs |
+| mutants caught | 85% of 30 and 70% of 20 | bank and bank respin 96.7% and 95.0%; top 86.7% and 95.0%; top respin 86.7% and 90.0%. With the bench of 3555071: top and top respin 86.7% and 100%, bank and bank respin unchanged | the four runs; `signoff run --only lock,design,bench,coverage,mutants` of each configuration on a clean clone of 3555071 |
 | partition respin | at most 30 spare gates, no cell moved, XOR of base layers clean | 16 spare gates, 51 nets rerouted, XOR of 20 layers clean, the moved-cell case fails as it must | respin-bank-51 |
 | top respin | at most 30 spare gates, no cell moved, XOR of base layers clean | 24 spare gates (four of them buffers: three for hold before the new register, one for its output back to its next state) and one spare flop on its clock leaf and scan chain, 59 nets rerouted, XOR of 22 layers and datatypes clean, the moved-cell case fails as it must | respin-top-51 (`make respin-top xor-top test-xor-top`) |
 | partition sign-off (whole run) | SIGNOFF PASS | SIGNOFF PASS, 27 checks | bank-51; dc436a6 |
@@ -195,11 +197,12 @@ Open (each miss is a row in `tb/pending`, with its attempts in `runs/`):
   (25.9% on top-45), against an aim of 10%, most behind ports whose minimum
   budget is zero.
 - Feedthrough runs over 120 um between repeaters in the partition.
-- Surviving mutants: four at the top and one control mutant (top-51), and
-  two in the partition (bank-51). Three of the top's (18, 19 and 24) change
-  nothing that an output of the RTL bench shows, and the partition's act
-  only on a line resident in two ways or during reset. The top's survivor 3
-  and control mutant 100 are not analysed.
+- Surviving mutants: four at the top (3, 18, 19 and 24) and two in the
+  partition (15 and 108). None of them changes anything at the ports. The
+  top's survivor 3 acts only on a wait-buffer slot that is never occupied,
+  and the partition's act only on a line resident in two ways or during
+  reset. The release run's top control survivors (100, and 102 on the
+  respin) are caught by the review run's tests of 5cd05b8 and 3555071.
 
 Using the repository
 --------------------
