@@ -69,12 +69,13 @@ dc436a6 (runs bank-51, respin-bank-51, top-51 and respin-top-51,
 `runs/release.rst`) built all four configurations from the RTL to GDS and
 gave SIGNOFF PASS on each: the partition (27 checks), its respin (28), the
 top (28, levels on bank-51's PASS) and the top's respin (29, levels on
-respin-bank-51's PASS). Later commits change records, documents and the bench's review run (two
-tests, 5cd05b8 and 3555071), not the RTL or the flow (8cc0f25, a top ECO
-margin, is reverted by 25a7cdb), so the head builds the same layouts. The run then passed every own check (`own checks PASS`),
-the spare cells of all four layouts included. The table below gives that run's figures
-unless a row names another run. Every known miss and weakness is a row in
-`tb/pending` (see Closed and open).
+respin-bank-51's PASS). The run then passed every own check (`own checks
+PASS`), the spare cells of all four layouts included. Later commits change
+records, documents and the bench's review run (two tests, 5cd05b8 and
+3555071), not the RTL or the flow (8cc0f25, a top ECO margin, is reverted
+by 25a7cdb), so the head builds the same layouts. The table below gives the
+release run's figures unless a row names another run. Every known miss and
+weakness is a row in `tb/pending` (see Closed and open).
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
