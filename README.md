@@ -117,7 +117,7 @@ run wrote its figures to `runs/signoff.csv`. `signoff lock` passes in the
 project's checkout. `signoff run --release` was not run on release 1.2.
 
 CI (`.ci/run` on a clean clone with an empty HOME) passed 3 of 3 steps on
-8cc0f25 in 16 minutes 38 seconds, beside the release run.
+d5f1989, the bench of both new tests, in 16 minutes 35 seconds.
 
 Runs named above: the release runs in `runs/release.rst`; bank-39, which
 bank-44 and bank-45 repeat, in `runs/bank_pins_and_drop.rst`; top-39 to
